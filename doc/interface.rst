@@ -1,0 +1,335 @@
+===============================
+Havenstone-VRS interface
+===============================
+
+.. ----------------------------------------------------------------------
+.. interface.rst  ports, registers and transfer rules of vrs_top
+.. ----------------------------------------------------------------------
+
+1 Overview
+==========
+
+``vrs_top`` has two clocks. ``clk`` (1.0 GHz) runs every port except the
+AHB-Lite register port, which runs on ``hclk`` (400 MHz, asynchronous to
+``clk``). Every valid/ready port follows the usual rule: a transfer takes
+place on a rising edge of ``clk`` where both ``valid`` and ``ready`` are high,
+and a source that raises ``valid`` holds it and its payload until the
+transfer. All outputs come straight from registers.
+
+2 Ports
+=======
+
+2.1 Clocks, resets and test
+---------------------------
+
+The following table lists the global ports.
+
+============== ===== ====== ==================================================
+Port           Dir   Width  Function
+============== ===== ====== ==================================================
+clk            in    1      core clock, 1.0 GHz
+rst_n          in    1      core reset, active low, asynchronous assertion
+hclk           in    1      fabric clock, 400 MHz
+hresetn        in    1      fabric reset, active low, released on ``hclk``
+scan_en        in    1      scan shift enable
+test_mode      in    1      test mode; holds synchronized resets released
+scan_in        in    112    scan chain inputs (section 2.7)
+scan_out       out   112    scan chain outputs
+============== ===== ====== ==================================================
+
+2.2 Shader return (``ret_``)
+----------------------------
+
+The dispatcher returns the coarse samples of each launched tile through
+this port.
+
+============== ===== ====== ==================================================
+Port           Dir   Width  Function
+============== ===== ====== ==================================================
+ret_valid      in    1      beat valid
+ret_ready      out   1      beat accepted when high with ``ret_valid``
+ret_tag        in    32     [4:0] slot, [9:5] beat index, [31:10] ignored
+ret_data       in    256    eight RGBA8 samples, sample n at bits 32n+31:32n
+============== ===== ====== ==================================================
+
+A sample holds R in bits 7:0, G in 15:8, B in 23:16 and A in 31:24.
+
+2.3 Launch (``launch_``)
+------------------------
+
+The launch unit sends one descriptor per tile to the dispatcher.
+
+============== ===== ====== ==================================================
+Port           Dir   Width  Function
+============== ===== ====== ==================================================
+launch_valid   out   1      descriptor valid
+launch_ready   in    1      descriptor taken
+launch_desc    out   64     descriptor (table below)
+============== ===== ====== ==================================================
+
+The descriptor fields are as follows.
+
+======= ============ ====================================================
+Bits    Field        Meaning
+======= ============ ====================================================
+4:0     slot         slot that the tile's beats must carry in ``ret_tag``
+12:5    tile_x       tile column, 0 to 239
+20:13   tile_y       tile row, 0 to 255
+24:21   rate         rate code after substitution (section 4.1)
+29:25   last_beat    number of beats of the tile minus one
+30      bilinear     fill mode of the frame
+63:31   reserved     zero
+======= ============ ====================================================
+
+2.4 Rate image (``rimg_``)
+--------------------------
+
+The rate reader is an AXI4 read master with a 128-bit data bus. It issues
+INCR bursts of 16-byte beats (``rimg_arsize`` = 4), at most one burst per
+tile row, and never more than one burst outstanding.
+
+============== ===== ====== ==================================================
+Port           Dir   Width  Function
+============== ===== ====== ==================================================
+rimg_arvalid   out   1      address valid
+rimg_arready   in    1      address ready
+rimg_araddr    out   32     burst byte address, 16-byte aligned
+rimg_arlen     out   8      beats minus one, 0 to 7
+rimg_arsize    out   3      4 (16 bytes)
+rimg_arburst   out   2      1 (INCR)
+rimg_rvalid    in    1      read data valid
+rimg_rready    out   1      read data ready
+rimg_rdata     in    128    32 rates, rate n at bits 4n+3:4n
+rimg_rresp     in    2      response, OKAY (0) expected
+rimg_rlast     in    1      last beat of the burst
+============== ===== ====== ==================================================
+
+2.5 Write-back (``wb0_`` to ``wb3_``)
+-------------------------------------
+
+Each slice has its own write port to the L2 crossbar. The ports are
+identical, and ``wbN`` carries the blocks of pixel columns 4N to 4N+3 of
+every tile.
+
+============== ===== ====== ==================================================
+Port           Dir   Width  Function
+============== ===== ====== ==================================================
+wbN_valid      out   1      block valid
+wbN_ready      in    1      block taken
+wbN_addr       out   32     byte address of the 32-byte block
+wbN_data       out   256    4x2 pixels, pixel (x, y) of the block at bytes
+                            4(4y+x) to 4(4y+x)+3
+wbN_strb       out   32     byte enables, four per pixel
+============== ===== ====== ==================================================
+
+2.6 Register port (``ahb_``)
+----------------------------
+
+The register port is an AHB-Lite slave on ``hclk``. It takes 32-bit
+accesses only.
+
+============== ===== ====== ==================================================
+Port           Dir   Width  Function
+============== ===== ====== ==================================================
+ahb_hsel       in    1      slave select
+ahb_haddr      in    12     byte address
+ahb_htrans     in    2      transfer type; NONSEQ and SEQ start an access
+ahb_hwrite     in    1      write when high
+ahb_hsize      in    3      2 (word) expected
+ahb_hwdata     in    32     write data, in the data phase
+ahb_hready     in    1      bus ready
+ahb_hreadyout  out   1      slave ready
+ahb_hrdata     out   32     read data
+ahb_hresp      out   1      0 OKAY, 1 ERROR
+============== ===== ====== ==================================================
+
+2.7 Scan
+--------
+
+Each slice has 24 chains and the top has 16, so ``scan_in`` and
+``scan_out`` are 112 bits wide. Bits 24k to 24k+23 belong to ``u_slice``\ k,
+bits 96 to 110 are the top's ``clk`` chains and bit 111 is its ``hclk``
+chain. Until the chains are stitched, ``scan_out`` is driven low.
+
+3 Registers
+===========
+
+3.1 Map
+-------
+
+Every register is 32 bits wide. Configuration registers sit on the fabric
+side and are copied into the core when a frame starts, so they can be
+written at any time. Core registers pass through the clock crossing of
+section 3.3.
+
+======= =========== ====== ====== ============================================
+Offset  Name        Access Side   Contents
+======= =========== ====== ====== ============================================
+0x00    CTRL        RW     core   [0] START (write 1, reads 0), [1] BILINEAR
+0x04    STATUS      RW1C   core   [0] BUSY (RO), [1] DONE, [2] RATE_ERR,
+                                  [3] CODE_ERR, [4] STRAY
+0x08    IMG_SIZE    RW     fabric [12:0] width in pixels, [28:16] height
+0x0C    RATE_BASE   RW     fabric rate image byte address, bits 3:0 read 0
+0x10    RATE_PITCH  RW     fabric bytes between rate rows, bits 3:0 read 0
+0x14    DST_BASE    RW     fabric render target byte address, bits 4:0 read 0
+0x18    DST_PITCH   RW     fabric bytes between block rows, bits 4:0 read 0
+0x1C    TILES_DONE  RO     core   tiles completed in the current frame
+0x20    ID          RO     fabric 0x5652_5301
+======= =========== ====== ====== ============================================
+
+Other offsets read 0 and ignore writes, with an OKAY response.
+
+3.2 Register fields
+-------------------
+
+Writing 1 to CTRL.START while STATUS.BUSY is 0 copies IMG_SIZE, RATE_BASE,
+RATE_PITCH, DST_BASE, DST_PITCH and CTRL.BILINEAR into the core, clears
+DONE and TILES_DONE, and sets BUSY. A START while BUSY is 1 is ignored.
+CTRL.BILINEAR reads back the value last written.
+
+The width must be 1 to 3840 and the height 1 to 4096. A frame with a
+width or height of 0 sets DONE at once and writes nothing.
+
+STATUS.DONE sets when the last block of a frame has been written and BUSY
+clears. RATE_ERR sets on any rate-image beat whose RRESP is not OKAY.
+CODE_ERR sets when a rate code holds the value 3 in either field. STRAY sets
+when a beat names a slot that is not waiting for beats, or a beat index
+that is not the slot's next one. Writing 1 to DONE, RATE_ERR, CODE_ERR or
+STRAY clears it. A bit that sets in the same cycle as a write clears it
+stays set.
+
+3.3 Clock crossing
+------------------
+
+An access to a core register holds ``ahb_hreadyout`` low while a toggle
+request crosses into ``clk`` and its acknowledge crosses back. Each takes
+two synchronizer stages, so an access completes in 5 to 8 ``hclk`` cycles.
+Configuration registers answer with no wait state.
+
+While ``rst_n`` holds the core in reset, an access to a core register gets
+the two-cycle ERROR response and has no effect. An access to a
+configuration register is served normally.
+
+3.4 Resets
+----------
+
+``rst_n`` resets the core: every unit on ``clk``, the core half of the
+register crossing, and every port on ``clk``. A frame in progress is
+abandoned, BUSY and the sticky STATUS bits clear, and no port accepts or
+starts a transfer until reset ends (``ret_ready``, ``rimg_rready`` low;
+``launch_valid``, ``rimg_arvalid``, ``wbN_valid`` low). The AXI
+interconnect of the rate image must be reset with the core, because a burst
+left open by the reset is not drained.
+
+``hresetn`` resets the fabric side: the configuration registers, the AHB
+state and both halves of the register crossing. The core half is reset
+through a two-stage synchronizer into ``clk``, so a core register access in
+progress is abandoned on both sides. A write that had already reached the
+core has taken effect; one that had not is lost. The frame in progress
+continues.
+
+Each reset must be held low for at least 16 ``clk`` cycles and 6 ``hclk``
+cycles (16 ns). The fabric side uses ``hresetn`` directly, so an access in
+the first ``hclk`` cycle after ``hresetn`` rises is served. After ``rst_n``
+rises, the core accepts its first transfer within 4 ``clk`` cycles, and
+the register port answers core accesses normally once the core-reset
+indication has crossed into ``hclk`` (at most 3 ``hclk`` cycles).
+
+4 Transfer rules
+================
+
+4.1 Rate image
+--------------
+
+The rate image holds one 4-bit code per tile, row-major, two per byte with
+the even tile in the low nibble. Tile row r starts at byte
+RATE_BASE + r x RATE_PITCH. Bits 1:0 of a code give log2 of the coarse
+pixel width W and bits 3:2 log2 of its height H. A field of 3 is taken as 0
+(a size of 1) and sets CODE_ERR. A beat with an error response gives rate
+0 (1x1) for all 32 of its tiles and sets RATE_ERR. The substituted code is
+the one sent in the descriptor.
+
+4.2 Launch order and return order
+---------------------------------
+
+A frame is cut into strips of 16 tile rows. Within a strip, tiles are
+launched by diagonal: tile (x, y) belongs to diagonal d = x + 2(y mod 16),
+diagonals are taken in rising order and, within one, rows from top to
+bottom. A tile is launched only when its left, upper and upper-right
+neighbours have returned every beat, and when a slot is free. Up to 32
+tiles are in flight.
+
+The dispatcher must return every beat of every launched tile, in the
+tile's row-major sample order, eight samples to a beat. A tile of rate WxH
+has 16/W by 16/H coarse samples and 32/(WH) beats. With W = 1 a coarse row
+takes two beats, and with W = 4 a beat holds two rows. Beats of different
+tiles may be interleaved in any order. A beat that names a slot not
+waiting for beats, or a beat index other than the slot's next, is accepted
+and dropped, and sets STRAY.
+
+4.3 Fill
+--------
+
+The coarse sample of a WxH coarse pixel stands at its top-left pixel. For a
+pixel at offset (i, j) in its coarse pixel, with a = 4i/W and b = 4j/H,
+bilinear fill gives each channel as
+
+``(  (4-a)(4-b) S00 + a(4-b) S10 + (4-a)b S01 + ab S11 + 8 ) >> 4``
+
+where S00 is the pixel's own sample, S10 the sample W pixels to the right,
+S01 the sample H pixels below and S11 the sample diagonally beyond. Nearest
+fill gives S00.
+
+A neighbour sample at pixel position (x, y) is the sample of the coarse
+pixel that covers (min(x, width-1), min(y, height-1)), at the rate of the
+tile that holds that position. Positions beyond the image are therefore
+clamped to its last column and row, and tiles of different rates meet
+without special cases.
+
+4.4 Write-back
+--------------
+
+Each pixel inside the image is written exactly once per frame. A block
+covers pixels 4bx to 4bx+3 of rows 2by and 2by+1 and is written at
+DST_BASE + by x DST_PITCH + 32 bx. Pixels outside the image have their
+strobes low, and a block with no pixel inside the image is not written.
+Blocks are written on port ``wb``\ (bx mod 4). The order of blocks on a
+port is free.
+
+4.5 Latency
+-----------
+
+A write-back block needs the beats that carry the samples of its pixels
+and of their neighbours with a non-zero weight. Its latency counts from
+the rising edge of ``clk`` at which the last of those beats is accepted to
+the one at which the block is transferred, with every ``wbN_ready`` high.
+Under the return order of section 4.2 it is at most 18 cycles.
+
+4.6 Conflicts
+-------------
+
+The following cases can meet on one resource, with the outcome the block
+gives.
+
+================================= ============================================
+Case                              Outcome
+================================= ============================================
+Two tiles on one slot             Cannot occur: a slot is reused only after
+                                  its tile has returned every beat and all
+                                  its samples have been used.
+Beat for a slot not in flight     Dropped, STRAY set, other slots unaffected.
+Beat index out of order           Dropped, STRAY set; the tile then waits for
+                                  the expected beat.
+Register write during a frame     Configuration registers take the value for
+                                  the next START; the frame keeps its copy.
+                                  A CTRL write sets BILINEAR for the next
+                                  frame; START is ignored.
+STATUS read while the core sets   The read returns the value before or after
+a bit                             the update; a bit never reads as cleared
+                                  unless written with 1.
+RRESP not OKAY                    Rates of that beat taken as 1x1, RATE_ERR
+                                  set, the frame completes.
+Rate field of 3                   Field taken as 0, CODE_ERR set.
+Write port held not ready         The slice stalls, then ``ret_ready`` falls;
+                                  no block is lost or reordered on a port.
+================================= ============================================

@@ -1,0 +1,420 @@
+==============================
+Havenstone-VRS specification
+==============================
+
+.. ----------------------------------------------------------------------
+.. spec.rst  function, architecture, floorplan and clocking
+.. ----------------------------------------------------------------------
+
+1 Design
+========
+
+Havenstone-VRS fills full-resolution images from coarse shader results in a
+GPU's compute front end. For every 16x16-pixel tile it reads a 4-bit
+shading rate from the rate image, launches one reduced thread group, takes
+back the coarse RGBA8 samples of that group and expands them to pixels with
+nearest or bilinear fill. Four identical fill slices each fill one quarter
+of the tile columns and write 4x2-pixel blocks to the L2 crossbar over their
+own 256-bit port. The GPU holds eight units, one per front end.
+
+The block runs at 1.0 GHz on ``clk`` in ASAP7, with the register port on
+the 400 MHz fabric clock ``hclk``. Ports, registers and transfer rules are
+given in *Havenstone-VRS interface*. This document gives the function, the
+architecture that implements it, and the floorplan and clocking.
+
+2 Function
+==========
+
+2.1 Rates and samples
+---------------------
+
+A rate code gives the coarse pixel size WxH with W and H in {1, 2, 4}. A
+tile of rate WxH holds 16/W by 16/H coarse pixels, and its coarse sample
+stands at the top-left pixel of each. The dispatcher returns the samples
+row by row, eight to a beat, so a tile takes 32/(WH) beats.
+
+2.2 Fill
+--------
+
+Nearest fill repeats the sample over the coarse pixel. Bilinear fill blends
+the sample with its right, lower and lower-right neighbours with weights
+i/W and j/H in quarter steps, where (i, j) is the pixel's offset in its
+coarse pixel. A neighbour is looked up at a pixel position: the sample of
+the coarse pixel that covers the position, after clamping the position to
+the image, at the rate of the tile that holds it. The exact rounding is in
+*Havenstone-VRS interface*, section 4.3.
+
+This definition settles three cases. Tiles of different rates meet without
+a special rule. At the right and bottom image edges, and in a tile that the
+image ends inside, the missing neighbours are the edge samples themselves.
+Pixels outside the image are never written, although the dispatcher still
+returns every beat of such a tile.
+
+2.3 Slices and blocks
+---------------------
+
+Slice k owns pixel columns 4k to 4k+3 of every tile, so one slice column is
+exactly one block wide. A slice's own samples of a coarse row are held at
+pixel resolution as four samples, one per pixel column, with a fifth for
+column 4k+4, the first column to its right. For slices 0 to 2 that column
+belongs to the next slice of the same row. For slice 3 it is the first
+column of the right tile, which is called the right sample.
+
+2.4 Dependencies between tiles
+------------------------------
+
+A block depends on the beats that carry the samples it needs with a
+non-zero weight. Bilinear fill makes three kinds of dependency between
+tiles:
+
+- The bottom band of a tile with H of 2 or more needs the first coarse row
+  of the tile below.
+- Every block of slice 3 in a tile with W of 2 or more needs the right
+  tile's first column.
+- The corner blocks need both, and the first sample of the tile below-right.
+
+The launch order of section 4 makes every one of these point from an
+earlier tile to a later one. A tile is launched only after its left, upper
+and upper-right neighbours have returned every beat. The data that a later
+tile needs is therefore always complete when its first beat arrives, and
+each store is written once before it is read.
+
+3 Architecture
+==============
+
+3.1 Units
+---------
+
+The top holds the units below.
+
+================== ===================== ======================================
+Unit               Module                Function
+================== ===================== ======================================
+Register port      vrs_regs              AHB-Lite slave, configuration
+                                         registers, fabric half of crossing
+Core registers     vrs_regs_core         core half of crossing, CTRL, STATUS,
+                                         TILES_DONE, frame start and done
+Rate reader        vrs_rate_reader       AXI4 reads of the rate image into a
+                                         16-row rate cache (2 x 256x32)
+Launch unit        vrs_launch            diagonal tile order, rate lookup,
+                                         slot allocation, descriptors
+Overlap scoreboard vrs_scoreboard        32 slot entries, neighbour search
+                                         in 2 cycles, slot states and links
+Return station     vrs_return            ``ret_`` port register, skid buffer,
+                                         row assembly, S1 distribution, job
+                                         credits
+Halo buffer        vrs_halo              slice 3's held rows (2 x 256x128)
+                                         and their replay with the right
+                                         sample
+Write-back station vrs_wb_station        ``wbN_`` port register, one per port
+Resets             vrs_reset_sync        synchronized ``rst_n`` and ``hresetn``
+================== ===================== ======================================
+
+Each slice holds the units below.
+
+================== ===================== ======================================
+Unit               Module                Function
+================== ===================== ======================================
+Input queue        vrs_slice_input       8-entry job queue, ``beat_`` port
+                                         registers
+Row store          vrs_row_store         previous-row, column and slot words
+                                         in 2 x 256x128
+Tap select         vrs_tap_select        bands to blocks, four taps and two
+                                         weights for each pixel
+Fill lanes         vrs_fill_lane         ``LANES`` lanes of four channels
+Output stage       vrs_output_stage      block queue in 4 x 128x64, ``wb_``
+                                         register
+================== ===================== ======================================
+
+3.2 Jobs
+--------
+
+The top hands each slice one job per coarse row of every tile. A job
+carries the slice's four own samples and the fifth sample, the tile's
+rate, position and limits, and one flag from the scoreboard. The slice
+finds everything else in its row store. Jobs to slices 0 to 2 leave S1 in
+the cycle after the row is complete. Jobs to slice 3 pass through the halo
+buffer's queue, which also replays held rows, so slice 3 always sees its
+rows with the right sample already attached.
+
+The slice's job port has the fields below. All are registered inside the
+slice next to the pin.
+
+================ ======= =======================================================
+Port             Width   Meaning
+================ ======= =======================================================
+beat_valid       1       job valid; the top sends only while it holds a credit
+beat_slot        5       slot of the tile
+beat_row         4       coarse row q within the tile, 0 to 16/H-1
+beat_samples     128     own samples at pixel resolution, column 4k+n at 32n
+halo_right       32      sample for column 4k+4
+desc_column      8       tile column x
+desc_rate        4       rate code of the tile
+desc_xlimit      3       own columns inside the image, 0 to 4; 5 when the
+                         right sample is inside the image too
+desc_ylimit      5       tile rows inside the image, 1 to 16
+desc_has_lower   1       a tile below exists and will send ``desc_up_pair``
+desc_up_pair     1       fill the upper tile's bottom band with this row
+desc_up_rate     4       rate code of the upper tile
+desc_base        32      address of this slice's block in the tile's block
+                         row 0
+cfg_bilinear     1       fill mode of the frame (static during a frame)
+cfg_pitch        27      DST_PITCH bits 31:5 (static during a frame)
+stat_done        1       one pulse per job finished by tap select
+stat_idle        1       no job queued or in flight and no block held
+wb_valid         1       block valid
+wb_ready         1       block taken by the top's station
+wb_addr          32      block address
+wb_data          256     block pixels
+wb_strb          32      byte strobes
+================ ======= =======================================================
+
+3.3 Credits
+-----------
+
+The return station keeps for each slice the count of jobs sent and not yet
+finished (``stat_done``). It sends a job only while that count is below 4,
+and the slice's queue holds 8, so the queue never overflows in the
+round trip of the credit. A job makes at most four blocks, and tap select
+takes one cycle per block and at least one per job, so the work queued
+ahead of a new job is bounded at 16 cycles and is 8 or less at a single
+rate. The station takes a new beat only when every slice has a credit for
+each row the beat completes.
+
+4 Launch order and scoreboard
+=============================
+
+4.1 Tile order
+--------------
+
+A frame is cut into strips of 16 tile rows, which is the depth of the rate
+cache. In each strip the launch unit walks the diagonals d = x + 2r, where r
+is the row within the strip, in rising order, and each diagonal from its top
+row down. Within a strip this visits every tile after its left, upper and
+upper-right neighbours. Tiles are launched in this order, and a tile waits
+at the head until it may go.
+
+4.2 Launch check
+----------------
+
+A candidate tile (x, y) is compared in two pipelined cycles with all 32 slot
+entries. It is held while any entry in state RECEIVING is at (x-1, y),
+(x, y-1) or (x+1, y-1), while no slot is free, or while its rate row is not
+in the cache. In the same comparison the scoreboard finds the left
+neighbour's slot if that entry is in state HELD.
+
+4.3 Slot states
+---------------
+
+Each slot moves through the states below.
+
+=========== ================================================================
+State       Meaning
+=========== ================================================================
+FREE        available to the launch unit
+RECEIVING   launched; not every beat returned
+HELD        every beat returned; slice 3's rows wait in the halo buffer for
+            the right tile
+=========== ================================================================
+
+A tile goes from RECEIVING to FREE at its last beat, or to HELD when it is
+held. A HELD tile goes to FREE when its last row has been replayed.
+
+A tile is held when the frame is bilinear, it is not in the last tile
+column, and either its W is 2 or more, or an upper tile exists with W and H
+of 2 or more. The second condition is there because the upper tile's
+bottom band in slice 3 needs this tile's first row with its right sample.
+
+The entry holds the tile's position, rate, the upper tile's rate (from a
+register per tile column that each launch reads and then overwrites), the
+next expected beat, the left neighbour's slot when it is HELD, and the next
+row to replay when the tile itself is HELD.
+
+5 Return station
+================
+
+5.1 Port and rows
+-----------------
+
+The ``ret_`` port register feeds a four-beat skid buffer, and ``ret_ready``
+is high while the buffer has two free entries, so it never depends
+combinationally on the slices. S1 reads the slot entry of the head beat and
+turns it into coarse rows: the first half of a W = 1 row is held for one
+cycle and joined with the second, a W = 2 beat is one row, and a W = 4 beat
+is two rows sent on successive cycles. Each row is expanded to sixteen
+pixel-resolution samples P0 to P15.
+
+5.2 Jobs
+--------
+
+For row q of a tile, slice k gets P(4k) to P(4k+3) as its samples, and
+P(4k+4) as its fifth sample for k below 3. The station also fills:
+
+- ``desc_xlimit``: for a tile in the last tile column, the count of image
+  columns in 4k to 4k+3 (0 to 4), else 5.
+- ``desc_ylimit``: image rows in the tile, 16 for all but the last tile row.
+- ``desc_has_lower``: the tile is not in the last tile row.
+- ``desc_up_pair``: q is 0, the frame is bilinear, and the upper tile
+  exists with H of 2 or more.
+- ``desc_base``: DST_BASE + 8y DST_PITCH + 128x + 32k.
+
+A beat whose slot is not RECEIVING, or whose index is not the slot's next,
+is dropped and sets STRAY.
+
+6 Halo buffer
+=============
+
+Slice 3's job goes to the halo buffer's queue. For a tile that is not held
+it is queued as it is. For a held tile the four samples are written to the
+halo SRAM at word 16s+q of slot s (SRAM q mod 2, address 8s + q/2), and
+nothing is sent.
+
+When a row q' of a tile with a HELD left neighbour arrives, its first sample
+P0 covers pixel rows q'H' to q'H'+H'-1 of the right tile. Every held row q
+of the left tile with qH < (q'+1)H' that has not been replayed is queued in
+order, with P0 as its right sample. The replay reads the word back from the
+halo SRAM and sends slice 3 the same job it would have had, with the right
+sample attached. After the last row the left tile's slot becomes FREE.
+
+Direct and replayed jobs share one ordered queue of 16 entries, so slice 3
+sees the rows of every tile in order and the rows of a lower tile after
+those of the upper tile. A write to the halo SRAM takes priority over a
+replay read of the same SRAM in one cycle.
+
+7 Slice
+=======
+
+7.1 Row store
+-------------
+
+The row store keeps three kinds of 128-bit word in two single-port SRAMs,
+with p the parity of the tile column:
+
+=============== ====== ================= =====================================
+Word            Count  Place             Content
+=============== ====== ================= =====================================
+previous row    2 x 32 SRAM (q+p) mod 2, row q of the tile in slot s, kept
+                       address s         for the band that row q+1 fills
+column word     240    SRAM 1-p,         last row of the tile above, kept for
+                       address 32 + x/2  the first row of the tile below
+=============== ====== ================= =====================================
+
+A job reads and writes at most one word in each SRAM. Rows are stored
+compressed at the tile's own W: four samples for W = 1 (the fifth is never
+used), samples 0, 2 and 4 for W = 2, and samples 0 and 4 for W = 4.
+
+7.2 Bands
+---------
+
+Let rows = 16/H, y0 = qH, and ylim = ``desc_ylimit``. For each job the slice
+fills these bands, in this order:
+
+1. ``desc_up_pair``: the upper tile's last band, with the column word as the
+   upper row and this row as the lower row, at the upper tile's rate and at
+   address ``desc_base`` - 8 ``cfg_pitch``.
+2. Bilinear with H of 2 or more and q above 0 and y0 < ylim: band q-1, with
+   the previous row as the upper row.
+3. Band q on its own (upper and lower rows both this row): nearest with H of
+   2 or more, or bilinear with H of 2 or more when y0 < ylim and
+   y0 + H >= ylim with no lower tile.
+4. H = 1 (either mode): for odd q, the block of rows q-1 and q; for even q
+   with q+1 >= ylim and q < ylim, the block of row q alone.
+
+The previous row is written when q is below rows-1. The column word is
+written at q = rows-1 when ``desc_has_lower`` is set and the frame is
+bilinear with H of 2 or more.
+
+A band of H = 2 is one block. A band of H = 4 is two blocks, rows j = 0, 1
+and j = 2, 3. A block is skipped when it has no strobe set. Its address is
+the band's base plus (block row) x ``cfg_pitch`` x 32.
+
+7.3 Taps and lanes
+------------------
+
+For a pixel at local column n (0 to 3) with i = n mod W, tap select takes
+S00 and S01 at column n-i of the upper and lower rows, and S10 and S11 at
+column n-i+W, or at n-i when n-i+W is not below ``desc_xlimit`` (clamp). The
+weights are a = 4i/W and b = 4j/H. Each of the eight lanes computes one
+pixel per cycle in two pipeline stages. ``LANES`` is 8: one block a cycle.
+
+7.4 Output stage
+----------------
+
+Blocks enter a 128-entry queue in the four register files, one 64-bit
+quarter of the block in each, with the address and strobes in a 16-entry
+flop queue beside them. Tap select stalls while 12 or more blocks are
+queued. The queue head is read one cycle ahead into the ``wb_`` register.
+
+8 Rate reader
+=============
+
+The cache holds 16 tile rows of 256 rates, row r in lines r mod 16. A line
+is 8 words of 32 bits per SRAM, with even words in one SRAM and odd words in
+the other, so a 128-bit beat is written in two cycles. The reader fetches
+rows in order, one INCR burst of ceil(width in tiles / 32) beats per row,
+and fetches row r only once row r-16 has been fully launched. Launch reads
+one word per tile.
+
+9 Register port and resets
+==========================
+
+The fabric side holds the configuration registers and answers them without
+wait states. Core registers cross in a toggle handshake with two-stage
+synchronizers both ways. ``hresetn`` is used directly on ``hclk`` and
+through a synchronizer to reset the core half of the crossing. ``rst_n`` is
+synchronized into ``clk`` for the core and into ``hclk`` to make the fabric
+side answer core accesses with ERROR. ``test_mode`` holds both synchronized
+resets released.
+
+The minimum reset length of *Havenstone-VRS interface*, section 3.4, is set
+by these paths: two ``hclk`` cycles for the synchronizer into ``hclk``, two
+``clk`` cycles into ``clk``, and the deepest pipeline to clear, the slice's
+twelve stages.
+
+10 Latency
+==========
+
+The latency of a block counts from the acceptance of the last beat it
+depends on. Its budget at a single rate is as follows.
+
+============================================ =======
+Stage                                        Cycles
+============================================ =======
+``ret_`` port register and skid buffer       2
+S1, row assembly and job                     1
+Halo queue (slice 3 only)                    1
+Slice input register and queue               1
+Row store read                               1
+Tap select                                   1
+Lanes                                        2
+Output queue and ``wb_`` register            2
+``wbN_`` port register                       1
+Work queued ahead (jobs of earlier beats)    up to 8
+Total                                        at most 20
+============================================ =======
+
+The queued work is the part that depends on the traffic; the workload of
+the testbench measures it.
+
+11 Floorplan and clocking
+=========================
+
+The die is about 486 x 242 um. The four slices stand in a row at y = 20 um,
+west to east, each about 109 x 125 um with 10 um channels. The top band
+above them holds the top's units, and a 20 um south band holds the
+write-back stations. Slices route to M6 and the top to M7.
+
+``clk`` enters at the south-west corner. The top's tree runs along the south
+band to the centre line, branches to each slice's clock pin at the middle
+of its south edge, and rises through the centre channel to a spine in the
+top band. Each slice pin is fed earlier by the slice's own pin-to-flop
+latency, so that skew is balanced from flop to flop across both levels.
+
+12 Test
+=======
+
+Every flop but the synchronizers' is scanned, in chains of at most 250
+flops that never mix clocks. Each slice declares 24 chains, and the top 16
+(15 on ``clk`` and one on ``hclk``). Clock gates take ``scan_en`` at their
+test enable, and ``test_mode`` holds the synchronized resets released.
+Registers use synchronous resets, because the kit's scan flop has none.
