@@ -274,7 +274,9 @@ P0 covers pixel rows q'H' to q'H'+H'-1 of the right tile. Every held row q
 of the left tile with qH < (q'+1)H' that has not been replayed is queued in
 order, with P0 as its right sample. The replay reads the word back from the
 halo SRAM and sends slice 3 the same job it would have had, with the right
-sample attached. After the last row the left tile's slot becomes FREE.
+sample attached. The left tile's slot becomes FREE only when the replay of
+its last row has read its word, because a new tile in that slot writes the
+same words.
 
 Direct and replayed jobs share one ordered queue of 16 entries, so slice 3
 sees the rows of every tile in order and the rows of a lower tile after
