@@ -350,9 +350,9 @@ queued. The queue head is read one cycle ahead into the ``wb_`` register.
 8 Rate reader
 =============
 
-The cache holds 16 tile rows of 256 rates, row r in lines r mod 16. A line
-is 8 words of 32 bits per SRAM, with even words in one SRAM and odd words in
-the other, so a 128-bit beat is written in two cycles. The reader fetches
+The cache holds 16 tile rows of 256 rates, row r in line r mod 16. A line
+is 32 words of 32 bits, 16 in each SRAM, with even words in one SRAM and odd
+words in the other, so a 128-bit beat is written in two cycles. The reader fetches
 rows in order, one INCR burst of ceil(width in tiles / 32) beats per row,
 and fetches row r only once row r-16 has been fully launched. Launch reads
 one word per tile.
