@@ -33,3 +33,18 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Slice port budgets, the same in all four placements
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0

@@ -1,0 +1,58 @@
+# ------------------------------------------------------------------------------
+# vrs_slice_func.sdc   fill slice, functional mode
+# ------------------------------------------------------------------------------
+# Times in ps, loads in fF. With TIMING_VIEWS=1 in the environment the input
+# drivers are left out, for writing the slice's timing views.
+
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] port_budget.tcl]
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+create_clock -name clk -period 1000 [get_ports clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# Scan is off in functional operation, so scan_en and test_mode are held low.
+# Timed as data, they would have to cross both levels within one core cycle.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The SRAMs and register files have a typical view only, so they take twice
+# the derate of the cells
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+# A view written with a driver on the clock port counts that driver into
+# every arc, so the views are written without drivers.
+if {!([info exists ::env(TIMING_VIEWS)] && $::env(TIMING_VIEWS))} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# Every slice port is registered next to its pin, so the slice needs little
+# more than a buffer and a setup time behind the pin. It keeps 400 ps of the
+# 1000 ps cycle for that, and the top gets 600 ps for its station register and
+# the wire to the pin. The budget holds in all four placements.
+set core [at_mean_arrival clk]
+
+#            clock  ports                                        in   out
+port_budget  $core  {rst_n scan_* test_mode cfg_* beat_* halo_*}  600  600
+port_budget  $core  {desc_* stat_* wb_*}                          600  600
