@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------------
+# setup.tcl   top level settings
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/common/chip.tcl
+source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/timing.tcl
+
+set design                vrs_top
+set slice_master          vrs_slice
+set slice_dir             $::env(SLICE_DIR)
+set extra_lefs            [list $slice_dir/$slice_master.lef]
+set extra_libs            [list $slice_dir/${slice_master}_$corner.lib]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The die follows from the slice outline, the band and the margins
+set core_margin           0.54
+set slice_keepout         1.08
+set slice_grid            0.432
+set tap_distance          25.0
+
+set macro_keepout         0.54
+set hold_buffers          5
+set placement_fill_limit  0.70
+set hold_strip_density    30
+
+set halo_master           fakeram_256x128
+set halo_channel          20.0
+set rate_master           fakeram7_256x32
+set rate_east_clear       30.0
+set rate_stack_gap        2.16
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer_vertical    M5
+set pin_layer_horizontal  M4
+set pin_corner_clear      2.0
+set clock_port            clk
+set clock_pin_x           5.0
+set return_pin_span       60.0
+set return_order          {ret_valid ret_ready ret_tag ret_data}
+set west_ports            {launch_*}
+set east_ports            {ahb_* rimg_* hclk hresetn}
+set write_ports           {wb0_* wb1_* wb2_* wb3_*}
+set south_west_ports      {rst_n scan_en test_mode scan_in*}
+set south_east_ports      {scan_out*}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set min_routing_layer     M2
+set max_routing_layer     M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width            0.018
+set m5_width              0.12
+set m5_spacing            0.072
+set m5_pitch              4.32
+set m5_offset             1.08
+set m6_width              0.288
+set m6_spacing            0.096
+set m6_pitch              4.32
+set m6_offset             1.08
+set m7_width              0.544
+set m7_spacing            0.32
+set m7_pitch              8.64
+set m7_offset             2.16
+set m8_width              1.6
+set m8_spacing            1.0
+set m8_pitch              17.28
+set m8_offset             4.32
+set m9_width              1.6
+set m9_spacing            1.0
+set m9_pitch              17.28
+set m9_offset             4.32
+set macro_m5_pitch        2.16
+set m6_m7_cut_pitch       {0.078 0.078}
+set m8_m9_cut_pitch       {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Placement and timing
+# ----------------------------------------------------------------------------
+set place_density         0.45
+set slack_target_ps       -50
