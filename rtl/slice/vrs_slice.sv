@@ -43,4 +43,220 @@ module vrs_slice #(
   output logic [31:0]            wb_strb
 );
 
+  import vrs_slice_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Input queue
+  // --------------------------------------------------------------------------
+
+  job_t        beat_job;
+  logic        frame_bilinear;
+  logic [26:0] frame_pitch;
+  logic        take;
+  logic        head_valid;
+  job_t        head_job;
+  logic        input_busy;
+
+  assign beat_job = '{
+    slot:      beat_slot,
+    row:       beat_row,
+    samples:   beat_samples,
+    right:     halo_right,
+    column:    desc_column,
+    rate:      desc_rate,
+    xlimit:    desc_xlimit,
+    ylimit:    desc_ylimit,
+    has_lower: desc_has_lower,
+    up_pair:   desc_up_pair,
+    up_rate:   desc_up_rate,
+    base:      desc_base
+  };
+
+  vrs_slice_input u_input (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cfg_bilinear  (cfg_bilinear),
+    .cfg_pitch     (cfg_pitch),
+    .beat_valid    (beat_valid),
+    .beat_job      (beat_job),
+    .frame_bilinear(frame_bilinear),
+    .frame_pitch   (frame_pitch),
+    .take          (take),
+    .head_valid    (head_valid),
+    .head_job      (head_job),
+    .busy          (input_busy)
+  );
+
+  // --------------------------------------------------------------------------
+  // Row store
+  // --------------------------------------------------------------------------
+
+  logic [159:0] upper_row;
+
+  vrs_row_store u_row_store (
+    .clk      (clk),
+    .bilinear (frame_bilinear),
+    .take     (take),
+    .job      (head_job),
+    .upper_row(upper_row)
+  );
+
+  // --------------------------------------------------------------------------
+  // Lane clock
+  // --------------------------------------------------------------------------
+
+  logic lane_clk;
+  logic lane_enable;
+  logic emit;
+  logic tap_valid;
+  logic lane_valid;
+  logic pixel_valid;
+
+  // The lane registers load while a block enters or moves through them. The
+  // pixel registers need no clock to hold, because the output stage takes
+  // their block in the cycle after they load.
+  assign lane_enable = emit || tap_valid || lane_valid;
+
+  vrs_clock_gate u_lane_clock_gate (
+    .clk        (clk),
+    .enable     (lane_enable),
+    .test_enable(scan_en),
+    .gated_clk  (lane_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Tap select
+  // --------------------------------------------------------------------------
+
+  logic             stall;
+  logic             job_done;
+  logic             tap_busy;
+  logic [3:0][31:0] tap_s00;
+  logic [3:0][31:0] tap_s10;
+  logic [3:0][31:0] tap_s01;
+  logic [3:0][31:0] tap_s11;
+  logic [3:0][1:0]  weight_a;
+  logic [2:0]       weight_b_top;
+  logic [2:0]       weight_b_bottom;
+  logic [31:0]      tap_strobe;
+  logic [31:0]      tap_base;
+  logic [26:0]      tap_offset;
+
+  vrs_tap_select u_tap_select (
+    .clk            (clk),
+    .lane_clk       (lane_clk),
+    .rst_n          (rst_n),
+    .bilinear       (frame_bilinear),
+    .pitch          (frame_pitch),
+    .head_valid     (head_valid),
+    .head_job       (head_job),
+    .take           (take),
+    .upper_row      (upper_row),
+    .stall          (stall),
+    .job_done       (job_done),
+    .busy           (tap_busy),
+    .emit           (emit),
+    .block_valid    (tap_valid),
+    .tap_s00        (tap_s00),
+    .tap_s10        (tap_s10),
+    .tap_s01        (tap_s01),
+    .tap_s11        (tap_s11),
+    .weight_a       (weight_a),
+    .weight_b_top   (weight_b_top),
+    .weight_b_bottom(weight_b_bottom),
+    .block_strobe   (tap_strobe),
+    .block_base     (tap_base),
+    .block_offset   (tap_offset)
+  );
+
+  // --------------------------------------------------------------------------
+  // Fill lanes
+  // --------------------------------------------------------------------------
+
+  // Lane 4r+n fills pixel (n, r) of the block, so the lanes line up with the
+  // block's byte order
+  logic [255:0] pixel_data;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    vrs_fill_lane u_lane (
+      .clk     (lane_clk),
+      .s00     (tap_s00[lane % 4]),
+      .s10     (tap_s10[lane % 4]),
+      .s01     (tap_s01[lane % 4]),
+      .s11     (tap_s11[lane % 4]),
+      .weight_a(weight_a[lane % 4]),
+      .weight_b((lane < 4) ? weight_b_top : weight_b_bottom),
+      .pixel   (pixel_data[32*lane +: 32])
+    );
+  end
+
+  // Address and strobes travel beside the lanes
+  logic [31:0] lane_address;
+  logic [31:0] lane_strobe;
+  logic [31:0] pixel_address;
+  logic [31:0] pixel_strobe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid  <= 1'b0;
+      pixel_valid <= 1'b0;
+    end else begin
+      lane_valid  <= tap_valid;
+      pixel_valid <= lane_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    lane_address  <= tap_base + {tap_offset, 5'd0};
+    lane_strobe   <= tap_strobe;
+    pixel_address <= lane_address;
+    pixel_strobe  <= lane_strobe;
+  end
+
+  // --------------------------------------------------------------------------
+  // Output stage
+  // --------------------------------------------------------------------------
+
+  logic output_busy;
+
+  vrs_output_stage u_output_stage (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .block_valid  (pixel_valid),
+    .block_address(pixel_address),
+    .block_strobe (pixel_strobe),
+    .block_data   (pixel_data),
+    .stall        (stall),
+    .busy         (output_busy),
+    .wb_valid     (wb_valid),
+    .wb_ready     (wb_ready),
+    .wb_addr      (wb_addr),
+    .wb_data      (wb_data),
+    .wb_strb      (wb_strb)
+  );
+
+  // --------------------------------------------------------------------------
+  // Credits and state
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stat_done <= 1'b0;
+      stat_idle <= 1'b1;
+    end else begin
+      stat_done <= job_done;
+      stat_idle <= !(beat_valid || input_busy || tap_busy || lane_valid || pixel_valid || output_busy);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Scan
+  // --------------------------------------------------------------------------
+
+  // Chains are stitched in the layout
+  logic unused_test;
+
+  assign scan_out    = '0;
+  assign unused_test = ^{scan_in, test_mode};
+
 endmodule

@@ -1,0 +1,63 @@
+// ----------------------------------------------------------------------------
+// vrs_slice_pkg.sv   slice job type and row word packing
+// ----------------------------------------------------------------------------
+package vrs_slice_pkg;
+
+  // --------------------------------------------------------------------------
+  // Job
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [4:0]   slot;
+    logic [3:0]   row;
+    logic [127:0] samples;
+    logic [31:0]  right;
+    logic [7:0]   column;
+    logic [3:0]   rate;
+    logic [2:0]   xlimit;
+    logic [4:0]   ylimit;
+    logic         has_lower;
+    logic         up_pair;
+    logic [3:0]   up_rate;
+    logic [31:0]  base;
+  } job_t;
+
+  // --------------------------------------------------------------------------
+  // Rate fields
+  // --------------------------------------------------------------------------
+
+  // A field of 3 counts as 0, as the top substitutes it
+  function automatic logic [1:0] size_log(input logic [1:0] field);
+    return (field == 2'd3) ? 2'd0 : field;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Row words
+  // --------------------------------------------------------------------------
+
+  // Stored at the tile's own W: s3..s0, or s4 s2 s0, or s4 s0
+  function automatic logic [127:0] row_compress(input logic [127:0] samples,
+                                                input logic [31:0]  right,
+                                                input logic [1:0]   width_log);
+    logic [127:0] word;
+    case (width_log)
+      2'd1:    word = {32'd0, right, samples[95:64], samples[31:0]};
+      2'd2:    word = {64'd0, right, samples[31:0]};
+      default: word = samples;
+    endcase
+    return word;
+  endfunction
+
+  // Back to five samples at pixel resolution, column n at bits 32n+31:32n
+  function automatic logic [159:0] row_expand(input logic [127:0] word,
+                                              input logic [1:0]   width_log);
+    logic [159:0] row;
+    case (width_log)
+      2'd1:    row = {word[95:64], word[63:32], word[63:32], word[31:0], word[31:0]};
+      2'd2:    row = {word[63:32], word[31:0], word[31:0], word[31:0], word[31:0]};
+      default: row = {32'd0, word};
+    endcase
+    return row;
+  endfunction
+
+endpackage
