@@ -83,6 +83,14 @@ its slice 3 blocks wait for the right tile although they need no sample
 from it. Their latency can then exceed 18 cycles. The case needs mixed
 rates and is measured by the ``random`` run, not by the workload figure.
 
+In the last tile row of an image that ends inside a tile, a bilinear band
+that the image ends in takes its lower-right sample from the right tile at
+the band's own row, where the clamping rule wants the right tile's sample
+at the last image row. The two differ only when the right tile has a
+smaller H. Slice 3 has one right sample a row, so these pixels are wrong;
+the ``edges`` and ``random`` runs can show it, and the fix (a second right
+sample in the job) is open.
+
 The figure ``beats_per_cycle`` is measured with nearest fill at 1x1 and
 2x1. Bilinear fill at the same rates adds the halo replays of slice 3, so
 its rate is printed beside it as ``beats_per_cycle_bilinear``.

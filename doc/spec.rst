@@ -250,8 +250,8 @@ pixel-resolution samples P0 to P15.
 For row q of a tile, slice k gets P(4k) to P(4k+3) as its samples, and
 P(4k+4) as its fifth sample for k below 3. The station also fills:
 
-- ``desc_xlimit``: for a tile in the last tile column, the count of image
-  columns in 4k to 4k+3 (0 to 4), else 5.
+- ``desc_xlimit``: 5 when column 4k+4 is inside the image, else the count
+  of image columns in 4k to 4k+3 (0 to 4).
 - ``desc_ylimit``: image rows in the tile, 16 for all but the last tile row.
 - ``desc_has_lower``: the tile is not in the last tile row.
 - ``desc_up_pair``: q is 0, the frame is bilinear, and the upper tile
@@ -319,8 +319,8 @@ fills these bands, in this order:
 3. Band q on its own (upper and lower rows both this row): nearest with H of
    2 or more, or bilinear with H of 2 or more when y0 < ylim and
    y0 + H >= ylim with no lower tile.
-4. H = 1 (either mode): for odd q, the block of rows q-1 and q; for even q
-   with q+1 >= ylim and q < ylim, the block of row q alone.
+4. H = 1 (either mode): for odd q below ylim, the block of rows q-1 and q;
+   for even q with q+1 >= ylim and q < ylim, the block of row q alone.
 
 The previous row is written when q is below rows-1. The column word is
 written at q = rows-1 when ``desc_has_lower`` is set and the frame is
@@ -335,7 +335,10 @@ the band's base plus (block row) x ``cfg_pitch`` x 32.
 
 For a pixel at local column n (0 to 3) with i = n mod W, tap select takes
 S00 and S01 at column n-i of the upper and lower rows, and S10 and S11 at
-column n-i+W, or at n-i when n-i+W is not below ``desc_xlimit`` (clamp). The
+column n-i+W, or at the last column inside the image (``desc_xlimit`` - 1)
+when n-i+W is not below ``desc_xlimit``. The last column is used rather
+than n-i because the lower row of an upper tile's band can be at another
+W. The
 weights are a = 4i/W and b = 4j/H. Each of the eight lanes computes one
 pixel per cycle in two pipeline stages. ``LANES`` is 8: one block a cycle.
 
