@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# flow.mk   floorplan, power grid and placement targets
+# flow.mk   layout targets from floorplan to GDS and sign-off
 # ------------------------------------------------------------------------------
 # Included by the Makefile, which gives BUILD, PLATFORM, PYTHON, the synthesis
 # folders, the stamp macro and FORCE. Each stage reads the database of the one
@@ -17,6 +17,7 @@ SLICE_PNR := $(PNR_BUILD)/vrs_slice
 TOP_PNR   := $(PNR_BUILD)/vrs_top
 
 SLICE_SDC := constraints/vrs_slice_func.sdc
+SLICE_CORNERS := SS FF TT
 TOP_SDC   := constraints/vrs_top_func.sdc
 SDC_FILES := constraints/port_budget.tcl /opt/signoff/sdc.tcl
 
@@ -37,7 +38,7 @@ endef
 # ------------------------------------------------------------------------------
 floorplan-slice: $(SLICE_PNR)/2_pdn.odb
 place-slice: $(SLICE_PNR)/3_place.odb
-views-slice: $(SLICE_PNR)/vrs_slice.lef
+views-slice: $(SLICE_PNR)/vrs_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_PNR)/vrs_slice_$(corner).lib)
 
 $(SLICE_PNR)/floorplan.sha256: $(SLICE_SYNTH)/synth.v FORCE
 	$(call stamp,$< $(SLICE_FLOW) flow/slice/floorplan.tcl $(PLATFORM)/openRoad/make_tracks.tcl,"$(PNR_VERSION)")
@@ -57,12 +58,15 @@ $(SLICE_PNR)/place.sha256: $(SLICE_PNR)/2_pdn.odb FORCE
 $(SLICE_PNR)/3_place.odb: $(SLICE_PNR)/place.sha256
 	$(call pnr_stage,flow/slice/place.tcl,$(@D)/3_place.log,SDC=$(SLICE_SDC))
 
-# The slice's abstract and timing view, from constraints without drivers
-$(SLICE_PNR)/views.sha256: $(SLICE_PNR)/3_place.odb FORCE
-	$(call stamp,$< $(SLICE_FLOW) flow/slice/views.tcl $(SLICE_SDC) $(SDC_FILES),"$(PNR_VERSION)")
+# The slice's abstract and timing views of the routed layout, from
+# constraints without drivers, in a session for each corner
+$(SLICE_PNR)/views.sha256: $(SLICE_PNR)/final.odb FORCE
+	$(call stamp,$< $(SLICE_PNR)/final.spef $(SLICE_FLOW) flow/slice/views.tcl $(SLICE_SDC) $(SDC_FILES),"$(PNR_VERSION)")
 
-$(SLICE_PNR)/vrs_slice.lef $(SLICE_PNR)/vrs_slice_SS.lib &: $(SLICE_PNR)/views.sha256
-	$(call pnr_stage,flow/slice/views.tcl,$(@D)/views.log,SDC=$(SLICE_SDC) TIMING_VIEWS=1)
+$(SLICE_PNR)/vrs_slice_%.lib: $(SLICE_PNR)/views.sha256
+	$(call pnr_stage,flow/slice/views.tcl,$(@D)/views_$*.log,SDC=$(SLICE_SDC) TIMING_VIEWS=1 CORNER=$*)
+
+$(SLICE_PNR)/vrs_slice.lef: $(SLICE_PNR)/vrs_slice_SS.lib
 
 # ------------------------------------------------------------------------------
 # Top
@@ -93,7 +97,7 @@ $(TOP_PNR)/3_place.odb: $(TOP_PNR)/place.sha256
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
-pictures: $(SLICE_PNR)/3_place.png $(TOP_PNR)/3_place.png
+pictures: $(SLICE_PNR)/3_place.png $(SLICE_PNR)/final.png $(TOP_PNR)/3_place.png
 
 # The top's cells are below a pixel at this width, so it is drawn as density
 $(TOP_PNR)/3_place.png: PICTURE_DENSITY := 1
@@ -131,3 +135,73 @@ check-floorplan-bad:
 	  echo "check_floorplan passed an unreadable DEF"; exit 1; fi
 	@grep -q "^FAIL read" $(BUILD)/check_floorplan_unreadable.log || { echo "unreadable DEF not reported"; exit 1; }
 	@echo "check_floorplan failed the bad floorplan on each expected fault and the cut DEF as unreadable"
+
+# ------------------------------------------------------------------------------
+# Slice: clock tree, routing and final layout
+# ------------------------------------------------------------------------------
+.PHONY: cts-slice grt-slice route-slice final-slice gds-slice signoff-slice
+
+cts-slice: $(SLICE_PNR)/4_cts.odb
+
+$(SLICE_PNR)/cts.sha256: $(SLICE_PNR)/3_place.odb FORCE
+	$(call stamp,$< $(SLICE_FLOW) flow/slice/clock.tcl $(SLICE_SDC) $(SDC_FILES),"$(PNR_VERSION)")
+
+$(SLICE_PNR)/4_cts.odb: $(SLICE_PNR)/cts.sha256
+	$(call pnr_stage,flow/slice/clock.tcl,$(@D)/4_cts.log,SDC=$(SLICE_SDC))
+
+# Global route and repair, judged before the detailed route starts
+grt-slice: $(SLICE_PNR)/5_1_grt.odb
+route-slice: $(SLICE_PNR)/5_2_route.odb
+
+$(SLICE_PNR)/grt.sha256: $(SLICE_PNR)/4_cts.odb FORCE
+	$(call stamp,$< $(SLICE_FLOW) flow/slice/route.tcl $(SLICE_SDC) $(SDC_FILES),"$(PNR_VERSION)")
+
+$(SLICE_PNR)/5_1_grt.odb: $(SLICE_PNR)/grt.sha256
+	$(call pnr_stage,flow/slice/route.tcl,$(@D)/5_1_grt.log,SDC=$(SLICE_SDC) ROUTE_STEP=global)
+
+$(SLICE_PNR)/route.sha256: $(SLICE_PNR)/5_1_grt.odb FORCE
+	$(call stamp,$< $(SLICE_FLOW) flow/slice/route.tcl $(SLICE_SDC) $(SDC_FILES),"$(PNR_VERSION)")
+
+$(SLICE_PNR)/5_2_route.odb: $(SLICE_PNR)/route.sha256
+	$(call pnr_stage,flow/slice/route.tcl,$(@D)/5_2_route.log,SDC=$(SLICE_SDC) ROUTE_STEP=detail)
+
+final-slice: $(SLICE_PNR)/final.odb
+
+$(SLICE_PNR)/final.sha256: $(SLICE_PNR)/5_2_route.odb FORCE
+	$(call stamp,$< $(SLICE_FLOW) flow/slice/finish.tcl $(SLICE_SDC) $(SDC_FILES),"$(PNR_VERSION)")
+
+$(SLICE_PNR)/final.odb $(SLICE_PNR)/final.def $(SLICE_PNR)/final.spef &: $(SLICE_PNR)/final.sha256
+	$(call pnr_stage,flow/slice/finish.tcl,$(@D)/final.log,SDC=$(SLICE_SDC))
+
+# ------------------------------------------------------------------------------
+# Slice GDS
+# ------------------------------------------------------------------------------
+# KLayout streams the DEF with the platform's layer map and merges the cells'
+# layouts as instances. Its technology file names the LEFs relative to the
+# DEF's folder, so a copy is made there. The SRAMs and register files have
+# no layout in the kit and stay empty.
+KIT_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+gds-slice: $(SLICE_PNR)/final.gds
+
+$(SLICE_PNR)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt $(SLICE_PNR)/final.def
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(@D)
+
+$(SLICE_PNR)/final.gds: $(SLICE_PNR)/final.def $(SLICE_PNR)/klayout.lyt $(KIT_GDS)
+	@echo "GDS of vrs_slice, log in $(@D)/gds.log"
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=vrs_slice -rd in_def=$< \
+	  -rd in_files='$(KIT_GDS)' -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+
+$(SLICE_PNR)/final.png: $(SLICE_PNR)/final.odb scripts/layout_picture.tcl
+	PICTURE_DEF=$(@D)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 PICTURE_DENSITY=0 \
+	  PLATFORM_DIR=$(PLATFORM) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(@D)/final_picture.log 2>&1 || { tail -n 5 $(@D)/final_picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Slice sign-off
+# ------------------------------------------------------------------------------
+# One whole run at a time: it takes about 20 minutes and much of the memory
+signoff-slice: $(SLICE_PNR)/final.def $(SLICE_PNR)/final.gds
+	signoff run signoff/vrs_slice.toml --out $(BUILD)/signoff/vrs_slice

@@ -27,6 +27,12 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# Ports
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice takes its reset already synchronized by the top, so test_mode, which holds a synchronizer released, reaches no cell in it"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -88,9 +88,42 @@ proc hold_room_width {inst per_input other_share} {
 # ----------------------------------------------------------------------------
 # Macros and keep-outs
 # ----------------------------------------------------------------------------
+# place_macro puts the pins on the tracks of their own layer, and the
+# column of edge pins is then moved in x to its offset in the kit
 proc place_fixed_macro {inst x y orient} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  set shift [pin_column_shift $inst]
+  set box [$inst getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  if {[$box xMin] + $shift < [$core xMin]} {
+    incr shift $::pin_column_period
+  } elseif {[$box xMax] + $shift > [$core xMax]} {
+    incr shift -$::pin_column_period
+  }
+  set location [$inst getLocation]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {[lindex $location 0] + $shift}] [lindex $location 1]
   $inst setPlacementStatus FIRM
+}
+
+# Shortest move in x that brings the first signal pin's centre to its
+# column offset
+proc pin_column_shift {inst} {
+  set orient [$inst getOrient]
+  if {![dict exists $::pin_column_offset $orient]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set period $::pin_column_period
+    set shift [expr {([dict get $::pin_column_offset $orient] - $centre) % $period}]
+    return [expr {$shift > $period / 2 ? $shift - $period : $shift}]
+  }
+  return 0
 }
 
 proc set_keepout {inst margin} {
@@ -304,4 +337,151 @@ proc write_report {file lines} {
   puts $stream [join $lines "\n"]
   close $stream
   puts [join $lines "\n"]
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# Takes the macros' pins off the clock port's net and returns them, so that
+# the tree builder balances the registers alone
+proc detach_macro_clocks {clock_port} {
+  set net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+  set detached {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend detached $iterm
+      $iterm disconnect
+    }
+  }
+  puts "Macro clock pins taken off $clock_port: [llength $detached]"
+  return $detached
+}
+
+# Nets of the tree that drive register clock pins without inversion,
+# reached from the clock port through buffers alone, as {net driver}
+proc register_leaf_nets {clock_port} {
+  set queue [list [[[ord::get_db_block] findBTerm $clock_port] getNet]]
+  set leaves {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend leaves [list $net [$iterm getInst]]
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+# Hangs each macro's clock pins on a buffer of its own, beside the pins and
+# fed from the net that feeds the nearest leaf buffer of the register tree,
+# so that the macro is clocked with the registers around it
+proc attach_macro_clocks {clock_port pins buffer_master} {
+  set block [ord::get_db_block]
+  set leaves [register_leaf_nets $clock_port]
+  if {![llength $leaves]} {
+    flow_error "no leaf buffers under $clock_port"
+  }
+  set by_macro {}
+  foreach iterm $pins {
+    dict lappend by_macro [[$iterm getInst] getName] $iterm
+  }
+  set master [[ord::get_db] findMaster $buffer_master]
+  set added 0
+  dict for {name iterms} $by_macro {
+    set box [[lindex $iterms 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net driver
+      lassign [instance_centre $driver] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $driver]
+      }
+    }
+    set feed [[[lindex $best 1] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $master clkmacro_$added]
+    set net [odb::dbNet_create $block clkmacro_net_$added]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    set macro_box [[[lindex $iterms 0] getInst] getBBox]
+    if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+      set x [expr {[$macro_box xMin] - [um 2.0]}]
+    } else {
+      set x [expr {[$macro_box xMax] + [um 1.0]}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "Macro $name clocked by [$buffer getName] from [$feed getName]"
+    incr added
+  }
+  return $added
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Every site of every row is covered by a cell, taps and fill included
+proc check_rows_filled {} {
+  set block [ord::get_db_block]
+  set covered {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set open 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x [$box xMin]
+    set pieces {}
+    if {[dict exists $covered [$box yMin]]} {
+      set pieces [lsort -integer -index 0 [dict get $covered [$box yMin]]]
+    }
+    foreach piece $pieces {
+      lassign $piece left right
+      if {$right <= $x || $left >= [$box xMax]} {
+        continue
+      }
+      if {$left > $x} {
+        incr open
+        if {$open <= 10} {
+          puts "Unfilled gap in [$row getName] at [to_um $x] um"
+        }
+      }
+      set x [expr {max($x, $right)}]
+    }
+    if {$x < [$box xMax]} {
+      incr open
+      if {$open <= 10} {
+        puts "Unfilled end of [$row getName] at [to_um $x] um"
+      }
+    }
+  }
+  if {$open > 0} {
+    flow_error "$open gaps in the rows are not filled"
+  }
+  puts "Rows filled: [llength [$block getRows]]"
 }

@@ -96,3 +96,168 @@ proc swap_scan_flops {scan_enable} {
   }
   return $swapped
 }
+
+# ----------------------------------------------------------------------------
+# Chains by location
+# ----------------------------------------------------------------------------
+proc instance_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_x {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    flow_error "no port $name"
+  }
+  set box [$bterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# The flops are cut into strips of equal count from west to east, and each
+# strip runs north along its western half and back south along its eastern
+# half, so that every chain starts and ends at the south edge, where its
+# ports are. The strips take the port pairs in the order of their scan_in
+# pins. Each chain ends on the buffer that drives its scan_out port.
+proc stitch_scan_chains {chains longest} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops [concat [list $inst] [instance_centre $inst]]
+    }
+  }
+  set count [llength $flops]
+  set needed [expr {($count + $longest - 1) / $longest}]
+  if {$needed > $chains} {
+    flow_error "$count scan flops need $needed chains of at most $longest, and the design has $chains"
+  }
+
+  set ports {}
+  for {set index 0} {$index < $chains} {incr index} {
+    lappend ports [list $index [port_x scan_in\[$index\]]]
+  }
+  set ports [lsort -integer -index 1 $ports]
+
+  set flops [lsort -integer -index 1 $flops]
+  set start 0
+  set lengths {}
+  for {set strip 0} {$strip < $chains} {incr strip} {
+    set end [expr {($strip + 1) * $count / $chains}]
+    set members [lrange $flops $start [expr {$end - 1}]]
+    set start $end
+    set half [expr {[llength $members] / 2}]
+    set north [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 2 [lrange $members $half end]]
+    set order [concat $north $south]
+
+    set index [lindex $ports $strip 0]
+    set input_net [[$block findBTerm scan_in\[$index\]] getNet]
+    if {$input_net eq "NULL"} {
+      set input_net [odb::dbNet_create $block scan_in\[$index\]]
+      [$block findBTerm scan_in\[$index\]] connect $input_net
+    }
+    set previous $input_net
+    foreach member $order {
+      set flop [lindex $member 0]
+      set scan_pin [$flop findITerm SI]
+      $scan_pin disconnect
+      $scan_pin connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    connect_scan_out $index $previous
+    lappend lengths [llength $order]
+  }
+  remove_unloaded_ties
+  puts "Scan chains: $chains, $count flops, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] a chain"
+  return $lengths
+}
+
+# Moves the scan_out port's buffer from its tie cell to the chain's last flop
+proc connect_scan_out {index net} {
+  set port_net [[[ord::get_db_block] findBTerm scan_out\[$index\]] getNet]
+  if {$port_net eq "NULL"} {
+    flow_error "scan_out\[$index\] has no net"
+  }
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        flow_error "scan_out\[$index\] is driven by [$driver getName], not a buffer"
+      }
+      set input [$driver findITerm A]
+      $input disconnect
+      $input connect $net
+      return
+    }
+  }
+  flow_error "scan_out\[$index\] has no driver"
+}
+
+proc remove_unloaded_ties {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1 &&
+          [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        break
+      }
+    }
+  }
+  puts "Tie cells without loads removed: $removed"
+}
+
+# Scan chains as written, traced back from each scan_out port through
+# buffers and flops to its scan_in port, since a net has one driver
+proc report_scan_chains {file chains} {
+  set block [ord::get_db_block]
+  set lines [list [format "%-8s %8s %8s  %-44s %s" Chain Flops Buffers "First flop" "Last flop"]]
+  set total 0
+  for {set index 0} {$index < $chains} {incr index} {
+    set net [[$block findBTerm scan_out\[$index\]] getNet]
+    set flops {}
+    set buffers 0
+    while {1} {
+      set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+      if {"scan_in\[$index\]" in $ports} {
+        break
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [llength $flops] + $buffers > 100000} {
+        flow_error "scan chain $index does not reach scan_in\[$index\]"
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match SDF* $master]} {
+        lappend flops [$driver getName]
+        set net [[$driver findITerm SI] getNet]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        incr buffers
+        set net [[$driver findITerm A] getNet]
+      } else {
+        flow_error "scan chain $index passes through [$driver getName] ($master)"
+      }
+      if {$net eq "NULL"} {
+        flow_error "scan chain $index is open at [$driver getName]"
+      }
+    }
+    incr total [llength $flops]
+    lappend lines [format "%-8d %8d %8d  %-44s %s" $index [llength $flops] $buffers \
+                     [lindex $flops end] [lindex $flops 0]]
+  }
+  lappend lines "" [format "%-8s %8d" Total $total]
+  write_report $file $lines
+  return $total
+}

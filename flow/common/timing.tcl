@@ -74,3 +74,74 @@ proc report_slack_by_unit {file target_ps} {
   write_report [file rootname $file].paths $paths
   return $worst
 }
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Worst slack, total negative slack and failing endpoints of one side at
+# one corner, in ps
+proc corner_slack {corner side} {
+  set worst ""
+  foreach path [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1 \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    set slack [user_ps [get_property $path slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set total 0.0
+  set failing [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1000000 \
+                 -endpoint_path_count 1 -slack_max 0.0]
+  foreach path $failing {
+    set total [expr {$total + [user_ps [get_property $path slack]]}]
+  }
+  return [list $worst $total [llength $failing]]
+}
+
+# Setup at the slow corner, hold at the fast one, and the clock tree at
+# both, with the worst paths beside the report
+proc report_corner_timing {file setup_corner hold_corner} {
+  set lines {}
+  foreach {side corner label} [list max $setup_corner setup min $hold_corner hold] {
+    lassign [corner_slack $corner $side] worst total count
+    lappend lines [format "%-28s %10.1f" "${label}_wns_ps_$corner" $worst] \
+                  [format "%-28s %10.1f" "${label}_tns_ps_$corner" $total] \
+                  [format "%-28s %10d" "${label}_failing_$corner" $count]
+  }
+  foreach corner [list $setup_corner $hold_corner] {
+    with_output_to_variable text {
+      report_clock_latency -scenes $corner -digits 1
+    }
+    lappend lines "" "Clock latency at $corner" $text
+    with_output_to_variable text {
+      report_clock_skew -setup -scenes $corner -digits 1
+    }
+    lappend lines "Clock skew at $corner" $text
+  }
+  write_report $file $lines
+
+  set paths {}
+  foreach {side corner} [list max $setup_corner min $hold_corner] {
+    with_output_to_variable text {
+      report_checks -path_delay $side -scenes $corner -group_path_count 3 -format full_clock_expanded \
+                    -fields {slew capacitance fanout} -digits 1
+    }
+    lappend paths $text
+  }
+  write_report [file rootname $file].paths $paths
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Setup, then hold, then hold again with the scan enable free, which times
+# the shift paths from each flop into the next one's scan input. Holding
+# the enable at 1 instead would stop the clock gate in the timer and leave
+# its registers out.
+proc repair_setup_and_hold {scan_enable hold_margin} {
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  unset_case_analysis [get_ports $scan_enable]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports $scan_enable]
+}
