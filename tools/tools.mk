@@ -42,3 +42,7 @@ equivalence_job = sed -e 's|@TOP@|$(1)|g' -e 's|@CLOCKS@|$(2)|g' \
 # Only exit 0 is a pass: 1 is a difference, 2 no answer, 3 and above a refusal.
 # $(call equivalence,DIR)
 equivalence = (cd "$$(readlink -f $(1))" && $(EQUIV) --config job.yaml > console.log 2>&1)
+
+# Simulator for the project's own gate-level checks
+SIMULATE         ?= poppy sim --seed 1 --threads 4 --top {top} -f {filelist}
+SIM_GATE_OPTIONS ?= -nospecify
