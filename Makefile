@@ -140,3 +140,4 @@ FORCE:
 # Floorplan, power grid and placement
 # ------------------------------------------------------------------------------
 -include flow/flow.mk
+include scripts/checks.mk

@@ -1,0 +1,95 @@
+# ------------------------------------------------------------------------------
+# checks.mk   scan shift and reset checks of the netlists
+# ------------------------------------------------------------------------------
+# Included by the Makefile after BUILD, PLATFORM, PYTHON and the file lists.
+
+.PHONY: check-scan-slice check-scan-top check-scan-bad \
+        check-reset-slice check-reset-top check-reset-bad
+
+CHECKS       := $(BUILD)/checks
+CELL_MODELS  := $(PLATFORM)/verilog/stdcell
+MACRO_MODELS := $(filter-out %/ICGx1_ASAP7_75t_R.sv,$(wildcard rtl/models/*.sv))
+CLOCK_MODELS := rtl/models/ICGx1_ASAP7_75t_R.sv
+
+# ------------------------------------------------------------------------------
+# Simulator
+# ------------------------------------------------------------------------------
+# The simulator command and its options come from the tool layer
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+SCAN_LIMIT := 250
+SCAN_SHIFT  = $(PYTHON) scripts/scan_shift.py --cell-models $(CELL_MODELS) \
+  --macro-models $(MACRO_MODELS) --simulate '$(SIMULATE)' --gate-options='$(SIM_GATE_OPTIONS)' \
+  --hold scan_en=1 --hold test_mode=1 --limit $(SCAN_LIMIT)
+
+SCAN_SLICE = --top vrs_slice --clock clk --hold rst_n=1 \
+  --netlist $(BUILD)/pnr/vrs_slice/final.v --report $(BUILD)/pnr/vrs_slice/reports/4_cts_scan_chains.rpt
+SCAN_TOP   = --top vrs_top --clock clk --clock hclk --hold rst_n=1 --hold hresetn=1 \
+  --netlist $(BUILD)/pnr/vrs_top/final.v $(BUILD)/pnr/vrs_slice/final.v \
+  --report $(BUILD)/pnr/vrs_top/reports/4_cts_scan_chains.rpt
+
+check-scan-slice:
+	@mkdir -p $(CHECKS)/scan_slice
+	$(SCAN_SHIFT) $(SCAN_SLICE) --out $(CHECKS)/scan_slice | tee $(CHECKS)/scan_slice/check.log
+
+check-scan-top:
+	@mkdir -p $(CHECKS)/scan_top
+	$(SCAN_SHIFT) $(SCAN_TOP) --out $(CHECKS)/scan_top | tee $(CHECKS)/scan_top/check.log
+
+# Each bad netlist must fail, and on each of the faults that its case lists
+SCAN_BAD_CASES := $(wildcard tests/cases/scan_*)
+
+check-scan-bad:
+	@for case in $(SCAN_BAD_CASES); do \
+	  out=$(CHECKS)/bad_$$(basename $$case); mkdir -p $$out; \
+	  if $(SCAN_SHIFT) $(SCAN_SLICE) --mutate $$case/mutation.json --out $$out > $$out/check.log 2>&1; then \
+	    echo "scan check passed the bad netlist of $$case"; exit 1; fi; \
+	  while read -r fault; do \
+	    grep -qF "$$fault" $$out/check.log || { echo "$$case: '$$fault' not reported"; exit 1; }; \
+	  done < $$case/expected; \
+	  echo "scan check failed the bad netlist of $$case as expected"; \
+	done
+
+# ------------------------------------------------------------------------------
+# No unknown control output after reset
+# ------------------------------------------------------------------------------
+RESET_CHECK = $(PYTHON) scripts/reset_xcheck.py --cell-models $(CELL_MODELS) \
+  --simulate '$(SIMULATE)' --gate-options='$(SIM_GATE_OPTIONS)' \
+  --hold scan_en=0 --hold test_mode=0 --reset-cycles 16 --idle-cycles 8
+
+RESET_SLICE = --top vrs_slice --clock clk --reset rst_n --design designs/vrs_slice.json \
+  --controls stat_done stat_idle wb_valid
+RESET_TOP   = --top vrs_top --clock clk --clock hclk --reset rst_n --reset hresetn \
+  --design designs/vrs_top.json --controls ret_ready launch_valid rimg_arvalid rimg_rready \
+  wb0_valid wb1_valid wb2_valid wb3_valid ahb_hreadyout ahb_hresp
+
+check-reset-slice:
+	@mkdir -p $(CHECKS)/reset_slice_rtl $(CHECKS)/reset_slice_netlist
+	$(RESET_CHECK) $(RESET_SLICE) --models $(MACRO_MODELS) $(CLOCK_MODELS) \
+	  --out $(CHECKS)/reset_slice_rtl | tee $(CHECKS)/reset_slice_rtl/check.log
+	$(RESET_CHECK) $(RESET_SLICE) --models $(MACRO_MODELS) --netlist $(BUILD)/pnr/vrs_slice/final.v \
+	  --out $(CHECKS)/reset_slice_netlist | tee $(CHECKS)/reset_slice_netlist/check.log
+
+check-reset-top:
+	@mkdir -p $(CHECKS)/reset_top_rtl $(CHECKS)/reset_top_netlist
+	$(RESET_CHECK) $(RESET_TOP) --models $(MACRO_MODELS) $(CLOCK_MODELS) \
+	  --out $(CHECKS)/reset_top_rtl | tee $(CHECKS)/reset_top_rtl/check.log
+	$(RESET_CHECK) $(RESET_TOP) --models $(MACRO_MODELS) \
+	  --netlist $(BUILD)/pnr/vrs_top/final.v $(BUILD)/pnr/vrs_slice/final.v \
+	  --out $(CHECKS)/reset_top_netlist | tee $(CHECKS)/reset_top_netlist/check.log
+
+RESET_BAD_CASES := $(wildcard tests/cases/reset_*)
+
+check-reset-bad:
+	@for case in $(RESET_BAD_CASES); do \
+	  out=$(CHECKS)/bad_$$(basename $$case); mkdir -p $$out; \
+	  if $(RESET_CHECK) $(RESET_SLICE) --models $(MACRO_MODELS) $(CLOCK_MODELS) \
+	      --mutate $$case/mutation.json --out $$out > $$out/check.log 2>&1; then \
+	    echo "reset check passed the bad RTL of $$case"; exit 1; fi; \
+	  while read -r fault; do \
+	    grep -qF "$$fault" $$out/check.log || { echo "$$case: '$$fault' not reported"; exit 1; }; \
+	  done < $$case/expected; \
+	  echo "reset check failed the bad RTL of $$case as expected"; \
+	done
