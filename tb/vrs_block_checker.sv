@@ -1,0 +1,413 @@
+// ============================================================================
+// vrs_block_checker.sv    port monitor and block checker against the model
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module vrs_block_checker
+  import vrs_bench_pkg::*;
+  import vrs_model_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                launch_valid,
+  input  logic                launch_ready,
+  input  logic [63:0]         launch_desc,
+  input  logic                ret_valid,
+  input  logic                ret_ready,
+  input  logic [31:0]         ret_tag,
+  input  logic                rimg_arvalid,
+  input  logic                rimg_rready,
+  input  logic [3:0]          wb_valid,
+  input  logic [3:0]          wb_ready,
+  input  logic [3:0][31:0]    wb_addr,
+  input  logic [3:0][255:0]   wb_data,
+  input  logic [3:0][31:0]    wb_strb
+);
+
+  // --------------------------------------------------------------------------
+  // Frame state
+  // --------------------------------------------------------------------------
+
+  longint      cycle;
+  bit          enabled;
+  bit          reset_checks;
+  bit          armed;
+  bit          latency_check;
+  longint      last_progress;
+
+  key_queue_t  order;
+  int          launch_index;
+  bit          tile_launched[];
+  int          tile_returned[];
+  longint      tile_done_cycle[];
+  longint      beat_cycle[];
+  int          slot_tile[32];
+  int          slot_next[32];
+  int          receiving;
+
+  bit          block_written[];
+  int          blocks_written;
+  int          blocks_expected;
+
+  // --------------------------------------------------------------------------
+  // Statistics
+  // --------------------------------------------------------------------------
+
+  int          beats_accepted;
+  longint      first_beat_cycle;
+  longint      last_beat_cycle;
+  int          port_pixels[4];
+  longint      port_first_cycle[4];
+  longint      port_last_cycle[4];
+  int          strays_seen;
+  int          max_receiving;
+  int          latency_max;
+  int          run_latency_max;
+  int          latency_blocks;
+
+  // Resets
+  int          reset_edges;
+  int          release_edges;
+  bit          release_ready_seen;
+
+  initial begin
+    cycle           = 0;
+    enabled         = 1'b0;
+    reset_checks    = 1'b1;
+    armed           = 1'b0;
+    latency_check   = 1'b0;
+    run_latency_max = -1;
+    reset_edges     = 0;
+    release_edges   = 0;
+    for (int slot = 0; slot < 32; slot++)
+      slot_tile[slot] = -1;
+    clear_statistics();
+  end
+
+  function automatic void clear_statistics();
+    beats_accepted   = 0;
+    first_beat_cycle = -1;
+    last_beat_cycle  = -1;
+    strays_seen      = 0;
+    max_receiving    = 0;
+    latency_max      = -1;
+    latency_blocks   = 0;
+    for (int port = 0; port < 4; port++) begin
+      port_pixels[port]      = 0;
+      port_first_cycle[port] = -1;
+      port_last_cycle[port]  = -1;
+    end
+  endfunction
+
+  // Called by the test before START, with the model set up for the frame
+  function automatic void frame_begin(bit check_latency);
+    order           = launch_order();
+    launch_index    = 0;
+    tile_launched   = new[tile_count()];
+    tile_returned   = new[tile_count()];
+    tile_done_cycle = new[tile_count()];
+    beat_cycle      = new[tile_count() * MAX_BEATS];
+    foreach (tile_done_cycle[tile])
+      tile_done_cycle[tile] = -1;
+    foreach (beat_cycle[key])
+      beat_cycle[key] = -1;
+    for (int slot = 0; slot < 32; slot++)
+      slot_tile[slot] = -1;
+    receiving       = 0;
+    block_written   = new[block_count()];
+    blocks_written  = 0;
+    blocks_expected = block_count();
+    latency_check   = check_latency;
+    last_progress   = cycle;
+    clear_statistics();
+    armed           = 1'b1;
+  endfunction
+
+  function automatic void frame_abandon();
+    armed = 1'b0;
+    for (int slot = 0; slot < 32; slot++)
+      slot_tile[slot] = -1;
+    receiving = 0;
+  endfunction
+
+  function automatic bit frame_complete();
+    return blocks_written == blocks_expected;
+  endfunction
+
+  function automatic bit all_tiles_returned();
+    foreach (tile_returned[tile])
+      if (tile_returned[tile] != tile_beats(tile))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void frame_end();
+    if (armed && run_latency_max < latency_max)
+      run_latency_max = latency_max;
+    armed = 1'b0;
+  endfunction
+
+  function automatic string tile_name(int tile);
+    return $sformatf("(%0d, %0d)", tile_column(tile), tile_row(tile));
+  endfunction
+
+  // Summary for a stalled frame
+  function automatic void report_state();
+    int missing;
+    missing = 0;
+    note($sformatf("frame %0dx%0d %s: %0d of %0d blocks written, %0d of %0d tiles launched, %0d receiving",
+                   frame_width, frame_height, mode_name(frame_bilinear),
+                   blocks_written, blocks_expected, launch_index, order.size(), receiving));
+    if (launch_index < order.size())
+      note($sformatf("next tile to launch %s", tile_name(order[launch_index])));
+    for (int slot = 0; slot < 32; slot++)
+      if (slot_tile[slot] >= 0)
+        note($sformatf("slot %0d tile %s beat %0d of %0d", slot, tile_name(slot_tile[slot]),
+                       slot_next[slot], tile_beats(slot_tile[slot])));
+    foreach (block_written[block])
+      if (!block_written[block] && missing < 8) begin
+        missing++;
+        note($sformatf("block (%0d, %0d) at 0x%08x not written", block % blocks_x, block / blocks_x,
+                       block_address(block % blocks_x, block / blocks_x)));
+      end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Launch rule and descriptor
+  // --------------------------------------------------------------------------
+
+  function automatic void check_launch(bit [63:0] descriptor);
+    int         slot;
+    int         x;
+    int         y;
+    int         tile;
+    bit [63:0]  expected;
+    key_queue_t neighbours;
+    slot = int'(descriptor[4:0]);
+    x    = int'(descriptor[12:5]);
+    y    = int'(descriptor[20:13]);
+    if (!armed) begin
+      fail($sformatf("launch of tile (%0d, %0d) outside a frame", x, y));
+      return;
+    end
+    if (x >= tiles_x || y >= tiles_y) begin
+      fail($sformatf("launch of tile (%0d, %0d) outside the %0dx%0d tile frame", x, y, tiles_x, tiles_y));
+      return;
+    end
+    tile = tile_index(x, y);
+    if (launch_index >= order.size())
+      fail($sformatf("launch of tile %s after every tile of the frame", tile_name(tile)));
+    else if (order[launch_index] != tile)
+      fail($sformatf("launch of tile %s, diagonal order expects %s", tile_name(tile),
+                     tile_name(order[launch_index])));
+    launch_index++;
+    if (tile_launched[tile])
+      fail($sformatf("tile %s launched twice", tile_name(tile)));
+    tile_launched[tile] = 1'b1;
+
+    expected       = tile_descriptor(tile);
+    expected[4:0]  = descriptor[4:0];
+    if (descriptor !== expected)
+      fail($sformatf("descriptor of tile %s is 0x%016x, expected 0x%016x (rate %0d, last_beat %0d, bilinear %0d)",
+                     tile_name(tile), descriptor, expected, expected[24:21], expected[29:25], expected[30]));
+
+    if (slot_tile[slot] >= 0)
+      fail($sformatf("tile %s launched on slot %0d, which still waits for beats of tile %s",
+                     tile_name(tile), slot, tile_name(slot_tile[slot])));
+    neighbours = launch_predecessors(tile);
+    foreach (neighbours[index])
+      if (tile_returned[neighbours[index]] != tile_beats(neighbours[index]))
+        fail($sformatf("tile %s launched before neighbour %s returned every beat (%0d of %0d)",
+                       tile_name(tile), tile_name(neighbours[index]),
+                       tile_returned[neighbours[index]], tile_beats(neighbours[index])));
+    if (slot_tile[slot] < 0)
+      receiving++;
+    slot_tile[slot] = tile;
+    slot_next[slot] = 0;
+    if (receiving > 32)
+      fail($sformatf("%0d tiles in flight", receiving));
+    if (receiving > max_receiving)
+      max_receiving = receiving;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Beats
+  // --------------------------------------------------------------------------
+
+  function automatic void check_beat(bit [31:0] tag);
+    int slot;
+    int beat;
+    int tile;
+    slot = int'(tag[4:0]);
+    beat = int'(tag[9:5]);
+    tile = slot_tile[slot];
+    if (!armed || tile < 0 || beat != slot_next[slot]) begin
+      strays_seen++;
+      return;
+    end
+    beat_cycle[tile * MAX_BEATS + beat] = cycle;
+    tile_returned[tile]++;
+    slot_next[slot]++;
+    beats_accepted++;
+    if (first_beat_cycle < 0)
+      first_beat_cycle = cycle;
+    last_beat_cycle = cycle;
+    if (slot_next[slot] == tile_beats(tile)) begin
+      tile_done_cycle[tile] = cycle;
+      slot_tile[slot]       = -1;
+      receiving--;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Blocks
+  // --------------------------------------------------------------------------
+
+  function automatic void check_block(int port, bit [31:0] address, bit [255:0] data, bit [31:0] strobe);
+    int         block_x;
+    int         block_y;
+    int         block;
+    bit [31:0]  expected_strobe;
+    bit [31:0]  expected_pixel;
+    bit [31:0]  actual_pixel;
+    int         wrong;
+    int         x;
+    int         y;
+    key_queue_t keys;
+    longint     last_cycle;
+    int         last_key;
+    int         latency;
+    if (!armed) begin
+      fail($sformatf("wb%0d block at 0x%08x outside a frame", port, address));
+      return;
+    end
+    block_of_address(address, block_x, block_y);
+    if (block_x < 0) begin
+      fail($sformatf("wb%0d block at 0x%08x is no block of the %0dx%0d frame (base 0x%08x, pitch 0x%0x)",
+                     port, address, frame_width, frame_height, frame_dst_base, frame_dst_pitch));
+      return;
+    end
+    block = block_y * blocks_x + block_x;
+    last_progress = cycle;
+    if (block_port(block_x) != port)
+      fail($sformatf("block (%0d, %0d) at 0x%08x on wb%0d, expected wb%0d",
+                     block_x, block_y, address, port, block_port(block_x)));
+    if (block_written[block])
+      fail($sformatf("block (%0d, %0d) at 0x%08x written twice", block_x, block_y, address));
+    else
+      blocks_written++;
+    block_written[block] = 1'b1;
+
+    expected_strobe = block_strobe(block_x, block_y);
+    if (strobe !== expected_strobe)
+      fail($sformatf("block (%0d, %0d) at 0x%08x strobes 0x%08x, expected 0x%08x",
+                     block_x, block_y, address, strobe, expected_strobe));
+
+    wrong = 0;
+    for (int index = 0; index < 8; index++) begin
+      if (expected_strobe[4 * index] == 1'b0)
+        continue;
+      x              = 4 * block_x + index % 4;
+      y              = 2 * block_y + index / 4;
+      expected_pixel = pixel(x, y);
+      actual_pixel   = data[32 * index +: 32];
+      if (actual_pixel !== expected_pixel) begin
+        if (wrong == 0)
+          fail($sformatf("block (%0d, %0d) at 0x%08x on wb%0d: pixel (%0d, %0d) is 0x%08x, expected 0x%08x (tile %s rate %0d, %s)",
+                         block_x, block_y, address, port, x, y, actual_pixel, expected_pixel,
+                         tile_name(tile_index(x / TILE_SIZE, y / TILE_SIZE)),
+                         tile_rate[tile_index(x / TILE_SIZE, y / TILE_SIZE)],
+                         mode_name(frame_bilinear)));
+        wrong++;
+      end
+    end
+    if (wrong > 1)
+      note($sformatf("block (%0d, %0d): %0d pixels wrong, data 0x%064x, expected 0x%064x",
+                     block_x, block_y, wrong, data & expand_strobe(expected_strobe),
+                     block_data(block_x, block_y)));
+
+    keys       = block_dependencies(block_x, block_y);
+    last_cycle = -1;
+    last_key   = -1;
+    foreach (keys[index]) begin
+      if (beat_cycle[keys[index]] < 0) begin
+        fail($sformatf("block (%0d, %0d) at 0x%08x written before beat %0d of tile %s was accepted (%s; rates %0d here, %0d there)",
+                       block_x, block_y, address, keys[index] % MAX_BEATS,
+                       tile_name(keys[index] / MAX_BEATS), dependency_reason(block_x, block_y, keys[index]),
+                       tile_rate[tile_index(block_x / 4, block_y / 8)], tile_rate[keys[index] / MAX_BEATS]));
+        return;
+      end
+      if (beat_cycle[keys[index]] > last_cycle) begin
+        last_cycle = beat_cycle[keys[index]];
+        last_key   = keys[index];
+      end
+    end
+    latency = int'(cycle - last_cycle);
+    latency_blocks++;
+    if (latency > latency_max)
+      latency_max = latency;
+    if (latency_check && latency > LATENCY_LIMIT)
+      fail($sformatf("block (%0d, %0d) at 0x%08x on wb%0d written %0d cycles after its last beat (%0d of tile %s), limit %0d",
+                     block_x, block_y, address, port, latency, last_key % MAX_BEATS,
+                     tile_name(last_key / MAX_BEATS), LATENCY_LIMIT));
+
+    port_pixels[port] += block_pixel_count(block_x, block_y);
+    if (port_first_cycle[port] < 0)
+      port_first_cycle[port] = cycle;
+    port_last_cycle[port] = cycle;
+  endfunction
+
+  function automatic bit [255:0] expand_strobe(bit [31:0] strobe);
+    bit [255:0] mask;
+    for (int index = 0; index < 32; index++)
+      mask[8 * index +: 8] = {8{strobe[index]}};
+    return mask;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Monitor
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!enabled || !reset_checks) begin
+      reset_edges        = 0;
+      release_ready_seen = 1'b1;
+    end
+    if (enabled && reset_checks && rst_n !== 1'b1) begin
+      reset_edges++;
+      release_edges      = 0;
+      release_ready_seen = 1'b0;
+      if (reset_edges >= 2) begin
+        if (launch_valid !== 1'b0 || rimg_arvalid !== 1'b0 || wb_valid !== 4'b0000)
+          fail($sformatf("a valid output is high %0d clk edges into rst_n (launch %b, rimg_ar %b, wb %b)",
+                         reset_edges, launch_valid, rimg_arvalid, wb_valid));
+        if (ret_ready !== 1'b0 || rimg_rready !== 1'b0)
+          fail($sformatf("a ready output is high %0d clk edges into rst_n (ret %b, rimg_r %b)",
+                         reset_edges, ret_ready, rimg_rready));
+      end
+    end else if (enabled) begin
+      reset_edges = 0;
+      if (!release_ready_seen) begin
+        release_edges++;
+        if (ret_ready === 1'b1)
+          release_ready_seen = 1'b1;
+        else if (release_edges == 6)
+          fail("ret_ready still low 5 clk edges after rst_n rose");
+      end
+      if (launch_valid === 1'b1 && launch_ready === 1'b1) begin
+        check_launch(launch_desc);
+        last_progress = cycle;
+      end
+      if (ret_valid === 1'b1 && ret_ready === 1'b1) begin
+        check_beat(ret_tag);
+        last_progress = cycle;
+      end
+      for (int port = 0; port < 4; port++)
+        if (wb_valid[port] === 1'b1 && wb_ready[port] === 1'b1)
+          check_block(port, wb_addr[port], wb_data[port], wb_strb[port]);
+    end
+  end
+
+endmodule

@@ -1,0 +1,358 @@
+// ============================================================================
+// vrs_dispatcher.sv    dispatcher model on the launch and return ports
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module vrs_dispatcher
+  import vrs_bench_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         launch_valid,
+  output logic         launch_ready,
+  input  logic [63:0]  launch_desc,
+  output logic         ret_valid,
+  input  logic         ret_ready,
+  output logic [31:0]  ret_tag,
+  output logic [255:0] ret_data
+);
+
+  localparam int HOARD_TIMEOUT = 300;
+
+  // --------------------------------------------------------------------------
+  // Settings
+  // --------------------------------------------------------------------------
+
+  int          return_mode;
+  int          launch_ready_percent;
+  int          gap_percent;
+  bit          bursty;
+  int          burst_max;
+  int          gap_max;
+  bit          split_halves;
+  int          stray_percent;
+  bit          liveness_check;
+  int unsigned random_state;
+
+  // --------------------------------------------------------------------------
+  // Slots, in the dispatcher's own view
+  // --------------------------------------------------------------------------
+
+  bit          slot_active[32];
+  int          slot_tile[32];
+  int          slot_beats[32];
+  int          slot_sent[32];
+  int          slot_accepted[32];
+  bit          slot_half_rows[32];
+  int          launch_queue[$];
+  int          order[$];
+  int          launched;
+  int          pair_slot;
+  int          burst_left;
+  int          gap_left;
+  int          hoard_stall;
+  bit          hoard_fallback;
+
+  bit          current_stray;
+  int          current_slot;
+
+  bit          launch_pending;
+  logic [63:0] held_desc;
+
+  // Statistics
+  int          in_flight;
+  int          max_in_flight;
+  int          beats_sent;
+  int          strays_sent;
+  int          launches;
+
+  initial begin
+    return_mode          = RETURN_IN_ORDER;
+    launch_ready_percent = 100;
+    gap_percent          = 0;
+    bursty               = 1'b0;
+    burst_max            = 16;
+    gap_max              = 30;
+    split_halves         = 1'b0;
+    stray_percent        = 0;
+    liveness_check       = 1'b0;
+    random_state         = random_seed(1, 300);
+    launch_ready         = 1'b0;
+    ret_valid            = 1'b0;
+    ret_tag              = '0;
+    ret_data             = '0;
+    launch_pending       = 1'b0;
+    clear_slots();
+    clear_statistics();
+  end
+
+  function automatic void reseed(int unsigned seed);
+    random_state = random_seed(seed, 300);
+  endfunction
+
+  function automatic void clear_slots();
+    for (int slot = 0; slot < 32; slot++)
+      slot_active[slot] = 1'b0;
+    launch_queue.delete();
+    pair_slot      = -1;
+    burst_left     = 0;
+    gap_left       = 0;
+    hoard_stall    = 0;
+    hoard_fallback = 1'b0;
+    in_flight      = 0;
+  endfunction
+
+  function automatic void clear_statistics();
+    max_in_flight = 0;
+    beats_sent    = 0;
+    strays_sent   = 0;
+    launches      = 0;
+  endfunction
+
+  function automatic void frame_begin();
+    if (launch_queue.size() != 0)
+      fail($sformatf("dispatcher still holds %0d tiles at the start of a frame", launch_queue.size()));
+    clear_slots();
+    order    = vrs_model_pkg::launch_order();
+    launched = 0;
+  endfunction
+
+  function automatic bit idle();
+    return launch_queue.size() == 0 && !ret_valid;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Beat choice
+  // --------------------------------------------------------------------------
+
+  function automatic bit has_unsent(int slot);
+    return slot_active[slot] && slot_sent[slot] < slot_beats[slot];
+  endfunction
+
+  function automatic int oldest_unsent();
+    foreach (launch_queue[index])
+      if (has_unsent(launch_queue[index]))
+        return launch_queue[index];
+    return -1;
+  endfunction
+
+  function automatic int newest_unsent();
+    for (int index = launch_queue.size() - 1; index >= 0; index--)
+      if (has_unsent(launch_queue[index]))
+        return launch_queue[index];
+    return -1;
+  endfunction
+
+  function automatic int random_unsent();
+    int candidates[$];
+    foreach (launch_queue[index])
+      if (has_unsent(launch_queue[index]))
+        candidates.push_back(launch_queue[index]);
+    if (candidates.size() == 0)
+      return -1;
+    return candidates[random_range(random_state, 0, candidates.size() - 1)];
+  endfunction
+
+  function automatic int slot_of_tile(int tile);
+    foreach (launch_queue[index])
+      if (slot_tile[launch_queue[index]] == tile)
+        return launch_queue[index];
+    return -1;
+  endfunction
+
+  // Holds every beat back until the next tile in launch order is blocked by
+  // a neighbour, then returns that neighbour, to fill as many slots as the
+  // launch rule allows.
+  function automatic int hoard_choice();
+    int        next_tile;
+    int        slot;
+    int        blockers;
+    vrs_model_pkg::key_queue_t neighbours;
+    if (launched >= order.size() || hoard_fallback || in_flight >= 32)
+      return oldest_unsent();
+    next_tile  = order[launched];
+    neighbours = vrs_model_pkg::launch_predecessors(next_tile);
+    blockers   = 0;
+    foreach (neighbours[index]) begin
+      slot = slot_of_tile(neighbours[index]);
+      if (slot >= 0) begin
+        blockers++;
+        if (has_unsent(slot))
+          return slot;
+      end
+    end
+    if (blockers == 0)
+      hoard_stall++;
+    return -1;
+  endfunction
+
+  function automatic int choose_slot();
+    case (return_mode)
+      RETURN_INTERLEAVE: return random_unsent();
+      RETURN_REVERSE:    return newest_unsent();
+      RETURN_HOARD:      return hoard_choice();
+      default:           return oldest_unsent();
+    endcase
+  endfunction
+
+  function automatic bit [31:0] make_tag(int slot, int beat);
+    bit [31:0] tag;
+    tag       = random_next(random_state);
+    tag[4:0]  = 5'(slot);
+    tag[9:5]  = 5'(beat);
+    return tag;
+  endfunction
+
+  function automatic string tile_name(int tile);
+    return $sformatf("(%0d, %0d)", vrs_model_pkg::tile_column(tile), vrs_model_pkg::tile_row(tile));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Launch and acceptance
+  // --------------------------------------------------------------------------
+
+  function automatic void take_launch(bit [63:0] descriptor);
+    int slot;
+    int tile;
+    int x;
+    int y;
+    slot = int'(descriptor[4:0]);
+    x    = int'(descriptor[12:5]);
+    y    = int'(descriptor[20:13]);
+    if (x >= vrs_model_pkg::tiles_x || y >= vrs_model_pkg::tiles_y || slot_active[slot])
+      return;
+    tile                 = vrs_model_pkg::tile_index(x, y);
+    slot_active[slot]    = 1'b1;
+    slot_tile[slot]      = tile;
+    slot_beats[slot]     = vrs_model_pkg::tile_beats(tile);
+    slot_sent[slot]      = 0;
+    slot_accepted[slot]  = 0;
+    slot_half_rows[slot] = vrs_model_pkg::rate_width(vrs_model_pkg::tile_rate[tile]) == 1;
+    launch_queue.push_back(slot);
+    launched++;
+    launches++;
+    in_flight++;
+    if (in_flight > max_in_flight)
+      max_in_flight = in_flight;
+    hoard_stall    = 0;
+    hoard_fallback = 1'b0;
+  endfunction
+
+  function automatic void take_beat();
+    int slot;
+    if (current_stray) begin
+      strays_sent++;
+      return;
+    end
+    slot = current_slot;
+    slot_accepted[slot]++;
+    beats_sent++;
+    if (slot_accepted[slot] == slot_beats[slot]) begin
+      slot_active[slot] = 1'b0;
+      in_flight--;
+      foreach (launch_queue[index])
+        if (launch_queue[index] == slot) begin
+          launch_queue.delete(index);
+          break;
+        end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Next beat
+  // --------------------------------------------------------------------------
+
+  bit          offer_valid;
+  bit [31:0]   offer_tag;
+  bit [255:0]  offer_data;
+
+  function automatic void make_offer();
+    int slot;
+    int beat;
+    offer_valid = 1'b0;
+    slot        = -1;
+    if (pair_slot >= 0 && !split_halves && has_unsent(pair_slot)) begin
+      slot = pair_slot;
+    end else begin
+      if (bursty) begin
+        if (gap_left > 0) begin
+          gap_left--;
+          return;
+        end
+        if (burst_left <= 0) begin
+          burst_left = random_range(random_state, 1, burst_max);
+          gap_left   = random_range(random_state, 0, gap_max);
+          if (gap_left > 0)
+            return;
+        end
+      end
+      if (random_chance(random_state, gap_percent))
+        return;
+      if (launch_queue.size() > 0 && random_chance(random_state, stray_percent)) begin
+        slot = random_range(random_state, 0, 31);
+        if (slot_active[slot])
+          beat = (slot_sent[slot] + random_range(random_state, 1, 31)) % 32;
+        else
+          beat = random_range(random_state, 1, 31);
+        current_stray = 1'b1;
+        offer_valid   = 1'b1;
+        offer_tag     = make_tag(slot, beat);
+        offer_data    = {8{random_next(random_state)}};
+        return;
+      end
+      slot = choose_slot();
+      if (return_mode == RETURN_HOARD && hoard_stall >= HOARD_TIMEOUT && !hoard_fallback) begin
+        if (liveness_check && launched < order.size())
+          fail($sformatf("tile %s may launch (neighbours returned, %0d tiles in flight) but was not launched in %0d cycles",
+                         tile_name(order[launched]), in_flight, HOARD_TIMEOUT));
+        hoard_fallback = 1'b1;
+      end
+      if (slot < 0)
+        return;
+      burst_left--;
+    end
+    beat          = slot_sent[slot];
+    slot_sent[slot]++;
+    pair_slot     = (slot_half_rows[slot] && beat % 2 == 0) ? slot : -1;
+    current_stray = 1'b0;
+    current_slot  = slot;
+    offer_valid   = 1'b1;
+    offer_tag     = make_tag(slot, beat);
+    offer_data    = vrs_model_pkg::beat_data(slot_tile[slot], beat);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Port process
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ret_valid      <= 1'b0;
+      launch_ready   <= 1'b0;
+      launch_pending <= 1'b0;
+      clear_slots();
+    end else begin
+      if (launch_pending && (!launch_valid || launch_desc !== held_desc))
+        fail("launch_valid or launch_desc changed before the descriptor was taken");
+      launch_pending <= launch_valid && !launch_ready;
+      held_desc      <= launch_desc;
+
+      if (launch_valid && launch_ready)
+        take_launch(launch_desc);
+      if (ret_valid && ret_ready)
+        take_beat();
+
+      if (!ret_valid || ret_ready) begin
+        make_offer();
+        ret_valid <= offer_valid;
+        if (offer_valid) begin
+          ret_tag  <= offer_tag;
+          ret_data <= offer_data;
+        end
+      end
+      launch_ready <= random_chance(random_state, launch_ready_percent);
+    end
+  end
+
+endmodule

@@ -1,0 +1,1540 @@
+// ============================================================================
+// vrs_tb.sv    self-checking top-level testbench of vrs_top
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module vrs_tb;
+
+  import vrs_bench_pkg::*;
+  import vrs_model_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+
+  localparam bit [11:0] CTRL       = 12'h000;
+  localparam bit [11:0] STATUS     = 12'h004;
+  localparam bit [11:0] IMG_SIZE   = 12'h008;
+  localparam bit [11:0] RATE_BASE  = 12'h00C;
+  localparam bit [11:0] RATE_PITCH = 12'h010;
+  localparam bit [11:0] DST_BASE   = 12'h014;
+  localparam bit [11:0] DST_PITCH  = 12'h018;
+  localparam bit [11:0] TILES_DONE = 12'h01C;
+  localparam bit [11:0] ID         = 12'h020;
+
+  localparam bit [31:0] STATUS_BUSY     = 32'h01;
+  localparam bit [31:0] STATUS_DONE     = 32'h02;
+  localparam bit [31:0] STATUS_RATE_ERR = 32'h04;
+  localparam bit [31:0] STATUS_CODE_ERR = 32'h08;
+  localparam bit [31:0] STATUS_STRAY    = 32'h10;
+  localparam bit [31:0] STATUS_STICKY   = 32'h1E;
+
+  localparam real       HCLK_PERIOD     = 2.5;
+  localparam int        STALL_LIMIT     = 20000;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+  real  clk_period;
+  real  hclk_phase;
+
+  // --------------------------------------------------------------------------
+  // Port signals
+  // --------------------------------------------------------------------------
+
+  logic                       scan_en;
+  logic                       test_mode;
+  logic [111:0]               scan_in;
+  logic [111:0]               scan_out;
+
+  logic                       ret_valid;
+  logic                       ret_ready;
+  logic [31:0]                ret_tag;
+  logic [255:0]               ret_data;
+
+  logic                       launch_valid;
+  logic                       launch_ready;
+  logic [63:0]                launch_desc;
+
+  logic                       rimg_arvalid;
+  logic                       rimg_arready;
+  logic [31:0]                rimg_araddr;
+  logic [7:0]                 rimg_arlen;
+  logic [2:0]                 rimg_arsize;
+  logic [1:0]                 rimg_arburst;
+  logic                       rimg_rvalid;
+  logic                       rimg_rready;
+  logic [127:0]               rimg_rdata;
+  logic [1:0]                 rimg_rresp;
+  logic                       rimg_rlast;
+
+  logic                       ahb_hsel;
+  logic [11:0]                ahb_haddr;
+  logic [1:0]                 ahb_htrans;
+  logic                       ahb_hwrite;
+  logic [2:0]                 ahb_hsize;
+  logic [31:0]                ahb_hwdata;
+  logic                       ahb_hready;
+  logic                       ahb_hreadyout;
+  logic [31:0]                ahb_hrdata;
+  logic                       ahb_hresp;
+
+  logic [3:0]                 wb_valid;
+  logic [3:0]                 wb_ready;
+  logic [3:0][31:0]           wb_addr;
+  logic [3:0][255:0]          wb_data;
+  logic [3:0][31:0]           wb_strb;
+
+  // Outputs of the bus models, which the start-up test replaces with noise
+  logic                       model_ret_valid;
+  logic [31:0]                model_ret_tag;
+  logic [255:0]               model_ret_data;
+  logic                       model_launch_ready;
+  logic                       model_rimg_arready;
+  logic                       model_rimg_rvalid;
+  logic [127:0]               model_rimg_rdata;
+  logic [1:0]                 model_rimg_rresp;
+  logic                       model_rimg_rlast;
+  logic                       model_hsel;
+  logic [11:0]                model_haddr;
+  logic [1:0]                 model_htrans;
+  logic                       model_hwrite;
+  logic [2:0]                 model_hsize;
+  logic [31:0]                model_hwdata;
+  logic                       model_hready;
+  logic [3:0]                 model_wb_ready;
+
+  logic                       noise;
+  logic [511:0]               noise_clk;
+  logic [63:0]                noise_hclk;
+
+  assign ret_valid    = noise ? noise_clk[0]       : model_ret_valid;
+  assign ret_tag      = noise ? noise_clk[40:9]    : model_ret_tag;
+  assign ret_data     = noise ? noise_clk[511:256] : model_ret_data;
+  assign launch_ready = noise ? noise_clk[1]       : model_launch_ready;
+  assign rimg_arready = noise ? noise_clk[2]       : model_rimg_arready;
+  assign rimg_rvalid  = noise ? noise_clk[3]       : model_rimg_rvalid;
+  assign rimg_rdata   = noise ? noise_clk[255:128] : model_rimg_rdata;
+  assign rimg_rresp   = noise ? noise_clk[5:4]     : model_rimg_rresp;
+  assign rimg_rlast   = noise ? noise_clk[6]       : model_rimg_rlast;
+  assign wb_ready     = noise ? noise_clk[44:41]   : model_wb_ready;
+  assign ahb_hsel     = noise ? noise_hclk[0]      : model_hsel;
+  assign ahb_haddr    = noise ? noise_hclk[12:1]   : model_haddr;
+  assign ahb_htrans   = noise ? noise_hclk[14:13]  : model_htrans;
+  assign ahb_hwrite   = noise ? noise_hclk[15]     : model_hwrite;
+  assign ahb_hsize    = noise ? noise_hclk[18:16]  : model_hsize;
+  assign ahb_hwdata   = noise ? noise_hclk[50:19]  : model_hwdata;
+  assign ahb_hready   = noise ? noise_hclk[51]     : model_hready;
+
+  // --------------------------------------------------------------------------
+  // Design under test
+  // --------------------------------------------------------------------------
+
+  vrs_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .ret_valid     (ret_valid),
+    .ret_ready     (ret_ready),
+    .ret_tag       (ret_tag),
+    .ret_data      (ret_data),
+    .launch_valid  (launch_valid),
+    .launch_ready  (launch_ready),
+    .launch_desc   (launch_desc),
+    .rimg_arvalid  (rimg_arvalid),
+    .rimg_arready  (rimg_arready),
+    .rimg_araddr   (rimg_araddr),
+    .rimg_arlen    (rimg_arlen),
+    .rimg_arsize   (rimg_arsize),
+    .rimg_arburst  (rimg_arburst),
+    .rimg_rvalid   (rimg_rvalid),
+    .rimg_rready   (rimg_rready),
+    .rimg_rdata    (rimg_rdata),
+    .rimg_rresp    (rimg_rresp),
+    .rimg_rlast    (rimg_rlast),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .wb0_valid     (wb_valid[0]),
+    .wb0_ready     (wb_ready[0]),
+    .wb0_addr      (wb_addr[0]),
+    .wb0_data      (wb_data[0]),
+    .wb0_strb      (wb_strb[0]),
+    .wb1_valid     (wb_valid[1]),
+    .wb1_ready     (wb_ready[1]),
+    .wb1_addr      (wb_addr[1]),
+    .wb1_data      (wb_data[1]),
+    .wb1_strb      (wb_strb[1]),
+    .wb2_valid     (wb_valid[2]),
+    .wb2_ready     (wb_ready[2]),
+    .wb2_addr      (wb_addr[2]),
+    .wb2_data      (wb_data[2]),
+    .wb2_strb      (wb_strb[2]),
+    .wb3_valid     (wb_valid[3]),
+    .wb3_ready     (wb_ready[3]),
+    .wb3_addr      (wb_addr[3]),
+    .wb3_data      (wb_data[3]),
+    .wb3_strb      (wb_strb[3])
+  );
+
+  // --------------------------------------------------------------------------
+  // Bus models
+  // --------------------------------------------------------------------------
+
+  // The models stay in reset while noise drives the ports, and follow the
+  // core, which test_mode keeps out of reset
+  logic model_rst_n;
+  logic model_hresetn;
+
+  assign model_rst_n   = (rst_n || test_mode) && !noise;
+  assign model_hresetn = hresetn && !noise;
+
+  vrs_ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (model_hresetn),
+    .hsel      (model_hsel),
+    .haddr     (model_haddr),
+    .htrans    (model_htrans),
+    .hwrite    (model_hwrite),
+    .hsize     (model_hsize),
+    .hwdata    (model_hwdata),
+    .hready    (model_hready),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  vrs_axi_rate_slave u_rate (
+    .clk     (clk),
+    .rst_n   (model_rst_n),
+    .arvalid (rimg_arvalid),
+    .arready (model_rimg_arready),
+    .araddr  (rimg_araddr),
+    .arlen   (rimg_arlen),
+    .arsize  (rimg_arsize),
+    .arburst (rimg_arburst),
+    .rvalid  (model_rimg_rvalid),
+    .rready  (rimg_rready),
+    .rdata   (model_rimg_rdata),
+    .rresp   (model_rimg_rresp),
+    .rlast   (model_rimg_rlast)
+  );
+
+  vrs_dispatcher u_dispatcher (
+    .clk          (clk),
+    .rst_n        (model_rst_n),
+    .launch_valid (launch_valid),
+    .launch_ready (model_launch_ready),
+    .launch_desc  (launch_desc),
+    .ret_valid    (model_ret_valid),
+    .ret_ready    (ret_ready),
+    .ret_tag      (model_ret_tag),
+    .ret_data     (model_ret_data)
+  );
+
+  vrs_wb_sink #(.PORT(0)) u_sink0 (
+    .clk   (clk),
+    .rst_n (model_rst_n),
+    .valid (wb_valid[0]),
+    .ready (model_wb_ready[0]),
+    .addr  (wb_addr[0]),
+    .data  (wb_data[0]),
+    .strb  (wb_strb[0])
+  );
+
+  vrs_wb_sink #(.PORT(1)) u_sink1 (
+    .clk   (clk),
+    .rst_n (model_rst_n),
+    .valid (wb_valid[1]),
+    .ready (model_wb_ready[1]),
+    .addr  (wb_addr[1]),
+    .data  (wb_data[1]),
+    .strb  (wb_strb[1])
+  );
+
+  vrs_wb_sink #(.PORT(2)) u_sink2 (
+    .clk   (clk),
+    .rst_n (model_rst_n),
+    .valid (wb_valid[2]),
+    .ready (model_wb_ready[2]),
+    .addr  (wb_addr[2]),
+    .data  (wb_data[2]),
+    .strb  (wb_strb[2])
+  );
+
+  vrs_wb_sink #(.PORT(3)) u_sink3 (
+    .clk   (clk),
+    .rst_n (model_rst_n),
+    .valid (wb_valid[3]),
+    .ready (model_wb_ready[3]),
+    .addr  (wb_addr[3]),
+    .data  (wb_data[3]),
+    .strb  (wb_strb[3])
+  );
+
+  vrs_block_checker u_checker (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .launch_valid (launch_valid),
+    .launch_ready (launch_ready),
+    .launch_desc  (launch_desc),
+    .ret_valid    (ret_valid),
+    .ret_ready    (ret_ready),
+    .ret_tag      (ret_tag),
+    .rimg_arvalid (rimg_arvalid),
+    .rimg_rready  (rimg_rready),
+    .wb_valid     (wb_valid),
+    .wb_ready     (wb_ready),
+    .wb_addr      (wb_addr),
+    .wb_data      (wb_data),
+    .wb_strb      (wb_strb)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run settings
+  // --------------------------------------------------------------------------
+
+  string       test_name;
+  int unsigned seed;
+  int unsigned random_state;
+  longint      watchdog_ns;
+
+  initial begin
+    clk_period = 1.0;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("print_limit=%d", print_limit));
+    test_name = "random";
+    void'($value$plusargs("test=%s", test_name));
+    random_state = random_seed(seed, 1);
+    hclk_phase   = real'(random_range(random_state, 0, 2499)) / 1000.0;
+    watchdog_ns  = 400000;
+  end
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  initial begin
+    clk = 1'b0;
+    #(0.001);
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #(0.001);
+    #(hclk_phase);
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  // --------------------------------------------------------------------------
+  // Noise on the inputs
+  // --------------------------------------------------------------------------
+
+  int unsigned noise_clk_state;
+  int unsigned noise_hclk_state;
+
+  initial begin
+    noise            = 1'b0;
+    noise_clk        = '0;
+    noise_hclk       = '0;
+    noise_clk_state  = random_seed(1, 2);
+    noise_hclk_state = random_seed(1, 3);
+  end
+
+  always @(posedge clk)
+    if (noise)
+      for (int word = 0; word < 16; word++)
+        noise_clk[32 * word +: 32] <= random_next(noise_clk_state);
+
+  always @(posedge hclk)
+    if (noise)
+      for (int word = 0; word < 2; word++)
+        noise_hclk[32 * word +: 32] <= random_next(noise_hclk_state);
+
+  // --------------------------------------------------------------------------
+  // Run end
+  // --------------------------------------------------------------------------
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", u_checker.cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
+      $error("%0d errors, first: %s", error_count, first_error);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #0.002;
+    #(watchdog_ns * 1.0);
+    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
+    u_checker.report_state();
+    finish_run();
+  end
+
+  // --------------------------------------------------------------------------
+  // Register access
+  // --------------------------------------------------------------------------
+
+  task automatic ahb_access(input  bit [11:0] address,
+                            input  bit        write,
+                            input  bit [31:0] write_data,
+                            input  int        other_waits,
+                            output bit [31:0] read_data,
+                            output bit        error);
+    u_ahb.request_address     = address;
+    u_ahb.request_write       = write;
+    u_ahb.request_data        = write_data;
+    u_ahb.request_other_waits = other_waits;
+    u_ahb.request             = 1'b1;
+    wait (u_ahb.request === 1'b0);
+    read_data = u_ahb.reply_data;
+    error     = u_ahb.reply_error;
+  endtask
+
+  task automatic reg_write(input bit [11:0] offset, input bit [31:0] data);
+    bit        error;
+    bit [31:0] unused;
+    ahb_access(offset, 1'b1, data, -1, unused, error);
+    if (error)
+      fail($sformatf("register write 0x%08x to 0x%03x got ERROR", data, offset));
+  endtask
+
+  task automatic reg_read(input bit [11:0] offset, output bit [31:0] data);
+    bit error;
+    ahb_access(offset, 1'b0, 32'h0, -1, data, error);
+    if (error)
+      fail($sformatf("register read of 0x%03x got ERROR", offset));
+  endtask
+
+  task automatic reg_expect(input bit [11:0] offset, input bit [31:0] expected, input string what);
+    bit [31:0] data;
+    reg_read(offset, data);
+    if (data !== expected)
+      fail($sformatf("%s: register 0x%03x reads 0x%08x, expected 0x%08x", what, offset, data, expected));
+  endtask
+
+  // Access time of the last core register access: data-phase cycles
+  int core_cycles_min;
+  int core_cycles_max;
+
+  initial begin
+    core_cycles_min = 1000;
+    core_cycles_max = 0;
+  end
+
+  task automatic check_access_time(input bit [11:0] offset);
+    int cycles;
+    cycles = u_ahb.last_waits + 1;
+    if (offset >= IMG_SIZE && offset <= DST_PITCH || offset == ID) begin
+      if (cycles != 1)
+        fail($sformatf("configuration register 0x%03x answered in %0d cycles, expected no wait state", offset, cycles));
+    end else if (offset <= STATUS || offset == TILES_DONE) begin
+      if (cycles < core_cycles_min)
+        core_cycles_min = cycles;
+      if (cycles > core_cycles_max)
+        core_cycles_max = cycles;
+      // 5 to 8 hclk cycles, read with or without the address phase
+      if (clk_period <= 1.0 && (cycles < 4 || cycles > 8))
+        fail($sformatf("core register 0x%03x answered in %0d data-phase cycles, expected 4 to 8", offset, cycles));
+    end
+  endtask
+
+  task automatic timed_read(input bit [11:0] offset, output bit [31:0] data);
+    reg_read(offset, data);
+    if (!u_ahb.last_error)
+      check_access_time(offset);
+  endtask
+
+  task automatic timed_write(input bit [11:0] offset, input bit [31:0] data);
+    reg_write(offset, data);
+    if (!u_ahb.last_error)
+      check_access_time(offset);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Waits
+  // --------------------------------------------------------------------------
+
+  task automatic clk_cycles(input int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic hclk_cycles(input int count);
+    repeat (count)
+      @(posedge hclk);
+  endtask
+
+  // Minimum reset length: 16 clk and 6 hclk cycles
+  function automatic real reset_length();
+    real length;
+    length = 16.0 * clk_period;
+    if (length < 6.0 * HCLK_PERIOD)
+      length = 6.0 * HCLK_PERIOD;
+    return length + 0.01;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  // Frame state of the bench is dropped with the core
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    u_checker.frame_abandon();
+    u_rate.frame_active = 1'b0;
+  endtask
+
+  task automatic core_reset(input real length);
+    core_reset_assert();
+    #(length);
+    rst_n = 1'b1;
+  endtask
+
+  // hresetn is released just after a rising edge of hclk
+  task automatic fabric_reset(input real length);
+    hresetn = 1'b0;
+    #(length);
+    @(posedge hclk);
+    #(0.1);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic both_resets(input real length);
+    fork
+      core_reset(length);
+      fabric_reset(length);
+    join
+  endtask
+
+  // Both resets from time zero, then the register port answers core accesses
+  task automatic power_on();
+    rst_n     = 1'b0;
+    hresetn   = 1'b0;
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = '0;
+    u_checker.enabled = 1'b1;
+    #(reset_length());
+    fork
+      begin
+        @(posedge hclk);
+        #(0.1);
+        hresetn = 1'b1;
+      end
+      begin
+        #(real'(random_range(random_state, 0, 1000)) / 1000.0);
+        rst_n = 1'b1;
+      end
+    join
+    hclk_cycles(4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sinks and dispatcher settings
+  // --------------------------------------------------------------------------
+
+  task automatic sinks_set(input int ready_percent, input int stall_percent);
+    u_sink0.ready_percent = ready_percent;
+    u_sink1.ready_percent = ready_percent;
+    u_sink2.ready_percent = ready_percent;
+    u_sink3.ready_percent = ready_percent;
+    u_sink0.stall_percent = stall_percent;
+    u_sink1.stall_percent = stall_percent;
+    u_sink2.stall_percent = stall_percent;
+    u_sink3.stall_percent = stall_percent;
+  endtask
+
+  function automatic bit sinks_always_ready();
+    return u_sink0.always_ready() && u_sink1.always_ready() &&
+           u_sink2.always_ready() && u_sink3.always_ready();
+  endfunction
+
+  task automatic dispatcher_set(input int mode, input int launch_ready_percent, input int gap_percent);
+    u_dispatcher.return_mode          = mode;
+    u_dispatcher.launch_ready_percent = launch_ready_percent;
+    u_dispatcher.gap_percent          = gap_percent;
+    u_dispatcher.bursty               = 1'b0;
+    u_dispatcher.split_halves         = 1'b0;
+    u_dispatcher.stray_percent        = 0;
+    u_dispatcher.liveness_check       = 1'b0;
+  endtask
+
+  task automatic rate_port_set(input int arready_percent, input int rvalid_percent, input int delay_max);
+    u_rate.arready_percent = arready_percent;
+    u_rate.rvalid_percent  = rvalid_percent;
+    u_rate.delay_max       = delay_max;
+  endtask
+
+  task automatic quiet_ports();
+    sinks_set(100, 0);
+    dispatcher_set(RETURN_IN_ORDER, 100, 0);
+    rate_port_set(100, 100, 4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Frame contents
+  // --------------------------------------------------------------------------
+
+  bit [3:0] legal_codes[9] = '{4'h0, 4'h1, 4'h2, 4'h4, 4'h5, 4'h6, 4'h8, 4'h9, 4'hA};
+  int       sample_style;
+
+  function automatic bit [3:0] random_legal_code();
+    return legal_codes[random_range(random_state, 0, 8)];
+  endfunction
+
+  function automatic bit [3:0] random_illegal_code();
+    bit [3:0] code;
+    do
+      code = 4'(random_next(random_state));
+    while (!code_illegal(code));
+    return code;
+  endfunction
+
+  // Addresses at 128-byte steps keep every rate row inside one 4 KB page
+  task automatic frame_prepare(input int width, input int height, input bit bilinear);
+    bit [31:0] rate_base;
+    bit [31:0] rate_pitch;
+    bit [31:0] dst_base;
+    bit [31:0] dst_pitch;
+    frame_setup(width, height, bilinear);
+    rate_pitch = 32'(128 * (1 + random_range(random_state, 0, 2)));
+    rate_base  = 32'h1000_0000 + 32'(random_range(random_state, 0, 4095)) * 128;
+    dst_pitch  = 32'(32 * (blocks_x + random_range(random_state, 0, 3)));
+    if (dst_pitch == 0)
+      dst_pitch = 32;
+    dst_base   = 32'h4000_0000 + 32'(random_range(random_state, 0, 65535)) * 32;
+    frame_addresses(rate_base, rate_pitch, dst_base, dst_pitch);
+    for (int tile = 0; tile < tile_count(); tile++)
+      set_code(tile, 4'h0);
+  endtask
+
+  function automatic void rates_fixed(bit [3:0] code);
+    for (int tile = 0; tile < tile_count(); tile++)
+      set_code(tile, code);
+  endfunction
+
+  function automatic void rates_random();
+    for (int tile = 0; tile < tile_count(); tile++)
+      set_code(tile, random_legal_code());
+  endfunction
+
+  function automatic void rates_from(bit [3:0] first, bit [3:0] second);
+    for (int tile = 0; tile < tile_count(); tile++)
+      set_code(tile, random_chance(random_state, 50) ? first : second);
+  endfunction
+
+  function automatic void rates_illegal(int percent);
+    for (int tile = 0; tile < tile_count(); tile++)
+      if (random_chance(random_state, percent))
+        set_code(tile, random_illegal_code());
+  endfunction
+
+  function automatic bit [31:0] random_sample();
+    bit [31:0] sample;
+    bit [7:0]  extremes[6] = '{8'h00, 8'h01, 8'h7F, 8'h80, 8'hFE, 8'hFF};
+    sample = random_next(random_state);
+    if (sample_style == 1)
+      for (int channel = 0; channel < 4; channel++)
+        sample[8 * channel +: 8] = extremes[random_range(random_state, 0, 5)];
+    return sample;
+  endfunction
+
+  // Rate image into the slave's memory, substituted rates and samples into
+  // the model. Nibbles past the last tile column hold legal codes, and so do
+  // the tiles of a beat with an error response, whose data is not used.
+  task automatic run_frame_load(input int error_percent);
+    bit [31:0] address;
+    bit [7:0]  value;
+    int        column;
+    bit [3:0]  code;
+    u_rate.clear_memory();
+    for (int row = 0; row < tiles_y; row++)
+      for (int beat = 0; beat < rate_beats_per_row(); beat++) begin
+        address = rate_row_address(row) + 32'(16 * beat);
+        if (random_chance(random_state, error_percent) || (error_percent > 0 && row == 0 && beat == 0)) begin
+          set_rate_error(row, beat);
+          u_rate.set_error(address, random_chance(random_state, 50) ? 2'd2 : 2'd3);
+          for (column = 32 * beat; column < 32 * beat + 32 && column < tiles_x; column++)
+            if (code_illegal(tile_code[tile_index(column, row)]))
+              set_code(tile_index(column, row), random_legal_code());
+        end
+        for (int index = 0; index < 16; index++) begin
+          value = '0;
+          for (int half = 0; half < 2; half++) begin
+            column = 32 * beat + 2 * index + half;
+            code   = column < tiles_x ? tile_code[tile_index(column, row)] : random_legal_code();
+            value[4 * half +: 4] = code;
+          end
+          u_rate.write_byte(address + 32'(index), value);
+        end
+      end
+    finish_rates();
+    for (int tile = 0; tile < tile_count(); tile++)
+      for (int index = 0; index < MAX_SAMPLES; index++)
+        set_sample(tile, index, random_sample());
+  endtask
+
+  task automatic run_frame_configure();
+    reg_write(IMG_SIZE, {3'b000, 13'(frame_height), 3'b000, 13'(frame_width)});
+    reg_write(RATE_BASE, frame_rate_base);
+    reg_write(RATE_PITCH, frame_rate_pitch);
+    reg_write(DST_BASE, frame_dst_base);
+    reg_write(DST_PITCH, frame_dst_pitch);
+  endtask
+
+  // Sticky bits left set on purpose from the frame before
+  bit [31:0] sticky_carry;
+  bit [31:0] sticky_keep;
+
+  initial begin
+    sticky_carry = '0;
+    sticky_keep  = '0;
+  end
+
+  // Arms the checkers, then writes START
+  task automatic run_frame_start();
+    if (sticky_carry == 0) begin
+      reg_write(STATUS, STATUS_STICKY);
+      reg_expect(STATUS, 32'h0, "STATUS before START");
+    end
+    u_checker.frame_begin(sinks_always_ready());
+    u_dispatcher.frame_begin();
+    u_rate.frame_begin();
+    u_dispatcher.clear_statistics();
+    timed_write(CTRL, {30'b0, frame_bilinear, 1'b1});
+  endtask
+
+  // Waits for the last block, DONE and the last beat, then checks STATUS
+  // and TILES_DONE and clears the sticky bits
+  function automatic string latency_note(bit checked);
+    string text;
+    text = checked ? " (checked)" : " (not checked)";
+    return text;
+  endfunction
+
+  task automatic run_frame_finish(input string label);
+    bit [31:0] status;
+    bit [31:0] expected;
+    bit        done_seen;
+    longint    start_cycle;
+    start_cycle = u_checker.cycle;
+
+    while (!u_checker.frame_complete()) begin
+      clk_cycles(48);
+      if (u_checker.cycle - u_checker.last_progress > longint'(STALL_LIMIT)) begin
+        fail($sformatf("%s: no progress for %0d clk cycles", label, STALL_LIMIT));
+        u_checker.report_state();
+        u_checker.frame_end();
+        return;
+      end
+      reg_read(STATUS, status);
+      if ((status & STATUS_DONE) != 0 && !u_checker.frame_complete())
+        fail($sformatf("%s: DONE reads 1 with %0d of %0d blocks written", label,
+                       u_checker.blocks_written, u_checker.blocks_expected));
+      if ((status & STATUS_BUSY) != 0 && (status & STATUS_DONE) != 0)
+        fail($sformatf("%s: BUSY and DONE read 1 together", label));
+    end
+
+    done_seen = 1'b0;
+    for (int poll = 0; poll < 40 && !done_seen; poll++) begin
+      timed_read(STATUS, status);
+      done_seen = (status & STATUS_DONE) != 0;
+      if (done_seen && (status & STATUS_BUSY) != 0)
+        fail($sformatf("%s: BUSY reads 1 with DONE", label));
+    end
+    if (!done_seen)
+      fail($sformatf("%s: DONE not set after the last block (STATUS 0x%08x)", label, status));
+
+    while (!u_dispatcher.idle()) begin
+      clk_cycles(16);
+      if (u_checker.cycle - u_checker.last_progress > longint'(STALL_LIMIT)) begin
+        fail($sformatf("%s: beats of %0d tiles not taken after DONE", label, u_dispatcher.launch_queue.size()));
+        break;
+      end
+    end
+    clk_cycles(32);
+
+    expected = STATUS_DONE | sticky_carry;
+    if (expect_rate_error())
+      expected |= STATUS_RATE_ERR;
+    if (expect_code_error())
+      expected |= STATUS_CODE_ERR;
+    if (u_dispatcher.strays_sent > 0)
+      expected |= STATUS_STRAY;
+    reg_expect(STATUS, expected, $sformatf("%s: STATUS at the end", label));
+    timed_read(TILES_DONE, status);
+    if (status != 32'(tile_count()))
+      fail($sformatf("%s: TILES_DONE reads %0d, expected %0d", label, status, tile_count()));
+    if (!u_rate.all_rows_read())
+      fail($sformatf("%s: not every rate row was read", label));
+    if (u_checker.strays_seen != u_dispatcher.strays_sent)
+      fail($sformatf("%s: bench sent %0d stray beats, monitor saw %0d", label,
+                     u_dispatcher.strays_sent, u_checker.strays_seen));
+    if (!u_checker.all_tiles_returned())
+      fail($sformatf("%s: not every tile returned its beats", label));
+
+    timed_write(STATUS, expected & ~sticky_keep);
+    reg_expect(STATUS, expected & sticky_keep, $sformatf("%s: STATUS after clearing", label));
+
+    note($sformatf("%s: %0dx%0d %s, %0d tiles, %0d blocks, %0d beats, %0d clk cycles, latency max %0d%s, in flight max %0d",
+                   label, frame_width, frame_height, mode_name(frame_bilinear),
+                   tile_count(), u_checker.blocks_written, u_checker.beats_accepted,
+                   u_checker.cycle - start_cycle, u_checker.latency_max,
+                   latency_note(u_checker.latency_check), u_checker.max_receiving));
+    u_checker.frame_end();
+    u_rate.frame_active = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Frame steps
+  // --------------------------------------------------------------------------
+
+  // The steps run in one process, called through these small tasks, so that
+  // a simulator that inlines tasks keeps a single copy of each
+  localparam int STEP_NONE      = 0;
+  localparam int STEP_LOAD      = 1;
+  localparam int STEP_CONFIGURE = 2;
+  localparam int STEP_START     = 3;
+  localparam int STEP_FINISH    = 4;
+
+  int    step;
+  string step_label;
+  int    step_error_percent;
+
+  initial begin
+    step = STEP_NONE;
+    forever begin
+      wait (step != STEP_NONE);
+      case (step)
+        STEP_LOAD:      run_frame_load(step_error_percent);
+        STEP_CONFIGURE: run_frame_configure();
+        STEP_START:     run_frame_start();
+        STEP_FINISH:    run_frame_finish(step_label);
+        default:        ;
+      endcase
+      step = STEP_NONE;
+    end
+  end
+
+  task automatic frame_step(input int code, input string label, input int error_percent);
+    step_label         = label;
+    step_error_percent = error_percent;
+    step               = code;
+    wait (step == STEP_NONE);
+  endtask
+
+  task automatic frame_load(input int error_percent);
+    frame_step(STEP_LOAD, "", error_percent);
+  endtask
+
+  task automatic frame_configure();
+    frame_step(STEP_CONFIGURE, "", 0);
+  endtask
+
+  task automatic frame_start();
+    frame_step(STEP_START, "", 0);
+  endtask
+
+  task automatic frame_finish(input string label);
+    frame_step(STEP_FINISH, label, 0);
+  endtask
+
+  task automatic frame_run(input string label, input int error_percent);
+    frame_load(error_percent);
+    frame_configure();
+    frame_start();
+    frame_finish(label);
+  endtask
+
+  // Prepared frame of one rate code
+  task automatic simple_frame(input string label, input int width, input int height,
+                              input bit bilinear, input bit [3:0] code);
+    frame_prepare(width, height, bilinear);
+    rates_fixed(code);
+    frame_run(label, 0);
+  endtask
+
+  task automatic random_frame(input string label, input int width, input int height, input bit bilinear);
+    frame_prepare(width, height, bilinear);
+    rates_random();
+    frame_run(label, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Figures
+  // --------------------------------------------------------------------------
+
+  function automatic real beats_per_cycle();
+    longint span;
+    span = u_checker.last_beat_cycle - u_checker.first_beat_cycle + 1;
+    if (u_checker.first_beat_cycle < 0 || span <= 0)
+      return 0.0;
+    return real'(u_checker.beats_accepted) / real'(span);
+  endfunction
+
+  // Lowest over the ports of pixels over LANES times the port's busy span
+  function automatic real pixels_per_lane_cycle();
+    real    lowest;
+    real    value;
+    longint span;
+    lowest = 1.0e9;
+    for (int port = 0; port < 4; port++) begin
+      span  = u_checker.port_last_cycle[port] - u_checker.port_first_cycle[port] + 1;
+      value = 0.0;
+      if (u_checker.port_first_cycle[port] >= 0 && span > 0)
+        value = real'(u_checker.port_pixels[port]) / (real'(LANES) * real'(span));
+      if (value < lowest)
+        lowest = value;
+    end
+    return lowest;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Test workload
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    quiet_ports();
+
+    frame_prepare(512, 64, 1'b0);
+    rates_from(4'h0, 4'h1);
+    frame_run("1x1 and 2x1 nearest", 0);
+    $display("FIGURE beats_per_cycle %0.3f", beats_per_cycle());
+
+    frame_prepare(512, 64, 1'b1);
+    rates_from(4'h0, 4'h1);
+    frame_run("1x1 and 2x1 bilinear", 0);
+    $display("FIGURE beats_per_cycle_bilinear %0.3f", beats_per_cycle());
+
+    simple_frame("4x4 bilinear", 512, 64, 1'b1, 4'hA);
+    $display("FIGURE pixels_per_lane_cycle %0.3f", pixels_per_lane_cycle());
+
+    random_frame("mixed bilinear", 256, 96, 1'b1);
+    random_frame("mixed nearest", 160, 48, 1'b0);
+    simple_frame("2x2 bilinear", 128, 64, 1'b1, 4'h5);
+
+    $display("FIGURE return_to_write_cycles %0d", u_checker.run_latency_max);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test random
+  // --------------------------------------------------------------------------
+
+  task automatic test_random();
+    int width;
+    int height;
+    int mode;
+    int launch_percent;
+    int gap_percent;
+    int ready_percent;
+    int stall_percent;
+    int arready_percent;
+    int rvalid_percent;
+    int delay_max;
+    bit bilinear;
+    for (int frame = 0; frame < 12; frame++) begin
+      ready_percent   = random_range(random_state, 40, 95);
+      stall_percent   = random_range(random_state, 0, 5);
+      mode            = random_chance(random_state, 75) ? RETURN_INTERLEAVE : random_range(random_state, 0, 2);
+      launch_percent  = random_range(random_state, 30, 100);
+      gap_percent     = random_range(random_state, 0, 40);
+      arready_percent = random_range(random_state, 20, 100);
+      rvalid_percent  = random_range(random_state, 20, 100);
+      delay_max       = random_range(random_state, 1, 30);
+      sinks_set(ready_percent, stall_percent);
+      dispatcher_set(mode, launch_percent, gap_percent);
+      rate_port_set(arready_percent, rvalid_percent, delay_max);
+      u_dispatcher.bursty       = random_chance(random_state, 40);
+      u_dispatcher.split_halves = random_chance(random_state, 50);
+      u_ahb.idle_max            = random_range(random_state, 0, 6);
+      sample_style              = random_range(random_state, 0, 1);
+      width                     = random_range(random_state, 1, 200);
+      height                    = random_range(random_state, 1, 120);
+      bilinear                  = random_chance(random_state, 60);
+      frame_prepare(width, height, bilinear);
+      rates_random();
+      frame_run($sformatf("random frame %0d", frame), 0);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test edges
+  // --------------------------------------------------------------------------
+
+  task automatic test_edges();
+    quiet_ports();
+    u_dispatcher.return_mode = RETURN_INTERLEAVE;
+
+    random_frame("one tile", 16, 16, 1'b1);
+    random_frame("one pixel", 1, 1, 1'b1);
+    random_frame("one column", 1, 37, 1'b1);
+    random_frame("one row", 37, 1, 1'b0);
+    random_frame("inside one tile", 5, 3, 1'b1);
+    random_frame("15 tiles wide", 240, 32, 1'b1);
+    random_frame("15 tiles wide, ragged", 237, 20, 1'b0);
+    random_frame("240 tiles wide", 3840, 16, 1'b1);
+    random_frame("240 tiles wide, 6 rows", 3840, 6, 1'b0);
+    random_frame("1000 x 40 nearest", 1000, 40, 1'b0);
+    random_frame("1000 x 40 bilinear", 1000, 40, 1'b1);
+    simple_frame("4096 rows", 16, 4096, 1'b0, 4'hA);
+    simple_frame("zero width", 0, 16, 1'b1, 4'h0);
+    simple_frame("zero height", 16, 0, 1'b0, 4'h0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test wide
+  // --------------------------------------------------------------------------
+
+  task automatic test_wide();
+    quiet_ports();
+    u_dispatcher.return_mode = RETURN_INTERLEAVE;
+    simple_frame("1920 wide 2x2 bilinear", 1920, 48, 1'b1, 4'h5);
+    simple_frame("1920 wide 4x4 bilinear", 1920, 48, 1'b1, 4'hA);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test right_first
+  // --------------------------------------------------------------------------
+
+  task automatic test_right_first();
+    quiet_ports();
+    u_dispatcher.return_mode = RETURN_REVERSE;
+    random_frame("reverse mixed bilinear", 256, 64, 1'b1);
+    simple_frame("reverse 2x2 bilinear", 128, 96, 1'b1, 4'h5);
+    simple_frame("reverse 4x1 bilinear", 192, 48, 1'b1, 4'h2);
+    random_frame("reverse mixed nearest", 200, 50, 1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test slots32
+  // --------------------------------------------------------------------------
+
+  // The launch rule caps the tiles in flight below 32: one strip holds at
+  // most one tile a row, and the last tile of a strip waits for every other
+  // tile of it. The hoarding dispatcher reaches the cap that the rule leaves.
+  task automatic test_slots32();
+    int bound;
+    quiet_ports();
+
+    frame_prepare(496, 256, 1'b0);
+    rates_fixed(4'hA);
+    bound = hoard_bound();
+    u_dispatcher.return_mode    = RETURN_HOARD;
+    u_dispatcher.liveness_check = 1'b1;
+    frame_run("hoarded 31 x 16 tiles", 0);
+    note($sformatf("tiles in flight: %0d at most, launch rule allows %0d for this frame with this order",
+                   u_checker.max_receiving, bound));
+    if (u_checker.max_receiving < bound)
+      fail($sformatf("only %0d tiles in flight, the launch rule allows %0d", u_checker.max_receiving, bound));
+    if (bound < SLOT_COUNT)
+      note($sformatf("32 tiles in flight are not reachable under the launch rule: maximum seen %0d",
+                     u_checker.max_receiving));
+
+    dispatcher_set(RETURN_IN_ORDER, 100, 0);
+    random_frame("one tile wide, tall", 16, 640, 1'b1);
+
+    dispatcher_set(RETURN_REVERSE, 100, 70);
+    simple_frame("wide 2x2 bilinear, slow returns", 1024, 32, 1'b1, 4'h5);
+    note($sformatf("tiles in flight with slow returns: %0d at most", u_checker.max_receiving));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test narrow
+  // --------------------------------------------------------------------------
+
+  task automatic test_narrow();
+    quiet_ports();
+    u_dispatcher.return_mode = RETURN_INTERLEAVE;
+    simple_frame("16 wide 4x4 bilinear", 16, 160, 1'b1, 4'hA);
+    simple_frame("16 wide 2x2 bilinear", 16, 96, 1'b1, 4'h5);
+    simple_frame("64 wide 4x4 bilinear", 64, 96, 1'b1, 4'hA);
+    simple_frame("64 wide 2x2 bilinear", 64, 128, 1'b1, 4'h5);
+    random_frame("16 wide mixed bilinear", 16, 64, 1'b1);
+    random_frame("64 wide mixed bilinear", 64, 64, 1'b1);
+    u_dispatcher.bursty = 1'b1;
+    random_frame("64 wide mixed bilinear, bursty returns", 64, 96, 1'b1);
+    random_frame("16 wide mixed nearest, bursty returns", 16, 96, 1'b0);
+    u_dispatcher.bursty = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test tall
+  // --------------------------------------------------------------------------
+
+  task automatic test_tall();
+    quiet_ports();
+    simple_frame("38 tile rows 4x4 bilinear", 40, 600, 1'b1, 4'hA);
+    u_dispatcher.return_mode = RETURN_INTERLEAVE;
+    random_frame("33 tile rows mixed bilinear", 64, 520, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test rate_1x4
+  // --------------------------------------------------------------------------
+
+  task automatic test_rate_1x4();
+    quiet_ports();
+    simple_frame("1x4 nearest", 128, 64, 1'b0, 4'h8);
+    $display("FIGURE beats_per_cycle_1x4 %0.3f", beats_per_cycle());
+    simple_frame("1x4 bilinear", 128, 64, 1'b1, 4'h8);
+    $display("FIGURE beats_per_cycle_1x4_bilinear %0.3f", beats_per_cycle());
+    u_dispatcher.return_mode = RETURN_INTERLEAVE;
+    frame_prepare(96, 80, 1'b1);
+    rates_from(4'h8, 4'h0);
+    frame_run("1x4 and 1x1 bilinear", 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test errors
+  // --------------------------------------------------------------------------
+
+  task automatic test_errors();
+    quiet_ports();
+    rate_port_set(70, 70, 10);
+
+    frame_prepare(1100, 48, 1'b1);
+    rates_random();
+    frame_run("rate responses with errors", 40);
+
+    frame_prepare(200, 64, 1'b1);
+    rates_random();
+    rates_illegal(30);
+    frame_run("illegal rate codes", 0);
+
+    frame_prepare(180, 40, 1'b0);
+    rates_random();
+    rates_illegal(20);
+    frame_run("errors and illegal codes, nearest", 50);
+
+    u_dispatcher.return_mode   = RETURN_INTERLEAVE;
+    u_dispatcher.stray_percent = 5;
+    random_frame("stray beats", 160, 64, 1'b1);
+    u_dispatcher.stray_percent = 0;
+
+    // Sticky bits survive START
+    sticky_keep = STATUS_CODE_ERR;
+    frame_prepare(64, 32, 1'b1);
+    rates_random();
+    rates_illegal(50);
+    frame_run("illegal codes, CODE_ERR kept", 0);
+    sticky_keep  = '0;
+    sticky_carry = STATUS_CODE_ERR;
+    random_frame("CODE_ERR carried through START", 64, 32, 1'b1);
+    sticky_carry = '0;
+
+    random_frame("clean frame after errors", 96, 48, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test registers
+  // --------------------------------------------------------------------------
+
+  function automatic bit [31:0] register_mask(bit [11:0] offset);
+    case (offset)
+      IMG_SIZE:              return 32'h1FFF_1FFF;
+      RATE_BASE, RATE_PITCH: return 32'hFFFF_FFF0;
+      DST_BASE, DST_PITCH:   return 32'hFFFF_FFE0;
+      default:               return 32'h0;
+    endcase
+  endfunction
+
+  task automatic check_configuration(input bit [31:0] values[5], input string what);
+    for (int index = 0; index < 5; index++)
+      reg_expect(IMG_SIZE + 12'(4 * index), values[index] & register_mask(IMG_SIZE + 12'(4 * index)), what);
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] values[5];
+    bit [31:0] next_values[5];
+    bit [31:0] data;
+    bit [31:0] previous_count;
+    bit [11:0] unmapped[7] = '{12'h024, 12'h028, 12'h030, 12'h040, 12'h100, 12'h7FC, 12'hFFC};
+    bit        error;
+    bit        bilinear_b;
+    quiet_ports();
+
+    // Identity and configuration registers
+    timed_read(ID, data);
+    if (data !== ID_VALUE)
+      fail($sformatf("ID reads 0x%08x, expected 0x%08x", data, ID_VALUE));
+    reg_write(ID, 32'h0);
+    reg_expect(ID, ID_VALUE, "ID after a write");
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int index = 0; index < 5; index++) begin
+        values[index] = pass == 0 ? 32'hFFFF_FFFF : pass == 1 ? 32'h0 : random_next(random_state);
+        timed_write(IMG_SIZE + 12'(4 * index), values[index]);
+      end
+      check_configuration(values, $sformatf("read-back pass %0d", pass));
+    end
+
+    // Unmapped offsets read zero and ignore writes
+    foreach (unmapped[index]) begin
+      reg_write(unmapped[index], random_next(random_state));
+      reg_expect(unmapped[index], 32'h0, "unmapped offset");
+    end
+    check_configuration(values, "configuration after unmapped writes");
+    reg_expect(ID, ID_VALUE, "ID after unmapped writes");
+
+    // CTRL.BILINEAR reads back, START reads 0
+    timed_write(CTRL, 32'h2);
+    timed_read(CTRL, data);
+    if (data !== 32'h2)
+      fail($sformatf("CTRL reads 0x%08x after writing BILINEAR, expected 0x2", data));
+    timed_write(CTRL, 32'h0);
+    reg_expect(CTRL, 32'h0, "CTRL after clearing BILINEAR");
+    reg_expect(STATUS, 32'h0, "STATUS with no frame");
+
+    // Cycles that start no access, and accesses behind another slave
+    u_ahb.no_access(IMG_SIZE, 2'b00, 4);
+    u_ahb.no_access(RATE_BASE, 2'b01, 4);
+    check_configuration(values, "configuration after IDLE and BUSY cycles");
+    for (int waits = 0; waits < 4; waits++) begin
+      values[0] = random_next(random_state);
+      ahb_access(IMG_SIZE, 1'b1, values[0], waits, data, error);
+      if (error)
+        fail("write behind another slave got ERROR");
+      ahb_access(IMG_SIZE, 1'b0, 32'h0, waits, data, error);
+      if (error || data !== (values[0] & register_mask(IMG_SIZE)))
+        fail($sformatf("IMG_SIZE read behind another slave (%0d waits) gives 0x%08x, expected 0x%08x",
+                       waits, data, values[0] & register_mask(IMG_SIZE)));
+      ahb_access(CTRL, 1'b1, {30'b0, waits[0], 1'b0}, waits, data, error);
+      ahb_access(CTRL, 1'b0, 32'h0, waits, data, error);
+      if (error || data !== {30'b0, waits[0], 1'b0})
+        fail($sformatf("CTRL read behind another slave gives 0x%08x", data));
+    end
+    reg_write(CTRL, 32'h0);
+
+    // A zero-height frame sets DONE at once, for the STATUS write checks
+    reg_write(IMG_SIZE, 32'h0000_0010);
+    reg_write(CTRL, 32'h1);
+    hclk_cycles(20);
+    reg_expect(STATUS, STATUS_DONE, "STATUS after an empty frame");
+    reg_expect(TILES_DONE, 32'h0, "TILES_DONE after an empty frame");
+    reg_write(STATUS, 32'h0);
+    reg_expect(STATUS, STATUS_DONE, "DONE after writing 0");
+    reg_write(STATUS, STATUS_RATE_ERR | STATUS_CODE_ERR | STATUS_STRAY | STATUS_BUSY);
+    reg_expect(STATUS, STATUS_DONE, "DONE after writing 1 to the other bits");
+    reg_read(TILES_DONE, previous_count);
+    reg_write(TILES_DONE, 32'h55);
+    reg_expect(TILES_DONE, previous_count, "TILES_DONE after a write");
+    reg_write(STATUS, STATUS_DONE);
+    reg_expect(STATUS, 32'h0, "STATUS after writing 1 to DONE");
+
+    // Frame A keeps its configuration while frame B's is written
+    sinks_set(60, 2);
+    frame_prepare(192, 96, 1'b1);
+    rates_random();
+    frame_load(0);
+    frame_configure();
+    frame_start();
+    next_values[0] = {3'b0, 13'd40, 3'b0, 13'd144};
+    next_values[1] = 32'h2000_0000 + 32'(random_range(random_state, 0, 1023)) * 128;
+    next_values[2] = 32'd256;
+    next_values[3] = 32'h6000_0000 + 32'(random_range(random_state, 0, 1023)) * 32;
+    next_values[4] = 32'(32 * 40);
+    for (int index = 0; index < 5; index++)
+      timed_write(IMG_SIZE + 12'(4 * index), next_values[index]);
+    bilinear_b = !frame_bilinear;
+    timed_write(CTRL, {30'b0, bilinear_b, 1'b1});
+    if (u_checker.frame_complete())
+      fail("frame A finished before the register writes, the check is void");
+    timed_read(STATUS, data);
+    if ((data & STATUS_BUSY) == 0 && !u_checker.frame_complete())
+      fail($sformatf("BUSY reads 0 during a frame (STATUS 0x%08x)", data));
+    frame_finish("frame A under register writes");
+    check_configuration(next_values, "configuration written during frame A");
+    reg_expect(CTRL, {30'b0, bilinear_b, 1'b0}, "CTRL written during frame A");
+    clk_cycles(300);
+    reg_expect(STATUS, 32'h0, "STATUS after START while BUSY");
+
+    quiet_ports();
+    frame_prepare(144, 40, bilinear_b);
+    frame_addresses(next_values[1], next_values[2], next_values[3], next_values[4]);
+    rates_random();
+    frame_load(0);
+    frame_start();
+    frame_finish("frame B with the configuration written during A");
+    note($sformatf("core register accesses took %0d to %0d data-phase cycles", core_cycles_min, core_cycles_max));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test resets
+  // --------------------------------------------------------------------------
+
+  // Rising edges of hclk from a time between edges up to an edge
+  function automatic int hclk_edges_since(realtime start, realtime at_edge);
+    return int'($floor((at_edge - start) / HCLK_PERIOD)) + 1;
+  endfunction
+
+  // Releases rst_n between two hclk edges and reads STATUS back to back:
+  // ERROR while the core-reset indication crosses, OKAY from then on
+  task automatic core_release_check(input string label);
+    realtime   rise;
+    bit [31:0] data;
+    bit        error;
+    bit        okay_seen;
+    int        edges;
+    @(posedge hclk);
+    #(0.2 + real'(random_range(random_state, 0, 2000)) / 1000.0);
+    rst_n           = 1'b1;
+    rise            = $realtime;
+    okay_seen       = 1'b0;
+    u_ahb.start_now = 1'b1;
+    for (int access = 0; access < 6; access++) begin
+      ahb_access(STATUS, 1'b0, 32'h0, -1, data, error);
+      edges = hclk_edges_since(rise, u_ahb.last_address_time);
+      if (access == 0 && !error)
+        fail($sformatf("%s: STATUS read in the first hclk cycle after rst_n rose got OKAY, ERROR expected", label));
+      if (okay_seen && error)
+        fail($sformatf("%s: STATUS read got ERROR after an OKAY (address at hclk edge %0d after rst_n rose)", label, edges));
+      if (error && edges > 3)
+        fail($sformatf("%s: STATUS read at hclk edge %0d after rst_n rose still got ERROR", label, edges));
+      if (!error && data !== 32'h0)
+        fail($sformatf("%s: STATUS reads 0x%08x after rst_n, expected 0", label, data));
+      okay_seen = okay_seen || !error;
+    end
+    u_ahb.start_now = 1'b0;
+  endtask
+
+  // Writes and reads back a configuration register from the first hclk cycle
+  // after hresetn rose
+  task automatic fabric_release_access(input string label);
+    bit [31:0] value;
+    bit [31:0] data;
+    bit        error;
+    value = random_next(random_state) & 32'hFFFF_FFF0;
+    @(posedge hclk);
+    #(0.1);
+    hresetn         = 1'b1;
+    u_ahb.start_now = 1'b1;
+    ahb_access(RATE_PITCH, 1'b1, value, -1, data, error);
+    if (error || u_ahb.last_waits != 0)
+      fail($sformatf("%s: RATE_PITCH write in the first hclk cycle after hresetn got %s after %0d waits",
+                     label, error ? "ERROR" : "OKAY", u_ahb.last_waits));
+    ahb_access(RATE_PITCH, 1'b0, 32'h0, -1, data, error);
+    u_ahb.start_now = 1'b0;
+    if (error || data !== value)
+      fail($sformatf("%s: RATE_PITCH reads 0x%08x after the first-cycle write of 0x%08x", label, data, value));
+  endtask
+
+  // A frame running until a third of its blocks are written
+  task automatic frame_until_third(input string label);
+    frame_prepare(256, 64, 1'b1);
+    rates_random();
+    frame_load(0);
+    frame_configure();
+    frame_start();
+    while (u_checker.blocks_written < u_checker.blocks_expected / 3) begin
+      clk_cycles(8);
+      if (u_checker.cycle - u_checker.last_progress > longint'(STALL_LIMIT)) begin
+        fail($sformatf("%s: no progress before the reset", label));
+        u_checker.report_state();
+        break;
+      end
+    end
+    #(real'(random_range(random_state, 0, 999)) / 1000.0);
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] data;
+    bit        error;
+    quiet_ports();
+
+    // Start without reset, random inputs
+    rst_n     = 1'b1;
+    hresetn   = 1'b1;
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = 112'({4{random_next(random_state)}});
+    noise     = 1'b1;
+    #(200.0);
+
+    // Both resets at the minimum length
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+    #(0.01);
+    noise   = 1'b0;
+    u_checker.enabled = 1'b1;
+    #(reset_length());
+    fabric_release_access("start-up");
+    core_release_check("start-up");
+    reg_expect(ID, ID_VALUE, "ID after start-up");
+    random_frame("first frame after start-up", 96, 48, 1'b1);
+
+    // rst_n alone in mid-traffic
+    frame_until_third("core reset");
+    core_reset_assert();
+    #(reset_length());
+    core_release_check("core reset in a frame");
+    reg_expect(STATUS, 32'h0, "STATUS after rst_n in a frame");
+    random_frame("frame after core reset", 128, 48, 1'b1);
+
+    // hresetn alone in mid-traffic: the frame goes on
+    frame_until_third("fabric reset");
+    hresetn = 1'b0;
+    #(reset_length());
+    fabric_release_access("fabric reset in a frame");
+    frame_finish("frame through fabric reset");
+
+    // Both in mid-traffic
+    frame_until_third("both resets");
+    core_reset_assert();
+    hresetn = 1'b0;
+    #(reset_length());
+    fabric_release_access("both resets in a frame");
+    core_release_check("both resets in a frame");
+    reg_expect(STATUS, 32'h0, "STATUS after both resets in a frame");
+    random_frame("frame after both resets", 128, 32, 1'b0);
+
+    // test_mode holds the synchronized core reset released
+    frame_until_third("test mode");
+    test_mode                = 1'b1;
+    u_checker.reset_checks   = 1'b0;
+    rst_n                    = 1'b0;
+    #(reset_length());
+    rst_n                    = 1'b1;
+    hclk_cycles(4);
+    test_mode                = 1'b0;
+    u_checker.reset_checks   = 1'b1;
+    frame_finish("frame through rst_n in test mode");
+
+    // Accesses while the core is held in reset
+    reg_write(CTRL, 32'h0);
+    core_reset_assert();
+    hclk_cycles(4);
+    ahb_access(STATUS, 1'b0, 32'h0, -1, data, error);
+    if (!error)
+      fail("STATUS read during rst_n got OKAY, ERROR expected");
+    ahb_access(CTRL, 1'b1, 32'h2, -1, data, error);
+    if (!error)
+      fail("CTRL write during rst_n got OKAY, ERROR expected");
+    reg_write(DST_PITCH, 32'h0000_1240);
+    reg_expect(DST_PITCH, 32'h0000_1240, "configuration access during rst_n");
+    hclk_cycles(8);
+    core_release_check("long core reset");
+    reg_expect(CTRL, 32'h0, "CTRL after a write during rst_n");
+    random_frame("frame after a long core reset", 64, 48, 1'b1);
+
+    // hresetn in each cycle of a core write
+    for (int delay = 0; delay < 10; delay++) begin
+      reg_write(CTRL, 32'h0);
+      fork
+        ahb_access(CTRL, 1'b1, 32'h2, -1, data, error);
+        begin
+          @(posedge hclk);
+          repeat (delay + 1)
+            @(posedge hclk);
+          #(0.3);
+          hresetn = 1'b0;
+        end
+      join
+      wait (hresetn === 1'b0);
+      #(reset_length());
+      @(posedge hclk);
+      #(0.1);
+      hresetn = 1'b1;
+      hclk_cycles(4);
+      reg_read(CTRL, data);
+      if (data !== 32'h0 && data !== 32'h2)
+        fail($sformatf("CTRL reads 0x%08x after hresetn %0d cycles into a write of 0x2", data, delay));
+      reg_write(CTRL, 32'h0);
+      reg_expect(CTRL, 32'h0, $sformatf("CTRL after hresetn sweep step %0d", delay));
+      reg_expect(STATUS, 32'h0, $sformatf("STATUS after hresetn sweep step %0d", delay));
+    end
+
+    // rst_n in each cycle of a core read, each followed by a frame
+    for (int delay = 0; delay < 10; delay++) begin
+      fork
+        ahb_access(STATUS, 1'b0, 32'h0, -1, data, error);
+        begin
+          @(posedge hclk);
+          repeat (delay + 1)
+            @(posedge hclk);
+          #(0.3);
+          core_reset_assert();
+        end
+      join
+      wait (rst_n === 1'b0);
+      #(reset_length());
+      core_release_check($sformatf("rst_n sweep step %0d", delay));
+      random_frame($sformatf("frame after rst_n sweep step %0d", delay), 32, 16, delay % 2 == 0);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+
+  // The resets test starts with both resets high and noise on the inputs
+  initial begin
+    rst_n     = $test$plusargs("test=resets") ? 1'b1 : 1'b0;
+    hresetn   = rst_n;
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = '0;
+    #(0.002);
+    u_ahb.reseed(seed);
+    u_rate.reseed(seed);
+    u_dispatcher.reseed(seed);
+    u_sink0.reseed(seed);
+    u_sink1.reseed(seed);
+    u_sink2.reseed(seed);
+    u_sink3.reseed(seed);
+    sample_style = 0;
+    $timeformat(-9, 1, " ns", 10);
+    note($sformatf("test %s, seed %0d, clk period %0.3f ns, hclk phase %0.3f ns",
+                   test_name, seed, clk_period, hclk_phase));
+
+    if (test_name != "resets") begin
+      power_on();
+      core_release_wait();
+    end
+    case (test_name)
+      "workload":    test_workload();
+      "random":      test_random();
+      "edges":       test_edges();
+      "wide":        test_wide();
+      "right_first": test_right_first();
+      "slots32":     test_slots32();
+      "narrow":      test_narrow();
+      "tall":        test_tall();
+      "rate_1x4":    test_rate_1x4();
+      "resets":      test_resets();
+      "registers":   test_registers();
+      "errors":      test_errors();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // The core-reset indication needs a few hclk cycles after power-on
+  task automatic core_release_wait();
+    hclk_cycles(6);
+  endtask
+
+endmodule
