@@ -1,0 +1,452 @@
+// ----------------------------------------------------------------------------
+// vrs_halo.sv   slice 3 job queue and held-row replay
+// ----------------------------------------------------------------------------
+module vrs_halo (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Slice 3 row or halo word write, from the return station
+  input  logic         in_direct,
+  input  logic         in_write,
+  input  logic [4:0]   in_slot,
+  input  logic [3:0]   in_row,
+  input  logic [127:0] in_samples,
+  input  logic [7:0]   in_column,
+  input  logic [3:0]   in_rate,
+  input  logic [2:0]   in_xlimit,
+  input  logic [4:0]   in_ylimit,
+  input  logic         in_has_lower,
+  input  logic         in_up_pair,
+  input  logic [3:0]   in_up_rate,
+  input  logic [26:0]  in_base,
+  output logic         room,
+
+  // First left row read ahead by the return station
+  input  logic         preread_valid,
+  input  logic [4:0]   preread_slot,
+  input  logic [3:0]   preread_row,
+  output logic         preread_grant,
+
+  // Replay request for the left tile's rows first to end-1
+  input  logic         replay_valid,
+  input  logic         replay_preread,
+  input  logic [4:0]   replay_slot,
+  input  logic [3:0]   replay_first,
+  input  logic [4:0]   replay_end,
+  input  logic         replay_release,
+  input  logic [7:0]   replay_column,
+  input  logic [3:0]   replay_rate,
+  input  logic [3:0]   replay_up_rate,
+  input  logic         replay_up_pair,
+  input  logic [26:0]  replay_base,
+  input  logic [31:0]  replay_right,
+  output logic         replay_idle,
+
+  // Read-back of a stashed first half
+  input  logic         stash_read,
+  input  logic [4:0]   stash_slot,
+  input  logic [3:0]   stash_row,
+  output logic         stash_grant,
+  output logic [127:0] stash_data,
+
+  // Held tile released
+  output logic         release_valid,
+  output logic [4:0]   release_slot,
+
+  // Slice 3 job
+  output logic         job_valid,
+  output logic [4:0]   job_slot,
+  output logic [3:0]   job_row,
+  output logic [127:0] job_samples,
+  output logic [31:0]  job_right,
+  output logic [7:0]   job_column,
+  output logic [3:0]   job_rate,
+  output logic [2:0]   job_xlimit,
+  output logic [4:0]   job_ylimit,
+  output logic         job_has_lower,
+  output logic         job_up_pair,
+  output logic [3:0]   job_up_rate,
+  output logic [31:0]  job_base,
+  input  logic         job_done,
+
+  output logic         idle
+);
+
+  localparam int unsigned DEPTH = 16;
+
+  // Room is granted with seven entries to spare, because the request in the
+  // return station's register and the one it decides now are not counted
+  // yet, and only one of them can hold more than one replay. The entry
+  // leaving this cycle is not counted either, which keeps the pop off the
+  // path to the room flag.
+  localparam logic [4:0] ROOM_LIMIT = 5'(DEPTH - 7);
+
+  // --------------------------------------------------------------------------
+  // Replay engine
+  // --------------------------------------------------------------------------
+
+  // A new request finds its first row at the SRAM output when it was read
+  // ahead, and otherwise issues that read straight from the request
+  // register. The engine registers continue one row per cycle.
+  logic        engine_active;
+  logic [4:0]  engine_slot;
+  logic [4:0]  engine_row;
+  logic [4:0]  engine_end;
+  logic [3:0]  engine_position;
+  logic        engine_release;
+  logic [7:0]  engine_column;
+  logic [3:0]  engine_rate;
+  logic [3:0]  engine_up_rate;
+  logic        engine_up_pair;
+  logic [26:0] engine_base;
+  logic [31:0] engine_right;
+  logic [4:0]  engine_ylimit;
+  logic        engine_has_lower;
+
+  logic        fill_from_preread;
+  logic        source_active;
+  logic [4:0]  source_slot;
+  logic [4:0]  source_row;
+  logic [4:0]  source_end;
+  logic [3:0]  source_position;
+  logic        replay_issue;
+  logic [4:0]  issued_row;
+  logic [3:0]  issued_position;
+
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic [4:0]  used;
+  logic        direct_bypass;
+  logic        direct_queued;
+  logic [3:0]  reserve_position;
+  logic [4:0]  reserve_count;
+
+  assign fill_from_preread = replay_valid && replay_preread;
+  assign source_active     = replay_valid || engine_active;
+  assign source_slot       = replay_valid ? replay_slot : engine_slot;
+  assign source_row        = replay_valid ? {1'b0, replay_first} + 5'(replay_preread) : engine_row;
+  assign source_end        = replay_valid ? replay_end : engine_end;
+  assign source_position   = replay_valid ? reserve_position + 4'(replay_preread) : engine_position;
+  assign issued_row      = source_row + 5'(replay_issue);
+  assign issued_position = source_position + 4'(replay_issue);
+  assign replay_idle     = !engine_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_active <= 1'b0;
+    end else begin
+      engine_active <= source_active && issued_row != source_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    engine_row      <= issued_row;
+    engine_position <= issued_position;
+    if (replay_valid) begin
+      engine_slot      <= replay_slot;
+      engine_end       <= replay_end;
+      engine_release   <= replay_release;
+      engine_column    <= replay_column;
+      engine_rate      <= replay_rate;
+      engine_up_rate   <= replay_up_rate;
+      engine_up_pair   <= replay_up_pair;
+      engine_base      <= replay_base;
+      engine_right     <= replay_right;
+      engine_ylimit    <= in_ylimit;
+      engine_has_lower <= in_has_lower;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Halo SRAMs, word 16s+q in SRAM q mod 2 at address 8s + q/2
+  // --------------------------------------------------------------------------
+
+  // Writes come first, then replays, then the return station's read-back and
+  // read-ahead, which never meet. A read-ahead is refused while any replay
+  // read is issued, so that one word at most arrives for the queue a cycle.
+  // A new request's first read is never refused but for a write, which the
+  // return station relies on when it sends requests back to back.
+  logic [1:0]         write_hit;
+  logic [1:0]         stash_hit;
+  logic [1:0]         replay_hit;
+  logic [1:0]         preread_hit;
+  logic [1:0]         sram_enable;
+  logic [1:0][7:0]    sram_address;
+  logic [1:0][127:0]  sram_read_data;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      write_hit[j]  = in_write && in_row[0] == j[0];
+      replay_hit[j] = source_active && source_row != source_end && source_row[0] == j[0] &&
+                      !write_hit[j];
+      stash_hit[j]  = stash_read && stash_row[0] == j[0] && !write_hit[j] && !replay_hit[j];
+    end
+    for (int j = 0; j < 2; j++) begin
+      preread_hit[j] = preread_valid && preread_row[0] == j[0] && !write_hit[j] && !stash_hit[j] &&
+                       !(|replay_hit);
+      sram_enable[j] = write_hit[j] || stash_hit[j] || replay_hit[j] || preread_hit[j];
+      if (write_hit[j]) begin
+        sram_address[j] = {in_slot, in_row[3:1]};
+      end else if (replay_hit[j]) begin
+        sram_address[j] = {source_slot, source_row[3:1]};
+      end else if (stash_hit[j]) begin
+        sram_address[j] = {stash_slot, stash_row[3:1]};
+      end else begin
+        sram_address[j] = {preread_slot, preread_row[3:1]};
+      end
+    end
+  end
+
+  assign replay_issue  = |replay_hit;
+  assign stash_grant   = |stash_hit;
+  assign preread_grant = |preread_hit;
+
+  for (genvar j = 0; j < 2; j++) begin : g_sram
+    vrs_sram_256x128 u_sram (
+      .clk       (clk),
+      .enable    (sram_enable[j]),
+      .write     (write_hit[j]),
+      .address   (sram_address[j]),
+      .write_data(in_samples),
+      .read_data (sram_read_data[j])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Read data
+  // --------------------------------------------------------------------------
+
+  logic       stash_bank;
+  logic       replay_data_valid;
+  logic       replay_data_bank;
+  logic [3:0] replay_data_row;
+  logic [3:0] replay_data_position;
+  logic       replay_data_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_data_valid <= 1'b0;
+    end else begin
+      replay_data_valid <= replay_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stash_bank           <= stash_row[0];
+    replay_data_bank     <= source_row[0];
+    replay_data_row      <= source_row[3:0];
+    replay_data_position <= source_position;
+    replay_data_last     <= issued_row == source_end;
+  end
+
+  assign stash_data = sram_read_data[stash_bank];
+
+  // Word arriving for the queue, from a read-ahead or from the engine
+  logic         fill_valid;
+  logic [3:0]   fill_position;
+  logic [3:0]   fill_row;
+  logic [127:0] fill_samples;
+  logic [4:0]   fill_slot;
+  logic [7:0]   fill_column;
+  logic [3:0]   fill_rate;
+  logic [4:0]   fill_ylimit;
+  logic         fill_has_lower;
+  logic         fill_up_pair;
+  logic [3:0]   fill_up_rate;
+  logic [26:0]  fill_base;
+  logic [31:0]  fill_right;
+  logic         fill_last;
+
+  always_comb begin
+    fill_valid = replay_data_valid || fill_from_preread;
+    if (fill_from_preread) begin
+      fill_position  = reserve_position;
+      fill_row       = replay_first;
+      fill_samples   = sram_read_data[replay_first[0]];
+      fill_slot      = replay_slot;
+      fill_column    = replay_column;
+      fill_rate      = replay_rate;
+      fill_ylimit    = in_ylimit;
+      fill_has_lower = in_has_lower;
+      fill_up_pair   = replay_up_pair && replay_first == 4'd0;
+      fill_up_rate   = replay_up_rate;
+      fill_base      = replay_base;
+      fill_right     = replay_right;
+      fill_last      = replay_release && replay_end == {1'b0, replay_first} + 5'd1;
+    end else begin
+      fill_position  = replay_data_position;
+      fill_row       = replay_data_row;
+      fill_samples   = sram_read_data[replay_data_bank];
+      fill_slot      = engine_slot;
+      fill_column    = engine_column;
+      fill_rate      = engine_rate;
+      fill_ylimit    = engine_ylimit;
+      fill_has_lower = engine_has_lower;
+      fill_up_pair   = engine_up_pair && replay_data_row == 4'd0;
+      fill_up_rate   = engine_up_rate;
+      fill_base      = engine_base;
+      fill_right     = engine_right;
+      fill_last      = replay_data_last && engine_release;
+    end
+  end
+
+  // The left tile is free once its last row has left the SRAM
+  assign release_valid = fill_valid && fill_last;
+  assign release_slot  = fill_slot;
+
+  // --------------------------------------------------------------------------
+  // Ordered queue
+  // --------------------------------------------------------------------------
+
+  logic [4:0]   queue_slot      [DEPTH];
+  logic [3:0]   queue_row       [DEPTH];
+  logic [127:0] queue_samples   [DEPTH];
+  logic [31:0]  queue_right     [DEPTH];
+  logic [7:0]   queue_column    [DEPTH];
+  logic [3:0]   queue_rate      [DEPTH];
+  logic [2:0]   queue_xlimit    [DEPTH];
+  logic [4:0]   queue_ylimit    [DEPTH];
+  logic         queue_has_lower [DEPTH];
+  logic         queue_up_pair   [DEPTH];
+  logic [3:0]   queue_up_rate   [DEPTH];
+  logic [26:0]  queue_base      [DEPTH];
+  logic [DEPTH-1:0] filled;
+
+  logic         credit_ok;
+  logic         head_filled;
+  logic         fill_at_head;
+  logic         queue_pop;
+  logic [4:0]   used_next;
+  logic [4:0]   used_added;
+  logic [2:0]   credit_used;
+
+  assign credit_ok     = !credit_used[2];
+  assign head_filled   = filled[read_pointer];
+  assign direct_bypass = credit_ok && in_direct && used == 5'd0;
+  assign fill_at_head  = fill_valid && fill_position == read_pointer && !direct_bypass;
+  assign queue_pop     = credit_ok && (head_filled || fill_at_head);
+  assign direct_queued = in_direct && !direct_bypass;
+
+  // Replays are placed behind the direct row of the same request
+  assign reserve_position = write_pointer + 4'(direct_queued);
+  assign reserve_count    = replay_valid ? replay_end - {1'b0, replay_first} : 5'd0;
+  assign used_added       = used + 5'(direct_queued) + reserve_count;
+  assign used_next        = used_added - 5'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 4'd0;
+      read_pointer  <= 4'd0;
+      used          <= 5'd0;
+      room          <= 1'b0;
+      filled        <= '0;
+    end else begin
+      write_pointer <= reserve_position + reserve_count[3:0];
+      read_pointer  <= read_pointer + 4'(queue_pop);
+      used          <= used_next;
+      room          <= used_added <= ROOM_LIMIT;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (queue_pop && read_pointer == 4'(i)) begin
+          filled[i] <= 1'b0;
+        end else if (direct_queued && write_pointer == 4'(i)) begin
+          filled[i] <= 1'b1;
+        end else if (fill_valid && fill_position == 4'(i)) begin
+          filled[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (direct_queued && write_pointer == 4'(i)) begin
+        queue_slot[i]      <= in_slot;
+        queue_row[i]       <= in_row;
+        queue_samples[i]   <= in_samples;
+        queue_right[i]     <= 32'd0;
+        queue_column[i]    <= in_column;
+        queue_rate[i]      <= in_rate;
+        queue_xlimit[i]    <= in_xlimit;
+        queue_ylimit[i]    <= in_ylimit;
+        queue_has_lower[i] <= in_has_lower;
+        queue_up_pair[i]   <= in_up_pair;
+        queue_up_rate[i]   <= in_up_rate;
+        queue_base[i]      <= in_base;
+      end else if (fill_valid && fill_position == 4'(i)) begin
+        queue_slot[i]      <= fill_slot;
+        queue_row[i]       <= fill_row;
+        queue_samples[i]   <= fill_samples;
+        queue_right[i]     <= fill_right;
+        queue_column[i]    <= fill_column;
+        queue_rate[i]      <= fill_rate;
+        queue_xlimit[i]    <= 3'd5;
+        queue_ylimit[i]    <= fill_ylimit;
+        queue_has_lower[i] <= fill_has_lower;
+        queue_up_pair[i]   <= fill_up_pair;
+        queue_up_rate[i]   <= fill_up_rate;
+        queue_base[i]      <= fill_base;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slice 3 job register and credits
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_valid   <= 1'b0;
+      credit_used <= 3'd0;
+    end else begin
+      job_valid   <= queue_pop || direct_bypass;
+      credit_used <= credit_used + 3'(queue_pop || direct_bypass) - 3'(job_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (direct_bypass) begin
+      job_slot      <= in_slot;
+      job_row       <= in_row;
+      job_samples   <= in_samples;
+      job_right     <= 32'd0;
+      job_column    <= in_column;
+      job_rate      <= in_rate;
+      job_xlimit    <= in_xlimit;
+      job_ylimit    <= in_ylimit;
+      job_has_lower <= in_has_lower;
+      job_up_pair   <= in_up_pair;
+      job_up_rate   <= in_up_rate;
+      job_base      <= {in_base, 5'd0};
+    end else if (head_filled) begin
+      job_slot      <= queue_slot[read_pointer];
+      job_row       <= queue_row[read_pointer];
+      job_samples   <= queue_samples[read_pointer];
+      job_right     <= queue_right[read_pointer];
+      job_column    <= queue_column[read_pointer];
+      job_rate      <= queue_rate[read_pointer];
+      job_xlimit    <= queue_xlimit[read_pointer];
+      job_ylimit    <= queue_ylimit[read_pointer];
+      job_has_lower <= queue_has_lower[read_pointer];
+      job_up_pair   <= queue_up_pair[read_pointer];
+      job_up_rate   <= queue_up_rate[read_pointer];
+      job_base      <= {queue_base[read_pointer], 5'd0};
+    end else begin
+      job_slot      <= fill_slot;
+      job_row       <= fill_row;
+      job_samples   <= fill_samples;
+      job_right     <= fill_right;
+      job_column    <= fill_column;
+      job_rate      <= fill_rate;
+      job_xlimit    <= 3'd5;
+      job_ylimit    <= fill_ylimit;
+      job_has_lower <= fill_has_lower;
+      job_up_pair   <= fill_up_pair;
+      job_up_rate   <= fill_up_rate;
+      job_base      <= {fill_base, 5'd0};
+    end
+  end
+
+  assign idle = used == 5'd0 && !engine_active && !replay_data_valid && !job_valid &&
+                credit_used == 3'd0;
+
+endmodule

@@ -1,0 +1,644 @@
+// ----------------------------------------------------------------------------
+// vrs_return.sv   shader return port, row assembly and slice jobs
+// ----------------------------------------------------------------------------
+module vrs_return (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // Shader return
+  input  logic                ret_valid,
+  output logic                ret_ready,
+  input  logic [31:0]         ret_tag,
+  input  logic [255:0]        ret_data,
+
+  // Slot entry of the next head beat
+  output logic [31:0]         read_select,
+  input  logic                read_receiving,
+  input  logic [4:0]          read_next,
+  input  logic [7:0]          read_x,
+  input  logic [3:0]          read_rate,
+  input  logic [3:0]          read_up_rate,
+  input  logic                read_up_pair,
+  input  logic                read_held,
+  input  logic                read_left_valid,
+  input  logic [4:0]          read_left_slot,
+  input  logic [3:0]          read_left_rate,
+  input  logic [3:0]          read_left_up_rate,
+  input  logic                read_left_up_pair,
+  input  logic [26:0]         read_base,
+  input  logic                read_last_column,
+  input  logic [4:0]          read_columns,
+  input  logic                read_last_row,
+  input  logic [4:0]          read_rows,
+
+  // Beat accepted
+  output logic                advance_valid,
+  output logic [4:0]          advance_slot,
+  output logic [4:0]          advance_next,
+  output logic                advance_last,
+  output logic                set_stray,
+
+  // Jobs to slices 0 to 2
+  output logic [2:0]          job_valid,
+  output logic [2:0][4:0]     job_slot,
+  output logic [2:0][3:0]     job_row,
+  output logic [2:0][127:0]   job_samples,
+  output logic [2:0][31:0]    job_right,
+  output logic [2:0][7:0]     job_column,
+  output logic [2:0][3:0]     job_rate,
+  output logic [2:0][2:0]     job_xlimit,
+  output logic [2:0][4:0]     job_ylimit,
+  output logic [2:0]          job_has_lower,
+  output logic [2:0]          job_up_pair,
+  output logic [2:0][3:0]     job_up_rate,
+  output logic [2:0][31:0]    job_base,
+  input  logic [2:0]          job_done,
+
+  // Slice 3 row to the halo buffer, or a write of a halo word
+  input  logic                halo_room,
+  output logic                halo_direct,
+  output logic                halo_write,
+  output logic [4:0]          halo_slot,
+  output logic [3:0]          halo_row,
+  output logic [127:0]        halo_samples,
+  output logic [7:0]          halo_column,
+  output logic [3:0]          halo_rate,
+  output logic [2:0]          halo_xlimit,
+  output logic [4:0]          halo_ylimit,
+  output logic                halo_has_lower,
+  output logic                halo_up_pair,
+  output logic [3:0]          halo_up_rate,
+  output logic [26:0]         halo_base,
+
+  // Replay of the left tile's held rows, the first one read ahead in S1
+  input  logic                replay_idle,
+  output logic                preread_valid,
+  output logic [4:0]          preread_slot,
+  output logic [3:0]          preread_row,
+  input  logic                preread_grant,
+  output logic                replay_valid,
+  output logic                replay_preread,
+  output logic [4:0]          replay_slot,
+  output logic [3:0]          replay_first,
+  output logic [4:0]          replay_end,
+  output logic                replay_release,
+  output logic [7:0]          replay_column,
+  output logic [3:0]          replay_rate,
+  output logic [3:0]          replay_up_rate,
+  output logic                replay_up_pair,
+  output logic [26:0]         replay_base,
+  output logic [31:0]         replay_right,
+
+  // Read-back of a stashed first half
+  output logic                stash_read,
+  output logic [4:0]          stash_slot,
+  output logic [3:0]          stash_row,
+  input  logic                stash_grant,
+  input  logic [127:0]        stash_data,
+
+  output logic                idle
+);
+
+  localparam int unsigned SKID = 4;
+
+  // --------------------------------------------------------------------------
+  // Port register
+  // --------------------------------------------------------------------------
+
+  logic         port_valid;
+  logic [4:0]   port_slot;
+  logic [4:0]   port_index;
+  logic [255:0] port_data;
+  logic [31:0]  port_select;
+  logic         unused_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= ret_valid && ret_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_slot  <= ret_tag[4:0];
+    port_index <= ret_tag[9:5];
+    port_data  <= ret_data;
+  end
+
+  assign port_select = 32'd1 << port_slot;
+  assign unused_tag  = ^ret_tag[31:10];
+
+  // --------------------------------------------------------------------------
+  // Skid buffer
+  // --------------------------------------------------------------------------
+
+  // Tags shift towards the head, while the beat data stays in place and is
+  // read through a pointer, so the pop only moves narrow registers.
+  logic [4:0]   skid_slot   [SKID];
+  logic [31:0]  skid_select [SKID];
+  logic [4:0]   skid_index  [SKID];
+  logic [255:0] skid_data   [SKID];
+  logic [1:0]   data_write;
+  logic [1:0]   data_read;
+  logic [2:0]   skid_count;
+  logic [2:0]   count_after_pop;
+  logic [2:0]   count_next;
+  logic         pop;
+
+  assign count_after_pop = skid_count - 3'(pop);
+  assign count_next      = count_after_pop + 3'(port_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= 3'd0;
+      data_write <= 2'd0;
+      data_read  <= 2'd0;
+      ret_ready  <= 1'b0;
+    end else begin
+      skid_count <= count_next;
+      data_write <= data_write + 2'(port_valid);
+      data_read  <= data_read + 2'(pop);
+      ret_ready  <= count_next <= 3'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SKID; i++) begin
+      if (port_valid && count_after_pop == 3'(i)) begin
+        skid_slot[i]   <= port_slot;
+        skid_select[i] <= port_select;
+        skid_index[i]  <= port_index;
+      end else if (pop && i < SKID - 1) begin
+        skid_slot[i]   <= skid_slot[i+1];
+        skid_select[i] <= skid_select[i+1];
+        skid_index[i]  <= skid_index[i+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_valid) begin
+      skid_data[data_write] <= port_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Head entry, read one cycle ahead
+  // --------------------------------------------------------------------------
+
+  // The beat that becomes the head next reads its slot entry now. When it
+  // follows a beat of the same slot that completes this cycle, the entry is
+  // stale by that beat, so its check is taken from the head instead.
+  logic        head_valid;
+  logic [4:0]  head_slot;
+  logic [4:0]  head_index;
+  logic        head_ok;
+  logic        head_last;
+  logic [7:0]  head_x;
+  logic [3:0]  head_rate;
+  logic [3:0]  head_up_rate;
+  logic        head_up_pair;
+  logic        head_held;
+  logic        head_left_valid;
+  logic [4:0]  head_left_slot;
+  logic [3:0]  head_left_rate;
+  logic [3:0]  head_left_up_rate;
+  logic        head_left_up_pair;
+  logic [26:0] head_base;
+  logic        head_last_column;
+  logic [4:0]  head_columns;
+  logic        head_last_row;
+  logic [4:0]  head_rows;
+
+  logic        candidate_from_skid;
+  logic [4:0]  candidate_slot;
+  logic [4:0]  candidate_index;
+  logic        candidate_ok;
+  logic        load_head;
+
+  assign head_valid = skid_count != 3'd0;
+  assign head_slot  = skid_slot[0];
+  assign head_index = skid_index[0];
+  assign head_last  = head_index == (5'd31 >> ({1'b0, head_rate[1:0]} + {1'b0, head_rate[3:2]}));
+
+  assign candidate_from_skid = skid_count >= 3'd2;
+  assign candidate_slot      = candidate_from_skid ? skid_slot[1] : port_slot;
+  assign candidate_index     = candidate_from_skid ? skid_index[1] : port_index;
+  assign read_select         = candidate_from_skid ? skid_select[1] : port_select;
+
+  always_comb begin
+    if (head_valid && head_ok && candidate_slot == head_slot) begin
+      candidate_ok = !head_last && candidate_index == head_index + 5'd1;
+    end else begin
+      candidate_ok = read_receiving && candidate_index == read_next;
+    end
+  end
+
+  assign load_head = pop || !head_valid;
+
+  always_ff @(posedge clk) begin
+    if (load_head) begin
+      head_ok           <= candidate_ok;
+      head_x            <= read_x;
+      head_rate         <= read_rate;
+      head_up_rate      <= read_up_rate;
+      head_up_pair      <= read_up_pair;
+      head_held         <= read_held;
+      head_left_valid   <= read_left_valid;
+      head_left_slot    <= read_left_slot;
+      head_left_rate    <= read_left_rate;
+      head_left_up_rate <= read_left_up_rate;
+      head_left_up_pair <= read_left_up_pair;
+      head_base         <= read_base;
+      head_last_column  <= read_last_column;
+      head_columns      <= read_columns;
+      head_last_row     <= read_last_row;
+      head_rows         <= read_rows;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Row of the head beat
+  // --------------------------------------------------------------------------
+
+  logic [1:0]  width_log;
+  logic [1:0]  height_log;
+  logic        width_one;
+  logic        width_four;
+  logic        first_half;
+  logic        second_half;
+  logic        phase;
+  logic [3:0]  row;
+  logic [31:0] sample [8];
+
+  assign width_log   = head_rate[1:0];
+  assign height_log  = head_rate[3:2];
+  assign width_one   = width_log == 2'd0;
+  assign width_four  = width_log == 2'd2;
+  assign first_half  = width_one && !head_index[0];
+  assign second_half = width_one && head_index[0];
+
+  always_comb begin
+    case (width_log)
+      2'd0:    row = head_index[4:1];
+      2'd1:    row = head_index[3:0];
+      default: row = {head_index[2:0], phase};
+    endcase
+    for (int n = 0; n < 8; n++) begin
+      sample[n] = skid_data[data_read][32*n +: 32];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stashed first half
+  // --------------------------------------------------------------------------
+
+  // The first half of a W = 1 row sends slice 0 its job and keeps P4 to P7
+  // here and in the halo word of its row. A second half that does not find
+  // its first half here reads the halo word back, one cycle later.
+  logic         pair_valid;
+  logic [4:0]   pair_slot;
+  logic [3:0]   pair_row;
+  logic [127:0] pair_data;
+  logic         pair_match;
+  logic         stash_arrived;
+  logic         advance;
+
+  assign pair_match = pair_valid && pair_slot == head_slot && pair_row == row;
+  assign stash_read = head_valid && head_ok && second_half && !pair_match && !stash_arrived;
+  assign stash_slot = head_slot;
+  assign stash_row  = row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stash_arrived <= 1'b0;
+      pair_valid    <= 1'b0;
+    end else begin
+      stash_arrived <= stash_read && stash_grant;
+      if (advance && first_half) begin
+        pair_valid <= 1'b1;
+      end else if (advance && second_half) begin
+        pair_valid <= 1'b0;
+      end else if (stash_arrived) begin
+        pair_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && first_half) begin
+      pair_slot <= head_slot;
+      pair_row  <= row;
+      pair_data <= {sample[7], sample[6], sample[5], sample[4]};
+    end else if (stash_arrived) begin
+      pair_slot <= head_slot;
+      pair_row  <= row;
+      pair_data <= stash_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Credits
+  // --------------------------------------------------------------------------
+
+  logic [2:0][2:0] credit_used;
+  logic [2:0]      has_credit;
+  logic [2:0]      need;
+  logic [2:0]      send;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (!rst_n) begin
+        credit_used[k] <= 3'd0;
+      end else begin
+        credit_used[k] <= credit_used[k] + 3'(send[k]) - 3'(job_done[k]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      has_credit[k] = !credit_used[k][2];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // S1 control
+  // --------------------------------------------------------------------------
+
+  logic need_direct;
+  logic need_replay;
+  logic replay_single;
+  logic room_ok;
+  logic replay_ok;
+  logic half_ready;
+  logic final_step;
+  logic write_halo;
+
+  assign need[0]     = !second_half;
+  assign need[1]     = !first_half;
+  assign need[2]     = !first_half;
+  assign need_direct = !first_half && !head_held;
+  assign need_replay = head_left_valid && !second_half;
+  assign write_halo  = first_half || head_held;
+
+  // A request that reads at most one row, from an SRAM not written in the
+  // same cycle, is finished in its first cycle in the halo buffer. Any other
+  // request keeps the next one back until the halo buffer shows it as busy.
+  assign room_ok    = !(need_direct || need_replay) || halo_room;
+  assign replay_ok  = !need_replay || (replay_idle && (!replay_valid || replay_single));
+  assign half_ready = !second_half || pair_match || stash_arrived;
+  assign advance    = head_valid && head_ok && (&(has_credit | ~need)) && room_ok && replay_ok && half_ready;
+  assign final_step = !(width_four && !phase);
+  assign pop        = head_valid && (!head_ok || (advance && final_step));
+  assign send       = need & {3{advance}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pop) begin
+      phase <= 1'b0;
+    end else if (advance && width_four) begin
+      phase <= 1'b1;
+    end
+  end
+
+  assign advance_valid = advance && final_step;
+  assign advance_slot  = head_slot;
+  assign advance_next  = head_index + 5'd1;
+  assign advance_last  = head_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_stray <= 1'b0;
+    end else begin
+      set_stray <= head_valid && !head_ok;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pixel-resolution samples per slice
+  // --------------------------------------------------------------------------
+
+  logic [3:0][127:0] own;
+  logic [2:0][31:0]  right;
+  logic [31:0]       first_sample;
+  logic [2:0]        pair_base;
+
+  assign pair_base = {phase, 2'b00};
+
+  always_comb begin
+    case (width_log)
+      2'd0: begin
+        own[0]       = {sample[3], sample[2], sample[1], sample[0]};
+        own[1]       = stash_arrived ? stash_data : pair_data;
+        own[2]       = {sample[3], sample[2], sample[1], sample[0]};
+        own[3]       = {sample[7], sample[6], sample[5], sample[4]};
+        right[0]     = sample[4];
+        right[1]     = sample[0];
+        right[2]     = sample[4];
+        first_sample = sample[0];
+      end
+      2'd1: begin
+        own[0]       = {sample[1], sample[1], sample[0], sample[0]};
+        own[1]       = {sample[3], sample[3], sample[2], sample[2]};
+        own[2]       = {sample[5], sample[5], sample[4], sample[4]};
+        own[3]       = {sample[7], sample[7], sample[6], sample[6]};
+        right[0]     = sample[2];
+        right[1]     = sample[4];
+        right[2]     = sample[6];
+        first_sample = sample[0];
+      end
+      default: begin
+        own[0]       = {4{sample[pair_base]}};
+        own[1]       = {4{sample[pair_base+3'd1]}};
+        own[2]       = {4{sample[pair_base+3'd2]}};
+        own[3]       = {4{sample[pair_base+3'd3]}};
+        right[0]     = sample[pair_base+3'd1];
+        right[1]     = sample[pair_base+3'd2];
+        right[2]     = sample[pair_base+3'd3];
+        first_sample = sample[pair_base];
+      end
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Descriptor fields per slice
+  // --------------------------------------------------------------------------
+
+  function automatic logic [2:0] column_limit(input logic last_column, input logic [4:0] columns,
+                                              input int unsigned slice);
+    logic [4:0] first;
+    first = 5'(4 * slice);
+    if (!last_column || columns > first + 5'd4) begin
+      return 3'd5;
+    end else if (columns == first + 5'd4) begin
+      return 3'd4;
+    end else if (columns > first) begin
+      return 3'(columns - first);
+    end else begin
+      return 3'd0;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Block addresses of the four slices and of the left tile's slice 3
+  // --------------------------------------------------------------------------
+
+  // Adding 0 to 3 or taking 1 only carries out of the two low bits, so the
+  // upper 25 bits share one prefix of ones and one of zeros, built in
+  // log-depth form to keep the carry chain short.
+  logic [24:0]      upper;
+  logic [24:0]      ones_below;
+  logic [24:0]      zeros_below;
+  logic [3:0][26:0] slice_base;
+  logic [26:0]      left_base;
+
+  assign upper = head_base[26:2];
+
+  always_comb begin
+    logic [24:0] ones;
+    logic [24:0] zeros;
+    ones  = upper;
+    zeros = ~upper;
+    for (int step = 1; step < 25; step = step * 2) begin
+      for (int i = 24; i >= step; i--) begin
+        ones[i]  = ones[i] & ones[i-step];
+        zeros[i] = zeros[i] & zeros[i-step];
+      end
+    end
+    ones_below  = {ones[23:0], 1'b1};
+    zeros_below = {zeros[23:0], 1'b1};
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [2:0] low;
+      low           = {1'b0, head_base[1:0]} + 3'(k);
+      slice_base[k] = {upper ^ (ones_below & {25{low[2]}}), low[1:0]};
+    end
+    left_base = {upper ^ (zeros_below & {25{head_base[1:0] == 2'd0}}), head_base[1:0] - 2'd1};
+  end
+
+  // --------------------------------------------------------------------------
+  // Jobs to slices 0 to 2
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_valid <= 3'd0;
+    end else begin
+      job_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      job_slot[k]      <= head_slot;
+      job_row[k]       <= row;
+      job_samples[k]   <= own[k];
+      job_right[k]     <= right[k];
+      job_column[k]    <= head_x;
+      job_rate[k]      <= head_rate;
+      job_xlimit[k]    <= column_limit(head_last_column, head_columns, k);
+      job_ylimit[k]    <= head_rows;
+      job_has_lower[k] <= !head_last_row;
+      job_up_pair[k]   <= head_up_pair && row == 4'd0;
+      job_up_rate[k]   <= head_up_rate;
+      job_base[k]      <= {slice_base[k], 5'd0};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slice 3 row and halo word
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      halo_direct <= 1'b0;
+      halo_write  <= 1'b0;
+    end else begin
+      halo_direct <= advance && need_direct;
+      halo_write  <= advance && write_halo;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    halo_slot      <= head_slot;
+    halo_row       <= row;
+    halo_samples   <= own[3];
+    halo_column    <= head_x;
+    halo_rate      <= head_rate;
+    halo_xlimit    <= column_limit(head_last_column, head_columns, 3);
+    halo_ylimit    <= head_rows;
+    halo_has_lower <= !head_last_row;
+    halo_up_pair   <= head_up_pair && row == 4'd0;
+    halo_up_rate   <= head_up_rate;
+    halo_base      <= slice_base[3];
+  end
+
+  // --------------------------------------------------------------------------
+  // Replay request
+  // --------------------------------------------------------------------------
+
+  // Row q of this tile covers pixel rows qH to qH+H-1, so it carries the
+  // right sample of every left row from ceil(qH/H_L) up to ceil((q+1)H/H_L).
+  logic [1:0] left_height_log;
+  logic [5:0] pixel_top;
+  logic [5:0] pixel_end;
+  logic [5:0] round_up;
+  logic [5:0] left_first;
+  logic [5:0] left_end;
+  logic [5:0] left_rows;
+
+  assign left_height_log = head_left_rate[3:2];
+  assign pixel_top       = {2'b00, row} << height_log;
+  assign pixel_end       = pixel_top + (6'd1 << height_log);
+  assign round_up        = (6'd1 << left_height_log) - 6'd1;
+  assign left_first      = (pixel_top + round_up) >> left_height_log;
+  assign left_end        = (pixel_end + round_up) >> left_height_log;
+  assign left_rows       = 6'd16 >> left_height_log;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_valid <= 1'b0;
+    end else begin
+      replay_valid <= advance && need_replay;
+    end
+  end
+
+  // The first left row is read in this cycle when its SRAM is free, so the
+  // halo buffer has the word at the output in the request's first cycle.
+  logic [5:0] left_after_preread;
+
+  assign preread_valid      = head_valid && head_ok && need_replay && left_end != left_first;
+  assign preread_slot       = head_left_slot;
+  assign preread_row        = left_first[3:0];
+  assign left_after_preread = left_first + 6'(preread_grant);
+
+  always_ff @(posedge clk) begin
+    replay_preread <= preread_grant;
+    replay_single  <= left_end == left_after_preread ||
+                      (left_end == left_after_preread + 6'd1 && !(write_halo && row[0] == left_after_preread[0]));
+  end
+
+  always_ff @(posedge clk) begin
+    replay_slot    <= head_left_slot;
+    replay_first   <= left_first[3:0];
+    replay_end     <= left_end[4:0];
+    replay_release <= left_end == left_rows;
+    replay_column  <= head_x - 8'd1;
+    replay_rate    <= head_left_rate;
+    replay_up_rate <= head_left_up_rate;
+    replay_up_pair <= head_left_up_pair;
+    replay_base    <= left_base;
+    replay_right   <= first_sample;
+  end
+
+  // --------------------------------------------------------------------------
+  // Idle
+  // --------------------------------------------------------------------------
+
+  assign idle = !port_valid && skid_count == 3'd0 && job_valid == 3'd0 && !halo_direct &&
+                !halo_write && !replay_valid && credit_used == '0;
+
+endmodule

@@ -1,0 +1,306 @@
+// ----------------------------------------------------------------------------
+// vrs_scoreboard.sv   slot entries and neighbour search
+// ----------------------------------------------------------------------------
+module vrs_scoreboard (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Neighbour search, result two cycles after the candidate
+  input  logic [7:0]  check_x,
+  input  logic [7:0]  check_y,
+  input  logic [7:0]  check_left_x,
+  input  logic [7:0]  check_right_x,
+  input  logic [7:0]  check_upper_y,
+  input  logic        check_has_left,
+  input  logic        check_has_upper,
+  output logic        check_blocked,
+  output logic        check_free_valid,
+  output logic [4:0]  check_free_slot,
+  output logic        check_left_valid,
+  output logic [4:0]  check_left_slot,
+  output logic [3:0]  check_left_rate,
+  output logic [3:0]  check_left_up_rate,
+
+  // Allocation
+  input  logic        alloc_valid,
+  input  logic [4:0]  alloc_slot,
+  input  logic [7:0]  alloc_x,
+  input  logic [7:0]  alloc_y,
+  input  logic [3:0]  alloc_rate,
+  input  logic [3:0]  alloc_up_rate,
+  input  logic        alloc_up_pair,
+  input  logic        alloc_held,
+  input  logic        alloc_left_valid,
+  input  logic [4:0]  alloc_left_slot,
+  input  logic [3:0]  alloc_left_rate,
+  input  logic [3:0]  alloc_left_up_rate,
+  input  logic        alloc_left_up_pair,
+  input  logic [26:0] alloc_base,
+  input  logic        alloc_last_column,
+  input  logic [4:0]  alloc_columns,
+  input  logic        alloc_last_row,
+  input  logic [4:0]  alloc_rows,
+
+  // Entry read for the return station, one-hot select
+  input  logic [31:0] read_select,
+  output logic        read_receiving,
+  output logic [4:0]  read_next,
+  output logic [7:0]  read_x,
+  output logic [3:0]  read_rate,
+  output logic [3:0]  read_up_rate,
+  output logic        read_up_pair,
+  output logic        read_held,
+  output logic        read_left_valid,
+  output logic [4:0]  read_left_slot,
+  output logic [3:0]  read_left_rate,
+  output logic [3:0]  read_left_up_rate,
+  output logic        read_left_up_pair,
+  output logic [26:0] read_base,
+  output logic        read_last_column,
+  output logic [4:0]  read_columns,
+  output logic        read_last_row,
+  output logic [4:0]  read_rows,
+
+  // Beat accepted
+  input  logic        advance_valid,
+  input  logic [4:0]  advance_slot,
+  input  logic [4:0]  advance_next,
+  input  logic        advance_last,
+  output logic        tile_done,
+
+  // Held tile released after its last replay
+  input  logic        release_valid,
+  input  logic [4:0]  release_slot,
+
+  output logic        all_free
+);
+
+  localparam int unsigned SLOTS = 32;
+
+  localparam logic [1:0] FREE      = 2'd0;
+  localparam logic [1:0] RECEIVING = 2'd1;
+  localparam logic [1:0] HELD      = 2'd2;
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+
+  logic [1:0]  state        [SLOTS];
+  logic [4:0]  next_beat    [SLOTS];
+  logic [7:0]  tile_x       [SLOTS];
+  logic [7:0]  tile_y       [SLOTS];
+  logic [3:0]  rate         [SLOTS];
+  logic [3:0]  up_rate      [SLOTS];
+  logic        up_pair      [SLOTS];
+  logic        held         [SLOTS];
+  logic        left_valid   [SLOTS];
+  logic [4:0]  left_slot    [SLOTS];
+  logic [3:0]  left_rate    [SLOTS];
+  logic [3:0]  left_up_rate [SLOTS];
+  logic        left_up_pair [SLOTS];
+  logic [26:0] base         [SLOTS];
+  logic        last_column  [SLOTS];
+  logic [4:0]  columns      [SLOTS];
+  logic        last_row     [SLOTS];
+  logic [4:0]  rows         [SLOTS];
+
+  // Launch, return and halo touch disjoint states, so one slot never sees
+  // two of them in the same cycle.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (!rst_n) begin
+        state[i] <= FREE;
+      end else if (alloc_valid && alloc_slot == 5'(i)) begin
+        state[i] <= RECEIVING;
+      end else if (advance_valid && advance_slot == 5'(i) && advance_last) begin
+        state[i] <= held[i] ? HELD : FREE;
+      end else if (release_valid && release_slot == 5'(i)) begin
+        state[i] <= FREE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (alloc_valid && alloc_slot == 5'(i)) begin
+        next_beat[i] <= 5'd0;
+      end else if (advance_valid && advance_slot == 5'(i)) begin
+        next_beat[i] <= advance_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (alloc_valid && alloc_slot == 5'(i)) begin
+        tile_x[i]       <= alloc_x;
+        tile_y[i]       <= alloc_y;
+        rate[i]         <= alloc_rate;
+        up_rate[i]      <= alloc_up_rate;
+        up_pair[i]      <= alloc_up_pair;
+        held[i]         <= alloc_held;
+        left_valid[i]   <= alloc_left_valid;
+        left_slot[i]    <= alloc_left_slot;
+        left_rate[i]    <= alloc_left_rate;
+        left_up_rate[i] <= alloc_left_up_rate;
+        left_up_pair[i] <= alloc_left_up_pair;
+        base[i]         <= alloc_base;
+        last_column[i]  <= alloc_last_column;
+        columns[i]      <= alloc_columns;
+        last_row[i]     <= alloc_last_row;
+        rows[i]         <= alloc_rows;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Tile completion and occupancy
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_done <= 1'b0;
+      all_free  <= 1'b1;
+    end else begin
+      tile_done <= advance_valid && advance_last;
+      all_free  <= 1'b1;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (state[i] != FREE) begin
+          all_free <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Neighbour search, stage 1, compare with every entry
+  // --------------------------------------------------------------------------
+
+  logic [SLOTS-1:0] blocking;
+  logic [SLOTS-1:0] left_held;
+  logic [SLOTS-1:0] free;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      logic same_row;
+      logic upper_row;
+      logic left_hit;
+      logic upper_hit;
+      logic upper_right_hit;
+      same_row        = tile_y[i] == check_y;
+      upper_row       = check_has_upper && tile_y[i] == check_upper_y;
+      left_hit        = check_has_left && same_row && tile_x[i] == check_left_x;
+      upper_hit       = upper_row && tile_x[i] == check_x;
+      upper_right_hit = upper_row && tile_x[i] == check_right_x;
+      blocking[i]     <= state[i] == RECEIVING && (left_hit || upper_hit || upper_right_hit);
+      left_held[i]    <= state[i] == HELD && left_hit;
+      free[i]         <= state[i] == FREE;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Neighbour search, stage 2, reduce
+  // --------------------------------------------------------------------------
+
+  function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
+    logic [2:0] index;
+    index = 3'd0;
+    for (int n = 7; n >= 0; n--) begin
+      if (bits[n]) begin
+        index = 3'(n);
+      end
+    end
+    return index;
+  endfunction
+
+  // Lowest free slot, by groups of eight
+  logic [3:0]      group_free;
+  logic [3:0][2:0] group_lowest;
+  logic [1:0]      first_group;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_free[g]   = |free[8*g +: 8];
+      group_lowest[g] = lowest_of_eight(free[8*g +: 8]);
+    end
+    if (group_free[0]) begin
+      first_group = 2'd0;
+    end else if (group_free[1]) begin
+      first_group = 2'd1;
+    end else if (group_free[2]) begin
+      first_group = 2'd2;
+    end else begin
+      first_group = 2'd3;
+    end
+  end
+
+  // At most one entry holds the left position
+  logic [4:0] left_index;
+  logic [3:0] left_entry_rate;
+  logic [3:0] left_entry_up_rate;
+
+  always_comb begin
+    left_index         = 5'd0;
+    left_entry_rate    = 4'd0;
+    left_entry_up_rate = 4'd0;
+    for (int i = 0; i < SLOTS; i++) begin
+      left_index         = left_index | (5'(i) & {5{left_held[i]}});
+      left_entry_rate    = left_entry_rate | (rate[i] & {4{left_held[i]}});
+      left_entry_up_rate = left_entry_up_rate | (up_rate[i] & {4{left_held[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_blocked      <= |blocking;
+    check_free_valid   <= |group_free;
+    check_free_slot    <= {first_group, group_lowest[first_group]};
+    check_left_valid   <= |left_held;
+    check_left_slot    <= left_index;
+    check_left_rate    <= left_entry_rate;
+    check_left_up_rate <= left_entry_up_rate;
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry read, AND-OR on the one-hot select
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    read_receiving    = 1'b0;
+    read_next         = 5'd0;
+    read_x            = 8'd0;
+    read_rate         = 4'd0;
+    read_up_rate      = 4'd0;
+    read_up_pair      = 1'b0;
+    read_held         = 1'b0;
+    read_left_valid   = 1'b0;
+    read_left_slot    = 5'd0;
+    read_left_rate    = 4'd0;
+    read_left_up_rate = 4'd0;
+    read_left_up_pair = 1'b0;
+    read_base         = 27'd0;
+    read_last_column  = 1'b0;
+    read_columns      = 5'd0;
+    read_last_row     = 1'b0;
+    read_rows         = 5'd0;
+    for (int i = 0; i < SLOTS; i++) begin
+      read_receiving    = read_receiving | (read_select[i] && state[i] == RECEIVING);
+      read_next         = read_next | (next_beat[i] & {5{read_select[i]}});
+      read_x            = read_x | (tile_x[i] & {8{read_select[i]}});
+      read_rate         = read_rate | (rate[i] & {4{read_select[i]}});
+      read_up_rate      = read_up_rate | (up_rate[i] & {4{read_select[i]}});
+      read_up_pair      = read_up_pair | (up_pair[i] & read_select[i]);
+      read_held         = read_held | (held[i] & read_select[i]);
+      read_left_valid   = read_left_valid | (left_valid[i] & read_select[i]);
+      read_left_slot    = read_left_slot | (left_slot[i] & {5{read_select[i]}});
+      read_left_rate    = read_left_rate | (left_rate[i] & {4{read_select[i]}});
+      read_left_up_rate = read_left_up_rate | (left_up_rate[i] & {4{read_select[i]}});
+      read_left_up_pair = read_left_up_pair | (left_up_pair[i] & read_select[i]);
+      read_base         = read_base | (base[i] & {27{read_select[i]}});
+      read_last_column  = read_last_column | (last_column[i] & read_select[i]);
+      read_columns      = read_columns | (columns[i] & {5{read_select[i]}});
+      read_last_row     = read_last_row | (last_row[i] & read_select[i]);
+      read_rows         = read_rows | (rows[i] & {5{read_select[i]}});
+    end
+  end
+
+endmodule
