@@ -1,0 +1,32 @@
+===================
+Havenstone-VRS runs
+===================
+
+.. ----------------------------------------------------------------------
+.. runs.rst  table of runs that decided something
+.. ----------------------------------------------------------------------
+
+1 Run table
+===========
+
+Each row is one run of the flow or the testbench at the commit given.
+Slack is at SS in the ``func`` mode, hold at FF; a dash means that the stage
+was not reached.
+
+=== ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
+Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC    Cells    Area (um2)
+=== ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
+1   vrs_slice        ba9de68  synthesis     0 (est.)  --        --        --        --     20,083   7,037
+1   vrs_top          e01b248  synthesis     2 (est.)  --        --        --        --     52,796   11,513
+2   vrs_slice        f2efa34  placement     +35.7     0         --        0         --     20,083   3,725
+3   vrs_slice        f2efa34  GDS, sign-off +29.7     0         +4.9      0         0      24,168   3,971
+4   vrs_top          e01b248  placement     -110.2    -315.7    --        0         --     52,796   9,968
+5   vrs_top (bench)  e01b248  RTL bench     --        --        --        --        --     --       --
+=== ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
+
+The records below give the cause and the fix of each.
+
+- ``01_first_synthesis.rst``: first synthesis of both levels and the choice of ``LANES``.
+- ``03_slice_first_layout.rst``: first routed slice and its sign-off run.
+- ``04_top_first_placement.rst``: first placed top.
+- ``05_first_bench.rst``: first testbench run on the full RTL.
