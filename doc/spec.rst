@@ -404,16 +404,41 @@ the testbench measures it.
 11 Floorplan and clocking
 =========================
 
-The die is about 486 x 242 um. The four slices stand in a row at y = 20 um,
-west to east, each about 109 x 125 um with 10 um channels. The top band
-above them holds the top's units, and a 20 um south band holds the
-write-back stations. Slices route to M6 and the top to M7.
+The die is 505.5 x 252.5 um, close to 2:1. The four slices stand in a row at
+y = 20 um, west to east, each 113.5 x 135.3 um, with 10.1 um channels. The
+top band above them, from y = 155.3 um, holds the top's units, with the
+halo SRAMs upright in its centre and the rate cache in the east. A 20 um
+south band holds the write-back stations. Slices route to M6 and the top
+to M7.
 
 ``clk`` enters at the south-west corner. The top's tree runs along the south
 band to the centre line, branches to each slice's clock pin at the middle
 of its south edge, and rises through the centre channel to a spine in the
 top band. Each slice pin is fed earlier by the slice's own pin-to-flop
 latency, so that skew is balanced from flop to flop across both levels.
+
+11.1 Sizes
+----------
+
+The outlines follow from the first synthesis (run 1 of the run table) and
+the targets, as the table shows.
+
+=================================== =============== ==========================
+Quantity                            Value           Derivation
+=================================== =============== ==========================
+Slice cells, synthesized            20,083          ``LANES`` = 8; planned
+                                                    24,000, corrected
+Slice macro area                    3,933 um2       2 x 256x128, 4 x 128x64
+Slice core                          112.4 x 134.2   54% routed utilization
+                                                    with 15% growth from
+                                                    placement to routing
+Top band height                     97 um           top units and SRAMs at
+                                                    about 60% utilization
+Die height                          252.5 um        20 + 135.3 + 97
+Die width                           505.5 um        four slices, three 10 um
+                                                    channels, edge margins
+Top cells, synthesized              52,796          planned 16,000 (open)
+=================================== =============== ==========================
 
 12 Test
 =======
