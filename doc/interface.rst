@@ -33,8 +33,8 @@ hclk           in    1      fabric clock, 400 MHz
 hresetn        in    1      fabric reset, active low, released on ``hclk``
 scan_en        in    1      scan shift enable
 test_mode      in    1      test mode; holds synchronized resets released
-scan_in        in    112    scan chain inputs (section 2.7)
-scan_out       out   112    scan chain outputs
+scan_in        in    160    scan chain inputs (section 2.7)
+scan_out       out   160    scan chain outputs
 ============== ===== ====== ==================================================
 
 2.2 Shader return (``ret_``)
@@ -146,10 +146,10 @@ ahb_hresp      out   1      0 OKAY, 1 ERROR
 2.7 Scan
 --------
 
-Each slice has 24 chains and the top has 16, so ``scan_in`` and
-``scan_out`` are 112 bits wide. Bits 24k to 24k+23 belong to ``u_slice``\ k,
-bits 96 to 110 are the top's ``clk`` chains and bit 111 is its ``hclk``
-chain. Until the chains are stitched, ``scan_out`` is driven low.
+Each slice has 24 chains and the top has 64, so ``scan_in`` and
+``scan_out`` are 160 bits wide. Bits 24k to 24k+23 belong to ``u_slice``\ k,
+bits 96 to 158 are the top's ``clk`` chains and bit 159 is its ``hclk``
+chain. The chains are stitched in layout, so the RTL drives ``scan_out`` low.
 
 3 Registers
 ===========

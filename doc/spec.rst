@@ -444,7 +444,7 @@ Top cells, synthesized              52,796          planned 16,000 (open)
 =======
 
 Every flop but the synchronizers' is scanned, in chains of at most 250
-flops that never mix clocks. Each slice declares 24 chains, and the top 16
-(15 on ``clk`` and one on ``hclk``). Clock gates take ``scan_en`` at their
+flops that never mix clocks. Each slice declares 24 chains, and the top 64
+(63 on ``clk`` and one on ``hclk``). Clock gates take ``scan_en`` at their
 test enable, and ``test_mode`` holds the synchronized resets released.
 Registers use synchronous resets, because the kit's scan flop has none.
