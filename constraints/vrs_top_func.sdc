@@ -45,8 +45,8 @@ set_load 5 [all_outputs]
 set core   [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
-# Scan bit 111 is the top's hclk chain, the others run on clk
-set hclk_chain  111
+# Scan bit 159 is the top's hclk chain, the others run on clk
+set hclk_chain  159
 set core_chains {}
 for {set bit 0} {$bit < $hclk_chain} {incr bit} {
   lappend core_chains "scan_in\[$bit\]" "scan_out\[$bit\]"

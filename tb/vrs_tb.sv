@@ -50,8 +50,8 @@ module vrs_tb;
 
   logic                       scan_en;
   logic                       test_mode;
-  logic [111:0]               scan_in;
-  logic [111:0]               scan_out;
+  logic [159:0]               scan_in;
+  logic [159:0]               scan_out;
 
   logic                       ret_valid;
   logic                       ret_ready;
@@ -1370,7 +1370,7 @@ module vrs_tb;
     hresetn   = 1'b1;
     scan_en   = 1'b0;
     test_mode = 1'b0;
-    scan_in   = 112'({4{random_next(random_state)}});
+    scan_in   = 160'({5{random_next(random_state)}});
     noise     = 1'b1;
     #(200.0);
 

@@ -72,14 +72,14 @@ module vrs_halo (
   output logic         idle
 );
 
-  localparam int unsigned DEPTH = 16;
+  localparam int unsigned DEPTH   = 8;
+  localparam int unsigned POINTER = $clog2(DEPTH);
 
-  // Room is granted with seven entries to spare, because the request in the
-  // return station's register and the one it decides now are not counted
-  // yet, and only one of them can hold more than one replay. The entry
-  // leaving this cycle is not counted either, which keeps the pop off the
+  // Room is granted for the largest request, a direct row and four replays,
+  // on top of the entries taken or reserved with this cycle's request. The
+  // entry leaving this cycle is not counted, which keeps the pop off the
   // path to the room flag.
-  localparam logic [4:0] ROOM_LIMIT = 5'(DEPTH - 7);
+  localparam logic [4:0] ROOM_LIMIT = 5'(DEPTH - 5);
 
   // --------------------------------------------------------------------------
   // Replay engine
@@ -88,47 +88,47 @@ module vrs_halo (
   // A new request finds its first row at the SRAM output when it was read
   // ahead, and otherwise issues that read straight from the request
   // register. The engine registers continue one row per cycle.
-  logic        engine_active;
-  logic [4:0]  engine_slot;
-  logic [4:0]  engine_row;
-  logic [4:0]  engine_end;
-  logic [3:0]  engine_position;
-  logic        engine_release;
-  logic [7:0]  engine_column;
-  logic [3:0]  engine_rate;
-  logic [3:0]  engine_up_rate;
-  logic        engine_up_pair;
-  logic [26:0] engine_base;
-  logic [31:0] engine_right;
-  logic [4:0]  engine_ylimit;
-  logic        engine_has_lower;
+  logic               engine_active;
+  logic [4:0]         engine_slot;
+  logic [4:0]         engine_row;
+  logic [4:0]         engine_end;
+  logic [POINTER-1:0] engine_position;
+  logic               engine_release;
+  logic [7:0]         engine_column;
+  logic [3:0]         engine_rate;
+  logic [3:0]         engine_up_rate;
+  logic               engine_up_pair;
+  logic [26:0]        engine_base;
+  logic [31:0]        engine_right;
+  logic [4:0]         engine_ylimit;
+  logic               engine_has_lower;
 
-  logic        fill_from_preread;
-  logic        source_active;
-  logic [4:0]  source_slot;
-  logic [4:0]  source_row;
-  logic [4:0]  source_end;
-  logic [3:0]  source_position;
-  logic        replay_issue;
-  logic [4:0]  issued_row;
-  logic [3:0]  issued_position;
+  logic               fill_from_preread;
+  logic               source_active;
+  logic [4:0]         source_slot;
+  logic [4:0]         source_row;
+  logic [4:0]         source_end;
+  logic [POINTER-1:0] source_position;
+  logic               replay_issue;
+  logic [4:0]         issued_row;
+  logic [POINTER-1:0] issued_position;
 
-  logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
-  logic [4:0]  used;
-  logic        direct_bypass;
-  logic        direct_queued;
-  logic [3:0]  reserve_position;
-  logic [4:0]  reserve_count;
+  logic [POINTER-1:0] write_pointer;
+  logic [POINTER-1:0] read_pointer;
+  logic [4:0]         used;
+  logic               direct_bypass;
+  logic               direct_queued;
+  logic [POINTER-1:0] reserve_position;
+  logic [4:0]         reserve_count;
 
   assign fill_from_preread = replay_valid && replay_preread;
   assign source_active     = replay_valid || engine_active;
   assign source_slot       = replay_valid ? replay_slot : engine_slot;
   assign source_row        = replay_valid ? {1'b0, replay_first} + 5'(replay_preread) : engine_row;
   assign source_end        = replay_valid ? replay_end : engine_end;
-  assign source_position   = replay_valid ? reserve_position + 4'(replay_preread) : engine_position;
+  assign source_position   = replay_valid ? reserve_position + POINTER'(replay_preread) : engine_position;
   assign issued_row      = source_row + 5'(replay_issue);
-  assign issued_position = source_position + 4'(replay_issue);
+  assign issued_position = source_position + POINTER'(replay_issue);
   assign replay_idle     = !engine_active;
 
   always_ff @(posedge clk) begin
@@ -216,12 +216,12 @@ module vrs_halo (
   // Read data
   // --------------------------------------------------------------------------
 
-  logic       stash_bank;
-  logic       replay_data_valid;
-  logic       replay_data_bank;
-  logic [3:0] replay_data_row;
-  logic [3:0] replay_data_position;
-  logic       replay_data_last;
+  logic               stash_bank;
+  logic               replay_data_valid;
+  logic               replay_data_bank;
+  logic [3:0]         replay_data_row;
+  logic [POINTER-1:0] replay_data_position;
+  logic               replay_data_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -242,20 +242,20 @@ module vrs_halo (
   assign stash_data = sram_read_data[stash_bank];
 
   // Word arriving for the queue, from a read-ahead or from the engine
-  logic         fill_valid;
-  logic [3:0]   fill_position;
-  logic [3:0]   fill_row;
-  logic [127:0] fill_samples;
-  logic [4:0]   fill_slot;
-  logic [7:0]   fill_column;
-  logic [3:0]   fill_rate;
-  logic [4:0]   fill_ylimit;
-  logic         fill_has_lower;
-  logic         fill_up_pair;
-  logic [3:0]   fill_up_rate;
-  logic [26:0]  fill_base;
-  logic [31:0]  fill_right;
-  logic         fill_last;
+  logic               fill_valid;
+  logic [POINTER-1:0] fill_position;
+  logic [3:0]         fill_row;
+  logic [127:0]       fill_samples;
+  logic [4:0]         fill_slot;
+  logic [7:0]         fill_column;
+  logic [3:0]         fill_rate;
+  logic [4:0]         fill_ylimit;
+  logic               fill_has_lower;
+  logic               fill_up_pair;
+  logic [3:0]         fill_up_rate;
+  logic [26:0]        fill_base;
+  logic [31:0]        fill_right;
+  logic               fill_last;
 
   always_comb begin
     fill_valid = replay_data_valid || fill_from_preread;
@@ -318,9 +318,9 @@ module vrs_halo (
   logic         queue_pop;
   logic [4:0]   used_next;
   logic [4:0]   used_added;
-  logic [2:0]   credit_used;
+  logic [3:0]   credit_used;
 
-  assign credit_ok     = !credit_used[2];
+  assign credit_ok     = !credit_used[3];
   assign head_filled   = filled[read_pointer];
   assign direct_bypass = credit_ok && in_direct && used == 5'd0;
   assign fill_at_head  = fill_valid && fill_position == read_pointer && !direct_bypass;
@@ -328,29 +328,28 @@ module vrs_halo (
   assign direct_queued = in_direct && !direct_bypass;
 
   // Replays are placed behind the direct row of the same request
-  assign reserve_position = write_pointer + 4'(direct_queued);
+  assign reserve_position = write_pointer + POINTER'(direct_queued);
   assign reserve_count    = replay_valid ? replay_end - {1'b0, replay_first} : 5'd0;
   assign used_added       = used + 5'(direct_queued) + reserve_count;
   assign used_next        = used_added - 5'(queue_pop);
+  assign room             = used_added <= ROOM_LIMIT;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 4'd0;
-      read_pointer  <= 4'd0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
       used          <= 5'd0;
-      room          <= 1'b0;
       filled        <= '0;
     end else begin
-      write_pointer <= reserve_position + reserve_count[3:0];
-      read_pointer  <= read_pointer + 4'(queue_pop);
+      write_pointer <= reserve_position + POINTER'(reserve_count);
+      read_pointer  <= read_pointer + POINTER'(queue_pop);
       used          <= used_next;
-      room          <= used_added <= ROOM_LIMIT;
       for (int i = 0; i < DEPTH; i++) begin
-        if (queue_pop && read_pointer == 4'(i)) begin
+        if (queue_pop && read_pointer == POINTER'(i)) begin
           filled[i] <= 1'b0;
-        end else if (direct_queued && write_pointer == 4'(i)) begin
+        end else if (direct_queued && write_pointer == POINTER'(i)) begin
           filled[i] <= 1'b1;
-        end else if (fill_valid && fill_position == 4'(i)) begin
+        end else if (fill_valid && fill_position == POINTER'(i)) begin
           filled[i] <= 1'b1;
         end
       end
@@ -359,7 +358,7 @@ module vrs_halo (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (direct_queued && write_pointer == 4'(i)) begin
+      if (direct_queued && write_pointer == POINTER'(i)) begin
         queue_slot[i]      <= in_slot;
         queue_row[i]       <= in_row;
         queue_samples[i]   <= in_samples;
@@ -372,7 +371,7 @@ module vrs_halo (
         queue_up_pair[i]   <= in_up_pair;
         queue_up_rate[i]   <= in_up_rate;
         queue_base[i]      <= in_base;
-      end else if (fill_valid && fill_position == 4'(i)) begin
+      end else if (fill_valid && fill_position == POINTER'(i)) begin
         queue_slot[i]      <= fill_slot;
         queue_row[i]       <= fill_row;
         queue_samples[i]   <= fill_samples;
@@ -396,10 +395,10 @@ module vrs_halo (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_valid   <= 1'b0;
-      credit_used <= 3'd0;
+      credit_used <= 4'd0;
     end else begin
       job_valid   <= queue_pop || direct_bypass;
-      credit_used <= credit_used + 3'(queue_pop || direct_bypass) - 3'(job_done);
+      credit_used <= credit_used + 4'(queue_pop || direct_bypass) - 4'(job_done);
     end
   end
 
@@ -447,6 +446,6 @@ module vrs_halo (
   end
 
   assign idle = used == 5'd0 && !engine_active && !replay_data_valid && !job_valid &&
-                credit_used == 3'd0;
+                credit_used == 4'd0;
 
 endmodule

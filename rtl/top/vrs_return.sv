@@ -4,6 +4,7 @@
 module vrs_return (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                bilinear,
 
   // Shader return
   input  logic                ret_valid,
@@ -30,6 +31,14 @@ module vrs_return (
   input  logic [4:0]          read_columns,
   input  logic                read_last_row,
   input  logic [4:0]          read_rows,
+
+  // Slot allocation, for the cost class of the slot's beats
+  input  logic                alloc_valid,
+  input  logic [4:0]          alloc_slot,
+  input  logic [3:0]          alloc_rate,
+  input  logic                alloc_held,
+  input  logic                alloc_left_valid,
+  input  logic [1:0]          alloc_left_height,
 
   // Beat accepted
   output logic                advance_valid,
@@ -99,31 +108,34 @@ module vrs_return (
   output logic                idle
 );
 
-  localparam int unsigned SKID = 4;
+  localparam int unsigned SKID = 3;
 
   // --------------------------------------------------------------------------
   // Port register
   // --------------------------------------------------------------------------
 
-  logic         port_valid;
-  logic [4:0]   port_slot;
-  logic [4:0]   port_index;
-  logic [255:0] port_data;
-  logic [31:0]  port_select;
-  logic         unused_tag;
+  // The port register holds the tag, and the beat data goes straight into
+  // the skid buffer
+  logic        taken;
+  logic        port_valid;
+  logic [4:0]  port_slot;
+  logic [4:0]  port_index;
+  logic [31:0] port_select;
+  logic        unused_tag;
+
+  assign taken = ret_valid && ret_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
     end else begin
-      port_valid <= ret_valid && ret_ready;
+      port_valid <= taken;
     end
   end
 
   always_ff @(posedge clk) begin
     port_slot  <= ret_tag[4:0];
     port_index <= ret_tag[9:5];
-    port_data  <= ret_data;
   end
 
   assign port_select = 32'd1 << port_slot;
@@ -134,7 +146,11 @@ module vrs_return (
   // --------------------------------------------------------------------------
 
   // Tags shift towards the head, while the beat data stays in place and is
-  // read through a pointer, so the pop only moves narrow registers.
+  // read through a pointer, so the pop only moves narrow registers. At most
+  // three beats are held, because ret_ready is high only while the buffer
+  // and the port register hold two or fewer. The entry at the write pointer
+  // is therefore free whenever ret_ready is high, and it loads every such
+  // cycle, which keeps ret_valid off its enable.
   logic [4:0]   skid_slot   [SKID];
   logic [31:0]  skid_select [SKID];
   logic [4:0]   skid_index  [SKID];
@@ -154,12 +170,14 @@ module vrs_return (
       skid_count <= 3'd0;
       data_write <= 2'd0;
       data_read  <= 2'd0;
-      ret_ready  <= 1'b0;
     end else begin
       skid_count <= count_next;
-      data_write <= data_write + 2'(port_valid);
-      data_read  <= data_read + 2'(pop);
-      ret_ready  <= count_next <= 3'd2;
+      if (taken) begin
+        data_write <= (data_write == 2'(SKID - 1)) ? 2'd0 : data_write + 2'd1;
+      end
+      if (pop) begin
+        data_read <= (data_read == 2'(SKID - 1)) ? 2'd0 : data_read + 2'd1;
+      end
     end
   end
 
@@ -178,8 +196,8 @@ module vrs_return (
   end
 
   always_ff @(posedge clk) begin
-    if (port_valid) begin
-      skid_data[data_write] <= port_data;
+    if (ret_ready) begin
+      skid_data[data_write] <= ret_data;
     end
   end
 
@@ -237,11 +255,20 @@ module vrs_return (
 
   assign load_head = pop || !head_valid;
 
+  // The head's rate selects the sample routing of every job, so it is reset
+  // to keep unknown values off the job registers that feed the slices
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_rate <= 4'd0;
+    end else if (load_head) begin
+      head_rate <= read_rate;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_head) begin
       head_ok           <= candidate_ok;
       head_x            <= read_x;
-      head_rate         <= read_rate;
       head_up_rate      <= read_up_rate;
       head_up_pair      <= read_up_pair;
       head_held         <= read_held;
@@ -262,15 +289,16 @@ module vrs_return (
   // Row of the head beat
   // --------------------------------------------------------------------------
 
-  logic [1:0]  width_log;
-  logic [1:0]  height_log;
-  logic        width_one;
-  logic        width_four;
-  logic        first_half;
-  logic        second_half;
-  logic        phase;
-  logic [3:0]  row;
-  logic [31:0] sample [8];
+  logic [255:0] head_data;
+  logic [1:0]   width_log;
+  logic [1:0]   height_log;
+  logic         width_one;
+  logic         width_four;
+  logic         first_half;
+  logic         second_half;
+  logic         phase;
+  logic [3:0]   row;
+  logic [31:0]  sample [8];
 
   assign width_log   = head_rate[1:0];
   assign height_log  = head_rate[3:2];
@@ -279,6 +307,15 @@ module vrs_return (
   assign first_half  = width_one && !head_index[0];
   assign second_half = width_one && head_index[0];
 
+  // The read pointer never reaches 3
+  always_comb begin
+    case (data_read)
+      2'd1:    head_data = skid_data[1];
+      2'd2:    head_data = skid_data[2];
+      default: head_data = skid_data[0];
+    endcase
+  end
+
   always_comb begin
     case (width_log)
       2'd0:    row = head_index[4:1];
@@ -286,7 +323,7 @@ module vrs_return (
       default: row = {head_index[2:0], phase};
     endcase
     for (int n = 0; n < 8; n++) begin
-      sample[n] = skid_data[data_read][32*n +: 32];
+      sample[n] = head_data[32*n +: 32];
     end
   end
 
@@ -339,10 +376,13 @@ module vrs_return (
   end
 
   // --------------------------------------------------------------------------
-  // Credits
+  // Job credits
   // --------------------------------------------------------------------------
 
-  logic [2:0][2:0] credit_used;
+  // A slice holds eight jobs in its queue and one in tap select, so eight
+  // jobs outstanding never overflow it. The credits only bind while a
+  // write-back port is held not ready.
+  logic [2:0][3:0] credit_used;
   logic [2:0]      has_credit;
   logic [2:0]      need;
   logic [2:0]      send;
@@ -350,16 +390,16 @@ module vrs_return (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
       if (!rst_n) begin
-        credit_used[k] <= 3'd0;
+        credit_used[k] <= 4'd0;
       end else begin
-        credit_used[k] <= credit_used[k] + 3'(send[k]) - 3'(job_done[k]);
+        credit_used[k] <= credit_used[k] + 4'(send[k]) - 4'(job_done[k]);
       end
     end
   end
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      has_credit[k] = !credit_used[k][2];
+      has_credit[k] = !credit_used[k][3];
     end
   end
 
@@ -375,6 +415,8 @@ module vrs_return (
   logic half_ready;
   logic final_step;
   logic write_halo;
+  logic [3:0] backlog_ok;
+  logic [3:0] want;
 
   assign need[0]     = !second_half;
   assign need[1]     = !first_half;
@@ -389,7 +431,9 @@ module vrs_return (
   assign room_ok    = !(need_direct || need_replay) || halo_room;
   assign replay_ok  = !need_replay || (replay_idle && (!replay_valid || replay_single));
   assign half_ready = !second_half || pair_match || stash_arrived;
-  assign advance    = head_valid && head_ok && (&(has_credit | ~need)) && room_ok && replay_ok && half_ready;
+  assign want       = {need_direct || need_replay, need};
+  assign advance    = head_valid && head_ok && (&(has_credit | ~need)) && (&(backlog_ok | ~want)) &&
+                      room_ok && replay_ok && half_ready;
   assign final_step = !(width_four && !phase);
   assign pop        = head_valid && (!head_ok || (advance && final_step));
   assign send       = need & {3{advance}};
@@ -632,6 +676,211 @@ module vrs_return (
     replay_up_pair <= head_left_up_pair;
     replay_base    <= left_base;
     replay_right   <= first_sample;
+  end
+
+  // --------------------------------------------------------------------------
+  // Backlog of tap-select cycles per slice
+  // --------------------------------------------------------------------------
+
+  // Each slice's backlog is the tap-select work sent to it and not yet done,
+  // on the assumption that tap select works one cycle on it every cycle. A
+  // job costs its blocks of the bands of the specification, or one cycle
+  // with none. The estimate is exact while every write-back port is ready,
+  // and an error above the true work only delays a job, because the backlog
+  // drains with time.
+  localparam logic [5:0] SEND_LIMIT  = 6'd4;
+  localparam logic [5:0] READY_LIMIT = 6'd5;
+
+  function automatic logic [2:0] job_cycles(input logic       fill_bilinear,
+                                            input logic [1:0] band_height_log,
+                                            input logic [1:0] up_height_log,
+                                            input logic       with_up_pair,
+                                            input logic [3:0] coarse_row,
+                                            input logic [4:0] row_limit,
+                                            input logic       lower_exists);
+    logic [5:0] top_row;
+    logic [5:0] bottom_row;
+    logic       in_image;
+    logic [2:0] band;
+    logic [2:0] blocks;
+    top_row    = {2'd0, coarse_row} << band_height_log;
+    bottom_row = top_row + (6'd1 << band_height_log);
+    in_image   = top_row < {1'b0, row_limit};
+    band       = (band_height_log == 2'd2) ? 3'd2 : 3'd1;
+    blocks     = 3'd0;
+    if (with_up_pair && up_height_log != 2'd0) begin
+      blocks = (up_height_log == 2'd2) ? 3'd2 : 3'd1;
+    end
+    if (fill_bilinear && band_height_log != 2'd0 && coarse_row != 4'd0 && in_image) begin
+      blocks = blocks + band;
+    end
+    if (band_height_log != 2'd0 && in_image &&
+        (!fill_bilinear || (bottom_row >= {1'b0, row_limit} && !lower_exists))) begin
+      blocks = blocks + band;
+    end
+    if (band_height_log == 2'd0 && in_image && (coarse_row[0] || {2'd0, coarse_row} + 6'd1 >= {1'b0, row_limit})) begin
+      blocks = blocks + 3'd1;
+    end
+    return (blocks == 3'd0) ? 3'd1 : blocks;
+  endfunction
+
+  logic [2:0]      own_cycles;
+  logic [5:0]      replay_cycles;
+  logic [3:0][5:0] work;
+  logic [3:0][5:0] backlog;
+  logic [3:0][5:0] backlog_left;
+  logic [3:0][5:0] backlog_next;
+
+  assign own_cycles = job_cycles(bilinear, head_rate[3:2], head_up_rate[3:2], head_up_pair && row == 4'd0, row,
+                                 head_rows, !head_last_row);
+
+  // A request replays up to four left rows, one band each, or one cycle at
+  // H = 1. Row 0 carries the upper tile's band instead of its own, and the
+  // last row inside the image of the last tile row adds its bottom band. The
+  // cycle that a first row not read ahead loses is left out, because the
+  // read grant arrives too late for the sum.
+  logic [1:0] left_height;
+  logic [2:0] left_band;
+  logic [2:0] left_up_blocks;
+  logic [5:0] replay_rows;
+  logic [5:0] left_last_inside;
+
+  assign left_height      = head_left_rate[3:2];
+  assign left_band        = (left_height == 2'd2) ? 3'd2 : 3'd1;
+  assign left_up_blocks   = (head_left_up_rate[3:2] == 2'd2) ? 3'd2 : 3'd1;
+  assign replay_rows      = left_end - left_first;
+  assign left_last_inside = ({1'b0, head_rows} - 6'd1) >> left_height;
+
+  always_comb begin
+    replay_cycles = (left_height == 2'd2) ? replay_rows << 1 : replay_rows;
+    if (left_first == 6'd0) begin
+      replay_cycles = replay_cycles - 6'(left_band) + ((head_left_up_pair && head_left_up_rate[3:2] != 2'd0)
+                                                        ? 6'(left_up_blocks) : 6'd1);
+    end
+    if (head_last_row && left_height != 2'd0 && left_last_inside >= left_first && left_last_inside < left_end) begin
+      replay_cycles = replay_cycles + 6'(left_band);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      work[k] = need[k] ? 6'(own_cycles) : 6'd0;
+    end
+    work[3] = (need_direct ? 6'(own_cycles) : 6'd0) + (need_replay ? replay_cycles : 6'd0);
+    for (int k = 0; k < 4; k++) begin
+      backlog_left[k] = backlog[k] - 6'(backlog[k] != 6'd0);
+      backlog_next[k] = backlog_left[k] + (advance ? work[k] : 6'd0);
+      backlog_ok[k]   = backlog[k] <= SEND_LIMIT;
+    end
+  end
+
+  // Beats taken but not yet through S1 are counted at a typical cost for
+  // their rate: one or two rows of one or two blocks. A half of a W = 1 row
+  // only reaches the slices that it completes.
+  function automatic logic [2:0] beat_cycles(input logic [3:0] rate_code,
+                                             input logic       odd_index,
+                                             input logic       first_slice);
+    logic [2:0] cycles;
+    cycles = (rate_code[1:0] == 2'd2) ? 3'd2 : 3'd1;
+    if (rate_code[1:0] == 2'd0 && odd_index == first_slice) begin
+      cycles = 3'd0;
+    end
+    return (rate_code[3:2] == 2'd2) ? cycles << 1 : cycles;
+  endfunction
+
+  // Slice 3 skips the rows of a held tile and takes the left tile's rows
+  // that the beat releases, one to four left rows for each of its own rows
+  function automatic logic [3:0] halo_cycles(input logic [3:0] rate_code,
+                                             input logic       odd_index,
+                                             input logic       held,
+                                             input logic       left_valid,
+                                             input logic [1:0] left_height_field);
+    logic [3:0] rows;
+    logic [3:0] direct;
+    logic [3:0] replay;
+    logic [1:0] left_cost_log;
+    rows          = (rate_code[1:0] == 2'd2) ? 4'd2 : 4'd1;
+    direct        = (rate_code[3:2] == 2'd2) ? rows << 1 : rows;
+    left_cost_log = (left_height_field == 2'd2) ? 2'd1 : 2'd0;
+    if (rate_code[3:2] > left_height_field) begin
+      left_cost_log = left_cost_log + rate_code[3:2] - left_height_field;
+    end
+    replay = rows << left_cost_log;
+    if (held || (rate_code[1:0] == 2'd0 && !odd_index)) begin
+      direct = 4'd0;
+    end
+    if (!left_valid || (rate_code[1:0] == 2'd0 && odd_index)) begin
+      replay = 4'd0;
+    end
+    return direct + replay;
+  endfunction
+
+  // The head beat counts at its cost until it leaves, and the second row of
+  // a W = 4 beat at half. A beat taken at this edge has not been looked up
+  // yet. One of a slot marked heavy at launch holds ret_ready low for a
+  // cycle, until it can be counted at its own cost. Any other is counted
+  // like the beat ahead of it, at most two cycles. The flags are reset,
+  // because a stray beat can name a slot never launched.
+  logic [31:0]     heavy;
+  logic            alloc_heavy;
+  logic            candidate_valid;
+  logic [3:0][5:0] head_cost;
+  logic [3:0][5:0] candidate_cost;
+  logic [3:0][5:0] taken_cost;
+  logic [3:0][5:0] arriving;
+
+  assign alloc_heavy = beat_cycles(alloc_rate, 1'b0, 1'b1) > 3'd2 || beat_cycles(alloc_rate, 1'b1, 1'b0) > 3'd2 ||
+                       halo_cycles(alloc_rate, 1'b0, alloc_held, alloc_left_valid, alloc_left_height) > 4'd2 ||
+                       halo_cycles(alloc_rate, 1'b1, alloc_held, alloc_left_valid, alloc_left_height) > 4'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      heavy <= '0;
+    end else if (alloc_valid) begin
+      heavy[alloc_slot] <= alloc_heavy;
+    end
+  end
+
+  assign candidate_valid = candidate_from_skid || port_valid;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      head_cost[k]      = 6'(beat_cycles(head_rate, head_index[0], k == 0));
+      candidate_cost[k] = 6'(beat_cycles(read_rate, candidate_index[0], k == 0));
+    end
+    head_cost[3]      = 6'(halo_cycles(head_rate, head_index[0], head_held, head_left_valid,
+                                       head_left_rate[3:2]));
+    if (phase) begin
+      for (int k = 0; k < 4; k++) begin
+        head_cost[k] = head_cost[k] >> 1;
+      end
+    end
+    candidate_cost[3] = 6'(halo_cycles(read_rate, candidate_index[0], read_held, read_left_valid,
+                                       read_left_rate[3:2]));
+    for (int k = 0; k < 4; k++) begin
+      taken_cost[k] = candidate_valid ? candidate_cost[k] : head_cost[k];
+      if (taken_cost[k] > 6'd2) begin
+        taken_cost[k] = 6'd2;
+      end
+      arriving[k] = (head_valid ? head_cost[k] : 6'd0) +
+                    (candidate_valid ? candidate_cost[k] : 6'd0) +
+                    (taken ? taken_cost[k] : 6'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      backlog   <= '0;
+      ret_ready <= 1'b0;
+    end else begin
+      backlog   <= backlog_next;
+      ret_ready <= count_next <= 3'd1 && !(taken && heavy[ret_tag[4:0]]);
+      for (int k = 0; k < 4; k++) begin
+        if (backlog_left[k] + arriving[k] > READY_LIMIT) begin
+          ret_ready <= 1'b0;
+        end
+      end
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 module vrs_top #(
   parameter int unsigned SLICE_CHAINS = 24,
-  parameter int unsigned TOP_CHAINS   = 16
+  parameter int unsigned TOP_CHAINS   = 64
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -501,6 +501,7 @@ module vrs_top #(
   vrs_return u_return (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .bilinear         (frame_bilinear),
     .ret_valid        (ret_valid),
     .ret_ready        (ret_ready),
     .ret_tag          (ret_tag),
@@ -523,6 +524,12 @@ module vrs_top #(
     .read_columns     (read_columns),
     .read_last_row    (read_last_row),
     .read_rows        (read_rows),
+    .alloc_valid      (alloc_valid),
+    .alloc_slot       (alloc_slot),
+    .alloc_rate       (alloc_rate),
+    .alloc_held       (alloc_held),
+    .alloc_left_valid (alloc_left_valid),
+    .alloc_left_height(alloc_left_rate[3:2]),
     .advance_valid    (advance_valid),
     .advance_slot     (advance_slot),
     .advance_next     (advance_next),
@@ -733,54 +740,195 @@ module vrs_top #(
   assign scan_out    = '0;
   assign unused_scan = ^{slice_scan_out, scan_in[4*SLICE_CHAINS +: TOP_CHAINS], frame_busy};
 
-  for (genvar k = 0; k < SLICES; k++) begin : g_slice
-    vrs_slice u_slice (
-      .clk           (clk),
-      .rst_n         (slice_rst_n[k]),
-      .scan_en       (scan_en),
-      .test_mode     (test_mode),
-      .scan_in       (scan_in[SLICE_CHAINS*k +: SLICE_CHAINS]),
-      .scan_out      (slice_scan_out[SLICE_CHAINS*k +: SLICE_CHAINS]),
-      .cfg_bilinear  (slice_bilinear[k]),
-      .cfg_pitch     (slice_pitch[k]),
-      .beat_valid    (beat_valid[k]),
-      .beat_slot     (beat_slot[k]),
-      .beat_row      (beat_row[k]),
-      .beat_samples  (beat_samples[k]),
-      .halo_right    (halo_right[k]),
-      .desc_column   (desc_column[k]),
-      .desc_rate     (desc_rate[k]),
-      .desc_xlimit   (desc_xlimit[k]),
-      .desc_ylimit   (desc_ylimit[k]),
-      .desc_has_lower(desc_has_lower[k]),
-      .desc_up_pair  (desc_up_pair[k]),
-      .desc_up_rate  (desc_up_rate[k]),
-      .desc_base     (desc_base[k]),
-      .stat_done     (stat_done[k]),
-      .stat_idle     (stat_idle[k]),
-      .wb_valid      (slice_wb_valid[k]),
-      .wb_ready      (slice_wb_ready[k]),
-      .wb_addr       (slice_wb_addr[k]),
-      .wb_data       (slice_wb_data[k]),
-      .wb_strb       (slice_wb_strb[k])
-    );
+  // Slices west to east, named for the floorplan and the scan order
+  vrs_slice u_slice0 (
+    .clk           (clk),
+    .rst_n         (slice_rst_n[0]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[SLICE_CHAINS*0 +: SLICE_CHAINS]),
+    .scan_out      (slice_scan_out[SLICE_CHAINS*0 +: SLICE_CHAINS]),
+    .cfg_bilinear  (slice_bilinear[0]),
+    .cfg_pitch     (slice_pitch[0]),
+    .beat_valid    (beat_valid[0]),
+    .beat_slot     (beat_slot[0]),
+    .beat_row      (beat_row[0]),
+    .beat_samples  (beat_samples[0]),
+    .halo_right    (halo_right[0]),
+    .desc_column   (desc_column[0]),
+    .desc_rate     (desc_rate[0]),
+    .desc_xlimit   (desc_xlimit[0]),
+    .desc_ylimit   (desc_ylimit[0]),
+    .desc_has_lower(desc_has_lower[0]),
+    .desc_up_pair  (desc_up_pair[0]),
+    .desc_up_rate  (desc_up_rate[0]),
+    .desc_base     (desc_base[0]),
+    .stat_done     (stat_done[0]),
+    .stat_idle     (stat_idle[0]),
+    .wb_valid      (slice_wb_valid[0]),
+    .wb_ready      (slice_wb_ready[0]),
+    .wb_addr       (slice_wb_addr[0]),
+    .wb_data       (slice_wb_data[0]),
+    .wb_strb       (slice_wb_strb[0])
+  );
 
-    vrs_wb_station u_station (
-      .clk      (clk),
-      .rst_n    (core_rst_n),
-      .in_valid (slice_wb_valid[k]),
-      .in_ready (slice_wb_ready[k]),
-      .in_addr  (slice_wb_addr[k]),
-      .in_data  (slice_wb_data[k]),
-      .in_strb  (slice_wb_strb[k]),
-      .out_valid(port_valid[k]),
-      .out_ready(port_ready[k]),
-      .out_addr (port_addr[k]),
-      .out_data (port_data[k]),
-      .out_strb (port_strb[k]),
-      .idle     (station_idle[k])
-    );
-  end
+  vrs_slice u_slice1 (
+    .clk           (clk),
+    .rst_n         (slice_rst_n[1]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[SLICE_CHAINS*1 +: SLICE_CHAINS]),
+    .scan_out      (slice_scan_out[SLICE_CHAINS*1 +: SLICE_CHAINS]),
+    .cfg_bilinear  (slice_bilinear[1]),
+    .cfg_pitch     (slice_pitch[1]),
+    .beat_valid    (beat_valid[1]),
+    .beat_slot     (beat_slot[1]),
+    .beat_row      (beat_row[1]),
+    .beat_samples  (beat_samples[1]),
+    .halo_right    (halo_right[1]),
+    .desc_column   (desc_column[1]),
+    .desc_rate     (desc_rate[1]),
+    .desc_xlimit   (desc_xlimit[1]),
+    .desc_ylimit   (desc_ylimit[1]),
+    .desc_has_lower(desc_has_lower[1]),
+    .desc_up_pair  (desc_up_pair[1]),
+    .desc_up_rate  (desc_up_rate[1]),
+    .desc_base     (desc_base[1]),
+    .stat_done     (stat_done[1]),
+    .stat_idle     (stat_idle[1]),
+    .wb_valid      (slice_wb_valid[1]),
+    .wb_ready      (slice_wb_ready[1]),
+    .wb_addr       (slice_wb_addr[1]),
+    .wb_data       (slice_wb_data[1]),
+    .wb_strb       (slice_wb_strb[1])
+  );
+
+  vrs_slice u_slice2 (
+    .clk           (clk),
+    .rst_n         (slice_rst_n[2]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[SLICE_CHAINS*2 +: SLICE_CHAINS]),
+    .scan_out      (slice_scan_out[SLICE_CHAINS*2 +: SLICE_CHAINS]),
+    .cfg_bilinear  (slice_bilinear[2]),
+    .cfg_pitch     (slice_pitch[2]),
+    .beat_valid    (beat_valid[2]),
+    .beat_slot     (beat_slot[2]),
+    .beat_row      (beat_row[2]),
+    .beat_samples  (beat_samples[2]),
+    .halo_right    (halo_right[2]),
+    .desc_column   (desc_column[2]),
+    .desc_rate     (desc_rate[2]),
+    .desc_xlimit   (desc_xlimit[2]),
+    .desc_ylimit   (desc_ylimit[2]),
+    .desc_has_lower(desc_has_lower[2]),
+    .desc_up_pair  (desc_up_pair[2]),
+    .desc_up_rate  (desc_up_rate[2]),
+    .desc_base     (desc_base[2]),
+    .stat_done     (stat_done[2]),
+    .stat_idle     (stat_idle[2]),
+    .wb_valid      (slice_wb_valid[2]),
+    .wb_ready      (slice_wb_ready[2]),
+    .wb_addr       (slice_wb_addr[2]),
+    .wb_data       (slice_wb_data[2]),
+    .wb_strb       (slice_wb_strb[2])
+  );
+
+  vrs_slice u_slice3 (
+    .clk           (clk),
+    .rst_n         (slice_rst_n[3]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[SLICE_CHAINS*3 +: SLICE_CHAINS]),
+    .scan_out      (slice_scan_out[SLICE_CHAINS*3 +: SLICE_CHAINS]),
+    .cfg_bilinear  (slice_bilinear[3]),
+    .cfg_pitch     (slice_pitch[3]),
+    .beat_valid    (beat_valid[3]),
+    .beat_slot     (beat_slot[3]),
+    .beat_row      (beat_row[3]),
+    .beat_samples  (beat_samples[3]),
+    .halo_right    (halo_right[3]),
+    .desc_column   (desc_column[3]),
+    .desc_rate     (desc_rate[3]),
+    .desc_xlimit   (desc_xlimit[3]),
+    .desc_ylimit   (desc_ylimit[3]),
+    .desc_has_lower(desc_has_lower[3]),
+    .desc_up_pair  (desc_up_pair[3]),
+    .desc_up_rate  (desc_up_rate[3]),
+    .desc_base     (desc_base[3]),
+    .stat_done     (stat_done[3]),
+    .stat_idle     (stat_idle[3]),
+    .wb_valid      (slice_wb_valid[3]),
+    .wb_ready      (slice_wb_ready[3]),
+    .wb_addr       (slice_wb_addr[3]),
+    .wb_data       (slice_wb_data[3]),
+    .wb_strb       (slice_wb_strb[3])
+  );
+
+  // Write-back stations in the south band, one per slice
+  vrs_wb_station u_station0 (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .in_valid (slice_wb_valid[0]),
+    .in_ready (slice_wb_ready[0]),
+    .in_addr  (slice_wb_addr[0]),
+    .in_data  (slice_wb_data[0]),
+    .in_strb  (slice_wb_strb[0]),
+    .out_valid(port_valid[0]),
+    .out_ready(port_ready[0]),
+    .out_addr (port_addr[0]),
+    .out_data (port_data[0]),
+    .out_strb (port_strb[0]),
+    .idle     (station_idle[0])
+  );
+
+  vrs_wb_station u_station1 (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .in_valid (slice_wb_valid[1]),
+    .in_ready (slice_wb_ready[1]),
+    .in_addr  (slice_wb_addr[1]),
+    .in_data  (slice_wb_data[1]),
+    .in_strb  (slice_wb_strb[1]),
+    .out_valid(port_valid[1]),
+    .out_ready(port_ready[1]),
+    .out_addr (port_addr[1]),
+    .out_data (port_data[1]),
+    .out_strb (port_strb[1]),
+    .idle     (station_idle[1])
+  );
+
+  vrs_wb_station u_station2 (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .in_valid (slice_wb_valid[2]),
+    .in_ready (slice_wb_ready[2]),
+    .in_addr  (slice_wb_addr[2]),
+    .in_data  (slice_wb_data[2]),
+    .in_strb  (slice_wb_strb[2]),
+    .out_valid(port_valid[2]),
+    .out_ready(port_ready[2]),
+    .out_addr (port_addr[2]),
+    .out_data (port_data[2]),
+    .out_strb (port_strb[2]),
+    .idle     (station_idle[2])
+  );
+
+  vrs_wb_station u_station3 (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .in_valid (slice_wb_valid[3]),
+    .in_ready (slice_wb_ready[3]),
+    .in_addr  (slice_wb_addr[3]),
+    .in_data  (slice_wb_data[3]),
+    .in_strb  (slice_wb_strb[3]),
+    .out_valid(port_valid[3]),
+    .out_ready(port_ready[3]),
+    .out_addr (port_addr[3]),
+    .out_data (port_data[3]),
+    .out_strb (port_strb[3]),
+    .idle     (station_idle[3])
+  );
 
   // --------------------------------------------------------------------------
   // Write-back ports

@@ -110,7 +110,7 @@ module vrs_top #(
   logic                 core_hreadyout;
   logic [31:0]          core_hrdata;
   logic                 core_hresp;
-  logic [111:0]         core_scan_out;
+  logic [159:0]         core_scan_out;
   logic [3:0]           core_wb_valid;
   logic [3:0]           core_wb_ready;
   logic [3:0][31:0]     core_wb_addr;
