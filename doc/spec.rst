@@ -172,14 +172,16 @@ wb_strb          32      byte strobes
 3.3 Credits
 -----------
 
-The return station keeps for each slice the count of jobs sent and not yet
-finished (``stat_done``). It sends a job only while that count is below 4,
-and the slice's queue holds 8, so the queue never overflows in the
-round trip of the credit. A job makes at most four blocks, and tap select
-takes one cycle per block and at least one per job, so the work queued
-ahead of a new job is bounded at 16 cycles and is 8 or less at a single
-rate. The station takes a new beat only when every slice has a credit for
-each row the beat completes.
+The return station keeps for each slice a backlog counter of the
+tap-select cycles that the slice owes. Each job adds its block count (at
+least one), a replayed row adds an estimate that never falls short, and the
+counter drains by one every cycle. A job leaves S1 only while the slice's
+counter is at most 4. ``ret_ready`` is registered and high only while, for
+every slice, the drained counter plus the beats already accepted and not
+yet through S1 is at most 5, so an accepted beat waits at most a few cycles.
+A count of jobs sent and not yet finished (``stat_done``) stays as a
+backstop at 8, the depth of the slice's queue, and binds only while a write
+port is held not ready.
 
 4 Launch order and scoreboard
 =============================
@@ -236,12 +238,12 @@ row to replay when the tile itself is HELD.
 5.1 Port and rows
 -----------------
 
-The ``ret_`` port register feeds a four-beat skid buffer, and ``ret_ready``
-is high while the buffer has two free entries, so it never depends
-combinationally on the slices. S1 reads the slot entry of the head beat and
-turns it into coarse rows: the first half of a W = 1 row is held for one
-cycle and joined with the second, a W = 2 beat is one row, and a W = 4 beat
-is two rows sent on successive cycles. Each row is expanded to sixteen
+The ``ret_`` port writes straight into a three-beat skid buffer. S1 reads
+the slot entry of the head beat and turns it into coarse rows: the first
+half of a W = 1 row goes to the slices that own it at once and is kept in a
+pair register (and in the halo SRAM word of its row, for a second half that
+does not follow it directly), a W = 2 beat is one row, and a W = 4 beat is
+two rows sent on successive cycles. Each row is expanded to sixteen
 pixel-resolution samples P0 to P15.
 
 5.2 Jobs
@@ -380,26 +382,32 @@ twelve stages.
 ==========
 
 The latency of a block counts from the acceptance of the last beat it
-depends on. Its budget at a single rate is as follows.
+depends on. With no work queued ahead, the stages are as follows.
 
 ============================================ =======
 Stage                                        Cycles
 ============================================ =======
-``ret_`` port register and skid buffer       2
-S1, row assembly and job                     1
-Halo queue (slice 3 only)                    1
-Slice input register and queue               1
-Row store read                               1
+``ret_`` port register                       1
+S1 and job register                          2
+Halo job register (slice 3 only)             1
+Slice port register                          1
+Queue and row store read                     1
 Tap select                                   1
 Lanes                                        2
-Output queue and ``wb_`` register            2
+``wb_`` register                             1
 ``wbN_`` port register                       1
-Work queued ahead (jobs of earlier beats)    up to 8
-Total                                        at most 20
+Total, slices 0 to 2                         10
+Total, slice 3                               11
 ============================================ =======
 
-The queued work is the part that depends on the traffic; the workload of
-the testbench measures it.
+The backlog limit of section 3.3 keeps the work queued ahead at about six
+cycles at a single rate. Two cases go beyond 18 cycles. A held tile whose
+slice 3 blocks need nothing from the right tile still waits for it, which
+happens for a W = 1 tile under a bilinear tile of W and H of 2 or more, and
+for a tile under a W = 1 tile of H of 2 or more. And at 4x4 bilinear, the
+beat that ends a tile in the last tile column releases twelve slice 3
+blocks, its own and the left tile's, so the last leaves at least 22 cycles
+after it. Both are open points of the design review.
 
 11 Floorplan and clocking
 =========================
