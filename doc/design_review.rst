@@ -78,10 +78,20 @@ S6   Slice 3's held samples had no memory         high     Held rows go to the h
 2 Open points
 =============
 
-A tile of W = 1 under a bilinear tile of W and H of 2 or more is held, so
-its slice 3 blocks wait for the right tile although they need no sample
-from it. Their latency can then exceed 18 cycles. The case needs mixed
-rates and is measured by the ``random`` run, not by the workload figure.
+A held tile whose slice 3 blocks need nothing from the right tile still
+waits for it. This happens for a W = 1 tile under a bilinear tile of W and
+H of 2 or more, and for a W of 2 or more tile under a W = 1 tile of H of 2
+or more, whose band rides on the held first row. Their latency then reaches
+100 cycles and more, which sets ``return_to_write_cycles`` in the workload's
+mixed-rate frames. The fix is a band-only job for slice 3 that carries the
+upper tile's band once its right sample is there, with the lower tile's
+last slice 3 row held until it has gone, so that the upper tile's column
+word survives. It needs one job flag in the slice and is open.
+
+At 4x4 bilinear, the beat that ends a tile in the last tile column releases
+twelve slice 3 blocks, its own two rows and the left tile's replayed rows,
+so the last leaves at least 22 cycles after it (case S5). Meeting 18 needs a
+second path out of slice 3 or a lower tile order, and is open.
 
 In the last tile row of an image that ends inside a tile, a bilinear band
 that the image ends in takes its lower-right sample from the right tile at
