@@ -78,15 +78,20 @@ S6   Slice 3's held samples had no memory         high     Held rows go to the h
 2 Open points
 =============
 
-A held tile whose slice 3 blocks need nothing from the right tile still
-waits for it. This happens for a W = 1 tile under a bilinear tile of W and
-H of 2 or more, and for a W of 2 or more tile under a W = 1 tile of H of 2
-or more, whose band rides on the held first row. Their latency then reaches
-100 cycles and more, which sets ``return_to_write_cycles`` in the workload's
-mixed-rate frames. The fix is a band-only job for slice 3 that carries the
-upper tile's band once its right sample is there, with the lower tile's
-last slice 3 row held until it has gone, so that the upper tile's column
-word survives. It needs one job flag in the slice and is open.
+A held tile whose slice 3 blocks needed nothing from the right tile waited
+for it. This happened for a W = 1 tile under a bilinear tile of W and H of
+2 or more, and for a W of 2 or more tile under a W = 1 tile of H of 2 or
+more, whose band rode on the held first row. Slice 3 now takes a band-only
+job (``desc_band_only``, section 6 of the specification): a held W = 1 tile
+sends its rows at once and its upper tile's band with the right tile's
+first row, and the band of a W = 1 upper tile leaves with the lower tile's
+first row. The last row of a held W = 1 tile still waits for the right
+tile, because it rewrites the column word that the band reads, and this
+remains open. In the ``workload`` run (seed 1) the mixed bilinear frame's
+latency maximum fell from 130 to 102 cycles, and the 102 is such a last
+row. The same change moved a few blocks in the ``tall``, ``edges``,
+``resets`` and ``errors`` runs from 18 cycles or less to 19 or 20, some
+of them in slices 0 to 2. Their cause has not been traced.
 
 At 4x4 bilinear, the beat that ends a tile in the last tile column releases
 twelve slice 3 blocks, its own two rows and the left tile's replayed rows,

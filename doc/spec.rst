@@ -155,6 +155,7 @@ desc_xlimit      3       own columns inside the image, 0 to 4; 5 when the
 desc_ylimit      5       tile rows inside the image, 1 to 16
 desc_has_lower   1       a tile below exists and will send ``desc_up_pair``
 desc_up_pair     1       fill the upper tile's bottom band with this row
+desc_band_only   1       fill only the upper tile's band (slice 3 only)
 desc_up_rate     4       rate code of the upper tile
 desc_base        32      address of this slice's block in the tile's block
                          row 0
@@ -267,9 +268,9 @@ is dropped and sets STRAY.
 =============
 
 Slice 3's job goes to the halo buffer's queue. For a tile that is not held
-it is queued as it is. For a held tile the four samples are written to the
-halo SRAM at word 16s+q of slot s (SRAM q mod 2, address 8s + q/2), and
-nothing is sent.
+it is queued as it is. For a held tile of W of 2 or more the four samples
+are written to the halo SRAM at word 16s+q of slot s (SRAM q mod 2, address
+8s + q/2), and nothing is sent.
 
 When a row q' of a tile with a HELD left neighbour arrives, its first sample
 P0 covers pixel rows q'H' to q'H'+H'-1 of the right tile. Every held row q
@@ -280,7 +281,21 @@ sample attached. The left tile's slot becomes FREE only when the replay of
 its last row has read its word, because a new tile in that slot writes the
 same words.
 
-Direct and replayed jobs share one ordered queue of 16 entries, so slice 3
+A held tile of W = 1 needs no right sample for its own blocks. It is held
+only because the upper tile's bottom band needs its row 0 with the right
+sample. Its rows go straight to slice 3, row 0 without ``desc_up_pair``.
+The words of row 0 and of the last row are written to the halo SRAM, and
+the last row is not sent. The right tile's row 0 replays both: row 0 as a
+band-only job (``desc_band_only`` and ``desc_up_pair`` set) with P0 as its
+right sample, then the last row, after which the tile is FREE. The last row
+must wait because it rewrites the column word that the band reads.
+
+Under a W = 1 upper tile of H of 2 or more, a held tile sends the upper
+tile's band at once as a band-only job built from row 0, because a W = 1
+band gives the right sample no weight. Row 0 is held as usual and is
+replayed without the band.
+
+Direct and replayed jobs share one ordered queue of 8 entries, so slice 3
 sees the rows of every tile in order and the rows of a lower tile after
 those of the upper tile. A write to the halo SRAM takes priority over a
 replay read of the same SRAM in one cycle.
@@ -327,6 +342,9 @@ fills these bands, in this order:
 The previous row is written when q is below rows-1. The column word is
 written at q = rows-1 when ``desc_has_lower`` is set and the frame is
 bilinear with H of 2 or more.
+
+A job with ``desc_band_only`` fills band 1 alone. It reads the column word
+and writes neither the previous row nor the column word.
 
 A band of H = 2 is one block. A band of H = 4 is two blocks, rows j = 0, 1
 and j = 2, 3. A block is skipped when it has no strobe set. Its address is
@@ -401,13 +419,12 @@ Total, slice 3                               11
 ============================================ =======
 
 The backlog limit of section 3.3 keeps the work queued ahead at about six
-cycles at a single rate. Two cases go beyond 18 cycles. A held tile whose
-slice 3 blocks need nothing from the right tile still waits for it, which
-happens for a W = 1 tile under a bilinear tile of W and H of 2 or more, and
-for a tile under a W = 1 tile of H of 2 or more. And at 4x4 bilinear, the
-beat that ends a tile in the last tile column releases twelve slice 3
-blocks, its own and the left tile's, so the last leaves at least 22 cycles
-after it. Both are open points of the design review.
+cycles at a single rate. Two cases go beyond 18 cycles. The last row of a
+held W = 1 tile waits in the halo buffer for the right tile's first row
+(section 6). And at 4x4 bilinear, the beat that ends a tile in the last
+tile column releases twelve slice 3 blocks, its own and the left tile's, so
+the last leaves at least 22 cycles after it. Both are open points of the
+design review.
 
 11 Floorplan and clocking
 =========================

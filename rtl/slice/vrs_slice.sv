@@ -28,6 +28,7 @@ module vrs_slice #(
   input  logic [4:0]             desc_ylimit,
   input  logic                   desc_has_lower,
   input  logic                   desc_up_pair,
+  input  logic                   desc_band_only,
   input  logic [3:0]             desc_up_rate,
   input  logic [31:0]            desc_base,
 
@@ -68,6 +69,7 @@ module vrs_slice #(
     ylimit:    desc_ylimit,
     has_lower: desc_has_lower,
     up_pair:   desc_up_pair,
+    band_only: desc_band_only,
     up_rate:   desc_up_rate,
     base:      desc_base
   };

@@ -18,6 +18,7 @@ package vrs_slice_pkg;
     logic [4:0]   ylimit;
     logic         has_lower;
     logic         up_pair;
+    logic         band_only;
     logic [3:0]   up_rate;
     logic [31:0]  base;
   } job_t;

@@ -77,13 +77,13 @@ module vrs_tap_select
   // Bands in the order of the Havenstone-VRS specification, section 7.2
   assign up_band       = head_job.up_pair && head_up_height_log != 2'd0;
   assign previous_band = bilinear && head_height_log != 2'd0 && row != 4'd0 && in_image;
-  assign own_band      = head_height_log != 2'd0 && in_image
+  assign own_band      = head_height_log != 2'd0 && in_image && !head_job.band_only
                          && (!bilinear || (bottom_row >= row_limit && !head_job.has_lower));
 
   // An odd row fills the pair above it only while it lies inside the image.
   // Below the image the row above has already gone alone as the last row
   // inside, and a second block would write it twice.
-  assign single_block = head_height_log == 2'd0 && in_image
+  assign single_block = head_height_log == 2'd0 && in_image && !head_job.band_only
                         && (row[0] || {2'd0, row} + 6'd1 >= row_limit);
 
   assign previous_first_row = (head_height_log == 2'd2) ? {row[1:0] - 2'd1, 1'b0} : row[2:0] - 3'd1;

@@ -17,6 +17,7 @@ module vrs_halo (
   input  logic [4:0]   in_ylimit,
   input  logic         in_has_lower,
   input  logic         in_up_pair,
+  input  logic         in_band_only,
   input  logic [3:0]   in_up_rate,
   input  logic [26:0]  in_base,
   output logic         room,
@@ -38,6 +39,7 @@ module vrs_halo (
   input  logic [3:0]   replay_rate,
   input  logic [3:0]   replay_up_rate,
   input  logic         replay_up_pair,
+  input  logic         replay_band,
   input  logic [26:0]  replay_base,
   input  logic [31:0]  replay_right,
   output logic         replay_idle,
@@ -65,6 +67,7 @@ module vrs_halo (
   output logic [4:0]   job_ylimit,
   output logic         job_has_lower,
   output logic         job_up_pair,
+  output logic         job_band_only,
   output logic [3:0]   job_up_rate,
   output logic [31:0]  job_base,
   input  logic         job_done,
@@ -98,6 +101,7 @@ module vrs_halo (
   logic [3:0]         engine_rate;
   logic [3:0]         engine_up_rate;
   logic               engine_up_pair;
+  logic               engine_band;
   logic [26:0]        engine_base;
   logic [31:0]        engine_right;
   logic [4:0]         engine_ylimit;
@@ -109,6 +113,9 @@ module vrs_halo (
   logic [4:0]         source_row;
   logic [4:0]         source_end;
   logic [POINTER-1:0] source_position;
+  logic               source_band;
+  logic [1:0]         source_height;
+  logic [3:0]         source_word;
   logic               replay_issue;
   logic [4:0]         issued_row;
   logic [POINTER-1:0] issued_position;
@@ -127,6 +134,13 @@ module vrs_halo (
   assign source_row        = replay_valid ? {1'b0, replay_first} + 5'(replay_preread) : engine_row;
   assign source_end        = replay_valid ? replay_end : engine_end;
   assign source_position   = replay_valid ? reserve_position + POINTER'(replay_preread) : engine_position;
+  assign source_band       = replay_valid ? replay_band : engine_band;
+  assign source_height     = replay_valid ? replay_rate[3:2] : engine_rate[3:2];
+
+  // A band-only replay has two steps, the band from word 0 and then the
+  // tile's last row, which is odd like step 1
+  assign source_word = (source_band && source_row != 5'd0) ? 4'((5'd16 >> source_height) - 5'd1)
+                                                            : source_row[3:0];
   assign issued_row      = source_row + 5'(replay_issue);
   assign issued_position = source_position + POINTER'(replay_issue);
   assign replay_idle     = !engine_active;
@@ -150,6 +164,7 @@ module vrs_halo (
       engine_rate      <= replay_rate;
       engine_up_rate   <= replay_up_rate;
       engine_up_pair   <= replay_up_pair;
+      engine_band      <= replay_band;
       engine_base      <= replay_base;
       engine_right     <= replay_right;
       engine_ylimit    <= in_ylimit;
@@ -188,7 +203,7 @@ module vrs_halo (
       if (write_hit[j]) begin
         sram_address[j] = {in_slot, in_row[3:1]};
       end else if (replay_hit[j]) begin
-        sram_address[j] = {source_slot, source_row[3:1]};
+        sram_address[j] = {source_slot, source_word[3:1]};
       end else if (stash_hit[j]) begin
         sram_address[j] = {stash_slot, stash_row[3:1]};
       end else begin
@@ -234,7 +249,7 @@ module vrs_halo (
   always_ff @(posedge clk) begin
     stash_bank           <= stash_row[0];
     replay_data_bank     <= source_row[0];
-    replay_data_row      <= source_row[3:0];
+    replay_data_row      <= source_word;
     replay_data_position <= source_position;
     replay_data_last     <= issued_row == source_end;
   end
@@ -252,6 +267,7 @@ module vrs_halo (
   logic [4:0]         fill_ylimit;
   logic               fill_has_lower;
   logic               fill_up_pair;
+  logic               fill_band_only;
   logic [3:0]         fill_up_rate;
   logic [26:0]        fill_base;
   logic [31:0]        fill_right;
@@ -269,6 +285,7 @@ module vrs_halo (
       fill_ylimit    = in_ylimit;
       fill_has_lower = in_has_lower;
       fill_up_pair   = replay_up_pair && replay_first == 4'd0;
+      fill_band_only = replay_band && replay_first == 4'd0;
       fill_up_rate   = replay_up_rate;
       fill_base      = replay_base;
       fill_right     = replay_right;
@@ -283,6 +300,7 @@ module vrs_halo (
       fill_ylimit    = engine_ylimit;
       fill_has_lower = engine_has_lower;
       fill_up_pair   = engine_up_pair && replay_data_row == 4'd0;
+      fill_band_only = engine_band && replay_data_row == 4'd0;
       fill_up_rate   = engine_up_rate;
       fill_base      = engine_base;
       fill_right     = engine_right;
@@ -308,6 +326,7 @@ module vrs_halo (
   logic [4:0]   queue_ylimit    [DEPTH];
   logic         queue_has_lower [DEPTH];
   logic         queue_up_pair   [DEPTH];
+  logic         queue_band_only [DEPTH];
   logic [3:0]   queue_up_rate   [DEPTH];
   logic [26:0]  queue_base      [DEPTH];
   logic [DEPTH-1:0] filled;
@@ -369,6 +388,7 @@ module vrs_halo (
         queue_ylimit[i]    <= in_ylimit;
         queue_has_lower[i] <= in_has_lower;
         queue_up_pair[i]   <= in_up_pair;
+        queue_band_only[i] <= in_band_only;
         queue_up_rate[i]   <= in_up_rate;
         queue_base[i]      <= in_base;
       end else if (fill_valid && fill_position == POINTER'(i)) begin
@@ -382,6 +402,7 @@ module vrs_halo (
         queue_ylimit[i]    <= fill_ylimit;
         queue_has_lower[i] <= fill_has_lower;
         queue_up_pair[i]   <= fill_up_pair;
+        queue_band_only[i] <= fill_band_only;
         queue_up_rate[i]   <= fill_up_rate;
         queue_base[i]      <= fill_base;
       end
@@ -414,6 +435,7 @@ module vrs_halo (
       job_ylimit    <= in_ylimit;
       job_has_lower <= in_has_lower;
       job_up_pair   <= in_up_pair;
+      job_band_only <= in_band_only;
       job_up_rate   <= in_up_rate;
       job_base      <= {in_base, 5'd0};
     end else if (head_filled) begin
@@ -427,6 +449,7 @@ module vrs_halo (
       job_ylimit    <= queue_ylimit[read_pointer];
       job_has_lower <= queue_has_lower[read_pointer];
       job_up_pair   <= queue_up_pair[read_pointer];
+      job_band_only <= queue_band_only[read_pointer];
       job_up_rate   <= queue_up_rate[read_pointer];
       job_base      <= {queue_base[read_pointer], 5'd0};
     end else begin
@@ -440,6 +463,7 @@ module vrs_halo (
       job_ylimit    <= fill_ylimit;
       job_has_lower <= fill_has_lower;
       job_up_pair   <= fill_up_pair;
+      job_band_only <= fill_band_only;
       job_up_rate   <= fill_up_rate;
       job_base      <= {fill_base, 5'd0};
     end

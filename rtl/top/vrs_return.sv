@@ -76,6 +76,7 @@ module vrs_return (
   output logic [4:0]          halo_ylimit,
   output logic                halo_has_lower,
   output logic                halo_up_pair,
+  output logic                halo_band_only,
   output logic [3:0]          halo_up_rate,
   output logic [26:0]         halo_base,
 
@@ -95,6 +96,7 @@ module vrs_return (
   output logic [3:0]          replay_rate,
   output logic [3:0]          replay_up_rate,
   output logic                replay_up_pair,
+  output logic                replay_band,
   output logic [26:0]         replay_base,
   output logic [31:0]         replay_right,
 
@@ -409,6 +411,10 @@ module vrs_return (
 
   logic need_direct;
   logic need_replay;
+  logic last_coarse_row;
+  logic band_hold;
+  logic band_split;
+  logic left_band_hold;
   logic replay_single;
   logic room_ok;
   logic replay_ok;
@@ -421,8 +427,22 @@ module vrs_return (
   assign need[0]     = !second_half;
   assign need[1]     = !first_half;
   assign need[2]     = !first_half;
-  assign need_direct = !first_half && !head_held;
-  assign need_replay = head_left_valid && !second_half;
+
+  // A held W = 1 tile waits only for its upper tile's band, which goes as
+  // a band-only job with the right tile's first row. Its other rows go
+  // straight to slice 3, but for the last row, which rewrites the column
+  // word that the band reads and so stays in the halo buffer behind it.
+  assign last_coarse_row = row == 4'((5'd16 >> height_log) - 5'd1);
+  assign band_hold       = head_held && width_one;
+  assign left_band_hold  = head_left_rate[1:0] == 2'd0;
+
+  // The band of a W = 1 upper tile has no weight on the right sample, so it
+  // leaves at once as a band-only job and the held first row goes without it
+  assign band_split = head_held && !width_one && head_up_pair && head_up_rate[1:0] == 2'd0 && row == 4'd0;
+
+  // Slice 3 jobs and halo words
+  assign need_direct = !first_half && (!head_held || (band_hold && !last_coarse_row) || band_split);
+  assign need_replay = head_left_valid && !second_half && (!left_band_hold || row == 4'd0);
   assign write_halo  = first_half || head_held;
 
   // A request that reads at most one row, from an SRAM not written in the
@@ -615,7 +635,8 @@ module vrs_return (
     halo_xlimit    <= column_limit(head_last_column, head_columns, 3);
     halo_ylimit    <= head_rows;
     halo_has_lower <= !head_last_row;
-    halo_up_pair   <= head_up_pair && row == 4'd0;
+    halo_up_pair   <= head_up_pair && row == 4'd0 && !band_hold;
+    halo_band_only <= band_split;
     halo_up_rate   <= head_up_rate;
     halo_base      <= slice_base[3];
   end
@@ -633,14 +654,16 @@ module vrs_return (
   logic [5:0] left_first;
   logic [5:0] left_end;
   logic [5:0] left_rows;
+  logic       left_up_band;
 
   assign left_height_log = head_left_rate[3:2];
   assign pixel_top       = {2'b00, row} << height_log;
   assign pixel_end       = pixel_top + (6'd1 << height_log);
   assign round_up        = (6'd1 << left_height_log) - 6'd1;
-  assign left_first      = (pixel_top + round_up) >> left_height_log;
-  assign left_end        = (pixel_end + round_up) >> left_height_log;
+  assign left_first      = left_band_hold ? 6'd0 : (pixel_top + round_up) >> left_height_log;
+  assign left_end        = left_band_hold ? 6'd2 : (pixel_end + round_up) >> left_height_log;
   assign left_rows       = 6'd16 >> left_height_log;
+  assign left_up_band    = head_left_up_pair && (left_band_hold || head_left_up_rate[1:0] != 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -669,11 +692,12 @@ module vrs_return (
     replay_slot    <= head_left_slot;
     replay_first   <= left_first[3:0];
     replay_end     <= left_end[4:0];
-    replay_release <= left_end == left_rows;
+    replay_release <= left_band_hold || left_end == left_rows;
     replay_column  <= head_x - 8'd1;
     replay_rate    <= head_left_rate;
     replay_up_rate <= head_left_up_rate;
-    replay_up_pair <= head_left_up_pair;
+    replay_up_pair <= left_up_band;
+    replay_band    <= left_band_hold;
     replay_base    <= left_base;
     replay_right   <= first_sample;
   end
@@ -725,6 +749,7 @@ module vrs_return (
   endfunction
 
   logic [2:0]      own_cycles;
+  logic [2:0]      direct_cycles;
   logic [5:0]      replay_cycles;
   logic [3:0][5:0] work;
   logic [3:0][5:0] backlog;
@@ -733,6 +758,15 @@ module vrs_return (
 
   assign own_cycles = job_cycles(bilinear, head_rate[3:2], head_up_rate[3:2], head_up_pair && row == 4'd0, row,
                                  head_rows, !head_last_row);
+
+  // Slice 3's direct row leaves out or carries alone the upper band
+  logic [2:0] split_blocks;
+
+  assign split_blocks  = (head_up_rate[3:2] == 2'd2) ? 3'd2 : 3'd1;
+  assign direct_cycles = band_split ? split_blocks
+                                    : job_cycles(bilinear, head_rate[3:2], head_up_rate[3:2],
+                                                 head_up_pair && row == 4'd0 && !band_hold, row, head_rows,
+                                                 !head_last_row);
 
   // A request replays up to four left rows, one band each, or one cycle at
   // H = 1. Row 0 carries the upper tile's band instead of its own, and the
@@ -744,21 +778,27 @@ module vrs_return (
   logic [2:0] left_up_blocks;
   logic [5:0] replay_rows;
   logic [5:0] left_last_inside;
+  logic [3:0] left_last_row;
+  logic [2:0] left_last_cycles;
 
   assign left_height      = head_left_rate[3:2];
   assign left_band        = (left_height == 2'd2) ? 3'd2 : 3'd1;
   assign left_up_blocks   = (head_left_up_rate[3:2] == 2'd2) ? 3'd2 : 3'd1;
   assign replay_rows      = left_end - left_first;
   assign left_last_inside = ({1'b0, head_rows} - 6'd1) >> left_height;
+  assign left_last_row    = 4'(left_rows - 6'd1);
+  assign left_last_cycles = job_cycles(bilinear, left_height, 2'd0, 1'b0, left_last_row, head_rows, !head_last_row);
 
   always_comb begin
     replay_cycles = (left_height == 2'd2) ? replay_rows << 1 : replay_rows;
     if (left_first == 6'd0) begin
-      replay_cycles = replay_cycles - 6'(left_band) + ((head_left_up_pair && head_left_up_rate[3:2] != 2'd0)
-                                                        ? 6'(left_up_blocks) : 6'd1);
+      replay_cycles = replay_cycles - 6'(left_band) + (left_up_band ? 6'(left_up_blocks) : 6'd1);
     end
     if (head_last_row && left_height != 2'd0 && left_last_inside >= left_first && left_last_inside < left_end) begin
       replay_cycles = replay_cycles + 6'(left_band);
+    end
+    if (left_band_hold) begin
+      replay_cycles = 6'(left_up_blocks) + 6'(left_last_cycles);
     end
   end
 
@@ -766,7 +806,7 @@ module vrs_return (
     for (int k = 0; k < 3; k++) begin
       work[k] = need[k] ? 6'(own_cycles) : 6'd0;
     end
-    work[3] = (need_direct ? 6'(own_cycles) : 6'd0) + (need_replay ? replay_cycles : 6'd0);
+    work[3] = (need_direct ? 6'(direct_cycles) : 6'd0) + (need_replay ? replay_cycles : 6'd0);
     for (int k = 0; k < 4; k++) begin
       backlog_left[k] = backlog[k] - 6'(backlog[k] != 6'd0);
       backlog_next[k] = backlog_left[k] + (advance ? work[k] : 6'd0);
@@ -788,8 +828,9 @@ module vrs_return (
     return (rate_code[3:2] == 2'd2) ? cycles << 1 : cycles;
   endfunction
 
-  // Slice 3 skips the rows of a held tile and takes the left tile's rows
-  // that the beat releases, one to four left rows for each of its own rows
+  // Slice 3 skips the rows of a held tile of W of 2 or more and takes the
+  // left tile's rows that the beat releases, one to four left rows for each
+  // of its own rows
   function automatic logic [3:0] halo_cycles(input logic [3:0] rate_code,
                                              input logic       odd_index,
                                              input logic       held,
@@ -806,7 +847,7 @@ module vrs_return (
       left_cost_log = left_cost_log + rate_code[3:2] - left_height_field;
     end
     replay = rows << left_cost_log;
-    if (held || (rate_code[1:0] == 2'd0 && !odd_index)) begin
+    if ((held && rate_code[1:0] != 2'd0) || (rate_code[1:0] == 2'd0 && !odd_index)) begin
       direct = 4'd0;
     end
     if (!left_valid || (rate_code[1:0] == 2'd0 && odd_index)) begin

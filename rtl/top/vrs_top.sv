@@ -466,6 +466,7 @@ module vrs_top #(
   logic [4:0]          halo_ylimit;
   logic                halo_has_lower;
   logic                halo_up_pair;
+  logic                halo_band_only;
   logic [3:0]          halo_up_rate;
   logic [26:0]         halo_base;
 
@@ -484,6 +485,7 @@ module vrs_top #(
   logic [3:0]          replay_rate;
   logic [3:0]          replay_up_rate;
   logic                replay_up_pair;
+  logic                replay_band;
   logic [26:0]         replay_base;
   logic [31:0]         replay_right;
 
@@ -561,6 +563,7 @@ module vrs_top #(
     .halo_ylimit      (halo_ylimit),
     .halo_has_lower   (halo_has_lower),
     .halo_up_pair     (halo_up_pair),
+    .halo_band_only   (halo_band_only),
     .halo_up_rate     (halo_up_rate),
     .halo_base        (halo_base),
     .replay_idle      (replay_idle),
@@ -578,6 +581,7 @@ module vrs_top #(
     .replay_rate      (replay_rate),
     .replay_up_rate   (replay_up_rate),
     .replay_up_pair   (replay_up_pair),
+    .replay_band      (replay_band),
     .replay_base      (replay_base),
     .replay_right     (replay_right),
     .stash_read       (stash_read),
@@ -603,6 +607,7 @@ module vrs_top #(
   logic [4:0]   halo_job_ylimit;
   logic         halo_job_has_lower;
   logic         halo_job_up_pair;
+  logic         halo_job_band_only;
   logic [3:0]   halo_job_up_rate;
   logic [31:0]  halo_job_base;
 
@@ -620,6 +625,7 @@ module vrs_top #(
     .in_ylimit     (halo_ylimit),
     .in_has_lower  (halo_has_lower),
     .in_up_pair    (halo_up_pair),
+    .in_band_only  (halo_band_only),
     .in_up_rate    (halo_up_rate),
     .in_base       (halo_base),
     .room          (halo_room),
@@ -637,6 +643,7 @@ module vrs_top #(
     .replay_rate   (replay_rate),
     .replay_up_rate(replay_up_rate),
     .replay_up_pair(replay_up_pair),
+    .replay_band   (replay_band),
     .replay_base   (replay_base),
     .replay_right  (replay_right),
     .replay_idle   (replay_idle),
@@ -658,6 +665,7 @@ module vrs_top #(
     .job_ylimit    (halo_job_ylimit),
     .job_has_lower (halo_job_has_lower),
     .job_up_pair   (halo_job_up_pair),
+    .job_band_only (halo_job_band_only),
     .job_up_rate   (halo_job_up_rate),
     .job_base      (halo_job_base),
     .job_done      (done_pulse[3]),
@@ -704,6 +712,7 @@ module vrs_top #(
   logic [SLICES-1:0][4:0]    desc_ylimit;
   logic [SLICES-1:0]         desc_has_lower;
   logic [SLICES-1:0]         desc_up_pair;
+  logic [SLICES-1:0]         desc_band_only;
   logic [SLICES-1:0][3:0]    desc_up_rate;
   logic [SLICES-1:0][31:0]   desc_base;
 
@@ -718,6 +727,7 @@ module vrs_top #(
   assign desc_ylimit    = {halo_job_ylimit, job_ylimit};
   assign desc_has_lower = {halo_job_has_lower, job_has_lower};
   assign desc_up_pair   = {halo_job_up_pair, job_up_pair};
+  assign desc_band_only = {halo_job_band_only, 3'b000};
   assign desc_up_rate   = {halo_job_up_rate, job_up_rate};
   assign desc_base      = {halo_job_base, job_base};
 
@@ -761,6 +771,7 @@ module vrs_top #(
     .desc_ylimit   (desc_ylimit[0]),
     .desc_has_lower(desc_has_lower[0]),
     .desc_up_pair  (desc_up_pair[0]),
+    .desc_band_only(desc_band_only[0]),
     .desc_up_rate  (desc_up_rate[0]),
     .desc_base     (desc_base[0]),
     .stat_done     (stat_done[0]),
@@ -792,6 +803,7 @@ module vrs_top #(
     .desc_ylimit   (desc_ylimit[1]),
     .desc_has_lower(desc_has_lower[1]),
     .desc_up_pair  (desc_up_pair[1]),
+    .desc_band_only(desc_band_only[1]),
     .desc_up_rate  (desc_up_rate[1]),
     .desc_base     (desc_base[1]),
     .stat_done     (stat_done[1]),
@@ -823,6 +835,7 @@ module vrs_top #(
     .desc_ylimit   (desc_ylimit[2]),
     .desc_has_lower(desc_has_lower[2]),
     .desc_up_pair  (desc_up_pair[2]),
+    .desc_band_only(desc_band_only[2]),
     .desc_up_rate  (desc_up_rate[2]),
     .desc_base     (desc_base[2]),
     .stat_done     (stat_done[2]),
@@ -854,6 +867,7 @@ module vrs_top #(
     .desc_ylimit   (desc_ylimit[3]),
     .desc_has_lower(desc_has_lower[3]),
     .desc_up_pair  (desc_up_pair[3]),
+    .desc_band_only(desc_band_only[3]),
     .desc_up_rate  (desc_up_rate[3]),
     .desc_base     (desc_base[3]),
     .stat_done     (stat_done[3]),
