@@ -24,6 +24,10 @@ name  = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
 [[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
