@@ -130,8 +130,8 @@ $(SLICE_EQUIV)/pass: $(SLICE_EQUIV)/inputs.sha256 $(SLICE_SYNTH)/synth.v
 	cp $(SLICE_SYNTH)/synth.v $(@D)/in/synth.v
 	cp -r $(SLICE_SYNTH)/stages $(@D)/in/stages
 	@$(call equivalence_job,vrs_slice,clk,$(@D)/job.yaml)
-	@echo "equivalence of vrs_slice, log in $(@D)/eqcheck.log"
-	@$(call equivalence,$(@D)) || { tail -n 3 $(@D)/eqcheck.log; exit 1; }
+	@echo "equivalence of vrs_slice, log in $(@D)/console.log"
+	@$(call equivalence,$(@D)) || { tail -n 3 $(@D)/console.log; exit 1; }
 	touch $@
 
 FORCE:
