@@ -205,3 +205,148 @@ $(SLICE_PNR)/final.png: $(SLICE_PNR)/final.odb scripts/layout_picture.tcl
 # One whole run at a time: it takes about 20 minutes and much of the memory
 signoff-slice: $(SLICE_PNR)/final.def $(SLICE_PNR)/final.gds
 	signoff run signoff/vrs_slice.toml --out $(BUILD)/signoff/vrs_slice
+
+# ------------------------------------------------------------------------------
+# Top: clock tree, routing and final layout
+# ------------------------------------------------------------------------------
+.PHONY: cts-top grt-top route-top final-top gds-top signoff-top-timing
+
+# The top's own procedures; the slice's stamps leave them out
+TOP_COMMON := flow/common/blocks.tcl flow/common/chains.tcl flow/common/tree.tcl
+SLICE_FLOW := $(filter-out $(TOP_COMMON),$(SLICE_FLOW))
+
+# The tree is balanced with the slice's latency from its slow-corner view,
+# and the top's chains report takes the slice's chains from the slice's own
+TOP_SLICE_INPUTS := $(SLICE_PNR)/vrs_slice_SS.lib $(SLICE_PNR)/reports/4_cts_scan_chains.rpt
+
+cts-top: $(TOP_PNR)/4_cts.odb
+
+$(TOP_PNR)/cts.sha256: $(TOP_PNR)/3_place.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) $(TOP_SLICE_INPUTS) flow/top/clock.tcl $(TOP_SDC) $(SDC_FILES),"$(PNR_VERSION)")
+
+$(TOP_PNR)/4_cts.odb: $(TOP_PNR)/cts.sha256
+	$(call pnr_stage,flow/top/clock.tcl,$(@D)/4_cts.log,SDC=$(TOP_SDC) SLICE_DIR=$(SLICE_PNR))
+
+# Global route and repair, judged before the detailed route starts
+grt-top: $(TOP_PNR)/5_1_grt.odb
+route-top: $(TOP_PNR)/5_2_route.odb
+
+$(TOP_PNR)/grt.sha256: $(TOP_PNR)/4_cts.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/top/route.tcl $(TOP_SDC) $(SDC_FILES),"$(PNR_VERSION)")
+
+$(TOP_PNR)/5_1_grt.odb: $(TOP_PNR)/grt.sha256
+	$(call pnr_stage,flow/top/route.tcl,$(@D)/5_1_grt.log,SDC=$(TOP_SDC) SLICE_DIR=$(SLICE_PNR) ROUTE_STEP=global)
+
+$(TOP_PNR)/route.sha256: $(TOP_PNR)/5_1_grt.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/top/route.tcl $(TOP_SDC) $(SDC_FILES),"$(PNR_VERSION)")
+
+$(TOP_PNR)/5_2_route.odb: $(TOP_PNR)/route.sha256
+	$(call pnr_stage,flow/top/route.tcl,$(@D)/5_2_route.log,SDC=$(TOP_SDC) SLICE_DIR=$(SLICE_PNR) ROUTE_STEP=detail)
+
+final-top: $(TOP_PNR)/final.odb
+
+$(TOP_PNR)/final.sha256: $(TOP_PNR)/5_2_route.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/top/finish.tcl $(TOP_SDC) $(SDC_FILES),"$(PNR_VERSION)")
+
+$(TOP_PNR)/final.odb $(TOP_PNR)/final.def $(TOP_PNR)/final.v $(TOP_PNR)/final.spef &: $(TOP_PNR)/final.sha256
+	$(call pnr_stage,flow/top/finish.tcl,$(@D)/final.log,SDC=$(TOP_SDC) SLICE_DIR=$(SLICE_PNR))
+
+# ------------------------------------------------------------------------------
+# Top GDS and picture
+# ------------------------------------------------------------------------------
+# The slices' own GDS is merged with the cells' layouts. Cells that both
+# files hold take the shapes of both, which are the same.
+gds-top: $(TOP_PNR)/final.gds $(TOP_PNR)/final.png
+
+$(TOP_PNR)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt $(TOP_PNR)/final.def $(SLICE_PNR)/vrs_slice.lef
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_PNR)/vrs_slice.lef --reference-dir $(@D)
+
+$(TOP_PNR)/final.gds: $(TOP_PNR)/final.def $(TOP_PNR)/klayout.lyt $(KIT_GDS) $(SLICE_PNR)/final.gds
+	@echo "GDS of vrs_top, log in $(@D)/gds.log"
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=vrs_top -rd in_def=$< \
+	  -rd in_files='$(KIT_GDS) $(SLICE_PNR)/final.gds' -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+
+$(TOP_PNR)/final.png: $(TOP_PNR)/final.odb scripts/layout_picture.tcl
+	PICTURE_DEF=$(@D)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 PICTURE_LEFS=$(SLICE_PNR)/vrs_slice.lef \
+	  PICTURE_DENSITY=0 PLATFORM_DIR=$(PLATFORM) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(@D)/final_picture.log 2>&1 || { tail -n 5 $(@D)/final_picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Top sign-off, timing and electrical checks only
+# ------------------------------------------------------------------------------
+signoff-top-timing: $(TOP_PNR)/final.def $(TOP_PNR)/final.gds
+	signoff run signoff/vrs_top.toml --only slack,electrical --out $(BUILD)/signoff/vrs_top-timing
+
+# ------------------------------------------------------------------------------
+# Flat timing and clock skew across both levels
+# ------------------------------------------------------------------------------
+# Each corner is timed in a session of its own, so that no view or delay
+# of one corner leaks into the other
+.PHONY: check-flat-timing check-clock-skew check-flat-timing-bad check-clock-skew-bad
+
+FLAT_TIMER    = $(call pnr,)
+FLAT_CORNERS := SS FF
+FLAT_ENV      = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM) FLAT_BLOCK=vrs_slice
+FLAT_TOP      = FLAT_TOP=vrs_top FLAT_NETLISTS='$(TOP_PNR)/final.v $(SLICE_PNR)/final.v' \
+  FLAT_TOP_SPEF=$(TOP_PNR)/final.spef FLAT_BLOCK_SPEF=$(SLICE_PNR)/final.spef FLAT_SDC=$(TOP_SDC)
+FLAT_CHECKS  := $(BUILD)/checks/flat_timing
+
+SKEW_LIMIT_PS      := 100
+INSERTION_LIMIT_PS := 595
+CLOCK_SKEW = $(PYTHON) scripts/clock_skew.py --tool '$(FLAT_TIMER)' --script scripts/flat_timing.tcl \
+  --clock clk --corner $(FLAT_CORNERS) --skew-limit $(SKEW_LIMIT_PS) --insertion-limit $(INSERTION_LIMIT_PS)
+
+check-flat-timing: $(TOP_PNR)/final.v $(TOP_PNR)/final.spef $(SLICE_PNR)/final.v $(SLICE_PNR)/final.spef
+	@mkdir -p $(FLAT_CHECKS)
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	  $(FLAT_ENV) $(FLAT_TOP) FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_CHECKS)/top_$$corner.rpt \
+	    $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_CHECKS)/top_$$corner.log 2>&1 || status=1; \
+	  grep -q '^verdict ' $(FLAT_CHECKS)/top_$$corner.rpt 2>/dev/null || { echo "flat timing at $$corner did not finish"; status=1; }; \
+	  cat $(FLAT_CHECKS)/top_$$corner.rpt 2>/dev/null; \
+	done; exit $$status
+
+check-clock-skew: $(TOP_PNR)/final.v $(TOP_PNR)/final.spef $(SLICE_PNR)/final.v $(SLICE_PNR)/final.spef
+	@mkdir -p $(BUILD)/checks/clock_skew
+	$(FLAT_ENV) $(CLOCK_SKEW) --top vrs_top --netlist $(TOP_PNR)/final.v $(SLICE_PNR)/final.v \
+	  --block vrs_slice --block-spef $(SLICE_PNR)/final.spef --top-spef $(TOP_PNR)/final.spef \
+	  --sdc $(TOP_SDC) --out $(BUILD)/checks/clock_skew | tee $(BUILD)/checks/clock_skew/check.log
+
+# The bad case has a block clocked eight buffers late behind a long input
+# path. Each check must fail on it with the faults that the case lists, and
+# flat timing must also fail, as unreadable, on a parasitics file that is
+# missing.
+FLAT_BAD := tests/cases/flat_clock_bad
+FLAT_BAD_ENV = $(FLAT_ENV) FLAT_BLOCK=case_block FLAT_TOP=case_top \
+  FLAT_NETLISTS='$(FLAT_BAD)/top.v $(FLAT_BAD)/block.v' FLAT_TOP_SPEF=$(FLAT_BAD)/top.spef FLAT_SDC=$(FLAT_BAD)/case.sdc
+
+check-flat-timing-bad:
+	@mkdir -p $(FLAT_CHECKS)
+	@if $(FLAT_BAD_ENV) FLAT_BLOCK_SPEF=$(FLAT_BAD)/block.spef FLAT_CORNER=SS FLAT_REPORT=$(FLAT_CHECKS)/bad.rpt \
+	    $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_CHECKS)/bad.log 2>&1; then \
+	  echo "flat timing passed the bad case"; exit 1; fi
+	@while read -r fault; do \
+	  grep -qF "$$fault" $(FLAT_CHECKS)/bad.log || { echo "'$$fault' not reported"; exit 1; }; \
+	done < $(FLAT_BAD)/flat_expected
+	@if $(FLAT_BAD_ENV) FLAT_BLOCK_SPEF=$(FLAT_BAD)/missing.spef FLAT_CORNER=SS FLAT_REPORT=$(FLAT_CHECKS)/missing.rpt \
+	    $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_CHECKS)/missing.log 2>&1; then \
+	  echo "flat timing passed without the block's parasitics"; exit 1; fi
+	@grep -q "^FAIL read" $(FLAT_CHECKS)/missing.log || { echo "missing parasitics not reported"; exit 1; }
+	@echo "flat timing failed the bad case on each expected fault and the missing parasitics as unreadable"
+
+check-clock-skew-bad:
+	@mkdir -p $(BUILD)/checks/clock_skew_bad
+	@if $(FLAT_ENV) $(CLOCK_SKEW) --top case_top --netlist $(FLAT_BAD)/top.v $(FLAT_BAD)/block.v \
+	    --block case_block --block-spef $(FLAT_BAD)/block.spef --top-spef $(FLAT_BAD)/top.spef \
+	    --sdc $(FLAT_BAD)/case.sdc --out $(BUILD)/checks/clock_skew_bad > $(BUILD)/checks/clock_skew_bad/check.log 2>&1; then \
+	  echo "clock skew passed the bad case"; exit 1; fi
+	@while read -r fault; do \
+	  grep -qF "$$fault" $(BUILD)/checks/clock_skew_bad/check.log || { echo "'$$fault' not reported"; exit 1; }; \
+	done < $(FLAT_BAD)/skew_expected
+	@if $(FLAT_ENV) $(CLOCK_SKEW) --top case_top --netlist $(FLAT_BAD)/top.v $(FLAT_BAD)/block.v \
+	    --block case_block --block-spef $(FLAT_BAD)/missing.spef --top-spef $(FLAT_BAD)/top.spef \
+	    --sdc $(FLAT_BAD)/case.sdc --out $(BUILD)/checks/clock_skew_missing > $(BUILD)/checks/clock_skew_bad/missing.log 2>&1; then \
+	  echo "clock skew passed without the block's parasitics"; exit 1; fi
+	@grep -q "^FAIL run_SS" $(BUILD)/checks/clock_skew_bad/missing.log || { echo "missing parasitics not reported"; exit 1; }
+	@echo "clock skew failed the bad case on each expected fault and the missing parasitics as a run that stopped"

@@ -31,9 +31,176 @@ model = ["rtl/models/fakeram7_256x32.sv"]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# Slices, hardened from their own layout
+[[macro]]
+name = "vrs_slice"
+lef  = "build/pnr/vrs_slice/vrs_slice.lef"
+gds  = "build/pnr/vrs_slice/final.gds"
+lib  = { SS = "build/pnr/vrs_slice/vrs_slice_SS.lib", TT = "build/pnr/vrs_slice/vrs_slice_TT.lib", FF = "build/pnr/vrs_slice/vrs_slice_FF.lib" }
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Power
+# Bump sites on a 50 um grid, the rails alternating, each fed at three
+# points along the M9 strap under its 16 um pad. The points are written by
+# flow/top/finish.tcl (reports/power_sources.toml) from the routed grid.
+[power]
+sources.VDD = [
+  ["M9", 24.740, 19.667],
+  ["M9", 24.740, 25.000],
+  ["M9", 24.740, 30.333],
+  ["M9", 128.420, 19.667],
+  ["M9", 128.420, 25.000],
+  ["M9", 128.420, 30.333],
+  ["M9", 232.100, 19.667],
+  ["M9", 232.100, 25.000],
+  ["M9", 232.100, 30.333],
+  ["M9", 318.500, 19.667],
+  ["M9", 318.500, 25.000],
+  ["M9", 318.500, 30.333],
+  ["M9", 422.180, 19.667],
+  ["M9", 422.180, 25.000],
+  ["M9", 422.180, 30.333],
+  ["M9", 76.580, 69.667],
+  ["M9", 76.580, 75.000],
+  ["M9", 76.580, 80.333],
+  ["M9", 180.260, 69.667],
+  ["M9", 180.260, 75.000],
+  ["M9", 180.260, 80.333],
+  ["M9", 266.660, 69.667],
+  ["M9", 266.660, 75.000],
+  ["M9", 266.660, 80.333],
+  ["M9", 370.340, 69.667],
+  ["M9", 370.340, 75.000],
+  ["M9", 370.340, 80.333],
+  ["M9", 474.020, 69.667],
+  ["M9", 474.020, 75.000],
+  ["M9", 474.020, 80.333],
+  ["M9", 24.740, 119.667],
+  ["M9", 24.740, 125.000],
+  ["M9", 24.740, 130.333],
+  ["M9", 128.420, 119.667],
+  ["M9", 128.420, 125.000],
+  ["M9", 128.420, 130.333],
+  ["M9", 232.100, 119.667],
+  ["M9", 232.100, 125.000],
+  ["M9", 232.100, 130.333],
+  ["M9", 318.500, 119.667],
+  ["M9", 318.500, 125.000],
+  ["M9", 318.500, 130.333],
+  ["M9", 422.180, 119.667],
+  ["M9", 422.180, 125.000],
+  ["M9", 422.180, 130.333],
+  ["M9", 76.580, 169.667],
+  ["M9", 76.580, 175.000],
+  ["M9", 76.580, 180.333],
+  ["M9", 180.260, 169.667],
+  ["M9", 180.260, 175.000],
+  ["M9", 180.260, 180.333],
+  ["M9", 266.660, 169.667],
+  ["M9", 266.660, 175.000],
+  ["M9", 266.660, 180.333],
+  ["M9", 370.340, 169.667],
+  ["M9", 370.340, 175.000],
+  ["M9", 370.340, 180.333],
+  ["M9", 474.020, 169.667],
+  ["M9", 474.020, 175.000],
+  ["M9", 474.020, 180.333],
+  ["M9", 24.740, 219.667],
+  ["M9", 24.740, 225.000],
+  ["M9", 24.740, 230.333],
+  ["M9", 128.420, 219.667],
+  ["M9", 128.420, 225.000],
+  ["M9", 128.420, 230.333],
+  ["M9", 232.100, 219.667],
+  ["M9", 232.100, 225.000],
+  ["M9", 232.100, 230.333],
+  ["M9", 318.500, 219.667],
+  ["M9", 318.500, 225.000],
+  ["M9", 318.500, 230.333],
+  ["M9", 422.180, 219.667],
+  ["M9", 422.180, 225.000],
+  ["M9", 422.180, 230.333]
+]
+sources.VSS = [
+  ["M9", 73.980, 19.667],
+  ["M9", 73.980, 25.000],
+  ["M9", 73.980, 30.333],
+  ["M9", 177.660, 19.667],
+  ["M9", 177.660, 25.000],
+  ["M9", 177.660, 30.333],
+  ["M9", 281.340, 19.667],
+  ["M9", 281.340, 25.000],
+  ["M9", 281.340, 30.333],
+  ["M9", 367.740, 19.667],
+  ["M9", 367.740, 25.000],
+  ["M9", 367.740, 30.333],
+  ["M9", 471.420, 19.667],
+  ["M9", 471.420, 25.000],
+  ["M9", 471.420, 30.333],
+  ["M9", 22.140, 69.667],
+  ["M9", 22.140, 75.000],
+  ["M9", 22.140, 80.333],
+  ["M9", 125.820, 69.667],
+  ["M9", 125.820, 75.000],
+  ["M9", 125.820, 80.333],
+  ["M9", 229.500, 69.667],
+  ["M9", 229.500, 75.000],
+  ["M9", 229.500, 80.333],
+  ["M9", 333.180, 69.667],
+  ["M9", 333.180, 75.000],
+  ["M9", 333.180, 80.333],
+  ["M9", 419.580, 69.667],
+  ["M9", 419.580, 75.000],
+  ["M9", 419.580, 80.333],
+  ["M9", 73.980, 119.667],
+  ["M9", 73.980, 125.000],
+  ["M9", 73.980, 130.333],
+  ["M9", 177.660, 119.667],
+  ["M9", 177.660, 125.000],
+  ["M9", 177.660, 130.333],
+  ["M9", 281.340, 119.667],
+  ["M9", 281.340, 125.000],
+  ["M9", 281.340, 130.333],
+  ["M9", 367.740, 119.667],
+  ["M9", 367.740, 125.000],
+  ["M9", 367.740, 130.333],
+  ["M9", 471.420, 119.667],
+  ["M9", 471.420, 125.000],
+  ["M9", 471.420, 130.333],
+  ["M9", 22.140, 169.667],
+  ["M9", 22.140, 175.000],
+  ["M9", 22.140, 180.333],
+  ["M9", 125.820, 169.667],
+  ["M9", 125.820, 175.000],
+  ["M9", 125.820, 180.333],
+  ["M9", 229.500, 169.667],
+  ["M9", 229.500, 175.000],
+  ["M9", 229.500, 180.333],
+  ["M9", 333.180, 169.667],
+  ["M9", 333.180, 175.000],
+  ["M9", 333.180, 180.333],
+  ["M9", 419.580, 169.667],
+  ["M9", 419.580, 175.000],
+  ["M9", 419.580, 180.333],
+  ["M9", 73.980, 219.667],
+  ["M9", 73.980, 225.000],
+  ["M9", 73.980, 230.333],
+  ["M9", 177.660, 219.667],
+  ["M9", 177.660, 225.000],
+  ["M9", 177.660, 230.333],
+  ["M9", 281.340, 219.667],
+  ["M9", 281.340, 225.000],
+  ["M9", 281.340, 230.333],
+  ["M9", 367.740, 219.667],
+  ["M9", 367.740, 225.000],
+  ["M9", 367.740, 230.333],
+  ["M9", 471.420, 219.667],
+  ["M9", 471.420, 225.000],
+  ["M9", 471.420, 230.333]
+]
