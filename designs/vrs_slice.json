@@ -5,7 +5,6 @@
     "rtl/common/vrs_reset_sync.sv",
     "rtl/common/vrs_clock_gate.sv",
     "rtl/common/vrs_sram_256x128.sv",
-    "rtl/common/vrs_sram_256x32.sv",
     "rtl/common/vrs_regfile_128x64.sv",
     "rtl/slice/vrs_slice_pkg.sv",
     "rtl/slice/vrs_slice_input.sv",
