@@ -141,3 +141,4 @@ FORCE:
 # ------------------------------------------------------------------------------
 -include flow/flow.mk
 include scripts/checks.mk
+-include flow/handoff.mk

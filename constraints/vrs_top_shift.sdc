@@ -1,7 +1,8 @@
 # ------------------------------------------------------------------------------
 # vrs_top_shift.sdc   top level, scan shift mode
 # ------------------------------------------------------------------------------
-# Times in ps, loads in fF.
+# Times in ps, loads in fF. With TIMING_VIEWS=1 in the environment the input
+# drivers are left out, for writing the top's timing views.
 
 source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] port_budget.tcl]
@@ -36,7 +37,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {!([info exists ::env(TIMING_VIEWS)] && $::env(TIMING_VIEWS))} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ------------------------------------------------------------------------------
