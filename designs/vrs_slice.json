@@ -52,6 +52,7 @@
       "tb/vrs_dispatcher.sv",
       "tb/vrs_wb_sink.sv",
       "tb/vrs_block_checker.sv",
+      "tb/vrs_edge_monitor.sv",
       "tb/vrs_tb.sv"
     ],
     "inc": [],

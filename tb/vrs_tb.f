@@ -9,4 +9,5 @@ tb/vrs_axi_rate_slave.sv
 tb/vrs_dispatcher.sv
 tb/vrs_wb_sink.sv
 tb/vrs_block_checker.sv
+tb/vrs_edge_monitor.sv
 tb/vrs_tb.sv

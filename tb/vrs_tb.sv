@@ -308,6 +308,20 @@ module vrs_tb;
     .wb_strb      (wb_strb)
   );
 
+  vrs_edge_monitor u_edge (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .launch_valid (launch_valid),
+    .launch_ready (launch_ready),
+    .launch_desc  (launch_desc),
+    .ret_valid    (ret_valid),
+    .ret_ready    (ret_ready),
+    .ret_tag      (ret_tag),
+    .ret_data     (ret_data),
+    .wb_ready     (wb_ready)
+  );
+
   // --------------------------------------------------------------------------
   // Run settings
   // --------------------------------------------------------------------------
@@ -378,6 +392,7 @@ module vrs_tb;
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", u_checker.cycle);
+    u_edge.report();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -539,6 +554,7 @@ module vrs_tb;
     test_mode = 1'b0;
     scan_in   = '0;
     u_checker.enabled = 1'b1;
+    u_edge.enabled    = 1'b1;
     #(reset_length());
     fork
       begin
@@ -920,6 +936,7 @@ module vrs_tb;
 
   task automatic test_workload();
     quiet_ports();
+    u_edge.required = 1'b1;
 
     frame_prepare(512, 64, 1'b0);
     rates_from(4'h0, 4'h1);
@@ -1380,6 +1397,7 @@ module vrs_tb;
     #(0.01);
     noise   = 1'b0;
     u_checker.enabled = 1'b1;
+    u_edge.enabled    = 1'b1;
     #(reset_length());
     fabric_release_access("start-up");
     core_release_check("start-up");
