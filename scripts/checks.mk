@@ -1,10 +1,11 @@
 # ------------------------------------------------------------------------------
-# checks.mk   scan shift and reset checks of the netlists
+# checks.mk   scan, reset and edge latency checks
 # ------------------------------------------------------------------------------
 # Included by the Makefile after BUILD, PLATFORM, PYTHON and the file lists.
 
 .PHONY: check-scan-slice check-scan-top check-scan-bad \
-        check-reset-slice check-reset-top check-reset-bad
+        check-reset-slice check-reset-top check-reset-bad \
+        check-edge-latency check-edge-latency-bad
 
 CHECKS       := $(BUILD)/checks
 CELL_MODELS  := $(PLATFORM)/verilog/stdcell
@@ -92,4 +93,36 @@ check-reset-bad:
 	    grep -qF "$$fault" $$out/check.log || { echo "$$case: '$$fault' not reported"; exit 1; }; \
 	  done < $$case/expected; \
 	  echo "reset check failed the bad RTL of $$case as expected"; \
+	done
+
+# ------------------------------------------------------------------------------
+# Edge latency of slice 3's right samples
+# ------------------------------------------------------------------------------
+# Every bench run with slice 3's job port probed
+EDGE_CHECK = $(PYTHON) scripts/edge_latency.py --simulate '$(SIMULATE)' --design designs/vrs_top.json \
+  --probe tests/edge_latency/vrs_edge_probe.sv --models $(MACRO_MODELS) $(CLOCK_MODELS)
+
+check-edge-latency:
+	@mkdir -p $(CHECKS)/edge_latency
+	$(EDGE_CHECK) --out $(CHECKS)/edge_latency | tee $(CHECKS)/edge_latency/check.log
+
+# One short run, first on the unchanged RTL, which must pass, then on each
+# bad RTL, which must fail with the faults that its case lists
+EDGE_SHORT_RUN := test=slots32,seed=6
+EDGE_BAD_CASES := $(wildcard tests/cases/edge_*)
+
+check-edge-latency-bad:
+	@mkdir -p $(CHECKS)/edge_latency_control
+	@$(EDGE_CHECK) --runs $(EDGE_SHORT_RUN) --out $(CHECKS)/edge_latency_control \
+	  > $(CHECKS)/edge_latency_control/check.log 2>&1 \
+	  || { cat $(CHECKS)/edge_latency_control/check.log; echo "edge latency check fails the unchanged RTL"; exit 1; }
+	@for case in $(EDGE_BAD_CASES); do \
+	  out=$(CHECKS)/bad_$$(basename $$case); mkdir -p $$out; \
+	  if $(EDGE_CHECK) --runs $(EDGE_SHORT_RUN) --mutate $$case/mutation.json --out $$out > $$out/check.log 2>&1; then \
+	    echo "edge latency check passed the bad RTL of $$case"; exit 1; fi; \
+	  while read -r fault; do \
+	    grep -qF "$$fault" $$out/check.log || { echo "$$case: '$$fault' not reported"; exit 1; }; \
+	    grep -qF "$$fault" $(CHECKS)/edge_latency_control/check.log && { echo "$$case: '$$fault' also on the unchanged RTL"; exit 1; }; \
+	  done < $$case/expected; \
+	  echo "edge latency check failed the bad RTL of $$case as expected"; \
 	done

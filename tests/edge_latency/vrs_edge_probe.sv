@@ -1,0 +1,74 @@
+// ============================================================================
+// vrs_edge_probe.sv    slice 3 job port probe for the edge latency check
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module vrs_edge_probe (
+  input  logic         clk,
+  input  logic         cfg_bilinear,
+  input  logic         beat_valid,
+  input  logic [4:0]   beat_slot,
+  input  logic [3:0]   beat_row,
+  input  logic [31:0]  halo_right,
+  input  logic [7:0]   desc_column,
+  input  logic [3:0]   desc_rate,
+  input  logic [2:0]   desc_xlimit,
+  input  logic [4:0]   desc_ylimit,
+  input  logic         desc_up_pair,
+  input  logic         desc_band_only,
+  input  logic [3:0]   desc_up_rate
+);
+
+  import vrs_edge_pkg::*;
+
+  // The probe is bound into every slice and only u_slice3's reports
+  bit    active;
+  string path;
+
+  initial begin
+    path   = $sformatf("%m");
+    active = 1'b0;
+    for (int index = 0; index + 9 <= path.len(); index++)
+      if (path.substr(index, index + 8) == ".u_slice3")
+        active = 1'b1;
+    if (active)
+      edge_probes++;
+  end
+
+  always @(posedge clk)
+    if (active && beat_valid === 1'b1)
+      edge_jobs.push_back('{
+        cycle:     edge_cycle,
+        bilinear:  cfg_bilinear,
+        slot:      beat_slot,
+        row:       beat_row,
+        right:     halo_right,
+        column:    desc_column,
+        rate:      desc_rate,
+        xlimit:    desc_xlimit,
+        ylimit:    desc_ylimit,
+        up_pair:   desc_up_pair,
+        band_only: desc_band_only,
+        up_rate:   desc_up_rate
+      });
+
+endmodule
+
+// The sign-off bench may not reach inside the design, so this bind is
+// compiled only by the edge latency check and never listed with the bench
+bind vrs_slice vrs_edge_probe u_edge_probe (
+  .clk            (clk),
+  .cfg_bilinear   (cfg_bilinear),
+  .beat_valid     (beat_valid),
+  .beat_slot      (beat_slot),
+  .beat_row       (beat_row),
+  .halo_right     (halo_right),
+  .desc_column    (desc_column),
+  .desc_rate      (desc_rate),
+  .desc_xlimit    (desc_xlimit),
+  .desc_ylimit    (desc_ylimit),
+  .desc_up_pair   (desc_up_pair),
+  .desc_band_only (desc_band_only),
+  .desc_up_rate   (desc_up_rate)
+);
