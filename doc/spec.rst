@@ -426,6 +426,110 @@ tile column releases twelve slice 3 blocks, its own and the left tile's, so
 the last leaves at least 22 cycles after it. Both are open points of the
 design review.
 
+10.1 Edge latency
+-----------------
+
+A right sample reaches slice 3 in the job of the left tile's row that it
+completes. Its edge latency counts from the rising edge of ``clk`` at which
+the later of two beats is accepted at the ``ret_`` port, the right tile's
+beat that carries the sample or the left tile's beat that completes the
+row, to the edge at which slice 3's input register takes the job
+(``beat_valid`` high with the sample on ``halo_right``). With every write
+port ready, the edge latency must be at most 8 cycles. With no work queued
+ahead it is 4 cycles, the first three stages of the table above.
+
+Row q of a left tile (x, y) of rate WxH takes the first sample P0 of row
+q' = floor(qH/H') of the right tile (x+1, y), whose height is H'. Under the
+return order of *Havenstone-VRS interface*, section 4.2, the two beats are
+the following.
+
+================ ============================ ================================
+Width of a tile  Left tile, beat with row q   Right tile, beat with P0 of q'
+================ ============================ ================================
+1                2q+1                         2q'
+2                q                            q'
+4                floor(q/2)                   floor(q'/2), sample 4 for odd q'
+================ ============================ ================================
+
+A job counts when W is 2 or more without ``desc_band_only``, or when it
+carries ``desc_up_pair`` for an upper tile of W of 2 or more, which covers
+the band-only job of a held W = 1 tile. The other jobs carry no right
+sample of weight and are recognised at slice 3's port as follows.
+
+=========================================== =================================
+Job                                         Recognised by
+=========================================== =================================
+Nearest frame                               ``cfg_bilinear`` low
+Last tile column, or an image that ends     ``desc_xlimit`` below 5
+before the right tile
+Row below the image, whose neighbours are   qH at least ``desc_ylimit``
+clamped to the last image row
+Row of a W = 1 tile with no band of an      W = 1, and ``desc_up_pair`` low
+upper tile of W of 2 or more                or W = 1 in ``desc_up_rate``
+Band-only job for a W = 1 upper tile        ``desc_band_only`` high, W = 1 in
+                                            ``desc_up_rate``
+=========================================== =================================
+
+A sample is held to the limit only when all four ``wbN_ready`` were high in
+every cycle from the start of its count to the take. Samples under
+back-pressure are counted apart, and their largest latency is reported but
+not judged.
+
+10.2 Edge latency check
+-----------------------
+
+The testbench's edge latency monitor follows the ``launch_`` and ``ret_``
+ports and slice 3's job port. For each counted job it finds the two beats
+as above and compares ``halo_right`` with the sample that the right beat
+carried, so a job paired with the wrong beat is an error and not a figure.
+Each run prints ``FIGURE edge_latency_cycles`` with the largest latency
+without back-pressure and ``FIGURE edge_latency_samples`` with the count of
+samples, or states that nothing was measured, which is an error in the
+``workload`` run.
+
+The sign-off testbench may not reach inside the design, so the probe on
+``u_slice3``'s job port is compiled only by ``make check-edge-latency``,
+which runs the twelve runs of the testbench in the simulator and fails when
+any run reports a sample over the limit. In the sign-off runs the monitor
+states that slice 3 is not probed and measures nothing. ``make
+check-edge-latency-bad`` holds slice 3's jobs five cycles longer in a copy
+of the RTL and must then see the limit fault in the ``slots32`` run, which
+passes on the unchanged RTL.
+
+10.3 Measured edge latency
+--------------------------
+
+The table gives the edge latency that ``make check-edge-latency`` measured
+at commit 62b3e4d, whose RTL is that of commit 8dfeba0. Latencies are in
+cycles.
+
+=============== ======== ======== =========== ===================
+Run             Samples  Largest  Over 8      Back-pressure:
+                                              samples, largest
+=============== ======== ======== =========== ===================
+workload        2328     16       39          none
+random          14       6        0           1190, 41
+edges           2846     15       250         none
+wide            4284     10       2           none
+right_first     1262     15       75          none
+slots32         1008     7        0           none
+narrow          400      11       10          none
+tall            1030     16       61          none
+rate_1x4        0        none     0           none
+resets          1304     15       56          none
+registers       0        none     0           447, 50
+errors          1364     19       145         none
+=============== ======== ======== =========== ===================
+
+The limit is not met. Eight runs exceed 8 cycles, and the largest is 19 in
+the ``errors`` run. The shortest latency is 4 cycles in every run that
+measures. The long cases are replays behind one right beat: a right row
+releases up to H'/H held left rows, a W = 4 beat carries two right rows,
+and slice 3's backlog limit lets them through at about one job a cycle.
+The workload's largest is row 15 of a 4x1 tile, the eighth left row
+released by beat 1 of a 4x4 tile. The ``rate_1x4`` run has no right sample
+of weight, and the ``registers`` run has none without back-pressure.
+
 11 Floorplan and clocking
 =========================
 
