@@ -100,7 +100,7 @@ check-reset-bad:
 # ------------------------------------------------------------------------------
 # Every bench run with slice 3's job port probed
 EDGE_CHECK = $(PYTHON) scripts/edge_latency.py --simulate '$(SIMULATE)' --design designs/vrs_top.json \
-  --probe tests/edge_latency/vrs_edge_probe.sv --models $(MACRO_MODELS) $(CLOCK_MODELS)
+  --probe tests/probe/vrs_edge_probe.sv --models $(MACRO_MODELS) $(CLOCK_MODELS)
 
 check-edge-latency:
 	@mkdir -p $(CHECKS)/edge_latency
