@@ -2,16 +2,9 @@
 # ------------------------------------------------------------------------------
 # edge_latency.py   edge latency of slice 3 over the bench runs
 # ------------------------------------------------------------------------------
-"""Run the top-level testbench in the simulator with slice 3's job port
-probed, once for each run of the design file or for the runs named, and read
-the edge latency that the bench's monitor reports in each.
-
-A run passes when it finishes with its closing BENCH line and the monitor
-reports either a figure or that it measured nothing, with no edge latency
-error. The bench's other errors are shown but not judged here. The script
-exits with 1 on any failing run, on a file that it cannot read, and on a
-simulator crash or time-out.
-"""
+"""Edge latency of slice 3's right samples in each run of the testbench,
+with slice 3's job port probed. Only the monitor's edge latency lines are
+judged here; the bench's other errors are shown in the table."""
 
 import argparse
 import concurrent.futures
