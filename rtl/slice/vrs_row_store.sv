@@ -69,7 +69,7 @@ module vrs_row_store
 
   logic unused_job;
 
-  assign unused_job = ^{job.xlimit, job.base};
+  assign unused_job = ^{job.xlimit, job.base, job.right_last};
 
   // --------------------------------------------------------------------------
   // SRAMs

@@ -22,6 +22,7 @@ module vrs_slice #(
   input  logic [3:0]             beat_row,
   input  logic [127:0]           beat_samples,
   input  logic [31:0]            halo_right,
+  input  logic [31:0]            halo_right_last,
   input  logic [7:0]             desc_column,
   input  logic [3:0]             desc_rate,
   input  logic [2:0]             desc_xlimit,
@@ -59,19 +60,20 @@ module vrs_slice #(
   logic        input_busy;
 
   assign beat_job = '{
-    slot:      beat_slot,
-    row:       beat_row,
-    samples:   beat_samples,
-    right:     halo_right,
-    column:    desc_column,
-    rate:      desc_rate,
-    xlimit:    desc_xlimit,
-    ylimit:    desc_ylimit,
-    has_lower: desc_has_lower,
-    up_pair:   desc_up_pair,
-    band_only: desc_band_only,
-    up_rate:   desc_up_rate,
-    base:      desc_base
+    slot:       beat_slot,
+    row:        beat_row,
+    samples:    beat_samples,
+    right:      halo_right,
+    right_last: halo_right_last,
+    column:     desc_column,
+    rate:       desc_rate,
+    xlimit:     desc_xlimit,
+    ylimit:     desc_ylimit,
+    has_lower:  desc_has_lower,
+    up_pair:    desc_up_pair,
+    band_only:  desc_band_only,
+    up_rate:    desc_up_rate,
+    base:       desc_base
   };
 
   vrs_slice_input u_input (

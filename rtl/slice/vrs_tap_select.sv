@@ -120,18 +120,19 @@ module vrs_tap_select
     candidate_b_top[PREVIOUS_SECOND]     = 3'd2;
     candidate_b_bottom[PREVIOUS_SECOND]  = 3'd3;
 
-    // A weight b of 4 takes the lower row alone, which fills a band on its own
+    // A band on its own blends this row with itself, and only its right
+    // column changes, to the right sample at the last image row
     candidate_enable[OWN_FIRST]    = own_band;
     candidate_up[OWN_FIRST]        = 1'b0;
     candidate_block_row[OWN_FIRST] = own_first_row;
-    candidate_b_top[OWN_FIRST]     = 3'd4;
-    candidate_b_bottom[OWN_FIRST]  = 3'd4;
+    candidate_b_top[OWN_FIRST]     = 3'd0;
+    candidate_b_bottom[OWN_FIRST]  = (head_height_log == 2'd2) ? 3'd1 : 3'd2;
 
     candidate_enable[OWN_SECOND]    = own_band && head_height_log == 2'd2;
     candidate_up[OWN_SECOND]        = 1'b0;
     candidate_block_row[OWN_SECOND] = own_first_row + 3'd1;
-    candidate_b_top[OWN_SECOND]     = 3'd4;
-    candidate_b_bottom[OWN_SECOND]  = 3'd4;
+    candidate_b_top[OWN_SECOND]     = 3'd2;
+    candidate_b_bottom[OWN_SECOND]  = 3'd3;
 
     candidate_enable[SINGLE]    = single_block;
     candidate_up[SINGLE]        = 1'b0;
@@ -180,6 +181,7 @@ module vrs_tap_select
   logic                       job_valid;
   logic [CANDIDATES-1:0]      pending;
   logic [159:0]               lower_row;
+  logic [31:0]                right_last;
   logic [1:0]                 width_log;
   logic [1:0]                 up_width_log;
   logic [2:0]                 last_column;
@@ -222,6 +224,7 @@ module vrs_tap_select
   always_ff @(posedge clk) begin
     if (take) begin
       lower_row    <= {head_job.right, head_job.samples};
+      right_last   <= head_job.right_last;
       width_log    <= head_width_log;
       up_width_log <= head_up_width_log;
       last_column  <= head_last_column;
@@ -240,6 +243,7 @@ module vrs_tap_select
 
   // Blocks of the upper tile come first, so any upper bit left names the block
   logic       block_up;
+  logic       block_own;
   logic [1:0] block_width_log;
   logic [1:0] block_rows;
   logic [3:0] block_index;
@@ -247,6 +251,7 @@ module vrs_tap_select
   logic [2:0] block_b_bottom;
 
   assign block_up        = pending[UP_FIRST] || pending[UP_SECOND];
+  assign block_own       = lowest[OWN_FIRST] || lowest[OWN_SECOND];
   assign block_width_log = block_up ? up_width_log : width_log;
 
   always_comb begin
@@ -282,6 +287,13 @@ module vrs_tap_select
       default: return row_samples[159:128];
     endcase
   endfunction
+
+  // A band on its own takes its upper taps from this row too
+  logic [159:0] upper_taps;
+  logic [159:0] lower_far_taps;
+
+  assign upper_taps     = block_own ? lower_row : upper_row;
+  assign lower_far_taps = block_own ? {right_last, lower_row[127:0]} : lower_row;
 
   logic [3:0][31:0] next_s00;
   logic [3:0][31:0] next_s10;
@@ -320,10 +332,10 @@ module vrs_tap_select
 
     assign next_a[n] = a;
 
-    assign next_s00[n] = row_sample(upper_row, near);
-    assign next_s10[n] = row_sample(upper_row, far);
+    assign next_s00[n] = row_sample(upper_taps, near);
+    assign next_s10[n] = row_sample(upper_taps, far);
     assign next_s01[n] = row_sample(lower_row, near);
-    assign next_s11[n] = row_sample(lower_row, far);
+    assign next_s11[n] = row_sample(lower_far_taps, far);
   end
 
   // --------------------------------------------------------------------------

@@ -42,6 +42,7 @@ module vrs_halo (
   input  logic         replay_band,
   input  logic [26:0]  replay_base,
   input  logic [31:0]  replay_right,
+  input  logic [31:0]  replay_right_last,
   output logic         replay_idle,
 
   // Read-back of a stashed first half
@@ -61,6 +62,7 @@ module vrs_halo (
   output logic [3:0]   job_row,
   output logic [127:0] job_samples,
   output logic [31:0]  job_right,
+  output logic [31:0]  job_right_last,
   output logic [7:0]   job_column,
   output logic [3:0]   job_rate,
   output logic [2:0]   job_xlimit,
@@ -104,6 +106,7 @@ module vrs_halo (
   logic               engine_band;
   logic [26:0]        engine_base;
   logic [31:0]        engine_right;
+  logic [31:0]        engine_right_last;
   logic [4:0]         engine_ylimit;
   logic               engine_has_lower;
 
@@ -157,18 +160,19 @@ module vrs_halo (
     engine_row      <= issued_row;
     engine_position <= issued_position;
     if (replay_valid) begin
-      engine_slot      <= replay_slot;
-      engine_end       <= replay_end;
-      engine_release   <= replay_release;
-      engine_column    <= replay_column;
-      engine_rate      <= replay_rate;
-      engine_up_rate   <= replay_up_rate;
-      engine_up_pair   <= replay_up_pair;
-      engine_band      <= replay_band;
-      engine_base      <= replay_base;
-      engine_right     <= replay_right;
-      engine_ylimit    <= in_ylimit;
-      engine_has_lower <= in_has_lower;
+      engine_slot       <= replay_slot;
+      engine_end        <= replay_end;
+      engine_release    <= replay_release;
+      engine_column     <= replay_column;
+      engine_rate       <= replay_rate;
+      engine_up_rate    <= replay_up_rate;
+      engine_up_pair    <= replay_up_pair;
+      engine_band       <= replay_band;
+      engine_base       <= replay_base;
+      engine_right      <= replay_right;
+      engine_right_last <= replay_right_last;
+      engine_ylimit     <= in_ylimit;
+      engine_has_lower  <= in_has_lower;
     end
   end
 
@@ -271,40 +275,43 @@ module vrs_halo (
   logic [3:0]         fill_up_rate;
   logic [26:0]        fill_base;
   logic [31:0]        fill_right;
+  logic [31:0]        fill_right_last;
   logic               fill_last;
 
   always_comb begin
     fill_valid = replay_data_valid || fill_from_preread;
     if (fill_from_preread) begin
-      fill_position  = reserve_position;
-      fill_row       = replay_first;
-      fill_samples   = sram_read_data[replay_first[0]];
-      fill_slot      = replay_slot;
-      fill_column    = replay_column;
-      fill_rate      = replay_rate;
-      fill_ylimit    = in_ylimit;
-      fill_has_lower = in_has_lower;
-      fill_up_pair   = replay_up_pair && replay_first == 4'd0;
-      fill_band_only = replay_band && replay_first == 4'd0;
-      fill_up_rate   = replay_up_rate;
-      fill_base      = replay_base;
-      fill_right     = replay_right;
-      fill_last      = replay_release && replay_end == {1'b0, replay_first} + 5'd1;
+      fill_position   = reserve_position;
+      fill_row        = replay_first;
+      fill_samples    = sram_read_data[replay_first[0]];
+      fill_slot       = replay_slot;
+      fill_column     = replay_column;
+      fill_rate       = replay_rate;
+      fill_ylimit     = in_ylimit;
+      fill_has_lower  = in_has_lower;
+      fill_up_pair    = replay_up_pair && replay_first == 4'd0;
+      fill_band_only  = replay_band && replay_first == 4'd0;
+      fill_up_rate    = replay_up_rate;
+      fill_base       = replay_base;
+      fill_right      = replay_right;
+      fill_right_last = replay_right_last;
+      fill_last       = replay_release && replay_end == {1'b0, replay_first} + 5'd1;
     end else begin
-      fill_position  = replay_data_position;
-      fill_row       = replay_data_row;
-      fill_samples   = sram_read_data[replay_data_bank];
-      fill_slot      = engine_slot;
-      fill_column    = engine_column;
-      fill_rate      = engine_rate;
-      fill_ylimit    = engine_ylimit;
-      fill_has_lower = engine_has_lower;
-      fill_up_pair   = engine_up_pair && replay_data_row == 4'd0;
-      fill_band_only = engine_band && replay_data_row == 4'd0;
-      fill_up_rate   = engine_up_rate;
-      fill_base      = engine_base;
-      fill_right     = engine_right;
-      fill_last      = replay_data_last && engine_release;
+      fill_position   = replay_data_position;
+      fill_row        = replay_data_row;
+      fill_samples    = sram_read_data[replay_data_bank];
+      fill_slot       = engine_slot;
+      fill_column     = engine_column;
+      fill_rate       = engine_rate;
+      fill_ylimit     = engine_ylimit;
+      fill_has_lower  = engine_has_lower;
+      fill_up_pair    = engine_up_pair && replay_data_row == 4'd0;
+      fill_band_only  = engine_band && replay_data_row == 4'd0;
+      fill_up_rate    = engine_up_rate;
+      fill_base       = engine_base;
+      fill_right      = engine_right;
+      fill_right_last = engine_right_last;
+      fill_last       = replay_data_last && engine_release;
     end
   end
 
@@ -316,19 +323,20 @@ module vrs_halo (
   // Ordered queue
   // --------------------------------------------------------------------------
 
-  logic [4:0]   queue_slot      [DEPTH];
-  logic [3:0]   queue_row       [DEPTH];
-  logic [127:0] queue_samples   [DEPTH];
-  logic [31:0]  queue_right     [DEPTH];
-  logic [7:0]   queue_column    [DEPTH];
-  logic [3:0]   queue_rate      [DEPTH];
-  logic [2:0]   queue_xlimit    [DEPTH];
-  logic [4:0]   queue_ylimit    [DEPTH];
-  logic         queue_has_lower [DEPTH];
-  logic         queue_up_pair   [DEPTH];
-  logic         queue_band_only [DEPTH];
-  logic [3:0]   queue_up_rate   [DEPTH];
-  logic [26:0]  queue_base      [DEPTH];
+  logic [4:0]   queue_slot       [DEPTH];
+  logic [3:0]   queue_row        [DEPTH];
+  logic [127:0] queue_samples    [DEPTH];
+  logic [31:0]  queue_right      [DEPTH];
+  logic [31:0]  queue_right_last [DEPTH];
+  logic [7:0]   queue_column     [DEPTH];
+  logic [3:0]   queue_rate       [DEPTH];
+  logic [2:0]   queue_xlimit     [DEPTH];
+  logic [4:0]   queue_ylimit     [DEPTH];
+  logic         queue_has_lower  [DEPTH];
+  logic         queue_up_pair    [DEPTH];
+  logic         queue_band_only  [DEPTH];
+  logic [3:0]   queue_up_rate    [DEPTH];
+  logic [26:0]  queue_base       [DEPTH];
   logic [DEPTH-1:0] filled;
 
   logic         credit_ok;
@@ -378,33 +386,35 @@ module vrs_halo (
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (direct_queued && write_pointer == POINTER'(i)) begin
-        queue_slot[i]      <= in_slot;
-        queue_row[i]       <= in_row;
-        queue_samples[i]   <= in_samples;
-        queue_right[i]     <= 32'd0;
-        queue_column[i]    <= in_column;
-        queue_rate[i]      <= in_rate;
-        queue_xlimit[i]    <= in_xlimit;
-        queue_ylimit[i]    <= in_ylimit;
-        queue_has_lower[i] <= in_has_lower;
-        queue_up_pair[i]   <= in_up_pair;
-        queue_band_only[i] <= in_band_only;
-        queue_up_rate[i]   <= in_up_rate;
-        queue_base[i]      <= in_base;
+        queue_slot[i]       <= in_slot;
+        queue_row[i]        <= in_row;
+        queue_samples[i]    <= in_samples;
+        queue_right[i]      <= 32'd0;
+        queue_right_last[i] <= 32'd0;
+        queue_column[i]     <= in_column;
+        queue_rate[i]       <= in_rate;
+        queue_xlimit[i]     <= in_xlimit;
+        queue_ylimit[i]     <= in_ylimit;
+        queue_has_lower[i]  <= in_has_lower;
+        queue_up_pair[i]    <= in_up_pair;
+        queue_band_only[i]  <= in_band_only;
+        queue_up_rate[i]    <= in_up_rate;
+        queue_base[i]       <= in_base;
       end else if (fill_valid && fill_position == POINTER'(i)) begin
-        queue_slot[i]      <= fill_slot;
-        queue_row[i]       <= fill_row;
-        queue_samples[i]   <= fill_samples;
-        queue_right[i]     <= fill_right;
-        queue_column[i]    <= fill_column;
-        queue_rate[i]      <= fill_rate;
-        queue_xlimit[i]    <= 3'd5;
-        queue_ylimit[i]    <= fill_ylimit;
-        queue_has_lower[i] <= fill_has_lower;
-        queue_up_pair[i]   <= fill_up_pair;
-        queue_band_only[i] <= fill_band_only;
-        queue_up_rate[i]   <= fill_up_rate;
-        queue_base[i]      <= fill_base;
+        queue_slot[i]       <= fill_slot;
+        queue_row[i]        <= fill_row;
+        queue_samples[i]    <= fill_samples;
+        queue_right[i]      <= fill_right;
+        queue_right_last[i] <= fill_right_last;
+        queue_column[i]     <= fill_column;
+        queue_rate[i]       <= fill_rate;
+        queue_xlimit[i]     <= 3'd5;
+        queue_ylimit[i]     <= fill_ylimit;
+        queue_has_lower[i]  <= fill_has_lower;
+        queue_up_pair[i]    <= fill_up_pair;
+        queue_band_only[i]  <= fill_band_only;
+        queue_up_rate[i]    <= fill_up_rate;
+        queue_base[i]       <= fill_base;
       end
     end
   end
@@ -425,47 +435,50 @@ module vrs_halo (
 
   always_ff @(posedge clk) begin
     if (direct_bypass) begin
-      job_slot      <= in_slot;
-      job_row       <= in_row;
-      job_samples   <= in_samples;
-      job_right     <= 32'd0;
-      job_column    <= in_column;
-      job_rate      <= in_rate;
-      job_xlimit    <= in_xlimit;
-      job_ylimit    <= in_ylimit;
-      job_has_lower <= in_has_lower;
-      job_up_pair   <= in_up_pair;
-      job_band_only <= in_band_only;
-      job_up_rate   <= in_up_rate;
-      job_base      <= {in_base, 5'd0};
+      job_slot       <= in_slot;
+      job_row        <= in_row;
+      job_samples    <= in_samples;
+      job_right      <= 32'd0;
+      job_right_last <= 32'd0;
+      job_column     <= in_column;
+      job_rate       <= in_rate;
+      job_xlimit     <= in_xlimit;
+      job_ylimit     <= in_ylimit;
+      job_has_lower  <= in_has_lower;
+      job_up_pair    <= in_up_pair;
+      job_band_only  <= in_band_only;
+      job_up_rate    <= in_up_rate;
+      job_base       <= {in_base, 5'd0};
     end else if (head_filled) begin
-      job_slot      <= queue_slot[read_pointer];
-      job_row       <= queue_row[read_pointer];
-      job_samples   <= queue_samples[read_pointer];
-      job_right     <= queue_right[read_pointer];
-      job_column    <= queue_column[read_pointer];
-      job_rate      <= queue_rate[read_pointer];
-      job_xlimit    <= queue_xlimit[read_pointer];
-      job_ylimit    <= queue_ylimit[read_pointer];
-      job_has_lower <= queue_has_lower[read_pointer];
-      job_up_pair   <= queue_up_pair[read_pointer];
-      job_band_only <= queue_band_only[read_pointer];
-      job_up_rate   <= queue_up_rate[read_pointer];
-      job_base      <= {queue_base[read_pointer], 5'd0};
+      job_slot       <= queue_slot[read_pointer];
+      job_row        <= queue_row[read_pointer];
+      job_samples    <= queue_samples[read_pointer];
+      job_right      <= queue_right[read_pointer];
+      job_right_last <= queue_right_last[read_pointer];
+      job_column     <= queue_column[read_pointer];
+      job_rate       <= queue_rate[read_pointer];
+      job_xlimit     <= queue_xlimit[read_pointer];
+      job_ylimit     <= queue_ylimit[read_pointer];
+      job_has_lower  <= queue_has_lower[read_pointer];
+      job_up_pair    <= queue_up_pair[read_pointer];
+      job_band_only  <= queue_band_only[read_pointer];
+      job_up_rate    <= queue_up_rate[read_pointer];
+      job_base       <= {queue_base[read_pointer], 5'd0};
     end else begin
-      job_slot      <= fill_slot;
-      job_row       <= fill_row;
-      job_samples   <= fill_samples;
-      job_right     <= fill_right;
-      job_column    <= fill_column;
-      job_rate      <= fill_rate;
-      job_xlimit    <= 3'd5;
-      job_ylimit    <= fill_ylimit;
-      job_has_lower <= fill_has_lower;
-      job_up_pair   <= fill_up_pair;
-      job_band_only <= fill_band_only;
-      job_up_rate   <= fill_up_rate;
-      job_base      <= {fill_base, 5'd0};
+      job_slot       <= fill_slot;
+      job_row        <= fill_row;
+      job_samples    <= fill_samples;
+      job_right      <= fill_right;
+      job_right_last <= fill_right_last;
+      job_column     <= fill_column;
+      job_rate       <= fill_rate;
+      job_xlimit     <= 3'd5;
+      job_ylimit     <= fill_ylimit;
+      job_has_lower  <= fill_has_lower;
+      job_up_pair    <= fill_up_pair;
+      job_band_only  <= fill_band_only;
+      job_up_rate    <= fill_up_rate;
+      job_base       <= {fill_base, 5'd0};
     end
   end
 

@@ -99,6 +99,7 @@ module vrs_return (
   output logic                replay_band,
   output logic [26:0]         replay_base,
   output logic [31:0]         replay_right,
+  output logic [31:0]         replay_right_last,
 
   // Read-back of a stashed first half
   output logic                stash_read,
@@ -651,6 +652,8 @@ module vrs_return (
   logic [5:0] pixel_top;
   logic [5:0] pixel_end;
   logic [5:0] round_up;
+  logic [5:0] cover_first;
+  logic [5:0] cover_end;
   logic [5:0] left_first;
   logic [5:0] left_end;
   logic [5:0] left_rows;
@@ -660,10 +663,45 @@ module vrs_return (
   assign pixel_top       = {2'b00, row} << height_log;
   assign pixel_end       = pixel_top + (6'd1 << height_log);
   assign round_up        = (6'd1 << left_height_log) - 6'd1;
-  assign left_first      = left_band_hold ? 6'd0 : (pixel_top + round_up) >> left_height_log;
-  assign left_end        = left_band_hold ? 6'd2 : (pixel_end + round_up) >> left_height_log;
+  assign cover_first     = (pixel_top + round_up) >> left_height_log;
+  assign cover_end       = (pixel_end + round_up) >> left_height_log;
   assign left_rows       = 6'd16 >> left_height_log;
   assign left_up_band    = head_left_up_pair && (left_band_hold || head_left_up_rate[1:0] != 2'd0);
+
+  // In the last tile row the left tile's last row inside the image fills a
+  // band on its own, whose lower-right sample is the right tile's at the last
+  // image row. Where this tile has the smaller H, that sample comes with a
+  // later row, so the left row waits for it, and the right sample of its own
+  // row is kept until then.
+  logic [5:0] clamp_row;
+  logic       clamp_band;
+  logic       clamp_wait;
+  logic       clamp_resume;
+
+  assign clamp_row    = ({1'b0, head_rows} - 6'd1) >> left_height_log;
+  assign clamp_band   = head_last_row && !left_band_hold && left_height_log != 2'd0;
+  assign clamp_wait   = clamp_band && pixel_end < {1'b0, head_rows} && clamp_row >= cover_first &&
+                        clamp_row < cover_end;
+  assign clamp_resume = clamp_band && pixel_top < {1'b0, head_rows} && pixel_end >= {1'b0, head_rows} &&
+                        (clamp_row << left_height_log) < pixel_top;
+
+  always_comb begin
+    if (left_band_hold) begin
+      left_first = 6'd0;
+      left_end   = 6'd2;
+    end else begin
+      left_first = clamp_resume ? clamp_row : cover_first;
+      left_end   = clamp_wait ? clamp_row : cover_end;
+    end
+  end
+
+  logic [31:0] waiting_right;
+
+  always_ff @(posedge clk) begin
+    if (advance && need_replay && clamp_wait) begin
+      waiting_right <= first_sample;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -689,17 +727,18 @@ module vrs_return (
   end
 
   always_ff @(posedge clk) begin
-    replay_slot    <= head_left_slot;
-    replay_first   <= left_first[3:0];
-    replay_end     <= left_end[4:0];
-    replay_release <= left_band_hold || left_end == left_rows;
-    replay_column  <= head_x - 8'd1;
-    replay_rate    <= head_left_rate;
-    replay_up_rate <= head_left_up_rate;
-    replay_up_pair <= left_up_band;
-    replay_band    <= left_band_hold;
-    replay_base    <= left_base;
-    replay_right   <= first_sample;
+    replay_slot       <= head_left_slot;
+    replay_first      <= left_first[3:0];
+    replay_end        <= left_end[4:0];
+    replay_release    <= left_band_hold || left_end == left_rows;
+    replay_column     <= head_x - 8'd1;
+    replay_rate       <= head_left_rate;
+    replay_up_rate    <= head_left_up_rate;
+    replay_up_pair    <= left_up_band;
+    replay_band       <= left_band_hold;
+    replay_base       <= left_base;
+    replay_right      <= clamp_resume ? waiting_right : first_sample;
+    replay_right_last <= first_sample;
   end
 
   // --------------------------------------------------------------------------

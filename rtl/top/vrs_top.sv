@@ -488,6 +488,7 @@ module vrs_top #(
   logic                replay_band;
   logic [26:0]         replay_base;
   logic [31:0]         replay_right;
+  logic [31:0]         replay_right_last;
 
   logic                stash_read;
   logic [4:0]          stash_slot;
@@ -584,6 +585,7 @@ module vrs_top #(
     .replay_band      (replay_band),
     .replay_base      (replay_base),
     .replay_right     (replay_right),
+    .replay_right_last(replay_right_last),
     .stash_read       (stash_read),
     .stash_slot       (stash_slot),
     .stash_row        (stash_row),
@@ -601,6 +603,7 @@ module vrs_top #(
   logic [3:0]   halo_job_row;
   logic [127:0] halo_job_samples;
   logic [31:0]  halo_job_right;
+  logic [31:0]  halo_job_right_last;
   logic [7:0]   halo_job_column;
   logic [3:0]   halo_job_rate;
   logic [2:0]   halo_job_xlimit;
@@ -646,6 +649,7 @@ module vrs_top #(
     .replay_band   (replay_band),
     .replay_base   (replay_base),
     .replay_right  (replay_right),
+    .replay_right_last(replay_right_last),
     .replay_idle   (replay_idle),
     .stash_read    (stash_read),
     .stash_slot    (stash_slot),
@@ -659,6 +663,7 @@ module vrs_top #(
     .job_row       (halo_job_row),
     .job_samples   (halo_job_samples),
     .job_right     (halo_job_right),
+    .job_right_last(halo_job_right_last),
     .job_column    (halo_job_column),
     .job_rate      (halo_job_rate),
     .job_xlimit    (halo_job_xlimit),
@@ -706,6 +711,7 @@ module vrs_top #(
   logic [SLICES-1:0][3:0]    beat_row;
   logic [SLICES-1:0][127:0]  beat_samples;
   logic [SLICES-1:0][31:0]   halo_right;
+  logic [SLICES-1:0][31:0]   halo_right_last;
   logic [SLICES-1:0][7:0]    desc_column;
   logic [SLICES-1:0][3:0]    desc_rate;
   logic [SLICES-1:0][2:0]    desc_xlimit;
@@ -721,6 +727,7 @@ module vrs_top #(
   assign beat_row       = {halo_job_row, job_row};
   assign beat_samples   = {halo_job_samples, job_samples};
   assign halo_right     = {halo_job_right, job_right};
+  assign halo_right_last = {halo_job_right_last, job_right};
   assign desc_column    = {halo_job_column, job_column};
   assign desc_rate      = {halo_job_rate, job_rate};
   assign desc_xlimit    = {halo_job_xlimit, job_xlimit};
@@ -765,6 +772,7 @@ module vrs_top #(
     .beat_row      (beat_row[0]),
     .beat_samples  (beat_samples[0]),
     .halo_right    (halo_right[0]),
+    .halo_right_last(halo_right_last[0]),
     .desc_column   (desc_column[0]),
     .desc_rate     (desc_rate[0]),
     .desc_xlimit   (desc_xlimit[0]),
@@ -797,6 +805,7 @@ module vrs_top #(
     .beat_row      (beat_row[1]),
     .beat_samples  (beat_samples[1]),
     .halo_right    (halo_right[1]),
+    .halo_right_last(halo_right_last[1]),
     .desc_column   (desc_column[1]),
     .desc_rate     (desc_rate[1]),
     .desc_xlimit   (desc_xlimit[1]),
@@ -829,6 +838,7 @@ module vrs_top #(
     .beat_row      (beat_row[2]),
     .beat_samples  (beat_samples[2]),
     .halo_right    (halo_right[2]),
+    .halo_right_last(halo_right_last[2]),
     .desc_column   (desc_column[2]),
     .desc_rate     (desc_rate[2]),
     .desc_xlimit   (desc_xlimit[2]),
@@ -861,6 +871,7 @@ module vrs_top #(
     .beat_row      (beat_row[3]),
     .beat_samples  (beat_samples[3]),
     .halo_right    (halo_right[3]),
+    .halo_right_last(halo_right_last[3]),
     .desc_column   (desc_column[3]),
     .desc_rate     (desc_rate[3]),
     .desc_xlimit   (desc_xlimit[3]),
