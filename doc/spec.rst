@@ -157,7 +157,11 @@ desc_xlimit      3       own columns inside the image, 0 to 4; 5 when the
 desc_ylimit      5       tile rows inside the image, 1 to 16
 desc_has_lower   1       a tile below exists and will send ``desc_up_pair``
 desc_up_pair     1       fill the upper tile's bottom band with this row
-desc_band_only   1       fill only the upper tile's band (slice 3 only)
+desc_band_only   1       fill only the upper tile's band, or with
+                         ``desc_up_pair`` low write only the column word
+                         (slice 3 only)
+desc_column_skip 1       leave the column word to a later column-only job
+                         (slice 3 only)
 desc_up_rate     4       rate code of the upper tile
 desc_base        32      address of this slice's block in the tile's block
                          row 0
@@ -287,12 +291,15 @@ same words.
 
 A held tile of W = 1 needs no right sample for its own blocks. It is held
 only because the upper tile's bottom band needs its row 0 with the right
-sample. Its rows go straight to slice 3, row 0 without ``desc_up_pair``.
-The words of row 0 and of the last row are written to the halo SRAM, and
-the last row is not sent. The right tile's row 0 replays both: row 0 as a
-band-only job (``desc_band_only`` and ``desc_up_pair`` set) with P0 as its
-right sample, then the last row, after which the tile is FREE. The last row
-must wait because it rewrites the column word that the band reads.
+sample. Its rows go straight to slice 3, row 0 without ``desc_up_pair``,
+and the words of row 0 and of the last row are written to the halo SRAM.
+The last row rewrites the column word that the band reads, so at H of 2 or
+more it goes with ``desc_column_skip`` and leaves that word alone. The
+right tile's row 0 replays row 0 as a band-only job (``desc_band_only`` and
+``desc_up_pair`` set) with P0 as its right sample, and at H of 2 or more
+then the last row as a column-only job (``desc_band_only`` alone), which
+writes the column word and fills no block. The tile is FREE after the last
+step.
 
 In the last tile row, the left tile's last row inside the image fills
 its bottom band on its own (section 7.2), which needs the right tile's
@@ -360,8 +367,11 @@ The previous row is written when q is below rows-1. The column word is
 written at q = rows-1 when ``desc_has_lower`` is set and the frame is
 bilinear with H of 2 or more.
 
-A job with ``desc_band_only`` fills band 1 alone. It reads the column word
-and writes neither the previous row nor the column word.
+A job with ``desc_band_only`` and ``desc_up_pair`` fills band 1 alone. It
+reads the column word and writes neither the previous row nor the column
+word. A job with ``desc_band_only`` alone is the last row of a held W = 1
+tile, and it only writes the column word. A job with ``desc_column_skip``
+fills its bands and leaves the column word for such a job.
 
 A band of H = 2 is one block. A band of H = 4 is two blocks, rows j = 0, 1
 and j = 2, 3. A block is skipped when it has no strobe set. Its address is

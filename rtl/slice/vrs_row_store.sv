@@ -53,7 +53,7 @@ module vrs_row_store
                           || (height_log == 2'd0 && job.row[0]);
   assign read_column    = job.up_pair;
   assign write_previous = !last_row && !job.band_only;
-  assign write_column   = last_row && job.has_lower && bilinear && height_log != 2'd0;
+  assign write_column   = last_row && job.has_lower && bilinear && height_log != 2'd0 && !job.column_skip;
 
   assign previous_read_bank  = ~(job.row[0] ^ parity);
   assign previous_write_bank = job.row[0] ^ parity;

@@ -30,6 +30,7 @@ module vrs_slice #(
   input  logic                   desc_has_lower,
   input  logic                   desc_up_pair,
   input  logic                   desc_band_only,
+  input  logic                   desc_column_skip,
   input  logic [3:0]             desc_up_rate,
   input  logic [31:0]            desc_base,
 
@@ -60,20 +61,21 @@ module vrs_slice #(
   logic        input_busy;
 
   assign beat_job = '{
-    slot:       beat_slot,
-    row:        beat_row,
-    samples:    beat_samples,
-    right:      halo_right,
-    right_last: halo_right_last,
-    column:     desc_column,
-    rate:       desc_rate,
-    xlimit:     desc_xlimit,
-    ylimit:     desc_ylimit,
-    has_lower:  desc_has_lower,
-    up_pair:    desc_up_pair,
-    band_only:  desc_band_only,
-    up_rate:    desc_up_rate,
-    base:       desc_base
+    slot:        beat_slot,
+    row:         beat_row,
+    samples:     beat_samples,
+    right:       halo_right,
+    right_last:  halo_right_last,
+    column:      desc_column,
+    rate:        desc_rate,
+    xlimit:      desc_xlimit,
+    ylimit:      desc_ylimit,
+    has_lower:   desc_has_lower,
+    up_pair:     desc_up_pair,
+    band_only:   desc_band_only,
+    column_skip: desc_column_skip,
+    up_rate:     desc_up_rate,
+    base:        desc_base
   };
 
   vrs_slice_input u_input (

@@ -20,6 +20,7 @@ package vrs_slice_pkg;
     logic         has_lower;
     logic         up_pair;
     logic         band_only;
+    logic         column_skip;
     logic [3:0]   up_rate;
     logic [31:0]  base;
   } job_t;

@@ -76,7 +76,7 @@ module vrs_tap_select
 
   // Bands in the order of the Havenstone-VRS specification, section 7.2
   assign up_band       = head_job.up_pair && head_up_height_log != 2'd0;
-  assign previous_band = bilinear && head_height_log != 2'd0 && row != 4'd0 && in_image;
+  assign previous_band = bilinear && head_height_log != 2'd0 && row != 4'd0 && in_image && !head_job.band_only;
   assign own_band      = head_height_log != 2'd0 && in_image && !head_job.band_only
                          && (!bilinear || (bottom_row >= row_limit && !head_job.has_lower));
 
@@ -172,7 +172,7 @@ module vrs_tap_select
 
   logic unused_head;
 
-  assign unused_head = ^{head_job.slot, head_job.column};
+  assign unused_head = ^{head_job.slot, head_job.column, head_job.column_skip};
 
   // --------------------------------------------------------------------------
   // Job register

@@ -18,6 +18,7 @@ module vrs_halo (
   input  logic         in_has_lower,
   input  logic         in_up_pair,
   input  logic         in_band_only,
+  input  logic         in_column_skip,
   input  logic [3:0]   in_up_rate,
   input  logic [26:0]  in_base,
   output logic         room,
@@ -70,6 +71,7 @@ module vrs_halo (
   output logic         job_has_lower,
   output logic         job_up_pair,
   output logic         job_band_only,
+  output logic         job_column_skip,
   output logic [3:0]   job_up_rate,
   output logic [31:0]  job_base,
   input  logic         job_done,
@@ -141,7 +143,7 @@ module vrs_halo (
   assign source_height     = replay_valid ? replay_rate[3:2] : engine_rate[3:2];
 
   // A band-only replay has two steps, the band from word 0 and then the
-  // tile's last row, which is odd like step 1
+  // column word from the tile's last row, which is odd like step 1
   assign source_word = (source_band && source_row != 5'd0) ? 4'((5'd16 >> source_height) - 5'd1)
                                                             : source_row[3:0];
   assign issued_row      = source_row + 5'(replay_issue);
@@ -290,7 +292,7 @@ module vrs_halo (
       fill_ylimit     = in_ylimit;
       fill_has_lower  = in_has_lower;
       fill_up_pair    = replay_up_pair && replay_first == 4'd0;
-      fill_band_only  = replay_band && replay_first == 4'd0;
+      fill_band_only  = replay_band;
       fill_up_rate    = replay_up_rate;
       fill_base       = replay_base;
       fill_right      = replay_right;
@@ -306,7 +308,7 @@ module vrs_halo (
       fill_ylimit     = engine_ylimit;
       fill_has_lower  = engine_has_lower;
       fill_up_pair    = engine_up_pair && replay_data_row == 4'd0;
-      fill_band_only  = engine_band && replay_data_row == 4'd0;
+      fill_band_only  = engine_band;
       fill_up_rate    = engine_up_rate;
       fill_base       = engine_base;
       fill_right      = engine_right;
@@ -323,20 +325,21 @@ module vrs_halo (
   // Ordered queue
   // --------------------------------------------------------------------------
 
-  logic [4:0]   queue_slot       [DEPTH];
-  logic [3:0]   queue_row        [DEPTH];
-  logic [127:0] queue_samples    [DEPTH];
-  logic [31:0]  queue_right      [DEPTH];
-  logic [31:0]  queue_right_last [DEPTH];
-  logic [7:0]   queue_column     [DEPTH];
-  logic [3:0]   queue_rate       [DEPTH];
-  logic [2:0]   queue_xlimit     [DEPTH];
-  logic [4:0]   queue_ylimit     [DEPTH];
-  logic         queue_has_lower  [DEPTH];
-  logic         queue_up_pair    [DEPTH];
-  logic         queue_band_only  [DEPTH];
-  logic [3:0]   queue_up_rate    [DEPTH];
-  logic [26:0]  queue_base       [DEPTH];
+  logic [4:0]   queue_slot        [DEPTH];
+  logic [3:0]   queue_row         [DEPTH];
+  logic [127:0] queue_samples     [DEPTH];
+  logic [31:0]  queue_right       [DEPTH];
+  logic [31:0]  queue_right_last  [DEPTH];
+  logic [7:0]   queue_column      [DEPTH];
+  logic [3:0]   queue_rate        [DEPTH];
+  logic [2:0]   queue_xlimit      [DEPTH];
+  logic [4:0]   queue_ylimit      [DEPTH];
+  logic         queue_has_lower   [DEPTH];
+  logic         queue_up_pair     [DEPTH];
+  logic         queue_band_only   [DEPTH];
+  logic         queue_column_skip [DEPTH];
+  logic [3:0]   queue_up_rate     [DEPTH];
+  logic [26:0]  queue_base        [DEPTH];
   logic [DEPTH-1:0] filled;
 
   logic         credit_ok;
@@ -386,35 +389,37 @@ module vrs_halo (
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (direct_queued && write_pointer == POINTER'(i)) begin
-        queue_slot[i]       <= in_slot;
-        queue_row[i]        <= in_row;
-        queue_samples[i]    <= in_samples;
-        queue_right[i]      <= 32'd0;
-        queue_right_last[i] <= 32'd0;
-        queue_column[i]     <= in_column;
-        queue_rate[i]       <= in_rate;
-        queue_xlimit[i]     <= in_xlimit;
-        queue_ylimit[i]     <= in_ylimit;
-        queue_has_lower[i]  <= in_has_lower;
-        queue_up_pair[i]    <= in_up_pair;
-        queue_band_only[i]  <= in_band_only;
-        queue_up_rate[i]    <= in_up_rate;
-        queue_base[i]       <= in_base;
+        queue_slot[i]        <= in_slot;
+        queue_row[i]         <= in_row;
+        queue_samples[i]     <= in_samples;
+        queue_right[i]       <= 32'd0;
+        queue_right_last[i]  <= 32'd0;
+        queue_column[i]      <= in_column;
+        queue_rate[i]        <= in_rate;
+        queue_xlimit[i]      <= in_xlimit;
+        queue_ylimit[i]      <= in_ylimit;
+        queue_has_lower[i]   <= in_has_lower;
+        queue_up_pair[i]     <= in_up_pair;
+        queue_band_only[i]   <= in_band_only;
+        queue_column_skip[i] <= in_column_skip;
+        queue_up_rate[i]     <= in_up_rate;
+        queue_base[i]        <= in_base;
       end else if (fill_valid && fill_position == POINTER'(i)) begin
-        queue_slot[i]       <= fill_slot;
-        queue_row[i]        <= fill_row;
-        queue_samples[i]    <= fill_samples;
-        queue_right[i]      <= fill_right;
-        queue_right_last[i] <= fill_right_last;
-        queue_column[i]     <= fill_column;
-        queue_rate[i]       <= fill_rate;
-        queue_xlimit[i]     <= 3'd5;
-        queue_ylimit[i]     <= fill_ylimit;
-        queue_has_lower[i]  <= fill_has_lower;
-        queue_up_pair[i]    <= fill_up_pair;
-        queue_band_only[i]  <= fill_band_only;
-        queue_up_rate[i]    <= fill_up_rate;
-        queue_base[i]       <= fill_base;
+        queue_slot[i]        <= fill_slot;
+        queue_row[i]         <= fill_row;
+        queue_samples[i]     <= fill_samples;
+        queue_right[i]       <= fill_right;
+        queue_right_last[i]  <= fill_right_last;
+        queue_column[i]      <= fill_column;
+        queue_rate[i]        <= fill_rate;
+        queue_xlimit[i]      <= 3'd5;
+        queue_ylimit[i]      <= fill_ylimit;
+        queue_has_lower[i]   <= fill_has_lower;
+        queue_up_pair[i]     <= fill_up_pair;
+        queue_band_only[i]   <= fill_band_only;
+        queue_column_skip[i] <= 1'b0;
+        queue_up_rate[i]     <= fill_up_rate;
+        queue_base[i]        <= fill_base;
       end
     end
   end
@@ -435,50 +440,53 @@ module vrs_halo (
 
   always_ff @(posedge clk) begin
     if (direct_bypass) begin
-      job_slot       <= in_slot;
-      job_row        <= in_row;
-      job_samples    <= in_samples;
-      job_right      <= 32'd0;
-      job_right_last <= 32'd0;
-      job_column     <= in_column;
-      job_rate       <= in_rate;
-      job_xlimit     <= in_xlimit;
-      job_ylimit     <= in_ylimit;
-      job_has_lower  <= in_has_lower;
-      job_up_pair    <= in_up_pair;
-      job_band_only  <= in_band_only;
-      job_up_rate    <= in_up_rate;
-      job_base       <= {in_base, 5'd0};
+      job_slot        <= in_slot;
+      job_row         <= in_row;
+      job_samples     <= in_samples;
+      job_right       <= 32'd0;
+      job_right_last  <= 32'd0;
+      job_column      <= in_column;
+      job_rate        <= in_rate;
+      job_xlimit      <= in_xlimit;
+      job_ylimit      <= in_ylimit;
+      job_has_lower   <= in_has_lower;
+      job_up_pair     <= in_up_pair;
+      job_band_only   <= in_band_only;
+      job_column_skip <= in_column_skip;
+      job_up_rate     <= in_up_rate;
+      job_base        <= {in_base, 5'd0};
     end else if (head_filled) begin
-      job_slot       <= queue_slot[read_pointer];
-      job_row        <= queue_row[read_pointer];
-      job_samples    <= queue_samples[read_pointer];
-      job_right      <= queue_right[read_pointer];
-      job_right_last <= queue_right_last[read_pointer];
-      job_column     <= queue_column[read_pointer];
-      job_rate       <= queue_rate[read_pointer];
-      job_xlimit     <= queue_xlimit[read_pointer];
-      job_ylimit     <= queue_ylimit[read_pointer];
-      job_has_lower  <= queue_has_lower[read_pointer];
-      job_up_pair    <= queue_up_pair[read_pointer];
-      job_band_only  <= queue_band_only[read_pointer];
-      job_up_rate    <= queue_up_rate[read_pointer];
-      job_base       <= {queue_base[read_pointer], 5'd0};
+      job_slot        <= queue_slot[read_pointer];
+      job_row         <= queue_row[read_pointer];
+      job_samples     <= queue_samples[read_pointer];
+      job_right       <= queue_right[read_pointer];
+      job_right_last  <= queue_right_last[read_pointer];
+      job_column      <= queue_column[read_pointer];
+      job_rate        <= queue_rate[read_pointer];
+      job_xlimit      <= queue_xlimit[read_pointer];
+      job_ylimit      <= queue_ylimit[read_pointer];
+      job_has_lower   <= queue_has_lower[read_pointer];
+      job_up_pair     <= queue_up_pair[read_pointer];
+      job_band_only   <= queue_band_only[read_pointer];
+      job_column_skip <= queue_column_skip[read_pointer];
+      job_up_rate     <= queue_up_rate[read_pointer];
+      job_base        <= {queue_base[read_pointer], 5'd0};
     end else begin
-      job_slot       <= fill_slot;
-      job_row        <= fill_row;
-      job_samples    <= fill_samples;
-      job_right      <= fill_right;
-      job_right_last <= fill_right_last;
-      job_column     <= fill_column;
-      job_rate       <= fill_rate;
-      job_xlimit     <= 3'd5;
-      job_ylimit     <= fill_ylimit;
-      job_has_lower  <= fill_has_lower;
-      job_up_pair    <= fill_up_pair;
-      job_band_only  <= fill_band_only;
-      job_up_rate    <= fill_up_rate;
-      job_base       <= {fill_base, 5'd0};
+      job_slot        <= fill_slot;
+      job_row         <= fill_row;
+      job_samples     <= fill_samples;
+      job_right       <= fill_right;
+      job_right_last  <= fill_right_last;
+      job_column      <= fill_column;
+      job_rate        <= fill_rate;
+      job_xlimit      <= 3'd5;
+      job_ylimit      <= fill_ylimit;
+      job_has_lower   <= fill_has_lower;
+      job_up_pair     <= fill_up_pair;
+      job_band_only   <= fill_band_only;
+      job_column_skip <= 1'b0;
+      job_up_rate     <= fill_up_rate;
+      job_base        <= {fill_base, 5'd0};
     end
   end
 

@@ -77,6 +77,7 @@ module vrs_return (
   output logic                halo_has_lower,
   output logic                halo_up_pair,
   output logic                halo_band_only,
+  output logic                halo_column_skip,
   output logic [3:0]          halo_up_rate,
   output logic [26:0]         halo_base,
 
@@ -430,9 +431,9 @@ module vrs_return (
   assign need[2]     = !first_half;
 
   // A held W = 1 tile waits only for its upper tile's band, which goes as
-  // a band-only job with the right tile's first row. Its other rows go
-  // straight to slice 3, but for the last row, which rewrites the column
-  // word that the band reads and so stays in the halo buffer behind it.
+  // a band-only job with the right tile's first row. Its rows go straight
+  // to slice 3. The last row leaves its column word to a second replay step
+  // after the band, because the band reads the upper tile's row there.
   assign last_coarse_row = row == 4'((5'd16 >> height_log) - 5'd1);
   assign band_hold       = head_held && width_one;
   assign left_band_hold  = head_left_rate[1:0] == 2'd0;
@@ -442,7 +443,7 @@ module vrs_return (
   assign band_split = head_held && !width_one && head_up_pair && head_up_rate[1:0] == 2'd0 && row == 4'd0;
 
   // Slice 3 jobs and halo words
-  assign need_direct = !first_half && (!head_held || (band_hold && !last_coarse_row) || band_split);
+  assign need_direct = !first_half && (!head_held || band_hold || band_split);
   assign need_replay = head_left_valid && !second_half && (!left_band_hold || row == 4'd0);
   assign write_halo  = first_half || head_held;
 
@@ -628,18 +629,19 @@ module vrs_return (
   end
 
   always_ff @(posedge clk) begin
-    halo_slot      <= head_slot;
-    halo_row       <= row;
-    halo_samples   <= own[3];
-    halo_column    <= head_x;
-    halo_rate      <= head_rate;
-    halo_xlimit    <= column_limit(head_last_column, head_columns, 3);
-    halo_ylimit    <= head_rows;
-    halo_has_lower <= !head_last_row;
-    halo_up_pair   <= head_up_pair && row == 4'd0 && !band_hold;
-    halo_band_only <= band_split;
-    halo_up_rate   <= head_up_rate;
-    halo_base      <= slice_base[3];
+    halo_slot        <= head_slot;
+    halo_row         <= row;
+    halo_samples     <= own[3];
+    halo_column      <= head_x;
+    halo_rate        <= head_rate;
+    halo_xlimit      <= column_limit(head_last_column, head_columns, 3);
+    halo_ylimit      <= head_rows;
+    halo_has_lower   <= !head_last_row;
+    halo_up_pair     <= head_up_pair && row == 4'd0 && !band_hold;
+    halo_band_only   <= band_split;
+    halo_column_skip <= band_hold && last_coarse_row;
+    halo_up_rate     <= head_up_rate;
+    halo_base        <= slice_base[3];
   end
 
   // --------------------------------------------------------------------------
@@ -688,7 +690,7 @@ module vrs_return (
   always_comb begin
     if (left_band_hold) begin
       left_first = 6'd0;
-      left_end   = 6'd2;
+      left_end   = (left_height_log == 2'd0) ? 6'd1 : 6'd2;
     end else begin
       left_first = clamp_resume ? clamp_row : cover_first;
       left_end   = clamp_wait ? clamp_row : cover_end;
@@ -816,28 +818,22 @@ module vrs_return (
   logic [2:0] left_band;
   logic [2:0] left_up_blocks;
   logic [5:0] replay_rows;
-  logic [5:0] left_last_inside;
-  logic [3:0] left_last_row;
-  logic [2:0] left_last_cycles;
 
   assign left_height      = head_left_rate[3:2];
   assign left_band        = (left_height == 2'd2) ? 3'd2 : 3'd1;
   assign left_up_blocks   = (head_left_up_rate[3:2] == 2'd2) ? 3'd2 : 3'd1;
   assign replay_rows      = left_end - left_first;
-  assign left_last_inside = ({1'b0, head_rows} - 6'd1) >> left_height;
-  assign left_last_row    = 4'(left_rows - 6'd1);
-  assign left_last_cycles = job_cycles(bilinear, left_height, 2'd0, 1'b0, left_last_row, head_rows, !head_last_row);
 
   always_comb begin
     replay_cycles = (left_height == 2'd2) ? replay_rows << 1 : replay_rows;
     if (left_first == 6'd0) begin
       replay_cycles = replay_cycles - 6'(left_band) + (left_up_band ? 6'(left_up_blocks) : 6'd1);
     end
-    if (head_last_row && left_height != 2'd0 && left_last_inside >= left_first && left_last_inside < left_end) begin
+    if (head_last_row && left_height != 2'd0 && clamp_row >= left_first && clamp_row < left_end) begin
       replay_cycles = replay_cycles + 6'(left_band);
     end
     if (left_band_hold) begin
-      replay_cycles = 6'(left_up_blocks) + 6'(left_last_cycles);
+      replay_cycles = 6'(left_up_blocks) + 6'(left_height != 2'd0);
     end
   end
 

@@ -467,6 +467,7 @@ module vrs_top #(
   logic                halo_has_lower;
   logic                halo_up_pair;
   logic                halo_band_only;
+  logic                halo_column_skip;
   logic [3:0]          halo_up_rate;
   logic [26:0]         halo_base;
 
@@ -565,6 +566,7 @@ module vrs_top #(
     .halo_has_lower   (halo_has_lower),
     .halo_up_pair     (halo_up_pair),
     .halo_band_only   (halo_band_only),
+    .halo_column_skip (halo_column_skip),
     .halo_up_rate     (halo_up_rate),
     .halo_base        (halo_base),
     .replay_idle      (replay_idle),
@@ -611,6 +613,7 @@ module vrs_top #(
   logic         halo_job_has_lower;
   logic         halo_job_up_pair;
   logic         halo_job_band_only;
+  logic         halo_job_column_skip;
   logic [3:0]   halo_job_up_rate;
   logic [31:0]  halo_job_base;
 
@@ -629,6 +632,7 @@ module vrs_top #(
     .in_has_lower  (halo_has_lower),
     .in_up_pair    (halo_up_pair),
     .in_band_only  (halo_band_only),
+    .in_column_skip(halo_column_skip),
     .in_up_rate    (halo_up_rate),
     .in_base       (halo_base),
     .room          (halo_room),
@@ -671,6 +675,7 @@ module vrs_top #(
     .job_has_lower (halo_job_has_lower),
     .job_up_pair   (halo_job_up_pair),
     .job_band_only (halo_job_band_only),
+    .job_column_skip(halo_job_column_skip),
     .job_up_rate   (halo_job_up_rate),
     .job_base      (halo_job_base),
     .job_done      (done_pulse[3]),
@@ -719,6 +724,7 @@ module vrs_top #(
   logic [SLICES-1:0]         desc_has_lower;
   logic [SLICES-1:0]         desc_up_pair;
   logic [SLICES-1:0]         desc_band_only;
+  logic [SLICES-1:0]         desc_column_skip;
   logic [SLICES-1:0][3:0]    desc_up_rate;
   logic [SLICES-1:0][31:0]   desc_base;
 
@@ -735,6 +741,7 @@ module vrs_top #(
   assign desc_has_lower = {halo_job_has_lower, job_has_lower};
   assign desc_up_pair   = {halo_job_up_pair, job_up_pair};
   assign desc_band_only = {halo_job_band_only, 3'b000};
+  assign desc_column_skip = {halo_job_column_skip, 3'b000};
   assign desc_up_rate   = {halo_job_up_rate, job_up_rate};
   assign desc_base      = {halo_job_base, job_base};
 
@@ -780,6 +787,7 @@ module vrs_top #(
     .desc_has_lower(desc_has_lower[0]),
     .desc_up_pair  (desc_up_pair[0]),
     .desc_band_only(desc_band_only[0]),
+    .desc_column_skip(desc_column_skip[0]),
     .desc_up_rate  (desc_up_rate[0]),
     .desc_base     (desc_base[0]),
     .stat_done     (stat_done[0]),
@@ -813,6 +821,7 @@ module vrs_top #(
     .desc_has_lower(desc_has_lower[1]),
     .desc_up_pair  (desc_up_pair[1]),
     .desc_band_only(desc_band_only[1]),
+    .desc_column_skip(desc_column_skip[1]),
     .desc_up_rate  (desc_up_rate[1]),
     .desc_base     (desc_base[1]),
     .stat_done     (stat_done[1]),
@@ -846,6 +855,7 @@ module vrs_top #(
     .desc_has_lower(desc_has_lower[2]),
     .desc_up_pair  (desc_up_pair[2]),
     .desc_band_only(desc_band_only[2]),
+    .desc_column_skip(desc_column_skip[2]),
     .desc_up_rate  (desc_up_rate[2]),
     .desc_base     (desc_base[2]),
     .stat_done     (stat_done[2]),
@@ -879,6 +889,7 @@ module vrs_top #(
     .desc_has_lower(desc_has_lower[3]),
     .desc_up_pair  (desc_up_pair[3]),
     .desc_band_only(desc_band_only[3]),
+    .desc_column_skip(desc_column_skip[3]),
     .desc_up_rate  (desc_up_rate[3]),
     .desc_base     (desc_base[3]),
     .stat_done     (stat_done[3]),
