@@ -7,7 +7,9 @@ module vrs_row_store
   input  logic         clk,
   input  logic         bilinear,
   input  logic         take,
+  input  logic         pass,
   input  job_t         job,
+  output logic         write_only,
   output logic [159:0] upper_row
 );
 
@@ -48,12 +50,14 @@ module vrs_row_store
   logic previous_write_bank;
   logic column_bank;
 
-  assign read_previous  = (bilinear && height_log != 2'd0 && job.row != 4'd0
-                           && top_row < {1'b0, job.ylimit})
-                          || (height_log == 2'd0 && job.row[0]);
+  assign read_previous  = ((bilinear && height_log != 2'd0 && job.row != 4'd0
+                            && top_row < {1'b0, job.ylimit})
+                           || (height_log == 2'd0 && job.row[0])) && !job.band_only;
   assign read_column    = job.up_pair;
   assign write_previous = !last_row && !job.band_only;
   assign write_column   = last_row && job.has_lower && bilinear && height_log != 2'd0 && !job.column_skip;
+
+  assign write_only = !read_previous && !read_column;
 
   assign previous_read_bank  = ~(job.row[0] ^ parity);
   assign previous_write_bank = job.row[0] ^ parity;
@@ -107,12 +111,14 @@ module vrs_row_store
   // Upper row
   // --------------------------------------------------------------------------
 
-  // The word read stays on the SRAM output until the next job is taken
+  // The word read stays on the SRAM output until the next job is taken that
+  // reads. A job that passes only writes, and the SRAM holds its output
+  // through a write, so the job in tap select keeps its upper row.
   logic       upper_bank;
   logic [1:0] upper_width_log;
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (take && !pass) begin
       upper_bank      <= read_column ? column_bank : previous_read_bank;
       upper_width_log <= read_column ? up_width_log : width_log;
     end

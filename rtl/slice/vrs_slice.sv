@@ -98,13 +98,17 @@ module vrs_slice #(
   // --------------------------------------------------------------------------
 
   logic [159:0] upper_row;
+  logic         pass;
+  logic         write_only;
 
   vrs_row_store u_row_store (
-    .clk      (clk),
-    .bilinear (frame_bilinear),
-    .take     (take),
-    .job      (head_job),
-    .upper_row(upper_row)
+    .clk       (clk),
+    .bilinear  (frame_bilinear),
+    .take      (take),
+    .pass      (pass),
+    .job       (head_job),
+    .write_only(write_only),
+    .upper_row (upper_row)
   );
 
   // --------------------------------------------------------------------------
@@ -157,6 +161,8 @@ module vrs_slice #(
     .head_valid     (head_valid),
     .head_job       (head_job),
     .take           (take),
+    .pass           (pass),
+    .head_write_only(write_only),
     .upper_row      (upper_row),
     .stall          (stall),
     .job_done       (job_done),

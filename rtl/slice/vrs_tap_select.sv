@@ -14,6 +14,8 @@ module vrs_tap_select
   input  logic                 head_valid,
   input  job_t                 head_job,
   output logic                 take,
+  output logic                 pass,
+  input  logic                 head_write_only,
   input  logic [159:0]         upper_row,
 
   input  logic                 stall,
@@ -195,20 +197,26 @@ module vrs_tap_select
   logic [CANDIDATES-1:0]      lowest;
   logic [CANDIDATES-1:0]      remaining;
   logic                       finish;
+  logic                       load;
 
   assign lowest    = pending & (~pending + 1'b1);
   assign remaining = pending & ~lowest;
   assign emit      = job_valid && pending != '0 && !stall;
 
-  // A job without blocks still takes its one cycle
+  // A job without blocks takes its one cycle in the job register, unless it
+  // only writes the row store and the job register is busy for another
+  // cycle. It then passes beside that job, which keeps the SRAM output. Its
+  // done pulse never meets the busy job's, which does not finish here.
   assign finish = job_valid && (pending == '0 || (emit && remaining == '0));
-  assign take   = head_valid && (!job_valid || finish);
+  assign load   = head_valid && (!job_valid || finish);
+  assign pass   = head_valid && job_valid && !finish && candidate_pending == '0 && head_write_only;
+  assign take   = load || pass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_valid <= 1'b0;
       pending   <= '0;
-    end else if (take) begin
+    end else if (load) begin
       job_valid <= 1'b1;
       pending   <= candidate_pending;
     end else begin
@@ -222,7 +230,7 @@ module vrs_tap_select
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (load) begin
       lower_row    <= {head_job.right, head_job.samples};
       right_last   <= head_job.right_last;
       width_log    <= head_width_log;
@@ -406,7 +414,7 @@ module vrs_tap_select
     block_offset    <= next_offset;
   end
 
-  assign job_done = finish;
+  assign job_done = finish || pass;
   assign busy     = job_valid || block_valid;
 
 endmodule

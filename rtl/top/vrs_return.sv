@@ -749,10 +749,12 @@ module vrs_return (
 
   // Each slice's backlog is the tap-select work sent to it and not yet done,
   // on the assumption that tap select works one cycle on it every cycle. A
-  // job costs its blocks of the bands of the specification, or one cycle
-  // with none. The estimate is exact while every write-back port is ready,
-  // and an error above the true work only delays a job, because the backlog
-  // drains with time.
+  // job costs its blocks of the bands of the specification. One without
+  // blocks costs a cycle when it reads the row store and none when it only
+  // writes, because tap select then passes it beside a busy job. The
+  // estimate is exact while every write-back port is ready and tap select
+  // is busy, and an error above the true work only delays a job, because
+  // the backlog drains with time.
   localparam logic [5:0] SEND_LIMIT  = 6'd4;
   localparam logic [5:0] READY_LIMIT = 6'd5;
 
@@ -768,6 +770,7 @@ module vrs_return (
     logic       in_image;
     logic [2:0] band;
     logic [2:0] blocks;
+    logic       reads;
     top_row    = {2'd0, coarse_row} << band_height_log;
     bottom_row = top_row + (6'd1 << band_height_log);
     in_image   = top_row < {1'b0, row_limit};
@@ -786,7 +789,9 @@ module vrs_return (
     if (band_height_log == 2'd0 && in_image && (coarse_row[0] || {2'd0, coarse_row} + 6'd1 >= {1'b0, row_limit})) begin
       blocks = blocks + 3'd1;
     end
-    return (blocks == 3'd0) ? 3'd1 : blocks;
+    reads = with_up_pair || (band_height_log == 2'd0 && coarse_row[0]) ||
+            (fill_bilinear && band_height_log != 2'd0 && coarse_row != 4'd0 && in_image);
+    return (blocks == 3'd0) ? 3'(reads) : blocks;
   endfunction
 
   logic [2:0]      own_cycles;
