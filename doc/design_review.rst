@@ -30,8 +30,8 @@ R3   Bottom-right pixels of slice 3 needed the    high     Launch order makes th
      right and below-right tiles after they had            later; the column word holds the right sample,
      left the 32-slot window                               and the lower row carries its own
 R4   In narrow images the lower tile could arrive high     A tile is launched only after its upper and      ``narrow``
-     before the upper one finished, deadlocking or         upper-right neighbours have returned every beat
-     filling from stale rows
+     before the upper one finished, deadlocking            upper-right neighbours have returned every beat
+     or filling from stale rows
 R5   Last tile row and column waited for a flush  med-high Clamping at the image edge fills them from       ``edges``,
      that never came                                       their own samples with no wait                   ``tall``
 R6   ``LANES`` of 9 or 10 cannot reach one pixel  med-high ``LANES`` is 8; a block of 8 pixels a cycle      ``workload``
@@ -61,7 +61,7 @@ S1   In an image under 32 tiles wide, tile        high     Tile (r+1, c) is laun
      (r+2, c) overwrote the previous-row word of           returned every beat, so each column word is
      (r, c) before (r+1, c) used it                        written once and read once
 S2   Credits of W x H / 4 ignored the upper       high     One job per coarse row carries all the work it   ``workload``,
-     tile's band and clamped rows; the backlog             releases, and credits count jobs               ``tall``
+     tile's band and clamped rows; the backlog             releases, and credits count jobs                ``tall``
      grew by two cycles a tile
 S3   An image ending inside a tile (1080 rows)    high     Width and height in pixels; clamping to the      ``edges``
      blended samples beyond it and wrote past it           last sample inside the image; strobes off
@@ -69,43 +69,157 @@ S3   An image ending inside a tile (1080 rows)    high     Width and height in p
 S4   Tiles of different rates had no defined      medium   Neighbour defined at a pixel position at the     ``random``
      neighbour, and slice 1 lacked sample 8 of a           holder's rate; W = 1 half-beats joined
      W = 1 row
-S5   One beat released two tiles' work in slice 3 medium   Replays are bounded by H'/H of the left tile     ``workload``
-     and reached 19 to 23 cycles                           (at most 4 rows); measured, see section 2
+S5   One beat released two tiles' work in slice 3 medium   Replays are bounded by H'/H of the left tile     ``wide``, ``narrow``
+     and reached 19 to 23 cycles                           (at most 4 rows); the last-column burst at 4x4   (open, section 2.2)
+                                                           stays at 22 to 24 cycles
 S6   Slice 3's held samples had no memory         high     Held rows go to the halo buffer, 16 words a      ``right_first``,
                                                            slot in the two 256x128 SRAMs                    ``slots32``
+==== ============================================ ======== ================================================ ======================
+
+The testbench found these cases after the second reading. T1 to T3 are
+closed, and T4 to T6 are open points of section 2.
+
+==== ============================================ ======== ================================================ ======================
+Row  Failing case                                 Severity Fix                                              Covered by
+==== ============================================ ======== ================================================ ======================
+T1   Slice 3's clamped lower-right sample in the  high     A second right sample in the job                 ``edges``,
+     last image rows was the right tile's at the           (``halo_right_last``); the left row waits for    ``registers``,
+     band's row, wrong where the right tile has a          the right tile's row at the last image row, and  ``resets``,
+     smaller H                                             the band on its own blends at the real weights   ``errors``
+T2   The last row of a held W = 1 tile waited for high     The row leaves at once without its column word   ``workload``,
+     the right tile, 102 cycles in ``workload``            (``desc_column_skip``), and a column-only job    ``resets``,
+                                                           writes it after the upper tile's band            ``errors``
+T3   A job without blocks took a tap-select cycle low      A job that only writes the row store passes      ``workload``
+     and left a port idle once a diagonal at 4x4           beside a busy job                                (pixels figure)
+T4   A held left tile of H = 1 gives slice 3 one  medium   Open: pair the rows in the halo buffer, with a   ``edges``, ``errors``
+     job a row, eight jobs for one 4x4 beat                write buffer
+T5   S1 waits for the halo buffer's replays, and  medium   Open: a request queue in the halo buffer         ``edges``, ``errors``
+     slices 0 to 2 wait with it
+T6   The left row waiting for the clamped sample  low      Open: send the row's upper band at once          ``edges``
+     holds back the band above it
 ==== ============================================ ======== ================================================ ======================
 
 2 Open points
 =============
 
-A held tile whose slice 3 blocks needed nothing from the right tile waited
-for it. This happened for a W = 1 tile under a bilinear tile of W and H of
-2 or more, and for a W of 2 or more tile under a W = 1 tile of H of 2 or
-more, whose band rode on the held first row. Slice 3 now takes a band-only
-job (``desc_band_only``, section 6 of the specification): a held W = 1 tile
-sends its rows at once and its upper tile's band with the right tile's
-first row, and the band of a W = 1 upper tile leaves with the lower tile's
-first row. The last row of a held W = 1 tile still waits for the right
-tile, because it rewrites the column word that the band reads, and this
-remains open. In the ``workload`` run (seed 1) the mixed bilinear frame's
-latency maximum fell from 130 to 102 cycles, and the 102 is such a last
-row. The same change moved a few blocks in the ``tall``, ``edges``,
-``resets`` and ``errors`` runs from 18 cycles or less to 19 or 20, some
-of them in slices 0 to 2. Their cause has not been traced.
+2.1 Testbench state
+-------------------
 
-At 4x4 bilinear, the beat that ends a tile in the last tile column releases
-twelve slice 3 blocks, its own two rows and the left tile's replayed rows,
-so the last leaves at least 22 cycles after it (case S5). Meeting 18 needs a
-second path out of slice 3 or a lower tile order, and is open.
+The testbench was run by the sign-off command (``--only bench``) at commit
+f655282, where this round of work started, and at commit 3077682. The table
+below sorts the errors at f655282 by their cause and gives the count at
+3077682, where all are latency misses. ``random``, ``slots32`` and
+``rate_1x4`` pass at both commits.
 
-In the last tile row of an image that ends inside a tile, a bilinear band
-that the image ends in takes its lower-right sample from the right tile at
-the band's own row, where the clamping rule wants the right tile's sample
-at the last image row. The two differ only when the right tile has a
-smaller H. Slice 3 has one right sample a row, so these pixels are wrong;
-the ``edges`` and ``random`` runs can show it, and the fix (a second right
-sample in the job) is open.
+=========== ======= ====== ======== ======= ======== =======
+Run         Errors  Pixel  Address, Latency Protocol Errors
+            f655282 value  strobe                    3077682
+=========== ======= ====== ======== ======= ======== =======
+workload    36      3      0        33      0        15
+edges       245     132    0        111     2        104
+wide        16      0      0        16      0        13
+right_first 29      8      0        21      0        7
+narrow      27      5      0        22      0        17
+tall        29      0      0        29      0        17
+resets      71      18     0        53      0        21
+registers   4       4      0        0       0        0
+errors      169     18     0        151     0        78
+=========== ======= ====== ======== ======= ======== =======
 
-The figure ``beats_per_cycle`` is measured with nearest fill at 1x1 and
-2x1. Bilinear fill at the same rates adds the halo replays of slice 3, so
-its rate is printed beside it as ``beats_per_cycle_bilinear``.
+One example of each class at commit f655282 follows.
+
+- Pixel value, ``registers``: pixel (61, 93) of block (15, 46) read
+  0x56a378bc against 0x56a17cb9, in tile (3, 5) at 4x4 bilinear. All 188
+  were in slice 3's last image rows, and all went with the fix of row T1.
+- Latency, ``workload``: block (123, 4) left ``wb3`` 19 cycles after beat 1
+  of tile (31, 0), the last-column burst of row S5. The 102-cycle maximum
+  of that run was the last row of a held W = 1 tile (row T2).
+- Protocol, ``edges``: block (67, 18) was written before beat 7 of tile
+  (17, 2), which carries sample S11 of pixel (271, 37). Both such errors
+  came from the same lower-right sample as the pixel errors.
+- Address and strobe: none.
+
+2.2 Latency misses
+------------------
+
+The misses at commit 3077682 fall in four classes, which the table below
+counts. They were sorted by the failing block's tile, its neighbours' rates
+and its port. One block of each of the first three classes was followed
+cycle by cycle in the simulator, and the fourth follows from the wait of
+row T1.
+
+======================================== ======== ===== ==== =========== ====== ==== ====== ======
+Cause                                    workload edges wide right_first narrow tall resets errors
+======================================== ======== ===== ==== =========== ====== ==== ====== ======
+Last-column burst at 4x4 (S5)            10       0     13   4           17     10   9      18
+Left tile of H = 1 under a taller right  4        34    0    3           0      7    12     29
+tile (T4)
+Slices 0 to 2 behind slice 3 in S1 (T5)  0        54    0    0           0      0    0      30
+Band above a waiting clamped row (T6)    1        16    0    0           0      0    0      1
+Latency maximum, cycles                  24       28    24   22          24     23   24     24
+======================================== ======== ===== ==== =========== ====== ==== ====== ======
+
+The last-column burst is bounded by slice 3's own path. A beat reaches tap
+select five cycles after its acceptance and a block leaves six cycles after
+tap select takes its job, so twelve blocks released by one beat leave the
+last at 5 + 11 + 6 = 22 cycles, and ``wb3`` takes only one block a cycle.
+Meeting 18 needs that path four cycles shorter for slice 3, and is open.
+
+A held left tile of H = 1 is replayed one job a row, and an even row has no
+block of its own. One beat of a 4x4 right tile then gives slice 3 eight
+jobs for four blocks, as in the ``edges`` run's 240-tile frame, where tile
+(3, 0) releases the rows of tile (2, 0) at 4x1. Reading an even and an odd
+row together from the two halo SRAMs and sending them as one job halves
+the jobs. A version of this was simulated and not committed. Because the
+held right tile writes one of the two SRAMs in most cycles, the pair read
+waited, the misses went from 272 to 260 and three runs got worse. It needs
+a write buffer in the halo buffer, and is open.
+
+S1 builds the jobs of all four slices from one row. While it waits for the
+halo buffer to finish a replay of four rows, slices 0 to 2 wait too. In the
+same ``edges`` frame, the blocks of tile (3, 0) in slices 0 to 2 leave 19
+and 20 cycles after its last beat because S1 stood for three cycles between
+the beat's two rows. A request queue in the halo buffer would let S1 go on,
+and is open.
+
+In the last tile row, the left row that waits for the right sample at the
+last image row (section 6 of the specification) also fills the band above
+it. That band needs only the earlier right sample, but leaves with the
+waiting row, 19 to 28 cycles after its own last beat in the ``edges``
+run's 1000 x 40 frame. Splitting the row into two jobs would close it.
+
+2.3 Throughput figures
+----------------------
+
+The workload run (``workload``, seed 1) prints the figures below.
+
+=========================== ======== ======== ======== =================
+Figure                      Target   f655282  3077682  Frame
+=========================== ======== ======== ======== =================
+beats_per_cycle             1.0      0.992    0.992    1x1 and 2x1 nearest
+beats_per_cycle_bilinear    --       0.983    0.984    1x1 and 2x1 bilinear
+pixels_per_lane_cycle       1.0      0.944    0.948    4x4 bilinear
+return_to_write_cycles      18       102      24       whole run
+=========================== ======== ======== ======== =================
+
+The nearest frame takes 3,024 beats in 3,048 cycles. The 24 idle cycles are
+four gaps of six cycles, at the start and at the end of the strip, where
+only one tile may be in flight. Six cycles is the launch path from a tile's
+last beat through S1, the scoreboard and the two-cycle launch check to the
+next tile's first beat. The launch rule lets the next tile go only after
+that last beat has been accepted, and ``launch_valid`` comes from a
+register, so each of these gaps is at least one cycle. The figure can then
+reach 3,024 / 3,028 = 0.9987 at most on this frame and never 1.0, whatever
+the launch path. The target is left as it is and stays unmet.
+
+At 4x4 bilinear each port writes 1,024 blocks in 1,080 cycles. Eight idle
+cycles come from the same launch gaps at the start of the frame. Most of
+the rest are one idle cycle in every 33, once a diagonal, where S1 holds a
+tile's row 0 because slice 3's backlog stands at 5, and the queues of
+slices 0 to 2 run empty. A job without blocks no longer costs a cycle in
+tap select (row T3), which took the figure from 0.944 to 0.948. The
+backlog still counts a replayed row 0 without blocks at one cycle.
+Counting it at none was simulated and not committed: the figure rose to
+0.970, and the latency misses rose from 272 to 363. Both targets need
+slice 3's extra work of section 2.2 taken out first, and the figure is
+open.

@@ -180,9 +180,10 @@ wb_strb          32      byte strobes
 -----------
 
 The return station keeps for each slice a backlog counter of the
-tap-select cycles that the slice owes. Each job adds its block count (at
-least one), a replayed row adds an estimate that never falls short, and the
-counter drains by one every cycle. A job leaves S1 only while the slice's
+tap-select cycles that the slice owes. Each job adds its block count, a job
+without blocks adds one cycle when it reads the row store and none when it
+only writes (section 7.2), a replayed row adds an estimate that never falls
+short, and the counter drains by one every cycle. A job leaves S1 only while the slice's
 counter is at most 4. ``ret_ready`` is registered and high only while, for
 every slice, the drained counter plus the beats already accepted and not
 yet through S1 is at most 5, so an accepted beat waits at most a few cycles.
@@ -377,6 +378,13 @@ A band of H = 2 is one block. A band of H = 4 is two blocks, rows j = 0, 1
 and j = 2, 3. A block is skipped when it has no strobe set. Its address is
 the band's base plus (block row) x ``cfg_pitch`` x 32.
 
+Tap select takes one job a cycle and sends one block a cycle. A job without
+blocks that only writes the row store (row 0 of a tile with no upper band,
+an even row at H = 1, a column-only job) passes beside the job in tap
+select when that job still has a block to send after the current one. The
+SRAM holds its output through the write, so the busy job keeps its upper
+row, and the two jobs' ``stat_done`` pulses fall in different cycles.
+
 7.3 Taps and lanes
 ------------------
 
@@ -446,12 +454,25 @@ Total, slice 3                               11
 ============================================ =======
 
 The backlog limit of section 3.3 keeps the work queued ahead at about six
-cycles at a single rate. Two cases go beyond 18 cycles. The last row of a
-held W = 1 tile waits in the halo buffer for the right tile's first row
-(section 6). And at 4x4 bilinear, the beat that ends a tile in the last
-tile column releases twelve slice 3 blocks, its own and the left tile's, so
-the last leaves at least 22 cycles after it. Both are open points of the
-design review.
+cycles at a single rate. In slice 3 a beat reaches tap select five cycles
+after its acceptance, and a block leaves six cycles after tap select takes
+its job. A beat that releases eight slice 3 blocks therefore meets 18
+cycles (5 + 7 + 6) only when tap select has no more than five cycles of
+work ahead of it.
+
+Four cases go beyond 18 cycles, and each is an open point of the design
+review:
+
+- At 4x4 bilinear, the beat that ends a tile in the last tile column
+  releases up to twelve slice 3 blocks, its own and the left tile's, and
+  the last leaves at 5 + 11 + 6 = 22 cycles at best.
+- A held left tile of H = 1 is replayed one job a row, so one beat of a
+  right tile of H = 4 gives slice 3 eight jobs.
+- S1 serves all four slices. While it waits for the halo buffer to finish
+  a replay, the jobs of slices 0 to 2 wait as well.
+- In the last tile row, the left row that waits for the right sample at the
+  last image row (section 6) also holds back the band above it, which it
+  fills as its previous band.
 
 11 Floorplan and clocking
 =========================
