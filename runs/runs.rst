@@ -22,6 +22,8 @@ Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overfl
 3   vrs_slice        f2efa34  GDS, sign-off +29.7     0         +4.9      0         0      24,168   3,971
 4   vrs_top          e01b248  placement     -110.2    -315.7    --        0         --     52,796   9,968
 5   vrs_top (bench)  e01b248  RTL bench     --        --        --        --        --     --       --
+6   vrs_top (bench)  3077682  RTL bench     --        --        --        --        --     --       --
+6   vrs_slice        3077682  placement     +47.0     0         --        --        --     20,995   3,966
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 
 The records below give the cause and the fix of each.
@@ -30,3 +32,4 @@ The records below give the cause and the fix of each.
 - ``03_slice_first_layout.rst``: first routed slice and its sign-off run.
 - ``04_top_first_placement.rst``: first placed top.
 - ``05_first_bench.rst``: first testbench run on the full RTL.
+- ``06_bench_misses.rst``: slice 3's pixel and latency misses, before and after.
