@@ -44,7 +44,7 @@ module vrs_halo (
   input  logic [26:0]  replay_base,
   input  logic [31:0]  replay_right,
   input  logic [31:0]  replay_right_last,
-  output logic         replay_idle,
+  output logic         replay_room,
 
   // Read-back of a stashed first half
   input  logic         stash_read,
@@ -94,7 +94,9 @@ module vrs_halo (
 
   // A new request finds its first row at the SRAM output when it was read
   // ahead, and otherwise issues that read straight from the request
-  // register. The engine registers continue one row per cycle.
+  // register. A request that comes while the engine is busy waits in the
+  // pending registers and starts the cycle after the engine's last read.
+  // The engine registers continue one row per cycle.
   logic               engine_active;
   logic [4:0]         engine_slot;
   logic [4:0]         engine_row;
@@ -111,6 +113,33 @@ module vrs_halo (
   logic [31:0]        engine_right_last;
   logic [4:0]         engine_ylimit;
   logic               engine_has_lower;
+
+  logic               pending_valid;
+  logic [4:0]         pending_slot;
+  logic [3:0]         pending_first;
+  logic [4:0]         pending_end;
+  logic [POINTER-1:0] pending_position;
+  logic               pending_release;
+  logic [7:0]         pending_column;
+  logic [3:0]         pending_rate;
+  logic [3:0]         pending_up_rate;
+  logic               pending_up_pair;
+  logic               pending_band;
+  logic [26:0]        pending_base;
+  logic [31:0]        pending_right;
+  logic [31:0]        pending_right_last;
+  logic [4:0]         pending_ylimit;
+  logic               pending_has_lower;
+  logic               pending_load;
+  logic               pending_next;
+
+  logic               start_valid;
+  logic [4:0]         start_slot;
+  logic [4:0]         start_row;
+  logic [4:0]         start_end;
+  logic [POINTER-1:0] start_position;
+  logic               start_band;
+  logic [1:0]         start_height;
 
   logic               fill_from_preread;
   logic               source_active;
@@ -133,14 +162,23 @@ module vrs_halo (
   logic [POINTER-1:0] reserve_position;
   logic [4:0]         reserve_count;
 
+  assign start_valid    = !engine_active && (pending_valid || replay_valid);
+  assign start_slot     = pending_valid ? pending_slot : replay_slot;
+  assign start_row      = pending_valid ? {1'b0, pending_first} : {1'b0, replay_first} + 5'(replay_preread);
+  assign start_end      = pending_valid ? pending_end : replay_end;
+  assign start_position = pending_valid ? pending_position : reserve_position + POINTER'(replay_preread);
+  assign start_band     = pending_valid ? pending_band : replay_band;
+  assign start_height   = pending_valid ? pending_rate[3:2] : replay_rate[3:2];
+
+  // A read-ahead is granted only for a request that starts at once
   assign fill_from_preread = replay_valid && replay_preread;
-  assign source_active     = replay_valid || engine_active;
-  assign source_slot       = replay_valid ? replay_slot : engine_slot;
-  assign source_row        = replay_valid ? {1'b0, replay_first} + 5'(replay_preread) : engine_row;
-  assign source_end        = replay_valid ? replay_end : engine_end;
-  assign source_position   = replay_valid ? reserve_position + POINTER'(replay_preread) : engine_position;
-  assign source_band       = replay_valid ? replay_band : engine_band;
-  assign source_height     = replay_valid ? replay_rate[3:2] : engine_rate[3:2];
+  assign source_active     = engine_active || start_valid;
+  assign source_slot       = engine_active ? engine_slot : start_slot;
+  assign source_row        = engine_active ? engine_row : start_row;
+  assign source_end        = engine_active ? engine_end : start_end;
+  assign source_position   = engine_active ? engine_position : start_position;
+  assign source_band       = engine_active ? engine_band : start_band;
+  assign source_height     = engine_active ? engine_rate[3:2] : start_height;
 
   // A band-only replay has two steps, the band from word 0 and then the
   // column word from the tile's last row, which is odd like step 1
@@ -148,20 +186,63 @@ module vrs_halo (
                                                             : source_row[3:0];
   assign issued_row      = source_row + 5'(replay_issue);
   assign issued_position = source_position + POINTER'(replay_issue);
-  assign replay_idle     = !engine_active;
+  // The return station sends a request only while the engine and the
+  // pending registers will not both be taken in the next cycle
+  logic engine_next;
+
+  assign engine_next  = source_active && issued_row != source_end;
+  assign pending_load = replay_valid && (engine_active || pending_valid);
+  assign pending_next = (pending_valid && engine_active) || pending_load;
+  assign replay_room  = !(pending_valid && engine_active) && !pending_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_active <= 1'b0;
+      pending_valid <= 1'b0;
     end else begin
-      engine_active <= source_active && issued_row != source_end;
+      engine_active <= engine_next;
+      pending_valid <= pending_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_load) begin
+      pending_slot       <= replay_slot;
+      pending_first      <= replay_first;
+      pending_end        <= replay_end;
+      pending_position   <= reserve_position;
+      pending_release    <= replay_release;
+      pending_column     <= replay_column;
+      pending_rate       <= replay_rate;
+      pending_up_rate    <= replay_up_rate;
+      pending_up_pair    <= replay_up_pair;
+      pending_band       <= replay_band;
+      pending_base       <= replay_base;
+      pending_right      <= replay_right;
+      pending_right_last <= replay_right_last;
+      pending_ylimit     <= in_ylimit;
+      pending_has_lower  <= in_has_lower;
     end
   end
 
   always_ff @(posedge clk) begin
     engine_row      <= issued_row;
     engine_position <= issued_position;
-    if (replay_valid) begin
+    if (start_valid && pending_valid) begin
+      engine_slot       <= pending_slot;
+      engine_end        <= pending_end;
+      engine_release    <= pending_release;
+      engine_column     <= pending_column;
+      engine_rate       <= pending_rate;
+      engine_up_rate    <= pending_up_rate;
+      engine_up_pair    <= pending_up_pair;
+      engine_band       <= pending_band;
+      engine_base       <= pending_base;
+      engine_right      <= pending_right;
+      engine_right_last <= pending_right_last;
+      engine_ylimit     <= pending_ylimit;
+      engine_has_lower  <= pending_has_lower;
+    end else if (start_valid) begin
       engine_slot       <= replay_slot;
       engine_end        <= replay_end;
       engine_release    <= replay_release;
@@ -184,9 +265,8 @@ module vrs_halo (
 
   // Writes come first, then replays, then the return station's read-back and
   // read-ahead, which never meet. A read-ahead is refused while any replay
-  // read is issued, so that one word at most arrives for the queue a cycle.
-  // A new request's first read is never refused but for a write, which the
-  // return station relies on when it sends requests back to back.
+  // read is issued, so that one word at most arrives for the queue a cycle,
+  // and for a request that will wait in the pending registers.
   logic [1:0]         write_hit;
   logic [1:0]         stash_hit;
   logic [1:0]         replay_hit;
@@ -204,7 +284,7 @@ module vrs_halo (
     end
     for (int j = 0; j < 2; j++) begin
       preread_hit[j] = preread_valid && preread_row[0] == j[0] && !write_hit[j] && !stash_hit[j] &&
-                       !(|replay_hit);
+                       !(|replay_hit) && !engine_next && !pending_next;
       sram_enable[j] = write_hit[j] || stash_hit[j] || replay_hit[j] || preread_hit[j];
       if (write_hit[j]) begin
         sram_address[j] = {in_slot, in_row[3:1]};
@@ -490,7 +570,7 @@ module vrs_halo (
     end
   end
 
-  assign idle = used == 5'd0 && !engine_active && !replay_data_valid && !job_valid &&
+  assign idle = used == 5'd0 && !engine_active && !pending_valid && !replay_data_valid && !job_valid &&
                 credit_used == 4'd0;
 
 endmodule

@@ -82,7 +82,7 @@ module vrs_return (
   output logic [26:0]         halo_base,
 
   // Replay of the left tile's held rows, the first one read ahead in S1
-  input  logic                replay_idle,
+  input  logic                replay_room,
   output logic                preread_valid,
   output logic [4:0]          preread_slot,
   output logic [3:0]          preread_row,
@@ -417,7 +417,6 @@ module vrs_return (
   logic band_hold;
   logic band_split;
   logic left_band_hold;
-  logic replay_single;
   logic room_ok;
   logic replay_ok;
   logic half_ready;
@@ -447,11 +446,9 @@ module vrs_return (
   assign need_replay = head_left_valid && !second_half && (!left_band_hold || row == 4'd0);
   assign write_halo  = first_half || head_held;
 
-  // A request that reads at most one row, from an SRAM not written in the
-  // same cycle, is finished in its first cycle in the halo buffer. Any other
-  // request keeps the next one back until the halo buffer shows it as busy.
+  // The halo buffer takes a second request while it replays the first
   assign room_ok    = !(need_direct || need_replay) || halo_room;
-  assign replay_ok  = !need_replay || (replay_idle && (!replay_valid || replay_single));
+  assign replay_ok  = !need_replay || replay_room;
   assign half_ready = !second_half || pair_match || stash_arrived;
   assign want       = {need_direct || need_replay, need};
   assign advance    = head_valid && head_ok && (&(has_credit | ~need)) && (&(backlog_ok | ~want)) &&
@@ -715,17 +712,12 @@ module vrs_return (
 
   // The first left row is read in this cycle when its SRAM is free, so the
   // halo buffer has the word at the output in the request's first cycle.
-  logic [5:0] left_after_preread;
-
   assign preread_valid      = head_valid && head_ok && need_replay && left_end != left_first;
   assign preread_slot       = head_left_slot;
   assign preread_row        = left_first[3:0];
-  assign left_after_preread = left_first + 6'(preread_grant);
 
   always_ff @(posedge clk) begin
     replay_preread <= preread_grant;
-    replay_single  <= left_end == left_after_preread ||
-                      (left_end == left_after_preread + 6'd1 && !(write_halo && row[0] == left_after_preread[0]));
   end
 
   always_ff @(posedge clk) begin
@@ -754,9 +746,12 @@ module vrs_return (
   // writes, because tap select then passes it beside a busy job. The
   // estimate is exact while every write-back port is ready and tap select
   // is busy, and an error above the true work only delays a job, because
-  // the backlog drains with time.
-  localparam logic [5:0] SEND_LIMIT  = 6'd4;
-  localparam logic [5:0] READY_LIMIT = 6'd5;
+  // the backlog drains with time. Slice 3's ready limit is one lower,
+  // because its work per beat varies most with the left tile's replays and
+  // a beat taken before its look-up counts at two cycles at most.
+  localparam logic [5:0] SEND_LIMIT       = 6'd4;
+  localparam logic [5:0] READY_LIMIT      = 6'd5;
+  localparam logic [5:0] READY_LIMIT_HALO = 6'd4;
 
   function automatic logic [2:0] job_cycles(input logic       fill_bilinear,
                                             input logic [1:0] band_height_log,
@@ -957,7 +952,7 @@ module vrs_return (
       backlog   <= backlog_next;
       ret_ready <= count_next <= 3'd1 && !(taken && heavy[ret_tag[4:0]]);
       for (int k = 0; k < 4; k++) begin
-        if (backlog_left[k] + arriving[k] > READY_LIMIT) begin
+        if (backlog_left[k] + arriving[k] > ((k == 3) ? READY_LIMIT_HALO : READY_LIMIT)) begin
           ret_ready <= 1'b0;
         end
       end

@@ -471,7 +471,7 @@ module vrs_top #(
   logic [3:0]          halo_up_rate;
   logic [26:0]         halo_base;
 
-  logic                replay_idle;
+  logic                replay_room;
   logic                preread_valid;
   logic [4:0]          preread_slot;
   logic [3:0]          preread_row;
@@ -569,7 +569,7 @@ module vrs_top #(
     .halo_column_skip (halo_column_skip),
     .halo_up_rate     (halo_up_rate),
     .halo_base        (halo_base),
-    .replay_idle      (replay_idle),
+    .replay_room      (replay_room),
     .preread_valid    (preread_valid),
     .preread_slot     (preread_slot),
     .preread_row      (preread_row),
@@ -654,7 +654,7 @@ module vrs_top #(
     .replay_base   (replay_base),
     .replay_right  (replay_right),
     .replay_right_last(replay_right_last),
-    .replay_idle   (replay_idle),
+    .replay_room   (replay_room),
     .stash_read    (stash_read),
     .stash_slot    (stash_slot),
     .stash_row     (stash_row),
