@@ -31,6 +31,7 @@ module vrs_slice #(
   input  logic                   desc_up_pair,
   input  logic                   desc_band_only,
   input  logic                   desc_column_skip,
+  input  logic                   desc_own_split,
   input  logic [3:0]             desc_up_rate,
   input  logic [31:0]            desc_base,
 
@@ -74,6 +75,7 @@ module vrs_slice #(
     up_pair:     desc_up_pair,
     band_only:   desc_band_only,
     column_skip: desc_column_skip,
+    own_split:   desc_own_split,
     up_rate:     desc_up_rate,
     base:        desc_base
   };

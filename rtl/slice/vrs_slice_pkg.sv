@@ -21,6 +21,7 @@ package vrs_slice_pkg;
     logic         up_pair;
     logic         band_only;
     logic         column_skip;
+    logic         own_split;
     logic [3:0]   up_rate;
     logic [31:0]  base;
   } job_t;

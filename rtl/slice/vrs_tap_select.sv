@@ -79,7 +79,8 @@ module vrs_tap_select
   // Bands in the order of the Havenstone-VRS specification, section 7.2
   assign up_band       = head_job.up_pair && head_up_height_log != 2'd0;
   assign previous_band = bilinear && head_height_log != 2'd0 && row != 4'd0 && in_image && !head_job.band_only;
-  assign own_band      = head_height_log != 2'd0 && in_image && !head_job.band_only
+  // A split row leaves its band on its own to a band-only job that follows
+  assign own_band      = head_height_log != 2'd0 && in_image && (head_job.band_only == head_job.own_split)
                          && (!bilinear || (bottom_row >= row_limit && !head_job.has_lower));
 
   // An odd row fills the pair above it only while it lies inside the image.

@@ -36,6 +36,8 @@ module vrs_halo (
   input  logic [3:0]   replay_first,
   input  logic [4:0]   replay_end,
   input  logic         replay_release,
+  input  logic         replay_split,
+  input  logic         replay_own_only,
   input  logic [7:0]   replay_column,
   input  logic [3:0]   replay_rate,
   input  logic [3:0]   replay_up_rate,
@@ -72,6 +74,7 @@ module vrs_halo (
   output logic         job_up_pair,
   output logic         job_band_only,
   output logic         job_column_skip,
+  output logic         job_own_split,
   output logic [3:0]   job_up_rate,
   output logic [31:0]  job_base,
   input  logic         job_done,
@@ -103,6 +106,8 @@ module vrs_halo (
   logic [4:0]         engine_end;
   logic [POINTER-1:0] engine_position;
   logic               engine_release;
+  logic               engine_split;
+  logic               engine_own_only;
   logic [7:0]         engine_column;
   logic [3:0]         engine_rate;
   logic [3:0]         engine_up_rate;
@@ -120,6 +125,8 @@ module vrs_halo (
   logic [4:0]         pending_end;
   logic [POINTER-1:0] pending_position;
   logic               pending_release;
+  logic               pending_split;
+  logic               pending_own_only;
   logic [7:0]         pending_column;
   logic [3:0]         pending_rate;
   logic [3:0]         pending_up_rate;
@@ -212,6 +219,8 @@ module vrs_halo (
       pending_end        <= replay_end;
       pending_position   <= reserve_position;
       pending_release    <= replay_release;
+      pending_split      <= replay_split;
+      pending_own_only   <= replay_own_only;
       pending_column     <= replay_column;
       pending_rate       <= replay_rate;
       pending_up_rate    <= replay_up_rate;
@@ -232,6 +241,8 @@ module vrs_halo (
       engine_slot       <= pending_slot;
       engine_end        <= pending_end;
       engine_release    <= pending_release;
+      engine_split      <= pending_split;
+      engine_own_only   <= pending_own_only;
       engine_column     <= pending_column;
       engine_rate       <= pending_rate;
       engine_up_rate    <= pending_up_rate;
@@ -246,6 +257,8 @@ module vrs_halo (
       engine_slot       <= replay_slot;
       engine_end        <= replay_end;
       engine_release    <= replay_release;
+      engine_split      <= replay_split;
+      engine_own_only   <= replay_own_only;
       engine_column     <= replay_column;
       engine_rate       <= replay_rate;
       engine_up_rate    <= replay_up_rate;
@@ -354,6 +367,7 @@ module vrs_halo (
   logic               fill_has_lower;
   logic               fill_up_pair;
   logic               fill_band_only;
+  logic               fill_own_split;
   logic [3:0]         fill_up_rate;
   logic [26:0]        fill_base;
   logic [31:0]        fill_right;
@@ -371,8 +385,9 @@ module vrs_halo (
       fill_rate       = replay_rate;
       fill_ylimit     = in_ylimit;
       fill_has_lower  = in_has_lower;
-      fill_up_pair    = replay_up_pair && replay_first == 4'd0;
-      fill_band_only  = replay_band;
+      fill_up_pair    = replay_up_pair && replay_first == 4'd0 && !replay_own_only;
+      fill_band_only  = replay_band || replay_own_only;
+      fill_own_split  = replay_split || replay_own_only;
       fill_up_rate    = replay_up_rate;
       fill_base       = replay_base;
       fill_right      = replay_right;
@@ -387,8 +402,9 @@ module vrs_halo (
       fill_rate       = engine_rate;
       fill_ylimit     = engine_ylimit;
       fill_has_lower  = engine_has_lower;
-      fill_up_pair    = engine_up_pair && replay_data_row == 4'd0;
-      fill_band_only  = engine_band;
+      fill_up_pair    = engine_up_pair && replay_data_row == 4'd0 && !engine_own_only;
+      fill_band_only  = engine_band || engine_own_only;
+      fill_own_split  = engine_split || engine_own_only;
       fill_up_rate    = engine_up_rate;
       fill_base       = engine_base;
       fill_right      = engine_right;
@@ -418,6 +434,7 @@ module vrs_halo (
   logic         queue_up_pair     [DEPTH];
   logic         queue_band_only   [DEPTH];
   logic         queue_column_skip [DEPTH];
+  logic         queue_own_split   [DEPTH];
   logic [3:0]   queue_up_rate     [DEPTH];
   logic [26:0]  queue_base        [DEPTH];
   logic [DEPTH-1:0] filled;
@@ -482,6 +499,7 @@ module vrs_halo (
         queue_up_pair[i]     <= in_up_pair;
         queue_band_only[i]   <= in_band_only;
         queue_column_skip[i] <= in_column_skip;
+        queue_own_split[i]   <= 1'b0;
         queue_up_rate[i]     <= in_up_rate;
         queue_base[i]        <= in_base;
       end else if (fill_valid && fill_position == POINTER'(i)) begin
@@ -498,6 +516,7 @@ module vrs_halo (
         queue_up_pair[i]     <= fill_up_pair;
         queue_band_only[i]   <= fill_band_only;
         queue_column_skip[i] <= 1'b0;
+        queue_own_split[i]   <= fill_own_split;
         queue_up_rate[i]     <= fill_up_rate;
         queue_base[i]        <= fill_base;
       end
@@ -533,6 +552,7 @@ module vrs_halo (
       job_up_pair     <= in_up_pair;
       job_band_only   <= in_band_only;
       job_column_skip <= in_column_skip;
+      job_own_split   <= 1'b0;
       job_up_rate     <= in_up_rate;
       job_base        <= {in_base, 5'd0};
     end else if (head_filled) begin
@@ -549,6 +569,7 @@ module vrs_halo (
       job_up_pair     <= queue_up_pair[read_pointer];
       job_band_only   <= queue_band_only[read_pointer];
       job_column_skip <= queue_column_skip[read_pointer];
+      job_own_split   <= queue_own_split[read_pointer];
       job_up_rate     <= queue_up_rate[read_pointer];
       job_base        <= {queue_base[read_pointer], 5'd0};
     end else begin
@@ -565,6 +586,7 @@ module vrs_halo (
       job_up_pair     <= fill_up_pair;
       job_band_only   <= fill_band_only;
       job_column_skip <= 1'b0;
+      job_own_split   <= fill_own_split;
       job_up_rate     <= fill_up_rate;
       job_base        <= {fill_base, 5'd0};
     end

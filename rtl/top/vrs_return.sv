@@ -93,6 +93,8 @@ module vrs_return (
   output logic [3:0]          replay_first,
   output logic [4:0]          replay_end,
   output logic                replay_release,
+  output logic                replay_split,
+  output logic                replay_own_only,
   output logic [7:0]          replay_column,
   output logic [3:0]          replay_rate,
   output logic [3:0]          replay_up_rate,
@@ -670,8 +672,9 @@ module vrs_return (
   // In the last tile row the left tile's last row inside the image fills a
   // band on its own, whose lower-right sample is the right tile's at the last
   // image row. Where this tile has the smaller H, that sample comes with a
-  // later row, so the left row waits for it, and the right sample of its own
-  // row is kept until then.
+  // later row. The left row is then replayed without that band, and the band
+  // follows alone with the later row, which also carries the right sample of
+  // the left row's own top, kept until then.
   logic [5:0] clamp_row;
   logic       clamp_band;
   logic       clamp_wait;
@@ -690,7 +693,7 @@ module vrs_return (
       left_end   = (left_height_log == 2'd0) ? 6'd1 : 6'd2;
     end else begin
       left_first = clamp_resume ? clamp_row : cover_first;
-      left_end   = clamp_wait ? clamp_row : cover_end;
+      left_end   = clamp_resume ? clamp_row + 6'd1 : cover_end;
     end
   end
 
@@ -724,7 +727,9 @@ module vrs_return (
     replay_slot       <= head_left_slot;
     replay_first      <= left_first[3:0];
     replay_end        <= left_end[4:0];
-    replay_release    <= left_band_hold || left_end == left_rows;
+    replay_release    <= left_band_hold || (left_end == left_rows && !clamp_wait);
+    replay_split      <= clamp_wait;
+    replay_own_only   <= clamp_resume;
     replay_column     <= head_x - 8'd1;
     replay_rate       <= head_left_rate;
     replay_up_rate    <= head_left_up_rate;
@@ -829,8 +834,11 @@ module vrs_return (
     if (left_first == 6'd0) begin
       replay_cycles = replay_cycles - 6'(left_band) + (left_up_band ? 6'(left_up_blocks) : 6'd1);
     end
-    if (head_last_row && left_height != 2'd0 && clamp_row >= left_first && clamp_row < left_end) begin
+    if (head_last_row && left_height != 2'd0 && clamp_row >= left_first && clamp_row < left_end && !clamp_wait) begin
       replay_cycles = replay_cycles + 6'(left_band);
+    end
+    if (clamp_resume) begin
+      replay_cycles = 6'(left_band);
     end
     if (left_band_hold) begin
       replay_cycles = 6'(left_up_blocks) + 6'(left_height != 2'd0);

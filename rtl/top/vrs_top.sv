@@ -482,6 +482,8 @@ module vrs_top #(
   logic [3:0]          replay_first;
   logic [4:0]          replay_end;
   logic                replay_release;
+  logic                replay_split;
+  logic                replay_own_only;
   logic [7:0]          replay_column;
   logic [3:0]          replay_rate;
   logic [3:0]          replay_up_rate;
@@ -580,6 +582,8 @@ module vrs_top #(
     .replay_first     (replay_first),
     .replay_end       (replay_end),
     .replay_release   (replay_release),
+    .replay_split     (replay_split),
+    .replay_own_only  (replay_own_only),
     .replay_column    (replay_column),
     .replay_rate      (replay_rate),
     .replay_up_rate   (replay_up_rate),
@@ -614,6 +618,7 @@ module vrs_top #(
   logic         halo_job_up_pair;
   logic         halo_job_band_only;
   logic         halo_job_column_skip;
+  logic         halo_job_own_split;
   logic [3:0]   halo_job_up_rate;
   logic [31:0]  halo_job_base;
 
@@ -646,6 +651,8 @@ module vrs_top #(
     .replay_first  (replay_first),
     .replay_end    (replay_end),
     .replay_release(replay_release),
+    .replay_split  (replay_split),
+    .replay_own_only(replay_own_only),
     .replay_column (replay_column),
     .replay_rate   (replay_rate),
     .replay_up_rate(replay_up_rate),
@@ -676,6 +683,7 @@ module vrs_top #(
     .job_up_pair   (halo_job_up_pair),
     .job_band_only (halo_job_band_only),
     .job_column_skip(halo_job_column_skip),
+    .job_own_split (halo_job_own_split),
     .job_up_rate   (halo_job_up_rate),
     .job_base      (halo_job_base),
     .job_done      (done_pulse[3]),
@@ -725,6 +733,7 @@ module vrs_top #(
   logic [SLICES-1:0]         desc_up_pair;
   logic [SLICES-1:0]         desc_band_only;
   logic [SLICES-1:0]         desc_column_skip;
+  logic [SLICES-1:0]         desc_own_split;
   logic [SLICES-1:0][3:0]    desc_up_rate;
   logic [SLICES-1:0][31:0]   desc_base;
 
@@ -742,6 +751,7 @@ module vrs_top #(
   assign desc_up_pair   = {halo_job_up_pair, job_up_pair};
   assign desc_band_only = {halo_job_band_only, 3'b000};
   assign desc_column_skip = {halo_job_column_skip, 3'b000};
+  assign desc_own_split = {halo_job_own_split, 3'b000};
   assign desc_up_rate   = {halo_job_up_rate, job_up_rate};
   assign desc_base      = {halo_job_base, job_base};
 
@@ -788,6 +798,7 @@ module vrs_top #(
     .desc_up_pair  (desc_up_pair[0]),
     .desc_band_only(desc_band_only[0]),
     .desc_column_skip(desc_column_skip[0]),
+    .desc_own_split(desc_own_split[0]),
     .desc_up_rate  (desc_up_rate[0]),
     .desc_base     (desc_base[0]),
     .stat_done     (stat_done[0]),
@@ -822,6 +833,7 @@ module vrs_top #(
     .desc_up_pair  (desc_up_pair[1]),
     .desc_band_only(desc_band_only[1]),
     .desc_column_skip(desc_column_skip[1]),
+    .desc_own_split(desc_own_split[1]),
     .desc_up_rate  (desc_up_rate[1]),
     .desc_base     (desc_base[1]),
     .stat_done     (stat_done[1]),
@@ -856,6 +868,7 @@ module vrs_top #(
     .desc_up_pair  (desc_up_pair[2]),
     .desc_band_only(desc_band_only[2]),
     .desc_column_skip(desc_column_skip[2]),
+    .desc_own_split(desc_own_split[2]),
     .desc_up_rate  (desc_up_rate[2]),
     .desc_base     (desc_base[2]),
     .stat_done     (stat_done[2]),
@@ -890,6 +903,7 @@ module vrs_top #(
     .desc_up_pair  (desc_up_pair[3]),
     .desc_band_only(desc_band_only[3]),
     .desc_column_skip(desc_column_skip[3]),
+    .desc_own_split(desc_own_split[3]),
     .desc_up_rate  (desc_up_rate[3]),
     .desc_base     (desc_base[3]),
     .stat_done     (stat_done[3]),
