@@ -52,7 +52,7 @@ module vrs_row_store
 
   assign read_previous  = ((bilinear && height_log != 2'd0 && job.row != 4'd0
                             && top_row < {1'b0, job.ylimit})
-                           || (height_log == 2'd0 && job.row[0])) && !job.band_only;
+                           || (height_log == 2'd0 && job.row[0])) && !job.band_only && !job.row_pair;
   assign read_column    = job.up_pair;
   assign write_previous = !last_row && !job.band_only;
   assign write_column   = last_row && job.has_lower && bilinear && height_log != 2'd0 && !job.column_skip;

@@ -32,6 +32,7 @@ module vrs_slice #(
   input  logic                   desc_band_only,
   input  logic                   desc_column_skip,
   input  logic                   desc_own_split,
+  input  logic                   desc_row_pair,
   input  logic [3:0]             desc_up_rate,
   input  logic [31:0]            desc_base,
 
@@ -76,6 +77,7 @@ module vrs_slice #(
     band_only:   desc_band_only,
     column_skip: desc_column_skip,
     own_split:   desc_own_split,
+    row_pair:    desc_row_pair,
     up_rate:     desc_up_rate,
     base:        desc_base
   };

@@ -22,6 +22,7 @@ package vrs_slice_pkg;
     logic         band_only;
     logic         column_skip;
     logic         own_split;
+    logic         row_pair;
     logic [3:0]   up_rate;
     logic [31:0]  base;
   } job_t;

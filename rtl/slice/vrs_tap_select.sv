@@ -185,6 +185,7 @@ module vrs_tap_select
   logic [CANDIDATES-1:0]      pending;
   logic [159:0]               lower_row;
   logic [31:0]                right_last;
+  logic                       row_pair;
   logic [1:0]                 width_log;
   logic [1:0]                 up_width_log;
   logic [2:0]                 last_column;
@@ -234,6 +235,7 @@ module vrs_tap_select
     if (load) begin
       lower_row    <= {head_job.right, head_job.samples};
       right_last   <= head_job.right_last;
+      row_pair     <= head_job.row_pair;
       width_log    <= head_width_log;
       up_width_log <= head_up_width_log;
       last_column  <= head_last_column;
@@ -297,11 +299,15 @@ module vrs_tap_select
     endcase
   endfunction
 
-  // A band on its own takes its upper taps from this row too
+  // A band on its own takes its upper taps from this row too, and a pair
+  // of H = 1 rows from the upper row that rides in columns 1 and 3
+  logic [159:0] pair_upper;
   logic [159:0] upper_taps;
   logic [159:0] lower_far_taps;
 
-  assign upper_taps     = block_own ? lower_row : upper_row;
+  assign pair_upper = {lower_row[159:128], lower_row[127:96], lower_row[127:96], lower_row[63:32], lower_row[63:32]};
+
+  assign upper_taps     = block_own ? lower_row : row_pair ? pair_upper : upper_row;
   assign lower_far_taps = block_own ? {right_last, lower_row[127:0]} : lower_row;
 
   logic [3:0][31:0] next_s00;

@@ -27,6 +27,7 @@ module vrs_halo (
   input  logic         preread_valid,
   input  logic [4:0]   preread_slot,
   input  logic [3:0]   preread_row,
+  input  logic         preread_pair,
   output logic         preread_grant,
 
   // Replay request for the left tile's rows first to end-1
@@ -35,6 +36,7 @@ module vrs_halo (
   input  logic [4:0]   replay_slot,
   input  logic [3:0]   replay_first,
   input  logic [4:0]   replay_end,
+  input  logic [4:0]   replay_jobs,
   input  logic         replay_release,
   input  logic         replay_split,
   input  logic         replay_own_only,
@@ -75,6 +77,7 @@ module vrs_halo (
   output logic         job_band_only,
   output logic         job_column_skip,
   output logic         job_own_split,
+  output logic         job_row_pair,
   output logic [3:0]   job_up_rate,
   output logic [31:0]  job_base,
   input  logic         job_done,
@@ -157,6 +160,9 @@ module vrs_halo (
   logic               source_band;
   logic [1:0]         source_height;
   logic [3:0]         source_word;
+  logic [4:0]         source_ylimit;
+  logic               source_pair;
+  logic               first_pair;
   logic               replay_issue;
   logic [4:0]         issued_row;
   logic [POINTER-1:0] issued_position;
@@ -171,7 +177,8 @@ module vrs_halo (
 
   assign start_valid    = !engine_active && (pending_valid || replay_valid);
   assign start_slot     = pending_valid ? pending_slot : replay_slot;
-  assign start_row      = pending_valid ? {1'b0, pending_first} : {1'b0, replay_first} + 5'(replay_preread);
+  assign start_row      = pending_valid ? {1'b0, pending_first}
+                                        : {1'b0, replay_first} + (replay_preread ? (first_pair ? 5'd2 : 5'd1) : 5'd0);
   assign start_end      = pending_valid ? pending_end : replay_end;
   assign start_position = pending_valid ? pending_position : reserve_position + POINTER'(replay_preread);
   assign start_band     = pending_valid ? pending_band : replay_band;
@@ -186,12 +193,21 @@ module vrs_halo (
   assign source_position   = engine_active ? engine_position : start_position;
   assign source_band       = engine_active ? engine_band : start_band;
   assign source_height     = engine_active ? engine_rate[3:2] : start_height;
+  assign source_ylimit     = engine_active ? engine_ylimit : pending_valid ? pending_ylimit : in_ylimit;
+
+  // At H = 1 an even row from 2 up is read with the odd row after it, one
+  // from each SRAM at the same address, when both lie inside the request
+  // and the image. The return station counts the same pairs.
+  assign source_pair = source_height == 2'd0 && !source_band && !source_row[0] && source_row >= 5'd2 &&
+                       source_row + 5'd1 < source_end && source_row + 5'd1 < source_ylimit;
+  assign first_pair  = replay_rate[3:2] == 2'd0 && !replay_band && !replay_first[0] && replay_first >= 4'd2 &&
+                       {1'b0, replay_first} + 5'd1 < replay_end && {1'b0, replay_first} + 5'd1 < in_ylimit;
 
   // A band-only replay has two steps, the band from word 0 and then the
   // column word from the tile's last row, which is odd like step 1
   assign source_word = (source_band && source_row != 5'd0) ? 4'((5'd16 >> source_height) - 5'd1)
                                                             : source_row[3:0];
-  assign issued_row      = source_row + 5'(replay_issue);
+  assign issued_row      = source_row + (replay_issue ? (source_pair ? 5'd2 : 5'd1) : 5'd0);
   assign issued_position = source_position + POINTER'(replay_issue);
   // The return station sends a request only while the engine and the
   // pending registers will not both be taken in the next cycle
@@ -291,13 +307,14 @@ module vrs_halo (
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       write_hit[j]  = in_write && in_row[0] == j[0];
-      replay_hit[j] = source_active && source_row != source_end && source_row[0] == j[0] &&
-                      !write_hit[j];
+      replay_hit[j] = source_active && source_row != source_end &&
+                      (source_pair ? !(|write_hit) : source_row[0] == j[0] && !write_hit[j]);
       stash_hit[j]  = stash_read && stash_row[0] == j[0] && !write_hit[j] && !replay_hit[j];
     end
     for (int j = 0; j < 2; j++) begin
-      preread_hit[j] = preread_valid && preread_row[0] == j[0] && !write_hit[j] && !stash_hit[j] &&
-                       !(|replay_hit) && !engine_next && !pending_next;
+      preread_hit[j] = preread_valid && !(|replay_hit) && !engine_next && !pending_next &&
+                       (preread_pair ? !(|write_hit) && !(|stash_hit)
+                                     : preread_row[0] == j[0] && !write_hit[j] && !stash_hit[j]);
       sram_enable[j] = write_hit[j] || stash_hit[j] || replay_hit[j] || preread_hit[j];
       if (write_hit[j]) begin
         sram_address[j] = {in_slot, in_row[3:1]};
@@ -336,6 +353,7 @@ module vrs_halo (
   logic [3:0]         replay_data_row;
   logic [POINTER-1:0] replay_data_position;
   logic               replay_data_last;
+  logic               replay_data_pair;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -351,6 +369,7 @@ module vrs_halo (
     replay_data_row      <= source_word;
     replay_data_position <= source_position;
     replay_data_last     <= issued_row == source_end;
+    replay_data_pair     <= source_pair;
   end
 
   assign stash_data = sram_read_data[stash_bank];
@@ -368,18 +387,26 @@ module vrs_halo (
   logic               fill_up_pair;
   logic               fill_band_only;
   logic               fill_own_split;
+  logic               fill_pair;
   logic [3:0]         fill_up_rate;
   logic [26:0]        fill_base;
   logic [31:0]        fill_right;
   logic [31:0]        fill_right_last;
   logic               fill_last;
 
+  // A pair goes as its odd row, with the even row's columns 0 and 2 in the
+  // odd row's columns 1 and 3, which repeat columns 0 and 2 at W of 2 or more
+  logic [127:0] pair_samples;
+
+  assign pair_samples = {sram_read_data[0][95:64], sram_read_data[1][95:64],
+                         sram_read_data[0][31:0], sram_read_data[1][31:0]};
+
   always_comb begin
     fill_valid = replay_data_valid || fill_from_preread;
     if (fill_from_preread) begin
       fill_position   = reserve_position;
-      fill_row        = replay_first;
-      fill_samples    = sram_read_data[replay_first[0]];
+      fill_row        = first_pair ? {replay_first[3:1], 1'b1} : replay_first;
+      fill_samples    = first_pair ? pair_samples : sram_read_data[replay_first[0]];
       fill_slot       = replay_slot;
       fill_column     = replay_column;
       fill_rate       = replay_rate;
@@ -388,15 +415,16 @@ module vrs_halo (
       fill_up_pair    = replay_up_pair && replay_first == 4'd0 && !replay_own_only;
       fill_band_only  = replay_band || replay_own_only;
       fill_own_split  = replay_split || replay_own_only;
+      fill_pair       = first_pair;
       fill_up_rate    = replay_up_rate;
       fill_base       = replay_base;
       fill_right      = replay_right;
       fill_right_last = replay_right_last;
-      fill_last       = replay_release && replay_end == {1'b0, replay_first} + 5'd1;
+      fill_last       = replay_release && replay_end == {1'b0, replay_first} + (first_pair ? 5'd2 : 5'd1);
     end else begin
       fill_position   = replay_data_position;
-      fill_row        = replay_data_row;
-      fill_samples    = sram_read_data[replay_data_bank];
+      fill_row        = replay_data_pair ? {replay_data_row[3:1], 1'b1} : replay_data_row;
+      fill_samples    = replay_data_pair ? pair_samples : sram_read_data[replay_data_bank];
       fill_slot       = engine_slot;
       fill_column     = engine_column;
       fill_rate       = engine_rate;
@@ -405,6 +433,7 @@ module vrs_halo (
       fill_up_pair    = engine_up_pair && replay_data_row == 4'd0 && !engine_own_only;
       fill_band_only  = engine_band || engine_own_only;
       fill_own_split  = engine_split || engine_own_only;
+      fill_pair       = replay_data_pair;
       fill_up_rate    = engine_up_rate;
       fill_base       = engine_base;
       fill_right      = engine_right;
@@ -435,6 +464,7 @@ module vrs_halo (
   logic         queue_band_only   [DEPTH];
   logic         queue_column_skip [DEPTH];
   logic         queue_own_split   [DEPTH];
+  logic         queue_row_pair    [DEPTH];
   logic [3:0]   queue_up_rate     [DEPTH];
   logic [26:0]  queue_base        [DEPTH];
   logic [DEPTH-1:0] filled;
@@ -456,7 +486,7 @@ module vrs_halo (
 
   // Replays are placed behind the direct row of the same request
   assign reserve_position = write_pointer + POINTER'(direct_queued);
-  assign reserve_count    = replay_valid ? replay_end - {1'b0, replay_first} : 5'd0;
+  assign reserve_count    = replay_valid ? replay_jobs : 5'd0;
   assign used_added       = used + 5'(direct_queued) + reserve_count;
   assign used_next        = used_added - 5'(queue_pop);
   assign room             = used_added <= ROOM_LIMIT;
@@ -500,6 +530,7 @@ module vrs_halo (
         queue_band_only[i]   <= in_band_only;
         queue_column_skip[i] <= in_column_skip;
         queue_own_split[i]   <= 1'b0;
+        queue_row_pair[i]    <= 1'b0;
         queue_up_rate[i]     <= in_up_rate;
         queue_base[i]        <= in_base;
       end else if (fill_valid && fill_position == POINTER'(i)) begin
@@ -517,6 +548,7 @@ module vrs_halo (
         queue_band_only[i]   <= fill_band_only;
         queue_column_skip[i] <= 1'b0;
         queue_own_split[i]   <= fill_own_split;
+        queue_row_pair[i]    <= fill_pair;
         queue_up_rate[i]     <= fill_up_rate;
         queue_base[i]        <= fill_base;
       end
@@ -553,6 +585,7 @@ module vrs_halo (
       job_band_only   <= in_band_only;
       job_column_skip <= in_column_skip;
       job_own_split   <= 1'b0;
+      job_row_pair    <= 1'b0;
       job_up_rate     <= in_up_rate;
       job_base        <= {in_base, 5'd0};
     end else if (head_filled) begin
@@ -570,6 +603,7 @@ module vrs_halo (
       job_band_only   <= queue_band_only[read_pointer];
       job_column_skip <= queue_column_skip[read_pointer];
       job_own_split   <= queue_own_split[read_pointer];
+      job_row_pair    <= queue_row_pair[read_pointer];
       job_up_rate     <= queue_up_rate[read_pointer];
       job_base        <= {queue_base[read_pointer], 5'd0};
     end else begin
@@ -587,6 +621,7 @@ module vrs_halo (
       job_band_only   <= fill_band_only;
       job_column_skip <= 1'b0;
       job_own_split   <= fill_own_split;
+      job_row_pair    <= fill_pair;
       job_up_rate     <= fill_up_rate;
       job_base        <= {fill_base, 5'd0};
     end

@@ -86,12 +86,14 @@ module vrs_return (
   output logic                preread_valid,
   output logic [4:0]          preread_slot,
   output logic [3:0]          preread_row,
+  output logic                preread_pair,
   input  logic                preread_grant,
   output logic                replay_valid,
   output logic                replay_preread,
   output logic [4:0]          replay_slot,
   output logic [3:0]          replay_first,
   output logic [4:0]          replay_end,
+  output logic [4:0]          replay_jobs,
   output logic                replay_release,
   output logic                replay_split,
   output logic                replay_own_only,
@@ -697,6 +699,30 @@ module vrs_return (
     end
   end
 
+  // At H = 1 the halo buffer sends an even left row from 2 up and the odd
+  // row after it as one job when both lie inside the request and the image,
+  // because the odd row's band needs nothing else. The count of jobs sets
+  // the queue entries. The backlog still counts a cycle a row, which holds
+  // slice 3's work ahead of a beat below what the jobs alone would allow.
+  logic       pair_rows;
+  logic [5:0] pair_first;
+  logic [5:0] pair_end;
+  logic [5:0] pair_count;
+  logic [4:0] replay_job_count;
+
+  assign pair_rows  = left_height_log == 2'd0 && !left_band_hold;
+  assign pair_first = (left_first < 6'd2) ? 6'd2 : left_first + 6'(left_first[0]);
+  assign pair_end   = (left_end < {1'b0, head_rows}) ? left_end : {1'b0, head_rows};
+
+  always_comb begin
+    pair_count = 6'd0;
+    if (pair_rows && pair_end >= pair_first + 6'd2) begin
+      pair_count = (pair_end - pair_first) >> 1;
+    end
+  end
+
+  assign replay_job_count = 5'(left_end - left_first - pair_count);
+
   logic [31:0] waiting_right;
 
   always_ff @(posedge clk) begin
@@ -718,6 +744,7 @@ module vrs_return (
   assign preread_valid      = head_valid && head_ok && need_replay && left_end != left_first;
   assign preread_slot       = head_left_slot;
   assign preread_row        = left_first[3:0];
+  assign preread_pair       = pair_count != 6'd0 && pair_first == left_first;
 
   always_ff @(posedge clk) begin
     replay_preread <= preread_grant;
@@ -727,6 +754,7 @@ module vrs_return (
     replay_slot       <= head_left_slot;
     replay_first      <= left_first[3:0];
     replay_end        <= left_end[4:0];
+    replay_jobs       <= replay_job_count;
     replay_release    <= left_band_hold || (left_end == left_rows && !clamp_wait);
     replay_split      <= clamp_wait;
     replay_own_only   <= clamp_resume;

@@ -475,12 +475,14 @@ module vrs_top #(
   logic                preread_valid;
   logic [4:0]          preread_slot;
   logic [3:0]          preread_row;
+  logic                preread_pair;
   logic                preread_grant;
   logic                replay_valid;
   logic                replay_preread;
   logic [4:0]          replay_slot;
   logic [3:0]          replay_first;
   logic [4:0]          replay_end;
+  logic [4:0]          replay_jobs;
   logic                replay_release;
   logic                replay_split;
   logic                replay_own_only;
@@ -575,12 +577,14 @@ module vrs_top #(
     .preread_valid    (preread_valid),
     .preread_slot     (preread_slot),
     .preread_row      (preread_row),
+    .preread_pair     (preread_pair),
     .preread_grant    (preread_grant),
     .replay_valid     (replay_valid),
     .replay_preread   (replay_preread),
     .replay_slot      (replay_slot),
     .replay_first     (replay_first),
     .replay_end       (replay_end),
+    .replay_jobs      (replay_jobs),
     .replay_release   (replay_release),
     .replay_split     (replay_split),
     .replay_own_only  (replay_own_only),
@@ -619,6 +623,7 @@ module vrs_top #(
   logic         halo_job_band_only;
   logic         halo_job_column_skip;
   logic         halo_job_own_split;
+  logic         halo_job_row_pair;
   logic [3:0]   halo_job_up_rate;
   logic [31:0]  halo_job_base;
 
@@ -644,12 +649,14 @@ module vrs_top #(
     .preread_valid (preread_valid),
     .preread_slot  (preread_slot),
     .preread_row   (preread_row),
+    .preread_pair  (preread_pair),
     .preread_grant (preread_grant),
     .replay_valid  (replay_valid),
     .replay_preread(replay_preread),
     .replay_slot   (replay_slot),
     .replay_first  (replay_first),
     .replay_end    (replay_end),
+    .replay_jobs   (replay_jobs),
     .replay_release(replay_release),
     .replay_split  (replay_split),
     .replay_own_only(replay_own_only),
@@ -684,6 +691,7 @@ module vrs_top #(
     .job_band_only (halo_job_band_only),
     .job_column_skip(halo_job_column_skip),
     .job_own_split (halo_job_own_split),
+    .job_row_pair  (halo_job_row_pair),
     .job_up_rate   (halo_job_up_rate),
     .job_base      (halo_job_base),
     .job_done      (done_pulse[3]),
@@ -734,6 +742,7 @@ module vrs_top #(
   logic [SLICES-1:0]         desc_band_only;
   logic [SLICES-1:0]         desc_column_skip;
   logic [SLICES-1:0]         desc_own_split;
+  logic [SLICES-1:0]         desc_row_pair;
   logic [SLICES-1:0][3:0]    desc_up_rate;
   logic [SLICES-1:0][31:0]   desc_base;
 
@@ -752,6 +761,7 @@ module vrs_top #(
   assign desc_band_only = {halo_job_band_only, 3'b000};
   assign desc_column_skip = {halo_job_column_skip, 3'b000};
   assign desc_own_split = {halo_job_own_split, 3'b000};
+  assign desc_row_pair  = {halo_job_row_pair, 3'b000};
   assign desc_up_rate   = {halo_job_up_rate, job_up_rate};
   assign desc_base      = {halo_job_base, job_base};
 
@@ -799,6 +809,7 @@ module vrs_top #(
     .desc_band_only(desc_band_only[0]),
     .desc_column_skip(desc_column_skip[0]),
     .desc_own_split(desc_own_split[0]),
+    .desc_row_pair (desc_row_pair[0]),
     .desc_up_rate  (desc_up_rate[0]),
     .desc_base     (desc_base[0]),
     .stat_done     (stat_done[0]),
@@ -834,6 +845,7 @@ module vrs_top #(
     .desc_band_only(desc_band_only[1]),
     .desc_column_skip(desc_column_skip[1]),
     .desc_own_split(desc_own_split[1]),
+    .desc_row_pair (desc_row_pair[1]),
     .desc_up_rate  (desc_up_rate[1]),
     .desc_base     (desc_base[1]),
     .stat_done     (stat_done[1]),
@@ -869,6 +881,7 @@ module vrs_top #(
     .desc_band_only(desc_band_only[2]),
     .desc_column_skip(desc_column_skip[2]),
     .desc_own_split(desc_own_split[2]),
+    .desc_row_pair (desc_row_pair[2]),
     .desc_up_rate  (desc_up_rate[2]),
     .desc_base     (desc_base[2]),
     .stat_done     (stat_done[2]),
@@ -904,6 +917,7 @@ module vrs_top #(
     .desc_band_only(desc_band_only[3]),
     .desc_column_skip(desc_column_skip[3]),
     .desc_own_split(desc_own_split[3]),
+    .desc_row_pair (desc_row_pair[3]),
     .desc_up_rate  (desc_up_rate[3]),
     .desc_base     (desc_base[3]),
     .stat_done     (stat_done[3]),
