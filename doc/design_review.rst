@@ -61,7 +61,7 @@ S1   In an image under 32 tiles wide, tile        high     Tile (r+1, c) is laun
      (r+2, c) overwrote the previous-row word of           returned every beat, so each column word is
      (r, c) before (r+1, c) used it                        written once and read once
 S2   Credits of W x H / 4 ignored the upper       high     One job per coarse row carries all the work it   ``workload``,
-     tile's band and clamped rows; the backlog             releases, and credits count jobs                ``tall``
+     tile's band and clamped rows; the backlog             releases, and credits count jobs                 ``tall``
      grew by two cycles a tile
 S3   An image ending inside a tile (1080 rows)    high     Width and height in pixels; clamping to the      ``edges``
      blended samples beyond it and wrote past it           last sample inside the image; strobes off
@@ -71,13 +71,13 @@ S4   Tiles of different rates had no defined      medium   Neighbour defined at 
      W = 1 row
 S5   One beat released two tiles' work in slice 3 medium   Replays are bounded by H'/H of the left tile     ``wide``, ``narrow``
      and reached 19 to 23 cycles                           (at most 4 rows); the last-column burst at 4x4   (open, section 2.2)
-                                                           stays at 22 to 24 cycles
+                                                           stays at 19 to 23 cycles
 S6   Slice 3's held samples had no memory         high     Held rows go to the halo buffer, 16 words a      ``right_first``,
                                                            slot in the two 256x128 SRAMs                    ``slots32``
 ==== ============================================ ======== ================================================ ======================
 
-The testbench found these cases after the second reading. T1 to T3 are
-closed, and T4 to T6 are open points of section 2.
+The testbench found these cases after the second reading. All six are
+closed, and row S5 stays open (section 2).
 
 ==== ============================================ ======== ================================================ ======================
 Row  Failing case                                 Severity Fix                                              Covered by
@@ -91,12 +91,13 @@ T2   The last row of a held W = 1 tile waited for high     The row leaves at onc
                                                            writes it after the upper tile's band            ``errors``
 T3   A job without blocks took a tap-select cycle low      A job that only writes the row store passes      ``workload``
      and left a port idle once a diagonal at 4x4           beside a busy job                                (pixels figure)
-T4   A held left tile of H = 1 gives slice 3 one  medium   Open: pair the rows in the halo buffer, with a   ``edges``, ``errors``
-     job a row, eight jobs for one 4x4 beat                write buffer
-T5   S1 waits for the halo buffer's replays, and  medium   Open: a request queue in the halo buffer         ``edges``, ``errors``
-     slices 0 to 2 wait with it
-T6   The left row waiting for the clamped sample  low      Open: send the row's upper band at once          ``edges``
-     holds back the band above it
+T4   A held left tile of H = 1 gave slice 3 one   medium   An even and an odd row are read together from    ``edges``,
+     job a row, eight jobs for one 4x4 beat                the two halo SRAMs and sent as one job           ``right_first``,
+                                                           (``desc_row_pair``)                              ``errors``
+T5   S1 waited for the halo buffer's replays, and medium   A second request waits in the halo buffer's      ``edges``, ``errors``
+     slices 0 to 2 waited with it                          pending registers; slice 3's ready limit is 4
+T6   The left row waiting for the clamped sample  low      The row goes at once without its band on its     ``edges``
+     held back the band above it                           own, which follows alone (``desc_own_split``)
 ==== ============================================ ======== ================================================ ======================
 
 2 Open points
@@ -106,24 +107,25 @@ T6   The left row waiting for the clamped sample  low      Open: send the row's 
 -------------------
 
 The testbench was run by the sign-off command (``--only bench``) at commit
-f655282, where this round of work started, and at commit 3077682. The table
+f655282, where this round of work started, and at commit b28530c. The table
 below sorts the errors at f655282 by their cause and gives the count at
-3077682, where all are latency misses. ``random``, ``slots32`` and
-``rate_1x4`` pass at both commits.
+b28530c, where all are latency misses in slice 3. ``random``, ``slots32``
+and ``rate_1x4`` pass at both commits, and ``registers`` and
+``right_first`` pass at b28530c.
 
 =========== ======= ====== ======== ======= ======== =======
 Run         Errors  Pixel  Address, Latency Protocol Errors
-            f655282 value  strobe                    3077682
+            f655282 value  strobe                    b28530c
 =========== ======= ====== ======== ======= ======== =======
-workload    36      3      0        33      0        15
-edges       245     132    0        111     2        104
-wide        16      0      0        16      0        13
-right_first 29      8      0        21      0        7
-narrow      27      5      0        22      0        17
-tall        29      0      0        29      0        17
-resets      71      18     0        53      0        21
+workload    36      3      0        33      0        9
+edges       245     132    0        111     2        4
+wide        16      0      0        16      0        8
+right_first 29      8      0        21      0        0
+narrow      27      5      0        22      0        12
+tall        29      0      0        29      0        4
+resets      71      18     0        53      0        6
 registers   4       4      0        0       0        0
-errors      169     18     0        151     0        78
+errors      169     18     0        151     0        11
 =========== ======= ====== ======== ======= ======== =======
 
 One example of each class at commit f655282 follows.
@@ -139,68 +141,51 @@ One example of each class at commit f655282 follows.
   came from the same lower-right sample as the pixel errors.
 - Address and strobe: none.
 
-2.2 Latency misses
-------------------
+At f655282 the 436 latency misses fell in five classes. They were sorted by
+the failing block's tile, its neighbours' rates and its port, and one block
+of each class was followed cycle by cycle in the simulator.
 
-The misses at commit 3077682 fall in four classes, which the table below
-counts. They were sorted by the failing block's tile, its neighbours' rates
-and its port. One block of each of the first three classes was followed
-cycle by cycle in the simulator, and the fourth follows from the wait of
-row T1.
+========================================================= ====== ========
+Class                                                     Misses Row
+========================================================= ====== ========
+Last row of a held W = 1 tile waiting for the right tile  118    T2
+Last-column burst at 4x4                                  108    S5
+Left tile of H = 1 under a taller right tile              85     T4
+Slices 0 to 2 waiting in S1 for slice 3's replays         84     T5
+Other slice 3 blocks behind queued work                   41     T6
+========================================================= ====== ========
 
-======================================== ======== ===== ==== =========== ====== ==== ====== ======
-Cause                                    workload edges wide right_first narrow tall resets errors
-======================================== ======== ===== ==== =========== ====== ==== ====== ======
-Last-column burst at 4x4 (S5)            10       0     13   4           17     10   9      18
-Left tile of H = 1 under a taller right  4        34    0    3           0      7    12     29
-tile (T4)
-Slices 0 to 2 behind slice 3 in S1 (T5)  0        54    0    0           0      0    0      30
-Band above a waiting clamped row (T6)    1        16    0    0           0      0    0      1
-Latency maximum, cycles                  24       28    24   22          24     23   24     24
-======================================== ======== ===== ==== =========== ====== ==== ====== ======
+2.2 Latency misses left
+-----------------------
+
+The 54 misses at commit b28530c are 19 to 23 cycles, all on ``wb3``. Of
+them, 48 are the last-column burst of row S5 (``workload`` 9, ``wide`` 7,
+``narrow`` 12, ``tall`` 4, ``resets`` 5, ``errors`` 11). The other six are
+slice 3 blocks queued behind a heavy beat (``edges`` 4, ``wide`` 1,
+``resets`` 1).
 
 The last-column burst is bounded by slice 3's own path. A beat reaches tap
 select five cycles after its acceptance and a block leaves six cycles after
 tap select takes its job, so twelve blocks released by one beat leave the
 last at 5 + 11 + 6 = 22 cycles, and ``wb3`` takes only one block a cycle.
-Meeting 18 needs that path four cycles shorter for slice 3, and is open.
-
-A held left tile of H = 1 is replayed one job a row, and an even row has no
-block of its own. One beat of a 4x4 right tile then gives slice 3 eight
-jobs for four blocks, as in the ``edges`` run's 240-tile frame, where tile
-(3, 0) releases the rows of tile (2, 0) at 4x1. Reading an even and an odd
-row together from the two halo SRAMs and sending them as one job halves
-the jobs. A version of this was simulated and not committed. Because the
-held right tile writes one of the two SRAMs in most cycles, the pair read
-waited, the misses went from 272 to 260 and three runs got worse. It needs
-a write buffer in the halo buffer, and is open.
-
-S1 builds the jobs of all four slices from one row. While it waits for the
-halo buffer to finish a replay of four rows, slices 0 to 2 wait too. In the
-same ``edges`` frame, the blocks of tile (3, 0) in slices 0 to 2 leave 19
-and 20 cycles after its last beat because S1 stood for three cycles between
-the beat's two rows. A request queue in the halo buffer would let S1 go on,
-and is open.
-
-In the last tile row, the left row that waits for the right sample at the
-last image row (section 6 of the specification) also fills the band above
-it. That band needs only the earlier right sample, but leaves with the
-waiting row, 19 to 28 cycles after its own last beat in the ``edges``
-run's 1000 x 40 frame. Splitting the row into two jobs would close it.
+The worst measured is 23 cycles (``wide``, ``narrow``, ``resets``,
+``errors``). Meeting 18 needs that path four cycles shorter for slice 3,
+which the registers at both ends of every net between the top and a slice
+do not leave room for, and this is open.
 
 2.3 Throughput figures
 ----------------------
 
 The workload run (``workload``, seed 1) prints the figures below.
 
-=========================== ======== ======== ======== =================
-Figure                      Target   f655282  3077682  Frame
-=========================== ======== ======== ======== =================
+=========================== ======== ======== ======== ====================
+Figure                      Target   f655282  b28530c  Frame
+=========================== ======== ======== ======== ====================
 beats_per_cycle             1.0      0.992    0.992    1x1 and 2x1 nearest
 beats_per_cycle_bilinear    --       0.983    0.984    1x1 and 2x1 bilinear
-pixels_per_lane_cycle       1.0      0.944    0.948    4x4 bilinear
-return_to_write_cycles      18       102      24       whole run
-=========================== ======== ======== ======== =================
+pixels_per_lane_cycle       1.0      0.944    0.946    4x4 bilinear
+return_to_write_cycles      18       102      23       whole run
+=========================== ======== ======== ======== ====================
 
 The nearest frame takes 3,024 beats in 3,048 cycles. The 24 idle cycles are
 four gaps of six cycles, at the start and at the end of the strip, where
@@ -212,14 +197,14 @@ register, so each of these gaps is at least one cycle. The figure can then
 reach 3,024 / 3,028 = 0.9987 at most on this frame and never 1.0, whatever
 the launch path. The target is left as it is and stays unmet.
 
-At 4x4 bilinear each port writes 1,024 blocks in 1,080 cycles. Eight idle
-cycles come from the same launch gaps at the start of the frame. Most of
-the rest are one idle cycle in every 33, once a diagonal, where S1 holds a
-tile's row 0 because slice 3's backlog stands at 5, and the queues of
+At 4x4 bilinear each port writes 1,024 blocks in about 1,080 cycles. Eight
+idle cycles come from the same launch gaps at the start of the frame. Most
+of the rest are one idle cycle in every 33, once a diagonal, where S1 holds
+a tile's row 0 because slice 3's backlog stands at 5, and the queues of
 slices 0 to 2 run empty. A job without blocks no longer costs a cycle in
-tap select (row T3), which took the figure from 0.944 to 0.948. The
-backlog still counts a replayed row 0 without blocks at one cycle.
-Counting it at none was simulated and not committed: the figure rose to
-0.970, and the latency misses rose from 272 to 363. Both targets need
-slice 3's extra work of section 2.2 taken out first, and the figure is
-open.
+tap select (row T3). The backlog still counts a replayed row 0 without
+blocks at one cycle. Counting it at none was simulated at commit bd4c242
+and not committed: the figure rose from 0.948 to 0.970, and the latency
+misses rose from 272 to 363. The lower ready limit of slice 3 (row T5)
+took the figure from 0.948 to 0.946. Both targets need the launch path
+shortened and slice 3's work evened out, and the figure is open.

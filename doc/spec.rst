@@ -162,6 +162,11 @@ desc_band_only   1       fill only the upper tile's band, or with
                          (slice 3 only)
 desc_column_skip 1       leave the column word to a later column-only job
                          (slice 3 only)
+desc_own_split   1       leave out the band on its own, or with
+                         ``desc_band_only`` fill only that band (slice 3
+                         only)
+desc_row_pair    1       the job carries the row above in columns 1 and 3
+                         (slice 3 only, H = 1)
 desc_up_rate     4       rate code of the upper tile
 desc_base        32      address of this slice's block in the tile's block
                          row 0
@@ -186,7 +191,8 @@ only writes (section 7.2), a replayed row adds an estimate that never falls
 short, and the counter drains by one every cycle. A job leaves S1 only while the slice's
 counter is at most 4. ``ret_ready`` is registered and high only while, for
 every slice, the drained counter plus the beats already accepted and not
-yet through S1 is at most 5, so an accepted beat waits at most a few cycles.
+yet through S1 is at most 5, and at most 4 for slice 3, whose work per beat
+varies most. An accepted beat therefore waits at most a few cycles.
 A count of jobs sent and not yet finished (``stat_done``) stays as a
 backstop at 8, the depth of the slice's queue, and binds only while a write
 port is held not ready.
@@ -290,6 +296,22 @@ sample attached. The left tile's slot becomes FREE only when the replay of
 its last row has read its word, because a new tile in that slot writes the
 same words.
 
+At H = 1 the replay reads an even row q from 2 up and row q+1 together,
+one from each SRAM at the same address, when both lie inside the request
+and the image. They go to slice 3 as one job for row q+1 with
+``desc_row_pair`` set, and the even row's columns 0 and 2 ride in the odd
+row's columns 1 and 3, which repeat columns 0 and 2 at W of 2 or more. The
+odd row's block then needs no previous row. The return station counts the
+same pairs for the queue entries, and its backlog still counts one cycle a
+row.
+
+The replay engine works through one request at a time, one read a cycle.
+A request that arrives while it is busy waits in a set of pending
+registers and starts in the cycle after the engine's last read, so S1 goes
+on with the next row. S1 sends a request only while the engine and the
+pending registers will not both be taken in the next cycle. A first row is
+read ahead in S1 only for a request that will start at once.
+
 A held tile of W = 1 needs no right sample for its own blocks. It is held
 only because the upper tile's bottom band needs its row 0 with the right
 sample. Its rows go straight to slice 3, row 0 without ``desc_up_pair``,
@@ -306,11 +328,14 @@ In the last tile row, the left tile's last row inside the image fills
 its bottom band on its own (section 7.2), which needs the right tile's
 sample at two rows: at the band's top row and at the last image row. When
 the right tile has the smaller H, the second comes with a later row of the
-right tile. The replay of that left row then waits for the right tile's row
-that holds the last image row, and the station keeps the first row's P0 in
-a register until then. The replayed job carries the kept sample as
-``halo_right`` and the later P0 as ``halo_right_last``. Every other replay
-carries P0 on both, and direct jobs carry neither.
+right tile. The left row is then replayed as usual with
+``desc_own_split``, which leaves out that band, and the station keeps the
+row's P0 in a register. The right tile's row that holds the last image row
+replays the left row again as a band-only job with ``desc_own_split``,
+which fills that band alone, with the kept sample as ``halo_right`` and
+the later P0 as ``halo_right_last``. The left tile is FREE only after this
+job. Every other replay carries P0 on both, and direct jobs carry
+neither.
 
 Under a W = 1 upper tile of H of 2 or more, a held tile sends the upper
 tile's band at once as a band-only job built from row 0, because a W = 1
@@ -372,7 +397,11 @@ A job with ``desc_band_only`` and ``desc_up_pair`` fills band 1 alone. It
 reads the column word and writes neither the previous row nor the column
 word. A job with ``desc_band_only`` alone is the last row of a held W = 1
 tile, and it only writes the column word. A job with ``desc_column_skip``
-fills its bands and leaves the column word for such a job.
+fills its bands and leaves the column word for such a job. A job with
+``desc_own_split`` leaves out the band on its own (item 3), and with
+``desc_band_only`` as well it fills that band alone and reads and writes
+nothing. A job with ``desc_row_pair`` takes the upper row of its H = 1
+block (item 4) from its own columns 1 and 3 and reads no previous row.
 
 A band of H = 2 is one block. A band of H = 4 is two blocks, rows j = 0, 1
 and j = 2, 3. A block is skipped when it has no strobe set. Its address is
@@ -460,19 +489,11 @@ its job. A beat that releases eight slice 3 blocks therefore meets 18
 cycles (5 + 7 + 6) only when tap select has no more than five cycles of
 work ahead of it.
 
-Four cases go beyond 18 cycles, and each is an open point of the design
-review:
-
-- At 4x4 bilinear, the beat that ends a tile in the last tile column
-  releases up to twelve slice 3 blocks, its own and the left tile's, and
-  the last leaves at 5 + 11 + 6 = 22 cycles at best.
-- A held left tile of H = 1 is replayed one job a row, so one beat of a
-  right tile of H = 4 gives slice 3 eight jobs.
-- S1 serves all four slices. While it waits for the halo buffer to finish
-  a replay, the jobs of slices 0 to 2 wait as well.
-- In the last tile row, the left row that waits for the right sample at the
-  last image row (section 6) also holds back the band above it, which it
-  fills as its previous band.
+One case cannot meet 18 cycles with these stages, and it is an open point
+of the design review. At 4x4 bilinear, the beat that ends a tile in the
+last tile column releases up to twelve slice 3 blocks, its own and the left
+tile's, and the last leaves at 5 + 11 + 6 = 22 cycles at best. A few slice
+3 blocks queued behind such heavy beats also leave after 18 cycles.
 
 11 Floorplan and clocking
 =========================

@@ -10,9 +10,10 @@ Run 6: testbench misses of slice 3
 =====
 
 The twelve testbench runs were run by ``signoff run signoff/vrs_top.toml
---only bench`` at commit f655282 and again at commit 3077682 (41 s and
-45 s). The slice was synthesized (``make synth-slice``) and placed (``make
-place-slice``) at commit 3077682.
+--only bench`` at commit f655282 and again at commit b28530c (41 s and 52 s
+with the build). The slice was synthesized (``make synth-slice``) and
+placed (``make place-slice``) at commit b28530c, and the top was
+synthesized (``make synth-top``) at both commits.
 
 2 Cause and fix
 ===============
@@ -21,15 +22,20 @@ At f655282 the runs had 188 wrong pixels, two blocks written before a beat
 they need and 436 latency misses. The wrong pixels and the early blocks
 were slice 3's lower-right sample in the last image rows, which the job
 carried at the band's row. The job now carries the right sample at the
-last image row too, and the left row waits for the right tile's row that
-has it. The worst latency misses, up to 102 cycles, were last rows of held
-W = 1 tiles waiting for the right tile. That row now leaves at once and a
-column-only job writes its column word after the upper tile's band. A job
-without blocks that only writes the row store no longer takes a tap-select
-cycle.
+last image row too, and the band that needs it waits for the right tile's
+row that has it. The worst latency misses, up to 102 cycles, were last rows
+of held W = 1 tiles waiting for the right tile. That row now leaves at once
+and a column-only job writes its column word after the upper tile's band.
 
-The remaining misses are all latency, 19 to 28 cycles. Their classes and
-counts are in *Havenstone-VRS design review*, section 2.
+Most of the misses of 19 to 28 cycles came from slice 3's replays. A held
+left tile of H = 1 gave slice 3 one job a row, and S1 stood for the replay
+engine with all four slices. The halo buffer now reads two H = 1 rows at
+once and sends them as one job, and it holds a second request while it
+replays the first. A job without blocks that only writes the row store no
+longer takes a tap-select cycle.
+
+The 54 misses left are all on ``wb3``. Their classes are in
+*Havenstone-VRS design review*, section 2.
 
 3 Figures
 =========
@@ -37,34 +43,41 @@ counts are in *Havenstone-VRS design review*, section 2.
 The table below compares the two commits. The figures are the
 ``workload`` run's (seed 1).
 
-============================ ======== ======== ========
-Figure                       f655282  3077682  Target
-============================ ======== ======== ========
-Runs passing                 3 of 12  4 of 12  12
-Errors, all runs             626      272      0
+============================ ======== ======== ==========
+Figure                       f655282  b28530c  Target
+============================ ======== ======== ==========
+Runs passing                 3 of 12  5 of 12  12
+Errors, all runs             626      54       0
 Pixel errors                 188      0        0
-return_to_write_cycles       102      24       18
+return_to_write_cycles       102      23       18
 beats_per_cycle              0.992    0.992    1.0
 beats_per_cycle_bilinear     0.983    0.984    --
-pixels_per_lane_cycle        0.944    0.948    1.0
-Slice cells, synthesized     20,158   20,995   --
-Slice setup slack, placed    --       +47 ps   0 or more
-Slice utilization, placed    --       51.3%    54%
-============================ ======== ======== ========
+pixels_per_lane_cycle        0.944    0.946    1.0
+Slice cells, synthesized     20,158   21,179   --
+Slice setup slack, placed    --       +29.2 ps 0 or more
+Slice utilization, placed    --       51.2%    54%
+Top cells, synthesized       46,998   50,755   --
+============================ ======== ======== ==========
 
-A few lines of the ``wide`` run's log at 3077682 show the last-column
+A few lines of the ``wide`` run's log at b28530c show the last-column
 burst that remains.
 
 .. code-block:: text
 
-   ERROR block (479, 5) at 0x401ea1a0 on wb3 written 19 cycles after its last beat (1 of tile (119, 0)), limit 18
-   BENCH FAIL: 13 errors, first: block (479, 5) at 0x401ea1a0 on wb3 written 19 cycles after its last beat (1 of tile (119, 0)), limit 18
+   ERROR block (323, 23) at 0x4015c840 on wb3 written 19 cycles after its last beat (7 of tile (81, 2)), limit 18
+   BENCH FAIL: 8 errors, first: block (323, 23) at 0x4015c840 on wb3 written 19 cycles after its last beat (7 of tile (81, 2)), limit 18
+
+Over eight further seeds of every run (96 runs, not part of the sign-off
+set) the simulator gave 404 errors, all latency, and 42 runs passed.
 
 4 Not checked
 =============
 
 The slice was not routed and its views were not written again, so the top
 was not placed against the new slice pins (``halo_right_last``,
-``desc_column_skip``). The equivalence of the slice's netlist with its RTL
-passed (``make equiv-slice``), and so did the slice's early sign-off on the
-placed DEF. Mutants, coverage and gate-level runs wait for the bench to pass.
+``desc_column_skip``, ``desc_own_split``, ``desc_row_pair``). The top was
+only synthesized; its ``u_return`` unit still has paths over the cycle in
+the synthesis report's ideal-clock timing, as at f655282. The equivalence
+of the slice's netlist with its RTL (``make equiv-slice``) and the slice's
+early sign-off on the placed DEF passed at b28530c. Mutants, coverage and
+gate-level runs wait for the bench to pass.
