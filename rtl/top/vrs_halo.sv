@@ -304,9 +304,13 @@ module vrs_halo (
   logic [1:0][7:0]    sram_address;
   logic [1:0][127:0]  sram_read_data;
 
+  // A pair read looks at both SRAMs' writes, so the writes are all decided
+  // before any read
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      write_hit[j]  = in_write && in_row[0] == j[0];
+      write_hit[j] = in_write && in_row[0] == j[0];
+    end
+    for (int j = 0; j < 2; j++) begin
       replay_hit[j] = source_active && source_row != source_end &&
                       (source_pair ? !(|write_hit) : source_row[0] == j[0] && !write_hit[j]);
       stash_hit[j]  = stash_read && stash_row[0] == j[0] && !write_hit[j] && !replay_hit[j];
