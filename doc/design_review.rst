@@ -107,15 +107,15 @@ T6   The left row waiting for the clamped sample  low      The row goes at once 
 -------------------
 
 The testbench was run by the sign-off command (``--only bench``) at commit
-f655282, where this round of work started, and at commit b28530c. The table
+f655282, where this round of work started, and at commit 51b5363. The table
 below sorts the errors at f655282 by their cause and gives the count at
-b28530c, where all are latency misses in slice 3. ``random``, ``slots32``
+51b5363, where all are latency misses in slice 3. ``random``, ``slots32``
 and ``rate_1x4`` pass at both commits, and ``registers`` and
-``right_first`` pass at b28530c.
+``right_first`` pass at 51b5363.
 
 =========== ======= ====== ======== ======= ======== =======
 Run         Errors  Pixel  Address, Latency Protocol Errors
-            f655282 value  strobe                    b28530c
+            f655282 value  strobe                    51b5363
 =========== ======= ====== ======== ======= ======== =======
 workload    36      3      0        33      0        9
 edges       245     132    0        111     2        4
@@ -158,7 +158,7 @@ Other slice 3 blocks behind queued work                   41     T6
 2.2 Latency misses left
 -----------------------
 
-The 54 misses at commit b28530c are 19 to 23 cycles, all on ``wb3``. Of
+The 54 misses at commit 51b5363 are 19 to 23 cycles, all on ``wb3``. Of
 them, 48 are the last-column burst of row S5 (``workload`` 9, ``wide`` 7,
 ``narrow`` 12, ``tall`` 4, ``resets`` 5, ``errors`` 11). The other six are
 slice 3 blocks queued behind a heavy beat (``edges`` 4, ``wide`` 1,
@@ -179,7 +179,7 @@ do not leave room for, and this is open.
 The workload run (``workload``, seed 1) prints the figures below.
 
 =========================== ======== ======== ======== ====================
-Figure                      Target   f655282  b28530c  Frame
+Figure                      Target   f655282  51b5363  Frame
 =========================== ======== ======== ======== ====================
 beats_per_cycle             1.0      0.992    0.992    1x1 and 2x1 nearest
 beats_per_cycle_bilinear    --       0.983    0.984    1x1 and 2x1 bilinear

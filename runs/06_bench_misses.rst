@@ -10,9 +10,9 @@ Run 6: testbench misses of slice 3
 =====
 
 The twelve testbench runs were run by ``signoff run signoff/vrs_top.toml
---only bench`` at commit f655282 and again at commit b28530c (41 s and 52 s
+--only bench`` at commit f655282 and again at commit 51b5363 (41 s and 52 s
 with the build). The slice was synthesized (``make synth-slice``) and
-placed (``make place-slice``) at commit b28530c, and the top was
+placed (``make place-slice``) at commit 51b5363, and the top was
 synthesized (``make synth-top``) at both commits.
 
 2 Cause and fix
@@ -44,7 +44,7 @@ The table below compares the two commits. The figures are the
 ``workload`` run's (seed 1).
 
 ============================ ======== ======== ==========
-Figure                       f655282  b28530c  Target
+Figure                       f655282  51b5363  Target
 ============================ ======== ======== ==========
 Runs passing                 3 of 12  5 of 12  12
 Errors, all runs             626      54       0
@@ -59,7 +59,7 @@ Slice utilization, placed    --       51.2%    54%
 Top cells, synthesized       46,998   50,755   --
 ============================ ======== ======== ==========
 
-A few lines of the ``wide`` run's log at b28530c show the last-column
+A few lines of the ``wide`` run's log at 51b5363 show the last-column
 burst that remains.
 
 .. code-block:: text
@@ -68,7 +68,14 @@ burst that remains.
    BENCH FAIL: 8 errors, first: block (323, 23) at 0x4015c840 on wb3 written 19 cycles after its last beat (7 of tile (81, 2)), limit 18
 
 Over eight further seeds of every run (96 runs, not part of the sign-off
-set) the simulator gave 404 errors, all latency, and 42 runs passed.
+set) the two-state simulator gave 404 errors, all latency, and 42 runs
+passed. The four-state simulator gave the same result as the two-state one
+on all twelve sign-off runs at 51b5363. On 15 further runs it agreed on 14,
+and on the fifteenth (``edges``, seed 53) every block came one cycle later
+in one of the two and the count was 11 against 12. At the commit before
+51b5363 it found 16 pixel errors in the ``registers`` run that the
+two-state simulator did not show, from a read of a flag before its loop
+had set it in the halo buffer, which 51b5363 mends.
 
 4 Not checked
 =============
@@ -79,5 +86,5 @@ was not placed against the new slice pins (``halo_right_last``,
 only synthesized; its ``u_return`` unit still has paths over the cycle in
 the synthesis report's ideal-clock timing, as at f655282. The equivalence
 of the slice's netlist with its RTL (``make equiv-slice``) and the slice's
-early sign-off on the placed DEF passed at b28530c. Mutants, coverage and
+early sign-off on the placed DEF passed at 51b5363. Mutants, coverage and
 gate-level runs wait for the bench to pass.
