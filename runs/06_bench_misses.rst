@@ -10,7 +10,7 @@ Run 6: testbench misses of slice 3
 =====
 
 The twelve testbench runs were run by ``signoff run signoff/vrs_top.toml
---only bench`` at commit f655282 and again at commit 51b5363 (41 s and 52 s
+--only bench`` at commit f655282 and again at commit 51b5363 (41 s and 46 s
 with the build). The slice was synthesized (``make synth-slice``) and
 placed (``make place-slice``) at commit 51b5363, and the top was
 synthesized (``make synth-top``) at both commits.
