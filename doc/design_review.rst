@@ -141,9 +141,11 @@ One example of each class at commit f655282 follows.
   came from the same lower-right sample as the pixel errors.
 - Address and strobe: none.
 
-At f655282 the 436 latency misses fell in five classes. They were sorted by
-the failing block's tile, its neighbours' rates and its port, and one block
-of each class was followed cycle by cycle in the simulator.
+At f655282 the 436 latency misses fell in the five classes below. They were
+sorted by the failing block's tile, its neighbours' rates and its port, the
+first class as the slice 3 blocks of W = 1 tiles later than 24 cycles. One
+block of the second, third and fourth classes was followed cycle by cycle
+in the simulator.
 
 ========================================================= ====== ========
 Class                                                     Misses Row
@@ -152,7 +154,7 @@ Last row of a held W = 1 tile waiting for the right tile  118    T2
 Last-column burst at 4x4                                  108    S5
 Left tile of H = 1 under a taller right tile              85     T4
 Slices 0 to 2 waiting in S1 for slice 3's replays         84     T5
-Other slice 3 blocks behind queued work                   41     T6
+Other slice 3 blocks behind queued work                   41     --
 ========================================================= ====== ========
 
 2.2 Latency misses left
