@@ -73,7 +73,7 @@ module vrs_row_store
 
   logic unused_job;
 
-  assign unused_job = ^{job.xlimit, job.base, job.right_last, job.own_split};
+  assign unused_job = ^{job.xlimit, job.base, job.own_split};
 
   // --------------------------------------------------------------------------
   // SRAMs

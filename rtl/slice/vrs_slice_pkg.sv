@@ -12,7 +12,6 @@ package vrs_slice_pkg;
     logic [3:0]   row;
     logic [127:0] samples;
     logic [31:0]  right;
-    logic [31:0]  right_last;
     logic [7:0]   column;
     logic [3:0]   rate;
     logic [2:0]   xlimit;

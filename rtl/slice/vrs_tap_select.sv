@@ -200,6 +200,7 @@ module vrs_tap_select
   logic [CANDIDATES-1:0]      remaining;
   logic                       finish;
   logic                       load;
+  logic                       own_only;
 
   assign lowest    = pending & (~pending + 1'b1);
   assign remaining = pending & ~lowest;
@@ -211,6 +212,10 @@ module vrs_tap_select
   // done pulse never meets the busy job's, which does not finish here.
   assign finish = job_valid && (pending == '0 || (emit && remaining == '0));
   assign load   = head_valid && (!job_valid || finish);
+
+  // Only a band on its own sent alone has a right sample at the last image
+  // row of its own. It rides in column 1, which that band never reads.
+  assign own_only = head_job.band_only && head_job.own_split;
   assign pass   = head_valid && job_valid && !finish && candidate_pending == '0 && head_write_only;
   assign take   = load || pass;
 
@@ -234,7 +239,7 @@ module vrs_tap_select
   always_ff @(posedge clk) begin
     if (load) begin
       lower_row    <= {head_job.right, head_job.samples};
-      right_last   <= head_job.right_last;
+      right_last   <= own_only ? head_job.samples[63:32] : head_job.right;
       row_pair     <= head_job.row_pair;
       width_log    <= head_width_log;
       up_width_log <= head_up_width_log;

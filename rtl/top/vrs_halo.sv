@@ -67,7 +67,6 @@ module vrs_halo (
   output logic [3:0]   job_row,
   output logic [127:0] job_samples,
   output logic [31:0]  job_right,
-  output logic [31:0]  job_right_last,
   output logic [7:0]   job_column,
   output logic [3:0]   job_rate,
   output logic [2:0]   job_xlimit,
@@ -395,11 +394,12 @@ module vrs_halo (
   logic [3:0]         fill_up_rate;
   logic [26:0]        fill_base;
   logic [31:0]        fill_right;
-  logic [31:0]        fill_right_last;
   logic               fill_last;
 
   // A pair goes as its odd row, with the even row's columns 0 and 2 in the
-  // odd row's columns 1 and 3, which repeat columns 0 and 2 at W of 2 or more
+  // odd row's columns 1 and 3, which repeat columns 0 and 2 at W of 2 or
+  // more. A band on its own sent alone carries the right sample at the last
+  // image row in column 1 in the same way.
   logic [127:0] pair_samples;
 
   assign pair_samples = {sram_read_data[0][95:64], sram_read_data[1][95:64],
@@ -411,38 +411,42 @@ module vrs_halo (
       fill_position   = reserve_position;
       fill_row        = first_pair ? {replay_first[3:1], 1'b1} : replay_first;
       fill_samples    = first_pair ? pair_samples : sram_read_data[replay_first[0]];
-      fill_slot       = replay_slot;
-      fill_column     = replay_column;
-      fill_rate       = replay_rate;
-      fill_ylimit     = in_ylimit;
-      fill_has_lower  = in_has_lower;
-      fill_up_pair    = replay_up_pair && replay_first == 4'd0 && !replay_own_only;
-      fill_band_only  = replay_band || replay_own_only;
-      fill_own_split  = replay_split || replay_own_only;
-      fill_pair       = first_pair;
-      fill_up_rate    = replay_up_rate;
-      fill_base       = replay_base;
-      fill_right      = replay_right;
-      fill_right_last = replay_right_last;
-      fill_last       = replay_release && replay_end == {1'b0, replay_first} + (first_pair ? 5'd2 : 5'd1);
+      if (replay_own_only) begin
+        fill_samples[63:32] = replay_right_last;
+      end
+      fill_slot      = replay_slot;
+      fill_column    = replay_column;
+      fill_rate      = replay_rate;
+      fill_ylimit    = in_ylimit;
+      fill_has_lower = in_has_lower;
+      fill_up_pair   = replay_up_pair && replay_first == 4'd0 && !replay_own_only;
+      fill_band_only = replay_band || replay_own_only;
+      fill_own_split = replay_split || replay_own_only;
+      fill_pair      = first_pair;
+      fill_up_rate   = replay_up_rate;
+      fill_base      = replay_base;
+      fill_right     = replay_right;
+      fill_last      = replay_release && replay_end == {1'b0, replay_first} + (first_pair ? 5'd2 : 5'd1);
     end else begin
       fill_position   = replay_data_position;
       fill_row        = replay_data_pair ? {replay_data_row[3:1], 1'b1} : replay_data_row;
       fill_samples    = replay_data_pair ? pair_samples : sram_read_data[replay_data_bank];
-      fill_slot       = engine_slot;
-      fill_column     = engine_column;
-      fill_rate       = engine_rate;
-      fill_ylimit     = engine_ylimit;
-      fill_has_lower  = engine_has_lower;
-      fill_up_pair    = engine_up_pair && replay_data_row == 4'd0 && !engine_own_only;
-      fill_band_only  = engine_band || engine_own_only;
-      fill_own_split  = engine_split || engine_own_only;
-      fill_pair       = replay_data_pair;
-      fill_up_rate    = engine_up_rate;
-      fill_base       = engine_base;
-      fill_right      = engine_right;
-      fill_right_last = engine_right_last;
-      fill_last       = replay_data_last && engine_release;
+      if (engine_own_only) begin
+        fill_samples[63:32] = engine_right_last;
+      end
+      fill_slot      = engine_slot;
+      fill_column    = engine_column;
+      fill_rate      = engine_rate;
+      fill_ylimit    = engine_ylimit;
+      fill_has_lower = engine_has_lower;
+      fill_up_pair   = engine_up_pair && replay_data_row == 4'd0 && !engine_own_only;
+      fill_band_only = engine_band || engine_own_only;
+      fill_own_split = engine_split || engine_own_only;
+      fill_pair      = replay_data_pair;
+      fill_up_rate   = engine_up_rate;
+      fill_base      = engine_base;
+      fill_right     = engine_right;
+      fill_last      = replay_data_last && engine_release;
     end
   end
 
@@ -458,7 +462,6 @@ module vrs_halo (
   logic [3:0]   queue_row         [DEPTH];
   logic [127:0] queue_samples     [DEPTH];
   logic [31:0]  queue_right       [DEPTH];
-  logic [31:0]  queue_right_last  [DEPTH];
   logic [7:0]   queue_column      [DEPTH];
   logic [3:0]   queue_rate        [DEPTH];
   logic [2:0]   queue_xlimit      [DEPTH];
@@ -524,7 +527,6 @@ module vrs_halo (
         queue_row[i]         <= in_row;
         queue_samples[i]     <= in_samples;
         queue_right[i]       <= 32'd0;
-        queue_right_last[i]  <= 32'd0;
         queue_column[i]      <= in_column;
         queue_rate[i]        <= in_rate;
         queue_xlimit[i]      <= in_xlimit;
@@ -542,7 +544,6 @@ module vrs_halo (
         queue_row[i]         <= fill_row;
         queue_samples[i]     <= fill_samples;
         queue_right[i]       <= fill_right;
-        queue_right_last[i]  <= fill_right_last;
         queue_column[i]      <= fill_column;
         queue_rate[i]        <= fill_rate;
         queue_xlimit[i]      <= 3'd5;
@@ -579,7 +580,6 @@ module vrs_halo (
       job_row         <= in_row;
       job_samples     <= in_samples;
       job_right       <= 32'd0;
-      job_right_last  <= 32'd0;
       job_column      <= in_column;
       job_rate        <= in_rate;
       job_xlimit      <= in_xlimit;
@@ -597,7 +597,6 @@ module vrs_halo (
       job_row         <= queue_row[read_pointer];
       job_samples     <= queue_samples[read_pointer];
       job_right       <= queue_right[read_pointer];
-      job_right_last  <= queue_right_last[read_pointer];
       job_column      <= queue_column[read_pointer];
       job_rate        <= queue_rate[read_pointer];
       job_xlimit      <= queue_xlimit[read_pointer];
@@ -615,7 +614,6 @@ module vrs_halo (
       job_row         <= fill_row;
       job_samples     <= fill_samples;
       job_right       <= fill_right;
-      job_right_last  <= fill_right_last;
       job_column      <= fill_column;
       job_rate        <= fill_rate;
       job_xlimit      <= 3'd5;

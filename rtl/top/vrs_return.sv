@@ -744,7 +744,7 @@ module vrs_return (
   assign preread_valid      = head_valid && head_ok && need_replay && left_end != left_first;
   assign preread_slot       = head_left_slot;
   assign preread_row        = left_first[3:0];
-  assign preread_pair       = pair_count != 6'd0 && pair_first == left_first;
+  assign preread_pair       = pair_rows && !left_first[0] && left_first >= 6'd2 && left_first + 6'd1 < pair_end;
 
   always_ff @(posedge clk) begin
     replay_preread <= preread_grant;

@@ -613,7 +613,6 @@ module vrs_top #(
   logic [3:0]   halo_job_row;
   logic [127:0] halo_job_samples;
   logic [31:0]  halo_job_right;
-  logic [31:0]  halo_job_right_last;
   logic [7:0]   halo_job_column;
   logic [3:0]   halo_job_rate;
   logic [2:0]   halo_job_xlimit;
@@ -681,7 +680,6 @@ module vrs_top #(
     .job_row       (halo_job_row),
     .job_samples   (halo_job_samples),
     .job_right     (halo_job_right),
-    .job_right_last(halo_job_right_last),
     .job_column    (halo_job_column),
     .job_rate      (halo_job_rate),
     .job_xlimit    (halo_job_xlimit),
@@ -732,7 +730,6 @@ module vrs_top #(
   logic [SLICES-1:0][3:0]    beat_row;
   logic [SLICES-1:0][127:0]  beat_samples;
   logic [SLICES-1:0][31:0]   halo_right;
-  logic [SLICES-1:0][31:0]   halo_right_last;
   logic [SLICES-1:0][7:0]    desc_column;
   logic [SLICES-1:0][3:0]    desc_rate;
   logic [SLICES-1:0][2:0]    desc_xlimit;
@@ -751,7 +748,6 @@ module vrs_top #(
   assign beat_row       = {halo_job_row, job_row};
   assign beat_samples   = {halo_job_samples, job_samples};
   assign halo_right     = {halo_job_right, job_right};
-  assign halo_right_last = {halo_job_right_last, job_right};
   assign desc_column    = {halo_job_column, job_column};
   assign desc_rate      = {halo_job_rate, job_rate};
   assign desc_xlimit    = {halo_job_xlimit, job_xlimit};
@@ -799,7 +795,6 @@ module vrs_top #(
     .beat_row      (beat_row[0]),
     .beat_samples  (beat_samples[0]),
     .halo_right    (halo_right[0]),
-    .halo_right_last(halo_right_last[0]),
     .desc_column   (desc_column[0]),
     .desc_rate     (desc_rate[0]),
     .desc_xlimit   (desc_xlimit[0]),
@@ -835,7 +830,6 @@ module vrs_top #(
     .beat_row      (beat_row[1]),
     .beat_samples  (beat_samples[1]),
     .halo_right    (halo_right[1]),
-    .halo_right_last(halo_right_last[1]),
     .desc_column   (desc_column[1]),
     .desc_rate     (desc_rate[1]),
     .desc_xlimit   (desc_xlimit[1]),
@@ -871,7 +865,6 @@ module vrs_top #(
     .beat_row      (beat_row[2]),
     .beat_samples  (beat_samples[2]),
     .halo_right    (halo_right[2]),
-    .halo_right_last(halo_right_last[2]),
     .desc_column   (desc_column[2]),
     .desc_rate     (desc_rate[2]),
     .desc_xlimit   (desc_xlimit[2]),
@@ -907,7 +900,6 @@ module vrs_top #(
     .beat_row      (beat_row[3]),
     .beat_samples  (beat_samples[3]),
     .halo_right    (halo_right[3]),
-    .halo_right_last(halo_right_last[3]),
     .desc_column   (desc_column[3]),
     .desc_rate     (desc_rate[3]),
     .desc_xlimit   (desc_xlimit[3]),
