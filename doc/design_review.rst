@@ -82,10 +82,10 @@ closed, and row S5 stays open (section 2).
 ==== ============================================ ======== ================================================ ======================
 Row  Failing case                                 Severity Fix                                              Covered by
 ==== ============================================ ======== ================================================ ======================
-T1   Slice 3's clamped lower-right sample in the  high     A second right sample in the job                 ``edges``,
-     last image rows was the right tile's at the           (``halo_right_last``); the left row waits for    ``registers``,
-     band's row, wrong where the right tile has a          the right tile's row at the last image row, and  ``resets``,
-     smaller H                                             the band on its own blends at the real weights   ``errors``
+T1   Slice 3's clamped lower-right sample in the  high     The band on its own goes as its own job after    ``edges``,
+     last image rows was the right tile's at the           the right tile's row at the last image row, with ``registers``,
+     band's row, wrong where the right tile has a          that row's sample in column 1, and blends at     ``resets``,
+     smaller H                                             the real weights                                 ``errors``
 T2   The last row of a held W = 1 tile waited for high     The row leaves at once without its column word   ``workload``,
      the right tile, 102 cycles in ``workload``            (``desc_column_skip``), and a column-only job    ``resets``,
                                                            writes it after the upper tile's band            ``errors``
@@ -107,15 +107,15 @@ T6   The left row waiting for the clamped sample  low      The row goes at once 
 -------------------
 
 The testbench was run by the sign-off command (``--only bench``) at commit
-f655282, where this round of work started, and at commit 51b5363. The table
+f655282, where this round of work started, and at commit 155a671. The table
 below sorts the errors at f655282 by their cause and gives the count at
-51b5363, where all are latency misses in slice 3. ``random``, ``slots32``
+155a671, where all are latency misses in slice 3. ``random``, ``slots32``
 and ``rate_1x4`` pass at both commits, and ``registers`` and
-``right_first`` pass at 51b5363.
+``right_first`` pass at 155a671.
 
 =========== ======= ====== ======== ======= ======== =======
 Run         Errors  Pixel  Address, Latency Protocol Errors
-            f655282 value  strobe                    51b5363
+            f655282 value  strobe                    155a671
 =========== ======= ====== ======== ======= ======== =======
 workload    36      3      0        33      0        9
 edges       245     132    0        111     2        4
@@ -160,7 +160,7 @@ Other slice 3 blocks behind queued work                   41     --
 2.2 Latency misses left
 -----------------------
 
-The 54 misses at commit 51b5363 are 19 to 23 cycles, all on ``wb3``. Of
+The 54 misses at commit 155a671 are 19 to 23 cycles, all on ``wb3``. Of
 them, 48 are the last-column burst of row S5 (``workload`` 9, ``wide`` 7,
 ``narrow`` 12, ``tall`` 4, ``resets`` 5, ``errors`` 11). The other six are
 slice 3 blocks queued behind a heavy beat (``edges`` 4, ``wide`` 1,
@@ -181,7 +181,7 @@ do not leave room for, and this is open.
 The workload run (``workload``, seed 1) prints the figures below.
 
 =========================== ======== ======== ======== ====================
-Figure                      Target   f655282  51b5363  Frame
+Figure                      Target   f655282  155a671  Frame
 =========================== ======== ======== ======== ====================
 beats_per_cycle             1.0      0.992    0.992    1x1 and 2x1 nearest
 beats_per_cycle_bilinear    --       0.983    0.984    1x1 and 2x1 bilinear

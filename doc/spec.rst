@@ -130,12 +130,12 @@ Output stage       vrs_output_stage      block queue in 4 x 128x64, ``wb_``
 --------
 
 The top hands each slice one job per coarse row of every tile. A job
-carries the slice's four own samples, the fifth sample at the row and at
-the last image row, the tile's rate, position and limits, and one flag from
-the scoreboard. The slice finds everything else in its row store. Jobs to
-slices 0 to 2 leave S1 in the cycle after the row is complete. Jobs to
-slice 3 pass through the halo buffer's queue, which also replays held rows,
-so slice 3 always sees its rows with the right sample already attached.
+carries the slice's four own samples and the fifth sample, the tile's rate,
+position and limits, and one flag from the scoreboard. The slice finds
+everything else in its row store. Jobs to slices 0 to 2 leave S1 in the
+cycle after the row is complete. Jobs to slice 3 pass through the halo
+buffer's queue, which also replays held rows, so slice 3 always sees its
+rows with the right sample already attached.
 
 The slice's job port has the fields below. All are registered inside the
 slice next to the pin.
@@ -148,8 +148,6 @@ beat_slot        5       slot of the tile
 beat_row         4       coarse row q within the tile, 0 to 16/H-1
 beat_samples     128     own samples at pixel resolution, column 4k+n at 32n
 halo_right       32      sample for column 4k+4
-halo_right_last  32      sample for column 4k+4 at the tile's last image
-                         row (section 7.2)
 desc_column      8       tile column x
 desc_rate        4       rate code of the tile
 desc_xlimit      3       own columns inside the image, 0 to 4; 5 when the
@@ -264,9 +262,7 @@ pixel-resolution samples P0 to P15.
 --------
 
 For row q of a tile, slice k gets P(4k) to P(4k+3) as its samples, and
-P(4k+4) as its fifth sample for k below 3, on both ``halo_right`` and
-``halo_right_last``, because column 4k+4 lies in the same tile and has the
-same H. The station also fills:
+P(4k+4) as its fifth sample for k below 3. The station also fills:
 
 - ``desc_xlimit``: 5 when column 4k+4 is inside the image, else the count
   of image columns in 4k to 4k+3 (0 to 4).
@@ -332,10 +328,9 @@ right tile. The left row is then replayed as usual with
 ``desc_own_split``, which leaves out that band, and the station keeps the
 row's P0 in a register. The right tile's row that holds the last image row
 replays the left row again as a band-only job with ``desc_own_split``,
-which fills that band alone, with the kept sample as ``halo_right`` and
-the later P0 as ``halo_right_last``. The left tile is FREE only after this
-job. Every other replay carries P0 on both, and direct jobs carry
-neither.
+which fills that band alone. That job carries the kept sample as
+``halo_right`` and the later P0 in its column 1, which the band never
+reads at W of 2 or more. The left tile is FREE only after this job.
 
 Under a W = 1 upper tile of H of 2 or more, a held tile sends the upper
 tile's band at once as a band-only job built from row 0, because a W = 1
@@ -383,9 +378,11 @@ fills these bands, in this order:
 3. Band q on its own: nearest with H of 2 or more, or bilinear with H of 2
    or more when y0 < ylim and y0 + H >= ylim with no lower tile. Both rows
    are this row, since the lower neighbour is clamped to the last image
-   row, but the lower row takes ``halo_right_last`` as its fifth sample.
-   The right tile can have a smaller H, and the clamping rule then wants
-   its sample at the last image row rather than at y0.
+   row, but the lower row's fifth sample is the right tile's at the last
+   image row. It is ``halo_right`` but in the band-only job of section 6,
+   which carries it in column 1, because the right tile can have a smaller
+   H and the clamping rule then wants its sample at the last image row
+   rather than at y0.
 4. H = 1 (either mode): for odd q below ylim, the block of rows q-1 and q;
    for even q with q+1 >= ylim and q < ylim, the block of row q alone.
 

@@ -10,9 +10,9 @@ Run 6: testbench misses of slice 3
 =====
 
 The twelve testbench runs were run by ``signoff run signoff/vrs_top.toml
---only bench`` at commit f655282 and again at commit 51b5363 (41 s and 46 s
+--only bench`` at commit f655282 and again at commit 155a671 (41 s and 50 s
 with the build). The slice was synthesized (``make synth-slice``) and
-placed (``make place-slice``) at commit 51b5363, and the top was
+placed (``make place-slice``) at commit 155a671, and the top was
 synthesized (``make synth-top``) at both commits.
 
 2 Cause and fix
@@ -21,9 +21,9 @@ synthesized (``make synth-top``) at both commits.
 At f655282 the runs had 188 wrong pixels, two blocks written before a beat
 they need and 436 latency misses. The wrong pixels and the early blocks
 were slice 3's lower-right sample in the last image rows, which the job
-carried at the band's row. The job now carries the right sample at the
-last image row too, and the band that needs it waits for the right tile's
-row that has it. The worst latency misses, up to 102 cycles, were last rows
+carried at the band's row. That band now goes as a job of its own after
+the right tile's row at the last image row, which carries that row's
+sample in a column the band never reads. The worst latency misses, up to 102 cycles, were last rows
 of held W = 1 tiles waiting for the right tile. That row now leaves at once
 and a column-only job writes its column word after the upper tile's band.
 
@@ -44,7 +44,7 @@ The table below compares the two commits. The figures are the
 ``workload`` run's (seed 1).
 
 ============================ ======== ======== ==========
-Figure                       f655282  51b5363  Target
+Figure                       f655282  155a671  Target
 ============================ ======== ======== ==========
 Runs passing                 3 of 12  5 of 12  12
 Errors, all runs             626      54       0
@@ -53,13 +53,13 @@ return_to_write_cycles       102      23       18
 beats_per_cycle              0.992    0.992    1.0
 beats_per_cycle_bilinear     0.983    0.984    --
 pixels_per_lane_cycle        0.944    0.946    1.0
-Slice cells, synthesized     20,158   21,179   --
-Slice setup slack, placed    --       +29.2 ps 0 or more
+Slice cells, synthesized     20,158   20,603   --
+Slice setup slack, placed    --       +32.9 ps 0 or more
 Slice utilization, placed    --       51.2%    54%
-Top cells, synthesized       46,998   50,755   --
+Top cells, synthesized       46,998   49,342   --
 ============================ ======== ======== ==========
 
-A few lines of the ``wide`` run's log at 51b5363 show the last-column
+A few lines of the ``wide`` run's log at 155a671 show the last-column
 burst that remains.
 
 .. code-block:: text
@@ -70,21 +70,25 @@ burst that remains.
 Over eight further seeds of every run (96 runs, not part of the sign-off
 set) the two-state simulator gave 404 errors, all latency, and 42 runs
 passed. The four-state simulator gave the same result as the two-state one
-on all twelve sign-off runs at 51b5363. On 15 further runs it agreed on 14,
-and on the fifteenth (``edges``, seed 53) every block came one cycle later
-in one of the two and the count was 11 against 12. At the commit before
-51b5363 it found 16 pixel errors in the ``registers`` run that the
-two-state simulator did not show, from a read of a flag before its loop
-had set it in the halo buffer, which 51b5363 mends.
+on all twelve sign-off runs at 51b5363 and at 155a671. On 15 further runs
+at 51b5363 it agreed on 14, and on the fifteenth (``edges``, seed 53)
+every block came one cycle later in one of the two and the count was 11
+against 12. At the commit before 51b5363 it found 16 pixel errors in the
+``registers`` run that the two-state simulator did not show, from a read
+of a flag before its loop had set it in the halo buffer, which 51b5363
+mends.
 
 4 Not checked
 =============
 
 The slice was not routed and its views were not written again, so the top
-was not placed against the new slice pins (``halo_right_last``,
-``desc_column_skip``, ``desc_own_split``, ``desc_row_pair``). The top was
-only synthesized; its ``u_return`` unit still has paths over the cycle in
-the synthesis report's ideal-clock timing, as at f655282. The equivalence
-of the slice's netlist with its RTL (``make equiv-slice``) and the slice's
-early sign-off on the placed DEF passed at 51b5363. Mutants, coverage and
-gate-level runs wait for the bench to pass.
+was not placed against the new slice pins (``desc_column_skip``,
+``desc_own_split``, ``desc_row_pair``). The top was only synthesized. In
+the synthesis report's ideal-clock timing its ``u_return`` unit misses by
+up to 53.5 ps (120.1 ps at f655282), and the halo buffer's read-ahead path
+from S1 to the SRAM enable misses by 8.6 ps, where the halo buffer's worst
+path had 55.0 ps to spare at f655282, while the estimate with the layout
+meets the clock. The equivalence of the slice's netlist with its RTL
+(``make equiv-slice``) passed at 155a671, and so did the slice's early
+sign-off on the placed DEF. Mutants, coverage and gate-level runs wait for
+the bench to pass.

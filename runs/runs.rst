@@ -22,8 +22,8 @@ Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overfl
 3   vrs_slice        f2efa34  GDS, sign-off +29.7     0         +4.9      0         0      24,168   3,971
 4   vrs_top          e01b248  placement     -110.2    -315.7    --        0         --     52,796   9,968
 5   vrs_top (bench)  e01b248  RTL bench     --        --        --        --        --     --       --
-6   vrs_top (bench)  51b5363  RTL bench     --        --        --        --        --     --       --
-6   vrs_slice        51b5363  placement     +29.2     0         --        --        --     21,179   3,952
+6   vrs_top (bench)  155a671  RTL bench     --        --        --        --        --     --       --
+6   vrs_slice        155a671  placement     +32.9     0         --        --        --     20,603   3,793
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 
 The records below give the cause and the fix of each.
