@@ -30,8 +30,8 @@ R3   Bottom-right pixels of slice 3 needed the    high     Launch order makes th
      right and below-right tiles after they had            later; the column word holds the right sample,
      left the 32-slot window                               and the lower row carries its own
 R4   In narrow images the lower tile could arrive high     A tile is launched only after its upper and      ``narrow``
-     before the upper one finished, deadlocking or         upper-right neighbours have returned every beat
-     filling from stale rows
+     before the upper one finished, deadlocking            upper-right neighbours have returned every beat
+     or filling from stale rows
 R5   Last tile row and column waited for a flush  med-high Clamping at the image edge fills them from       ``edges``,
      that never came                                       their own samples with no wait                   ``tall``
 R6   ``LANES`` of 9 or 10 cannot reach one pixel  med-high ``LANES`` is 8; a block of 8 pixels a cycle      ``workload``
@@ -61,7 +61,7 @@ S1   In an image under 32 tiles wide, tile        high     Tile (r+1, c) is laun
      (r+2, c) overwrote the previous-row word of           returned every beat, so each column word is
      (r, c) before (r+1, c) used it                        written once and read once
 S2   Credits of W x H / 4 ignored the upper       high     One job per coarse row carries all the work it   ``workload``,
-     tile's band and clamped rows; the backlog             releases, and credits count jobs               ``tall``
+     tile's band and clamped rows; the backlog             releases, and credits count jobs                 ``tall``
      grew by two cycles a tile
 S3   An image ending inside a tile (1080 rows)    high     Width and height in pixels; clamping to the      ``edges``
      blended samples beyond it and wrote past it           last sample inside the image; strobes off
@@ -69,43 +69,144 @@ S3   An image ending inside a tile (1080 rows)    high     Width and height in p
 S4   Tiles of different rates had no defined      medium   Neighbour defined at a pixel position at the     ``random``
      neighbour, and slice 1 lacked sample 8 of a           holder's rate; W = 1 half-beats joined
      W = 1 row
-S5   One beat released two tiles' work in slice 3 medium   Replays are bounded by H'/H of the left tile     ``workload``
-     and reached 19 to 23 cycles                           (at most 4 rows); measured, see section 2
+S5   One beat released two tiles' work in slice 3 medium   Replays are bounded by H'/H of the left tile     ``wide``, ``narrow``
+     and reached 19 to 23 cycles                           (at most 4 rows); the last-column burst at 4x4   (open, section 2.2)
+                                                           stays at 19 to 23 cycles
 S6   Slice 3's held samples had no memory         high     Held rows go to the halo buffer, 16 words a      ``right_first``,
                                                            slot in the two 256x128 SRAMs                    ``slots32``
+==== ============================================ ======== ================================================ ======================
+
+The testbench found these cases after the second reading. All six are
+closed, and row S5 stays open (section 2).
+
+==== ============================================ ======== ================================================ ======================
+Row  Failing case                                 Severity Fix                                              Covered by
+==== ============================================ ======== ================================================ ======================
+T1   Slice 3's clamped lower-right sample in the  high     The band on its own goes as its own job after    ``edges``,
+     last image rows was the right tile's at the           the right tile's row at the last image row, with ``registers``,
+     band's row, wrong where the right tile has a          that row's sample in column 1, and blends at     ``resets``,
+     smaller H                                             the real weights                                 ``errors``
+T2   The last row of a held W = 1 tile waited for high     The row leaves at once without its column word   ``workload``,
+     the right tile, 102 cycles in ``workload``            (``desc_column_skip``), and a column-only job    ``resets``,
+                                                           writes it after the upper tile's band            ``errors``
+T3   A job without blocks took a tap-select cycle low      A job that only writes the row store passes      ``workload``
+     and left a port idle once a diagonal at 4x4           beside a busy job                                (pixels figure)
+T4   A held left tile of H = 1 gave slice 3 one   medium   An even and an odd row are read together from    ``edges``,
+     job a row, eight jobs for one 4x4 beat                the two halo SRAMs and sent as one job           ``right_first``,
+                                                           (``desc_row_pair``)                              ``errors``
+T5   S1 waited for the halo buffer's replays, and medium   A second request waits in the halo buffer's      ``edges``, ``errors``
+     slices 0 to 2 waited with it                          pending registers; slice 3's ready limit is 4
+T6   The left row waiting for the clamped sample  low      The row goes at once without its band on its     ``edges``
+     held back the band above it                           own, which follows alone (``desc_own_split``)
 ==== ============================================ ======== ================================================ ======================
 
 2 Open points
 =============
 
-A held tile whose slice 3 blocks needed nothing from the right tile waited
-for it. This happened for a W = 1 tile under a bilinear tile of W and H of
-2 or more, and for a W of 2 or more tile under a W = 1 tile of H of 2 or
-more, whose band rode on the held first row. Slice 3 now takes a band-only
-job (``desc_band_only``, section 6 of the specification): a held W = 1 tile
-sends its rows at once and its upper tile's band with the right tile's
-first row, and the band of a W = 1 upper tile leaves with the lower tile's
-first row. The last row of a held W = 1 tile still waits for the right
-tile, because it rewrites the column word that the band reads, and this
-remains open. In the ``workload`` run (seed 1) the mixed bilinear frame's
-latency maximum fell from 130 to 102 cycles, and the 102 is such a last
-row. The same change moved a few blocks in the ``tall``, ``edges``,
-``resets`` and ``errors`` runs from 18 cycles or less to 19 or 20, some
-of them in slices 0 to 2. Their cause has not been traced.
+2.1 Testbench state
+-------------------
 
-At 4x4 bilinear, the beat that ends a tile in the last tile column releases
-twelve slice 3 blocks, its own two rows and the left tile's replayed rows,
-so the last leaves at least 22 cycles after it (case S5). Meeting 18 needs a
-second path out of slice 3 or a lower tile order, and is open.
+The testbench was run by the sign-off command (``--only bench``) at commit
+f655282, where this round of work started, and at commit 155a671. The table
+below sorts the errors at f655282 by their cause and gives the count at
+155a671, where all are latency misses in slice 3. ``random``, ``slots32``
+and ``rate_1x4`` pass at both commits, and ``registers`` and
+``right_first`` pass at 155a671.
 
-In the last tile row of an image that ends inside a tile, a bilinear band
-that the image ends in takes its lower-right sample from the right tile at
-the band's own row, where the clamping rule wants the right tile's sample
-at the last image row. The two differ only when the right tile has a
-smaller H. Slice 3 has one right sample a row, so these pixels are wrong;
-the ``edges`` and ``random`` runs can show it, and the fix (a second right
-sample in the job) is open.
+=========== ======= ====== ======== ======= ======== =======
+Run         Errors  Pixel  Address, Latency Protocol Errors
+            f655282 value  strobe                    155a671
+=========== ======= ====== ======== ======= ======== =======
+workload    36      3      0        33      0        9
+edges       245     132    0        111     2        4
+wide        16      0      0        16      0        8
+right_first 29      8      0        21      0        0
+narrow      27      5      0        22      0        12
+tall        29      0      0        29      0        4
+resets      71      18     0        53      0        6
+registers   4       4      0        0       0        0
+errors      169     18     0        151     0        11
+=========== ======= ====== ======== ======= ======== =======
 
-The figure ``beats_per_cycle`` is measured with nearest fill at 1x1 and
-2x1. Bilinear fill at the same rates adds the halo replays of slice 3, so
-its rate is printed beside it as ``beats_per_cycle_bilinear``.
+One example of each class at commit f655282 follows.
+
+- Pixel value, ``registers``: pixel (61, 93) of block (15, 46) read
+  0x56a378bc against 0x56a17cb9, in tile (3, 5) at 4x4 bilinear. All 188
+  were in slice 3's last image rows, and all went with the fix of row T1.
+- Latency, ``workload``: block (123, 4) left ``wb3`` 19 cycles after beat 1
+  of tile (31, 0), the last-column burst of row S5. The 102-cycle maximum
+  of that run was the last row of a held W = 1 tile (row T2).
+- Protocol, ``edges``: block (67, 18) was written before beat 7 of tile
+  (17, 2), which carries sample S11 of pixel (271, 37). Both such errors
+  came from the same lower-right sample as the pixel errors.
+- Address and strobe: none.
+
+At f655282 the 436 latency misses fell in the five classes below. They were
+sorted by the failing block's tile, its neighbours' rates and its port, the
+first class as the slice 3 blocks of W = 1 tiles later than 24 cycles. One
+block of the second, third and fourth classes was followed cycle by cycle
+in the simulator.
+
+========================================================= ====== ========
+Class                                                     Misses Row
+========================================================= ====== ========
+Last row of a held W = 1 tile waiting for the right tile  118    T2
+Last-column burst at 4x4                                  108    S5
+Left tile of H = 1 under a taller right tile              85     T4
+Slices 0 to 2 waiting in S1 for slice 3's replays         84     T5
+Other slice 3 blocks behind queued work                   41     --
+========================================================= ====== ========
+
+2.2 Latency misses left
+-----------------------
+
+The 54 misses at commit 155a671 are 19 to 23 cycles, all on ``wb3``. Of
+them, 48 are the last-column burst of row S5 (``workload`` 9, ``wide`` 7,
+``narrow`` 12, ``tall`` 4, ``resets`` 5, ``errors`` 11). The other six are
+slice 3 blocks queued behind a heavy beat (``edges`` 4, ``wide`` 1,
+``resets`` 1).
+
+The last-column burst is bounded by slice 3's own path. A beat reaches tap
+select five cycles after its acceptance and a block leaves six cycles after
+tap select takes its job, so twelve blocks released by one beat leave the
+last at 5 + 11 + 6 = 22 cycles, and ``wb3`` takes only one block a cycle.
+The worst measured is 23 cycles (``wide``, ``narrow``, ``resets``,
+``errors``). Meeting 18 needs that path four cycles shorter for slice 3,
+which the registers at both ends of every net between the top and a slice
+do not leave room for, and this is open.
+
+2.3 Throughput figures
+----------------------
+
+The workload run (``workload``, seed 1) prints the figures below.
+
+=========================== ======== ======== ======== ====================
+Figure                      Target   f655282  155a671  Frame
+=========================== ======== ======== ======== ====================
+beats_per_cycle             1.0      0.992    0.992    1x1 and 2x1 nearest
+beats_per_cycle_bilinear    --       0.983    0.984    1x1 and 2x1 bilinear
+pixels_per_lane_cycle       1.0      0.944    0.946    4x4 bilinear
+return_to_write_cycles      18       102      23       whole run
+=========================== ======== ======== ======== ====================
+
+The nearest frame takes 3,024 beats in 3,048 cycles. The 24 idle cycles are
+four gaps of six cycles, at the start and at the end of the strip, where
+only one tile may be in flight. Six cycles is the launch path from a tile's
+last beat through S1, the scoreboard and the two-cycle launch check to the
+next tile's first beat. The launch rule lets the next tile go only after
+that last beat has been accepted, and ``launch_valid`` comes from a
+register, so each of these gaps is at least one cycle. The figure can then
+reach 3,024 / 3,028 = 0.9987 at most on this frame and never 1.0, whatever
+the launch path. The target is left as it is and stays unmet.
+
+At 4x4 bilinear each port writes 1,024 blocks in about 1,080 cycles. Eight
+idle cycles come from the same launch gaps at the start of the frame. Most
+of the rest are one idle cycle in every 33, once a diagonal, where S1 holds
+a tile's row 0 because slice 3's backlog stands at 5, and the queues of
+slices 0 to 2 run empty. A job without blocks no longer costs a cycle in
+tap select (row T3). The backlog still counts a replayed row 0 without
+blocks at one cycle. Counting it at none was simulated at commit bd4c242
+and not committed: the figure rose from 0.948 to 0.970, and the latency
+misses rose from 272 to 363. The lower ready limit of slice 3 (row T5)
+took the figure from 0.948 to 0.946. Both targets need the launch path
+shortened and slice 3's work evened out, and the figure is open.

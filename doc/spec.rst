@@ -130,10 +130,10 @@ Output stage       vrs_output_stage      block queue in 4 x 128x64, ``wb_``
 --------
 
 The top hands each slice one job per coarse row of every tile. A job
-carries the slice's four own samples and the fifth sample, the tile's
-rate, position and limits, and one flag from the scoreboard. The slice
-finds everything else in its row store. Jobs to slices 0 to 2 leave S1 in
-the cycle after the row is complete. Jobs to slice 3 pass through the halo
+carries the slice's four own samples and the fifth sample, the tile's rate,
+position and limits, and one flag from the scoreboard. The slice finds
+everything else in its row store. Jobs to slices 0 to 2 leave S1 in the
+cycle after the row is complete. Jobs to slice 3 pass through the halo
 buffer's queue, which also replays held rows, so slice 3 always sees its
 rows with the right sample already attached.
 
@@ -155,7 +155,16 @@ desc_xlimit      3       own columns inside the image, 0 to 4; 5 when the
 desc_ylimit      5       tile rows inside the image, 1 to 16
 desc_has_lower   1       a tile below exists and will send ``desc_up_pair``
 desc_up_pair     1       fill the upper tile's bottom band with this row
-desc_band_only   1       fill only the upper tile's band (slice 3 only)
+desc_band_only   1       fill only the upper tile's band, or with
+                         ``desc_up_pair`` low write only the column word
+                         (slice 3 only)
+desc_column_skip 1       leave the column word to a later column-only job
+                         (slice 3 only)
+desc_own_split   1       leave out the band on its own, or with
+                         ``desc_band_only`` fill only that band (slice 3
+                         only)
+desc_row_pair    1       the job carries the row above in columns 1 and 3
+                         (slice 3 only, H = 1)
 desc_up_rate     4       rate code of the upper tile
 desc_base        32      address of this slice's block in the tile's block
                          row 0
@@ -174,12 +183,14 @@ wb_strb          32      byte strobes
 -----------
 
 The return station keeps for each slice a backlog counter of the
-tap-select cycles that the slice owes. Each job adds its block count (at
-least one), a replayed row adds an estimate that never falls short, and the
-counter drains by one every cycle. A job leaves S1 only while the slice's
+tap-select cycles that the slice owes. Each job adds its block count, a job
+without blocks adds one cycle when it reads the row store and none when it
+only writes (section 7.2), a replayed row adds an estimate that never falls
+short, and the counter drains by one every cycle. A job leaves S1 only while the slice's
 counter is at most 4. ``ret_ready`` is registered and high only while, for
 every slice, the drained counter plus the beats already accepted and not
-yet through S1 is at most 5, so an accepted beat waits at most a few cycles.
+yet through S1 is at most 5, and at most 4 for slice 3, whose work per beat
+varies most. An accepted beat therefore waits at most a few cycles.
 A count of jobs sent and not yet finished (``stat_done``) stays as a
 backstop at 8, the depth of the slice's queue, and binds only while a write
 port is held not ready.
@@ -281,14 +292,45 @@ sample attached. The left tile's slot becomes FREE only when the replay of
 its last row has read its word, because a new tile in that slot writes the
 same words.
 
+At H = 1 the replay reads an even row q from 2 up and row q+1 together,
+one from each SRAM at the same address, when both lie inside the request
+and the image. They go to slice 3 as one job for row q+1 with
+``desc_row_pair`` set, and the even row's columns 0 and 2 ride in the odd
+row's columns 1 and 3, which repeat columns 0 and 2 at W of 2 or more. The
+odd row's block then needs no previous row. The return station counts the
+same pairs for the queue entries, and its backlog still counts one cycle a
+row.
+
+The replay engine works through one request at a time, one read a cycle.
+A request that arrives while it is busy waits in a set of pending
+registers and starts in the cycle after the engine's last read, so S1 goes
+on with the next row. S1 sends a request only while the engine and the
+pending registers will not both be taken in the next cycle. A first row is
+read ahead in S1 only for a request that will start at once.
+
 A held tile of W = 1 needs no right sample for its own blocks. It is held
 only because the upper tile's bottom band needs its row 0 with the right
-sample. Its rows go straight to slice 3, row 0 without ``desc_up_pair``.
-The words of row 0 and of the last row are written to the halo SRAM, and
-the last row is not sent. The right tile's row 0 replays both: row 0 as a
-band-only job (``desc_band_only`` and ``desc_up_pair`` set) with P0 as its
-right sample, then the last row, after which the tile is FREE. The last row
-must wait because it rewrites the column word that the band reads.
+sample. Its rows go straight to slice 3, row 0 without ``desc_up_pair``,
+and the words of row 0 and of the last row are written to the halo SRAM.
+The last row rewrites the column word that the band reads, so at H of 2 or
+more it goes with ``desc_column_skip`` and leaves that word alone. The
+right tile's row 0 replays row 0 as a band-only job (``desc_band_only`` and
+``desc_up_pair`` set) with P0 as its right sample, and at H of 2 or more
+then the last row as a column-only job (``desc_band_only`` alone), which
+writes the column word and fills no block. The tile is FREE after the last
+step.
+
+In the last tile row, the left tile's last row inside the image fills
+its bottom band on its own (section 7.2), which needs the right tile's
+sample at two rows: at the band's top row and at the last image row. When
+the right tile has the smaller H, the second comes with a later row of the
+right tile. The left row is then replayed as usual with
+``desc_own_split``, which leaves out that band, and the station keeps the
+row's P0 in a register. The right tile's row that holds the last image row
+replays the left row again as a band-only job with ``desc_own_split``,
+which fills that band alone. That job carries the kept sample as
+``halo_right`` and the later P0 in its column 1, which the band never
+reads at W of 2 or more. The left tile is FREE only after this job.
 
 Under a W = 1 upper tile of H of 2 or more, a held tile sends the upper
 tile's band at once as a band-only job built from row 0, because a W = 1
@@ -333,9 +375,14 @@ fills these bands, in this order:
    address ``desc_base`` - 8 ``cfg_pitch``.
 2. Bilinear with H of 2 or more and q above 0 and y0 < ylim: band q-1, with
    the previous row as the upper row.
-3. Band q on its own (upper and lower rows both this row): nearest with H of
-   2 or more, or bilinear with H of 2 or more when y0 < ylim and
-   y0 + H >= ylim with no lower tile.
+3. Band q on its own: nearest with H of 2 or more, or bilinear with H of 2
+   or more when y0 < ylim and y0 + H >= ylim with no lower tile. Both rows
+   are this row, since the lower neighbour is clamped to the last image
+   row, but the lower row's fifth sample is the right tile's at the last
+   image row. It is ``halo_right`` but in the band-only job of section 6,
+   which carries it in column 1, because the right tile can have a smaller
+   H and the clamping rule then wants its sample at the last image row
+   rather than at y0.
 4. H = 1 (either mode): for odd q below ylim, the block of rows q-1 and q;
    for even q with q+1 >= ylim and q < ylim, the block of row q alone.
 
@@ -343,12 +390,26 @@ The previous row is written when q is below rows-1. The column word is
 written at q = rows-1 when ``desc_has_lower`` is set and the frame is
 bilinear with H of 2 or more.
 
-A job with ``desc_band_only`` fills band 1 alone. It reads the column word
-and writes neither the previous row nor the column word.
+A job with ``desc_band_only`` and ``desc_up_pair`` fills band 1 alone. It
+reads the column word and writes neither the previous row nor the column
+word. A job with ``desc_band_only`` alone is the last row of a held W = 1
+tile, and it only writes the column word. A job with ``desc_column_skip``
+fills its bands and leaves the column word for such a job. A job with
+``desc_own_split`` leaves out the band on its own (item 3), and with
+``desc_band_only`` as well it fills that band alone and reads and writes
+nothing. A job with ``desc_row_pair`` takes the upper row of its H = 1
+block (item 4) from its own columns 1 and 3 and reads no previous row.
 
 A band of H = 2 is one block. A band of H = 4 is two blocks, rows j = 0, 1
 and j = 2, 3. A block is skipped when it has no strobe set. Its address is
 the band's base plus (block row) x ``cfg_pitch`` x 32.
+
+Tap select takes one job a cycle and sends one block a cycle. A job without
+blocks that only writes the row store (row 0 of a tile with no upper band,
+an even row at H = 1, a column-only job) passes beside the job in tap
+select when that job still has a block to send after the current one. The
+SRAM holds its output through the write, so the busy job keeps its upper
+row, and the two jobs' ``stat_done`` pulses fall in different cycles.
 
 7.3 Taps and lanes
 ------------------
@@ -419,12 +480,17 @@ Total, slice 3                               11
 ============================================ =======
 
 The backlog limit of section 3.3 keeps the work queued ahead at about six
-cycles at a single rate. Two cases go beyond 18 cycles. The last row of a
-held W = 1 tile waits in the halo buffer for the right tile's first row
-(section 6). And at 4x4 bilinear, the beat that ends a tile in the last
-tile column releases twelve slice 3 blocks, its own and the left tile's, so
-the last leaves at least 22 cycles after it. Both are open points of the
-design review.
+cycles at a single rate. In slice 3 a beat reaches tap select five cycles
+after its acceptance, and a block leaves six cycles after tap select takes
+its job. A beat that releases eight slice 3 blocks therefore meets 18
+cycles (5 + 7 + 6) only when tap select has no more than five cycles of
+work ahead of it.
+
+One case cannot meet 18 cycles with these stages, and it is an open point
+of the design review. At 4x4 bilinear, the beat that ends a tile in the
+last tile column releases up to twelve slice 3 blocks, its own and the left
+tile's, and the last leaves at 5 + 11 + 6 = 22 cycles at best. A few slice
+3 blocks queued behind such heavy beats also leave after 18 cycles.
 
 10.1 Edge latency
 -----------------

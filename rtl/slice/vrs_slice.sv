@@ -29,6 +29,9 @@ module vrs_slice #(
   input  logic                   desc_has_lower,
   input  logic                   desc_up_pair,
   input  logic                   desc_band_only,
+  input  logic                   desc_column_skip,
+  input  logic                   desc_own_split,
+  input  logic                   desc_row_pair,
   input  logic [3:0]             desc_up_rate,
   input  logic [31:0]            desc_base,
 
@@ -59,19 +62,22 @@ module vrs_slice #(
   logic        input_busy;
 
   assign beat_job = '{
-    slot:      beat_slot,
-    row:       beat_row,
-    samples:   beat_samples,
-    right:     halo_right,
-    column:    desc_column,
-    rate:      desc_rate,
-    xlimit:    desc_xlimit,
-    ylimit:    desc_ylimit,
-    has_lower: desc_has_lower,
-    up_pair:   desc_up_pair,
-    band_only: desc_band_only,
-    up_rate:   desc_up_rate,
-    base:      desc_base
+    slot:        beat_slot,
+    row:         beat_row,
+    samples:     beat_samples,
+    right:       halo_right,
+    column:      desc_column,
+    rate:        desc_rate,
+    xlimit:      desc_xlimit,
+    ylimit:      desc_ylimit,
+    has_lower:   desc_has_lower,
+    up_pair:     desc_up_pair,
+    band_only:   desc_band_only,
+    column_skip: desc_column_skip,
+    own_split:   desc_own_split,
+    row_pair:    desc_row_pair,
+    up_rate:     desc_up_rate,
+    base:        desc_base
   };
 
   vrs_slice_input u_input (
@@ -94,13 +100,17 @@ module vrs_slice #(
   // --------------------------------------------------------------------------
 
   logic [159:0] upper_row;
+  logic         pass;
+  logic         write_only;
 
   vrs_row_store u_row_store (
-    .clk      (clk),
-    .bilinear (frame_bilinear),
-    .take     (take),
-    .job      (head_job),
-    .upper_row(upper_row)
+    .clk       (clk),
+    .bilinear  (frame_bilinear),
+    .take      (take),
+    .pass      (pass),
+    .job       (head_job),
+    .write_only(write_only),
+    .upper_row (upper_row)
   );
 
   // --------------------------------------------------------------------------
@@ -153,6 +163,8 @@ module vrs_slice #(
     .head_valid     (head_valid),
     .head_job       (head_job),
     .take           (take),
+    .pass           (pass),
+    .head_write_only(write_only),
     .upper_row      (upper_row),
     .stall          (stall),
     .job_done       (job_done),

@@ -14,6 +14,8 @@ module vrs_tap_select
   input  logic                 head_valid,
   input  job_t                 head_job,
   output logic                 take,
+  output logic                 pass,
+  input  logic                 head_write_only,
   input  logic [159:0]         upper_row,
 
   input  logic                 stall,
@@ -76,8 +78,9 @@ module vrs_tap_select
 
   // Bands in the order of the Havenstone-VRS specification, section 7.2
   assign up_band       = head_job.up_pair && head_up_height_log != 2'd0;
-  assign previous_band = bilinear && head_height_log != 2'd0 && row != 4'd0 && in_image;
-  assign own_band      = head_height_log != 2'd0 && in_image && !head_job.band_only
+  assign previous_band = bilinear && head_height_log != 2'd0 && row != 4'd0 && in_image && !head_job.band_only;
+  // A split row leaves its band on its own to a band-only job that follows
+  assign own_band      = head_height_log != 2'd0 && in_image && (head_job.band_only == head_job.own_split)
                          && (!bilinear || (bottom_row >= row_limit && !head_job.has_lower));
 
   // An odd row fills the pair above it only while it lies inside the image.
@@ -120,18 +123,19 @@ module vrs_tap_select
     candidate_b_top[PREVIOUS_SECOND]     = 3'd2;
     candidate_b_bottom[PREVIOUS_SECOND]  = 3'd3;
 
-    // A weight b of 4 takes the lower row alone, which fills a band on its own
+    // A band on its own blends this row with itself, and only its right
+    // column changes, to the right sample at the last image row
     candidate_enable[OWN_FIRST]    = own_band;
     candidate_up[OWN_FIRST]        = 1'b0;
     candidate_block_row[OWN_FIRST] = own_first_row;
-    candidate_b_top[OWN_FIRST]     = 3'd4;
-    candidate_b_bottom[OWN_FIRST]  = 3'd4;
+    candidate_b_top[OWN_FIRST]     = 3'd0;
+    candidate_b_bottom[OWN_FIRST]  = (head_height_log == 2'd2) ? 3'd1 : 3'd2;
 
     candidate_enable[OWN_SECOND]    = own_band && head_height_log == 2'd2;
     candidate_up[OWN_SECOND]        = 1'b0;
     candidate_block_row[OWN_SECOND] = own_first_row + 3'd1;
-    candidate_b_top[OWN_SECOND]     = 3'd4;
-    candidate_b_bottom[OWN_SECOND]  = 3'd4;
+    candidate_b_top[OWN_SECOND]     = 3'd2;
+    candidate_b_bottom[OWN_SECOND]  = 3'd3;
 
     candidate_enable[SINGLE]    = single_block;
     candidate_up[SINGLE]        = 1'b0;
@@ -171,7 +175,7 @@ module vrs_tap_select
 
   logic unused_head;
 
-  assign unused_head = ^{head_job.slot, head_job.column};
+  assign unused_head = ^{head_job.slot, head_job.column, head_job.column_skip};
 
   // --------------------------------------------------------------------------
   // Job register
@@ -180,6 +184,8 @@ module vrs_tap_select
   logic                       job_valid;
   logic [CANDIDATES-1:0]      pending;
   logic [159:0]               lower_row;
+  logic [31:0]                right_last;
+  logic                       row_pair;
   logic [1:0]                 width_log;
   logic [1:0]                 up_width_log;
   logic [2:0]                 last_column;
@@ -193,20 +199,31 @@ module vrs_tap_select
   logic [CANDIDATES-1:0]      lowest;
   logic [CANDIDATES-1:0]      remaining;
   logic                       finish;
+  logic                       load;
+  logic                       own_only;
 
   assign lowest    = pending & (~pending + 1'b1);
   assign remaining = pending & ~lowest;
   assign emit      = job_valid && pending != '0 && !stall;
 
-  // A job without blocks still takes its one cycle
+  // A job without blocks takes its one cycle in the job register, unless it
+  // only writes the row store and the job register is busy for another
+  // cycle. It then passes beside that job, which keeps the SRAM output. Its
+  // done pulse never meets the busy job's, which does not finish here.
   assign finish = job_valid && (pending == '0 || (emit && remaining == '0));
-  assign take   = head_valid && (!job_valid || finish);
+  assign load   = head_valid && (!job_valid || finish);
+
+  // Only a band on its own sent alone has a right sample at the last image
+  // row of its own. It rides in column 1, which that band never reads.
+  assign own_only = head_job.band_only && head_job.own_split;
+  assign pass   = head_valid && job_valid && !finish && candidate_pending == '0 && head_write_only;
+  assign take   = load || pass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_valid <= 1'b0;
       pending   <= '0;
-    end else if (take) begin
+    end else if (load) begin
       job_valid <= 1'b1;
       pending   <= candidate_pending;
     end else begin
@@ -220,8 +237,10 @@ module vrs_tap_select
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (load) begin
       lower_row    <= {head_job.right, head_job.samples};
+      right_last   <= own_only ? head_job.samples[63:32] : head_job.right;
+      row_pair     <= head_job.row_pair;
       width_log    <= head_width_log;
       up_width_log <= head_up_width_log;
       last_column  <= head_last_column;
@@ -240,6 +259,7 @@ module vrs_tap_select
 
   // Blocks of the upper tile come first, so any upper bit left names the block
   logic       block_up;
+  logic       block_own;
   logic [1:0] block_width_log;
   logic [1:0] block_rows;
   logic [3:0] block_index;
@@ -247,6 +267,7 @@ module vrs_tap_select
   logic [2:0] block_b_bottom;
 
   assign block_up        = pending[UP_FIRST] || pending[UP_SECOND];
+  assign block_own       = lowest[OWN_FIRST] || lowest[OWN_SECOND];
   assign block_width_log = block_up ? up_width_log : width_log;
 
   always_comb begin
@@ -282,6 +303,17 @@ module vrs_tap_select
       default: return row_samples[159:128];
     endcase
   endfunction
+
+  // A band on its own takes its upper taps from this row too, and a pair
+  // of H = 1 rows from the upper row that rides in columns 1 and 3
+  logic [159:0] pair_upper;
+  logic [159:0] upper_taps;
+  logic [159:0] lower_far_taps;
+
+  assign pair_upper = {lower_row[159:128], lower_row[127:96], lower_row[127:96], lower_row[63:32], lower_row[63:32]};
+
+  assign upper_taps     = block_own ? lower_row : row_pair ? pair_upper : upper_row;
+  assign lower_far_taps = block_own ? {right_last, lower_row[127:0]} : lower_row;
 
   logic [3:0][31:0] next_s00;
   logic [3:0][31:0] next_s10;
@@ -320,10 +352,10 @@ module vrs_tap_select
 
     assign next_a[n] = a;
 
-    assign next_s00[n] = row_sample(upper_row, near);
-    assign next_s10[n] = row_sample(upper_row, far);
+    assign next_s00[n] = row_sample(upper_taps, near);
+    assign next_s10[n] = row_sample(upper_taps, far);
     assign next_s01[n] = row_sample(lower_row, near);
-    assign next_s11[n] = row_sample(lower_row, far);
+    assign next_s11[n] = row_sample(lower_far_taps, far);
   end
 
   // --------------------------------------------------------------------------
@@ -394,7 +426,7 @@ module vrs_tap_select
     block_offset    <= next_offset;
   end
 
-  assign job_done = finish;
+  assign job_done = finish || pass;
   assign busy     = job_valid || block_valid;
 
 endmodule

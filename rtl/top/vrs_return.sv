@@ -77,21 +77,26 @@ module vrs_return (
   output logic                halo_has_lower,
   output logic                halo_up_pair,
   output logic                halo_band_only,
+  output logic                halo_column_skip,
   output logic [3:0]          halo_up_rate,
   output logic [26:0]         halo_base,
 
   // Replay of the left tile's held rows, the first one read ahead in S1
-  input  logic                replay_idle,
+  input  logic                replay_room,
   output logic                preread_valid,
   output logic [4:0]          preread_slot,
   output logic [3:0]          preread_row,
+  output logic                preread_pair,
   input  logic                preread_grant,
   output logic                replay_valid,
   output logic                replay_preread,
   output logic [4:0]          replay_slot,
   output logic [3:0]          replay_first,
   output logic [4:0]          replay_end,
+  output logic [4:0]          replay_jobs,
   output logic                replay_release,
+  output logic                replay_split,
+  output logic                replay_own_only,
   output logic [7:0]          replay_column,
   output logic [3:0]          replay_rate,
   output logic [3:0]          replay_up_rate,
@@ -99,6 +104,7 @@ module vrs_return (
   output logic                replay_band,
   output logic [26:0]         replay_base,
   output logic [31:0]         replay_right,
+  output logic [31:0]         replay_right_last,
 
   // Read-back of a stashed first half
   output logic                stash_read,
@@ -415,7 +421,6 @@ module vrs_return (
   logic band_hold;
   logic band_split;
   logic left_band_hold;
-  logic replay_single;
   logic room_ok;
   logic replay_ok;
   logic half_ready;
@@ -429,9 +434,9 @@ module vrs_return (
   assign need[2]     = !first_half;
 
   // A held W = 1 tile waits only for its upper tile's band, which goes as
-  // a band-only job with the right tile's first row. Its other rows go
-  // straight to slice 3, but for the last row, which rewrites the column
-  // word that the band reads and so stays in the halo buffer behind it.
+  // a band-only job with the right tile's first row. Its rows go straight
+  // to slice 3. The last row leaves its column word to a second replay step
+  // after the band, because the band reads the upper tile's row there.
   assign last_coarse_row = row == 4'((5'd16 >> height_log) - 5'd1);
   assign band_hold       = head_held && width_one;
   assign left_band_hold  = head_left_rate[1:0] == 2'd0;
@@ -441,15 +446,13 @@ module vrs_return (
   assign band_split = head_held && !width_one && head_up_pair && head_up_rate[1:0] == 2'd0 && row == 4'd0;
 
   // Slice 3 jobs and halo words
-  assign need_direct = !first_half && (!head_held || (band_hold && !last_coarse_row) || band_split);
+  assign need_direct = !first_half && (!head_held || band_hold || band_split);
   assign need_replay = head_left_valid && !second_half && (!left_band_hold || row == 4'd0);
   assign write_halo  = first_half || head_held;
 
-  // A request that reads at most one row, from an SRAM not written in the
-  // same cycle, is finished in its first cycle in the halo buffer. Any other
-  // request keeps the next one back until the halo buffer shows it as busy.
+  // The halo buffer takes a second request while it replays the first
   assign room_ok    = !(need_direct || need_replay) || halo_room;
-  assign replay_ok  = !need_replay || (replay_idle && (!replay_valid || replay_single));
+  assign replay_ok  = !need_replay || replay_room;
   assign half_ready = !second_half || pair_match || stash_arrived;
   assign want       = {need_direct || need_replay, need};
   assign advance    = head_valid && head_ok && (&(has_credit | ~need)) && (&(backlog_ok | ~want)) &&
@@ -627,18 +630,19 @@ module vrs_return (
   end
 
   always_ff @(posedge clk) begin
-    halo_slot      <= head_slot;
-    halo_row       <= row;
-    halo_samples   <= own[3];
-    halo_column    <= head_x;
-    halo_rate      <= head_rate;
-    halo_xlimit    <= column_limit(head_last_column, head_columns, 3);
-    halo_ylimit    <= head_rows;
-    halo_has_lower <= !head_last_row;
-    halo_up_pair   <= head_up_pair && row == 4'd0 && !band_hold;
-    halo_band_only <= band_split;
-    halo_up_rate   <= head_up_rate;
-    halo_base      <= slice_base[3];
+    halo_slot        <= head_slot;
+    halo_row         <= row;
+    halo_samples     <= own[3];
+    halo_column      <= head_x;
+    halo_rate        <= head_rate;
+    halo_xlimit      <= column_limit(head_last_column, head_columns, 3);
+    halo_ylimit      <= head_rows;
+    halo_has_lower   <= !head_last_row;
+    halo_up_pair     <= head_up_pair && row == 4'd0 && !band_hold;
+    halo_band_only   <= band_split;
+    halo_column_skip <= band_hold && last_coarse_row;
+    halo_up_rate     <= head_up_rate;
+    halo_base        <= slice_base[3];
   end
 
   // --------------------------------------------------------------------------
@@ -651,6 +655,8 @@ module vrs_return (
   logic [5:0] pixel_top;
   logic [5:0] pixel_end;
   logic [5:0] round_up;
+  logic [5:0] cover_first;
+  logic [5:0] cover_end;
   logic [5:0] left_first;
   logic [5:0] left_end;
   logic [5:0] left_rows;
@@ -660,10 +666,70 @@ module vrs_return (
   assign pixel_top       = {2'b00, row} << height_log;
   assign pixel_end       = pixel_top + (6'd1 << height_log);
   assign round_up        = (6'd1 << left_height_log) - 6'd1;
-  assign left_first      = left_band_hold ? 6'd0 : (pixel_top + round_up) >> left_height_log;
-  assign left_end        = left_band_hold ? 6'd2 : (pixel_end + round_up) >> left_height_log;
+  assign cover_first     = (pixel_top + round_up) >> left_height_log;
+  assign cover_end       = (pixel_end + round_up) >> left_height_log;
   assign left_rows       = 6'd16 >> left_height_log;
   assign left_up_band    = head_left_up_pair && (left_band_hold || head_left_up_rate[1:0] != 2'd0);
+
+  // In the last tile row the left tile's last row inside the image fills a
+  // band on its own, whose lower-right sample is the right tile's at the last
+  // image row. Where this tile has the smaller H, that sample comes with a
+  // later row. The left row is then replayed without that band, and the band
+  // follows alone with the later row, which also carries the right sample of
+  // the left row's own top, kept until then.
+  logic [5:0] clamp_row;
+  logic       clamp_band;
+  logic       clamp_wait;
+  logic       clamp_resume;
+
+  assign clamp_row    = ({1'b0, head_rows} - 6'd1) >> left_height_log;
+  assign clamp_band   = head_last_row && !left_band_hold && left_height_log != 2'd0;
+  assign clamp_wait   = clamp_band && pixel_end < {1'b0, head_rows} && clamp_row >= cover_first &&
+                        clamp_row < cover_end;
+  assign clamp_resume = clamp_band && pixel_top < {1'b0, head_rows} && pixel_end >= {1'b0, head_rows} &&
+                        (clamp_row << left_height_log) < pixel_top;
+
+  always_comb begin
+    if (left_band_hold) begin
+      left_first = 6'd0;
+      left_end   = (left_height_log == 2'd0) ? 6'd1 : 6'd2;
+    end else begin
+      left_first = clamp_resume ? clamp_row : cover_first;
+      left_end   = clamp_resume ? clamp_row + 6'd1 : cover_end;
+    end
+  end
+
+  // At H = 1 the halo buffer sends an even left row from 2 up and the odd
+  // row after it as one job when both lie inside the request and the image,
+  // because the odd row's band needs nothing else. The count of jobs sets
+  // the queue entries. The backlog still counts a cycle a row, which holds
+  // slice 3's work ahead of a beat below what the jobs alone would allow.
+  logic       pair_rows;
+  logic [5:0] pair_first;
+  logic [5:0] pair_end;
+  logic [5:0] pair_count;
+  logic [4:0] replay_job_count;
+
+  assign pair_rows  = left_height_log == 2'd0 && !left_band_hold;
+  assign pair_first = (left_first < 6'd2) ? 6'd2 : left_first + 6'(left_first[0]);
+  assign pair_end   = (left_end < {1'b0, head_rows}) ? left_end : {1'b0, head_rows};
+
+  always_comb begin
+    pair_count = 6'd0;
+    if (pair_rows && pair_end >= pair_first + 6'd2) begin
+      pair_count = (pair_end - pair_first) >> 1;
+    end
+  end
+
+  assign replay_job_count = 5'(left_end - left_first - pair_count);
+
+  logic [31:0] waiting_right;
+
+  always_ff @(posedge clk) begin
+    if (advance && need_replay && clamp_wait) begin
+      waiting_right <= first_sample;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -675,31 +741,31 @@ module vrs_return (
 
   // The first left row is read in this cycle when its SRAM is free, so the
   // halo buffer has the word at the output in the request's first cycle.
-  logic [5:0] left_after_preread;
-
   assign preread_valid      = head_valid && head_ok && need_replay && left_end != left_first;
   assign preread_slot       = head_left_slot;
   assign preread_row        = left_first[3:0];
-  assign left_after_preread = left_first + 6'(preread_grant);
+  assign preread_pair       = pair_rows && !left_first[0] && left_first >= 6'd2 && left_first + 6'd1 < pair_end;
 
   always_ff @(posedge clk) begin
     replay_preread <= preread_grant;
-    replay_single  <= left_end == left_after_preread ||
-                      (left_end == left_after_preread + 6'd1 && !(write_halo && row[0] == left_after_preread[0]));
   end
 
   always_ff @(posedge clk) begin
-    replay_slot    <= head_left_slot;
-    replay_first   <= left_first[3:0];
-    replay_end     <= left_end[4:0];
-    replay_release <= left_band_hold || left_end == left_rows;
-    replay_column  <= head_x - 8'd1;
-    replay_rate    <= head_left_rate;
-    replay_up_rate <= head_left_up_rate;
-    replay_up_pair <= left_up_band;
-    replay_band    <= left_band_hold;
-    replay_base    <= left_base;
-    replay_right   <= first_sample;
+    replay_slot       <= head_left_slot;
+    replay_first      <= left_first[3:0];
+    replay_end        <= left_end[4:0];
+    replay_jobs       <= replay_job_count;
+    replay_release    <= left_band_hold || (left_end == left_rows && !clamp_wait);
+    replay_split      <= clamp_wait;
+    replay_own_only   <= clamp_resume;
+    replay_column     <= head_x - 8'd1;
+    replay_rate       <= head_left_rate;
+    replay_up_rate    <= head_left_up_rate;
+    replay_up_pair    <= left_up_band;
+    replay_band       <= left_band_hold;
+    replay_base       <= left_base;
+    replay_right      <= clamp_resume ? waiting_right : first_sample;
+    replay_right_last <= first_sample;
   end
 
   // --------------------------------------------------------------------------
@@ -708,12 +774,17 @@ module vrs_return (
 
   // Each slice's backlog is the tap-select work sent to it and not yet done,
   // on the assumption that tap select works one cycle on it every cycle. A
-  // job costs its blocks of the bands of the specification, or one cycle
-  // with none. The estimate is exact while every write-back port is ready,
-  // and an error above the true work only delays a job, because the backlog
-  // drains with time.
-  localparam logic [5:0] SEND_LIMIT  = 6'd4;
-  localparam logic [5:0] READY_LIMIT = 6'd5;
+  // job costs its blocks of the bands of the specification. One without
+  // blocks costs a cycle when it reads the row store and none when it only
+  // writes, because tap select then passes it beside a busy job. The
+  // estimate is exact while every write-back port is ready and tap select
+  // is busy, and an error above the true work only delays a job, because
+  // the backlog drains with time. Slice 3's ready limit is one lower,
+  // because its work per beat varies most with the left tile's replays and
+  // a beat taken before its look-up counts at two cycles at most.
+  localparam logic [5:0] SEND_LIMIT       = 6'd4;
+  localparam logic [5:0] READY_LIMIT      = 6'd5;
+  localparam logic [5:0] READY_LIMIT_HALO = 6'd4;
 
   function automatic logic [2:0] job_cycles(input logic       fill_bilinear,
                                             input logic [1:0] band_height_log,
@@ -727,6 +798,7 @@ module vrs_return (
     logic       in_image;
     logic [2:0] band;
     logic [2:0] blocks;
+    logic       reads;
     top_row    = {2'd0, coarse_row} << band_height_log;
     bottom_row = top_row + (6'd1 << band_height_log);
     in_image   = top_row < {1'b0, row_limit};
@@ -745,7 +817,9 @@ module vrs_return (
     if (band_height_log == 2'd0 && in_image && (coarse_row[0] || {2'd0, coarse_row} + 6'd1 >= {1'b0, row_limit})) begin
       blocks = blocks + 3'd1;
     end
-    return (blocks == 3'd0) ? 3'd1 : blocks;
+    reads = with_up_pair || (band_height_log == 2'd0 && coarse_row[0]) ||
+            (fill_bilinear && band_height_log != 2'd0 && coarse_row != 4'd0 && in_image);
+    return (blocks == 3'd0) ? 3'(reads) : blocks;
   endfunction
 
   logic [2:0]      own_cycles;
@@ -777,28 +851,25 @@ module vrs_return (
   logic [2:0] left_band;
   logic [2:0] left_up_blocks;
   logic [5:0] replay_rows;
-  logic [5:0] left_last_inside;
-  logic [3:0] left_last_row;
-  logic [2:0] left_last_cycles;
 
   assign left_height      = head_left_rate[3:2];
   assign left_band        = (left_height == 2'd2) ? 3'd2 : 3'd1;
   assign left_up_blocks   = (head_left_up_rate[3:2] == 2'd2) ? 3'd2 : 3'd1;
   assign replay_rows      = left_end - left_first;
-  assign left_last_inside = ({1'b0, head_rows} - 6'd1) >> left_height;
-  assign left_last_row    = 4'(left_rows - 6'd1);
-  assign left_last_cycles = job_cycles(bilinear, left_height, 2'd0, 1'b0, left_last_row, head_rows, !head_last_row);
 
   always_comb begin
     replay_cycles = (left_height == 2'd2) ? replay_rows << 1 : replay_rows;
     if (left_first == 6'd0) begin
       replay_cycles = replay_cycles - 6'(left_band) + (left_up_band ? 6'(left_up_blocks) : 6'd1);
     end
-    if (head_last_row && left_height != 2'd0 && left_last_inside >= left_first && left_last_inside < left_end) begin
+    if (head_last_row && left_height != 2'd0 && clamp_row >= left_first && clamp_row < left_end && !clamp_wait) begin
       replay_cycles = replay_cycles + 6'(left_band);
     end
+    if (clamp_resume) begin
+      replay_cycles = 6'(left_band);
+    end
     if (left_band_hold) begin
-      replay_cycles = 6'(left_up_blocks) + 6'(left_last_cycles);
+      replay_cycles = 6'(left_up_blocks) + 6'(left_height != 2'd0);
     end
   end
 
@@ -917,7 +988,7 @@ module vrs_return (
       backlog   <= backlog_next;
       ret_ready <= count_next <= 3'd1 && !(taken && heavy[ret_tag[4:0]]);
       for (int k = 0; k < 4; k++) begin
-        if (backlog_left[k] + arriving[k] > READY_LIMIT) begin
+        if (backlog_left[k] + arriving[k] > ((k == 3) ? READY_LIMIT_HALO : READY_LIMIT)) begin
           ret_ready <= 1'b0;
         end
       end

@@ -467,20 +467,25 @@ module vrs_top #(
   logic                halo_has_lower;
   logic                halo_up_pair;
   logic                halo_band_only;
+  logic                halo_column_skip;
   logic [3:0]          halo_up_rate;
   logic [26:0]         halo_base;
 
-  logic                replay_idle;
+  logic                replay_room;
   logic                preread_valid;
   logic [4:0]          preread_slot;
   logic [3:0]          preread_row;
+  logic                preread_pair;
   logic                preread_grant;
   logic                replay_valid;
   logic                replay_preread;
   logic [4:0]          replay_slot;
   logic [3:0]          replay_first;
   logic [4:0]          replay_end;
+  logic [4:0]          replay_jobs;
   logic                replay_release;
+  logic                replay_split;
+  logic                replay_own_only;
   logic [7:0]          replay_column;
   logic [3:0]          replay_rate;
   logic [3:0]          replay_up_rate;
@@ -488,6 +493,7 @@ module vrs_top #(
   logic                replay_band;
   logic [26:0]         replay_base;
   logic [31:0]         replay_right;
+  logic [31:0]         replay_right_last;
 
   logic                stash_read;
   logic [4:0]          stash_slot;
@@ -564,19 +570,24 @@ module vrs_top #(
     .halo_has_lower   (halo_has_lower),
     .halo_up_pair     (halo_up_pair),
     .halo_band_only   (halo_band_only),
+    .halo_column_skip (halo_column_skip),
     .halo_up_rate     (halo_up_rate),
     .halo_base        (halo_base),
-    .replay_idle      (replay_idle),
+    .replay_room      (replay_room),
     .preread_valid    (preread_valid),
     .preread_slot     (preread_slot),
     .preread_row      (preread_row),
+    .preread_pair     (preread_pair),
     .preread_grant    (preread_grant),
     .replay_valid     (replay_valid),
     .replay_preread   (replay_preread),
     .replay_slot      (replay_slot),
     .replay_first     (replay_first),
     .replay_end       (replay_end),
+    .replay_jobs      (replay_jobs),
     .replay_release   (replay_release),
+    .replay_split     (replay_split),
+    .replay_own_only  (replay_own_only),
     .replay_column    (replay_column),
     .replay_rate      (replay_rate),
     .replay_up_rate   (replay_up_rate),
@@ -584,6 +595,7 @@ module vrs_top #(
     .replay_band      (replay_band),
     .replay_base      (replay_base),
     .replay_right     (replay_right),
+    .replay_right_last(replay_right_last),
     .stash_read       (stash_read),
     .stash_slot       (stash_slot),
     .stash_row        (stash_row),
@@ -608,6 +620,9 @@ module vrs_top #(
   logic         halo_job_has_lower;
   logic         halo_job_up_pair;
   logic         halo_job_band_only;
+  logic         halo_job_column_skip;
+  logic         halo_job_own_split;
+  logic         halo_job_row_pair;
   logic [3:0]   halo_job_up_rate;
   logic [31:0]  halo_job_base;
 
@@ -626,19 +641,24 @@ module vrs_top #(
     .in_has_lower  (halo_has_lower),
     .in_up_pair    (halo_up_pair),
     .in_band_only  (halo_band_only),
+    .in_column_skip(halo_column_skip),
     .in_up_rate    (halo_up_rate),
     .in_base       (halo_base),
     .room          (halo_room),
     .preread_valid (preread_valid),
     .preread_slot  (preread_slot),
     .preread_row   (preread_row),
+    .preread_pair  (preread_pair),
     .preread_grant (preread_grant),
     .replay_valid  (replay_valid),
     .replay_preread(replay_preread),
     .replay_slot   (replay_slot),
     .replay_first  (replay_first),
     .replay_end    (replay_end),
+    .replay_jobs   (replay_jobs),
     .replay_release(replay_release),
+    .replay_split  (replay_split),
+    .replay_own_only(replay_own_only),
     .replay_column (replay_column),
     .replay_rate   (replay_rate),
     .replay_up_rate(replay_up_rate),
@@ -646,7 +666,8 @@ module vrs_top #(
     .replay_band   (replay_band),
     .replay_base   (replay_base),
     .replay_right  (replay_right),
-    .replay_idle   (replay_idle),
+    .replay_right_last(replay_right_last),
+    .replay_room   (replay_room),
     .stash_read    (stash_read),
     .stash_slot    (stash_slot),
     .stash_row     (stash_row),
@@ -666,6 +687,9 @@ module vrs_top #(
     .job_has_lower (halo_job_has_lower),
     .job_up_pair   (halo_job_up_pair),
     .job_band_only (halo_job_band_only),
+    .job_column_skip(halo_job_column_skip),
+    .job_own_split (halo_job_own_split),
+    .job_row_pair  (halo_job_row_pair),
     .job_up_rate   (halo_job_up_rate),
     .job_base      (halo_job_base),
     .job_done      (done_pulse[3]),
@@ -713,6 +737,9 @@ module vrs_top #(
   logic [SLICES-1:0]         desc_has_lower;
   logic [SLICES-1:0]         desc_up_pair;
   logic [SLICES-1:0]         desc_band_only;
+  logic [SLICES-1:0]         desc_column_skip;
+  logic [SLICES-1:0]         desc_own_split;
+  logic [SLICES-1:0]         desc_row_pair;
   logic [SLICES-1:0][3:0]    desc_up_rate;
   logic [SLICES-1:0][31:0]   desc_base;
 
@@ -728,6 +755,9 @@ module vrs_top #(
   assign desc_has_lower = {halo_job_has_lower, job_has_lower};
   assign desc_up_pair   = {halo_job_up_pair, job_up_pair};
   assign desc_band_only = {halo_job_band_only, 3'b000};
+  assign desc_column_skip = {halo_job_column_skip, 3'b000};
+  assign desc_own_split = {halo_job_own_split, 3'b000};
+  assign desc_row_pair  = {halo_job_row_pair, 3'b000};
   assign desc_up_rate   = {halo_job_up_rate, job_up_rate};
   assign desc_base      = {halo_job_base, job_base};
 
@@ -772,6 +802,9 @@ module vrs_top #(
     .desc_has_lower(desc_has_lower[0]),
     .desc_up_pair  (desc_up_pair[0]),
     .desc_band_only(desc_band_only[0]),
+    .desc_column_skip(desc_column_skip[0]),
+    .desc_own_split(desc_own_split[0]),
+    .desc_row_pair (desc_row_pair[0]),
     .desc_up_rate  (desc_up_rate[0]),
     .desc_base     (desc_base[0]),
     .stat_done     (stat_done[0]),
@@ -804,6 +837,9 @@ module vrs_top #(
     .desc_has_lower(desc_has_lower[1]),
     .desc_up_pair  (desc_up_pair[1]),
     .desc_band_only(desc_band_only[1]),
+    .desc_column_skip(desc_column_skip[1]),
+    .desc_own_split(desc_own_split[1]),
+    .desc_row_pair (desc_row_pair[1]),
     .desc_up_rate  (desc_up_rate[1]),
     .desc_base     (desc_base[1]),
     .stat_done     (stat_done[1]),
@@ -836,6 +872,9 @@ module vrs_top #(
     .desc_has_lower(desc_has_lower[2]),
     .desc_up_pair  (desc_up_pair[2]),
     .desc_band_only(desc_band_only[2]),
+    .desc_column_skip(desc_column_skip[2]),
+    .desc_own_split(desc_own_split[2]),
+    .desc_row_pair (desc_row_pair[2]),
     .desc_up_rate  (desc_up_rate[2]),
     .desc_base     (desc_base[2]),
     .stat_done     (stat_done[2]),
@@ -868,6 +907,9 @@ module vrs_top #(
     .desc_has_lower(desc_has_lower[3]),
     .desc_up_pair  (desc_up_pair[3]),
     .desc_band_only(desc_band_only[3]),
+    .desc_column_skip(desc_column_skip[3]),
+    .desc_own_split(desc_own_split[3]),
+    .desc_row_pair (desc_row_pair[3]),
     .desc_up_rate  (desc_up_rate[3]),
     .desc_base     (desc_base[3]),
     .stat_done     (stat_done[3]),
