@@ -54,7 +54,9 @@ Scan is controlled by ``scan_en`` and ``test_mode``. In shift mode both
 clocks run at 100 MHz. Each chain has its own input and output pin and
 never mixes clocks. The chains invert, because the kit's scan flop has only
 an inverted output, so a shift pattern reads back complemented when a
-chain holds an odd number of flops.
+chain holds an odd number of flops between its two port stages, which do
+not invert. A bit reaches ``scan_out`` as many shift cycles after it
+enters as the chain holds flops, the two stages included.
 
 5 Hand-off views
 ================

@@ -149,7 +149,28 @@ ahb_hresp      out   1      0 OKAY, 1 ERROR
 Each slice has 24 chains and the top has 64, so ``scan_in`` and
 ``scan_out`` are 160 bits wide. Bits 24k to 24k+23 belong to ``u_slice``\ k,
 bits 96 to 158 are the top's ``clk`` chains and bit 159 is its ``hclk``
-chain. The chains are stitched in layout, so the RTL drives ``scan_out`` low.
+chain.
+
+Every chain is registered at both of its pins. A stage flop next to the
+``scan_in`` pin feeds the chain's first flop, and a stage flop next to the
+``scan_out`` pin takes its last one. The stages run on the chain's own clock
+and pass each bit unchanged. The top's own chains are stitched in layout
+between their two stages, so in the RTL each of them holds the two stages
+alone.
+
+The chains' sizes are given in the table below, stages included.
+
+============ ======= =========== ===========================================
+Chains       Bits    Clock       Flops in a chain
+============ ======= =========== ===========================================
+Slice        0-95    ``clk``     the slice chain's flops and two stages
+Top          96-158  ``clk``     the top's ``clk`` flops shared out, and two
+                                 stages
+Top          159     ``hclk``    the top's ``hclk`` flops and two stages
+============ ======= =========== ===========================================
+
+No chain holds more than 250 flops. A bit shifted in at ``scan_in`` reaches
+``scan_out`` as many shift cycles later as its chain holds flops.
 
 3 Registers
 ===========

@@ -470,6 +470,10 @@ Top cells, synthesized              52,796          planned 16,000 (open)
 
 Every flop but the synchronizers' is scanned, in chains of at most 250
 flops that never mix clocks. Each slice declares 24 chains, and the top 64
-(63 on ``clk`` and one on ``hclk``). Clock gates take ``scan_en`` at their
+(63 on ``clk`` and one on ``hclk``). Each chain has a stage flop at its
+``scan_in`` pin and another at its ``scan_out`` pin, on the chain's clock
+and counted in its 250. In functional mode the scan ports then meet a flop
+beside the pin within their port budget, and the long link between the pin
+and the slice or the top's chain has a whole cycle. Clock gates take ``scan_en`` at their
 test enable, and ``test_mode`` holds the synchronized resets released.
 Registers use synchronous resets, because the kit's scan flop has none.

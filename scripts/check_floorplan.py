@@ -517,6 +517,7 @@ def count_chains(layout, report, level):
     drivers = {}
     loads = {}
     outputs = {}
+    data = {}
     for net_name, net in design.nets.items():
         for instance, pin in net["connections"]:
             if instance == "PIN":
@@ -525,11 +526,18 @@ def count_chains(layout, report, level):
                 drivers[instance] = net_name
             elif instance in flops and pin == "SI":
                 loads.setdefault(net_name, []).append(instance)
+            elif instance in flops and pin == "D":
+                data[instance] = net_name
             elif pin == "Y" and re.match(r"(BUF|INV|HB)", design.components[instance]["master"]):
                 outputs[instance] = net_name
 
+    # A port stage takes the same net at D and SI, and passes its bit on
+    stages = {n for n in flops if n in data and data[n] in loads and n in loads[data[n]]}
+    flops = flops - stages
+    stage_flops = 2 if stages else 0
+
     def reach(net, seen=None):
-        """Instances and pins that a net reaches through buffers and inverters."""
+        """Instances and pins that a net reaches through buffers, inverters and port stages."""
         seen = seen if seen is not None else set()
         if net is None or net in seen:
             return []
@@ -538,6 +546,8 @@ def count_chains(layout, report, level):
         for instance, pin in design.nets[net]["connections"]:
             if instance in outputs and pin != "Y":
                 found.extend(reach(outputs[instance], seen))
+            elif instance in stages and pin in ("D", "SI"):
+                found.extend(reach(drivers.get(instance), seen))
             else:
                 found.append((instance, pin))
         return found
@@ -557,7 +567,7 @@ def count_chains(layout, report, level):
     stitched = [n for n in inputs
                 if any(i in flops and p == "SI" for i, p in reach(pin_net.get(n)))]
     if not stitched:
-        longest = math.ceil(len(flops) / len(inputs)) if flops else 0
+        longest = (math.ceil(len(flops) / len(inputs)) if flops else 0) + stage_flops
         report.result("scan_chains", longest <= MAX_CHAIN_FLOPS,
                       f"not stitched ({own} scan inputs on their own QN); {len(flops)} flops "
                       f"over this level's {len(inputs)} chains give {longest} a chain, "
@@ -580,10 +590,10 @@ def count_chains(layout, report, level):
             count += 1
             net = drivers.get(flop)
         lengths.append(count)
-    longest = max(lengths)
+    longest = max(lengths) + stage_flops
     report.result("scan_chains", longest <= MAX_CHAIN_FLOPS and not broken,
-                  f"{len(inputs)} chains, longest {longest} flops, at most {MAX_CHAIN_FLOPS}, "
-                  f"{sum(lengths)} of {len(flops)} flops on chains" +
+                  f"{len(inputs)} chains, longest {longest} flops with {stage_flops} port stages, "
+                  f"at most {MAX_CHAIN_FLOPS}, {sum(lengths)} of {len(flops)} flops on chains" +
                   (f"; {', '.join(broken[:3])}" if broken else ""))
 
 

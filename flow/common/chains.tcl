@@ -26,20 +26,183 @@ proc port_bit_behind {net prefix} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![is_clock_buffer [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
       return -1
     }
-    set net [[$driver getFirstInput] getNet]
+    if {[is_scan_stage $driver]} {
+      set net [[$driver findITerm D] getNet]
+    } elseif {[is_clock_buffer [[$driver getMaster] getName]]} {
+      set net [[$driver getFirstInput] getNet]
+    } else {
+      return -1
+    }
+  }
+  return -1
+}
+
+# Port bit that a net reaches through buffers and port stages, or -1
+proc port_bit_ahead {net prefix} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[regexp "^${prefix}\\\[(\\d+)\\\]$" [$bterm getName] -> bit]} {
+        return $bit
+      }
+    }
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    set insts [lsort -unique [lmap iterm $loads {[$iterm getInst] getName}]]
+    if {[llength $insts] != 1} {
+      return -1
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[is_scan_stage $inst]} {
+      set net [[$inst findITerm QN] getNet]
+    } elseif {[llength $loads] == 1 && [is_clock_buffer [[$inst getMaster] getName]]} {
+      set net [[$inst getFirstOutput] getNet]
+    } else {
+      return -1
+    }
   }
   return -1
 }
 
 # ----------------------------------------------------------------------------
+# Port stages
+# ----------------------------------------------------------------------------
+# Each scan port meets a flop of its own near its pin, which takes the port
+# at both D and SI. An input's stage lies ahead of its port, an output's
+# behind it, through buffers and inverters.
+set ::scan_stage_pattern {u_scan_ports.*}
+
+proc is_scan_stage {inst} {
+  return [string match $::scan_stage_pattern [$inst getName]]
+}
+
+proc stage_of_port {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    flow_error "no net at port $name"
+  }
+  set queue [list [$bterm getNet]]
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  for {set depth 0} {$depth < 32 && [llength $queue]} {incr depth} {
+    set next {}
+    foreach net $queue {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] != $output} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_scan_stage $inst] && ($output || [[$iterm getMTerm] getName] eq "D")} {
+          return $inst
+        }
+        if {[is_clock_buffer [[$inst getMaster] getName]]} {
+          lappend next [[expr {$output ? [$inst getFirstInput] : [$inst getFirstOutput]}] getNet]
+        }
+      }
+    }
+    set queue $next
+  }
+  flow_error "no port stage at $name"
+}
+
+# The RTL links the level's own chains from the input stage straight to the
+# output stage. Each link is opened until the chains are stitched: the
+# output stage takes its own QN, and the input stage's inverter drives
+# nothing, so that the placer keeps both stages at their pins.
+proc open_own_chain_links {first_bit} {
+  set bits [scan_bits scan_in]
+  for {set bit $first_bit} {$bit < $bits} {incr bit} {
+    set stage [stage_of_port scan_out\[$bit\]]
+    set qn_net [[$stage findITerm QN] getNet]
+    foreach pin {D SI} {
+      [$stage findITerm $pin] disconnect
+      [$stage findITerm $pin] connect $qn_net
+    }
+  }
+  puts "Own chain links opened: [expr {$bits - $first_bit}]"
+}
+
+# Open end of an input stage's link, through its buffers and inverters
+proc stage_link_end {stage} {
+  set net [[$stage findITerm QN] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] == 0 && [llength [$net getBTerms]] == 0} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![is_clock_buffer [[$inst getMaster] getName]]} {
+      flow_error "the link of [$stage getName] drives cells already"
+    }
+    set net [[$inst getFirstOutput] getNet]
+  }
+  flow_error "the link of [$stage getName] has no open end"
+}
+
+# Stages in a few rows at the bottom of the core, each under its pin, held
+# firm through global placement and legalized with the rest after it
+proc place_scan_stages {rows} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set placed 0
+  foreach prefix {scan_in scan_out} {
+    set bits [scan_bits $prefix]
+    set stages {}
+    for {set bit 0} {$bit < $bits} {incr bit} {
+      set box [[$block findBTerm $prefix\[$bit\]] getBBox]
+      lappend stages [list [stage_of_port $prefix\[$bit\]] [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+    set index 0
+    foreach entry [lsort -integer -index 1 $stages] {
+      lassign $entry stage x
+      set x [expr {$x - [[$stage getMaster] getWidth] / 2 - [$core xMin]}]
+      set x [expr {[$core xMin] + ($x / $site_width) * $site_width}]
+      $stage setLocation $x [expr {[$core yMin] + ($index % $rows) * $row_height}]
+      $stage setPlacementStatus FIRM
+      incr index
+      incr placed
+    }
+  }
+  puts "Scan port stages placed at their pins: $placed"
+}
+
+proc release_scan_stages {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_scan_stage $inst]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Block chains
 # ----------------------------------------------------------------------------
-# Each block's scan_in[j] must come from the top's scan_in[base + j]; its
-# scan_out[j] then drives scan_out[base + j] through the port's buffer.
-# Returns {instance base chains} for each block, west to east.
+# Scan bits that the blocks of a master take, which come first
+proc block_scan_bits {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    flow_error "no LEF master $master_name"
+  }
+  set pins 0
+  foreach mterm [$master getMTerms] {
+    if {[regexp {^scan_in\[\d+\]$} [$mterm getName]]} {
+      incr pins
+    }
+  }
+  return [expr {$pins * [llength [instances_of $master_name]]}]
+}
+
+# Each block's scan_in[j] must come from the top's scan_in[base + j], and
+# its scan_out[j] must reach scan_out[base + j], each through its port
+# stage. Returns {instance base chains} for each block, west to east.
 proc connect_block_chains {master_name} {
   set blocks {}
   foreach inst [instances_of $master_name] {
@@ -67,7 +230,10 @@ proc connect_block_chains {master_name} {
       if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
         flow_error "[$inst getName]/scan_out\[$bit\] has no net"
       }
-      connect_scan_out [expr {$base + $bit}] [$pin getNet]
+      set port_bit [port_bit_ahead [$pin getNet] scan_out]
+      if {$port_bit != $base + $bit} {
+        flow_error "[$inst getName]/scan_out\[$bit\] reaches scan_out\[$port_bit\], not scan_out\[[expr {$base + $bit}]\]"
+      }
     }
     lappend blocks [list $inst $base $chains]
     puts "Block chains of [$inst getName]: scan bits $base to [expr {$base + $chains - 1}]"
@@ -83,7 +249,7 @@ proc scan_flops_of {port} {
   set flops {}
   foreach iterm [clock_sinks $port] {
     set inst [$iterm getInst]
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![is_scan_stage $inst]} {
       lappend flops $inst
     }
   }
@@ -112,24 +278,20 @@ proc order_in_strips {flops strips} {
   return $chains
 }
 
+# A chain runs from its input stage's QN to its output stage's D and SI
 proc link_chain {bit flops} {
-  set block [ord::get_db_block]
-  set port [$block findBTerm scan_in\[$bit\]]
-  set previous [$port getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block scan_in\[$bit\]]
-    $port connect $previous
-  }
-  if {[llength [$previous getITerms]] > 0} {
-    flow_error "scan_in\[$bit\] drives cells already"
-  }
+  set previous [stage_link_end [stage_of_port scan_in\[$bit\]]]
   foreach flop $flops {
     set scan_pin [$flop findITerm SI]
     $scan_pin disconnect
     $scan_pin connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
-  connect_scan_out $bit $previous
+  set stage [stage_of_port scan_out\[$bit\]]
+  foreach pin {D SI} {
+    [$stage findITerm $pin] disconnect
+    [$stage findITerm $pin] connect $previous
+  }
 }
 
 # The level's own chains take the scan bits after the blocks' ones. Each
@@ -147,10 +309,12 @@ proc stitch_own_chains {first_bit core_clock fabric_clock longest} {
   set fabric [scan_flops_of $fabric_clock]
   set all 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![is_scan_stage $inst]} {
       incr all
     }
   }
+  # A chain's two port stages count toward its length
+  set longest [expr {$longest - 2}]
   if {[llength $core] + [llength $fabric] != $all} {
     flow_error "$all scan flops, of which [llength $core] on $core_clock and [llength $fabric] on $fabric_clock"
   }

@@ -23,8 +23,10 @@ proc scan_twin {master_name} {
 }
 
 # Until the chains are stitched, each scan input takes the flop's own QN,
-# so that no input floats and the placer sees a short local net.
-proc swap_scan_flops {scan_enable} {
+# so that no input floats and the placer sees a short local net. A port
+# stage, named by the pattern staged, takes its D net at the scan input
+# too, so that it passes the same bit in shift and in functional mode.
+proc swap_scan_flops {scan_enable {staged ""}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set enable_net [$block findNet $scan_enable]
@@ -87,7 +89,11 @@ proc swap_scan_flops {scan_enable} {
       }
       [$flop findITerm QN] connect $qn_net
     }
-    [$flop findITerm SI] connect $qn_net
+    if {$staged ne "" && [string match $staged $name] && [dict exists $nets D]} {
+      [$flop findITerm SI] connect [dict get $nets D]
+    } else {
+      [$flop findITerm SI] connect $qn_net
+    }
     incr swapped
   }
   puts "Scan flops: $swapped swapped, $inverted with an output inverter, [llength $kept] left plain"

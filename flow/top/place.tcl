@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
+source $::env(FLOW_DIR)/common/tree.tcl
+source $::env(FLOW_DIR)/common/chains.tcl
 
 open_views $::env(STAGE_DIR)/2_pdn.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -14,7 +16,8 @@ set die_height [to_um [$die yMax]]
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
-swap_scan_flops scan_en
+swap_scan_flops scan_en $::scan_stage_pattern
+open_own_chain_links [block_scan_bits $slice_master]
 connect_supplies
 
 # ----------------------------------------------------------------------------
@@ -72,7 +75,12 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# Scan port stages are held at their pins while the rest is placed
+set stage_rows 4
+
+place_scan_stages $stage_rows
 global_placement -timing_driven -density $place_density
+release_scan_stages
 release_hold_room
 estimate_parasitics -placement
 repair_design

@@ -743,12 +743,25 @@ module vrs_top #(
   logic [SLICES-1:0][255:0]  port_data;
   logic [SLICES-1:0][31:0]   port_strb;
 
-  logic [4*SLICE_CHAINS-1:0] slice_scan_out;
-  logic                      unused_scan;
+  logic [4*SLICE_CHAINS-1:0]            slice_scan_out;
+  logic [4*SLICE_CHAINS+TOP_CHAINS-1:0] chain_in;
+  logic [4*SLICE_CHAINS+TOP_CHAINS-1:0] chain_out;
+  logic                                 unused_busy;
 
-  // Chains are stitched in the layout, so scan_out stays low until then
-  assign scan_out    = '0;
-  assign unused_scan = ^{slice_scan_out, scan_in[4*SLICE_CHAINS +: TOP_CHAINS], frame_busy};
+  assign unused_busy = frame_busy;
+
+  // Scan ports meet a flop at the pins, so the way to each chain has a cycle
+  vrs_scan_ports #(.CHAINS(4*SLICE_CHAINS+TOP_CHAINS)) u_scan_ports (
+    .clk       (clk),
+    .hclk      (hclk),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out),
+    .chain_in  (chain_in),
+    .chain_out (chain_out)
+  );
+
+  // The top's own chains are stitched in the layout between their stages
+  assign chain_out = {chain_in[4*SLICE_CHAINS +: TOP_CHAINS], slice_scan_out};
 
   // Slices west to east, named for the floorplan and the scan order
   vrs_slice u_slice0 (
@@ -756,7 +769,7 @@ module vrs_top #(
     .rst_n         (slice_rst_n[0]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[SLICE_CHAINS*0 +: SLICE_CHAINS]),
+    .scan_in       (chain_in[SLICE_CHAINS*0 +: SLICE_CHAINS]),
     .scan_out      (slice_scan_out[SLICE_CHAINS*0 +: SLICE_CHAINS]),
     .cfg_bilinear  (slice_bilinear[0]),
     .cfg_pitch     (slice_pitch[0]),
@@ -788,7 +801,7 @@ module vrs_top #(
     .rst_n         (slice_rst_n[1]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[SLICE_CHAINS*1 +: SLICE_CHAINS]),
+    .scan_in       (chain_in[SLICE_CHAINS*1 +: SLICE_CHAINS]),
     .scan_out      (slice_scan_out[SLICE_CHAINS*1 +: SLICE_CHAINS]),
     .cfg_bilinear  (slice_bilinear[1]),
     .cfg_pitch     (slice_pitch[1]),
@@ -820,7 +833,7 @@ module vrs_top #(
     .rst_n         (slice_rst_n[2]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[SLICE_CHAINS*2 +: SLICE_CHAINS]),
+    .scan_in       (chain_in[SLICE_CHAINS*2 +: SLICE_CHAINS]),
     .scan_out      (slice_scan_out[SLICE_CHAINS*2 +: SLICE_CHAINS]),
     .cfg_bilinear  (slice_bilinear[2]),
     .cfg_pitch     (slice_pitch[2]),
@@ -852,7 +865,7 @@ module vrs_top #(
     .rst_n         (slice_rst_n[3]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[SLICE_CHAINS*3 +: SLICE_CHAINS]),
+    .scan_in       (chain_in[SLICE_CHAINS*3 +: SLICE_CHAINS]),
     .scan_out      (slice_scan_out[SLICE_CHAINS*3 +: SLICE_CHAINS]),
     .cfg_bilinear  (slice_bilinear[3]),
     .cfg_pitch     (slice_pitch[3]),
