@@ -868,7 +868,10 @@ module vrs_return (
   logic [3:0][5:0] head_cost;
   logic [3:0][5:0] candidate_cost;
   logic [3:0][5:0] taken_cost;
-  logic [3:0][5:0] arriving;
+  logic [3:0][5:0] arriving_idle;
+  logic [3:0][5:0] arriving_taken;
+  logic            fits_idle;
+  logic            fits_taken;
 
   assign alloc_heavy = beat_cycles(alloc_rate, 1'b0, 1'b1) > 3'd2 || beat_cycles(alloc_rate, 1'b1, 1'b0) > 3'd2 ||
                        halo_cycles(alloc_rate, 1'b0, alloc_held, alloc_left_valid, alloc_left_height) > 4'd2 ||
@@ -903,9 +906,24 @@ module vrs_return (
       if (taken_cost[k] > 6'd2) begin
         taken_cost[k] = 6'd2;
       end
-      arriving[k] = (head_valid ? head_cost[k] : 6'd0) +
-                    (candidate_valid ? candidate_cost[k] : 6'd0) +
-                    (taken ? taken_cost[k] : 6'd0);
+      arriving_idle[k]  = (head_valid ? head_cost[k] : 6'd0) +
+                          (candidate_valid ? candidate_cost[k] : 6'd0);
+      arriving_taken[k] = arriving_idle[k] + taken_cost[k];
+    end
+  end
+
+  // ret_valid and ret_tag come late in the cycle, so the limit is checked
+  // ahead of them for a beat taken and for none, and taken only selects
+  always_comb begin
+    fits_idle  = count_next <= 3'd1;
+    fits_taken = count_next <= 3'd1;
+    for (int k = 0; k < 4; k++) begin
+      if (backlog_left[k] + arriving_idle[k] > READY_LIMIT) begin
+        fits_idle = 1'b0;
+      end
+      if (backlog_left[k] + arriving_taken[k] > READY_LIMIT) begin
+        fits_taken = 1'b0;
+      end
     end
   end
 
@@ -915,12 +933,7 @@ module vrs_return (
       ret_ready <= 1'b0;
     end else begin
       backlog   <= backlog_next;
-      ret_ready <= count_next <= 3'd1 && !(taken && heavy[ret_tag[4:0]]);
-      for (int k = 0; k < 4; k++) begin
-        if (backlog_left[k] + arriving[k] > READY_LIMIT) begin
-          ret_ready <= 1'b0;
-        end
-      end
+      ret_ready <= taken ? fits_taken && !heavy[ret_tag[4:0]] : fits_idle;
     end
   end
 
