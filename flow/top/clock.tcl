@@ -127,14 +127,17 @@ set south_net [add_clock_buffer clk_south $trunk_buffer $hub_net [expr {$centre_
 move_to_net $band_pins $band_net
 move_to_net $south_pins $south_net
 
-# Each branch ends on a buffer below the slice's pin
+# Each branch runs from the hub straight to a buffer below the slice's pin,
+# with no buffer at its corner. The outer slices' branches are twice as
+# long as the inner ones, and with a corner buffer they came late, which
+# delayed both register trees and so the insertion delay.
 set branch_nets {}
 set index 0
 foreach iterm [lsort -command {apply {{a b} {expr {[lindex [pin_centre $a] 0] - [lindex [pin_centre $b] 0]}}}} $slice_pins] {
   lassign [pin_centre $iterm] x y
   set x [to_um $x]
   set end_y [expr {[to_um $y] - $pin_clear}]
-  set points [concat [points_between $centre_x $trunk_y $x $trunk_y $trunk_step] [list $x $end_y]]
+  set points [points_between $centre_x $trunk_y $x $end_y $trunk_step]
   set net [add_buffer_chain clk_branch$index $trunk_buffer $hub_net $points]
   move_to_net [list $iterm] $net
   dict set branch_nets $iterm $net
