@@ -913,7 +913,12 @@ module vrs_return (
   end
 
   // ret_valid and ret_tag come late in the cycle, so the limit is checked
-  // ahead of them for a beat taken and for none, and taken only selects
+  // ahead of them for a beat taken and for none. Taken and the slot's heavy
+  // flag, looked up by the tag, only steer the last gate.
+  logic heavy_hit;
+
+  assign heavy_hit = heavy[ret_tag[4:0]];
+
   always_comb begin
     fits_idle  = count_next <= 3'd1;
     fits_taken = count_next <= 3'd1;
@@ -933,7 +938,7 @@ module vrs_return (
       ret_ready <= 1'b0;
     end else begin
       backlog   <= backlog_next;
-      ret_ready <= taken ? fits_taken && !heavy[ret_tag[4:0]] : fits_idle;
+      ret_ready <= (taken && !heavy_hit) ? fits_taken : !taken && fits_idle;
     end
   end
 
