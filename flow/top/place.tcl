@@ -41,7 +41,10 @@ foreach bus $return_order {
   }
   set return_pins [concat $return_pins $bits]
 }
-set return_from [snap_up $edge_margin 1.0]
+
+# The pins end at the west third's edge, the nearest that the interface's
+# plan lets them come to the return station in the centre of the top band
+set return_from [snap [expr {$die_width / 3 - $pin_corner_clear - $return_pin_span}] 1.0]
 set_io_pin_constraint -pin_names $return_pins \
                       -region top:$return_from-[expr {$return_from + $return_pin_span}] -group -order
 
