@@ -40,7 +40,7 @@ if {$step eq "global"} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $slew_margin
   set_case_analysis 0 [get_ports scan_en]
-  repair_setup_and_hold scan_en $hold_margin
+  repair_top_timing scan_en $hold_margin
   detailed_placement
   connect_supplies
   global_route -end_incremental

@@ -89,3 +89,21 @@ set m8_m9_cut_pitch       {0.114 0.114}
 # ----------------------------------------------------------------------------
 set place_density         0.45
 set slack_target_ps       -50
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# As repair_setup_and_hold, but the scan enable's own paths are cut while it
+# is free for the shift paths' hold. Timed as data against the core budget
+# they missed setup by over a nanosecond, and the hold repair's recovery of
+# setup then resized most of the design for them. Neither mode times them:
+# the enable is a constant in each.
+proc repair_top_timing {scan_enable hold_margin} {
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  unset_case_analysis [get_ports $scan_enable]
+  set_disable_timing [get_ports $scan_enable]
+  repair_timing -hold -hold_margin $hold_margin
+  unset_disable_timing [get_ports $scan_enable]
+  set_case_analysis 0 [get_ports $scan_enable]
+}
