@@ -36,7 +36,7 @@ clock arrival at the block's port registers.
 ============= ======= ========== ==========================================
 Ports         Clock   Budget     Side
 ============= ======= ========== ==========================================
-ret_*         clk     550 ps     north edge, west end
+ret_*         clk     550 ps     north edge, west third, at its east end
 launch_*      clk     400 ps     west edge
 rimg_*        clk     450 ps     east edge
 wb0_ to wb3_  clk     450 ps     south edge, middle third
