@@ -22,6 +22,7 @@
     "rtl/top/vrs_return.sv",
     "rtl/top/vrs_halo.sv",
     "rtl/top/vrs_wb_station.sv",
+    "rtl/top/vrs_scan_ports.sv",
     "rtl/top/vrs_top.sv"
   ],
   "inc": [],
