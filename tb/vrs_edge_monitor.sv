@@ -16,12 +16,16 @@ package vrs_edge_pkg;
     bit [4:0]    slot;
     bit [3:0]    row;
     bit [31:0]   right;
+    bit [31:0]   second;
     bit [7:0]    column;
     bit [3:0]    rate;
     bit [2:0]    xlimit;
     bit [4:0]    ylimit;
     bit          up_pair;
     bit          band_only;
+    bit          column_skip;
+    bit          own_split;
+    bit          row_pair;
     bit [3:0]    up_rate;
   } edge_job_t;
 
@@ -64,24 +68,33 @@ module vrs_edge_monitor
   bit          required;
   bit          trace;
 
-  // Tiles by key 256y + x, beats by key 32 tile + beat
-  int          slot_tile[32];
-  int          slot_previous[32];
+  // Tiles by key 256y + x, launches by instance, beats by key
+  // 32 instance + beat
+  int          slot_tiles[32][$];
   int          slot_next[32];
   int          slot_last[32];
-  bit [3:0]    tile_rate[int];
-  bit          tile_finished[int];
+  int          instances;
+  int          instance_tile[int];
+  bit [3:0]    instance_rate[int];
+  int          tile_instance[int];
+  bit          instance_finished[int];
   longint      beat_cycle[int];
   bit [31:0]   beat_first[int];
   bit [31:0]   beat_fifth[int];
   longint      last_stall;
+  longint      job_cycles[$];
 
   // Results
   int          jobs_seen;
   int          jobs_nearest;
   int          jobs_last_column;
   int          jobs_below_image;
-  int          jobs_no_weight;
+  int          jobs_narrow;
+  int          jobs_narrow_band;
+  int          jobs_column_only;
+  int          jobs_pair;
+  int          jobs_ambiguous;
+  int          measured_last_row;
   int          measured;
   int          measured_stalled;
   int          latency_max;
@@ -97,7 +110,12 @@ module vrs_edge_monitor
     jobs_nearest        = 0;
     jobs_last_column    = 0;
     jobs_below_image    = 0;
-    jobs_no_weight      = 0;
+    jobs_narrow         = 0;
+    jobs_narrow_band    = 0;
+    jobs_column_only    = 0;
+    jobs_pair           = 0;
+    jobs_ambiguous      = 0;
+    measured_last_row   = 0;
     measured            = 0;
     measured_stalled    = 0;
     latency_max         = -1;
@@ -108,16 +126,19 @@ module vrs_edge_monitor
 
   function automatic void clear_tiles();
     for (int slot = 0; slot < 32; slot++) begin
-      slot_tile[slot]     = -1;
-      slot_previous[slot] = -1;
-      slot_next[slot]     = 0;
-      slot_last[slot]     = -1;
+      slot_tiles[slot].delete();
+      slot_next[slot] = 0;
+      slot_last[slot] = -1;
     end
-    tile_rate.delete();
-    tile_finished.delete();
+    instances = 0;
+    instance_tile.delete();
+    instance_rate.delete();
+    tile_instance.delete();
+    instance_finished.delete();
     beat_cycle.delete();
     beat_first.delete();
     beat_fifth.delete();
+    job_cycles.delete();
   endfunction
 
   function automatic string tile_name(int tile);
@@ -133,18 +154,16 @@ module vrs_edge_monitor
     int tile;
     slot = int'(descriptor[4:0]);
     tile = 256 * int'(descriptor[20:13]) + int'(descriptor[12:5]);
-    if (slot_tile[slot] != tile)
-      slot_previous[slot] = slot_tile[slot];
-    slot_tile[slot] = tile;
-    slot_next[slot] = 0;
-    slot_last[slot] = int'(descriptor[29:25]);
-    tile_rate[tile]     = descriptor[24:21];
-    tile_finished[tile] = 1'b0;
-    for (int beat = 0; beat < 32; beat++) begin
-      beat_cycle.delete(32 * tile + beat);
-      beat_first.delete(32 * tile + beat);
-      beat_fifth.delete(32 * tile + beat);
-    end
+    slot_tiles[slot].push_back(instances);
+    if (slot_tiles[slot].size() > 4)
+      void'(slot_tiles[slot].pop_front());
+    slot_next[slot]          = 0;
+    slot_last[slot]          = int'(descriptor[29:25]);
+    instance_tile[instances] = tile;
+    instance_rate[instances] = descriptor[24:21];
+    instance_finished[instances] = 1'b0;
+    tile_instance[tile]      = instances;
+    instances++;
   endfunction
 
   // A beat for a slot that waits for no beat, or out of order, is dropped
@@ -155,9 +174,9 @@ module vrs_edge_monitor
     int key;
     slot = int'(tag[4:0]);
     beat = int'(tag[9:5]);
-    if (slot_tile[slot] < 0 || slot_next[slot] > slot_last[slot] || beat != slot_next[slot])
+    if (slot_tiles[slot].size() == 0 || slot_next[slot] > slot_last[slot] || beat != slot_next[slot])
       return;
-    key             = 32 * slot_tile[slot] + beat;
+    key             = 32 * slot_tiles[slot][$] + beat;
     beat_cycle[key] = edge_cycle;
     beat_first[key] = data[31:0];
     beat_fifth[key] = data[159:128];
@@ -177,44 +196,124 @@ module vrs_edge_monitor
   endfunction
 
   // A slot is taken again as soon as the halo buffer has read the held
-  // tile's last row, which reaches slice 3 a few cycles later. The older of
-  // the slot's last two tiles is therefore taken first while its last row
-  // is still to come.
-  function automatic int left_tile(edge_job_t job);
-    int candidates[2];
-    candidates[0] = slot_previous[job.slot];
-    candidates[1] = slot_tile[job.slot];
-    foreach (candidates[index])
-      if (candidates[index] >= 0 && candidates[index] % 256 == int'(job.column) &&
-          tile_rate[candidates[index]] == job.rate && !tile_finished[candidates[index]])
-        return candidates[index];
-    return -1;
+  // tile's last word, which reaches slice 3 a few cycles later, so the
+  // oldest tile of the slot that has not sent its last row is taken first.
+  // A held W = 1 tile and a split clamped row still send a band-only or
+  // column-only job after the last row. The slot is not free before that
+  // job, so the job falls back to the newest finished tile.
+  function automatic int left_instance(edge_job_t job);
+    int open_found;
+    int done_found;
+    int candidates;
+    int launch;
+    open_found = -1;
+    done_found = -1;
+    candidates = 0;
+    foreach (slot_tiles[job.slot][index]) begin
+      launch = slot_tiles[job.slot][index];
+      if (instance_tile[launch] % 256 == int'(job.column) && instance_rate[launch] == job.rate) begin
+        if (instance_finished[launch]) begin
+          done_found = launch;
+        end else begin
+          if (open_found < 0)
+            open_found = launch;
+          candidates++;
+        end
+      end
+    end
+    if (candidates > 1)
+      jobs_ambiguous++;
+    return open_found >= 0 ? open_found : done_found;
   endfunction
 
-  function automatic void take_job(edge_job_t job);
+  // One right sample of a job, against the beats of its two rows
+  function automatic void measure(edge_job_t job, int left, int left_row, int right_row,
+                                  bit [31:0] value, string kind, bit counted);
     int        width;
-    int        height;
-    int        up_width;
-    int        left;
     int        right;
     int        right_width;
-    int        right_height;
-    int        right_row;
     int        left_key;
     int        right_key;
+    int        between;
     bit [31:0] expected;
     longint    start;
     int        latency;
-    string     where;
     string     path;
+
+    width = 1 << job.rate[1:0];
+    if (!tile_instance.exists(instance_tile[left] + 1)) begin
+      fail($sformatf("edge latency: %s of slot %0d row %0d column %0d carries a right sample, right tile %s was never launched",
+                     kind, job.slot, job.row, job.column, tile_name(instance_tile[left] + 1)));
+      return;
+    end
+
+    // Row q of the left tile takes P0 of right row floor(qH / H')
+    right       = tile_instance[instance_tile[left] + 1];
+    right_width = 1 << instance_rate[right][1:0];
+    left_key    = 32 * left + beat_of_row(width, left_row, 1'b1);
+    right_key   = 32 * right + beat_of_row(right_width, right_row, 1'b0);
+    path        = $sformatf("%s, row %0d of tile %s (beat %0d), right sample from beat %0d of tile %s",
+                            kind, left_row, tile_name(instance_tile[left]), left_key % 32, right_key % 32,
+                            tile_name(instance_tile[right]));
+    if (!beat_cycle.exists(left_key) || !beat_cycle.exists(right_key)) begin
+      fail($sformatf("edge latency: slice 3 took %s before both beats were accepted", path));
+      return;
+    end
+    expected = (right_width == 4 && right_row % 2 == 1) ? beat_fifth[right_key] : beat_first[right_key];
+    if (value !== expected) begin
+      fail($sformatf("edge latency: slice 3 job for %s carries 0x%08x, the beat holds 0x%08x",
+                     path, value, expected));
+      return;
+    end
+    if (!counted)
+      return;
+
+    // Count from the later acceptance to the slice's input register
+    start   = beat_cycle[left_key] > beat_cycle[right_key] ? beat_cycle[left_key] : beat_cycle[right_key];
+    latency = int'(job.cycle - start);
+    between = 0;
+    foreach (job_cycles[index])
+      if (job_cycles[index] > start && job_cycles[index] < job.cycle)
+        between++;
+    path = $sformatf("%s, accepted at cycles %0d and %0d, taken at %0d after %0d other slice 3 jobs",
+                     path, beat_cycle[left_key], beat_cycle[right_key], job.cycle, between);
+    if (last_stall >= start) begin
+      if (trace)
+        note($sformatf("edge latency %0d under back-pressure: %s", latency, path));
+      measured_stalled++;
+      if (latency > latency_max_stalled)
+        latency_max_stalled = latency;
+      return;
+    end
+    if (trace)
+      note($sformatf("edge latency %0d: %s", latency, path));
+    measured++;
+    if (latency > latency_max) begin
+      latency_max = latency;
+      worst       = path;
+    end
+    if (latency > LIMIT)
+      fail($sformatf("edge latency %0d cycles, limit %0d: %s", latency, LIMIT, path));
+  endfunction
+
+  function automatic void take_job(edge_job_t job);
+    int width;
+    int height;
+    int up_width;
+    int left;
+    int right_height;
+    int right_row;
 
     jobs_seen++;
     width    = 1 << job.rate[1:0];
     height   = 1 << job.rate[3:2];
     up_width = 1 << job.up_rate[1:0];
-    left     = left_tile(job);
-    if (left >= 0 && int'(job.row) == 16 / height - 1)
-      tile_finished[left] = 1'b1;
+    left     = left_instance(job);
+    if (left >= 0 && (int'(job.row) == 16 / height - 1 || (job.band_only && job.own_split)))
+      instance_finished[left] = 1'b1;
+    job_cycles.push_back(job.cycle);
+    while (job_cycles[0] < job.cycle - 64)
+      void'(job_cycles.pop_front());
 
     // Jobs without a right sample of weight
     if (!job.bilinear) begin
@@ -229,63 +328,51 @@ module vrs_edge_monitor
       jobs_below_image++;
       return;
     end
-    if (!((width >= 2 && !job.band_only) || (job.up_pair && up_width >= 2))) begin
-      jobs_no_weight++;
+    if (job.band_only && !job.up_pair && !job.own_split) begin
+      jobs_column_only++;
+      return;
+    end
+    if (job.band_only && job.up_pair && up_width == 1) begin
+      jobs_narrow_band++;
+      return;
+    end
+    if (width == 1 && !(job.up_pair && up_width >= 2)) begin
+      jobs_narrow++;
       return;
     end
 
     // Left tile from the slot, right tile beside it
-    where = $sformatf("slice 3 job of slot %0d row %0d column %0d rate %0d", job.slot, job.row, job.column, job.rate);
     if (left < 0) begin
-      fail($sformatf("edge latency: %s matches no tile launched on that slot", where));
+      fail($sformatf("edge latency: slice 3 job of slot %0d row %0d column %0d rate %0d matches no tile launched on that slot",
+                     job.slot, job.row, job.column, job.rate));
       return;
     end
-    right = left + 1;
-    if (!tile_rate.exists(right)) begin
-      fail($sformatf("edge latency: %s carries a right sample, right tile %s was never launched",
-                     where, tile_name(right)));
-      return;
-    end
-
-    // Row q of the left tile takes P0 of right row floor(qH / H')
-    right_width  = 1 << tile_rate[right][1:0];
-    right_height = 1 << tile_rate[right][3:2];
+    right_height = tile_instance.exists(instance_tile[left] + 1) ?
+                   1 << instance_rate[tile_instance[instance_tile[left] + 1]][3:2] : 1;
     right_row    = int'(job.row) * height / right_height;
-    left_key     = 32 * left + beat_of_row(width, int'(job.row), 1'b1);
-    right_key    = 32 * right + beat_of_row(right_width, right_row, 1'b0);
-    path         = $sformatf("row %0d of tile %s (beat %0d), right sample from beat %0d of tile %s",
-                             job.row, tile_name(left), left_key % 32, right_key % 32, tile_name(right));
-    if (!beat_cycle.exists(left_key) || !beat_cycle.exists(right_key)) begin
-      fail($sformatf("edge latency: slice 3 took %s before both beats were accepted", path));
-      return;
-    end
-    expected = (right_width == 4 && right_row % 2 == 1) ? beat_fifth[right_key] : beat_first[right_key];
-    if (job.right !== expected) begin
-      fail($sformatf("edge latency: slice 3 job for %s carries 0x%08x, the beat holds 0x%08x",
-                     path, job.right, expected));
-      return;
-    end
 
-    // Count from the later acceptance to the slice's input register
-    start   = beat_cycle[left_key] > beat_cycle[right_key] ? beat_cycle[left_key] : beat_cycle[right_key];
-    latency = int'(job.cycle - start);
-    path    = $sformatf("%s, accepted at cycles %0d and %0d, taken at %0d",
-                        path, beat_cycle[left_key], beat_cycle[right_key], job.cycle);
-    if (trace)
-      note($sformatf("edge latency %0d: %s", latency, path));
-    if (last_stall >= start) begin
-      measured_stalled++;
-      if (latency > latency_max_stalled)
-        latency_max_stalled = latency;
+    // The clamped band's own job repeats the left row's sample, already
+    // counted with its split replay, and brings the last image row's in
+    // column 1
+    if (job.band_only && job.own_split) begin
+      measure(job, left, job.row, right_row, job.right, "clamped band job", 1'b0);
+      measure(job, left, job.row, (int'(job.ylimit) - 1) / right_height, job.second,
+              "clamped band job, last image row", 1'b1);
+      measured_last_row++;
       return;
     end
-    measured++;
-    if (latency > latency_max) begin
-      latency_max = latency;
-      worst       = path;
+    if (job.band_only) begin
+      measure(job, left, job.row, right_row, job.right, "band-only job", 1'b1);
+      return;
     end
-    if (latency > LIMIT)
-      fail($sformatf("edge latency %0d cycles, limit %0d: %s", latency, LIMIT, path));
+    if (job.row_pair) begin
+      jobs_pair++;
+      measure(job, left, job.row - 1, (int'(job.row) - 1) * height / right_height, job.right,
+              "row pair, even row", 1'b1);
+      measure(job, left, job.row, right_row, job.right, "row pair, odd row", 1'b1);
+      return;
+    end
+    measure(job, left, job.row, right_row, job.right, job.own_split ? "split row" : "row", 1'b1);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -328,9 +415,12 @@ module vrs_edge_monitor
       fail($sformatf("edge latency: %0d probes report as u_slice3, expected one", edge_probes));
     while (edge_jobs.size() > 0)
       take_job(edge_jobs.pop_front());
-    note($sformatf("edge latency: %0d slice 3 jobs, %0d without a right sample of weight (%0d nearest, %0d last column, %0d below the image, %0d no weight)",
-                   jobs_seen, jobs_nearest + jobs_last_column + jobs_below_image + jobs_no_weight,
-                   jobs_nearest, jobs_last_column, jobs_below_image, jobs_no_weight));
+    note($sformatf("edge latency: %0d slice 3 jobs, %0d without a right sample of weight (%0d nearest, %0d last column, %0d below the image, %0d W = 1 rows, %0d bands of a W = 1 upper tile, %0d column-only), %0d row pairs, %0d last image row samples",
+                   jobs_seen, jobs_nearest + jobs_last_column + jobs_below_image + jobs_narrow + jobs_narrow_band +
+                   jobs_column_only, jobs_nearest, jobs_last_column, jobs_below_image, jobs_narrow,
+                   jobs_narrow_band, jobs_column_only, jobs_pair, measured_last_row));
+    if (jobs_ambiguous > 0)
+      fail($sformatf("edge latency: %0d slice 3 jobs match more than one tile launched on their slot", jobs_ambiguous));
     if (measured_stalled > 0)
       note($sformatf("edge latency under back-pressure: %0d right samples, largest %0d cycles (not held to the limit)",
                      measured_stalled, latency_max_stalled));

@@ -10,6 +10,7 @@ module vrs_edge_probe (
   input  logic         beat_valid,
   input  logic [4:0]   beat_slot,
   input  logic [3:0]   beat_row,
+  input  logic [127:0] beat_samples,
   input  logic [31:0]  halo_right,
   input  logic [7:0]   desc_column,
   input  logic [3:0]   desc_rate,
@@ -17,6 +18,9 @@ module vrs_edge_probe (
   input  logic [4:0]   desc_ylimit,
   input  logic         desc_up_pair,
   input  logic         desc_band_only,
+  input  logic         desc_column_skip,
+  input  logic         desc_own_split,
+  input  logic         desc_row_pair,
   input  logic [3:0]   desc_up_rate
 );
 
@@ -39,18 +43,22 @@ module vrs_edge_probe (
   always @(posedge clk)
     if (active && beat_valid === 1'b1)
       edge_jobs.push_back('{
-        cycle:     edge_cycle,
-        bilinear:  cfg_bilinear,
-        slot:      beat_slot,
-        row:       beat_row,
-        right:     halo_right,
-        column:    desc_column,
-        rate:      desc_rate,
-        xlimit:    desc_xlimit,
-        ylimit:    desc_ylimit,
-        up_pair:   desc_up_pair,
-        band_only: desc_band_only,
-        up_rate:   desc_up_rate
+        cycle:       edge_cycle,
+        bilinear:    cfg_bilinear,
+        slot:        beat_slot,
+        row:         beat_row,
+        right:       halo_right,
+        second:      beat_samples[63:32],
+        column:      desc_column,
+        rate:        desc_rate,
+        xlimit:      desc_xlimit,
+        ylimit:      desc_ylimit,
+        up_pair:     desc_up_pair,
+        band_only:   desc_band_only,
+        column_skip: desc_column_skip,
+        own_split:   desc_own_split,
+        row_pair:    desc_row_pair,
+        up_rate:     desc_up_rate
       });
 
 endmodule
@@ -58,17 +66,21 @@ endmodule
 // The sign-off bench may not reach inside the design, so this bind is
 // compiled only by the edge latency check and never listed with the bench
 bind vrs_slice vrs_edge_probe u_edge_probe (
-  .clk            (clk),
-  .cfg_bilinear   (cfg_bilinear),
-  .beat_valid     (beat_valid),
-  .beat_slot      (beat_slot),
-  .beat_row       (beat_row),
-  .halo_right     (halo_right),
-  .desc_column    (desc_column),
-  .desc_rate      (desc_rate),
-  .desc_xlimit    (desc_xlimit),
-  .desc_ylimit    (desc_ylimit),
-  .desc_up_pair   (desc_up_pair),
-  .desc_band_only (desc_band_only),
-  .desc_up_rate   (desc_up_rate)
+  .clk              (clk),
+  .cfg_bilinear     (cfg_bilinear),
+  .beat_valid       (beat_valid),
+  .beat_slot        (beat_slot),
+  .beat_row         (beat_row),
+  .beat_samples     (beat_samples),
+  .halo_right       (halo_right),
+  .desc_column      (desc_column),
+  .desc_rate        (desc_rate),
+  .desc_xlimit      (desc_xlimit),
+  .desc_ylimit      (desc_ylimit),
+  .desc_up_pair     (desc_up_pair),
+  .desc_band_only   (desc_band_only),
+  .desc_column_skip (desc_column_skip),
+  .desc_own_split   (desc_own_split),
+  .desc_row_pair    (desc_row_pair),
+  .desc_up_rate     (desc_up_rate)
 );
