@@ -517,10 +517,39 @@ Width of a tile  Left tile, beat with row q   Right tile, beat with P0 of q'
 4                floor(q/2)                   floor(q'/2), sample 4 for odd q'
 ================ ============================ ================================
 
-A job counts when W is 2 or more without ``desc_band_only``, or when it
-carries ``desc_up_pair`` for an upper tile of W of 2 or more, which covers
-the band-only job of a held W = 1 tile. The other jobs carry no right
-sample of weight and are recognised at slice 3's port as follows.
+The jobs that carry a right sample of weight count as follows. A job
+with ``desc_row_pair`` carries two rows of the left tile, and both rows
+take the right sample on ``halo_right``, so it counts two samples, each
+from its own left beat.
+
+=========================================== ======= ===========================
+Job                                         Samples Recognised by
+=========================================== ======= ===========================
+Row of a tile of W of 2 or more             1       W of 2 or more,
+                                                    ``desc_band_only`` low
+Row pair of a held H = 1 tile               2       ``desc_row_pair`` high
+Replayed row without its clamped band       1       ``desc_own_split`` high,
+                                                    ``desc_band_only`` low
+Band-only job of a held W = 1 tile          1       ``desc_band_only`` and
+                                                    ``desc_up_pair`` high, W of
+                                                    2 or more in
+                                                    ``desc_up_rate``
+Clamped band on its own                     1       W of 2 or more,
+                                                    ``desc_band_only`` and
+                                                    ``desc_own_split`` high
+=========================================== ======= ===========================
+
+The clamped band's own job carries two right samples. Its ``halo_right``
+repeats the sample of the replayed row without the band, which has already
+been counted, so it is compared with the right beat but not counted again.
+The second sample, in column 1, is the right tile's P0 at the last image
+row, from row floor((``desc_ylimit`` - 1)/H') of the right tile, and it is
+counted from the later of that beat and the left row's beat. Every other
+job takes ``halo_right`` for the last image row as well, so it has no
+second sample of its own.
+
+The other jobs carry no right sample of weight and are recognised at slice
+3's port as follows.
 
 =========================================== =================================
 Job                                         Recognised by
@@ -530,10 +559,13 @@ Last tile column, or an image that ends     ``desc_xlimit`` below 5
 before the right tile
 Row below the image, whose neighbours are   qH at least ``desc_ylimit``
 clamped to the last image row
-Row of a W = 1 tile with no band of an      W = 1, and ``desc_up_pair`` low
-upper tile of W of 2 or more                or W = 1 in ``desc_up_rate``
+Column-only job of a held W = 1 tile        ``desc_band_only`` high,
+                                            ``desc_up_pair`` and
+                                            ``desc_own_split`` low
 Band-only job for a W = 1 upper tile        ``desc_band_only`` high, W = 1 in
                                             ``desc_up_rate``
+Row of a W = 1 tile, including the last     W = 1, and ``desc_up_pair`` low
+row sent with ``desc_column_skip``          or W = 1 in ``desc_up_rate``
 =========================================== =================================
 
 A sample is held to the limit only when all four ``wbN_ready`` were high in
@@ -545,56 +577,88 @@ not judged.
 -----------------------
 
 The testbench's edge latency monitor follows the ``launch_`` and ``ret_``
-ports and slice 3's job port. For each counted job it finds the two beats
-as above and compares ``halo_right`` with the sample that the right beat
-carried, so a job paired with the wrong beat is an error and not a figure.
-Each run prints ``FIGURE edge_latency_cycles`` with the largest latency
-without back-pressure and ``FIGURE edge_latency_samples`` with the count of
+ports and slice 3's job port. A job names its slot, tile column and rate
+but not its tile row, so the monitor keeps the tiles launched on each slot
+in order. A job belongs to the oldest of them at its column and rate that
+has not yet sent its last row (row 16/H - 1, or the clamped band's own
+job). When every such tile has sent it, the job belongs to the newest one,
+which covers the band-only and column-only jobs that a held W = 1 tile
+sends after its last row. A job that matches no tile, or more than one
+tile that has not finished, is an error.
+
+For each counted sample the monitor finds the two beats as in section
+10.1 and compares the sample with the one that the right beat carried, so
+a job paired with the wrong beat is an error and not a figure. Each run
+prints ``FIGURE edge_latency_cycles`` with the largest latency without
+back-pressure and ``FIGURE edge_latency_samples`` with the count of
 samples, or states that nothing was measured, which is an error in the
-``workload`` run.
+``workload`` run. With ``+edge_trace`` it prints every sample with its job
+type and the number of slice 3 jobs taken while it waited.
 
 The sign-off testbench may not reach inside the design, so the probe on
 ``u_slice3``'s job port is compiled only by ``make check-edge-latency``,
 which runs the twelve runs of the testbench in the simulator and fails when
-any run reports a sample over the limit. In the sign-off runs the monitor
-states that slice 3 is not probed and measures nothing. ``make
-check-edge-latency-bad`` holds slice 3's jobs five cycles longer in a copy
-of the RTL and must then see the limit fault in the ``slots32`` run, which
-passes on the unchanged RTL.
+any run reports a sample over the limit or a monitor error. In the sign-off
+runs the monitor states that slice 3 is not probed and measures nothing.
+``make check-edge-latency-bad`` holds slice 3's jobs five cycles longer in a
+copy of the RTL and must then see the limit fault in the ``slots32`` run,
+which passes on the unchanged RTL.
 
 10.3 Measured edge latency
 --------------------------
 
 The table gives the edge latency that ``make check-edge-latency`` measured
-at commit 62b3e4d, whose RTL is that of commit 8dfeba0. Latencies are in
-cycles.
+at commit d0e2745, whose RTL is that of commit 9e2c39e. Latencies are in
+cycles, and samples include both rows of every row pair.
 
-=============== ======== ======== =========== ===================
-Run             Samples  Largest  Over 8      Back-pressure:
-                                              samples, largest
-=============== ======== ======== =========== ===================
-workload        2328     16       39          none
-random          14       6        0           1190, 41
-edges           2846     15       250         none
-wide            4284     10       2           none
-right_first     1262     15       75          none
-slots32         1008     7        0           none
-narrow          400      11       10          none
-tall            1030     16       61          none
-rate_1x4        0        none     0           none
-resets          1304     15       56          none
-registers       0        none     0           447, 50
-errors          1364     19       145         none
-=============== ======== ======== =========== ===================
+=============== ======== ======== =========== ========= ===================
+Run             Samples  Largest  Over 8      Row pair  Back-pressure:
+                                              samples   samples, largest
+=============== ======== ======== =========== ========= ===================
+workload        2330     9        19          182       none
+random          9        4        0           0         1195, 48
+edges           2928     15       116         1014      none
+wide            4284     11       377         0         none
+right_first     1266     11       61          126       none
+slots32         1008     7        0           0         none
+narrow          403      8        0           70        none
+tall            1030     11       19          286       none
+rate_1x4        0        none     0           0         none
+resets          1311     10       45          406       none
+registers       0        none     0           0         449, 52
+errors          1374     11       91          434       none
+=============== ======== ======== =========== ========= ===================
 
-The limit is not met. Eight runs exceed 8 cycles, and the largest is 19 in
-the ``errors`` run. The shortest latency is 4 cycles in every run that
-measures. The long cases are replays behind one right beat: a right row
-releases up to H'/H held left rows, a W = 4 beat carries two right rows,
-and slice 3's backlog limit lets them through at about one job a cycle.
-The workload's largest is row 15 of a 4x1 tile, the eighth left row
-released by beat 1 of a 4x4 tile. The ``rate_1x4`` run has no right sample
-of weight, and the ``registers`` run has none without back-pressure.
+The limit is not met. Eight runs exceed 8 cycles, and the largest is 15 in
+the ``edges`` run. The shortest latency is 4 cycles in every run that
+measures, and the monitor reports no error of its own in any run. Two
+cases were traced through the halo buffer's state, and the rest are
+sorted by job type and by the slice 3 jobs taken during the wait, as the
+monitor prints them. Three causes are seen:
+
+1. A row pair's replay read needs both halo SRAMs, and a halo word written
+   by S1 takes priority over it, so the pair waits while S1 writes a held
+   row in every cycle. The 15 cycles of the ``edges`` run are rows 4 and 5
+   of tile (49, 0), whose read waited 10 cycles behind such writes while
+   slice 3 took one other job.
+2. A single-row replay read loses to a write of the same SRAM, and while
+   the replay engine and the pending registers are both taken S1 holds the
+   next right beat. Row 7 of tile (3, 0) in the ``wide`` run (11 cycles)
+   waited in this way. The ``wide`` run's 377 misses are all single rows at
+   9 to 11 cycles, taken after three to seven other slice 3 jobs, and only
+   this one was traced.
+3. A right row releases up to H'/H held rows, which reach slice 3 at about
+   one job a cycle, so the last of them wait behind three to nine other
+   slice 3 jobs. The misses of ``workload``, ``right_first``, ``tall``,
+   ``resets`` and ``errors`` (9 to 11 cycles) are of this kind or row
+   pairs, judged from the job counts alone.
+
+Over the twelve runs the largest latency without back-pressure is 11
+cycles for single rows, 15 for row pairs, 7 for band-only jobs of held W = 1
+tiles, 6 for rows replayed without their clamped band, and 8 for the 111
+last image row samples of clamped bands. The ``rate_1x4`` run has no right
+sample of weight, and the ``registers`` run has none without
+back-pressure.
 
 11 Floorplan and clocking
 =========================
