@@ -1,11 +1,11 @@
 # ------------------------------------------------------------------------------
-# checks.mk   scan, reset and edge latency checks
+# checks.mk   scan, reset, edge latency and bus cycle checks
 # ------------------------------------------------------------------------------
 # Included by the Makefile after BUILD, PLATFORM, PYTHON and the file lists.
 
 .PHONY: check-scan-slice check-scan-top check-scan-bad \
         check-reset-slice check-reset-top check-reset-bad \
-        check-edge-latency check-edge-latency-bad
+        check-edge-latency check-edge-latency-bad check-bus-cycles check-bus-cycles-bad
 
 CHECKS       := $(BUILD)/checks
 CELL_MODELS  := $(PLATFORM)/verilog/stdcell
@@ -125,4 +125,38 @@ check-edge-latency-bad:
 	    grep -qF "$$fault" $(CHECKS)/edge_latency_control/check.log && { echo "$$case: '$$fault' also on the unchanged RTL"; exit 1; }; \
 	  done < $$case/expected; \
 	  echo "edge latency check failed the bad RTL of $$case as expected"; \
+	done
+
+# ------------------------------------------------------------------------------
+# Cycles on each bus between the top's stations
+# ------------------------------------------------------------------------------
+# S1 and the halo buffer can hold a transfer behind the slices' backlog, so
+# on the return bus and the halo hop only the fewest cycles are judged
+BUS_PLAN := return=2 s1_slice0=1 s1_slice1=1 s1_slice2=1 halo_slice3=1 s1_halo=1 \
+  wb0=1 wb1=1 wb2=1 wb3=1 rate_lookup=2 rate_rows=2
+BUS_CHECK = $(PYTHON) scripts/bus_cycles.py --simulate '$(SIMULATE)' --design designs/vrs_top.json \
+  --probe tests/probe/vrs_bus_probe.sv --models $(MACRO_MODELS) $(CLOCK_MODELS) \
+  --plan $(BUS_PLAN) --queued return s1_halo
+
+check-bus-cycles:
+	@mkdir -p $(CHECKS)/bus_cycles
+	$(BUS_CHECK) --out $(CHECKS)/bus_cycles | tee $(CHECKS)/bus_cycles/check.log
+
+BUS_SHORT_RUN := test=slots32,seed=6
+BUS_BAD_CASES := $(wildcard tests/cases/bus_*)
+
+check-bus-cycles-bad:
+	@mkdir -p $(CHECKS)/bus_cycles_control
+	@$(BUS_CHECK) --runs $(BUS_SHORT_RUN) --out $(CHECKS)/bus_cycles_control \
+	  > $(CHECKS)/bus_cycles_control/check.log 2>&1 \
+	  || { cat $(CHECKS)/bus_cycles_control/check.log; echo "bus cycle check fails the unchanged RTL"; exit 1; }
+	@for case in $(BUS_BAD_CASES); do \
+	  out=$(CHECKS)/bad_$$(basename $$case); mkdir -p $$out; \
+	  if $(BUS_CHECK) --runs $(BUS_SHORT_RUN) --mutate $$case/mutation.json --out $$out > $$out/check.log 2>&1; then \
+	    echo "bus cycle check passed the bad RTL of $$case"; exit 1; fi; \
+	  while read -r fault; do \
+	    grep -qF "$$fault" $$out/check.log || { echo "$$case: '$$fault' not reported"; exit 1; }; \
+	    grep -qF "$$fault" $(CHECKS)/bus_cycles_control/check.log && { echo "$$case: '$$fault' also on the unchanged RTL"; exit 1; }; \
+	  done < $$case/expected; \
+	  echo "bus cycle check failed the bad RTL of $$case as expected"; \
 	done
