@@ -350,3 +350,36 @@ check-clock-skew-bad:
 	  echo "clock skew passed without the block's parasitics"; exit 1; fi
 	@grep -q "^FAIL run_SS" $(BUILD)/checks/clock_skew_bad/missing.log || { echo "missing parasitics not reported"; exit 1; }
 	@echo "clock skew failed the bad case on each expected fault and the missing parasitics as a run that stopped"
+
+# ------------------------------------------------------------------------------
+# Layers, repeaters and slice crossings of the top's buses
+# ------------------------------------------------------------------------------
+.PHONY: check-bus-layout check-bus-layout-bad
+
+BUS_LAYOUT_DEF ?= $(TOP_PNR)/final.def
+BUS_NAMES := return job0 job1 job2 job3 "wb0 slice" "wb1 slice" "wb2 slice" "wb3 slice" \
+  "wb0 pins" "wb1 pins" "wb2 pins" "wb3 pins" rate
+BUS_LAYOUT = $(PYTHON) scripts/bus_layout.py --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+check-bus-layout: $(BUS_LAYOUT_DEF) $(SLICE_PNR)/vrs_slice.lef
+	@mkdir -p $(BUILD)/checks/bus_layout
+	$(BUS_LAYOUT) $(SLICE_PNR)/vrs_slice.lef --def $(BUS_LAYOUT_DEF) --buses $(BUS_NAMES) \
+	  | tee $(BUILD)/checks/bus_layout/check.log
+
+# A small top with a wire across its block must fail on the crossing, and
+# the same DEF cut short must fail as unreadable
+BUS_LAYOUT_BAD := tests/cases/feedthrough_bad
+
+check-bus-layout-bad:
+	@mkdir -p $(BUILD)/checks/bus_layout_bad
+	@if $(BUS_LAYOUT) $(BUS_LAYOUT_BAD)/block.lef --block case_block --def $(BUS_LAYOUT_BAD)/top.def \
+	    --buses "wb0 slice" > $(BUILD)/checks/bus_layout_bad/check.log 2>&1; then \
+	  echo "bus layout check passed the bad case"; exit 1; fi
+	@while read -r fault; do \
+	  grep -qF "$$fault" $(BUILD)/checks/bus_layout_bad/check.log || { echo "'$$fault' not reported"; exit 1; }; \
+	done < $(BUS_LAYOUT_BAD)/expected
+	@if $(BUS_LAYOUT) $(BUS_LAYOUT_BAD)/block.lef --block case_block --def $(BUS_LAYOUT_BAD)/unreadable.def \
+	    --buses "wb0 slice" > $(BUILD)/checks/bus_layout_bad/unreadable.log 2>&1; then \
+	  echo "bus layout check passed a DEF cut short"; exit 1; fi
+	@grep -q "^FAIL read" $(BUILD)/checks/bus_layout_bad/unreadable.log || { echo "cut DEF not reported"; exit 1; }
+	@echo "bus layout check failed the bad case on each expected fault and the cut DEF as unreadable"
