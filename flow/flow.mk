@@ -290,7 +290,8 @@ FLAT_TIMER    = $(call pnr,)
 FLAT_CORNERS := SS FF
 FLAT_ENV      = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM) FLAT_BLOCK=vrs_slice
 FLAT_TOP      = FLAT_TOP=vrs_top FLAT_NETLISTS='$(TOP_PNR)/final.v $(SLICE_PNR)/final.v' \
-  FLAT_TOP_SPEF=$(TOP_PNR)/final.spef FLAT_BLOCK_SPEF=$(SLICE_PNR)/final.spef FLAT_SDC=$(TOP_SDC)
+  FLAT_TOP_SPEF=$(TOP_PNR)/final.spef FLAT_BLOCK_SPEF=$(SLICE_PNR)/final.spef FLAT_SDC=$(TOP_SDC) \
+  FLAT_BUSES=scripts/buses.tcl
 FLAT_CHECKS  := $(BUILD)/checks/flat_timing
 
 SKEW_LIMIT_PS      := 100
@@ -319,7 +320,8 @@ check-clock-skew: $(TOP_PNR)/final.v $(TOP_PNR)/final.spef $(SLICE_PNR)/final.v 
 # missing.
 FLAT_BAD := tests/cases/flat_clock_bad
 FLAT_BAD_ENV = $(FLAT_ENV) FLAT_BLOCK=case_block FLAT_TOP=case_top \
-  FLAT_NETLISTS='$(FLAT_BAD)/top.v $(FLAT_BAD)/block.v' FLAT_TOP_SPEF=$(FLAT_BAD)/top.spef FLAT_SDC=$(FLAT_BAD)/case.sdc
+  FLAT_NETLISTS='$(FLAT_BAD)/top.v $(FLAT_BAD)/block.v' FLAT_TOP_SPEF=$(FLAT_BAD)/top.spef FLAT_SDC=$(FLAT_BAD)/case.sdc \
+  FLAT_BUSES=$(FLAT_BAD)/buses.tcl
 
 check-flat-timing-bad:
 	@mkdir -p $(FLAT_CHECKS)

@@ -171,6 +171,50 @@ foreach {side label} {max setup min hold} {
 }
 
 # ----------------------------------------------------------------------------
+# Slack per bus
+# ----------------------------------------------------------------------------
+# FLAT_BUSES names a file that sets buses, a list of bus names and groups.
+# Each group is a list of option, object kind and patterns for one
+# find_timing_paths call, and a bus's slack is the worst over its groups.
+if {[info exists ::env(FLAT_BUSES)] && $::env(FLAT_BUSES) ne ""} {
+  source [need_file FLAT_BUSES]
+  set scale [expr {[sta::unit_scale time] / 1e-12}]
+  foreach {bus groups} $buses {
+    foreach {side label} {max setup min hold} {
+      set worst ""
+      foreach group $groups {
+        set options {}
+        foreach {option kind patterns} $group {
+          set objects [get_$kind -quiet $patterns]
+          if {![llength $objects]} {
+            fail bus "$bus: $kind $patterns match nothing"
+            finish
+          }
+          lappend options $option $objects
+        }
+        foreach path [find_timing_paths {*}$options -path_delay $side -group_path_count 1 \
+                        -endpoint_path_count 1 -sort_by_slack] {
+          set slack [expr {[get_property $path slack] * $scale}]
+          if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $path startpoint]] \
+                         [get_full_name [get_property $path endpoint]]]
+          }
+        }
+      }
+      if {$worst eq ""} {
+        fail bus_${bus}_$label "no $label path through bus $bus was timed"
+        continue
+      }
+      lassign $worst slack from to
+      lappend report [format "%-28s %10.1f   %s to %s" bus_${bus}_${label}_ps $slack $from $to]
+      if {$slack < 0} {
+        fail bus_${bus}_${label}_$corner [format "bus %s worst %s slack %.1f ps" $bus $label $slack]
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock arrivals
 # ----------------------------------------------------------------------------
 # Early and late arrival of the rising edge at each flop's clock pin. The
