@@ -7,6 +7,7 @@ testbench, with the bus probe bound into the top. Only the probe's lines are
 judged here; the bench's own verdict is shown but not judged."""
 
 import argparse
+import collections
 import concurrent.futures
 import json
 import os
@@ -20,6 +21,7 @@ from reset_xcheck import mutate  # noqa: E402
 
 BUS = re.compile(r"^BUS (\S+) clear (\d+) min (-?\d+) max (-?\d+) waited (\d+) max (-?\d+)$", re.M)
 PROBE = re.compile(r"^BUS-PROBE cycles (\d+) errors (\d+)$", re.M)
+SPREAD = re.compile(r"^BUS-SPREAD (\S+)((?: \d+:\d+)*)$", re.M)
 PROBE_ERROR = re.compile(r"^BUS-ERROR (.*)$", re.M)
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)", re.M)
 
@@ -39,10 +41,10 @@ def parse_plan(words):
 def judge_run(name, code, log, plan):
     """Figures of one run by bus, the bench verdict and the run's failures."""
     if code is None:
-        return {}, "-", ["time-out"]
+        return {}, {}, "-", ["time-out"]
     probe = PROBE.search(log)
     if not probe:
-        return {}, "-", ["no bus probe report (simulator exit %s)" % code]
+        return {}, {}, "-", ["no bus probe report (simulator exit %s)" % code]
     verdict = VERDICT.search(log)
     bench = verdict.group(1) if verdict else "none"
     failures = []
@@ -53,13 +55,17 @@ def judge_run(name, code, log, plan):
     figures = {}
     for bus, clear, low, high, waited, waited_high in BUS.findall(log):
         figures[bus] = tuple(int(value) for value in (clear, low, high, waited, waited_high))
+    spreads = {}
+    for bus, counts in SPREAD.findall(log):
+        spreads[bus] = {int(cycles): int(count) for cycles, count in
+                        (pair.split(":") for pair in counts.split())}
     for bus in plan:
         if bus not in figures:
             failures.append("no line for bus %s" % bus)
     for bus in figures:
         if bus not in plan:
             failures.append("bus %s has no planned count" % bus)
-    return figures, bench, failures
+    return figures, spreads, bench, failures
 
 
 def main():
@@ -127,9 +133,13 @@ def main():
     # Runs
     details = []
     totals = {bus: [0, -1, -1, 0, -1] for bus in plan}
+    spread = {bus: collections.Counter() for bus in plan}
     print("%-24s %-6s %9s  %s" % ("Run", "Bench", "Transfers", "Result"))
     for name, code, log, folder in results:
-        figures, bench_verdict, failures = judge_run(name, code, log, plan)
+        figures, spreads, bench_verdict, failures = judge_run(name, code, log, plan)
+        for bus, counts in spreads.items():
+            if bus in spread:
+                spread[bus].update(counts)
         transfers = 0
         for bus, (clear, low, high, waited, waited_high) in figures.items():
             if bus not in totals:
@@ -165,6 +175,10 @@ def main():
             details.append("FAIL bus/%s takes %d cycles without back-pressure, planned %d" % (bus, high, cycles))
         print("%-12s %5d %9d %5s %5s %9d %6s  %s" % (bus, cycles, clear, low if clear else "-", high if clear else "-",
                                                   waited, waited_high if waited else "-", result))
+    print()
+    print("Cycles without back-pressure, as cycles:transfers")
+    for bus in plan:
+        print("%-12s %s" % (bus, " ".join("%d:%d" % pair for pair in sorted(spread[bus].items())) or "none"))
     for line in details:
         print(line)
     failed = bool(details)

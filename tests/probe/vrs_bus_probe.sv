@@ -63,6 +63,7 @@ module vrs_bus_probe (
   int     clear_max[BUSES];
   int     waited_count[BUSES];
   int     waited_max[BUSES];
+  int     spread[BUSES][int];
   int     errors;
   longint cycle;
   longint last_stall;
@@ -88,6 +89,7 @@ module vrs_bus_probe (
         waited_max[bus] = cycles;
     end else begin
       clear_count[bus]++;
+      spread[bus][cycles] = spread[bus].exists(cycles) ? spread[bus][cycles] + 1 : 1;
       if (clear_min[bus] < 0 || cycles < clear_min[bus])
         clear_min[bus] = cycles;
       if (cycles > clear_max[bus])
@@ -377,9 +379,15 @@ module vrs_bus_probe (
 
   final begin
     $display("BUS-PROBE cycles %0d errors %0d", cycle, errors);
-    for (int bus = 0; bus < BUSES; bus++)
+    for (int bus = 0; bus < BUSES; bus++) begin
+      string counts;
       $display("BUS %s clear %0d min %0d max %0d waited %0d max %0d", bus_name[bus], clear_count[bus],
                clear_min[bus], clear_max[bus], waited_count[bus], waited_max[bus]);
+      counts = "";
+      foreach (spread[bus][cycles])
+        counts = {counts, $sformatf(" %0d:%0d", cycles, spread[bus][cycles])};
+      $display("BUS-SPREAD %s%s", bus_name[bus], counts);
+    end
   end
 
 endmodule
