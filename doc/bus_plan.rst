@@ -98,9 +98,11 @@ fails when a bus takes more cycles than planned, or when a transfer is out
 of order or unmatched. S1 and the halo buffer can hold a transfer behind
 the slices' backlog, which the probe does not see at the ports, so on the
 return bus and on the halo hop only the fewest cycles are judged and the
-rest is reported. ``make check-bus-cycles-bad`` adds a register on slice
-1's write-back bus in a copy of the RTL and must see that bus fail at 2
-cycles, while the unchanged RTL passes on the same short run.
+rest is reported. ``make check-bus-cycles-bad`` runs two copies of the RTL
+with a register added, one on slice 1's write-back bus and one between the
+``ret_`` port and S1. It must see the first fail at 2 cycles and the second
+at 3, each on its own bus, while the unchanged RTL passes on the same short
+run.
 
 3.2 Results
 -----------
