@@ -1,3 +1,4 @@
+# Block of the feedthrough bad case, 100 um square with two pins
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -1,3 +1,5 @@
+# A top whose repeater output runs on M4 across its block, which the bus
+# layout check must report as a crossing
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,3 +1,4 @@
+# The top of the feedthrough bad case, cut short inside its nets
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
