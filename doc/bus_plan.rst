@@ -210,6 +210,13 @@ about halfway. Slices 1 and 2 are 30 and 40 um off their ports. These
 positions are the centres of the pins in the slice's abstract and the
 top's DEF.
 
+The rate bus does not cross the band. The placement put the launch unit's
+walk, row count and stage 3 registers beside the reader's result and row
+count registers, at x = 444 to 464 um, so the rate bus has 768 um of wire
+in all and its longest tree is 138 um. The long run east to west lies
+inside the launch unit instead, from these registers to the ``launch_``
+pins on the west edge, and is not a bus of this document.
+
 4.3 Repeaters
 -------------
 
