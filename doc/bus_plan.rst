@@ -93,12 +93,11 @@ return bus that means no earlier beat was still in S1 and every ``wbN_ready``
 was high over the 16 cycles before it. For a write-back bus it means that
 the slice's ``wb_ready`` stayed high while the block was shown, and that
 ``wbN_ready`` was high from 4 cycles before the block was shown until the
-station showed it. The check
-fails when a bus takes more cycles than planned, or when a transfer is out
-of order or unmatched. S1 and the halo buffer can hold a transfer behind
-the slices' backlog, which the probe does not see at the ports, so on the
-return bus and on the halo hop only the fewest cycles are judged and the
-rest is reported. ``make check-bus-cycles-bad`` runs two copies of the RTL
+station showed it. The check fails when a bus takes more cycles than
+planned, or when a transfer is out of order or unmatched. S1 and the halo
+buffer can hold a transfer behind the slices' backlog, which the probe
+does not see at the ports, so on the return bus and on the halo hop only
+the fewest cycles are judged and the rest is reported. ``make check-bus-cycles-bad`` runs two copies of the RTL
 with a register added, one on slice 1's write-back bus and one between the
 ``ret_`` port and S1. It must see the first fail at 2 cycles and the second
 at 3, each on its own bus, while the unchanged RTL passes on the same short
@@ -108,7 +107,8 @@ run.
 -----------
 
 The table gives the cycles that ``make check-bus-cycles`` measured over the
-twelve runs at commit c27d5b7. Every row passes.
+twelve runs at commit c27d5b7. "Clear" counts the transfers without
+back-pressure, and "Waited" the others. Every row passes.
 
 =================== ====== ========= ======= ======= ========= ===============
 Bus                 Plan   Clear     Min     Max     Waited    Max, waited
@@ -129,11 +129,13 @@ Rate row count      2      638       2       2       0         --
 
 The return bus takes 2 cycles for 3,433 of its 3,607 clear beats. The
 others wait in S1: 137 beats take 3 cycles, 3 take 4, 33 take 5 and one
-takes 7. A second half of a W = 1 row whose first half is no longer in the
-pair register reads it back from the halo SRAM, one cycle later, and a row
-that would push a slice's backlog past its limit waits until the backlog
-drains. On the halo hop 21,142 rows take 1 cycle, and the rest wait behind
-replays in the queue, up to 28 cycles. The rate row count is counted from
+takes 7. The RTL of S1 holds two causes, which the probe cannot tell apart.
+A second half of a W = 1 row whose first half is no longer in the pair
+register reads it back from the halo SRAM, one cycle later, and a row that
+would push a slice's backlog past its limit waits until the backlog
+drains. On the halo hop 21,142 of 22,463 rows take 1 cycle, and the rest
+are held in the halo buffer's queue for up to 28 cycles, where replays go
+ahead of them. The rate row count is counted from
 the edge that takes a burst's last beat to the edge that loads the count,
 over the two cache writes of that beat.
 
@@ -263,7 +265,8 @@ only repeaters of the design repair, for slew and length.
 No top wire runs more than 0.5 um inside a slice, on any net and any layer,
 so no slice carries a feedthrough and none is planned. With no margin the
 only top wire inside a slice is the M5 stub to each of its pins, 17.2 um in
-all for each slice (``scripts/bus_layout.py --margin 0`` on the same DEF).
+all for each slice (``scripts/bus_layout.py --margin 0`` on the same DEF,
+at c27d5b7).
 
 5 Flat slack
 ============
@@ -309,10 +312,12 @@ S1's ready logic to the ``ret_ready`` register, and the flat timing of the
 whole design fails at SS on the same endpoint. The top's own timing report
 of the same layout (``final_slack.paths`` of ``make final-top``, -101.3 ps
 with the slice's timing view) shows the path as two buffers from the pin
-and twelve logic cells in S1, so the logic and not the wire sets it. The pin side of the write-back buses has the least
-setup margin of the rest, 0.4 ps on ``wb2_ready``, inside the port budget of
-*Havenstone-VRS integration notes*, section 3. The flat timing at this
-layout leaves 35 drivers without parasitics.
+and twelve logic cells in S1, so the logic sets most of its delay.
+
+The pin side of the write-back buses has the least setup slack of the
+rest, 0.4 ps on ``wb2_ready``, which is timed with the port budget of
+*Havenstone-VRS integration notes*, section 3, as its external delay. The
+flat timing at this layout leaves 35 drivers without parasitics.
 
 6 Not measured
 ==============
