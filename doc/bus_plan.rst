@@ -319,6 +319,13 @@ rest, 0.4 ps on ``wb2_ready``, which is timed with the port budget of
 *Havenstone-VRS integration notes*, section 3, as its external delay. The
 flat timing at this layout leaves 35 drivers without parasitics.
 
+The sign-off command's slack and electrical groups on the same layout
+(``make signoff-top-timing`` at 2a1a76b) time the slices by their Liberty
+views rather than flat. They find the same worst path, at -110.3 ps in the
+``func`` mode at SS, with 24 of 26,019 endpoints missing by 0.588 ns in all,
+a worst hold slack of +20.8 ps, and all 13 electrical items met. The miss
+stands in the pending list of the sign-off configuration.
+
 6 Not measured
 ==============
 
@@ -334,6 +341,6 @@ The following items were not measured, or were measured only in part.
   bus at the ports.
 - The rate bus's lookup enable is not in the layout report. Its timing is
   in the ``rate_loop`` row.
-- No sign-off run of the top was made on this layout, and no crosstalk or
-  noise analysis.
+- Of the sign-off command's groups only slack and electrical were run on
+  this layout. No crosstalk or noise analysis was made.
 - Slack is given at SS for setup and at FF for hold only.
