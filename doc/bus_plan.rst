@@ -19,8 +19,9 @@ alone, which runs north-south, so no east-west wire of the top can cross a
 slice and no slice carries a feedthrough. The top's horizontal layers are
 M2, M4 and M6, and its vertical layers M3, M5 and M7.
 
-The figures of this document come from three runs at commit c27d5b7 of
-branch ``bus``. The layout that they read is the top routed by ``make
+The figures of this document come from three own checks at commit c27d5b7
+of branch ``bus`` and from one run of the sign-off command at 2a1a76b, each
+named where it is used. The layout that they read is the top routed by ``make
 final-top`` at commit 7299513, whose RTL, constraints and layout scripts
 the later commits leave unchanged. It has a die of 505.6 x 252.4 um and no
 router violation after the detailed route.
