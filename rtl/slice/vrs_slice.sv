@@ -121,13 +121,12 @@ module vrs_slice #(
   logic lane_enable;
   logic emit;
   logic tap_valid;
-  logic lane_valid;
   logic pixel_valid;
 
   // The lane registers load while a block enters or moves through them. The
   // pixel registers need no clock to hold, because the output stage takes
   // their block in the cycle after they load.
-  assign lane_enable = emit || tap_valid || lane_valid;
+  assign lane_enable = emit || tap_valid;
 
   vrs_clock_gate u_lane_clock_gate (
     .clk        (clk),
@@ -205,26 +204,20 @@ module vrs_slice #(
   end
 
   // Address and strobes travel beside the lanes
-  logic [31:0] lane_address;
-  logic [31:0] lane_strobe;
   logic [31:0] pixel_address;
   logic [31:0] pixel_strobe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_valid  <= 1'b0;
       pixel_valid <= 1'b0;
     end else begin
-      lane_valid  <= tap_valid;
-      pixel_valid <= lane_valid;
+      pixel_valid <= tap_valid;
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    lane_address  <= tap_base + {tap_offset, 5'd0};
-    lane_strobe   <= tap_strobe;
-    pixel_address <= lane_address;
-    pixel_strobe  <= lane_strobe;
+    pixel_address <= tap_base + {tap_offset, 5'd0};
+    pixel_strobe  <= tap_strobe;
   end
 
   // --------------------------------------------------------------------------
@@ -259,7 +252,7 @@ module vrs_slice #(
       stat_idle <= 1'b1;
     end else begin
       stat_done <= job_done;
-      stat_idle <= !(beat_valid || input_busy || tap_busy || lane_valid || pixel_valid || output_busy);
+      stat_idle <= !(beat_valid || input_busy || tap_busy || pixel_valid || output_busy);
     end
   end
 
