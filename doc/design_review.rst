@@ -70,8 +70,9 @@ S4   Tiles of different rates had no defined      medium   Neighbour defined at 
      neighbour, and slice 1 lacked sample 8 of a           holder's rate; W = 1 half-beats joined
      W = 1 row
 S5   One beat released two tiles' work in slice 3 medium   Replays are bounded by H'/H of the left tile     ``wide``, ``narrow``
-     and reached 19 to 23 cycles                           (at most 4 rows); the last-column burst at 4x4   (open, section 2.2)
-                                                           stays at 19 to 23 cycles
+     and reached 19 to 23 cycles                           (at most 4 rows), and the lanes take one stage;  (open, section 2.2)
+                                                           the last-column burst at 4x4 stays at 19 to 22
+                                                           cycles
 S6   Slice 3's held samples had no memory         high     Held rows go to the halo buffer, 16 words a      ``right_first``,
                                                            slot in the two 256x128 SRAMs                    ``slots32``
 ==== ============================================ ======== ================================================ ======================
@@ -107,26 +108,28 @@ T6   The left row waiting for the clamped sample  low      The row goes at once 
 -------------------
 
 The testbench was run by the sign-off command (``--only bench``) at commit
-f655282, where this round of work started, and at commit 155a671. The table
-below sorts the errors at f655282 by their cause and gives the count at
-155a671, where all are latency misses in slice 3. ``random``, ``slots32``
-and ``rate_1x4`` pass at both commits, and ``registers`` and
-``right_first`` pass at 155a671.
+f655282, where this round of work started, at commit 155a671, and at
+commits 9e2c39e and 69dee5c of the latency round. The table below sorts
+the errors at f655282 by their cause and gives the count at each later
+commit. At 155a671 and after, all errors are latency misses in slice 3,
+and 9e2c39e has the RTL of 155a671. ``random``, ``slots32`` and
+``rate_1x4`` pass at every commit, and ``registers`` and ``right_first``
+pass from 155a671 on.
 
-=========== ======= ====== ======== ======= ======== =======
-Run         Errors  Pixel  Address, Latency Protocol Errors
-            f655282 value  strobe                    155a671
-=========== ======= ====== ======== ======= ======== =======
-workload    36      3      0        33      0        9
-edges       245     132    0        111     2        4
-wide        16      0      0        16      0        8
-right_first 29      8      0        21      0        0
-narrow      27      5      0        22      0        12
-tall        29      0      0        29      0        4
-resets      71      18     0        53      0        6
-registers   4       4      0        0       0        0
-errors      169     18     0        151     0        11
-=========== ======= ====== ======== ======= ======== =======
+=========== ======= ====== ======== ======= ======== ======= ======= =======
+Run         Errors  Pixel  Address, Latency Protocol Errors  Errors  Errors
+            f655282 value  strobe                    155a671 9e2c39e 69dee5c
+=========== ======= ====== ======== ======= ======== ======= ======= =======
+workload    36      3      0        33      0        9       9       6
+edges       245     132    0        111     2        4       4       2
+wide        16      0      0        16      0        8       8       5
+right_first 29      8      0        21      0        0       0       0
+narrow      27      5      0        22      0        12      12      5
+tall        29      0      0        29      0        4       4       2
+resets      71      18     0        53      0        6       6       4
+registers   4       4      0        0       0        0       0       0
+errors      169     18     0        151     0        11      11      6
+=========== ======= ====== ======== ======= ======== ======= ======= =======
 
 One example of each class at commit f655282 follows.
 
@@ -160,34 +163,79 @@ Other slice 3 blocks behind queued work                   41     --
 2.2 Latency misses left
 -----------------------
 
-The 54 misses at commit 155a671 are 19 to 23 cycles, all on ``wb3``. Of
-them, 48 are the last-column burst of row S5 (``workload`` 9, ``wide`` 7,
-``narrow`` 12, ``tall`` 4, ``resets`` 5, ``errors`` 11). The other six are
-slice 3 blocks queued behind a heavy beat (``edges`` 4, ``wide`` 1,
-``resets`` 1).
+At commit 9e2c39e the testbench had 54 misses of 19 to 23 cycles, all on
+``wb3``. A beat reached tap select five cycles after its acceptance and a
+block left six cycles after tap select took its job. At 4x4 bilinear a
+beat of a tile in the last tile column releases eight slice 3 blocks, the
+tile's own rows and the left tile's replayed rows, and the beat that ends
+such a tile in the last tile row releases twelve, because both tiles also
+fill their bottom band on its own. Twelve blocks on one port leave the
+last at 5 + 11 + 6 = 22 cycles at best, and 23 was measured.
 
-The last-column burst is bounded by slice 3's own path. A beat reaches tap
-select five cycles after its acceptance and a block leaves six cycles after
-tap select takes its job, so twelve blocks released by one beat leave the
-last at 5 + 11 + 6 = 22 cycles, and ``wb3`` takes only one block a cycle.
-The worst measured is 23 cycles (``wide``, ``narrow``, ``resets``,
-``errors``). Meeting 18 needs that path four cycles shorter for slice 3,
-which the registers at both ends of every net between the top and a slice
-do not leave room for, and this is open.
+Commit 69dee5c puts both blends of a fill lane into one stage. A job's
+first block is now in the ``wb_`` register four edges after the slice's
+port register takes the job, and every block leaves one cycle sooner.
+The misses fall from 54 to 30 in the same seven runs, with no pixel error
+and no new class. The four-state simulator gives the same blocks and
+latencies as the two-state one in all twelve runs, and in ``edges`` and
+``errors`` only the absolute times differ, by a few cycles. The misses at
+69dee5c fall in the classes below.
+
+================================================ ====== ======= ======================================
+Class                                            Misses Cycles  Runs
+================================================ ====== ======= ======================================
+Twelve-block beat, last tile row and column      20     19-22   ``workload``, ``wide``, ``narrow``,
+                                                                ``resets``, ``errors``, 4 each
+Other replayed blocks of a left tile             8      19      ``workload`` 2, ``tall`` 2,
+                                                                ``errors`` 2, ``wide`` 1, ``narrow`` 1
+Other slice 3 blocks behind queued work          2      19, 21  ``edges``, beats 2 and 4 of tile
+                                                                (50, 0)
+================================================ ====== ======= ======================================
+
+The twelve-block beat still cannot meet 18 cycles. With the lanes in one
+stage its last block leaves at 5 + 11 + 5 = 21 cycles at best, and 22 was
+measured, behind one cycle of work that the beat found in tap select. For
+18 cycles its first block must be on ``wb3`` seven cycles after the beat
+is accepted (1 + 1 + 4 + 11 + 1). With a register at each end of every net
+between the top and a slice, that leaves one top register after the
+``ret_`` port register for all of S1 and the halo queue, and four slice
+registers from the port register to the ``wb_`` register, so the lanes
+would have to load the ``wb_`` register themselves. The top has three
+there (S1, its job register and the halo job register), and the slice has
+five (port, job, tap, pixel and ``wb_`` registers). The top's part was not
+attempted in this round, because the return station's S1 paths already
+miss the clock in the top's synthesis (run 6 of the run table). These
+counts follow from the stages and were not simulated.
+
+Two other steps were tried and not committed. Lowering slice 3's ready
+limit in the return station from 4 to 3, on top of 69dee5c, was simulated:
+it gave 29 misses, with new ones in ``edges`` (tile (41, 2), up to 22
+cycles), the twelve-block beat at 21 cycles, and ``pixels_per_lane_cycle``
+at 0.938. Loading the ``wb_`` register from the lanes' sums, to take out
+the pixel register as well, was not built, because the one-stage lane path
+already fills the cycle in the synthesis estimate (0.07 ps short before
+placement). Sending part of the burst early, or spreading it over the
+previous beat, cannot help this beat, because each of its twelve blocks
+needs a sample of that beat with a non-zero weight.
+
+The edge latency check (``make check-edge-latency``) fails ten of twelve
+runs at 69dee5c with the same error counts as at 9e2c39e. In five runs
+some of these errors read "slice 3 job ... matches no tile launched on
+that slot". They are present at 9e2c39e too and were not traced here.
 
 2.3 Throughput figures
 ----------------------
 
 The workload run (``workload``, seed 1) prints the figures below.
 
-=========================== ======== ======== ======== ====================
-Figure                      Target   f655282  155a671  Frame
-=========================== ======== ======== ======== ====================
-beats_per_cycle             1.0      0.992    0.992    1x1 and 2x1 nearest
-beats_per_cycle_bilinear    --       0.983    0.984    1x1 and 2x1 bilinear
-pixels_per_lane_cycle       1.0      0.944    0.946    4x4 bilinear
-return_to_write_cycles      18       102      23       whole run
-=========================== ======== ======== ======== ====================
+=========================== ======== ======== ======== ======== ====================
+Figure                      Target   f655282  155a671  69dee5c  Frame
+=========================== ======== ======== ======== ======== ====================
+beats_per_cycle             1.0      0.992    0.992    0.992    1x1 and 2x1 nearest
+beats_per_cycle_bilinear    --       0.983    0.984    0.984    1x1 and 2x1 bilinear
+pixels_per_lane_cycle       1.0      0.944    0.946    0.946    4x4 bilinear
+return_to_write_cycles      18       102      23       22       whole run
+=========================== ======== ======== ======== ======== ====================
 
 The nearest frame takes 3,024 beats in 3,048 cycles. The 24 idle cycles are
 four gaps of six cycles, at the start and at the end of the strip, where

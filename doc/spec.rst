@@ -421,7 +421,8 @@ when n-i+W is not below ``desc_xlimit``. The last column is used rather
 than n-i because the lower row of an upper tile's band can be at another
 W. The
 weights are a = 4i/W and b = 4j/H. Each of the eight lanes computes one
-pixel per cycle in two pipeline stages. ``LANES`` is 8: one block a cycle.
+pixel per cycle in a single pipeline stage, which holds the horizontal and
+the vertical blend. ``LANES`` is 8: one block a cycle.
 
 7.4 Output stage
 ----------------
@@ -430,6 +431,23 @@ Blocks enter a 128-entry queue in the four register files, one 64-bit
 quarter of the block in each, with the address and strobes in a 16-entry
 flop queue beside them. Tap select stalls while 12 or more blocks are
 queued. The queue head is read one cycle ahead into the ``wb_`` register.
+
+A block that reaches an empty queue while the ``wb_`` register is free, or
+is being taken, goes from the lanes' pixel registers straight into the
+``wb_`` register and leaves its queue entry unused. The slice registers
+that a job and its first block pass are listed below, with the clock edge
+at which each loads, counted from the edge at which the port register
+takes the job.
+
+================== ===== ===============================================
+Register           Edge  Content
+================== ===== ===============================================
+Port register      0     job from the return station or the halo buffer
+Job register       1     job in tap select, row store word read
+Tap register       2     taps, weights, strobes and offset of the block
+Pixel register     3     block pixels, address and strobes
+``wb_`` register   4     block on the slice's write port
+================== ===== ===============================================
 
 8 Rate reader
 =============
@@ -455,7 +473,7 @@ resets released.
 The minimum reset length of *Havenstone-VRS interface*, section 3.4, is set
 by these paths: two ``hclk`` cycles for the synchronizer into ``hclk``, two
 ``clk`` cycles into ``clk``, and the deepest pipeline to clear, the slice's
-twelve stages.
+eleven stages.
 
 10 Latency
 ==========
@@ -472,25 +490,28 @@ Halo job register (slice 3 only)             1
 Slice port register                          1
 Queue and row store read                     1
 Tap select                                   1
-Lanes                                        2
+Lanes                                        1
 ``wb_`` register                             1
 ``wbN_`` port register                       1
-Total, slices 0 to 2                         10
-Total, slice 3                               11
+Total, slices 0 to 2                         9
+Total, slice 3                               10
 ============================================ =======
 
 The backlog limit of section 3.3 keeps the work queued ahead at about six
 cycles at a single rate. In slice 3 a beat reaches tap select five cycles
-after its acceptance, and a block leaves six cycles after tap select takes
-its job. A beat that releases eight slice 3 blocks therefore meets 18
-cycles (5 + 7 + 6) only when tap select has no more than five cycles of
-work ahead of it.
+after its acceptance, and a block leaves five cycles after tap select takes
+its job. At 4x4 bilinear a beat of a tile in the last tile column releases
+eight slice 3 blocks, its own and the left tile's replayed rows, because
+that tile is not held. The last of them leaves at 5 + 7 + 5 = 17 cycles
+with no work ahead, so such a beat meets 18 cycles while tap select has at
+most one cycle of work ahead of it.
 
 One case cannot meet 18 cycles with these stages, and it is an open point
-of the design review. At 4x4 bilinear, the beat that ends a tile in the
-last tile column releases up to twelve slice 3 blocks, its own and the left
-tile's, and the last leaves at 5 + 11 + 6 = 22 cycles at best. A few slice
-3 blocks queued behind such heavy beats also leave after 18 cycles.
+of the design review. The beat that ends such a tile in the last tile row
+releases twelve slice 3 blocks, because both tiles also fill their bottom
+band on its own, and the last leaves at 5 + 11 + 5 = 21 cycles at best.
+Eight-block beats that find two or more cycles of work ahead also leave
+blocks after 18 cycles.
 
 10.1 Edge latency
 -----------------

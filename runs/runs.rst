@@ -25,6 +25,8 @@ Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overfl
 6   vrs_top (bench)  155a671  RTL bench     --        --        --        --        --     --       --
 6   vrs_slice        155a671  placement     +32.9     0         --        --        --     20,603   3,793
 7   vrs_slice        f9ef8d9  GDS, sign-off +26.3     0         +5.8      0         0      24,486   3,991
+8   vrs_top (bench)  69dee5c  RTL bench     --        --        --        --        --     --       --
+8   vrs_slice        69dee5c  placement     +33.3     0         --        --        --     19,480   3,540
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 
 The records below give the cause and the fix of each.
@@ -35,3 +37,4 @@ The records below give the cause and the fix of each.
 - ``05_first_bench.rst``: first testbench run on the full RTL.
 - ``06_bench_misses.rst``: slice 3's pixel and latency misses, before and after.
 - ``07_slice_signoff.rst``: slice rebuilt and signed off in full at the band-only commit.
+- ``08_lane_stage.rst``: fill lanes in one stage, slice 3's latency misses from 54 to 30.
