@@ -14,8 +14,9 @@ module vrs_fill_lane (
 
   // The weight sums are split into a horizontal and a vertical blend:
   // (4-a)S + aT = 2(a[1] ? T : S) + (a[0] ? T : S) + S, and likewise for b.
-  // Weight b runs to 4, which takes the lower blend alone. Both blends fit
-  // in one cycle, which keeps a block one cycle shorter on its way out.
+  // Weight b runs to 4, which takes the lower blend alone. Both blends
+  // share one cycle so that a block leaves a cycle sooner. The path then
+  // takes the whole clock period at SS, so keep any new logic off it.
 
   logic take_double;
   logic take_single;
