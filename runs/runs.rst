@@ -11,7 +11,8 @@ Havenstone-VRS runs
 
 Each row is one run of the flow or the testbench at the commit given.
 Slack is at SS in the ``func`` mode, hold at FF; a dash means that the stage
-was not reached.
+was not reached. Overflow is in global-route tracks over the adjusted
+capacity.
 
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC    Cells    Area (um2)
@@ -22,6 +23,7 @@ Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overfl
 3   vrs_slice        f2efa34  GDS, sign-off +29.7     0         +4.9      0         0      24,168   3,971
 4   vrs_top          e01b248  placement     -110.2    -315.7    --        0         --     52,796   9,968
 5   vrs_top (bench)  e01b248  RTL bench     --        --        --        --        --     --       --
+6   vrs_top          8428c68  GDS, sign-off +25.6     0         +18.5     326       0      80,231   10,575
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 
 The records below give the cause and the fix of each.
@@ -30,3 +32,4 @@ The records below give the cause and the fix of each.
 - ``03_slice_first_layout.rst``: first routed slice and its sign-off run.
 - ``04_top_first_placement.rst``: first placed top.
 - ``05_first_bench.rst``: first testbench run on the full RTL.
+- ``06_top_first_route.rst``: first routed top and its timing sign-off.
