@@ -11,7 +11,8 @@ Havenstone-VRS runs
 
 Each row is one run of the flow or the testbench at the commit given.
 Slack is at SS in the ``func`` mode, hold at FF; a dash means that the stage
-was not reached.
+was not reached. Overflow is in global-route tracks over the adjusted
+capacity.
 
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC    Cells    Area (um2)
@@ -27,6 +28,7 @@ Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overfl
 7   vrs_slice        f9ef8d9  GDS, sign-off +26.3     0         +5.8      0         0      24,486   3,991
 8   vrs_top (bench)  69dee5c  RTL bench     --        --        --        --        --     --       --
 8   vrs_slice        69dee5c  placement     +33.3     0         --        --        --     19,480   3,540
+9   vrs_top          8428c68  GDS, sign-off +25.6     0         +18.5     326       0      80,231   10,575
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 
 The records below give the cause and the fix of each.
@@ -38,3 +40,4 @@ The records below give the cause and the fix of each.
 - ``06_bench_misses.rst``: slice 3's pixel and latency misses, before and after.
 - ``07_slice_signoff.rst``: slice rebuilt and signed off in full at the band-only commit.
 - ``08_lane_stage.rst``: fill lanes in one stage, slice 3's latency misses from 54 to 30.
+- ``09_top_first_route.rst``: first routed top and its timing sign-off.
