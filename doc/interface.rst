@@ -101,7 +101,7 @@ rimg_rvalid    in    1      read data valid
 rimg_rready    out   1      read data ready
 rimg_rdata     in    128    32 rates, rate n at bits 4n+3:4n
 rimg_rresp     in    2      response, OKAY (0) expected
-rimg_rlast     in    1      last beat of the burst
+rimg_rlast     in    1      last beat of the burst, ignored (the beats are counted)
 ============== ===== ====== ==================================================
 
 2.5 Write-back (``wb0_`` to ``wb3_``)
@@ -132,10 +132,10 @@ accesses only.
 Port           Dir   Width  Function
 ============== ===== ====== ==================================================
 ahb_hsel       in    1      slave select
-ahb_haddr      in    12     byte address
+ahb_haddr      in    12     byte address, bits 1:0 ignored
 ahb_htrans     in    2      transfer type; NONSEQ and SEQ start an access
 ahb_hwrite     in    1      write when high
-ahb_hsize      in    3      2 (word) expected
+ahb_hsize      in    3      2 (word) expected, not decoded
 ahb_hwdata     in    32     write data, in the data phase
 ahb_hready     in    1      bus ready
 ahb_hreadyout  out   1      slave ready

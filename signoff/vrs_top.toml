@@ -45,6 +45,67 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
 
+# The layout stitches the top's own chains between their port stages, so
+# the output stages' functional-mode input differs from the synthesized
+# netlist, where the RTL links each input stage straight to its output
+# stage. They feed only scan_out, which is not compared.
+[[retimed]]
+registers = ["u_scan_ports.core_out_stage", "u_scan_ports.fabric_out_stage"]
+reason    = "output port stages of the scan chains, rewired when the chains are stitched in the layout"
+
+# Ports that the function leaves constant or unread
+[[allow]]
+what   = "constant_output"
+names  = ["rimg_arburst[0]", "rimg_arburst[1]", "rimg_arsize[0]", "rimg_arsize[1]", "rimg_arsize[2]"]
+reason = "the rate reader issues only INCR bursts of 16-byte beats, so the burst type and beat size are fixed"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ret_tag[10]", "ret_tag[11]", "ret_tag[12]", "ret_tag[13]", "ret_tag[14]", "ret_tag[15]",
+          "ret_tag[16]", "ret_tag[17]", "ret_tag[18]", "ret_tag[19]", "ret_tag[20]", "ret_tag[21]",
+          "ret_tag[22]", "ret_tag[23]", "ret_tag[24]", "ret_tag[25]", "ret_tag[26]", "ret_tag[27]",
+          "ret_tag[28]", "ret_tag[29]", "ret_tag[30]", "ret_tag[31]"]
+reason = "the tag carries the slot in bits 4:0 and the beat index in bits 9:5, and its upper bits are ignored by definition"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rimg_rlast"]
+reason = "the rate reader counts the beats of its single outstanding burst itself, so the last-beat flag adds nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]"]
+reason = "the register port takes 32-bit accesses only, so the byte offset and size are not decoded, and NONSEQ and SEQ both start an access, which htrans[1] alone tells"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.xreq_toggle", "u_regs_core.xack_toggle"]
+reason = "request and acknowledge toggles of the register crossing, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_crossing_reset.stage1", "u_crossing_reset.stage2"]
+reason = "hresetn resets the core half of the register crossing through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2", "u_fabric_core_reset.stage1", "u_fabric_core_reset.stage2"]
+reason = "rst_n is synchronized into clk for the core and into hclk for the fabric side's error answer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.cfg_*", "u_regs.xreq_offset", "u_regs.xreq_wdata", "u_regs.xreq_write"]
+reason = "held by the fabric side from the request toggle until the acknowledge; the core reads them only in the cycle after its synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs_core.xack_rdata"]
+to     = ["u_regs.ahb_hrdata"]
+reason = "read data held by the core from its acknowledge toggle; the fabric side takes it once the synchronized acknowledge arrives"
+
 # Power
 # Bump sites on a 50 um grid, the rails alternating, each fed at three
 # points along the M9 strap under its 16 um pad. The points are written by
