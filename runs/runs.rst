@@ -29,6 +29,7 @@ Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overfl
 8   vrs_top (bench)  69dee5c  RTL bench     --        --        --        --        --     --       --
 8   vrs_slice        69dee5c  placement     +33.3     0         --        --        --     19,480   3,540
 9   vrs_top          8428c68  GDS, sign-off +25.6     0         +18.5     326       0      80,231   10,575
+10  vrs_slice        c1286f3  GDS, sign-off +8.4      0         +8.6      0         0      19,448   3,805
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 
 The records below give the cause and the fix of each.
@@ -41,3 +42,4 @@ The records below give the cause and the fix of each.
 - ``07_slice_signoff.rst``: slice rebuilt and signed off in full at the band-only commit.
 - ``08_lane_stage.rst``: fill lanes in one stage, slice 3's latency misses from 54 to 30.
 - ``09_top_first_route.rst``: first routed top and its timing sign-off.
+- ``10_slice_signoff.rst``: slice rebuilt and signed off at the one-stage lanes.
