@@ -46,7 +46,7 @@ Commit                       f9ef8d9      c1286f3      --
 Setup slack, SS, func        +26.3 ps     +8.4 ps      0 or more
 Hold slack, FF, func         +5.8 ps      +8.6 ps      0 or more
 Logic cells, synthesized     20,152       19,448       48,000 x 1.5
-Registers                    5,595        4,866        --
+Registers                    --           4,866        --
 Utilization (sign-off)       52.9%        53.1%        54%
 Router and deck violations   0            0            0
 Clock skew                   18.5 ps      18.1 ps      --
