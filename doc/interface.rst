@@ -156,7 +156,9 @@ Every chain is registered at both of its pins. A stage flop next to the
 ``scan_out`` pin takes its last one. The stages run on the chain's own clock
 and pass each bit unchanged. The top's own chains are stitched in layout
 between their two stages, so in the RTL each of them holds the two stages
-alone.
+alone. The layout keeps the RTL's link at the output stage's data input and
+joins the chain's last flop to its scan input, so that in functional mode
+the output stage takes the input stage's bit, as in the RTL.
 
 The chains' sizes are given in the table below, stages included.
 

@@ -45,14 +45,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
 
-# The layout stitches the top's own chains between their port stages, so
-# the output stages' functional-mode input differs from the synthesized
-# netlist, where the RTL links each input stage straight to its output
-# stage. They feed only scan_out, which is not compared.
-[[retimed]]
-registers = ["u_scan_ports.core_out_stage", "u_scan_ports.fabric_out_stage"]
-reason    = "output port stages of the scan chains, rewired when the chains are stitched in the layout"
-
 # Ports that the function leaves constant or unread
 [[allow]]
 what   = "constant_output"

@@ -109,40 +109,18 @@ proc stage_of_port {name} {
 }
 
 # The RTL links the level's own chains from the input stage straight to the
-# output stage. Each link is opened until the chains are stitched: the
-# output stage takes its own QN, and the input stage's inverter drives
-# nothing, so that the placer keeps both stages at their pins.
+# output stage. The output stage keeps that link at D, so that in functional
+# mode it takes what the synthesized netlist gives it, and its SI takes its
+# own QN until the chains are stitched.
 proc open_own_chain_links {first_bit} {
   set bits [scan_bits scan_in]
   for {set bit $first_bit} {$bit < $bits} {incr bit} {
     set stage [stage_of_port scan_out\[$bit\]]
     set qn_net [[$stage findITerm QN] getNet]
-    foreach pin {D SI} {
-      [$stage findITerm $pin] disconnect
-      [$stage findITerm $pin] connect $qn_net
-    }
+    [$stage findITerm SI] disconnect
+    [$stage findITerm SI] connect $qn_net
   }
-  puts "Own chain links opened: [expr {$bits - $first_bit}]"
-}
-
-# Open end of an input stage's link, through its buffers and inverters
-proc stage_link_end {stage} {
-  set net [[$stage findITerm QN] getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set loads [lmap iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set iterm
-    }]
-    if {[llength $loads] == 0 && [llength [$net getBTerms]] == 0} {
-      return $net
-    }
-    set inst [[lindex $loads 0] getInst]
-    if {[llength $loads] != 1 || ![is_clock_buffer [[$inst getMaster] getName]]} {
-      flow_error "the link of [$stage getName] drives cells already"
-    }
-    set net [[$inst getFirstOutput] getNet]
-  }
-  flow_error "the link of [$stage getName] has no open end"
+  puts "Own chain links opened at the output stages' SI: [expr {$bits - $first_bit}]"
 }
 
 # Stages in a few rows at the bottom of the core, each under its pin, held
@@ -278,20 +256,22 @@ proc order_in_strips {flops strips} {
   return $chains
 }
 
-# A chain runs from its input stage's QN to its output stage's D and SI
+# A chain runs from the input stage's link, the net at its output stage's
+# D, to that output stage's SI
 proc link_chain {bit flops} {
-  set previous [stage_link_end [stage_of_port scan_in\[$bit\]]]
+  set stage [stage_of_port scan_out\[$bit\]]
+  set previous [[$stage findITerm D] getNet]
+  if {$previous eq "NULL"} {
+    flow_error "the output stage [$stage getName] has no link at D"
+  }
   foreach flop $flops {
     set scan_pin [$flop findITerm SI]
     $scan_pin disconnect
     $scan_pin connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
-  set stage [stage_of_port scan_out\[$bit\]]
-  foreach pin {D SI} {
-    [$stage findITerm $pin] disconnect
-    [$stage findITerm $pin] connect $previous
-  }
+  [$stage findITerm SI] disconnect
+  [$stage findITerm SI] connect $previous
 }
 
 # The level's own chains take the scan bits after the blocks' ones. Each
