@@ -118,19 +118,13 @@ module vrs_slice #(
   // --------------------------------------------------------------------------
 
   logic lane_clk;
-  logic lane_enable;
   logic emit;
   logic tap_valid;
-  logic pixel_valid;
 
-  // The lane registers load while a block enters or moves through them. The
-  // pixel registers need no clock to hold, because the output stage takes
-  // their block in the cycle after they load.
-  assign lane_enable = emit || tap_valid;
-
+  // The tap registers load only while a block enters them
   vrs_clock_gate u_lane_clock_gate (
     .clk        (clk),
-    .enable     (lane_enable),
+    .enable     (emit),
     .test_enable(scan_en),
     .gated_clk  (lane_clk)
   );
@@ -146,9 +140,7 @@ module vrs_slice #(
   logic [3:0][31:0] tap_s10;
   logic [3:0][31:0] tap_s01;
   logic [3:0][31:0] tap_s11;
-  logic [3:0][1:0]  weight_a;
-  logic [2:0]       weight_b_top;
-  logic [2:0]       weight_b_bottom;
+  logic [7:0][3:0][4:0] lane_select;
   logic [31:0]      tap_strobe;
   logic [31:0]      tap_base;
   logic [26:0]      tap_offset;
@@ -174,9 +166,7 @@ module vrs_slice #(
     .tap_s10        (tap_s10),
     .tap_s01        (tap_s01),
     .tap_s11        (tap_s11),
-    .weight_a       (weight_a),
-    .weight_b_top   (weight_b_top),
-    .weight_b_bottom(weight_b_bottom),
+    .lane_select    (lane_select),
     .block_strobe   (tap_strobe),
     .block_base     (tap_base),
     .block_offset   (tap_offset)
@@ -187,38 +177,24 @@ module vrs_slice #(
   // --------------------------------------------------------------------------
 
   // Lane 4r+n fills pixel (n, r) of the block, so the lanes line up with the
-  // block's byte order
+  // block's byte order. The lanes feed the output stage without a register.
   logic [255:0] pixel_data;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     vrs_fill_lane u_lane (
-      .clk     (lane_clk),
       .s00     (tap_s00[lane % 4]),
       .s10     (tap_s10[lane % 4]),
       .s01     (tap_s01[lane % 4]),
       .s11     (tap_s11[lane % 4]),
-      .weight_a(weight_a[lane % 4]),
-      .weight_b((lane < 4) ? weight_b_top : weight_b_bottom),
+      .select  (lane_select[lane]),
       .pixel   (pixel_data[32*lane +: 32])
     );
   end
 
-  // Address and strobes travel beside the lanes
+  // Address beside the lanes
   logic [31:0] pixel_address;
-  logic [31:0] pixel_strobe;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pixel_valid <= 1'b0;
-    end else begin
-      pixel_valid <= tap_valid;
-    end
-  end
-
-  always_ff @(posedge lane_clk) begin
-    pixel_address <= tap_base + {tap_offset, 5'd0};
-    pixel_strobe  <= tap_strobe;
-  end
+  assign pixel_address = {fast_sum(tap_base[31:5], tap_offset), tap_base[4:0]};
 
   // --------------------------------------------------------------------------
   // Output stage
@@ -229,9 +205,9 @@ module vrs_slice #(
   vrs_output_stage u_output_stage (
     .clk          (clk),
     .rst_n        (rst_n),
-    .block_valid  (pixel_valid),
+    .block_valid  (tap_valid),
     .block_address(pixel_address),
-    .block_strobe (pixel_strobe),
+    .block_strobe (tap_strobe),
     .block_data   (pixel_data),
     .stall        (stall),
     .busy         (output_busy),
@@ -252,7 +228,7 @@ module vrs_slice #(
       stat_idle <= 1'b1;
     end else begin
       stat_done <= job_done;
-      stat_idle <= !(beat_valid || input_busy || tap_busy || pixel_valid || output_busy);
+      stat_idle <= !(beat_valid || input_busy || tap_busy || output_busy);
     end
   end
 

@@ -64,4 +64,28 @@ package vrs_slice_pkg;
     return row;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Address sum
+  // --------------------------------------------------------------------------
+
+  // Sum of two 27-bit words with a log-depth carry, because the block address
+  // goes straight to the wb_ register in the lanes' cycle
+  function automatic logic [26:0] fast_sum(input logic [26:0] left, input logic [26:0] right);
+    logic [26:0] generate_bits;
+    logic [26:0] propagate_bits;
+    logic [26:0] half_sum;
+    logic [26:0] carry;
+    generate_bits  = left & right;
+    propagate_bits = left ^ right;
+    half_sum       = propagate_bits;
+    for (int step = 1; step < 27; step = step * 2) begin
+      for (int i = 26; i >= step; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-step]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-step];
+      end
+    end
+    carry = {generate_bits[25:0], 1'b0};
+    return half_sum ^ carry;
+  endfunction
+
 endpackage

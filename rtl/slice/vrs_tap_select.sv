@@ -28,9 +28,7 @@ module vrs_tap_select
   output logic [3:0][31:0]     tap_s10,
   output logic [3:0][31:0]     tap_s01,
   output logic [3:0][31:0]     tap_s11,
-  output logic [3:0][1:0]      weight_a,
-  output logic [2:0]           weight_b_top,
-  output logic [2:0]           weight_b_bottom,
+  output logic [7:0][3:0][4:0] lane_select,
   output logic [31:0]          block_strobe,
   output logic [31:0]          block_base,
   output logic [26:0]          block_offset
@@ -413,17 +411,33 @@ module vrs_tap_select
     end
   end
 
+  // Each lane gets its own copy of its term selects for every channel:
+  // bits 4:3 the far column for the weights 2 and 1 of a, bits 2:0 the lower
+  // row for the weights 2, 1 and 1 of b. The copies keep the fan-out of the
+  // selects off the lanes' path, which ends at the wb_ register.
+  logic [7:0][4:0] next_select;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_select
+    logic [2:0] b;
+
+    assign b = (lane < 4) ? block_b_top : block_b_bottom;
+
+    assign next_select[lane] = {next_a[lane % 4], b >= 3'd2, b[0] || b[2], b[2]};
+  end
+
   always_ff @(posedge lane_clk) begin
-    tap_s00         <= next_s00;
-    tap_s10         <= next_s10;
-    tap_s01         <= next_s01;
-    tap_s11         <= next_s11;
-    weight_a        <= next_a;
-    weight_b_top    <= block_b_top;
-    weight_b_bottom <= block_b_bottom;
-    block_strobe    <= next_strobe;
-    block_base      <= base;
-    block_offset    <= next_offset;
+    tap_s00      <= next_s00;
+    tap_s10      <= next_s10;
+    tap_s01      <= next_s01;
+    tap_s11      <= next_s11;
+    block_strobe <= next_strobe;
+    block_base   <= base;
+    block_offset <= next_offset;
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        lane_select[lane][channel] <= next_select[lane];
+      end
+    end
   end
 
   assign job_done = finish || pass;
