@@ -81,6 +81,23 @@ module vrs_return (
   output logic [3:0]          halo_up_rate,
   output logic [26:0]         halo_base,
 
+  // The same row a cycle sooner, for a halo queue with nothing ahead of it
+  input  logic                early_open,
+  output logic                early_valid,
+  output logic [4:0]          early_slot,
+  output logic [3:0]          early_row,
+  output logic [127:0]        early_samples,
+  output logic [7:0]          early_column,
+  output logic [3:0]          early_rate,
+  output logic [2:0]          early_xlimit,
+  output logic [4:0]          early_ylimit,
+  output logic                early_has_lower,
+  output logic                early_up_pair,
+  output logic                early_band_only,
+  output logic                early_column_skip,
+  output logic [3:0]          early_up_rate,
+  output logic [26:0]         early_base,
+
   // Replay of the left tile's held rows, the first one read ahead in S1
   input  logic                replay_room,
   output logic                preread_valid,
@@ -619,30 +636,46 @@ module vrs_return (
   // Slice 3 row and halo word
   // --------------------------------------------------------------------------
 
+  assign early_valid       = advance && need_direct;
+  assign early_slot        = head_slot;
+  assign early_row         = row;
+  assign early_samples     = own[3];
+  assign early_column      = head_x;
+  assign early_rate        = head_rate;
+  assign early_xlimit      = column_limit(head_last_column, head_columns, 3);
+  assign early_ylimit      = head_rows;
+  assign early_has_lower   = !head_last_row;
+  assign early_up_pair     = head_up_pair && row == 4'd0 && !band_hold;
+  assign early_band_only   = band_split;
+  assign early_column_skip = band_hold && last_coarse_row;
+  assign early_up_rate     = head_up_rate;
+  assign early_base        = slice_base[3];
+
+  // A row that the halo buffer took early is not sent again
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       halo_direct <= 1'b0;
       halo_write  <= 1'b0;
     end else begin
-      halo_direct <= advance && need_direct;
+      halo_direct <= early_valid && !early_open;
       halo_write  <= advance && write_halo;
     end
   end
 
   always_ff @(posedge clk) begin
-    halo_slot        <= head_slot;
-    halo_row         <= row;
-    halo_samples     <= own[3];
-    halo_column      <= head_x;
-    halo_rate        <= head_rate;
-    halo_xlimit      <= column_limit(head_last_column, head_columns, 3);
-    halo_ylimit      <= head_rows;
-    halo_has_lower   <= !head_last_row;
-    halo_up_pair     <= head_up_pair && row == 4'd0 && !band_hold;
-    halo_band_only   <= band_split;
-    halo_column_skip <= band_hold && last_coarse_row;
-    halo_up_rate     <= head_up_rate;
-    halo_base        <= slice_base[3];
+    halo_slot        <= early_slot;
+    halo_row         <= early_row;
+    halo_samples     <= early_samples;
+    halo_column      <= early_column;
+    halo_rate        <= early_rate;
+    halo_xlimit      <= early_xlimit;
+    halo_ylimit      <= early_ylimit;
+    halo_has_lower   <= early_has_lower;
+    halo_up_pair     <= early_up_pair;
+    halo_band_only   <= early_band_only;
+    halo_column_skip <= early_column_skip;
+    halo_up_rate     <= early_up_rate;
+    halo_base        <= early_base;
   end
 
   // --------------------------------------------------------------------------
