@@ -70,9 +70,10 @@ S4   Tiles of different rates had no defined      medium   Neighbour defined at 
      neighbour, and slice 1 lacked sample 8 of a           holder's rate; W = 1 half-beats joined
      W = 1 row
 S5   One beat released two tiles' work in slice 3 medium   Replays are bounded by H'/H of the left tile     ``wide``, ``narrow``
-     and reached 19 to 23 cycles                           (at most 4 rows), and the lanes take one stage;  (open, section 2.2)
-                                                           the last-column burst at 4x4 stays at 19 to 22
-                                                           cycles
+     and reached 19 to 23 cycles                           (at most 4 rows), the lanes load the ``wb_``     (open, section 2.2)
+                                                           register, and a direct row can skip the halo
+                                                           job register; the last-column burst at 4x4
+                                                           stays at 19 to 21 cycles
 S6   Slice 3's held samples had no memory         high     Held rows go to the halo buffer, 16 words a      ``right_first``,
                                                            slot in the two 256x128 SRAMs                    ``slots32``
 ==== ============================================ ======== ================================================ ======================
@@ -108,28 +109,29 @@ T6   The left row waiting for the clamped sample  low      The row goes at once 
 -------------------
 
 The testbench was run by the sign-off command (``--only bench``) at commit
-f655282, where this round of work started, at commit 155a671, and at
-commits 9e2c39e and 69dee5c of the latency round. The table below sorts
+f655282, where this round of work started, at commit 155a671, at commits
+9e2c39e and 69dee5c of the latency round, and at commit 864de5a of the
+latency cut. The table below sorts
 the errors at f655282 by their cause and gives the count at each later
 commit. At 155a671 and after, all errors are latency misses in slice 3,
 and 9e2c39e has the RTL of 155a671. ``random``, ``slots32`` and
 ``rate_1x4`` pass at every commit, and ``registers`` and ``right_first``
 pass from 155a671 on.
 
-=========== ======= ====== ======== ======= ======== ======= ======= =======
-Run         Errors  Pixel  Address, Latency Protocol Errors  Errors  Errors
-            f655282 value  strobe                    155a671 9e2c39e 69dee5c
-=========== ======= ====== ======== ======= ======== ======= ======= =======
-workload    36      3      0        33      0        9       9       6
-edges       245     132    0        111     2        4       4       2
-wide        16      0      0        16      0        8       8       5
-right_first 29      8      0        21      0        0       0       0
-narrow      27      5      0        22      0        12      12      5
-tall        29      0      0        29      0        4       4       2
-resets      71      18     0        53      0        6       6       4
-registers   4       4      0        0       0        0       0       0
-errors      169     18     0        151     0        11      11      6
-=========== ======= ====== ======== ======= ======== ======= ======= =======
+=========== ======= ====== ======== ======= ======== ======= ======= ======= =======
+Run         Errors  Pixel  Address, Latency Protocol Errors  Errors  Errors  Errors
+            f655282 value  strobe                    155a671 9e2c39e 69dee5c 864de5a
+=========== ======= ====== ======== ======= ======== ======= ======= ======= =======
+workload    36      3      0        33      0        9       9       6       3
+edges       245     132    0        111     2        4       4       2       1
+wide        16      0      0        16      0        8       8       5       3
+right_first 29      8      0        21      0        0       0       0       0
+narrow      27      5      0        22      0        12      12      5       3
+tall        29      0      0        29      0        4       4       2       0
+resets      71      18     0        53      0        6       6       4       2
+registers   4       4      0        0       0        0       0       0       0
+errors      169     18     0        151     0        11      11      6       2
+=========== ======= ====== ======== ======= ======== ======= ======= ======= =======
 
 One example of each class at commit f655282 follows.
 
@@ -192,50 +194,80 @@ Other slice 3 blocks behind queued work          2      19, 21  ``edges``, beats
                                                                 (50, 0)
 ================================================ ====== ======= ======================================
 
-The twelve-block beat still cannot meet 18 cycles. With the lanes in one
-stage its last block leaves at 5 + 11 + 5 = 21 cycles at best, and 22 was
-measured, behind one cycle of work that the beat found in tap select. For
-18 cycles its first block must be on ``wb3`` seven cycles after the beat
-is accepted (1 + 1 + 4 + 11 + 1). With a register at each end of every net
-between the top and a slice, that leaves one top register after the
-``ret_`` port register for all of S1 and the halo queue, and four slice
-registers from the port register to the ``wb_`` register, so the lanes
-would have to load the ``wb_`` register themselves. The top has three
-there (S1, its job register and the halo job register), and the slice has
-five (port, job, tap, pixel and ``wb_`` registers). The top's part was not
-attempted in this round, because the return station's S1 paths already
-miss the clock in the top's synthesis (run 6 of the run table). These
-counts follow from the stages and were not simulated.
+The latency cut took two of the three cycles that the twelve-block beat
+lacks. Commit 001ca1e takes out the slice's pixel register. The lanes sum
+their nine terms in one carry chain and feed the ``wb_`` register and the
+output queue directly, each lane has its own registered copies of the term
+selects, and the block address is summed beside the lanes with a
+log-depth carry. Every block of every slice leaves one cycle sooner.
+Commit 864de5a lets S1 load a slice 3 direct row into the halo job
+register, in place of its own job register, while the halo queue is empty,
+no row or replay request of the previous cycle is on its way and slice 3
+has a credit. Replayed rows still pass both registers, and the order of
+slice 3's jobs is unchanged. The misses at each commit fall in the classes
+below.
 
-Two other steps were tried and not committed. Lowering slice 3's ready
-limit in the return station from 4 to 3, on top of 69dee5c, was simulated:
-it gave 29 misses, with new ones in ``edges`` (tile (41, 2), up to 22
-cycles), the twelve-block beat at 21 cycles, and ``pixels_per_lane_cycle``
-at 0.938. Loading the ``wb_`` register from the lanes' sums, to take out
-the pixel register as well, was not built, because the one-stage lane path
-already fills the cycle in the synthesis estimate (0.07 ps short before
-placement). Sending part of the burst early, or spreading it over the
-previous beat, cannot help this beat, because each of its twelve blocks
-needs a sample of that beat with a non-zero weight.
+================================================ ======= ======= ======= ===============================
+Class                                            69dee5c 001ca1e 864de5a Cycles at 864de5a
+================================================ ======= ======= ======= ===============================
+Twelve-block beat, last tile row and column      20      15      13      19-21, ``workload``,
+                                                                         ``wide``, ``narrow`` 3 each,
+                                                                         ``resets``, ``errors`` 2 each
+Other replayed blocks of a left tile             8       0       0       --
+Other slice 3 blocks behind queued work          2       1       1       20, ``edges``, beat 2 of
+                                                                         tile (50, 0)
+================================================ ======= ======= ======= ===============================
 
-The edge latency check (``make check-edge-latency``) fails ten of twelve
-runs at 69dee5c with the same error counts as at 9e2c39e. In five runs
-some of these errors read "slice 3 job ... matches no tile launched on
-that slot". They are present at 9e2c39e too and were not traced here.
+The twelve-block beat cannot meet 18 cycles with these stages. With no work
+ahead its last block leaves at 4 + 11 + 4 = 19 cycles, and the misses show
+two or three cycles of slice 3 work left from the previous beats as well.
+One beat of the ``narrow`` run (beat 1 of tile (3, 5)) was followed cycle
+by cycle in the simulator at 864de5a: its direct row was in the halo job
+register two edges after the beat's acceptance and in slice 3's port
+register three edges after it, but tap select was busy from before the
+acceptance until 18 cycles after it, and the last three blocks left at 19,
+20 and 21 cycles. For 18 cycles the first block must be on ``wb3`` seven cycles after
+the acceptance, which leaves one register after the ``ret_`` port register
+for the slot look-up, S1 and the halo queue, and the beat must also find
+slice 3 idle. The look-up reads the slot entry from the tag, which arrives
+550 ps into the cycle, so it cannot move ahead of the port register, and
+S1's paths already fill the cycle in the top's synthesis (``ret_ready``
+-93.9 ps by ideal clocks at 864de5a). Merging the look-up and S1 into one
+cycle was not attempted. Holding ``ret_ready`` until slice 3 is idle for
+such a beat was not tried either, because it would still leave the last
+block at 19 cycles.
+
+Two other steps were tried before this round and not committed. Lowering
+slice 3's ready limit in the return station from 4 to 3, on top of
+69dee5c, was simulated: it gave 29 misses, with new ones in ``edges``
+(tile (41, 2), up to 22 cycles), the twelve-block beat at 21 cycles, and
+``pixels_per_lane_cycle`` at 0.938. Sending part of the burst early, or
+spreading it over the previous beat, cannot help this beat, because each
+of its twelve blocks needs a sample of that beat with a non-zero weight.
+
+The edge latency check (``make check-edge-latency``) fails eight of twelve
+runs at 864de5a, against seven at c1286f3. The samples over 8 cycles fall
+from 728 to 688 and the largest stays at 15 cycles (``edges``), but the
+``random`` run, which passed at c1286f3, now fails on a monitor error: two
+jobs of tile (0, 4) on slot 6 match both that tile and tile (0, 5), which
+was launched on the slot while the jobs waited in the halo queue for a
+credit. The jobs reach slice 3 in tile order, and the error is the
+monitor's rule for two open tiles of one column and rate (*Havenstone-VRS
+specification*, section 10.2).
 
 2.3 Throughput figures
 ----------------------
 
 The workload run (``workload``, seed 1) prints the figures below.
 
-=========================== ======== ======== ======== ======== ====================
-Figure                      Target   f655282  155a671  69dee5c  Frame
-=========================== ======== ======== ======== ======== ====================
-beats_per_cycle             1.0      0.992    0.992    0.992    1x1 and 2x1 nearest
-beats_per_cycle_bilinear    --       0.983    0.984    0.984    1x1 and 2x1 bilinear
-pixels_per_lane_cycle       1.0      0.944    0.946    0.946    4x4 bilinear
-return_to_write_cycles      18       102      23       22       whole run
-=========================== ======== ======== ======== ======== ====================
+=========================== ======== ======== ======== ======== ======== ====================
+Figure                      Target   f655282  155a671  69dee5c  864de5a  Frame
+=========================== ======== ======== ======== ======== ======== ====================
+beats_per_cycle             1.0      0.992    0.992    0.992    0.992    1x1 and 2x1 nearest
+beats_per_cycle_bilinear    --       0.983    0.984    0.984    0.985    1x1 and 2x1 bilinear
+pixels_per_lane_cycle       1.0      0.944    0.946    0.946    0.946    4x4 bilinear
+return_to_write_cycles      18       102      23       22       21       whole run
+=========================== ======== ======== ======== ======== ======== ====================
 
 The nearest frame takes 3,024 beats in 3,048 cycles. The 24 idle cycles are
 four gaps of six cycles, at the start and at the end of the strip, where

@@ -421,8 +421,10 @@ when n-i+W is not below ``desc_xlimit``. The last column is used rather
 than n-i because the lower row of an upper tile's band can be at another
 W. The
 weights are a = 4i/W and b = 4j/H. Each of the eight lanes computes one
-pixel per cycle in a single pipeline stage, which holds the horizontal and
-the vertical blend. ``LANES`` is 8: one block a cycle.
+pixel per cycle from the tap register. The horizontal and the vertical
+blend are multiplied out into nine terms of one sum, and the lane has no
+register of its own, because its pixel goes straight to the output stage.
+``LANES`` is 8: one block a cycle.
 
 7.4 Output stage
 ----------------
@@ -433,8 +435,9 @@ flop queue beside them. Tap select stalls while 12 or more blocks are
 queued. The queue head is read one cycle ahead into the ``wb_`` register.
 
 A block that reaches an empty queue while the ``wb_`` register is free, or
-is being taken, goes from the lanes' pixel registers straight into the
-``wb_`` register and leaves its queue entry unused. The slice registers
+is being taken, goes from the lanes straight into the ``wb_`` register and
+leaves its queue entry unused. Any other block is written into the queue
+from the lanes in the same cycle. The slice registers
 that a job and its first block pass are listed below, with the clock edge
 at which each loads, counted from the edge at which the port register
 takes the job.
@@ -444,9 +447,8 @@ Register           Edge  Content
 ================== ===== ===============================================
 Port register      0     job from the return station or the halo buffer
 Job register       1     job in tap select, row store word read
-Tap register       2     taps, weights, strobes and offset of the block
-Pixel register     3     block pixels, address and strobes
-``wb_`` register   4     block on the slice's write port
+Tap register       2     taps, term selects, strobes and offset of the block
+``wb_`` register   3     block on the slice's write port
 ================== ===== ===============================================
 
 8 Rate reader
@@ -486,32 +488,39 @@ Stage                                        Cycles
 ============================================ =======
 ``ret_`` port register                       1
 S1 and job register                          2
-Halo job register (slice 3 only)             1
+Halo job register (slice 3, see below)       0 or 1
 Slice port register                          1
 Queue and row store read                     1
 Tap select                                   1
-Lanes                                        1
-``wb_`` register                             1
+Lanes and ``wb_`` register                   1
 ``wbN_`` port register                       1
-Total, slices 0 to 2                         9
-Total, slice 3                               10
+Total, slices 0 to 2                         8
+Total, slice 3, direct row                   8
+Total, slice 3, replayed or queued row       9
 ============================================ =======
 
+Slice 3's direct row is loaded into the halo job register by S1 itself
+while the halo queue is empty, no row or replay request of the previous
+cycle is on its way to it, and slice 3 has a credit. The halo job register
+then takes the place of S1's job register. Replayed rows, and direct rows
+that find work in the queue, pass both registers.
+
 The backlog limit of section 3.3 keeps the work queued ahead at about six
-cycles at a single rate. In slice 3 a beat reaches tap select five cycles
-after its acceptance, and a block leaves five cycles after tap select takes
-its job. At 4x4 bilinear a beat of a tile in the last tile column releases
-eight slice 3 blocks, its own and the left tile's replayed rows, because
-that tile is not held. The last of them leaves at 5 + 7 + 5 = 17 cycles
-with no work ahead, so such a beat meets 18 cycles while tap select has at
-most one cycle of work ahead of it.
+cycles at a single rate. In slice 3 a direct row reaches tap select four
+cycles after its acceptance, and a block leaves four cycles after tap
+select takes its job. At 4x4 bilinear a beat of a tile in the last tile
+column releases eight slice 3 blocks, its own and the left tile's replayed
+rows, because that tile is not held. The last of them leaves at
+4 + 7 + 4 = 15 cycles with no work ahead, so such a beat meets 18 cycles
+while tap select has at most three cycles of work ahead of it.
 
 One case cannot meet 18 cycles with these stages, and it is an open point
 of the design review. The beat that ends such a tile in the last tile row
 releases twelve slice 3 blocks, because both tiles also fill their bottom
-band on its own, and the last leaves at 5 + 11 + 5 = 21 cycles at best.
-Eight-block beats that find two or more cycles of work ahead also leave
-blocks after 18 cycles.
+band on its own, and the last leaves at 4 + 11 + 4 = 19 cycles at best.
+For 18 cycles the first of them must be on ``wb3`` seven cycles after the
+beat is accepted, which leaves one top register after the ``ret_`` port
+register for the slot look-up, S1 and the halo queue together.
 
 10.1 Edge latency
 -----------------
@@ -523,7 +532,8 @@ beat that carries the sample or the left tile's beat that completes the
 row, to the edge at which slice 3's input register takes the job
 (``beat_valid`` high with the sample on ``halo_right``). With every write
 port ready, the edge latency must be at most 8 cycles. With no work queued
-ahead it is 4 cycles, the first three stages of the table above.
+ahead it is 4 cycles, the first three stages of the table above with the
+halo job register.
 
 Row q of a left tile (x, y) of rate WxH takes the first sample P0 of row
 q' = floor(qH/H') of the right tile (x+1, y), whose height is H'. Under the
@@ -680,6 +690,20 @@ tiles, 6 for rows replayed without their clamped band, and 8 for the 111
 last image row samples of clamped bands. The ``rate_1x4`` run has no right
 sample of weight, and the ``registers`` run has none without
 back-pressure.
+
+The check was run again at commit 864de5a, where the slice has lost its
+pixel register and slice 3's direct rows can skip the halo job register.
+Replays still pass the halo job register, so the shortest latency stays at
+4 cycles. The largest latency of each run is the same or one cycle lower
+(``narrow`` 7, ``tall`` 10), and the samples over 8 cycles fall from 728
+to 688 (``workload`` 16, ``edges`` 116, ``wide`` 376, ``right_first`` 49,
+``tall`` 14, ``resets`` 39, ``errors`` 78). The ``random`` run has 25
+samples without back-pressure, largest 6, and now fails on a monitor error
+of its own: two jobs of tile (0, 4) on slot 6 reach slice 3 after tile
+(0, 5) has been launched on the same slot, so both tiles are open
+candidates. The jobs reach slice 3 in tile order, and the monitor takes
+the older tile, but the rule of section 10.2 counts the match as an
+error. Four of twelve runs pass, against five at commit c1286f3.
 
 11 Floorplan and clocking
 =========================
