@@ -25,21 +25,21 @@ module vrs_halo (
 
   // The return station's row of this cycle, taken at once when nothing is
   // queued or on its way
-  output logic         early_open,
-  input  logic         early_valid,
-  input  logic [4:0]   early_slot,
-  input  logic [3:0]   early_row,
-  input  logic [127:0] early_samples,
-  input  logic [7:0]   early_column,
-  input  logic [3:0]   early_rate,
-  input  logic [2:0]   early_xlimit,
-  input  logic [4:0]   early_ylimit,
-  input  logic         early_has_lower,
-  input  logic         early_up_pair,
-  input  logic         early_band_only,
-  input  logic         early_column_skip,
-  input  logic [3:0]   early_up_rate,
-  input  logic [26:0]  early_base,
+  output logic         direct_open,
+  input  logic         direct_valid,
+  input  logic [4:0]   direct_slot,
+  input  logic [3:0]   direct_row,
+  input  logic [127:0] direct_samples,
+  input  logic [7:0]   direct_column,
+  input  logic [3:0]   direct_rate,
+  input  logic [2:0]   direct_xlimit,
+  input  logic [4:0]   direct_ylimit,
+  input  logic         direct_has_lower,
+  input  logic         direct_up_pair,
+  input  logic         direct_band_only,
+  input  logic         direct_column_skip,
+  input  logic [3:0]   direct_up_rate,
+  input  logic [26:0]  direct_base,
 
   // First left row read ahead by the return station
   input  logic         preread_valid,
@@ -582,21 +582,21 @@ module vrs_halo (
   // Slice 3 job register and credits
   // --------------------------------------------------------------------------
 
-  // The early row goes ahead of nothing: the queue is empty, and no row or
+  // S1's row goes ahead of nothing: the queue is empty, and no row or
   // replay request of the previous cycle is on its way. Only its valid
   // waits for the return station's late decision.
-  logic early_take;
+  logic direct_take;
 
-  assign early_open = credit_ok && used == 5'd0 && !in_direct && !replay_valid;
-  assign early_take = early_open && early_valid;
+  assign direct_open = credit_ok && used == 5'd0 && !in_direct && !replay_valid;
+  assign direct_take = direct_open && direct_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_valid   <= 1'b0;
       credit_used <= 4'd0;
     end else begin
-      job_valid   <= queue_pop || direct_bypass || early_take;
-      credit_used <= credit_used + 4'(queue_pop || direct_bypass || early_take) - 4'(job_done);
+      job_valid   <= queue_pop || direct_bypass || direct_take;
+      credit_used <= credit_used + 4'(queue_pop || direct_bypass || direct_take) - 4'(job_done);
     end
   end
 
@@ -635,23 +635,23 @@ module vrs_halo (
       job_row_pair    <= queue_row_pair[read_pointer];
       job_up_rate     <= queue_up_rate[read_pointer];
       job_base        <= {queue_base[read_pointer], 5'd0};
-    end else if (early_open) begin
-      job_slot        <= early_slot;
-      job_row         <= early_row;
-      job_samples     <= early_samples;
+    end else if (direct_open) begin
+      job_slot        <= direct_slot;
+      job_row         <= direct_row;
+      job_samples     <= direct_samples;
       job_right       <= 32'd0;
-      job_column      <= early_column;
-      job_rate        <= early_rate;
-      job_xlimit      <= early_xlimit;
-      job_ylimit      <= early_ylimit;
-      job_has_lower   <= early_has_lower;
-      job_up_pair     <= early_up_pair;
-      job_band_only   <= early_band_only;
-      job_column_skip <= early_column_skip;
+      job_column      <= direct_column;
+      job_rate        <= direct_rate;
+      job_xlimit      <= direct_xlimit;
+      job_ylimit      <= direct_ylimit;
+      job_has_lower   <= direct_has_lower;
+      job_up_pair     <= direct_up_pair;
+      job_band_only   <= direct_band_only;
+      job_column_skip <= direct_column_skip;
       job_own_split   <= 1'b0;
       job_row_pair    <= 1'b0;
-      job_up_rate     <= early_up_rate;
-      job_base        <= {early_base, 5'd0};
+      job_up_rate     <= direct_up_rate;
+      job_base        <= {direct_base, 5'd0};
     end else begin
       job_slot        <= fill_slot;
       job_row         <= fill_row;

@@ -82,21 +82,21 @@ module vrs_return (
   output logic [26:0]         halo_base,
 
   // The same row a cycle sooner, for a halo queue with nothing ahead of it
-  input  logic                early_open,
-  output logic                early_valid,
-  output logic [4:0]          early_slot,
-  output logic [3:0]          early_row,
-  output logic [127:0]        early_samples,
-  output logic [7:0]          early_column,
-  output logic [3:0]          early_rate,
-  output logic [2:0]          early_xlimit,
-  output logic [4:0]          early_ylimit,
-  output logic                early_has_lower,
-  output logic                early_up_pair,
-  output logic                early_band_only,
-  output logic                early_column_skip,
-  output logic [3:0]          early_up_rate,
-  output logic [26:0]         early_base,
+  input  logic                direct_open,
+  output logic                direct_valid,
+  output logic [4:0]          direct_slot,
+  output logic [3:0]          direct_row,
+  output logic [127:0]        direct_samples,
+  output logic [7:0]          direct_column,
+  output logic [3:0]          direct_rate,
+  output logic [2:0]          direct_xlimit,
+  output logic [4:0]          direct_ylimit,
+  output logic                direct_has_lower,
+  output logic                direct_up_pair,
+  output logic                direct_band_only,
+  output logic                direct_column_skip,
+  output logic [3:0]          direct_up_rate,
+  output logic [26:0]         direct_base,
 
   // Replay of the left tile's held rows, the first one read ahead in S1
   input  logic                replay_room,
@@ -636,46 +636,46 @@ module vrs_return (
   // Slice 3 row and halo word
   // --------------------------------------------------------------------------
 
-  assign early_valid       = advance && need_direct;
-  assign early_slot        = head_slot;
-  assign early_row         = row;
-  assign early_samples     = own[3];
-  assign early_column      = head_x;
-  assign early_rate        = head_rate;
-  assign early_xlimit      = column_limit(head_last_column, head_columns, 3);
-  assign early_ylimit      = head_rows;
-  assign early_has_lower   = !head_last_row;
-  assign early_up_pair     = head_up_pair && row == 4'd0 && !band_hold;
-  assign early_band_only   = band_split;
-  assign early_column_skip = band_hold && last_coarse_row;
-  assign early_up_rate     = head_up_rate;
-  assign early_base        = slice_base[3];
+  assign direct_valid       = advance && need_direct;
+  assign direct_slot        = head_slot;
+  assign direct_row         = row;
+  assign direct_samples     = own[3];
+  assign direct_column      = head_x;
+  assign direct_rate        = head_rate;
+  assign direct_xlimit      = column_limit(head_last_column, head_columns, 3);
+  assign direct_ylimit      = head_rows;
+  assign direct_has_lower   = !head_last_row;
+  assign direct_up_pair     = head_up_pair && row == 4'd0 && !band_hold;
+  assign direct_band_only   = band_split;
+  assign direct_column_skip = band_hold && last_coarse_row;
+  assign direct_up_rate     = head_up_rate;
+  assign direct_base        = slice_base[3];
 
-  // A row that the halo buffer took early is not sent again
+  // A row that the halo buffer took at once is not sent again
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       halo_direct <= 1'b0;
       halo_write  <= 1'b0;
     end else begin
-      halo_direct <= early_valid && !early_open;
+      halo_direct <= direct_valid && !direct_open;
       halo_write  <= advance && write_halo;
     end
   end
 
   always_ff @(posedge clk) begin
-    halo_slot        <= early_slot;
-    halo_row         <= early_row;
-    halo_samples     <= early_samples;
-    halo_column      <= early_column;
-    halo_rate        <= early_rate;
-    halo_xlimit      <= early_xlimit;
-    halo_ylimit      <= early_ylimit;
-    halo_has_lower   <= early_has_lower;
-    halo_up_pair     <= early_up_pair;
-    halo_band_only   <= early_band_only;
-    halo_column_skip <= early_column_skip;
-    halo_up_rate     <= early_up_rate;
-    halo_base        <= early_base;
+    halo_slot        <= direct_slot;
+    halo_row         <= direct_row;
+    halo_samples     <= direct_samples;
+    halo_column      <= direct_column;
+    halo_rate        <= direct_rate;
+    halo_xlimit      <= direct_xlimit;
+    halo_ylimit      <= direct_ylimit;
+    halo_has_lower   <= direct_has_lower;
+    halo_up_pair     <= direct_up_pair;
+    halo_band_only   <= direct_band_only;
+    halo_column_skip <= direct_column_skip;
+    halo_up_rate     <= direct_up_rate;
+    halo_base        <= direct_base;
   end
 
   // --------------------------------------------------------------------------

@@ -471,21 +471,21 @@ module vrs_top #(
   logic [3:0]          halo_up_rate;
   logic [26:0]         halo_base;
 
-  logic                early_open;
-  logic                early_valid;
-  logic [4:0]          early_slot;
-  logic [3:0]          early_row;
-  logic [127:0]        early_samples;
-  logic [7:0]          early_column;
-  logic [3:0]          early_rate;
-  logic [2:0]          early_xlimit;
-  logic [4:0]          early_ylimit;
-  logic                early_has_lower;
-  logic                early_up_pair;
-  logic                early_band_only;
-  logic                early_column_skip;
-  logic [3:0]          early_up_rate;
-  logic [26:0]         early_base;
+  logic                direct_open;
+  logic                direct_valid;
+  logic [4:0]          direct_slot;
+  logic [3:0]          direct_row;
+  logic [127:0]        direct_samples;
+  logic [7:0]          direct_column;
+  logic [3:0]          direct_rate;
+  logic [2:0]          direct_xlimit;
+  logic [4:0]          direct_ylimit;
+  logic                direct_has_lower;
+  logic                direct_up_pair;
+  logic                direct_band_only;
+  logic                direct_column_skip;
+  logic [3:0]          direct_up_rate;
+  logic [26:0]         direct_base;
 
   logic                replay_room;
   logic                preread_valid;
@@ -589,21 +589,21 @@ module vrs_top #(
     .halo_column_skip (halo_column_skip),
     .halo_up_rate     (halo_up_rate),
     .halo_base        (halo_base),
-    .early_open       (early_open),
-    .early_valid      (early_valid),
-    .early_slot       (early_slot),
-    .early_row        (early_row),
-    .early_samples    (early_samples),
-    .early_column     (early_column),
-    .early_rate       (early_rate),
-    .early_xlimit     (early_xlimit),
-    .early_ylimit     (early_ylimit),
-    .early_has_lower  (early_has_lower),
-    .early_up_pair    (early_up_pair),
-    .early_band_only  (early_band_only),
-    .early_column_skip(early_column_skip),
-    .early_up_rate    (early_up_rate),
-    .early_base       (early_base),
+    .direct_open       (direct_open),
+    .direct_valid      (direct_valid),
+    .direct_slot       (direct_slot),
+    .direct_row        (direct_row),
+    .direct_samples    (direct_samples),
+    .direct_column     (direct_column),
+    .direct_rate       (direct_rate),
+    .direct_xlimit     (direct_xlimit),
+    .direct_ylimit     (direct_ylimit),
+    .direct_has_lower  (direct_has_lower),
+    .direct_up_pair    (direct_up_pair),
+    .direct_band_only  (direct_band_only),
+    .direct_column_skip(direct_column_skip),
+    .direct_up_rate    (direct_up_rate),
+    .direct_base       (direct_base),
     .replay_room      (replay_room),
     .preread_valid    (preread_valid),
     .preread_slot     (preread_slot),
@@ -676,21 +676,21 @@ module vrs_top #(
     .in_up_rate    (halo_up_rate),
     .in_base       (halo_base),
     .room          (halo_room),
-    .early_open    (early_open),
-    .early_valid   (early_valid),
-    .early_slot    (early_slot),
-    .early_row     (early_row),
-    .early_samples (early_samples),
-    .early_column  (early_column),
-    .early_rate    (early_rate),
-    .early_xlimit  (early_xlimit),
-    .early_ylimit  (early_ylimit),
-    .early_has_lower(early_has_lower),
-    .early_up_pair (early_up_pair),
-    .early_band_only(early_band_only),
-    .early_column_skip(early_column_skip),
-    .early_up_rate (early_up_rate),
-    .early_base    (early_base),
+    .direct_open   (direct_open),
+    .direct_valid  (direct_valid),
+    .direct_slot   (direct_slot),
+    .direct_row    (direct_row),
+    .direct_samples(direct_samples),
+    .direct_column (direct_column),
+    .direct_rate   (direct_rate),
+    .direct_xlimit (direct_xlimit),
+    .direct_ylimit (direct_ylimit),
+    .direct_has_lower(direct_has_lower),
+    .direct_up_pair(direct_up_pair),
+    .direct_band_only(direct_band_only),
+    .direct_column_skip(direct_column_skip),
+    .direct_up_rate(direct_up_rate),
+    .direct_base   (direct_base),
     .preread_valid (preread_valid),
     .preread_slot  (preread_slot),
     .preread_row   (preread_row),
