@@ -614,8 +614,10 @@ in order. A job belongs to the oldest of them at its column and rate that
 has not yet sent its last row (row 16/H - 1, or the clamped band's own
 job). When every such tile has sent it, the job belongs to the newest one,
 which covers the band-only and column-only jobs that a held W = 1 tile
-sends after its last row. A job that matches no tile, or more than one
-tile that has not finished, is an error.
+sends after its last row. The newest tile of a slot is not a candidate
+before its first beat is accepted, because every job of a tile comes from
+one of its beats. A job that matches no tile, or more than one tile that
+has not finished, is an error.
 
 For each counted sample the monitor finds the two beats as in section
 10.1 and compares the sample with the one that the right beat carried, so

@@ -200,7 +200,9 @@ module vrs_edge_monitor
   // oldest tile of the slot that has not sent its last row is taken first.
   // A held W = 1 tile and a split clamped row still send a band-only or
   // column-only job after the last row. The slot is not free before that
-  // job, so the job falls back to the newest finished tile.
+  // job, so the job falls back to the newest finished tile. The newest tile
+  // of a slot is no candidate before its first beat is accepted, because
+  // every job of a tile comes from one of its beats.
   function automatic int left_instance(edge_job_t job);
     int open_found;
     int done_found;
@@ -211,6 +213,8 @@ module vrs_edge_monitor
     candidates = 0;
     foreach (slot_tiles[job.slot][index]) begin
       launch = slot_tiles[job.slot][index];
+      if (launch == slot_tiles[job.slot][$] && slot_next[job.slot] == 0)
+        continue;
       if (instance_tile[launch] % 256 == int'(job.column) && instance_rate[launch] == job.rate) begin
         if (instance_finished[launch]) begin
           done_found = launch;
