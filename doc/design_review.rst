@@ -245,15 +245,15 @@ slice 3's ready limit in the return station from 4 to 3, on top of
 spreading it over the previous beat, cannot help this beat, because each
 of its twelve blocks needs a sample of that beat with a non-zero weight.
 
-The edge latency check (``make check-edge-latency``) fails eight of twelve
-runs at 864de5a, against seven at c1286f3. The samples over 8 cycles fall
-from 728 to 688 and the largest stays at 15 cycles (``edges``), but the
-``random`` run, which passed at c1286f3, now fails on a monitor error: two
-jobs of tile (0, 4) on slot 6 match both that tile and tile (0, 5), which
-was launched on the slot while the jobs waited in the halo queue for a
-credit. The jobs reach slice 3 in tile order, and the error is the
-monitor's rule for two open tiles of one column and rate (*Havenstone-VRS
-specification*, section 10.2).
+The edge latency check (``make check-edge-latency``) fails seven of twelve
+runs at 7347009, as at c1286f3. The samples over 8 cycles fall from 728 to
+688 and the largest stays at 15 cycles (``edges``). At 864de5a the
+``random`` run first failed on a monitor error: two jobs of tile (0, 4) on
+slot 6 matched both that tile and tile (0, 5), which was launched on the
+slot while the jobs waited in the halo queue for a credit and had no beat
+accepted yet. Commit 7347009 takes such a tile out of the candidates
+(*Havenstone-VRS specification*, section 10.2), and the figures of the
+other runs stay the same at both commits.
 
 2.3 Throughput figures
 ----------------------

@@ -700,12 +700,17 @@ Replays still pass the halo job register, so the shortest latency stays at
 (``narrow`` 7, ``tall`` 10), and the samples over 8 cycles fall from 728
 to 688 (``workload`` 16, ``edges`` 116, ``wide`` 376, ``right_first`` 49,
 ``tall`` 14, ``resets`` 39, ``errors`` 78). The ``random`` run has 25
-samples without back-pressure, largest 6, and now fails on a monitor error
-of its own: two jobs of tile (0, 4) on slot 6 reach slice 3 after tile
-(0, 5) has been launched on the same slot, so both tiles are open
-candidates. The jobs reach slice 3 in tile order, and the monitor takes
-the older tile, but the rule of section 10.2 counts the match as an
-error. Four of twelve runs pass, against five at commit c1286f3.
+samples without back-pressure, largest 6.
+
+At 864de5a the ``random`` run first failed on a monitor error of its own.
+Two jobs of tile (0, 4) on slot 6 waited in the halo queue for a credit,
+and tile (0, 5) was launched on the slot before they reached slice 3, so
+both tiles were open candidates. Tile (0, 5) had no beat accepted until 37
+cycles after the second job, and the rule that the newest tile of a slot
+is no candidate before its first beat (section 10.2) was added to the
+monitor at commit 7347009. With it, ``random`` passes and the other eleven
+runs give the same figures, at 864de5a and at c1286f3 alike. Five of twelve
+runs pass, as at c1286f3.
 
 11 Floorplan and clocking
 =========================

@@ -11,13 +11,16 @@ Run 10: latency cut for slice 3
 
 The twelve testbench runs were run by ``signoff run signoff/vrs_top.toml
 --only bench`` at commit c1286f3, where the round started, and at commits
-001ca1e and 864de5a (44 s to 54 s with the build). Commit 864de5a was also
-run in the four-state simulator. Both levels were synthesized, routed to
-GDS and timed at commit c1286f3, the slice at 001ca1e and the top at
-864de5a (``make gds-slice views-slice`` and ``make gds-top``), and the
-slice was proved equal to its netlist at 864de5a (``make equiv-slice``). ``make check-edge-latency`` ran
-at c1286f3 and at 864de5a, and ``make check-bus-cycles`` at 864de5a, where
-it passes on all twelve buses.
+001ca1e, 864de5a, 22dbfa1 and 7347009 (44 s to 108 s with the build, on a
+shared machine). Commits 864de5a and 22dbfa1 were also run in the
+four-state simulator. Both levels were synthesized, routed to GDS and
+timed at commit c1286f3, the slice at 001ca1e and the top at 864de5a
+(``make gds-slice views-slice`` and ``make gds-top``), and the slice was
+proved equal to its netlist at 864de5a (``make equiv-slice``). ``make
+check-edge-latency`` ran at c1286f3, 864de5a and 7347009, and ``make
+check-bus-cycles`` at 864de5a, where it passes on all twelve buses. ``make
+check-bus-cycles-bad`` ran at 864de5a and 22dbfa1, and ``make
+check-edge-latency-bad`` at 864de5a and 7347009.
 
 2 Cause and fix
 ===============
@@ -103,11 +106,40 @@ the halo job register's base from S1 (-17.3 ps), the new path of the early
 row. Both routed layouts have no router or DRC fault.
 
 The four-state simulator gave the same failing blocks and latencies as the
-two-state one in all twelve runs at 864de5a. The edge latency check fails
-eight runs at 864de5a and seven at c1286f3. Its largest latency stays at 15
-cycles and the samples over 8 cycles fall from 728 to 688, but the
-``random`` run now fails on a monitor error, two jobs that match two open
-tiles of one slot (*Havenstone-VRS specification*, section 10.3).
+two-state one in all twelve runs at 864de5a and at 22dbfa1. Commit 22dbfa1
+renames S1's new outputs, because the bad case of ``make
+check-bus-cycles-bad`` declares registers of the same names and failed to
+compile at 864de5a. Its netlist is the same as at 864de5a, byte for byte,
+and the check fails both bad cases as expected again.
+
+The table below gives ``make check-edge-latency`` at c1286f3 and at
+7347009, whose RTL is that of 22dbfa1. At 864de5a the ``random`` run failed
+on a monitor error, two jobs of tile (0, 4) that also matched tile (0, 5),
+launched on the same slot but without a beat yet. Commit 7347009 takes
+such a tile out of the candidates (*Havenstone-VRS specification*, section
+10.2), which leaves every figure of c1286f3 unchanged. ``make
+check-edge-latency-bad`` still fails its bad case.
+
+=============== ============== ============== ============== ==============
+Run             Over 8,        Largest,       Over 8,        Largest,
+                c1286f3        c1286f3        7347009        7347009
+=============== ============== ============== ============== ==============
+workload        19             9              16             9
+random          0              6              0              6
+edges           116            15             116            15
+wide            377            11             376            11
+right_first     61             11             49             11
+slots32         0              7              0              7
+narrow          0              8              0              7
+tall            19             11             14             10
+rate_1x4        0              none           0              none
+resets          45             10             39             10
+registers       0              none           0              none
+errors          91             11             78             11
+=============== ============== ============== ============== ==============
+
+Latencies are in cycles without back-pressure. Seven runs fail at both
+commits, and ``random`` has 12 samples at c1286f3 and 25 at 7347009.
 
 4 Not checked
 =============
@@ -116,6 +148,5 @@ The flat timing across both levels (``make check-flat-timing``), the
 sign-off command's layout items and the gate-level runs were not run.
 Commit 001ca1e was not run in the four-state simulator, and its top was
 not synthesized or routed. The mutants were not run, because the
-testbench still fails. The ``random`` run's monitor error was traced to
-the two jobs and was not mended. Holding ``ret_ready`` until slice 3 is
+testbench still fails. Holding ``ret_ready`` until slice 3 is
 idle for a twelve-block beat was not built.
