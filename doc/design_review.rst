@@ -233,9 +233,24 @@ slice 3 idle. The look-up reads the slot entry from the tag, which arrives
 550 ps into the cycle, so it cannot move ahead of the port register, and
 S1's paths already fill the cycle in the top's synthesis (``ret_ready``
 -93.9 ps by ideal clocks at 864de5a). Merging the look-up and S1 into one
-cycle was not attempted. Holding ``ret_ready`` until slice 3 is idle for
-such a beat was not tried either, because it would still leave the last
-block at 19 cycles.
+cycle was not attempted.
+
+A synthesis of the top at 22dbfa1 with extra path reports shows what such
+a step has to work with. By ideal clocks the slot entry reaches the head
+registers with about 300 ps to spare (``head_base`` 328.8 ps,
+``head_left_slot`` 317.3 ps) and the slot check (``head_ok``) with
+156.2 ps, while ``ret_ready`` misses by 16.8 ps on the path from the
+port register's slot. Slice 3's direct row of a beat that enters an empty
+skid buffer could be formed from the look-up in that cycle, within these
+figures. S1 decides to advance the beat only in the next cycle, so such a
+row would have to leave on a condition that makes S1's advance certain
+(W of 2 or more, a tile not held, credits, backlog, halo room and replay
+room all taken from registers), and S1 would have to leave it out of that
+advance. The twelve-block beat would also have to be taken only while
+slice 3 is idle. The backlog of section 3.3 of the specification cannot
+tell that, because it counts a job's work from the cycle S1 sends it, three
+to four cycles before tap select starts it, and ``ret_ready`` is decided
+before the beat's tag is seen. Neither step was built in this round.
 
 Two other steps were tried before this round and not committed. Lowering
 slice 3's ready limit in the return station from 4 to 3, on top of
