@@ -247,7 +247,7 @@ row would have to leave on a condition that makes S1's advance certain
 (W of 2 or more, a tile not held, credits, backlog, halo room and replay
 room all taken from registers), and S1 would have to leave it out of that
 advance. The twelve-block beat would also have to be taken only while
-slice 3 is idle. The backlog of section 3.3 of the specification cannot
+slice 3 is idle. The backlog (*Havenstone-VRS specification*, section 3.3) cannot
 tell that, because it counts a job's work from the cycle S1 sends it, three
 to four cycles before tap select starts it, and ``ret_ready`` is decided
 before the beat's tag is seen. Neither step was built in this round.
