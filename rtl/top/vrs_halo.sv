@@ -67,6 +67,7 @@ module vrs_halo (
   input  logic [31:0]  replay_right,
   input  logic [31:0]  replay_right_last,
   output logic         replay_room,
+  output logic         replay_refused,
 
   // Read-back of a stashed first half
   input  logic         stash_read,
@@ -350,6 +351,18 @@ module vrs_halo (
   end
 
   assign replay_issue  = |replay_hit;
+
+  // A replay read that lost to a halo write holds S1's next write back, so
+  // that a row pair, which needs both SRAMs, is not starved by a held tile
+  // written every cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_refused <= 1'b0;
+    end else begin
+      replay_refused <= source_active && source_row != source_end && !replay_issue;
+    end
+  end
+
   assign stash_grant   = |stash_hit;
   assign preread_grant = |preread_hit;
 

@@ -100,6 +100,7 @@ module vrs_return (
 
   // Replay of the left tile's held rows, the first one read ahead in S1
   input  logic                replay_room,
+  input  logic                replay_refused,
   output logic                preread_valid,
   output logic [4:0]          preread_slot,
   output logic [3:0]          preread_row,
@@ -473,7 +474,7 @@ module vrs_return (
   assign half_ready = !second_half || pair_match || stash_arrived;
   assign want       = {need_direct || need_replay, need};
   assign advance    = head_valid && head_ok && (&(has_credit | ~need)) && (&(backlog_ok | ~want)) &&
-                      room_ok && replay_ok && half_ready;
+                      room_ok && replay_ok && half_ready && !(write_halo && replay_refused);
   assign final_step = !(width_four && !phase);
   assign pop        = head_valid && (!head_ok || (advance && final_step));
   assign send       = need & {3{advance}};
@@ -636,20 +637,92 @@ module vrs_return (
   // Slice 3 row and halo word
   // --------------------------------------------------------------------------
 
-  assign direct_valid       = advance && need_direct;
-  assign direct_slot        = head_slot;
-  assign direct_row         = row;
-  assign direct_samples     = own[3];
-  assign direct_column      = head_x;
-  assign direct_rate        = head_rate;
-  assign direct_xlimit      = column_limit(head_last_column, head_columns, 3);
-  assign direct_ylimit      = head_rows;
-  assign direct_has_lower   = !head_last_row;
-  assign direct_up_pair     = head_up_pair && row == 4'd0 && !band_hold;
-  assign direct_band_only   = band_split;
-  assign direct_column_skip = band_hold && last_coarse_row;
-  assign direct_up_rate     = head_up_rate;
-  assign direct_base        = slice_base[3];
+  // A beat that enters an empty skid buffer can send slice 3's first row
+  // straight from the look-up, a cycle ahead of S1, when every condition of
+  // S1's advance is already certain from registers: the slot check, W of 2
+  // or more, a tile not held, credits and backlog, and a halo buffer with
+  // nothing queued (which leaves its room and replay room free). S1 then
+  // advances the beat in the next cycle and leaves that row out.
+  logic        fast_valid;
+  logic        fast_sent;
+  logic        fast_certain;
+  logic [3:0]  fast_row;
+  logic [24:0] fast_ones;
+
+  always_comb begin
+    fast_certain = &has_credit;
+    for (int k = 0; k < 4; k++) begin
+      if (backlog_left[k] > SEND_LIMIT) begin
+        fast_certain = 1'b0;
+      end
+    end
+  end
+
+  assign fast_valid = port_valid && skid_count == 3'd0 && candidate_ok && read_rate[1:0] != 2'd0 &&
+                      !read_held && fast_certain;
+  assign fast_row   = (read_rate[1:0] == 2'd1) ? port_index[3:0] : {port_index[2:0], 1'b0};
+
+  always_comb begin
+    fast_ones = read_base[26:2];
+    for (int step = 1; step < 25; step = step * 2) begin
+      for (int i = 24; i >= step; i--) begin
+        fast_ones[i] = fast_ones[i] & fast_ones[i-step];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fast_sent <= 1'b0;
+    end else if (fast_valid && direct_open) begin
+      fast_sent <= 1'b1;
+    end else if (advance) begin
+      fast_sent <= 1'b0;
+    end
+  end
+
+  // S1's row, or the look-up's while the skid buffer is empty
+  logic direct_from_s1;
+  logic s1_direct;
+
+  assign direct_from_s1 = head_valid;
+  assign s1_direct      = advance && need_direct && !fast_sent;
+
+  always_comb begin
+    if (direct_from_s1) begin
+      direct_valid       = s1_direct;
+      direct_slot        = head_slot;
+      direct_row         = row;
+      direct_samples     = own[3];
+      direct_column      = head_x;
+      direct_rate        = head_rate;
+      direct_xlimit      = column_limit(head_last_column, head_columns, 3);
+      direct_ylimit      = head_rows;
+      direct_has_lower   = !head_last_row;
+      direct_up_pair     = head_up_pair && row == 4'd0 && !band_hold;
+      direct_band_only   = band_split;
+      direct_column_skip = band_hold && last_coarse_row;
+      direct_up_rate     = head_up_rate;
+      direct_base        = slice_base[3];
+    end else begin
+      direct_valid       = fast_valid;
+      direct_slot        = port_slot;
+      direct_row         = fast_row;
+      direct_samples     = (read_rate[1:0] == 2'd1) ? {sample[7], sample[7], sample[6], sample[6]}
+                                                    : {4{sample[3]}};
+      direct_column      = read_x;
+      direct_rate        = read_rate;
+      direct_xlimit      = column_limit(read_last_column, read_columns, 3);
+      direct_ylimit      = read_rows;
+      direct_has_lower   = !read_last_row;
+      direct_up_pair     = read_up_pair && fast_row == 4'd0;
+      direct_band_only   = 1'b0;
+      direct_column_skip = 1'b0;
+      direct_up_rate     = read_up_rate;
+      direct_base        = {read_base[26:2] ^ ({fast_ones[23:0], 1'b1} & {25{read_base[1:0] != 2'd0}}),
+                            read_base[1:0] + 2'd3};
+    end
+  end
 
   // A row that the halo buffer took at once is not sent again
   always_ff @(posedge clk) begin
@@ -657,7 +730,7 @@ module vrs_return (
       halo_direct <= 1'b0;
       halo_write  <= 1'b0;
     end else begin
-      halo_direct <= direct_valid && !direct_open;
+      halo_direct <= s1_direct && !direct_open;
       halo_write  <= advance && write_halo;
     end
   end

@@ -488,6 +488,7 @@ module vrs_top #(
   logic [26:0]         direct_base;
 
   logic                replay_room;
+  logic                replay_refused;
   logic                preread_valid;
   logic [4:0]          preread_slot;
   logic [3:0]          preread_row;
@@ -605,6 +606,7 @@ module vrs_top #(
     .direct_up_rate    (direct_up_rate),
     .direct_base       (direct_base),
     .replay_room      (replay_room),
+    .replay_refused   (replay_refused),
     .preread_valid    (preread_valid),
     .preread_slot     (preread_slot),
     .preread_row      (preread_row),
@@ -714,6 +716,7 @@ module vrs_top #(
     .replay_right  (replay_right),
     .replay_right_last(replay_right_last),
     .replay_room   (replay_room),
+    .replay_refused(replay_refused),
     .stash_read    (stash_read),
     .stash_slot    (stash_slot),
     .stash_row     (stash_row),
