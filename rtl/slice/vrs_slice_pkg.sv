@@ -88,4 +88,60 @@ package vrs_slice_pkg;
     return half_sum ^ carry;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Tap-select cycles of a job
+  // --------------------------------------------------------------------------
+
+  // Blocks of a job, counted as tap select counts its candidates, or one
+  // cycle for a job without blocks. The top uses it to tell when slice 3's
+  // tap select will be free, and a job that passes beside a busy one counts
+  // a cycle too many.
+  function automatic logic [3:0] job_cycles(input job_t job, input logic bilinear);
+    logic [1:0] height_log;
+    logic [1:0] up_height_log;
+    logic [5:0] top_row;
+    logic [5:0] bottom_row;
+    logic       in_image;
+    logic       up_band;
+    logic       previous_band;
+    logic       own_band;
+    logic       single_block;
+    logic [2:0] previous_first_row;
+    logic [2:0] own_first_row;
+    logic [3:0] count;
+    height_log         = size_log(job.rate[3:2]);
+    up_height_log      = size_log(job.up_rate[3:2]);
+    top_row            = {2'd0, job.row} << height_log;
+    bottom_row         = top_row + (6'd1 << height_log);
+    in_image           = top_row < {1'b0, job.ylimit};
+    up_band            = job.up_pair && up_height_log != 2'd0;
+    previous_band      = bilinear && height_log != 2'd0 && job.row != 4'd0 && in_image && !job.band_only;
+    own_band           = height_log != 2'd0 && in_image && (job.band_only == job.own_split)
+                         && (!bilinear || (bottom_row >= {1'b0, job.ylimit} && !job.has_lower));
+    single_block       = height_log == 2'd0 && in_image && !job.band_only
+                         && (job.row[0] || {2'd0, job.row} + 6'd1 >= {1'b0, job.ylimit});
+    previous_first_row = (height_log == 2'd2) ? {job.row[1:0] - 2'd1, 1'b0} : job.row[2:0] - 3'd1;
+    own_first_row      = (height_log == 2'd2) ? {job.row[1:0], 1'b0} : job.row[2:0];
+    count              = 4'd0;
+    if (job.xlimit != 3'd0) begin
+      count = count + 4'(up_band) + 4'(up_band && up_height_log == 2'd2);
+      if (previous_band && {1'b0, previous_first_row, 1'b0} < job.ylimit) begin
+        count = count + 4'd1;
+      end
+      if (previous_band && height_log == 2'd2 && {1'b0, previous_first_row + 3'd1, 1'b0} < job.ylimit) begin
+        count = count + 4'd1;
+      end
+      if (own_band && {1'b0, own_first_row, 1'b0} < job.ylimit) begin
+        count = count + 4'd1;
+      end
+      if (own_band && height_log == 2'd2 && {1'b0, own_first_row + 3'd1, 1'b0} < job.ylimit) begin
+        count = count + 4'd1;
+      end
+      if (single_block && {1'b0, job.row[3:1], 1'b0} < job.ylimit) begin
+        count = count + 4'd1;
+      end
+    end
+    return (count == 4'd0) ? 4'd1 : count;
+  endfunction
+
 endpackage

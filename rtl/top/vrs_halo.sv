@@ -4,6 +4,7 @@
 module vrs_halo (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         bilinear,
 
   // Slice 3 row or halo word write, from the return station
   input  logic         in_direct,
@@ -99,6 +100,9 @@ module vrs_halo (
   output logic [3:0]   job_up_rate,
   output logic [31:0]  job_base,
   input  logic         job_done,
+
+  // Slice 3's tap select free within two cycles of a job taken now
+  output logic         slice3_soon,
 
   output logic         idle
 );
@@ -684,6 +688,55 @@ module vrs_halo (
       job_base        <= {fill_base, 5'd0};
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Slice 3's tap-select work
+  // --------------------------------------------------------------------------
+
+  // Cycles until slice 3's tap select can take a new job. A job in the job
+  // register reaches tap select two edges after it loads, and then holds it
+  // for its blocks, one cycle for a job without any.
+  vrs_slice_pkg::job_t sent_job;
+  logic [5:0]          tap_wait;
+  logic [5:0]          tap_wait_next;
+  logic [5:0]          tap_wait_left;
+
+  assign sent_job = '{
+    slot:        job_slot,
+    row:         job_row,
+    samples:     job_samples,
+    right:       job_right,
+    column:      job_column,
+    rate:        job_rate,
+    xlimit:      job_xlimit,
+    ylimit:      job_ylimit,
+    has_lower:   job_has_lower,
+    up_pair:     job_up_pair,
+    band_only:   job_band_only,
+    column_skip: job_column_skip,
+    own_split:   job_own_split,
+    row_pair:    job_row_pair,
+    up_rate:     job_up_rate,
+    base:        job_base
+  };
+
+  assign tap_wait_left = (tap_wait == 6'd0) ? 6'd0 : tap_wait - 6'd1;
+  assign tap_wait_next = job_valid ? ((tap_wait_left == 6'd0) ? 6'd1 : tap_wait_left)
+                                     + 6'(vrs_slice_pkg::job_cycles(sent_job, bilinear))
+                                   : tap_wait_left;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tap_wait <= 6'd0;
+    end else begin
+      tap_wait <= tap_wait_next;
+    end
+  end
+
+  // Nothing queued or on its way from the replay engine, and tap select free
+  // by the time a row taken two edges from now reaches it
+  assign slice3_soon = used == 5'd0 && !engine_active && !pending_valid && !replay_data_valid &&
+                       tap_wait_next <= 6'd4;
 
   assign idle = used == 5'd0 && !engine_active && !pending_valid && !replay_data_valid && !job_valid &&
                 credit_used == 4'd0;

@@ -65,6 +65,7 @@ module vrs_return (
 
   // Slice 3 row to the halo buffer, or a write of a halo word
   input  logic                halo_room,
+  input  logic                slice3_soon,
   output logic                halo_direct,
   output logic                halo_write,
   output logic [4:0]          halo_slot,
@@ -1109,13 +1110,47 @@ module vrs_return (
     end
   end
 
+  // The last beat of a 4x4 tile in the last tile row, beside a held left
+  // tile, releases eleven or twelve slice 3 blocks, which meet the latency
+  // limit only if slice 3 is idle when the beat is accepted. Once S1 has
+  // passed the tile's other beat, ret_ready waits for slice 3, the halo
+  // buffer and S1 to drain, one beat at a time, until that last beat comes.
+  // A tile whose last beat is already in the skid buffer is not waited for.
+  logic       burst_tile;
+  logic       burst_behind;
+  logic       burst_wait;
+  logic [4:0] burst_slot;
+  logic       drained;
+
+  assign burst_tile   = bilinear && head_rate == 4'b1010 && !head_held && head_last_row && head_left_valid;
+  assign burst_behind = (skid_count >= 3'd2 && skid_slot[1] == head_slot) ||
+                        (skid_count >= 3'd3 && skid_slot[2] == head_slot) ||
+                        (port_valid && port_slot == head_slot);
+  assign drained      = slice3_soon && !halo_direct && !replay_valid && skid_count == 3'd0 && !port_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_wait <= 1'b0;
+    end else if (advance_valid && burst_tile && !head_last && !burst_behind) begin
+      burst_wait <= 1'b1;
+    end else if (port_valid && port_slot == burst_slot) begin
+      burst_wait <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance_valid && burst_tile && !head_last && !burst_behind) begin
+      burst_slot <= head_slot;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       backlog   <= '0;
       ret_ready <= 1'b0;
     end else begin
       backlog   <= backlog_next;
-      ret_ready <= (taken && !heavy_hit) ? fits_taken : !taken && fits_idle;
+      ret_ready <= taken ? !heavy_hit && !burst_wait && fits_taken : fits_idle && (!burst_wait || drained);
     end
   end
 

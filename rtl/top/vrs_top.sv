@@ -472,6 +472,7 @@ module vrs_top #(
   logic [26:0]         halo_base;
 
   logic                direct_open;
+  logic                slice3_soon;
   logic                direct_valid;
   logic [4:0]          direct_slot;
   logic [3:0]          direct_row;
@@ -575,6 +576,7 @@ module vrs_top #(
     .job_base         (job_base),
     .job_done         (done_pulse[2:0]),
     .halo_room        (halo_room),
+    .slice3_soon      (slice3_soon),
     .halo_direct      (halo_direct),
     .halo_write       (halo_write),
     .halo_slot        (halo_slot),
@@ -662,6 +664,7 @@ module vrs_top #(
   vrs_halo u_halo (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .bilinear      (frame_bilinear),
     .in_direct     (halo_direct),
     .in_write      (halo_write),
     .in_slot       (halo_slot),
@@ -742,6 +745,7 @@ module vrs_top #(
     .job_up_rate   (halo_job_up_rate),
     .job_base      (halo_job_base),
     .job_done      (done_pulse[3]),
+    .slice3_soon   (slice3_soon),
     .idle          (halo_idle)
   );
 
