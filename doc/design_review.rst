@@ -69,17 +69,17 @@ S3   An image ending inside a tile (1080 rows)    high     Width and height in p
 S4   Tiles of different rates had no defined      medium   Neighbour defined at a pixel position at the     ``random``
      neighbour, and slice 1 lacked sample 8 of a           holder's rate; W = 1 half-beats joined
      W = 1 row
-S5   One beat released two tiles' work in slice 3 medium   Replays are bounded by H'/H of the left tile     ``wide``, ``narrow``
-     and reached 19 to 23 cycles                           (at most 4 rows), the lanes load the ``wb_``     (open, section 2.2)
-                                                           register, and a direct row can skip the halo
-                                                           job register; the last-column burst at 4x4
-                                                           stays at 19 to 21 cycles
+S5   One beat released two tiles' work in slice 3 medium   Replays are bounded by H'/H of the left tile     ``wide``, ``narrow``,
+     and reached 19 to 23 cycles                           (at most 4 rows), the lanes load the ``wb_``     ``workload``
+                                                           register, a beat's first slice 3 row leaves     (section 2.2)
+                                                           from the slot look-up, and the twelve-block
+                                                           beat waits until slice 3 is free
 S6   Slice 3's held samples had no memory         high     Held rows go to the halo buffer, 16 words a      ``right_first``,
                                                            slot in the two 256x128 SRAMs                    ``slots32``
 ==== ============================================ ======== ================================================ ======================
 
 The testbench found these cases after the second reading. All six are
-closed, and row S5 stays open (section 2).
+closed, and so is row S5 (section 2).
 
 ==== ============================================ ======== ================================================ ======================
 Row  Failing case                                 Severity Fix                                              Covered by
@@ -110,28 +110,28 @@ T6   The left row waiting for the clamped sample  low      The row goes at once 
 
 The testbench was run by the sign-off command (``--only bench``) at commit
 f655282, where this round of work started, at commit 155a671, at commits
-9e2c39e and 69dee5c of the latency round, and at commit 864de5a of the
-latency cut. The table below sorts
+9e2c39e and 69dee5c of the latency round, and at commits 864de5a and
+b1d4060 of the latency cut. At b1d4060 all twelve runs pass. The table below sorts
 the errors at f655282 by their cause and gives the count at each later
 commit. At 155a671 and after, all errors are latency misses in slice 3,
 and 9e2c39e has the RTL of 155a671. ``random``, ``slots32`` and
 ``rate_1x4`` pass at every commit, and ``registers`` and ``right_first``
 pass from 155a671 on.
 
-=========== ======= ====== ======== ======= ======== ======= ======= ======= =======
-Run         Errors  Pixel  Address, Latency Protocol Errors  Errors  Errors  Errors
-            f655282 value  strobe                    155a671 9e2c39e 69dee5c 864de5a
-=========== ======= ====== ======== ======= ======== ======= ======= ======= =======
-workload    36      3      0        33      0        9       9       6       3
-edges       245     132    0        111     2        4       4       2       1
-wide        16      0      0        16      0        8       8       5       3
-right_first 29      8      0        21      0        0       0       0       0
-narrow      27      5      0        22      0        12      12      5       3
-tall        29      0      0        29      0        4       4       2       0
-resets      71      18     0        53      0        6       6       4       2
-registers   4       4      0        0       0        0       0       0       0
-errors      169     18     0        151     0        11      11      6       2
-=========== ======= ====== ======== ======= ======== ======= ======= ======= =======
+=========== ======= ====== ======== ======= ======== ======= ======= ======= ======= =======
+Run         Errors  Pixel  Address, Latency Protocol Errors  Errors  Errors  Errors  Errors
+            f655282 value  strobe                    155a671 9e2c39e 69dee5c 864de5a b1d4060
+=========== ======= ====== ======== ======= ======== ======= ======= ======= ======= =======
+workload    36      3      0        33      0        9       9       6       3       0
+edges       245     132    0        111     2        4       4       2       1       0
+wide        16      0      0        16      0        8       8       5       3       0
+right_first 29      8      0        21      0        0       0       0       0       0
+narrow      27      5      0        22      0        12      12      5       3       0
+tall        29      0      0        29      0        4       4       2       0       0
+resets      71      18     0        53      0        6       6       4       2       0
+registers   4       4      0        0       0        0       0       0       0       0
+errors      169     18     0        151     0        11      11      6       2       0
+=========== ======= ====== ======== ======= ======== ======= ======= ======= ======= =======
 
 One example of each class at commit f655282 follows.
 
@@ -194,95 +194,85 @@ Other slice 3 blocks behind queued work          2      19, 21  ``edges``, beats
                                                                 (50, 0)
 ================================================ ====== ======= ======================================
 
-The latency cut took two of the three cycles that the twelve-block beat
-lacks. Commit 001ca1e takes out the slice's pixel register. The lanes sum
-their nine terms in one carry chain and feed the ``wb_`` register and the
-output queue directly, each lane has its own registered copies of the term
-selects, and the block address is summed beside the lanes with a
-log-depth carry. Every block of every slice leaves one cycle sooner.
-Commit 864de5a lets S1 load a slice 3 direct row into the halo job
+The latency cut took the three cycles that the twelve-block beat lacked,
+in four commits. Commit 001ca1e takes out the slice's pixel register. The
+lanes sum their nine terms in one carry chain and feed the ``wb_``
+register and the output queue directly, each lane has its own registered
+copies of the term selects, and the block address is summed beside the
+lanes with a log-depth carry. Every block of every slice leaves one cycle
+sooner. Commit 864de5a lets S1 load a slice 3 direct row into the halo job
 register, in place of its own job register, while the halo queue is empty,
 no row or replay request of the previous cycle is on its way and slice 3
-has a credit. Replayed rows still pass both registers, and the order of
-slice 3's jobs is unchanged. The misses at each commit fall in the classes
+has a credit. Commit e4336f0 forms slice 3's first row of a beat that
+enters an empty skid buffer from the slot look-up, a cycle ahead of S1,
+when S1's advance in the next cycle is already certain from registers
+(*Havenstone-VRS specification*, section 5.2). Its first block is then on
+``wb3`` seven cycles after the acceptance. The same commit lets a replay
+read that lost to a halo write hold S1's next write back, which takes out
+the ``edges`` run's miss: the row pair of tile (49, 0) for beat 2 of tile
+(50, 0) waited nine cycles behind the held rows of another tile written
+every cycle. Commit b1d4060 holds ``ret_ready`` before the last beat of a
+4x4 tile in the last tile row, beside a held left tile, until slice 3's tap
+select will be free for that beat's first row (*Havenstone-VRS
+specification*, section 3.3). The misses at each commit fall in the classes
 below.
 
-================================================ ======= ======= ======= ===============================
-Class                                            69dee5c 001ca1e 864de5a Cycles at 864de5a
-================================================ ======= ======= ======= ===============================
-Twelve-block beat, last tile row and column      20      15      13      19-21, ``workload``,
-                                                                         ``wide``, ``narrow`` 3 each,
-                                                                         ``resets``, ``errors`` 2 each
-Other replayed blocks of a left tile             8       0       0       --
-Other slice 3 blocks behind queued work          2       1       1       20, ``edges``, beat 2 of
-                                                                         tile (50, 0)
-================================================ ======= ======= ======= ===============================
+================================================ ======= ======= ======= ======= =======
+Class                                            69dee5c 001ca1e 864de5a e4336f0 b1d4060
+================================================ ======= ======= ======= ======= =======
+Twelve-block beat, last tile row and column      20      15      13      12      0
+Other replayed blocks of a left tile             8       0       0       0       0
+Other slice 3 blocks behind queued work          2       1       1       0       0
+================================================ ======= ======= ======= ======= =======
 
-The twelve-block beat cannot meet 18 cycles with these stages. With no work
-ahead its last block leaves at 4 + 11 + 4 = 19 cycles, and the misses show
-two or three cycles of slice 3 work left from the previous beats as well.
-One beat of the ``narrow`` run (beat 1 of tile (3, 5)) was followed cycle
-by cycle in the simulator at 864de5a: its direct row was in the halo job
-register two edges after the beat's acceptance and in slice 3's port
-register three edges after it, but tap select was busy from before the
-acceptance until 18 cycles after it, and the last three blocks left at 19,
-20 and 21 cycles. For 18 cycles the first block must be on ``wb3`` seven cycles after
-the acceptance, which leaves one register after the ``ret_`` port register
-for the slot look-up, S1 and the halo queue, and the beat must also find
-slice 3 idle. The look-up reads the slot entry from the tag, which arrives
-550 ps into the cycle, so it cannot move ahead of the port register, and
-S1's paths already fill the cycle in the top's synthesis (``ret_ready``
--93.9 ps by ideal clocks at 864de5a). Merging the look-up and S1 into one
-cycle was not attempted.
+At e4336f0 the twelve-block beats miss at 19 to 21 cycles, because each
+finds two or three cycles of slice 3 work left from the earlier beats. One
+such beat of the ``narrow`` run (beat 1 of tile (3, 5)) was followed cycle
+by cycle in the simulator: its first slice 3 row was in the halo job
+register one edge after the ``ret_`` port register, but tap select was
+still busy with earlier work, and the last three blocks left at 19, 20 and
+21 cycles. The wait of b1d4060 spends those cycles before the beat is
+taken instead. In the 4x4 frame of ``workload`` that beat is taken
+three cycles later, so the last blocks of ports 0 to 2 also leave three
+cycles later and their span grows from 1,083 to 1,086 cycles, which takes
+``pixels_per_lane_cycle`` from 0.946 to 0.943 (section 2.3). Meeting 18
+cycles on this beat without that cost needs slice 3 idle when the beat
+arrives. The tile's first beat alone brings eight blocks to the same port
+a few cycles earlier, so this was not found.
 
-A synthesis of the top at 22dbfa1 with extra path reports shows what such
-a step has to work with. By ideal clocks the slot entry reaches the head
-registers with about 300 ps to spare (``head_base`` 328.8 ps,
-``head_left_slot`` 317.3 ps) and the slot check (``head_ok``) with
-156.2 ps, while ``ret_ready`` misses by 16.8 ps on the path from the
-port register's slot. Slice 3's direct row of a beat that enters an empty
-skid buffer could be formed from the look-up in that cycle, within these
-figures. S1 decides to advance the beat only in the next cycle, so such a
-row would have to leave on a condition that makes S1's advance certain
-(W of 2 or more, a tile not held, credits, backlog, halo room and replay
-room all taken from registers), and S1 would have to leave it out of that
-advance. The twelve-block beat would also have to be taken only while
-slice 3 is idle. The backlog (*Havenstone-VRS specification*, section 3.3) cannot
-tell that, because it counts a job's work from the cycle S1 sends it, three
-to four cycles before tap select starts it, and ``ret_ready`` is decided
-before the beat's tag is seen. Neither step was built in this round.
-
-Two other steps were tried before this round and not committed. Lowering
-slice 3's ready limit in the return station from 4 to 3, on top of
-69dee5c, was simulated: it gave 29 misses, with new ones in ``edges``
-(tile (41, 2), up to 22 cycles), the twelve-block beat at 21 cycles, and
-``pixels_per_lane_cycle`` at 0.938. Sending part of the burst early, or
-spreading it over the previous beat, cannot help this beat, because each
-of its twelve blocks needs a sample of that beat with a non-zero weight.
+Two other steps were simulated and not committed. Lowering slice 3's
+ready limit in the return station from 4 to 3, on top of 69dee5c, was
+simulated: it gave 29 misses, with new ones in ``edges`` (tile (41, 2), up
+to 22 cycles), the twelve-block beat at 21 cycles, and
+``pixels_per_lane_cycle`` at 0.938. Raising it to 5 on the RTL of
+b1d4060 without the held-back halo write was simulated too: it gave 8
+misses in four runs, up to 25 cycles in ``edges``, and
+``pixels_per_lane_cycle`` at 0.945.
 
 The edge latency check (``make check-edge-latency``) fails seven of twelve
-runs at 7347009, as at c1286f3. The samples over 8 cycles fall from 728 to
-688 and the largest stays at 15 cycles (``edges``). At 864de5a the
-``random`` run first failed on a monitor error: two jobs of tile (0, 4) on
-slot 6 matched both that tile and tile (0, 5), which was launched on the
-slot while the jobs waited in the halo queue for a credit and had no beat
-accepted yet. Commit 7347009 takes such a tile out of the candidates
-(*Havenstone-VRS specification*, section 10.2), and the figures of the
-other runs stay the same at both commits.
+runs at b1d4060, as at c1286f3. The largest latency falls from 15 to 12
+cycles and the samples over 8 cycles from 728 to 625 (*Havenstone-VRS
+specification*, section 10.3). At 864de5a the ``random`` run first failed
+on a monitor error: two jobs of tile (0, 4) on slot 6 matched both that
+tile and tile (0, 5), which was launched on the slot while the jobs waited
+in the halo queue for a credit and had no beat accepted yet. Commit
+7347009 takes such a tile out of the candidates (*Havenstone-VRS
+specification*, section 10.2), and the figures of the other runs stay the
+same.
 
 2.3 Throughput figures
 ----------------------
 
 The workload run (``workload``, seed 1) prints the figures below.
 
-=========================== ======== ======== ======== ======== ======== ====================
-Figure                      Target   f655282  155a671  69dee5c  864de5a  Frame
-=========================== ======== ======== ======== ======== ======== ====================
-beats_per_cycle             1.0      0.992    0.992    0.992    0.992    1x1 and 2x1 nearest
-beats_per_cycle_bilinear    --       0.983    0.984    0.984    0.985    1x1 and 2x1 bilinear
-pixels_per_lane_cycle       1.0      0.944    0.946    0.946    0.946    4x4 bilinear
-return_to_write_cycles      18       102      23       22       21       whole run
-=========================== ======== ======== ======== ======== ======== ====================
+=========================== ====== ======= ======= ======= ======= ======= ======= ====================
+Figure                      Target f655282 155a671 69dee5c 864de5a e4336f0 b1d4060 Frame
+=========================== ====== ======= ======= ======= ======= ======= ======= ====================
+beats_per_cycle             1.0    0.992   0.992   0.992   0.992   0.992   0.992   1x1 and 2x1 nearest
+beats_per_cycle_bilinear    --     0.983   0.984   0.984   0.985   0.985   0.985   1x1 and 2x1 bilinear
+pixels_per_lane_cycle       1.0    0.944   0.946   0.946   0.946   0.946   0.943   4x4 bilinear
+return_to_write_cycles      18     102     23      22      21      21      18      whole run
+=========================== ====== ======= ======= ======= ======= ======= ======= ====================
 
 The nearest frame takes 3,024 beats in 3,048 cycles. The 24 idle cycles are
 four gaps of six cycles, at the start and at the end of the strip, where

@@ -324,7 +324,10 @@ A write-back block needs the beats that carry the samples of its pixels
 and of their neighbours with a non-zero weight. Its latency counts from
 the rising edge of ``clk`` at which the last of those beats is accepted to
 the one at which the block is transferred, with every ``wbN_ready`` high.
-Under the return order of section 4.2 it is at most 18 cycles.
+Under the return order of section 4.2 it is at most 18 cycles. While a 4x4
+tile in the last tile row waits for its last beat, ``ret_ready`` can stay
+low for a few cycles between beats, so that the last pixel columns' write
+port is free for that beat's blocks.
 
 4.6 Conflicts
 -------------

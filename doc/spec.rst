@@ -195,6 +195,15 @@ A count of jobs sent and not yet finished (``stat_done``) stays as a
 backstop at 8, the depth of the slice's queue, and binds only while a write
 port is held not ready.
 
+The last beat of a 4x4 tile in the last tile row, beside a held left tile,
+releases eleven or twelve slice 3 blocks (section 10). Once S1 has passed
+that tile's other beat, ``ret_ready`` takes one beat at a time, and only
+while S1, the halo queue and the replay engine are empty and slice 3's tap
+select will be free when a row taken then reaches it. The halo buffer
+counts that work itself, as the blocks of each job it has sent, from the
+edge at which the job can reach tap select. The wait ends when the tile's
+last beat is accepted.
+
 4 Launch order and scoreboard
 =============================
 
@@ -275,6 +284,14 @@ P(4k+4) as its fifth sample for k below 3. The station also fills:
 A beat whose slot is not RECEIVING, or whose index is not the slot's next,
 is dropped and sets STRAY.
 
+Slice 3's first row of a beat that enters an empty skid buffer is formed
+from the slot look-up in the cycle before S1 and loaded straight into the
+halo job register, when the tile has W of 2 or more and is not held, and
+when S1's advance in the next cycle is already certain from registers: the
+slot check, every slice's credit and backlog, and a halo buffer with
+nothing queued or on its way, which leaves its room and replay room free.
+S1 then advances the beat and leaves that row out.
+
 6 Halo buffer
 =============
 
@@ -340,7 +357,9 @@ replayed without the band.
 Direct and replayed jobs share one ordered queue of 8 entries, so slice 3
 sees the rows of every tile in order and the rows of a lower tile after
 those of the upper tile. A write to the halo SRAM takes priority over a
-replay read of the same SRAM in one cycle.
+replay read of the same SRAM in one cycle. A replay read that loses to a
+write holds S1's next halo write back for a cycle, so that a row pair,
+which needs both SRAMs, is not starved by a held tile written every cycle.
 
 7 Slice
 =======
@@ -487,7 +506,7 @@ depends on. With no work queued ahead, the stages are as follows.
 Stage                                        Cycles
 ============================================ =======
 ``ret_`` port register                       1
-S1 and job register                          2
+S1 and job register (slice 3, see below)     1 or 2
 Halo job register (slice 3, see below)       0 or 1
 Slice port register                          1
 Queue and row store read                     1
@@ -495,32 +514,34 @@ Tap select                                   1
 Lanes and ``wb_`` register                   1
 ``wbN_`` port register                       1
 Total, slices 0 to 2                         8
-Total, slice 3, direct row                   8
+Total, slice 3, row from the slot look-up    7
+Total, slice 3, direct row through S1        8
 Total, slice 3, replayed or queued row       9
 ============================================ =======
 
-Slice 3's direct row is loaded into the halo job register by S1 itself
-while the halo queue is empty, no row or replay request of the previous
-cycle is on its way to it, and slice 3 has a credit. The halo job register
-then takes the place of S1's job register. Replayed rows, and direct rows
-that find work in the queue, pass both registers.
+Slice 3's rows take one of three paths to the halo job register. The
+first row of a beat that enters an empty skid buffer is formed from the
+slot look-up and loaded one edge after the ``ret_`` port register, so it
+skips S1 and its job register (section 5.2). Another direct row is loaded
+by S1 itself while the halo queue is empty, no row or replay request of
+the previous cycle is on its way to it and slice 3 has a credit. Replayed
+rows, and direct rows that find work in the queue, pass both S1's job
+register and the halo job register.
 
 The backlog limit of section 3.3 keeps the work queued ahead at about six
-cycles at a single rate. In slice 3 a direct row reaches tap select four
-cycles after its acceptance, and a block leaves four cycles after tap
-select takes its job. At 4x4 bilinear a beat of a tile in the last tile
-column releases eight slice 3 blocks, its own and the left tile's replayed
-rows, because that tile is not held. The last of them leaves at
-4 + 7 + 4 = 15 cycles with no work ahead, so such a beat meets 18 cycles
-while tap select has at most three cycles of work ahead of it.
+cycles at a single rate. In slice 3 a row from the look-up reaches tap
+select three cycles after its beat's acceptance, and a block leaves four
+cycles after tap select takes its job. At 4x4 bilinear a beat of a tile in
+the last tile column releases eight slice 3 blocks, its own and the left
+tile's replayed rows, because that tile is not held. The last of them
+leaves at 3 + 7 + 4 = 14 cycles with no work ahead, so such a beat meets
+18 cycles while tap select has at most four cycles of work ahead of it.
 
-One case cannot meet 18 cycles with these stages, and it is an open point
-of the design review. The beat that ends such a tile in the last tile row
-releases twelve slice 3 blocks, because both tiles also fill their bottom
-band on its own, and the last leaves at 4 + 11 + 4 = 19 cycles at best.
-For 18 cycles the first of them must be on ``wb3`` seven cycles after the
-beat is accepted, which leaves one top register after the ``ret_`` port
-register for the slot look-up, S1 and the halo queue together.
+The beat that ends such a tile in the last tile row releases twelve slice 3
+blocks, because both tiles also fill their bottom band on its own. The
+last leaves at 3 + 11 + 4 = 18 cycles, and only when tap select is free as
+the beat's first row reaches it. ``ret_ready`` waits for that before such
+a beat (section 3.3).
 
 10.1 Edge latency
 -----------------
@@ -711,6 +732,16 @@ is no candidate before its first beat (section 10.2) was added to the
 monitor at commit 7347009. With it, ``random`` passes and the other eleven
 runs give the same figures, at 864de5a and at c1286f3 alike. Five of twelve
 runs pass, as at c1286f3.
+
+At commit b1d4060, with the rows from the slot look-up and the replay read
+that holds S1's next halo write back, the largest latency over all runs
+falls from 15 to 12 cycles and the samples over 8 cycles from 728 to 625.
+The row pairs of the ``edges`` run no longer wait behind halo writes
+(largest 11 cycles, 105 over 8), while ``right_first`` rises from 11 to 12
+cycles (47 over 8). The other runs give ``workload`` 16 over 8 (largest 9),
+``wide`` 332 (11), ``tall`` 14 (10), ``resets`` 31 (10) and ``errors`` 80
+(11), and ``random``, ``slots32``, ``narrow``, ``rate_1x4`` and
+``registers`` pass. Seven of twelve runs still fail.
 
 11 Floorplan and clocking
 =========================
