@@ -111,12 +111,12 @@ T6   The left row waiting for the clamped sample  low      The row goes at once 
 The testbench was run by the sign-off command (``--only bench``) at commit
 f655282, where this round of work started, at commit 155a671, at commits
 9e2c39e and 69dee5c of the latency round, and at commits 864de5a and
-b1d4060 of the latency cut. At b1d4060 all twelve runs pass. The table below sorts
-the errors at f655282 by their cause and gives the count at each later
-commit. At 155a671 and after, all errors are latency misses in slice 3,
-and 9e2c39e has the RTL of 155a671. ``random``, ``slots32`` and
-``rate_1x4`` pass at every commit, and ``registers`` and ``right_first``
-pass from 155a671 on.
+b1d4060 of the latency cut. The table below sorts the errors at f655282 by
+their cause and gives the count at each later commit. At 155a671 and
+after, all errors are latency misses in slice 3, and 9e2c39e has the RTL
+of 155a671. ``random``, ``slots32`` and ``rate_1x4`` pass at every commit,
+``registers`` and ``right_first`` pass from 155a671 on, and all twelve
+runs pass at b1d4060.
 
 =========== ======= ====== ======== ======= ======== ======= ======= ======= ======= =======
 Run         Errors  Pixel  Address, Latency Protocol Errors  Errors  Errors  Errors  Errors

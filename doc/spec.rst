@@ -196,7 +196,7 @@ backstop at 8, the depth of the slice's queue, and binds only while a write
 port is held not ready.
 
 The last beat of a 4x4 tile in the last tile row, beside a held left tile,
-releases eleven or twelve slice 3 blocks (section 10). Once S1 has passed
+releases up to twelve slice 3 blocks (section 10). Once S1 has passed
 that tile's other beat, ``ret_ready`` takes one beat at a time, and only
 while S1, the halo queue and the replay engine are empty and slice 3's tap
 select will be free when a row taken then reaches it. The halo buffer

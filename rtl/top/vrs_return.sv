@@ -1111,7 +1111,7 @@ module vrs_return (
   end
 
   // The last beat of a 4x4 tile in the last tile row, beside a held left
-  // tile, releases eleven or twelve slice 3 blocks, which meet the latency
+  // tile, releases up to twelve slice 3 blocks, which meet the latency
   // limit only if slice 3 is idle when the beat is accepted. Once S1 has
   // passed the tile's other beat, ret_ready waits for slice 3, the halo
   // buffer and S1 to drain, one beat at a time, until that last beat comes.
