@@ -895,6 +895,14 @@ module vrs_tb;
     frame_run(label, 0);
   endtask
 
+  // Prepared frame of one rate code at a given render target address
+  task automatic placed_frame(input string label, input bit [31:0] dst_base, input bit [3:0] code);
+    frame_prepare(64, 32, 1'b1);
+    frame_addresses(frame_rate_base, frame_rate_pitch, dst_base, frame_dst_pitch);
+    rates_fixed(code);
+    frame_run(label, 0);
+  endtask
+
   task automatic random_frame(input string label, input int width, input int height, input bit bilinear);
     frame_prepare(width, height, bilinear);
     rates_random();
@@ -1021,6 +1029,10 @@ module vrs_tb;
     simple_frame("4096 rows", 16, 4096, 1'b0, 4'hA);
     simple_frame("zero width", 0, 16, 1'b1, 4'h0);
     simple_frame("zero height", 16, 0, 1'b0, 4'h0);
+
+    // Tile 1 starts at a 32 MB boundary, so the address of the held tile 0's
+    // last block column borrows through every low bit
+    placed_frame("across a 32 MB boundary", 32'h4200_0000 - 32'd128, 4'h5);
   endtask
 
   // --------------------------------------------------------------------------
