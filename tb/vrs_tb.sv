@@ -1120,6 +1120,11 @@ module vrs_tb;
     simple_frame("38 tile rows 4x4 bilinear", 40, 600, 1'b1, 4'hA);
     u_dispatcher.return_mode = RETURN_INTERLEAVE;
     random_frame("33 tile rows mixed bilinear", 64, 520, 1'b1);
+
+    // Tile columns x and x + 16 meet on one column word address in a slice
+    // that loses bit 4 of the column, which needs 32 tile columns and
+    // enough tile rows for a diagonal to hold both
+    simple_frame("32 tiles by 10 tile rows 2x2 bilinear", 512, 160, 1'b1, 4'h5);
   endtask
 
   // --------------------------------------------------------------------------
