@@ -11,8 +11,8 @@ Run 10: latency cut for slice 3
 
 The twelve testbench runs were run by ``signoff run signoff/vrs_top.toml
 --only bench`` at commit c1286f3, where the round started, and at commits
-001ca1e, 864de5a, 22dbfa1, 7347009, e4336f0 and b1d4060 (44 s to 108 s
-with the build, on a shared machine). Commits 864de5a, 22dbfa1, e4336f0 and
+001ca1e, 864de5a, 22dbfa1, 7347009, e4336f0, b1d4060, 53dc6ff and dc80408
+(44 s to 111 s with the build, on a shared machine). Commits 864de5a, 22dbfa1, e4336f0 and
 b1d4060 were also run in the four-state simulator. Both levels were
 synthesized, routed to GDS and timed at commit c1286f3, the slice at
 001ca1e and the top at 864de5a, e4336f0 and b1d4060 (``make gds-slice
@@ -23,7 +23,8 @@ byte for byte, at b1d4060. ``make check-edge-latency`` ran at c1286f3,
 b1d4060, where it passes on all twelve buses. ``make check-bus-cycles-bad``
 ran at 864de5a, 22dbfa1 and b1d4060, and ``make check-edge-latency-bad`` at
 864de5a, 7347009 and b1d4060. The mutants of the sign-off command were run
-at b1d4060.
+at b1d4060 (``--only mutants``, 479 s), and two of its survivors were
+checked again by hand against new testbench frames.
 
 2 Cause and fix
 ===============
@@ -160,6 +161,42 @@ errors          91             11             80             11
 Latencies are in cycles without back-pressure. Seven runs fail at both
 commits.
 
+The mutants run at b1d4060 catches 18 of 30 mutants of the whole design,
+60% against the 85% that the sign-off command asks for, with one more
+proved equivalent, and 16 of 20 control mutants. The survivors are listed
+below. Commits 53dc6ff and dc80408 add a frame for each of the two that
+lie in this round's units, and each frame fails with its mutation written
+into the RTL or forced in the simulator and passes without it. The
+sign-off bench at dc80408 still passes all twelve runs, and the
+four-state simulator agrees.
+
+====== ======= ================================================ ====================================
+Number Draw    Mutation                                         Test
+====== ======= ================================================ ====================================
+3      all     slice 0 port register, tile column bit 4 stuck   ``tall``: 32 by 10 tiles, 2x2
+               at 1                                             bilinear (dc80408), 30 pixel errors
+5      all     write-back station 1, skid term of ``in_ready``  none
+               stuck at 0
+6      all     launch unit, ``dst_base`` bit 23 stuck at 0      none
+11     all     register port, write data condition inverted     none
+17     all     scan ports, fabric output stage stuck at 0       none, scan is not in the testbench
+18     all     slice 0 ``stat_idle`` stuck at 1                 none
+20     all     slice 0 lane clock gate's test enable stuck at   none, the tap registers then also
+               1                                                load in cycles without a block
+23     all     scoreboard, ``read_receiving`` term stuck at 1   none
+24     all     return station, bit 17 of the left base's        ``edges``: tile 1 at a 32 MB
+               borrow chain stuck at 0                          boundary (53dc6ff), wrong addresses
+25     all     scoreboard, RECEIVING constant bit inverted      none
+26     all     scoreboard, state write address bit inverted     none
+30     all     write-back station 0, address bit 9 inverted on  none, not traced
+               one input of its port register's multiplexer
+98     control launch unit, ``go`` inverted for                 none
+               ``alloc_last_row``
+100    control slice 3 tap register valid without its reset     none
+102    control scoreboard, next-beat advance inverted           none
+108    control scoreboard, release slot match stuck at 0        none
+====== ======= ================================================ ====================================
+
 4 Not checked
 =============
 
@@ -168,4 +205,7 @@ sign-off command's layout items and the gate-level runs were not run. The
 top's setup miss at b1d4060 was not mended, because its paths lie in the
 rate reader and at the return port's data, outside the RTL of this round.
 The wait before the twelve-block beat was not tried on frames other than
-those of the testbench.
+those of the testbench. The mutants run was not repeated after the two new
+frames, so their kills rest on the faults written in by hand, and the
+other fourteen survivors have no new test. The sign-off command's mutants
+item ran on more than four cores.
