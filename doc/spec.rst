@@ -743,6 +743,12 @@ cycles (47 over 8). The other runs give ``workload`` 16 over 8 (largest 9),
 (11), and ``random``, ``slots32``, ``narrow``, ``rate_1x4`` and
 ``registers`` pass. Seven of twelve runs still fail.
 
+Commit dc80408 adds a 32 by 10 tile frame at 2x2 bilinear to the ``tall``
+run, whose samples rise from 1,030 to 3,510. On that testbench the RTL of
+c1286f3 gives 657 samples over 8 cycles in ``tall`` and 1,366 in all runs,
+and that of dc80408 gives 519 and 1,130, with the largest at 11 and 12
+cycles.
+
 11 Floorplan and clocking
 =========================
 

@@ -12,19 +12,21 @@ Run 10: latency cut for slice 3
 The twelve testbench runs were run by ``signoff run signoff/vrs_top.toml
 --only bench`` at commit c1286f3, where the round started, and at commits
 001ca1e, 864de5a, 22dbfa1, 7347009, e4336f0, b1d4060, 53dc6ff and dc80408
-(44 s to 111 s with the build, on a shared machine). Commits 864de5a, 22dbfa1, e4336f0 and
-b1d4060 were also run in the four-state simulator. Both levels were
-synthesized, routed to GDS and timed at commit c1286f3, the slice at
-001ca1e and the top at 864de5a, e4336f0 and b1d4060 (``make gds-slice
-views-slice`` and ``make gds-top``). The slice was proved equal to its
-netlist at 864de5a (``make equiv-slice``), and its netlist is the same,
-byte for byte, at b1d4060. ``make check-edge-latency`` ran at c1286f3,
-864de5a, 7347009 and b1d4060, and ``make check-bus-cycles`` at 864de5a and
-b1d4060, where it passes on all twelve buses. ``make check-bus-cycles-bad``
-ran at 864de5a, 22dbfa1 and b1d4060, and ``make check-edge-latency-bad`` at
-864de5a, 7347009 and b1d4060. The mutants of the sign-off command were run
-at b1d4060 (``--only mutants``, 479 s), and two of its survivors were
-checked again by hand against new testbench frames.
+(44 s to 111 s with the build, on a shared machine). Commits 864de5a,
+22dbfa1, e4336f0, b1d4060 and dc80408 were also run in the four-state
+simulator. Both levels were synthesized, routed to GDS and timed at commit
+c1286f3, the slice at 001ca1e and the top at 864de5a, e4336f0 and b1d4060
+(``make gds-slice views-slice`` and ``make gds-top``). The slice was proved equal to its
+netlist at 864de5a (``make equiv-slice``) and again at d709923, where its
+netlist is the same, byte for byte. ``make check-edge-latency`` ran at
+c1286f3, 864de5a, 7347009, b1d4060 and dc80408, and once more with the
+testbench of dc80408 on the RTL of c1286f3. ``make check-bus-cycles``
+passes on all twelve buses at 864de5a, b1d4060 and dc80408. ``make
+check-bus-cycles-bad`` ran at 864de5a, 22dbfa1, b1d4060 and dc80408, and
+``make check-edge-latency-bad`` at 864de5a, 7347009, b1d4060 and dc80408.
+The mutants of the sign-off command were run at b1d4060 (``--only
+mutants``, 479 s), and two of its survivors were checked again by hand
+against new testbench frames.
 
 2 Cause and fix
 ===============
@@ -159,7 +161,9 @@ errors          91             11             80             11
 =============== ============== ============== ============== ==============
 
 Latencies are in cycles without back-pressure. Seven runs fail at both
-commits.
+commits. The ``tall`` frame of dc80408 adds 2,480 samples to that run. With
+it, ``tall`` has 657 samples over 8 cycles on the RTL of c1286f3 and 519 at
+dc80408 (largest 11 at both), and all runs together 1,366 and 1,130.
 
 The mutants run at b1d4060 catches 18 of 30 mutants of the whole design,
 60% against the 85% that the sign-off command asks for, with one more
