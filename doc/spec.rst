@@ -195,6 +195,15 @@ A count of jobs sent and not yet finished (``stat_done``) stays as a
 backstop at 8, the depth of the slice's queue, and binds only while a write
 port is held not ready.
 
+The last beat of a 4x4 tile in the last tile row, beside a held left tile,
+releases up to twelve slice 3 blocks (section 10). Once S1 has passed
+that tile's other beat, ``ret_ready`` takes one beat at a time, and only
+while S1, the halo queue and the replay engine are empty and slice 3's tap
+select will be free when a row taken then reaches it. The halo buffer
+counts that work itself, as the blocks of each job it has sent, from the
+edge at which the job can reach tap select. The wait ends when the tile's
+last beat is accepted.
+
 4 Launch order and scoreboard
 =============================
 
@@ -275,6 +284,14 @@ P(4k+4) as its fifth sample for k below 3. The station also fills:
 A beat whose slot is not RECEIVING, or whose index is not the slot's next,
 is dropped and sets STRAY.
 
+Slice 3's first row of a beat that enters an empty skid buffer is formed
+from the slot look-up in the cycle before S1 and loaded straight into the
+halo job register, when the tile has W of 2 or more and is not held, and
+when S1's advance in the next cycle is already certain from registers: the
+slot check, every slice's credit and backlog, and a halo buffer with
+nothing queued or on its way, which leaves its room and replay room free.
+S1 then advances the beat and leaves that row out.
+
 6 Halo buffer
 =============
 
@@ -340,7 +357,9 @@ replayed without the band.
 Direct and replayed jobs share one ordered queue of 8 entries, so slice 3
 sees the rows of every tile in order and the rows of a lower tile after
 those of the upper tile. A write to the halo SRAM takes priority over a
-replay read of the same SRAM in one cycle.
+replay read of the same SRAM in one cycle. A replay read that loses to a
+write holds S1's next halo write back for a cycle, so that a row pair,
+which needs both SRAMs, is not starved by a held tile written every cycle.
 
 7 Slice
 =======
@@ -421,8 +440,10 @@ when n-i+W is not below ``desc_xlimit``. The last column is used rather
 than n-i because the lower row of an upper tile's band can be at another
 W. The
 weights are a = 4i/W and b = 4j/H. Each of the eight lanes computes one
-pixel per cycle in a single pipeline stage, which holds the horizontal and
-the vertical blend. ``LANES`` is 8: one block a cycle.
+pixel per cycle from the tap register. The horizontal and the vertical
+blend are multiplied out into nine terms of one sum, and the lane has no
+register of its own, because its pixel goes straight to the output stage.
+``LANES`` is 8: one block a cycle.
 
 7.4 Output stage
 ----------------
@@ -433,8 +454,9 @@ flop queue beside them. Tap select stalls while 12 or more blocks are
 queued. The queue head is read one cycle ahead into the ``wb_`` register.
 
 A block that reaches an empty queue while the ``wb_`` register is free, or
-is being taken, goes from the lanes' pixel registers straight into the
-``wb_`` register and leaves its queue entry unused. The slice registers
+is being taken, goes from the lanes straight into the ``wb_`` register and
+leaves its queue entry unused. Any other block is written into the queue
+from the lanes in the same cycle. The slice registers
 that a job and its first block pass are listed below, with the clock edge
 at which each loads, counted from the edge at which the port register
 takes the job.
@@ -444,9 +466,8 @@ Register           Edge  Content
 ================== ===== ===============================================
 Port register      0     job from the return station or the halo buffer
 Job register       1     job in tap select, row store word read
-Tap register       2     taps, weights, strobes and offset of the block
-Pixel register     3     block pixels, address and strobes
-``wb_`` register   4     block on the slice's write port
+Tap register       2     taps, term selects, strobes and offset of the block
+``wb_`` register   3     block on the slice's write port
 ================== ===== ===============================================
 
 8 Rate reader
@@ -485,33 +506,42 @@ depends on. With no work queued ahead, the stages are as follows.
 Stage                                        Cycles
 ============================================ =======
 ``ret_`` port register                       1
-S1 and job register                          2
-Halo job register (slice 3 only)             1
+S1 and job register (slice 3, see below)     1 or 2
+Halo job register (slice 3, see below)       0 or 1
 Slice port register                          1
 Queue and row store read                     1
 Tap select                                   1
-Lanes                                        1
-``wb_`` register                             1
+Lanes and ``wb_`` register                   1
 ``wbN_`` port register                       1
-Total, slices 0 to 2                         9
-Total, slice 3                               10
+Total, slices 0 to 2                         8
+Total, slice 3, row from the slot look-up    7
+Total, slice 3, direct row through S1        8
+Total, slice 3, replayed or queued row       9
 ============================================ =======
 
-The backlog limit of section 3.3 keeps the work queued ahead at about six
-cycles at a single rate. In slice 3 a beat reaches tap select five cycles
-after its acceptance, and a block leaves five cycles after tap select takes
-its job. At 4x4 bilinear a beat of a tile in the last tile column releases
-eight slice 3 blocks, its own and the left tile's replayed rows, because
-that tile is not held. The last of them leaves at 5 + 7 + 5 = 17 cycles
-with no work ahead, so such a beat meets 18 cycles while tap select has at
-most one cycle of work ahead of it.
+Slice 3's rows take one of three paths to the halo job register. The
+first row of a beat that enters an empty skid buffer is formed from the
+slot look-up and loaded one edge after the ``ret_`` port register, so it
+skips S1 and its job register (section 5.2). Another direct row is loaded
+by S1 itself while the halo queue is empty, no row or replay request of
+the previous cycle is on its way to it and slice 3 has a credit. Replayed
+rows, and direct rows that find work in the queue, pass both S1's job
+register and the halo job register.
 
-One case cannot meet 18 cycles with these stages, and it is an open point
-of the design review. The beat that ends such a tile in the last tile row
-releases twelve slice 3 blocks, because both tiles also fill their bottom
-band on its own, and the last leaves at 5 + 11 + 5 = 21 cycles at best.
-Eight-block beats that find two or more cycles of work ahead also leave
-blocks after 18 cycles.
+The backlog limit of section 3.3 keeps the work queued ahead at about six
+cycles at a single rate. In slice 3 a row from the look-up reaches tap
+select three cycles after its beat's acceptance, and a block leaves four
+cycles after tap select takes its job. At 4x4 bilinear a beat of a tile in
+the last tile column releases eight slice 3 blocks, its own and the left
+tile's replayed rows, because that tile is not held. The last of them
+leaves at 3 + 7 + 4 = 14 cycles with no work ahead, so such a beat meets
+18 cycles while tap select has at most four cycles of work ahead of it.
+
+The beat that ends such a tile in the last tile row releases twelve slice 3
+blocks, because both tiles also fill their bottom band on its own. The
+last leaves at 3 + 11 + 4 = 18 cycles, and only when tap select is free as
+the beat's first row reaches it. ``ret_ready`` waits for that before such
+a beat (section 3.3).
 
 10.1 Edge latency
 -----------------
@@ -523,7 +553,8 @@ beat that carries the sample or the left tile's beat that completes the
 row, to the edge at which slice 3's input register takes the job
 (``beat_valid`` high with the sample on ``halo_right``). With every write
 port ready, the edge latency must be at most 8 cycles. With no work queued
-ahead it is 4 cycles, the first three stages of the table above.
+ahead it is 4 cycles, the first three stages of the table above with the
+halo job register.
 
 Row q of a left tile (x, y) of rate WxH takes the first sample P0 of row
 q' = floor(qH/H') of the right tile (x+1, y), whose height is H'. Under the
@@ -604,8 +635,10 @@ in order. A job belongs to the oldest of them at its column and rate that
 has not yet sent its last row (row 16/H - 1, or the clamped band's own
 job). When every such tile has sent it, the job belongs to the newest one,
 which covers the band-only and column-only jobs that a held W = 1 tile
-sends after its last row. A job that matches no tile, or more than one
-tile that has not finished, is an error.
+sends after its last row. The newest tile of a slot is not a candidate
+before its first beat is accepted, because every job of a tile comes from
+one of its beats. A job that matches no tile, or more than one tile that
+has not finished, is an error.
 
 For each counted sample the monitor finds the two beats as in section
 10.1 and compares the sample with the one that the right beat carried, so
@@ -680,6 +713,41 @@ tiles, 6 for rows replayed without their clamped band, and 8 for the 111
 last image row samples of clamped bands. The ``rate_1x4`` run has no right
 sample of weight, and the ``registers`` run has none without
 back-pressure.
+
+The check was run again at commit 864de5a, where the slice has lost its
+pixel register and slice 3's direct rows can skip the halo job register.
+Replays still pass the halo job register, so the shortest latency stays at
+4 cycles. The largest latency of each run is the same or one cycle lower
+(``narrow`` 7, ``tall`` 10), and the samples over 8 cycles fall from 728
+to 688 (``workload`` 16, ``edges`` 116, ``wide`` 376, ``right_first`` 49,
+``tall`` 14, ``resets`` 39, ``errors`` 78). The ``random`` run has 25
+samples without back-pressure, largest 6.
+
+At 864de5a the ``random`` run first failed on a monitor error of its own.
+Two jobs of tile (0, 4) on slot 6 waited in the halo queue for a credit,
+and tile (0, 5) was launched on the slot before they reached slice 3, so
+both tiles were open candidates. Tile (0, 5) had no beat accepted until 37
+cycles after the second job, and the rule that the newest tile of a slot
+is no candidate before its first beat (section 10.2) was added to the
+monitor at commit 7347009. With it, ``random`` passes and the other eleven
+runs give the same figures, at 864de5a and at c1286f3 alike. Five of twelve
+runs pass, as at c1286f3.
+
+At commit b1d4060, with the rows from the slot look-up and the replay read
+that holds S1's next halo write back, the largest latency over all runs
+falls from 15 to 12 cycles and the samples over 8 cycles from 728 to 625.
+The row pairs of the ``edges`` run no longer wait behind halo writes
+(largest 11 cycles, 105 over 8), while ``right_first`` rises from 11 to 12
+cycles (47 over 8). The other runs give ``workload`` 16 over 8 (largest 9),
+``wide`` 332 (11), ``tall`` 14 (10), ``resets`` 31 (10) and ``errors`` 80
+(11), and ``random``, ``slots32``, ``narrow``, ``rate_1x4`` and
+``registers`` pass. Seven of twelve runs still fail.
+
+Commit dc80408 adds a 32 by 10 tile frame at 2x2 bilinear to the ``tall``
+run, whose samples rise from 1,030 to 3,510. On that testbench the RTL of
+c1286f3 gives 657 samples over 8 cycles in ``tall`` and 1,366 in all runs,
+and that of dc80408 gives 519 and 1,130, with the largest at 11 and 12
+cycles.
 
 11 Floorplan and clocking
 =========================

@@ -4,6 +4,7 @@
 module vrs_halo (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         bilinear,
 
   // Slice 3 row or halo word write, from the return station
   input  logic         in_direct,
@@ -22,6 +23,24 @@ module vrs_halo (
   input  logic [3:0]   in_up_rate,
   input  logic [26:0]  in_base,
   output logic         room,
+
+  // The return station's row of this cycle, taken at once when nothing is
+  // queued or on its way
+  output logic         direct_open,
+  input  logic         direct_valid,
+  input  logic [4:0]   direct_slot,
+  input  logic [3:0]   direct_row,
+  input  logic [127:0] direct_samples,
+  input  logic [7:0]   direct_column,
+  input  logic [3:0]   direct_rate,
+  input  logic [2:0]   direct_xlimit,
+  input  logic [4:0]   direct_ylimit,
+  input  logic         direct_has_lower,
+  input  logic         direct_up_pair,
+  input  logic         direct_band_only,
+  input  logic         direct_column_skip,
+  input  logic [3:0]   direct_up_rate,
+  input  logic [26:0]  direct_base,
 
   // First left row read ahead by the return station
   input  logic         preread_valid,
@@ -49,6 +68,7 @@ module vrs_halo (
   input  logic [31:0]  replay_right,
   input  logic [31:0]  replay_right_last,
   output logic         replay_room,
+  output logic         replay_refused,
 
   // Read-back of a stashed first half
   input  logic         stash_read,
@@ -80,6 +100,9 @@ module vrs_halo (
   output logic [3:0]   job_up_rate,
   output logic [31:0]  job_base,
   input  logic         job_done,
+
+  // Slice 3's tap select free within two cycles of a job taken now
+  output logic         slice3_soon,
 
   output logic         idle
 );
@@ -332,6 +355,18 @@ module vrs_halo (
   end
 
   assign replay_issue  = |replay_hit;
+
+  // A replay read that lost to a halo write holds S1's next write back, so
+  // that a row pair, which needs both SRAMs, is not starved by a held tile
+  // written every cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_refused <= 1'b0;
+    end else begin
+      replay_refused <= source_active && source_row != source_end && !replay_issue;
+    end
+  end
+
   assign stash_grant   = |stash_hit;
   assign preread_grant = |preread_hit;
 
@@ -564,13 +599,21 @@ module vrs_halo (
   // Slice 3 job register and credits
   // --------------------------------------------------------------------------
 
+  // S1's row goes ahead of nothing: the queue is empty, and no row or
+  // replay request of the previous cycle is on its way. Only its valid
+  // waits for the return station's late decision.
+  logic direct_take;
+
+  assign direct_open = credit_ok && used == 5'd0 && !in_direct && !replay_valid;
+  assign direct_take = direct_open && direct_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_valid   <= 1'b0;
       credit_used <= 4'd0;
     end else begin
-      job_valid   <= queue_pop || direct_bypass;
-      credit_used <= credit_used + 4'(queue_pop || direct_bypass) - 4'(job_done);
+      job_valid   <= queue_pop || direct_bypass || direct_take;
+      credit_used <= credit_used + 4'(queue_pop || direct_bypass || direct_take) - 4'(job_done);
     end
   end
 
@@ -609,6 +652,23 @@ module vrs_halo (
       job_row_pair    <= queue_row_pair[read_pointer];
       job_up_rate     <= queue_up_rate[read_pointer];
       job_base        <= {queue_base[read_pointer], 5'd0};
+    end else if (direct_open) begin
+      job_slot        <= direct_slot;
+      job_row         <= direct_row;
+      job_samples     <= direct_samples;
+      job_right       <= 32'd0;
+      job_column      <= direct_column;
+      job_rate        <= direct_rate;
+      job_xlimit      <= direct_xlimit;
+      job_ylimit      <= direct_ylimit;
+      job_has_lower   <= direct_has_lower;
+      job_up_pair     <= direct_up_pair;
+      job_band_only   <= direct_band_only;
+      job_column_skip <= direct_column_skip;
+      job_own_split   <= 1'b0;
+      job_row_pair    <= 1'b0;
+      job_up_rate     <= direct_up_rate;
+      job_base        <= {direct_base, 5'd0};
     end else begin
       job_slot        <= fill_slot;
       job_row         <= fill_row;
@@ -628,6 +688,55 @@ module vrs_halo (
       job_base        <= {fill_base, 5'd0};
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Slice 3's tap-select work
+  // --------------------------------------------------------------------------
+
+  // Cycles until slice 3's tap select can take a new job. A job in the job
+  // register reaches tap select two edges after it loads, and then holds it
+  // for its blocks, one cycle for a job without any.
+  vrs_slice_pkg::job_t sent_job;
+  logic [5:0]          tap_wait;
+  logic [5:0]          tap_wait_next;
+  logic [5:0]          tap_wait_left;
+
+  assign sent_job = '{
+    slot:        job_slot,
+    row:         job_row,
+    samples:     job_samples,
+    right:       job_right,
+    column:      job_column,
+    rate:        job_rate,
+    xlimit:      job_xlimit,
+    ylimit:      job_ylimit,
+    has_lower:   job_has_lower,
+    up_pair:     job_up_pair,
+    band_only:   job_band_only,
+    column_skip: job_column_skip,
+    own_split:   job_own_split,
+    row_pair:    job_row_pair,
+    up_rate:     job_up_rate,
+    base:        job_base
+  };
+
+  assign tap_wait_left = (tap_wait == 6'd0) ? 6'd0 : tap_wait - 6'd1;
+  assign tap_wait_next = job_valid ? ((tap_wait_left == 6'd0) ? 6'd1 : tap_wait_left)
+                                     + 6'(vrs_slice_pkg::job_cycles(sent_job, bilinear))
+                                   : tap_wait_left;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tap_wait <= 6'd0;
+    end else begin
+      tap_wait <= tap_wait_next;
+    end
+  end
+
+  // Nothing queued or on its way from the replay engine, and tap select free
+  // by the time a row taken two edges from now reaches it
+  assign slice3_soon = used == 5'd0 && !engine_active && !pending_valid && !replay_data_valid &&
+                       tap_wait_next <= 6'd4;
 
   assign idle = used == 5'd0 && !engine_active && !pending_valid && !replay_data_valid && !job_valid &&
                 credit_used == 4'd0;

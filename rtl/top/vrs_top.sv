@@ -471,7 +471,25 @@ module vrs_top #(
   logic [3:0]          halo_up_rate;
   logic [26:0]         halo_base;
 
+  logic                direct_open;
+  logic                slice3_soon;
+  logic                direct_valid;
+  logic [4:0]          direct_slot;
+  logic [3:0]          direct_row;
+  logic [127:0]        direct_samples;
+  logic [7:0]          direct_column;
+  logic [3:0]          direct_rate;
+  logic [2:0]          direct_xlimit;
+  logic [4:0]          direct_ylimit;
+  logic                direct_has_lower;
+  logic                direct_up_pair;
+  logic                direct_band_only;
+  logic                direct_column_skip;
+  logic [3:0]          direct_up_rate;
+  logic [26:0]         direct_base;
+
   logic                replay_room;
+  logic                replay_refused;
   logic                preread_valid;
   logic [4:0]          preread_slot;
   logic [3:0]          preread_row;
@@ -558,6 +576,7 @@ module vrs_top #(
     .job_base         (job_base),
     .job_done         (done_pulse[2:0]),
     .halo_room        (halo_room),
+    .slice3_soon      (slice3_soon),
     .halo_direct      (halo_direct),
     .halo_write       (halo_write),
     .halo_slot        (halo_slot),
@@ -573,7 +592,23 @@ module vrs_top #(
     .halo_column_skip (halo_column_skip),
     .halo_up_rate     (halo_up_rate),
     .halo_base        (halo_base),
+    .direct_open       (direct_open),
+    .direct_valid      (direct_valid),
+    .direct_slot       (direct_slot),
+    .direct_row        (direct_row),
+    .direct_samples    (direct_samples),
+    .direct_column     (direct_column),
+    .direct_rate       (direct_rate),
+    .direct_xlimit     (direct_xlimit),
+    .direct_ylimit     (direct_ylimit),
+    .direct_has_lower  (direct_has_lower),
+    .direct_up_pair    (direct_up_pair),
+    .direct_band_only  (direct_band_only),
+    .direct_column_skip(direct_column_skip),
+    .direct_up_rate    (direct_up_rate),
+    .direct_base       (direct_base),
     .replay_room      (replay_room),
+    .replay_refused   (replay_refused),
     .preread_valid    (preread_valid),
     .preread_slot     (preread_slot),
     .preread_row      (preread_row),
@@ -629,6 +664,7 @@ module vrs_top #(
   vrs_halo u_halo (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .bilinear      (frame_bilinear),
     .in_direct     (halo_direct),
     .in_write      (halo_write),
     .in_slot       (halo_slot),
@@ -645,6 +681,21 @@ module vrs_top #(
     .in_up_rate    (halo_up_rate),
     .in_base       (halo_base),
     .room          (halo_room),
+    .direct_open   (direct_open),
+    .direct_valid  (direct_valid),
+    .direct_slot   (direct_slot),
+    .direct_row    (direct_row),
+    .direct_samples(direct_samples),
+    .direct_column (direct_column),
+    .direct_rate   (direct_rate),
+    .direct_xlimit (direct_xlimit),
+    .direct_ylimit (direct_ylimit),
+    .direct_has_lower(direct_has_lower),
+    .direct_up_pair(direct_up_pair),
+    .direct_band_only(direct_band_only),
+    .direct_column_skip(direct_column_skip),
+    .direct_up_rate(direct_up_rate),
+    .direct_base   (direct_base),
     .preread_valid (preread_valid),
     .preread_slot  (preread_slot),
     .preread_row   (preread_row),
@@ -668,6 +719,7 @@ module vrs_top #(
     .replay_right  (replay_right),
     .replay_right_last(replay_right_last),
     .replay_room   (replay_room),
+    .replay_refused(replay_refused),
     .stash_read    (stash_read),
     .stash_slot    (stash_slot),
     .stash_row     (stash_row),
@@ -693,6 +745,7 @@ module vrs_top #(
     .job_up_rate   (halo_job_up_rate),
     .job_base      (halo_job_base),
     .job_done      (done_pulse[3]),
+    .slice3_soon   (slice3_soon),
     .idle          (halo_idle)
   );
 
