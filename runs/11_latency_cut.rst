@@ -1,9 +1,9 @@
 ====================================
-Run 10: latency cut for slice 3
+Run 11: latency cut for slice 3
 ====================================
 
 .. ----------------------------------------------------------------------
-.. 10_latency_cut.rst  bench, synthesis and layout of the latency cut
+.. 11_latency_cut.rst  bench, synthesis and layout of the latency cut
 .. ----------------------------------------------------------------------
 
 1 Run
