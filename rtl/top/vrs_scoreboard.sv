@@ -91,18 +91,15 @@ module vrs_scoreboard (
   logic [7:0]  tile_y       [SLOTS];
   logic [3:0]  rate         [SLOTS];
   logic [3:0]  up_rate      [SLOTS];
-  logic        up_pair      [SLOTS];
+  logic        upper_pair   [SLOTS];
   logic        held         [SLOTS];
   logic        left_valid   [SLOTS];
   logic [4:0]  left_slot    [SLOTS];
   logic [3:0]  left_rate    [SLOTS];
   logic [3:0]  left_up_rate [SLOTS];
-  logic        left_up_pair [SLOTS];
   logic [26:0] base         [SLOTS];
   logic        last_column  [SLOTS];
-  logic [4:0]  columns      [SLOTS];
   logic        last_row     [SLOTS];
-  logic [4:0]  rows         [SLOTS];
 
   // Launch, return and halo touch disjoint states, so one slot never sees
   // two of them in the same cycle.
@@ -137,19 +134,32 @@ module vrs_scoreboard (
         tile_y[i]       <= alloc_y;
         rate[i]         <= alloc_rate;
         up_rate[i]      <= alloc_up_rate;
-        up_pair[i]      <= alloc_up_pair;
+        upper_pair[i]   <= alloc_up_pair | alloc_left_up_pair;
         held[i]         <= alloc_held;
         left_valid[i]   <= alloc_left_valid;
         left_slot[i]    <= alloc_left_slot;
         left_rate[i]    <= alloc_left_rate;
         left_up_rate[i] <= alloc_left_up_rate;
-        left_up_pair[i] <= alloc_left_up_pair;
         base[i]         <= alloc_base;
         last_column[i]  <= alloc_last_column;
-        columns[i]      <= alloc_columns;
         last_row[i]     <= alloc_last_row;
-        rows[i]         <= alloc_rows;
       end
+    end
+  end
+
+  // Edge tile sizes
+  // Every tile in the last column or row of a frame has the same width or
+  // height in pixels, and a frame starts only when every slot is free, so one
+  // copy of each serves all entries.
+  logic [4:0] edge_columns;
+  logic [4:0] edge_rows;
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid && alloc_last_column) begin
+      edge_columns <= alloc_columns;
+    end
+    if (alloc_valid && alloc_last_row) begin
+      edge_rows <= alloc_rows;
     end
   end
 
@@ -264,42 +274,47 @@ module vrs_scoreboard (
   // Entry read, AND-OR on the one-hot select
   // --------------------------------------------------------------------------
 
+  // Both pair flags need a bilinear frame and an upper tile, so an entry keeps
+  // that condition once and each flag is rebuilt from its own upper height.
+  // The condition is stored as the OR of the two flags, which differs only
+  // where both heights are 1 and both flags are low anyway.
+  logic read_upper_pair;
+
+  assign read_up_pair      = read_upper_pair && read_up_rate[3:2] != 2'd0;
+  assign read_left_up_pair = read_upper_pair && read_left_up_rate[3:2] != 2'd0;
+  assign read_columns      = read_last_column ? edge_columns : 5'd16;
+  assign read_rows         = read_last_row ? edge_rows : 5'd16;
+
   always_comb begin
     read_receiving    = 1'b0;
     read_next         = 5'd0;
     read_x            = 8'd0;
     read_rate         = 4'd0;
     read_up_rate      = 4'd0;
-    read_up_pair      = 1'b0;
+    read_upper_pair   = 1'b0;
     read_held         = 1'b0;
     read_left_valid   = 1'b0;
     read_left_slot    = 5'd0;
     read_left_rate    = 4'd0;
     read_left_up_rate = 4'd0;
-    read_left_up_pair = 1'b0;
     read_base         = 27'd0;
     read_last_column  = 1'b0;
-    read_columns      = 5'd0;
     read_last_row     = 1'b0;
-    read_rows         = 5'd0;
     for (int i = 0; i < SLOTS; i++) begin
       read_receiving    = read_receiving | (read_select[i] && state[i] == RECEIVING);
       read_next         = read_next | (next_beat[i] & {5{read_select[i]}});
       read_x            = read_x | (tile_x[i] & {8{read_select[i]}});
       read_rate         = read_rate | (rate[i] & {4{read_select[i]}});
       read_up_rate      = read_up_rate | (up_rate[i] & {4{read_select[i]}});
-      read_up_pair      = read_up_pair | (up_pair[i] & read_select[i]);
+      read_upper_pair   = read_upper_pair | (upper_pair[i] & read_select[i]);
       read_held         = read_held | (held[i] & read_select[i]);
       read_left_valid   = read_left_valid | (left_valid[i] & read_select[i]);
       read_left_slot    = read_left_slot | (left_slot[i] & {5{read_select[i]}});
       read_left_rate    = read_left_rate | (left_rate[i] & {4{read_select[i]}});
       read_left_up_rate = read_left_up_rate | (left_up_rate[i] & {4{read_select[i]}});
-      read_left_up_pair = read_left_up_pair | (left_up_pair[i] & read_select[i]);
       read_base         = read_base | (base[i] & {27{read_select[i]}});
       read_last_column  = read_last_column | (last_column[i] & read_select[i]);
-      read_columns      = read_columns | (columns[i] & {5{read_select[i]}});
       read_last_row     = read_last_row | (last_row[i] & read_select[i]);
-      read_rows         = read_rows | (rows[i] & {5{read_select[i]}});
     end
   end
 
