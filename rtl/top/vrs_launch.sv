@@ -97,9 +97,6 @@ module vrs_launch (
   logic [7:0]  last_y;
   logic [4:0]  columns_last;
   logic [4:0]  rows_last;
-  logic        bilinear;
-  logic [26:0] dst_base;
-  logic [23:0] dst_pitch;
   logic        unused_pitch;
 
   assign unused_pitch = ^frame_dst_pitch[31:29];
@@ -111,11 +108,19 @@ module vrs_launch (
       last_y       <= height_less_one[11:4];
       columns_last <= {1'b0, width_less_one[3:0]} + 5'd1;
       rows_last    <= {1'b0, height_less_one[3:0]} + 5'd1;
-      bilinear     <= frame_bilinear;
-      dst_base     <= frame_dst_base;
-      dst_pitch    <= frame_dst_pitch[28:5];
     end
   end
+
+  // The core registers load the frame's settings on the edge that raises
+  // frame_start and hold them until the next start, so they are used here
+  // without a copy
+  logic        bilinear;
+  logic [26:0] dst_base;
+  logic [23:0] dst_pitch;
+
+  assign bilinear  = frame_bilinear;
+  assign dst_base  = frame_dst_base;
+  assign dst_pitch = frame_dst_pitch[28:5];
 
   // --------------------------------------------------------------------------
   // Frame state
@@ -520,9 +525,11 @@ module vrs_launch (
 
   always_ff @(posedge clk) begin
     if (go) begin
-      launch_desc <= {33'd0, bilinear, last_beat, candidate_rate, candidate_y, candidate_x, check_free_slot};
+      launch_desc[30:0] <= {bilinear, last_beat, candidate_rate, candidate_y, candidate_x, check_free_slot};
     end
   end
+
+  assign launch_desc[63:31] = 33'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || setup) begin
