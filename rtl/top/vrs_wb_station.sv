@@ -20,13 +20,32 @@ module vrs_wb_station (
   output logic         idle
 );
 
-  logic         skid_valid;
-  logic [31:0]  skid_addr;
-  logic [255:0] skid_data;
-  logic [31:0]  skid_strb;
+  localparam int unsigned PIXELS = 8;
 
-  logic         take_in;
-  logic         load_out;
+  // Blocks are 32-byte aligned and a pixel's four byte strobes are equal, so
+  // only the block address and one strobe per pixel are kept
+  logic [26:0]       in_block;
+  logic [PIXELS-1:0] in_pixels;
+  logic              unused_in;
+
+  assign in_block = in_addr[31:5];
+
+  for (genvar pixel = 0; pixel < PIXELS; pixel++) begin : g_in_pixel
+    assign in_pixels[pixel] = in_strb[4*pixel];
+  end
+
+  assign unused_in = ^{in_addr[4:0], in_strb};
+
+  logic [26:0]       out_block;
+  logic [PIXELS-1:0] out_pixels;
+
+  logic              skid_valid;
+  logic [26:0]       skid_block;
+  logic [255:0]      skid_data;
+  logic [PIXELS-1:0] skid_pixels;
+
+  logic              take_in;
+  logic              load_out;
 
   // Handshakes
   assign take_in  = in_valid & in_ready;
@@ -46,15 +65,21 @@ module vrs_wb_station (
   always_ff @(posedge clk) begin
     if (load_out) begin
       if (skid_valid) begin
-        out_addr <= skid_addr;
-        out_data <= skid_data;
-        out_strb <= skid_strb;
+        out_block  <= skid_block;
+        out_data   <= skid_data;
+        out_pixels <= skid_pixels;
       end else if (take_in) begin
-        out_addr <= in_addr;
-        out_data <= in_data;
-        out_strb <= in_strb;
+        out_block  <= in_block;
+        out_data   <= in_data;
+        out_pixels <= in_pixels;
       end
     end
+  end
+
+  assign out_addr = {out_block, 5'd0};
+
+  for (genvar pixel = 0; pixel < PIXELS; pixel++) begin : g_out_pixel
+    assign out_strb[4*pixel +: 4] = {4{out_pixels[pixel]}};
   end
 
   // Skid entry
@@ -70,9 +95,9 @@ module vrs_wb_station (
 
   always_ff @(posedge clk) begin
     if (take_in && !load_out) begin
-      skid_addr <= in_addr;
-      skid_data <= in_data;
-      skid_strb <= in_strb;
+      skid_block  <= in_block;
+      skid_data   <= in_data;
+      skid_pixels <= in_pixels;
     end
   end
 
