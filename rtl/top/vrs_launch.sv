@@ -443,20 +443,46 @@ module vrs_launch (
   // Upper tile rate per tile column
   // --------------------------------------------------------------------------
 
+  // The upper width is used only with an upper band, which needs an upper
+  // height of 2 or more, so a column keeps one of seven codes in 3 bits:
+  // 0 for a height of 1, 1 + W for a height of 2 and 4 + W for a height of
+  // 4, with W and the height as log2 fields. At a height of 1 the width
+  // reads back as 1.
+  function automatic logic [2:0] pack_rate(input logic [3:0] rate);
+    if (rate[3]) begin
+      return {1'b1, rate[1:0]};
+    end else if (rate[2]) begin
+      return {1'b0, rate[1:0] + 2'd1};
+    end
+    return 3'd0;
+  endfunction
+
+  function automatic logic [3:0] unpack_rate(input logic [2:0] code);
+    if (code[2]) begin
+      return {2'd2, code[1:0]};
+    end else if (code[1:0] != 2'd0) begin
+      return {2'd1, code[1:0] - 2'd1};
+    end
+    return 4'd0;
+  endfunction
+
   // The read takes the two cycles the candidate waits for its search, first
   // sixteen to one within each of the 15 groups, then between the groups.
-  logic [3:0]       column_rate [240];
-  logic [14:0][3:0] column_group;
+  logic [2:0]       column_rate [240];
+  logic [14:0][2:0] column_group;
+  logic [2:0]       candidate_up_code;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 15; g++) begin
       column_group[g] <= column_rate[{4'(g), candidate_x[3:0]}];
     end
-    candidate_up_rate <= column_group[candidate_x[7:4]];
+    candidate_up_code <= column_group[candidate_x[7:4]];
     if (alloc_valid) begin
-      column_rate[alloc_x] <= alloc_rate;
+      column_rate[alloc_x] <= pack_rate(alloc_rate);
     end
   end
+
+  assign candidate_up_rate = unpack_rate(candidate_up_code);
 
   // --------------------------------------------------------------------------
   // Allocation
