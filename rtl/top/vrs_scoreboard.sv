@@ -81,6 +81,26 @@ module vrs_scoreboard (
   localparam logic [1:0] RECEIVING = 2'd1;
   localparam logic [1:0] HELD      = 2'd2;
 
+  // Upper rates in the launch unit's 3-bit code, which drops the width under
+  // a height of 1 where no band uses it
+  function automatic logic [2:0] pack_rate(input logic [3:0] rate);
+    if (rate[3]) begin
+      return {1'b1, rate[1:0]};
+    end else if (rate[2]) begin
+      return {1'b0, rate[1:0] + 2'd1};
+    end
+    return 3'd0;
+  endfunction
+
+  function automatic logic [3:0] unpack_rate(input logic [2:0] code);
+    if (code[2]) begin
+      return {2'd2, code[1:0]};
+    end else if (code[1:0] != 2'd0) begin
+      return {2'd1, code[1:0] - 2'd1};
+    end
+    return 4'd0;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Entries
   // --------------------------------------------------------------------------
@@ -90,13 +110,13 @@ module vrs_scoreboard (
   logic [7:0]  tile_x       [SLOTS];
   logic [7:0]  tile_y       [SLOTS];
   logic [3:0]  rate         [SLOTS];
-  logic [3:0]  up_rate      [SLOTS];
+  logic [2:0]  up_code      [SLOTS];
   logic        upper_pair   [SLOTS];
   logic        held         [SLOTS];
   logic        left_valid   [SLOTS];
   logic [4:0]  left_slot    [SLOTS];
   logic [3:0]  left_rate    [SLOTS];
-  logic [3:0]  left_up_rate [SLOTS];
+  logic [2:0]  left_up_code [SLOTS];
   logic [26:0] base         [SLOTS];
   logic        last_column  [SLOTS];
   logic        last_row     [SLOTS];
@@ -133,13 +153,13 @@ module vrs_scoreboard (
         tile_x[i]       <= alloc_x;
         tile_y[i]       <= alloc_y;
         rate[i]         <= alloc_rate;
-        up_rate[i]      <= alloc_up_rate;
+        up_code[i]      <= pack_rate(alloc_up_rate);
         upper_pair[i]   <= alloc_up_pair | alloc_left_up_pair;
         held[i]         <= alloc_held;
         left_valid[i]   <= alloc_left_valid;
         left_slot[i]    <= alloc_left_slot;
         left_rate[i]    <= alloc_left_rate;
-        left_up_rate[i] <= alloc_left_up_rate;
+        left_up_code[i] <= pack_rate(alloc_left_up_rate);
         base[i]         <= alloc_base;
         last_column[i]  <= alloc_last_column;
         last_row[i]     <= alloc_last_row;
@@ -247,16 +267,16 @@ module vrs_scoreboard (
   // At most one entry holds the left position
   logic [4:0] left_index;
   logic [3:0] left_entry_rate;
-  logic [3:0] left_entry_up_rate;
+  logic [2:0] left_entry_up_code;
 
   always_comb begin
     left_index         = 5'd0;
     left_entry_rate    = 4'd0;
-    left_entry_up_rate = 4'd0;
+    left_entry_up_code = 3'd0;
     for (int i = 0; i < SLOTS; i++) begin
       left_index         = left_index | (5'(i) & {5{left_held[i]}});
       left_entry_rate    = left_entry_rate | (rate[i] & {4{left_held[i]}});
-      left_entry_up_rate = left_entry_up_rate | (up_rate[i] & {4{left_held[i]}});
+      left_entry_up_code = left_entry_up_code | (up_code[i] & {3{left_held[i]}});
     end
   end
 
@@ -267,7 +287,7 @@ module vrs_scoreboard (
     check_left_valid   <= |left_held;
     check_left_slot    <= left_index;
     check_left_rate    <= left_entry_rate;
-    check_left_up_rate <= left_entry_up_rate;
+    check_left_up_rate <= unpack_rate(left_entry_up_code);
   end
 
   // --------------------------------------------------------------------------
@@ -278,7 +298,12 @@ module vrs_scoreboard (
   // that condition once and each flag is rebuilt from its own upper height.
   // The condition is stored as the OR of the two flags, which differs only
   // where both heights are 1 and both flags are low anyway.
-  logic read_upper_pair;
+  logic       read_upper_pair;
+  logic [2:0] read_up_code;
+  logic [2:0] read_left_up_code;
+
+  assign read_up_rate      = unpack_rate(read_up_code);
+  assign read_left_up_rate = unpack_rate(read_left_up_code);
 
   assign read_up_pair      = read_upper_pair && read_up_rate[3:2] != 2'd0;
   assign read_left_up_pair = read_upper_pair && read_left_up_rate[3:2] != 2'd0;
@@ -290,13 +315,13 @@ module vrs_scoreboard (
     read_next         = 5'd0;
     read_x            = 8'd0;
     read_rate         = 4'd0;
-    read_up_rate      = 4'd0;
+    read_up_code      = 3'd0;
     read_upper_pair   = 1'b0;
     read_held         = 1'b0;
     read_left_valid   = 1'b0;
     read_left_slot    = 5'd0;
     read_left_rate    = 4'd0;
-    read_left_up_rate = 4'd0;
+    read_left_up_code = 3'd0;
     read_base         = 27'd0;
     read_last_column  = 1'b0;
     read_last_row     = 1'b0;
@@ -305,13 +330,13 @@ module vrs_scoreboard (
       read_next         = read_next | (next_beat[i] & {5{read_select[i]}});
       read_x            = read_x | (tile_x[i] & {8{read_select[i]}});
       read_rate         = read_rate | (rate[i] & {4{read_select[i]}});
-      read_up_rate      = read_up_rate | (up_rate[i] & {4{read_select[i]}});
+      read_up_code      = read_up_code | (up_code[i] & {3{read_select[i]}});
       read_upper_pair   = read_upper_pair | (upper_pair[i] & read_select[i]);
       read_held         = read_held | (held[i] & read_select[i]);
       read_left_valid   = read_left_valid | (left_valid[i] & read_select[i]);
       read_left_slot    = read_left_slot | (left_slot[i] & {5{read_select[i]}});
       read_left_rate    = read_left_rate | (left_rate[i] & {4{read_select[i]}});
-      read_left_up_rate = read_left_up_rate | (left_up_rate[i] & {4{read_select[i]}});
+      read_left_up_code = read_left_up_code | (left_up_code[i] & {3{read_select[i]}});
       read_base         = read_base | (base[i] & {27{read_select[i]}});
       read_last_column  = read_last_column | (last_column[i] & read_select[i]);
       read_last_row     = read_last_row | (last_row[i] & read_select[i]);
