@@ -92,35 +92,36 @@ module vrs_launch (
   assign width_less_one  = 12'(width_clamped - 13'd1);
   assign height_less_one = 12'(height_clamped - 13'd1);
 
-  logic        frame_empty;
   logic [7:0]  last_x;
   logic [7:0]  last_y;
-  logic [4:0]  columns_last;
-  logic [4:0]  rows_last;
   logic        unused_pitch;
 
   assign unused_pitch = ^frame_dst_pitch[31:29];
 
+  // The last tile's position is compared in the walk every cycle
   always_ff @(posedge clk) begin
     if (frame_start) begin
-      frame_empty  <= (frame_width == 13'd0) || (frame_height == 13'd0);
-      last_x       <= width_less_one[11:4];
-      last_y       <= height_less_one[11:4];
-      columns_last <= {1'b0, width_less_one[3:0]} + 5'd1;
-      rows_last    <= {1'b0, height_less_one[3:0]} + 5'd1;
+      last_x <= width_less_one[11:4];
+      last_y <= height_less_one[11:4];
     end
   end
 
   // The core registers load the frame's settings on the edge that raises
-  // frame_start and hold them until the next start, so they are used here
-  // without a copy
+  // frame_start and hold them until the next start, so the rest is worked
+  // out from them without a copy
+  logic        frame_empty;
+  logic [4:0]  columns_last;
+  logic [4:0]  rows_last;
   logic        bilinear;
   logic [26:0] dst_base;
   logic [23:0] dst_pitch;
 
-  assign bilinear  = frame_bilinear;
-  assign dst_base  = frame_dst_base;
-  assign dst_pitch = frame_dst_pitch[28:5];
+  assign frame_empty  = (frame_width == 13'd0) || (frame_height == 13'd0);
+  assign columns_last = {1'b0, width_less_one[3:0]} + 5'd1;
+  assign rows_last    = {1'b0, height_less_one[3:0]} + 5'd1;
+  assign bilinear     = frame_bilinear;
+  assign dst_base     = frame_dst_base;
+  assign dst_pitch    = frame_dst_pitch[28:5];
 
   // --------------------------------------------------------------------------
   // Frame state
@@ -280,8 +281,10 @@ module vrs_launch (
   logic [7:0]  stage3_x;
   logic [7:0]  stage3_y;
   logic [3:0]  stage3_rate;
-  logic [26:0] stage3_sum;
-  logic [26:0] stage3_carry;
+  logic [26:2] stage3_sum;
+  logic [26:2] stage3_carry;
+  logic [26:0] merge_last_sum;
+  logic [25:0] merge_last_carry;
   logic [26:0] merge_column;
   logic [26:0] merge_sum;
   logic [26:0] merge_carry;
@@ -306,6 +309,13 @@ module vrs_launch (
   assign merge_first_sum   = dst_base ^ merge_column ^ merge_sum;
   assign merge_first_carry = {(dst_base[25:0] & merge_column[25:0]) | (dst_base[25:0] & merge_sum[25:0]) |
                               (merge_column[25:0] & merge_sum[25:0]), 1'b0};
+  assign merge_last_sum    = merge_first_sum ^ merge_first_carry ^ merge_carry;
+  assign merge_last_carry  = (merge_first_sum[25:0] & merge_first_carry[25:0]) |
+                             (merge_first_sum[25:0] & merge_carry[25:0]) |
+                             (merge_first_carry[25:0] & merge_carry[25:0]);
+
+  logic unused_merge;
+  assign unused_merge = ^{merge_last_sum[1:0], merge_last_carry[0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n || setup) begin
@@ -333,14 +343,14 @@ module vrs_launch (
     stage3_y         <= stage2_y;
     stage3_rate[1:0] <= (result_rate[1:0] == 2'd3) ? 2'd0 : result_rate[1:0];
     stage3_rate[3:2] <= (result_rate[3:2] == 2'd3) ? 2'd0 : result_rate[3:2];
-    stage3_sum       <= merge_first_sum ^ merge_first_carry ^ merge_carry;
-    stage3_carry     <= {(merge_first_sum[25:0] & merge_first_carry[25:0]) |
-                         (merge_first_sum[25:0] & merge_carry[25:0]) |
-                         (merge_first_carry[25:0] & merge_carry[25:0]), 1'b0};
+    stage3_sum       <= merge_last_sum[26:2];
+    stage3_carry     <= merge_last_carry[25:1];
   end
 
-  // Tile base DST_BASE + 8y DST_PITCH + 128x, in units of 32 bytes
-  logic [26:0] stage3_base;
+  // Tile base DST_BASE + 8y DST_PITCH + 128x, in units of 32 bytes. Neither
+  // sum term reaches bits 1:0, which are DST_BASE's and are added back at
+  // the allocation.
+  logic [26:2] stage3_base;
   logic        stage3_last_column;
   logic        stage3_last_row;
 
@@ -355,7 +365,7 @@ module vrs_launch (
   logic [7:0]  fifo_x           [PREFETCH];
   logic [7:0]  fifo_y           [PREFETCH];
   logic [3:0]  fifo_rate        [PREFETCH];
-  logic [26:0] fifo_base        [PREFETCH];
+  logic [26:2] fifo_base        [PREFETCH];
   logic        fifo_last_column [PREFETCH];
   logic        fifo_last_row    [PREFETCH];
   logic [1:0]  fifo_write;
@@ -394,7 +404,7 @@ module vrs_launch (
   logic [7:0]  candidate_x;
   logic [7:0]  candidate_y;
   logic [3:0]  candidate_rate;
-  logic [26:0] candidate_base;
+  logic [26:2] candidate_base;
   logic        candidate_last_column;
   logic        candidate_last_row;
   logic [3:0]  candidate_up_rate;
@@ -523,13 +533,15 @@ module vrs_launch (
       alloc_left_rate    <= check_left_rate;
       alloc_left_up_rate <= check_left_up_rate;
       alloc_left_up_pair <= bilinear && left_upper_coarse;
-      alloc_base         <= candidate_base;
+      alloc_base[26:2]   <= candidate_base;
       alloc_last_column  <= candidate_last_column;
       alloc_columns      <= candidate_last_column ? columns_last : 5'd16;
       alloc_last_row     <= candidate_last_row;
       alloc_rows         <= candidate_last_row ? rows_last : 5'd16;
     end
   end
+
+  assign alloc_base[1:0] = dst_base[1:0];
 
   // --------------------------------------------------------------------------
   // Descriptor

@@ -51,16 +51,11 @@ module vrs_rate_reader (
   assign height_rounded = {1'b0, frame_height} + 14'd15;
   assign width_less_one = frame_width - 13'd1;
 
-  // Sizes beyond the specified range are clamped to the cache
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      height_tiles <= '0;
-      frame_arlen  <= '0;
-    end else if (frame_start) begin
-      height_tiles <= (height_rounded[13:4] > 10'd256) ? 9'd256 : height_rounded[12:4];
-      frame_arlen  <= width_less_one[12] ? 3'd7 : width_less_one[11:9];
-    end
-  end
+  // Sizes beyond the specified range are clamped to the cache. The frame's
+  // size stays in the core registers for the whole frame, and a burst is
+  // issued neither in the frame_start cycle nor before the first start.
+  assign height_tiles = (height_rounded[13:4] > 10'd256) ? 9'd256 : height_rounded[12:4];
+  assign frame_arlen  = width_less_one[12] ? 3'd7 : width_less_one[11:9];
 
   // --------------------------------------------------------------------------
   // Address channel
@@ -106,15 +101,18 @@ module vrs_rate_reader (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rimg_araddr <= '0;
-      rimg_arlen  <= '0;
-      burst_line  <= '0;
+      rimg_araddr[31:4] <= '0;
+      rimg_arlen[2:0]   <= '0;
+      burst_line        <= '0;
     end else if (issue) begin
-      rimg_araddr <= {row_address, 4'd0};
-      rimg_arlen  <= {5'd0, frame_arlen};
-      burst_line  <= next_row[3:0];
+      rimg_araddr[31:4] <= row_address;
+      rimg_arlen[2:0]   <= frame_arlen;
+      burst_line        <= next_row[3:0];
     end
   end
+
+  assign rimg_araddr[3:0] = 4'd0;
+  assign rimg_arlen[7:3]  = 5'd0;
 
   // Next row
   always_ff @(posedge clk) begin

@@ -117,7 +117,7 @@ module vrs_scoreboard (
   logic [4:0]  left_slot    [SLOTS];
   logic [3:0]  left_rate    [SLOTS];
   logic [2:0]  left_up_code [SLOTS];
-  logic [26:0] base         [SLOTS];
+  logic [26:3] base         [SLOTS];
   logic        last_column  [SLOTS];
   logic        last_row     [SLOTS];
 
@@ -160,10 +160,22 @@ module vrs_scoreboard (
         left_slot[i]    <= alloc_left_slot;
         left_rate[i]    <= alloc_left_rate;
         left_up_code[i] <= pack_rate(alloc_left_up_rate);
-        base[i]         <= alloc_base;
+        base[i]         <= alloc_base[26:3];
         last_column[i]  <= alloc_last_column;
         last_row[i]     <= alloc_last_row;
       end
+    end
+  end
+
+  // Low base bits
+  // A tile's base adds 4x and a multiple of 8 to DST_BASE, so bits 1:0 are
+  // those of DST_BASE and bit 2 is DST_BASE's bit 2 flipped by x[0]. The
+  // frame's three bits are kept once, from every allocation.
+  logic [2:0] frame_base_low;
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      frame_base_low <= {alloc_base[2] ^ alloc_x[0], alloc_base[1:0]};
     end
   end
 
@@ -294,21 +306,23 @@ module vrs_scoreboard (
   // Entry read, AND-OR on the one-hot select
   // --------------------------------------------------------------------------
 
+  logic        read_upper_pair;
+  logic [2:0]  read_up_code;
+  logic [2:0]  read_left_up_code;
+  logic [26:3] read_base_high;
+
   // Both pair flags need a bilinear frame and an upper tile, so an entry keeps
   // that condition once and each flag is rebuilt from its own upper height.
   // The condition is stored as the OR of the two flags, which differs only
   // where both heights are 1 and both flags are low anyway.
-  logic       read_upper_pair;
-  logic [2:0] read_up_code;
-  logic [2:0] read_left_up_code;
-
   assign read_up_rate      = unpack_rate(read_up_code);
   assign read_left_up_rate = unpack_rate(read_left_up_code);
-
   assign read_up_pair      = read_upper_pair && read_up_rate[3:2] != 2'd0;
   assign read_left_up_pair = read_upper_pair && read_left_up_rate[3:2] != 2'd0;
-  assign read_columns      = read_last_column ? edge_columns : 5'd16;
-  assign read_rows         = read_last_row ? edge_rows : 5'd16;
+
+  assign read_base    = {read_base_high, frame_base_low[2] ^ read_x[0], frame_base_low[1:0]};
+  assign read_columns = read_last_column ? edge_columns : 5'd16;
+  assign read_rows    = read_last_row ? edge_rows : 5'd16;
 
   always_comb begin
     read_receiving    = 1'b0;
@@ -322,7 +336,7 @@ module vrs_scoreboard (
     read_left_slot    = 5'd0;
     read_left_rate    = 4'd0;
     read_left_up_code = 3'd0;
-    read_base         = 27'd0;
+    read_base_high    = 24'd0;
     read_last_column  = 1'b0;
     read_last_row     = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
@@ -337,7 +351,7 @@ module vrs_scoreboard (
       read_left_slot    = read_left_slot | (left_slot[i] & {5{read_select[i]}});
       read_left_rate    = read_left_rate | (left_rate[i] & {4{read_select[i]}});
       read_left_up_code = read_left_up_code | (left_up_code[i] & {3{read_select[i]}});
-      read_base         = read_base | (base[i] & {27{read_select[i]}});
+      read_base_high    = read_base_high | (base[i] & {24{read_select[i]}});
       read_last_column  = read_last_column | (last_column[i] & read_select[i]);
       read_last_row     = read_last_row | (last_row[i] & read_select[i]);
     end
