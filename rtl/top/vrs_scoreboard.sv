@@ -221,6 +221,14 @@ module vrs_scoreboard (
   logic [SLOTS-1:0] blocking;
   logic [SLOTS-1:0] left_held;
   logic [SLOTS-1:0] free;
+  logic             unused_upper_y;
+
+  // The upper row counts only for entries in RECEIVING. When a candidate of
+  // strip s is searched, every tile of strip s-1 has been allocated, and so
+  // every tile of strip s-2 has returned, which puts all RECEIVING entries
+  // within 32 rows and lets the upper row compare by its five low bits. The
+  // left neighbour also counts in HELD, so its row compares in full.
+  assign unused_upper_y = ^check_upper_y[7:5];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -230,7 +238,7 @@ module vrs_scoreboard (
       logic upper_hit;
       logic upper_right_hit;
       same_row        = tile_y[i] == check_y;
-      upper_row       = check_has_upper && tile_y[i] == check_upper_y;
+      upper_row       = check_has_upper && tile_y[i][4:0] == check_upper_y[4:0];
       left_hit        = check_has_left && same_row && tile_x[i] == check_left_x;
       upper_hit       = upper_row && tile_x[i] == check_x;
       upper_right_hit = upper_row && tile_x[i] == check_right_x;
