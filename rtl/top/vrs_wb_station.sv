@@ -36,13 +36,17 @@ module vrs_wb_station (
 
   assign unused_in = ^{in_addr[4:0], in_strb};
 
-  logic [26:0]       out_block;
-  logic [PIXELS-1:0] out_pixels;
+  // The port register and the skid entry hold the complement of the block.
+  // The kit's flop has only an inverted output, and synthesis keeps each
+  // register's polarity, so this drops the inverter behind every bit.
+  logic [26:0]       out_block_n;
+  logic [255:0]      out_data_n;
+  logic [PIXELS-1:0] out_pixels_n;
 
   logic              skid_valid;
-  logic [26:0]       skid_block;
-  logic [255:0]      skid_data;
-  logic [PIXELS-1:0] skid_pixels;
+  logic [26:0]       skid_block_n;
+  logic [255:0]      skid_data_n;
+  logic [PIXELS-1:0] skid_pixels_n;
 
   logic              take_in;
   logic              load_out;
@@ -65,21 +69,22 @@ module vrs_wb_station (
   always_ff @(posedge clk) begin
     if (load_out) begin
       if (skid_valid) begin
-        out_block  <= skid_block;
-        out_data   <= skid_data;
-        out_pixels <= skid_pixels;
+        out_block_n  <= skid_block_n;
+        out_data_n   <= skid_data_n;
+        out_pixels_n <= skid_pixels_n;
       end else if (take_in) begin
-        out_block  <= in_block;
-        out_data   <= in_data;
-        out_pixels <= in_pixels;
+        out_block_n  <= ~in_block;
+        out_data_n   <= ~in_data;
+        out_pixels_n <= ~in_pixels;
       end
     end
   end
 
-  assign out_addr = {out_block, 5'd0};
+  assign out_addr = {~out_block_n, 5'd0};
+  assign out_data = ~out_data_n;
 
   for (genvar pixel = 0; pixel < PIXELS; pixel++) begin : g_out_pixel
-    assign out_strb[4*pixel +: 4] = {4{out_pixels[pixel]}};
+    assign out_strb[4*pixel +: 4] = {4{~out_pixels_n[pixel]}};
   end
 
   // Skid entry
@@ -95,9 +100,9 @@ module vrs_wb_station (
 
   always_ff @(posedge clk) begin
     if (take_in && !load_out) begin
-      skid_block  <= in_block;
-      skid_data   <= in_data;
-      skid_pixels <= in_pixels;
+      skid_block_n  <= ~in_block;
+      skid_data_n   <= ~in_data;
+      skid_pixels_n <= ~in_pixels;
     end
   end
 
