@@ -98,8 +98,11 @@ module vrs_wb_station (
     end
   end
 
+  // The entry takes every block offered while it is empty, which keeps
+  // out_ready off its enable. Its content counts only once skid_valid is set,
+  // in the cycle that it takes a block the port register cannot.
   always_ff @(posedge clk) begin
-    if (take_in && !load_out) begin
+    if (in_valid && !skid_valid) begin
       skid_block_n  <= ~in_block;
       skid_data_n   <= ~in_data;
       skid_pixels_n <= ~in_pixels;
