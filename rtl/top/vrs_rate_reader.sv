@@ -177,9 +177,12 @@ module vrs_rate_reader (
   logic [2:0]   write_beat;
   logic         sram_busy;
 
-  // An error beat is stored as rate 0 for all its tiles
+  // An error beat is stored as rate 0 for all its tiles. The beat register
+  // loads whenever rready is high, so that rvalid stays off its 135 enables.
+  // rready is low in the first write cycle, and the second write reads the
+  // register before the edge that may load it again.
   always_ff @(posedge clk) begin
-    if (beat_handshake) begin
+    if (rimg_rready) begin
       beat_data  <= (rimg_rresp == 2'd0) ? rimg_rdata : 128'd0;
       write_line <= burst_line;
       write_beat <= beat_count;
