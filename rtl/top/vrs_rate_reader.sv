@@ -115,16 +115,35 @@ module vrs_rate_reader (
   assign rimg_arlen[7:3]  = 5'd0;
 
   // Next row
+  // The row address adds its two halves on successive cycles. The address
+  // channel and then the burst hold the next issue off for two cycles at
+  // least, so the upper half is complete at every issue.
+  logic [14:0] row_low_sum;
+  logic        row_carry;
+  logic        row_high_due;
+
+  assign row_low_sum = {1'b0, row_address[17:4]} + {1'b0, frame_rate_pitch[17:4]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_row    <= '0;
-      row_address <= '0;
+      next_row     <= '0;
+      row_address  <= '0;
+      row_carry    <= 1'b0;
+      row_high_due <= 1'b0;
     end else if (frame_start) begin
-      next_row    <= '0;
-      row_address <= frame_rate_base;
-    end else if (issue) begin
-      next_row    <= next_row + 9'd1;
-      row_address <= row_address + frame_rate_pitch;
+      next_row     <= '0;
+      row_address  <= frame_rate_base;
+      row_high_due <= 1'b0;
+    end else begin
+      if (issue) begin
+        next_row          <= next_row + 9'd1;
+        row_address[17:4] <= row_low_sum[13:0];
+        row_carry         <= row_low_sum[14];
+      end
+      if (row_high_due) begin
+        row_address[31:18] <= row_address[31:18] + frame_rate_pitch[31:18] + 14'(row_carry);
+      end
+      row_high_due <= issue;
     end
   end
 
