@@ -14,7 +14,8 @@ AHB-Lite register port, which runs on ``hclk`` (400 MHz, asynchronous to
 ``clk``). Every valid/ready port follows the usual rule: a transfer takes
 place on a rising edge of ``clk`` where both ``valid`` and ``ready`` are high,
 and a source that raises ``valid`` holds it and its payload until the
-transfer. All outputs come straight from registers.
+transfer. All outputs come straight from registers, or are constant where
+this document gives them a fixed value.
 
 2 Ports
 =======
@@ -121,6 +122,9 @@ wbN_data       out   256    4x2 pixels, pixel (x, y) of the block at bytes
                             4(4y+x) to 4(4y+x)+3
 wbN_strb       out   32     byte enables, four per pixel
 ============== ===== ====== ==================================================
+
+Blocks are 32-byte aligned, so bits 4:0 of ``wbN_addr`` are always zero.
+The four byte enables of a pixel are always equal.
 
 2.6 Register port (``ahb_``)
 ----------------------------

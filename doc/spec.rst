@@ -217,6 +217,13 @@ entries. It is held while any entry in state RECEIVING is at (x-1, y),
 in the cache. In the same comparison the scoreboard finds the left
 neighbour's slot if that entry is in state HELD.
 
+The upper row is compared by the five low bits of the tile row. When a
+candidate of strip s is searched, every tile of strip s-1 has been
+allocated, and each of them was launched only after its upper neighbour
+had returned, so every tile of strip s-2 has returned. All entries in
+RECEIVING then lie within 32 rows. The left neighbour is also looked for
+in HELD, which has no such bound, so its row is compared in full.
+
 4.3 Slot states
 ---------------
 
@@ -243,6 +250,17 @@ The entry holds the tile's position, rate, the upper tile's rate (from a
 register per tile column that each launch reads and then overwrites), the
 next expected beat, the left neighbour's slot when it is HELD, and the next
 row to replay when the tile itself is HELD.
+
+The upper tile's width is needed only for an upper band, which needs an
+upper height of 2 or more. The column register and the entry therefore
+keep an upper rate as one of seven codes in 3 bits, and a height of 1
+reads back with a width of 1. An entry keeps one flag for a bilinear frame
+with an upper tile, from which both pair flags are rebuilt. The frame's
+settings are kept once rather than per entry: the width of a last-column
+tile, the height of a last-row tile, and bits 2:0 of the tile base, of
+which bits 1:0 are those of DST_BASE and bit 2 is DST_BASE's bit 2 flipped
+by x[0]. Every slot is FREE when a frame starts, so these copies serve all
+entries.
 
 5 Return station
 ================
@@ -719,6 +737,13 @@ Die width                           505.5 um        four slices, three 10 um
                                                     channels, edge margins
 Top cells, synthesized              52,796          planned 16,000 (open)
 =================================== =============== ==========================
+
+The top's own logic has since been reduced. At commit b5587bc the top
+synthesizes to 43,662 cells with 11,754 registers (run 11 of the run
+table), against the size check's 48,000, which is 1.5 times the 32,000
+cells of the top's limits. Synthesis draws the cells anew with any change
+of the text, and in run 11 the count moved by up to 5% for changes that
+left the register count alone, so the outlines keep the figure of run 1.
 
 12 Test
 =======
