@@ -365,7 +365,7 @@ module vrs_launch (
   logic [7:0]  fifo_x           [PREFETCH];
   logic [7:0]  fifo_y           [PREFETCH];
   logic [3:0]  fifo_rate        [PREFETCH];
-  logic [26:2] fifo_base        [PREFETCH];
+  logic [24:0] fifo_base        [PREFETCH];
   logic        fifo_last_column [PREFETCH];
   logic        fifo_last_row    [PREFETCH];
   logic [1:0]  fifo_write;

@@ -117,7 +117,7 @@ module vrs_scoreboard (
   logic [4:0]  left_slot    [SLOTS];
   logic [3:0]  left_rate    [SLOTS];
   logic [2:0]  left_up_code [SLOTS];
-  logic [26:3] base         [SLOTS];
+  logic [23:0] base         [SLOTS];
   logic        last_column  [SLOTS];
   logic        last_row     [SLOTS];
 
@@ -170,7 +170,8 @@ module vrs_scoreboard (
   // Low base bits
   // A tile's base adds 4x and a multiple of 8 to DST_BASE, so bits 1:0 are
   // those of DST_BASE and bit 2 is DST_BASE's bit 2 flipped by x[0]. The
-  // frame's three bits are kept once, from every allocation.
+  // frame's three bits are kept once, from every allocation, and an entry
+  // keeps bits 26:3 in its base field.
   logic [2:0] frame_base_low;
 
   always_ff @(posedge clk) begin
