@@ -45,6 +45,39 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
 
+# Outputs that the interface fixes
+[[allow]]
+what   = "constant_output"
+names  = ["launch_desc[31]", "launch_desc[32]", "launch_desc[33]",
+          "launch_desc[34]", "launch_desc[35]", "launch_desc[36]",
+          "launch_desc[37]", "launch_desc[38]", "launch_desc[39]",
+          "launch_desc[40]", "launch_desc[41]", "launch_desc[42]",
+          "launch_desc[43]", "launch_desc[44]", "launch_desc[45]",
+          "launch_desc[46]", "launch_desc[47]", "launch_desc[48]",
+          "launch_desc[49]", "launch_desc[50]", "launch_desc[51]",
+          "launch_desc[52]", "launch_desc[53]", "launch_desc[54]",
+          "launch_desc[55]", "launch_desc[56]", "launch_desc[57]",
+          "launch_desc[58]", "launch_desc[59]", "launch_desc[60]",
+          "launch_desc[61]", "launch_desc[62]", "launch_desc[63]"]
+reason = "descriptor bits 63:31 are reserved and zero (Havenstone-VRS interface, section 2.3)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["rimg_araddr[0]", "rimg_araddr[1]", "rimg_araddr[2]",
+          "rimg_araddr[3]", "rimg_arlen[3]", "rimg_arlen[4]",
+          "rimg_arlen[5]", "rimg_arlen[6]", "rimg_arlen[7]", "rimg_arsize",
+          "rimg_arburst"]
+reason = "bursts are 16-byte aligned INCR bursts of 16-byte beats and at most eight beats (Havenstone-VRS interface, section 2.4)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["wb0_addr[0]", "wb0_addr[1]", "wb0_addr[2]", "wb0_addr[3]",
+          "wb0_addr[4]", "wb1_addr[0]", "wb1_addr[1]", "wb1_addr[2]",
+          "wb1_addr[3]", "wb1_addr[4]", "wb2_addr[0]", "wb2_addr[1]",
+          "wb2_addr[2]", "wb2_addr[3]", "wb2_addr[4]", "wb3_addr[0]",
+          "wb3_addr[1]", "wb3_addr[2]", "wb3_addr[3]", "wb3_addr[4]"]
+reason = "blocks are 32-byte aligned (Havenstone-VRS interface, section 2.5)"
+
 # Power
 # Bump sites on a 50 um grid, the rails alternating, each fed at three
 # points along the M9 strap under its 16 um pad. The points are written by
