@@ -738,7 +738,7 @@ Die width                           505.5 um        four slices, three 10 um
 Top cells, synthesized              52,796          planned 16,000 (open)
 =================================== =============== ==========================
 
-The top's own logic has since been reduced. At commit b5587bc the top
+The top's own logic has since been reduced. At commit 687f60d the top
 synthesizes to 43,662 cells with 11,754 registers (run 11 of the run
 table), against the size check's 48,000, which is 1.5 times the 32,000
 cells of the top's limits. Synthesis draws the cells anew with any change

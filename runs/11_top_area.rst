@@ -10,15 +10,19 @@ Run 11: top area
 =====
 
 The top was synthesized (``make synth-top``) at commit c1286f3 and after
-every change up to commit b5587bc. The twelve testbench runs were run by
+every change up to commit 687f60d, whose netlist is that of b5587bc with
+other register names. The twelve testbench runs were run by
 ``signoff run signoff/vrs_top.toml --only bench`` at c1286f3 and after
 every change, and each run's log was compared line by line with that of
 c1286f3, leaving out only the simulator's own wall time, CPU time and
 memory lines. The slice and the top were laid out by ``make gds-slice
-views-slice gds-top`` at commits fa716c5, 3c9ad34 and b5587bc, and
-``make check-edge-latency`` ran at c1286f3 and b5587bc. The cells and
-registers per unit below come from ``scripts/unit_cells.py`` on the
-netlists of c1286f3 and b5587bc.
+views-slice gds-top`` at c1286f3, fa716c5, 3c9ad34, b5587bc and 687f60d,
+and ``make check-edge-latency`` ran at c1286f3 and 687f60d. The sign-off
+command's size, design, rtl and structure groups ran at 687f60d, the rtl
+group also at b5587bc, the structure group also at c1286f3, and the
+crossings group at 687f60d only. The cells and registers per unit below
+come from ``scripts/unit_cells.py`` on the netlists of c1286f3 and
+687f60d.
 
 2 Cause and fix
 ===============
@@ -62,8 +66,19 @@ station, which it does not touch. The worst estimated endpoints move in
 the same way, by up to 620 ps in the register port, which no commit
 touched. The layout moves with them. The top routed at 3c9ad34 missed
 setup by 3.3 ps on two ``ret_data`` bits into the return station's skid
-buffer, behind hold buffers, while fa716c5 closed with 22.6 ps of setup
-slack and 19.0 ps of hold slack, and b5587bc closes as below.
+buffer, behind hold buffers. c1286f3 closed with 0.3 ps of setup slack
+and 13.0 ps of hold slack, fa716c5 with 22.6 and 19.0 ps, b5587bc with
+7.5 and 17.9 ps, and 687f60d closes as below.
+
+The sign-off rtl group failed at b5587bc, because it reads an array of
+fields declared [26:3] as bits 23:0 while synthesis names the flops by
+the declared bits, so 96 base registers of the scoreboard had no partner
+and 693 registers compared unequal. 687f60d declares those fields from
+bit 0, and the group passes. The structure group lists 62 new constant
+outputs, the reserved descriptor bits and the low address and burst
+length bits that the interface fixes, which are now listed under
+``[[allow]]`` with their reasons together with the five that c1286f3
+already had.
 
 3 Figures
 =========
@@ -74,7 +89,7 @@ that it feeds, and the totals leave out the four slices and four SRAMs.
 
 ===================== ======== ========= ======== =========
 Unit                  Cells    Registers Cells    Registers
-                      c1286f3  c1286f3   b5587bc  b5587bc
+                      c1286f3  c1286f3   687f60d  687f60d
 ===================== ======== ========= ======== =========
 Scoreboard            11,002   2,903     9,143    2,404
 Halo buffer           8,909    2,348     8,852    2,348
@@ -93,7 +108,7 @@ Top level             2,852    128       1,722    128
 Total                 49,711   12,875    43,654   11,754
 ===================== ======== ========= ======== =========
 
-The synthesis lines at c1286f3 and b5587bc are the following.
+The synthesis lines at c1286f3 and 687f60d are the following.
 
 .. code-block:: text
 
@@ -104,7 +119,7 @@ The worst estimated endpoint of each unit, by ideal clocks before repair,
 is given below in ps.
 
 ===================== ======== ========
-Unit                  c1286f3  b5587bc
+Unit                  c1286f3  687f60d
 ===================== ======== ========
 Scoreboard            27.8     79.0
 Launch unit           8.6      -16.7
@@ -119,21 +134,21 @@ Register port         762.1    141.2
 Core registers        159.8    35.7
 ===================== ======== ========
 
-The routed top at b5587bc closes at both corners, as ``final.log``
+The routed top at 687f60d closes at both corners, as ``final.log``
 gives it.
 
 .. code-block:: text
 
-   setup_wns_ps_SS                     7.5
+   setup_wns_ps_SS                    30.6
    setup_failing_SS                      0
-   hold_wns_ps_FF                     17.9
+   hold_wns_ps_FF                     15.6
    hold_failing_FF                       0
 
 The testbench logs are the same at every commit as at c1286f3. Five of
 the twelve runs pass, and the seven others fail only on the 30 slice 3
-blocks over 18 cycles. ``make check-edge-latency`` gave the same table and the same
-first error of each failing run at c1286f3 and at b5587bc, with the
-largest edge latency at 15 cycles in the ``edges`` run.
+blocks over 18 cycles. ``make check-edge-latency`` gave the same table
+and the same first error of each failing run at c1286f3 and at 687f60d,
+with the largest edge latency at 15 cycles in the ``edges`` run.
 
 4 Not checked
 =============
@@ -148,9 +163,15 @@ an inverter at each flop's input, because the port register holds the
 complement. The routed top meets the clock, but these two estimates were
 not brought back.
 
-The top's netlist was not proved equal to its RTL, and the gate-level,
-scan and reset checks and the other sign-off groups were not run. The
-slices now see a width of 1 in ``desc_up_rate`` under an upper height of
-1, where they read no width, which the testbench and the edge latency
-check cover only through the blocks and the jobs they compare. The
-slice's RTL and layout did not change.
+The structure group still fails at 687f60d on the 29 unread inputs that
+it also gave at c1286f3 (``ret_tag`` bits 31:10, ``ahb_haddr`` bits 1:0,
+``ahb_hsize`` and ``ahb_htrans`` bit 0 among them), which were left
+alone. The crossings group fails at 687f60d on 4,816 crossings that no
+``[[crossing]]`` entry lists, as the configuration has none, and it was
+not run at c1286f3. The top's netlist was not proved equal to its RTL by
+the equiv group, and the gate-level, scan and reset checks and the other
+sign-off groups were not run. The slices now see a width of 1 in
+``desc_up_rate`` under an upper height of 1, where they read no width,
+which the testbench and the edge latency check cover only through the
+blocks and the jobs they compare. The slice's RTL and layout did not
+change.
