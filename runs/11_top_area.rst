@@ -108,12 +108,19 @@ Top level             2,852    128       1,722    128
 Total                 49,711   12,875    43,654   11,754
 ===================== ======== ========= ======== =========
 
-The synthesis lines at c1286f3 and 687f60d are the following.
+The synthesis results (``results.rpt``) at c1286f3 and 687f60d begin as
+follows. The layout estimate of synthesis meets the clock with 0 ps to
+spare at c1286f3 and 1 ps at 687f60d.
 
 .. code-block:: text
 
-   Note: [FLOW-040] 49719 cells, 12875 of them registers, area 10651.5; the clock of 1000 ps is met with 0 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
-   Note: [FLOW-040] 43662 cells, 11754 of them registers, area 9983.2; the clock of 1000 ps is met with 1 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+   cells 49719
+   registers 12875
+   area 10651.455
+
+   cells 43662
+   registers 11754
+   area 9983.210
 
 The worst estimated endpoint of each unit, by ideal clocks before repair,
 is given below in ps.
@@ -157,7 +164,8 @@ Two units that the changes touched came out with a worse estimate than
 at c1286f3. The launch unit's worst path is the tile walk, at -16.7 ps
 against 8.6, which no change touched. Rewriting its row check and its
 next-position logic gave -5.0 and -44.9 ps in two tries, and neither was
-kept. The stations' worst path runs from ``wbN_ready`` to the port
+kept. A try with the stations' port register holding the block itself
+gave 106.9 to 228.1 ps for the stations and was not kept either. The stations' worst path runs from ``wbN_ready`` to the port
 register, at 210.6 to 246.7 ps against 251.9 to 258.2, and now ends in
 an inverter at each flop's input, because the port register holds the
 complement. The routed top meets the clock, but these two estimates were
