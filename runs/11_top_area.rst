@@ -19,8 +19,8 @@ memory lines. The slice and the top were laid out by ``make gds-slice
 views-slice gds-top`` at c1286f3, fa716c5, 3c9ad34, b5587bc and 687f60d,
 and ``make check-edge-latency`` ran at c1286f3 and 687f60d. ``make
 check-scan-top check-reset-top check-bus-cycles check-edge-latency-bad
-check-bus-cycles-bad`` ran at 687f60d and passed. The sign-off
-command's size, design, rtl and structure groups ran at 687f60d, the rtl
+check-bus-cycles-bad`` ran at 687f60d and passed. The sign-off command's
+size, design, rtl and structure groups ran at 687f60d, the rtl
 group also at b5587bc, the structure group also at c1286f3, and the
 crossings group at 687f60d only. The cells and registers per unit below
 come from ``scripts/unit_cells.py`` on the netlists of c1286f3 and
@@ -40,9 +40,9 @@ The scoreboard keeps the width of a last-column tile and the height of a
 last-row tile once instead of per entry, keeps one flag for both upper
 pair flags, keeps both upper rates in a 3-bit code, and keeps base bits
 26:3 per entry with the frame's bits 2:0 once (*Havenstone-VRS
-specification*, section 4.3). The launch unit keeps the
-upper rate of each of the 240 tile columns in the same 3-bit code, since
-the upper width only matters under an upper height of 2 or more. The
+specification*, section 4.3). The launch unit keeps the upper rate of
+each of the 240 tile columns in the same 3-bit code, since the upper
+width only matters under an upper height of 2 or more. The
 launch unit and the rate reader use the frame settings from the core
 registers instead of copies, and constant port bits are tied off. Each
 write-back station keeps address bits 31:5 and one strobe per pixel, as
