@@ -20,7 +20,7 @@ views-slice gds-top`` at c1286f3, fa716c5, 3c9ad34, b5587bc and 687f60d,
 and ``make check-edge-latency`` ran at c1286f3 and 687f60d. ``make
 check-scan-top check-reset-top check-bus-cycles check-edge-latency-bad
 check-bus-cycles-bad`` ran at 687f60d and passed. The sign-off command's
-size, design, rtl and structure groups ran at 687f60d, the rtl
+size, design, rtl, equiv and structure groups ran at 687f60d, the rtl
 group also at b5587bc, the structure group also at c1286f3, and the
 crossings group at 687f60d only. The cells and registers per unit below
 come from ``scripts/unit_cells.py`` on the netlists of c1286f3 and
@@ -178,9 +178,9 @@ it also gave at c1286f3 (``ret_tag`` bits 31:10, ``ahb_haddr`` bits 1:0,
 ``ahb_hsize`` and ``ahb_htrans`` bit 0 among them), which were left
 alone. The crossings group fails at 687f60d on 4,816 crossings that no
 ``[[crossing]]`` entry lists, as the configuration has none, and it was
-not run at c1286f3. The top's netlist was not proved equal to its RTL by
-the equiv group, and the gate-level runs and the other sign-off groups
-were not run. The bus cycles were not compared with those at c1286f3. The slices now see a width of 1 in
+not run at c1286f3. The size, design, rtl and equiv groups pass at
+687f60d, the last two with ``scan_en`` and ``test_mode`` held at 0. The
+gate-level runs and the other sign-off groups were not run. The bus cycles were not compared with those at c1286f3. The slices now see a width of 1 in
 ``desc_up_rate`` under an upper height of 1, where they read no width,
 which the testbench and the edge latency check cover only through the
 blocks and the jobs they compare. The slice's RTL and layout did not
