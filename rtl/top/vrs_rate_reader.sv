@@ -51,16 +51,11 @@ module vrs_rate_reader (
   assign height_rounded = {1'b0, frame_height} + 14'd15;
   assign width_less_one = frame_width - 13'd1;
 
-  // Sizes beyond the specified range are clamped to the cache
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      height_tiles <= '0;
-      frame_arlen  <= '0;
-    end else if (frame_start) begin
-      height_tiles <= (height_rounded[13:4] > 10'd256) ? 9'd256 : height_rounded[12:4];
-      frame_arlen  <= width_less_one[12] ? 3'd7 : width_less_one[11:9];
-    end
-  end
+  // Sizes beyond the specified range are clamped to the cache. The frame's
+  // size stays in the core registers for the whole frame, and a burst is
+  // issued neither in the frame_start cycle nor before the first start.
+  assign height_tiles = (height_rounded[13:4] > 10'd256) ? 9'd256 : height_rounded[12:4];
+  assign frame_arlen  = width_less_one[12] ? 3'd7 : width_less_one[11:9];
 
   // --------------------------------------------------------------------------
   // Address channel
@@ -106,27 +101,49 @@ module vrs_rate_reader (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rimg_araddr <= '0;
-      rimg_arlen  <= '0;
-      burst_line  <= '0;
+      rimg_araddr[31:4] <= '0;
+      rimg_arlen[2:0]   <= '0;
+      burst_line        <= '0;
     end else if (issue) begin
-      rimg_araddr <= {row_address, 4'd0};
-      rimg_arlen  <= {5'd0, frame_arlen};
-      burst_line  <= next_row[3:0];
+      rimg_araddr[31:4] <= row_address;
+      rimg_arlen[2:0]   <= frame_arlen;
+      burst_line        <= next_row[3:0];
     end
   end
 
+  assign rimg_araddr[3:0] = 4'd0;
+  assign rimg_arlen[7:3]  = 5'd0;
+
   // Next row
+  // The row address adds its two halves on successive cycles. The address
+  // channel and then the burst hold the next issue off for two cycles at
+  // least, so the upper half is complete at every issue.
+  logic [14:0] row_low_sum;
+  logic        row_carry;
+  logic        row_high_due;
+
+  assign row_low_sum = {1'b0, row_address[17:4]} + {1'b0, frame_rate_pitch[17:4]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_row    <= '0;
-      row_address <= '0;
+      next_row     <= '0;
+      row_address  <= '0;
+      row_carry    <= 1'b0;
+      row_high_due <= 1'b0;
     end else if (frame_start) begin
-      next_row    <= '0;
-      row_address <= frame_rate_base;
-    end else if (issue) begin
-      next_row    <= next_row + 9'd1;
-      row_address <= row_address + frame_rate_pitch;
+      next_row     <= '0;
+      row_address  <= frame_rate_base;
+      row_high_due <= 1'b0;
+    end else begin
+      if (issue) begin
+        next_row          <= next_row + 9'd1;
+        row_address[17:4] <= row_low_sum[13:0];
+        row_carry         <= row_low_sum[14];
+      end
+      if (row_high_due) begin
+        row_address[31:18] <= row_address[31:18] + frame_rate_pitch[31:18] + 14'(row_carry);
+      end
+      row_high_due <= issue;
     end
   end
 
@@ -179,9 +196,12 @@ module vrs_rate_reader (
   logic [2:0]   write_beat;
   logic         sram_busy;
 
-  // An error beat is stored as rate 0 for all its tiles
+  // An error beat is stored as rate 0 for all its tiles. The beat register
+  // loads whenever rready is high, so that rvalid stays off its 135 enables.
+  // rready is low in the first write cycle, and the second write reads the
+  // register before the edge that may load it again.
   always_ff @(posedge clk) begin
-    if (beat_handshake) begin
+    if (rimg_rready) begin
       beat_data  <= (rimg_rresp == 2'd0) ? rimg_rdata : 128'd0;
       write_line <= burst_line;
       write_beat <= beat_count;

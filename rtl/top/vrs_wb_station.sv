@@ -20,13 +20,36 @@ module vrs_wb_station (
   output logic         idle
 );
 
-  logic         skid_valid;
-  logic [31:0]  skid_addr;
-  logic [255:0] skid_data;
-  logic [31:0]  skid_strb;
+  localparam int unsigned PIXELS = 8;
 
-  logic         take_in;
-  logic         load_out;
+  // Blocks are 32-byte aligned and a pixel's four byte strobes are equal, so
+  // only the block address and one strobe per pixel are kept
+  logic [26:0]       in_block;
+  logic [PIXELS-1:0] in_pixels;
+  logic              unused_in;
+
+  assign in_block = in_addr[31:5];
+
+  for (genvar pixel = 0; pixel < PIXELS; pixel++) begin : g_in_pixel
+    assign in_pixels[pixel] = in_strb[4*pixel];
+  end
+
+  assign unused_in = ^{in_addr[4:0], in_strb};
+
+  // The port register and the skid entry hold the complement of the block.
+  // The kit's flop has only an inverted output, and synthesis keeps each
+  // register's polarity, so this drops the inverter behind every bit.
+  logic [26:0]       out_block_n;
+  logic [255:0]      out_data_n;
+  logic [PIXELS-1:0] out_pixels_n;
+
+  logic              skid_valid;
+  logic [26:0]       skid_block_n;
+  logic [255:0]      skid_data_n;
+  logic [PIXELS-1:0] skid_pixels_n;
+
+  logic              take_in;
+  logic              load_out;
 
   // Handshakes
   assign take_in  = in_valid & in_ready;
@@ -46,15 +69,22 @@ module vrs_wb_station (
   always_ff @(posedge clk) begin
     if (load_out) begin
       if (skid_valid) begin
-        out_addr <= skid_addr;
-        out_data <= skid_data;
-        out_strb <= skid_strb;
+        out_block_n  <= skid_block_n;
+        out_data_n   <= skid_data_n;
+        out_pixels_n <= skid_pixels_n;
       end else if (take_in) begin
-        out_addr <= in_addr;
-        out_data <= in_data;
-        out_strb <= in_strb;
+        out_block_n  <= ~in_block;
+        out_data_n   <= ~in_data;
+        out_pixels_n <= ~in_pixels;
       end
     end
+  end
+
+  assign out_addr = {~out_block_n, 5'd0};
+  assign out_data = ~out_data_n;
+
+  for (genvar pixel = 0; pixel < PIXELS; pixel++) begin : g_out_pixel
+    assign out_strb[4*pixel +: 4] = {4{~out_pixels_n[pixel]}};
   end
 
   // Skid entry
@@ -68,11 +98,14 @@ module vrs_wb_station (
     end
   end
 
+  // The entry takes every block offered while it is empty, which keeps
+  // out_ready off its enable. Its content counts only once skid_valid is set,
+  // in the cycle that it takes a block the port register cannot.
   always_ff @(posedge clk) begin
-    if (take_in && !load_out) begin
-      skid_addr <= in_addr;
-      skid_data <= in_data;
-      skid_strb <= in_strb;
+    if (in_valid && !skid_valid) begin
+      skid_block_n  <= ~in_block;
+      skid_data_n   <= ~in_data;
+      skid_pixels_n <= ~in_pixels;
     end
   end
 
