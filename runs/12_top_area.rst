@@ -1,9 +1,9 @@
 ====================================
-Run 11: top area
+Run 12: top area
 ====================================
 
 .. ----------------------------------------------------------------------
-.. 11_top_area.rst  top synthesis brought under the size check, per unit
+.. 12_top_area.rst  top synthesis brought under the size check, per unit
 .. ----------------------------------------------------------------------
 
 1 Run
