@@ -807,10 +807,10 @@ Top cells, synthesized              52,796          planned 16,000 (open)
 =================================== =============== ==========================
 
 The top's own logic has since been reduced. At commit 687f60d the top
-synthesizes to 43,662 cells with 11,754 registers (run 11 of the run
+synthesizes to 43,662 cells with 11,754 registers (run 12 of the run
 table), against the size check's 48,000, which is 1.5 times the 32,000
 cells of the top's limits. Synthesis draws the cells anew with any change
-of the text, and in run 11 the count moved by up to 5% for changes that
+of the text, and in run 12 the count moved by up to 5% for changes that
 left the register count alone, so the outlines keep the figure of run 1.
 
 12 Test
