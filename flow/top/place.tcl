@@ -54,14 +54,18 @@ set band_from [expr {[lindex [master_size $slice_master] 1] + $slice_y}]
 set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:$band_from-[expr {$die_height - $pin_corner_clear}]
 set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:$band_from-[expr {$die_height - $pin_corner_clear}]
 
-# Write ports in the middle third of the south edge, wb0 west to wb3 east
+# Write ports in the middle third of the south edge, wb0 west to wb3 east.
+# Each port's region keeps 0.5 um from its quarter's ends, because a pin on
+# the third's line reaches half its width beyond it.
 set third [expr {$die_width / 3}]
 set quarter [expr {$third / 4}]
+set write_inset 0.5
 set index 0
 foreach pattern $write_ports {
-  set from [expr {$third + $index * $quarter}]
+  set from [expr {$third + $index * $quarter + $write_inset}]
+  set to [expr {$third + ($index + 1) * $quarter - $write_inset}]
   set_io_pin_constraint -pin_names [get_ports $pattern] \
-                        -region bottom:[format %.3f $from]-[format %.3f [expr {$from + $quarter}]]
+                        -region bottom:[format %.3f $from]-[format %.3f $to]
   incr index
 }
 
