@@ -11,7 +11,7 @@ Havenstone-VRS bus plan
 
 Every wide bus of ``vrs_top`` starts and ends at a register, called a
 station, and no bus has a register of its own between two stations. The
-four slices stand in a row at y = 20 um and reach y = 155.3 um, so a bus
+four slices stand in a row at y = 20 um and reach y = 156.6 um, so a bus
 from the top band to a slice drops onto the slice's north edge, and a
 write-back bus leaves the slice's south edge into the 20 um south band. The
 slices route up to M6 and the top up to M7. Over a slice the top has M7
@@ -19,30 +19,35 @@ alone, which runs north-south, so no east-west wire of the top can cross a
 slice and no slice carries a feedthrough. The top's horizontal layers are
 M2, M4 and M6, and its vertical layers M3, M5 and M7.
 
-The figures of this document come from three own checks at commit c27d5b7
-of branch ``bus`` and from one run of the sign-off command at 2a1a76b, each
-named where it is used. The layout that they read is the top routed by ``make
-final-top`` at commit 7299513, whose RTL, constraints and layout scripts
-the later commits leave unchanged. It has a die of 505.6 x 252.4 um and no
-router violation after the detailed route.
+The figures of this document come from the own checks run at commit
+a453ebc (``make own-checks check-bus-layout check-bus-cycles
+check-edge-latency check-floorplan``), each named where it is used. The
+layout that they read is the top routed by ``make final-top`` at the same
+commit. It has a die of 507.5 x 253.8 um (``make check-bus-layout``), wider
+and taller than the layout of 7299513 that this plan described before. The
+floorplan sizes the die from the slice's abstract, and the slice now
+measures 114.2 x 136.6 um, with 10.2 um channels between slices (``make
+check-floorplan``). The router's violation count for this layout is not
+in the reports of these checks.
 
 2 Buses
 =======
 
-The table below gives each bus as the RTL builds it. Widths count bits in
-both directions, the handshakes included. A write-back bus has two sides,
-and its one cycle is counted on the slice side, because the station's port
-register drives the pins.
+The table below gives each bus as the RTL of a453ebc builds it. Widths
+count bits in both directions, the handshakes included. A write-back bus
+has two sides, and its one cycle is counted on the slice side, because the
+station's port register drives the pins. The return pins' span is from
+``make check-floorplan``.
 
 ============= ====== ====================== ======================== =================== ====== ================
 Bus           Width  From                   To                       Stations            Cycles Planned layers
 ============= ====== ====================== ======================== =================== ====== ================
 Shader return 290    ``ret_`` pins, north   S1 (``vrs_return``)      port register and   2      M4, M6 with
-                     edge, x 42 to 70 um                             skid buffer, S1                M5, M7
-                                                                     job register
-Jobs, slice k 260    S1 job register        slice k input register   slice input         1      M5, M7 down
+                     edge, x 139.2 to                                skid buffer, S1                M5, M7
+                     167.0 um                                        job register
+Jobs, slice k 263    S1 job register        slice k input register   slice input         1      M5, M7 down
 (k = 0 to 2)         (``job_``)             (``beat_``, ``desc_``)   register
-Jobs, slice 3 260    halo buffer job        slice 3 input register   slice input         1      M5, M7 down
+Jobs, slice 3 263    halo buffer job        slice 3 input register   slice input         1      M5, M7 down
                      register               (``beat_``, ``desc_``)   register
 Write-back k  322    slice k ``wb_``        write-back station k     port register       1      M5, M7 (1, 2);
 slice side           register                                                                   M4, M6 (0, 3)
@@ -51,19 +56,29 @@ pin side                                    edge                     drives the 
 Rate          40     rate reader, east      launch unit, west        result register     2      M4, M6
 ============= ====== ====================== ======================== =================== ====== ================
 
-The job buses carry 258 bits into the slice (the job fields, the frame
+The job buses carry 261 bits into the slice (the job fields, the frame
 mode and pitch, and the slice's reset) and ``stat_done`` and ``stat_idle``
-out of it. ``desc_band_only`` is tied low at slices 0 to 2. Each job bus
-holds one right-sample field, ``halo_right``. At slices 0 to 2 it carries
-the next slice's first sample from S1, and only slice 3's comes from the
-halo buffer.
+out of it. ``desc_band_only``, ``desc_column_skip``, ``desc_own_split``
+and ``desc_row_pair`` are tied low at slices 0 to 2. Each job bus holds one
+right-sample field, ``halo_right``. At slices 0 to 2 it carries the next
+slice's first sample from S1, and only slice 3's comes from the halo
+buffer.
 
-Slice 3's rows take one more station than the other slices' rows. S1 hands
-them to the halo buffer's queue in the centre of the top band, which sends
-them to slice 3 from its own job register. This hop stays inside the top
-band. Its one cycle is the halo job register of *Havenstone-VRS
-specification*, section 10, and it is counted with the cycles below but is
-not a bus of the layout report.
+The write-back station keeps the block address without its five low bits,
+which are tied low at the pins, and one strobe per pixel, which drives that
+pixel's four ``wbN_strb`` pins. Its port register and skid entry hold the
+complement of the block, so that the flop's inverted output drives the
+pins without an inverter.
+
+Slice 3's rows come from the halo buffer's job register instead of S1's.
+*Havenstone-VRS specification*, section 10, gives three paths to that
+register. The first row of a beat that enters an empty skid buffer can be
+formed from the slot look-up, and then skips S1. Another direct row is loaded by
+S1 itself while the halo queue is empty and nothing is on its way to it.
+Replayed rows, and direct rows that find work in the queue, are registered
+by S1 for the halo buffer and pass its queue. This last hop is counted with
+the cycles below as the halo hop. None of these hops leaves the top band,
+and none is a bus of the layout report.
 
 The rate bus is of fixed latency. The launch unit takes the rate exactly two
 cycles after the lookup, one for the cache read and one for the result
@@ -98,47 +113,51 @@ station showed it. The check fails when a bus takes more cycles than
 planned, or when a transfer is out of order or unmatched. S1 and the halo
 buffer can hold a transfer behind the slices' backlog, which the probe
 does not see at the ports, so on the return bus and on the halo hop only
-the fewest cycles are judged and the rest is reported. ``make check-bus-cycles-bad`` runs two copies of the RTL
-with a register added, one on slice 1's write-back bus and one between the
-``ret_`` port and S1. It must see the first fail at 2 cycles and the second
-at 3, each on its own bus, while the unchanged RTL passes on the same short
-run.
+the fewest cycles are judged and the rest is reported. ``make
+check-bus-cycles-bad`` runs two copies of the RTL with a register added,
+one on slice 1's write-back bus and one between the ``ret_`` port and S1.
+It must see the first fail at 2 cycles and the second at 3, each on its own
+bus, while the unchanged RTL passes on the same short run.
 
 3.2 Results
 -----------
 
 The table gives the cycles that ``make check-bus-cycles`` measured over the
-twelve runs at commit c27d5b7. "Clear" counts the transfers without
+twelve runs at commit a453ebc. "Clear" counts the transfers without
 back-pressure, and "Waited" the others. Every row passes.
 
 =================== ====== ========= ======= ======= ========= ===============
 Bus                 Plan   Clear     Min     Max     Waited    Max, waited
 =================== ====== ========= ======= ======= ========= ===============
-Shader return       2      3,607     2       7       40,876    63
-Jobs, slice 0       1      40,239    1       1       0         --
-Jobs, slice 1       1      40,238    1       1       0         --
-Jobs, slice 2       1      40,238    1       1       0         --
-Jobs, slice 3       1      40,480    1       1       0         --
-S1 to halo buffer   1      22,463    1       28      0         --
-Write-back 0        1      33,987    1       1       3,065     57
-Write-back 1        1      33,878    1       1       2,965     52
-Write-back 2        1      33,497    1       1       2,946     41
-Write-back 3        1      33,341    1       1       2,867     52
-Rate lookup         2      4,958     2       2       0         --
-Rate row count      2      638       2       2       0         --
+Shader return       2      3,744     2       3       43,349    53
+Jobs, slice 0       1      42,852    1       1       0         --
+Jobs, slice 1       1      42,851    1       1       0         --
+Jobs, slice 2       1      42,851    1       1       0         --
+Jobs, slice 3       1      41,770    1       1       0         --
+S1 to halo buffer   1      4,011     1       42      0         --
+Write-back 0        1      36,560    1       1       3,109     52
+Write-back 1        1      36,496    1       1       2,964     64
+Write-back 2        1      36,110    1       1       2,950     45
+Write-back 3        1      36,001    1       1       2,827     45
+Rate lookup         2      5,284     2       2       0         --
+Rate row count      2      650       2       2       0         --
 =================== ====== ========= ======= ======= ========= ===============
 
-The return bus takes 2 cycles for 3,433 of its 3,607 clear beats. The
-others wait in S1: 137 beats take 3 cycles, 3 take 4, 33 take 5 and one
-takes 7. The RTL of S1 holds two causes, which the probe cannot tell apart.
-A second half of a W = 1 row whose first half is no longer in the pair
-register reads it back from the halo SRAM, one cycle later, and a row that
-would push a slice's backlog past its limit waits until the backlog
-drains. On the halo hop 21,142 of 22,463 rows take 1 cycle, and the rest
-are held in the halo buffer's queue for up to 28 cycles, where replays go
-ahead of them. The rate row count is counted from
-the edge that takes a burst's last beat to the edge that loads the count,
-over the two cache writes of that beat.
+The return bus takes 2 cycles for 3,718 of its 3,744 clear beats, and the
+other 26 wait in S1 for one cycle more. The RTL of S1 holds two causes,
+which the probe cannot tell apart. A second half of a W = 1 row whose first
+half is no longer in the pair register reads it back from the halo SRAM,
+one cycle later, and a row that would push a slice's backlog past its
+limit waits until the backlog drains.
+
+The halo hop counts only the rows that S1 registers for the halo buffer.
+A row that is loaded straight into the halo job register, from the slot
+look-up or from S1, does not take this hop, which is why the hop counts
+4,011 rows against 41,770 jobs on slice 3's bus. Of the 4,011, 3,130 take
+1 cycle and 558 take 2, and the rest are held in the halo buffer's queue
+for up to 42 cycles, where replays go ahead of them. The rate row count is
+counted from the edge that takes a burst's last beat to the edge that loads
+the count, over the two cache writes of that beat.
 
 4 Layout
 ========
@@ -151,10 +170,10 @@ net to the nets behind the buffers and inverters that it drives, into one
 tree from a station's output to the loads of the next. A tree belongs to a
 bus when it starts at the bus's pins or registers or ends at the slice's
 pins of that bus. The rate bus is found from the registers at its two ends
-(the result, row count and busy registers of the reader, the walk and row
-count registers of the launch unit), so its 40 trees leave out the lookup
-enable, which starts at a logic cell. Each tree's length includes its local
-branches at both stations.
+(the result, row count and busy registers of the reader, the walk, strip
+and row count registers of the launch unit), so its 40 trees leave out the
+lookup enable, which starts at a logic cell. Each tree's length includes
+its local branches at both stations.
 
 The check also follows every wire of the top, on every net, and fails on
 any segment that runs more than 0.5 um inside a slice's outline. The
@@ -166,108 +185,111 @@ crossing, and on the same DEF cut short, which must fail as unreadable.
 ----------
 
 The table gives the wire length of each bus per layer in um, from ``make
-check-bus-layout`` at commit c27d5b7 on the top of ``make final-top`` at
-7299513.
+check-bus-layout`` at commit a453ebc on the top of ``make final-top`` at the
+same commit. The total is the sum of the rounded layer lengths.
 
 ============== ====== ====== ====== ====== ====== ====== ======= ==========
 Bus            M2     M3     M4     M5     M6     M7     Total   M4 to M7
 ============== ====== ====== ====== ====== ====== ====== ======= ==========
-Shader return  2,587  2,004  5,399  7,185  8,162  11,404 36,741  88%
-Jobs, slice 0  3,555  1,260  4,140  833    2,566  434    12,788  62%
-Jobs, slice 1  1,533  2,284  1,447  1,253  789    275    7,581   50%
-Jobs, slice 2  4,863  3,168  7,941  3,394  6,013  1,537  26,916  70%
-Jobs, slice 3  9,704  3,363  15,989 4,645  13,526 1,329  48,556  73%
-Write-back 0,  6,593  1,197  8,031  2,729  3,241  228    22,019  65%
+Shader return  470    2,686  1,364  8,294  2,477  8,496  23,787  87%
+Jobs, slice 0  8,207  1,797  8,172  1,353  3,831  231    23,591  58%
+Jobs, slice 1  1,889  1,939  1,884  1,747  920    764    9,143   58%
+Jobs, slice 2  6,265  3,931  7,969  3,960  5,218  1,188  28,531  64%
+Jobs, slice 3  11,218 3,860  15,791 5,008  13,543 2,196  51,616  71%
+Write-back 0,  4,734  814    7,273  2,299  3,211  238    18,569  70%
 slice side
-Write-back 1,  928    1,091  1,675  2,259  224    128    6,305   68%
+Write-back 1,  558    989    1,591  2,009  491    210    5,848   74%
 slice side
-Write-back 2,  3,725  1,666  6,044  2,547  1,091  169    15,242  65%
+Write-back 2,  1,653  1,255  4,163  2,348  1,712  290    11,421  75%
 slice side
-Write-back 3,  10,119 1,579  12,140 2,414  5,213  262    31,727  63%
+Write-back 3,  8,395  1,369  11,106 2,141  6,056  287    29,354  67%
 slice side
-Write-back 0,  7,298  3,116  7,424  1,382  2,236  50     21,506  52%
+Write-back 0,  6,073  2,863  9,133  2,380  5,156  432    26,037  66%
 pin side
-Write-back 1,  3,146  2,595  4,010  1,852  1,108  224    12,935  56%
+Write-back 1,  3,257  3,004  4,965  2,371  2,646  347    16,590  62%
 pin side
-Write-back 2,  2,159  2,600  2,557  1,976  415    97     9,804   51%
+Write-back 2,  2,123  2,694  3,015  2,184  1,703  269    11,988  60%
 pin side
-Write-back 3,  4,468  2,589  6,577  1,571  2,128  209    17,542  60%
+Write-back 3,  3,308  3,155  5,648  2,511  3,810  667    19,099  66%
 pin side
-Rate           149    209    323    35     52     0      768     53%
+Rate           180    210    330    27     37     13     797     51%
 ============== ====== ====== ====== ====== ====== ====== ======= ==========
 
-Only the shader return follows the plan, with most of its wire on M5 to
-M7. The job buses run mainly east-west on M4, M6 and M2, because their
-registers are spread along the top band (S1's from x = 55 to 374 um, with
-its centre over slice 1, and the halo buffer's around the centre line),
-and only the drop onto the slice's pins is on M5. The write-back buses use
-M4 and M2 on both sides of their stations, not the planned M5 and M7 for
-slices 1 and 2. No bus keeps off M2 and M3, because the trees count the
+Only the shader return follows the plan, with 71% of its wire on M5 and
+M7. The job buses of slices 0, 2 and 3 run mainly east-west, with 68% to
+86% of their wire on M2, M4 and M6, and slice 1's job bus, the shortest,
+is split about evenly between the two directions. On the slice side of the
+write-back buses, slice 1's bus has M5 as its longest layer, as planned,
+while slice 2's has M4. The pin side of every write-back bus has M4 as its
+longest layer. No bus keeps off M2 and M3, because the trees count the
 wiring at their stations too.
 
-The write-back stations are placed with their centres at x = 132, 205, 287
-and 359 um. The blocks of slices 0 and 3 leave their slices around x = 72
-and 444 um and reach the ports of ``wb0_`` and ``wb3_`` around x = 184 and
-321 um, so they travel about 112 and 123 um sideways, with the station
-about halfway. Slices 1 and 2 are 30 and 40 um off their ports. These
-positions are the centres of the pins in the slice's abstract and the
-top's DEF.
+The write ports lie in the middle third of the south edge, from x = 169.2
+to 338.3 um, with one quarter of it for each port from ``wb0_`` in the
+west to ``wb3_`` in the east (``make check-floorplan``). The positions of
+the write-back stations and of the slices' ``wb_`` pins were not measured
+at this commit. The longest slice-side trees are 272 um at slice 0 and
+191 um at slice 3, against 57 and 121 um at slices 1 and 2.
 
-The rate bus does not cross the band. The placement put the launch unit's
-walk, row count and stage 3 registers beside the reader's result and row
-count registers, at x = 444 to 464 um, so the rate bus has 768 um of wire
-in all and its longest tree is 138 um. The long run east to west lies
-inside the launch unit instead, from these registers to the ``launch_``
-pins on the west edge, and is not a bus of this document.
+The rate bus does not cross the band. It has 797 um of wire in all, and
+its longest tree is 133 um. The positions of its registers were not
+measured at this commit. The run from the launch unit's registers to the
+``launch_`` pins on the west edge lies inside the launch unit and is not a
+bus of this document.
 
 4.3 Repeaters
 -------------
 
 The table gives the buffers and inverters on each bus, by the step that
-inserted them, from the same run. The inverters of synthesis are mostly
-the one behind each station register, because the kit's scan flop has an
-inverted output only. "Most" is the largest count on one tree.
+inserted them, from the same run. The inverters of synthesis on the job
+and rate buses are mostly the one behind each station register, because
+the kit's scan flop has an inverted output only. The write-back stations
+hold the complement of the block, so the pin side has few of them. "Most"
+is the largest count on one tree.
 
 ============== ====== ===== ====== ===== ========= ==== =====================================
 Bus            Trees  Hold  Repair Port  Synthesis Most Longest tree (um, repeaters)
 ============== ====== ===== ====== ===== ========= ==== =====================================
-Shader return  290    535   462    30    6         7    370, 7 (``ret_ready``)
-Jobs, slice 0  260    264   206    3     259       9    456, 9 (``job_base``)
-Jobs, slice 1  260    245   109    0     257       9    308, 6 (``job_base``)
-Jobs, slice 2  260    231   517    3     257       10   434, 9 (``job_valid``)
-Jobs, slice 3  260    223   973    2     258       10   469, 10 (halo ``job_samples``)
-Write-back 0,  322    1     500    0     1         5    116, 5 (``in_ready``)
+Shader return  290    718   204    209   8         8    299, 6 (``ret_ready``)
+Jobs, slice 0  263    159   487    0     257       10   434, 10 (``job_row``)
+Jobs, slice 1  263    227   152    0     257       11   329, 9 (``job_column``)
+Jobs, slice 2  263    225   605    0     257       9    323, 9 (``job_right``)
+Jobs, slice 3  263    230   1,120  0     262       12   428, 12 (halo ``job_samples``)
+Write-back 0,  322    0     451    0     1         7    272, 7 (``in_ready``)
 slice side
-Write-back 1,  322    1     67     0     1         2    53, 1 (``wb_data``)
+Write-back 1,  322    1     99     0     1         2    57, 2 (``wb_data``)
 slice side
-Write-back 2,  322    1     360    0     1         4    108, 2 (``wb_strb``)
+Write-back 2,  322    1     290    0     1         3    121, 2 (``wb_strb``)
 slice side
-Write-back 3,  322    1     663    0     1         4    166, 3 (``wb_strb``)
+Write-back 3,  322    1     647    0     1         4    191, 4 (``wb_strb``)
 slice side
-Write-back 0,  322    391   532    328   322       11   311, 10 (``out_data``)
+Write-back 0,  294    553   930    317   6         12   414, 12 (``out_data_n``)
 pin side
-Write-back 1,  322    738   292    330   321       9    214, 9 (``out_data``)
+Write-back 1,  294    1,413 431    317   30        17   306, 13 (``out_data_n``)
 pin side
-Write-back 2,  322    714   182    334   333       8    91, 7 (``out_strb``)
+Write-back 2,  294    1,362 294    317   27        14   279, 11 (``out_data_n``)
 pin side
-Write-back 3,  322    403   475    339   338       9    275, 9 (``out_data``)
+Write-back 3,  294    782   618    317   30        13   156, 5 (``out_data_n``)
 pin side
-Rate           40     27    10     0     37        7    138, 7 (``sram_busy``)
+Rate           40     25    17     0     37        7    133, 7 (``sram_busy``)
 ============== ====== ===== ====== ===== ========= ==== =====================================
 
-Hold buffers are the largest group on the return bus and on the pin side
-of write-back 1 and 2, and a quarter of the repeaters on the pin side of
-write-back 0 and 3. The slice side of the write-back buses has almost
+The pin side has 294 trees for its 322 pins, because a pixel's four strobe
+pins share one register and the five low address bits share one tie cell.
+It carries far more hold buffers than on the
+layout of 7299513, from 553 on write-back 0 to 1,413 on write-back 1, and
+they are now its largest group at write-back 1, 2 and 3. These reports do
+not show why the hold repair added them. Hold buffers are also the largest
+group on the return bus. The slice side of the write-back buses has almost
 only repeaters of the design repair, for slew and length.
 
 4.4 Feedthroughs
 ----------------
 
-No top wire runs more than 0.5 um inside a slice, on any net and any layer,
-so no slice carries a feedthrough and none is planned. With no margin the
-only top wire inside a slice is the M5 stub to each of its pins, 17.2 um in
-all for each slice (``scripts/bus_layout.py --margin 0`` on the same DEF,
-at c27d5b7).
+No top wire runs more than 0.5 um inside a slice, on any net and any layer
+(``make check-bus-layout`` at a453ebc), so no slice carries a feedthrough
+and none is planned. The same check with no margin, which gives the length
+of the M5 stubs to the slices' pins, was not run at this commit.
 
 5 Flat slack
 ============
@@ -275,73 +297,91 @@ at c27d5b7).
 ``make check-flat-timing`` times both levels flat, from the routed netlists
 and extracted parasitics of the top and the slice, with the buses of
 ``scripts/buses.tcl``. The table gives the worst setup slack at SS and the
-worst hold slack at FF of the paths through each bus, at commit c27d5b7 on
-the layout of 7299513. Slacks are in ps.
+worst hold slack at FF of the paths through each bus, at commit a453ebc on
+the layout of the same commit. Slacks are in ps.
 
 ================== ========== ================================== ========= ===============================
 Bus                Setup, SS  Path                               Hold, FF  Path
 ================== ========== ================================== ========= ===============================
-Shader return      -122.4     ``ret_valid`` to ``ret_ready``     33.1      ``ret_data`` to skid buffer
-Jobs, slice 0      260.9      ``job_valid`` to ``stat_idle``     38.9      ``job_samples`` to port register
-Jobs, slice 1      349.6      ``job_valid`` to ``stat_idle``     49.7      ``job_right`` to port register
-Jobs, slice 2      268.2      ``stat_done`` to ``done_pulse``    40.5      ``job_xlimit`` to port register
-Jobs, slice 3      180.9      halo ``job_right`` to port         44.3      ``slice_pitch`` to
+Shader return      -6.2       ``ret_tag`` to ``ret_ready``       16.3      ``ret_data`` to skid buffer
+Jobs, slice 0      196.3      ``job_valid`` to ``stat_idle``     52.7      ``slice_pitch`` to
+                                                                           ``frame_pitch``
+Jobs, slice 1      270.6      ``stat_done`` to ``done_pulse``    52.9      ``job_up_rate`` to port register
+Jobs, slice 2      224.4      ``job_samples`` to port register   38.7      ``slice_pitch`` to
+                                                                           ``frame_pitch``
+Jobs, slice 3      175.9      halo ``job_samples`` to port       48.0      ``slice_pitch`` to
                               register                                     ``frame_pitch``
-Write-back 0,      207.1      ``wb_valid`` to station            72.8      ``wb_addr`` to skid entry
+Write-back 0,      181.9      ``wb_valid`` to skid entry         59.6      ``wb_addr`` to skid entry
 slice side
-Write-back 1,      284.6      ``wb_valid`` to station            34.4      ``wb_strb`` to skid entry
+Write-back 1,      257.7      ``wb_valid`` to skid entry         37.5      ``wb_strb`` to skid entry
 slice side
-Write-back 2,      249.8      ``wb_valid`` to station            55.4      ``wb_data`` to skid entry
+Write-back 2,      145.5      ``wb_valid`` to skid entry         55.5      ``wb_data`` to skid entry
 slice side
-Write-back 3,      198.1      ``wb_valid`` to station            81.9      ``wb_data`` to skid entry
+Write-back 3,      227.9      ``wb_valid`` to skid entry         86.4      ``wb_data`` to skid entry
 slice side
-Write-back 0,      12.5       ``wb0_ready`` to port register     30.3      ``wb0_ready`` to ``in_ready``
+Write-back 0,      77.6       port register to ``wb0_data``      25.5      ``wb0_ready`` to skid entry
 pin side
-Write-back 1,      14.3       ``wb1_ready`` to skid entry        45.2      ``wb1_ready`` to port register
+Write-back 1,      7.2        port register to ``wb1_strb``      21.6      ``wb1_ready`` to port register
 pin side
-Write-back 2,      0.4        ``wb2_ready`` to skid entry        51.2      port register to ``wb2_addr``
+Write-back 2,      60.2       ``wb2_ready`` to port register     36.1      ``wb2_ready`` to skid entry
 pin side
-Write-back 3,      13.6       ``wb3_ready`` to port register     51.7      port register to ``wb3_data``
+Write-back 3,      83.9       port register to ``wb3_strb``      32.9      ``wb3_ready`` to port register
 pin side
-Rate               269.5      ``rows_fetched`` to ``walk_row``   34.4      ``result_valid`` to
-                                                                           ``set_code_err``
-Rate loop          338.0      ``rows_fetched`` to cache enable   53.6      ``rows_fetched`` to cache enable
+Rate               240.8      ``rows_fetched`` to ``strip``      31.6      ``walk_x`` to ``lookup_select``
+Rate loop          364.9      ``rows_fetched`` to cache enable   66.0      ``rows_fetched`` to cache enable
 ================== ========== ================================== ========= ===============================
 
-Only the shader return fails, by 122.4 ps at SS, on ``ret_valid`` through
-S1's ready logic to the ``ret_ready`` register, and the flat timing of the
-whole design fails at SS on the same endpoint. The top's own timing report
-of the same layout (``final_slack.paths`` of ``make final-top``, -101.3 ps
-with the slice's timing view) shows the path as two buffers from the pin
-and twelve logic cells in S1, so the logic sets most of its delay.
+Only the shader return fails, by 6.2 ps at SS, on ``ret_tag`` to the
+``ret_ready`` register, and the flat timing of the whole design fails at
+SS on the same path. At FF the whole design passes. The failing path now
+starts at ``ret_tag`` rather than ``ret_valid``. The RTL of this commit
+checks ``ret_ready``'s limit ahead of ``ret_valid``, which only selects.
+The layout delays the clock of the ``ret_ready`` register on
+purpose, to give the paths into it more time. The clock skew check of the
+same commit shows that clock pin as the latest of the top, at 574.6 ps at
+SS against 495.1 ps for the earliest. The flat timing report names only
+the two ends of the path, so the split of its delay between logic and wire
+was not measured.
 
 The pin side of the write-back buses has the least setup slack of the
-rest, 0.4 ps on ``wb2_ready``, which is timed with the port budget of
-*Havenstone-VRS integration notes*, section 3, as its external delay. The
-flat timing at this layout leaves 35 drivers without parasitics.
+rest, 7.2 ps from slice 1's port register to ``wb1_strb``. The output paths
+are timed with the port budget of *Havenstone-VRS integration notes*,
+section 3, as their external delay, and so is ``wb2_ready``. At wb0, wb1
+and wb3 the worst pin-side setup path now leaves the port register for the
+pins instead of coming from ``wbN_ready``. The top's own timing report of
+the same layout (``final_slack.rpt`` of ``make final-top`` at a453ebc),
+which uses the slice's timing view, gives the path to ``wb1_strb[8]`` as
+its one failing endpoint, at -6.7 ps. The flat timing at this layout leaves
+86 drivers without parasitics.
 
-The sign-off command's slack and electrical groups on the same layout
-(``make signoff-top-timing`` at 2a1a76b) time the slices by their Liberty
-views rather than flat. They find the same worst path, at -110.3 ps in the
-``func`` mode at SS, with 24 of 26,019 endpoints missing by 0.588 ns in all,
-a worst hold slack of +20.8 ps, and all 13 electrical items met. The miss
-stands in the pending list of the sign-off configuration.
+The same run also times setup at FF and hold at SS. Every bus meets setup
+at FF by 171.0 ps or more and hold at SS by 24.7 ps or more.
+
+The sign-off command was not run on the layout of a453ebc for this
+document, so no sign-off slack, hold or electrical figure is given for it.
+The pending list of the sign-off configuration holds no row for the top's
+setup at this commit.
 
 6 Not measured
 ==============
 
 The following items were not measured, or were measured only in part.
 
-- The return bus's setup slack is not met. The top's own layout branch has
-  a change to S1's ``ret_ready`` logic for this path, which is not on this
-  branch, and its layout was not used here.
+- The return bus's setup slack is not met, by 6.2 ps at SS. The split of
+  the path's delay between logic and wire was not measured.
+- The sign-off command was not run on this layout, and no crosstalk or
+  noise analysis was made.
 - The cycle counts come from RTL simulation. The bus probe was not run on
   the routed netlists.
 - On the return bus and the halo hop only the fewest cycles are judged,
   because the probe cannot tell a wait for the slices' backlog from a slow
   bus at the ports.
+- Slice 3's rows that are loaded straight into the halo job register take
+  no hop that the probe counts before slice 3's job bus.
 - The rate bus's lookup enable is not in the layout report. Its timing is
   in the ``rate_loop`` row.
-- Of the sign-off command's groups only slack and electrical were run on
-  this layout. No crosstalk or noise analysis was made.
-- Slack is given at SS for setup and at FF for hold only.
+- The positions of the write-back stations, of the slices' ``wb_`` pins
+  and of the rate bus's registers, and the crossing check with no margin,
+  were not measured at this commit.
+- The router's violation count for this layout is not in the reports of
+  these checks.
