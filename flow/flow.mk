@@ -209,7 +209,7 @@ signoff-slice: $(SLICE_PNR)/final.def $(SLICE_PNR)/final.gds
 # ------------------------------------------------------------------------------
 # Top: clock tree, routing and final layout
 # ------------------------------------------------------------------------------
-.PHONY: cts-top grt-top route-top final-top gds-top signoff-top-timing
+.PHONY: cts-top grt-top route-top eco-top final-top gds-top signoff-top-timing
 
 # The top's own procedures; the slice's stamps leave them out
 TOP_COMMON := flow/common/blocks.tcl flow/common/chains.tcl flow/common/tree.tcl
@@ -243,9 +243,18 @@ $(TOP_PNR)/route.sha256: $(TOP_PNR)/5_1_grt.odb FORCE
 $(TOP_PNR)/5_2_route.odb: $(TOP_PNR)/route.sha256
 	$(call pnr_stage,flow/top/route.tcl,$(@D)/5_2_route.log,SDC=$(TOP_SDC) SLICE_DIR=$(SLICE_PNR) ROUTE_STEP=detail)
 
+# Setup repair on the detailed route
+eco-top: $(TOP_PNR)/5_3_eco.odb
+
+$(TOP_PNR)/eco.sha256: $(TOP_PNR)/5_2_route.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/top/eco.tcl $(TOP_SDC) $(SDC_FILES),"$(PNR_VERSION)")
+
+$(TOP_PNR)/5_3_eco.odb: $(TOP_PNR)/eco.sha256
+	$(call pnr_stage,flow/top/eco.tcl,$(@D)/5_3_eco.log,SDC=$(TOP_SDC) SLICE_DIR=$(SLICE_PNR))
+
 final-top: $(TOP_PNR)/final.odb
 
-$(TOP_PNR)/final.sha256: $(TOP_PNR)/5_2_route.odb FORCE
+$(TOP_PNR)/final.sha256: $(TOP_PNR)/5_3_eco.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) flow/top/finish.tcl $(TOP_SDC) $(SDC_FILES),"$(PNR_VERSION)")
 
 $(TOP_PNR)/final.odb $(TOP_PNR)/final.def $(TOP_PNR)/final.v $(TOP_PNR)/final.spef &: $(TOP_PNR)/final.sha256

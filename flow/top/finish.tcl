@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-open_views $::env(STAGE_DIR)/5_2_route.odb {SS FF}
+open_views $::env(STAGE_DIR)/5_3_eco.odb {SS FF}
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
 
