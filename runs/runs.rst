@@ -30,6 +30,10 @@ Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overfl
 8   vrs_slice        69dee5c  placement     +33.3     0         --        --        --     19,480   3,540
 9   vrs_top          8428c68  GDS, sign-off +25.6     0         +18.5     326       0      80,231   10,575
 10  vrs_slice        c1286f3  GDS, sign-off +8.4      0         +8.6      0         0      19,448   3,805
+11  vrs_top (bench)  b1d4060  RTL bench     --        --        --        --        --     --       --
+11  vrs_slice        b1d4060  GDS           +11.1     0         +8.5      --        0      21,831   --
+11  vrs_top          b1d4060  GDS           -12.4     --        +1.8      --        0      49,178   --
+12  vrs_top          687f60d  GDS           +30.6     0         +15.6     --        0      43,662   --
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 
 The records below give the cause and the fix of each.
@@ -43,3 +47,5 @@ The records below give the cause and the fix of each.
 - ``08_lane_stage.rst``: fill lanes in one stage, slice 3's latency misses from 54 to 30.
 - ``09_top_first_route.rst``: first routed top and its timing sign-off.
 - ``10_slice_signoff.rst``: slice rebuilt and signed off at the one-stage lanes.
+- ``11_latency_cut.rst``: slice 3's latency cut, every bench run passing at 18 cycles at most.
+- ``12_top_area.rst``: the top's synthesized cells from 49,719 to 43,662.
