@@ -812,6 +812,9 @@ table), against the size check's 48,000, which is 1.5 times the 32,000
 cells of the top's limits. Synthesis draws the cells anew with any change
 of the text, and in run 12 the count moved by up to 5% for changes that
 left the register count alone, so the outlines keep the figure of run 1.
+With the latency round merged as well (commit 5346847), the top
+synthesizes to 45,594 cells with 11,768 registers, which the sign-off run
+of that RTL (run 14) counts against the same 48,000.
 
 12 Test
 =======
@@ -825,3 +828,12 @@ beside the pin within their port budget, and the long link between the pin
 and the slice or the top's chain has a whole cycle. Clock gates take ``scan_en`` at their
 test enable, and ``test_mode`` holds the synchronized resets released.
 Registers use synchronous resets, because the kit's scan flop has none.
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit 5346847, where the latency round and the top's
+area round were merged. Every file under ``rtl/`` is the same at every
+later commit, and the sign-off runs of both levels in run 14 are of that
+RTL. A later change to the RTL needs a reason from a report, a review
+finding or a failing test, and names it in its commit.
