@@ -62,6 +62,7 @@ module vrs_block_checker
   longint      port_last_cycle[4];
   int          strays_seen;
   int          max_receiving;
+  int          slots_named;
   int          latency_max;
   int          run_latency_max;
   int          latency_blocks;
@@ -91,6 +92,7 @@ module vrs_block_checker
     last_beat_cycle  = -1;
     strays_seen      = 0;
     max_receiving    = 0;
+    slots_named      = 0;
     latency_max      = -1;
     latency_blocks   = 0;
     for (int port = 0; port < 4; port++) begin
@@ -221,6 +223,8 @@ module vrs_block_checker
         fail($sformatf("tile %s launched before neighbour %s returned every beat (%0d of %0d)",
                        tile_name(tile), tile_name(neighbours[index]),
                        tile_returned[neighbours[index]], tile_beats(neighbours[index])));
+    if (slot >= slots_named)
+      slots_named = slot + 1;
     if (slot_tile[slot] < 0)
       receiving++;
     slot_tile[slot] = tile;
