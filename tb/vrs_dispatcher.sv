@@ -20,6 +20,10 @@ module vrs_dispatcher
 
   localparam int HOARD_TIMEOUT = 300;
 
+  // Long enough for the tile's last beat to have left the return station,
+  // so that the extra beat is judged by the slot's state alone
+  localparam int EXTRA_DELAY   = 8;
+
   // --------------------------------------------------------------------------
   // Settings
   // --------------------------------------------------------------------------
@@ -33,6 +37,7 @@ module vrs_dispatcher
   bit          split_halves;
   int          stray_percent;
   bit          liveness_check;
+  bit          extra_beats;
   int unsigned random_state;
 
   // --------------------------------------------------------------------------
@@ -59,6 +64,12 @@ module vrs_dispatcher
 
   bit          launch_pending;
   logic [63:0] held_desc;
+  longint      cycle;
+
+  // Beat after the last of a finished tile, sent later as a stray
+  int          extra_slot[$];
+  int          extra_index[$];
+  longint      extra_due[$];
 
   // Statistics
   int          in_flight;
@@ -77,6 +88,8 @@ module vrs_dispatcher
     split_halves         = 1'b0;
     stray_percent        = 0;
     liveness_check       = 1'b0;
+    extra_beats          = 1'b0;
+    cycle                = 0;
     random_state         = random_seed(1, 300);
     launch_ready         = 1'b0;
     ret_valid            = 1'b0;
@@ -101,6 +114,9 @@ module vrs_dispatcher
     hoard_stall    = 0;
     hoard_fallback = 1'b0;
     in_flight      = 0;
+    extra_slot.delete();
+    extra_index.delete();
+    extra_due.delete();
   endfunction
 
   function automatic void clear_statistics();
@@ -251,6 +267,11 @@ module vrs_dispatcher
     if (slot_accepted[slot] == slot_beats[slot]) begin
       slot_active[slot] = 1'b0;
       in_flight--;
+      if (extra_beats && slot_beats[slot] < 32) begin
+        extra_slot.push_back(slot);
+        extra_index.push_back(slot_beats[slot]);
+        extra_due.push_back(cycle + EXTRA_DELAY);
+      end
       foreach (launch_queue[index])
         if (launch_queue[index] == slot) begin
           launch_queue.delete(index);
@@ -289,6 +310,23 @@ module vrs_dispatcher
       end
       if (random_chance(random_state, gap_percent))
         return;
+
+      // A slot that has been launched again no longer takes the extra beat
+      // as a stray, because its new tile may be at that index
+      while (extra_slot.size() > 0 && slot_active[extra_slot[0]]) begin
+        void'(extra_slot.pop_front());
+        void'(extra_index.pop_front());
+        void'(extra_due.pop_front());
+      end
+      if (extra_slot.size() > 0 && extra_due[0] <= cycle) begin
+        current_stray = 1'b1;
+        offer_valid   = 1'b1;
+        offer_tag     = make_tag(extra_slot.pop_front(), extra_index.pop_front());
+        offer_data    = {8{random_next(random_state)}};
+        void'(extra_due.pop_front());
+        return;
+      end
+
       if (launch_queue.size() > 0 && random_chance(random_state, stray_percent)) begin
         slot = random_range(random_state, 0, 31);
         if (slot_active[slot])
@@ -327,6 +365,7 @@ module vrs_dispatcher
   // --------------------------------------------------------------------------
 
   always @(posedge clk) begin
+    cycle++;
     if (!rst_n) begin
       ret_valid      <= 1'b0;
       launch_ready   <= 1'b0;

@@ -1188,6 +1188,12 @@ module vrs_tb;
     sticky_carry = '0;
 
     random_frame("clean frame after errors", 96, 48, 1'b1);
+
+    // One beat too many, some cycles after a tile's last
+    u_dispatcher.extra_beats = 1'b1;
+    random_frame("one beat past the last", 160, 64, 1'b1);
+    u_dispatcher.extra_beats = 1'b0;
+    note($sformatf("%0d beats sent past a tile's last", u_dispatcher.strays_sent));
   endtask
 
   // --------------------------------------------------------------------------
