@@ -1406,6 +1406,89 @@ module vrs_tb;
     #(real'(random_range(random_state, 0, 999)) / 1000.0);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Scan shift
+  // --------------------------------------------------------------------------
+
+  localparam int SCAN_CHAINS    = 160;
+  localparam int SCAN_TOP_FIRST = 96;
+  localparam int SCAN_DEPTH_MAX = 250;
+  localparam int SCAN_SHIFTS    = 600;
+
+  bit [SCAN_SHIFTS-1:0] scan_sent [SCAN_CHAINS];
+  bit [SCAN_SHIFTS-1:0] scan_seen [SCAN_CHAINS];
+
+  // New bits go in at the falling edge, and scan_out is read there before
+  // them, so a chain of n flops returns a bit n shifts later
+  task automatic scan_shift_chains(input bit fabric);
+    int unsigned state;
+    bit [31:0]   word;
+    state = random_seed(seed, fabric ? 6 : 5);
+    for (int shift = 0; shift < SCAN_SHIFTS; shift++) begin
+      if (fabric)
+        @(negedge hclk);
+      else
+        @(negedge clk);
+      for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+        if ((chain == SCAN_CHAINS - 1) != fabric)
+          continue;
+        if (chain % 32 == 0 || chain == SCAN_CHAINS - 1)
+          word = random_next(state);
+        scan_seen[chain][shift] = scan_out[chain];
+        scan_sent[chain][shift] = word[chain % 32];
+        scan_in[chain]          = word[chain % 32];
+      end
+    end
+  endtask
+
+  // Chain depth from the shifted bits, 0 when no depth fits. The layout's
+  // chains run through flops with an inverted output, so a chain may return
+  // every bit inverted.
+  function automatic int scan_depth(int chain);
+    bit fits;
+    for (int depth = 2; depth <= SCAN_DEPTH_MAX; depth++)
+      for (int invert = 0; invert < 2; invert++) begin
+        fits = 1'b1;
+        for (int shift = SCAN_DEPTH_MAX + 2; shift < SCAN_SHIFTS && fits; shift++)
+          if (scan_seen[chain][shift] != (scan_sent[chain][shift - depth] ^ 1'(invert)))
+            fits = 1'b0;
+        if (fits)
+          return depth;
+      end
+    return 0;
+  endfunction
+
+  // The slices' chains are stitched in their own layout and are open in the
+  // RTL, so only the top's chains are followed
+  task automatic scan_shift_check();
+    int depth;
+    int depth_min;
+    int depth_max;
+    scan_en   = 1'b1;
+    test_mode = 1'b1;
+    fork
+      scan_shift_chains(1'b0);
+      scan_shift_chains(1'b1);
+    join
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    depth_min = SCAN_DEPTH_MAX;
+    depth_max = 0;
+    for (int chain = SCAN_TOP_FIRST; chain < SCAN_CHAINS; chain++) begin
+      depth = scan_depth(chain);
+      if (depth == 0) begin
+        fail($sformatf("scan chain %0d: scan_out does not return scan_in within %0d shifts", chain, SCAN_DEPTH_MAX));
+        continue;
+      end
+      if (depth < depth_min)
+        depth_min = depth;
+      if (depth > depth_max)
+        depth_max = depth;
+    end
+    note($sformatf("scan chains %0d to %0d shift through %0d to %0d flops", SCAN_TOP_FIRST, SCAN_CHAINS - 1,
+                   depth_min, depth_max));
+  endtask
+
   task automatic test_resets();
     bit [31:0] data;
     bit        error;
@@ -1419,6 +1502,7 @@ module vrs_tb;
     scan_in   = 160'({5{random_next(random_state)}});
     noise     = 1'b1;
     #(200.0);
+    scan_shift_check();
 
     // Both resets at the minimum length
     rst_n   = 1'b0;
