@@ -42,6 +42,7 @@ module vrs_tb;
   logic rst_n;
   logic hresetn;
   real  clk_period;
+  real  hclk_period;
   real  hclk_phase;
 
   // --------------------------------------------------------------------------
@@ -332,7 +333,8 @@ module vrs_tb;
   longint      watchdog_ns;
 
   initial begin
-    clk_period = 1.0;
+    clk_period  = 1.0;
+    hclk_period = HCLK_PERIOD;
     void'($value$plusargs("period_ns=%f", clk_period));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -358,7 +360,7 @@ module vrs_tb;
     hclk = 1'b0;
     #(0.001);
     #(hclk_phase);
-    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+    forever #(hclk_period / 2.0) hclk = ~hclk;
   end
 
   // --------------------------------------------------------------------------
@@ -1326,6 +1328,19 @@ module vrs_tb;
     frame_start();
     frame_finish("frame B with the configuration written during A");
     note($sformatf("core register accesses took %0d to %0d data-phase cycles", core_cycles_min, core_cycles_max));
+
+    // Core writes with hclk at a quarter of its rate. The core then acts on a
+    // request well within one hclk cycle of its toggle, so the write data
+    // must already be held when the toggle changes.
+    hclk_period = 4.0 * HCLK_PERIOD;
+    hclk_cycles(2);
+    for (int step = 0; step < 4; step++) begin
+      data = step % 2 == 0 ? 32'h2 : 32'h0;
+      reg_write(CTRL, data);
+      reg_expect(CTRL, data, "CTRL written with hclk at a quarter rate");
+    end
+    hclk_period = HCLK_PERIOD;
+    hclk_cycles(2);
   endtask
 
   // --------------------------------------------------------------------------
