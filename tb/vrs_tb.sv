@@ -1093,9 +1093,10 @@ module vrs_tb;
     simple_frame("wide 2x2 bilinear, slow returns", 1024, 32, 1'b1, 4'h5);
     note($sformatf("tiles in flight with slow returns: %0d at most", u_checker.max_receiving));
 
-    // Held tiles keep their slots beside the hoarded ones
+    // Held tiles keep their slots beside the hoarded ones, and the widest
+    // frame is needed before all 32 are named at once
     dispatcher_set(RETURN_HOARD, 100, 0);
-    simple_frame("hoarded 31 x 16 tiles 2x2 bilinear", 496, 256, 1'b1, 4'h5);
+    simple_frame("hoarded 240 x 16 tiles 2x2 bilinear", 3840, 256, 1'b1, 4'h5);
     note($sformatf("slots 0 to %0d named with held tiles, %0d tiles in flight at most",
                    u_checker.slots_named - 1, u_checker.max_receiving));
   endtask
