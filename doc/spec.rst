@@ -825,3 +825,72 @@ beside the pin within their port budget, and the long link between the pin
 and the slice or the top's chain has a whole cycle. Clock gates take ``scan_en`` at their
 test enable, and ``test_mode`` holds the synchronized resets released.
 Registers use synchronous resets, because the kit's scan flop has none.
+
+12.1 Testbench
+--------------
+
+The testbench drives every port of ``vrs_top`` from models of the
+dispatcher, the rate image, the register master and the four write ports,
+and checks each port against a model of the function. The checks below
+hold in every run.
+
+- Every descriptor is that of the next tile in launch order, on a slot
+  that waits for no beats, after its left, upper and upper-right
+  neighbours have returned every beat.
+- Every block is written once, on its own port, at its address, with the
+  model's pixels and strobes, and never before the beats it depends on.
+- With every ``wbN_ready`` high for a whole frame, no block is written more
+  than 18 cycles after its last beat.
+- A write port holds its block and payload until the block is taken.
+- STATUS and TILES_DONE read as the frame's events give, DONE never reads
+  1 before the last block, and every rate row is read.
+- While ``rst_n`` is low no port starts a transfer, and ``ret_ready``
+  rises within 5 cycles after it.
+
+The runs and what each adds are given in the following table. A run is
+named by its ``+test`` value and takes the seed of its place in the list,
+1 to 12.
+
+============ ==================================================================
+Run          Frames and checks
+============ ==================================================================
+workload     1x1 and 2x1 in both modes, 4x4, 2x2 and mixed rates at 512 to
+             128 pixels wide, with the throughput and latency figures
+random       12 random frames up to 200 x 120 pixels, with back-pressure on
+             every port and interleaved, bursty and split returns
+edges        images of one pixel, row, column or tile, 15 and 240 tiles
+             wide, 4096 rows, zero width and height, and a frame whose
+             tile 1 starts at a 32 MB boundary
+wide         1920 pixels wide at 2x2 and 4x4 bilinear
+right_first  returns of the newest tile first
+slots32      hoarded returns up to the launch rule's bound of tiles in
+             flight, a tall frame one tile wide, slow returns, and a
+             hoarded 2x2 bilinear frame 240 tiles wide in which held tiles
+             name all 32 slots at once
+narrow       images 16 and 64 pixels wide, bursty returns
+tall         38 and 33 tile rows, and 32 by 10 tiles at 2x2 bilinear
+rate_1x4     1x4 in both modes and mixed with 1x1
+resets       noise on every input from power-up, a scan shift of 600 bits
+             through every chain, both resets at their minimum length, each
+             reset alone and together in a frame, ``test_mode``, accesses
+             during ``rst_n`` and resets in every cycle of an access
+registers    read-back, unmapped offsets, IDLE and BUSY cycles, wait states
+             of other slaves, write-1-to-clear, writes during a frame, and
+             CTRL writes with ``hclk`` at a quarter of its rate
+errors       error responses, illegal codes, stray beats, sticky bits
+             across START, and a beat past the last of a tile, sent 8
+             cycles after it
+============ ==================================================================
+
+The scan shift follows the top's 64 chains (``scan_out`` bits 96 to 159)
+and passes when each returns its ``scan_in`` bits after 2 to 250 shifts,
+either as sent or every bit inverted, since the layout's chains can pass
+through the inverted outputs of the kit's flops. The slices' 96 chains are
+stitched only in the slice's layout, so they are not followed. The
+quarter-rate ``hclk`` makes the core act on a register request within one
+``hclk`` cycle of the request toggle, so a write must hold its data from
+the toggle on, as the toggle handshake of section 9 requires.
+
+The sign-off command's mutants of the design are caught in 27 of 30 cases
+and its control mutants in 19 of 20 (run 13 of the run table). The survivors
+and the reasons why no run catches them are given in that run's record.
