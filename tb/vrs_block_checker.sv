@@ -58,6 +58,7 @@ module vrs_block_checker
   longint      first_beat_cycle;
   longint      last_beat_cycle;
   int          port_pixels[4];
+  int          port_blocks[4];
   longint      port_first_cycle[4];
   longint      port_last_cycle[4];
   int          strays_seen;
@@ -97,6 +98,7 @@ module vrs_block_checker
     latency_blocks   = 0;
     for (int port = 0; port < 4; port++) begin
       port_pixels[port]      = 0;
+      port_blocks[port]      = 0;
       port_first_cycle[port] = -1;
       port_last_cycle[port]  = -1;
     end
@@ -357,6 +359,7 @@ module vrs_block_checker
                      tile_name(last_key / MAX_BEATS), LATENCY_LIMIT));
 
     port_pixels[port] += block_pixel_count(block_x, block_y);
+    port_blocks[port]++;
     if (port_first_cycle[port] < 0)
       port_first_cycle[port] = cycle;
     port_last_cycle[port] = cycle;

@@ -1007,6 +1007,35 @@ module vrs_tb;
       rates_random();
       frame_run($sformatf("random frame %0d", frame), 0);
     end
+
+    held_ports_frame();
+  endtask
+
+  // Every write port is held not ready until 64 cycles after the frame's
+  // last beat. Its blocks then wait in the slice and the station, and once
+  // ready rises each port must send them in consecutive cycles.
+  task automatic held_ports_frame();
+    longint span;
+    quiet_ports();
+    sinks_set(0, 0);
+    frame_prepare(16, 16, 1'b0);
+    rates_fixed(4'h0);
+    fork
+      frame_run("ports held to the last beat", 0);
+      begin
+        do
+          clk_cycles(1);
+        while (!(u_checker.armed && u_checker.all_tiles_returned()));
+        clk_cycles(64);
+        sinks_set(100, 0);
+      end
+    join
+    for (int port = 0; port < 4; port++) begin
+      span = u_checker.port_last_cycle[port] - u_checker.port_first_cycle[port] + 1;
+      if (span != longint'(u_checker.port_blocks[port]))
+        fail($sformatf("wb%0d sent its %0d held blocks over %0d cycles, expected one a cycle",
+                       port, u_checker.port_blocks[port], span));
+    end
   endtask
 
   // --------------------------------------------------------------------------
