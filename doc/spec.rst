@@ -106,7 +106,8 @@ Return station     vrs_return            ``ret_`` port register, skid buffer,
 Halo buffer        vrs_halo              slice 3's held rows (2 x 256x128)
                                          and their replay with the right
                                          sample
-Write-back station vrs_wb_station        ``wbN_`` port register, one per port
+Write-back station vrs_wb_station        ``wbN_`` port register and skid
+                                         entry, one per port
 Resets             vrs_reset_sync        synchronized ``rst_n`` and ``hresetn``
 ================== ===================== ======================================
 
@@ -857,7 +858,8 @@ Run          Frames and checks
 workload     1x1 and 2x1 in both modes, 4x4, 2x2 and mixed rates at 512 to
              128 pixels wide, with the throughput and latency figures
 random       12 random frames up to 200 x 120 pixels, with back-pressure on
-             every port and interleaved, bursty and split returns
+             every port and interleaved, bursty and split returns, and one
+             tile with every port held not ready until after its last beat
 edges        images of one pixel, row, column or tile, 15 and 240 tiles
              wide, 4096 rows, zero width and height, and a frame whose
              tile 1 starts at a 32 MB boundary
@@ -891,6 +893,12 @@ quarter-rate ``hclk`` makes the core act on a register request within one
 ``hclk`` cycle of the request toggle, so a write must hold its data from
 the toggle on, as the toggle handshake of section 9 requires.
 
-The sign-off command's mutants of the design are caught in 27 of 30 cases
+Each write-back station holds a port register and a skid entry, and the
+slice's output queue holds the blocks behind them. A port that is held not
+ready through a small frame must therefore send all its blocks in
+consecutive cycles once ``wbN_ready`` rises, which the held tile of the
+``random`` run checks on every port.
+
+The sign-off command's mutants of the design are caught in 28 of 30 cases
 and its control mutants in 19 of 20 (run 13 of the run table). The survivors
 and the reasons why no run catches them are given in that run's record.

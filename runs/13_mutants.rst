@@ -1,6 +1,6 @@
-====================================
+=========================================
 Run 13: tests for the surviving mutants
-====================================
+=========================================
 
 .. ----------------------------------------------------------------------
 .. 13_mutants.rst  testbench frames for the mutants that no run caught
@@ -11,21 +11,22 @@ Run 13: tests for the surviving mutants
 
 The sign-off command's mutants group (``signoff run signoff/vrs_top.toml
 --only mutants -j 4``) ran at commit 5fa3c76, where the round started, at
-824ce40 and at b4540b6. Its draw at 5fa3c76 differs from that of run 11,
-because the RTL of 687f60d changed the text that the draw is taken from, so
-the survivors of run 11 were not carried over. The twelve testbench runs
-were run by ``signoff run signoff/vrs_top.toml --only bench`` at 824ce40 and
-b4540b6, and in the four-state simulator at b4540b6. ``make
-check-edge-latency check-edge-latency-bad check-bus-cycles
-check-bus-cycles-bad`` ran at b4540b6, because the bad cases of the two
-checks use the ``slots32`` run, which this round lengthens.
+824ce40, at b4540b6 and at c02776e. Its draw at 5fa3c76 differs from that of
+run 11 at b1d4060, because the RTL has changed since and the draw is taken
+from its text, so the survivors of run 11 were not carried over. The twelve testbench
+runs were run by ``signoff run signoff/vrs_top.toml --only bench`` at
+824ce40, b4540b6 and c02776e, and in the four-state simulator at b4540b6 and
+c02776e. ``make check-edge-latency check-edge-latency-bad check-bus-cycles
+check-bus-cycles-bad`` ran at b4540b6 and c02776e, because the bad cases of
+the two checks use the ``slots32`` run, which this round lengthens.
 
 Each new check was seen to fail with its mutation written into a scratch
 copy of the RTL, in the run that carries the check, with the testbench of
-824ce40 for mutants 11, 17 and 23 and that of b4540b6 for mutants 25, 26,
-101 and 107. The same runs pass on the unchanged RTL. Before the commits
-the mutations were also selected by number in the sign-off command's
-mutated build, with the same failures.
+824ce40 for mutants 11, 17 and 23, that of b4540b6 for mutants 25, 26,
+101 and 107, and that of c02776e for mutant 5, which was written into all
+four stations. The same runs pass on the unchanged RTL. Before the commits
+the mutations were also selected by number in the sign-off command's mutated
+build, with the same failures.
 
 2 Cause and fix
 ===============
@@ -35,12 +36,12 @@ launched a tile on slot 28 or 31, or released a held tile from slot 22 or
 23, as the survival of these mutants shows, and no run held more than 16
 tiles in flight. The ``slots32`` run now ends with a 2x2 bilinear frame 240
 tiles wide whose beats are hoarded, so every tile outside the last column is
-held, and the slots named reach 0 to 31. Slot 28 judged by the wrong
-state stops the frame, the release of slot 23 written to slot 19 reuses a
-slot that still waits for beats, a held slot 22 that is never released keeps
-the frame from ending, and slot 31's next beat, rewritten by other slots'
-beats, gives wrong pixels at the right image edge. A frame 31 tiles wide
-named slots 0 to 30 only, so the frame is 240 tiles wide.
+held, and the slots named reach 0 to 31. Slot 28 judged by the wrong state
+stops the frame, the release of slot 23 written to slot 19 reuses a slot
+that still waits for beats, a held slot 22 that is never released keeps the
+frame from ending, and slot 31's next beat, rewritten by other slots' beats,
+gives wrong pixels at the right image edge. A frame 31 tiles wide named
+slots 0 to 30 only, so the frame is 240 tiles wide.
 
 A stray beat that names a free slot was judged only by the index, which the
 old strays drew at random. The ``errors`` run now ends with a frame in which
@@ -64,29 +65,39 @@ the noise at power-up, and finds for each of the top's 64 chains the depth
 at which ``scan_out`` returns ``scan_in``. In the RTL every top chain is 2
 flops deep.
 
-The lines below are the mutants report at 5fa3c76 and at b4540b6.
+Station 1's ``in_ready`` without its skid term still let the skid entry fill
+when a stall began in the cycle after a take, but a block that reached the
+station later in the stall waited in the slice. The port then sent nothing
+for one cycle after the stall, and no run judged a port's timing under
+back-pressure. The ``random`` run now ends with a one-tile nearest frame
+whose ports are held not ready until 64 cycles after its last beat. Each
+port then holds eight blocks, two in its station and six in its slice, and
+must send them in consecutive cycles. With the mutation, ``wb1`` sends its
+eight blocks over nine cycles.
+
+The lines below are the mutants report at 5fa3c76 and at c02776e.
 
 .. code-block:: text
 
    OPEN  mutants      1 of 2 items passed, 643 s
            fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
 
-   FAIL  mutants      2 of 3 items passed, 452 s
+   FAIL  mutants      2 of 3 items passed, 386 s
            fail pending/*: nothing fails under the pending row vrs_top:mutants: remove the row
-           all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+           all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
            control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
 
 3 Survivors
 ===========
 
 The table gives every survivor at 5fa3c76 and the run that catches it at
-b4540b6. Numbers are those of the draw.
+c02776e. Numbers are those of the draw.
 
 ====== ======= ================================================ ====================================
-Number Draw    Mutation                                         Test at b4540b6
+Number Draw    Mutation                                         Test at c02776e
 ====== ======= ================================================ ====================================
-5      all     write-back station 1, skid term of ``in_ready``  none
-               stuck at 0
+5      all     write-back station 1, skid term of ``in_ready``  ``random``: ports held to the last
+               stuck at 0                                       beat, wb1 idle for a cycle
 11     all     register port, write data loaded in every state  ``registers``: CTRL writes with
                but the one that sends the toggle                ``hclk`` at 10 ns
 17     all     scan ports, ``hclk`` chain's output stage stuck  ``resets``: scan shift, chain 159
@@ -105,15 +116,8 @@ Number Draw    Mutation                                         Test at b4540b6
 107    control scoreboard, release of slot 22 lost              ``slots32``: the frame never ends
 ====== ======= ================================================ ====================================
 
-Three mutants of the whole design and one control mutant are left.
+Two mutants of the whole design and one control mutant are left.
 
-- Mutant 5 changes only when a block enters station 1. The skid entry
-  still fills when a stall starts in the cycle after a take, but a block
-  that reaches the station after the stall has begun waits in the slice,
-  and the port is idle for one cycle after the stall ends. No block is
-  lost or reordered. The latency limit holds only with every
-  ``wbN_ready`` high, and the testbench cannot tell from the port when a
-  block reached the station, so no check was written.
 - Mutant 18 feeds only the launch unit's end of frame, which waits for
   eight cycles in which every slice and every station is idle. Slice 0
   can be busy while its station is idle only for the few cycles before
@@ -135,37 +139,39 @@ Three mutants of the whole design and one control mutant are left.
 4 Figures
 =========
 
-The table compares the commits.
+The table compares the commits. At 5fa3c76 the bench was run only inside the
+mutants group, whose twelve runs with no mutant on all pass.
 
-============================== ========== ========== ========== ==========
-Figure                         5fa3c76    824ce40    b4540b6    Bar
-============================== ========== ========== ========== ==========
-Mutants caught, all            22 of 30   27 of 30   27 of 30   26 of 30
-Mutants caught, control        17 of 20   18 of 20   19 of 20   14 of 20
-Proved equivalent, all         1          1          1          --
-Proved equivalent, control     1          1          1          --
-Mutants group, wall time       643 s      428 s      452 s      --
-Bench runs passing             12 of 12   12 of 12   12 of 12   12
-Bench wall time with build     --         46 s       44 s       --
-============================== ========== ========== ========== ==========
+============================== ======== ======== ======== ======== ========
+Figure                         5fa3c76  824ce40  b4540b6  c02776e  Bar
+============================== ======== ======== ======== ======== ========
+Mutants caught, all            22 of 30 27 of 30 27 of 30 28 of 30 26 of 30
+Mutants caught, control        17 of 20 18 of 20 19 of 20 19 of 20 14 of 20
+Proved equivalent, all         1        1        1        1        --
+Proved equivalent, control     1        1        1        1        --
+Mutants group, wall time       643 s    428 s    452 s    386 s    --
+Bench runs passing             12 of 12 12 of 12 12 of 12 12 of 12 12
+Bench wall time with build     --       46 s     44 s     42 s     --
+============================== ======== ======== ======== ======== ========
 
 The new frames add about 60 us of simulated time, most of it in the
-``slots32`` frame. That run now takes 1.6 s in the simulator, and all twelve
-runs together about 4.5 s. The bench figures of the ``workload`` run are
-unchanged, and the four-state simulator passes all twelve runs with the same
-notes of the new frames (34 beats past the last, slots 0 to 31, every top
-chain 2 flops deep).
+``slots32`` frame, and the held tile of the ``random`` run adds 287 cycles.
+That run now takes 1.6 s in the simulator, and all twelve runs together
+about 4.5 s. The bench figures of the ``workload`` run are unchanged, and
+the four-state simulator passes all twelve runs with the same notes of the
+new frames (34 beats past the last, slots 0 to 31, every top chain 2 flops
+deep).
 
-``make check-bus-cycles`` and both bad-case targets pass at b4540b6. ``make
-check-edge-latency`` still fails seven runs, as in *Havenstone-VRS
-specification*, section 10.3. The new frame raises the ``slots32`` run from
-1,008 to 31,600 samples without back-pressure, with the largest still 7
-cycles. The ``errors`` run gives 1,627 samples, 92 of them over 8 cycles,
-against 80 over 8 at b1d4060. All runs give 1,142 samples over 8 cycles,
-against 1,130 at dc80408.
+``make check-bus-cycles`` and both bad-case targets pass at b4540b6 and
+c02776e. ``make check-edge-latency`` gives the same figures at both and
+still fails seven runs, as in *Havenstone-VRS specification*, section 10.3.
+The new frame raises the ``slots32`` run from 1,008 to 31,600 samples
+without back-pressure, with the largest still 7 cycles. The ``errors`` run
+gives 1,627 samples, 92 of them over 8 cycles, against 80 over 8 at b1d4060.
+All runs give 1,142 samples over 8 cycles, against 1,130 at dc80408.
 
-The group's last item fails at 824ce40 and b4540b6 only because the pending
-list still holds a row for it, which the command asks to remove.
+The group's last item fails at 824ce40, b4540b6 and c02776e only because the
+pending list still holds a row for it, which the command asks to remove.
 
 A probe for this round found a latency miss of the RTL. A hoarded 4x4
 bilinear frame of 31 by 16 tiles, with every write port ready, writes block
@@ -188,7 +194,7 @@ The gate-level runs were not run, so the scan shift was never seen on a
 netlist with stitched chains, where chains are deeper than 2 flops and may
 invert. The slices' chains are not followed by the testbench. The layout,
 synthesis and the other sign-off groups were not run, because the RTL did
-not change. Mutant 5 has no test, and mutants 18 and 20 and control mutant
-98 rest on the reasoning above. The quarter-rate ``hclk`` lies outside the
-clock rates that *Havenstone-VRS interface*, section 1, gives, and was
-chosen because at 400 MHz the write data mutation cannot be seen.
+not change. Mutants 18 and 20 and control mutant 98 rest on the reasoning
+above. The quarter-rate ``hclk`` lies outside the clock rates that
+*Havenstone-VRS interface*, section 1, gives, and was chosen because at 400
+MHz the write data mutation cannot be seen.
