@@ -124,8 +124,8 @@ Two mutants of the whole design and one control mutant are left.
   its next block reaches the station, which restarts the count, or while
   it works through jobs without blocks, at most the eight of its queue at
   one a cycle, and these are done before the blocks ahead of them have
-  left the station. This is reasoning from the specification, not a
-  proof, and the command's proof was undecided.
+  left the station. This is reasoning from the design, not a proof,
+  and the command's proof was undecided.
 - Mutant 20 makes the lane clock run in every cycle, so the tap
   registers also load in cycles without a block. Their valid flag loads
   on its own clock, and every block's taps load on the same edge as its
