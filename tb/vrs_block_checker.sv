@@ -58,10 +58,12 @@ module vrs_block_checker
   longint      first_beat_cycle;
   longint      last_beat_cycle;
   int          port_pixels[4];
+  int          port_blocks[4];
   longint      port_first_cycle[4];
   longint      port_last_cycle[4];
   int          strays_seen;
   int          max_receiving;
+  int          slots_named;
   int          latency_max;
   int          run_latency_max;
   int          latency_blocks;
@@ -91,10 +93,12 @@ module vrs_block_checker
     last_beat_cycle  = -1;
     strays_seen      = 0;
     max_receiving    = 0;
+    slots_named      = 0;
     latency_max      = -1;
     latency_blocks   = 0;
     for (int port = 0; port < 4; port++) begin
       port_pixels[port]      = 0;
+      port_blocks[port]      = 0;
       port_first_cycle[port] = -1;
       port_last_cycle[port]  = -1;
     end
@@ -221,6 +225,8 @@ module vrs_block_checker
         fail($sformatf("tile %s launched before neighbour %s returned every beat (%0d of %0d)",
                        tile_name(tile), tile_name(neighbours[index]),
                        tile_returned[neighbours[index]], tile_beats(neighbours[index])));
+    if (slot >= slots_named)
+      slots_named = slot + 1;
     if (slot_tile[slot] < 0)
       receiving++;
     slot_tile[slot] = tile;
@@ -353,6 +359,7 @@ module vrs_block_checker
                      tile_name(last_key / MAX_BEATS), LATENCY_LIMIT));
 
     port_pixels[port] += block_pixel_count(block_x, block_y);
+    port_blocks[port]++;
     if (port_first_cycle[port] < 0)
       port_first_cycle[port] = cycle;
     port_last_cycle[port] = cycle;

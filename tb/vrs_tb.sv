@@ -42,6 +42,7 @@ module vrs_tb;
   logic rst_n;
   logic hresetn;
   real  clk_period;
+  real  hclk_period;
   real  hclk_phase;
 
   // --------------------------------------------------------------------------
@@ -332,7 +333,8 @@ module vrs_tb;
   longint      watchdog_ns;
 
   initial begin
-    clk_period = 1.0;
+    clk_period  = 1.0;
+    hclk_period = HCLK_PERIOD;
     void'($value$plusargs("period_ns=%f", clk_period));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -358,7 +360,7 @@ module vrs_tb;
     hclk = 1'b0;
     #(0.001);
     #(hclk_phase);
-    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+    forever #(hclk_period / 2.0) hclk = ~hclk;
   end
 
   // --------------------------------------------------------------------------
@@ -1005,6 +1007,35 @@ module vrs_tb;
       rates_random();
       frame_run($sformatf("random frame %0d", frame), 0);
     end
+
+    held_ports_frame();
+  endtask
+
+  // Every write port is held not ready until 64 cycles after the frame's
+  // last beat. Its blocks then wait in the slice and the station, and once
+  // ready rises each port must send them in consecutive cycles.
+  task automatic held_ports_frame();
+    longint span;
+    quiet_ports();
+    sinks_set(0, 0);
+    frame_prepare(16, 16, 1'b0);
+    rates_fixed(4'h0);
+    fork
+      frame_run("ports held to the last beat", 0);
+      begin
+        do
+          clk_cycles(1);
+        while (!(u_checker.armed && u_checker.all_tiles_returned()));
+        clk_cycles(64);
+        sinks_set(100, 0);
+      end
+    join
+    for (int port = 0; port < 4; port++) begin
+      span = u_checker.port_last_cycle[port] - u_checker.port_first_cycle[port] + 1;
+      if (span != longint'(u_checker.port_blocks[port]))
+        fail($sformatf("wb%0d sent its %0d held blocks over %0d cycles, expected one a cycle",
+                       port, u_checker.port_blocks[port], span));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1090,6 +1121,13 @@ module vrs_tb;
     dispatcher_set(RETURN_REVERSE, 100, 70);
     simple_frame("wide 2x2 bilinear, slow returns", 1024, 32, 1'b1, 4'h5);
     note($sformatf("tiles in flight with slow returns: %0d at most", u_checker.max_receiving));
+
+    // Held tiles keep their slots beside the hoarded ones, and the widest
+    // frame is needed before all 32 are named at once
+    dispatcher_set(RETURN_HOARD, 100, 0);
+    simple_frame("hoarded 240 x 16 tiles 2x2 bilinear", 3840, 256, 1'b1, 4'h5);
+    note($sformatf("slots 0 to %0d named with held tiles, %0d tiles in flight at most",
+                   u_checker.slots_named - 1, u_checker.max_receiving));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1182,6 +1220,12 @@ module vrs_tb;
     sticky_carry = '0;
 
     random_frame("clean frame after errors", 96, 48, 1'b1);
+
+    // One beat too many, some cycles after a tile's last
+    u_dispatcher.extra_beats = 1'b1;
+    random_frame("one beat past the last", 160, 64, 1'b1);
+    u_dispatcher.extra_beats = 1'b0;
+    note($sformatf("%0d beats sent past a tile's last", u_dispatcher.strays_sent));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1314,6 +1358,19 @@ module vrs_tb;
     frame_start();
     frame_finish("frame B with the configuration written during A");
     note($sformatf("core register accesses took %0d to %0d data-phase cycles", core_cycles_min, core_cycles_max));
+
+    // Core writes with hclk at a quarter of its rate. The core then acts on a
+    // request well within one hclk cycle of its toggle, so the write data
+    // must already be held when the toggle changes.
+    hclk_period = 4.0 * HCLK_PERIOD;
+    hclk_cycles(2);
+    for (int step = 0; step < 4; step++) begin
+      data = step % 2 == 0 ? 32'h2 : 32'h0;
+      reg_write(CTRL, data);
+      reg_expect(CTRL, data, "CTRL written with hclk at a quarter rate");
+    end
+    hclk_period = HCLK_PERIOD;
+    hclk_cycles(2);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1394,6 +1451,89 @@ module vrs_tb;
     #(real'(random_range(random_state, 0, 999)) / 1000.0);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Scan shift
+  // --------------------------------------------------------------------------
+
+  localparam int SCAN_CHAINS    = 160;
+  localparam int SCAN_TOP_FIRST = 96;
+  localparam int SCAN_DEPTH_MAX = 250;
+  localparam int SCAN_SHIFTS    = 600;
+
+  bit [SCAN_SHIFTS-1:0] scan_sent [SCAN_CHAINS];
+  bit [SCAN_SHIFTS-1:0] scan_seen [SCAN_CHAINS];
+
+  // New bits go in at the falling edge, and scan_out is read there before
+  // them, so a chain of n flops returns a bit n shifts later
+  task automatic scan_shift_chains(input bit fabric);
+    int unsigned state;
+    bit [31:0]   word;
+    state = random_seed(seed, fabric ? 6 : 5);
+    for (int shift = 0; shift < SCAN_SHIFTS; shift++) begin
+      if (fabric)
+        @(negedge hclk);
+      else
+        @(negedge clk);
+      for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+        if ((chain == SCAN_CHAINS - 1) != fabric)
+          continue;
+        if (chain % 32 == 0 || chain == SCAN_CHAINS - 1)
+          word = random_next(state);
+        scan_seen[chain][shift] = scan_out[chain];
+        scan_sent[chain][shift] = word[chain % 32];
+        scan_in[chain]          = word[chain % 32];
+      end
+    end
+  endtask
+
+  // Chain depth from the shifted bits, 0 when no depth fits. The layout's
+  // chains run through flops with an inverted output, so a chain may return
+  // every bit inverted.
+  function automatic int scan_depth(int chain);
+    bit fits;
+    for (int depth = 2; depth <= SCAN_DEPTH_MAX; depth++)
+      for (int invert = 0; invert < 2; invert++) begin
+        fits = 1'b1;
+        for (int shift = SCAN_DEPTH_MAX + 2; shift < SCAN_SHIFTS && fits; shift++)
+          if (scan_seen[chain][shift] != (scan_sent[chain][shift - depth] ^ 1'(invert)))
+            fits = 1'b0;
+        if (fits)
+          return depth;
+      end
+    return 0;
+  endfunction
+
+  // The slices' chains are stitched in their own layout and are open in the
+  // RTL, so only the top's chains are followed
+  task automatic scan_shift_check();
+    int depth;
+    int depth_min;
+    int depth_max;
+    scan_en   = 1'b1;
+    test_mode = 1'b1;
+    fork
+      scan_shift_chains(1'b0);
+      scan_shift_chains(1'b1);
+    join
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    depth_min = SCAN_DEPTH_MAX;
+    depth_max = 0;
+    for (int chain = SCAN_TOP_FIRST; chain < SCAN_CHAINS; chain++) begin
+      depth = scan_depth(chain);
+      if (depth == 0) begin
+        fail($sformatf("scan chain %0d: scan_out does not return scan_in within %0d shifts", chain, SCAN_DEPTH_MAX));
+        continue;
+      end
+      if (depth < depth_min)
+        depth_min = depth;
+      if (depth > depth_max)
+        depth_max = depth;
+    end
+    note($sformatf("scan chains %0d to %0d shift through %0d to %0d flops", SCAN_TOP_FIRST, SCAN_CHAINS - 1,
+                   depth_min, depth_max));
+  endtask
+
   task automatic test_resets();
     bit [31:0] data;
     bit        error;
@@ -1407,6 +1547,7 @@ module vrs_tb;
     scan_in   = 160'({5{random_next(random_state)}});
     noise     = 1'b1;
     #(200.0);
+    scan_shift_check();
 
     // Both resets at the minimum length
     rst_n   = 1'b0;
