@@ -260,6 +260,14 @@ in the halo queue for a credit and had no beat accepted yet. Commit
 specification*, section 10.2), and the figures of the other runs stay the
 same.
 
+One miss is still open at the frozen RTL. A probe frame outside the
+testbench, 4x4 bilinear and 31 by 16 tiles with its beats hoarded, an order
+that *Havenstone-VRS interface*, section 4.2 allows, writes block (119,
+113) on ``wb3`` 19 cycles after beat 0 of tile (30, 14) with every write
+port ready, against the limit of 18 (run 13 of the run table). The frame
+is not one of the twelve runs, and the return station's wait before the
+twelve-block beat was not tried on it.
+
 2.3 Throughput figures
 ----------------------
 
