@@ -27,8 +27,8 @@ $(TOP_PNR)/vrs_top.lef: $(TOP_PNR)/vrs_top_SS.lib
 HANDOFF := $(BUILD)/handoff
 MODES   := func shift
 
-# $(call export_sdc,LEVEL,MODE,DEF,LEFS)
-export_sdc = PLATFORM_DIR=$(PLATFORM) EXPORT_DEF=$(3) EXPORT_LEFS='$(4)' \
+# $(call export_sdc,LEVEL,MODE,DEF,LEFS,SPEF,LIBS)
+export_sdc = PLATFORM_DIR=$(PLATFORM) EXPORT_DEF=$(3) EXPORT_LEFS='$(4)' EXPORT_SPEF=$(5) EXPORT_LIBS='$(6)' \
   EXPORT_SDC=constraints/$(1)_$(2).sdc EXPORT_OUT=$(HANDOFF)/$(1)/$(1)_$(2).sdc \
   openroad -no_init -exit scripts/export_sdc.tcl > $(HANDOFF)/$(1)/$(1)_$(2)_sdc.log 2>&1 \
   || { tail -n 5 $(HANDOFF)/$(1)/$(1)_$(2)_sdc.log; exit 1; }
@@ -44,8 +44,8 @@ handoff: gds-slice views-slice gds-top views-top
 	cp $(TOP_PNR)/vrs_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_PNR)/vrs_top_$(corner).lib) $(HANDOFF)/vrs_top/
 	cp $(TOP_PNR)/final.v $(HANDOFF)/vrs_top/vrs_top.v
 	cp $(TOP_PNR)/final.spef $(HANDOFF)/vrs_top/vrs_top.spef
-	@$(foreach mode,$(MODES),$(call export_sdc,vrs_slice,$(mode),$(SLICE_PNR)/final.def,);)
-	@$(foreach mode,$(MODES),$(call export_sdc,vrs_top,$(mode),$(TOP_PNR)/final.def,$(SLICE_PNR)/vrs_slice.lef);)
+	@$(foreach mode,$(MODES),$(call export_sdc,vrs_slice,$(mode),$(SLICE_PNR)/final.def,,$(SLICE_PNR)/final.spef,);)
+	@$(foreach mode,$(MODES),$(call export_sdc,vrs_top,$(mode),$(TOP_PNR)/final.def,$(SLICE_PNR)/vrs_slice.lef,$(TOP_PNR)/final.spef,$(SLICE_PNR)/vrs_slice_SS.lib);)
 	cd $(HANDOFF) && find . -type f ! -name '*.log' | sort | xargs sha256sum > manifest.sha256
 	@echo "hand-off views in $(HANDOFF), listed in manifest.sha256"
 
