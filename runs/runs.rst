@@ -34,6 +34,9 @@ Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overfl
 11  vrs_slice        b1d4060  GDS           +11.1     0         +8.5      --        0      21,831   --
 11  vrs_top          b1d4060  GDS           -12.4     --        +1.8      --        0      49,178   --
 12  vrs_top          687f60d  GDS           +30.6     0         +15.6     --        0      43,662   --
+13  vrs_top (bench)  c02776e  RTL mutants   --        --        --        --        --     --       --
+14  vrs_slice        c28a6c1  GDS, sign-off +16.0     0         +7.8      0         0      21,799   4,059
+14  vrs_top          c28a6c1  GDS, sign-off +0.7      0         +11.2     0         0      45,365   --
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 
 The records below give the cause and the fix of each.
@@ -49,3 +52,5 @@ The records below give the cause and the fix of each.
 - ``10_slice_signoff.rst``: slice rebuilt and signed off at the one-stage lanes.
 - ``11_latency_cut.rst``: slice 3's latency cut, every bench run passing at 18 cycles at most.
 - ``12_top_area.rst``: the top's synthesized cells from 49,719 to 43,662.
+- ``13_mutants.rst``: testbench frames for the surviving mutants, 93.3% caught.
+- ``14_signoff.rst``: sign-off of both levels at the frozen RTL; the slice passes.
