@@ -257,19 +257,6 @@ connect_supplies
 settle_tree
 report_tree_balance $reports/4_cts_balance.rpt [list $band_net $south_net] $branch_nets $slice_tables
 
-# Useful skew at the return port. ret_ready takes both the late return tag
-# and the return station's deepest path, and the tree clocked it earlier
-# than the registers' middle, from which the port budget counts. Its clock
-# pin gets delay buffers, paid for by the paths that leave it.
-set late_clock_pins    [list {u_return.ret_ready$_SDFF_PP0_/CLK}]
-set late_clock_buffers 2
-
-foreach name $late_clock_pins {
-  for {set index 0} {$index < $late_clock_buffers} {incr index} {
-    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $name] \
-                  -buffer_name clk_skew_delay -net_name clk_skew_delay_net
-  }
-}
 connect_supplies
 settle_tree
 read_constraints $::env(SDC)

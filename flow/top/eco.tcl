@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 set setup_margin 5
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_setup_with_slvt -setup_margin $setup_margin -skip_pin_swap
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     lassign [dict get $before [$inst getName]] master location

@@ -93,13 +93,29 @@ set slack_target_ps       -50
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Setup repair may swap the cells of failing paths to SLVT, whose share of
+# cells is capped at 32% and stays far below it. Hold repair and buffering
+# for slew keep to the other flavours, because SLVT leaks most and makes
+# poor hold buffers.
+proc repair_setup_with_slvt {args} {
+  set cells {}
+  foreach cell [get_lib_cells *_ASAP7_75t_SL] {
+    if {![regexp {x1p|xp|^DFFHQx4} [get_name $cell]]} {
+      lappend cells $cell
+    }
+  }
+  unset_dont_use $cells
+  repair_timing -setup {*}$args
+  set_dont_use $cells
+}
+
 # As repair_setup_and_hold, but the scan enable's own paths are cut while it
 # is free for the shift paths' hold. Timed as data against the core budget
 # they missed setup by over a nanosecond, and the hold repair's recovery of
 # setup then resized most of the design for them. Neither mode times them:
 # the enable is a constant in each.
 proc repair_top_timing {scan_enable hold_margin} {
-  repair_timing -setup
+  repair_setup_with_slvt
   repair_timing -hold -hold_margin $hold_margin
   unset_case_analysis [get_ports $scan_enable]
   set_disable_timing [get_ports $scan_enable]
