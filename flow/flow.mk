@@ -394,3 +394,10 @@ check-bus-layout-bad:
 	  echo "bus layout check passed a DEF cut short"; exit 1; fi
 	@grep -q "^FAIL read" $(BUILD)/checks/bus_layout_bad/unreadable.log || { echo "cut DEF not reported"; exit 1; }
 	@echo "bus layout check failed the bad case on each expected fault and the cut DEF as unreadable"
+
+# ------------------------------------------------------------------------------
+# Bump feed points of the routed top grid, copied into its sign-off file
+# ------------------------------------------------------------------------------
+.PHONY: power-sources
+power-sources: $(TOP_PNR)/final.gds
+	$(PYTHON) scripts/power_sources.py $(TOP_PNR)/reports/power_sources.toml signoff/vrs_top.toml

@@ -37,13 +37,12 @@ write_verilog $::env(STAGE_DIR)/final.v
 # Bump sites
 # ----------------------------------------------------------------------------
 # Sites stand on a square grid, the rails alternating as on a chessboard,
-# so that each rail's sites lie at least a diagonal pitch apart. Each site
-# moves in x onto the nearest M9 strap of its rail, and feeds it at points
-# along the strap under its pad.
-set bump_pitch     50.0
+# at a pitch whose diagonal is the 50 um that each rail's sites keep apart.
+# Each site feeds every strap of its rail on M9 whose centre lies under
+# its pad, at points a strap width apart along the pad's height.
+set bump_pitch     35.36
 set bump_pad       16.0
 set bump_layer     M9
-set bump_points    3
 
 proc strap_columns {net_name layer_name} {
   set columns {}
@@ -53,7 +52,8 @@ proc strap_columns {net_name layer_name} {
         continue
       }
       lappend columns [list [to_um [expr {([$wire xMin] + [$wire xMax]) / 2}]] \
-                            [to_um [$wire yMin]] [to_um [$wire yMax]]]
+                            [to_um [$wire yMin]] [to_um [$wire yMax]] \
+                            [to_um [expr {[$wire xMax] - [$wire xMin]}]]]
     }
   }
   if {![llength $columns]} {
@@ -67,32 +67,34 @@ set die_width [to_um [$die xMax]]
 set die_height [to_um [$die yMax]]
 set columns [dict create VDD [strap_columns VDD $bump_layer] VSS [strap_columns VSS $bump_layer]]
 set sources {}
+set sites [dict create VDD 0 VSS 0]
 set row 0
 for {set y [expr {$bump_pitch / 2}]} {$y + $bump_pad / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
   set column 0
   for {set x [expr {$bump_pitch / 2}]} {$x + $bump_pad / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
     set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
-    set best ""
+    set fed 0
     foreach strap [dict get $columns $net] {
-      lassign $strap strap_x low high
-      if {$low > $y - $bump_pad / 2 || $high < $y + $bump_pad / 2} {
+      lassign $strap strap_x low high width
+      if {abs($strap_x - $x) > $bump_pad / 2 || $low > $y - $bump_pad / 2 || $high < $y + $bump_pad / 2} {
         continue
       }
-      if {$best eq "" || abs($strap_x - $x) < abs([lindex $best 0] - $x)} {
-        set best $strap
+      for {set point [expr {$y - ($bump_pad - $width) / 2}]} {$point <= $y + $bump_pad / 2 - $width / 2 + 1e-6} \
+          {set point [expr {$point + $width}]} {
+        dict lappend sources $net [format {["%s", %.3f, %.3f]} $bump_layer $strap_x $point]
       }
+      set fed 1
     }
-    if {$best ne ""} {
-      for {set point 0} {$point < $bump_points} {incr point} {
-        set offset [expr {($point - ($bump_points - 1) / 2.0) * $bump_pad / $bump_points}]
-        dict lappend sources $net [format {["%s", %.3f, %.3f]} $bump_layer [lindex $best 0] [expr {$y + $offset}]]
-      }
+    if {$fed} {
+      dict incr sites $net
+    } else {
+      flow_error "bump site at $x $y has no $net strap under its pad"
     }
     incr column
   }
   incr row
 }
-set lines [list "# Bump sites, $bump_pitch um pitch, $bump_points points a site on the $bump_layer straps"]
+set lines [list "# Bump sites on a $bump_pitch um grid, [dict get $sites VDD] for VDD and [dict get $sites VSS] for VSS, fed along the $bump_layer straps under each $bump_pad um pad"]
 dict for {net points} $sources {
   lappend lines "sources.$net = \[" "  [join $points ",\n  "]" "\]"
 }

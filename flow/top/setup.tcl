@@ -70,16 +70,16 @@ set m6_pitch              4.32
 set m6_offset             1.08
 set m7_width              0.544
 set m7_spacing            0.32
-set m7_pitch              8.64
+set m7_pitch              4.32
 set m7_offset             2.16
 set m8_width              1.6
 set m8_spacing            1.0
-set m8_pitch              17.28
-set m8_offset             4.32
+set m8_pitch              5.76
+set m8_offset             2.88
 set m9_width              1.6
 set m9_spacing            1.0
-set m9_pitch              17.28
-set m9_offset             4.32
+set m9_pitch              5.76
+set m9_offset             2.88
 set macro_m5_pitch        2.16
 set m6_m7_cut_pitch       {0.078 0.078}
 set m8_m9_cut_pitch       {0.114 0.114}
