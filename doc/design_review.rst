@@ -40,9 +40,9 @@ R7   Reset of one domain left the register        high     Either reset clears b
      crossing unequal or waiting                           core accesses during core reset get ERROR
 R8   A write in the first ``hclk`` cycle after    medium   The fabric side uses ``hresetn`` directly        ``resets``
      ``hresetn`` was lost
-R9   Slice pins balanced to the top's sinks left  high     Tree balanced flop to flop across both levels,   flow run (issue of
-     the slice's own tree as skew                          slice pins fed early by their own latency        clock trees, open)
-R10  An even IR split failed the top and wasted   medium   1.0% slice, 2.0% top, bumps as sources           sign-off ``ir`` (open)
+R9   Slice pins balanced to the top's sinks left  high     Tree balanced flop to flop across both levels,   ``check-clock-skew``,
+     the slice's own tree as skew                          slice pins fed early by their own latency        run 15
+R10  An even IR split failed the top and wasted   medium   1.0% slice, 2.0% top, bumps as sources           sign-off ``ir``, run 15
      the slice's share
 R11  Output banks under the previous-row SRAMs    medium   Banks at the south centre in two facing pairs    slice floorplan,
      did not fit 125 um                                    across a 6 um pin channel                        ``check_floorplan``

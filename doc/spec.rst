@@ -817,6 +817,42 @@ With the latency round merged as well (commit 5346847), the top
 synthesizes to 45,594 cells with 11,768 registers, which the sign-off run
 of that RTL (run 14) counts against the same 48,000.
 
+11.2 Power grid
+---------------
+
+Each slice has M1 and M2 rails, M5 and M6 straps, M5 straps over its SRAMs
+and its supply pins on M6. The top adds M7 straps at a 4.32 um pitch over
+the whole die, which drop onto the slices' M6 pins, and a mesh of 1.6 um
+straps on M8 and M9 at a 5.76 um pitch, VDD and VSS side by side. The top
+is fed at bump sites on a 35.36 um grid, the rails alternating as on a
+chessboard, so that the sites of each rail stand 50 um apart (49 sites a
+rail). Each site is modelled as the M9 straps of its rail under a 16 um
+pad, fed along their length.
+
+The static drop of 3% per rail is shared as 1.0% in the slice and 2.0% at
+the top (design review, R10). Each slice draws about 58 mW within
+113.5 x 135.3 um, or 3.8 W/mm2, four times the density of the top band.
+The sign-off drop analysis draws a hardened slice's current at the middle
+of each of its M6 pins, so the top's grid must carry about 93 mA into one
+column of each slice, and the straps near that column set the top's drop.
+Trial analyses of the routed top of run 14, with the grid rebuilt and the
+slices at their run 14 power, gave the drops of the following table on
+VDD.
+
+================================================ =========
+Grid and sources                                 VDD drop
+================================================ =========
+M7 at 8.64 um, M8 and M9 at 17.28 um, sites on
+a 50 um grid, three points a site                6.9%
+Same grid, sites on a 35.36 um grid              4.3%
+M7 at 4.32 um, M8 and M9 at 8.64 um              2.1%
+M8 and M9 2.0 um wide                            1.8%
+M8 and M9 1.6 um wide at 5.76 um                 1.6%
+================================================ =========
+
+The last row is the grid of the layout. The sign-off run of that layout
+(run 15 of the run table) gives the drop of the top with its own power.
+
 12 Test
 =======
 
