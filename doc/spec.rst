@@ -837,14 +837,15 @@ of each of its M6 pins, so the top's grid must carry about 93 mA into one
 column of each slice, and the straps near that column set the top's drop.
 Trial analyses of the routed top of run 14, with the grid rebuilt and the
 slices at their run 14 power, gave the drops of the following table on
-VDD.
+VDD. The grid of run 14 had M7 straps at 8.64 um and M8 and M9 straps at
+17.28 um, and each site fed one M9 strap at three points. Each row changes
+what it names in the row above.
 
 ================================================ =========
 Grid and sources                                 VDD drop
 ================================================ =========
-M7 at 8.64 um, M8 and M9 at 17.28 um, sites on
-a 50 um grid, three points a site                6.9%
-Same grid, sites on a 35.36 um grid              4.3%
+Run 14 grid, sites on a 50 um grid, three points 6.9%
+Sites on a 35.36 um grid, fed along the pad      4.3%
 M7 at 4.32 um, M8 and M9 at 8.64 um              2.1%
 M8 and M9 2.0 um wide                            1.8%
 M8 and M9 1.6 um wide at 5.76 um                 1.6%

@@ -37,6 +37,8 @@ Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overfl
 13  vrs_top (bench)  c02776e  RTL mutants   --        --        --        --        --     --       --
 14  vrs_slice        c28a6c1  GDS, sign-off +16.0     0         +7.8      0         0      21,799   4,059
 14  vrs_top          c28a6c1  GDS, sign-off +0.7      0         +11.2     0         0      45,365   --
+15  vrs_slice        669df67  GDS, sign-off +16.0     0         +7.8      0         0      21,799   4,059
+15  vrs_top          669df67  GDS, sign-off +25.4     0         +6.7      0         0      45,365   --
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 
 The records below give the cause and the fix of each.
@@ -54,3 +56,4 @@ The records below give the cause and the fix of each.
 - ``12_top_area.rst``: the top's synthesized cells from 49,719 to 43,662.
 - ``13_mutants.rst``: testbench frames for the surviving mutants, 93.3% caught.
 - ``14_signoff.rst``: sign-off of both levels at the frozen RTL; the slice passes.
+- ``15_top_grid_skew.rst``: the top's grid, bumps and return port clock; port skew and flat timing met.

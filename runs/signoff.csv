@@ -23,16 +23,16 @@ vrs_top,bench_beats_per_cycle_bilinear,0.985
 vrs_top,bench_cycles,11275
 vrs_top,bench_pixels_per_lane_cycle,0.943
 vrs_top,bench_return_to_write_cycles,18
-vrs_top,cell_area_um2,10398.3
+vrs_top,cell_area_um2,10422
 vrs_top,core_area_um2,127844
 vrs_top,die_area_um2,128801
 vrs_top,excepted_endpoints,864
 vrs_top,exceptions,16
-vrs_top,hold_slack_ns,0.011178
+vrs_top,hold_slack_ns,0.006711
 vrs_top,max_delays_ns,11
 vrs_top,period_ns,1
-vrs_top,power_mw,284.988
-vrs_top,setup_slack_ns,0.000728
+vrs_top,power_mw,51.6711
+vrs_top,setup_slack_ns,0.025354
 vrs_top,synth_cells,45586
 vrs_top,timed_endpoints,53038
-vrs_top,wire_length_um,755445
+vrs_top,wire_length_um,754745
