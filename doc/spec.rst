@@ -852,7 +852,8 @@ M8 and M9 1.6 um wide at 5.76 um                 1.6%
 ================================================ =========
 
 The last row is the grid of the layout. The sign-off run of that layout
-(run 15 of the run table) gives the drop of the top with its own power.
+(run 15 of the run table) gives 1.57% on VDD and 1.73% on VSS at 285 mW,
+worst at ``u_slice2``.
 
 12 Test
 =======

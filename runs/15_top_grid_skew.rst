@@ -45,21 +45,26 @@ the same layout as in run 14, but its GDS carries new timestamps, so the
 slice was run again in full on it (``signoff run signoff/vrs_slice.toml -j
 12 --record``) and passes every group, with the figures of run 14.
 
-The top's first full run on this layout judged every group but ``levels``
-and the goals as passing. It had started before the slice's run, so the
-levels check found no run of the slice on this GDS, and the power and drop
-analyses then counted no power for the slices (51.7 mW in all, against
-285 mW in run 14). Its drop of 0.69% is therefore not a figure of the
-design, and the top was run again after the slice.
+The top's first full run on this layout passed every group but ``levels``
+and the goals. It had started before the slice's run, so the levels check
+found no run of the slice on this GDS, and the power and drop analyses
+counted no power for the slices (51.7 mW in all). Its drop of 0.69% was
+therefore not a figure of the design. The top was run again in full after
+the slice (``signoff run signoff/vrs_top.toml -j 14 --record``), and that
+run is the one recorded. Every group passes there but the goals, which
+stand in ``signoff/pending``.
 
 .. code-block:: text
 
    SIGNOFF PASS vrs_slice: 27 passed
-   SIGNOFF FAIL vrs_top (not signed off): 27 passed; failed: levels; open: goals
-   fail vrs_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF OPEN vrs_top (not signed off): 28 passed; open: goals
+   pass drop/VDD: 1.5663 % (at most 2), 9.87 mV at u_slice2 (316.353, 88.964)
+   pass drop/VSS: 1.7273 % (at most 2), 10.9 mV at u_slice2 (316.353, 88.58)
    pass port_skew/func/SS/clk: 0.021709 ns (at most 0.05), u_station0.out_data_n[24]$_DFFE_PP_/CLK at 0.5121, mean 0.5338
    pass setup/func/SS: 0.025354 ns (at least 0), u_return.replay_first[0]$_DFF_P_/QN to u_halo.g_sram[1].u_sram.u_macro/addr_in[6]
    pass hold/func/FF: 0.006711 ns (at least 0), ret_data[200] to u_return.skid_data[1][200]$_DFFE_PP_/D
+   fail bench_beats_per_cycle: 0.992 (at least 1) [open]
+   fail bench_pixels_per_lane_cycle: 0.943 (at least 1) [open]
 
 The table compares the top with run 14.
 
@@ -69,6 +74,8 @@ Figure                       Run 14       Run 15       Target
 Setup slack, SS              +0.7 ps      +25.4 ps     0 or more
 Hold slack, FF               +11.2 ps     +6.7 ps      0 or more
 Port skew, clk               63.2 ps      21.7 ps      50 ps
+Static drop, VDD and VSS     6.9%, 6.5%   1.6%, 1.7%   2% each
+Power, SS                    285.0 mW     285.2 mW     --
 Flat setup slack, SS         -6.1 ps      +11.1 ps     0 or more
 Flat hold slack, FF          +8.5 ps      +8.5 ps      0 or more
 Core skew, both levels       79.5 ps      53.3 ps      100 ps
@@ -90,4 +97,5 @@ cells.
 =============
 
 The trial drop analyses rebuilt the grid on the run 14 database and were
-not sign-off runs. The goals were not worked on and stay open.
+not sign-off runs; the recorded run's drop is within 0.1 points of the
+trial's on VDD. The goals were not worked on and stay open.

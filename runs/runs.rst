@@ -56,4 +56,4 @@ The records below give the cause and the fix of each.
 - ``12_top_area.rst``: the top's synthesized cells from 49,719 to 43,662.
 - ``13_mutants.rst``: testbench frames for the surviving mutants, 93.3% caught.
 - ``14_signoff.rst``: sign-off of both levels at the frozen RTL; the slice passes.
-- ``15_top_grid_skew.rst``: the top's grid, bumps and return port clock; port skew and flat timing met.
+- ``15_top_grid_skew.rst``: the top's grid, bumps and return port clock; the top passes every group but the goals.

@@ -31,7 +31,7 @@ vrs_top,exceptions,16
 vrs_top,hold_slack_ns,0.006711
 vrs_top,max_delays_ns,11
 vrs_top,period_ns,1
-vrs_top,power_mw,51.6711
+vrs_top,power_mw,285.218
 vrs_top,setup_slack_ns,0.025354
 vrs_top,synth_cells,45586
 vrs_top,timed_endpoints,53038
