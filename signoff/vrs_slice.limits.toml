@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: the slice's cells and SRAMs at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16000

@@ -91,3 +91,9 @@ min = 1.0
 [[goal]]
 figure = "bench_return_to_write_cycles"
 max = 18
+
+# Outline at RTL freeze: four slices at 54% utilization, channels of at
+# most 12 um and a north band, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 130000
