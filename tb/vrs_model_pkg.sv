@@ -477,11 +477,14 @@ package vrs_model_pkg;
   endfunction
 
   // Tiles whose every beat must have returned before a tile may launch:
-  // left, upper and upper-right neighbours inside the frame
+  // left, upper and upper-right neighbours inside a bilinear frame, none in
+  // a nearest frame, whose tiles share no sample
   function automatic key_queue_t launch_predecessors(int tile);
     key_queue_t neighbours;
     int         x;
     int         y;
+    if (!frame_bilinear)
+      return neighbours;
     x = tile_column(tile);
     y = tile_row(tile);
     if (x > 0)

@@ -502,8 +502,10 @@ module vrs_launch (
   // result that may be used is the one started one cycle after a new
   // candidate, three cycles after it is loaded. The upper rate is read again
   // every cycle and sees the column write by then too.
-  assign go = candidate_valid && candidate_age == 2'd3 && !check_blocked && check_free_valid &&
-              !launch_valid;
+  // A nearest frame reads no sample of another tile, so its tiles wait for a
+  // free slot alone
+  assign go = candidate_valid && candidate_age == 2'd3 && (!check_blocked || !bilinear) &&
+              check_free_valid && !launch_valid;
 
   logic upper_coarse;
   logic left_upper_coarse;

@@ -1038,7 +1038,9 @@ module vrs_return (
   // a W = 4 beat at half. A beat taken at this edge has not been looked up
   // yet. One of a slot marked heavy at launch holds ret_ready low for a
   // cycle, until it can be counted at its own cost. Any other is counted
-  // like the beat ahead of it, at most two cycles. The flags are reset,
+  // like the beat that follows the one ahead of it in the same tile, at most
+  // two cycles, so that the two halves of a W = 1 row, which reach different
+  // slices, are not both counted at the cost of one. The flags are reset,
   // because a stray beat can name a slot never launched.
   logic [31:0]     heavy;
   logic            alloc_heavy;
@@ -1079,8 +1081,15 @@ module vrs_return (
     end
     candidate_cost[3] = 6'(halo_cycles(read_rate, candidate_index[0], read_held, read_left_valid,
                                        read_left_rate[3:2]));
+    for (int k = 0; k < 3; k++) begin
+      taken_cost[k] = candidate_valid ? 6'(beat_cycles(read_rate, !candidate_index[0], k == 0))
+                                      : 6'(beat_cycles(head_rate, !head_index[0], k == 0));
+    end
+    taken_cost[3] = candidate_valid ? 6'(halo_cycles(read_rate, !candidate_index[0], read_held, read_left_valid,
+                                                     read_left_rate[3:2]))
+                                    : 6'(halo_cycles(head_rate, !head_index[0], head_held, head_left_valid,
+                                                     head_left_rate[3:2]));
     for (int k = 0; k < 4; k++) begin
-      taken_cost[k] = candidate_valid ? candidate_cost[k] : head_cost[k];
       if (taken_cost[k] > 6'd2) begin
         taken_cost[k] = 6'd2;
       end
