@@ -5,7 +5,8 @@
 
 .PHONY: check-scan-slice check-scan-top check-scan-bad \
         check-reset-slice check-reset-top check-reset-bad \
-        check-edge-latency check-edge-latency-bad check-bus-cycles check-bus-cycles-bad
+        check-edge-latency check-edge-latency-bad check-bus-cycles check-bus-cycles-bad \
+        bench-round-trip
 
 CHECKS       := $(BUILD)/checks
 CELL_MODELS  := $(PLATFORM)/verilog/stdcell
@@ -160,3 +161,14 @@ check-bus-cycles-bad:
 	  done < $$case/expected; \
 	  echo "bus cycle check failed the bad RTL of $$case as expected"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Frame rates against the dispatcher's round trip
+# ------------------------------------------------------------------------------
+ROUND_TRIPS := 0 128 512 2048
+
+bench-round-trip:
+	@mkdir -p $(CHECKS)/round_trip
+	$(PYTHON) scripts/round_trip.py --simulate '$(SIMULATE)' --design designs/vrs_top.json \
+	  --models $(MACRO_MODELS) $(CLOCK_MODELS) --round-trips $(ROUND_TRIPS) \
+	  --out $(CHECKS)/round_trip | tee $(CHECKS)/round_trip/check.log

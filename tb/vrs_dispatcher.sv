@@ -38,6 +38,7 @@ module vrs_dispatcher
   int          stray_percent;
   bit          liveness_check;
   bit          extra_beats;
+  int          round_trip;
   int unsigned random_state;
 
   // --------------------------------------------------------------------------
@@ -49,6 +50,7 @@ module vrs_dispatcher
   int          slot_beats[32];
   int          slot_sent[32];
   int          slot_accepted[32];
+  longint      slot_due[32];
   bit          slot_half_rows[32];
   int          launch_queue[$];
   int          order[$];
@@ -89,6 +91,7 @@ module vrs_dispatcher
     stray_percent        = 0;
     liveness_check       = 1'b0;
     extra_beats          = 1'b0;
+    round_trip           = 0;
     cycle                = 0;
     random_state         = random_seed(1, 300);
     launch_ready         = 1'b0;
@@ -146,16 +149,20 @@ module vrs_dispatcher
     return slot_active[slot] && slot_sent[slot] < slot_beats[slot];
   endfunction
 
+  function automatic bit has_due(int slot);
+    return has_unsent(slot) && cycle >= slot_due[slot];
+  endfunction
+
   function automatic int oldest_unsent();
     foreach (launch_queue[index])
-      if (has_unsent(launch_queue[index]))
+      if (has_due(launch_queue[index]))
         return launch_queue[index];
     return -1;
   endfunction
 
   function automatic int newest_unsent();
     for (int index = launch_queue.size() - 1; index >= 0; index--)
-      if (has_unsent(launch_queue[index]))
+      if (has_due(launch_queue[index]))
         return launch_queue[index];
     return -1;
   endfunction
@@ -163,7 +170,7 @@ module vrs_dispatcher
   function automatic int random_unsent();
     int candidates[$];
     foreach (launch_queue[index])
-      if (has_unsent(launch_queue[index]))
+      if (has_due(launch_queue[index]))
         candidates.push_back(launch_queue[index]);
     if (candidates.size() == 0)
       return -1;
@@ -194,7 +201,7 @@ module vrs_dispatcher
       slot = slot_of_tile(neighbours[index]);
       if (slot >= 0) begin
         blockers++;
-        if (has_unsent(slot))
+        if (has_due(slot))
           return slot;
       end
     end
@@ -244,6 +251,7 @@ module vrs_dispatcher
     slot_beats[slot]     = vrs_model_pkg::tile_beats(tile);
     slot_sent[slot]      = 0;
     slot_accepted[slot]  = 0;
+    slot_due[slot]       = cycle + round_trip;
     slot_half_rows[slot] = vrs_model_pkg::rate_width(vrs_model_pkg::tile_rate[tile]) == 1;
     launch_queue.push_back(slot);
     launched++;

@@ -344,6 +344,8 @@ module vrs_tb;
     random_state = random_seed(seed, 1);
     hclk_phase   = real'(random_range(random_state, 0, 2499)) / 1000.0;
     watchdog_ns  = 400000;
+    if (test_name == "round_trip")
+      watchdog_ns = 2000000;
   end
 
   // --------------------------------------------------------------------------
@@ -1182,6 +1184,42 @@ module vrs_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test round_trip
+  // --------------------------------------------------------------------------
+
+  // Workload-sized frames at each round trip of the dispatcher, outside the
+  // sign-off runs
+  task automatic test_round_trip();
+    int       round_trips[$];
+    int       value;
+    int       width;
+    int       height;
+    bit [3:0] codes[3] = '{4'h0, 4'h5, 4'hA};
+    string    rates[3] = '{"1x1", "2x2", "4x4"};
+    if ($value$plusargs("round_trip=%d", value))
+      round_trips.push_back(value);
+    else
+      round_trips = '{0, 128, 512, 2048};
+    width  = 512;
+    height = 64;
+    void'($value$plusargs("round_trip_width=%d", width));
+    void'($value$plusargs("round_trip_height=%d", height));
+    quiet_ports();
+    foreach (round_trips[step]) begin
+      u_dispatcher.round_trip = round_trips[step];
+      foreach (codes[index]) begin
+        simple_frame($sformatf("%s bilinear, round trip %0d", rates[index], round_trips[step]),
+                     width, height, 1'b1, codes[index]);
+        $display("FIGURE beats_per_cycle_%s_round_trip_%0d %0.4f", rates[index], round_trips[step],
+                 beats_per_cycle());
+        $display("FIGURE pixels_per_lane_cycle_%s_round_trip_%0d %0.4f", rates[index], round_trips[step],
+                 pixels_per_lane_cycle());
+      end
+    end
+    u_dispatcher.round_trip = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test errors
   // --------------------------------------------------------------------------
 
@@ -1703,6 +1741,7 @@ module vrs_tb;
       "resets":      test_resets();
       "registers":   test_registers();
       "errors":      test_errors();
+      "round_trip":  test_round_trip();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
