@@ -1130,6 +1130,10 @@ module vrs_tb;
     simple_frame("hoarded 240 x 16 tiles 2x2 bilinear", 3840, 256, 1'b1, 4'h5);
     note($sformatf("slots 0 to %0d named with held tiles, %0d tiles in flight at most",
                    u_checker.slots_named - 1, u_checker.max_receiving));
+
+    // The first frame's size hoarded at 4x4 bilinear, with the latency limit
+    // checked on every block
+    simple_frame("hoarded 31 x 16 tiles 4x4 bilinear", 496, 256, 1'b1, 4'hA);
   endtask
 
   // --------------------------------------------------------------------------
