@@ -1185,6 +1185,12 @@ module vrs_tb;
     frame_prepare(96, 80, 1'b1);
     rates_from(4'h8, 4'h0);
     frame_run("1x4 and 1x1 bilinear", 0);
+
+    u_dispatcher.return_mode = RETURN_IN_ORDER;
+    simple_frame("4x1 nearest", 128, 64, 1'b0, 4'h2);
+    $display("FIGURE beats_per_cycle_4x1 %0.3f", beats_per_cycle());
+    simple_frame("2x2 nearest", 128, 64, 1'b0, 4'h5);
+    $display("FIGURE beats_per_cycle_2x2 %0.3f", beats_per_cycle());
   endtask
 
   // --------------------------------------------------------------------------
