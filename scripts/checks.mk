@@ -165,10 +165,14 @@ check-bus-cycles-bad:
 # ------------------------------------------------------------------------------
 # Frame rates against the dispatcher's round trip
 # ------------------------------------------------------------------------------
-ROUND_TRIPS := 0 128 512 2048
+# The frame is 512 x 64 pixels unless ROUND_TRIP_FRAME sets another, for
+# example +round_trip_width=1920 +round_trip_height=256
+ROUND_TRIPS      ?= 0 128 512 2048
+ROUND_TRIP_FRAME ?=
+ROUND_TRIP_OUT   ?= $(CHECKS)/round_trip
 
 bench-round-trip:
-	@mkdir -p $(CHECKS)/round_trip
+	@mkdir -p $(ROUND_TRIP_OUT)
 	$(PYTHON) scripts/round_trip.py --simulate '$(SIMULATE)' --design designs/vrs_top.json \
 	  --models $(MACRO_MODELS) $(CLOCK_MODELS) --round-trips $(ROUND_TRIPS) \
-	  --out $(CHECKS)/round_trip | tee $(CHECKS)/round_trip/check.log
+	  --plusargs '$(ROUND_TRIP_FRAME)' --out $(ROUND_TRIP_OUT) | tee $(ROUND_TRIP_OUT)/check.log

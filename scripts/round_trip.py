@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--models", nargs="*", default=[], help="macro and cell models")
     parser.add_argument("--round-trips", nargs="+", type=int, required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--plusargs", default="", help="more plusargs, such as the frame's size")
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -57,7 +58,8 @@ def main():
     for round_trip in args.round_trips:
         folder = os.path.join(args.out, "round_trip_%d" % round_trip)
         os.makedirs(folder, exist_ok=True)
-        options = "+test=round_trip +seed=%d +round_trip=%d +period_ns=%s" % (args.seed, round_trip, period)
+        options = "+test=round_trip +seed=%d +round_trip=%d +period_ns=%s %s" % (args.seed, round_trip, period,
+                                                                              args.plusargs)
         code, log, seconds = sim_run.run(args.simulate, bench["top"], files, options, folder, args.timeout)
         log_path = os.path.join(folder, "sim.log")
         verdict = VERDICT.search(log)
