@@ -78,8 +78,10 @@ S6   Slice 3's held samples had no memory         high     Held rows go to the h
                                                            slot in the two 256x128 SRAMs                    ``slots32``
 ==== ============================================ ======== ================================================ ======================
 
-The testbench found these cases after the second reading. All six are
-closed, and so is row S5 (section 2).
+The testbench found these cases after the second reading. Rows T1 to T6
+are closed, and so is row S5 (section 2). Row T7 has no fix in the block,
+and its bound is given to the dispatcher in *Havenstone-VRS interface*,
+section 4.2.
 
 ==== ============================================ ======== ================================================ ======================
 Row  Failing case                                 Severity Fix                                              Covered by
@@ -100,6 +102,12 @@ T5   S1 waited for the halo buffer's replays, and medium   A second request wait
      slices 0 to 2 waited with it                          pending registers; slice 3's ready limit is 4
 T6   The left row waiting for the clamped sample  low      The row goes at once without its band on its     ``edges``
      held back the band above it                           own, which follows alone (``desc_own_split``)
+T7   A dispatcher round trip R between launch and medium   None in the block: the launch rule writes every  ``make
+     first beat leaves one tile a row receiving,           store once before it is read (*Havenstone-VRS    bench-round-trip``,
+     so the rate falls with R. 1x1 bilinear at             specification*, section 2.4). The dispatcher     not a run
+     512 x 64 goes from 0.994 to 0.653 beats a             keeps R within N x max(n, 8) - n - 6 for N
+     cycle at R = 128                                      tile rows and n beats a tile, 474 cycles at 1x1
+                                                           and 114 at 2x2 in a full strip
 ==== ============================================ ======== ================================================ ======================
 
 2 Open points
@@ -264,9 +272,14 @@ One miss is still open at the frozen RTL. A probe frame outside the
 testbench, 4x4 bilinear and 31 by 16 tiles with its beats hoarded, an order
 that *Havenstone-VRS interface*, section 4.2 allows, writes block (119,
 113) on ``wb3`` 19 cycles after beat 0 of tile (30, 14) with every write
-port ready, against the limit of 18 (run 13 of the run table). The frame
-is not one of the twelve runs, and the return station's wait before the
-twelve-block beat was not tried on it.
+port ready, against the limit of 18 (run 13 of the run table). From commit
+cf5c90e the frame is the last of the ``slots32`` run, which fails on it in
+both simulators with the line below and stays in the list as a miss. The
+return station's wait before the twelve-block beat was not tried on it.
+
+.. code-block:: text
+
+   ERROR block (119, 113) at 0x4008b860 on wb3 written 19 cycles after its last beat (0 of tile (30, 14)), limit 18
 
 2.3 Throughput figures
 ----------------------
@@ -303,3 +316,34 @@ and not committed: the figure rose from 0.948 to 0.970, and the latency
 misses rose from 272 to 363. The lower ready limit of slice 3 (row T5)
 took the figure from 0.948 to 0.946. Both targets need the launch path
 shortened and slice 3's work evened out, and the figure is open.
+
+The ``rate_1x4`` run (seed 9) prints the rates of four frames of 128 x 64
+pixels at commit 0af4f87. At these rates a beat carries exactly one cycle
+of work for every lane.
+
+=============================== ======= ==================== ==============
+Figure                          Value   Frame                Sign-off run
+=============================== ======= ==================== ==============
+beats_per_cycle_1x4             0.755   1x4 nearest          0.755
+beats_per_cycle_1x4_bilinear    0.736   1x4 bilinear         0.740
+beats_per_cycle_4x1             0.479   4x1 nearest          0.479
+beats_per_cycle_2x2             0.914   2x2 nearest          0.914
+=============================== ======= ==================== ==============
+
+The last column is the sign-off command's run of the same testbench. Its
+simulator gives the 1x4 bilinear frame's beats a span two cycles shorter,
+and the frame the same 510 cycles. The 1x4 nearest frame was followed
+cycle by cycle in the simulator with a trace of the return station that is
+not kept. It takes 256 beats in 339 cycles. In 24 cycles ``ret_valid`` is
+low, in the four launch gaps of 6 cycles at the start and end of the strip
+where one tile is in flight. In the other 59 a beat waits with
+``ret_ready`` low, about once in every four beats. The ready check counts
+the beat taken in a cycle at the cost of the beat ahead of it, which after
+the second half of a W = 1 row is 2 cycles for slices 1 to 3, although the
+first half being taken brings them no work. Slice 3's backlog of 1, the
+beat ahead and the beat taken then sum to 5 against its ready limit of 4.
+No credit stall was seen, with at most 3 of the 8 job credits in use. The
+2x2 nearest frame loses only the four launch gaps (256 beats in 280
+cycles). The 4x1 frame waits in S1, which takes the two rows of a W = 4
+beat in two cycles, so it passes half a beat a cycle at most, and 251 of
+its 535 cycles have a beat waiting.

@@ -768,6 +768,66 @@ c1286f3 gives 657 samples over 8 cycles in ``tall`` and 1,366 in all runs,
 and that of dc80408 gives 519 and 1,130, with the largest at 11 and 12
 cycles.
 
+10.4 Dispatcher round trip
+--------------------------
+
+The dispatcher's round trip R counts from a tile's launch transfer to its
+first beat (*Havenstone-VRS interface*, section 4.2). Because a tile is
+launched only after its left neighbour has returned every beat, each tile
+row has at most one tile receiving, and a row passes one tile every
+R + n + 6 cycles, where n = 32/(WH) is the tile's beats and 6 cycles is the
+launch gap at R = 0 (*Havenstone-VRS design review*, section 2.3). Each row
+starts two tiles after the row above it, so once R exceeds the bound in the
+interface a frame of X tile columns and N tile rows takes about
+(X + 2(N - 1))(R + n + 6) cycles from its first launch, and R + 6 cycles
+less from its first beat, which is where ``beats_per_cycle`` starts.
+
+The testbench's dispatcher model holds each tile's beats back by R, and
+``make bench-round-trip`` runs 1x1, 2x2 and 4x4 bilinear frames of the
+workload's size, 512 x 64 pixels or 32 by 4 tiles, at each R with every
+write port ready. The table gives ``beats_per_cycle`` (beats) and
+``pixels_per_lane_cycle`` (pixels) of each frame, measured at commit
+779730a on the RTL of 5346847.
+
+========== ========= ========== ========= ========== ========= ==========
+Round trip 1x1 beats 1x1 pixels 2x2 beats 2x2 pixels 4x4 beats 4x4 pixels
+========== ========= ========== ========= ========== ========= ==========
+0          0.9942    0.2487     0.9267    0.9267     0.2366    0.9429
+128        0.6533    0.1634     0.1927    0.1927     0.0496    0.1982
+512        0.2000    0.0500     0.0525    0.0525     0.0132    0.0529
+2048       0.0530    0.0132     0.0134    0.0134     0.0034    0.0134
+========== ========= ========== ========= ========== ========= ==========
+
+With four tile rows the interface's bound is 90 cycles at 1x1, 18 at 2x2
+and 24 at 4x4, so at 128 cycles and above every rate is set by the round
+trip. The estimate above gives 0.663, 0.195 and 0.051 beats per cycle at
+128 cycles and 0.053, 0.0134 and 0.0034 at 2,048, within 3% of the table.
+Every block of these frames meets the latency limit of 18 cycles. The
+throughput goals and all twelve testbench runs are measured at R = 0.
+
+A full strip was measured with the same target and ``ROUND_TRIP_FRAME``
+set to 1920 x 256 pixels, 120 by 16 tiles, at the same commit. The table
+gives its rates.
+
+========== ========= ========== ========= ========== ========= ==========
+Round trip 1x1 beats 1x1 pixels 2x2 beats 2x2 pixels 4x4 beats 4x4 pixels
+========== ========= ========== ========= ========== ========= ==========
+0          0.9996    0.2499     0.9830    0.9830     0.2463    0.9850
+96         0.9861    0.2465     0.8355    0.8355     0.2111    0.8441
+128        0.9777    0.2444     0.7145    0.7145     0.1833    0.7331
+448        0.8166    0.2042     0.2220    0.2220     0.0560    0.2239
+512        0.7451    0.1863     0.1951    0.1951     0.0492    0.1966
+========== ========= ========== ========= ========== ========= ==========
+
+Within the bound (474, 114 and 120 cycles for 16 rows) the middle of the
+strip has enough rows receiving to keep the port or the lanes busy, and the
+rates fall in the 30 tile steps at each end of the strip where fewer than
+16 rows receive. An estimate that sums, over the tile steps of the strip,
+the larger of R + n + 6 and the work of the rows receiving in that step
+gives 0.988, 0.850 and 0.865 at 96 cycles and 0.822, 0.223 and 0.226 at 448
+cycles (beats at 1x1 and 2x2, pixels at 4x4), within 3% of the table on
+both sides of the bound.
+
 11 Floorplan and clocking
 =========================
 
@@ -907,12 +967,14 @@ edges        images of one pixel, row, column or tile, 15 and 240 tiles
 wide         1920 pixels wide at 2x2 and 4x4 bilinear
 right_first  returns of the newest tile first
 slots32      hoarded returns up to the launch rule's bound of tiles in
-             flight, a tall frame one tile wide, slow returns, and a
-             hoarded 2x2 bilinear frame 240 tiles wide in which held tiles
-             name all 32 slots at once
+             flight, a tall frame one tile wide, slow returns, a hoarded
+             2x2 bilinear frame 240 tiles wide in which held tiles name all
+             32 slots at once, and a hoarded 4x4 bilinear frame of 31 by 16
+             tiles
 narrow       images 16 and 64 pixels wide, bursty returns
 tall         38 and 33 tile rows, and 32 by 10 tiles at 2x2 bilinear
-rate_1x4     1x4 in both modes and mixed with 1x1
+rate_1x4     1x4 in both modes and mixed with 1x1, and 4x1 and 2x2 nearest,
+             with their rate figures
 resets       noise on every input from power-up, a scan shift of 600 bits
              through every chain, both resets at their minimum length, each
              reset alone and together in a frame, ``test_mode``, accesses
@@ -924,6 +986,12 @@ errors       error responses, illegal codes, stray beats, sticky bits
              across START, and a beat past the last of a tile, sent 8
              cycles after it
 ============ ==================================================================
+
+The ``slots32`` run fails at the frozen RTL. In its hoarded 4x4 bilinear
+frame, block (119, 113) leaves ``wb3`` 19 cycles after beat 0 of tile
+(30, 14), against the limit of 18 (*Havenstone-VRS design review*, section
+2.2). The run stays in the list, as a miss, until the return station is
+changed.
 
 The scan shift follows the top's 64 chains (``scan_out`` bits 96 to 159)
 and passes when each returns its ``scan_in`` bits after 2 to 250 shifts,
