@@ -5,7 +5,8 @@
 
 .PHONY: check-scan-slice check-scan-top check-scan-bad \
         check-reset-slice check-reset-top check-reset-bad \
-        check-edge-latency check-edge-latency-bad check-bus-cycles check-bus-cycles-bad
+        check-edge-latency check-edge-latency-bad check-bus-cycles check-bus-cycles-bad \
+        bench-round-trip
 
 CHECKS       := $(BUILD)/checks
 CELL_MODELS  := $(PLATFORM)/verilog/stdcell
@@ -160,3 +161,18 @@ check-bus-cycles-bad:
 	  done < $$case/expected; \
 	  echo "bus cycle check failed the bad RTL of $$case as expected"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Frame rates against the dispatcher's round trip
+# ------------------------------------------------------------------------------
+# The frame is 512 x 64 pixels unless ROUND_TRIP_FRAME sets another, for
+# example +round_trip_width=1920 +round_trip_height=256
+ROUND_TRIPS      ?= 0 128 512 2048
+ROUND_TRIP_FRAME ?=
+ROUND_TRIP_OUT   ?= $(CHECKS)/round_trip
+
+bench-round-trip:
+	@mkdir -p $(ROUND_TRIP_OUT)
+	$(PYTHON) scripts/round_trip.py --simulate '$(SIMULATE)' --design designs/vrs_top.json \
+	  --models $(MACRO_MODELS) $(CLOCK_MODELS) --round-trips $(ROUND_TRIPS) \
+	  --plusargs '$(ROUND_TRIP_FRAME)' --out $(ROUND_TRIP_OUT) | tee $(ROUND_TRIP_OUT)/check.log

@@ -344,6 +344,8 @@ module vrs_tb;
     random_state = random_seed(seed, 1);
     hclk_phase   = real'(random_range(random_state, 0, 2499)) / 1000.0;
     watchdog_ns  = 400000;
+    if (test_name == "round_trip")
+      watchdog_ns = 2000000;
   end
 
   // --------------------------------------------------------------------------
@@ -1128,6 +1130,10 @@ module vrs_tb;
     simple_frame("hoarded 240 x 16 tiles 2x2 bilinear", 3840, 256, 1'b1, 4'h5);
     note($sformatf("slots 0 to %0d named with held tiles, %0d tiles in flight at most",
                    u_checker.slots_named - 1, u_checker.max_receiving));
+
+    // The first frame's size hoarded at 4x4 bilinear, with the latency limit
+    // checked on every block
+    simple_frame("hoarded 31 x 16 tiles 4x4 bilinear", 496, 256, 1'b1, 4'hA);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1179,6 +1185,48 @@ module vrs_tb;
     frame_prepare(96, 80, 1'b1);
     rates_from(4'h8, 4'h0);
     frame_run("1x4 and 1x1 bilinear", 0);
+
+    u_dispatcher.return_mode = RETURN_IN_ORDER;
+    simple_frame("4x1 nearest", 128, 64, 1'b0, 4'h2);
+    $display("FIGURE beats_per_cycle_4x1 %0.3f", beats_per_cycle());
+    simple_frame("2x2 nearest", 128, 64, 1'b0, 4'h5);
+    $display("FIGURE beats_per_cycle_2x2 %0.3f", beats_per_cycle());
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test round_trip
+  // --------------------------------------------------------------------------
+
+  // Workload-sized frames at each round trip of the dispatcher, outside the
+  // sign-off runs
+  task automatic test_round_trip();
+    int       round_trips[$];
+    int       value;
+    int       width;
+    int       height;
+    bit [3:0] codes[3] = '{4'h0, 4'h5, 4'hA};
+    string    rates[3] = '{"1x1", "2x2", "4x4"};
+    if ($value$plusargs("round_trip=%d", value))
+      round_trips.push_back(value);
+    else
+      round_trips = '{0, 128, 512, 2048};
+    width  = 512;
+    height = 64;
+    void'($value$plusargs("round_trip_width=%d", width));
+    void'($value$plusargs("round_trip_height=%d", height));
+    quiet_ports();
+    foreach (round_trips[step]) begin
+      u_dispatcher.round_trip = round_trips[step];
+      foreach (codes[index]) begin
+        simple_frame($sformatf("%s bilinear, round trip %0d", rates[index], round_trips[step]),
+                     width, height, 1'b1, codes[index]);
+        $display("FIGURE beats_per_cycle_%s_round_trip_%0d %0.4f", rates[index], round_trips[step],
+                 beats_per_cycle());
+        $display("FIGURE pixels_per_lane_cycle_%s_round_trip_%0d %0.4f", rates[index], round_trips[step],
+                 pixels_per_lane_cycle());
+      end
+    end
+    u_dispatcher.round_trip = 0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1703,6 +1751,7 @@ module vrs_tb;
       "resets":      test_resets();
       "registers":   test_registers();
       "errors":      test_errors();
+      "round_trip":  test_round_trip();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
