@@ -653,7 +653,7 @@ module vrs_return (
   always_comb begin
     fast_certain = &has_credit;
     for (int k = 0; k < 4; k++) begin
-      if (backlog_left[k] > SEND_LIMIT) begin
+      if (backlog_left[k] > ((k == 3) ? SEND_LIMIT_HALO : SEND_LIMIT)) begin
         fast_certain = 1'b0;
       end
     end
@@ -890,8 +890,10 @@ module vrs_return (
   // because its work per beat varies most with the left tile's replays and
   // a beat taken before its look-up counts at two cycles at most.
   localparam logic [5:0] SEND_LIMIT       = 6'd4;
+  localparam logic [5:0] SEND_LIMIT_HALO  = 6'd4;
   localparam logic [5:0] READY_LIMIT      = 6'd5;
   localparam logic [5:0] READY_LIMIT_HALO = 6'd4;
+  localparam logic [5:0] HEAVY_LIMIT      = 6'd3;
 
   function automatic logic [2:0] job_cycles(input logic       fill_bilinear,
                                             input logic [1:0] band_height_log,
@@ -988,7 +990,7 @@ module vrs_return (
     for (int k = 0; k < 4; k++) begin
       backlog_left[k] = backlog[k] - 6'(backlog[k] != 6'd0);
       backlog_next[k] = backlog_left[k] + (advance ? work[k] : 6'd0);
-      backlog_ok[k]   = backlog[k] <= SEND_LIMIT;
+      backlog_ok[k]   = backlog[k] <= ((k == 3) ? SEND_LIMIT_HALO : SEND_LIMIT);
     end
   end
 
@@ -1106,6 +1108,15 @@ module vrs_return (
 
   assign heavy_hit = heavy[ret_tag[4:0]];
 
+  // A beat of a heavy slot that waits at the port releases up to eight
+  // slice 3 blocks, which leave within the latency limit only with at most
+  // four cycles of work ahead. It is taken only with three counted, because
+  // the count of the beats ahead can fall a cycle short of the replayed
+  // rows that S1 then sends.
+  logic fits_heavy;
+
+  assign fits_heavy = backlog_left[3] + arriving_idle[3] <= HEAVY_LIMIT;
+
   always_comb begin
     fits_idle  = count_next <= 3'd1;
     fits_taken = count_next <= 3'd1;
@@ -1159,7 +1170,8 @@ module vrs_return (
       ret_ready <= 1'b0;
     end else begin
       backlog   <= backlog_next;
-      ret_ready <= taken ? !heavy_hit && !burst_wait && fits_taken : fits_idle && (!burst_wait || drained);
+      ret_ready <= taken ? !heavy_hit && !burst_wait && fits_taken
+                         : fits_idle && (!heavy_hit || fits_heavy) && (!burst_wait || drained);
     end
   end
 

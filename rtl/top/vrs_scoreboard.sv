@@ -5,7 +5,8 @@ module vrs_scoreboard (
   input  logic        clk,
   input  logic        rst_n,
 
-  // Neighbour search, result two cycles after the candidate
+  // Neighbour search: block and left neighbour one cycle after the
+  // candidate, free slot two cycles after it
   input  logic [7:0]  check_x,
   input  logic [7:0]  check_y,
   input  logic [7:0]  check_left_x,
@@ -224,7 +225,8 @@ module vrs_scoreboard (
   logic [SLOTS-1:0] free;
   logic             unused_upper_y;
 
-  // The upper row counts only for entries in RECEIVING. When a candidate of
+  // The upper row counts only for entries in RECEIVING, and an entry whose
+  // last beat goes through S1 in this cycle no longer counts. When a candidate of
   // strip s is searched, every tile of strip s-1 has been allocated, and so
   // every tile of strip s-2 has returned, which puts all RECEIVING entries
   // within 32 rows and lets the upper row compare by its five low bits. The
@@ -238,13 +240,15 @@ module vrs_scoreboard (
       logic left_hit;
       logic upper_hit;
       logic upper_right_hit;
+      logic finishing;
       same_row        = tile_y[i] == check_y;
       upper_row       = check_has_upper && tile_y[i][4:0] == check_upper_y[4:0];
       left_hit        = check_has_left && same_row && tile_x[i] == check_left_x;
       upper_hit       = upper_row && tile_x[i] == check_x;
       upper_right_hit = upper_row && tile_x[i] == check_right_x;
-      blocking[i]     <= state[i] == RECEIVING && (left_hit || upper_hit || upper_right_hit);
-      left_held[i]    <= state[i] == HELD && left_hit;
+      finishing       = advance_valid && advance_last && advance_slot == 5'(i);
+      blocking[i]     <= state[i] == RECEIVING && !finishing && (left_hit || upper_hit || upper_right_hit);
+      left_held[i]    <= (state[i] == HELD || (state[i] == RECEIVING && finishing && held[i])) && left_hit;
       free[i]         <= state[i] == FREE;
     end
   end
@@ -301,14 +305,19 @@ module vrs_scoreboard (
     end
   end
 
+  // The block and the left neighbour are reduced straight into the launch
+  // decision, so that a neighbour's last beat through S1 releases the
+  // candidate two edges later
+  assign check_blocked = |blocking;
+
+  assign check_left_valid   = |left_held;
+  assign check_left_slot    = left_index;
+  assign check_left_rate    = left_entry_rate;
+  assign check_left_up_rate = unpack_rate(left_entry_up_code);
+
   always_ff @(posedge clk) begin
-    check_blocked      <= |blocking;
     check_free_valid   <= |group_free;
     check_free_slot    <= {first_group, group_lowest[first_group]};
-    check_left_valid   <= |left_held;
-    check_left_slot    <= left_index;
-    check_left_rate    <= left_entry_rate;
-    check_left_up_rate <= unpack_rate(left_entry_up_code);
   end
 
   // --------------------------------------------------------------------------
