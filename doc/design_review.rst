@@ -79,7 +79,7 @@ S6   Slice 3's held samples had no memory         high     Held rows go to the h
 ==== ============================================ ======== ================================================ ======================
 
 The testbench found these cases after the second reading. Rows T1 to T6
-are closed, and so is row S5 (section 2). Row T7 has no fix in the block,
+and T8 to T11 are closed, and so is row S5 (section 2). Row T7 has no fix in the block,
 and its bound is given to the dispatcher in *Havenstone-VRS interface*,
 section 4.2.
 
@@ -105,9 +105,24 @@ T6   The left row waiting for the clamped sample  low      The row goes at once 
 T7   A dispatcher round trip R between launch and medium   None in the block: the launch rule writes every  ``make
      first beat leaves one tile a row receiving,           store once before it is read (*Havenstone-VRS    bench-round-trip``,
      so the rate falls with R. 1x1 bilinear at             specification*, section 2.4). The dispatcher     not a run
-     512 x 64 goes from 0.994 to 0.653 beats a             keeps R within N x max(n, 8) - n - 6 for N
-     cycle at R = 128                                      tile rows and n beats a tile, 474 cycles at 1x1
-                                                           and 114 at 2x2 in a full strip
+     512 x 64 goes from 0.996 to 0.661 beats a             keeps R within N x max(n, 8) - n - 4 for N
+     cycle at R = 128                                      tile rows and n beats a tile, 476 cycles at 1x1
+                                                           and 116 at 2x2 in a full strip
+T8   A nearest frame waited for the launch rule   medium   A nearest frame launches on a free slot alone,   ``workload``
+     at the start and end of the strip: 0.992              since it reads no sample of another tile         (beats figure),
+     beats a cycle at 1x1 and 2x1, 0.914 at 2x2                                                             ``rate_1x4``
+T9   A beat taken before its look-up was counted  medium   It is counted like the beat that follows the     ``rate_1x4``
+     like the beat ahead, so the first half of a           one ahead in the same tile                       (1x4 figure)
+     W = 1 row was charged its second half's
+     work: 0.755 beats a cycle at 1x4 nearest
+T10  The launch path from a tile's last beat to   medium   The neighbour compare is reduced straight into   ``workload``,
+     the next tile's first took 8 cycles, and              the launch decision, and a last beat through S1  ``narrow``,
+     bilinear strips started and ended with                frees its entry in the compare cycle: 6 cycles   ``tall``
+     gaps                                                  (*Havenstone-VRS specification*, section 4.2)
+T11  A heavy beat waiting at the port was taken   high     A waiting heavy beat is taken only with at most  ``slots32``
+     behind four or five cycles of slice 3 work:           three cycles of slice 3 work counted ahead       (hoarded 4x4
+     19 cycles in the hoarded 4x4 frame and in             (*Havenstone-VRS specification*, section 3.3)    frame), ``wide``
+     ``wide`` at seed 1
 ==== ============================================ ======== ================================================ ======================
 
 2 Open points
@@ -268,82 +283,104 @@ in the halo queue for a credit and had no beat accepted yet. Commit
 specification*, section 10.2), and the figures of the other runs stay the
 same.
 
-One miss is still open at the frozen RTL. A probe frame outside the
-testbench, 4x4 bilinear and 31 by 16 tiles with its beats hoarded, an order
-that *Havenstone-VRS interface*, section 4.2 allows, writes block (119,
-113) on ``wb3`` 19 cycles after beat 0 of tile (30, 14) with every write
-port ready, against the limit of 18 (run 13 of the run table). From commit
-cf5c90e the frame is the last of the ``slots32`` run, which fails on it in
-both simulators with the line below and stays in the list as a miss. The
-return station's wait before the twelve-block beat was not tried on it.
+A probe frame, 4x4 bilinear and 31 by 16 tiles with its beats hoarded, an
+order that *Havenstone-VRS interface*, section 4.2 allows, wrote block
+(119, 113) on ``wb3`` 19 cycles after beat 0 of tile (30, 14) with every
+write port ready (run 13 of the run table). From commit cf5c90e the frame
+is the last of the ``slots32`` run, which failed on it in both simulators
+with the line below. The ``wide`` run at seed 1 (not a sign-off seed) gave
+the same class at block (475, 5) after beat 1 of tile (119, 0).
 
 .. code-block:: text
 
    ERROR block (119, 113) at 0x4008b860 on wb3 written 19 cycles after its last beat (0 of tile (30, 14)), limit 18
 
+Both beats were followed cycle by cycle with a trace of the return station
+that is not kept. Each was of a heavy slot, waited at the port, and was
+taken when the ready check counted four cycles of slice 3 work ahead, while
+S1 then sent replayed rows worth one more. Commit 67a9226 takes a waiting
+heavy beat only with at most three cycles counted ahead (row T11). A limit
+of four was simulated and still gave both misses. All twelve runs pass at
+67a9226, the hoarded frame included.
+
 2.3 Throughput figures
 ----------------------
 
-The workload run (``workload``, seed 1) prints the figures below.
+The workload run (``workload``, seed 1) prints the figures below. Commit
+c8fde04 lets a nearest frame launch on a free slot alone (row T8) and
+counts a beat taken before its look-up like the beat that follows the one
+ahead (row T9). Commit 67a9226 shortens the launch path (row T10) and holds
+a waiting heavy beat (row T11).
 
-=========================== ====== ======= ======= ======= ======= ======= ======= ====================
-Figure                      Target f655282 155a671 69dee5c 864de5a e4336f0 b1d4060 Frame
-=========================== ====== ======= ======= ======= ======= ======= ======= ====================
-beats_per_cycle             1.0    0.992   0.992   0.992   0.992   0.992   0.992   1x1 and 2x1 nearest
-beats_per_cycle_bilinear    --     0.983   0.984   0.984   0.985   0.985   0.985   1x1 and 2x1 bilinear
-pixels_per_lane_cycle       1.0    0.944   0.946   0.946   0.946   0.946   0.943   4x4 bilinear
-return_to_write_cycles      18     102     23      22      21      21      18      whole run
-=========================== ====== ======= ======= ======= ======= ======= ======= ====================
+=========================== ====== ======= ======= ======= ======= =======
+Figure                      Target f655282 69dee5c b1d4060 c8fde04 67a9226
+=========================== ====== ======= ======= ======= ======= =======
+beats_per_cycle             1.0    0.992   0.992   0.992   1.000   1.000
+beats_per_cycle_bilinear    --     0.983   0.984   0.985   0.985   0.987
+pixels_per_lane_cycle       1.0    0.944   0.946   0.943   0.943   0.942
+return_to_write_cycles      18     102     22      18      18      18
+=========================== ====== ======= ======= ======= ======= =======
 
-The nearest frame takes 3,024 beats in 3,048 cycles. The 24 idle cycles are
-four gaps of six cycles, at the start and at the end of the strip, where
-only one tile may be in flight. Six cycles is the launch path from a tile's
-last beat through S1, the scoreboard and the two-cycle launch check to the
-next tile's first beat. The launch rule lets the next tile go only after
-that last beat has been accepted, and ``launch_valid`` comes from a
-register, so each of these gaps is at least one cycle. The figure can then
-reach 3,024 / 3,028 = 0.9987 at most on this frame and never 1.0, whatever
-the launch path. The target is left as it is and stays unmet.
+The nearest frame (1x1 and 2x1) took 3,024 beats in 3,048 cycles up to
+b1d4060. The 24 idle cycles were four launch gaps at the start and the end
+of the strip, where the launch rule let one tile be in flight. A nearest
+frame has no dependency between tiles, so from c8fde04 it keeps up to 32
+tiles in flight and takes its 3,024 beats in 3,024 cycles.
 
-At 4x4 bilinear each port writes 1,024 blocks in about 1,080 cycles. Eight
-idle cycles come from the same launch gaps at the start of the frame. Most
-of the rest are one idle cycle in every 33, once a diagonal, where S1 holds
-a tile's row 0 because slice 3's backlog stands at 5, and the queues of
-slices 0 to 2 run empty. A job without blocks no longer costs a cycle in
-tap select (row T3). The backlog still counts a replayed row 0 without
-blocks at one cycle. Counting it at none was simulated at commit bd4c242
-and not committed: the figure rose from 0.948 to 0.970, and the latency
-misses rose from 272 to 363. The lower ready limit of slice 3 (row T5)
-took the figure from 0.948 to 0.946. Both targets need the launch path
-shortened and slice 3's work evened out, and the figure is open.
+At 4x4 bilinear each port writes 1,024 blocks. At 67a9226 ports 0 to 2
+take 1,087 cycles from their first block to their last, with 63 idle
+cycles, and port 3 takes 1,083 with 59. The trace of the write ports puts
+10 idle cycles of ports 0 to 2 at the start of the strip and 30 at its end,
+where one or two tiles are in flight and each waits for its left neighbour,
+and one idle cycle in every 33, once a diagonal, in between. A 4x4 beat
+carries four blocks for each slice, and the ready check paces the port at
+one beat in four cycles, which is exactly the lanes' rate. S1 sends to all
+four slices together and holds every slice while one of them has more
+than four cycles of work, so the slice 3 replays that a diagonal brings
+stop S1 for a cycle and the queues of slices 0 to 2 run dry. Four steps
+were simulated against these idle cycles:
+
+1. The shorter launch path of 67a9226 (row T10), kept. The gap between
+   tiles falls by two cycles, and the figure rose from 0.943 to 0.946.
+2. The wait for a heavy beat (row T11), kept because the latency limit
+   needs it. It took the figure back to 0.942.
+3. Counting a replayed row 0 without blocks at no cycle, on 67a9226. The
+   figure stayed at 0.942. On b1d4060 the same step gave 19-cycle blocks in
+   ``workload`` and ``wide``.
+4. Send and ready limits of 5 and 6, or 6 and 7, for slices 0 to 2 on
+   67a9226, with slice 3's kept. The figure rose to 0.945 and 0.947, and
+   the step was not kept, because it spends the slices' latency margin for
+   under half a percent.
+
+Slice 3's own limits at 5 and 6 were simulated as well (0.943 to 0.945,
+with 19 and 20-cycle blocks in ``wide`` and ``edges``). The figure needs
+no idle cycle in 1,024 on every port, and it stays open. Reaching it needs
+slices that S1 can feed apart, with room for more queued work than the
+latency limit lets the ready check allow, and a launch order that puts
+more than one tile of a row in flight at the start of a strip.
 
 The ``rate_1x4`` run (seed 9) prints the rates of four frames of 128 x 64
-pixels at commit 0af4f87. At these rates a beat carries exactly one cycle
-of work for every lane.
+pixels. At these rates a beat carries exactly one cycle of work for every
+lane.
 
-=============================== ======= ==================== ==============
-Figure                          Value   Frame                Sign-off run
-=============================== ======= ==================== ==============
-beats_per_cycle_1x4             0.755   1x4 nearest          0.755
-beats_per_cycle_1x4_bilinear    0.736   1x4 bilinear         0.740
-beats_per_cycle_4x1             0.479   4x1 nearest          0.479
-beats_per_cycle_2x2             0.914   2x2 nearest          0.914
-=============================== ======= ==================== ==============
+=============================== ======= ======= ======= ==================
+Figure                          0af4f87 c8fde04 67a9226 Frame
+=============================== ======= ======= ======= ==================
+beats_per_cycle_1x4             0.755   1.000   1.000   1x4 nearest
+beats_per_cycle_1x4_bilinear    0.736   0.886   0.911   1x4 bilinear
+beats_per_cycle_4x1             0.479   0.479   0.501   4x1 nearest
+beats_per_cycle_2x2             0.914   1.000   1.000   2x2 nearest
+=============================== ======= ======= ======= ==================
 
-The last column is the sign-off command's run of the same testbench. Its
-simulator gives the 1x4 bilinear frame's beats a span two cycles shorter,
-and the frame the same 510 cycles. The 1x4 nearest frame was followed
-cycle by cycle in the simulator with a trace of the return station that is
-not kept. It takes 256 beats in 339 cycles. In 24 cycles ``ret_valid`` is
-low, in the four launch gaps of 6 cycles at the start and end of the strip
-where one tile is in flight. In the other 59 a beat waits with
-``ret_ready`` low, about once in every four beats. The ready check counts
-the beat taken in a cycle at the cost of the beat ahead of it, which after
-the second half of a W = 1 row is 2 cycles for slices 1 to 3, although the
-first half being taken brings them no work. Slice 3's backlog of 1, the
-beat ahead and the beat taken then sum to 5 against its ready limit of 4.
-No credit stall was seen, with at most 3 of the 8 job credits in use. The
-2x2 nearest frame loses only the four launch gaps (256 beats in 280
-cycles). The 4x1 frame waits in S1, which takes the two rows of a W = 4
-beat in two cycles, so it passes half a beat a cycle at most, and 251 of
-its 535 cycles have a beat waiting.
+At 0af4f87 the 1x4 nearest frame took 256 beats in 339 cycles. In 24
+cycles ``ret_valid`` was low, in the four launch gaps of the strip, and in
+the other 59 a beat waited with ``ret_ready`` low, about once in every
+four beats. The ready check counted the beat taken in a cycle at the cost
+of the beat ahead of it, which after the second half of a W = 1 row is 2
+cycles for slices 1 to 3, although the first half brings them no work.
+Rows T8 and T9 remove both causes. The 1x4 bilinear frame keeps the launch
+rule, and its 0.911 comes from the gaps at the start and end of its strip
+of four tile rows. The 4x1 frame waits in S1, which takes the two rows of a
+W = 4 beat in two cycles, so it passes half a beat a cycle at most. One
+row-pair job for both rows, as the halo buffer already sends at H = 1,
+would lift it, and was not attempted.

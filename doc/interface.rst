@@ -282,8 +282,9 @@ the one sent in the descriptor.
 A frame is cut into strips of 16 tile rows. Within a strip, tiles are
 launched by diagonal: tile (x, y) belongs to diagonal d = x + 2(y mod 16),
 diagonals are taken in rising order and, within one, rows from top to
-bottom. A tile is launched only when its left, upper and upper-right
-neighbours have returned every beat, and when a slot is free. Up to 32
+bottom. In a bilinear frame a tile is launched only when its left, upper
+and upper-right neighbours have returned every beat, and when a slot is
+free. In a nearest frame a tile is launched when a slot is free. Up to 32
 tiles are in flight.
 
 The dispatcher must return every beat of every launched tile, in the
@@ -297,30 +298,32 @@ and dropped, and sets STRAY.
 The dispatcher's round trip R is the number of cycles from the edge of a
 tile's launch transfer to the edge from which its first beat is valid, so
 that beat can be accepted R + 1 cycles after the launch at the earliest.
-Since a tile is launched only after its left neighbour has returned every
-beat, each tile row has one tile receiving at most, and a row passes a tile
-every R + n + 6 cycles, where n = 32/(WH) is the tile's beats and 6 cycles
-is the gap from a tile's last beat to the next tile's first at R = 0. A
+Since a tile of a bilinear frame is launched only after its left neighbour
+has returned every beat, each tile row has one tile receiving at most, and
+a row passes a tile every R + n + 4 cycles, where n = 32/(WH) is the tile's
+beats and 4 cycles is the gap from a tile's last beat to the next tile's
+first at R = 0. A nearest frame keeps up to 32 tiles receiving, so its rate
+holds while R stays below about 32n cycles. A
 beat carries WH/4 cycles of work for every lane, so up to WH = 4 the return
 port sets the rate and above it the lanes do. The N tile rows of a strip
 (16, or fewer in the last strip of a short image) therefore keep the rate
 of R = 0 in the middle of the strip while
 
-``R <= N x max(n, 8) - n - 6``
+``R <= N x max(n, 8) - n - 4``
 
 The following table gives this bound for the rates measured in
-*Havenstone-VRS specification*, section 10.4, in a full strip and in the
-an image of four tile rows (64 pixels high). A longer round trip lowers the
-rate to about N x n beats per R + n + 6 cycles. At the start and the end of
+*Havenstone-VRS specification*, section 10.4, in a full strip and in an
+image of four tile rows (64 pixels high). A longer round trip lowers the
+rate to about N x n beats per R + n + 4 cycles. At the start and the end of
 a strip fewer rows receive, so a frame's rate falls below that of R = 0
 even within the bound, by more as R grows and by less as the image widens.
 
 ====== ========== ================== =================
 Rate   Beats n    Bound, 16 rows     Bound, 4 rows
 ====== ========== ================== =================
-1x1    32         474 cycles         90 cycles
-2x2    8          114 cycles         18 cycles
-4x4    2          120 cycles         24 cycles
+1x1    32         476 cycles         92 cycles
+2x2    8          116 cycles         20 cycles
+4x4    2          122 cycles         26 cycles
 ====== ========== ================== =================
 
 4.3 Fill

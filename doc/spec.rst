@@ -74,10 +74,12 @@ tiles:
 - The corner blocks need both, and the first sample of the tile below-right.
 
 The launch order of section 4 makes every one of these point from an
-earlier tile to a later one. A tile is launched only after its left, upper
-and upper-right neighbours have returned every beat. The data that a later
-tile needs is therefore always complete when its first beat arrives, and
-each store is written once before it is read.
+earlier tile to a later one. In a bilinear frame a tile is launched only
+after its left, upper and upper-right neighbours have returned every beat.
+The data that a later tile needs is therefore always complete when its
+first beat arrives, and each store is written once before it is read. A
+nearest frame reads no sample of another tile, holds no tile and writes no
+column word, so its tiles wait only for a free slot and their rate row.
 
 3 Architecture
 ==============
@@ -196,6 +198,14 @@ A count of jobs sent and not yet finished (``stat_done``) stays as a
 backstop at 8, the depth of the slice's queue, and binds only while a write
 port is held not ready.
 
+A beat that can release more than two cycles of slice 3 work marks its
+slot heavy at launch. Such a beat is counted at its own cost only after its
+look-up, so ``ret_ready`` is low for a cycle after it is taken, and one
+that waits at the port is taken only while slice 3's drained counter and
+the beats not yet through S1 sum to at most 3. Its up to eight blocks then
+leave within 18 cycles (section 10), one cycle being left for replayed rows
+that the count of the beats ahead can miss.
+
 The last beat of a 4x4 tile in the last tile row, beside a held left tile,
 releases up to twelve slice 3 blocks (section 10). Once S1 has passed
 that tile's other beat, ``ret_ready`` takes one beat at a time, and only
@@ -221,11 +231,17 @@ at the head until it may go.
 4.2 Launch check
 ----------------
 
-A candidate tile (x, y) is compared in two pipelined cycles with all 32 slot
-entries. It is held while any entry in state RECEIVING is at (x-1, y),
-(x, y-1) or (x+1, y-1), while no slot is free, or while its rate row is not
-in the cache. In the same comparison the scoreboard finds the left
-neighbour's slot if that entry is in state HELD.
+A candidate tile (x, y) is compared with all 32 slot entries. In a
+bilinear frame it is held while any entry in state RECEIVING is at (x-1, y),
+(x, y-1) or (x+1, y-1). Every candidate is held while no slot is free or
+while its rate row is not in the cache. In the same comparison the
+scoreboard finds the left neighbour's slot if that entry is in state HELD.
+The neighbour compare is registered once and reduced straight into the
+launch decision, and an entry whose last beat passes S1 in the compare
+cycle already counts as FREE or HELD. The candidate then launches two edges
+after that last beat leaves S1, and the next tile's first beat can be
+accepted five cycles after the last beat's. The free slot is found in two
+pipelined cycles, and a new candidate waits three cycles for it.
 
 The upper row is compared by the five low bits of the tile row. When a
 candidate of strip s is searched, every tile of strip s-1 has been
@@ -768,6 +784,20 @@ c1286f3 gives 657 samples over 8 cycles in ``tall`` and 1,366 in all runs,
 and that of dc80408 gives 519 and 1,130, with the largest at 11 and 12
 cycles.
 
+At commit 67a9226, with the shorter launch path and the hoarded 4x4 frame
+in ``slots32``, five of twelve runs pass. The samples over 8 cycles are 13
+in ``workload`` (largest 9), 79 in ``edges`` (13), 407 in ``wide`` (10),
+21 in ``right_first`` (12), 541 in ``tall`` (11), 13 in ``resets`` (9) and
+76 in ``errors`` (11), and ``slots32`` gives 33,520 samples with the
+largest at 7. In the ``workload`` miss (row 7 of tile (30, 0), 9 cycles)
+the halo buffer sent slice 3 a job in every cycle of the wait with 5 of its
+8 credits in use, so the sample waited behind the jobs queued ahead of it
+in the ordered queue and not for a credit. Slice 3 takes one job a cycle,
+and a right row that releases several held rows, together with the direct
+rows already queued, puts more than four jobs ahead of the sample. Meeting
+8 cycles needs slice 3 to take more than one job a cycle or fewer, merged
+jobs, which changes the slice, and the limit stays open.
+
 10.4 Dispatcher round trip
 --------------------------
 
@@ -775,27 +805,27 @@ The dispatcher's round trip R counts from a tile's launch transfer to its
 first beat (*Havenstone-VRS interface*, section 4.2). Because a tile is
 launched only after its left neighbour has returned every beat, each tile
 row has at most one tile receiving, and a row passes one tile every
-R + n + 6 cycles, where n = 32/(WH) is the tile's beats and 6 cycles is the
-launch gap at R = 0 (*Havenstone-VRS design review*, section 2.3). Each row
+R + n + 4 cycles, where n = 32/(WH) is the tile's beats and 4 cycles is the
+launch gap at R = 0 (section 4.2). Each row
 starts two tiles after the row above it, so once R exceeds the bound in the
 interface a frame of X tile columns and N tile rows takes about
-(X + 2(N - 1))(R + n + 6) cycles from its first launch, and R + 6 cycles
+(X + 2(N - 1))(R + n + 4) cycles from its first launch, and R + 4 cycles
 less from its first beat, which is where ``beats_per_cycle`` starts.
 
 The testbench's dispatcher model holds each tile's beats back by R, and
 ``make bench-round-trip`` runs 1x1, 2x2 and 4x4 bilinear frames of the
 workload's size, 512 x 64 pixels or 32 by 4 tiles, at each R with every
 write port ready. The table gives ``beats_per_cycle`` (beats) and
-``pixels_per_lane_cycle`` (pixels) of each frame, measured at commit
-779730a on the RTL of 5346847.
+``pixels_per_lane_cycle`` (pixels) of each frame, measured on the RTL of
+commit 67a9226.
 
 ========== ========= ========== ========= ========== ========= ==========
 Round trip 1x1 beats 1x1 pixels 2x2 beats 2x2 pixels 4x4 beats 4x4 pixels
 ========== ========= ========== ========= ========== ========= ==========
-0          0.9942    0.2487     0.9267    0.9267     0.2366    0.9429
-128        0.6533    0.1634     0.1927    0.1927     0.0496    0.1982
-512        0.2000    0.0500     0.0525    0.0525     0.0132    0.0529
-2048       0.0530    0.0132     0.0134    0.0134     0.0034    0.0134
+0          0.9961    0.2492     0.9335    0.9335     0.2364    0.9420
+128        0.6611    0.1653     0.1954    0.1954     0.0496    0.1984
+512        0.2007    0.0502     0.0527    0.0527     0.0132    0.0529
+2048       0.0530    0.0133     0.0134    0.0134     0.0034    0.0134
 ========== ========= ========== ========= ========== ========= ==========
 
 With four tile rows the interface's bound is 90 cycles at 1x1, 18 at 2x2
