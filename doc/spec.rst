@@ -239,8 +239,8 @@ scoreboard finds the left neighbour's slot if that entry is in state HELD.
 The neighbour compare is registered once and reduced straight into the
 launch decision, and an entry whose last beat passes S1 in the compare
 cycle already counts as FREE or HELD. The candidate then launches two edges
-after that last beat leaves S1, and the next tile's first beat can be
-accepted five cycles after the last beat's. The free slot is found in two
+after that last beat leaves S1, and the next tile's first beat is
+accepted six cycles after the last beat's at the earliest. The free slot is found in two
 pipelined cycles, and a new candidate waits three cycles for it.
 
 The upper row is compared by the five low bits of the tile row. When a
