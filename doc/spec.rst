@@ -793,9 +793,13 @@ largest at 7. In the ``workload`` miss (row 7 of tile (30, 0), 9 cycles)
 the halo buffer sent slice 3 a job in every cycle of the wait with 5 of its
 8 credits in use, so the sample waited behind the jobs queued ahead of it
 in the ordered queue and not for a credit. Slice 3 takes one job a cycle,
-and a right row that releases several held rows, together with the direct
-rows already queued, puts more than four jobs ahead of the sample. Meeting
-8 cycles needs slice 3 to take more than one job a cycle or fewer, merged
+and a right row that releases several held rows puts them ahead of the
+sample. Holding ``ret_ready`` low while the halo queue held more than one,
+two or three jobs was simulated on 67a9226 and not kept: it changed no
+run's largest latency by more than a cycle (``edges`` stayed at 13), so
+the jobs ahead of a late sample come from the beat that completes it and
+the replays it starts, not from work queued before that beat. Meeting 8
+cycles needs slice 3 to take more than one job a cycle, or fewer, merged
 jobs, which changes the slice, and the limit stays open.
 
 10.4 Dispatcher round trip
