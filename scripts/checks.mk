@@ -1,11 +1,12 @@
 # ------------------------------------------------------------------------------
-# checks.mk   scan, reset, edge latency and bus cycle checks
+# checks.mk   scan, reset, latency, bus cycle and bus layout checks
 # ------------------------------------------------------------------------------
 # Included by the Makefile after BUILD, PLATFORM, PYTHON and the file lists.
 
 .PHONY: check-scan-slice check-scan-top check-scan-bad \
         check-reset-slice check-reset-top check-reset-bad \
-        check-edge-latency check-edge-latency-bad check-bus-cycles check-bus-cycles-bad
+        check-edge-latency check-edge-latency-bad check-bus-cycles check-bus-cycles-bad \
+        check-latency check-latency-bad check-bus-plan check-bus-plan-bad check-bus-crossings bus-figures
 
 CHECKS       := $(BUILD)/checks
 CELL_MODELS  := $(PLATFORM)/verilog/stdcell
@@ -133,14 +134,40 @@ check-edge-latency-bad:
 # S1 and the halo buffer can hold a transfer behind the slices' backlog, so
 # on the return bus and the halo hop only the fewest cycles are judged
 BUS_PLAN := return=2 s1_slice0=1 s1_slice1=1 s1_slice2=1 halo_slice3=1 s1_halo=1 \
-  wb0=1 wb1=1 wb2=1 wb3=1 rate_lookup=2 rate_rows=2
-BUS_CHECK = $(PYTHON) scripts/bus_cycles.py --simulate '$(SIMULATE)' --design designs/vrs_top.json \
-  --probe tests/probe/vrs_bus_probe.sv --models $(MACRO_MODELS) $(CLOCK_MODELS) \
-  --plan $(BUS_PLAN) --queued return s1_halo
+  wb0=1 wb1=1 wb2=1 wb3=1 rate_lookup=2 rate_rows=2 regs=1
+BUS_RUNS  = $(PYTHON) scripts/bus_cycles.py --simulate '$(SIMULATE)' --design designs/vrs_top.json \
+  --models $(MACRO_MODELS) $(CLOCK_MODELS) --plan $(BUS_PLAN) --queued return s1_halo
+BUS_CHECK = $(BUS_RUNS) --probe tests/probe/vrs_bus_probe.sv
 
 check-bus-cycles:
 	@mkdir -p $(CHECKS)/bus_cycles
 	$(BUS_CHECK) --out $(CHECKS)/bus_cycles | tee $(CHECKS)/bus_cycles/check.log
+
+# Return to write and edge latency against the specification's limits, in
+# the same runs with slice 3's job port probed as well
+LATENCY_LIMITS := wb=18 edge=8
+LATENCY_CHECK   = $(BUS_RUNS) --probe tests/probe/vrs_bus_probe.sv tests/probe/vrs_edge_probe.sv --edge \
+  --latency-limit $(LATENCY_LIMITS)
+
+check-latency:
+	@mkdir -p $(CHECKS)/latency
+	$(LATENCY_CHECK) --out $(CHECKS)/latency | tee $(CHECKS)/latency/check.log
+
+# Slice 3's jobs held five cycles late must fail the edge latency and
+# write port 3's latency on the short run, which passes on the unchanged RTL
+LATENCY_BAD := tests/cases/edge_latency_late/mutation.json
+
+check-latency-bad:
+	@mkdir -p $(CHECKS)/latency_control $(CHECKS)/latency_bad
+	@$(LATENCY_CHECK) --runs $(BUS_SHORT_RUN) --out $(CHECKS)/latency_control \
+	  > $(CHECKS)/latency_control/check.log 2>&1 \
+	  || { cat $(CHECKS)/latency_control/check.log; echo "latency check fails the unchanged RTL"; exit 1; }
+	@if $(LATENCY_CHECK) --runs $(BUS_SHORT_RUN) --mutate $(LATENCY_BAD) --out $(CHECKS)/latency_bad \
+	    > $(CHECKS)/latency_bad/check.log 2>&1; then echo "latency check passed the late slice 3 jobs"; exit 1; fi
+	@for fault in "FAIL latency/edge" "FAIL latency/wb3"; do \
+	  grep -q "^$$fault" $(CHECKS)/latency_bad/check.log || { echo "'$$fault' not reported"; exit 1; }; \
+	done
+	@echo "latency check failed the late slice 3 jobs as expected"
 
 BUS_SHORT_RUN := test=slots32,seed=6
 BUS_BAD_CASES := $(wildcard tests/cases/bus_*)
@@ -160,3 +187,56 @@ check-bus-cycles-bad:
 	  done < $$case/expected; \
 	  echo "bus cycle check failed the bad RTL of $$case as expected"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Bus plan of the routed top
+# ------------------------------------------------------------------------------
+# The layout check again with each repeater's step, where each bus ends,
+# and the router's violations. The placement DEF and the detailed route
+# before the ECO tell placement repair, later repair and the ECO apart.
+BUS_PLAN_NAMES := $(BUS_NAMES) regs
+BUS_STAGES     := $(TOP_PNR)/3_place.def $(TOP_PNR)/5_2_route.def
+BUS_DRC        := $(TOP_PNR)/reports/5_2_route_drc.rpt $(TOP_PNR)/reports/5_3_eco_drc.rpt
+
+check-bus-plan: $(BUS_LAYOUT_DEF) $(SLICE_PNR)/vrs_slice.lef
+	@mkdir -p $(CHECKS)/bus_plan
+	$(BUS_LAYOUT) $(SLICE_PNR)/vrs_slice.lef --def $(BUS_LAYOUT_DEF) --buses $(BUS_PLAN_NAMES) \
+	  --stages $(BUS_STAGES) --drc $(BUS_DRC) --ends | tee $(CHECKS)/bus_plan/check.log
+
+# A DRC report with one violation must fail and be counted, and a report
+# in another format must fail as unreadable
+BUS_PLAN_BAD := tests/cases/feedthrough_bad
+
+check-bus-plan-bad:
+	@mkdir -p $(CHECKS)/bus_plan_bad
+	@if $(BUS_LAYOUT) $(BUS_PLAN_BAD)/block.lef --block case_block --def $(BUS_PLAN_BAD)/top.def --buses "wb0 slice" \
+	    --margin 100 --drc $(BUS_PLAN_BAD)/drc_one.rpt > $(CHECKS)/bus_plan_bad/violation.log 2>&1; then \
+	  echo "bus plan check passed a route with a violation"; exit 1; fi
+	@grep -q "^FAIL router 1 violations" $(CHECKS)/bus_plan_bad/violation.log || { echo "violation not counted"; exit 1; }
+	@if $(BUS_LAYOUT) $(BUS_PLAN_BAD)/block.lef --block case_block --def $(BUS_PLAN_BAD)/top.def --buses "wb0 slice" \
+	    --margin 100 --drc $(BUS_PLAN_BAD)/drc_unreadable.rpt > $(CHECKS)/bus_plan_bad/unreadable.log 2>&1; then \
+	  echo "bus plan check passed a DRC report it cannot read"; exit 1; fi
+	@grep -q "^FAIL read" $(CHECKS)/bus_plan_bad/unreadable.log || { echo "unreadable DRC report not reported"; exit 1; }
+	@echo "bus plan check failed the violation and the unreadable DRC report as expected"
+
+# The crossing check with no margin, which also counts the stubs that
+# reach a slice's pins through its edge
+check-bus-crossings: $(BUS_LAYOUT_DEF) $(SLICE_PNR)/vrs_slice.lef
+	@mkdir -p $(CHECKS)/bus_crossings
+	$(BUS_LAYOUT) $(SLICE_PNR)/vrs_slice.lef --def $(BUS_LAYOUT_DEF) --buses $(BUS_PLAN_NAMES) --margin 0 \
+	  | tee $(CHECKS)/bus_crossings/check.log
+
+# Every figure of the bus plan from the layout in build/. A check that
+# fails still gives its figures; the target fails only when one of them
+# ends without a verdict.
+BUS_FIGURES := check-bus-plan check-bus-crossings check-bus-cycles check-latency check-edge-latency check-flat-timing
+
+bus-figures:
+	@mkdir -p $(CHECKS)
+	@status=0; for target in $(BUS_FIGURES); do \
+	  $(MAKE) --no-print-directory $$target > $(CHECKS)/$$target.log 2>&1; \
+	  code=$$?; \
+	  if grep -Eq '^(PASS|FAIL) (bus_layout|bus_cycles|edge_latency)|^verdict (PASS|FAIL)' $(CHECKS)/$$target.log; then \
+	    echo "$$target: exit $$code, $$(grep -E '^(PASS|FAIL) |^verdict ' $(CHECKS)/$$target.log | tail -n 2 | tr '\n' ' ')"; \
+	  else echo "$$target: no verdict, see $(CHECKS)/$$target.log"; status=1; fi; \
+	done; exit $$status

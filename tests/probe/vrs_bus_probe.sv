@@ -1,5 +1,5 @@
 // ============================================================================
-// vrs_bus_probe.sv    cycles on each bus between the top's stations
+// vrs_bus_probe.sv    bus cycles between stations and write port latency
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -45,7 +45,15 @@ module vrs_bus_probe (
   input  logic [8:0]          rows_fetched,
   input  logic                lookup_valid,
   input  logic                lookup_ready,
-  input  logic                result_valid
+  input  logic                result_valid,
+
+  input  logic                hclk,
+  input  logic                hresetn,
+  input  logic                ahb_hsel,
+  input  logic [11:0]         ahb_haddr,
+  input  logic [1:0]          ahb_htrans,
+  input  logic                ahb_hready,
+  input  logic                ahb_hreadyout
 );
 
   // --------------------------------------------------------------------------
@@ -53,11 +61,11 @@ module vrs_bus_probe (
   // --------------------------------------------------------------------------
 
   typedef enum int {
-    RETURN, SLICE0, SLICE1, SLICE2, SLICE3, HALO, WB0, WB1, WB2, WB3, LOOKUP, ROWS, BUSES
+    RETURN, SLICE0, SLICE1, SLICE2, SLICE3, HALO, WB0, WB1, WB2, WB3, LOOKUP, ROWS, REGS, BUSES
   } bus_t;
 
   string  bus_name[BUSES] = '{"return", "s1_slice0", "s1_slice1", "s1_slice2", "halo_slice3", "s1_halo",
-                              "wb0", "wb1", "wb2", "wb3", "rate_lookup", "rate_rows"};
+                              "wb0", "wb1", "wb2", "wb3", "rate_lookup", "rate_rows", "regs"};
   int     clear_count[BUSES];
   int     clear_min[BUSES];
   int     clear_max[BUSES];
@@ -374,6 +382,47 @@ module vrs_bus_probe (
   end
 
   // --------------------------------------------------------------------------
+  // Register port, address phase to the end of the data phase on hclk
+  // --------------------------------------------------------------------------
+
+  // A configuration register answers without wait states. CTRL, STATUS,
+  // TILES_DONE and unmapped offsets wait for the crossing or the two-cycle
+  // error, and so does any transfer whose ahb_hready differs from the
+  // port's own ahb_hreadyout, so all of these are counted as waited.
+  longint hcycle;
+  longint access_start;
+  bit     access_open;
+  bit     access_waited;
+
+  initial begin
+    hcycle      = 0;
+    access_open = 1'b0;
+  end
+
+  function automatic bit config_offset(bit [11:0] address);
+    return address[11:6] == 6'd0 && address[5:2] >= 4'h2 && address[5:2] <= 4'h8 && address[5:2] != 4'h7;
+  endfunction
+
+  always @(posedge hclk) begin
+    if (hresetn !== 1'b1) begin
+      access_open = 1'b0;
+    end else begin
+      if (access_open && ahb_hready !== ahb_hreadyout)
+        access_waited = 1'b1;
+      if (access_open && ahb_hready === 1'b1) begin
+        take(REGS, int'(hcycle - access_start), access_waited);
+        access_open = 1'b0;
+      end
+      if (ahb_hsel === 1'b1 && ahb_hready === 1'b1 && ahb_htrans[1] === 1'b1) begin
+        access_open   = 1'b1;
+        access_start  = hcycle;
+        access_waited = !config_offset(ahb_haddr);
+      end
+    end
+    hcycle++;
+  end
+
+  // --------------------------------------------------------------------------
   // Report
   // --------------------------------------------------------------------------
 
@@ -434,5 +483,138 @@ bind vrs_top vrs_bus_probe u_bus_probe (
   .rows_fetched  (rows_fetched),
   .lookup_valid  (lookup_valid),
   .lookup_ready  (lookup_ready),
-  .result_valid  (result_valid)
+  .result_valid  (result_valid),
+  .hclk          (hclk),
+  .hresetn       (hresetn),
+  .ahb_hsel      (ahb_hsel),
+  .ahb_haddr     (ahb_haddr),
+  .ahb_htrans    (ahb_htrans),
+  .ahb_hready    (ahb_hready),
+  .ahb_hreadyout (ahb_hreadyout)
+);
+
+// ============================================================================
+// Return to write latency per write port
+// ============================================================================
+
+// Counts as the block checker does, from the acceptance of the last beat
+// that a block depends on to the edge that takes the block, and keeps the
+// smallest and largest per port. The beats are followed here with the
+// probe's own cycle count, so that no count is read across processes.
+module vrs_write_latency_probe
+  import vrs_model_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             enabled,
+  input  logic             reset_checks,
+  input  logic             armed,
+  input  logic             latency_check,
+  input  logic             launch_valid,
+  input  logic             launch_ready,
+  input  logic [63:0]      launch_desc,
+  input  logic             ret_valid,
+  input  logic             ret_ready,
+  input  logic [31:0]      ret_tag,
+  input  logic [3:0]       wb_valid,
+  input  logic [3:0]       wb_ready,
+  input  logic [3:0][31:0] wb_addr
+);
+
+  longint cycle;
+  longint beat_cycle[int];
+  int     slot_tile[32];
+  int     slot_next[32];
+  int     count[2][4];
+  int     lowest[2][4];
+  int     highest[2][4];
+
+  initial begin
+    cycle = 0;
+    for (int checked = 0; checked < 2; checked++)
+      for (int port = 0; port < 4; port++) begin
+        count[checked][port]   = 0;
+        lowest[checked][port]  = -1;
+        highest[checked][port] = -1;
+      end
+    for (int slot = 0; slot < 32; slot++)
+      slot_tile[slot] = -1;
+  end
+
+  function automatic void take_block(int port, bit [31:0] address, bit checked);
+    int         block_x;
+    int         block_y;
+    int         latency;
+    longint     last;
+    key_queue_t keys;
+    block_of_address(address, block_x, block_y);
+    if (block_x < 0)
+      return;
+    keys = block_dependencies(block_x, block_y);
+    last = -1;
+    foreach (keys[index]) begin
+      if (!beat_cycle.exists(keys[index]))
+        return;
+      if (beat_cycle[keys[index]] > last)
+        last = beat_cycle[keys[index]];
+    end
+    if (last < 0)
+      return;
+    latency = int'(cycle - last);
+    count[checked][port]++;
+    if (lowest[checked][port] < 0 || latency < lowest[checked][port])
+      lowest[checked][port] = latency;
+    if (latency > highest[checked][port])
+      highest[checked][port] = latency;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    if (armed !== 1'b1) begin
+      beat_cycle.delete();
+      for (int slot = 0; slot < 32; slot++)
+        slot_tile[slot] = -1;
+    end else if (enabled === 1'b1 && !(reset_checks === 1'b1 && rst_n !== 1'b1)) begin
+      if (launch_valid === 1'b1 && launch_ready === 1'b1) begin
+        slot_tile[launch_desc[4:0]] = tile_index(int'(launch_desc[12:5]), int'(launch_desc[20:13]));
+        slot_next[launch_desc[4:0]] = 0;
+      end
+      if (ret_valid === 1'b1 && ret_ready === 1'b1 && slot_tile[ret_tag[4:0]] >= 0 &&
+          int'(ret_tag[9:5]) == slot_next[ret_tag[4:0]]) begin
+        beat_cycle[slot_tile[ret_tag[4:0]] * MAX_BEATS + int'(ret_tag[9:5])] = cycle;
+        slot_next[ret_tag[4:0]]++;
+        if (slot_next[ret_tag[4:0]] == tile_beats(slot_tile[ret_tag[4:0]]))
+          slot_tile[ret_tag[4:0]] = -1;
+      end
+      for (int port = 0; port < 4; port++)
+        if (wb_valid[port] === 1'b1 && wb_ready[port] === 1'b1)
+          take_block(port, wb_addr[port], latency_check === 1'b1);
+    end
+  end
+
+  // "clear" holds the frames with every write port always ready
+  final
+    for (int port = 0; port < 4; port++)
+      $display("WRITE-LATENCY wb%0d clear %0d min %0d max %0d waited %0d min %0d max %0d", port,
+               count[1][port], lowest[1][port], highest[1][port],
+               count[0][port], lowest[0][port], highest[0][port]);
+
+endmodule
+
+bind vrs_block_checker vrs_write_latency_probe u_write_latency_probe (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .enabled      (enabled),
+  .reset_checks (reset_checks),
+  .armed        (armed),
+  .latency_check(latency_check),
+  .launch_valid (launch_valid),
+  .launch_ready (launch_ready),
+  .launch_desc  (launch_desc),
+  .ret_valid    (ret_valid),
+  .ret_ready    (ret_ready),
+  .ret_tag      (ret_tag),
+  .wb_valid     (wb_valid),
+  .wb_ready     (wb_ready),
+  .wb_addr      (wb_addr)
 );
