@@ -43,3 +43,9 @@ lappend buses rate {
 lappend buses rate_loop {
   {-from cells u_rate_reader.rows_fetched* -to pins {u_rate_reader.u_cache_*/ce_in u_rate_reader.u_cache_*/addr_in*}}
 }
+
+# Register port on hclk, the AHB pins to the fabric half and back
+lappend buses regs {
+  {-from ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}}
+  {-to ports {ahb_hreadyout ahb_hrdata* ahb_hresp}}
+}
