@@ -19,42 +19,49 @@ alone, which runs north-south, so no east-west wire of the top can cross a
 slice and no slice carries a feedthrough. The top's horizontal layers are
 M2, M4 and M6, and its vertical layers M3, M5 and M7.
 
-The figures of this document come from the own checks run at commit
-a453ebc (``make own-checks check-bus-layout check-bus-cycles
-check-edge-latency check-floorplan``), each named where it is used. The
-layout that they read is the top routed by ``make final-top`` at the same
-commit. It has a die of 507.5 x 253.8 um (``make check-bus-layout``), wider
-and taller than the layout of 7299513 that this plan described before. The
-floorplan sizes the die from the slice's abstract, and the slice now
-measures 114.2 x 136.6 um, with 10.2 um channels between slices (``make
-check-floorplan``). The router's violation count for this layout is not
-in the reports of these checks.
+The layout figures of this document were measured on the layout of run 15
+(commit 669df67), rebuilt with ``make gds-slice views-slice gds-top
+views-top``. The rebuilt ``final.def`` of the top is byte for byte the one
+of run 15. Its die is 507.5 x 253.8 um, and each slice measures 114.2 x
+136.6 um, with 10.2 um channels between slices. The cycle and latency
+figures come from RTL simulation of the same commit, whose RTL is the
+frozen RTL of 5346847. In every table the last column names the source of
+a row: "15, 669df67" is the layout of run 15 at 669df67, and "sim,
+669df67" the twelve runs of the testbench on the RTL of 669df67.
+
+Every figure is made again on a new layout by one command, ``make
+bus-figures``. It runs ``make check-bus-plan``, ``check-bus-crossings``,
+``check-bus-cycles``, ``check-latency``, ``check-edge-latency`` and
+``check-flat-timing`` on the layout in ``build/``, writes each log to
+``build/checks/``, and fails only when one of them ends without a verdict.
 
 2 Buses
 =======
 
-The table below gives each bus as the RTL of a453ebc builds it. Widths
+The table below gives each bus as the RTL of 669df67 builds it. Widths
 count bits in both directions, the handshakes included. A write-back bus
 has two sides, and its one cycle is counted on the slice side, because the
-station's port register drives the pins. The return pins' span is from
-``make check-floorplan``.
+station's port register drives the pins. The register port counts cycles
+of ``hclk`` and the other buses cycles of ``clk``.
 
-============= ====== ====================== ======================== =================== ====== ================
-Bus           Width  From                   To                       Stations            Cycles Planned layers
-============= ====== ====================== ======================== =================== ====== ================
-Shader return 290    ``ret_`` pins, north   S1 (``vrs_return``)      port register and   2      M4, M6 with
-                     edge, x 139.2 to                                skid buffer, S1                M5, M7
-                     167.0 um                                        job register
-Jobs, slice k 263    S1 job register        slice k input register   slice input         1      M5, M7 down
+============= ====== ====================== ======================== =================== ====== ================ ============
+Bus           Width  From                   To                       Stations            Cycles Planned layers   Run
+============= ====== ====================== ======================== =================== ====== ================ ============
+Shader return 290    ``ret_`` pins, north   S1 (``vrs_return``)      port register and   2      M4, M6 with      sim, 669df67
+                     edge                                            skid buffer, S1                M5, M7
+                                                                     job register
+Jobs, slice k 263    S1 job register        slice k input register   slice input         1      M5, M7 down      sim, 669df67
 (k = 0 to 2)         (``job_``)             (``beat_``, ``desc_``)   register
-Jobs, slice 3 263    halo buffer job        slice 3 input register   slice input         1      M5, M7 down
-                     register               (``beat_``, ``desc_``)   register
-Write-back k  322    slice k ``wb_``        write-back station k     port register       1      M5, M7 (1, 2);
+Halo to       263    halo buffer job        slice 3 input register   slice input         1      M5, M7 down      sim, 669df67
+slice 3              register               (``beat_``, ``desc_``)   register
+Write-back k  322    slice k ``wb_``        write-back station k     port register       1      M5, M7 (1, 2);   sim, 669df67
 slice side           register                                                                   M4, M6 (0, 3)
-Write-back k  322    write-back station k   ``wbN_`` pins, south     (the port register  --     as above
+Write-back k  322    write-back station k   ``wbN_`` pins, south     (the port register  --     as above         sim, 669df67
 pin side                                    edge                     drives the pins)
-Rate          40     rate reader, east      launch unit, west        result register     2      M4, M6
-============= ====== ====================== ======================== =================== ====== ================
+Rate          40     rate reader, east      launch unit, west        result register     2      M4, M6           sim, 669df67
+Register port 86     ``ahb_`` pins, east    register port            address phase and   1      none planned     sim, 669df67
+                     edge                   (``vrs_regs``)           read data registers (hclk)
+============= ====== ====================== ======================== =================== ====== ================ ============
 
 The job buses carry 261 bits into the slice (the job fields, the frame
 mode and pitch, and the slice's reset) and ``stat_done`` and ``stat_idle``
@@ -73,12 +80,12 @@ pins without an inverter.
 Slice 3's rows come from the halo buffer's job register instead of S1's.
 *Havenstone-VRS specification*, section 10, gives three paths to that
 register. The first row of a beat that enters an empty skid buffer can be
-formed from the slot look-up, and then skips S1. Another direct row is loaded by
-S1 itself while the halo queue is empty and nothing is on its way to it.
-Replayed rows, and direct rows that find work in the queue, are registered
-by S1 for the halo buffer and pass its queue. This last hop is counted with
-the cycles below as the halo hop. None of these hops leaves the top band,
-and none is a bus of the layout report.
+formed from the slot look-up, and then skips S1. Another direct row is
+loaded by S1 itself while the halo queue is empty and nothing is on its way
+to it. Replayed rows, and direct rows that find work in the queue, are
+registered by S1 for the halo buffer and pass its queue. This last hop is
+counted with the cycles below as the halo hop. None of these hops leaves
+the top band, and none is a bus of the layout report.
 
 The rate bus is of fixed latency. The launch unit takes the rate exactly two
 cycles after the lookup, one for the cache read and one for the result
@@ -88,6 +95,14 @@ lookup enable is combinational from the row count. A row count that changes
 at the reader therefore crosses to the launch unit and comes back to the
 cache's enable in the same cycle. The flat timing reports this loop as the
 ``rate_loop`` bus.
+
+The register port answers a configuration register without wait states
+(*Havenstone-VRS specification*, section 9). The address phase is
+registered at the end of the address phase, and the read data, ``hready``
+and ``hresp`` registers drive the pins, so a transfer takes one ``hclk``
+cycle. CTRL, STATUS and TILES_DONE cross to the core and wait for the
+toggle handshake, and an unmapped offset takes the two-cycle error
+response.
 
 3 Cycles in simulation
 ======================
@@ -102,18 +117,24 @@ the station that takes it, at the ports of the units and the slices, and
 matches the two ends by slot and row, block address or order. A cycle
 count is the number of clock edges from the edge that loads the first
 station to the edge that loads the second, so a plain wire between two
-registers counts 1.
+registers counts 1. On the register port it is the number of ``hclk``
+edges from the edge that takes the address phase to the edge that ends the
+data phase.
 
 A transfer is counted without back-pressure when it met no stall. For the
 return bus that means no earlier beat was still in S1 and every ``wbN_ready``
 was high over the 16 cycles before it. For a write-back bus it means that
 the slice's ``wb_ready`` stayed high while the block was shown, and that
 ``wbN_ready`` was high from 4 cycles before the block was shown until the
-station showed it. The check fails when a bus takes more cycles than
+station showed it. On the register port a transfer is counted without
+back-pressure when it reads or writes a configuration register and the
+bench's ``ahb_hready`` equals the port's ``ahb_hreadyout`` throughout; core
+registers, unmapped offsets and the runs that drive ``ahb_hready`` at
+random are counted apart. The check fails when a bus takes more cycles than
 planned, or when a transfer is out of order or unmatched. S1 and the halo
-buffer can hold a transfer behind the slices' backlog, which the probe
-does not see at the ports, so on the return bus and on the halo hop only
-the fewest cycles are judged and the rest is reported. ``make
+buffer can hold a transfer behind the slices' backlog, which the probe does
+not see at the ports, so on the return bus and on the halo hop only the
+fewest cycles are judged and the rest is reported. ``make
 check-bus-cycles-bad`` runs two copies of the RTL with a register added,
 one on slice 1's write-back bus and one between the ``ret_`` port and S1.
 It must see the first fail at 2 cycles and the second at 3, each on its own
@@ -123,28 +144,29 @@ bus, while the unchanged RTL passes on the same short run.
 -----------
 
 The table gives the cycles that ``make check-bus-cycles`` measured over the
-twelve runs at commit a453ebc. "Clear" counts the transfers without
-back-pressure, and "Waited" the others. Every row passes.
+twelve runs. "Clear" counts the transfers without back-pressure, and
+"Waited" the others. Every row passes.
 
-=================== ====== ========= ======= ======= ========= ===============
-Bus                 Plan   Clear     Min     Max     Waited    Max, waited
-=================== ====== ========= ======= ======= ========= ===============
-Shader return       2      3,744     2       3       43,349    53
-Jobs, slice 0       1      42,852    1       1       0         --
-Jobs, slice 1       1      42,851    1       1       0         --
-Jobs, slice 2       1      42,851    1       1       0         --
-Jobs, slice 3       1      41,770    1       1       0         --
-S1 to halo buffer   1      4,011     1       42      0         --
-Write-back 0        1      36,560    1       1       3,109     52
-Write-back 1        1      36,496    1       1       2,964     64
-Write-back 2        1      36,110    1       1       2,950     45
-Write-back 3        1      36,001    1       1       2,827     45
-Rate lookup         2      5,284     2       2       0         --
-Rate row count      2      650       2       2       0         --
-=================== ====== ========= ======= ======= ========= ===============
+=================== ====== ========= ======= ======= ========= =============== ============
+Bus                 Plan   Clear     Min     Max     Waited    Max, waited     Run
+=================== ====== ========= ======= ======= ========= =============== ============
+Shader return       2      7,612     2       3       70,699    53              sim, 669df67
+Jobs, slice 0       1      73,992    1       1       0         --              sim, 669df67
+Jobs, slice 1       1      73,991    1       1       0         --              sim, 669df67
+Jobs, slice 2       1      73,991    1       1       0         --              sim, 669df67
+Halo to slice 3     1      72,863    1       1       0         --              sim, 669df67
+S1 to halo buffer   1      4,192     1       42      0         --              sim, 669df67
+Write-back 0        1      67,603    1       1       3,114     85              sim, 669df67
+Write-back 1        1      67,539    1       1       2,969     84              sim, 669df67
+Write-back 2        1      67,153    1       1       2,955     84              sim, 669df67
+Write-back 3        1      67,044    1       1       2,832     84              sim, 669df67
+Rate lookup         2      9,165     2       2       0         --              sim, 669df67
+Rate row count      2      671       2       2       0         --              sim, 669df67
+Register port       1      497       1       1       3,238     8               sim, 669df67
+=================== ====== ========= ======= ======= ========= =============== ============
 
-The return bus takes 2 cycles for 3,718 of its 3,744 clear beats, and the
-other 26 wait in S1 for one cycle more. The RTL of S1 holds two causes,
+The return bus takes 2 cycles for 7,585 of its 7,612 clear beats, and the
+other 27 wait in S1 for one cycle more. The RTL of S1 holds two causes,
 which the probe cannot tell apart. A second half of a W = 1 row whose first
 half is no longer in the pair register reads it back from the halo SRAM,
 one cycle later, and a row that would push a slice's backlog past its
@@ -153,11 +175,15 @@ limit waits until the backlog drains.
 The halo hop counts only the rows that S1 registers for the halo buffer.
 A row that is loaded straight into the halo job register, from the slot
 look-up or from S1, does not take this hop, which is why the hop counts
-4,011 rows against 41,770 jobs on slice 3's bus. Of the 4,011, 3,130 take
-1 cycle and 558 take 2, and the rest are held in the halo buffer's queue
-for up to 42 cycles, where replays go ahead of them. The rate row count is
-counted from the edge that takes a burst's last beat to the edge that loads
-the count, over the two cache writes of that beat.
+4,192 rows against 72,863 jobs on slice 3's bus. Of the 4,192, 3,200 take
+1 cycle, 660 take 2 and 244 take 3, and the rest are held in the halo
+buffer's queue for up to 42 cycles, where replays go ahead of them. The
+rate row count is counted from the edge that takes a burst's last beat to
+the edge that loads the count, over the two cache writes of that beat.
+
+Every one of the 497 clear transfers of the register port takes one
+``hclk`` cycle. The waited transfers are mostly STATUS polls, which cross
+to the core, and take up to 8 cycles.
 
 4 Layout
 ========
@@ -165,131 +191,198 @@ the count, over the two cache writes of that beat.
 4.1 Method
 ----------
 
-``make check-bus-layout`` reads the routed DEF of the top and joins each
+``make check-bus-plan`` reads the routed DEF of the top and joins each
 net to the nets behind the buffers and inverters that it drives, into one
 tree from a station's output to the loads of the next. A tree belongs to a
 bus when it starts at the bus's pins or registers or ends at the slice's
 pins of that bus. The rate bus is found from the registers at its two ends
 (the result, row count and busy registers of the reader, the walk, strip
 and row count registers of the launch unit), so its 40 trees leave out the
-lookup enable, which starts at a logic cell. Each tree's length includes
-its local branches at both stations.
+lookup enable, which starts at a logic cell. The register port is found
+from its ``ahb_`` pins. Each tree's length includes its local branches at
+both stations. The same target reads the router's DRC reports of the
+detailed route and of the ECO's route, and fails on any violation in them
+and on a report that it cannot read. ``make check-bus-layout`` gives the
+same layers and crossings without the repeater steps, the register port
+and the positions.
 
 The check also follows every wire of the top, on every net, and fails on
 any segment that runs more than 0.5 um inside a slice's outline. The
-slices' pins lie within 0.1 um of the edge. ``make check-bus-layout-bad``
-runs it on a small top with a wire across its block, which must fail on the
+slices' pins lie within 0.1 um of the edge. ``make check-bus-crossings``
+runs the same check with no margin, and sorts what it finds into stubs,
+which belong to a net that reaches a pin of that slice and end within 1 um
+of its edge, and other crossings. ``make check-bus-layout-bad`` runs the
+check on a small top with a wire across its block, which must fail on the
 crossing, and on the same DEF cut short, which must fail as unreadable.
+``make check-bus-plan-bad`` runs it with a DRC report of one violation,
+which must fail, and with a report in another format, which must fail as
+unreadable.
+
+The router reports no violation on this layout, either after the detailed
+route or after the ECO's route of the nets that it changed (``make
+check-bus-plan``, 15, 669df67).
 
 4.2 Layers
 ----------
 
 The table gives the wire length of each bus per layer in um, from ``make
-check-bus-layout`` at commit a453ebc on the top of ``make final-top`` at the
-same commit. The total is the sum of the rounded layer lengths.
+check-bus-plan``. The total is the sum of the rounded layer lengths.
 
-============== ====== ====== ====== ====== ====== ====== ======= ==========
-Bus            M2     M3     M4     M5     M6     M7     Total   M4 to M7
-============== ====== ====== ====== ====== ====== ====== ======= ==========
-Shader return  470    2,686  1,364  8,294  2,477  8,496  23,787  87%
-Jobs, slice 0  8,207  1,797  8,172  1,353  3,831  231    23,591  58%
-Jobs, slice 1  1,889  1,939  1,884  1,747  920    764    9,143   58%
-Jobs, slice 2  6,265  3,931  7,969  3,960  5,218  1,188  28,531  64%
-Jobs, slice 3  11,218 3,860  15,791 5,008  13,543 2,196  51,616  71%
-Write-back 0,  4,734  814    7,273  2,299  3,211  238    18,569  70%
+============== ====== ====== ====== ====== ====== ====== ======= ========== ============
+Bus            M2     M3     M4     M5     M6     M7     Total   M4 to M7   Run
+============== ====== ====== ====== ====== ====== ====== ======= ========== ============
+Shader return  573    3,462  1,492  8,536  2,217  7,475  23,755  83%        15, 669df67
+Jobs, slice 0  7,059  1,909  8,338  1,015  4,707  398    23,426  62%        15, 669df67
+Jobs, slice 1  1,657  1,895  2,060  1,911  962    828    9,313   62%        15, 669df67
+Jobs, slice 2  6,057  3,491  7,984  3,485  5,313  1,240  27,570  65%        15, 669df67
+Halo to        10,256 3,374  15,768 5,015  14,514 2,576  51,503  74%        15, 669df67
+slice 3
+Write-back 0,  4,492  776    7,070  2,303  3,625  259    18,525  72%        15, 669df67
 slice side
-Write-back 1,  558    989    1,591  2,009  491    210    5,848   74%
+Write-back 1,  568    916    1,634  2,096  460    225    5,899   75%        15, 669df67
 slice side
-Write-back 2,  1,653  1,255  4,163  2,348  1,712  290    11,421  75%
+Write-back 2,  1,488  1,325  4,398  2,424  1,670  245    11,550  76%        15, 669df67
 slice side
-Write-back 3,  8,395  1,369  11,106 2,141  6,056  287    29,354  67%
+Write-back 3,  8,355  1,359  10,866 2,296  6,367  254    29,497  67%        15, 669df67
 slice side
-Write-back 0,  6,073  2,863  9,133  2,380  5,156  432    26,037  66%
+Write-back 0,  5,866  2,887  8,805  2,444  5,837  533    26,372  67%        15, 669df67
 pin side
-Write-back 1,  3,257  3,004  4,965  2,371  2,646  347    16,590  62%
+Write-back 1,  3,079  3,119  4,675  2,142  2,746  355    16,116  62%        15, 669df67
 pin side
-Write-back 2,  2,123  2,694  3,015  2,184  1,703  269    11,988  60%
+Write-back 2,  2,501  3,081  3,818  2,312  1,899  377    13,988  60%        15, 669df67
 pin side
-Write-back 3,  3,308  3,155  5,648  2,511  3,810  667    19,099  66%
+Write-back 3,  3,362  3,532  5,830  2,849  3,913  745    20,231  66%        15, 669df67
 pin side
-Rate           180    210    330    27     37     13     797     51%
-============== ====== ====== ====== ====== ====== ====== ======= ==========
+Rate           216    203    275    28     29     9      760     45%        15, 669df67
+Register port  373    266    978    50     235    0      1,902   66%        15, 669df67
+============== ====== ====== ====== ====== ====== ====== ======= ========== ============
 
-Only the shader return follows the plan, with 71% of its wire on M5 and
-M7. The job buses of slices 0, 2 and 3 run mainly east-west, with 68% to
-86% of their wire on M2, M4 and M6, and slice 1's job bus, the shortest,
-is split about evenly between the two directions. On the slice side of the
-write-back buses, slice 1's bus has M5 as its longest layer, as planned,
-while slice 2's has M4. The pin side of every write-back bus has M4 as its
-longest layer. No bus keeps off M2 and M3, because the trees count the
-wiring at their stations too.
-
-The write ports lie in the middle third of the south edge, from x = 169.2
-to 338.3 um, with one quarter of it for each port from ``wb0_`` in the
-west to ``wb3_`` in the east (``make check-floorplan``). The positions of
-the write-back stations and of the slices' ``wb_`` pins were not measured
-at this commit. The longest slice-side trees are 272 um at slice 0 and
-191 um at slice 3, against 57 and 121 um at slices 1 and 2.
-
-The rate bus does not cross the band. It has 797 um of wire in all, and
-its longest tree is 133 um. The positions of its registers were not
-measured at this commit. The run from the launch unit's registers to the
-``launch_`` pins on the west edge lies inside the launch unit and is not a
-bus of this document.
+Only the shader return follows the plan, with 67% of its wire on M5 and
+M7. The job buses of slices 0, 2 and 3 run mainly east-west, with 70% to
+86% of their wire on M2, M4 and M6, and slice 1's job bus, the shortest, is
+split about evenly between the two directions. On the slice side of the write-back buses,
+slice 1's bus has M5 as its longest layer, as planned, while slice 2's has
+M4. The pin side of every write-back bus has M4 as its longest layer. No
+bus keeps off M2 and M3, because the trees count the wiring at their
+stations too. The register port, for which no layers are planned, is
+short and runs mostly on M4 along the east edge.
 
 4.3 Repeaters
 -------------
 
-The table gives the buffers and inverters on each bus, by the step that
-inserted them, from the same run. The inverters of synthesis on the job
-and rate buses are mostly the one behind each station register, because
-the kit's scan flop has an inverted output only. The write-back stations
-hold the complement of the block, so the pin side has few of them. "Most"
-is the largest count on one tree.
+The table gives the buffers and inverters on each bus by the step that
+inserted them, from the same run. The router names a hold buffer
+``hold``, a port buffer ``input`` or ``output`` and a repair buffer by its
+cause (``load_slew``, ``rebuffer``, ``max_length``, ``wire``, ``remap``),
+and keeps the names of synthesis. The repair steps are told apart by the
+stage DEF in which a repeater first stands: placement repair in the placed
+DEF, timing repair (the design and setup repair at the clock tree and on
+the global route) in the DEF of the detailed route, and the ECO's setup
+repair after it. The inverters of synthesis on the job and rate buses are
+mostly the one behind each station register, because the kit's scan flop
+has an inverted output only. The write-back stations hold the complement
+of the block, so the pin side has few of them. "Most" is the largest count
+on one tree.
 
-============== ====== ===== ====== ===== ========= ==== =====================================
-Bus            Trees  Hold  Repair Port  Synthesis Most Longest tree (um, repeaters)
-============== ====== ===== ====== ===== ========= ==== =====================================
-Shader return  290    718   204    209   8         8    299, 6 (``ret_ready``)
-Jobs, slice 0  263    159   487    0     257       10   434, 10 (``job_row``)
-Jobs, slice 1  263    227   152    0     257       11   329, 9 (``job_column``)
-Jobs, slice 2  263    225   605    0     257       9    323, 9 (``job_right``)
-Jobs, slice 3  263    230   1,120  0     262       12   428, 12 (halo ``job_samples``)
-Write-back 0,  322    0     451    0     1         7    272, 7 (``in_ready``)
+============== ====== ===== ========= ===== ====== ===== === ==== ============================== ============
+Bus            Trees  Synth Placement Port  Timing Hold  ECO Most Longest tree (um, repeaters)   Run
+============== ====== ===== ========= ===== ====== ===== === ==== ============================== ============
+Shader return  290    6     70        206   116    762   0   8    304, 8 (``ret_ready``)         15, 669df67
+Jobs, slice 0  263    257   135       0     313    161   0   12   465, 12 (``job_row``)          15, 669df67
+Jobs, slice 1  263    257   14        0     122    234   0   9    359, 9 (slice 1 reset)         15, 669df67
+Jobs, slice 2  263    257   149       0     394    218   0   8    319, 7 (``job_right``)         15, 669df67
+Halo to        263    261   459       0     561    225   0   10   398, 7 (halo ``job_samples``)  15, 669df67
+slice 3
+Write-back 0,  322    1     42        0     398    0     0   7    278, 7 (``in_ready``)          15, 669df67
 slice side
-Write-back 1,  322    1     99     0     1         2    57, 2 (``wb_data``)
+Write-back 1,  322    1     0         0     93     1     0   2    52, 1 (``wb_data``)            15, 669df67
 slice side
-Write-back 2,  322    1     290    0     1         3    121, 2 (``wb_strb``)
+Write-back 2,  322    1     6         0     280    1     0   3    143, 3 (``wb_strb``)           15, 669df67
 slice side
-Write-back 3,  322    1     647    0     1         4    191, 4 (``wb_strb``)
+Write-back 3,  322    1     268       0     382    0     0   5    201, 3 (``wb_strb``)           15, 669df67
 slice side
-Write-back 0,  294    553   930    317   6         12   414, 12 (``out_data_n``)
+Write-back 0,  294    6     585       317   321    665   0   11   398, 10 (``out_block_n``)      15, 669df67
 pin side
-Write-back 1,  294    1,413 431    317   30        17   306, 13 (``out_data_n``)
+Write-back 1,  294    30    310       317   110    1,396 0   17   269, 10 (``out_data_n``)       15, 669df67
 pin side
-Write-back 2,  294    1,362 294    317   27        14   279, 11 (``out_data_n``)
+Write-back 2,  294    27    269       317   16     1,677 1   20   166, 9 (``out_pixels_n``)      15, 669df67
 pin side
-Write-back 3,  294    782   618    317   30        13   156, 5 (``out_data_n``)
+Write-back 3,  294    30    437       317   177    1,022 0   16   158, 6 (``out_data_n``)        15, 669df67
 pin side
-Rate           40     25    17     0     37        7    133, 7 (``sram_busy``)
-============== ====== ===== ====== ===== ========= ==== =====================================
+Rate           40     37    3         0     12     26    0   7    116, 7 (``sram_busy``)         15, 669df67
+Register port  86     39    0         80    0      138   0   5    46, 4 (``ahb_hwdata``)         15, 669df67
+============== ====== ===== ========= ===== ====== ===== === ==== ============================== ============
 
 The pin side has 294 trees for its 322 pins, because a pixel's four strobe
 pins share one register and the five low address bits share one tie cell.
-It carries far more hold buffers than on the
-layout of 7299513, from 553 on write-back 0 to 1,413 on write-back 1, and
-they are now its largest group at write-back 1, 2 and 3. These reports do
-not show why the hold repair added them. Hold buffers are also the largest
-group on the return bus. The slice side of the write-back buses has almost
-only repeaters of the design repair, for slew and length.
+Hold buffers are its largest group at every port, from 665 at write-back
+0 to 1,677 at write-back 2, and the largest group of the return bus and of
+the register port. These reports do not show why the hold repair added
+them. Placement repair is a large group on slice 3's job bus and on
+write-back 3's slice side, the longest job bus and the longest slice-side
+bus. The slice side of the write-back buses carries mostly repeaters of
+timing repair, for slew and length. The ECO added one
+repeater to the buses, a buffer on write-back 2's pin side. It is named
+``hold41717``, although the ECO runs setup repair only, which is why the
+stage decides before the name.
 
 4.4 Feedthroughs
 ----------------
 
 No top wire runs more than 0.5 um inside a slice, on any net and any layer
-(``make check-bus-layout`` at a453ebc), so no slice carries a feedthrough
-and none is planned. The same check with no margin, which gives the length
-of the M5 stubs to the slices' pins, was not run at this commit.
+(``make check-bus-plan``, 15, 669df67), so no slice carries a feedthrough
+and none is planned. With no margin (``make check-bus-crossings``, 15,
+669df67) the check finds 18.0 um of M5 inside each slice, all of it stubs
+of nets that reach that slice's own pins and none deeper than 0.032 um.
+No other wire of the top enters a slice. The check with no margin fails,
+as its rule requires, on these stubs alone.
+
+4.5 Positions
+-------------
+
+The table gives where each bus's pins and stations stand, in um, from the
+ends of its trees (``make check-bus-plan``). Top pins are at their DEF
+position, slice pins at the middle of their shape in the slice's LEF, and
+a station at the origins of its registers.
+
+============== ============================ =============================== ================================ ============
+Bus            Top pins                     Slice pins                      Stations                         Run
+============== ============================ =============================== ================================ ============
+Shader return  north edge, x 139.2 to 167.0 --                              return station, x 143.7 to       15, 669df67
+                                                                            319.5, y 164.7 to 252.4
+Jobs, slice 0  --                           x 35.9 to 102.5, y 156.6        S1 job register, x 58.6 to       15, 669df67
+                                                                            286.1, y 157.9 to 193.3
+Jobs, slice 1  --                           x 160.3 to 226.9, y 156.6       S1 job register, x 163.4 to      15, 669df67
+                                                                            312.7, y 158.2 to 172.0
+Jobs, slice 2  --                           x 284.7 to 351.3, y 156.6       S1 job register, x 167.3 to      15, 669df67
+                                                                            337.2, y 157.9 to 190.6
+Halo to        --                           x 409.1 to 475.7, y 156.6       halo job register, x 202.1 to    15, 669df67
+slice 3                                                                     441.5, y 157.9 to 213.0
+Write-back 0   south edge, x 169.7 to 200.6 x 36.6 to 109.5, y 20.0         station 0, x 96.9 to 157.1,      15, 669df67
+                                                                            y 0.5 to 23.2
+Write-back 1   south edge, x 212.0 to 242.8 x 161.1 to 233.9, y 20.0        station 1, x 175.4 to 233.7,     15, 669df67
+                                                                            y 0.5 to 17.0
+Write-back 2   south edge, x 254.8 to 295.5 x 285.5 to 358.3, y 20.0        station 2, x 265.4 to 318.7,     15, 669df67
+                                                                            y 0.5 to 18.1
+Write-back 3   south edge, x 296.6 to 337.7 x 409.9 to 482.7, y 20.0        station 3, x 324.4 to 384.8,     15, 669df67
+                                                                            y 0.5 to 17.0
+Rate           --                           --                              reader x 450.6 to 479.7, launch  15, 669df67
+                                                                            unit x 441.4 to 465.1, y 159.6
+                                                                            to 180.6
+Register port  east edge, y 158.8 to 251.6  --                              register port, x 482.2 to 499.4, 15, 669df67
+                                                                            y 158.2 to 177.9
+============== ============================ =============================== ================================ ============
+
+The job pins of every slice span its north edge, and the write-back pins
+its south edge. The write ports lie in the middle third of the die's south
+edge, from ``wb0_`` in the west to ``wb3_`` in the east, so the stations
+of slices 0 and 3 stand between their slice and their port. Station 3
+stands mostly west of slice 3, from x = 324.4 um, so slice 3's write-back
+bus runs west along the south band to it. The return pins lie on the north
+edge above the west end of slice 1, and S1 and the halo job register
+spread over most of the top band's west half and centre. The rate bus
+stays within about 40 by 50 um in the east of the top band, and the
+register port within about 25 um of the east edge.
 
 5 Flat slack
 ============
@@ -297,82 +390,171 @@ of the M5 stubs to the slices' pins, was not run at this commit.
 ``make check-flat-timing`` times both levels flat, from the routed netlists
 and extracted parasitics of the top and the slice, with the buses of
 ``scripts/buses.tcl``. The table gives the worst setup slack at SS and the
-worst hold slack at FF of the paths through each bus, at commit a453ebc on
-the layout of the same commit. Slacks are in ps.
+worst hold slack at FF of the paths through each bus. Slacks are in ps.
 
-================== ========== ================================== ========= ===============================
-Bus                Setup, SS  Path                               Hold, FF  Path
-================== ========== ================================== ========= ===============================
-Shader return      -6.2       ``ret_tag`` to ``ret_ready``       16.3      ``ret_data`` to skid buffer
-Jobs, slice 0      196.3      ``job_valid`` to ``stat_idle``     52.7      ``slice_pitch`` to
+================== ========== ================================== ========= =============================== ============
+Bus                Setup, SS  Path                               Hold, FF  Path                            Run
+================== ========== ================================== ========= =============================== ============
+Shader return      21.0       ``ret_tag`` to ``ret_ready``       9.9       ``ret_tag`` to port register    15, 669df67
+Jobs, slice 0      195.9      ``job_valid`` to ``stat_idle``     60.3      ``slice_pitch`` to              15, 669df67
                                                                            ``frame_pitch``
-Jobs, slice 1      270.6      ``stat_done`` to ``done_pulse``    52.9      ``job_up_rate`` to port register
-Jobs, slice 2      224.4      ``job_samples`` to port register   38.7      ``slice_pitch`` to
+Jobs, slice 1      287.7      ``job_base`` to port register      51.2      ``job_up_rate`` to port         15, 669df67
+                                                                           register
+Jobs, slice 2      233.2      ``job_samples`` to port register   45.5      ``slice_pitch`` to              15, 669df67
                                                                            ``frame_pitch``
-Jobs, slice 3      175.9      halo ``job_samples`` to port       48.0      ``slice_pitch`` to
+Halo to slice 3    176.0      halo ``job_samples`` to port       48.8      ``slice_pitch`` to              15, 669df67
                               register                                     ``frame_pitch``
-Write-back 0,      181.9      ``wb_valid`` to skid entry         59.6      ``wb_addr`` to skid entry
+Write-back 0,      216.3      ``wb_valid`` to skid entry         62.5      ``wb_addr`` to skid entry       15, 669df67
 slice side
-Write-back 1,      257.7      ``wb_valid`` to skid entry         37.5      ``wb_strb`` to skid entry
+Write-back 1,      224.2      ``wb_valid`` to skid entry         45.9      ``wb_strb`` to skid entry       15, 669df67
 slice side
-Write-back 2,      145.5      ``wb_valid`` to skid entry         55.5      ``wb_data`` to skid entry
+Write-back 2,      165.8      ``wb_valid`` to skid entry         59.3      ``wb_data`` to skid entry       15, 669df67
 slice side
-Write-back 3,      227.9      ``wb_valid`` to skid entry         86.4      ``wb_data`` to skid entry
+Write-back 3,      152.3      ``wb_valid`` to skid entry         81.7      ``wb_data`` to skid entry       15, 669df67
 slice side
-Write-back 0,      77.6       port register to ``wb0_data``      25.5      ``wb0_ready`` to skid entry
+Write-back 0,      73.6       port register to ``wb0_data``      25.9      ``wb0_ready`` to ``in_ready``   15, 669df67
 pin side
-Write-back 1,      7.2        port register to ``wb1_strb``      21.6      ``wb1_ready`` to port register
+Write-back 1,      44.2       port register to ``wb1_strb``      27.0      ``wb1_ready`` to port register  15, 669df67
 pin side
-Write-back 2,      60.2       ``wb2_ready`` to port register     36.1      ``wb2_ready`` to skid entry
+Write-back 2,      17.7       port register to ``wb2_strb``      25.9      ``wb2_ready`` to port register  15, 669df67
 pin side
-Write-back 3,      83.9       port register to ``wb3_strb``      32.9      ``wb3_ready`` to port register
+Write-back 3,      46.0       port register to ``wb3_data``      48.5      ``wb3_ready`` to skid entry     15, 669df67
 pin side
-Rate               240.8      ``rows_fetched`` to ``strip``      31.6      ``walk_x`` to ``lookup_select``
-Rate loop          364.9      ``rows_fetched`` to cache enable   66.0      ``rows_fetched`` to cache enable
-================== ========== ================================== ========= ===============================
+Rate               221.9      ``rows_fetched`` to launch unit    41.1      ``result_rate`` to launch unit  15, 669df67
+Rate loop          347.4      ``rows_fetched`` to cache enable   55.5      ``rows_fetched`` to cache       15, 669df67
+                                                                           enable
+Register port      871.3      ``ahb_haddr`` to ``ahb_hrdata``    30.3      ``ahb_hwdata`` to               15, 669df67
+                              register                                     ``cfg_width``
+================== ========== ================================== ========= =============================== ============
 
-Only the shader return fails, by 6.2 ps at SS, on ``ret_tag`` to the
-``ret_ready`` register, and the flat timing of the whole design fails at
-SS on the same path. At FF the whole design passes. The failing path now
-starts at ``ret_tag`` rather than ``ret_valid``. The RTL of this commit
-checks ``ret_ready``'s limit ahead of ``ret_valid``, which only selects.
-The layout delays the clock of the ``ret_ready`` register on
-purpose, to give the paths into it more time. The clock skew check of the
-same commit shows that clock pin as the latest of the top, at 574.6 ps at
-SS against 495.1 ps for the earliest. The flat timing report names only
-the two ends of the path, so the split of its delay between logic and wire
-was not measured.
-
-The pin side of the write-back buses has the least setup slack of the
-rest, 7.2 ps from slice 1's port register to ``wb1_strb``. The output paths
+Every bus meets setup at SS and hold at FF, and the flat timing of the
+whole design passes at both corners, with worst slacks of +11.1 ps for
+setup at SS (inside slice 1) and +8.5 ps for hold at FF (inside slice 0).
+The least setup slack of a bus is 17.7 ps on write-back 2's pin side, from
+the port register to ``wb2_strb``, and the next is the shader return's
+21.0 ps from ``ret_tag`` to the ``ret_ready`` register. The output paths
 are timed with the port budget of *Havenstone-VRS integration notes*,
-section 3, as their external delay, and so is ``wb2_ready``. At wb0, wb1
-and wb3 the worst pin-side setup path now leaves the port register for the
-pins instead of coming from ``wbN_ready``. The top's own timing report of
-the same layout (``final_slack.rpt`` of ``make final-top`` at a453ebc),
-which uses the slice's timing view, gives the path to ``wb1_strb[8]`` as
-its one failing endpoint, at -6.7 ps. The flat timing at this layout leaves
-86 drivers without parasitics.
+section 3, as their external delay. The least hold slack is 9.9 ps on the
+shader return, from ``ret_tag`` to the port register. The register port
+is timed on ``hclk`` with its own port budget and has the most slack. The
+flat timing report names only the two ends of each path, so the split of
+its delay between logic and wire was not measured. The flat timing of
+this layout leaves 87 drivers without parasitics.
 
 The same run also times setup at FF and hold at SS. Every bus meets setup
-at FF by 171.0 ps or more and hold at SS by 24.7 ps or more.
+at FF by 198.6 ps or more and hold at SS by 18.2 ps or more.
 
-The sign-off command was not run on the layout of a453ebc for this
-document, so no sign-off slack, hold or electrical figure is given for it.
-The pending list of the sign-off configuration holds no row for the top's
-setup at this commit.
+6 Latency
+=========
 
-6 Not measured
+6.1 Plan
+--------
+
+The latency of a block counts from the acceptance of the last beat that it
+depends on to the edge at which its write port takes it, and an edge
+sample's from the later of its two beats to the edge at which slice 3's
+input register takes the job (*Havenstone-VRS specification*, section 10).
+With no work queued, each path adds the cycles of the buses of section 3,
+the slice's three registers after its port register (the job register, the
+tap register and the ``wb_`` register, *Havenstone-VRS specification*,
+section 7.4) and, for a block, the cycle in which the write port shows it.
+The table sets these sums beside the totals of the specification's
+section 10, from its stage table and, for an edge sample, from its
+section 10.1.
+
+================================ ========================================= ======== ============= ============
+Path                             Buses and stages                          Bus plan Specification Run
+================================ ========================================= ======== ============= ============
+Return to write, ports 0 to 2    return 2, jobs 1, slice 3, write-back 1,  8        8             sim, 669df67
+                                 pins 1
+Return to write, port 3, row     halo job register 1, halo to slice 3 1,   7        7             sim, 669df67
+from the slot look-up            slice 3, write-back 1, pins 1
+Return to write, port 3, direct  return 2, halo to slice 3 1, slice 3,     8        8             sim, 669df67
+row through S1                   write-back 1, pins 1
+Return to write, port 3,         return 2, S1 to halo buffer 1, halo to    9        9             sim, 669df67
+replayed or queued row           slice 3 1, slice 3, write-back 1, pins 1
+Edge sample                      return 2, S1 to halo buffer 1, halo to    4        4             sim, 669df67
+                                 slice 3 1
+================================ ========================================= ======== ============= ============
+
+6.2 Measured
+------------
+
+``make check-latency`` runs the twelve runs of the testbench with the bus
+probe and the probe of slice 3's job port, and reports the smallest and
+largest latency of each write port and of the edge samples. A block
+counts without back-pressure when every ``wbN_ready`` was high for its
+whole frame, the frames that the testbench holds to 18 cycles, and an edge
+sample when every ``wbN_ready`` was high from the start of its count, as
+the edge latency monitor judges it. The others are counted apart and not
+judged. The probe on the write ports counts from the last beat as the
+block checker does, and the check fails when its largest latency in a run
+differs from the testbench's ``return_to_write_cycles`` figure, or when the
+edge samples of its trace differ from the monitor's figures. It judges 18
+cycles to a write port and 8 for an edge sample. ``make check-latency-bad``
+holds slice 3's jobs five cycles longer in a copy of the RTL and must see
+both write port 3 and the edge samples fail on the ``slots32`` run, which
+passes on the unchanged RTL.
+
+The table gives the latencies in cycles over the twelve runs.
+
+============= ====== ========= ======== ======== ======= ========= =============== ============
+Path          Plan   Clear     Smallest Largest  Limit   Waited    Waited,         Run
+                                                                   smallest to
+                                                                   largest
+============= ====== ========= ======== ======== ======= ========= =============== ============
+Write port 0  8      67,064    8        15       18      3,653     8 to 125        sim, 669df67
+Write port 1  8      67,023    8        15       18      3,485     8 to 137        sim, 669df67
+Write port 2  8      66,623    8        15       18      3,485     8 to 127        sim, 669df67
+Write port 3  7 to 9 66,551    7        18       18      3,325     7 to 141        sim, 669df67
+Edge sample   4      49,322    4        12       8       1,635     4 to 49         sim, 669df67
+============= ====== ========= ======== ======== ======= ========= =============== ============
+
+The smallest latencies agree with the plan: 8 cycles at ports 0 to 2, 7 at
+port 3 for a row from the slot look-up, and 4 for an edge sample. Every
+write port meets 18 cycles, and port 3 reaches it exactly. The edge
+samples do not meet 8 cycles: the largest is 12, and ``make
+check-latency`` fails on it. ``make check-edge-latency`` on the same RTL
+counts the same 49,322 samples with the same largest latency, and five of
+its twelve runs pass. The table below gives the largest latency of each
+run.
+
+============= ============= ============ ============ ============ ============
+Run           Ports 0 to 2  Port 3       Edge         Edge samples Run
+============= ============= ============ ============ ============ ============
+workload      15            18           9            2,330        sim, 669df67
+random        waited only   waited only  7            18           sim, 669df67
+edges         15            17           11           2,976        sim, 669df67
+wide          15            18           11           4,284        sim, 669df67
+right_first   14            17           12           1,266        sim, 669df67
+slots32       13            12           7            31,600       sim, 669df67
+narrow        15            18           7            403          sim, 669df67
+tall          13            17           11           3,510        sim, 669df67
+rate_1x4      13            11           none         0            sim, 669df67
+resets        15            18           10           1,308        sim, 669df67
+registers     13            12           waited only  0            sim, 669df67
+errors        15            18           11           1,627        sim, 669df67
+============= ============= ============ ============ ============ ============
+
+The ``random`` run holds its write ports not ready at times in every
+frame, so its write latencies were measured only under back-pressure, up
+to 141 cycles at port 3. Its edge samples are mostly under back-pressure
+too (1,186 samples, up to 49 cycles). The ``registers`` run measures edge
+samples only under back-pressure (449 samples, up to 45 cycles), and the
+``rate_1x4`` run has no right sample of weight.
+
+7 Not measured
 ==============
 
 The following items were not measured, or were measured only in part.
 
-- The return bus's setup slack is not met, by 6.2 ps at SS. The split of
-  the path's delay between logic and wire was not measured.
-- The sign-off command was not run on this layout, and no crosstalk or
-  noise analysis was made.
-- The cycle counts come from RTL simulation. The bus probe was not run on
-  the routed netlists.
+- The edge latency limit of 8 cycles is not met. The largest edge latency
+  without back-pressure is 12 cycles, and seven of twelve runs exceed 8.
+- The sign-off command was not run for this document. Run 15 is the
+  sign-off command's run of this layout, and its figures are in the run
+  table. No crosstalk or noise analysis of the buses was made.
+- The cycle counts and latencies come from RTL simulation. The probes were
+  not run on the routed netlists.
 - On the return bus and the halo hop only the fewest cycles are judged,
   because the probe cannot tell a wait for the slices' backlog from a slow
   bus at the ports.
@@ -380,8 +562,10 @@ The following items were not measured, or were measured only in part.
   no hop that the probe counts before slice 3's job bus.
 - The rate bus's lookup enable is not in the layout report. Its timing is
   in the ``rate_loop`` row.
-- The positions of the write-back stations, of the slices' ``wb_`` pins
-  and of the rate bus's registers, and the crossing check with no margin,
-  were not measured at this commit.
-- The router's violation count for this layout is not in the reports of
-  these checks.
+- Station positions are the spans of the register and logic cells at the
+  ends of each bus's trees. The station's registers behind that logic are
+  not listed apart.
+- The split of each bus's worst path delay between logic and wire was not
+  measured.
+- The register port's planned layers are not set, so its layers are
+  reported but not compared with a plan.
