@@ -83,7 +83,7 @@ def merge(total, count, low, high):
     total[0] += count
 
 
-def latencies(name, log, edge):
+def latencies(log, edge):
     """Write port and edge latencies of one run as {(path, waited): (count,
     smallest, largest)}, and the run's failures. Each is checked against the
     figure that the bench prints for the same run."""
@@ -200,7 +200,7 @@ def main():
     for name, code, log, folder in results:
         figures, spreads, bench_verdict, failures = judge_run(name, code, log, plan)
         if code is not None:
-            run_latency, latency_failures = latencies(name, log, args.edge)
+            run_latency, latency_failures = latencies(log, args.edge)
             failures += latency_failures
             for key, (count, low, high) in run_latency.items():
                 merge(latency[key], count, low, high)
