@@ -128,9 +128,9 @@ the slice's ``wb_ready`` stayed high while the block was shown, and that
 ``wbN_ready`` was high from 4 cycles before the block was shown until the
 station showed it. On the register port a transfer is counted without
 back-pressure when it reads or writes a configuration register and the
-bench's ``ahb_hready`` equals the port's ``ahb_hreadyout`` throughout; core
-registers, unmapped offsets and the runs that drive ``ahb_hready`` at
-random are counted apart. The check fails when a bus takes more cycles than
+bench's ``ahb_hready`` equals the port's ``ahb_hreadyout`` throughout.
+Core registers, unmapped offsets and transfers in which ``ahb_hready``
+differs from ``ahb_hreadyout`` are counted apart. The check fails when a bus takes more cycles than
 planned, or when a transfer is out of order or unmatched. S1 and the halo
 buffer can hold a transfer behind the slices' backlog, which the probe does
 not see at the ports, so on the return bus and on the halo hop only the
