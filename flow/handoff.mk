@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 # Included by the Makefile after flow.mk.
 
-.PHONY: views-top handoff signoff own-checks own-checks-bad vt-final vt-bad
+.PHONY: views-top handoff signoff own-checks own-checks-bad vt-final vt-bad check-views check-views-bad
 
 # ------------------------------------------------------------------------------
 # Top abstract and timing views
@@ -20,6 +20,53 @@ $(TOP_PNR)/vrs_top_%.lib: $(TOP_PNR)/views.sha256
 	$(call pnr_stage,flow/top/views.tcl,$(@D)/views_$*.log,SDC=$(TOP_SDC) SLICE_DIR=$(SLICE_PNR) TIMING_VIEWS=1 CORNER=$*)
 
 $(TOP_PNR)/vrs_top.lef: $(TOP_PNR)/vrs_top_SS.lib
+
+# ------------------------------------------------------------------------------
+# Read-back of the abstract and timing views
+# ------------------------------------------------------------------------------
+# Each view is read in OpenROAD and in OpenSTA, and each corner must be
+# faster than the one before it on every arc read
+VIEW_CHECKS := $(BUILD)/checks/views
+CHECK_VIEWS  = FLOW_DIR=$(CURDIR)/flow $(PYTHON) scripts/check_views.py \
+  --layout-tool 'openroad -no_init -threads $(PNR_THREADS) -exit' --timer 'sta -no_init -exit' \
+  --tech-lef $(TECH_LEF)
+
+# $(call view_files,DIR,LEVEL) names the views and their logs
+view_files = --lef $(1)/$(2).lef --lib $(foreach corner,SS TT FF,$(corner)=$(1)/$(2)_$(corner).lib) \
+  --log $(foreach corner,SS TT FF,$(corner)=$(1)/views_$(corner).log)
+
+check-views: views-slice views-top
+	@mkdir -p $(VIEW_CHECKS)
+	@status=0; \
+	$(CHECK_VIEWS) --cell vrs_slice $(call view_files,$(SLICE_PNR),vrs_slice) --output wb_valid --input beat_valid \
+	  --obstruction M1 M2 M3 M4 M5 M6 --out $(VIEW_CHECKS)/vrs_slice | tee $(VIEW_CHECKS)/vrs_slice.txt || status=1; \
+	$(CHECK_VIEWS) --cell vrs_top $(call view_files,$(TOP_PNR),vrs_top) --output wb0_valid --input ret_valid \
+	  --obstruction M1 M2 M3 M4 M5 M6 M7 M8 M9 --out $(VIEW_CHECKS)/vrs_top | tee $(VIEW_CHECKS)/vrs_top.txt || status=1; \
+	exit $$status
+
+# The slow view standing in for the fast one, with its log, must fail on
+# speed and on the corner read; a missing abstract must fail as unreadable
+VIEWS_BAD := $(BUILD)/checks/views_bad
+
+check-views-bad: views-slice
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/case
+	@cp $(SLICE_PNR)/vrs_slice.lef $(SLICE_PNR)/vrs_slice_SS.lib $(VIEWS_BAD)/case/
+	@cp $(SLICE_PNR)/vrs_slice_SS.lib $(VIEWS_BAD)/case/vrs_slice_FF.lib
+	@cp $(SLICE_PNR)/views_SS.log $(VIEWS_BAD)/case/views_FF.log
+	@if $(CHECK_VIEWS) --cell vrs_slice --lef $(VIEWS_BAD)/case/vrs_slice.lef \
+	    --lib SS=$(VIEWS_BAD)/case/vrs_slice_SS.lib FF=$(VIEWS_BAD)/case/vrs_slice_FF.lib \
+	    --log FF=$(VIEWS_BAD)/case/views_FF.log --output wb_valid --input beat_valid --obstruction M1 M2 M3 M4 M5 M6 \
+	    --out $(VIEWS_BAD)/slow > $(VIEWS_BAD)/slow.log 2>&1; then \
+	  echo "view check passed a fast view that is the slow one"; exit 1; fi
+	@for fault in 'FAIL faster_FF' 'FAIL log_FF'; do \
+	  grep -q "^$$fault" $(VIEWS_BAD)/slow.log || { echo "'$$fault' not reported"; exit 1; }; \
+	done
+	@if $(CHECK_VIEWS) --cell vrs_slice --lef $(VIEWS_BAD)/case/missing.lef \
+	    --lib SS=$(VIEWS_BAD)/case/vrs_slice_SS.lib --output wb_valid --input beat_valid --obstruction M1 \
+	    --out $(VIEWS_BAD)/missing > $(VIEWS_BAD)/missing.log 2>&1; then \
+	  echo "view check passed without an abstract"; exit 1; fi
+	@grep -q "^FAIL read" $(VIEWS_BAD)/missing.log || { echo "missing abstract not reported"; exit 1; }
+	@echo "view check failed the slow view as the fast one and the missing abstract as unreadable"
 
 # ------------------------------------------------------------------------------
 # Hand-off views of both levels
@@ -87,3 +134,36 @@ signoff: handoff
 	grep '^SIGNOFF' $(SIGNOFF_OUT)/vrs_top.log || status=1; \
 	$(MAKE) --no-print-directory -k own-checks own-checks-bad || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Slice port groups in each placement, flat
+# ------------------------------------------------------------------------------
+.PHONY: check-slice-ports check-slice-ports-bad
+
+SLICE_PORT_CHECKS := $(BUILD)/checks/slice_ports
+
+check-slice-ports: $(TOP_PNR)/final.v $(TOP_PNR)/final.spef $(SLICE_PNR)/final.v $(SLICE_PNR)/final.spef
+	@mkdir -p $(SLICE_PORT_CHECKS)
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	  $(FLAT_ENV) $(FLAT_TOP) FLAT_BUSES=scripts/slice_ports.tcl FLAT_CORNER=$$corner \
+	    FLAT_REPORT=$(SLICE_PORT_CHECKS)/top_$$corner.rpt \
+	    $(FLAT_TIMER) scripts/flat_timing.tcl > $(SLICE_PORT_CHECKS)/top_$$corner.log 2>&1 || status=1; \
+	done; \
+	$(PYTHON) scripts/slice_port_table.py --setup $(SLICE_PORT_CHECKS)/top_SS.rpt \
+	  --hold $(SLICE_PORT_CHECKS)/top_FF.rpt | tee $(SLICE_PORT_CHECKS)/table.txt || status=1; \
+	exit $$status
+
+# A report with one group below zero must fail on it, and a report cut
+# before its verdict must fail as unreadable
+check-slice-ports-bad: check-slice-ports
+	@sed -E 's/^(bus_slice2_halo_setup_ps +)[0-9.]+/\1-5.0/' $(SLICE_PORT_CHECKS)/top_SS.rpt > $(SLICE_PORT_CHECKS)/bad_SS.rpt
+	@if $(PYTHON) scripts/slice_port_table.py --setup $(SLICE_PORT_CHECKS)/bad_SS.rpt \
+	    --hold $(SLICE_PORT_CHECKS)/top_FF.rpt > $(SLICE_PORT_CHECKS)/bad.log 2>&1; then \
+	  echo "slice port table passed a negative group"; exit 1; fi
+	@grep -q '^FAIL slack u_slice2 halo setup -5.0' $(SLICE_PORT_CHECKS)/bad.log || { echo "negative group not reported"; exit 1; }
+	@grep -v '^verdict' $(SLICE_PORT_CHECKS)/top_FF.rpt | head -n 20 > $(SLICE_PORT_CHECKS)/cut_FF.rpt
+	@if $(PYTHON) scripts/slice_port_table.py --setup $(SLICE_PORT_CHECKS)/top_SS.rpt \
+	    --hold $(SLICE_PORT_CHECKS)/cut_FF.rpt > $(SLICE_PORT_CHECKS)/cut.log 2>&1; then \
+	  echo "slice port table passed a cut report"; exit 1; fi
+	@grep -q '^FAIL read' $(SLICE_PORT_CHECKS)/cut.log || { echo "cut report not reported"; exit 1; }
+	@echo "slice port table failed the negative group and the cut report as unreadable"
