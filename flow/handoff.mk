@@ -12,7 +12,10 @@ TOP_CORNERS := SS FF TT
 
 views-top: $(TOP_PNR)/vrs_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_PNR)/vrs_top_$(corner).lib)
 
-$(TOP_PNR)/views.sha256: $(TOP_PNR)/final.odb FORCE
+# Every corner's slice view is a prerequisite, not only the slow one that
+# the top's layout needs, so that no view of the top is written from a
+# slice view of an older layout
+$(TOP_PNR)/views.sha256: $(TOP_PNR)/final.odb $(foreach corner,$(TOP_CORNERS),$(SLICE_PNR)/vrs_slice_$(corner).lib) FORCE
 	$(call stamp,$< $(TOP_PNR)/final.spef $(TOP_FLOW) flow/top/views.tcl $(TOP_SDC) $(SDC_FILES) \
 	  $(foreach corner,$(TOP_CORNERS),$(SLICE_PNR)/vrs_slice_$(corner).lib),"$(PNR_VERSION)")
 
@@ -80,7 +83,7 @@ export_sdc = PLATFORM_DIR=$(PLATFORM) EXPORT_DEF=$(3) EXPORT_LEFS='$(4)' EXPORT_
   openroad -no_init -exit scripts/export_sdc.tcl > $(HANDOFF)/$(1)/$(1)_$(2)_sdc.log 2>&1 \
   || { tail -n 5 $(HANDOFF)/$(1)/$(1)_$(2)_sdc.log; exit 1; }
 
-handoff: gds-slice views-slice gds-top views-top
+handoff: gds-slice views-slice gds-top views-top check-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/vrs_slice $(HANDOFF)/vrs_top
 	cp $(SLICE_PNR)/final.gds $(HANDOFF)/vrs_slice/vrs_slice.gds
@@ -93,7 +96,11 @@ handoff: gds-slice views-slice gds-top views-top
 	cp $(TOP_PNR)/final.spef $(HANDOFF)/vrs_top/vrs_top.spef
 	@$(foreach mode,$(MODES),$(call export_sdc,vrs_slice,$(mode),$(SLICE_PNR)/final.def,,$(SLICE_PNR)/final.spef,);)
 	@$(foreach mode,$(MODES),$(call export_sdc,vrs_top,$(mode),$(TOP_PNR)/final.def,$(SLICE_PNR)/vrs_slice.lef,$(TOP_PNR)/final.spef,$(SLICE_PNR)/vrs_slice_SS.lib);)
-	cd $(HANDOFF) && find . -type f ! -name '*.log' | sort | xargs sha256sum > manifest.sha256
+	printf 'commit %s\ntree   %s\nrouter %s\n' "$$(git rev-parse HEAD)" \
+	  "$$(if git diff --quiet HEAD -- . ':!build'; then echo clean; else echo modified; fi)" "$(PNR_VERSION)" \
+	  > $(HANDOFF)/source.txt
+	cd $(HANDOFF) && find . -type f ! -name '*.log' ! -name manifest.sha256 | sort | xargs sha256sum > manifest.new
+	mv $(HANDOFF)/manifest.new $(HANDOFF)/manifest.sha256
 	@echo "hand-off views in $(HANDOFF), listed in manifest.sha256"
 
 # ------------------------------------------------------------------------------
@@ -167,3 +174,19 @@ check-slice-ports-bad: check-slice-ports
 	  echo "slice port table passed a cut report"; exit 1; fi
 	@grep -q '^FAIL read' $(SLICE_PORT_CHECKS)/cut.log || { echo "cut report not reported"; exit 1; }
 	@echo "slice port table failed the negative group and the cut report as unreadable"
+
+# ------------------------------------------------------------------------------
+# Slice clock latency on the routed slice
+# ------------------------------------------------------------------------------
+.PHONY: slice-latency
+
+slice-latency: $(SLICE_PNR)/final.v $(SLICE_PNR)/final.spef
+	@mkdir -p $(BUILD)/checks/slice_latency
+	@for corner in $(FLAT_CORNERS); do \
+	  FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM) LATENCY_CORNER=$$corner LATENCY_TOP=vrs_slice \
+	    LATENCY_NETLIST=$(SLICE_PNR)/final.v LATENCY_SPEF=$(SLICE_PNR)/final.spef LATENCY_SDC=$(SLICE_SDC) \
+	    LATENCY_REPORT=$(BUILD)/checks/slice_latency/latency_$$corner.rpt \
+	    sta -no_init -exit scripts/clock_latency.tcl > $(BUILD)/checks/slice_latency/latency_$$corner.log 2>&1 \
+	    || { tail -n 5 $(BUILD)/checks/slice_latency/latency_$$corner.log; exit 1; }; \
+	  cat $(BUILD)/checks/slice_latency/latency_$$corner.rpt; \
+	done
