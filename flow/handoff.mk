@@ -99,8 +99,8 @@ handoff: gds-slice views-slice gds-top views-top check-views
 	printf 'commit %s\ntree   %s\nrouter %s\n' "$$(git rev-parse HEAD)" \
 	  "$$(if git diff --quiet HEAD -- . ':!build'; then echo clean; else echo modified; fi)" "$(PNR_VERSION)" \
 	  > $(HANDOFF)/source.txt
-	cd $(HANDOFF) && find . -type f ! -name '*.log' ! -name manifest.sha256 | sort | xargs sha256sum > manifest.new
-	mv $(HANDOFF)/manifest.new $(HANDOFF)/manifest.sha256
+	cd $(HANDOFF) && find . -type f ! -name '*.log' | sort | xargs sha256sum > ../handoff_manifest.sha256
+	mv $(BUILD)/handoff_manifest.sha256 $(HANDOFF)/manifest.sha256
 	@echo "hand-off views in $(HANDOFF), listed in manifest.sha256"
 
 # ------------------------------------------------------------------------------
