@@ -178,7 +178,7 @@ check-slice-ports-bad: check-slice-ports
 # ------------------------------------------------------------------------------
 # Slice clock latency on the routed slice
 # ------------------------------------------------------------------------------
-.PHONY: slice-latency
+.PHONY: slice-latency slice-budget
 
 slice-latency: $(SLICE_PNR)/final.v $(SLICE_PNR)/final.spef
 	@mkdir -p $(BUILD)/checks/slice_latency
@@ -190,3 +190,13 @@ slice-latency: $(SLICE_PNR)/final.v $(SLICE_PNR)/final.spef
 	    || { tail -n 5 $(BUILD)/checks/slice_latency/latency_$$corner.log; exit 1; }; \
 	  cat $(BUILD)/checks/slice_latency/latency_$$corner.rpt; \
 	done
+
+# ------------------------------------------------------------------------------
+# Slice port needs from its slow view
+# ------------------------------------------------------------------------------
+
+SLICE_PORT_GROUPS := 'job=(beat_|desc_)' 'halo=halo_' 'wb_out=wb_(valid|addr|data|strb)' 'wb_ready=wb_ready' \
+  'stat=stat_' 'cfg=cfg_' 'reset=rst_n' 'scan=(scan_|test_mode)'
+
+slice-budget: $(SLICE_PNR)/vrs_slice_SS.lib
+	$(PYTHON) scripts/view_budget.py --lib $< --group $(SLICE_PORT_GROUPS)
