@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 # Included by the Makefile after flow.mk.
 
-.PHONY: views-top handoff signoff own-checks own-checks-bad vt-final vt-bad check-views check-views-bad
+.PHONY: views-top handoff signoff own-checks own-checks-bad vt-final vt-bad check-views check-views-bad check-sdc-read-bad
 
 # ------------------------------------------------------------------------------
 # Top abstract and timing views
@@ -83,6 +83,12 @@ export_sdc = PLATFORM_DIR=$(PLATFORM) EXPORT_DEF=$(3) EXPORT_LEFS='$(4)' EXPORT_
   openroad -no_init -exit scripts/export_sdc.tcl > $(HANDOFF)/$(1)/$(1)_$(2)_sdc.log 2>&1 \
   || { tail -n 5 $(HANDOFF)/$(1)/$(1)_$(2)_sdc.log; exit 1; }
 
+# $(call sdc_read,LEVEL,MODE,NETLIST,LIBS) reads an exported SDC back on its netlist
+sdc_read = SDC_READ_TOP=$(1) SDC_READ_NETLISTS=$(3) SDC_READ_LIBS='$(CELL_LIBS) $(MACRO_LIBS) $(4)' \
+  SDC_READ_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc sta -no_init -exit scripts/sdc_read.tcl \
+  > $(HANDOFF)/$(1)/$(1)_$(2)_read.log 2>&1 || { tail -n 3 $(HANDOFF)/$(1)/$(1)_$(2)_read.log; exit 1; }; \
+  tail -n 1 $(HANDOFF)/$(1)/$(1)_$(2)_read.log
+
 handoff: gds-slice views-slice gds-top views-top check-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/vrs_slice $(HANDOFF)/vrs_top
@@ -96,12 +102,33 @@ handoff: gds-slice views-slice gds-top views-top check-views
 	cp $(TOP_PNR)/final.spef $(HANDOFF)/vrs_top/vrs_top.spef
 	@$(foreach mode,$(MODES),$(call export_sdc,vrs_slice,$(mode),$(SLICE_PNR)/final.def,,$(SLICE_PNR)/final.spef,);)
 	@$(foreach mode,$(MODES),$(call export_sdc,vrs_top,$(mode),$(TOP_PNR)/final.def,$(SLICE_PNR)/vrs_slice.lef,$(TOP_PNR)/final.spef,$(SLICE_PNR)/vrs_slice_SS.lib);)
+	@$(foreach mode,$(MODES),$(call sdc_read,vrs_slice,$(mode),$(HANDOFF)/vrs_slice/vrs_slice.v,);)
+	@$(foreach mode,$(MODES),$(call sdc_read,vrs_top,$(mode),$(HANDOFF)/vrs_top/vrs_top.v,$(HANDOFF)/vrs_slice/vrs_slice_SS.lib);)
 	printf 'commit %s\ntree   %s\nrouter %s\n' "$$(git rev-parse HEAD)" \
 	  "$$(if git diff --quiet HEAD -- . ':!build'; then echo clean; else echo modified; fi)" "$(PNR_VERSION)" \
 	  > $(HANDOFF)/source.txt
 	cd $(HANDOFF) && find . -type f ! -name '*.log' | sort | xargs sha256sum > ../handoff_manifest.sha256
 	mv $(BUILD)/handoff_manifest.sha256 $(HANDOFF)/manifest.sha256
 	@echo "hand-off views in $(HANDOFF), listed in manifest.sha256"
+
+# An exported SDC whose first reference pin names no pin must fail, and so
+# must an SDC that is missing
+SDC_READ_BAD := $(BUILD)/checks/sdc_read_bad
+
+check-sdc-read-bad:
+	@mkdir -p $(SDC_READ_BAD)
+	@test -f $(HANDOFF)/vrs_slice/vrs_slice_func.sdc || { echo "no hand-off SDC, run make handoff first"; exit 1; }
+	@sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {no_such_flop\/CLK}]/' \
+	  $(HANDOFF)/vrs_slice/vrs_slice_func.sdc > $(SDC_READ_BAD)/renamed.sdc
+	@if SDC_READ_TOP=vrs_slice SDC_READ_NETLISTS=$(HANDOFF)/vrs_slice/vrs_slice.v SDC_READ_LIBS='$(CELL_LIBS) $(MACRO_LIBS)' \
+	    SDC_READ_SDC=$(SDC_READ_BAD)/renamed.sdc sta -no_init -exit scripts/sdc_read.tcl > $(SDC_READ_BAD)/renamed.log 2>&1; then \
+	  echo "SDC read-back passed a reference pin that does not exist"; exit 1; fi
+	@grep -q '^FAIL sdc' $(SDC_READ_BAD)/renamed.log || { echo "missing reference pin not reported"; exit 1; }
+	@if SDC_READ_TOP=vrs_slice SDC_READ_NETLISTS=$(HANDOFF)/vrs_slice/vrs_slice.v SDC_READ_LIBS='$(CELL_LIBS) $(MACRO_LIBS)' \
+	    SDC_READ_SDC=$(SDC_READ_BAD)/missing.sdc sta -no_init -exit scripts/sdc_read.tcl > $(SDC_READ_BAD)/missing.log 2>&1; then \
+	  echo "SDC read-back passed a missing SDC"; exit 1; fi
+	@grep -q '^FAIL read' $(SDC_READ_BAD)/missing.log || { echo "missing SDC not reported"; exit 1; }
+	@echo "SDC read-back failed the renamed reference pin and the missing SDC"
 
 # ------------------------------------------------------------------------------
 # SLVT share of the routed netlists
