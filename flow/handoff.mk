@@ -154,10 +154,10 @@ vt-bad:
 SIGNOFF_OUT := $(BUILD)/signoff
 
 own-checks: check-floorplan check-scan-slice check-scan-top check-reset-slice check-reset-top \
-            check-flat-timing check-clock-skew vt-final
+            check-flat-timing check-clock-skew vt-final check-views check-slice-ports
 
 own-checks-bad: check-floorplan-bad check-scan-bad check-reset-bad check-flat-timing-bad \
-                check-clock-skew-bad vt-bad
+                check-clock-skew-bad vt-bad check-views-bad check-slice-ports-bad check-sdc-read-bad
 
 signoff: handoff
 	@mkdir -p $(SIGNOFF_OUT)
