@@ -217,6 +217,12 @@ slice-latency: $(SLICE_PNR)/final.v $(SLICE_PNR)/final.spef
 	    || { tail -n 5 $(BUILD)/checks/slice_latency/latency_$$corner.log; exit 1; }; \
 	  cat $(BUILD)/checks/slice_latency/latency_$$corner.rpt; \
 	done
+	@FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM) LATENCY_CORNER=SS LATENCY_TOP=vrs_slice LATENCY_DRIVERS=1 \
+	  LATENCY_NETLIST=$(SLICE_PNR)/final.v LATENCY_SPEF=$(SLICE_PNR)/final.spef LATENCY_SDC=$(SLICE_SDC) \
+	  LATENCY_REPORT=$(BUILD)/checks/slice_latency/latency_SS_driven.rpt \
+	  sta -no_init -exit scripts/clock_latency.tcl > $(BUILD)/checks/slice_latency/latency_SS_driven.log 2>&1 \
+	  || { tail -n 5 $(BUILD)/checks/slice_latency/latency_SS_driven.log; exit 1; }
+	@cat $(BUILD)/checks/slice_latency/latency_SS_driven.rpt
 
 # ------------------------------------------------------------------------------
 # Slice port needs from its slow view

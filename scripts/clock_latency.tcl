@@ -5,7 +5,8 @@
 # Arrivals of the rising clock edge at every flop's clock pin, with the
 # constraints' derates and without them, and at the SRAMs' clock pins. The
 # constraints are read as for the timing views, without input drivers, so
-# the clock pin has no slew and no delay of its own.
+# the clock pin has no slew and no delay of its own. LATENCY_DRIVERS=1 keeps
+# the drivers, to show what they add.
 
 proc fail {text} {
   puts "FAIL $text"
@@ -26,7 +27,8 @@ if {[info commands set_thread_count] eq ""} {
   proc set_thread_count {count} {}
 }
 set ::env(CORNER) $::env(LATENCY_CORNER)
-set ::env(TIMING_VIEWS) 1
+set drivers [expr {[info exists ::env(LATENCY_DRIVERS)] && $::env(LATENCY_DRIVERS)}]
+set ::env(TIMING_VIEWS) [expr {!$drivers}]
 source $::env(FLOW_DIR)/common/kit.tcl
 
 foreach file [corner_liberty $corner] {
@@ -68,7 +70,8 @@ foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
   }
 }
 
-set lines [list [format "%-28s %9s %9s %9s %7s" "Clock pins at $corner" "Least" "Greatest" "Mean" "Pins"]]
+set heading [expr {$drivers ? "Clock pins at $corner, driven" : "Clock pins at $corner"}]
+set lines [list [format "%-28s %9s %9s %9s %7s" $heading "Least" "Greatest" "Mean" "Pins"]]
 lappend lines [format "%-28s %9.1f %9.1f %9.1f %7d" "flops, derated" {*}[arrivals $flops]]
 lappend lines [format "%-28s %9.1f %9.1f %9.1f %7d" "SRAMs, derated" {*}[arrivals $macros]]
 unset_timing_derate
