@@ -2,10 +2,7 @@
 # view_read.tcl   read back one abstract and timing view
 # ----------------------------------------------------------------------------
 
-# Runs in OpenROAD and in OpenSTA. The Liberty view is linked in a small
-# wrapper and timed from its ports, as the level above uses it. The LEF is
-# read only where the tool has a LEF reader. Every result goes to
-# VIEW_REPORT, which ends on a verdict line.
+# OpenSTA has no LEF reader, so the abstract is read only in OpenROAD
 
 set failures {}
 set report {}
@@ -139,7 +136,7 @@ foreach pin $lib_pins {
   note lib_pin [get_name $pin] [get_property $pin direction]
 }
 
-# Bus bits are written as single pins in the view
+# The level above sees the view as one instance
 set wrapper [file rootname $::env(VIEW_REPORT)]_wrapper.v
 set stream [open $wrapper w]
 puts $stream "module view_wrapper (input $clock, input $input, output $output);"
