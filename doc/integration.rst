@@ -168,7 +168,7 @@ scan       out    24     199.6 ps   scan_out[16]
 ========== ====== ====== ========== ====================
 
 Every group fits within 370 ps. ``wb_ready`` needs the most, because it
-reaches the output stage's registers through their enables, and it leaves
+decides the next contents of the slice's ``wb_`` register, and it leaves
 33 ps.
 
 Flat timing of the routed top with each slice's netlist and parasitics
