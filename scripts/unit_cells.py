@@ -40,6 +40,14 @@ def is_register(cell):
     return cell.startswith(("DFF", "SDF"))
 
 
+def is_physical(cell):
+    return cell.startswith(("TAPCELL", "FILLER", "DECAP"))
+
+
+def is_buffer(cell):
+    return cell.startswith(("BUF", "HB", "INV"))
+
+
 def read(path):
     """Instances as {name: cell}, the loads of each net and the driver of each net."""
     with open(path) as netlist:
@@ -81,9 +89,43 @@ def read(path):
     return cells, loads, driver, outputs
 
 
+def register_name(name):
+    return re.sub(r"\[\d+\]", "[]", name.lstrip("\\").split("$")[0])
+
+
+def print_registers(cells):
+    bits = collections.defaultdict(collections.Counter)
+    for name, cell in cells.items():
+        if KIT_CELL.match(cell) and is_register(cell):
+            bits[unit_of(name)][register_name(name)] += 1
+    for unit in sorted(bits):
+        print()
+        print(f"{unit + ' registers':40s} {'bits':>8s}")
+        for register, count in sorted(bits[unit].items(), key=lambda item: (-item[1], item[0])):
+            print(f"{register:40s} {count:8d}")
+
+
+def write_cell_units(path, cells, reached):
+    with open(path, "w") as table:
+        for name, cell in cells.items():
+            if cell == "assign" or is_physical(cell):
+                continue
+            if not KIT_CELL.match(cell):
+                unit = unit_of(name) if "." in name else name.lstrip("\\")
+            elif is_register(cell):
+                unit = unit_of(name)
+            elif len(reached[name]) == 1:
+                unit = next(iter(reached[name]))
+            else:
+                continue
+            table.write(f"{unit}\t{name.lstrip(chr(92))}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
+    parser.add_argument("--registers", action="store_true", help="list the register bits of each unit by name")
+    parser.add_argument("--cell-units", metavar="FILE", help="write the unit of each cell that feeds one unit alone")
     arguments = parser.parse_args()
 
     cells, loads, driver, outputs = read(arguments.netlist)
@@ -118,9 +160,14 @@ def main():
             stack.extend((reader, False) for reader in fanout[name] if is_logic(reader) and reader not in reached)
 
     shares = collections.Counter()
+    buffers = collections.Counter()
     registers = collections.Counter()
+    physical = 0
     for name, cell in cells.items():
         if cell == "assign" or not KIT_CELL.match(cell):
+            continue
+        if is_physical(cell):
+            physical += 1
             continue
         if is_register(cell):
             shares[unit_of(name)] += 1
@@ -129,13 +176,22 @@ def main():
         units = reached[name] or {"top"}
         for unit in units:
             shares[unit] += 1 / len(units)
+            if is_buffer(cell):
+                buffers[unit] += 1 / len(units)
     if not registers:
         raise ValueError(f"{arguments.netlist}: no registers")
 
-    print(f"{'unit':24s} {'cells':>8s} {'registers':>10s}")
+    print(f"{'unit':24s} {'cells':>8s} {'registers':>10s} {'buffers':>8s}")
     for unit in sorted(shares):
-        print(f"{unit:24s} {round(shares[unit]):8d} {registers[unit]:10d}")
-    print(f"{'total':24s} {round(sum(shares.values())):8d} {sum(registers.values()):10d}")
+        print(f"{unit:24s} {round(shares[unit]):8d} {registers[unit]:10d} {round(buffers[unit]):8d}")
+    print(f"{'total':24s} {round(sum(shares.values())):8d} {sum(registers.values()):10d} {round(sum(buffers.values())):8d}")
+    if physical:
+        print(f"{'physical, not shared':24s} {physical:8d}")
+
+    if arguments.registers:
+        print_registers(cells)
+    if arguments.cell_units:
+        write_cell_units(arguments.cell_units, cells, reached)
     return 0
 
 
