@@ -10,7 +10,7 @@ include tools/pnr.mk
 endif
 
 .PHONY: floorplan-slice place-slice views-slice floorplan-top place-top \
-        pictures check-floorplan check-floorplan-bad
+        pictures picture-units check-floorplan check-floorplan-bad
 
 PNR_BUILD := $(BUILD)/pnr
 SLICE_PNR := $(PNR_BUILD)/vrs_slice
@@ -281,6 +281,25 @@ $(TOP_PNR)/final.png: $(TOP_PNR)/final.odb scripts/layout_picture.tcl
 	PICTURE_DEF=$(@D)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 PICTURE_LEFS=$(SLICE_PNR)/vrs_slice.lef \
 	  PICTURE_DENSITY=0 PLATFORM_DIR=$(PLATFORM) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(@D)/final_picture.log 2>&1 || { tail -n 5 $(@D)/final_picture.log; exit 1; }
+
+# The routed top's placement with each unit's cells in its own colour. Cells
+# that feed more than one unit, such as the clock tree, stay grey.
+UNIT_GROUPS := u_scoreboard u_halo u_return u_launch u_station* u_rate_reader {u_regs* u_scan_ports *reset}
+UNIT_LEGEND := scoreboard {halo buffer} {return station} {launch unit} {write-back stations} {rate reader} \
+               {register port, resets, scan}
+
+picture-units: $(TOP_PNR)/units.png
+
+$(TOP_PNR)/units.tsv: $(TOP_PNR)/final.v scripts/unit_cells.py
+	$(PYTHON) scripts/unit_cells.py --cell-units $@ $< > $(@D)/units.rpt
+
+$(TOP_PNR)/units.png: $(TOP_PNR)/final.def $(TOP_PNR)/units.tsv scripts/layout_picture.tcl
+	PICTURE_DEF=$(@D)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=1200 PICTURE_LEFS=$(SLICE_PNR)/vrs_slice.lef \
+	  PICTURE_UNITS=$(@D)/units.tsv PICTURE_GROUPS='$(UNIT_GROUPS)' PICTURE_LEGEND='$(UNIT_LEGEND)' \
+	  PLATFORM_DIR=$(PLATFORM) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -exit scripts/layout_picture.tcl > $(@D)/units_picture.log 2>&1 \
+	  || { tail -n 5 $(@D)/units_picture.log; exit 1; }
+	@test -s $@ || { echo "no picture in $@"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Top sign-off, timing and electrical checks only
