@@ -55,14 +55,20 @@ handoff: gds-slice views-slice gds-top views-top
 SLVT_LIMIT := 32
 
 vt-final: $(SLICE_PNR)/final.v $(TOP_PNR)/final.v
-	$(PYTHON) scripts/vt_share.py --max-share $(SLVT_LIMIT) $(SLICE_PNR)/final.v
-	$(PYTHON) scripts/vt_share.py --max-share $(SLVT_LIMIT) $(TOP_PNR)/final.v
+	$(PYTHON) scripts/vt_share.py --max-share $(SLVT_LIMIT) --max-placed-share $(SLVT_LIMIT) $(SLICE_PNR)/final.v
+	$(PYTHON) scripts/vt_share.py --max-share $(SLVT_LIMIT) --max-placed-share $(SLVT_LIMIT) $(TOP_PNR)/final.v
 
+# The second case is under the limit only while its fill is counted
 vt-bad:
 	@if $(PYTHON) scripts/vt_share.py --max-share $(SLVT_LIMIT) tests/cases/vt_share_bad/netlist.v \
 	    > $(BUILD)/vt_bad.log 2>&1; then echo "SLVT share passed the bad netlist"; exit 1; fi
 	@grep -q '^FAIL: SLVT share' $(BUILD)/vt_bad.log || { echo "SLVT share fault not reported"; exit 1; }
 	@echo "SLVT share failed the bad netlist as expected"
+	@if $(PYTHON) scripts/vt_share.py --max-share $(SLVT_LIMIT) --max-placed-share $(SLVT_LIMIT) \
+	    tests/cases/vt_share_fill_bad/netlist.v > $(BUILD)/vt_fill_bad.log 2>&1; then \
+	  echo "SLVT share without fill passed the bad netlist"; exit 1; fi
+	@grep -q '^FAIL: SLVT share .* without fill' $(BUILD)/vt_fill_bad.log || { echo "SLVT share without fill: fault not reported"; exit 1; }
+	@echo "SLVT share without fill failed the bad netlist as expected"
 
 # ------------------------------------------------------------------------------
 # Full sign-off from a clean checkout

@@ -3,11 +3,14 @@
 # vt_share.py   cell counts and SLVT share of a netlist
 # ------------------------------------------------------------------------------
 """Count the standard cells of a flat ASAP7 gate netlist by threshold voltage
-and by kind, and give the SLVT share of all standard cells. Macros and blocks
-(cells without the kit's suffix) are listed apart and not counted in the share.
+and by kind, and give the SLVT share of all standard cells and that of the
+cells other than fill, taps and decaps. Macros and blocks (cells without the
+kit's suffix) are listed apart and not counted in either share.
 
-With --max-share, exit 1 when the SLVT share exceeds that percentage. A netlist
-that holds no standard cell, or a line that can't be read, is an error.
+With --max-share, exit 1 when the SLVT share of all cells exceeds that
+percentage, and with --max-placed-share, when the share without fill, taps and
+decaps does. A netlist that holds no standard cell, or a line that can't be
+read, is an error.
 """
 
 import argparse
@@ -60,7 +63,9 @@ def read(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("netlist")
-    parser.add_argument("--max-share", type=float, help="largest SLVT share allowed, in percent")
+    parser.add_argument("--max-share", type=float, help="largest SLVT share of all cells allowed, in percent")
+    parser.add_argument("--max-placed-share", type=float,
+                        help="largest SLVT share of the cells other than fill, taps and decaps, in percent")
     arguments = parser.parse_args()
 
     try:
@@ -70,6 +75,7 @@ def main():
 
     by_flavor = collections.Counter()
     by_kind = collections.Counter()
+    placed = collections.Counter()
     macros = collections.Counter()
     for cell, count in cells.items():
         match = KIT_CELL.match(cell)
@@ -78,6 +84,8 @@ def main():
             continue
         by_flavor[FLAVORS[match["flavor"]]] += count
         by_kind[kind(match["base"])] += count
+        if kind(match["base"]) != "physical":
+            placed[FLAVORS[match["flavor"]]] += count
     total = sum(by_flavor.values())
     if not total:
         sys.exit(f"vt_share: {arguments.netlist} holds no standard cell of the kit")
@@ -108,10 +116,26 @@ def main():
             print(f"{name:<40} {count:>8}")
 
     share = 100 * by_flavor["SLVT"] / total
+    placed_total = sum(placed.values())
+    placed_share = 100 * placed["SLVT"] / placed_total if placed_total else 0.0
     print()
     print(f"SLVT share {share:.1f}% of {total} cells")
+    print(f"SLVT share {placed_share:.1f}% of {placed_total} cells without fill, taps and decaps")
+
+    # A netlist of physical cells alone has no share to judge
+    failed = False
     if arguments.max_share is not None and share > arguments.max_share:
         print(f"FAIL: SLVT share {share:.1f}% is over {arguments.max_share:g}%")
+        failed = True
+    if arguments.max_placed_share is not None:
+        if not placed_total:
+            print("FAIL: SLVT share without fill, taps and decaps: the netlist holds no such cell")
+            failed = True
+        elif placed_share > arguments.max_placed_share:
+            print(f"FAIL: SLVT share {placed_share:.1f}% without fill, taps and decaps is over "
+                  f"{arguments.max_placed_share:g}%")
+            failed = True
+    if failed:
         sys.exit(1)
 
 
