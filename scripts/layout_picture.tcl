@@ -52,6 +52,7 @@ if {[info exists ::env(PICTURE_UNITS)] && $::env(PICTURE_UNITS) ne ""} {
   # Names in the database keep the DEF escapes, the table's do not
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
+  set highlighted 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set key [string map {\\ {}} $name]
@@ -59,6 +60,12 @@ if {[info exists ::env(PICTURE_UNITS)] && $::env(PICTURE_UNITS) ne ""} {
       continue
     }
     gui::highlight_inst $name [dict get $group_of $key]
+    incr highlighted
+  }
+
+  # A table of another layout names none of these cells
+  if {$highlighted == 0} {
+    error "no cell of $::env(PICTURE_UNITS) in the groups is placed in $def"
   }
 
   # Legend in the north-west corner, in the viewer's highlight colours
