@@ -157,20 +157,24 @@ vt-bad:
 # The two sign-off runs go one after the other, because each needs much of
 # the memory. A run's verdict is its own; the own checks then run whatever
 # it gave, and the target fails if any of them fails.
-SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_OUT   := $(BUILD)/signoff
+SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
 
 own-checks: check-floorplan check-scan-slice check-scan-top check-reset-slice check-reset-top \
-            check-flat-timing check-clock-skew vt-final check-views check-slice-ports
+            check-flat-timing check-clock-skew vt-final check-views check-slice-ports \
+            check-bus-layout check-bus-cycles check-latency check-edge-latency
 
 own-checks-bad: check-floorplan-bad check-scan-bad check-reset-bad check-flat-timing-bad \
-                check-clock-skew-bad vt-bad check-views-bad check-slice-ports-bad check-sdc-read-bad
+                check-clock-skew-bad vt-bad check-views-bad check-slice-ports-bad check-sdc-read-bad \
+                check-bus-layout-bad check-bus-cycles-bad check-bus-plan-bad check-latency-bad check-edge-latency-bad
 
 signoff: handoff
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run signoff/vrs_slice.toml -j 4 --out $(SIGNOFF_OUT)/vrs_slice > $(SIGNOFF_OUT)/vrs_slice.log 2>&1 || status=1; \
+	signoff run signoff/vrs_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vrs_slice > $(SIGNOFF_OUT)/vrs_slice.log 2>&1 || status=1; \
 	grep '^SIGNOFF' $(SIGNOFF_OUT)/vrs_slice.log || status=1; \
-	signoff run signoff/vrs_top.toml -j 4 --out $(SIGNOFF_OUT)/vrs_top > $(SIGNOFF_OUT)/vrs_top.log 2>&1 || status=1; \
+	signoff run signoff/vrs_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vrs_top > $(SIGNOFF_OUT)/vrs_top.log 2>&1 || status=1; \
 	grep '^SIGNOFF' $(SIGNOFF_OUT)/vrs_top.log || status=1; \
 	$(MAKE) --no-print-directory -k own-checks own-checks-bad || status=1; \
 	exit $$status
