@@ -17,8 +17,6 @@ set routing_adjustment  0.25
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                    -clock $min_clock_layer-$max_routing_layer
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -29,6 +27,13 @@ if {$step eq "global"} {
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
   global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
   estimate_parasitics -global_routing
+
+  # The port budgets count from the register nearest the mean clock
+  # arrival, so the constraints are read once the clock has its wires.
+  # Read before the route, they took a register that was late at FF once
+  # wired, and the hold repair buffered the output ports for it.
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
   report_corner_timing $reports/5_1_grt_routed_timing.rpt SS FF
 
   # Repair on the global routes. scan_en is freed for the design repair,
