@@ -197,17 +197,22 @@ proc tree_middles {} {
   return [list $band $south]
 }
 
-set steps 0
-while {$steps < 12} {
-  lassign [tree_middles] band south
-  if {abs($band - $south) <= $balance_tolerance} {
-    break
+# The earlier tree is delayed until the two middles are within the
+# tolerance
+proc balance_trees {} {
+  set steps 0
+  while {$steps < 12} {
+    lassign [tree_middles] band south
+    if {abs($band - $south) <= $::balance_tolerance} {
+      return $steps
+    }
+    set earlier_net [expr {$band < $south ? $::band_net : $::south_net}]
+    insert_buffer -net [$earlier_net getName] -buffer_cell $::delay_buffer \
+                  -buffer_name clk_tree_delay -net_name clk_tree_delay_net
+    settle_tree
+    incr steps
   }
-  set earlier_net [expr {$band < $south ? $band_net : $south_net}]
-  insert_buffer -net [$earlier_net getName] -buffer_cell $delay_buffer \
-                -buffer_name clk_tree_delay -net_name clk_tree_delay_net
-  settle_tree
-  incr steps
+  return $steps
 }
 
 proc slice_errors {} {
@@ -224,34 +229,55 @@ proc slice_errors {} {
 
 # A late branch delays both register trees, an early one gets a buffer
 # before its slice's pin, until every slice is within the tolerance
-set steps 0
-while {$steps < 40} {
-  set errors [slice_errors]
-  puts "Slice balance step $steps: [lmap error [dict values $errors] {format %.1f $error}] ps early"
-  set worst [tcl::mathfunc::min {*}[dict values $errors]]
-  if {$worst < -$balance_tolerance} {
-    foreach net [list $band_net $south_net] {
-      insert_buffer -net [$net getName] -buffer_cell $delay_buffer \
-                    -buffer_name clk_late_delay -net_name clk_late_delay_net
-    }
-  } else {
-    set added 0
-    dict for {pin error} $errors {
-      if {$error > $balance_tolerance} {
-        insert_buffer -buffer_cell $delay_buffer -load_pins [list [sta::db_to_sta_pin $pin]] \
-                      -buffer_name clk_slice_delay -net_name clk_slice_delay_net
-        incr added
+proc balance_slices {} {
+  set steps 0
+  while {$steps < 40} {
+    set errors [slice_errors]
+    puts "Slice balance step $steps: [lmap error [dict values $errors] {format %.1f $error}] ps early"
+    set worst [tcl::mathfunc::min {*}[dict values $errors]]
+    if {$worst < -$::balance_tolerance} {
+      foreach net [list $::band_net $::south_net] {
+        insert_buffer -net [$net getName] -buffer_cell $::delay_buffer \
+                      -buffer_name clk_late_delay -net_name clk_late_delay_net
+      }
+    } else {
+      set added 0
+      dict for {pin error} $errors {
+        if {$error > $::balance_tolerance} {
+          insert_buffer -buffer_cell $::delay_buffer -load_pins [list [sta::db_to_sta_pin $pin]] \
+                        -buffer_name clk_slice_delay -net_name clk_slice_delay_net
+          incr added
+        }
+      }
+      if {$added == 0} {
+        return $steps
       }
     }
-    if {$added == 0} {
-      break
-    }
+    settle_tree
+    incr steps
   }
-  settle_tree
-  incr steps
-}
-if {$steps == 40} {
   flow_error "slice clock pins not balanced after $steps steps"
+}
+
+# A buffer that delays both trees for a late slice adds a different delay
+# to each, because they carry different loads. The trees are therefore
+# balanced again after the slices, until both hold. Left apart, the south
+# band's tree ended 31 ps ahead of the band's, and with it the write-back
+# stations' port registers, which the output budgets' hold then paid for
+# in buffers.
+set rounds 0
+while {1} {
+  balance_trees
+  balance_slices
+  lassign [tree_middles] band south
+  puts [format "Balance round %d: band %.1f ps, south band %.1f ps" $rounds $band $south]
+  if {abs($band - $south) <= $balance_tolerance} {
+    break
+  }
+  incr rounds
+  if {$rounds == 4} {
+    flow_error "register trees not balanced after $rounds rounds"
+  }
 }
 connect_supplies
 settle_tree
