@@ -47,9 +47,11 @@ foreach inst [$block getInsts] {
 # that few nets need new wires. Cells already placed stay put while the
 # new and resized ones are legalized.
 set setup_margin 5
+set hold_margin  10
 
 global_route -start_incremental
 repair_setup_with_slvt -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     lassign [dict get $before [$inst getName]] master location

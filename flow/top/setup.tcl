@@ -109,17 +109,45 @@ proc repair_setup_with_slvt {args} {
   set_dont_use $cells
 }
 
+# Nets from the write-back port registers through their buffers to the
+# write-back output pins
+proc write_back_output_nets {} {
+  set nets {}
+  foreach port [get_ports -filter "direction == output" wb*] {
+    set net [get_nets -of_objects $port]
+    while {$net ne ""} {
+      lappend nets $net
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {$driver eq "" || ![regexp {^BUF} [get_property [get_cells -of_objects $driver] ref_name]]} {
+        break
+      }
+      set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # As repair_setup_and_hold, but the scan enable's own paths are cut while it
 # is free for the shift paths' hold. Timed as data against the core budget
 # they missed setup by over a nanosecond, and the hold repair's recovery of
 # setup then resized most of the design for them. Neither mode times them:
 # the enable is a constant in each.
+#
+# The write-back outputs are kept out of these hold repairs and repaired on
+# the extracted route. Their port registers hang on the south band's tree
+# and the budgets' reference register on the band's, and before the
+# detailed route the estimated clock puts the two up to 41 ps further apart
+# at FF than extraction does. Repaired here, they took buffers for a gap
+# that the routed layout does not have.
 proc repair_top_timing {scan_enable hold_margin} {
   repair_setup_with_slvt
+  set deferred [write_back_output_nets]
+  set_dont_touch $deferred
   repair_timing -hold -hold_margin $hold_margin
   unset_case_analysis [get_ports $scan_enable]
   set_disable_timing [get_ports $scan_enable]
   repair_timing -hold -hold_margin $hold_margin
   unset_disable_timing [get_ports $scan_enable]
   set_case_analysis 0 [get_ports $scan_enable]
+  unset_dont_touch $deferred
 }
