@@ -112,3 +112,8 @@ read_constraints $::env(SDC)
 report_corner_timing $reports/final_timing.rpt SS FF
 report_slack_by_unit $reports/final_slack.rpt $slack_target_ps
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
+
+# ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+report_hold_buffers $reports/final_hold_buffers.rpt FF SS

@@ -151,3 +151,110 @@ proc repair_top_timing {scan_enable hold_margin} {
   set_case_analysis 0 [get_ports $scan_enable]
   unset_dont_touch $deferred
 }
+
+# ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+# A hold buffer is counted with the port group at either end of the worst
+# hold path through it, and with the registers when neither end is a port
+proc hold_path_group {path} {
+  set ends [list [get_property $path startpoint] [get_property $path endpoint]]
+  foreach pin $ends {
+    set name [get_full_name $pin]
+    if {[regexp {^(wb[0-3])_} $name -> port]} {
+      return "$port pins"
+    }
+    if {[string match ret_* $name]} {
+      return "return"
+    }
+  }
+  foreach pin $ends {
+    if {[get_property $pin is_port]} {
+      return "other ports"
+    }
+  }
+  return "registers"
+}
+
+# Delay of the hold buffers on a path, each with the wire into it
+proc hold_path_delay {path} {
+  set delay 0.0
+  set before 0.0
+  set entry 0.0
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    set arrival [user_ps [get_property $point arrival]]
+    if {[regexp {^hold\d+/A$} $name]} {
+      set entry $before
+    } elseif {[regexp {^hold\d+/Y$} $name]} {
+      set delay [expr {$delay + $arrival - $entry}]
+    }
+    set before $arrival
+  }
+  return $delay
+}
+
+# Count, area and power of the hold buffers by port group, with the worst
+# hold slack through them at the hold corner, as built and without their
+# delay. Power is at the power corner with the timer's default activity.
+proc report_hold_buffers {file hold_corner power_corner} {
+  set block [ord::get_db_block]
+  set scene [sta::find_corner $power_corner]
+  set groups {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^hold\d+$} $name]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    lassign [sta::instance_power [sta::db_inst_to_sta $inst] $scene] internal switching leakage
+    set path [lindex [find_timing_paths -path_delay min -scenes $hold_corner -through [get_pins $name/Y] \
+                        -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path eq ""} {
+      set group "unconstrained"
+      set slack ""
+      set bare ""
+    } else {
+      set group [hold_path_group $path]
+      set slack [user_ps [get_property $path slack]]
+      set bare [expr {$slack - [hold_path_delay $path]}]
+    }
+    if {![dict exists $groups $group]} {
+      dict set groups $group [list 0 0.0 0.0 0.0 "" "" 0]
+    }
+    lassign [dict get $groups $group] count total_area dynamic total_leakage least least_bare needed
+    if {$slack ne ""} {
+      set least [expr {$least eq "" ? $slack : min($least, $slack)}]
+      set least_bare [expr {$least_bare eq "" ? $bare : min($least_bare, $bare)}]
+      if {$bare < 0} {
+        incr needed
+      }
+    }
+    dict set groups $group [list [incr count] [expr {$total_area + $area}] \
+                              [expr {$dynamic + $internal + $switching}] \
+                              [expr {$total_leakage + $leakage}] $least $least_bare $needed]
+  }
+
+  set lines [list [format "%-14s %8s %10s %12s %12s %10s %10s %8s" "Group" "Buffers" "Area (um2)" \
+                     "Dynamic (uW)" "Leakage (nW)" "Hold (ps)" "Bare (ps)" "Needed"]]
+  set sums {0 0.0 0.0 0.0}
+  foreach group [lsort [dict keys $groups]] {
+    lassign [dict get $groups $group] count area dynamic leakage least least_bare needed
+    lappend lines [format "%-14s %8d %10.2f %12.2f %12.2f %10s %10s %8d" $group $count $area \
+                     [expr {$dynamic * 1e6}] [expr {$leakage * 1e9}] \
+                     [expr {$least eq "" ? "--" : [format %.1f $least]}] \
+                     [expr {$least_bare eq "" ? "--" : [format %.1f $least_bare]}] $needed]
+    lassign $sums all_count all_area all_dynamic all_leakage
+    set sums [list [expr {$all_count + $count}] [expr {$all_area + $area}] \
+                [expr {$all_dynamic + $dynamic}] [expr {$all_leakage + $leakage}]]
+  }
+  lassign $sums count area dynamic leakage
+  lappend lines [format "%-14s %8d %10.2f %12.2f %12.2f" "all" $count $area \
+                   [expr {$dynamic * 1e6}] [expr {$leakage * 1e9}]] ""
+  with_output_to_variable text {
+    report_power -corner $power_corner -digits 6
+  }
+  lappend lines "Design power at $power_corner" $text
+  write_report $file $lines
+}
