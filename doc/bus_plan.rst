@@ -276,12 +276,23 @@ Rate           40     25    17     0     37        7    133, 7 (``sram_busy``)
 
 The pin side has 294 trees for its 322 pins, because a pixel's four strobe
 pins share one register and the five low address bits share one tie cell.
-It carries far more hold buffers than on the
-layout of 7299513, from 553 on write-back 0 to 1,413 on write-back 1, and
-they are now its largest group at write-back 1, 2 and 3. These reports do
-not show why the hold repair added them. Hold buffers are also the largest
-group on the return bus. The slice side of the write-back buses has almost
-only repeaters of the design repair, for slew and length.
+It carries far more hold buffers than on the layout of 7299513, from 553 on
+write-back 0 to 1,413 on write-back 1, and they are now its largest group
+at write-back 1, 2 and 3. On the layout of run 15 (669df67) the pin side
+holds 665 to 1,678 of them per bus, and nearly all are not needed by the
+output budgets. The hold repair before the detailed route timed the port
+registers, which hang on the south band's clock tree, against a budget
+reference on the band's tree that was chosen before the clock had wires,
+and with a clock estimate that put the two trees about 45 ps further apart
+at FF than the extracted route does (*Run 16: hold buffers on the top's
+port buses*, section 1). From commit 41e63fc these outputs are repaired on
+the extracted route, and the layout of that commit has 26, 249, 457 and 61
+hold buffers on the pin sides of write-back 0 to 3. Hold buffers are also
+the largest group on the return bus. The input budget's minimum of 0.0 ns
+needs them, because the timer gives no reconvergence credit between the
+budgets' reference register and the return registers, and a minimum input
+delay of about 0.051 ns would remove them. The slice side of the write-back
+buses has almost only repeaters of the design repair, for slew and length.
 
 4.4 Feedthroughs
 ----------------

@@ -39,6 +39,7 @@ Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overfl
 14  vrs_top          c28a6c1  GDS, sign-off +0.7      0         +11.2     0         0      45,365   --
 15  vrs_slice        669df67  GDS, sign-off +16.0     0         +7.8      0         0      21,799   4,059
 15  vrs_top          669df67  GDS, sign-off +25.4     0         +6.7      0         0      45,365   --
+16  vrs_top          41e63fc  GDS, slack    +1.0      0         +15.7     --        0      45,365   --
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 
 The records below give the cause and the fix of each.
@@ -57,3 +58,4 @@ The records below give the cause and the fix of each.
 - ``13_mutants.rst``: testbench frames for the surviving mutants, 93.3% caught.
 - ``14_signoff.rst``: sign-off of both levels at the frozen RTL; the slice passes.
 - ``15_top_grid_skew.rst``: the top's grid, bumps and return port clock; the top passes every group but the goals.
+- ``16_hold_buffers.rst``: hold buffers of the top's port buses, on the write-back pin side from 4,761 to 793.
