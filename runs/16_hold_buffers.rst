@@ -103,27 +103,27 @@ run 15). The router left no violations in either detailed route.
    pass output_hold/func/FF: 0.055718 ns (at least 0), u_rate_reader.rimg_araddr[9]$_SDFFE_PP0P_/QN to rimg_araddr[9]
    pass output_setup/func/SS: 0.077277 ns (at least 0), u_return.ret_ready$_SDFF_PP0_/QN to ret_ready
 
-The table gives the hold buffers of each bus by the step that added
-them, with the bus plan's trees.
+The table gives the hold buffers of each bus in runs 15 and 16 by the
+step that added them, with the bus plan's trees.
 
-============== ========== ========== ========== ========== ========== ==========
-Bus            Clock, 15  Global, 15 Total, 15  Clock, 16  Global, 16 ECO, 16
-============== ========== ========== ========== ========== ========== ==========
-Shader return  535        227        762        504        632        3
-Jobs, slice 0  4          157        161        4          157        15
-Jobs, slice 1  13         221        234        13         229        220
-Jobs, slice 2  2          216        218        1          225        74
-Jobs, slice 3  9          216        225        7          250        31
-Write-back 0,  5          660        665        0          0          26
+============== ========= ========= ========= ========= ========= ========= =========
+Bus            Clock 15  Global 15 Total 15  Clock 16  Global 16 ECO 16    Total 16
+============== ========= ========= ========= ========= ========= ========= =========
+Shader return  535       227       762       504       632       3         1,139
+Jobs, slice 0  4         157       161       4         157       15        176
+Jobs, slice 1  13        221       234       13        229       220       462
+Jobs, slice 2  2         216       218       1         225       74        300
+Jobs, slice 3  9         216       225       7         250       31        288
+Write-back 0,  5         660       665       0         0         26        26
 pin side
-Write-back 1,  157        1,239      1,396      1          12         236
+Write-back 1,  157       1,239     1,396     1         12        236       249
 pin side
-Write-back 2,  302        1,375      1,678      2          381        74
+Write-back 2,  302       1,375     1,678     2         381       74        457
 pin side
-Write-back 3,  76         946        1,022      0          18         43
+Write-back 3,  76        946       1,022     0         18        43        61
 pin side
-Rate           2          24         26         2          23         0
-============== ========== ========== ========== ========== ========== ==========
+Rate           2         24        26        2         23        0         25
+============== ========= ========= ========= ========= ========= ========= =========
 
 The slice side of the write-back buses keeps one buffer or none on each
 bus. The next table compares the whole top. Buffers, area and power
@@ -182,10 +182,11 @@ without the balance (15,568, -21.5 ps). Keeping the return inputs out of
 the early repairs as well moved their buffers behind the input logic, to
 each register, and gave the return bus 2,584 buffers.
 
-Only the sign-off command's slack group was run on this layout. Its other
-groups and the own checks (clock skew, port skew, flat timing, bus layout
-and cycles) were not run, so the port skew of 21.7 ps and the figures of
-the bus plan's other sections stand for run 15 only. The counts by bus
-come from the bus layout check's own trees, read by a separate script
-that is not part of the repository, and the power is not the sign-off
+Only the sign-off command's slack group was run on this layout. Of the
+own checks, only the bus layout check's script ran (the command of ``make
+check-bus-layout``, which passes and gives the hold counts above). Clock
+skew, flat timing and bus cycles were not run, so the figures of the bus
+plan's other sections stand for run 15 only. The split of each bus's count
+by step comes from the same trees, read with the stage databases by a
+script that is not part of the repository. The power is not the sign-off
 command's, which uses the bench's activity.
