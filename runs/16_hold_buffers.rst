@@ -21,7 +21,8 @@ The pin side's buffers are not needed by the port budgets. The routed
 layout was timed at FF with its extracted parasitics, and each buffer's
 worst hold path was taken with and without the delay of its hold buffers.
 Every pin-side path but six meets the output budget's 0.0 ns minimum
-without them, the worst at -3.5 ps (wb2) and the rest from +0.3 ps (wb1).
+without them. The six, on wb2, fall to -3.5 ps, and the others keep
++0.3 ps or more.
 The path to ``wb2_data[7]`` is typical. Its port register is clocked at
 257.5 ps (early) on the south band's tree, and the budgets' reference
 register ``u_rate_reader.write_second`` at 319.1 ps (late) on the band's.
@@ -63,8 +64,9 @@ reconvergence credit between an input budget's reference pin and the
 capture register, so the two derated branches stand in full. These
 buffers would go only with a minimum input delay of about 0.051 ns on
 ``ret_*`` in place of 0.0 ns, or with the return registers clocked about
-50 ps ahead of the reference at FF, which the top's tightest setup path
-(``ret_tag`` to ``ret_ready``) cannot give. The limits were not changed.
+50 ps ahead of the reference at FF, which the setup of ``ret_tag`` to
+``ret_ready`` (+28.4 ps at run 15) cannot give. The limits were not
+changed.
 
 2 Fix
 =====
