@@ -315,16 +315,27 @@ Register port  86     39    0         80    0      138   0   5    46, 4 (``ahb_h
 
 The pin side has 294 trees for its 322 pins, because a pixel's four strobe
 pins share one register and the five low address bits share one tie cell.
-Hold buffers are its largest group at every port, from 665 at write-back
-0 to 1,677 at write-back 2, and the largest group of the return bus and of
-the register port. These reports do not show why the hold repair added
-them. Placement repair is a large group on slice 3's job bus and on
-write-back 3's slice side, the longest job bus and the longest slice-side
-bus. The slice side of the write-back buses carries mostly repeaters of
-timing repair, for slew and length. The ECO added one
-repeater to the buses, a buffer on write-back 2's pin side. It is named
-``hold41717``, although the ECO runs setup repair only, which is why the
-stage decides before the name.
+Hold buffers are its largest group at every port on the layout of run 15
+(669df67), from 665 at write-back 0 to 1,677 at write-back 2, and the
+largest group of the return bus and of the register port. Nearly all of
+those on the pin side were not needed by the output budgets. The hold
+repair before the detailed route timed the port registers, which hang on
+the south band's clock tree, against a budget reference on the band's tree
+that was chosen before the clock had wires, and with a clock estimate that
+put the two trees about 45 ps further apart at FF than the extracted route
+does (*Run 16: hold buffers on the top's port buses*, section 1). From
+commit 41e63fc these outputs are repaired on the extracted route, and the
+layout of that commit has 26, 249, 457 and 61 hold buffers on the pin
+sides of write-back 0 to 3. On the return bus the input budget's minimum
+of 0.0 ns needs them, because the timer gives no reconvergence credit
+between the budgets' reference register and the return registers, and a
+minimum input delay of about 0.051 ns would remove them. Placement repair
+is a large group on slice 3's job bus and on write-back 3's slice side, the
+longest job bus and the longest slice-side bus. The slice side of the
+write-back buses carries mostly repeaters of timing repair, for slew and
+length. The ECO added one repeater to the buses, a buffer on write-back 2's
+pin side. It is named ``hold41717``, although the ECO runs setup repair
+only, which is why the stage decides before the name.
 
 4.4 Feedthroughs
 ----------------
