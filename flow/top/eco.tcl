@@ -45,8 +45,10 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Only the cells of failing paths change, and the logic keeps its pins, so
 # that few nets need new wires. Cells already placed stay put while the
-# new and resized ones are legalized.
-set setup_margin 5
+# new and resized ones are legalized. The setup margin covers the return
+# inputs, which the flat timing of both levels reads about 9 ps worse than
+# this session does.
+set setup_margin 15
 set hold_margin  10
 
 global_route -start_incremental
