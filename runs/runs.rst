@@ -40,6 +40,8 @@ Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overfl
 15  vrs_slice        669df67  GDS, sign-off +16.0     0         +7.8      0         0      21,799   4,059
 15  vrs_top          669df67  GDS, sign-off +25.4     0         +6.7      0         0      45,365   --
 16  vrs_top          41e63fc  GDS, slack    +1.0      0         +15.7     --        0      45,365   --
+17  vrs_top (bench)  67a9226  RTL bench     --        --        --        --        --     --       --
+17  vrs_top          67a9226  GDS, slack    +4.4      0         +18.9     --        --     --       --
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 
 The records below give the cause and the fix of each.
@@ -59,3 +61,4 @@ The records below give the cause and the fix of each.
 - ``14_signoff.rst``: sign-off of both levels at the frozen RTL; the slice passes.
 - ``15_top_grid_skew.rst``: the top's grid, bumps and return port clock; the top passes every group but the goals.
 - ``16_hold_buffers.rst``: hold buffers of the top's port buses, on the write-back pin side from 4,761 to 793.
+- ``17_throughput_latency.rst``: nearest frames launch on a free slot, the shorter launch path and the heavy beat's wait; ``beats_per_cycle`` 1.000 and every block within 18 cycles, the hoarded frame included.
