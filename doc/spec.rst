@@ -1147,8 +1147,24 @@ and the reasons why no run catches them are given in that run's record.
 13 RTL freeze
 =============
 
-The RTL is frozen at commit 5346847, where the latency round and the top's
-area round were merged. Every file under ``rtl/`` is the same at every
-later commit, and the sign-off runs of both levels in run 14 are of that
+The RTL was frozen at commit 5346847, where the latency round and the top's
+area round were merged, and the sign-off runs of runs 14 and 15 are of that
 RTL. A later change to the RTL needs a reason from a report, a review
-finding or a failing test, and names it in its commit.
+finding or a failing test, and names it in its commit. Two changes were
+made for such reasons, both in the top's launch unit, scoreboard and return
+station, and none in the slice.
+
+========= ================================================== ==================
+Commit    Change                                             Reason
+========= ================================================== ==================
+c8fde04   A nearest frame launches on a free slot alone; a   goals of run 15;
+          beat taken before its look-up is counted like the  review rows T8, T9
+          beat that follows the one ahead
+67a9226   Neighbour compare reduced into the launch          ``slots32`` fails
+          decision; a waiting heavy beat taken with at most  on the hoarded
+          three cycles of slice 3 work counted ahead         frame; rows T10,
+                                                             T11
+========= ================================================== ==================
+
+The RTL is frozen again at commit 67a9226. The slice's RTL is the same as at
+5346847.
