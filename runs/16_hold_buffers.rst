@@ -93,7 +93,12 @@ views-top``), and its slack was judged by the sign-off command (``signoff
 run signoff/vrs_top.toml --only slack``). The last four lines are
 items of its ``report.json``. Hold at FF gained 9.0 ps. Setup at SS kept
 1.0 ps of its 25.4 ps, on ``ret_tag[1]`` to ``ret_ready`` (+28.4 ps at
-run 15). The router left no violations in either detailed route.
+run 15). The router left no violations in either detailed route. The
+clocks group was run on the same layout (``--only clocks``) and passes.
+Its port skew for ``clk`` at SS is 21.6 ps, and the register farthest
+from the mean is now the return station's ``port_slot[2]``, 21.6 ps late,
+where at run 15 it was the write-back station's ``out_data_n[24]``,
+21.7 ps early.
 
 .. code-block:: text
 
@@ -184,7 +189,8 @@ without the balance (15,568, -21.5 ps). Keeping the return inputs out of
 the early repairs as well moved their buffers behind the input logic, to
 each register, and gave the return bus 2,584 buffers.
 
-Only the sign-off command's slack group was run on this layout. Of the
+Only the sign-off command's slack and clocks groups were run on this
+layout. Of the
 own checks, only the bus layout check's script ran (the command of ``make
 check-bus-layout``, which passes and gives the hold counts above). Clock
 skew, flat timing and bus cycles were not run, so the figures of the bus
