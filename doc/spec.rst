@@ -882,8 +882,10 @@ latency, so that skew is balanced from flop to flop across both levels.
 ----------
 
 The outlines follow from the first synthesis (run 1 of the run table) and
-the targets. The following table gives the sizes of the layout of run 15
-(commit 669df67) with their derivation.
+the targets. The following table gives the sizes of the release layout of
+commit 53676b9 (run 18) with their derivation. Its outlines are those of
+run 15, and its slice is the slice of run 15, whose netlist, DEF,
+parasitics and views it repeats byte for byte.
 
 =================================== =============== ==========================
 Quantity                            Value           Derivation
@@ -904,39 +906,40 @@ Die width                           507.49 um       four slices, three
                                                     10.21 um channels, 10 um
                                                     edge margins
 Die area                            128,801 um2     goal 130,000 um2
-Top cells, synthesized              45,600          planned from 11,768
-                                                    registers at 3.87 cells
-                                                    each (run 15); run 1 gave
-                                                    52,796 against a plan of
-                                                    16,000
+Top cells, synthesized              44,443          11,753 registers at 3.78
+                                                    cells each (run 18);
+                                                    planned 45,600 from the
+                                                    11,768 registers of run
+                                                    15; run 1 gave 52,796
+                                                    against a plan of 16,000
 =================================== =============== ==========================
 
 The top's planned size is derived from the registers that its RTL needs,
 unit by unit, and the cells per register that synthesis gave for each
-unit. The following table gives both for run 15, whose synthesized netlist
-has 45,586 standard cells and 11,768 registers. Every cell that feeds the
+unit. The following table gives both for run 18, whose synthesized netlist
+has 44,443 standard cells and 11,753 registers. Every cell that feeds the
 registers, SRAMs or ports of one unit only is counted in that unit, and a
 cell that feeds several units is shared equally between them. The slices,
 the SRAMs and the top's ports count as top level. The routed column is the
-same count on the routed netlist of run 15, fill and taps left out.
+same count on the routed netlist of run 18, fill and taps left out.
 
 ===================== ========= ========= ========= ======== ==================================
 Unit                  Registers Cells,    Cells per Cells,   Registers
                                 synthesis register  routed
 ===================== ========= ========= ========= ======== ==================================
-Overlap scoreboard    2,404     8,979     3.73      12,290   32 slot entries of 74 bits (base
+Overlap scoreboard    2,389     9,029     3.78      12,243   32 slot entries of 74 bits (base
                                                              24, tile position 16, left slot
                                                              and next beat 10, own and left
                                                              rates 8, upper codes 6, state 2,
                                                              flags 8), 2,368; search and edge
-                                                             registers, 36
-Halo buffer           2,355     11,783    5.00      16,266   queue of 8 held rows of 226 bits
+                                                             registers, 21
+Halo buffer           2,355     10,157    4.31      15,271   queue of 8 held rows of 226 bits
                                                              (128 samples, 32 right samples,
                                                              base 27, position and flags 39)
                                                              with pointers, 1,827; job
                                                              register, 232; replay engine and
                                                              pending replay, 273; other, 23
-Return station        2,213     7,909     3.57      13,290   three-beat skid buffer (256 data,
+Return station        2,213     8,204     3.71      14,251   three-beat skid buffer (256 data,
                                                              32 select, 5 index and 5 slot
                                                              bits a beat), 869 as synthesized;
                                                              S1 job registers of slices 0 to
@@ -944,69 +947,79 @@ Return station        2,213     7,909     3.57      13,290   three-beat skid buf
                                                              halo buffer, 194; row pair, 138;
                                                              replay, 133; slot look-up, 73;
                                                              credits and backlog, 100; port, 22
-Launch unit           1,373     5,418     3.95      7,719    upper rate codes of 240 tile
+Launch unit           1,373     5,554     4.05      7,871    upper rate codes of 240 tile
                                                              columns, 720, and of 15 column
                                                              groups, 45; 4-entry prefetch
                                                              queue, 198; tile walk, launch
                                                              check and allocation stages, 410
-Write-back station 0  585       1,765     3.02      3,212    port register and skid entry of
+Write-back station 0  585       1,765     3.02      3,002    port register and skid entry of
                                                              292 bits each (256 data, 27
                                                              address, 8 pixel strobes, valid),
                                                              held complemented; ready, 1
-Write-back station 1  585       1,766     3.02      2,959    as station 0
-Write-back station 2  585       1,766     3.02      3,234    as station 0
-Write-back station 3  585       1,767     3.02      3,558    as station 0
-Rate reader           241       959       3.98      2,463    ``rimg_`` beat register, 128; row
+Write-back station 1  585       1,765     3.02      2,821    as station 0
+Write-back station 2  585       1,766     3.02      3,088    as station 0
+Write-back station 3  585       1,766     3.02      3,462    as station 0
+Rate reader           241       967       4.01      2,280    ``rimg_`` beat register, 128; row
                                                              and burst address, 58; fetch and
                                                              look-up control, 55
-Register port         191       733       3.84      1,155    configuration registers, 136;
+Register port         191       727       3.81      1,191    configuration registers, 136;
                                                              ``ahb_hrdata``, 32; request,
                                                              crossing and synchronizer, 23
-Core registers        197       644       3.27      980      frame copy of the configuration,
+Core registers        197       640       3.25      1,002    frame copy of the configuration,
                                                              136; read data, 32; TILES_DONE,
                                                              16; CTRL, STATUS and crossing, 13
-Scan ports            320       384       1.20      1,980    stage flops at the 160
+Scan ports            320       384       1.20      2,236    stage flops at the 160
                                                              ``scan_in`` and 160 ``scan_out``
                                                              pins (the top's 64 chains and the
                                                              slices' 96)
-Resets                6         9         1.50      36       three two-stage synchronizers
-Top level             128       1,703     13.30     11,890   destination pitch of each slice,
+Resets                6         9         1.50      30       three two-stage synchronizers
+Top level             128       1,709     13.35     8,617    destination pitch of each slice,
                                                              4 x 27; reset, mode, idle and
                                                              done flags of each slice, 20
-Total                 11,768    45,586    3.87      81,033
+Total                 11,753    44,443    3.78      77,366
 ===================== ========= ========= ========= ======== ==================================
 
 A register costs about four cells at the top: its flop, an inverter,
 because the kit's flop has only an inverted output and synthesis keeps
 every register's polarity, and about two cells of enable multiplexer and
 next-state logic. The scan ports hold stage flops alone. The halo buffer
-needs five cells a register, because its 8-entry queue is read through
-multiplexers 226 bits wide. The top level's share is the
-logic that feeds only the slices and the top's outputs. The sum over the
-units, 45,586 cells, gives the planned size of 45,600 cells. The size check
-of the sign-off command counts 45,365 cells at run 15, buffers and ties
-aside, against at most 48,000 (1.5 times the 32,000 of the sign-off
-limits). Synthesis draws the cells anew with any change of the text, and
-in run 12 the count moved by up to 5% for changes that left the register
-count alone, which is about the margin of 2,635 cells left under the
-check.
+needs the most, 4.3 cells a register, because its 8-entry queue is read
+through multiplexers 226 bits wide. The top level's share is the logic
+that feeds only the slices and the top's outputs.
 
-The layout adds 35,447 cells, nearly all buffers: 18,036 for hold, 15,024
-in the repair of loads and timing, 2,071 at the ports and 266 in the clock
-tree. The routed top has 81,033 cells besides fill and taps, and 46,944 of
-them are buffers and inverters, of which 11,588 count as top level.
+The planned size of 45,600 cells is the sum over the units at run 15,
+45,586 cells from 11,768 registers. Commit 67a9226 reduced the
+scoreboard's neighbour compare into the launch decision, which removed 15
+of its registers, and the netlist of run 18 has 1,143 cells fewer than
+that of run 15. The halo buffer lost 1,626 cells with its RTL unchanged,
+and the return station gained 295. The size check of the sign-off command counts 45,365
+cells at run 15, buffers and ties aside, against at most 48,000 (1.5 times
+the 32,000 of the sign-off limits). Synthesis draws the cells anew with
+any change of the text, and in run 12 the count moved by up to 5% for
+changes that left the register count alone, which is about the margin of
+2,635 cells left under the check at run 15.
+
+The layout of run 18 adds 32,923 cells, nearly all buffers: 14,230 for
+hold, 16,027 in the repair of loads and timing, 2,069 at the ports and 356
+in the clock tree. The routed top has 77,366 cells besides fill and taps,
+and 43,861 of them are buffers and inverters, of which 8,317 count as top
+level. Run 15 had 18,036 hold buffers. The write-back outputs are now kept
+out of the hold repairs before the detailed route and repaired on the
+extracted route instead, which leaves 335 hold buffers on the write-back
+pins by the worst path through each (*Run 16: hold buffers on the top's
+port buses*, section 2).
 
 Setup repair may use SLVT cells, and at each level SLVT cells must be at
 most 32% of the cells. The share is counted over all cells and over the
 cells without fill, taps and decaps, since fill can hide SLVT logic, and
-both counts must meet the limit. The routed netlists of run 15 give the
+both counts must meet the limit. The routed netlists of run 18 give the
 following shares.
 
 ========= ==================== ==================================
 Level     All cells            Without fill, taps and decaps
 ========= ==================== ==================================
 Slice     0.1% of 270,004      0.2% of 25,431
-Top       2.0% of 1,753,322    3.2% of 81,033
+Top       1.6% of 1,757,936    3.8% of 77,366
 ========= ==================== ==================================
 
 11.2 Power grid
