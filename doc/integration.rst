@@ -16,13 +16,12 @@ resets. Its ports, registers and transfer rules are given in
 *Havenstone-VRS interface*. The GPU holds eight copies, one per compute
 front end, each with its own ports.
 
-Every figure in this document is of the layout of commit 669df67, which is
-run 15 of the run table. The layout was built again in an empty build
-folder at commit 189acb2, whose layout flow is that of 669df67, with the
-flow's four threads. Its DEF, netlists, parasitics, LEF and Liberty views
-are identical to those of run 15 byte for byte, and its GDS differs only in
-the dates of its library and cell records. Section 9 gives the command
-behind each figure.
+Every figure in this document is of the release layout of commit 53676b9,
+which is run 18 of the run table, built in an empty build folder with the
+flow's four threads. A figure of a sign-off run names its run. The slice of
+this layout repeats that of run 15 byte for byte in its netlist, DEF,
+parasitics, LEF and Liberty views. Section 9 gives the command behind each
+figure.
 
 2 Clocks
 ========
@@ -40,12 +39,12 @@ parasitics gives it at the greatest register.
 ===== ===== ============= ============== ============== ==============
 Pin   Layer Place (um)    View, SS (ps)  View, FF (ps)  Flat, SS / FF
 ===== ===== ============= ============== ============== ==============
-clk   M5    south, x 5.0  479.4 to 571.4 262.8 to 318.5 557.0 / 318.4
-hclk  M4    east, y 172.1 237.5 to 283.7 146.2 to 173.9 not measured
+clk   M5    south, x 5.0  428.9 to 516.5 254.2 to 298.3 504.8 / 291.8
+hclk  M4    east, y 163.8 238.1 to 254.8 144.2 to 154.1 not measured
 ===== ===== ============= ============== ============== ==============
 
-Flat timing puts the registers of ``clk`` between 503.7 and 557.0 ps at SS
-(skew 53.3 ps) and between 273.8 and 318.4 ps at FF (skew 44.5 ps). The
+Flat timing puts the registers of ``clk`` between 452.5 and 504.8 ps at SS
+(skew 52.4 ps) and between 262.9 and 291.8 ps at FF (skew 28.9 ps). The
 specification's limits are 595 ps of insertion and 100 ps of skew.
 
 2.2 Slice clock pin
@@ -83,10 +82,12 @@ The top's clock stage compensates this latency. It reads the slow view's
 tables at the slew that the top delivers to each slice pin and feeds the
 pin earlier than the middle of the top's own register arrivals by the
 middle of the slice's latency at that slew, within 15 ps. At the clock
-stage of run 15 the four pins were reached at 398.9 to 406.6 ps with a
-slew of 47.5 to 48.2 ps, about 201 ps ahead of the middle of the slices'
-registers. On the routed top the slices' flops arrive at 518.2 to 557.0 ps
-at SS, and the top's own registers at 503.7 to 551.5 ps.
+stage of run 18 the pins of slices 1 and 2 were reached at 341.1 and
+337.9 ps with a slew of 47.5 and 47.7 ps, and those of slices 0 and 3 at
+370.8 and 366.7 ps with a slew of 23.6 and 23.5 ps. Each pin stood 195 to
+201 ps ahead of the middle of its slice's registers. On the routed top the
+slices' flops arrive at 469.8 to 503.8 ps at SS, and the top's own
+registers at 452.5 to 504.8 ps.
 
 3 Resets
 ========
@@ -179,23 +180,23 @@ and ``desc_`` ports, and ``wb_out`` the ``wb_`` outputs.
 ========== ====== ========= ========= ========= ========= =========
 Group      Check  u_slice0  u_slice1  u_slice2  u_slice3  Spread
 ========== ====== ========= ========= ========= ========= =========
-job        setup  195.9 ps  287.7 ps  233.2 ps  176.0 ps  111.7 ps
-job        hold   64.8 ps   51.2 ps   47.4 ps   53.8 ps   17.4 ps
-halo       setup  376.8 ps  586.1 ps  346.8 ps  200.4 ps  385.7 ps
-halo       hold   114.6 ps  56.3 ps   101.3 ps  165.5 ps  109.2 ps
-wb_out     setup  216.3 ps  224.2 ps  165.8 ps  152.3 ps  71.9 ps
-wb_out     hold   62.5 ps   45.9 ps   59.3 ps   81.7 ps   35.8 ps
-wb_ready   setup  352.7 ps  483.5 ps  458.0 ps  250.2 ps  233.3 ps
-wb_ready   hold   105.9 ps  55.2 ps   64.5 ps   149.6 ps  94.4 ps
-stat       setup  415.7 ps  290.7 ps  489.9 ps  289.5 ps  200.4 ps
-stat       hold   100.7 ps  153.2 ps  71.7 ps   156.8 ps  85.1 ps
-cfg        setup  580.0 ps  620.7 ps  645.4 ps  616.5 ps  65.4 ps
-cfg        hold   60.3 ps   59.0 ps   45.5 ps   48.8 ps   14.8 ps
+job        setup  148.8 ps  423.0 ps  164.5 ps  133.3 ps  289.7 ps
+job        hold   65.5 ps   64.1 ps   64.0 ps   66.6 ps   2.6 ps
+halo       setup  432.4 ps  607.3 ps  298.7 ps  145.4 ps  461.9 ps
+halo       hold   99.2 ps   65.1 ps   124.3 ps  153.1 ps  88.0 ps
+wb_out     setup  132.6 ps  228.9 ps  243.7 ps  80.7 ps   163.0 ps
+wb_out     hold   56.8 ps   35.1 ps   46.3 ps   83.4 ps   48.3 ps
+wb_ready   setup  377.5 ps  442.9 ps  419.6 ps  321.1 ps  121.8 ps
+wb_ready   hold   99.1 ps   79.0 ps   92.9 ps   126.4 ps  47.4 ps
+stat       setup  290.2 ps  591.8 ps  670.3 ps  442.5 ps  380.1 ps
+stat       hold   173.2 ps  58.2 ps   58.4 ps   142.1 ps  115.0 ps
+cfg        setup  609.9 ps  634.2 ps  614.7 ps  597.9 ps  36.3 ps
+cfg        hold   60.2 ps   67.2 ps   59.9 ps   60.4 ps   7.3 ps
 ========== ====== ========= ========= ========= ========= =========
 
 The slice side is one layout in every placement, so the placements differ
 only in the top's wires. Every group of every placement has at least
-152.3 ps of setup slack and 45.5 ps of hold slack, so the same budgets hold
+80.7 ps of setup slack and 35.1 ps of hold slack, so the same budgets hold
 in all four. Slice 3's job and halo ports, fed from the halo buffer, and
 its write port have the least setup slack.
 
@@ -215,7 +216,8 @@ its sites stand 50 um apart. Each site is a 16 um pad that feeds every M9
 strap of its rail under it along the pad's height. The feed points (1,330
 for VDD and 1,370 for VSS) stand in the ``[power]`` table of the top's
 sign-off configuration, written from the routed grid by ``make
-power-sources``. On this layout the sign-off run gives a static drop of
+power-sources``. The routed grid of run 18 gives the same feed points as
+that of run 15, line for line. On this layout the sign-off run gives a static drop of
 1.57% on VDD and 1.73% on VSS at 285 mW (run 15), against 2% at the top.
 
 6 Test
@@ -327,9 +329,9 @@ is derated by 10%, so figures that rest on them are estimates.
 9 Figures and commands
 ======================
 
-Every figure above was made on the layout of run 15 (commit 669df67),
-rebuilt at commit 189acb2, except those of the sign-off run, which are run
-15's own. On a new layout the commands below give each figure again.
+Every figure above was made on the release layout of commit 53676b9 (run
+18), except those of a sign-off run, which name their run. On a new layout
+the commands below give each figure again.
 
 ================================== ==========================================
 Figures                            Command
