@@ -19,15 +19,14 @@ alone, which runs north-south, so no east-west wire of the top can cross a
 slice and no slice carries a feedthrough. The top's horizontal layers are
 M2, M4 and M6, and its vertical layers M3, M5 and M7.
 
-The layout figures of this document were measured on the layout of run 15
-(commit 669df67), rebuilt with ``make gds-slice views-slice gds-top
-views-top``. The rebuilt ``final.def`` of the top is byte for byte the one
-of run 15. Its die is 507.5 x 253.8 um, and each slice measures 114.2 x
-136.6 um, with 10.2 um channels between slices. The cycle and latency
-figures come from RTL simulation of the same commit, whose RTL is the
-frozen RTL of 5346847. In every table the last column names the source of
-a row: "15, 669df67" is the layout of run 15 at 669df67, and "sim,
-669df67" the twelve runs of the testbench on the RTL of 669df67.
+The layout figures of this document were measured on the release layout
+of commit 53676b9 (run 18), built in an empty build folder by ``make
+signoff`` before its sign-off runs. Its die is 507.5 x 253.8 um, and each
+slice measures 114.2 x 136.6 um, with 10.2 um channels between slices. The
+cycle and latency figures come from RTL simulation of the same commit,
+whose RTL is the RTL frozen at 67a9226. In every table the last column
+names the source of a row: "18, 53676b9" is the release layout, and "sim,
+53676b9" the twelve runs of the testbench on the RTL of 53676b9.
 
 Every figure is made again on a new layout by one command, ``make
 bus-figures``. It runs ``make check-bus-plan``, ``check-bus-crossings``,
@@ -38,7 +37,7 @@ bus-figures``. It runs ``make check-bus-plan``, ``check-bus-crossings``,
 2 Buses
 =======
 
-The table below gives each bus as the RTL of 669df67 builds it. Widths
+The table below gives each bus as the RTL of 53676b9 builds it. Widths
 count bits in both directions, the handshakes included. A write-back bus
 has two sides, and its one cycle is counted on the slice side, because the
 station's port register drives the pins. The register port counts cycles
@@ -47,19 +46,19 @@ of ``hclk`` and the other buses cycles of ``clk``.
 ============= ====== ====================== ======================== =================== ====== ================ ============
 Bus           Width  From                   To                       Stations            Cycles Planned layers   Run
 ============= ====== ====================== ======================== =================== ====== ================ ============
-Shader return 290    ``ret_`` pins, north   S1 (``vrs_return``)      port register and   2      M4, M6 with      sim, 669df67
+Shader return 290    ``ret_`` pins, north   S1 (``vrs_return``)      port register and   2      M4, M6 with      sim, 53676b9
                      edge                                            skid buffer, S1                M5, M7
                                                                      job register
-Jobs, slice k 263    S1 job register        slice k input register   slice input         1      M5, M7 down      sim, 669df67
+Jobs, slice k 263    S1 job register        slice k input register   slice input         1      M5, M7 down      sim, 53676b9
 (k = 0 to 2)         (``job_``)             (``beat_``, ``desc_``)   register
-Halo to       263    halo buffer job        slice 3 input register   slice input         1      M5, M7 down      sim, 669df67
+Halo to       263    halo buffer job        slice 3 input register   slice input         1      M5, M7 down      sim, 53676b9
 slice 3              register               (``beat_``, ``desc_``)   register
-Write-back k  322    slice k ``wb_``        write-back station k     port register       1      M5, M7 (1, 2);   sim, 669df67
+Write-back k  322    slice k ``wb_``        write-back station k     port register       1      M5, M7 (1, 2);   sim, 53676b9
 slice side           register                                                                   M4, M6 (0, 3)
-Write-back k  322    write-back station k   ``wbN_`` pins, south     (the port register  --     as above         sim, 669df67
+Write-back k  322    write-back station k   ``wbN_`` pins, south     (the port register  --     as above         sim, 53676b9
 pin side                                    edge                     drives the pins)
-Rate          40     rate reader, east      launch unit, west        result register     2      M4, M6           sim, 669df67
-Register port 86     ``ahb_`` pins, east    register port            address phase and   1      none planned     sim, 669df67
+Rate          40     rate reader, east      launch unit, west        result register     2      M4, M6           sim, 53676b9
+Register port 86     ``ahb_`` pins, east    register port            address phase and   1      none planned     sim, 53676b9
                      edge                   (``vrs_regs``)           read data registers (hclk)
 ============= ====== ====================== ======================== =================== ====== ================ ============
 
@@ -150,23 +149,23 @@ twelve runs. "Clear" counts the transfers without back-pressure, and
 =================== ====== ========= ======= ======= ========= =============== ============
 Bus                 Plan   Clear     Min     Max     Waited    Max, waited     Run
 =================== ====== ========= ======= ======= ========= =============== ============
-Shader return       2      7,612     2       3       70,699    53              sim, 669df67
-Jobs, slice 0       1      73,992    1       1       0         --              sim, 669df67
-Jobs, slice 1       1      73,991    1       1       0         --              sim, 669df67
-Jobs, slice 2       1      73,991    1       1       0         --              sim, 669df67
-Halo to slice 3     1      72,863    1       1       0         --              sim, 669df67
-S1 to halo buffer   1      4,192     1       42      0         --              sim, 669df67
-Write-back 0        1      67,603    1       1       3,114     85              sim, 669df67
-Write-back 1        1      67,539    1       1       2,969     84              sim, 669df67
-Write-back 2        1      67,153    1       1       2,955     84              sim, 669df67
-Write-back 3        1      67,044    1       1       2,832     84              sim, 669df67
-Rate lookup         2      9,165     2       2       0         --              sim, 669df67
-Rate row count      2      671       2       2       0         --              sim, 669df67
-Register port       1      497       1       1       3,238     8               sim, 669df67
+Shader return       2      9,605     2       3       70,210    55              sim, 53676b9
+Jobs, slice 0       1      76,744    1       1       0         --              sim, 53676b9
+Jobs, slice 1       1      76,743    1       1       0         --              sim, 53676b9
+Jobs, slice 2       1      76,743    1       1       0         --              sim, 53676b9
+Halo to slice 3     1      75,615    1       1       0         --              sim, 53676b9
+S1 to halo buffer   1      3,644     1       46      0         --              sim, 53676b9
+Write-back 0        1      72,120    1       1       3,077     85              sim, 53676b9
+Write-back 1        1      72,009    1       1       2,979     84              sim, 53676b9
+Write-back 2        1      71,643    1       1       2,945     84              sim, 53676b9
+Write-back 3        1      71,534    1       1       2,822     84              sim, 53676b9
+Rate lookup         2      9,725     2       2       0         --              sim, 53676b9
+Rate row count      2      695       2       2       0         --              sim, 53676b9
+Register port       1      512       1       1       3,304     8               sim, 53676b9
 =================== ====== ========= ======= ======= ========= =============== ============
 
-The return bus takes 2 cycles for 7,585 of its 7,612 clear beats, and the
-other 27 wait in S1 for one cycle more. The RTL of S1 holds two causes,
+The return bus takes 2 cycles for 9,599 of its 9,605 clear beats, and the
+other 6 wait in S1 for one cycle more. The RTL of S1 holds two causes,
 which the probe cannot tell apart. A second half of a W = 1 row whose first
 half is no longer in the pair register reads it back from the halo SRAM,
 one cycle later, and a row that would push a slice's backlog past its
@@ -175,13 +174,13 @@ limit waits until the backlog drains.
 The halo hop counts only the rows that S1 registers for the halo buffer.
 A row that is loaded straight into the halo job register, from the slot
 look-up or from S1, does not take this hop, which is why the hop counts
-4,192 rows against 72,863 jobs on slice 3's bus. Of the 4,192, 3,200 take
-1 cycle, 660 take 2 and 244 take 3, and the rest are held in the halo
-buffer's queue for up to 42 cycles, where replays go ahead of them. The
+3,644 rows against 75,615 jobs on slice 3's bus. Of the 3,644, 2,858 take
+1 cycle, 551 take 2 and 175 take 3, and the other 60 are held in the halo
+buffer's queue for up to 46 cycles, where replays go ahead of them. The
 rate row count is counted from the edge that takes a burst's last beat to
 the edge that loads the count, over the two cache writes of that beat.
 
-Every one of the 497 clear transfers of the register port takes one
+Every one of the 512 clear transfers of the register port takes one
 ``hclk`` cycle. The waited transfers are mostly STATUS polls, which cross
 to the core, and take up to 8 cycles.
 
@@ -220,7 +219,7 @@ unreadable.
 
 The router reports no violation on this layout, either after the detailed
 route or after the ECO's route of the nets that it changed (``make
-check-bus-plan``, 15, 669df67).
+check-bus-plan``, 18, 53676b9).
 
 4.2 Layers
 ----------
@@ -231,38 +230,40 @@ check-bus-plan``. The total is the sum of the rounded layer lengths.
 ============== ====== ====== ====== ====== ====== ====== ======= ========== ============
 Bus            M2     M3     M4     M5     M6     M7     Total   M4 to M7   Run
 ============== ====== ====== ====== ====== ====== ====== ======= ========== ============
-Shader return  573    3,462  1,492  8,536  2,217  7,475  23,755  83%        15, 669df67
-Jobs, slice 0  7,059  1,909  8,338  1,015  4,707  398    23,426  62%        15, 669df67
-Jobs, slice 1  1,657  1,895  2,060  1,911  962    828    9,313   62%        15, 669df67
-Jobs, slice 2  6,057  3,491  7,984  3,485  5,313  1,240  27,570  65%        15, 669df67
-Halo to        10,256 3,374  15,768 5,015  14,514 2,576  51,503  74%        15, 669df67
+Shader return  1,126  6,368  1,954  9,805  1,166  2,692  23,111  68%        18, 53676b9
+Jobs, slice 0  6,741  2,080  8,855  1,334  5,773  231    25,014  65%        18, 53676b9
+Jobs, slice 1  1,592  2,220  1,478  1,744  934    217    8,185   53%        18, 53676b9
+Jobs, slice 2  4,822  3,559  7,793  4,618  7,407  1,060  29,259  71%        18, 53676b9
+Halo to        11,129 3,238  15,283 4,740  13,043 1,120  48,553  70%        18, 53676b9
 slice 3
-Write-back 0,  4,492  776    7,070  2,303  3,625  259    18,525  72%        15, 669df67
+Write-back 0,  4,025  738    6,523  2,289  3,195  95     16,865  72%        18, 53676b9
 slice side
-Write-back 1,  568    916    1,634  2,096  460    225    5,899   75%        15, 669df67
+Write-back 1,  415    861    1,561  1,957  288    219    5,301   76%        18, 53676b9
 slice side
-Write-back 2,  1,488  1,325  4,398  2,424  1,670  245    11,550  76%        15, 669df67
+Write-back 2,  2,247  1,270  5,359  2,663  2,482  207    14,228  75%        18, 53676b9
 slice side
-Write-back 3,  8,355  1,359  10,866 2,296  6,367  254    29,497  67%        15, 669df67
+Write-back 3,  8,783  1,485  11,629 2,410  6,208  83     30,598  66%        18, 53676b9
 slice side
-Write-back 0,  5,866  2,887  8,805  2,444  5,837  533    26,372  67%        15, 669df67
+Write-back 0,  5,619  2,420  9,289  2,319  5,951  374    25,972  69%        18, 53676b9
 pin side
-Write-back 1,  3,079  3,119  4,675  2,142  2,746  355    16,116  62%        15, 669df67
+Write-back 1,  1,984  2,054  3,919  1,664  2,509  210    12,340  67%        18, 53676b9
 pin side
-Write-back 2,  2,501  3,081  3,818  2,312  1,899  377    13,988  60%        15, 669df67
+Write-back 2,  1,048  1,922  1,643  1,686  841    128    7,268   59%        18, 53676b9
 pin side
-Write-back 3,  3,362  3,532  5,830  2,849  3,913  745    20,231  66%        15, 669df67
+Write-back 3,  2,360  2,477  4,826  2,023  3,126  342    15,154  68%        18, 53676b9
 pin side
-Rate           216    203    275    28     29     9      760     45%        15, 669df67
-Register port  373    266    978    50     235    0      1,902   66%        15, 669df67
+Rate           221    225    298    13     29     0      786     43%        18, 53676b9
+Register port  388    261    974    60     292    0      1,975   67%        18, 53676b9
 ============== ====== ====== ====== ====== ====== ====== ======= ========== ============
 
-Only the shader return follows the plan, with 67% of its wire on M5 and
-M7. The job buses of slices 0, 2 and 3 run mainly east-west, with 70% to
-86% of their wire on M2, M4 and M6, and slice 1's job bus, the shortest, is
-split about evenly between the two directions. On the slice side of the write-back buses,
-slice 1's bus has M5 as its longest layer, as planned, while slice 2's has
-M4. The pin side of every write-back bus has M4 as its longest layer. No
+Only the shader return comes near the plan. It keeps 68% of its wire on
+M4 to M7, with M5 its longest layer, but 28% of it runs on M3. The job
+buses of slices 0, 2 and 3 run mainly east-west, with 68% to 85% of their
+wire on M2, M4 and M6, and slice 1's job bus, the shortest, is split about
+evenly between the two directions. On the slice side of the write-back
+buses, slice 1's bus has M5 as its longest layer, as planned, while slice
+2's has M4. The pin sides of write-back 0, 1 and 3 have M4 as their
+longest layer, and that of write-back 2, the shortest, has M3. No
 bus keeps off M2 and M3, because the trees count the wiring at their
 stations too. The register port, for which no layers are planned, is
 short and runs mostly on M4 along the east edge.
@@ -271,79 +272,89 @@ short and runs mostly on M4 along the east edge.
 -------------
 
 The table gives the buffers and inverters on each bus by the step that
-inserted them, from the same run. The router names a hold buffer
-``hold``, a port buffer ``input`` or ``output`` and a repair buffer by its
-cause (``load_slew``, ``rebuffer``, ``max_length``, ``wire``, ``remap``),
-and keeps the names of synthesis. The repair steps are told apart by the
-stage DEF in which a repeater first stands: placement repair in the placed
-DEF, timing repair (the design and setup repair at the clock tree and on
-the global route) in the DEF of the detailed route, and the ECO's setup
-repair after it. The inverters of synthesis on the job and rate buses are
-mostly the one behind each station register, because the kit's scan flop
-has an inverted output only. The write-back stations hold the complement
-of the block, so the pin side has few of them. "Most" is the largest count
-on one tree.
+inserted them, from the same run. The router names a hold buffer ``hold``,
+a port buffer ``input`` or ``output`` and a repair buffer by its cause
+(``load_slew``, ``rebuffer``, ``max_length``, ``wire``, ``remap``), and
+keeps the names of synthesis. The repair steps are told apart by the stage
+DEF in which a repeater first stands: placement repair in the placed DEF,
+timing repair (the design and setup repair at the clock tree and on the
+global route) in the DEF of the detailed route, and the ECO's setup and
+hold repairs after it. The inverters of synthesis on the job and rate buses
+are mostly the one behind each station register, because the kit's scan
+flop has an inverted output only. The write-back stations hold the
+complement of the block, so the pin side has few of them. "Most" is the
+largest count on one tree.
 
 ============== ====== ===== ========= ===== ====== ===== === ==== ============================== ============
 Bus            Trees  Synth Placement Port  Timing Hold  ECO Most Longest tree (um, repeaters)   Run
 ============== ====== ===== ========= ===== ====== ===== === ==== ============================== ============
-Shader return  290    6     70        206   116    762   0   8    304, 8 (``ret_ready``)         15, 669df67
-Jobs, slice 0  263    257   135       0     313    161   0   12   465, 12 (``job_row``)          15, 669df67
-Jobs, slice 1  263    257   14        0     122    234   0   9    359, 9 (slice 1 reset)         15, 669df67
-Jobs, slice 2  263    257   149       0     394    218   0   8    319, 7 (``job_right``)         15, 669df67
-Halo to        263    261   459       0     561    225   0   10   398, 7 (halo ``job_samples``)  15, 669df67
+Shader return  290    6     70        205   186    1,065 0   9    338, 6 (``ret_tag``)           18, 53676b9
+Jobs, slice 0  263    257   187       0     367    232   5   12   499, 12 (``job_right``)        18, 53676b9
+Jobs, slice 1  263    257   15        0     111    248   59  10   288, 10 (slice 1 reset)        18, 53676b9
+Jobs, slice 2  263    257   154       0     453    212   50  10   501, 10 (``job_samples``)      18, 53676b9
+Halo to        263    261   393       0     668    265   9   13   442, 12 (halo ``job_samples``) 18, 53676b9
 slice 3
-Write-back 0,  322    1     42        0     398    0     0   7    278, 7 (``in_ready``)          15, 669df67
+Write-back 0,  322    1     33        0     358    1     0   3    98, 2 (``wb_data``)            18, 53676b9
 slice side
-Write-back 1,  322    1     0         0     93     1     0   2    52, 1 (``wb_data``)            15, 669df67
+Write-back 1,  322    1     0         0     72     1     0   2    49, 1 (``wb_data``)            18, 53676b9
 slice side
-Write-back 2,  322    1     6         0     280    1     0   3    143, 3 (``wb_strb``)           15, 669df67
+Write-back 2,  322    1     9         0     369    1     0   3    139, 3 (``wb_strb``)           18, 53676b9
 slice side
-Write-back 3,  322    1     268       0     382    0     0   5    201, 3 (``wb_strb``)           15, 669df67
+Write-back 3,  322    1     279       0     417    1     0   4    180, 4 (``wb_strb``)           18, 53676b9
 slice side
-Write-back 0,  294    6     585       317   321    665   0   11   398, 10 (``out_block_n``)      15, 669df67
+Write-back 0,  294    6     419       317   381    1     31  9    341, 9 (``out_data_n``)        18, 53676b9
 pin side
-Write-back 1,  294    30    310       317   110    1,396 0   17   269, 10 (``out_data_n``)       15, 669df67
+Write-back 1,  294    30    288       317   108    37    93  8    252, 6 (``out_data_n``)        18, 53676b9
 pin side
-Write-back 2,  294    27    269       317   16     1,677 1   20   166, 9 (``out_pixels_n``)      15, 669df67
+Write-back 2,  294    27    277       317   20     46    134 9    137, 8 (``out_pixels_n``)      18, 53676b9
 pin side
-Write-back 3,  294    30    437       317   177    1,022 0   16   158, 6 (``out_data_n``)        15, 669df67
+Write-back 3,  294    18    423       317   167    26    20  9    273, 7 (``out_data_n``)        18, 53676b9
 pin side
-Rate           40     37    3         0     12     26    0   7    116, 7 (``sram_busy``)         15, 669df67
-Register port  86     39    0         80    0      138   0   5    46, 4 (``ahb_hwdata``)         15, 669df67
+Rate           40     39    2         0     5      31    0   6    129, 6 (``sram_busy``)         18, 53676b9
+Register port  86     40    0         80    0      155   0   6    53, 4 (``ahb_hwdata``)         18, 53676b9
 ============== ====== ===== ========= ===== ====== ===== === ==== ============================== ============
 
 The pin side has 294 trees for its 322 pins, because a pixel's four strobe
 pins share one register and the five low address bits share one tie cell.
-Hold buffers are its largest group at every port on the layout of run 15
-(669df67), from 665 at write-back 0 to 1,677 at write-back 2, and the
-largest group of the return bus and of the register port. Nearly all of
-those on the pin side were not needed by the output budgets. The hold
-repair before the detailed route timed the port registers, which hang on
-the south band's clock tree, against a budget reference on the band's tree
-that was chosen before the clock had wires, and with a clock estimate that
-put the two trees about 45 ps further apart at FF than the extracted route
-does (*Run 16: hold buffers on the top's port buses*, section 1). From
-commit 41e63fc these outputs are repaired on the extracted route, and the
-layout of that commit has 26, 249, 457 and 61 hold buffers on the pin
-sides of write-back 0 to 3. On the return bus the input budget's minimum
-of 0.0 ns needs them, because the timer gives no reconvergence credit
-between the budgets' reference register and the return registers, and a
-minimum input delay of about 0.051 ns would remove them. Placement repair
-is a large group on slice 3's job bus and on write-back 3's slice side, the
-longest job bus and the longest slice-side bus. The slice side of the
-write-back buses carries mostly repeaters of timing repair, for slew and
-length. The ECO added one repeater to the buses, a buffer on write-back 2's
-pin side. It is named ``hold41717``, although the ECO runs setup repair
-only, which is why the stage decides before the name.
+On the release layout its largest group is placement repair at write-back 0
+and 3 and the 317 port buffers at write-back 1 and 2. Hold buffers are few
+there, 32, 130, 180 and 46 at write-back 0 to 3, where the layout of run 15
+had 665 to 1,677 at each port. Nearly all of those were not needed by the
+output budgets. The hold repair before the detailed route timed the port
+registers, which hang on the south band's clock tree, against a budget
+reference on the band's tree that was chosen before the clock had wires,
+and with a clock estimate that put the two trees about 45 ps further apart
+at FF than the extracted route does (*Run 16: hold buffers on the top's
+port buses*, section 1). Since commit 5599f0a the write-back outputs are
+kept out of the earlier hold repairs and repaired on the extracted route
+after the ECO's setup repair. Of the pin side's hold buffers, 31, 93, 134
+and 20 come from that repair, and 1, 37, 46 and 26 stand in the DEF of the
+detailed route already. Which paths these last ones serve was not checked.
+Counted by the worst hold path through each buffer, the finish report
+``final_hold_buffers.rpt`` gives 335 hold buffers on the write-back pins,
+against 3,654 at run 15 and 721 at run 16.
+
+Hold buffers remain the largest group of the return bus, 1,065 against 762
+at run 15, and of the register port. On the layout of run 15 the input
+budget's minimum of 0.0 ns needed those of the return bus, because the
+timer gives no reconvergence credit between the budgets' reference register
+and the return registers, and a minimum input delay of about 0.051 ns would
+have removed them. This was not measured again on the release layout.
+Placement repair is a large group on slice 3's job bus and on write-back
+3's slice side, the longest job bus and the longest slice-side bus. The
+slice side of the write-back buses carries mostly repeaters of timing
+repair, for slew and length. Every repeater that the ECO added to the
+buses carries a hold buffer's name, 123 on the job buses (59 of them on
+slice 1's) and 278 on the pin sides. The names cannot tell the ECO's hold
+repair from its setup repair, which can also name a buffer ``hold``.
 
 4.4 Feedthroughs
 ----------------
 
 No top wire runs more than 0.5 um inside a slice, on any net and any layer
-(``make check-bus-plan``, 15, 669df67), so no slice carries a feedthrough
-and none is planned. With no margin (``make check-bus-crossings``, 15,
-669df67) the check finds 18.0 um of M5 inside each slice, all of it stubs
+(``make check-bus-plan``, 18, 53676b9), so no slice carries a feedthrough
+and none is planned. With no margin (``make check-bus-crossings``, 18,
+53676b9) the check finds 18.0 um of M5 inside each slice, all of it stubs
 of nets that reach that slice's own pins and none deeper than 0.032 um.
 No other wire of the top enters a slice. The check with no margin fails,
 as its rule requires, on these stubs alone.
@@ -359,41 +370,43 @@ a station at the origins of its registers.
 ============== ============================ =============================== ================================ ============
 Bus            Top pins                     Slice pins                      Stations                         Run
 ============== ============================ =============================== ================================ ============
-Shader return  north edge, x 139.2 to 167.0 --                              return station, x 143.7 to       15, 669df67
-                                                                            319.5, y 164.7 to 252.4
-Jobs, slice 0  --                           x 35.9 to 102.5, y 156.6        S1 job register, x 58.6 to       15, 669df67
-                                                                            286.1, y 157.9 to 193.3
-Jobs, slice 1  --                           x 160.3 to 226.9, y 156.6       S1 job register, x 163.4 to      15, 669df67
-                                                                            312.7, y 158.2 to 172.0
-Jobs, slice 2  --                           x 284.7 to 351.3, y 156.6       S1 job register, x 167.3 to      15, 669df67
-                                                                            337.2, y 157.9 to 190.6
-Halo to        --                           x 409.1 to 475.7, y 156.6       halo job register, x 202.1 to    15, 669df67
-slice 3                                                                     441.5, y 157.9 to 213.0
-Write-back 0   south edge, x 169.7 to 200.6 x 36.6 to 109.5, y 20.0         station 0, x 96.9 to 157.1,      15, 669df67
-                                                                            y 0.5 to 23.2
-Write-back 1   south edge, x 212.0 to 242.8 x 161.1 to 233.9, y 20.0        station 1, x 175.4 to 233.7,     15, 669df67
+Shader return  north edge, x 139.2 to 167.0 --                              return station, x 143.5 to       18, 53676b9
+                                                                            302.2, y 167.4 to 252.4
+Jobs, slice 0  --                           x 35.9 to 102.5, y 156.6        S1 job register, x 59.0 to       18, 53676b9
+                                                                            307.7, y 142.3 to 169.6
+Jobs, slice 1  --                           x 160.3 to 226.9, y 156.6       S1 job register, x 163.1 to      18, 53676b9
+                                                                            305.6, y 143.4 to 172.3
+Jobs, slice 2  --                           x 284.7 to 351.3, y 156.6       S1 job register, x 165.7 to      18, 53676b9
+                                                                            339.6, y 158.2 to 186.6
+Halo to        --                           x 409.1 to 475.7, y 156.6       halo job register, x 206.3 to    18, 53676b9
+slice 3                                                                     441.9, y 140.9 to 208.2
+Write-back 0   south edge, x 169.7 to 200.6 x 36.6 to 109.5, y 20.0         station 0, x 93.2 to 145.9,      18, 53676b9
+                                                                            y 0.5 to 27.5
+Write-back 1   south edge, x 212.0 to 242.8 x 161.1 to 233.9, y 20.0        station 1, x 171.3 to 234.7,     18, 53676b9
                                                                             y 0.5 to 17.0
-Write-back 2   south edge, x 254.8 to 295.5 x 285.5 to 358.3, y 20.0        station 2, x 265.4 to 318.7,     15, 669df67
+Write-back 2   south edge, x 255.2 to 295.5 x 285.5 to 358.3, y 20.0        station 2, x 261.8 to 308.4,     18, 53676b9
                                                                             y 0.5 to 18.1
-Write-back 3   south edge, x 296.6 to 337.7 x 409.9 to 482.7, y 20.0        station 3, x 324.4 to 384.8,     15, 669df67
-                                                                            y 0.5 to 17.0
-Rate           --                           --                              reader x 450.6 to 479.7, launch  15, 669df67
-                                                                            unit x 441.4 to 465.1, y 159.6
-                                                                            to 180.6
-Register port  east edge, y 158.8 to 251.6  --                              register port, x 482.2 to 499.4, 15, 669df67
-                                                                            y 158.2 to 177.9
+Write-back 3   south edge, x 296.6 to 337.7 x 409.9 to 482.7, y 20.0        station 3, x 315.8 to 382.8,     18, 53676b9
+                                                                            y 0.8 to 15.9
+Rate           --                           --                              reader x 441.8 to 465.3, launch  18, 53676b9
+                                                                            unit x 438.6 to 461.3, y 166.6
+                                                                            to 188.5
+Register port  east edge, y 159.1 to 251.6  --                              register port, x 480.9 to 499.9, 18, 53676b9
+                                                                            y 158.2 to 177.1
 ============== ============================ =============================== ================================ ============
 
 The job pins of every slice span its north edge, and the write-back pins
 its south edge. The write ports lie in the middle third of the die's south
 edge, from ``wb0_`` in the west to ``wb3_`` in the east, so the stations
 of slices 0 and 3 stand between their slice and their port. Station 3
-stands mostly west of slice 3, from x = 324.4 um, so slice 3's write-back
+stands mostly west of slice 3, from x = 315.8 um, so slice 3's write-back
 bus runs west along the south band to it. The return pins lie on the north
 edge above the west end of slice 1, and S1 and the halo job register
-spread over most of the top band's west half and centre. The rate bus
-stays within about 40 by 50 um in the east of the top band, and the
-register port within about 25 um of the east edge.
+spread over most of the top band's west half and centre. Some of their
+registers stand in the channels between slices, down to y = 140.9 um, and
+station 0 reaches y = 27.5 um in the channel between slices 0 and 1. The
+rate bus stays within about 30 by 45 um in the east of the top band, and
+the register port within about 27 um of the east edge.
 
 5 Flat slack
 ============
@@ -406,54 +419,53 @@ worst hold slack at FF of the paths through each bus. Slacks are in ps.
 ================== ========== ================================== ========= =============================== ============
 Bus                Setup, SS  Path                               Hold, FF  Path                            Run
 ================== ========== ================================== ========= =============================== ============
-Shader return      21.0       ``ret_tag`` to ``ret_ready``       9.9       ``ret_tag`` to port register    15, 669df67
-Jobs, slice 0      195.9      ``job_valid`` to ``stat_idle``     60.3      ``slice_pitch`` to              15, 669df67
+Shader return      3.5        ``ret_data`` to skid buffer        32.6      ``ret_tag`` to port register    18, 53676b9
+Jobs, slice 0      148.8      ``job_xlimit`` to port register    60.2      ``slice_pitch`` to              18, 53676b9
                                                                            ``frame_pitch``
-Jobs, slice 1      287.7      ``job_base`` to port register      51.2      ``job_up_rate`` to port         15, 669df67
-                                                                           register
-Jobs, slice 2      233.2      ``job_samples`` to port register   45.5      ``slice_pitch`` to              15, 669df67
-                                                                           ``frame_pitch``
-Halo to slice 3    176.0      halo ``job_samples`` to port       48.8      ``slice_pitch`` to              15, 669df67
+Jobs, slice 1      423.0      ``job_base`` to port register      58.2      ``stat_done`` to ``done_pulse`` 18, 53676b9
+Jobs, slice 2      164.5      ``job_samples`` to port register   58.4      ``stat_idle`` to ``slice_idle`` 18, 53676b9
+Halo to slice 3    133.3      halo ``job_samples`` to port       60.4      ``slice_pitch`` to              18, 53676b9
                               register                                     ``frame_pitch``
-Write-back 0,      216.3      ``wb_valid`` to skid entry         62.5      ``wb_addr`` to skid entry       15, 669df67
+Write-back 0,      132.6      ``wb_valid`` to skid entry         56.8      ``wb_strb`` to skid entry       18, 53676b9
 slice side
-Write-back 1,      224.2      ``wb_valid`` to skid entry         45.9      ``wb_strb`` to skid entry       15, 669df67
+Write-back 1,      228.9      ``wb_valid`` to port register      35.1      ``wb_strb`` to skid entry       18, 53676b9
 slice side
-Write-back 2,      165.8      ``wb_valid`` to skid entry         59.3      ``wb_data`` to skid entry       15, 669df67
+Write-back 2,      243.7      ``wb_valid`` to skid entry         46.3      ``wb_data`` to skid entry       18, 53676b9
 slice side
-Write-back 3,      152.3      ``wb_valid`` to skid entry         81.7      ``wb_data`` to skid entry       15, 669df67
+Write-back 3,      80.7       ``wb_valid`` to port register      83.4      ``wb_data`` to skid entry       18, 53676b9
 slice side
-Write-back 0,      73.6       port register to ``wb0_data``      25.9      ``wb0_ready`` to ``in_ready``   15, 669df67
+Write-back 0,      18.1       ``wb0_ready`` to port register     49.7      ``wb0_ready`` to port register  18, 53676b9
 pin side
-Write-back 1,      44.2       port register to ``wb1_strb``      27.0      ``wb1_ready`` to port register  15, 669df67
+Write-back 1,      23.6       ``wb1_ready`` to port register     32.2      port register to ``wb1_data``   18, 53676b9
 pin side
-Write-back 2,      17.7       port register to ``wb2_strb``      25.9      ``wb2_ready`` to port register  15, 669df67
+Write-back 2,      74.1       ``wb2_ready`` to port register     30.1      port register to ``wb2_data``   18, 53676b9
 pin side
-Write-back 3,      46.0       port register to ``wb3_data``      48.5      ``wb3_ready`` to skid entry     15, 669df67
+Write-back 3,      19.8       ``wb3_ready`` to port register     36.6      port register to ``wb3_data``   18, 53676b9
 pin side
-Rate               221.9      ``rows_fetched`` to launch unit    41.1      ``result_rate`` to launch unit  15, 669df67
-Rate loop          347.4      ``rows_fetched`` to cache enable   55.5      ``rows_fetched`` to cache       15, 669df67
+Rate               292.3      ``rows_fetched`` to launch unit    33.1      ``walk_x`` to cache address     18, 53676b9
+Rate loop          360.4      ``rows_fetched`` to cache enable   61.9      ``rows_fetched`` to cache       18, 53676b9
                                                                            enable
-Register port      871.3      ``ahb_haddr`` to ``ahb_hrdata``    30.3      ``ahb_hwdata`` to               15, 669df67
-                              register                                     ``cfg_width``
+Register port      791.3      ``ahb_haddr`` to ``ahb_hrdata``    33.8      ``ahb_haddr`` to ``state``      18, 53676b9
+                              register
 ================== ========== ================================== ========= =============================== ============
 
 Every bus meets setup at SS and hold at FF, and the flat timing of the
-whole design passes at both corners, with worst slacks of +11.1 ps for
-setup at SS (inside slice 1) and +8.5 ps for hold at FF (inside slice 0).
-The least setup slack of a bus is 17.7 ps on write-back 2's pin side, from
-the port register to ``wb2_strb``, and the next is the shader return's
-21.0 ps from ``ret_tag`` to the ``ret_ready`` register. The output paths
-are timed with the port budget of *Havenstone-VRS integration notes*,
-section 3, as their external delay. The least hold slack is 9.9 ps on the
-shader return, from ``ret_tag`` to the port register. The register port
-is timed on ``hclk`` with its own port budget and has the most slack. The
-flat timing report names only the two ends of each path, so the split of
-its delay between logic and wire was not measured. The flat timing of
-this layout leaves 87 drivers without parasitics.
+whole design passes at both corners, with worst slacks of +3.5 ps for
+setup at SS (on the shader return) and +8.5 ps for hold at FF (inside
+slice 0). The least setup slack of a bus is the shader return's 3.5 ps,
+from ``ret_data`` to the skid buffer, and the next are the pin sides of
+write-back 0 and 3, 18.1 and 19.8 ps from ``wbN_ready`` to the port
+register. These are input paths, timed with the port budget of
+*Havenstone-VRS integration notes*, section 4, as their external delay.
+The least hold slack is 30.1 ps on write-back 2's pin side, from the port
+register to ``wb2_data``. The register port is timed on ``hclk`` with its
+own port budget and has the most slack. The flat timing report names only
+the two ends of each path, so the split of its delay between logic and
+wire was not measured. The flat timing of this layout leaves 81 drivers
+without parasitics.
 
 The same run also times setup at FF and hold at SS. Every bus meets setup
-at FF by 198.6 ps or more and hold at SS by 18.2 ps or more.
+at FF by 176.3 ps or more and hold at SS by 47.8 ps or more.
 
 6 Latency
 =========
@@ -476,15 +488,15 @@ section 10.1.
 ================================ ========================================= ======== ============= ============
 Path                             Buses and stages                          Bus plan Specification Run
 ================================ ========================================= ======== ============= ============
-Return to write, ports 0 to 2    return 2, jobs 1, slice 3, write-back 1,  8        8             sim, 669df67
+Return to write, ports 0 to 2    return 2, jobs 1, slice 3, write-back 1,  8        8             sim, 53676b9
                                  pins 1
-Return to write, port 3, row     halo job register 1, halo to slice 3 1,   7        7             sim, 669df67
+Return to write, port 3, row     halo job register 1, halo to slice 3 1,   7        7             sim, 53676b9
 from the slot look-up            slice 3, write-back 1, pins 1
-Return to write, port 3, direct  return 2, halo to slice 3 1, slice 3,     8        8             sim, 669df67
+Return to write, port 3, direct  return 2, halo to slice 3 1, slice 3,     8        8             sim, 53676b9
 row through S1                   write-back 1, pins 1
-Return to write, port 3,         return 2, S1 to halo buffer 1, halo to    9        9             sim, 669df67
+Return to write, port 3,         return 2, S1 to halo buffer 1, halo to    9        9             sim, 53676b9
 replayed or queued row           slice 3 1, slice 3, write-back 1, pins 1
-Edge sample                      return 2, S1 to halo buffer 1, halo to    4        4             sim, 669df67
+Edge sample                      return 2, S1 to halo buffer 1, halo to    4        4             sim, 53676b9
                                  slice 3 1
 ================================ ========================================= ======== ============= ============
 
@@ -514,44 +526,44 @@ Path          Plan   Clear     Smallest Largest  Limit   Waited    Waited,      
                                                                    smallest to
                                                                    largest
 ============= ====== ========= ======== ======== ======= ========= =============== ============
-Write port 0  8      67,064    8        15       18      3,653     8 to 125        sim, 669df67
-Write port 1  8      67,023    8        15       18      3,485     8 to 137        sim, 669df67
-Write port 2  8      66,623    8        15       18      3,485     8 to 127        sim, 669df67
-Write port 3  7 to 9 66,551    7        18       18      3,325     7 to 141        sim, 669df67
-Edge sample   4      49,322    4        12       8       1,635     4 to 49         sim, 669df67
+Write port 0  8      71,544    8        15       18      3,653     8 to 138        sim, 53676b9
+Write port 1  8      71,503    8        15       18      3,485     8 to 511        sim, 53676b9
+Write port 2  8      71,103    8        15       18      3,485     8 to 151        sim, 53676b9
+Write port 3  7 to 9 71,031    7        18       18      3,325     7 to 127        sim, 53676b9
+Edge sample   4      51,241    4        13       8       1,636     4 to 50         sim, 53676b9
 ============= ====== ========= ======== ======== ======= ========= =============== ============
 
 The smallest latencies agree with the plan: 8 cycles at ports 0 to 2, 7 at
 port 3 for a row from the slot look-up, and 4 for an edge sample. Every
 write port meets 18 cycles, and port 3 reaches it exactly. The edge
-samples do not meet 8 cycles: the largest is 12, and ``make
+samples do not meet 8 cycles: the largest is 13, and ``make
 check-latency`` fails on it. ``make check-edge-latency`` on the same RTL
-counts the same 49,322 samples with the same largest latency, and five of
+counts the same 51,241 samples with the same largest latency, and five of
 its twelve runs pass. The table below gives the largest latency of each
 run.
 
 ============= ============= ============ ============ ============ ============
 Run           Ports 0 to 2  Port 3       Edge         Edge samples Run
 ============= ============= ============ ============ ============ ============
-workload      15            18           9            2,330        sim, 669df67
-random        waited only   waited only  7            18           sim, 669df67
-edges         15            17           11           2,976        sim, 669df67
-wide          15            18           11           4,284        sim, 669df67
-right_first   14            17           12           1,266        sim, 669df67
-slots32       13            12           7            31,600       sim, 669df67
-narrow        15            18           7            403          sim, 669df67
-tall          13            17           11           3,510        sim, 669df67
-rate_1x4      13            11           none         0            sim, 669df67
-resets        15            18           10           1,308        sim, 669df67
-registers     13            12           waited only  0            sim, 669df67
-errors        15            18           11           1,627        sim, 669df67
+workload      15            18           9            2,330        sim, 53676b9
+random        waited only   waited only  6            17           sim, 53676b9
+edges         15            18           13           2,976        sim, 53676b9
+wide          15            18           11           4,284        sim, 53676b9
+right_first   14            17           12           1,266        sim, 53676b9
+slots32       15            18           7            33,520       sim, 53676b9
+narrow        15            18           8            403          sim, 53676b9
+tall          15            17           11           3,510        sim, 53676b9
+rate_1x4      12            11           none         0            sim, 53676b9
+resets        15            18           9            1,308        sim, 53676b9
+registers     11            10           waited only  0            sim, 53676b9
+errors        15            18           11           1,627        sim, 53676b9
 ============= ============= ============ ============ ============ ============
 
 The ``random`` run holds its write ports not ready at times in every
 frame, so its write latencies were measured only under back-pressure, up
-to 141 cycles at port 3. Its edge samples are mostly under back-pressure
-too (1,186 samples, up to 49 cycles). The ``registers`` run measures edge
-samples only under back-pressure (449 samples, up to 45 cycles), and the
+to 511 cycles at port 1. Its edge samples are mostly under back-pressure
+too (1,187 samples, up to 50 cycles). The ``registers`` run measures edge
+samples only under back-pressure (449 samples, up to 41 cycles), and the
 ``rate_1x4`` run has no right sample of weight.
 
 7 Not measured
@@ -560,10 +572,10 @@ samples only under back-pressure (449 samples, up to 45 cycles), and the
 The following items were not measured, or were measured only in part.
 
 - The edge latency limit of 8 cycles is not met. The largest edge latency
-  without back-pressure is 12 cycles, and seven of twelve runs exceed 8.
-- The sign-off command was not run for this document. Run 15 is the
-  sign-off command's run of this layout, and its figures are in the run
-  table. No crosstalk or noise analysis of the buses was made.
+  without back-pressure is 13 cycles, and seven of twelve runs exceed 8.
+- The sign-off command was not run for this document. The release
+  sign-off of run 18 is the sign-off command's run of this layout. No
+  crosstalk or noise analysis of the buses was made.
 - The cycle counts and latencies come from RTL simulation. The probes were
   not run on the routed netlists.
 - On the return bus and the halo hop only the fewest cycles are judged,
