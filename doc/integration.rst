@@ -218,7 +218,7 @@ for VDD and 1,370 for VSS) stand in the ``[power]`` table of the top's
 sign-off configuration, written from the routed grid by ``make
 power-sources``. The routed grid of run 18 gives the same feed points as
 that of run 15, line for line. On this layout the sign-off run gives a static drop of
-1.57% on VDD and 1.73% on VSS at 285 mW (run 15), against 2% at the top.
+1.57% on VDD and 1.73% on VSS at 285.7 mW (run 18), against 2% at the top.
 
 6 Test
 ======
@@ -274,17 +274,17 @@ and what was run on it.
 View           Made by                           Run on it
 ============== ================================= ==========================================
 GDS            KLayout merge of the routed DEF   DRC and LVS of both levels pass in the
-               with the cells' layouts, and at   sign-off of run 15, on a GDS equal to this
-               the top the slice's GDS           one but for its dates
+               with the cells' layouts, and at   sign-off of run 18, on the GDS of the same
+               the top the slice's GDS           build
 LEF, slice     abstract of the routed slice,     Used by every stage of the top's layout
                pins, obstructions to M6 and      and by the top's sign-off, whose macros
-               supply pins                       group passes (run 15). Read back in
+               supply pins                       group passes (run 18). Read back in
                                                  OpenROAD (``make check-views``)
 LEF, top       abstract of the routed top,       Written and read back in OpenROAD only
                obstructions to M9
 Liberty, slice timing model of the routed slice  The SS view balances the top's tree. The
                with its parasitics, SS, TT and   top's sign-off times the top with all
-               FF each in its own session,       three (run 15). Read back in OpenROAD and
+               FF each in its own session,       three (run 18). Read back in OpenROAD and
                without drivers                   OpenSTA, each corner faster in turn
 Liberty, top   as for the slice                  Written and read back in OpenROAD and
                                                  OpenSTA only
@@ -345,7 +345,7 @@ Longest scan chain                 ``build/pnr/vrs_top/reports/4_cts_scan_chains
 Insertion and skew, flat           ``make check-clock-skew``
 Tree balance at the clock stage    ``build/pnr/vrs_top/reports/4_cts_balance.rpt``
 Bump feed points                   ``make power-sources``
-Drop, DRC, LVS                     the sign-off run of each level (run 15)
+Drop, DRC, LVS                     the sign-off run of each level (run 18)
 ================================== ==========================================
 
 ``make check-views-bad``, ``make check-slice-ports-bad`` and ``make

@@ -997,7 +997,8 @@ cells at run 15, buffers and ties aside, against at most 48,000 (1.5 times
 the 32,000 of the sign-off limits). Synthesis draws the cells anew with
 any change of the text, and in run 12 the count moved by up to 5% for
 changes that left the register count alone, which is about the margin of
-2,635 cells left under the check at run 15.
+2,635 cells left under the check at run 15. At run 18 the size check
+counts 44,195 cells, 3,805 under the limit.
 
 The layout of run 18 adds 32,923 cells, nearly all buffers: 14,230 for
 hold, 16,027 in the repair of loads and timing, 2,069 at the ports and 356
@@ -1058,7 +1059,8 @@ M8 and M9 1.6 um wide at 5.76 um                 1.6%
 
 The last row is the grid of the layout. The sign-off run of that layout
 (run 15 of the run table) gives 1.57% on VDD and 1.73% on VSS at 285 mW,
-worst at ``u_slice2``.
+worst at ``u_slice2``, and that of the release layout (run 18) gives
+1.57% and 1.73% at 285.7 mW, worst at the same place.
 
 12 Test
 =======
