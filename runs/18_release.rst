@@ -43,6 +43,7 @@ counts, flat slacks and clock figures below are theirs.
    SIGNOFF PASS vrs_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN vrs_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS vrs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+   SIGNOFF FAIL vrs_top (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults   (--release)
 
 Excerpts of the top's report (``build/signoff/vrs_top/report.json``):
 
@@ -146,8 +147,10 @@ meets 18 cycles. Both stand in ``signoff/pending`` with their cause
 5 Not checked
 =============
 
-- The top's run with the release bars had not ended when this record was
-  written. With the goals item pending it cannot pass them.
+- The top's run with the release bars took 10,419 s and fails only on
+  the goals, on ``pixels_per_lane_cycle`` 0.942, the item that stands in
+  ``signoff/pending``; every other group passes, the record group
+  included.
 - The top's release run shared the machine with the end of the plain run,
   so neither wall time is that of a run alone.
 - The own checks judge the figures above. No crosstalk or noise analysis
