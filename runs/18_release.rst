@@ -21,8 +21,9 @@ its last 43 minutes the top's release run below shared the machine with
 it, so the wall time is longer than the run alone would take. The make
 command exits with status 2, because two own checks fail (section 3).
 
-Afterwards the sign-off command ran each level again with its release
-bars, from the same build, each with its own output folder:
+The sign-off command also ran each level with its release bars, from
+the same build, each with its own output folder, the slice's from 00:33
+during the top's plain run and the top's from 02:35:
 ``signoff run signoff/vrs_slice.toml --release -j 2 --out
 build/signoff/vrs_slice_release`` and ``signoff run signoff/vrs_top.toml
 --release -j 12 --out build/signoff/vrs_top_release``.
