@@ -222,7 +222,7 @@ module vrs_block_checker
     neighbours = launch_predecessors(tile);
     foreach (neighbours[index])
       if (tile_returned[neighbours[index]] != tile_beats(neighbours[index]))
-        fail($sformatf("tile %s launched before neighbour %s returned every beat (%0d of %0d)",
+        fail($sformatf("tile %s launched before tile %s returned every beat (%0d of %0d)",
                        tile_name(tile), tile_name(neighbours[index]),
                        tile_returned[neighbours[index]], tile_beats(neighbours[index])));
     if (slot >= slots_named)

@@ -185,8 +185,8 @@ module vrs_dispatcher
   endfunction
 
   // Holds every beat back until the next tile in launch order is blocked by
-  // a neighbour, then returns that neighbour, to fill as many slots as the
-  // launch rule allows.
+  // a predecessor, then returns that predecessor, to fill as many slots as
+  // the launch rule allows.
   function automatic int hoard_choice();
     int        next_tile;
     int        slot;

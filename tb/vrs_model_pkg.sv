@@ -456,8 +456,8 @@ package vrs_model_pkg;
   // Launch order
   // --------------------------------------------------------------------------
 
-  // Strips of 16 tile rows, diagonals d = x + 2(y mod 16) in rising order,
-  // rows top to bottom within a diagonal
+  // Strips of 16 tile rows, diagonals d = (X - 1 - x) + 2(y mod 16) in
+  // rising order, rows top to bottom within a diagonal
   function automatic key_queue_t launch_order();
     key_queue_t order;
     int         strip_rows;
@@ -468,7 +468,7 @@ package vrs_model_pkg;
         strip_rows = STRIP_ROWS;
       for (int diagonal = 0; diagonal < tiles_x + 2 * (strip_rows - 1); diagonal++)
         for (int row = 0; row < strip_rows; row++) begin
-          x = diagonal - 2 * row;
+          x = tiles_x - 1 - (diagonal - 2 * row);
           if (x >= 0 && x < tiles_x)
             order.push_back(tile_index(x, strip_top + row));
         end
@@ -476,9 +476,12 @@ package vrs_model_pkg;
     return order;
   endfunction
 
-  // Tiles whose every beat must have returned before a tile may launch:
-  // left, upper and upper-right neighbours inside a bilinear frame, none in
-  // a nearest frame, whose tiles share no sample
+  // Tiles whose every beat must have returned before a tile may launch in a
+  // bilinear frame: the right and upper neighbours, and every tile of tile
+  // row y - 16. A nearest frame shares no sample between tiles and has none.
+  // Row y - 16 stands for the rule that none of its tiles is receiving,
+  // because the whole strip above launches first and those tiles overwrite
+  // the same halo column rows.
   function automatic key_queue_t launch_predecessors(int tile);
     key_queue_t neighbours;
     int         x;
@@ -487,12 +490,14 @@ package vrs_model_pkg;
       return neighbours;
     x = tile_column(tile);
     y = tile_row(tile);
-    if (x > 0)
-      neighbours.push_back(tile_index(x - 1, y));
+    if (x + 1 < tiles_x)
+      neighbours.push_back(tile_index(x + 1, y));
     if (y > 0)
       neighbours.push_back(tile_index(x, y - 1));
-    if (y > 0 && x + 1 < tiles_x)
-      neighbours.push_back(tile_index(x + 1, y - 1));
+    if (y >= STRIP_ROWS)
+      for (int column = 0; column < tiles_x; column++)
+        if (column != x)
+          neighbours.push_back(tile_index(column, y - STRIP_ROWS));
     return neighbours;
   endfunction
 
