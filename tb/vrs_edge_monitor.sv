@@ -12,6 +12,7 @@ package vrs_edge_pkg;
 
   typedef struct {
     longint      cycle;
+    int          slice;
     bit          bilinear;
     bit [4:0]    slot;
     bit [3:0]    row;
@@ -33,7 +34,18 @@ package vrs_edge_pkg;
   // that samples on the rising edge reads the same count
   longint    edge_cycle  = 0;
   int        edge_probes = 0;
+  int        slice_probes = 0;
   edge_job_t edge_jobs[$];
+
+  // Measured samples of the frame, for the budget cases
+  typedef struct {
+    int          latency;
+    bit          stalled;
+    int          tile_x;
+    int          tile_y;
+    int          beat;
+    string       path;
+  } edge_sample_t;
 
 endpackage
 
@@ -90,10 +102,12 @@ module vrs_edge_monitor
   int          jobs_last_column;
   int          jobs_below_image;
   int          jobs_narrow;
-  int          jobs_narrow_band;
-  int          jobs_column_only;
-  int          jobs_pair;
+  int          jobs_removed;
   int          jobs_ambiguous;
+  int          right_late;
+  int          nearest_pairs[4];
+  int          nearest_singles[4];
+  edge_sample_t frame_samples[$];
   int          measured_last_row;
   int          measured;
   int          measured_stalled;
@@ -111,10 +125,13 @@ module vrs_edge_monitor
     jobs_last_column    = 0;
     jobs_below_image    = 0;
     jobs_narrow         = 0;
-    jobs_narrow_band    = 0;
-    jobs_column_only    = 0;
-    jobs_pair           = 0;
+    jobs_removed        = 0;
     jobs_ambiguous      = 0;
+    right_late          = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      nearest_pairs[slice]   = 0;
+      nearest_singles[slice] = 0;
+    end
     measured_last_row   = 0;
     measured            = 0;
     measured_stalled    = 0;
@@ -195,14 +212,13 @@ module vrs_edge_monitor
     endcase
   endfunction
 
-  // A slot is taken again as soon as the halo buffer has read the held
-  // tile's last word, which reaches slice 3 a few cycles later, so the
-  // oldest tile of the slot that has not sent its last row is taken first.
-  // A held W = 1 tile and a split clamped row still send a band-only or
-  // column-only job after the last row. The slot is not free before that
-  // job, so the job falls back to the newest finished tile. The newest tile
-  // of a slot is no candidate before its first beat is accepted, because
-  // every job of a tile comes from one of its beats.
+  // A slot is free again once the tile's last beat has passed the slot
+  // look-up, a few cycles before its last row reaches slice 3, so the oldest
+  // tile of the slot that has not sent its last row is taken first. The
+  // clamped band's own job follows the last row of a tile in the last tile
+  // row, so a job with no open tile falls back to the newest finished one.
+  // The newest tile of a slot is no candidate before its first beat is
+  // accepted, because every job of a tile comes from one of its beats.
   function automatic int left_instance(edge_job_t job);
     int open_found;
     int done_found;
@@ -272,7 +288,14 @@ module vrs_edge_monitor
     if (!counted)
       return;
 
-    // Count from the later acceptance to the slice's input register
+    // Count from the later acceptance to the slice's input register. The
+    // right tile returns every beat before the left tile launches, so the
+    // later beat is the left tile's.
+    if (beat_cycle[right_key] > beat_cycle[left_key]) begin
+      right_late++;
+      fail($sformatf("edge latency: %s, right beat accepted at cycle %0d after the left beat at %0d",
+                     path, beat_cycle[right_key], beat_cycle[left_key]));
+    end
     start   = beat_cycle[left_key] > beat_cycle[right_key] ? beat_cycle[left_key] : beat_cycle[right_key];
     latency = int'(job.cycle - start);
     between = 0;
@@ -281,6 +304,9 @@ module vrs_edge_monitor
         between++;
     path = $sformatf("%s, accepted at cycles %0d and %0d, taken at %0d after %0d other slice 3 jobs",
                      path, beat_cycle[left_key], beat_cycle[right_key], job.cycle, between);
+    frame_samples.push_back('{latency: latency, stalled: last_stall >= start,
+                              tile_x: instance_tile[left] % 256, tile_y: instance_tile[left] / 256,
+                              beat: left_key % 32, path: path});
     if (last_stall >= start) begin
       if (trace)
         note($sformatf("edge latency %0d under back-pressure: %s", latency, path));
@@ -298,6 +324,27 @@ module vrs_edge_monitor
     end
     if (latency > LIMIT)
       fail($sformatf("edge latency %0d cycles, limit %0d: %s", latency, LIMIT, path));
+  endfunction
+
+  // Jobs of slices 0 to 2 carry no sample of another tile, and only the
+  // nearest row pairs are counted
+  function automatic void take_other_job(edge_job_t job);
+    if (!job.bilinear)
+      count_nearest(job);
+  endfunction
+
+  function automatic void count_nearest(edge_job_t job);
+    int width;
+    width = 1 << job.rate[1:0];
+    if (job.row_pair && (width != 4 || job.row[0] == 1'b0))
+      fail($sformatf("slice %0d: nearest row pair of slot %0d row %0d column %0d at rate %0d, expected the odd row of a W = 4 tile",
+                     job.slice, job.slot, job.row, job.column, job.rate));
+    if (width != 4)
+      return;
+    if (job.row_pair)
+      nearest_pairs[job.slice]++;
+    else
+      nearest_singles[job.slice]++;
   endfunction
 
   function automatic void take_job(edge_job_t job);
@@ -322,6 +369,7 @@ module vrs_edge_monitor
     // Jobs without a right sample of weight
     if (!job.bilinear) begin
       jobs_nearest++;
+      count_nearest(job);
       return;
     end
     if (job.xlimit != 3'd5) begin
@@ -332,12 +380,12 @@ module vrs_edge_monitor
       jobs_below_image++;
       return;
     end
-    if (job.band_only && !job.up_pair && !job.own_split) begin
-      jobs_column_only++;
-      return;
-    end
-    if (job.band_only && job.up_pair && up_width == 1) begin
-      jobs_narrow_band++;
+
+    // Held rows, their replays and row pairs are gone from bilinear frames
+    if (job.row_pair || (job.band_only && !job.own_split)) begin
+      jobs_removed++;
+      fail($sformatf("edge latency: slice 3 job of slot %0d row %0d column %0d rate %0d is a %s, which no bilinear frame sends",
+                     job.slot, job.row, job.column, job.rate, job.row_pair ? "row pair" : "band-only job without desc_own_split"));
       return;
     end
     if (width == 1 && !(job.up_pair && up_width >= 2)) begin
@@ -356,27 +404,20 @@ module vrs_edge_monitor
     right_row    = int'(job.row) * height / right_height;
 
     // The clamped band's own job repeats the left row's sample, already
-    // counted with its split replay, and brings the last image row's in
+    // counted with the row's job, and brings the last image row's in
     // column 1
-    if (job.band_only && job.own_split) begin
+    if (job.band_only) begin
       measure(job, left, job.row, right_row, job.right, "clamped band job", 1'b0);
       measure(job, left, job.row, (int'(job.ylimit) - 1) / right_height, job.second,
               "clamped band job, last image row", 1'b1);
       measured_last_row++;
       return;
     end
-    if (job.band_only) begin
-      measure(job, left, job.row, right_row, job.right, "band-only job", 1'b1);
+    if (width == 1) begin
+      measure(job, left, job.row, right_row, job.right, "W = 1 row with the upper band", 1'b1);
       return;
     end
-    if (job.row_pair) begin
-      jobs_pair++;
-      measure(job, left, job.row - 1, (int'(job.row) - 1) * height / right_height, job.right,
-              "row pair, even row", 1'b1);
-      measure(job, left, job.row, right_row, job.right, "row pair, odd row", 1'b1);
-      return;
-    end
-    measure(job, left, job.row, right_row, job.right, job.own_split ? "split row" : "row", 1'b1);
+    measure(job, left, job.row, right_row, job.right, job.own_split ? "row without its clamped band" : "row", 1'b1);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -393,6 +434,13 @@ module vrs_edge_monitor
         take_beat(ret_tag, ret_data);
     end
 
+  function automatic void take_any_job(edge_job_t job);
+    if (job.slice == 3)
+      take_job(job);
+    else
+      take_other_job(job);
+  endfunction
+
   // Jobs of the rising edge just passed, then the count moves on. A job
   // taken as the core reset starts belongs to no tile, so it is dropped.
   always @(negedge clk) begin
@@ -401,7 +449,7 @@ module vrs_edge_monitor
       clear_tiles();
     end else begin
       while (edge_jobs.size() > 0)
-        take_job(edge_jobs.pop_front());
+        take_any_job(edge_jobs.pop_front());
     end
     edge_cycle++;
   end
@@ -415,14 +463,18 @@ module vrs_edge_monitor
       note("edge latency: not measured, slice 3's job port is not probed in this build");
       return;
     end
-    if (edge_probes != 1)
-      fail($sformatf("edge latency: %0d probes report as u_slice3, expected one", edge_probes));
+    if (edge_probes != 1 || slice_probes != 4)
+      fail($sformatf("edge latency: %0d probes report as u_slice3 and %0d as slices, expected one and four",
+                     edge_probes, slice_probes));
     while (edge_jobs.size() > 0)
-      take_job(edge_jobs.pop_front());
-    note($sformatf("edge latency: %0d slice 3 jobs, %0d without a right sample of weight (%0d nearest, %0d last column, %0d below the image, %0d W = 1 rows, %0d bands of a W = 1 upper tile, %0d column-only), %0d row pairs, %0d last image row samples",
-                   jobs_seen, jobs_nearest + jobs_last_column + jobs_below_image + jobs_narrow + jobs_narrow_band +
-                   jobs_column_only, jobs_nearest, jobs_last_column, jobs_below_image, jobs_narrow,
-                   jobs_narrow_band, jobs_column_only, jobs_pair, measured_last_row));
+      take_any_job(edge_jobs.pop_front());
+    note($sformatf("edge latency: %0d slice 3 jobs, %0d without a right sample of weight (%0d nearest, %0d last column, %0d below the image, %0d W = 1 rows), %0d last image row samples, %0d jobs of removed kinds, %0d right beats after the left beat",
+                   jobs_seen, jobs_nearest + jobs_last_column + jobs_below_image + jobs_narrow,
+                   jobs_nearest, jobs_last_column, jobs_below_image, jobs_narrow, measured_last_row, jobs_removed,
+                   right_late));
+    note($sformatf("nearest W = 4 jobs, row pairs / single rows: slice 0 %0d / %0d, slice 1 %0d / %0d, slice 2 %0d / %0d, slice 3 %0d / %0d",
+                   nearest_pairs[0], nearest_singles[0], nearest_pairs[1], nearest_singles[1],
+                   nearest_pairs[2], nearest_singles[2], nearest_pairs[3], nearest_singles[3]));
     if (jobs_ambiguous > 0)
       fail($sformatf("edge latency: %0d slice 3 jobs match more than one tile launched on their slot", jobs_ambiguous));
     if (measured_stalled > 0)

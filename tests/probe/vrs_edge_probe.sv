@@ -26,24 +26,27 @@ module vrs_edge_probe (
 
   import vrs_edge_pkg::*;
 
-  // The probe is bound into every slice and only u_slice3's reports
-  bit    active;
+  // The probe is bound into every slice and reports its slice's index
+  int    slice;
   string path;
 
   initial begin
-    path   = $sformatf("%m");
-    active = 1'b0;
+    path  = $sformatf("%m");
+    slice = -1;
     for (int index = 0; index + 9 <= path.len(); index++)
-      if (path.substr(index, index + 8) == ".u_slice3")
-        active = 1'b1;
-    if (active)
+      if (path.substr(index, index + 7) == ".u_slice" && path[index + 8] inside {"0", "1", "2", "3"})
+        slice = path[index + 8] - "0";
+    if (slice >= 0)
+      slice_probes++;
+    if (slice == 3)
       edge_probes++;
   end
 
   always @(posedge clk)
-    if (active && beat_valid === 1'b1)
+    if (slice >= 0 && beat_valid === 1'b1)
       edge_jobs.push_back('{
         cycle:       edge_cycle,
+        slice:       slice,
         bilinear:    cfg_bilinear,
         slot:        beat_slot,
         row:         beat_row,
