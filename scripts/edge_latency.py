@@ -20,6 +20,7 @@ from reset_xcheck import mutate  # noqa: E402
 
 FIGURE = re.compile(r"^FIGURE edge_latency_cycles (\d+)$", re.M)
 SAMPLES = re.compile(r"^FIGURE edge_latency_samples (\d+)$", re.M)
+SIX_BLOCKS = re.compile(r"^FIGURE edge_latency_behind_six_blocks (\d+)$", re.M)
 NOTHING = re.compile(r"edge latency without back-pressure: nothing measured", re.M)
 STALLED = re.compile(r"edge latency under back-pressure: (\d+) right samples, largest (\d+) cycles", re.M)
 UNPROBED = re.compile(r"edge latency: not measured", re.M)
@@ -33,7 +34,7 @@ def run_name(plusargs):
 
 def judge(name, code, log):
     """One row of the table and the run's failures."""
-    row = {"run": name, "bench": "-", "samples": "-", "largest": "-", "stalled": "-", "errors": 0}
+    row = {"run": name, "bench": "-", "samples": "-", "largest": "-", "six": "-", "stalled": "-", "errors": 0}
     failures = []
     if code is None:
         return row, ["time-out"]
@@ -53,6 +54,9 @@ def judge(name, code, log):
         row["largest"] = "none"
     else:
         failures.append("no edge latency report")
+    six = SIX_BLOCKS.search(log)
+    if six:
+        row["six"] = six.group(1)
     stalled = STALLED.search(log)
     if stalled:
         row["stalled"] = "%s / %s" % (stalled.group(2), stalled.group(1))
@@ -120,21 +124,21 @@ def main():
 
     # Table and verdict
     failed = 0
-    print("%-24s %-6s %8s %8s %14s %7s  %s" % ("Run", "Bench", "Samples", "Largest", "Back-pressure",
-                                                "Errors", "Result"))
+    print("%-24s %-6s %8s %8s %10s %14s %7s  %s" % ("Run", "Bench", "Samples", "Largest", "Six-block",
+                                                     "Back-pressure", "Errors", "Result"))
     details = []
     for name, code, log, seconds, folder in results:
         row, failures = judge(name, code, log)
         result = "FAIL" if failures else "PASS"
         failed += bool(failures)
-        print("%-24s %-6s %8s %8s %14s %7d  %s" % (name, row["bench"], row["samples"], row["largest"],
-                                                   row["stalled"], row["errors"], result))
+        print("%-24s %-6s %8s %8s %10s %14s %7d  %s" % (name, row["bench"], row["samples"], row["largest"],
+                                                        row["six"], row["stalled"], row["errors"], result))
         for failure in failures:
             details.append("FAIL run/%s %s (log %s)" % (name, failure, os.path.join(folder, "sim.log")))
     for line in details:
         print(line)
-    print("%s edge_latency %d of %d runs pass; largest in cycles without back-pressure, "
-          "back-pressure as largest / samples" % ("FAIL" if failed else "PASS", len(results) - failed, len(results)))
+    print("%s edge_latency %d of %d runs pass; largest in cycles without back-pressure, six-block as the "
+          "largest behind a beat that released six slice 3 blocks, back-pressure as largest / samples" % ("FAIL" if failed else "PASS", len(results) - failed, len(results)))
     return 1 if failed else 0
 
 

@@ -50,6 +50,17 @@ module vrs_block_checker
   int          blocks_written;
   int          blocks_expected;
 
+  // Beats in acceptance order, and the blocks that each beat released on
+  // each port (key 4 (32 tile + beat) + port)
+  key_queue_t  accepted_keys;
+  int          accepted_position[int];
+  int          released_blocks[int];
+
+  // Blocks of a last-row 4x4 beat taken right behind its tile's first beat
+  int          behind_first_latency;
+  int          behind_first_blocks;
+  string       behind_first_worst;
+
   // --------------------------------------------------------------------------
   // Statistics
   // --------------------------------------------------------------------------
@@ -96,6 +107,12 @@ module vrs_block_checker
     slots_named      = 0;
     latency_max      = -1;
     latency_blocks   = 0;
+    accepted_keys.delete();
+    accepted_position.delete();
+    released_blocks.delete();
+    behind_first_latency = -1;
+    behind_first_blocks  = 0;
+    behind_first_worst   = "";
     for (int port = 0; port < 4; port++) begin
       port_pixels[port]      = 0;
       port_blocks[port]      = 0;
@@ -253,6 +270,8 @@ module vrs_block_checker
       return;
     end
     beat_cycle[tile * MAX_BEATS + beat] = cycle;
+    accepted_position[tile * MAX_BEATS + beat] = accepted_keys.size();
+    accepted_keys.push_back(tile * MAX_BEATS + beat);
     tile_returned[tile]++;
     slot_next[slot]++;
     beats_accepted++;
@@ -353,6 +372,19 @@ module vrs_block_checker
     latency_blocks++;
     if (latency > latency_max)
       latency_max = latency;
+    if (released_blocks.exists(4 * last_key + port))
+      released_blocks[4 * last_key + port]++;
+    else
+      released_blocks[4 * last_key + port] = 1;
+    if (latency_check && behind_first_beat(last_key)) begin
+      behind_first_blocks++;
+      if (latency > behind_first_latency) begin
+        behind_first_latency = latency;
+        behind_first_worst   = $sformatf("block (%0d, %0d) on wb%0d, beat 1 of tile %s accepted %0d cycles after beat 0",
+                                         block_x, block_y, port, tile_name(last_key / MAX_BEATS),
+                                         beat_cycle[last_key] - beat_cycle[last_key - 1]);
+      end
+    end
     if (latency_check && latency > LATENCY_LIMIT)
       fail($sformatf("block (%0d, %0d) at 0x%08x on wb%0d written %0d cycles after its last beat (%0d of tile %s), limit %0d",
                      block_x, block_y, address, port, latency, last_key % MAX_BEATS,
@@ -363,6 +395,28 @@ module vrs_block_checker
     if (port_first_cycle[port] < 0)
       port_first_cycle[port] = cycle;
     port_last_cycle[port] = cycle;
+  endfunction
+
+  // Beat 1 of a 4x4 tile in the last tile row, with the beat accepted just
+  // before it being the same tile's beat 0
+  function automatic bit behind_first_beat(int key);
+    int tile;
+    int position;
+    tile     = key / MAX_BEATS;
+    position = accepted_position[key];
+    return frame_bilinear && tile_row(tile) == tiles_y - 1 && tile_rate[tile] == 4'hA &&
+           key % MAX_BEATS == 1 && position > 0 && accepted_keys[position - 1] == key - 1;
+  endfunction
+
+  function automatic int blocks_released(int key, int port);
+    return released_blocks.exists(4 * key + port) ? released_blocks[4 * key + port] : 0;
+  endfunction
+
+  // Key of the beat accepted just before a beat, or -1
+  function automatic int beat_before(int key);
+    if (!accepted_position.exists(key) || accepted_position[key] == 0)
+      return -1;
+    return accepted_keys[accepted_position[key] - 1];
   endfunction
 
   function automatic bit [255:0] expand_strobe(bit [31:0] strobe);

@@ -397,6 +397,7 @@ module vrs_tb;
   task automatic finish_run();
     $display("FIGURE cycles %0d", u_checker.cycle);
     u_edge.report();
+    report_budget_cases();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -743,6 +744,7 @@ module vrs_tb;
       reg_expect(STATUS, 32'h0, "STATUS before START");
     end
     u_checker.frame_begin(sinks_always_ready());
+    u_edge.frame_samples.delete();
     u_dispatcher.frame_begin();
     u_rate.frame_begin();
     u_dispatcher.clear_statistics();
@@ -826,6 +828,7 @@ module vrs_tb;
                    tile_count(), u_checker.blocks_written, u_checker.beats_accepted,
                    u_checker.cycle - start_cycle, u_checker.latency_max,
                    latency_note(u_checker.latency_check), u_checker.max_receiving));
+    collect_budget_cases(label);
     u_checker.frame_end();
     u_rate.frame_active = 1'b0;
   endtask
@@ -912,6 +915,70 @@ module vrs_tb;
     rates_random();
     frame_run(label, 0);
   endtask
+
+  // --------------------------------------------------------------------------
+  // Budget cases
+  // --------------------------------------------------------------------------
+
+  // Two paths that the latency budgets leave no spare cycle: a slice 3
+  // right sample whose left beat was accepted right behind a beat that
+  // released six or more slice 3 blocks, and the blocks of a last-row 4x4
+  // beat accepted right behind its tile's first beat
+  int    six_block_latency  = -1;
+  int    six_block_samples  = 0;
+  string six_block_worst    = "";
+  int    first_beat_latency = -1;
+  int    first_beat_blocks  = 0;
+  string first_beat_worst   = "";
+
+  function automatic void collect_budget_cases(string label);
+    int key;
+    int previous;
+    if (u_checker.behind_first_blocks > 0) begin
+      first_beat_blocks += u_checker.behind_first_blocks;
+      if (u_checker.behind_first_latency > first_beat_latency) begin
+        first_beat_latency = u_checker.behind_first_latency;
+        first_beat_worst   = {label, ", ", u_checker.behind_first_worst};
+      end
+    end
+    foreach (u_edge.frame_samples[index]) begin
+      if (u_edge.frame_samples[index].stalled)
+        continue;
+      if (u_edge.frame_samples[index].tile_x >= tiles_x || u_edge.frame_samples[index].tile_y >= tiles_y)
+        continue;
+      key    = tile_index(u_edge.frame_samples[index].tile_x, u_edge.frame_samples[index].tile_y) * MAX_BEATS +
+               u_edge.frame_samples[index].beat;
+      previous = u_checker.beat_before(key);
+      if (previous < 0 || u_checker.blocks_released(previous, 3) < 6)
+        continue;
+      six_block_samples++;
+      if (u_edge.frame_samples[index].latency > six_block_latency) begin
+        six_block_latency = u_edge.frame_samples[index].latency;
+        six_block_worst   = $sformatf("%s, %s, behind beat %0d of tile (%0d, %0d), which released %0d slice 3 blocks",
+                                      label, u_edge.frame_samples[index].path, previous % MAX_BEATS,
+                                      tile_column(previous / MAX_BEATS), tile_row(previous / MAX_BEATS),
+                                      u_checker.blocks_released(previous, 3));
+      end
+    end
+    u_edge.frame_samples.delete();
+  endfunction
+
+  function automatic void report_budget_cases();
+    if (first_beat_blocks > 0) begin
+      note($sformatf("last-row 4x4 beats right behind their tile's first beat: %0d blocks, largest %0d cycles, at %s",
+                     first_beat_blocks, first_beat_latency, first_beat_worst));
+      $display("FIGURE write_cycles_behind_first_beat %0d", first_beat_latency);
+    end else begin
+      note("last-row 4x4 beats right behind their tile's first beat: none in this run");
+    end
+    if (six_block_samples > 0) begin
+      note($sformatf("right samples behind a six-block beat: %0d, largest %0d cycles, at %s",
+                     six_block_samples, six_block_latency, six_block_worst));
+      $display("FIGURE edge_latency_behind_six_blocks %0d", six_block_latency);
+    end else begin
+      note("right samples behind a six-block beat: none measured in this run");
+    end
+  endfunction
 
   // --------------------------------------------------------------------------
   // Figures
