@@ -56,6 +56,10 @@ module vrs_block_checker
   int          accepted_position[int];
   int          released_blocks[int];
 
+  // Write ports from the frame's first block on
+  int          trace_cycles;
+  bit [3:0]    port_trace[$];
+
   // Blocks of a last-row 4x4 beat taken right behind its tile's first beat
   int          behind_first_latency;
   int          behind_first_blocks;
@@ -91,6 +95,7 @@ module vrs_block_checker
     armed           = 1'b0;
     latency_check   = 1'b0;
     run_latency_max = -1;
+    trace_cycles    = 0;
     reset_edges     = 0;
     release_edges   = 0;
     for (int slot = 0; slot < 32; slot++)
@@ -110,6 +115,7 @@ module vrs_block_checker
     accepted_keys.delete();
     accepted_position.delete();
     released_blocks.delete();
+    port_trace.delete();
     behind_first_latency = -1;
     behind_first_blocks  = 0;
     behind_first_worst   = "";
@@ -468,6 +474,8 @@ module vrs_block_checker
       for (int port = 0; port < 4; port++)
         if (wb_valid[port] === 1'b1 && wb_ready[port] === 1'b1)
           check_block(port, wb_addr[port], wb_data[port], wb_strb[port]);
+      if (armed && port_trace.size() < trace_cycles && (port_trace.size() > 0 || (wb_valid & wb_ready) !== 4'b0000))
+        port_trace.push_back(wb_valid & wb_ready);
     end
   end
 

@@ -52,6 +52,7 @@ module vrs_dispatcher
   int          slot_accepted[32];
   longint      slot_due[32];
   bit          slot_half_rows[32];
+  bit          slot_half_open[32];
   int          launch_queue[$];
   int          order[$];
   int          launched;
@@ -79,6 +80,7 @@ module vrs_dispatcher
   int          beats_sent;
   int          strays_sent;
   int          launches;
+  int          halves_interleaved;
 
   initial begin
     return_mode          = RETURN_IN_ORDER;
@@ -108,8 +110,10 @@ module vrs_dispatcher
   endfunction
 
   function automatic void clear_slots();
-    for (int slot = 0; slot < 32; slot++)
-      slot_active[slot] = 1'b0;
+    for (int slot = 0; slot < 32; slot++) begin
+      slot_active[slot]    = 1'b0;
+      slot_half_open[slot] = 1'b0;
+    end
     launch_queue.delete();
     pair_slot      = -1;
     burst_left     = 0;
@@ -125,8 +129,9 @@ module vrs_dispatcher
   function automatic void clear_statistics();
     max_in_flight = 0;
     beats_sent    = 0;
-    strays_sent   = 0;
-    launches      = 0;
+    strays_sent        = 0;
+    launches           = 0;
+    halves_interleaved = 0;
   endfunction
 
   function automatic void frame_begin();
@@ -219,6 +224,20 @@ module vrs_dispatcher
     endcase
   endfunction
 
+  // Counts beats sent while a W = 1 row of another tile row has only its
+  // first half out
+  function automatic void count_interleave(int slot, int beat);
+    bit crossed;
+    crossed = 1'b0;
+    for (int other = 0; other < 32; other++)
+      if (other != slot && slot_active[other] && slot_half_open[other] &&
+          vrs_model_pkg::tile_row(slot_tile[other]) != vrs_model_pkg::tile_row(slot_tile[slot]))
+        crossed = 1'b1;
+    if (crossed)
+      halves_interleaved++;
+    slot_half_open[slot] = slot_half_rows[slot] && beat % 2 == 0;
+  endfunction
+
   function automatic bit [31:0] make_tag(int slot, int beat);
     bit [31:0] tag;
     tag       = random_next(random_state);
@@ -253,6 +272,7 @@ module vrs_dispatcher
     slot_accepted[slot]  = 0;
     slot_due[slot]       = cycle + round_trip;
     slot_half_rows[slot] = vrs_model_pkg::rate_width(vrs_model_pkg::tile_rate[tile]) == 1;
+    slot_half_open[slot] = 1'b0;
     launch_queue.push_back(slot);
     launched++;
     launches++;
@@ -360,6 +380,7 @@ module vrs_dispatcher
     end
     beat          = slot_sent[slot];
     slot_sent[slot]++;
+    count_interleave(slot, beat);
     pair_slot     = (slot_half_rows[slot] && beat % 2 == 0) ? slot : -1;
     current_stray = 1'b0;
     current_slot  = slot;

@@ -980,6 +980,26 @@ module vrs_tb;
     end
   endfunction
 
+  // Each write port's blocks over the traced cycles, one character a cycle
+  function automatic void print_port_trace(string label);
+    string line;
+    int    idle;
+    note($sformatf("%s: write ports over %0d cycles from the first block (x block taken, . none)",
+                   label, u_checker.port_trace.size()));
+    for (int port = 0; port < 4; port++) begin
+      line = "";
+      idle = 0;
+      foreach (u_checker.port_trace[cycle])
+        if (u_checker.port_trace[cycle][port]) begin
+          line = {line, "x"};
+        end else begin
+          line = {line, "."};
+          idle++;
+        end
+      $display("  wb%0d %s %0d idle", port, line, idle);
+    end
+  endfunction
+
   // --------------------------------------------------------------------------
   // Figures
   // --------------------------------------------------------------------------
@@ -1027,8 +1047,11 @@ module vrs_tb;
     frame_run("1x1 and 2x1 bilinear", 0);
     $display("FIGURE beats_per_cycle_bilinear %0.3f", beats_per_cycle());
 
+    u_checker.trace_cycles = 64;
     simple_frame("4x4 bilinear", 512, 64, 1'b1, 4'hA);
     $display("FIGURE pixels_per_lane_cycle %0.3f", pixels_per_lane_cycle());
+    print_port_trace("4x4 bilinear, start of the strip");
+    u_checker.trace_cycles = 0;
 
     random_frame("mixed bilinear", 256, 96, 1'b1);
     random_frame("mixed nearest", 160, 48, 1'b0);
@@ -1078,6 +1101,23 @@ module vrs_tb;
     end
 
     held_ports_frame();
+    split_halves_frame();
+  endtask
+
+  // The first half of a W = 1 row waits while beats of tiles in other tile
+  // rows pass, with up to 16 rows receiving in a bilinear frame
+  task automatic split_halves_frame();
+    quiet_ports();
+    u_dispatcher.return_mode  = RETURN_INTERLEAVE;
+    u_dispatcher.split_halves = 1'b1;
+    frame_prepare(512, 128, 1'b1);
+    rates_from(4'h0, 4'h1);
+    frame_run("1x1 and 2x1 bilinear, split halves", 0);
+    note($sformatf("beats sent between the halves of a W = 1 row of another tile row: %0d",
+                   u_dispatcher.halves_interleaved));
+    if (u_dispatcher.halves_interleaved == 0)
+      fail("no beat was sent between the halves of a W = 1 row of another tile row");
+    u_dispatcher.split_halves = 1'b0;
   endtask
 
   // Every write port is held not ready until 64 cycles after the frame's
@@ -1130,9 +1170,41 @@ module vrs_tb;
     simple_frame("zero width", 0, 16, 1'b1, 4'h0);
     simple_frame("zero height", 16, 0, 1'b0, 4'h0);
 
-    // Tile 1 starts at a 32 MB boundary, so the address of the held tile 0's
-    // last block column borrows through every low bit
+    // Tile 1 starts at a 32 MB boundary, so the address of tile 0's last
+    // block column borrows through every low bit
     placed_frame("across a 32 MB boundary", 32'h4200_0000 - 32'd128, 4'h5);
+
+    shorter_right_frame("last tile row beside shorter right tiles", 32);
+    shorter_right_frame("one tile row beside shorter right tiles", 16);
+  endtask
+
+  function automatic bit [3:0] rate_code(int width, int height);
+    return 4'({height == 4 ? 2'd2 : height == 2 ? 2'd1 : 2'd0, width == 4 ? 2'd2 : width == 2 ? 2'd1 : 2'd0});
+  endfunction
+
+  // The last tile row in groups of five tiles, H = 4, 2, 1, 4, 1, so that a
+  // tile of every W stands left of a tile of smaller H, at 4 over 2, 2 over
+  // 1 and 4 over 1, at both parities of x. The rows above are random.
+  task automatic shorter_right_frame(input string label, input int height);
+    int widths[3] = '{1, 2, 4};
+    int first;
+    int second;
+    int third;
+    int x;
+    frame_prepare(720, height, 1'b1);
+    rates_random();
+    for (int group = 0; group < 9; group++) begin
+      first  = widths[group / 3];
+      second = widths[group % 3];
+      third  = widths[(group + 1) % 3];
+      x      = 5 * group;
+      set_code(tile_index(x, tiles_y - 1), rate_code(first, 4));
+      set_code(tile_index(x + 1, tiles_y - 1), rate_code(second, 2));
+      set_code(tile_index(x + 2, tiles_y - 1), rate_code(third, 1));
+      set_code(tile_index(x + 3, tiles_y - 1), rate_code(second, 4));
+      set_code(tile_index(x + 4, tiles_y - 1), rate_code(first, 1));
+    end
+    frame_run(label, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1157,15 +1229,20 @@ module vrs_tb;
     simple_frame("reverse 2x2 bilinear", 128, 96, 1'b1, 4'h5);
     simple_frame("reverse 4x1 bilinear", 192, 48, 1'b1, 4'h2);
     random_frame("reverse mixed nearest", 200, 50, 1'b0);
+
+    // Two strips 40 tiles wide, so that a strip's last tiles still receive
+    // while the next strip starts at the right edge
+    simple_frame("reverse 40 x 32 tiles 4x4 bilinear", 640, 512, 1'b1, 4'hA);
   endtask
 
   // --------------------------------------------------------------------------
   // Test slots32
   // --------------------------------------------------------------------------
 
-  // The launch rule caps the tiles in flight below 32: one strip holds at
-  // most one tile a row, and the last tile of a strip waits for every other
-  // tile of it. The hoarding dispatcher reaches the cap that the rule leaves.
+  // The hoarding dispatcher returns a beat only when the next tile in launch
+  // order waits for its tile, so the tiles in flight reach the cap that the
+  // launch rule leaves: every slot in a nearest frame, and at most one tile
+  // a tile row of the strip in a bilinear frame.
   task automatic test_slots32();
     int bound;
     quiet_ports();
@@ -1191,16 +1268,18 @@ module vrs_tb;
     simple_frame("wide 2x2 bilinear, slow returns", 1024, 32, 1'b1, 4'h5);
     note($sformatf("tiles in flight with slow returns: %0d at most", u_checker.max_receiving));
 
-    // Held tiles keep their slots beside the hoarded ones, and the widest
-    // frame is needed before all 32 are named at once
     dispatcher_set(RETURN_HOARD, 100, 0);
     simple_frame("hoarded 240 x 16 tiles 2x2 bilinear", 3840, 256, 1'b1, 4'h5);
-    note($sformatf("slots 0 to %0d named with held tiles, %0d tiles in flight at most",
+    note($sformatf("slots 0 to %0d named, %0d tiles in flight at most",
                    u_checker.slots_named - 1, u_checker.max_receiving));
 
     // The first frame's size hoarded at 4x4 bilinear, with the latency limit
     // checked on every block
     simple_frame("hoarded 31 x 16 tiles 4x4 bilinear", 496, 256, 1'b1, 4'hA);
+
+    // Two strips hoarded, so that the last tiles of a tile row in the upper
+    // strip hold the same row of the lower strip back
+    simple_frame("hoarded 40 x 32 tiles 4x4 bilinear", 640, 512, 1'b1, 4'hA);
   endtask
 
   // --------------------------------------------------------------------------
