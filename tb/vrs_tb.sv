@@ -1337,6 +1337,11 @@ module vrs_tb;
     $display("FIGURE beats_per_cycle_4x1 %0.3f", beats_per_cycle());
     simple_frame("2x2 nearest", 128, 64, 1'b0, 4'h5);
     $display("FIGURE beats_per_cycle_2x2 %0.3f", beats_per_cycle());
+
+    simple_frame("4x1 bilinear", 128, 64, 1'b1, 4'h2);
+    $display("FIGURE beats_per_cycle_4x1_bilinear %0.3f", beats_per_cycle());
+    simple_frame("2x2 bilinear", 128, 64, 1'b1, 4'h5);
+    $display("FIGURE beats_per_cycle_2x2_bilinear %0.3f", beats_per_cycle());
   endtask
 
   // --------------------------------------------------------------------------
