@@ -1174,33 +1174,33 @@ module vrs_tb;
     // block column borrows through every low bit
     placed_frame("across a 32 MB boundary", 32'h4200_0000 - 32'd128, 4'h5);
 
-    shorter_right_frame("last tile row beside shorter right tiles", 32);
-    shorter_right_frame("one tile row beside shorter right tiles", 16);
+    shorter_right_frame("last tile row beside shorter right tiles", 32, 0);
+    shorter_right_frame("one tile row beside shorter right tiles", 16, 1);
   endtask
 
   function automatic bit [3:0] rate_code(int width, int height);
     return 4'({height == 4 ? 2'd2 : height == 2 ? 2'd1 : 2'd0, width == 4 ? 2'd2 : width == 2 ? 2'd1 : 2'd0});
   endfunction
 
-  // The last tile row in groups of five tiles, H = 4, 2, 1, 4, 1, so that a
-  // tile of every W stands left of a tile of smaller H, at 4 over 2, 2 over
-  // 1 and 4 over 1, at both parities of x. The rows above are random.
-  task automatic shorter_right_frame(input string label, input int height);
+  // The last tile row in nine groups of five tiles, W = a, b, a, b, a and
+  // H = 4, 2, 1, 4, 1, so that every pair of widths stands at 4 over 2,
+  // 2 over 1 and 4 over 1. The groups start at tile column 5g + offset, and
+  // the two offsets put each pair at both parities of x. The rows above
+  // are random.
+  task automatic shorter_right_frame(input string label, input int height, input int offset);
     int widths[3] = '{1, 2, 4};
     int first;
     int second;
-    int third;
     int x;
-    frame_prepare(720, height, 1'b1);
+    frame_prepare(720 + 16 * offset, height, 1'b1);
     rates_random();
     for (int group = 0; group < 9; group++) begin
       first  = widths[group / 3];
       second = widths[group % 3];
-      third  = widths[(group + 1) % 3];
-      x      = 5 * group;
+      x      = 5 * group + offset;
       set_code(tile_index(x, tiles_y - 1), rate_code(first, 4));
       set_code(tile_index(x + 1, tiles_y - 1), rate_code(second, 2));
-      set_code(tile_index(x + 2, tiles_y - 1), rate_code(third, 1));
+      set_code(tile_index(x + 2, tiles_y - 1), rate_code(first, 1));
       set_code(tile_index(x + 3, tiles_y - 1), rate_code(second, 4));
       set_code(tile_index(x + 4, tiles_y - 1), rate_code(first, 1));
     end
