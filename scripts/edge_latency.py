@@ -138,7 +138,7 @@ def main():
     for line in details:
         print(line)
     print("%s edge_latency %d of %d runs pass; largest in cycles without back-pressure, six-block as the "
-          "largest behind a beat that released six slice 3 blocks, back-pressure as largest / samples" % ("FAIL" if failed else "PASS", len(results) - failed, len(results)))
+          "largest behind a beat that released six blocks in every slice, back-pressure as largest / samples" % ("FAIL" if failed else "PASS", len(results) - failed, len(results)))
     return 1 if failed else 0
 
 

@@ -333,18 +333,26 @@ module vrs_edge_monitor
       count_nearest(job);
   endfunction
 
+  // A W = 4, H = 1 beat of a nearest frame leaves S1 as one row pair,
+  // unless its even row is the last image row
   function automatic void count_nearest(edge_job_t job);
     int width;
-    width = 1 << job.rate[1:0];
-    if (job.row_pair && (width != 4 || job.row[0] == 1'b0))
-      fail($sformatf("slice %0d: nearest row pair of slot %0d row %0d column %0d at rate %0d, expected the odd row of a W = 4 tile",
+    int height;
+    width  = 1 << job.rate[1:0];
+    height = 1 << job.rate[3:2];
+    if (job.row_pair && (width != 4 || height != 1 || job.row[0] == 1'b0))
+      fail($sformatf("edge latency: slice %0d nearest row pair of slot %0d row %0d column %0d at rate %0d, expected the odd row of a W = 4, H = 1 tile",
                      job.slice, job.slot, job.row, job.column, job.rate));
-    if (width != 4)
+    if (width != 4 || height != 1)
       return;
-    if (job.row_pair)
+    if (job.row_pair) begin
       nearest_pairs[job.slice]++;
-    else
-      nearest_singles[job.slice]++;
+      return;
+    end
+    nearest_singles[job.slice]++;
+    if (int'(job.ylimit) != 2 * (int'(job.row) / 2) + 1)
+      fail($sformatf("edge latency: slice %0d nearest W = 4, H = 1 row %0d of slot %0d column %0d sent alone, image rows %0d",
+                     job.slice, job.row, job.slot, job.column, job.ylimit));
   endfunction
 
   function automatic void take_job(edge_job_t job);
@@ -472,7 +480,7 @@ module vrs_edge_monitor
                    jobs_seen, jobs_nearest + jobs_last_column + jobs_below_image + jobs_narrow,
                    jobs_nearest, jobs_last_column, jobs_below_image, jobs_narrow, measured_last_row, jobs_removed,
                    right_late));
-    note($sformatf("nearest W = 4 jobs, row pairs / single rows: slice 0 %0d / %0d, slice 1 %0d / %0d, slice 2 %0d / %0d, slice 3 %0d / %0d",
+    note($sformatf("nearest W = 4, H = 1 jobs, row pairs / single rows: slice 0 %0d / %0d, slice 1 %0d / %0d, slice 2 %0d / %0d, slice 3 %0d / %0d",
                    nearest_pairs[0], nearest_singles[0], nearest_pairs[1], nearest_singles[1],
                    nearest_pairs[2], nearest_singles[2], nearest_pairs[3], nearest_singles[3]));
     if (jobs_ambiguous > 0)

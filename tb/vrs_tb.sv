@@ -922,14 +922,23 @@ module vrs_tb;
 
   // Two paths that the latency budgets leave no spare cycle: a slice 3
   // right sample whose left beat was accepted right behind a beat that
-  // released six or more slice 3 blocks, and the blocks of a last-row 4x4
-  // beat accepted right behind its tile's first beat
+  // released six or more blocks in every slice, and the blocks of a
+  // last-row 4x4 beat accepted right behind its tile's first beat
   int    six_block_latency  = -1;
   int    six_block_samples  = 0;
   string six_block_worst    = "";
   int    first_beat_latency = -1;
   int    first_beat_blocks  = 0;
   string first_beat_worst   = "";
+
+  function automatic int fewest_released(int key);
+    int fewest;
+    fewest = u_checker.blocks_released(key, 0);
+    for (int port = 1; port < 4; port++)
+      if (u_checker.blocks_released(key, port) < fewest)
+        fewest = u_checker.blocks_released(key, port);
+    return fewest;
+  endfunction
 
   function automatic void collect_budget_cases(string label);
     int key;
@@ -949,15 +958,15 @@ module vrs_tb;
       key    = tile_index(u_edge.frame_samples[index].tile_x, u_edge.frame_samples[index].tile_y) * MAX_BEATS +
                u_edge.frame_samples[index].beat;
       previous = u_checker.beat_before(key);
-      if (previous < 0 || u_checker.blocks_released(previous, 3) < 6)
+      if (previous < 0 || fewest_released(previous) < 6)
         continue;
       six_block_samples++;
       if (u_edge.frame_samples[index].latency > six_block_latency) begin
         six_block_latency = u_edge.frame_samples[index].latency;
-        six_block_worst   = $sformatf("%s, %s, behind beat %0d of tile (%0d, %0d), which released %0d slice 3 blocks",
+        six_block_worst   = $sformatf("%s, %s, behind beat %0d of tile (%0d, %0d), which released %0d blocks in every slice",
                                       label, u_edge.frame_samples[index].path, previous % MAX_BEATS,
                                       tile_column(previous / MAX_BEATS), tile_row(previous / MAX_BEATS),
-                                      u_checker.blocks_released(previous, 3));
+                                      fewest_released(previous));
       end
     end
     u_edge.frame_samples.delete();
