@@ -280,12 +280,15 @@ the one sent in the descriptor.
 ---------------------------------
 
 A frame is cut into strips of 16 tile rows. Within a strip, tiles are
-launched by diagonal: tile (x, y) belongs to diagonal d = x + 2(y mod 16),
-diagonals are taken in rising order and, within one, rows from top to
-bottom. In a bilinear frame a tile is launched only when its left, upper
-and upper-right neighbours have returned every beat, and when a slot is
-free. In a nearest frame a tile is launched when a slot is free. Up to 32
-tiles are in flight.
+launched by diagonal from the right: in a frame X tiles wide, tile (x, y)
+belongs to diagonal d = (X - 1 - x) + 2(y mod 16), diagonals are taken in
+rising order and, within one, rows from top to bottom. In a bilinear frame
+a tile is launched only when its right and upper neighbours have returned
+every beat, when no tile of tile row y - 16 is still waiting for a beat,
+and when a slot is free. In a nearest frame a tile is launched when a slot
+is free. Up to 32 tiles are in flight. A tile has returned once its last
+beat has been accepted and checked against its slot, a cycle after the
+acceptance at the earliest.
 
 The dispatcher must return every beat of every launched tile, in the
 tile's row-major sample order, eight samples to a beat. A tile of rate WxH
@@ -298,7 +301,7 @@ and dropped, and sets STRAY.
 The dispatcher's round trip R is the number of cycles from the edge of a
 tile's launch transfer to the edge from which its first beat is valid, so
 that beat can be accepted R + 1 cycles after the launch at the earliest.
-Since a tile of a bilinear frame is launched only after its left neighbour
+Since a tile of a bilinear frame is launched only after its right neighbour
 has returned every beat, each tile row has one tile receiving at most, and
 a row passes a tile every R + n + 4 cycles, where n = 32/(WH) is the tile's
 beats and 4 cycles is the gap from a tile's last beat to the next tile's
@@ -362,10 +365,9 @@ A write-back block needs the beats that carry the samples of its pixels
 and of their neighbours with a non-zero weight. Its latency counts from
 the rising edge of ``clk`` at which the last of those beats is accepted to
 the one at which the block is transferred, with every ``wbN_ready`` high.
-Under the return order of section 4.2 it is at most 18 cycles. While a 4x4
-tile in the last tile row waits for its last beat, ``ret_ready`` can stay
-low for a few cycles between beats, so that the last pixel columns' write
-port is free for that beat's blocks.
+Under the return order of section 4.2 it is at most 18 cycles.
+``ret_ready`` can stay low for a few cycles between beats while the work of
+earlier beats is still queued for the lanes.
 
 4.6 Conflicts
 -------------
@@ -377,8 +379,9 @@ gives.
 Case                              Outcome
 ================================= ============================================
 Two tiles on one slot             Cannot occur: a slot is reused only after
-                                  its tile has returned every beat and all
-                                  its samples have been used.
+                                  its tile's last beat has been accepted and
+                                  checked, and the new tile's beats are
+                                  taken in order behind it.
 Beat for a slot not in flight     Dropped, STRAY set, other slots unaffected.
 Beat index out of order           Dropped, STRAY set; the tile then waits for
                                   the expected beat.

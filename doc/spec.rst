@@ -73,13 +73,20 @@ tiles:
   tile's first column.
 - The corner blocks need both, and the first sample of the tile below-right.
 
-The launch order of section 4 makes every one of these point from an
-earlier tile to a later one. In a bilinear frame a tile is launched only
-after its left, upper and upper-right neighbours have returned every beat.
-The data that a later tile needs is therefore always complete when its
-first beat arrives, and each store is written once before it is read. A
-nearest frame reads no sample of another tile, holds no tile and writes no
-column word, so its tiles wait only for a free slot and their rate row.
+The launch order of section 4 walks every tile row from the right. In a
+bilinear frame a tile is launched only after its right and upper
+neighbours have returned every beat. These two cover every dependency. The
+right tile's first column is stored when the tile's first beat arrives. The
+upper tile's bottom band is filled by this tile's row 0 with the upper
+tile's last row, and its slice 3 corner takes the first sample of the tile
+below-right of the upper tile, which is this tile's own right sample at
+row 0. The upper-right tile returned before the upper tile was launched.
+Every sample that a tile needs from another tile is therefore stored before
+its first beat arrives, no tile waits for a later one, and each store is
+written before it is read.
+
+A nearest frame reads no sample of another tile and writes no column, so
+its tiles wait only for a free slot and their rate row.
 
 3 Architecture
 ==============
@@ -98,16 +105,18 @@ Core registers     vrs_regs_core         core half of crossing, CTRL, STATUS,
                                          TILES_DONE, frame start and done
 Rate reader        vrs_rate_reader       AXI4 reads of the rate image into a
                                          16-row rate cache (2 x 256x32)
-Launch unit        vrs_launch            diagonal tile order, rate lookup,
-                                         slot allocation, descriptors
+Launch unit        vrs_launch            diagonal tile order from the right,
+                                         rate lookup, slot allocation,
+                                         descriptors
 Overlap scoreboard vrs_scoreboard        32 slot entries, neighbour search
-                                         in 2 cycles, slot states and links
+                                         in 2 cycles
 Return station     vrs_return            ``ret_`` port register, skid buffer,
-                                         row assembly, S1 distribution, job
-                                         credits
-Halo buffer        vrs_halo              slice 3's held rows (2 x 256x128)
-                                         and their replay with the right
-                                         sample
+                                         slot look-up, row assembly, S1
+                                         distribution, job credits, ready
+                                         check
+Halo buffer        vrs_halo              right columns of the strip's tile
+                                         rows (2 x 256x128), slice 3's job
+                                         register
 Write-back station vrs_wb_station        ``wbN_`` port register and skid
                                          entry, one per port
 Resets             vrs_reset_sync        synchronized ``rst_n`` and ``hresetn``
@@ -134,11 +143,12 @@ Output stage       vrs_output_stage      block queue in 4 x 128x64, ``wb_``
 
 The top hands each slice one job per coarse row of every tile. A job
 carries the slice's four own samples and the fifth sample, the tile's rate,
-position and limits, and one flag from the scoreboard. The slice finds
-everything else in its row store. Jobs to slices 0 to 2 leave S1 in the
-cycle after the row is complete. Jobs to slice 3 pass through the halo
-buffer's queue, which also replays held rows, so slice 3 always sees its
-rows with the right sample already attached.
+position and limits, and the flags of the table below. The slice finds
+everything else in its row store. Jobs to slices 0 to 2 leave S1's job
+registers in the cycle after the row is complete. Slice 3's job leaves S1
+in the same cycle into the halo buffer's job register, which adds the right
+sample read from the halo column (section 6), so slice 3 takes every job
+one cycle after slices 0 to 2.
 
 The slice's job port has the fields below. All are registered inside the
 slice next to the pin.
@@ -158,16 +168,14 @@ desc_xlimit      3       own columns inside the image, 0 to 4; 5 when the
 desc_ylimit      5       tile rows inside the image, 1 to 16
 desc_has_lower   1       a tile below exists and will send ``desc_up_pair``
 desc_up_pair     1       fill the upper tile's bottom band with this row
-desc_band_only   1       fill only the upper tile's band, or with
-                         ``desc_up_pair`` low write only the column word
-                         (slice 3 only)
-desc_column_skip 1       leave the column word to a later column-only job
-                         (slice 3 only)
+desc_band_only   1       with ``desc_own_split``, fill only the band on its
+                         own (slice 3 only)
+desc_column_skip 1       leave the column word alone; the top sends it low
 desc_own_split   1       leave out the band on its own, or with
                          ``desc_band_only`` fill only that band (slice 3
                          only)
 desc_row_pair    1       the job carries the row above in columns 1 and 3
-                         (slice 3 only, H = 1)
+                         (nearest frames, W = 4, H = 1)
 desc_up_rate     4       rate code of the upper tile
 desc_base        32      address of this slice's block in the tile's block
                          row 0
@@ -182,38 +190,56 @@ wb_data          256     block pixels
 wb_strb          32      byte strobes
 ================ ======= =======================================================
 
-3.3 Credits
------------
+3.3 Credits and ready check
+---------------------------
 
-The return station keeps for each slice a backlog counter of the
+A job leaves S1 only while each slice that it goes to holds a credit. The
+return station counts for each slice the jobs sent and not yet finished
+(``stat_done``), and sends while the count is at most 8. Nine jobs then
+fit the slice's 8-entry queue and tap select. A credit returns about seven
+cycles after its job leaves S1, so the credits also pace rows with few or
+no blocks at one job a cycle, and a job waits for its tap select in the
+slice's queue rather than in S1.
+
+The return station also keeps for each slice a backlog counter of the
 tap-select cycles that the slice owes. Each job adds its block count, a job
 without blocks adds one cycle when it reads the row store and none when it
-only writes (section 7.2), a replayed row adds an estimate that never falls
-short, and the counter drains by one every cycle. A job leaves S1 only while the slice's
-counter is at most 4. ``ret_ready`` is registered and high only while, for
-every slice, the drained counter plus the beats already accepted and not
-yet through S1 is at most 5, and at most 4 for slice 3, whose work per beat
-varies most. An accepted beat therefore waits at most a few cycles.
-A count of jobs sent and not yet finished (``stat_done``) stays as a
-backstop at 8, the depth of the slice's queue, and binds only while a write
-port is held not ready.
+only writes (section 7.2), and the counter drains by one every cycle. A
+split row (section 5.4) counts its clamped band with the row, and the
+band's own job adds nothing. ``ret_ready`` is registered and high only while
+both of the following hold, counted for the beats accepted and not yet
+through S1 and for a beat taken in the cycle:
 
-A beat that can release more than two cycles of slice 3 work marks its
-slot heavy at launch. Such a beat is counted at its own cost only after its
-look-up, so ``ret_ready`` is low for a cycle after it is taken, and one
-that waits at the port is taken only while slice 3's drained counter and
-the beats not yet through S1 sum to at most 3. Its up to eight blocks then
-leave within 18 cycles (section 10), one cycle being left for replayed rows
-that the count of the beats ahead can miss.
+- In every slice the drained counter plus the cost of those beats is at
+  most 5. This keeps every block within the latency limit of section 10.
+- Those beats take at most 4 S1 cycles. The second row of a W = 4 beat
+  reaches slice 3 one cycle after the first, and this keeps it within the
+  edge latency of section 10.1.
 
-The last beat of a 4x4 tile in the last tile row, beside a held left tile,
-releases up to twelve slice 3 blocks (section 10). Once S1 has passed
-that tile's other beat, ``ret_ready`` takes one beat at a time, and only
-while S1, the halo queue and the replay engine are empty and slice 3's tap
-select will be free when a row taken then reaches it. The halo buffer
-counts that work itself, as the blocks of each job it has sent, from the
-edge at which the job can reach tap select. The wait ends when the tile's
-last beat is accepted.
+The skid buffer holds at most three beats, so ``ret_ready`` also needs at
+most one beat left in it. A beat not yet through S1 is counted at the cost
+of the table below, per slice.
+
+=========================================== ==================================
+Beat                                        Cost
+=========================================== ==================================
+W = 1, H = 1 or 2                           1 in slices 0 and 1 for a first
+                                            half, in slices 2 and 3 for a
+                                            second half
+W = 1, H = 4                                2, in the same slices
+W = 2, H = 1 or 2                           1
+W = 2, H = 4                                2
+W = 4, H = 1 or 2                           2; 1 for a nearest row pair
+W = 4, H = 4                                4
+Bilinear beat with row 0, H of 2 or more    its own band of row 0 replaced by
+                                            the upper tile's band: 0, 1 or 2
+=========================================== ==================================
+
+The beat taken in the cycle has not been looked up, because ``ret_tag``
+arrives late. It is counted as the next beat of the tile ahead of it, at
+most 2 cycles, unless flags of its slot, looked up by the tag, mark it as a
+4x4 beat of 4 cycles (beat 1, or beat 0 with an upper band) or as a beat
+of two S1 cycles.
 
 4 Launch order and scoreboard
 =============================
@@ -222,91 +248,101 @@ last beat is accepted.
 --------------
 
 A frame is cut into strips of 16 tile rows, which is the depth of the rate
-cache. In each strip the launch unit walks the diagonals d = x + 2r, where r
-is the row within the strip, in rising order, and each diagonal from its top
-row down. Within a strip this visits every tile after its left, upper and
+cache. In each strip the launch unit walks the diagonals
+d = (X - 1 - x) + 2r, where X is the frame's width in tiles and r is the
+row within the strip, in rising order, and each diagonal from its top row
+down. Within a strip this visits every tile after its right, upper and
 upper-right neighbours. Tiles are launched in this order, and a tile waits
-at the head until it may go.
+at the head until it may go. The last tile of each row is at x = 0, and
+its launch counts the row as launched for the rate reader (section 8).
 
 4.2 Launch check
 ----------------
 
 A candidate tile (x, y) is compared with all 32 slot entries. In a
-bilinear frame it is held while any entry in state RECEIVING is at (x-1, y),
-(x, y-1) or (x+1, y-1). Every candidate is held while no slot is free or
-while its rate row is not in the cache. In the same comparison the
-scoreboard finds the left neighbour's slot if that entry is in state HELD.
-The neighbour compare is registered once and reduced straight into the
-launch decision, and an entry whose last beat passes S1 in the compare
-cycle already counts as FREE or HELD. The candidate then launches two edges
-after that last beat leaves S1, and the next tile's first beat is
-accepted six cycles after the last beat's at the earliest. The free slot is found in two
-pipelined cycles, and a new candidate waits three cycles for it.
+bilinear frame it is held while any entry in state RECEIVING is at
+(x+1, y) or (x, y-1), or in tile row y-16. Every candidate is held while no
+slot is free or while its rate row is not in the cache.
 
-The upper row is compared by the five low bits of the tile row. When a
-candidate of strip s is searched, every tile of strip s-1 has been
-allocated, and each of them was launched only after its upper neighbour
-had returned, so every tile of strip s-2 has returned. All entries in
-RECEIVING then lie within 32 rows. The left neighbour is also looked for
-in HELD, which has no such bound, so its row is compared in full.
+The third condition protects the halo column (section 6). Tile rows y and
+y-16 share the halo words of tile row y mod 16, and the last tiles of row
+y-16 read their right neighbours' columns there until their last rows have
+passed S1. A tile of row y writes those words only after every tile of row
+y-16 has returned, and S1 takes its rows after theirs.
+
+The neighbour compare is registered once and reduced straight into the
+launch decision. A tile counts as returned once the slot look-up has
+committed its last beat (section 5.1), and an entry whose last beat is
+committed in the compare cycle already counts. The candidate then launches
+two edges after that look-up, and at a round trip of zero the next tile's
+first beat is accepted four or five cycles after the last beat. The free
+slot is found in two pipelined cycles, and a new candidate waits three
+cycles for it.
+
+The upper row and row y-16 are compared by the five low bits of the tile
+row. When a candidate of strip s is searched, every tile of strip s-1 has
+been allocated, and the last tile of each of its rows was launched only
+after every tile of the row 16 above had returned, so every tile of strip
+s-2 has returned. All entries in RECEIVING then lie within 32 rows.
 
 4.3 Slot states
 ---------------
 
-Each slot moves through the states below.
+Each slot is in one of the states below.
 
 =========== ================================================================
 State       Meaning
 =========== ================================================================
 FREE        available to the launch unit
-RECEIVING   launched; not every beat returned
-HELD        every beat returned; slice 3's rows wait in the halo buffer for
-            the right tile
+RECEIVING   launched; the slot look-up has not committed every beat
 =========== ================================================================
 
-A tile goes from RECEIVING to FREE at its last beat, or to HELD when it is
-held. A HELD tile goes to FREE when its last row has been replayed.
-
-A tile is held when the frame is bilinear, it is not in the last tile
-column, and either its W is 2 or more, or an upper tile exists with W and H
-of 2 or more. The second condition is there because the upper tile's
-bottom band in slice 3 needs this tile's first row with its right sample.
+A tile goes from FREE to RECEIVING at its allocation and back to FREE when
+the slot look-up commits its last beat. S1's head registers keep everything
+that S1 needs of the entry, so the slot can be launched again while that
+beat is still in S1. The new tile's beats follow it, because the return
+stream and S1 keep their order.
 
 The entry holds the tile's position, rate, the upper tile's rate (from a
 register per tile column that each launch reads and then overwrites), the
-next expected beat, the left neighbour's slot when it is HELD, and the next
-row to replay when the tile itself is HELD.
+upper band flag and the next expected beat. Tiles of a column are launched
+from the top down, so the register holds the upper tile's rate when a tile
+reads it.
 
 The upper tile's width is needed only for an upper band, which needs an
 upper height of 2 or more. The column register and the entry therefore
 keep an upper rate as one of seven codes in 3 bits, and a height of 1
-reads back with a width of 1. An entry keeps one flag for a bilinear frame
-with an upper tile, from which both pair flags are rebuilt. The frame's
-settings are kept once rather than per entry: the width of a last-column
-tile, the height of a last-row tile, and bits 2:0 of the tile base, of
-which bits 1:0 are those of DST_BASE and bit 2 is DST_BASE's bit 2 flipped
-by x[0]. Every slot is FREE when a frame starts, so these copies serve all
-entries.
+reads back with a width of 1. The frame's settings are kept once rather
+than per entry: the width of a last-column tile, the height of a last-row
+tile, and bits 2:0 of the tile base, of which bits 1:0 are those of
+DST_BASE and bit 2 is DST_BASE's bit 2 flipped by x[0]. Every slot is FREE
+when a frame starts, so these copies serve all entries.
 
 5 Return station
 ================
 
-5.1 Port and rows
------------------
+5.1 Port, look-up and rows
+--------------------------
 
-The ``ret_`` port writes straight into a three-beat skid buffer. S1 reads
-the slot entry of the head beat and turns it into coarse rows: the first
-half of a W = 1 row goes to the slices that own it at once and is kept in a
-pair register (and in the halo SRAM word of its row, for a second half that
-does not follow it directly), a W = 2 beat is one row, and a W = 4 beat is
-two rows sent on successive cycles. Each row is expanded to sixteen
-pixel-resolution samples P0 to P15.
+The ``ret_`` port writes straight into a three-beat skid buffer. The beat
+that becomes S1's head next reads its slot entry a cycle ahead, and a beat
+whose slot is not RECEIVING, or whose index is not the slot's next, is
+dropped there and sets STRAY. When the beat loads into the head, the
+look-up commits the entry's next beat, so the entry is current for the
+beat behind it.
+
+S1 turns the head beat into coarse rows. A W = 1 beat is half a row, a
+W = 2 beat is one row, and a W = 4 beat is two rows sent on successive
+cycles, or one row-pair job in a nearest frame (section 5.3). Each row is
+expanded to sixteen pixel-resolution samples P0 to P15.
 
 5.2 Jobs
 --------
 
 For row q of a tile, slice k gets P(4k) to P(4k+3) as its samples, and
-P(4k+4) as its fifth sample for k below 3. The station also fills:
+P(4k+4) as its fifth sample for k below 3. Slice 3's fifth sample is the
+right tile's first sample at pixel row qH, read from the halo buffer. The
+station also fills:
 
 - ``desc_xlimit``: 5 when column 4k+4 is inside the image, else the count
   of image columns in 4k to 4k+3 (0 to 4).
@@ -316,85 +352,116 @@ P(4k+4) as its fifth sample for k below 3. The station also fills:
   exists with H of 2 or more.
 - ``desc_base``: DST_BASE + 8y DST_PITCH + 128x + 32k.
 
-A beat whose slot is not RECEIVING, or whose index is not the slot's next,
-is dropped and sets STRAY.
+The first half of a W = 1 row sends slices 0 and 1 their jobs and the
+second half slices 2 and 3, because P8, slice 1's fifth sample, has no
+weight at W = 1. Slice 1's job then depends on the first half alone and
+never waits for a second half that the dispatcher returns later. The
+exception is a bilinear row 0 under an upper tile with W and H of 2 or
+more, whose band gives P8 a weight. That job leaves with the second half,
+and the first half keeps P4 to P7 in a register of its tile row of the
+strip, 16 registers of 128 bits. A bilinear frame has at most one tile
+receiving in each tile row of the strip (section 4.2), so the register
+cannot be overwritten before it is read. A nearest frame keeps no half.
 
-Slice 3's first row of a beat that enters an empty skid buffer is formed
-from the slot look-up in the cycle before S1 and loaded straight into the
-halo job register, when the tile has W of 2 or more and is not held, and
-when S1's advance in the next cycle is already certain from registers: the
-slot check, every slice's credit and backlog, and a halo buffer with
-nothing queued or on its way, which leaves its room and replay room free.
-S1 then advances the beat and leaves that row out.
+5.3 Nearest row pair
+--------------------
+
+In a nearest frame a W = 4, H = 1 beat with rows 2i and 2i+1 leaves S1 in
+one cycle, as one job for row 2i+1 to every slice with ``desc_row_pair``
+set. Columns 0 and 2 carry the odd row and columns 1 and 3 the even row,
+since at W = 4 all four columns hold the same sample. The slice fills the
+block of both rows from it and reads no previous row. Where the even row
+is the last image row (``desc_ylimit`` = 2i+1), the odd row fills nothing,
+and the two rows leave as two jobs on successive cycles, as in a bilinear
+frame. A bilinear W = 4 beat keeps one S1 cycle for each row, because a
+merged job would need two reads of one halo SRAM and two accesses to one
+row-store SRAM.
+
+5.4 Clamped band of the last tile row
+-------------------------------------
+
+In the last tile row of a bilinear frame, the row of a tile with W and H
+of 2 or more that holds the last image row fills its bottom band on its own
+(section 7.2). That band's lower-right sample is the right tile's at the
+last image row, from its row floor((``desc_ylimit`` - 1)/H'), where H' is
+the right tile's height, while the row takes the right tile's row
+floor(qH/H'). The two differ only where the right tile has the smaller H,
+and both lie in one halo SRAM. S1 then spends two cycles on the row:
+
+1. All four slices get their jobs, and slice 3's carries
+   ``desc_own_split``, which leaves out that band.
+2. Slice 3 alone gets the band-only job, with ``desc_band_only`` and
+   ``desc_own_split``, the first sample on ``halo_right`` and the second in
+   column 1, which the band never reads at W of 2 or more.
+
+Each of the two samples is read from the halo column in its own S1 cycle,
+and the halo buffer keeps the first for the second job.
 
 6 Halo buffer
 =============
 
-Slice 3's job goes to the halo buffer's queue. For a tile that is not held
-it is queued as it is. For a held tile of W of 2 or more the four samples
-are written to the halo SRAM at word 16s+q of slot s (SRAM q mod 2, address
-8s + q/2), and nothing is sent.
+6.1 Column store
+----------------
 
-When a row q' of a tile with a HELD left neighbour arrives, its first sample
-P0 covers pixel rows q'H' to q'H'+H'-1 of the right tile. Every held row q
-of the left tile with qH < (q'+1)H' that has not been replayed is queued in
-order, with P0 as its right sample. The replay reads the word back from the
-halo SRAM and sends slice 3 the same job it would have had, with the right
-sample attached. The left tile's slot becomes FREE only when the replay of
-its last row has read its word, because a new tile in that slot writes the
-same words.
+The halo buffer keeps, for each tile row of the strip, the first coarse
+column of the tile that passed S1 last in that row: P0 of each of its
+coarse rows. There is one copy for even and one for odd tile columns, so
+that a tile reads its right neighbour's column while it writes its own for
+its left neighbour. The words are as follows.
 
-At H = 1 the replay reads an even row q from 2 up and row q+1 together,
-one from each SRAM at the same address, when both lie inside the request
-and the image. They go to slice 3 as one job for row q+1 with
-``desc_row_pair`` set, and the even row's columns 0 and 2 ride in the odd
-row's columns 1 and 3, which repeat columns 0 and 2 at W of 2 or more. The
-odd row's block then needs no previous row. The return station counts the
-same pairs for the queue entries, and its backlog still counts one cycle a
-row.
+=============== ======= ======================= ==============================
+Word            Count   Place                   Content
+=============== ======= ======================= ==============================
+Column sample   2 x 256 SRAM x mod 2, address   P0 of row q of the last tile
+                        16 (y mod 16) + q       of tile row y mod 16 with
+                                                column parity x mod 2, in bits
+                                                31:0, zero above
+Column height   2 x 16  register beside the     H of that tile, written with
+                        copies                  its column
+=============== ======= ======================= ==============================
 
-The replay engine works through one request at a time, one read a cycle.
-A request that arrives while it is busy waits in a set of pending
-registers and starts in the cycle after the engine's last read, so S1 goes
-on with the next row. S1 sends a request only while the engine and the
-pending registers will not both be taken in the next cycle. A first row is
-read ahead in S1 only for a request that will start at once.
+One sample a word makes every write a whole word, which the SRAM needs
+because it has no write mask. In a bilinear frame:
 
-A held tile of W = 1 needs no right sample for its own blocks. It is held
-only because the upper tile's bottom band needs its row 0 with the right
-sample. Its rows go straight to slice 3, row 0 without ``desc_up_pair``,
-and the words of row 0 and of the last row are written to the halo SRAM.
-The last row rewrites the column word that the band reads, so at H of 2 or
-more it goes with ``desc_column_skip`` and leaves that word alone. The
-right tile's row 0 replays row 0 as a band-only job (``desc_band_only`` and
-``desc_up_pair`` set) with P0 as its right sample, and at H of 2 or more
-then the last row as a column-only job (``desc_band_only`` alone), which
-writes the column word and fills no block. The tile is FREE after the last
-step.
+- Every row writes its P0 into its own copy in its S1 cycle, the first
+  half for W = 1.
+- Every slice 3 job of a tile outside the last tile column reads the other
+  copy at row floor(qH/H') of tile row y mod 16, in the job's S1 cycle. H'
+  comes from the column height.
 
-In the last tile row, the left tile's last row inside the image fills
-its bottom band on its own (section 7.2), which needs the right tile's
-sample at two rows: at the band's top row and at the last image row. When
-the right tile has the smaller H, the second comes with a later row of the
-right tile. The left row is then replayed as usual with
-``desc_own_split``, which leaves out that band, and the station keeps the
-row's P0 in a register. The right tile's row that holds the last image row
-replays the left row again as a band-only job with ``desc_own_split``,
-which fills that band alone. That job carries the kept sample as
-``halo_right`` and the later P0 in its column 1, which the band never
-reads at W of 2 or more. The left tile is FREE only after this job.
+A row's write and read therefore fall in different SRAMs, and each row
+needs one of each. The word reaches the halo buffer's job register in the
+next cycle, together with the rest of slice 3's job from S1's job
+register. A tile in the last tile column reads nothing and sends slice 3 a
+zero right sample. A nearest frame neither writes nor reads the halo SRAMs.
 
-Under a W = 1 upper tile of H of 2 or more, a held tile sends the upper
-tile's band at once as a band-only job built from row 0, because a W = 1
-band gives the right sample no weight. Row 0 is held as usual and is
-replayed without the band.
+The copy that a tile reads holds its right neighbour's column. The tiles
+of a row pass S1 in falling x, a tile is launched only after its right
+neighbour has returned, and S1 keeps the beats in order, so the right
+neighbour's rows have all been written before the tile's first row reads
+them. The tile two columns to the right wrote the same copy earlier and has
+been overwritten. The tiles of row y+16 write the same words only after the
+last tile of row y has passed S1 (section 4.2).
 
-Direct and replayed jobs share one ordered queue of 8 entries, so slice 3
-sees the rows of every tile in order and the rows of a lower tile after
-those of the upper tile. A write to the halo SRAM takes priority over a
-replay read of the same SRAM in one cycle. A replay read that loses to a
-write holds S1's next halo write back for a cycle, so that a row pair,
-which needs both SRAMs, is not starved by a held tile written every cycle.
+6.2 Frames and resets
+---------------------
+
+A new frame and either reset leave the SRAMs and the column heights as
+they are. Every read follows the write of the same word by the right
+neighbour in the same frame, so no word of an earlier frame or from before
+a reset is ever read. A core reset in mid-frame ends the frame, and the
+next frame writes every word before it reads it again. The fabric reset
+does not reach the halo buffer.
+
+6.3 Job register
+----------------
+
+Slice 3's job register is loaded one cycle after S1's job registers, from
+slice 3's job in S1's register and the word read in the S1 cycle. The
+right sample is that word's bits 31:0, or zero when nothing was read. For
+the band-only job of a split row (section 5.4) the word goes into column
+1, and the right sample is the word of the row's first job, which the
+register keeps.
 
 7 Slice
 =======
@@ -433,7 +500,7 @@ fills these bands, in this order:
    or more when y0 < ylim and y0 + H >= ylim with no lower tile. Both rows
    are this row, since the lower neighbour is clamped to the last image
    row, but the lower row's fifth sample is the right tile's at the last
-   image row. It is ``halo_right`` but in the band-only job of section 6,
+   image row. It is ``halo_right`` but in the band-only job of section 5.4,
    which carries it in column 1, because the right tile can have a smaller
    H and the clamping rule then wants its sample at the last image row
    rather than at y0.
@@ -446,9 +513,10 @@ bilinear with H of 2 or more.
 
 A job with ``desc_band_only`` and ``desc_up_pair`` fills band 1 alone. It
 reads the column word and writes neither the previous row nor the column
-word. A job with ``desc_band_only`` alone is the last row of a held W = 1
-tile, and it only writes the column word. A job with ``desc_column_skip``
-fills its bands and leaves the column word for such a job. A job with
+word. A job with ``desc_band_only`` alone only writes the column word, and
+a job with ``desc_column_skip`` fills its bands and leaves the column word
+alone. The slice keeps both, and the top sends neither (section 3.2). A job
+with
 ``desc_own_split`` leaves out the band on its own (item 3), and with
 ``desc_band_only`` as well it fills that band alone and reads and writes
 nothing. A job with ``desc_row_pair`` takes the upper row of its H = 1
@@ -541,42 +609,35 @@ depends on. With no work queued ahead, the stages are as follows.
 Stage                                        Cycles
 ============================================ =======
 ``ret_`` port register                       1
-S1 and job register (slice 3, see below)     1 or 2
-Halo job register (slice 3, see below)       0 or 1
+Slot look-up, S1 and job register            2
+Halo job register (slice 3 only)             0 or 1
 Slice port register                          1
 Queue and row store read                     1
 Tap select                                   1
 Lanes and ``wb_`` register                   1
 ``wbN_`` port register                       1
 Total, slices 0 to 2                         8
-Total, slice 3, row from the slot look-up    7
-Total, slice 3, direct row through S1        8
-Total, slice 3, replayed or queued row       9
+Total, slice 3                               9
 ============================================ =======
 
-Slice 3's rows take one of three paths to the halo job register. The
-first row of a beat that enters an empty skid buffer is formed from the
-slot look-up and loaded one edge after the ``ret_`` port register, so it
-skips S1 and its job register (section 5.2). Another direct row is loaded
-by S1 itself while the halo queue is empty, no row or replay request of
-the previous cycle is on its way to it and slice 3 has a credit. Replayed
-rows, and direct rows that find work in the queue, pass both S1's job
-register and the halo job register.
+The second row of a W = 4 beat, and the band-only job of a split row
+(section 5.4), leave S1 one cycle after the row before them. Further
+blocks of the same job leave one a cycle. The ready check of section 3.3
+keeps the work counted ahead of a new beat at 5 cycles at most in every
+slice. Two cases have no cycle to spare under this rule:
 
-The backlog limit of section 3.3 keeps the work queued ahead at about six
-cycles at a single rate. In slice 3 a row from the look-up reaches tap
-select three cycles after its beat's acceptance, and a block leaves four
-cycles after tap select takes its job. At 4x4 bilinear a beat of a tile in
-the last tile column releases eight slice 3 blocks, its own and the left
-tile's replayed rows, because that tile is not held. The last of them
-leaves at 3 + 7 + 4 = 14 cycles with no work ahead, so such a beat meets
-18 cycles while tap select has at most four cycles of work ahead of it.
+- A slice 3 job behind a beat that releases six blocks in every slice
+  reaches slice 3 at 8 cycles, the limit of section 10.1.
+- The last beat of a 4x4 tile in the last tile row releases six blocks in
+  every slice, two for its row 2 and four for its row 3, whose band on its
+  own is filled as well. Accepted right behind its tile's first beat, its
+  last slice 3 block leaves at 18 cycles, the limit.
 
-The beat that ends such a tile in the last tile row releases twelve slice 3
-blocks, because both tiles also fill their bottom band on its own. The
-last leaves at 3 + 11 + 4 = 18 cycles, and only when tap select is free as
-the beat's first row reaches it. ``ret_ready`` waits for that before such
-a beat (section 3.3).
+Both hold only while the ready check counts each beat at its own cost, so
+the beat taken in the cycle is counted at four cycles when its slot marks
+it as a 4x4 beat. The testbench prints the largest latency of each case
+(``FIGURE edge_latency_behind_six_blocks`` and
+``FIGURE write_cycles_behind_first_beat``).
 
 10.1 Edge latency
 -----------------
@@ -587,9 +648,12 @@ the later of two beats is accepted at the ``ret_`` port, the right tile's
 beat that carries the sample or the left tile's beat that completes the
 row, to the edge at which slice 3's input register takes the job
 (``beat_valid`` high with the sample on ``halo_right``). With every write
-port ready, the edge latency must be at most 8 cycles. With no work queued
-ahead it is 4 cycles, the first three stages of the table above with the
-halo job register.
+port ready, the edge latency must be at most 8 cycles. Because a tile is
+launched only after its right neighbour has returned, the later beat is
+always the left tile's. With no work queued ahead the edge latency is 4
+cycles, the first three stages of the table above with the halo job
+register, and 5 cycles for the second row of a W = 4 beat and for the
+band-only job of a split row.
 
 Row q of a left tile (x, y) of rate WxH takes the first sample P0 of row
 q' = floor(qH/H') of the right tile (x+1, y), whose height is H'. Under the
@@ -604,22 +668,15 @@ Width of a tile  Left tile, beat with row q   Right tile, beat with P0 of q'
 4                floor(q/2)                   floor(q'/2), sample 4 for odd q'
 ================ ============================ ================================
 
-The jobs that carry a right sample of weight count as follows. A job
-with ``desc_row_pair`` carries two rows of the left tile, and both rows
-take the right sample on ``halo_right``, so it counts two samples, each
-from its own left beat.
+The jobs that carry a right sample of weight count as follows.
 
 =========================================== ======= ===========================
 Job                                         Samples Recognised by
 =========================================== ======= ===========================
-Row of a tile of W of 2 or more             1       W of 2 or more,
-                                                    ``desc_band_only`` low
-Row pair of a held H = 1 tile               2       ``desc_row_pair`` high
-Replayed row without its clamped band       1       ``desc_own_split`` high,
-                                                    ``desc_band_only`` low
-Band-only job of a held W = 1 tile          1       ``desc_band_only`` and
-                                                    ``desc_up_pair`` high, W of
-                                                    2 or more in
+Row of a tile of W of 2 or more, with or    1       W of 2 or more,
+without its clamped band                            ``desc_band_only`` low
+Row 0 of a W = 1 tile, for the upper        1       W = 1, ``desc_up_pair``
+tile's band                                         high, W of 2 or more in
                                                     ``desc_up_rate``
 Clamped band on its own                     1       W of 2 or more,
                                                     ``desc_band_only`` and
@@ -627,13 +684,13 @@ Clamped band on its own                     1       W of 2 or more,
 =========================================== ======= ===========================
 
 The clamped band's own job carries two right samples. Its ``halo_right``
-repeats the sample of the replayed row without the band, which has already
-been counted, so it is compared with the right beat but not counted again.
-The second sample, in column 1, is the right tile's P0 at the last image
-row, from row floor((``desc_ylimit`` - 1)/H') of the right tile, and it is
-counted from the later of that beat and the left row's beat. Every other
-job takes ``halo_right`` for the last image row as well, so it has no
-second sample of its own.
+repeats the sample of the row's first job, which has already been counted,
+so it is compared with the right beat but not counted again. The second
+sample, in column 1, is the right tile's P0 at the last image row, from row
+floor((``desc_ylimit`` - 1)/H') of the right tile, and it is counted from
+the later of that beat and the left row's beat. Every other job takes
+``halo_right`` for the last image row as well, so it has no second sample
+of its own.
 
 The other jobs carry no right sample of weight and are recognised at slice
 3's port as follows.
@@ -646,19 +703,16 @@ Last tile column, or an image that ends     ``desc_xlimit`` below 5
 before the right tile
 Row below the image, whose neighbours are   qH at least ``desc_ylimit``
 clamped to the last image row
-Column-only job of a held W = 1 tile        ``desc_band_only`` high,
-                                            ``desc_up_pair`` and
-                                            ``desc_own_split`` low
-Band-only job for a W = 1 upper tile        ``desc_band_only`` high, W = 1 in
-                                            ``desc_up_rate``
-Row of a W = 1 tile, including the last     W = 1, and ``desc_up_pair`` low
-row sent with ``desc_column_skip``          or W = 1 in ``desc_up_rate``
+Row of a W = 1 tile without an upper band   W = 1, and ``desc_up_pair`` low
+of W of 2 or more                           or W = 1 in ``desc_up_rate``
 =========================================== =================================
 
-A sample is held to the limit only when all four ``wbN_ready`` were high in
-every cycle from the start of its count to the take. Samples under
-back-pressure are counted apart, and their largest latency is reported but
-not judged.
+A bilinear slice 3 job with ``desc_row_pair``, or with ``desc_band_only``
+and without ``desc_own_split``, is of no kind that the top sends, and the
+monitor reports it as an error. A sample is held to the limit only when all
+four ``wbN_ready`` were high in every cycle from the start of its count to
+the take. Samples under back-pressure are counted apart, and their largest
+latency is reported but not judged.
 
 10.2 Edge latency check
 -----------------------
@@ -666,14 +720,15 @@ not judged.
 The testbench's edge latency monitor follows the ``launch_`` and ``ret_``
 ports and slice 3's job port. A job names its slot, tile column and rate
 but not its tile row, so the monitor keeps the tiles launched on each slot
-in order. A job belongs to the oldest of them at its column and rate that
-has not yet sent its last row (row 16/H - 1, or the clamped band's own
-job). When every such tile has sent it, the job belongs to the newest one,
-which covers the band-only and column-only jobs that a held W = 1 tile
-sends after its last row. The newest tile of a slot is not a candidate
-before its first beat is accepted, because every job of a tile comes from
-one of its beats. A job that matches no tile, or more than one tile that
-has not finished, is an error.
+in order. A slot is free again once the slot look-up has committed its
+tile's last beat, a few cycles before the last row reaches slice 3, so a
+job belongs to the oldest tile of its slot at its column and rate that has
+not yet sent its last row (row 16/H - 1, or the clamped band's own job).
+When every such tile has sent it, the job belongs to the newest one, which
+covers the clamped band's own job after the last row. The newest tile of a
+slot is not a candidate before its first beat is accepted, because every
+job of a tile comes from one of its beats. A job that matches no tile, or
+more than one tile that has not finished, is an error.
 
 For each counted sample the monitor finds the two beats as in section
 10.1 and compares the sample with the one that the right beat carried, so
@@ -695,6 +750,10 @@ which passes on the unchanged RTL.
 
 10.3 Measured edge latency
 --------------------------
+
+The figures of this section are those of release 1.0 and the commits
+before it (run 18 and earlier), with tiles walked from the left, held rows
+and replays. They are measured again for the order of section 4.
 
 The table gives the edge latency that ``make check-edge-latency`` measured
 at commit d0e2745, whose RTL is that of commit 9e2c39e. Latencies are in
@@ -807,7 +866,7 @@ jobs, which changes the slice, and the limit stays open.
 
 The dispatcher's round trip R counts from a tile's launch transfer to its
 first beat (*Havenstone-VRS interface*, section 4.2). Because a tile is
-launched only after its left neighbour has returned every beat, each tile
+launched only after its right neighbour has returned every beat, each tile
 row has at most one tile receiving, and a row passes one tile every
 R + n + 4 cycles, where n = 32/(WH) is the tile's beats and 4 cycles is the
 launch gap at R = 0 (section 4.2). Each row
@@ -821,7 +880,8 @@ The testbench's dispatcher model holds each tile's beats back by R, and
 workload's size, 512 x 64 pixels or 32 by 4 tiles, at each R with every
 write port ready. The table gives ``beats_per_cycle`` (beats) and
 ``pixels_per_lane_cycle`` (pixels) of each frame, measured on the RTL of
-commit 67a9226.
+commit 67a9226 of release 1.0, with tiles walked from the left. They are
+measured again for the order of section 4.
 
 ========== ========= ========== ========= ========== ========= ==========
 Round trip 1x1 beats 1x1 pixels 2x2 beats 2x2 pixels 4x4 beats 4x4 pixels
