@@ -28,18 +28,13 @@ module vrs_launch (
   // Neighbour search
   output logic [7:0]  check_x,
   output logic [7:0]  check_y,
-  output logic [7:0]  check_left_x,
   output logic [7:0]  check_right_x,
   output logic [7:0]  check_upper_y,
-  output logic        check_has_left,
   output logic        check_has_upper,
+  output logic        check_has_strip,
   input  logic        check_blocked,
   input  logic        check_free_valid,
   input  logic [4:0]  check_free_slot,
-  input  logic        check_left_valid,
-  input  logic [4:0]  check_left_slot,
-  input  logic [3:0]  check_left_rate,
-  input  logic [3:0]  check_left_up_rate,
 
   // Allocation
   output logic        alloc_valid,
@@ -49,12 +44,6 @@ module vrs_launch (
   output logic [3:0]  alloc_rate,
   output logic [3:0]  alloc_up_rate,
   output logic        alloc_up_pair,
-  output logic        alloc_held,
-  output logic        alloc_left_valid,
-  output logic [4:0]  alloc_left_slot,
-  output logic [3:0]  alloc_left_rate,
-  output logic [3:0]  alloc_left_up_rate,
-  output logic        alloc_left_up_pair,
   output logic [26:0] alloc_base,
   output logic        alloc_last_column,
   output logic [4:0]  alloc_columns,
@@ -69,7 +58,6 @@ module vrs_launch (
   // Completion
   input  logic        slots_free,
   input  logic        return_idle,
-  input  logic        halo_idle,
   input  logic [3:0]  slice_idle,
   input  logic [3:0]  writeback_idle
 );
@@ -159,7 +147,7 @@ module vrs_launch (
   // The idle flags come through registers of different depths, so the frame
   // ends only after all of them have agreed for eight cycles.
   assign quiet = frame_active && !setup && launched_all && slots_free && return_idle &&
-                 halo_idle && (&slice_idle) && (&writeback_idle);
+                 (&slice_idle) && (&writeback_idle);
 
   // --------------------------------------------------------------------------
   // Tile walk
@@ -169,16 +157,20 @@ module vrs_launch (
   logic [3:0] strip;
   logic [3:0] strip_last_row;
   logic [7:0] start_x;
+  logic [7:0] start_gap;
   logic [3:0] start_row;
   logic [7:0] walk_x;
+  logic [7:0] walk_gap;
   logic [3:0] walk_row;
   logic       walk_advance;
   logic       step_down;
   logic       strip_end;
   logic [3:0] next_strip_last_row;
 
-  assign step_down = (walk_row != strip_last_row) && (walk_x[7:1] != 7'd0);
-  assign strip_end = (start_x == last_x) && (start_row == strip_last_row);
+  // The gaps count the tile columns right of the walk, so that a step down
+  // and to the right tests two bits instead of comparing with the last column
+  assign step_down = (walk_row != strip_last_row) && (walk_gap[7:1] != 7'd0);
+  assign strip_end = (start_x == 8'd0) && (start_row == strip_last_row);
   assign next_strip_last_row = (last_y[7:4] == strip + 4'd1) ? last_y[3:0] : 4'd15;
 
   always_ff @(posedge clk) begin
@@ -195,30 +187,39 @@ module vrs_launch (
     if (setup) begin
       strip          <= 4'd0;
       strip_last_row <= (last_y[7:4] == 4'd0) ? last_y[3:0] : 4'd15;
-      start_x        <= 8'd0;
+      start_x        <= last_x;
+      start_gap      <= 8'd0;
       start_row      <= 4'd0;
-      walk_x         <= 8'd0;
+      walk_x         <= last_x;
+      walk_gap       <= 8'd0;
       walk_row       <= 4'd0;
     end else if (walk_advance) begin
       if (step_down) begin
-        walk_x   <= walk_x - 8'd2;
+        walk_x   <= walk_x + 8'd2;
+        walk_gap <= walk_gap - 8'd2;
         walk_row <= walk_row + 4'd1;
       end else if (strip_end) begin
         strip          <= strip + 4'd1;
         strip_last_row <= next_strip_last_row;
-        start_x        <= 8'd0;
+        start_x        <= last_x;
+        start_gap      <= 8'd0;
         start_row      <= 4'd0;
-        walk_x         <= 8'd0;
+        walk_x         <= last_x;
+        walk_gap       <= 8'd0;
         walk_row       <= 4'd0;
-      end else if (start_x != last_x) begin
-        start_x  <= start_x + 8'd1;
-        walk_x   <= start_x + 8'd1;
-        walk_row <= start_row;
+      end else if (start_x != 8'd0) begin
+        start_x   <= start_x - 8'd1;
+        start_gap <= start_gap + 8'd1;
+        walk_x    <= start_x - 8'd1;
+        walk_gap  <= start_gap + 8'd1;
+        walk_row  <= start_row;
       end else begin
-        // Past the right edge the next diagonal starts one row lower
-        start_x   <= (start_x == 8'd0) ? 8'd0 : start_x - 8'd1;
+        // Past the left edge the next diagonal starts one row lower
+        start_x   <= (last_x == 8'd0) ? 8'd0 : 8'd1;
+        start_gap <= (last_x == 8'd0) ? 8'd0 : start_gap - 8'd1;
         start_row <= start_row + 4'd1;
-        walk_x    <= (start_x == 8'd0) ? 8'd0 : start_x - 8'd1;
+        walk_x    <= (last_x == 8'd0) ? 8'd0 : 8'd1;
+        walk_gap  <= (last_x == 8'd0) ? 8'd0 : start_gap - 8'd1;
         walk_row  <= start_row + 4'd1;
       end
     end
@@ -438,11 +439,10 @@ module vrs_launch (
       candidate_base        <= fifo_base[fifo_read];
       candidate_last_column <= fifo_last_column[fifo_read];
       candidate_last_row    <= fifo_last_row[fifo_read];
-      check_left_x          <= fifo_x[fifo_read] - 8'd1;
       check_right_x         <= fifo_x[fifo_read] + 8'd1;
       check_upper_y         <= fifo_y[fifo_read] - 8'd1;
-      check_has_left        <= fifo_x[fifo_read] != 8'd0;
       check_has_upper       <= fifo_y[fifo_read] != 8'd0;
+      check_has_strip       <= fifo_y[fifo_read][7:4] != 4'd0;
     end
   end
 
@@ -507,12 +507,6 @@ module vrs_launch (
   assign go = candidate_valid && candidate_age == 2'd3 && (!check_blocked || !bilinear) &&
               check_free_valid && !launch_valid;
 
-  logic upper_coarse;
-  logic left_upper_coarse;
-
-  assign upper_coarse      = check_has_upper && candidate_up_rate[1:0] != 2'd0 && candidate_up_rate[3:2] != 2'd0;
-  assign left_upper_coarse = check_has_upper && check_left_up_rate[3:2] != 2'd0;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_valid <= 1'b0;
@@ -529,12 +523,6 @@ module vrs_launch (
       alloc_rate         <= candidate_rate;
       alloc_up_rate      <= candidate_up_rate;
       alloc_up_pair      <= bilinear && check_has_upper && candidate_up_rate[3:2] != 2'd0;
-      alloc_held         <= bilinear && !candidate_last_column && (candidate_rate[1:0] != 2'd0 || upper_coarse);
-      alloc_left_valid   <= check_left_valid;
-      alloc_left_slot    <= check_left_slot;
-      alloc_left_rate    <= check_left_rate;
-      alloc_left_up_rate <= check_left_up_rate;
-      alloc_left_up_pair <= bilinear && left_upper_coarse;
       alloc_base[26:2]   <= candidate_base;
       alloc_last_column  <= candidate_last_column;
       alloc_columns      <= candidate_last_column ? columns_last : 5'd16;
@@ -574,7 +562,7 @@ module vrs_launch (
   always_ff @(posedge clk) begin
     if (!rst_n || setup) begin
       rows_launched <= 9'd0;
-    end else if (go && candidate_last_column) begin
+    end else if (go && candidate_x == 8'd0) begin
       rows_launched <= rows_launched + 9'd1;
     end
   end

@@ -12,125 +12,62 @@ module vrs_return (
   input  logic [31:0]         ret_tag,
   input  logic [255:0]        ret_data,
 
-  // Slot entry of the next head beat
+  // Slot look-up of the next head beat
   output logic [31:0]         read_select,
   input  logic                read_receiving,
   input  logic [4:0]          read_next,
   input  logic [7:0]          read_x,
+  input  logic [3:0]          read_strip_row,
   input  logic [3:0]          read_rate,
   input  logic [3:0]          read_up_rate,
   input  logic                read_up_pair,
-  input  logic                read_held,
-  input  logic                read_left_valid,
-  input  logic [4:0]          read_left_slot,
-  input  logic [3:0]          read_left_rate,
-  input  logic [3:0]          read_left_up_rate,
-  input  logic                read_left_up_pair,
   input  logic [26:0]         read_base,
   input  logic                read_last_column,
   input  logic [4:0]          read_columns,
   input  logic                read_last_row,
   input  logic [4:0]          read_rows,
 
-  // Slot allocation, for the cost class of the slot's beats
+  // Slot allocation, for the cost of the slot's beats
   input  logic                alloc_valid,
   input  logic [4:0]          alloc_slot,
   input  logic [3:0]          alloc_rate,
-  input  logic                alloc_held,
-  input  logic                alloc_left_valid,
-  input  logic [1:0]          alloc_left_height,
+  input  logic                alloc_up_pair,
 
-  // Beat accepted
-  output logic                advance_valid,
-  output logic [4:0]          advance_slot,
-  output logic [4:0]          advance_next,
-  output logic                advance_last,
+  // Beat committed by the look-up
+  output logic                commit_valid,
+  output logic [4:0]          commit_slot,
+  output logic [4:0]          commit_next,
+  output logic                commit_last,
   output logic                set_stray,
 
-  // Jobs to slices 0 to 2
-  output logic [2:0]          job_valid,
-  output logic [2:0][4:0]     job_slot,
-  output logic [2:0][3:0]     job_row,
-  output logic [2:0][127:0]   job_samples,
+  // Jobs, final for slices 0 to 2 and one stage short of the port for slice 3
+  output logic [3:0]          job_valid,
+  output logic [3:0][4:0]     job_slot,
+  output logic [3:0][3:0]     job_row,
+  output logic [3:0][127:0]   job_samples,
   output logic [2:0][31:0]    job_right,
-  output logic [2:0][7:0]     job_column,
-  output logic [2:0][3:0]     job_rate,
-  output logic [2:0][2:0]     job_xlimit,
-  output logic [2:0][4:0]     job_ylimit,
-  output logic [2:0]          job_has_lower,
-  output logic [2:0]          job_up_pair,
-  output logic [2:0][3:0]     job_up_rate,
-  output logic [2:0][31:0]    job_base,
-  input  logic [2:0]          job_done,
+  output logic [3:0][7:0]     job_column,
+  output logic [3:0][3:0]     job_rate,
+  output logic [3:0][2:0]     job_xlimit,
+  output logic [3:0][4:0]     job_ylimit,
+  output logic [3:0]          job_has_lower,
+  output logic [3:0]          job_up_pair,
+  output logic [3:0]          job_row_pair,
+  output logic [3:0][3:0]     job_up_rate,
+  output logic [3:0][26:0]    job_base,
+  output logic                job_own_split,
+  output logic                job_band_only,
+  output logic                job_right_read,
+  output logic                job_right_keep,
+  input  logic [3:0]          job_done,
 
-  // Slice 3 row to the halo buffer, or a write of a halo word
-  input  logic                halo_room,
-  input  logic                slice3_soon,
-  output logic                halo_direct,
+  // Halo column accesses of the S1 cycle
+  output logic                halo_bank,
   output logic                halo_write,
-  output logic [4:0]          halo_slot,
-  output logic [3:0]          halo_row,
-  output logic [127:0]        halo_samples,
-  output logic [7:0]          halo_column,
-  output logic [3:0]          halo_rate,
-  output logic [2:0]          halo_xlimit,
-  output logic [4:0]          halo_ylimit,
-  output logic                halo_has_lower,
-  output logic                halo_up_pair,
-  output logic                halo_band_only,
-  output logic                halo_column_skip,
-  output logic [3:0]          halo_up_rate,
-  output logic [26:0]         halo_base,
-
-  // The same row a cycle sooner, for a halo queue with nothing ahead of it
-  input  logic                direct_open,
-  output logic                direct_valid,
-  output logic [4:0]          direct_slot,
-  output logic [3:0]          direct_row,
-  output logic [127:0]        direct_samples,
-  output logic [7:0]          direct_column,
-  output logic [3:0]          direct_rate,
-  output logic [2:0]          direct_xlimit,
-  output logic [4:0]          direct_ylimit,
-  output logic                direct_has_lower,
-  output logic                direct_up_pair,
-  output logic                direct_band_only,
-  output logic                direct_column_skip,
-  output logic [3:0]          direct_up_rate,
-  output logic [26:0]         direct_base,
-
-  // Replay of the left tile's held rows, the first one read ahead in S1
-  input  logic                replay_room,
-  input  logic                replay_refused,
-  output logic                preread_valid,
-  output logic [4:0]          preread_slot,
-  output logic [3:0]          preread_row,
-  output logic                preread_pair,
-  input  logic                preread_grant,
-  output logic                replay_valid,
-  output logic                replay_preread,
-  output logic [4:0]          replay_slot,
-  output logic [3:0]          replay_first,
-  output logic [4:0]          replay_end,
-  output logic [4:0]          replay_jobs,
-  output logic                replay_release,
-  output logic                replay_split,
-  output logic                replay_own_only,
-  output logic [7:0]          replay_column,
-  output logic [3:0]          replay_rate,
-  output logic [3:0]          replay_up_rate,
-  output logic                replay_up_pair,
-  output logic                replay_band,
-  output logic [26:0]         replay_base,
-  output logic [31:0]         replay_right,
-  output logic [31:0]         replay_right_last,
-
-  // Read-back of a stashed first half
-  output logic                stash_read,
-  output logic [4:0]          stash_slot,
-  output logic [3:0]          stash_row,
-  input  logic                stash_grant,
-  input  logic [127:0]        stash_data,
+  output logic [7:0]          halo_write_address,
+  output logic [31:0]         halo_write_sample,
+  output logic                halo_read,
+  output logic [7:0]          halo_read_address,
 
   output logic                idle
 );
@@ -229,27 +166,22 @@ module vrs_return (
   end
 
   // --------------------------------------------------------------------------
-  // Head entry, read one cycle ahead
+  // Slot look-up, one cycle ahead of S1
   // --------------------------------------------------------------------------
 
-  // The beat that becomes the head next reads its slot entry now. When it
-  // follows a beat of the same slot that completes this cycle, the entry is
-  // stale by that beat, so its check is taken from the head instead.
+  // The beat that becomes the head next reads its slot entry now and, when
+  // it loads, commits the entry's next beat. The entry is then current for
+  // the beat behind it, and a last beat frees the slot here rather than in
+  // S1, because the head registers keep all that S1 needs.
   logic        head_valid;
   logic [4:0]  head_slot;
   logic [4:0]  head_index;
   logic        head_ok;
-  logic        head_last;
   logic [7:0]  head_x;
+  logic [3:0]  head_strip_row;
   logic [3:0]  head_rate;
   logic [3:0]  head_up_rate;
   logic        head_up_pair;
-  logic        head_held;
-  logic        head_left_valid;
-  logic [4:0]  head_left_slot;
-  logic [3:0]  head_left_rate;
-  logic [3:0]  head_left_up_rate;
-  logic        head_left_up_pair;
   logic [26:0] head_base;
   logic        head_last_column;
   logic [4:0]  head_columns;
@@ -257,6 +189,7 @@ module vrs_return (
   logic [4:0]  head_rows;
 
   logic        candidate_from_skid;
+  logic        candidate_present;
   logic [4:0]  candidate_slot;
   logic [4:0]  candidate_index;
   logic        candidate_ok;
@@ -265,22 +198,20 @@ module vrs_return (
   assign head_valid = skid_count != 3'd0;
   assign head_slot  = skid_slot[0];
   assign head_index = skid_index[0];
-  assign head_last  = head_index == (5'd31 >> ({1'b0, head_rate[1:0]} + {1'b0, head_rate[3:2]}));
 
   assign candidate_from_skid = skid_count >= 3'd2;
+  assign candidate_present   = candidate_from_skid || port_valid;
   assign candidate_slot      = candidate_from_skid ? skid_slot[1] : port_slot;
   assign candidate_index     = candidate_from_skid ? skid_index[1] : port_index;
   assign read_select         = candidate_from_skid ? skid_select[1] : port_select;
-
-  always_comb begin
-    if (head_valid && head_ok && candidate_slot == head_slot) begin
-      candidate_ok = !head_last && candidate_index == head_index + 5'd1;
-    end else begin
-      candidate_ok = read_receiving && candidate_index == read_next;
-    end
-  end
+  assign candidate_ok        = read_receiving && candidate_index == read_next;
 
   assign load_head = pop || !head_valid;
+
+  assign commit_valid = load_head && candidate_present && candidate_ok;
+  assign commit_slot  = candidate_slot;
+  assign commit_next  = candidate_index + 5'd1;
+  assign commit_last  = candidate_index == (5'd31 >> ({1'b0, read_rate[1:0]} + {1'b0, read_rate[3:2]}));
 
   // The head's rate selects the sample routing of every job, so it is reset
   // to keep unknown values off the job registers that feed the slices
@@ -294,21 +225,16 @@ module vrs_return (
 
   always_ff @(posedge clk) begin
     if (load_head) begin
-      head_ok           <= candidate_ok;
-      head_x            <= read_x;
-      head_up_rate      <= read_up_rate;
-      head_up_pair      <= read_up_pair;
-      head_held         <= read_held;
-      head_left_valid   <= read_left_valid;
-      head_left_slot    <= read_left_slot;
-      head_left_rate    <= read_left_rate;
-      head_left_up_rate <= read_left_up_rate;
-      head_left_up_pair <= read_left_up_pair;
-      head_base         <= read_base;
-      head_last_column  <= read_last_column;
-      head_columns      <= read_columns;
-      head_last_row     <= read_last_row;
-      head_rows         <= read_rows;
+      head_ok          <= candidate_ok;
+      head_x           <= read_x;
+      head_strip_row   <= read_strip_row;
+      head_up_rate     <= read_up_rate;
+      head_up_pair     <= read_up_pair;
+      head_base        <= read_base;
+      head_last_column <= read_last_column;
+      head_columns     <= read_columns;
+      head_last_row    <= read_last_row;
+      head_rows        <= read_rows;
     end
   end
 
@@ -324,6 +250,7 @@ module vrs_return (
   logic         first_half;
   logic         second_half;
   logic         phase;
+  logic         pair_job;
   logic [3:0]   row;
   logic [31:0]  sample [8];
 
@@ -333,6 +260,11 @@ module vrs_return (
   assign width_four  = width_log == 2'd2;
   assign first_half  = width_one && !head_index[0];
   assign second_half = width_one && head_index[0];
+
+  // A nearest W = 4, H = 1 beat leaves as one job for its odd row, which
+  // carries the even row in columns 1 and 3. Where the even row is the last
+  // image row, the odd row fills nothing and the two rows go apart.
+  assign pair_job = !bilinear && width_four && height_log == 2'd0 && {1'b0, head_index[2:0], 1'b1} != head_rows;
 
   // The read pointer never reaches 3
   always_comb begin
@@ -347,7 +279,7 @@ module vrs_return (
     case (width_log)
       2'd0:    row = head_index[4:1];
       2'd1:    row = head_index[3:0];
-      default: row = {head_index[2:0], phase};
+      default: row = {head_index[2:0], phase || pair_job};
     endcase
     for (int n = 0; n < 8; n++) begin
       sample[n] = head_data[32*n +: 32];
@@ -355,67 +287,77 @@ module vrs_return (
   end
 
   // --------------------------------------------------------------------------
-  // Stashed first half
+  // First halves of W = 1 rows
   // --------------------------------------------------------------------------
 
-  // The first half of a W = 1 row sends slice 0 its job and keeps P4 to P7
-  // here and in the halo word of its row. A second half that does not find
-  // its first half here reads the halo word back, one cycle later.
-  logic         pair_valid;
-  logic [4:0]   pair_slot;
-  logic [3:0]   pair_row;
-  logic [127:0] pair_data;
-  logic         pair_match;
-  logic         stash_arrived;
+  // The first half of a W = 1 row completes the samples of slices 0 and 1,
+  // and the right sample P8 of slice 1 has no weight at W = 1. Only the
+  // upper tile's band of a bilinear row 0 gives it one where the upper tile
+  // has W of 2 or more, and slice 1's job then waits for the second half.
+  // A bilinear frame has at most one tile receiving in each tile row of the
+  // strip, so P4 to P7 wait in a register of that row.
+  logic [127:0] row_half [16];
+  logic         late_half;
   logic         advance;
 
-  assign pair_match = pair_valid && pair_slot == head_slot && pair_row == row;
-  assign stash_read = head_valid && head_ok && second_half && !pair_match && !stash_arrived;
-  assign stash_slot = head_slot;
-  assign stash_row  = row;
+  assign late_half = bilinear && head_up_pair && head_up_rate[1:0] != 2'd0 && row == 4'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stash_arrived <= 1'b0;
-      pair_valid    <= 1'b0;
-    end else begin
-      stash_arrived <= stash_read && stash_grant;
-      if (advance && first_half) begin
-        pair_valid <= 1'b1;
-      end else if (advance && second_half) begin
-        pair_valid <= 1'b0;
-      end else if (stash_arrived) begin
-        pair_valid <= 1'b1;
-      end
+    if (advance && first_half && late_half) begin
+      row_half[head_strip_row] <= {sample[7], sample[6], sample[5], sample[4]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && first_half) begin
-      pair_slot <= head_slot;
-      pair_row  <= row;
-      pair_data <= {sample[7], sample[6], sample[5], sample[4]};
-    end else if (stash_arrived) begin
-      pair_slot <= head_slot;
-      pair_row  <= row;
-      pair_data <= stash_data;
-    end
-  end
+  // --------------------------------------------------------------------------
+  // Right column of the tile
+  // --------------------------------------------------------------------------
+
+  // Each tile row of the strip keeps the P0 column of the tile that returned
+  // last in it, in the halo copy of that tile's column parity, with its
+  // height beside it here. A tile reads its right neighbour's copy while it
+  // writes its own. Its row q takes the right sample at pixel row qH.
+  logic [1:0] column_height [2][16];
+  logic [1:0] right_height_log;
+  logic [5:0] row_top;
+  logic [5:0] row_end;
+  logic [5:0] right_row;
+  logic [5:0] last_right_row;
+  logic       clamp_row;
+  logic       split_row;
+  logic       split_step;
+
+  assign right_height_log = column_height[!head_x[0]][head_strip_row];
+  assign row_top          = {2'd0, row} << height_log;
+  assign row_end          = row_top + (6'd1 << height_log);
+  assign right_row        = row_top >> right_height_log;
+  assign last_right_row   = ({1'b0, head_rows} - 6'd1) >> right_height_log;
+
+  // In the last tile row the row that holds the last image row fills its
+  // bottom band on its own, and that band's lower-right sample is the right
+  // tile's at the last image row. Where that is another right row than the
+  // row's own, slice 3 gets the row without the band, and in a second S1
+  // cycle the band alone with the second sample, each read in its own cycle.
+  assign clamp_row = head_last_row && row_top < {1'b0, head_rows} && row_end >= {1'b0, head_rows};
+  assign split_row = bilinear && !width_one && height_log != 2'd0 && !head_last_column && clamp_row &&
+                     right_row != last_right_row;
 
   // --------------------------------------------------------------------------
   // Job credits
   // --------------------------------------------------------------------------
 
-  // A slice holds eight jobs in its queue and one in tap select, so eight
-  // jobs outstanding never overflow it. The credits only bind while a
-  // write-back port is held not ready.
-  logic [2:0][3:0] credit_used;
-  logic [2:0]      has_credit;
-  logic [2:0]      need;
-  logic [2:0]      send;
+  // A slice holds eight jobs in its queue and one in tap select, so nine
+  // jobs outstanding never overflow it. A job's credit returns about seven
+  // cycles after it leaves S1, so the credits also bind for a row a cycle
+  // with few blocks, and they stand in for a limit on the backlog at S1:
+  // the backlog only holds the port, and a job waits in the slice's queue
+  // rather than in S1.
+  logic [3:0][3:0] credit_used;
+  logic [3:0]      has_credit;
+  logic [3:0]      need;
+  logic [3:0]      send;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 4; k++) begin
       if (!rst_n) begin
         credit_used[k] <= 4'd0;
       end else begin
@@ -425,8 +367,8 @@ module vrs_return (
   end
 
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      has_credit[k] = !credit_used[k][3];
+    for (int k = 0; k < 4; k++) begin
+      has_credit[k] = credit_used[k] < 4'd9;
     end
   end
 
@@ -434,64 +376,42 @@ module vrs_return (
   // S1 control
   // --------------------------------------------------------------------------
 
-  logic need_direct;
-  logic need_replay;
-  logic last_coarse_row;
-  logic band_hold;
-  logic band_split;
-  logic left_band_hold;
-  logic room_ok;
-  logic replay_ok;
-  logic half_ready;
-  logic final_step;
-  logic write_halo;
-  logic [3:0] backlog_ok;
-  logic [3:0] want;
+  logic       row_done;
+  logic       final_step;
 
-  assign need[0]     = !second_half;
-  assign need[1]     = !first_half;
-  assign need[2]     = !first_half;
+  always_comb begin
+    if (split_step) begin
+      need = 4'b1000;
+    end else if (first_half) begin
+      need = {2'b00, !late_half, 1'b1};
+    end else if (second_half) begin
+      need = {2'b11, late_half, 1'b0};
+    end else begin
+      need = 4'b1111;
+    end
+  end
 
-  // A held W = 1 tile waits only for its upper tile's band, which goes as
-  // a band-only job with the right tile's first row. Its rows go straight
-  // to slice 3. The last row leaves its column word to a second replay step
-  // after the band, because the band reads the upper tile's row there.
-  assign last_coarse_row = row == 4'((5'd16 >> height_log) - 5'd1);
-  assign band_hold       = head_held && width_one;
-  assign left_band_hold  = head_left_rate[1:0] == 2'd0;
-
-  // The band of a W = 1 upper tile has no weight on the right sample, so it
-  // leaves at once as a band-only job and the held first row goes without it
-  assign band_split = head_held && !width_one && head_up_pair && head_up_rate[1:0] == 2'd0 && row == 4'd0;
-
-  // Slice 3 jobs and halo words
-  assign need_direct = !first_half && (!head_held || band_hold || band_split);
-  assign need_replay = head_left_valid && !second_half && (!left_band_hold || row == 4'd0);
-  assign write_halo  = first_half || head_held;
-
-  // The halo buffer takes a second request while it replays the first
-  assign room_ok    = !(need_direct || need_replay) || halo_room;
-  assign replay_ok  = !need_replay || replay_room;
-  assign half_ready = !second_half || pair_match || stash_arrived;
-  assign want       = {need_direct || need_replay, need};
-  assign advance    = head_valid && head_ok && (&(has_credit | ~need)) && (&(backlog_ok | ~want)) &&
-                      room_ok && replay_ok && half_ready && !(write_halo && replay_refused);
-  assign final_step = !(width_four && !phase);
+  assign advance    = head_valid && head_ok && (&(has_credit | ~need));
+  assign row_done   = !split_row || split_step;
+  assign final_step = row_done && (!width_four || phase || pair_job);
   assign pop        = head_valid && (!head_ok || (advance && final_step));
-  assign send       = need & {3{advance}};
+  assign send       = need & {4{advance}};
 
   always_ff @(posedge clk) begin
     if (!rst_n || pop) begin
       phase <= 1'b0;
-    end else if (advance && width_four) begin
+    end else if (advance && width_four && row_done) begin
       phase <= 1'b1;
     end
   end
 
-  assign advance_valid = advance && final_step;
-  assign advance_slot  = head_slot;
-  assign advance_next  = head_index + 5'd1;
-  assign advance_last  = head_last;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      split_step <= 1'b0;
+    end else if (advance) begin
+      split_step <= split_row && !split_step;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -502,47 +422,72 @@ module vrs_return (
   end
 
   // --------------------------------------------------------------------------
+  // Halo SRAM accesses
+  // --------------------------------------------------------------------------
+
+  // A bilinear row writes its P0 into its own copy and reads the right
+  // neighbour's, which is always the other SRAM
+  logic        column_write;
+  logic        column_read;
+  logic [31:0] first_sample;
+  logic [2:0]  pair_base;
+
+  assign pair_base    = {phase, 2'b00};
+  assign first_sample = width_four ? sample[pair_base] : sample[0];
+  assign column_write = bilinear && advance && !split_step && !second_half;
+  assign column_read  = bilinear && advance && need[3] && !head_last_column;
+
+  always_ff @(posedge clk) begin
+    if (column_write) begin
+      column_height[head_x[0]][head_strip_row] <= height_log;
+    end
+  end
+
+  assign halo_bank          = head_x[0];
+  assign halo_write         = column_write;
+  assign halo_write_address = {head_strip_row, row};
+  assign halo_write_sample  = first_sample;
+  assign halo_read          = column_read;
+  assign halo_read_address  = {head_strip_row, split_step ? last_right_row[3:0] : right_row[3:0]};
+
+  // --------------------------------------------------------------------------
   // Pixel-resolution samples per slice
   // --------------------------------------------------------------------------
 
   logic [3:0][127:0] own;
   logic [2:0][31:0]  right;
-  logic [31:0]       first_sample;
-  logic [2:0]        pair_base;
-
-  assign pair_base = {phase, 2'b00};
 
   always_comb begin
     case (width_log)
       2'd0: begin
-        own[0]       = {sample[3], sample[2], sample[1], sample[0]};
-        own[1]       = stash_arrived ? stash_data : pair_data;
-        own[2]       = {sample[3], sample[2], sample[1], sample[0]};
-        own[3]       = {sample[7], sample[6], sample[5], sample[4]};
-        right[0]     = sample[4];
-        right[1]     = sample[0];
-        right[2]     = sample[4];
-        first_sample = sample[0];
+        own[0]   = {sample[3], sample[2], sample[1], sample[0]};
+        own[1]   = second_half ? row_half[head_strip_row] : {sample[7], sample[6], sample[5], sample[4]};
+        own[2]   = {sample[3], sample[2], sample[1], sample[0]};
+        own[3]   = {sample[7], sample[6], sample[5], sample[4]};
+        right[0] = sample[4];
+        right[1] = second_half ? sample[0] : 32'd0;
+        right[2] = sample[4];
       end
       2'd1: begin
-        own[0]       = {sample[1], sample[1], sample[0], sample[0]};
-        own[1]       = {sample[3], sample[3], sample[2], sample[2]};
-        own[2]       = {sample[5], sample[5], sample[4], sample[4]};
-        own[3]       = {sample[7], sample[7], sample[6], sample[6]};
-        right[0]     = sample[2];
-        right[1]     = sample[4];
-        right[2]     = sample[6];
-        first_sample = sample[0];
+        own[0]   = {sample[1], sample[1], sample[0], sample[0]};
+        own[1]   = {sample[3], sample[3], sample[2], sample[2]};
+        own[2]   = {sample[5], sample[5], sample[4], sample[4]};
+        own[3]   = {sample[7], sample[7], sample[6], sample[6]};
+        right[0] = sample[2];
+        right[1] = sample[4];
+        right[2] = sample[6];
       end
       default: begin
-        own[0]       = {4{sample[pair_base]}};
-        own[1]       = {4{sample[pair_base+3'd1]}};
-        own[2]       = {4{sample[pair_base+3'd2]}};
-        own[3]       = {4{sample[pair_base+3'd3]}};
-        right[0]     = sample[pair_base+3'd1];
-        right[1]     = sample[pair_base+3'd2];
-        right[2]     = sample[pair_base+3'd3];
-        first_sample = sample[pair_base];
+        for (int k = 0; k < 4; k++) begin
+          if (pair_job) begin
+            own[k] = {sample[k], sample[4+k], sample[k], sample[4+k]};
+          end else begin
+            own[k] = {4{sample[pair_base+3'(k)]}};
+          end
+        end
+        right[0] = sample[pair_base+3'd1];
+        right[1] = sample[pair_base+3'd2];
+        right[2] = sample[pair_base+3'd3];
       end
     endcase
   end
@@ -567,33 +512,27 @@ module vrs_return (
   endfunction
 
   // --------------------------------------------------------------------------
-  // Block addresses of the four slices and of the left tile's slice 3
+  // Block addresses of the four slices
   // --------------------------------------------------------------------------
 
-  // Adding 0 to 3 or taking 1 only carries out of the two low bits, so the
-  // upper 25 bits share one prefix of ones and one of zeros, built in
-  // log-depth form to keep the carry chain short.
+  // Adding 0 to 3 only carries out of the two low bits, so the upper 25 bits
+  // share one prefix of ones, built in log-depth form to keep the carry
+  // chain short.
   logic [24:0]      upper;
   logic [24:0]      ones_below;
-  logic [24:0]      zeros_below;
   logic [3:0][26:0] slice_base;
-  logic [26:0]      left_base;
 
   assign upper = head_base[26:2];
 
   always_comb begin
     logic [24:0] ones;
-    logic [24:0] zeros;
-    ones  = upper;
-    zeros = ~upper;
+    ones = upper;
     for (int step = 1; step < 25; step = step * 2) begin
       for (int i = 24; i >= step; i--) begin
-        ones[i]  = ones[i] & ones[i-step];
-        zeros[i] = zeros[i] & zeros[i-step];
+        ones[i] = ones[i] & ones[i-step];
       end
     end
-    ones_below  = {ones[23:0], 1'b1};
-    zeros_below = {zeros[23:0], 1'b1};
+    ones_below = {ones[23:0], 1'b1};
   end
 
   always_comb begin
@@ -602,277 +541,42 @@ module vrs_return (
       low           = {1'b0, head_base[1:0]} + 3'(k);
       slice_base[k] = {upper ^ (ones_below & {25{low[2]}}), low[1:0]};
     end
-    left_base = {upper ^ (zeros_below & {25{head_base[1:0] == 2'd0}}), head_base[1:0] - 2'd1};
   end
 
   // --------------------------------------------------------------------------
-  // Jobs to slices 0 to 2
+  // Jobs
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      job_valid <= 3'd0;
+      job_valid <= 4'd0;
     end else begin
       job_valid <= send;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 4; k++) begin
       job_slot[k]      <= head_slot;
       job_row[k]       <= row;
       job_samples[k]   <= own[k];
-      job_right[k]     <= right[k];
       job_column[k]    <= head_x;
       job_rate[k]      <= head_rate;
       job_xlimit[k]    <= column_limit(head_last_column, head_columns, k);
       job_ylimit[k]    <= head_rows;
       job_has_lower[k] <= !head_last_row;
-      job_up_pair[k]   <= head_up_pair && row == 4'd0;
+      job_up_pair[k]   <= head_up_pair && row == 4'd0 && !split_step;
+      job_row_pair[k]  <= pair_job;
       job_up_rate[k]   <= head_up_rate;
-      job_base[k]      <= {slice_base[k], 5'd0};
+      job_base[k]      <= slice_base[k];
     end
-  end
-
-  // --------------------------------------------------------------------------
-  // Slice 3 row and halo word
-  // --------------------------------------------------------------------------
-
-  // A beat that enters an empty skid buffer can send slice 3's first row
-  // straight from the look-up, a cycle ahead of S1, when every condition of
-  // S1's advance is already certain from registers: the slot check, W of 2
-  // or more, a tile not held, credits and backlog, and a halo buffer with
-  // nothing queued (which leaves its room and replay room free). S1 then
-  // advances the beat in the next cycle and leaves that row out.
-  logic        fast_valid;
-  logic        fast_sent;
-  logic        fast_certain;
-  logic [3:0]  fast_row;
-  logic [24:0] fast_ones;
-
-  always_comb begin
-    fast_certain = &has_credit;
-    for (int k = 0; k < 4; k++) begin
-      if (backlog_left[k] > ((k == 3) ? SEND_LIMIT_HALO : SEND_LIMIT)) begin
-        fast_certain = 1'b0;
-      end
+    for (int k = 0; k < 3; k++) begin
+      job_right[k] <= right[k];
     end
-  end
-
-  assign fast_valid = port_valid && skid_count == 3'd0 && candidate_ok && read_rate[1:0] != 2'd0 &&
-                      !read_held && fast_certain;
-  assign fast_row   = (read_rate[1:0] == 2'd1) ? port_index[3:0] : {port_index[2:0], 1'b0};
-
-  always_comb begin
-    fast_ones = read_base[26:2];
-    for (int step = 1; step < 25; step = step * 2) begin
-      for (int i = 24; i >= step; i--) begin
-        fast_ones[i] = fast_ones[i] & fast_ones[i-step];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fast_sent <= 1'b0;
-    end else if (fast_valid && direct_open) begin
-      fast_sent <= 1'b1;
-    end else if (advance) begin
-      fast_sent <= 1'b0;
-    end
-  end
-
-  // S1's row, or the look-up's while the skid buffer is empty
-  logic direct_from_s1;
-  logic s1_direct;
-
-  assign direct_from_s1 = head_valid;
-  assign s1_direct      = advance && need_direct && !fast_sent;
-
-  always_comb begin
-    if (direct_from_s1) begin
-      direct_valid       = s1_direct;
-      direct_slot        = head_slot;
-      direct_row         = row;
-      direct_samples     = own[3];
-      direct_column      = head_x;
-      direct_rate        = head_rate;
-      direct_xlimit      = column_limit(head_last_column, head_columns, 3);
-      direct_ylimit      = head_rows;
-      direct_has_lower   = !head_last_row;
-      direct_up_pair     = head_up_pair && row == 4'd0 && !band_hold;
-      direct_band_only   = band_split;
-      direct_column_skip = band_hold && last_coarse_row;
-      direct_up_rate     = head_up_rate;
-      direct_base        = slice_base[3];
-    end else begin
-      direct_valid       = fast_valid;
-      direct_slot        = port_slot;
-      direct_row         = fast_row;
-      direct_samples     = (read_rate[1:0] == 2'd1) ? {sample[7], sample[7], sample[6], sample[6]}
-                                                    : {4{sample[3]}};
-      direct_column      = read_x;
-      direct_rate        = read_rate;
-      direct_xlimit      = column_limit(read_last_column, read_columns, 3);
-      direct_ylimit      = read_rows;
-      direct_has_lower   = !read_last_row;
-      direct_up_pair     = read_up_pair && fast_row == 4'd0;
-      direct_band_only   = 1'b0;
-      direct_column_skip = 1'b0;
-      direct_up_rate     = read_up_rate;
-      direct_base        = {read_base[26:2] ^ ({fast_ones[23:0], 1'b1} & {25{read_base[1:0] != 2'd0}}),
-                            read_base[1:0] + 2'd3};
-    end
-  end
-
-  // A row that the halo buffer took at once is not sent again
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      halo_direct <= 1'b0;
-      halo_write  <= 1'b0;
-    end else begin
-      halo_direct <= s1_direct && !direct_open;
-      halo_write  <= advance && write_halo;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    halo_slot        <= direct_slot;
-    halo_row         <= direct_row;
-    halo_samples     <= direct_samples;
-    halo_column      <= direct_column;
-    halo_rate        <= direct_rate;
-    halo_xlimit      <= direct_xlimit;
-    halo_ylimit      <= direct_ylimit;
-    halo_has_lower   <= direct_has_lower;
-    halo_up_pair     <= direct_up_pair;
-    halo_band_only   <= direct_band_only;
-    halo_column_skip <= direct_column_skip;
-    halo_up_rate     <= direct_up_rate;
-    halo_base        <= direct_base;
-  end
-
-  // --------------------------------------------------------------------------
-  // Replay request
-  // --------------------------------------------------------------------------
-
-  // Row q of this tile covers pixel rows qH to qH+H-1, so it carries the
-  // right sample of every left row from ceil(qH/H_L) up to ceil((q+1)H/H_L).
-  logic [1:0] left_height_log;
-  logic [5:0] pixel_top;
-  logic [5:0] pixel_end;
-  logic [5:0] round_up;
-  logic [5:0] cover_first;
-  logic [5:0] cover_end;
-  logic [5:0] left_first;
-  logic [5:0] left_end;
-  logic [5:0] left_rows;
-  logic       left_up_band;
-
-  assign left_height_log = head_left_rate[3:2];
-  assign pixel_top       = {2'b00, row} << height_log;
-  assign pixel_end       = pixel_top + (6'd1 << height_log);
-  assign round_up        = (6'd1 << left_height_log) - 6'd1;
-  assign cover_first     = (pixel_top + round_up) >> left_height_log;
-  assign cover_end       = (pixel_end + round_up) >> left_height_log;
-  assign left_rows       = 6'd16 >> left_height_log;
-  assign left_up_band    = head_left_up_pair && (left_band_hold || head_left_up_rate[1:0] != 2'd0);
-
-  // In the last tile row the left tile's last row inside the image fills a
-  // band on its own, whose lower-right sample is the right tile's at the last
-  // image row. Where this tile has the smaller H, that sample comes with a
-  // later row. The left row is then replayed without that band, and the band
-  // follows alone with the later row, which also carries the right sample of
-  // the left row's own top, kept until then.
-  logic [5:0] clamp_row;
-  logic       clamp_band;
-  logic       clamp_wait;
-  logic       clamp_resume;
-
-  assign clamp_row    = ({1'b0, head_rows} - 6'd1) >> left_height_log;
-  assign clamp_band   = head_last_row && !left_band_hold && left_height_log != 2'd0;
-  assign clamp_wait   = clamp_band && pixel_end < {1'b0, head_rows} && clamp_row >= cover_first &&
-                        clamp_row < cover_end;
-  assign clamp_resume = clamp_band && pixel_top < {1'b0, head_rows} && pixel_end >= {1'b0, head_rows} &&
-                        (clamp_row << left_height_log) < pixel_top;
-
-  always_comb begin
-    if (left_band_hold) begin
-      left_first = 6'd0;
-      left_end   = (left_height_log == 2'd0) ? 6'd1 : 6'd2;
-    end else begin
-      left_first = clamp_resume ? clamp_row : cover_first;
-      left_end   = clamp_resume ? clamp_row + 6'd1 : cover_end;
-    end
-  end
-
-  // At H = 1 the halo buffer sends an even left row from 2 up and the odd
-  // row after it as one job when both lie inside the request and the image,
-  // because the odd row's band needs nothing else. The count of jobs sets
-  // the queue entries. The backlog still counts a cycle a row, which holds
-  // slice 3's work ahead of a beat below what the jobs alone would allow.
-  logic       pair_rows;
-  logic [5:0] pair_first;
-  logic [5:0] pair_end;
-  logic [5:0] pair_count;
-  logic [4:0] replay_job_count;
-
-  assign pair_rows  = left_height_log == 2'd0 && !left_band_hold;
-  assign pair_first = (left_first < 6'd2) ? 6'd2 : left_first + 6'(left_first[0]);
-  assign pair_end   = (left_end < {1'b0, head_rows}) ? left_end : {1'b0, head_rows};
-
-  always_comb begin
-    pair_count = 6'd0;
-    if (pair_rows && pair_end >= pair_first + 6'd2) begin
-      pair_count = (pair_end - pair_first) >> 1;
-    end
-  end
-
-  assign replay_job_count = 5'(left_end - left_first - pair_count);
-
-  logic [31:0] waiting_right;
-
-  always_ff @(posedge clk) begin
-    if (advance && need_replay && clamp_wait) begin
-      waiting_right <= first_sample;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      replay_valid <= 1'b0;
-    end else begin
-      replay_valid <= advance && need_replay;
-    end
-  end
-
-  // The first left row is read in this cycle when its SRAM is free, so the
-  // halo buffer has the word at the output in the request's first cycle.
-  assign preread_valid      = head_valid && head_ok && need_replay && left_end != left_first;
-  assign preread_slot       = head_left_slot;
-  assign preread_row        = left_first[3:0];
-  assign preread_pair       = pair_rows && !left_first[0] && left_first >= 6'd2 && left_first + 6'd1 < pair_end;
-
-  always_ff @(posedge clk) begin
-    replay_preread <= preread_grant;
-  end
-
-  always_ff @(posedge clk) begin
-    replay_slot       <= head_left_slot;
-    replay_first      <= left_first[3:0];
-    replay_end        <= left_end[4:0];
-    replay_jobs       <= replay_job_count;
-    replay_release    <= left_band_hold || (left_end == left_rows && !clamp_wait);
-    replay_split      <= clamp_wait;
-    replay_own_only   <= clamp_resume;
-    replay_column     <= head_x - 8'd1;
-    replay_rate       <= head_left_rate;
-    replay_up_rate    <= head_left_up_rate;
-    replay_up_pair    <= left_up_band;
-    replay_band       <= left_band_hold;
-    replay_base       <= left_base;
-    replay_right      <= clamp_resume ? waiting_right : first_sample;
-    replay_right_last <= first_sample;
+    job_own_split  <= split_row;
+    job_band_only  <= split_step;
+    job_right_read <= column_read;
+    job_right_keep <= column_read && split_row && !split_step;
   end
 
   // --------------------------------------------------------------------------
@@ -885,15 +589,10 @@ module vrs_return (
   // blocks costs a cycle when it reads the row store and none when it only
   // writes, because tap select then passes it beside a busy job. The
   // estimate is exact while every write-back port is ready and tap select
-  // is busy, and an error above the true work only delays a job, because
-  // the backlog drains with time. Slice 3's ready limit is one lower,
-  // because its work per beat varies most with the left tile's replays and
-  // a beat taken before its look-up counts at two cycles at most.
-  localparam logic [5:0] SEND_LIMIT       = 6'd4;
-  localparam logic [5:0] SEND_LIMIT_HALO  = 6'd4;
-  localparam logic [5:0] READY_LIMIT      = 6'd5;
-  localparam logic [5:0] READY_LIMIT_HALO = 6'd4;
-  localparam logic [5:0] HEAVY_LIMIT      = 6'd3;
+  // is busy, and an error above the true work only delays a beat at the
+  // port, because the backlog drains with time. A split row counts its
+  // clamped band with the row, and the band's own job counts nothing.
+  localparam logic [5:0] READY_LIMIT = 6'd5;
 
   function automatic logic [2:0] job_cycles(input logic       fill_bilinear,
                                             input logic [1:0] band_height_log,
@@ -931,238 +630,172 @@ module vrs_return (
     return (blocks == 3'd0) ? 3'(reads) : blocks;
   endfunction
 
-  logic [2:0]      own_cycles;
-  logic [2:0]      direct_cycles;
-  logic [5:0]      replay_cycles;
+  logic [2:0]      row_cycles;
   logic [3:0][5:0] work;
   logic [3:0][5:0] backlog;
   logic [3:0][5:0] backlog_left;
   logic [3:0][5:0] backlog_next;
 
-  assign own_cycles = job_cycles(bilinear, head_rate[3:2], head_up_rate[3:2], head_up_pair && row == 4'd0, row,
+  assign row_cycles = job_cycles(bilinear, height_log, head_up_rate[3:2], head_up_pair && row == 4'd0, row,
                                  head_rows, !head_last_row);
 
-  // Slice 3's direct row leaves out or carries alone the upper band
-  logic [2:0] split_blocks;
-
-  assign split_blocks  = (head_up_rate[3:2] == 2'd2) ? 3'd2 : 3'd1;
-  assign direct_cycles = band_split ? split_blocks
-                                    : job_cycles(bilinear, head_rate[3:2], head_up_rate[3:2],
-                                                 head_up_pair && row == 4'd0 && !band_hold, row, head_rows,
-                                                 !head_last_row);
-
-  // A request replays up to four left rows, one band each, or one cycle at
-  // H = 1. Row 0 carries the upper tile's band instead of its own, and the
-  // last row inside the image of the last tile row adds its bottom band. The
-  // cycle that a first row not read ahead loses is left out, because the
-  // read grant arrives too late for the sum.
-  logic [1:0] left_height;
-  logic [2:0] left_band;
-  logic [2:0] left_up_blocks;
-  logic [5:0] replay_rows;
-
-  assign left_height      = head_left_rate[3:2];
-  assign left_band        = (left_height == 2'd2) ? 3'd2 : 3'd1;
-  assign left_up_blocks   = (head_left_up_rate[3:2] == 2'd2) ? 3'd2 : 3'd1;
-  assign replay_rows      = left_end - left_first;
-
   always_comb begin
-    replay_cycles = (left_height == 2'd2) ? replay_rows << 1 : replay_rows;
-    if (left_first == 6'd0) begin
-      replay_cycles = replay_cycles - 6'(left_band) + (left_up_band ? 6'(left_up_blocks) : 6'd1);
-    end
-    if (head_last_row && left_height != 2'd0 && clamp_row >= left_first && clamp_row < left_end && !clamp_wait) begin
-      replay_cycles = replay_cycles + 6'(left_band);
-    end
-    if (clamp_resume) begin
-      replay_cycles = 6'(left_band);
-    end
-    if (left_band_hold) begin
-      replay_cycles = 6'(left_up_blocks) + 6'(left_height != 2'd0);
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      work[k] = need[k] ? 6'(own_cycles) : 6'd0;
-    end
-    work[3] = (need_direct ? 6'(direct_cycles) : 6'd0) + (need_replay ? replay_cycles : 6'd0);
     for (int k = 0; k < 4; k++) begin
+      work[k]         = (need[k] && !split_step) ? 6'(row_cycles) : 6'd0;
       backlog_left[k] = backlog[k] - 6'(backlog[k] != 6'd0);
       backlog_next[k] = backlog_left[k] + (advance ? work[k] : 6'd0);
-      backlog_ok[k]   = backlog[k] <= ((k == 3) ? SEND_LIMIT_HALO : SEND_LIMIT);
     end
   end
 
   // Beats taken but not yet through S1 are counted at a typical cost for
-  // their rate: one or two rows of one or two blocks. A half of a W = 1 row
-  // only reaches the slices that it completes.
+  // their rate: one or two rows of one or two blocks, and one block for a
+  // nearest row pair. A bilinear row 0 fills the upper tile's band instead
+  // of a band of its own. The first half of a W = 1 row counts in slices 0
+  // and 1 and the second half in slices 2 and 3.
+  function automatic logic [2:0] up_blocks(input logic with_up_pair, input logic [1:0] up_height_log);
+    if (!with_up_pair) begin
+      return 3'd0;
+    end
+    return (up_height_log == 2'd2) ? 3'd2 : 3'd1;
+  endfunction
+
   function automatic logic [2:0] beat_cycles(input logic [3:0] rate_code,
-                                             input logic       odd_index,
-                                             input logic       first_slice);
+                                             input logic [4:0] index,
+                                             input logic       west_slice,
+                                             input logic [2:0] first_blocks);
+    logic [2:0] band;
     logic [2:0] cycles;
-    cycles = (rate_code[1:0] == 2'd2) ? 3'd2 : 3'd1;
-    if (rate_code[1:0] == 2'd0 && odd_index == first_slice) begin
+    logic       first_row;
+    band      = (rate_code[3:2] == 2'd2) ? 3'd2 : 3'd1;
+    cycles    = (rate_code[1:0] == 2'd2 && (bilinear || rate_code[3:2] != 2'd0)) ? band << 1 : band;
+    first_row = (rate_code[1:0] == 2'd0) ? index[4:1] == 4'd0 : index == 5'd0;
+    if (bilinear && rate_code[3:2] != 2'd0 && first_row) begin
+      cycles = cycles - band + first_blocks;
+    end
+    if (rate_code[1:0] == 2'd0 && index[0] == west_slice) begin
       cycles = 3'd0;
     end
-    return (rate_code[3:2] == 2'd2) ? cycles << 1 : cycles;
+    return cycles;
   endfunction
 
-  // Slice 3 skips the rows of a held tile of W of 2 or more and takes the
-  // left tile's rows that the beat releases, one to four left rows for each
-  // of its own rows
-  function automatic logic [3:0] halo_cycles(input logic [3:0] rate_code,
-                                             input logic       odd_index,
-                                             input logic       held,
-                                             input logic       left_valid,
-                                             input logic [1:0] left_height_field);
-    logic [3:0] rows;
-    logic [3:0] direct;
-    logic [3:0] replay;
-    logic [1:0] left_cost_log;
-    rows          = (rate_code[1:0] == 2'd2) ? 4'd2 : 4'd1;
-    direct        = (rate_code[3:2] == 2'd2) ? rows << 1 : rows;
-    left_cost_log = (left_height_field == 2'd2) ? 2'd1 : 2'd0;
-    if (rate_code[3:2] > left_height_field) begin
-      left_cost_log = left_cost_log + rate_code[3:2] - left_height_field;
-    end
-    replay = rows << left_cost_log;
-    if ((held && rate_code[1:0] != 2'd0) || (rate_code[1:0] == 2'd0 && !odd_index)) begin
-      direct = 4'd0;
-    end
-    if (!left_valid || (rate_code[1:0] == 2'd0 && odd_index)) begin
-      replay = 4'd0;
-    end
-    return direct + replay;
+  // S1 takes a W = 4 beat in two cycles unless it leaves as a nearest row
+  // pair
+  function automatic logic [1:0] s1_cycles(input logic [3:0] rate_code);
+    return (rate_code[1:0] == 2'd2 && (bilinear || rate_code[3:2] != 2'd0)) ? 2'd2 : 2'd1;
   endfunction
 
-  // The head beat counts at its cost until it leaves, and the second row of
-  // a W = 4 beat at half. A beat taken at this edge has not been looked up
-  // yet. One of a slot marked heavy at launch holds ret_ready low for a
-  // cycle, until it can be counted at its own cost. Any other is counted
-  // like the beat that follows the one ahead of it in the same tile, at most
-  // two cycles, so that the two halves of a W = 1 row, which reach different
-  // slices, are not both counted at the cost of one. The flags are reset,
+  // Cost flags of each slot, for the beat taken at this edge, whose tag comes
+  // too late for anything but a look-up. A 4x4 beat costs more than two
+  // cycles, but beat 0 only with an upper band. The flags are reset,
   // because a stray beat can name a slot never launched.
-  logic [31:0]     heavy;
-  logic            alloc_heavy;
-  logic            candidate_valid;
-  logic [3:0][5:0] head_cost;
-  logic [3:0][5:0] candidate_cost;
-  logic [3:0][5:0] taken_cost;
-  logic [3:0][5:0] arriving_idle;
-  logic [3:0][5:0] arriving_taken;
-  logic            fits_idle;
-  logic            fits_taken;
-
-  assign alloc_heavy = beat_cycles(alloc_rate, 1'b0, 1'b1) > 3'd2 || beat_cycles(alloc_rate, 1'b1, 1'b0) > 3'd2 ||
-                       halo_cycles(alloc_rate, 1'b0, alloc_held, alloc_left_valid, alloc_left_height) > 4'd2 ||
-                       halo_cycles(alloc_rate, 1'b1, alloc_held, alloc_left_valid, alloc_left_height) > 4'd2;
+  logic [31:0] full_even;
+  logic [31:0] full_odd;
+  logic [31:0] two_rows;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      heavy <= '0;
+      full_even <= '0;
+      full_odd  <= '0;
+      two_rows  <= '0;
     end else if (alloc_valid) begin
-      heavy[alloc_slot] <= alloc_heavy;
+      full_even[alloc_slot] <= alloc_rate == 4'b1010 && alloc_up_pair;
+      full_odd[alloc_slot]  <= alloc_rate == 4'b1010;
+      two_rows[alloc_slot]  <= s1_cycles(alloc_rate) == 2'd2;
     end
   end
 
-  assign candidate_valid = candidate_from_skid || port_valid;
+  // Beats ahead of the port
+  // A stray beat leaves S1 at once and costs nothing, and its slot's entry
+  // can be one never written, so only beats that passed their check count.
+  // The head beat counts at its cost until it leaves, and the second row of
+  // a W = 4 beat at half.
+  logic            head_counts;
+  logic            candidate_counts;
+  logic [3:0][5:0] head_cost;
+  logic [3:0][5:0] candidate_cost;
+  logic [3:0][5:0] arriving;
+  logic [2:0]      rows_ahead;
+
+  assign head_counts      = head_valid && head_ok;
+  assign candidate_counts = candidate_present && read_receiving;
 
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      head_cost[k]      = 6'(beat_cycles(head_rate, head_index[0], k == 0));
-      candidate_cost[k] = 6'(beat_cycles(read_rate, candidate_index[0], k == 0));
-    end
-    head_cost[3]      = 6'(halo_cycles(head_rate, head_index[0], head_held, head_left_valid,
-                                       head_left_rate[3:2]));
-    if (phase) begin
-      for (int k = 0; k < 4; k++) begin
-        head_cost[k] = head_cost[k] >> 1;
-      end
-    end
-    candidate_cost[3] = 6'(halo_cycles(read_rate, candidate_index[0], read_held, read_left_valid,
-                                       read_left_rate[3:2]));
-    for (int k = 0; k < 3; k++) begin
-      taken_cost[k] = candidate_valid ? 6'(beat_cycles(read_rate, !candidate_index[0], k == 0))
-                                      : 6'(beat_cycles(head_rate, !head_index[0], k == 0));
-    end
-    taken_cost[3] = candidate_valid ? 6'(halo_cycles(read_rate, !candidate_index[0], read_held, read_left_valid,
-                                                     read_left_rate[3:2]))
-                                    : 6'(halo_cycles(head_rate, !head_index[0], head_held, head_left_valid,
-                                                     head_left_rate[3:2]));
     for (int k = 0; k < 4; k++) begin
+      head_cost[k]      = 6'(beat_cycles(head_rate, head_index, k < 2, up_blocks(head_up_pair, head_up_rate[3:2])))
+                          >> phase;
+      candidate_cost[k] = 6'(beat_cycles(read_rate, candidate_index, k < 2, up_blocks(read_up_pair, read_up_rate[3:2])));
+      arriving[k]       = (head_counts ? head_cost[k] : 6'd0) + (candidate_counts ? candidate_cost[k] : 6'd0);
+    end
+  end
+
+  assign rows_ahead = (head_counts ? 3'(s1_cycles(head_rate)) - 3'(phase) : 3'd0) +
+                      (candidate_counts ? 3'(s1_cycles(read_rate)) : 3'd0);
+
+  // Beat taken at this edge
+  // It has not been looked up yet, so it is counted like the beat that
+  // follows the one ahead of it in the same tile, at most two cycles, so
+  // that the two halves of a W = 1 row, which reach different slices, are
+  // not both counted at the cost of one. A 4x4 beat costs four cycles in
+  // every slice, and its slot's flag counts it at that cost at once.
+  logic [3:0][5:0] taken_cost;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (candidate_counts) begin
+        taken_cost[k] = 6'(beat_cycles(read_rate, {4'd1, !candidate_index[0]}, k < 2, 3'd0));
+      end else if (head_counts) begin
+        taken_cost[k] = 6'(beat_cycles(head_rate, {4'd1, !head_index[0]}, k < 2, 3'd0));
+      end else begin
+        taken_cost[k] = 6'd2;
+      end
       if (taken_cost[k] > 6'd2) begin
         taken_cost[k] = 6'd2;
       end
-      arriving_idle[k]  = (head_valid ? head_cost[k] : 6'd0) +
-                          (candidate_valid ? candidate_cost[k] : 6'd0);
-      arriving_taken[k] = arriving_idle[k] + taken_cost[k];
     end
   end
 
-  // ret_valid and ret_tag come late in the cycle, so the limit is checked
-  // ahead of them for a beat taken and for none. Taken and the slot's heavy
-  // flag, looked up by the tag, only steer the last gate.
-  logic heavy_hit;
+  // Ready check
+  // The lane work of the beats ahead and of a new beat stays within
+  // READY_LIMIT in every slice, which keeps a new beat's blocks within the
+  // latency limit. The S1 cycles stay within ROW_LIMIT, because the second
+  // row of a W = 4 beat reaches slice 3 a cycle after the first and must
+  // stay within the edge latency. ret_valid and ret_tag come late in the
+  // cycle, so both are checked ahead of them for no beat, a beat at the
+  // capped cost and a 4x4 beat, of one or two S1 cycles. Taken and the
+  // slot's flags, looked up by the tag, only steer the last gates.
+  localparam logic [2:0] ROW_LIMIT = 3'd4;
 
-  assign heavy_hit = heavy[ret_tag[4:0]];
-
-  // A beat of a heavy slot that waits at the port releases up to eight
-  // slice 3 blocks, which leave within the latency limit only with at most
-  // four cycles of work ahead. It is taken only with three counted, because
-  // the count of the beats ahead can fall a cycle short of the replayed
-  // rows that S1 then sends.
-  logic fits_heavy;
-
-  assign fits_heavy = backlog_left[3] + arriving_idle[3] <= HEAVY_LIMIT;
+  logic fits_idle;
+  logic fits_taken;
+  logic fits_full;
+  logic rows_idle;
+  logic rows_one;
+  logic rows_two;
+  logic full_hit;
+  logic two_hit;
 
   always_comb begin
     fits_idle  = count_next <= 3'd1;
     fits_taken = count_next <= 3'd1;
+    fits_full  = count_next <= 3'd1;
     for (int k = 0; k < 4; k++) begin
-      if (backlog_left[k] + arriving_idle[k] > ((k == 3) ? READY_LIMIT_HALO : READY_LIMIT)) begin
+      if (backlog_left[k] + arriving[k] > READY_LIMIT) begin
         fits_idle = 1'b0;
       end
-      if (backlog_left[k] + arriving_taken[k] > ((k == 3) ? READY_LIMIT_HALO : READY_LIMIT)) begin
+      if (backlog_left[k] + arriving[k] + taken_cost[k] > READY_LIMIT) begin
         fits_taken = 1'b0;
+      end
+      if (backlog_left[k] + arriving[k] + 6'd4 > READY_LIMIT) begin
+        fits_full = 1'b0;
       end
     end
   end
 
-  // The last beat of a 4x4 tile in the last tile row, beside a held left
-  // tile, releases up to twelve slice 3 blocks, which meet the latency
-  // limit only if slice 3 is idle when the beat is accepted. Once S1 has
-  // passed the tile's other beat, ret_ready waits for slice 3, the halo
-  // buffer and S1 to drain, one beat at a time, until that last beat comes.
-  // A tile whose last beat is already in the skid buffer is not waited for.
-  logic       burst_tile;
-  logic       burst_behind;
-  logic       burst_wait;
-  logic [4:0] burst_slot;
-  logic       drained;
-
-  assign burst_tile   = bilinear && head_rate == 4'b1010 && !head_held && head_last_row && head_left_valid;
-  assign burst_behind = (skid_count >= 3'd2 && skid_slot[1] == head_slot) ||
-                        (skid_count >= 3'd3 && skid_slot[2] == head_slot) ||
-                        (port_valid && port_slot == head_slot);
-  assign drained      = slice3_soon && !halo_direct && !replay_valid && skid_count == 3'd0 && !port_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      burst_wait <= 1'b0;
-    end else if (advance_valid && burst_tile && !head_last && !burst_behind) begin
-      burst_wait <= 1'b1;
-    end else if (port_valid && port_slot == burst_slot) begin
-      burst_wait <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance_valid && burst_tile && !head_last && !burst_behind) begin
-      burst_slot <= head_slot;
-    end
-  end
+  assign rows_idle = rows_ahead <= ROW_LIMIT;
+  assign rows_one  = rows_ahead + 3'd1 <= ROW_LIMIT;
+  assign rows_two  = rows_ahead + 3'd2 <= ROW_LIMIT;
+  assign full_hit  = ret_tag[5] ? full_odd[ret_tag[4:0]] : full_even[ret_tag[4:0]];
+  assign two_hit   = two_rows[ret_tag[4:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1170,8 +803,8 @@ module vrs_return (
       ret_ready <= 1'b0;
     end else begin
       backlog   <= backlog_next;
-      ret_ready <= taken ? !heavy_hit && !burst_wait && fits_taken
-                         : fits_idle && (!heavy_hit || fits_heavy) && (!burst_wait || drained);
+      ret_ready <= taken ? (full_hit ? fits_full : fits_taken) && (two_hit ? rows_two : rows_one)
+                         : fits_idle && rows_idle;
     end
   end
 
@@ -1179,7 +812,6 @@ module vrs_return (
   // Idle
   // --------------------------------------------------------------------------
 
-  assign idle = !port_valid && skid_count == 3'd0 && job_valid == 3'd0 && !halo_direct &&
-                !halo_write && !replay_valid && credit_used == '0;
+  assign idle = !port_valid && skid_count == 3'd0 && job_valid == 4'd0 && credit_used == '0;
 
 endmodule

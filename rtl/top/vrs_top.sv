@@ -248,18 +248,13 @@ module vrs_top #(
 
   logic [7:0]  check_x;
   logic [7:0]  check_y;
-  logic [7:0]  check_left_x;
   logic [7:0]  check_right_x;
   logic [7:0]  check_upper_y;
-  logic        check_has_left;
   logic        check_has_upper;
+  logic        check_has_strip;
   logic        check_blocked;
   logic        check_free_valid;
   logic [4:0]  check_free_slot;
-  logic        check_left_valid;
-  logic [4:0]  check_left_slot;
-  logic [3:0]  check_left_rate;
-  logic [3:0]  check_left_up_rate;
 
   logic        alloc_valid;
   logic [4:0]  alloc_slot;
@@ -268,12 +263,6 @@ module vrs_top #(
   logic [3:0]  alloc_rate;
   logic [3:0]  alloc_up_rate;
   logic        alloc_up_pair;
-  logic        alloc_held;
-  logic        alloc_left_valid;
-  logic [4:0]  alloc_left_slot;
-  logic [3:0]  alloc_left_rate;
-  logic [3:0]  alloc_left_up_rate;
-  logic        alloc_left_up_pair;
   logic [26:0] alloc_base;
   logic        alloc_last_column;
   logic [4:0]  alloc_columns;
@@ -282,242 +271,151 @@ module vrs_top #(
 
   logic        slots_free;
   logic        return_idle;
-  logic        halo_idle;
   logic [3:0]  slice_idle;
   logic [3:0]  writeback_idle;
 
   vrs_launch u_launch (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .frame_start       (frame_start),
-    .frame_width       (frame_width),
-    .frame_height      (frame_height),
-    .frame_bilinear    (frame_bilinear),
-    .frame_dst_base    (frame_dst_base),
-    .frame_dst_pitch   (frame_dst_pitch),
-    .frame_done        (frame_done),
-    .set_code_err      (set_code_err),
-    .rows_fetched      (rows_fetched),
-    .rows_launched     (rows_launched),
-    .lookup_valid      (lookup_valid),
-    .lookup_x          (lookup_x),
-    .lookup_y          (lookup_y),
-    .lookup_ready      (lookup_ready),
-    .result_valid      (result_valid),
-    .result_rate       (result_rate),
-    .check_x           (check_x),
-    .check_y           (check_y),
-    .check_left_x      (check_left_x),
-    .check_right_x     (check_right_x),
-    .check_upper_y     (check_upper_y),
-    .check_has_left    (check_has_left),
-    .check_has_upper   (check_has_upper),
-    .check_blocked     (check_blocked),
-    .check_free_valid  (check_free_valid),
-    .check_free_slot   (check_free_slot),
-    .check_left_valid  (check_left_valid),
-    .check_left_slot   (check_left_slot),
-    .check_left_rate   (check_left_rate),
-    .check_left_up_rate(check_left_up_rate),
-    .alloc_valid       (alloc_valid),
-    .alloc_slot        (alloc_slot),
-    .alloc_x           (alloc_x),
-    .alloc_y           (alloc_y),
-    .alloc_rate        (alloc_rate),
-    .alloc_up_rate     (alloc_up_rate),
-    .alloc_up_pair     (alloc_up_pair),
-    .alloc_held        (alloc_held),
-    .alloc_left_valid  (alloc_left_valid),
-    .alloc_left_slot   (alloc_left_slot),
-    .alloc_left_rate   (alloc_left_rate),
-    .alloc_left_up_rate(alloc_left_up_rate),
-    .alloc_left_up_pair(alloc_left_up_pair),
-    .alloc_base        (alloc_base),
-    .alloc_last_column (alloc_last_column),
-    .alloc_columns     (alloc_columns),
-    .alloc_last_row    (alloc_last_row),
-    .alloc_rows        (alloc_rows),
-    .launch_valid      (launch_valid),
-    .launch_ready      (launch_ready),
-    .launch_desc       (launch_desc),
-    .slots_free        (slots_free),
-    .return_idle       (return_idle),
-    .halo_idle         (halo_idle),
-    .slice_idle        (slice_idle),
-    .writeback_idle    (writeback_idle)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .frame_start      (frame_start),
+    .frame_width      (frame_width),
+    .frame_height     (frame_height),
+    .frame_bilinear   (frame_bilinear),
+    .frame_dst_base   (frame_dst_base),
+    .frame_dst_pitch  (frame_dst_pitch),
+    .frame_done       (frame_done),
+    .set_code_err     (set_code_err),
+    .rows_fetched     (rows_fetched),
+    .rows_launched    (rows_launched),
+    .lookup_valid     (lookup_valid),
+    .lookup_x         (lookup_x),
+    .lookup_y         (lookup_y),
+    .lookup_ready     (lookup_ready),
+    .result_valid     (result_valid),
+    .result_rate      (result_rate),
+    .check_x          (check_x),
+    .check_y          (check_y),
+    .check_right_x    (check_right_x),
+    .check_upper_y    (check_upper_y),
+    .check_has_upper  (check_has_upper),
+    .check_has_strip  (check_has_strip),
+    .check_blocked    (check_blocked),
+    .check_free_valid (check_free_valid),
+    .check_free_slot  (check_free_slot),
+    .alloc_valid      (alloc_valid),
+    .alloc_slot       (alloc_slot),
+    .alloc_x          (alloc_x),
+    .alloc_y          (alloc_y),
+    .alloc_rate       (alloc_rate),
+    .alloc_up_rate    (alloc_up_rate),
+    .alloc_up_pair    (alloc_up_pair),
+    .alloc_base       (alloc_base),
+    .alloc_last_column(alloc_last_column),
+    .alloc_columns    (alloc_columns),
+    .alloc_last_row   (alloc_last_row),
+    .alloc_rows       (alloc_rows),
+    .launch_valid     (launch_valid),
+    .launch_ready     (launch_ready),
+    .launch_desc      (launch_desc),
+    .slots_free       (slots_free),
+    .return_idle      (return_idle),
+    .slice_idle       (slice_idle),
+    .writeback_idle   (writeback_idle)
   );
 
   logic [31:0] read_select;
   logic        read_receiving;
   logic [4:0]  read_next;
   logic [7:0]  read_x;
+  logic [3:0]  read_strip_row;
   logic [3:0]  read_rate;
   logic [3:0]  read_up_rate;
   logic        read_up_pair;
-  logic        read_held;
-  logic        read_left_valid;
-  logic [4:0]  read_left_slot;
-  logic [3:0]  read_left_rate;
-  logic [3:0]  read_left_up_rate;
-  logic        read_left_up_pair;
   logic [26:0] read_base;
   logic        read_last_column;
   logic [4:0]  read_columns;
   logic        read_last_row;
   logic [4:0]  read_rows;
 
-  logic        advance_valid;
-  logic [4:0]  advance_slot;
-  logic [4:0]  advance_next;
-  logic        advance_last;
-  logic        release_valid;
-  logic [4:0]  release_slot;
+  logic        commit_valid;
+  logic [4:0]  commit_slot;
+  logic [4:0]  commit_next;
+  logic        commit_last;
 
   vrs_scoreboard u_scoreboard (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .check_x           (check_x),
-    .check_y           (check_y),
-    .check_left_x      (check_left_x),
-    .check_right_x     (check_right_x),
-    .check_upper_y     (check_upper_y),
-    .check_has_left    (check_has_left),
-    .check_has_upper   (check_has_upper),
-    .check_blocked     (check_blocked),
-    .check_free_valid  (check_free_valid),
-    .check_free_slot   (check_free_slot),
-    .check_left_valid  (check_left_valid),
-    .check_left_slot   (check_left_slot),
-    .check_left_rate   (check_left_rate),
-    .check_left_up_rate(check_left_up_rate),
-    .alloc_valid       (alloc_valid),
-    .alloc_slot        (alloc_slot),
-    .alloc_x           (alloc_x),
-    .alloc_y           (alloc_y),
-    .alloc_rate        (alloc_rate),
-    .alloc_up_rate     (alloc_up_rate),
-    .alloc_up_pair     (alloc_up_pair),
-    .alloc_held        (alloc_held),
-    .alloc_left_valid  (alloc_left_valid),
-    .alloc_left_slot   (alloc_left_slot),
-    .alloc_left_rate   (alloc_left_rate),
-    .alloc_left_up_rate(alloc_left_up_rate),
-    .alloc_left_up_pair(alloc_left_up_pair),
-    .alloc_base        (alloc_base),
-    .alloc_last_column (alloc_last_column),
-    .alloc_columns     (alloc_columns),
-    .alloc_last_row    (alloc_last_row),
-    .alloc_rows        (alloc_rows),
-    .read_select       (read_select),
-    .read_receiving    (read_receiving),
-    .read_next         (read_next),
-    .read_x            (read_x),
-    .read_rate         (read_rate),
-    .read_up_rate      (read_up_rate),
-    .read_up_pair      (read_up_pair),
-    .read_held         (read_held),
-    .read_left_valid   (read_left_valid),
-    .read_left_slot    (read_left_slot),
-    .read_left_rate    (read_left_rate),
-    .read_left_up_rate (read_left_up_rate),
-    .read_left_up_pair (read_left_up_pair),
-    .read_base         (read_base),
-    .read_last_column  (read_last_column),
-    .read_columns      (read_columns),
-    .read_last_row     (read_last_row),
-    .read_rows         (read_rows),
-    .advance_valid     (advance_valid),
-    .advance_slot      (advance_slot),
-    .advance_next      (advance_next),
-    .advance_last      (advance_last),
-    .tile_done         (tile_done),
-    .release_valid     (release_valid),
-    .release_slot      (release_slot),
-    .all_free          (slots_free)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .check_x          (check_x),
+    .check_y          (check_y),
+    .check_right_x    (check_right_x),
+    .check_upper_y    (check_upper_y),
+    .check_has_upper  (check_has_upper),
+    .check_has_strip  (check_has_strip),
+    .check_blocked    (check_blocked),
+    .check_free_valid (check_free_valid),
+    .check_free_slot  (check_free_slot),
+    .alloc_valid      (alloc_valid),
+    .alloc_slot       (alloc_slot),
+    .alloc_x          (alloc_x),
+    .alloc_y          (alloc_y),
+    .alloc_rate       (alloc_rate),
+    .alloc_up_rate    (alloc_up_rate),
+    .alloc_up_pair    (alloc_up_pair),
+    .alloc_base       (alloc_base),
+    .alloc_last_column(alloc_last_column),
+    .alloc_columns    (alloc_columns),
+    .alloc_last_row   (alloc_last_row),
+    .alloc_rows       (alloc_rows),
+    .read_select      (read_select),
+    .read_receiving   (read_receiving),
+    .read_next        (read_next),
+    .read_x           (read_x),
+    .read_strip_row   (read_strip_row),
+    .read_rate        (read_rate),
+    .read_up_rate     (read_up_rate),
+    .read_up_pair     (read_up_pair),
+    .read_base        (read_base),
+    .read_last_column (read_last_column),
+    .read_columns     (read_columns),
+    .read_last_row    (read_last_row),
+    .read_rows        (read_rows),
+    .commit_valid     (commit_valid),
+    .commit_slot      (commit_slot),
+    .commit_next      (commit_next),
+    .commit_last      (commit_last),
+    .tile_done        (tile_done),
+    .all_free         (slots_free)
   );
 
   // --------------------------------------------------------------------------
-  // Return station
+  // Return station and halo buffer
   // --------------------------------------------------------------------------
 
-  logic [2:0]          job_valid;
-  logic [2:0][4:0]     job_slot;
-  logic [2:0][3:0]     job_row;
-  logic [2:0][127:0]   job_samples;
+  logic [3:0]          job_valid;
+  logic [3:0][4:0]     job_slot;
+  logic [3:0][3:0]     job_row;
+  logic [3:0][127:0]   job_samples;
   logic [2:0][31:0]    job_right;
-  logic [2:0][7:0]     job_column;
-  logic [2:0][3:0]     job_rate;
-  logic [2:0][2:0]     job_xlimit;
-  logic [2:0][4:0]     job_ylimit;
-  logic [2:0]          job_has_lower;
-  logic [2:0]          job_up_pair;
-  logic [2:0][3:0]     job_up_rate;
-  logic [2:0][31:0]    job_base;
+  logic [3:0][7:0]     job_column;
+  logic [3:0][3:0]     job_rate;
+  logic [3:0][2:0]     job_xlimit;
+  logic [3:0][4:0]     job_ylimit;
+  logic [3:0]          job_has_lower;
+  logic [3:0]          job_up_pair;
+  logic [3:0]          job_row_pair;
+  logic [3:0][3:0]     job_up_rate;
+  logic [3:0][26:0]    job_base;
+  logic                job_own_split;
+  logic                job_band_only;
+  logic                job_right_read;
+  logic                job_right_keep;
 
-  logic                halo_room;
-  logic                halo_direct;
+  logic                halo_bank;
   logic                halo_write;
-  logic [4:0]          halo_slot;
-  logic [3:0]          halo_row;
-  logic [127:0]        halo_samples;
-  logic [7:0]          halo_column;
-  logic [3:0]          halo_rate;
-  logic [2:0]          halo_xlimit;
-  logic [4:0]          halo_ylimit;
-  logic                halo_has_lower;
-  logic                halo_up_pair;
-  logic                halo_band_only;
-  logic                halo_column_skip;
-  logic [3:0]          halo_up_rate;
-  logic [26:0]         halo_base;
-
-  logic                direct_open;
-  logic                slice3_soon;
-  logic                direct_valid;
-  logic [4:0]          direct_slot;
-  logic [3:0]          direct_row;
-  logic [127:0]        direct_samples;
-  logic [7:0]          direct_column;
-  logic [3:0]          direct_rate;
-  logic [2:0]          direct_xlimit;
-  logic [4:0]          direct_ylimit;
-  logic                direct_has_lower;
-  logic                direct_up_pair;
-  logic                direct_band_only;
-  logic                direct_column_skip;
-  logic [3:0]          direct_up_rate;
-  logic [26:0]         direct_base;
-
-  logic                replay_room;
-  logic                replay_refused;
-  logic                preread_valid;
-  logic [4:0]          preread_slot;
-  logic [3:0]          preread_row;
-  logic                preread_pair;
-  logic                preread_grant;
-  logic                replay_valid;
-  logic                replay_preread;
-  logic [4:0]          replay_slot;
-  logic [3:0]          replay_first;
-  logic [4:0]          replay_end;
-  logic [4:0]          replay_jobs;
-  logic                replay_release;
-  logic                replay_split;
-  logic                replay_own_only;
-  logic [7:0]          replay_column;
-  logic [3:0]          replay_rate;
-  logic [3:0]          replay_up_rate;
-  logic                replay_up_pair;
-  logic                replay_band;
-  logic [26:0]         replay_base;
-  logic [31:0]         replay_right;
-  logic [31:0]         replay_right_last;
-
-  logic                stash_read;
-  logic [4:0]          stash_slot;
-  logic [3:0]          stash_row;
-  logic                stash_grant;
-  logic [127:0]        stash_data;
+  logic [7:0]          halo_write_address;
+  logic [31:0]         halo_write_sample;
+  logic                halo_read;
+  logic [7:0]          halo_read_address;
 
   logic [SLICES-1:0]   stat_done;
   logic [SLICES-1:0]   stat_idle;
@@ -525,123 +423,62 @@ module vrs_top #(
   logic [SLICES-1:0]   station_idle;
 
   vrs_return u_return (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .bilinear         (frame_bilinear),
-    .ret_valid        (ret_valid),
-    .ret_ready        (ret_ready),
-    .ret_tag          (ret_tag),
-    .ret_data         (ret_data),
-    .read_select      (read_select),
-    .read_receiving   (read_receiving),
-    .read_next        (read_next),
-    .read_x           (read_x),
-    .read_rate        (read_rate),
-    .read_up_rate     (read_up_rate),
-    .read_up_pair     (read_up_pair),
-    .read_held        (read_held),
-    .read_left_valid  (read_left_valid),
-    .read_left_slot   (read_left_slot),
-    .read_left_rate   (read_left_rate),
-    .read_left_up_rate(read_left_up_rate),
-    .read_left_up_pair(read_left_up_pair),
-    .read_base        (read_base),
-    .read_last_column (read_last_column),
-    .read_columns     (read_columns),
-    .read_last_row    (read_last_row),
-    .read_rows        (read_rows),
-    .alloc_valid      (alloc_valid),
-    .alloc_slot       (alloc_slot),
-    .alloc_rate       (alloc_rate),
-    .alloc_held       (alloc_held),
-    .alloc_left_valid (alloc_left_valid),
-    .alloc_left_height(alloc_left_rate[3:2]),
-    .advance_valid    (advance_valid),
-    .advance_slot     (advance_slot),
-    .advance_next     (advance_next),
-    .advance_last     (advance_last),
-    .set_stray        (set_stray),
-    .job_valid        (job_valid),
-    .job_slot         (job_slot),
-    .job_row          (job_row),
-    .job_samples      (job_samples),
-    .job_right        (job_right),
-    .job_column       (job_column),
-    .job_rate         (job_rate),
-    .job_xlimit       (job_xlimit),
-    .job_ylimit       (job_ylimit),
-    .job_has_lower    (job_has_lower),
-    .job_up_pair      (job_up_pair),
-    .job_up_rate      (job_up_rate),
-    .job_base         (job_base),
-    .job_done         (done_pulse[2:0]),
-    .halo_room        (halo_room),
-    .slice3_soon      (slice3_soon),
-    .halo_direct      (halo_direct),
-    .halo_write       (halo_write),
-    .halo_slot        (halo_slot),
-    .halo_row         (halo_row),
-    .halo_samples     (halo_samples),
-    .halo_column      (halo_column),
-    .halo_rate        (halo_rate),
-    .halo_xlimit      (halo_xlimit),
-    .halo_ylimit      (halo_ylimit),
-    .halo_has_lower   (halo_has_lower),
-    .halo_up_pair     (halo_up_pair),
-    .halo_band_only   (halo_band_only),
-    .halo_column_skip (halo_column_skip),
-    .halo_up_rate     (halo_up_rate),
-    .halo_base        (halo_base),
-    .direct_open       (direct_open),
-    .direct_valid      (direct_valid),
-    .direct_slot       (direct_slot),
-    .direct_row        (direct_row),
-    .direct_samples    (direct_samples),
-    .direct_column     (direct_column),
-    .direct_rate       (direct_rate),
-    .direct_xlimit     (direct_xlimit),
-    .direct_ylimit     (direct_ylimit),
-    .direct_has_lower  (direct_has_lower),
-    .direct_up_pair    (direct_up_pair),
-    .direct_band_only  (direct_band_only),
-    .direct_column_skip(direct_column_skip),
-    .direct_up_rate    (direct_up_rate),
-    .direct_base       (direct_base),
-    .replay_room      (replay_room),
-    .replay_refused   (replay_refused),
-    .preread_valid    (preread_valid),
-    .preread_slot     (preread_slot),
-    .preread_row      (preread_row),
-    .preread_pair     (preread_pair),
-    .preread_grant    (preread_grant),
-    .replay_valid     (replay_valid),
-    .replay_preread   (replay_preread),
-    .replay_slot      (replay_slot),
-    .replay_first     (replay_first),
-    .replay_end       (replay_end),
-    .replay_jobs      (replay_jobs),
-    .replay_release   (replay_release),
-    .replay_split     (replay_split),
-    .replay_own_only  (replay_own_only),
-    .replay_column    (replay_column),
-    .replay_rate      (replay_rate),
-    .replay_up_rate   (replay_up_rate),
-    .replay_up_pair   (replay_up_pair),
-    .replay_band      (replay_band),
-    .replay_base      (replay_base),
-    .replay_right     (replay_right),
-    .replay_right_last(replay_right_last),
-    .stash_read       (stash_read),
-    .stash_slot       (stash_slot),
-    .stash_row        (stash_row),
-    .stash_grant      (stash_grant),
-    .stash_data       (stash_data),
-    .idle             (return_idle)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .bilinear          (frame_bilinear),
+    .ret_valid         (ret_valid),
+    .ret_ready         (ret_ready),
+    .ret_tag           (ret_tag),
+    .ret_data          (ret_data),
+    .read_select       (read_select),
+    .read_receiving    (read_receiving),
+    .read_next         (read_next),
+    .read_x            (read_x),
+    .read_strip_row    (read_strip_row),
+    .read_rate         (read_rate),
+    .read_up_rate      (read_up_rate),
+    .read_up_pair      (read_up_pair),
+    .read_base         (read_base),
+    .read_last_column  (read_last_column),
+    .read_columns      (read_columns),
+    .read_last_row     (read_last_row),
+    .read_rows         (read_rows),
+    .alloc_valid       (alloc_valid),
+    .alloc_slot        (alloc_slot),
+    .alloc_rate        (alloc_rate),
+    .alloc_up_pair     (alloc_up_pair),
+    .commit_valid      (commit_valid),
+    .commit_slot       (commit_slot),
+    .commit_next       (commit_next),
+    .commit_last       (commit_last),
+    .set_stray         (set_stray),
+    .job_valid         (job_valid),
+    .job_slot          (job_slot),
+    .job_row           (job_row),
+    .job_samples       (job_samples),
+    .job_right         (job_right),
+    .job_column        (job_column),
+    .job_rate          (job_rate),
+    .job_xlimit        (job_xlimit),
+    .job_ylimit        (job_ylimit),
+    .job_has_lower     (job_has_lower),
+    .job_up_pair       (job_up_pair),
+    .job_row_pair      (job_row_pair),
+    .job_up_rate       (job_up_rate),
+    .job_base          (job_base),
+    .job_own_split     (job_own_split),
+    .job_band_only     (job_band_only),
+    .job_right_read    (job_right_read),
+    .job_right_keep    (job_right_keep),
+    .job_done          (done_pulse),
+    .halo_bank         (halo_bank),
+    .halo_write        (halo_write),
+    .halo_write_address(halo_write_address),
+    .halo_write_sample (halo_write_sample),
+    .halo_read         (halo_read),
+    .halo_read_address (halo_read_address),
+    .idle              (return_idle)
   );
-
-  // --------------------------------------------------------------------------
-  // Halo buffer
-  // --------------------------------------------------------------------------
 
   logic         halo_job_valid;
   logic [4:0]   halo_job_slot;
@@ -655,98 +492,53 @@ module vrs_top #(
   logic         halo_job_has_lower;
   logic         halo_job_up_pair;
   logic         halo_job_band_only;
-  logic         halo_job_column_skip;
   logic         halo_job_own_split;
   logic         halo_job_row_pair;
   logic [3:0]   halo_job_up_rate;
   logic [31:0]  halo_job_base;
 
   vrs_halo u_halo (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .bilinear      (frame_bilinear),
-    .in_direct     (halo_direct),
-    .in_write      (halo_write),
-    .in_slot       (halo_slot),
-    .in_row        (halo_row),
-    .in_samples    (halo_samples),
-    .in_column     (halo_column),
-    .in_rate       (halo_rate),
-    .in_xlimit     (halo_xlimit),
-    .in_ylimit     (halo_ylimit),
-    .in_has_lower  (halo_has_lower),
-    .in_up_pair    (halo_up_pair),
-    .in_band_only  (halo_band_only),
-    .in_column_skip(halo_column_skip),
-    .in_up_rate    (halo_up_rate),
-    .in_base       (halo_base),
-    .room          (halo_room),
-    .direct_open   (direct_open),
-    .direct_valid  (direct_valid),
-    .direct_slot   (direct_slot),
-    .direct_row    (direct_row),
-    .direct_samples(direct_samples),
-    .direct_column (direct_column),
-    .direct_rate   (direct_rate),
-    .direct_xlimit (direct_xlimit),
-    .direct_ylimit (direct_ylimit),
-    .direct_has_lower(direct_has_lower),
-    .direct_up_pair(direct_up_pair),
-    .direct_band_only(direct_band_only),
-    .direct_column_skip(direct_column_skip),
-    .direct_up_rate(direct_up_rate),
-    .direct_base   (direct_base),
-    .preread_valid (preread_valid),
-    .preread_slot  (preread_slot),
-    .preread_row   (preread_row),
-    .preread_pair  (preread_pair),
-    .preread_grant (preread_grant),
-    .replay_valid  (replay_valid),
-    .replay_preread(replay_preread),
-    .replay_slot   (replay_slot),
-    .replay_first  (replay_first),
-    .replay_end    (replay_end),
-    .replay_jobs   (replay_jobs),
-    .replay_release(replay_release),
-    .replay_split  (replay_split),
-    .replay_own_only(replay_own_only),
-    .replay_column (replay_column),
-    .replay_rate   (replay_rate),
-    .replay_up_rate(replay_up_rate),
-    .replay_up_pair(replay_up_pair),
-    .replay_band   (replay_band),
-    .replay_base   (replay_base),
-    .replay_right  (replay_right),
-    .replay_right_last(replay_right_last),
-    .replay_room   (replay_room),
-    .replay_refused(replay_refused),
-    .stash_read    (stash_read),
-    .stash_slot    (stash_slot),
-    .stash_row     (stash_row),
-    .stash_grant   (stash_grant),
-    .stash_data    (stash_data),
-    .release_valid (release_valid),
-    .release_slot  (release_slot),
-    .job_valid     (halo_job_valid),
-    .job_slot      (halo_job_slot),
-    .job_row       (halo_job_row),
-    .job_samples   (halo_job_samples),
-    .job_right     (halo_job_right),
-    .job_column    (halo_job_column),
-    .job_rate      (halo_job_rate),
-    .job_xlimit    (halo_job_xlimit),
-    .job_ylimit    (halo_job_ylimit),
-    .job_has_lower (halo_job_has_lower),
-    .job_up_pair   (halo_job_up_pair),
-    .job_band_only (halo_job_band_only),
-    .job_column_skip(halo_job_column_skip),
-    .job_own_split (halo_job_own_split),
-    .job_row_pair  (halo_job_row_pair),
-    .job_up_rate   (halo_job_up_rate),
-    .job_base      (halo_job_base),
-    .job_done      (done_pulse[3]),
-    .slice3_soon   (slice3_soon),
-    .idle          (halo_idle)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .bank         (halo_bank),
+    .write        (halo_write),
+    .write_address(halo_write_address),
+    .write_sample (halo_write_sample),
+    .read         (halo_read),
+    .read_address (halo_read_address),
+    .in_valid     (job_valid[3]),
+    .in_slot      (job_slot[3]),
+    .in_row       (job_row[3]),
+    .in_samples   (job_samples[3]),
+    .in_column    (job_column[3]),
+    .in_rate      (job_rate[3]),
+    .in_xlimit    (job_xlimit[3]),
+    .in_ylimit    (job_ylimit[3]),
+    .in_has_lower (job_has_lower[3]),
+    .in_up_pair   (job_up_pair[3]),
+    .in_band_only (job_band_only),
+    .in_own_split (job_own_split),
+    .in_row_pair  (job_row_pair[3]),
+    .in_up_rate   (job_up_rate[3]),
+    .in_base      (job_base[3]),
+    .in_right_read(job_right_read),
+    .in_right_keep(job_right_keep),
+    .job_valid    (halo_job_valid),
+    .job_slot     (halo_job_slot),
+    .job_row      (halo_job_row),
+    .job_samples  (halo_job_samples),
+    .job_right    (halo_job_right),
+    .job_column   (halo_job_column),
+    .job_rate     (halo_job_rate),
+    .job_xlimit   (halo_job_xlimit),
+    .job_ylimit   (halo_job_ylimit),
+    .job_has_lower(halo_job_has_lower),
+    .job_up_pair  (halo_job_up_pair),
+    .job_band_only(halo_job_band_only),
+    .job_own_split(halo_job_own_split),
+    .job_row_pair (halo_job_row_pair),
+    .job_up_rate  (halo_job_up_rate),
+    .job_base     (halo_job_base)
   );
 
   // --------------------------------------------------------------------------
@@ -796,23 +588,26 @@ module vrs_top #(
   logic [SLICES-1:0][3:0]    desc_up_rate;
   logic [SLICES-1:0][31:0]   desc_base;
 
-  assign beat_valid     = {halo_job_valid, job_valid};
-  assign beat_slot      = {halo_job_slot, job_slot};
-  assign beat_row       = {halo_job_row, job_row};
-  assign beat_samples   = {halo_job_samples, job_samples};
-  assign halo_right     = {halo_job_right, job_right};
-  assign desc_column    = {halo_job_column, job_column};
-  assign desc_rate      = {halo_job_rate, job_rate};
-  assign desc_xlimit    = {halo_job_xlimit, job_xlimit};
-  assign desc_ylimit    = {halo_job_ylimit, job_ylimit};
-  assign desc_has_lower = {halo_job_has_lower, job_has_lower};
-  assign desc_up_pair   = {halo_job_up_pair, job_up_pair};
-  assign desc_band_only = {halo_job_band_only, 3'b000};
-  assign desc_column_skip = {halo_job_column_skip, 3'b000};
-  assign desc_own_split = {halo_job_own_split, 3'b000};
-  assign desc_row_pair  = {halo_job_row_pair, 3'b000};
-  assign desc_up_rate   = {halo_job_up_rate, job_up_rate};
-  assign desc_base      = {halo_job_base, job_base};
+  // Slice 3's job leaves the halo buffer a cycle after the others leave S1.
+  // The column-only job is gone with the held tiles, so its flag is zero.
+  assign beat_valid       = {halo_job_valid, job_valid[2:0]};
+  assign beat_slot        = {halo_job_slot, job_slot[2:0]};
+  assign beat_row         = {halo_job_row, job_row[2:0]};
+  assign beat_samples     = {halo_job_samples, job_samples[2:0]};
+  assign halo_right       = {halo_job_right, job_right};
+  assign desc_column      = {halo_job_column, job_column[2:0]};
+  assign desc_rate        = {halo_job_rate, job_rate[2:0]};
+  assign desc_xlimit      = {halo_job_xlimit, job_xlimit[2:0]};
+  assign desc_ylimit      = {halo_job_ylimit, job_ylimit[2:0]};
+  assign desc_has_lower   = {halo_job_has_lower, job_has_lower[2:0]};
+  assign desc_up_pair     = {halo_job_up_pair, job_up_pair[2:0]};
+  assign desc_band_only   = {halo_job_band_only, 3'b000};
+  assign desc_column_skip = 4'b0000;
+  assign desc_own_split   = {halo_job_own_split, 3'b000};
+  assign desc_row_pair    = {halo_job_row_pair, job_row_pair[2:0]};
+  assign desc_up_rate     = {halo_job_up_rate, job_up_rate[2:0]};
+  assign desc_base        = {halo_job_base, job_base[2][26:0], 5'd0, job_base[1][26:0], 5'd0,
+                             job_base[0][26:0], 5'd0};
 
   logic [SLICES-1:0]         slice_wb_valid;
   logic [SLICES-1:0]         slice_wb_ready;
