@@ -363,12 +363,13 @@ module vrs_launch (
   // Prefetch queue
   // --------------------------------------------------------------------------
 
-  logic [7:0]  fifo_x           [PREFETCH];
-  logic [7:0]  fifo_y           [PREFETCH];
-  logic [3:0]  fifo_rate        [PREFETCH];
-  logic [24:0] fifo_base        [PREFETCH];
-  logic        fifo_last_column [PREFETCH];
-  logic        fifo_last_row    [PREFETCH];
+  logic [7:0]  fifo_x            [PREFETCH];
+  logic [7:0]  fifo_y            [PREFETCH];
+  logic [3:0]  fifo_rate         [PREFETCH];
+  logic [24:0] fifo_base         [PREFETCH];
+  logic        fifo_last_column  [PREFETCH];
+  logic        fifo_first_column [PREFETCH];
+  logic        fifo_last_row     [PREFETCH];
   logic [1:0]  fifo_write;
   logic [1:0]  fifo_read;
   logic [2:0]  fifo_count;
@@ -387,12 +388,13 @@ module vrs_launch (
 
   always_ff @(posedge clk) begin
     if (stage3_valid) begin
-      fifo_x[fifo_write]           <= stage3_x;
-      fifo_y[fifo_write]           <= stage3_y;
-      fifo_rate[fifo_write]        <= stage3_rate;
-      fifo_base[fifo_write]        <= stage3_base;
-      fifo_last_column[fifo_write] <= stage3_last_column;
-      fifo_last_row[fifo_write]    <= stage3_last_row;
+      fifo_x[fifo_write]            <= stage3_x;
+      fifo_y[fifo_write]            <= stage3_y;
+      fifo_rate[fifo_write]         <= stage3_rate;
+      fifo_base[fifo_write]         <= stage3_base;
+      fifo_last_column[fifo_write]  <= stage3_last_column;
+      fifo_first_column[fifo_write] <= stage3_x == 8'd0;
+      fifo_last_row[fifo_write]     <= stage3_last_row;
     end
   end
 
@@ -407,6 +409,7 @@ module vrs_launch (
   logic [3:0]  candidate_rate;
   logic [26:2] candidate_base;
   logic        candidate_last_column;
+  logic        candidate_first_column;
   logic        candidate_last_row;
   logic [3:0]  candidate_up_rate;
   logic        go;
@@ -433,16 +436,17 @@ module vrs_launch (
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      candidate_x           <= fifo_x[fifo_read];
-      candidate_y           <= fifo_y[fifo_read];
-      candidate_rate        <= fifo_rate[fifo_read];
-      candidate_base        <= fifo_base[fifo_read];
-      candidate_last_column <= fifo_last_column[fifo_read];
-      candidate_last_row    <= fifo_last_row[fifo_read];
-      check_right_x         <= fifo_x[fifo_read] + 8'd1;
-      check_upper_y         <= fifo_y[fifo_read] - 8'd1;
-      check_has_upper       <= fifo_y[fifo_read] != 8'd0;
-      check_has_strip       <= fifo_y[fifo_read][7:4] != 4'd0;
+      candidate_x            <= fifo_x[fifo_read];
+      candidate_y            <= fifo_y[fifo_read];
+      candidate_rate         <= fifo_rate[fifo_read];
+      candidate_base         <= fifo_base[fifo_read];
+      candidate_last_column  <= fifo_last_column[fifo_read];
+      candidate_first_column <= fifo_first_column[fifo_read];
+      candidate_last_row     <= fifo_last_row[fifo_read];
+      check_right_x          <= fifo_x[fifo_read] + 8'd1;
+      check_upper_y          <= fifo_y[fifo_read] - 8'd1;
+      check_has_upper        <= fifo_y[fifo_read] != 8'd0;
+      check_has_strip        <= fifo_y[fifo_read][7:4] != 4'd0;
     end
   end
 
@@ -562,7 +566,7 @@ module vrs_launch (
   always_ff @(posedge clk) begin
     if (!rst_n || setup) begin
       rows_launched <= 9'd0;
-    end else if (go && candidate_x == 8'd0) begin
+    end else if (go && candidate_first_column) begin
       rows_launched <= rows_launched + 9'd1;
     end
   end

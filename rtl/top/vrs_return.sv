@@ -659,7 +659,8 @@ module vrs_return (
     return (up_height_log == 2'd2) ? 3'd2 : 3'd1;
   endfunction
 
-  function automatic logic [2:0] beat_cycles(input logic [3:0] rate_code,
+  function automatic logic [2:0] beat_cycles(input logic       fill_bilinear,
+                                             input logic [3:0] rate_code,
                                              input logic [4:0] index,
                                              input logic       west_slice,
                                              input logic [2:0] first_blocks);
@@ -667,9 +668,9 @@ module vrs_return (
     logic [2:0] cycles;
     logic       first_row;
     band      = (rate_code[3:2] == 2'd2) ? 3'd2 : 3'd1;
-    cycles    = (rate_code[1:0] == 2'd2 && (bilinear || rate_code[3:2] != 2'd0)) ? band << 1 : band;
+    cycles    = (rate_code[1:0] == 2'd2 && (fill_bilinear || rate_code[3:2] != 2'd0)) ? band << 1 : band;
     first_row = (rate_code[1:0] == 2'd0) ? index[4:1] == 4'd0 : index == 5'd0;
-    if (bilinear && rate_code[3:2] != 2'd0 && first_row) begin
+    if (fill_bilinear && rate_code[3:2] != 2'd0 && first_row) begin
       cycles = cycles - band + first_blocks;
     end
     if (rate_code[1:0] == 2'd0 && index[0] == west_slice) begin
@@ -680,8 +681,8 @@ module vrs_return (
 
   // S1 takes a W = 4 beat in two cycles unless it leaves as a nearest row
   // pair
-  function automatic logic [1:0] s1_cycles(input logic [3:0] rate_code);
-    return (rate_code[1:0] == 2'd2 && (bilinear || rate_code[3:2] != 2'd0)) ? 2'd2 : 2'd1;
+  function automatic logic [1:0] s1_cycles(input logic fill_bilinear, input logic [3:0] rate_code);
+    return (rate_code[1:0] == 2'd2 && (fill_bilinear || rate_code[3:2] != 2'd0)) ? 2'd2 : 2'd1;
   endfunction
 
   // Cost flags of each slot, for the beat taken at this edge, whose tag comes
@@ -700,7 +701,7 @@ module vrs_return (
     end else if (alloc_valid) begin
       full_even[alloc_slot] <= alloc_rate == 4'b1010 && alloc_up_pair;
       full_odd[alloc_slot]  <= alloc_rate == 4'b1010;
-      two_rows[alloc_slot]  <= s1_cycles(alloc_rate) == 2'd2;
+      two_rows[alloc_slot]  <= s1_cycles(bilinear, alloc_rate) == 2'd2;
     end
   end
 
@@ -721,15 +722,16 @@ module vrs_return (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      head_cost[k]      = 6'(beat_cycles(head_rate, head_index, k < 2, up_blocks(head_up_pair, head_up_rate[3:2])))
-                          >> phase;
-      candidate_cost[k] = 6'(beat_cycles(read_rate, candidate_index, k < 2, up_blocks(read_up_pair, read_up_rate[3:2])));
+      head_cost[k]      = 6'(beat_cycles(bilinear, head_rate, head_index, k < 2,
+                                         up_blocks(head_up_pair, head_up_rate[3:2]))) >> phase;
+      candidate_cost[k] = 6'(beat_cycles(bilinear, read_rate, candidate_index, k < 2,
+                                         up_blocks(read_up_pair, read_up_rate[3:2])));
       arriving[k]       = (head_counts ? head_cost[k] : 6'd0) + (candidate_counts ? candidate_cost[k] : 6'd0);
     end
   end
 
-  assign rows_ahead = (head_counts ? 3'(s1_cycles(head_rate)) - 3'(phase) : 3'd0) +
-                      (candidate_counts ? 3'(s1_cycles(read_rate)) : 3'd0);
+  assign rows_ahead = (head_counts ? 3'(s1_cycles(bilinear, head_rate)) - 3'(phase) : 3'd0) +
+                      (candidate_counts ? 3'(s1_cycles(bilinear, read_rate)) : 3'd0);
 
   // Beat taken at this edge
   // It has not been looked up yet, so it is counted like the beat that
@@ -742,9 +744,9 @@ module vrs_return (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       if (candidate_counts) begin
-        taken_cost[k] = 6'(beat_cycles(read_rate, {4'd1, !candidate_index[0]}, k < 2, 3'd0));
+        taken_cost[k] = 6'(beat_cycles(bilinear, read_rate, {4'd1, !candidate_index[0]}, k < 2, 3'd0));
       end else if (head_counts) begin
-        taken_cost[k] = 6'(beat_cycles(head_rate, {4'd1, !head_index[0]}, k < 2, 3'd0));
+        taken_cost[k] = 6'(beat_cycles(bilinear, head_rate, {4'd1, !head_index[0]}, k < 2, 3'd0));
       end else begin
         taken_cost[k] = 6'd2;
       end
