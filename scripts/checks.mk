@@ -132,12 +132,12 @@ check-edge-latency-bad:
 # ------------------------------------------------------------------------------
 # Cycles on each bus between the top's stations
 # ------------------------------------------------------------------------------
-# S1 and the halo buffer can hold a transfer behind the slices' backlog, so
-# on the return bus and the halo hop only the fewest cycles are judged
+# S1 can hold a beat behind the slices' credits, so on the return bus only
+# the fewest cycles are judged
 BUS_PLAN := return=2 s1_slice0=1 s1_slice1=1 s1_slice2=1 halo_slice3=1 s1_halo=1 \
   wb0=1 wb1=1 wb2=1 wb3=1 rate_lookup=2 rate_rows=2 regs=1
 BUS_RUNS  = $(PYTHON) scripts/bus_cycles.py --simulate '$(SIMULATE)' --design designs/vrs_top.json \
-  --models $(MACRO_MODELS) $(CLOCK_MODELS) --plan $(BUS_PLAN) --queued return s1_halo
+  --models $(MACRO_MODELS) $(CLOCK_MODELS) --plan $(BUS_PLAN) --queued return
 BUS_CHECK = $(BUS_RUNS) --probe tests/probe/vrs_bus_probe.sv
 
 check-bus-cycles:

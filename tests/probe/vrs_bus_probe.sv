@@ -199,8 +199,8 @@ module vrs_bus_probe (
     take(bus_t'(SLICE0 + slice), int'(cycle - job.seen), 1'b0);
   endfunction
 
-  // A direct row can leave the halo buffer behind replays, which the probe
-  // does not see, so a row is clear when no older direct row is still held
+  // Slice 3's row leaves S1's job register into the halo job register, and
+  // a row is clear when no older row of slice 3 is still held there
   function automatic void take_halo_job(int slot, int row);
     foreach (direct[index])
       if (direct[index].slot == slot && direct[index].row == row) begin
@@ -454,12 +454,12 @@ bind vrs_top vrs_bus_probe u_bus_probe (
   .ret_valid     (ret_valid),
   .ret_ready     (ret_ready),
   .ret_tag       (ret_tag),
-  .job_valid     (job_valid),
-  .job_slot      (job_slot),
-  .job_row       (job_row),
-  .halo_direct   (halo_direct),
-  .halo_slot     (halo_slot),
-  .halo_row      (halo_row),
+  .job_valid     (job_valid[2:0]),
+  .job_slot      (job_slot[2:0]),
+  .job_row       (job_row[2:0]),
+  .halo_direct   (job_valid[3]),
+  .halo_slot     (job_slot[3]),
+  .halo_row      (job_row[3]),
   .halo_job_valid(halo_job_valid),
   .halo_job_slot (halo_job_slot),
   .halo_job_row  (halo_job_row),
