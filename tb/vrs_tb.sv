@@ -963,8 +963,9 @@ module vrs_tb;
       six_block_samples++;
       if (u_edge.frame_samples[index].latency > six_block_latency) begin
         six_block_latency = u_edge.frame_samples[index].latency;
-        six_block_worst   = $sformatf("%s, %s, behind beat %0d of tile (%0d, %0d), which released %0d blocks in every slice",
-                                      label, u_edge.frame_samples[index].path, previous % MAX_BEATS,
+        six_block_worst   = $sformatf("%s, %s, %0d cycles behind beat %0d of tile (%0d, %0d), which released %0d blocks in every slice",
+                                      label, u_edge.frame_samples[index].path,
+                                      u_checker.beat_cycle[key] - u_checker.beat_cycle[previous], previous % MAX_BEATS,
                                       tile_column(previous / MAX_BEATS), tile_row(previous / MAX_BEATS),
                                       fewest_released(previous));
       end
