@@ -81,6 +81,7 @@ module vrs_dispatcher
   int          strays_sent;
   int          launches;
   int          halves_interleaved;
+  int          banded_interleaved;
 
   initial begin
     return_mode          = RETURN_IN_ORDER;
@@ -132,6 +133,7 @@ module vrs_dispatcher
     strays_sent        = 0;
     launches           = 0;
     halves_interleaved = 0;
+    banded_interleaved = 0;
   endfunction
 
   function automatic void frame_begin();
@@ -225,17 +227,37 @@ module vrs_dispatcher
   endfunction
 
   // Counts beats sent while a W = 1 row of another tile row has only its
-  // first half out
+  // first half out, and apart those where that row is row 0 under an upper
+  // tile of W and H of 2 or more, whose band needs the first half kept
   function automatic void count_interleave(int slot, int beat);
     bit crossed;
+    bit banded;
     crossed = 1'b0;
+    banded  = 1'b0;
     for (int other = 0; other < 32; other++)
       if (other != slot && slot_active[other] && slot_half_open[other] &&
-          vrs_model_pkg::tile_row(slot_tile[other]) != vrs_model_pkg::tile_row(slot_tile[slot]))
+          vrs_model_pkg::tile_row(slot_tile[other]) != vrs_model_pkg::tile_row(slot_tile[slot])) begin
         crossed = 1'b1;
+        if (slot_sent[other] == 1 && under_wide_band(slot_tile[other]))
+          banded = 1'b1;
+      end
     if (crossed)
       halves_interleaved++;
+    if (banded)
+      banded_interleaved++;
     slot_half_open[slot] = slot_half_rows[slot] && beat % 2 == 0;
+  endfunction
+
+  function automatic bit under_wide_band(int tile);
+    int       x;
+    int       y;
+    bit [3:0] upper;
+    x = vrs_model_pkg::tile_column(tile);
+    y = vrs_model_pkg::tile_row(tile);
+    if (!vrs_model_pkg::frame_bilinear || y == 0)
+      return 1'b0;
+    upper = vrs_model_pkg::tile_rate[vrs_model_pkg::tile_index(x, y - 1)];
+    return vrs_model_pkg::rate_width(upper) >= 2 && vrs_model_pkg::rate_height(upper) >= 2;
   endfunction
 
   function automatic bit [31:0] make_tag(int slot, int beat);

@@ -1115,7 +1115,9 @@ module vrs_tb;
   endtask
 
   // The first half of a W = 1 row waits while beats of tiles in other tile
-  // rows pass, with up to 16 rows receiving in a bilinear frame
+  // rows pass, with up to 16 rows receiving in a bilinear frame. Only row 0
+  // under an upper tile of W and H of 2 or more keeps its first half for
+  // slice 1, so the second frame puts 1x1 tiles under 2x2 and 4x4 tiles.
   task automatic split_halves_frame();
     quiet_ports();
     u_dispatcher.return_mode  = RETURN_INTERLEAVE;
@@ -1123,12 +1125,25 @@ module vrs_tb;
     frame_prepare(512, 128, 1'b1);
     rates_from(4'h0, 4'h1);
     frame_run("1x1 and 2x1 bilinear, split halves", 0);
-    note($sformatf("beats sent between the halves of a W = 1 row of another tile row: %0d",
-                   u_dispatcher.halves_interleaved));
-    if (u_dispatcher.halves_interleaved == 0)
-      fail("no beat was sent between the halves of a W = 1 row of another tile row");
+    split_halves_count(1'b0);
+    frame_prepare(512, 128, 1'b1);
+    rates_from(4'h0, 4'h5);
+    for (int tile = 0; tile < tile_count(); tile++)
+      if (tile_code[tile] == 4'h5 && random_chance(random_state, 50))
+        set_code(tile, 4'hA);
+    frame_run("1x1 under 2x2 and 4x4 bilinear, split halves", 0);
+    split_halves_count(1'b1);
     u_dispatcher.split_halves = 1'b0;
   endtask
+
+  function automatic void split_halves_count(bit banded);
+    note($sformatf("beats sent between the halves of a W = 1 row of another tile row: %0d, of them %0d in row 0 under a band of W and H of 2 or more",
+                   u_dispatcher.halves_interleaved, u_dispatcher.banded_interleaved));
+    if (u_dispatcher.halves_interleaved == 0)
+      fail("no beat was sent between the halves of a W = 1 row of another tile row");
+    if (banded && u_dispatcher.banded_interleaved == 0)
+      fail("no beat was sent between the halves of a W = 1 row 0 under a band of W and H of 2 or more");
+  endfunction
 
   // Every write port is held not ready until 64 cycles after the frame's
   // last beat. Its blocks then wait in the slice and the station, and once
