@@ -347,10 +347,10 @@ module vrs_return (
 
   // A slice holds eight jobs in its queue and one in tap select, so nine
   // jobs outstanding never overflow it. A job's credit returns about seven
-  // cycles after it leaves S1, so the credits also bind for a row a cycle
-  // with few blocks, and they stand in for a limit on the backlog at S1:
-  // the backlog only holds the port, and a job waits in the slice's queue
-  // rather than in S1.
+  // cycles after it leaves S1, so the credits also bind for rows with few
+  // blocks. S1 waits for nothing else. The backlog below only paces the
+  // port, so a job waits for tap select in the slice's queue, where it has
+  // already reached the slice for the edge latency, rather than in S1.
   logic [3:0][3:0] credit_used;
   logic [3:0]      has_credit;
   logic [3:0]      need;
