@@ -71,7 +71,7 @@ S4   Tiles of different rates had no defined      medium   Neighbour defined at 
      W = 1 row
 S5   One beat released two tiles' work in slice 3 medium   Replays are bounded by H'/H of the left tile     ``wide``, ``narrow``,
      and reached 19 to 23 cycles                           (at most 4 rows), the lanes load the ``wb_``     ``workload``
-                                                           register, a beat's first slice 3 row leaves     (section 2.2)
+                                                           register, a beat's first slice 3 row leaves      (section 2.2)
                                                            from the slot look-up, and the twelve-block
                                                            beat waits until slice 3 is free
 S6   Slice 3's held samples had no memory         high     Held rows go to the halo buffer, 16 words a      ``right_first``,
@@ -123,6 +123,59 @@ T11  A heavy beat waiting at the port was taken   high     A waiting heavy beat 
      behind four or five cycles of slice 3 work:           three cycles of slice 3 work counted ahead       (hoarded 4x4
      19 cycles in the hoarded 4x4 frame and in             (*Havenstone-VRS specification*, section 3.3)    frame), ``wide``
      ``wide`` at seed 1
+==== ============================================ ======== ================================================ ======================
+
+Revision 2 walks the tiles of each row from the right (*Havenstone-VRS
+specification*, sections 4 to 6). It removes the held tiles and their
+replays, so the fixes of rows R1, S5, S6, T2, T4, T5 and T11 no longer
+stand in the design. Their failing cases are covered by the new order and
+by the rows below. The revision's plan was read by a reviewer who had no
+part in it, and these are the faults found in that reading.
+
+==== ============================================ ======== ================================================ ======================
+Row  Failing case                                 Severity Fix                                              Covered by
+==== ============================================ ======== ================================================ ======================
+D1   40 x 32 tiles at 4x4 bilinear: tile (39,     high     A bilinear tile also waits while any tile of     ``right_first``
+     31) of strip 1 launched while (0, 15) still           tile row y - 16 is receiving, one more match in  (40 x 32 tiles),
+     received, and wrote halo row 15 before                the 32-entry search                              ``slots32``
+     (0, 15)'s second beat read it
+D2   1x1 bilinear with W = 1 halves of two tile   high     Slice 1's W = 1 job leaves with the first half,  ``random`` (split
+     rows interleaved: the first half's stash              since P8 has no weight at W = 1; under an upper  halves frame)
+     had no halo word left beside the column               tile of W of 2 or more it waits for the second
+     copies                                                half, and P4 to P7 wait in one of 16 row
+                                                           registers. A nearest frame keeps no half.
+D3   A merged W = 4 job in a bilinear frame needs medium   The row-pair job is used for nearest W = 4,      ``rate_1x4``
+     two reads of one halo SRAM and two accesses           H = 1 beats only; bilinear W = 4 rows keep one   (4x1 nearest and
+     to one row-store SRAM                                 S1 cycle each                                    bilinear figures)
+D4   Last tile row, 2x2 tile beside a 2x1 tile:   medium   The split stays: the row without its band on its ``edges`` (shorter
+     the clamped band needs two samples of one             own, then the band alone with the second sample  right tiles)
+     halo copy in one cycle                                in column 1, each read in its own S1 cycle
+D5   4x4 at the start of a strip: the next        medium   A tile counts as returned when the slot look-up  ``workload``
+     tile's first beat came a cycle too late,              commits its last beat                            (pixels figure and
+     0.998 pixels per lane cycle                                                                            strip-start trace)
+==== ============================================ ======== ================================================ ======================
+
+The testbench found these cases on the revision's RTL before it was
+committed.
+
+==== ============================================ ======== ================================================ ======================
+Row  Failing case                                 Severity Fix                                              Covered by
+==== ============================================ ======== ================================================ ======================
+V1   Split W = 1 halves with every port ready:    high     Slice 1's job leaves with the first half (row    ``random`` (split
+     slice 1's blocks waited for the second half           D2)                                              halves frame)
+     and reached 19 to 38 cycles
+V2   The clamped band's own job and rows of       high     S1 no longer waits for a backlog limit, only for ``make
+     4x1 bilinear tiles waited at S1 for the               credits, so jobs wait in the slice's queue;      check-edge-latency``
+     backlog limit: edge latency 9 and 10 cycles           credits rise from 8 to 9, which the queue and
+                                                           tap select hold
+V3   The second row of a W = 4 beat reached slice high     The ready check also limits the beats ahead to   ``make
+     3 at 9 cycles behind two queued 4x1 beats             four S1 cycles                                   check-edge-latency``
+                                                                                                            (``workload``)
+V4   At the start of a 4x4 strip a tile's second  medium   A beat with row 0 counts the upper band in place ``workload``
+     beat waited two cycles at the port, because           of row 0's own band, and the 4x4 flag of a slot  (pixels figure)
+     its first was counted at four cycles: one             marks beat 0 only with an upper band
+     idle cycle a port, 0.999 pixels per lane
+     cycle
 ==== ============================================ ======== ================================================ ======================
 
 2 Open points
