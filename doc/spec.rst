@@ -624,14 +624,14 @@ The second row of a W = 4 beat, and the band-only job of a split row
 (section 5.4), leave S1 one cycle after the row before them. Further
 blocks of the same job leave one a cycle. The ready check of section 3.3
 keeps the work counted ahead of a new beat at 5 cycles at most in every
-slice. Two cases have no cycle to spare under this rule:
+slice. By that budget two cases have no cycle to spare:
 
-- A slice 3 job behind a beat that releases six blocks in every slice
-  reaches slice 3 at 8 cycles, the limit of section 10.1.
+- A slice 3 job behind a beat that releases six blocks in every slice can
+  reach slice 3 at 8 cycles, the limit of section 10.1.
 - The last beat of a 4x4 tile in the last tile row releases six blocks in
   every slice, two for its row 2 and four for its row 3, whose band on its
-  own is filled as well. Accepted right behind its tile's first beat, its
-  last slice 3 block leaves at 18 cycles, the limit.
+  own is filled as well. Accepted right behind its tile's first beat, it
+  can write its last slice 3 block at 18 cycles, the limit.
 
 Both hold only while the ready check counts each beat at its own cost, so
 the beat taken in the cycle is counted at four cycles when its slot marks
