@@ -70,6 +70,7 @@ module vrs_block_checker
   // --------------------------------------------------------------------------
 
   int          beats_accepted;
+  int          ready_waits;
   longint      first_beat_cycle;
   longint      last_beat_cycle;
   int          port_pixels[4];
@@ -105,6 +106,7 @@ module vrs_block_checker
 
   function automatic void clear_statistics();
     beats_accepted   = 0;
+    ready_waits      = 0;
     first_beat_cycle = -1;
     last_beat_cycle  = -1;
     strays_seen      = 0;
@@ -471,6 +473,8 @@ module vrs_block_checker
         check_beat(ret_tag);
         last_progress = cycle;
       end
+      if (armed && ret_valid === 1'b1 && ret_ready !== 1'b1)
+        ready_waits++;
       for (int port = 0; port < 4; port++)
         if (wb_valid[port] === 1'b1 && wb_ready[port] === 1'b1)
           check_block(port, wb_addr[port], wb_data[port], wb_strb[port]);

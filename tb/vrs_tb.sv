@@ -828,6 +828,7 @@ module vrs_tb;
                    tile_count(), u_checker.blocks_written, u_checker.beats_accepted,
                    u_checker.cycle - start_cycle, u_checker.latency_max,
                    latency_note(u_checker.latency_check), u_checker.max_receiving));
+    note($sformatf("%s: ret_valid high with ret_ready low in %0d cycles", label, u_checker.ready_waits));
     collect_budget_cases(label);
     u_checker.frame_end();
     u_rate.frame_active = 1'b0;
@@ -1039,6 +1040,15 @@ module vrs_tb;
     return lowest;
   endfunction
 
+  // Beats that cost at most one tap-select cycle in every slice and one S1
+  // cycle never fill the ready check's limits, so with every write port
+  // ready ret_ready must stay high while a beat is offered
+  function automatic void expect_no_ready_wait(string label);
+    if (u_checker.ready_waits != 0)
+      fail($sformatf("%s: ret_ready low in %0d cycles with a beat offered, none expected at one cycle of work a beat",
+                     label, u_checker.ready_waits));
+  endfunction
+
   // --------------------------------------------------------------------------
   // Test workload
   // --------------------------------------------------------------------------
@@ -1051,11 +1061,13 @@ module vrs_tb;
     rates_from(4'h0, 4'h1);
     frame_run("1x1 and 2x1 nearest", 0);
     $display("FIGURE beats_per_cycle %0.3f", beats_per_cycle());
+    expect_no_ready_wait("1x1 and 2x1 nearest");
 
     frame_prepare(512, 64, 1'b1);
     rates_from(4'h0, 4'h1);
     frame_run("1x1 and 2x1 bilinear", 0);
     $display("FIGURE beats_per_cycle_bilinear %0.3f", beats_per_cycle());
+    expect_no_ready_wait("1x1 and 2x1 bilinear");
 
     u_checker.trace_cycles = 64;
     simple_frame("4x4 bilinear", 512, 64, 1'b1, 4'hA);
@@ -1360,8 +1372,10 @@ module vrs_tb;
     u_dispatcher.return_mode = RETURN_IN_ORDER;
     simple_frame("4x1 nearest", 128, 64, 1'b0, 4'h2);
     $display("FIGURE beats_per_cycle_4x1 %0.3f", beats_per_cycle());
+    expect_no_ready_wait("4x1 nearest");
     simple_frame("2x2 nearest", 128, 64, 1'b0, 4'h5);
     $display("FIGURE beats_per_cycle_2x2 %0.3f", beats_per_cycle());
+    expect_no_ready_wait("2x2 nearest");
 
     simple_frame("4x1 bilinear", 128, 64, 1'b1, 4'h2);
     $display("FIGURE beats_per_cycle_4x1_bilinear %0.3f", beats_per_cycle());
