@@ -1253,6 +1253,17 @@ module vrs_tb;
     u_dispatcher.return_mode = RETURN_INTERLEAVE;
     simple_frame("1920 wide 2x2 bilinear", 1920, 48, 1'b1, 4'h5);
     simple_frame("1920 wide 4x4 bilinear", 1920, 48, 1'b1, 4'hA);
+
+    // W = 4 beats of two S1 cycles among 4x4 beats of four lane cycles, so
+    // that the ready check's limit on S1 cycles binds as well as its lane
+    // limit
+    frame_prepare(512, 64, 1'b1);
+    rates_from(4'h2, 4'hA);
+    frame_run("4x1 and 4x4 bilinear", 0);
+    u_dispatcher.return_mode = RETURN_IN_ORDER;
+    frame_prepare(512, 64, 1'b1);
+    rates_from(4'h6, 4'hA);
+    frame_run("4x2 and 4x4 bilinear, in order", 0);
   endtask
 
   // --------------------------------------------------------------------------
