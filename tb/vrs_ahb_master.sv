@@ -174,6 +174,75 @@ module vrs_ahb_master
     last_error = error;
   endtask
 
+  // An access at bad_address that must end in an ERROR response, and one at
+  // address whose address phase is driven in the ERROR's first cycle, so that
+  // the slave decodes it in the ERROR's second cycle. The change from IDLE to
+  // NONSEQ while hready is low is the one that AHB-Lite allows.
+  task automatic transfer_after_error(input  bit [11:0] bad_address,
+                                      input  bit [11:0] address,
+                                      input  bit        write,
+                                      input  bit [31:0] write_data,
+                                      output bit [31:0] read_data,
+                                      output bit        error);
+    int waits;
+    read_data = '0;
+    error     = 1'b1;
+    @(posedge hclk);
+    while (hresetn !== 1'b1 || hready !== 1'b1)
+      @(posedge hclk);
+
+    // Access that is answered with ERROR
+    hsel   <= 1'b1;
+    haddr  <= bad_address;
+    htrans <= NONSEQ;
+    hwrite <= 1'b0;
+    hsize  <= 3'd2;
+    do
+      @(posedge hclk);
+    while (hready !== 1'b1 && hresetn === 1'b1);
+    hsel   <= 1'b0;
+    htrans <= IDLE;
+    @(posedge hclk);
+    if (hreadyout !== 1'b0 || hresp !== 1'b1) begin
+      fail($sformatf("AHB access at 0x%03x got no ERROR in its first data cycle (hreadyout %b, hresp %b)",
+                     bad_address, hreadyout, hresp));
+      bus_idle();
+      return;
+    end
+
+    // Next access in the ERROR's first cycle
+    hsel   <= 1'b1;
+    haddr  <= address;
+    htrans <= NONSEQ;
+    hwrite <= write;
+    @(posedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b1)
+      fail($sformatf("AHB ERROR at 0x%03x: no second cycle (hreadyout %b, hresp %b)", bad_address, hreadyout, hresp));
+    last_address_time = $realtime;
+    hsel   <= 1'b0;
+    htrans <= IDLE;
+    hwrite <= 1'b0;
+    if (write)
+      hwdata <= write_data;
+
+    // Its data phase
+    waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (hreadyout === 1'b1) begin
+        read_data = hrdata;
+        error     = hresp === 1'b1;
+        break;
+      end
+      waits++;
+      if (waits > 200) begin
+        fail($sformatf("AHB access at 0x%03x after an ERROR holds hreadyout low for 200 cycles", address));
+        break;
+      end
+    end
+    last_error = error;
+  endtask
+
   // --------------------------------------------------------------------------
   // Request port of the test
   // --------------------------------------------------------------------------
@@ -185,6 +254,8 @@ module vrs_ahb_master
   bit          request_write;
   bit [31:0]   request_data;
   int          request_other_waits;
+  bit          request_after_error;
+  bit [11:0]   request_bad_address;
   bit [31:0]   reply_data;
   bit          reply_error;
 
@@ -192,7 +263,10 @@ module vrs_ahb_master
     request = 1'b0;
     forever begin
       wait (request === 1'b1);
-      transfer(request_address, request_write, request_data, request_other_waits, reply_data, reply_error);
+      if (request_after_error)
+        transfer_after_error(request_bad_address, request_address, request_write, request_data, reply_data, reply_error);
+      else
+        transfer(request_address, request_write, request_data, request_other_waits, reply_data, reply_error);
       request = 1'b0;
     end
   end

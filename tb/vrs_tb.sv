@@ -429,8 +429,29 @@ module vrs_tb;
     u_ahb.request_write       = write;
     u_ahb.request_data        = write_data;
     u_ahb.request_other_waits = other_waits;
+    u_ahb.request_after_error = 1'b0;
     u_ahb.request             = 1'b1;
     wait (u_ahb.request === 1'b0);
+    read_data = u_ahb.reply_data;
+    error     = u_ahb.reply_error;
+  endtask
+
+  // An access whose address phase falls in the second cycle of an ERROR
+  // response to a read at bad_address
+  task automatic ahb_access_after_error(input  bit [11:0] bad_address,
+                                        input  bit [11:0] address,
+                                        input  bit        write,
+                                        input  bit [31:0] write_data,
+                                        output bit [31:0] read_data,
+                                        output bit        error);
+    u_ahb.request_address     = address;
+    u_ahb.request_write       = write;
+    u_ahb.request_data        = write_data;
+    u_ahb.request_bad_address = bad_address;
+    u_ahb.request_after_error = 1'b1;
+    u_ahb.request             = 1'b1;
+    wait (u_ahb.request === 1'b0);
+    u_ahb.request_after_error = 1'b0;
     read_data = u_ahb.reply_data;
     error     = u_ahb.reply_error;
   endtask
@@ -1620,6 +1641,22 @@ module vrs_tb;
     end
     hclk_period = HCLK_PERIOD;
     hclk_cycles(2);
+
+    // Accesses whose address phase falls in the second cycle of the ERROR
+    // that a core register gets during the core reset
+    core_reset_assert();
+    hclk_cycles(12);
+    ahb_access_after_error(STATUS, ID, 1'b0, 32'h0, data, error);
+    if (error || data !== ID_VALUE)
+      fail($sformatf("ID read right behind an ERROR gave 0x%08x%s, expected 0x%08x", data,
+                     error ? " with ERROR" : "", ID_VALUE));
+    values[4] = random_next(random_state) & 32'hFFFF_FFE0;
+    ahb_access_after_error(TILES_DONE, DST_PITCH, 1'b1, values[4], data, error);
+    if (error)
+      fail("DST_PITCH write right behind an ERROR got ERROR");
+    reg_expect(DST_PITCH, values[4], "DST_PITCH written right behind an ERROR");
+    rst_n = 1'b1;
+    hclk_cycles(12);
   endtask
 
   // --------------------------------------------------------------------------
