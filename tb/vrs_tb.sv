@@ -1384,7 +1384,21 @@ module vrs_tb;
     // that loses bit 4 of the column, which needs 32 tile columns and
     // enough tile rows for a diagonal to hold both
     simple_frame("32 tiles by 10 tile rows 2x2 bilinear", 512, 160, 1'b1, 4'h5);
+
+    // 4x4 tiles under 2x1 tiles send a row 0 that only writes its column
+    // word, and such jobs take a tap-select cycle that a backlog of blocks
+    // alone does not count. A full strip of 4x4, 2x1 and 2x2 tiles with
+    // interleaved returns keeps up to 16 rows of them receiving.
+    u_dispatcher.return_mode = RETURN_INTERLEAVE;
+    frame_prepare(1024, 256, 1'b1);
+    rates_pool('{4'hA, 4'h1, 4'h5});
+    frame_run("64 x 16 tiles 4x4, 2x1 and 2x2 bilinear", 0);
   endtask
+
+  function automatic void rates_pool(bit [3:0] codes[$]);
+    for (int tile = 0; tile < tile_count(); tile++)
+      set_code(tile, codes[random_range(random_state, 0, codes.size() - 1)]);
+  endfunction
 
   // --------------------------------------------------------------------------
   // Test rate_1x4
