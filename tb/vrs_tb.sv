@@ -429,8 +429,29 @@ module vrs_tb;
     u_ahb.request_write       = write;
     u_ahb.request_data        = write_data;
     u_ahb.request_other_waits = other_waits;
+    u_ahb.request_after_error = 1'b0;
     u_ahb.request             = 1'b1;
     wait (u_ahb.request === 1'b0);
+    read_data = u_ahb.reply_data;
+    error     = u_ahb.reply_error;
+  endtask
+
+  // An access whose address phase falls in the second cycle of an ERROR
+  // response to a read at bad_address
+  task automatic ahb_access_after_error(input  bit [11:0] bad_address,
+                                        input  bit [11:0] address,
+                                        input  bit        write,
+                                        input  bit [31:0] write_data,
+                                        output bit [31:0] read_data,
+                                        output bit        error);
+    u_ahb.request_address     = address;
+    u_ahb.request_write       = write;
+    u_ahb.request_data        = write_data;
+    u_ahb.request_bad_address = bad_address;
+    u_ahb.request_after_error = 1'b1;
+    u_ahb.request             = 1'b1;
+    wait (u_ahb.request === 1'b0);
+    u_ahb.request_after_error = 1'b0;
     read_data = u_ahb.reply_data;
     error     = u_ahb.reply_error;
   endtask
@@ -828,6 +849,7 @@ module vrs_tb;
                    tile_count(), u_checker.blocks_written, u_checker.beats_accepted,
                    u_checker.cycle - start_cycle, u_checker.latency_max,
                    latency_note(u_checker.latency_check), u_checker.max_receiving));
+    note($sformatf("%s: ret_valid high with ret_ready low in %0d cycles", label, u_checker.ready_waits));
     collect_budget_cases(label);
     u_checker.frame_end();
     u_rate.frame_active = 1'b0;
@@ -1039,6 +1061,15 @@ module vrs_tb;
     return lowest;
   endfunction
 
+  // Beats that cost at most one tap-select cycle in every slice and one S1
+  // cycle never fill the ready check's limits, so with every write port
+  // ready ret_ready must stay high while a beat is offered
+  function automatic void expect_no_ready_wait(string label);
+    if (u_checker.ready_waits != 0)
+      fail($sformatf("%s: ret_ready low in %0d cycles with a beat offered, none expected at one cycle of work a beat",
+                     label, u_checker.ready_waits));
+  endfunction
+
   // --------------------------------------------------------------------------
   // Test workload
   // --------------------------------------------------------------------------
@@ -1051,11 +1082,13 @@ module vrs_tb;
     rates_from(4'h0, 4'h1);
     frame_run("1x1 and 2x1 nearest", 0);
     $display("FIGURE beats_per_cycle %0.3f", beats_per_cycle());
+    expect_no_ready_wait("1x1 and 2x1 nearest");
 
     frame_prepare(512, 64, 1'b1);
     rates_from(4'h0, 4'h1);
     frame_run("1x1 and 2x1 bilinear", 0);
     $display("FIGURE beats_per_cycle_bilinear %0.3f", beats_per_cycle());
+    expect_no_ready_wait("1x1 and 2x1 bilinear");
 
     u_checker.trace_cycles = 64;
     simple_frame("4x4 bilinear", 512, 64, 1'b1, 4'hA);
@@ -1241,6 +1274,17 @@ module vrs_tb;
     u_dispatcher.return_mode = RETURN_INTERLEAVE;
     simple_frame("1920 wide 2x2 bilinear", 1920, 48, 1'b1, 4'h5);
     simple_frame("1920 wide 4x4 bilinear", 1920, 48, 1'b1, 4'hA);
+
+    // W = 4 beats of two S1 cycles among 4x4 beats of four lane cycles, so
+    // that the ready check's limit on S1 cycles binds as well as its lane
+    // limit
+    frame_prepare(512, 64, 1'b1);
+    rates_from(4'h2, 4'hA);
+    frame_run("4x1 and 4x4 bilinear", 0);
+    u_dispatcher.return_mode = RETURN_IN_ORDER;
+    frame_prepare(512, 64, 1'b1);
+    rates_from(4'h6, 4'hA);
+    frame_run("4x2 and 4x4 bilinear, in order", 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1340,7 +1384,21 @@ module vrs_tb;
     // that loses bit 4 of the column, which needs 32 tile columns and
     // enough tile rows for a diagonal to hold both
     simple_frame("32 tiles by 10 tile rows 2x2 bilinear", 512, 160, 1'b1, 4'h5);
+
+    // 4x4 tiles under 2x1 tiles send a row 0 that only writes its column
+    // word, and such jobs take a tap-select cycle that a backlog of blocks
+    // alone does not count. A full strip of 4x4, 2x1 and 2x2 tiles with
+    // interleaved returns keeps up to 16 rows of them receiving.
+    u_dispatcher.return_mode = RETURN_INTERLEAVE;
+    frame_prepare(1024, 256, 1'b1);
+    rates_pool('{4'hA, 4'h1, 4'h5});
+    frame_run("64 x 16 tiles 4x4, 2x1 and 2x2 bilinear", 0);
   endtask
+
+  function automatic void rates_pool(bit [3:0] codes[$]);
+    for (int tile = 0; tile < tile_count(); tile++)
+      set_code(tile, codes[random_range(random_state, 0, codes.size() - 1)]);
+  endfunction
 
   // --------------------------------------------------------------------------
   // Test rate_1x4
@@ -1360,8 +1418,10 @@ module vrs_tb;
     u_dispatcher.return_mode = RETURN_IN_ORDER;
     simple_frame("4x1 nearest", 128, 64, 1'b0, 4'h2);
     $display("FIGURE beats_per_cycle_4x1 %0.3f", beats_per_cycle());
+    expect_no_ready_wait("4x1 nearest");
     simple_frame("2x2 nearest", 128, 64, 1'b0, 4'h5);
     $display("FIGURE beats_per_cycle_2x2 %0.3f", beats_per_cycle());
+    expect_no_ready_wait("2x2 nearest");
 
     simple_frame("4x1 bilinear", 128, 64, 1'b1, 4'h2);
     $display("FIGURE beats_per_cycle_4x1_bilinear %0.3f", beats_per_cycle());
@@ -1595,6 +1655,22 @@ module vrs_tb;
     end
     hclk_period = HCLK_PERIOD;
     hclk_cycles(2);
+
+    // Accesses whose address phase falls in the second cycle of the ERROR
+    // that a core register gets during the core reset
+    core_reset_assert();
+    hclk_cycles(12);
+    ahb_access_after_error(STATUS, ID, 1'b0, 32'h0, data, error);
+    if (error || data !== ID_VALUE)
+      fail($sformatf("ID read right behind an ERROR gave 0x%08x%s, expected 0x%08x", data,
+                     error ? " with ERROR" : "", ID_VALUE));
+    values[4] = random_next(random_state) & 32'hFFFF_FFE0;
+    ahb_access_after_error(TILES_DONE, DST_PITCH, 1'b1, values[4], data, error);
+    if (error)
+      fail("DST_PITCH write right behind an ERROR got ERROR");
+    reg_expect(DST_PITCH, values[4], "DST_PITCH written right behind an ERROR");
+    rst_n = 1'b1;
+    hclk_cycles(12);
   endtask
 
   // --------------------------------------------------------------------------
