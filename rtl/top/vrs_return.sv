@@ -585,13 +585,14 @@ module vrs_return (
 
   // Each slice's backlog is the tap-select work sent to it and not yet done,
   // on the assumption that tap select works one cycle on it every cycle. A
-  // job costs its blocks of the bands of the specification. One without
-  // blocks costs a cycle when it reads the row store and none when it only
-  // writes, because tap select then passes it beside a busy job. The
-  // estimate is exact while every write-back port is ready and tap select
-  // is busy, and an error above the true work only delays a beat at the
-  // port, because the backlog drains with time. A split row counts its
-  // clamped band with the row, and the band's own job counts nothing.
+  // job costs its blocks of the bands of the specification, and one without
+  // blocks costs a cycle. A job that only writes the row store passes beside
+  // a busy job only while that job has a block to send after the current
+  // one, which a job of one block, or the last block of a longer job, does
+  // not give it, so it is counted at a cycle unless the pass is certain. An
+  // error above the true work only delays a beat at the port, because the
+  // backlog drains with time. A split row counts its clamped band with the
+  // row, and the band's own job counts nothing.
   localparam logic [5:0] READY_LIMIT = 6'd5;
 
   function automatic logic [2:0] job_cycles(input logic       fill_bilinear,
@@ -606,7 +607,6 @@ module vrs_return (
     logic       in_image;
     logic [2:0] band;
     logic [2:0] blocks;
-    logic       reads;
     top_row    = {2'd0, coarse_row} << band_height_log;
     bottom_row = top_row + (6'd1 << band_height_log);
     in_image   = top_row < {1'b0, row_limit};
@@ -625,12 +625,22 @@ module vrs_return (
     if (band_height_log == 2'd0 && in_image && (coarse_row[0] || {2'd0, coarse_row} + 6'd1 >= {1'b0, row_limit})) begin
       blocks = blocks + 3'd1;
     end
-    reads = with_up_pair || (band_height_log == 2'd0 && coarse_row[0]) ||
-            (fill_bilinear && band_height_log != 2'd0 && coarse_row != 4'd0 && in_image);
-    return (blocks == 3'd0) ? 3'(reads) : blocks;
+    return blocks;
+  endfunction
+
+  function automatic logic job_reads(input logic       fill_bilinear,
+                                     input logic [1:0] band_height_log,
+                                     input logic       with_up_pair,
+                                     input logic [3:0] coarse_row,
+                                     input logic [4:0] row_limit);
+    logic in_image;
+    in_image = ({2'd0, coarse_row} << band_height_log) < {1'b0, row_limit};
+    return with_up_pair || (band_height_log == 2'd0 && coarse_row[0]) ||
+           (fill_bilinear && band_height_log != 2'd0 && coarse_row != 4'd0 && in_image);
   endfunction
 
   logic [2:0]      row_cycles;
+  logic            row_reads;
   logic [3:0][5:0] work;
   logic [3:0][5:0] backlog;
   logic [3:0][5:0] backlog_left;
@@ -638,10 +648,43 @@ module vrs_return (
 
   assign row_cycles = job_cycles(bilinear, height_log, head_up_rate[3:2], head_up_pair && row == 4'd0, row,
                                  head_rows, !head_last_row);
+  assign row_reads  = job_reads(bilinear, height_log, head_up_pair && row == 4'd0, row, head_rows);
+
+  // Pass beside
+  // A write-only job is counted at no cycle only where the job sent to the
+  // slice just before it has two blocks or more and the backlog ahead of it
+  // is two cycles or more. The counter runs at least one pipeline ahead of
+  // tap select, so the job then meets the one before it in tap select with a
+  // block still to follow and passes. Where tap select is further ahead, the
+  // counter already holds that much work the slice does not owe, and a
+  // missed pass only uses it up. A slice left of the image's last column
+  // gets no blocks, so its last job counts as none.
+  localparam logic [5:0] PASS_BACKLOG = 6'd2;
+  localparam logic [2:0] PASS_BLOCKS  = 3'd2;
+
+  logic [3:0][2:0] last_blocks;
+  logic [3:0]      passes;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!rst_n) begin
+        last_blocks[k] <= 3'd0;
+      end else if (send[k]) begin
+        last_blocks[k] <= (split_step || column_limit(head_last_column, head_columns, k) == 3'd0) ? 3'd0 : row_cycles;
+      end
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      work[k]         = (need[k] && !split_step) ? 6'(row_cycles) : 6'd0;
+      passes[k]       = !row_reads && last_blocks[k] >= PASS_BLOCKS && backlog_left[k] >= PASS_BACKLOG;
+      if (!need[k] || split_step) begin
+        work[k] = 6'd0;
+      end else if (row_cycles != 3'd0) begin
+        work[k] = 6'(row_cycles);
+      end else begin
+        work[k] = 6'(!passes[k]);
+      end
       backlog_left[k] = backlog[k] - 6'(backlog[k] != 6'd0);
       backlog_next[k] = backlog_left[k] + (advance ? work[k] : 6'd0);
     end
@@ -650,8 +693,9 @@ module vrs_return (
   // Beats taken but not yet through S1 are counted at a typical cost for
   // their rate: one or two rows of one or two blocks, and one block for a
   // nearest row pair. A bilinear row 0 fills the upper tile's band instead
-  // of a band of its own. The first half of a W = 1 row counts in slices 0
-  // and 1 and the second half in slices 2 and 3.
+  // of a band of its own, and costs at least its job's cycle. The first half
+  // of a W = 1 row counts in slices 0 and 1 and the second half in slices 2
+  // and 3.
   function automatic logic [2:0] up_blocks(input logic with_up_pair, input logic [1:0] up_height_log);
     if (!with_up_pair) begin
       return 3'd0;
@@ -671,7 +715,7 @@ module vrs_return (
     cycles    = (rate_code[1:0] == 2'd2 && (fill_bilinear || rate_code[3:2] != 2'd0)) ? band << 1 : band;
     first_row = (rate_code[1:0] == 2'd0) ? index[4:1] == 4'd0 : index == 5'd0;
     if (fill_bilinear && rate_code[3:2] != 2'd0 && first_row) begin
-      cycles = cycles - band + first_blocks;
+      cycles = cycles - band + ((first_blocks == 3'd0) ? 3'd1 : first_blocks);
     end
     if (rate_code[1:0] == 2'd0 && index[0] == west_slice) begin
       cycles = 3'd0;
