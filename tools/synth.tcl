@@ -121,3 +121,17 @@ foreach unit [lsort [dict keys $units]] {
   }
   report_checks -to $pins >> $out/unit_paths.rpt
 }
+
+# Worst path from each input bus into the level, for the budgets of ports that
+# arrive late in the cycle
+set buses {}
+foreach port [all_inputs] {
+  set bus [regsub {\[[0-9]+\]$} [get_full_name $port] {}]
+  if {[lsearch -exact $buses $bus] < 0} {
+    lappend buses $bus
+  }
+}
+close [open $out/port_paths.rpt w]
+foreach bus [lsort $buses] {
+  report_checks -from [get_ports -quiet "$bus $bus\[*\]"] >> $out/port_paths.rpt
+}
