@@ -31,7 +31,6 @@ module vrs_return (
   input  logic                alloc_valid,
   input  logic [4:0]          alloc_slot,
   input  logic [3:0]          alloc_rate,
-  input  logic                alloc_up_pair,
 
   // Beat committed by the look-up
   output logic                commit_valid,
@@ -729,25 +728,35 @@ module vrs_return (
     return (rate_code[1:0] == 2'd2 && (fill_bilinear || rate_code[3:2] != 2'd0)) ? 2'd2 : 2'd1;
   endfunction
 
-  // Cost flags of each slot, for the beat taken at this edge, whose tag comes
-  // too late for anything but a look-up. A 4x4 beat costs more than two
-  // cycles, but beat 0 only with an upper band. The flags are reset,
-  // because a stray beat can name a slot never launched.
-  logic [31:0] full_even;
-  logic [31:0] full_odd;
+  // Cost classes of the tiles in flight
+  // The beat taken at this edge is counted at the dearest class of any slot
+  // with beats still to come, so that ret_ready never waits for ret_tag. A
+  // slot's flags are set when it is allocated and cleared when its last beat
+  // is committed, and they are reset because a stray beat can name a slot
+  // never launched.
+  logic [31:0] four_by_four;
   logic [31:0] two_rows;
+  logic        any_four_by_four;
+  logic        any_two_rows;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      full_even <= '0;
-      full_odd  <= '0;
-      two_rows  <= '0;
-    end else if (alloc_valid) begin
-      full_even[alloc_slot] <= alloc_rate == 4'b1010 && alloc_up_pair;
-      full_odd[alloc_slot]  <= alloc_rate == 4'b1010;
-      two_rows[alloc_slot]  <= s1_cycles(bilinear, alloc_rate) == 2'd2;
+      four_by_four <= '0;
+      two_rows     <= '0;
+    end else begin
+      if (commit_valid && commit_last) begin
+        four_by_four[commit_slot] <= 1'b0;
+        two_rows[commit_slot]     <= 1'b0;
+      end
+      if (alloc_valid) begin
+        four_by_four[alloc_slot] <= alloc_rate == 4'b1010;
+        two_rows[alloc_slot]     <= s1_cycles(bilinear, alloc_rate) == 2'd2;
+      end
     end
   end
+
+  assign any_four_by_four = |four_by_four;
+  assign any_two_rows     = |two_rows;
 
   // Beats ahead of the port
   // A stray beat leaves S1 at once and costs nothing, and its slot's entry
@@ -805,43 +814,32 @@ module vrs_return (
   // READY_LIMIT in every slice, which keeps a new beat's blocks within the
   // latency limit. The S1 cycles stay within ROW_LIMIT, because the second
   // row of a W = 4 beat reaches slice 3 a cycle after the first and must
-  // stay within the edge latency. ret_valid and ret_tag come late in the
-  // cycle, so both are checked ahead of them for no beat, a beat at the
-  // capped cost and a 4x4 beat, of one or two S1 cycles. Taken and the
-  // slot's flags, looked up by the tag, only steer the last gates.
+  // stay within the edge latency. While ret_ready is high a beat is counted
+  // as taken at this edge whether or not ret_valid is high. ret_valid and
+  // ret_tag then reach no register but the port's own, at the price of a
+  // cycle of ret_ready low in a gap between beats.
   localparam logic [2:0] ROW_LIMIT = 3'd4;
 
   logic fits_idle;
   logic fits_taken;
-  logic fits_full;
   logic rows_idle;
-  logic rows_one;
-  logic rows_two;
-  logic full_hit;
-  logic two_hit;
+  logic rows_taken;
 
   always_comb begin
     fits_idle  = count_next <= 3'd1;
     fits_taken = count_next <= 3'd1;
-    fits_full  = count_next <= 3'd1;
     for (int k = 0; k < 4; k++) begin
       if (backlog_left[k] + arriving[k] > READY_LIMIT) begin
         fits_idle = 1'b0;
       end
-      if (backlog_left[k] + arriving[k] + taken_cost[k] > READY_LIMIT) begin
+      if (backlog_left[k] + arriving[k] + (any_four_by_four ? 6'd4 : taken_cost[k]) > READY_LIMIT) begin
         fits_taken = 1'b0;
-      end
-      if (backlog_left[k] + arriving[k] + 6'd4 > READY_LIMIT) begin
-        fits_full = 1'b0;
       end
     end
   end
 
-  assign rows_idle = rows_ahead <= ROW_LIMIT;
-  assign rows_one  = rows_ahead + 3'd1 <= ROW_LIMIT;
-  assign rows_two  = rows_ahead + 3'd2 <= ROW_LIMIT;
-  assign full_hit  = ret_tag[5] ? full_odd[ret_tag[4:0]] : full_even[ret_tag[4:0]];
-  assign two_hit   = two_rows[ret_tag[4:0]];
+  assign rows_idle  = rows_ahead <= ROW_LIMIT;
+  assign rows_taken = rows_ahead + (any_two_rows ? 3'd2 : 3'd1) <= ROW_LIMIT;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -849,8 +847,7 @@ module vrs_return (
       ret_ready <= 1'b0;
     end else begin
       backlog   <= backlog_next;
-      ret_ready <= taken ? (full_hit ? fits_full : fits_taken) && (two_hit ? rows_two : rows_one)
-                         : fits_idle && rows_idle;
+      ret_ready <= ret_ready ? fits_taken && rows_taken : fits_idle && rows_idle;
     end
   end
 

@@ -446,7 +446,6 @@ module vrs_top #(
     .alloc_valid       (alloc_valid),
     .alloc_slot        (alloc_slot),
     .alloc_rate        (alloc_rate),
-    .alloc_up_pair     (alloc_up_pair),
     .commit_valid      (commit_valid),
     .commit_slot       (commit_slot),
     .commit_next       (commit_next),
