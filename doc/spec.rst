@@ -202,13 +202,27 @@ no blocks at one job a cycle, and a job waits for its tap select in the
 slice's queue rather than in S1.
 
 The return station also keeps for each slice a backlog counter of the
-tap-select cycles that the slice owes. Each job adds its block count, a job
-without blocks adds one cycle when it reads the row store and none when it
-only writes (section 7.2), and the counter drains by one every cycle. A
-split row (section 5.4) counts its clamped band with the row, and the
-band's own job adds nothing. ``ret_ready`` is registered and high only while
-both of the following hold, counted for the beats accepted and not yet
-through S1 and for a beat taken in the cycle:
+tap-select cycles that the slice owes. Each job adds its block count, and
+the counter drains by one every cycle. A job without blocks adds one cycle,
+because tap select loads it for a cycle unless it only writes the row store
+and passes beside a job that still has a block to send after the current
+one (section 7.2). Such a write-only job adds nothing only when the job sent
+to the same slice just before it has two blocks or more there and the
+drained counter is 2 or more. The counter runs at least the pipeline from
+S1 to tap select ahead of the slice, so the job then reaches tap select
+while that job still has two blocks to send. Where the job passes anyway
+the counter holds a cycle that the slice does not owe, and where the job
+misses its pass the counter already held at least one such cycle, so the
+counter never falls below the work that the slice owes. A split row
+(section 5.4) counts its clamped band with the row, and the band's own job
+adds nothing.
+
+``ret_ready`` is registered. While it is high, a beat is counted as taken
+in the cycle whether or not ``ret_valid`` is high, so that neither
+``ret_valid`` nor ``ret_tag`` reaches any register but the port register.
+``ret_ready`` is high in the next cycle only while both of the following
+hold, counted for the beats accepted and not yet through S1 and, while
+``ret_ready`` is high, for the beat counted as taken:
 
 - In every slice the drained counter plus the cost of those beats is at
   most 5. This keeps every block within the latency limit of section 10.
@@ -232,14 +246,35 @@ W = 2, H = 4                                2
 W = 4, H = 1 or 2                           2; 1 for a nearest row pair
 W = 4, H = 4                                4
 Bilinear beat with row 0, H of 2 or more    its own band of row 0 replaced by
-                                            the upper tile's band: 0, 1 or 2
+                                            the upper tile's band, and that
+                                            row counted at 1 at least
 =========================================== ==================================
 
-The beat taken in the cycle has not been looked up, because ``ret_tag``
-arrives late. It is counted as the next beat of the tile ahead of it, at
-most 2 cycles, unless flags of its slot, looked up by the tag, mark it as a
-4x4 beat of 4 cycles (beat 1, or beat 0 with an upper band) or as a beat
-of two S1 cycles.
+The beat counted as taken has not been looked up, because ``ret_tag``
+arrives late. It costs 4 cycles in every slice while any slot with beats
+still to come holds a 4x4 tile, and otherwise the cost of the next beat of
+the tile ahead of it, at most 2. It takes two S1 cycles while any such
+slot holds a tile whose beats take two (W = 4, except a nearest row pair),
+and one otherwise. A slot's classes are set when it is allocated and
+cleared when its last beat is committed.
+
+The table and the class of the beat taken are estimates, and some beats
+release more work than they are counted at. The table below lists the
+cases known. The latency limits still hold for them by the margin of
+section 10, and the largest latencies that the testbench measures are
+given there.
+
+=========================================== ========= ===========================
+Beat                                        Counted   Released in every slice
+=========================================== ========= ===========================
+4x4 beat 1 in the last tile row             4         6 blocks
+2x4 beat of the last tile row with its      2         4 blocks
+clamped band
+4x2 beat 0 under an upper tile of H = 4     3         3 blocks, counted at 2 while
+                                                      it is the beat taken
+W = 4 beat whose odd row is split           2 S1      3 S1 cycles
+(section 5.4)                               cycles
+=========================================== ========= ===========================
 
 4 Launch order and scoreboard
 =============================
@@ -493,7 +528,8 @@ fills these bands, in this order:
 
 1. ``desc_up_pair``: the upper tile's last band, with the column word as the
    upper row and this row as the lower row, at the upper tile's rate and at
-   address ``desc_base`` - 8 ``cfg_pitch``.
+   address ``desc_base`` - 8 x 32 x ``cfg_pitch``, eight block rows up
+   (DST_PITCH 0x1000 gives 0x8000).
 2. Bilinear with H of 2 or more and q above 0 and y0 < ylim: band q-1, with
    the previous row as the upper row.
 3. Band q on its own: nearest with H of 2 or more, or bilinear with H of 2
@@ -633,11 +669,25 @@ slice. By that budget two cases have no cycle to spare:
   own is filled as well. Accepted right behind its tile's first beat, it
   can write its last slice 3 block at 18 cycles, the limit.
 
-Both hold only while the ready check counts each beat at its own cost, so
-the beat taken in the cycle is counted at four cycles when its slot marks
-it as a 4x4 beat. The testbench prints the largest latency of each case
-(``FIGURE edge_latency_behind_six_blocks`` and
-``FIGURE write_cycles_behind_first_beat``).
+Both hold only while the ready check counts the beat taken in the cycle at
+four cycles when it can be a 4x4 beat, which it does while any slot with
+beats still to come holds a 4x4 tile (section 3.3). The testbench prints
+the largest latency of each case (``FIGURE edge_latency_behind_six_blocks``
+and ``FIGURE write_cycles_behind_first_beat``). In the runs of commit
+a94e1cb in the simulator, with slice 3 probed, they are at most 7 and 17
+cycles, and no block of any run is written later than 17 cycles.
+
+The limits hold without back-pressure, as the requirements give them.
+Back-pressure ends at the first edge, after the last cycle in which a
+``wbN_ready`` was low, at which every block whose beats had all been
+accepted by that cycle has been transferred. While a port holds a block,
+the backlog counters drain but the slices do not, so until then a new beat
+can find more work queued than the counters hold. A block is held to 18
+cycles, and a right sample to 8, only when its last beat (for a sample,
+the later of its two beats) is accepted at or after that edge and every
+``wbN_ready`` stays high until the block is transferred or the job is
+taken. The testbench reports the largest latency of the others but does
+not judge it.
 
 10.1 Edge latency
 -----------------
@@ -653,7 +703,9 @@ launched only after its right neighbour has returned, the later beat is
 always the left tile's. With no work queued ahead the edge latency is 4
 cycles, the first three stages of the table above with the halo job
 register, and 5 cycles for the second row of a W = 4 beat and for the
-band-only job of a split row.
+band-only job of a split row. The band-only job of a split odd row of a
+W = 4 beat leaves S1 two cycles after the beat's first row and takes 6
+cycles.
 
 Row q of a left tile (x, y) of rate WxH takes the first sample P0 of row
 q' = floor(qH/H') of the right tile (x+1, y), whose height is H'. Under the
@@ -709,10 +761,9 @@ of W of 2 or more                           or W = 1 in ``desc_up_rate``
 
 A bilinear slice 3 job with ``desc_row_pair``, or with ``desc_band_only``
 and without ``desc_own_split``, is of no kind that the top sends, and the
-monitor reports it as an error. A sample is held to the limit only when all
-four ``wbN_ready`` were high in every cycle from the start of its count to
-the take. Samples under back-pressure are counted apart, and their largest
-latency is reported but not judged.
+monitor reports it as an error. A sample is held to the limit only as
+section 10 gives it for back-pressure. Samples under back-pressure are
+counted apart, and their largest latency is reported but not judged.
 
 10.2 Edge latency check
 -----------------------
