@@ -308,16 +308,23 @@ beats and 4 cycles is the gap from a tile's last beat to the next tile's
 first at R = 0. A nearest frame keeps up to 32 tiles receiving, so its rate
 holds while R stays below about 32n cycles. A
 beat carries WH/4 cycles of work for every lane, so up to WH = 4 the return
-port sets the rate and above it the lanes do. The N tile rows of a strip
-(16, or fewer in the last strip of a short image) therefore keep the rate
-of R = 0 in the middle of the strip while
+port sets the rate and above it the lanes do. Each row starts two
+diagonals after the row above, so in a frame X tiles wide about X/2 rows
+receive at once, and the rows that receive together number
 
-``R <= N x max(n, 8) - n - 4``
+``N' = min(N, ceil(X/2))``
+
+where N is the strip's tile rows (16, or fewer in the last strip of a
+short image). These rows keep the rate of R = 0 in the middle of the strip
+while
+
+``R <= N' x max(n, 8) - n - 4``
 
 The following table gives this bound for the rates measured in
 *Havenstone-VRS specification*, section 10.4, in a full strip and in an
-image of four tile rows (64 pixels high). A longer round trip lowers the
-rate to about N x n beats per R + n + 4 cycles. At the start and the end of
+image of four tile rows (64 pixels high), both at least 2N tiles wide so
+that N' = N. A longer round trip lowers the
+rate to about N' x n beats per R + n + 4 cycles. At the start and the end of
 a strip fewer rows receive, so a frame's rate falls below that of R = 0
 even within the bound, by more as R grows and by less as the image widens.
 
@@ -328,6 +335,14 @@ Rate   Beats n    Bound, 16 rows     Bound, 4 rows
 2x2    8          116 cycles         20 cycles
 4x4    2          122 cycles         26 cycles
 ====== ========== ================== =================
+
+Frames one or two tiles wide have no such middle. With X = 1 each tile
+waits for the one above it, so one tile receives at a time and a frame
+takes n beats per R + n + 4 cycles at best, 32 beats in 36 cycles (0.89
+beats a cycle) at 1x1 and R = 0. With X = 2 two tiles receive at a time,
+2n beats per R + n + 4 cycles, or about 0.47 beats a cycle at 1x1 and
+R = 100. In both cases the lanes bound the rate as well, at one beat a
+cycle up to WH = 4 and 4/(WH) beats a cycle above it.
 
 4.3 Fill
 --------
@@ -364,10 +379,18 @@ port is free.
 A write-back block needs the beats that carry the samples of its pixels
 and of their neighbours with a non-zero weight. Its latency counts from
 the rising edge of ``clk`` at which the last of those beats is accepted to
-the one at which the block is transferred, with every ``wbN_ready`` high.
-Under the return order of section 4.2 it is at most 18 cycles.
+the one at which the block is transferred. Under the return order of
+section 4.2 it is at most 18 cycles without back-pressure, that is for a
+block whose last beat is accepted once every block owed for the beats
+accepted up to the last cycle with a ``wbN_ready`` low has been
+transferred, and with every ``wbN_ready`` high from then until the block
+is transferred. Under back-pressure the latency is not bounded by this
+figure, because the work queued in the slices waits for the ports.
+
 ``ret_ready`` can stay low for a few cycles between beats while the work of
-earlier beats is still queued for the lanes.
+earlier beats is still queued for the lanes. It does not depend on
+``ret_valid`` or ``ret_tag`` in the same cycle, so it can also fall for a
+cycle after a cycle in which no beat was offered.
 
 4.6 Conflicts
 -------------
