@@ -11,6 +11,11 @@ package vrs_bench_pkg;
   // --------------------------------------------------------------------------
 
   int    print_limit = 30;
+
+  // Set by the block checker while no back-pressure is left on the write
+  // ports: every block owed for the beats accepted up to the last cycle
+  // with a wbN_ready low has been transferred
+  bit    pressure_clear = 1'b1;
   int    error_count;
   string first_error;
 

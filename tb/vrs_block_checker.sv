@@ -56,6 +56,19 @@ module vrs_block_checker
   int          accepted_position[int];
   int          released_blocks[int];
 
+  // Back-pressure: blocks that wait for no beat and are not yet written,
+  // those of them owed at the last cycle with a wbN_ready low, and the edge
+  // at which the last of those was written
+  int          block_deps_left[];
+  longint      block_owed_cycle[];
+  key_queue_t  beat_blocks[int];
+  int          owed_count;
+  int          stall_owed;
+  longint      last_stall;
+  longint      clear_from;
+  int          judged_blocks;
+  int          judged_latency_max;
+
   // Write ports from the frame's first block on
   int          trace_cycles;
   bit [3:0]    port_trace[$];
@@ -149,8 +162,36 @@ module vrs_block_checker
     blocks_expected = block_count();
     latency_check   = check_latency;
     last_progress   = cycle;
+    track_dependencies();
     clear_statistics();
     armed           = 1'b1;
+  endfunction
+
+  function automatic void track_dependencies();
+    key_queue_t keys;
+    block_deps_left  = new[block_count()];
+    block_owed_cycle = new[block_count()];
+    beat_blocks.delete();
+    for (int block = 0; block < block_count(); block++) begin
+      keys                    = block_dependencies(block % blocks_x, block / blocks_x);
+      block_deps_left[block]  = keys.size();
+      block_owed_cycle[block] = -1;
+      foreach (keys[index])
+        beat_blocks[keys[index]].push_back(block);
+    end
+    owed_count         = 0;
+    stall_owed         = 0;
+    last_stall         = -1;
+    clear_from         = cycle;
+    pressure_clear     = 1'b1;
+    judged_blocks      = 0;
+    judged_latency_max = -1;
+  endfunction
+
+  // A block is held to the limit when its last beat is accepted at or after
+  // the end of back-pressure and every port stays ready until it is written
+  function automatic bit judged(longint last_beat);
+    return pressure_clear && clear_from <= last_beat && last_stall < last_beat;
   endfunction
 
   function automatic void frame_abandon();
@@ -278,6 +319,14 @@ module vrs_block_checker
       return;
     end
     beat_cycle[tile * MAX_BEATS + beat] = cycle;
+    if (beat_blocks.exists(tile * MAX_BEATS + beat))
+      foreach (beat_blocks[tile * MAX_BEATS + beat][index]) begin
+        block_deps_left[beat_blocks[tile * MAX_BEATS + beat][index]]--;
+        if (block_deps_left[beat_blocks[tile * MAX_BEATS + beat][index]] == 0) begin
+          block_owed_cycle[beat_blocks[tile * MAX_BEATS + beat][index]] = cycle;
+          owed_count++;
+        end
+      end
     accepted_position[tile * MAX_BEATS + beat] = accepted_keys.size();
     accepted_keys.push_back(tile * MAX_BEATS + beat);
     tile_returned[tile]++;
@@ -323,6 +372,11 @@ module vrs_block_checker
     end
     block = block_y * blocks_x + block_x;
     last_progress = cycle;
+    if (!block_written[block] && block_owed_cycle[block] >= 0) begin
+      owed_count--;
+      if (block_owed_cycle[block] <= last_stall)
+        stall_owed--;
+    end
     if (block_port(block_x) != port)
       fail($sformatf("block (%0d, %0d) at 0x%08x on wb%0d, expected wb%0d",
                      block_x, block_y, address, port, block_port(block_x)));
@@ -384,7 +438,12 @@ module vrs_block_checker
       released_blocks[4 * last_key + port]++;
     else
       released_blocks[4 * last_key + port] = 1;
-    if (latency_check && behind_first_beat(last_key)) begin
+    if (judged(last_cycle)) begin
+      judged_blocks++;
+      if (latency > judged_latency_max)
+        judged_latency_max = latency;
+    end
+    if (judged(last_cycle) && behind_first_beat(last_key)) begin
       behind_first_blocks++;
       if (latency > behind_first_latency) begin
         behind_first_latency = latency;
@@ -393,7 +452,7 @@ module vrs_block_checker
                                          beat_cycle[last_key] - beat_cycle[last_key - 1]);
       end
     end
-    if (latency_check && latency > LATENCY_LIMIT)
+    if ((latency_check || judged(last_cycle)) && latency > LATENCY_LIMIT)
       fail($sformatf("block (%0d, %0d) at 0x%08x on wb%0d written %0d cycles after its last beat (%0d of tile %s), limit %0d",
                      block_x, block_y, address, port, latency, last_key % MAX_BEATS,
                      tile_name(last_key / MAX_BEATS), LATENCY_LIMIT));
@@ -478,6 +537,16 @@ module vrs_block_checker
       for (int port = 0; port < 4; port++)
         if (wb_valid[port] === 1'b1 && wb_ready[port] === 1'b1)
           check_block(port, wb_addr[port], wb_data[port], wb_strb[port]);
+
+      // Back-pressure ends once the blocks owed at the last stall are written
+      if (armed && wb_ready !== 4'b1111) begin
+        last_stall     = cycle;
+        stall_owed     = owed_count;
+        pressure_clear = 1'b0;
+      end else if (armed && !pressure_clear && stall_owed == 0) begin
+        pressure_clear = 1'b1;
+        clear_from     = cycle;
+      end
       if (armed && port_trace.size() < trace_cycles && (port_trace.size() > 0 || (wb_valid & wb_ready) !== 4'b0000))
         port_trace.push_back(wb_valid & wb_ready);
     end

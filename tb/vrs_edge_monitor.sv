@@ -94,6 +94,8 @@ module vrs_edge_monitor
   bit [31:0]   beat_first[int];
   bit [31:0]   beat_fifth[int];
   longint      last_stall;
+  bit          clear;
+  longint      clear_from;
   longint      job_cycles[$];
 
   // Results
@@ -120,6 +122,8 @@ module vrs_edge_monitor
     required            = 1'b0;
     trace               = $test$plusargs("edge_trace");
     last_stall          = -1;
+    clear               = 1'b1;
+    clear_from          = 0;
     jobs_seen           = 0;
     jobs_nearest        = 0;
     jobs_last_column    = 0;
@@ -246,6 +250,13 @@ module vrs_edge_monitor
     return open_found >= 0 ? open_found : done_found;
   endfunction
 
+  // A sample is held to the limit when its later beat is accepted at or
+  // after the end of back-pressure, which the block checker finds, and
+  // every port stays ready until the job is taken
+  function automatic bit under_pressure(longint start);
+    return last_stall >= start || !clear || clear_from > start;
+  endfunction
+
   // One right sample of a job, against the beats of its two rows
   function automatic void measure(edge_job_t job, int left, int left_row, int right_row,
                                   bit [31:0] value, string kind, bit counted);
@@ -304,10 +315,10 @@ module vrs_edge_monitor
         between++;
     path = $sformatf("%s, accepted at cycles %0d and %0d, taken at %0d after %0d other slice 3 jobs",
                      path, beat_cycle[left_key], beat_cycle[right_key], job.cycle, between);
-    frame_samples.push_back('{latency: latency, stalled: last_stall >= start,
+    frame_samples.push_back('{latency: latency, stalled: under_pressure(start),
                               tile_x: instance_tile[left] % 256, tile_y: instance_tile[left] / 256,
                               beat: left_key % 32, path: path});
-    if (last_stall >= start) begin
+    if (under_pressure(start)) begin
       if (trace)
         note($sformatf("edge latency %0d under back-pressure: %s", latency, path));
       measured_stalled++;
@@ -456,6 +467,12 @@ module vrs_edge_monitor
       edge_jobs.delete();
       clear_tiles();
     end else begin
+      if (!pressure_clear) begin
+        clear = 1'b0;
+      end else if (!clear) begin
+        clear      = 1'b1;
+        clear_from = edge_cycle;
+      end
       while (edge_jobs.size() > 0)
         take_any_job(edge_jobs.pop_front());
     end

@@ -849,7 +849,8 @@ module vrs_tb;
                    tile_count(), u_checker.blocks_written, u_checker.beats_accepted,
                    u_checker.cycle - start_cycle, u_checker.latency_max,
                    latency_note(u_checker.latency_check), u_checker.max_receiving));
-    note($sformatf("%s: ret_valid high with ret_ready low in %0d cycles", label, u_checker.ready_waits));
+    note($sformatf("%s: ret_valid high with ret_ready low in %0d cycles, %0d blocks judged without back-pressure, largest %0d cycles",
+                   label, u_checker.ready_waits, u_checker.judged_blocks, u_checker.judged_latency_max));
     collect_budget_cases(label);
     u_checker.frame_end();
     u_rate.frame_active = 1'b0;
