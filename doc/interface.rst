@@ -280,12 +280,15 @@ the one sent in the descriptor.
 ---------------------------------
 
 A frame is cut into strips of 16 tile rows. Within a strip, tiles are
-launched by diagonal: tile (x, y) belongs to diagonal d = x + 2(y mod 16),
-diagonals are taken in rising order and, within one, rows from top to
-bottom. In a bilinear frame a tile is launched only when its left, upper
-and upper-right neighbours have returned every beat, and when a slot is
-free. In a nearest frame a tile is launched when a slot is free. Up to 32
-tiles are in flight.
+launched by diagonal from the right: in a frame X tiles wide, tile (x, y)
+belongs to diagonal d = (X - 1 - x) + 2(y mod 16), diagonals are taken in
+rising order and, within one, rows from top to bottom. In a bilinear frame
+a tile is launched only when its right and upper neighbours have returned
+every beat, when no tile of tile row y - 16 is still waiting for a beat,
+and when a slot is free. In a nearest frame a tile is launched when a slot
+is free. Up to 32 tiles are in flight. A tile has returned once its last
+beat has been accepted and checked against its slot, a cycle after the
+acceptance at the earliest.
 
 The dispatcher must return every beat of every launched tile, in the
 tile's row-major sample order, eight samples to a beat. A tile of rate WxH
@@ -298,23 +301,30 @@ and dropped, and sets STRAY.
 The dispatcher's round trip R is the number of cycles from the edge of a
 tile's launch transfer to the edge from which its first beat is valid, so
 that beat can be accepted R + 1 cycles after the launch at the earliest.
-Since a tile of a bilinear frame is launched only after its left neighbour
+Since a tile of a bilinear frame is launched only after its right neighbour
 has returned every beat, each tile row has one tile receiving at most, and
 a row passes a tile every R + n + 4 cycles, where n = 32/(WH) is the tile's
 beats and 4 cycles is the gap from a tile's last beat to the next tile's
 first at R = 0. A nearest frame keeps up to 32 tiles receiving, so its rate
 holds while R stays below about 32n cycles. A
 beat carries WH/4 cycles of work for every lane, so up to WH = 4 the return
-port sets the rate and above it the lanes do. The N tile rows of a strip
-(16, or fewer in the last strip of a short image) therefore keep the rate
-of R = 0 in the middle of the strip while
+port sets the rate and above it the lanes do. Each row starts two
+diagonals after the row above, so in a frame X tiles wide about X/2 rows
+receive at once, and the rows that receive together number
 
-``R <= N x max(n, 8) - n - 4``
+``N' = min(N, ceil(X/2))``
+
+where N is the strip's tile rows (16, or fewer in the last strip of a
+short image). These rows keep the rate of R = 0 in the middle of the strip
+while
+
+``R <= N' x max(n, 8) - n - 4``
 
 The following table gives this bound for the rates measured in
 *Havenstone-VRS specification*, section 10.4, in a full strip and in an
-image of four tile rows (64 pixels high). A longer round trip lowers the
-rate to about N x n beats per R + n + 4 cycles. At the start and the end of
+image of four tile rows (64 pixels high), both at least 2N tiles wide so
+that N' = N. A longer round trip lowers the
+rate to about N' x n beats per R + n + 4 cycles. At the start and the end of
 a strip fewer rows receive, so a frame's rate falls below that of R = 0
 even within the bound, by more as R grows and by less as the image widens.
 
@@ -325,6 +335,14 @@ Rate   Beats n    Bound, 16 rows     Bound, 4 rows
 2x2    8          116 cycles         20 cycles
 4x4    2          122 cycles         26 cycles
 ====== ========== ================== =================
+
+Frames one or two tiles wide have no such middle. With X = 1 each tile
+waits for the one above it, so one tile receives at a time and a frame
+takes n beats per R + n + 4 cycles at best, 32 beats in 36 cycles (0.89
+beats a cycle) at 1x1 and R = 0. With X = 2 two tiles receive at a time,
+2n beats per R + n + 4 cycles, or about 0.47 beats a cycle at 1x1 and
+R = 100. In both cases the lanes bound the rate as well, at one beat a
+cycle up to WH = 4 and 4/(WH) beats a cycle above it.
 
 4.3 Fill
 --------
@@ -361,11 +379,18 @@ port is free.
 A write-back block needs the beats that carry the samples of its pixels
 and of their neighbours with a non-zero weight. Its latency counts from
 the rising edge of ``clk`` at which the last of those beats is accepted to
-the one at which the block is transferred, with every ``wbN_ready`` high.
-Under the return order of section 4.2 it is at most 18 cycles. While a 4x4
-tile in the last tile row waits for its last beat, ``ret_ready`` can stay
-low for a few cycles between beats, so that the last pixel columns' write
-port is free for that beat's blocks.
+the one at which the block is transferred. Under the return order of
+section 4.2 it is at most 18 cycles without back-pressure, that is for a
+block whose last beat is accepted once every block owed for the beats
+accepted up to the last cycle with a ``wbN_ready`` low has been
+transferred, and with every ``wbN_ready`` high from then until the block
+is transferred. Under back-pressure the latency is not bounded by this
+figure, because the work queued in the slices waits for the ports.
+
+``ret_ready`` can stay low for a few cycles between beats while the work of
+earlier beats is still queued for the lanes. It does not depend on
+``ret_valid`` or ``ret_tag`` in the same cycle, so it can also fall for a
+cycle after a cycle in which no beat was offered.
 
 4.6 Conflicts
 -------------
@@ -377,8 +402,9 @@ gives.
 Case                              Outcome
 ================================= ============================================
 Two tiles on one slot             Cannot occur: a slot is reused only after
-                                  its tile has returned every beat and all
-                                  its samples have been used.
+                                  its tile's last beat has been accepted and
+                                  checked, and the new tile's beats are
+                                  taken in order behind it.
 Beat for a slot not in flight     Dropped, STRAY set, other slots unaffected.
 Beat index out of order           Dropped, STRAY set; the tile then waits for
                                   the expected beat.

@@ -50,11 +50,40 @@ module vrs_block_checker
   int          blocks_written;
   int          blocks_expected;
 
+  // Beats in acceptance order, and the blocks that each beat released on
+  // each port (key 4 (32 tile + beat) + port)
+  key_queue_t  accepted_keys;
+  int          accepted_position[int];
+  int          released_blocks[int];
+
+  // Back-pressure: blocks that wait for no beat and are not yet written,
+  // those of them owed at the last cycle with a wbN_ready low, and the edge
+  // at which the last of those was written
+  int          block_deps_left[];
+  longint      block_owed_cycle[];
+  key_queue_t  beat_blocks[int];
+  int          owed_count;
+  int          stall_owed;
+  longint      last_stall;
+  longint      clear_from;
+  int          judged_blocks;
+  int          judged_latency_max;
+
+  // Write ports from the frame's first block on
+  int          trace_cycles;
+  bit [3:0]    port_trace[$];
+
+  // Blocks of a last-row 4x4 beat taken right behind its tile's first beat
+  int          behind_first_latency;
+  int          behind_first_blocks;
+  string       behind_first_worst;
+
   // --------------------------------------------------------------------------
   // Statistics
   // --------------------------------------------------------------------------
 
   int          beats_accepted;
+  int          ready_waits;
   longint      first_beat_cycle;
   longint      last_beat_cycle;
   int          port_pixels[4];
@@ -80,6 +109,7 @@ module vrs_block_checker
     armed           = 1'b0;
     latency_check   = 1'b0;
     run_latency_max = -1;
+    trace_cycles    = 0;
     reset_edges     = 0;
     release_edges   = 0;
     for (int slot = 0; slot < 32; slot++)
@@ -89,6 +119,7 @@ module vrs_block_checker
 
   function automatic void clear_statistics();
     beats_accepted   = 0;
+    ready_waits      = 0;
     first_beat_cycle = -1;
     last_beat_cycle  = -1;
     strays_seen      = 0;
@@ -96,6 +127,13 @@ module vrs_block_checker
     slots_named      = 0;
     latency_max      = -1;
     latency_blocks   = 0;
+    accepted_keys.delete();
+    accepted_position.delete();
+    released_blocks.delete();
+    port_trace.delete();
+    behind_first_latency = -1;
+    behind_first_blocks  = 0;
+    behind_first_worst   = "";
     for (int port = 0; port < 4; port++) begin
       port_pixels[port]      = 0;
       port_blocks[port]      = 0;
@@ -124,8 +162,36 @@ module vrs_block_checker
     blocks_expected = block_count();
     latency_check   = check_latency;
     last_progress   = cycle;
+    track_dependencies();
     clear_statistics();
     armed           = 1'b1;
+  endfunction
+
+  function automatic void track_dependencies();
+    key_queue_t keys;
+    block_deps_left  = new[block_count()];
+    block_owed_cycle = new[block_count()];
+    beat_blocks.delete();
+    for (int block = 0; block < block_count(); block++) begin
+      keys                    = block_dependencies(block % blocks_x, block / blocks_x);
+      block_deps_left[block]  = keys.size();
+      block_owed_cycle[block] = -1;
+      foreach (keys[index])
+        beat_blocks[keys[index]].push_back(block);
+    end
+    owed_count         = 0;
+    stall_owed         = 0;
+    last_stall         = -1;
+    clear_from         = cycle;
+    pressure_clear     = 1'b1;
+    judged_blocks      = 0;
+    judged_latency_max = -1;
+  endfunction
+
+  // A block is held to the limit when its last beat is accepted at or after
+  // the end of back-pressure and every port stays ready until it is written
+  function automatic bit judged(longint last_beat);
+    return pressure_clear && clear_from <= last_beat && last_stall < last_beat;
   endfunction
 
   function automatic void frame_abandon();
@@ -222,7 +288,7 @@ module vrs_block_checker
     neighbours = launch_predecessors(tile);
     foreach (neighbours[index])
       if (tile_returned[neighbours[index]] != tile_beats(neighbours[index]))
-        fail($sformatf("tile %s launched before neighbour %s returned every beat (%0d of %0d)",
+        fail($sformatf("tile %s launched before tile %s returned every beat (%0d of %0d)",
                        tile_name(tile), tile_name(neighbours[index]),
                        tile_returned[neighbours[index]], tile_beats(neighbours[index])));
     if (slot >= slots_named)
@@ -253,6 +319,16 @@ module vrs_block_checker
       return;
     end
     beat_cycle[tile * MAX_BEATS + beat] = cycle;
+    if (beat_blocks.exists(tile * MAX_BEATS + beat))
+      foreach (beat_blocks[tile * MAX_BEATS + beat][index]) begin
+        block_deps_left[beat_blocks[tile * MAX_BEATS + beat][index]]--;
+        if (block_deps_left[beat_blocks[tile * MAX_BEATS + beat][index]] == 0) begin
+          block_owed_cycle[beat_blocks[tile * MAX_BEATS + beat][index]] = cycle;
+          owed_count++;
+        end
+      end
+    accepted_position[tile * MAX_BEATS + beat] = accepted_keys.size();
+    accepted_keys.push_back(tile * MAX_BEATS + beat);
     tile_returned[tile]++;
     slot_next[slot]++;
     beats_accepted++;
@@ -296,6 +372,11 @@ module vrs_block_checker
     end
     block = block_y * blocks_x + block_x;
     last_progress = cycle;
+    if (!block_written[block] && block_owed_cycle[block] >= 0) begin
+      owed_count--;
+      if (block_owed_cycle[block] <= last_stall)
+        stall_owed--;
+    end
     if (block_port(block_x) != port)
       fail($sformatf("block (%0d, %0d) at 0x%08x on wb%0d, expected wb%0d",
                      block_x, block_y, address, port, block_port(block_x)));
@@ -353,7 +434,25 @@ module vrs_block_checker
     latency_blocks++;
     if (latency > latency_max)
       latency_max = latency;
-    if (latency_check && latency > LATENCY_LIMIT)
+    if (released_blocks.exists(4 * last_key + port))
+      released_blocks[4 * last_key + port]++;
+    else
+      released_blocks[4 * last_key + port] = 1;
+    if (judged(last_cycle)) begin
+      judged_blocks++;
+      if (latency > judged_latency_max)
+        judged_latency_max = latency;
+    end
+    if (judged(last_cycle) && behind_first_beat(last_key)) begin
+      behind_first_blocks++;
+      if (latency > behind_first_latency) begin
+        behind_first_latency = latency;
+        behind_first_worst   = $sformatf("block (%0d, %0d) on wb%0d, beat 1 of tile %s accepted %0d cycles after beat 0",
+                                         block_x, block_y, port, tile_name(last_key / MAX_BEATS),
+                                         beat_cycle[last_key] - beat_cycle[last_key - 1]);
+      end
+    end
+    if ((latency_check || judged(last_cycle)) && latency > LATENCY_LIMIT)
       fail($sformatf("block (%0d, %0d) at 0x%08x on wb%0d written %0d cycles after its last beat (%0d of tile %s), limit %0d",
                      block_x, block_y, address, port, latency, last_key % MAX_BEATS,
                      tile_name(last_key / MAX_BEATS), LATENCY_LIMIT));
@@ -363,6 +462,28 @@ module vrs_block_checker
     if (port_first_cycle[port] < 0)
       port_first_cycle[port] = cycle;
     port_last_cycle[port] = cycle;
+  endfunction
+
+  // Beat 1 of a 4x4 tile in the last tile row, with the beat accepted just
+  // before it being the same tile's beat 0
+  function automatic bit behind_first_beat(int key);
+    int tile;
+    int position;
+    tile     = key / MAX_BEATS;
+    position = accepted_position[key];
+    return frame_bilinear && tile_row(tile) == tiles_y - 1 && tile_rate[tile] == 4'hA &&
+           key % MAX_BEATS == 1 && position > 0 && accepted_keys[position - 1] == key - 1;
+  endfunction
+
+  function automatic int blocks_released(int key, int port);
+    return released_blocks.exists(4 * key + port) ? released_blocks[4 * key + port] : 0;
+  endfunction
+
+  // Key of the beat accepted just before a beat, or -1
+  function automatic int beat_before(int key);
+    if (!accepted_position.exists(key) || accepted_position[key] == 0)
+      return -1;
+    return accepted_keys[accepted_position[key] - 1];
   endfunction
 
   function automatic bit [255:0] expand_strobe(bit [31:0] strobe);
@@ -411,9 +532,23 @@ module vrs_block_checker
         check_beat(ret_tag);
         last_progress = cycle;
       end
+      if (armed && ret_valid === 1'b1 && ret_ready !== 1'b1)
+        ready_waits++;
       for (int port = 0; port < 4; port++)
         if (wb_valid[port] === 1'b1 && wb_ready[port] === 1'b1)
           check_block(port, wb_addr[port], wb_data[port], wb_strb[port]);
+
+      // Back-pressure ends once the blocks owed at the last stall are written
+      if (armed && wb_ready !== 4'b1111) begin
+        last_stall     = cycle;
+        stall_owed     = owed_count;
+        pressure_clear = 1'b0;
+      end else if (armed && !pressure_clear && stall_owed == 0) begin
+        pressure_clear = 1'b1;
+        clear_from     = cycle;
+      end
+      if (armed && port_trace.size() < trace_cycles && (port_trace.size() > 0 || (wb_valid & wb_ready) !== 4'b0000))
+        port_trace.push_back(wb_valid & wb_ready);
     end
   end
 

@@ -397,6 +397,7 @@ module vrs_tb;
   task automatic finish_run();
     $display("FIGURE cycles %0d", u_checker.cycle);
     u_edge.report();
+    report_budget_cases();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -428,8 +429,29 @@ module vrs_tb;
     u_ahb.request_write       = write;
     u_ahb.request_data        = write_data;
     u_ahb.request_other_waits = other_waits;
+    u_ahb.request_after_error = 1'b0;
     u_ahb.request             = 1'b1;
     wait (u_ahb.request === 1'b0);
+    read_data = u_ahb.reply_data;
+    error     = u_ahb.reply_error;
+  endtask
+
+  // An access whose address phase falls in the second cycle of an ERROR
+  // response to a read at bad_address
+  task automatic ahb_access_after_error(input  bit [11:0] bad_address,
+                                        input  bit [11:0] address,
+                                        input  bit        write,
+                                        input  bit [31:0] write_data,
+                                        output bit [31:0] read_data,
+                                        output bit        error);
+    u_ahb.request_address     = address;
+    u_ahb.request_write       = write;
+    u_ahb.request_data        = write_data;
+    u_ahb.request_bad_address = bad_address;
+    u_ahb.request_after_error = 1'b1;
+    u_ahb.request             = 1'b1;
+    wait (u_ahb.request === 1'b0);
+    u_ahb.request_after_error = 1'b0;
     read_data = u_ahb.reply_data;
     error     = u_ahb.reply_error;
   endtask
@@ -743,6 +765,7 @@ module vrs_tb;
       reg_expect(STATUS, 32'h0, "STATUS before START");
     end
     u_checker.frame_begin(sinks_always_ready());
+    u_edge.frame_samples.delete();
     u_dispatcher.frame_begin();
     u_rate.frame_begin();
     u_dispatcher.clear_statistics();
@@ -826,6 +849,9 @@ module vrs_tb;
                    tile_count(), u_checker.blocks_written, u_checker.beats_accepted,
                    u_checker.cycle - start_cycle, u_checker.latency_max,
                    latency_note(u_checker.latency_check), u_checker.max_receiving));
+    note($sformatf("%s: ret_valid high with ret_ready low in %0d cycles, %0d blocks judged without back-pressure, largest %0d cycles",
+                   label, u_checker.ready_waits, u_checker.judged_blocks, u_checker.judged_latency_max));
+    collect_budget_cases(label);
     u_checker.frame_end();
     u_rate.frame_active = 1'b0;
   endtask
@@ -914,6 +940,100 @@ module vrs_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Budget cases
+  // --------------------------------------------------------------------------
+
+  // Two paths that the latency budgets leave no spare cycle: a slice 3
+  // right sample whose left beat was accepted right behind a beat that
+  // released six or more blocks in every slice, and the blocks of a
+  // last-row 4x4 beat accepted right behind its tile's first beat
+  int    six_block_latency  = -1;
+  int    six_block_samples  = 0;
+  string six_block_worst    = "";
+  int    first_beat_latency = -1;
+  int    first_beat_blocks  = 0;
+  string first_beat_worst   = "";
+
+  function automatic int fewest_released(int key);
+    int fewest;
+    fewest = u_checker.blocks_released(key, 0);
+    for (int port = 1; port < 4; port++)
+      if (u_checker.blocks_released(key, port) < fewest)
+        fewest = u_checker.blocks_released(key, port);
+    return fewest;
+  endfunction
+
+  function automatic void collect_budget_cases(string label);
+    int key;
+    int previous;
+    if (u_checker.behind_first_blocks > 0) begin
+      first_beat_blocks += u_checker.behind_first_blocks;
+      if (u_checker.behind_first_latency > first_beat_latency) begin
+        first_beat_latency = u_checker.behind_first_latency;
+        first_beat_worst   = {label, ", ", u_checker.behind_first_worst};
+      end
+    end
+    foreach (u_edge.frame_samples[index]) begin
+      if (u_edge.frame_samples[index].stalled)
+        continue;
+      if (u_edge.frame_samples[index].tile_x >= tiles_x || u_edge.frame_samples[index].tile_y >= tiles_y)
+        continue;
+      key    = tile_index(u_edge.frame_samples[index].tile_x, u_edge.frame_samples[index].tile_y) * MAX_BEATS +
+               u_edge.frame_samples[index].beat;
+      previous = u_checker.beat_before(key);
+      if (previous < 0 || fewest_released(previous) < 6)
+        continue;
+      six_block_samples++;
+      if (u_edge.frame_samples[index].latency > six_block_latency) begin
+        six_block_latency = u_edge.frame_samples[index].latency;
+        six_block_worst   = $sformatf("%s, %s, %0d cycles behind beat %0d of tile (%0d, %0d), which released %0d blocks in every slice",
+                                      label, u_edge.frame_samples[index].path,
+                                      u_checker.beat_cycle[key] - u_checker.beat_cycle[previous], previous % MAX_BEATS,
+                                      tile_column(previous / MAX_BEATS), tile_row(previous / MAX_BEATS),
+                                      fewest_released(previous));
+      end
+    end
+    u_edge.frame_samples.delete();
+  endfunction
+
+  function automatic void report_budget_cases();
+    if (first_beat_blocks > 0) begin
+      note($sformatf("last-row 4x4 beats right behind their tile's first beat: %0d blocks, largest %0d cycles, at %s",
+                     first_beat_blocks, first_beat_latency, first_beat_worst));
+      $display("FIGURE write_cycles_behind_first_beat %0d", first_beat_latency);
+    end else begin
+      note("last-row 4x4 beats right behind their tile's first beat: none in this run");
+    end
+    if (six_block_samples > 0) begin
+      note($sformatf("right samples behind a six-block beat: %0d, largest %0d cycles, at %s",
+                     six_block_samples, six_block_latency, six_block_worst));
+      $display("FIGURE edge_latency_behind_six_blocks %0d", six_block_latency);
+    end else begin
+      note("right samples behind a six-block beat: none measured in this run");
+    end
+  endfunction
+
+  // Each write port's blocks over the traced cycles, one character a cycle
+  function automatic void print_port_trace(string label);
+    string line;
+    int    idle;
+    note($sformatf("%s: write ports over %0d cycles from the first block (x block taken, . none)",
+                   label, u_checker.port_trace.size()));
+    for (int port = 0; port < 4; port++) begin
+      line = "";
+      idle = 0;
+      foreach (u_checker.port_trace[cycle])
+        if (u_checker.port_trace[cycle][port]) begin
+          line = {line, "x"};
+        end else begin
+          line = {line, "."};
+          idle++;
+        end
+      $display("  wb%0d %s %0d idle", port, line, idle);
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Figures
   // --------------------------------------------------------------------------
 
@@ -942,6 +1062,15 @@ module vrs_tb;
     return lowest;
   endfunction
 
+  // Beats that cost at most one tap-select cycle in every slice and one S1
+  // cycle never fill the ready check's limits, so with every write port
+  // ready ret_ready must stay high while a beat is offered
+  function automatic void expect_no_ready_wait(string label);
+    if (u_checker.ready_waits != 0)
+      fail($sformatf("%s: ret_ready low in %0d cycles with a beat offered, none expected at one cycle of work a beat",
+                     label, u_checker.ready_waits));
+  endfunction
+
   // --------------------------------------------------------------------------
   // Test workload
   // --------------------------------------------------------------------------
@@ -954,14 +1083,19 @@ module vrs_tb;
     rates_from(4'h0, 4'h1);
     frame_run("1x1 and 2x1 nearest", 0);
     $display("FIGURE beats_per_cycle %0.3f", beats_per_cycle());
+    expect_no_ready_wait("1x1 and 2x1 nearest");
 
     frame_prepare(512, 64, 1'b1);
     rates_from(4'h0, 4'h1);
     frame_run("1x1 and 2x1 bilinear", 0);
     $display("FIGURE beats_per_cycle_bilinear %0.3f", beats_per_cycle());
+    expect_no_ready_wait("1x1 and 2x1 bilinear");
 
+    u_checker.trace_cycles = 64;
     simple_frame("4x4 bilinear", 512, 64, 1'b1, 4'hA);
     $display("FIGURE pixels_per_lane_cycle %0.3f", pixels_per_lane_cycle());
+    print_port_trace("4x4 bilinear, start of the strip");
+    u_checker.trace_cycles = 0;
 
     random_frame("mixed bilinear", 256, 96, 1'b1);
     random_frame("mixed nearest", 160, 48, 1'b0);
@@ -1011,7 +1145,39 @@ module vrs_tb;
     end
 
     held_ports_frame();
+    split_halves_frame();
   endtask
+
+  // The first half of a W = 1 row waits while beats of tiles in other tile
+  // rows pass, with up to 16 rows receiving in a bilinear frame. Only row 0
+  // under an upper tile of W and H of 2 or more keeps its first half for
+  // slice 1, so the second frame puts 1x1 tiles under 2x2 and 4x4 tiles.
+  task automatic split_halves_frame();
+    quiet_ports();
+    u_dispatcher.return_mode  = RETURN_INTERLEAVE;
+    u_dispatcher.split_halves = 1'b1;
+    frame_prepare(512, 128, 1'b1);
+    rates_from(4'h0, 4'h1);
+    frame_run("1x1 and 2x1 bilinear, split halves", 0);
+    split_halves_count(1'b0);
+    frame_prepare(512, 128, 1'b1);
+    rates_from(4'h0, 4'h5);
+    for (int tile = 0; tile < tile_count(); tile++)
+      if (tile_code[tile] == 4'h5 && random_chance(random_state, 50))
+        set_code(tile, 4'hA);
+    frame_run("1x1 under 2x2 and 4x4 bilinear, split halves", 0);
+    split_halves_count(1'b1);
+    u_dispatcher.split_halves = 1'b0;
+  endtask
+
+  function automatic void split_halves_count(bit banded);
+    note($sformatf("beats sent between the halves of a W = 1 row of another tile row: %0d, of them %0d in row 0 under a band of W and H of 2 or more",
+                   u_dispatcher.halves_interleaved, u_dispatcher.banded_interleaved));
+    if (u_dispatcher.halves_interleaved == 0)
+      fail("no beat was sent between the halves of a W = 1 row of another tile row");
+    if (banded && u_dispatcher.banded_interleaved == 0)
+      fail("no beat was sent between the halves of a W = 1 row 0 under a band of W and H of 2 or more");
+  endfunction
 
   // Every write port is held not ready until 64 cycles after the frame's
   // last beat. Its blocks then wait in the slice and the station, and once
@@ -1063,9 +1229,41 @@ module vrs_tb;
     simple_frame("zero width", 0, 16, 1'b1, 4'h0);
     simple_frame("zero height", 16, 0, 1'b0, 4'h0);
 
-    // Tile 1 starts at a 32 MB boundary, so the address of the held tile 0's
-    // last block column borrows through every low bit
+    // Tile 1 starts at a 32 MB boundary, so the address of tile 0's last
+    // block column borrows through every low bit
     placed_frame("across a 32 MB boundary", 32'h4200_0000 - 32'd128, 4'h5);
+
+    shorter_right_frame("last tile row beside shorter right tiles", 32, 0);
+    shorter_right_frame("one tile row beside shorter right tiles", 16, 1);
+  endtask
+
+  function automatic bit [3:0] rate_code(int width, int height);
+    return 4'({height == 4 ? 2'd2 : height == 2 ? 2'd1 : 2'd0, width == 4 ? 2'd2 : width == 2 ? 2'd1 : 2'd0});
+  endfunction
+
+  // The last tile row in nine groups of five tiles, W = a, b, a, b, a and
+  // H = 4, 2, 1, 4, 1, so that every pair of widths stands at 4 over 2,
+  // 2 over 1 and 4 over 1. The groups start at tile column 5g + offset, and
+  // the two offsets put each pair at both parities of x. The rows above
+  // are random.
+  task automatic shorter_right_frame(input string label, input int height, input int offset);
+    int widths[3] = '{1, 2, 4};
+    int first;
+    int second;
+    int x;
+    frame_prepare(720 + 16 * offset, height, 1'b1);
+    rates_random();
+    for (int group = 0; group < 9; group++) begin
+      first  = widths[group / 3];
+      second = widths[group % 3];
+      x      = 5 * group + offset;
+      set_code(tile_index(x, tiles_y - 1), rate_code(first, 4));
+      set_code(tile_index(x + 1, tiles_y - 1), rate_code(second, 2));
+      set_code(tile_index(x + 2, tiles_y - 1), rate_code(first, 1));
+      set_code(tile_index(x + 3, tiles_y - 1), rate_code(second, 4));
+      set_code(tile_index(x + 4, tiles_y - 1), rate_code(first, 1));
+    end
+    frame_run(label, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1077,6 +1275,17 @@ module vrs_tb;
     u_dispatcher.return_mode = RETURN_INTERLEAVE;
     simple_frame("1920 wide 2x2 bilinear", 1920, 48, 1'b1, 4'h5);
     simple_frame("1920 wide 4x4 bilinear", 1920, 48, 1'b1, 4'hA);
+
+    // W = 4 beats of two S1 cycles among 4x4 beats of four lane cycles, so
+    // that the ready check's limit on S1 cycles binds as well as its lane
+    // limit
+    frame_prepare(512, 64, 1'b1);
+    rates_from(4'h2, 4'hA);
+    frame_run("4x1 and 4x4 bilinear", 0);
+    u_dispatcher.return_mode = RETURN_IN_ORDER;
+    frame_prepare(512, 64, 1'b1);
+    rates_from(4'h6, 4'hA);
+    frame_run("4x2 and 4x4 bilinear, in order", 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1090,15 +1299,20 @@ module vrs_tb;
     simple_frame("reverse 2x2 bilinear", 128, 96, 1'b1, 4'h5);
     simple_frame("reverse 4x1 bilinear", 192, 48, 1'b1, 4'h2);
     random_frame("reverse mixed nearest", 200, 50, 1'b0);
+
+    // Two strips 40 tiles wide, so that a strip's last tiles still receive
+    // while the next strip starts at the right edge
+    simple_frame("reverse 40 x 32 tiles 4x4 bilinear", 640, 512, 1'b1, 4'hA);
   endtask
 
   // --------------------------------------------------------------------------
   // Test slots32
   // --------------------------------------------------------------------------
 
-  // The launch rule caps the tiles in flight below 32: one strip holds at
-  // most one tile a row, and the last tile of a strip waits for every other
-  // tile of it. The hoarding dispatcher reaches the cap that the rule leaves.
+  // The hoarding dispatcher returns a beat only when the next tile in launch
+  // order waits for its tile, so the tiles in flight reach the cap that the
+  // launch rule leaves: every slot in a nearest frame, and at most one tile
+  // a tile row of the strip in a bilinear frame.
   task automatic test_slots32();
     int bound;
     quiet_ports();
@@ -1124,16 +1338,18 @@ module vrs_tb;
     simple_frame("wide 2x2 bilinear, slow returns", 1024, 32, 1'b1, 4'h5);
     note($sformatf("tiles in flight with slow returns: %0d at most", u_checker.max_receiving));
 
-    // Held tiles keep their slots beside the hoarded ones, and the widest
-    // frame is needed before all 32 are named at once
     dispatcher_set(RETURN_HOARD, 100, 0);
     simple_frame("hoarded 240 x 16 tiles 2x2 bilinear", 3840, 256, 1'b1, 4'h5);
-    note($sformatf("slots 0 to %0d named with held tiles, %0d tiles in flight at most",
+    note($sformatf("slots 0 to %0d named, %0d tiles in flight at most",
                    u_checker.slots_named - 1, u_checker.max_receiving));
 
     // The first frame's size hoarded at 4x4 bilinear, with the latency limit
     // checked on every block
     simple_frame("hoarded 31 x 16 tiles 4x4 bilinear", 496, 256, 1'b1, 4'hA);
+
+    // Two strips hoarded, so that the last tiles of a tile row in the upper
+    // strip hold the same row of the lower strip back
+    simple_frame("hoarded 40 x 32 tiles 4x4 bilinear", 640, 512, 1'b1, 4'hA);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1169,7 +1385,21 @@ module vrs_tb;
     // that loses bit 4 of the column, which needs 32 tile columns and
     // enough tile rows for a diagonal to hold both
     simple_frame("32 tiles by 10 tile rows 2x2 bilinear", 512, 160, 1'b1, 4'h5);
+
+    // 4x4 tiles under 2x1 tiles send a row 0 that only writes its column
+    // word, and such jobs take a tap-select cycle that a backlog of blocks
+    // alone does not count. A full strip of 4x4, 2x1 and 2x2 tiles with
+    // interleaved returns keeps up to 16 rows of them receiving.
+    u_dispatcher.return_mode = RETURN_INTERLEAVE;
+    frame_prepare(1024, 256, 1'b1);
+    rates_pool('{4'hA, 4'h1, 4'h5});
+    frame_run("64 x 16 tiles 4x4, 2x1 and 2x2 bilinear", 0);
   endtask
+
+  function automatic void rates_pool(bit [3:0] codes[$]);
+    for (int tile = 0; tile < tile_count(); tile++)
+      set_code(tile, codes[random_range(random_state, 0, codes.size() - 1)]);
+  endfunction
 
   // --------------------------------------------------------------------------
   // Test rate_1x4
@@ -1189,8 +1419,15 @@ module vrs_tb;
     u_dispatcher.return_mode = RETURN_IN_ORDER;
     simple_frame("4x1 nearest", 128, 64, 1'b0, 4'h2);
     $display("FIGURE beats_per_cycle_4x1 %0.3f", beats_per_cycle());
+    expect_no_ready_wait("4x1 nearest");
     simple_frame("2x2 nearest", 128, 64, 1'b0, 4'h5);
     $display("FIGURE beats_per_cycle_2x2 %0.3f", beats_per_cycle());
+    expect_no_ready_wait("2x2 nearest");
+
+    simple_frame("4x1 bilinear", 128, 64, 1'b1, 4'h2);
+    $display("FIGURE beats_per_cycle_4x1_bilinear %0.3f", beats_per_cycle());
+    simple_frame("2x2 bilinear", 128, 64, 1'b1, 4'h5);
+    $display("FIGURE beats_per_cycle_2x2_bilinear %0.3f", beats_per_cycle());
   endtask
 
   // --------------------------------------------------------------------------
@@ -1419,6 +1656,22 @@ module vrs_tb;
     end
     hclk_period = HCLK_PERIOD;
     hclk_cycles(2);
+
+    // Accesses whose address phase falls in the second cycle of the ERROR
+    // that a core register gets during the core reset
+    core_reset_assert();
+    hclk_cycles(12);
+    ahb_access_after_error(STATUS, ID, 1'b0, 32'h0, data, error);
+    if (error || data !== ID_VALUE)
+      fail($sformatf("ID read right behind an ERROR gave 0x%08x%s, expected 0x%08x", data,
+                     error ? " with ERROR" : "", ID_VALUE));
+    values[4] = random_next(random_state) & 32'hFFFF_FFE0;
+    ahb_access_after_error(TILES_DONE, DST_PITCH, 1'b1, values[4], data, error);
+    if (error)
+      fail("DST_PITCH write right behind an ERROR got ERROR");
+    reg_expect(DST_PITCH, values[4], "DST_PITCH written right behind an ERROR");
+    rst_n = 1'b1;
+    hclk_cycles(12);
   endtask
 
   // --------------------------------------------------------------------------
