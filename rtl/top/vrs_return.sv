@@ -588,10 +588,10 @@ module vrs_return (
   // blocks costs a cycle. A job that only writes the row store passes beside
   // a busy job only while that job has a block to send after the current
   // one, which a job of one block, or the last block of a longer job, does
-  // not give it, so it is counted at a cycle unless the pass is certain. An
-  // error above the true work only delays a beat at the port, because the
-  // backlog drains with time. A split row counts its clamped band with the
-  // row, and the band's own job counts nothing.
+  // not give it, so it is counted at a cycle unless the backlog shows that
+  // it passes. An error above the true work only delays a beat at the port,
+  // because the backlog drains with time. A split row counts its clamped
+  // band with the row, and the band's own job counts nothing.
   localparam logic [5:0] READY_LIMIT = 6'd5;
 
   function automatic logic [2:0] job_cycles(input logic       fill_bilinear,
@@ -656,7 +656,7 @@ module vrs_return (
   // tap select, so the job then meets the one before it in tap select with a
   // block still to follow and passes. Where tap select is further ahead, the
   // counter already holds that much work the slice does not owe, and a
-  // missed pass only uses it up. A slice left of the image's last column
+  // missed pass only uses it up. A slice beyond the image's last column
   // gets no blocks, so its last job counts as none.
   localparam logic [5:0] PASS_BACKLOG = 6'd2;
   localparam logic [2:0] PASS_BLOCKS  = 3'd2;
