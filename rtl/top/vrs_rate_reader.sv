@@ -9,8 +9,8 @@ module vrs_rate_reader (
   input  logic         frame_start,
   input  logic [12:0]  frame_width,
   input  logic [12:0]  frame_height,
-  input  logic [31:4]  frame_rate_base,
-  input  logic [31:4]  frame_rate_pitch,
+  input  logic [31:7]  frame_rate_base,
+  input  logic [31:7]  frame_rate_pitch,
 
   // Rate image, AXI4 read
   output logic         rimg_arvalid,
@@ -61,7 +61,7 @@ module vrs_rate_reader (
   // Address channel
   // --------------------------------------------------------------------------
   logic [8:0]  next_row;
-  logic [31:4] row_address;
+  logic [31:7] row_address;
   logic        fetch_allowed;
   logic        issue;
   logic        address_handshake;
@@ -101,28 +101,30 @@ module vrs_rate_reader (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rimg_araddr[31:4] <= '0;
+      rimg_araddr[31:7] <= '0;
       rimg_arlen[2:0]   <= '0;
       burst_line        <= '0;
     end else if (issue) begin
-      rimg_araddr[31:4] <= row_address;
+      rimg_araddr[31:7] <= row_address;
       rimg_arlen[2:0]   <= frame_arlen;
       burst_line        <= next_row[3:0];
     end
   end
 
-  assign rimg_araddr[3:0] = 4'd0;
+  // Base and pitch are 128-byte aligned and a row is at most eight beats, so
+  // a burst never crosses a 4 KB boundary.
+  assign rimg_araddr[6:0] = 7'd0;
   assign rimg_arlen[7:3]  = 5'd0;
 
   // Next row
   // The row address adds its two halves on successive cycles. The address
   // channel and then the burst hold the next issue off for two cycles at
   // least, so the upper half is complete at every issue.
-  logic [14:0] row_low_sum;
+  logic [11:0] row_low_sum;
   logic        row_carry;
   logic        row_high_due;
 
-  assign row_low_sum = {1'b0, row_address[17:4]} + {1'b0, frame_rate_pitch[17:4]};
+  assign row_low_sum = {1'b0, row_address[17:7]} + {1'b0, frame_rate_pitch[17:7]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,8 +139,8 @@ module vrs_rate_reader (
     end else begin
       if (issue) begin
         next_row          <= next_row + 9'd1;
-        row_address[17:4] <= row_low_sum[13:0];
-        row_carry         <= row_low_sum[14];
+        row_address[17:7] <= row_low_sum[10:0];
+        row_carry         <= row_low_sum[11];
       end
       if (row_high_due) begin
         row_address[31:18] <= row_address[31:18] + frame_rate_pitch[31:18] + 14'(row_carry);

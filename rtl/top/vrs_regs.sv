@@ -25,8 +25,8 @@ module vrs_regs (
   // Configuration
   output logic [12:0] cfg_width,
   output logic [12:0] cfg_height,
-  output logic [31:4] cfg_rate_base,
-  output logic [31:4] cfg_rate_pitch,
+  output logic [31:7] cfg_rate_base,
+  output logic [31:7] cfg_rate_pitch,
   output logic [31:5] cfg_dst_base,
   output logic [31:5] cfg_dst_pitch,
 
@@ -76,8 +76,8 @@ module vrs_regs (
 
   logic [12:0] width_next;
   logic [12:0] height_next;
-  logic [31:4] rate_base_next;
-  logic [31:4] rate_pitch_next;
+  logic [31:7] rate_base_next;
+  logic [31:7] rate_pitch_next;
   logic [31:5] dst_base_next;
   logic [31:5] dst_pitch_next;
   logic [31:0] config_rdata;
@@ -117,8 +117,8 @@ module vrs_regs (
           width_next  = ahb_hwdata[12:0];
           height_next = ahb_hwdata[28:16];
         end
-        OFFSET_RATE_BASE:  rate_base_next  = ahb_hwdata[31:4];
-        OFFSET_RATE_PITCH: rate_pitch_next = ahb_hwdata[31:4];
+        OFFSET_RATE_BASE:  rate_base_next  = ahb_hwdata[31:7];
+        OFFSET_RATE_PITCH: rate_pitch_next = ahb_hwdata[31:7];
         OFFSET_DST_BASE:   dst_base_next   = ahb_hwdata[31:5];
         OFFSET_DST_PITCH:  dst_pitch_next  = ahb_hwdata[31:5];
         default: ;
@@ -152,8 +152,8 @@ module vrs_regs (
     if (mapped) begin
       case (offset)
         OFFSET_IMG_SIZE:   config_rdata = {3'd0, height_next, 3'd0, width_next};
-        OFFSET_RATE_BASE:  config_rdata = {rate_base_next, 4'd0};
-        OFFSET_RATE_PITCH: config_rdata = {rate_pitch_next, 4'd0};
+        OFFSET_RATE_BASE:  config_rdata = {rate_base_next, 7'd0};
+        OFFSET_RATE_PITCH: config_rdata = {rate_pitch_next, 7'd0};
         OFFSET_DST_BASE:   config_rdata = {dst_base_next, 5'd0};
         OFFSET_DST_PITCH:  config_rdata = {dst_pitch_next, 5'd0};
         OFFSET_ID:         config_rdata = ID_VALUE;

@@ -17,8 +17,8 @@ module vrs_regs_core (
   // Fabric configuration
   input  logic [12:0] cfg_width,
   input  logic [12:0] cfg_height,
-  input  logic [31:4] cfg_rate_base,
-  input  logic [31:4] cfg_rate_pitch,
+  input  logic [31:7] cfg_rate_base,
+  input  logic [31:7] cfg_rate_pitch,
   input  logic [31:5] cfg_dst_base,
   input  logic [31:5] cfg_dst_pitch,
 
@@ -28,8 +28,8 @@ module vrs_regs_core (
   output logic        frame_bilinear,
   output logic [12:0] frame_width,
   output logic [12:0] frame_height,
-  output logic [31:4] frame_rate_base,
-  output logic [31:4] frame_rate_pitch,
+  output logic [31:7] frame_rate_base,
+  output logic [31:7] frame_rate_pitch,
   output logic [31:5] frame_dst_base,
   output logic [31:5] frame_dst_pitch,
 

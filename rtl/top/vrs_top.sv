@@ -113,8 +113,8 @@ module vrs_top #(
 
   logic [12:0] cfg_width;
   logic [12:0] cfg_height;
-  logic [31:4] cfg_rate_base;
-  logic [31:4] cfg_rate_pitch;
+  logic [31:7] cfg_rate_base;
+  logic [31:7] cfg_rate_pitch;
   logic [31:5] cfg_dst_base;
   logic [31:5] cfg_dst_pitch;
   logic        xreq_toggle;
@@ -129,8 +129,8 @@ module vrs_top #(
   logic        frame_bilinear;
   logic [12:0] frame_width;
   logic [12:0] frame_height;
-  logic [31:4] frame_rate_base;
-  logic [31:4] frame_rate_pitch;
+  logic [31:7] frame_rate_base;
+  logic [31:7] frame_rate_pitch;
   logic [31:5] frame_dst_base;
   logic [31:5] frame_dst_pitch;
   logic        frame_done;
