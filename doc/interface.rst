@@ -14,7 +14,9 @@ AHB-Lite register port, which runs on ``hclk`` (400 MHz, asynchronous to
 ``clk``). Every valid/ready port follows the usual rule: a transfer takes
 place on a rising edge of ``clk`` where both ``valid`` and ``ready`` are high,
 and a source that raises ``valid`` holds it and its payload until the
-transfer. All outputs come straight from registers, or are constant where
+transfer. The one exception is a core reset, which clears every ``valid``
+output on ``clk`` whether or not its transfer has taken place (section 3.4).
+All outputs come straight from registers, or are constant where
 this document gives them a fixed value.
 
 2 Ports
@@ -87,14 +89,16 @@ Bits    Field        Meaning
 
 The rate reader is an AXI4 read master with a 128-bit data bus. It issues
 INCR bursts of 16-byte beats (``rimg_arsize`` = 4), at most one burst per
-tile row, and never more than one burst outstanding.
+tile row, and never more than one burst outstanding. A burst starts at a
+128-byte aligned address and has at most eight beats, so it never crosses a
+4 KB boundary.
 
 ============== ===== ====== ==================================================
 Port           Dir   Width  Function
 ============== ===== ====== ==================================================
 rimg_arvalid   out   1      address valid
 rimg_arready   in    1      address ready
-rimg_araddr    out   32     burst byte address, 16-byte aligned
+rimg_araddr    out   32     burst byte address, 128-byte aligned
 rimg_arlen     out   8      beats minus one, 0 to 7
 rimg_arsize    out   3      4 (16 bytes)
 rimg_arburst   out   2      1 (INCR)
@@ -196,8 +200,8 @@ Offset  Name        Access Side   Contents
 0x04    STATUS      RW1C   core   [0] BUSY (RO), [1] DONE, [2] RATE_ERR,
                                   [3] CODE_ERR, [4] STRAY
 0x08    IMG_SIZE    RW     fabric [12:0] width in pixels, [28:16] height
-0x0C    RATE_BASE   RW     fabric rate image byte address, bits 3:0 read 0
-0x10    RATE_PITCH  RW     fabric bytes between rate rows, bits 3:0 read 0
+0x0C    RATE_BASE   RW     fabric rate image byte address, bits 6:0 read 0
+0x10    RATE_PITCH  RW     fabric bytes between rate rows, bits 6:0 read 0
 0x14    DST_BASE    RW     fabric render target byte address, bits 4:0 read 0
 0x18    DST_PITCH   RW     fabric bytes between block rows, bits 4:0 read 0
 0x1C    TILES_DONE  RO     core   tiles completed in the current frame
@@ -205,6 +209,10 @@ Offset  Name        Access Side   Contents
 ======= =========== ====== ====== ============================================
 
 Other offsets read 0 and ignore writes, with an OKAY response.
+
+Bits 6:0 of RATE_BASE and RATE_PITCH are not stored, so the rate image and
+each of its rows must start on a 128-byte boundary. A row of 240 tiles
+takes 120 bytes, so RATE_PITCH is at least 128 for the widest image.
 
 3.2 Register fields
 -------------------
@@ -237,16 +245,48 @@ While ``rst_n`` holds the core in reset, an access to a core register gets
 the two-cycle ERROR response and has no effect. An access to a
 configuration register is served normally.
 
+The fabric side sees ``rst_n`` fall at its next ``hclk`` edge, because its
+synchronizer asserts at once. A core register access in progress at that
+edge ends with the ERROR response, even if its request has already been
+carried out in the core. An access whose acknowledge arrived before that
+edge ends normally with OKAY, and a read then returns the value read before
+the reset. In every case the core registers take their reset values, so a
+write in progress when ``rst_n`` falls has no effect that outlasts the
+reset, and a START that it carried out starts a frame that the reset
+abandons.
+
 3.4 Resets
 ----------
 
 ``rst_n`` resets the core: every unit on ``clk``, the core half of the
 register crossing, and every port on ``clk``. A frame in progress is
-abandoned, BUSY and the sticky STATUS bits clear, and no port accepts or
-starts a transfer until reset ends (``ret_ready``, ``rimg_rready`` low;
-``launch_valid``, ``rimg_arvalid``, ``wbN_valid`` low). The AXI
-interconnect of the rate image must be reset with the core, because a burst
-left open by the reset is not drained.
+abandoned, and BUSY and the sticky STATUS bits clear.
+
+The core's synchronizer asserts the reset as soon as ``rst_n`` falls, and
+each register on ``clk`` takes it at a rising edge of ``clk``. A transfer
+on a ``clk`` port can therefore still take place on the first three rising
+edges after ``rst_n`` falls. From the fourth edge until reset ends, no port
+accepts or starts a transfer: ``ret_ready`` and ``rimg_rready`` are low, and
+so are ``launch_valid``, ``rimg_arvalid`` and every ``wbN_valid``. The bound
+allows 1 ns from the pin to the synchronizer, which the timing constraints
+hold, and one ``clk`` cycle from the synchronizer through the reset tree to
+the registers. The tree meets that cycle for the release of the reset, but
+its assertion path is not timed. In simulation every register takes the
+reset on the first edge, and the ``resets`` run of the testbench checks that
+no such output is high from the second edge on.
+
+A ``valid`` output falls in reset whether or not its transfer has taken
+place, and the block keeps nothing of the abandoned frame. The units on the
+other side of the ``clk`` ports must therefore be reset with the core: the
+dispatcher's launch and return ports, the AXI interconnect of the rate
+image and the L2 crossbar's four write ports. Each must be held in reset
+while ``rst_n`` is low and drop what it holds for the block, which is the
+descriptor not yet taken, the beats of launched tiles, the open burst and
+the blocks not yet taken. A transfer in the first edges after ``rst_n``
+falls is then lost on both sides with the rest of the frame. A dispatcher
+that kept its tiles would return their beats after the reset, and the block
+would take each of them as a beat of the new frame's tile on that slot, or
+drop it and set STRAY.
 
 ``hresetn`` resets the fabric side: the configuration registers, the AHB
 state and both halves of the register crossing. The core half is reset
@@ -394,4 +434,10 @@ RRESP not OKAY                    Rates of that beat taken as 1x1, RATE_ERR
 Rate field of 3                   Field taken as 0, CODE_ERR set.
 Write port held not ready         The slice stalls, then ``ret_ready`` falls;
                                   no block is lost or reordered on a port.
+Rate beat written while launch    The write goes first, and the look-up waits
+looks up a rate                   two cycles for each beat, so up to 16
+                                  cycles behind an eight-beat burst. No
+                                  descriptor carries a rate of another tile
+                                  row (*Havenstone-VRS specification*,
+                                  section 8).
 ================================= ============================================

@@ -515,6 +515,24 @@ rows in order, one INCR burst of ceil(width in tiles / 32) beats per row,
 and fetches row r only once row r-16 has been fully launched. Launch reads
 one word per tile.
 
+Row r starts at RATE_BASE + r x RATE_PITCH. Both registers keep bits 31:7
+only, so every row starts on a 128-byte boundary, and its burst of at most
+eight 16-byte beats ends in the same 4 KB page, as AXI4 requires. Splitting
+a burst at the page boundary would keep 16-byte alignment, but it needs a
+second burst for some rows, a beat offset in the cache write and a test of
+its own. The alignment asks no more of a driver than a rate image placed on
+128 bytes and a pitch rounded up to 128, and the reader keeps one burst per
+row.
+
+Each SRAM has one port. The two writes of a beat take the two cycles after
+its acceptance and go first, and a look-up waits while they are made
+(``lookup_ready`` low). The reader accepts a beat every second cycle, so an
+eight-beat burst can hold the launch unit for 16 cycles. The two never meet
+on a line that holds different rows for them. Launch looks up row r only
+after the last beat of row r has been written, and the reader fetches row
+r + 16 into the same line only after the last tile of row r has been
+launched, when every look-up of row r has returned.
+
 9 Register port and resets
 ==========================
 
@@ -525,6 +543,17 @@ through a synchronizer to reset the core half of the crossing. ``rst_n`` is
 synchronized into ``clk`` for the core and into ``hclk`` to make the fabric
 side answer core accesses with ERROR. ``test_mode`` holds both synchronized
 resets released.
+
+Both synchronizers of ``rst_n`` assert at once and release after two edges
+of their clock. The core-reset indication on ``hclk`` therefore reaches the
+transfer state at the first ``hclk`` edge after ``rst_n`` falls. A core
+access that is still waiting for its acknowledge ends with ERROR, and the
+fabric side returns its request toggle to zero while the core half clears
+its acknowledge toggle, so both halves start from zero when the reset ends.
+Note that the indication changes asynchronously to ``hclk`` and feeds the
+transfer state directly. A fall of ``rst_n`` close to an ``hclk`` edge can
+therefore leave a waiting access's state and response registers on
+different sides of that edge (*Havenstone-VRS design review*, section 1).
 
 The minimum reset length of *Havenstone-VRS interface*, section 3.4, is set
 by these paths: two ``hclk`` cycles for the synchronizer into ``hclk``, two
@@ -1093,8 +1122,9 @@ hold in every run.
 - A write port holds its block and payload until the block is taken.
 - STATUS and TILES_DONE read as the frame's events give, DONE never reads
   1 before the last block, and every rate row is read.
-- While ``rst_n`` is low no port starts a transfer, and ``ret_ready``
-  rises within 5 cycles after it.
+- From the second rising edge of ``clk`` after ``rst_n`` falls until it
+  rises, every ``valid`` and ``ready`` output of a ``clk`` port is low, and
+  ``ret_ready`` rises within 5 cycles after ``rst_n`` rises.
 
 The runs and what each adds are given in the following table. A run is
 named by its ``+test`` value and takes the seed of its place in the list,
