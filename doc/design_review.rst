@@ -384,3 +384,80 @@ of four tile rows. The 4x1 frame waits in S1, which takes the two rows of a
 W = 4 beat in two cycles, so it passes half a beat a cycle at most. One
 row-pair job for both rows, as the halo buffer already sends at H = 1,
 would lift it, and was not attempted.
+
+3 Revision 2, second review
+===========================
+
+A second reviewer, with no part in revision 2, read its specification and
+interface and worked cases through them with a cycle model of their rules.
+The faults found are given in the table below. Rows F1, F2 and F7 to F9 lie
+in the return path and are fixed in its revision. The other rows were
+worked in the RTL, and each case was run in a short directed simulation
+that is not kept.
+
+==== ============================================ ======== ================================================ ======================
+Row  Failing case                                 Severity Fix                                              Covered by
+==== ============================================ ======== ================================================ ======================
+F1   Write-only jobs took a tap-select cycle that high     Fixed in the return path's revision
+     the backlog count never added: edge latency
+     9 and block latency 22 in a mixed bilinear
+     frame 1024 x 256
+F2   After write-port back-pressure ends, the     medium   Fixed in the return path's revision
+     first beats have over 18 cycles of work
+     ahead, against the limit stated for every
+     ``wbN_ready`` high
+F3   RATE_BASE 0, RATE_PITCH 0x90, 3840 pixels    medium   RATE_BASE and RATE_PITCH keep bits 31:7, so      burst check of every
+     wide: rate row 28 read as one burst from              every row starts on 128 bytes and its burst of   run; ``registers``
+     0xFC0 to 0x103F, across a 4 KB boundary               at most eight beats stays in one page            read-back (section
+                                                           (*Havenstone-VRS specification*, section 8)      3.1)
+F4   Core reset with tiles in flight: a           medium   None in the block. The dispatcher, the rate      ``resets`` (models
+     dispatcher that kept its tiles returned               image's AXI interconnect and the L2 crossbar's   reset with the core)
+     their beats into the next frame, and                  write ports must be reset with the core
+     ``launch_valid`` and ``wbN_valid`` fell               (*Havenstone-VRS interface*, section 3.4)
+     without a transfer
+F5   A core register access in progress when      medium   None in the RTL: ERROR once the fabric side sees ``resets``, in part
+     ``rst_n`` falls had no stated outcome                 the reset, OKAY if the acknowledge came first,   (section 3.1)
+                                                           core registers reset in both cases
+                                                           (*Havenstone-VRS interface*, section 3.3)
+F6   Transfers after ``rst_n`` falls, against     low      None in the RTL: up to three edges in the        ``resets`` (outputs
+     "no port starts a transfer" of the interface          layout and one in simulation are stated, and     low from the second
+     and of the testbench check                            the check is worded as the testbench makes it    edge)
+F7   Narrow bilinear frames at a long round trip  low      Fixed in the return path's revision
+     pass one tile at a time, below the rate
+     that the round-trip bound claims
+F8   Cost table, in-cycle estimate and nominal    low      Fixed in the return path's revision
+     latencies disagree once bands are released
+F9   Upper-band address written as desc_base - 8  low      Fixed in the return path's revision
+     cfg_pitch instead of desc_base - 8 x 32 x
+     cfg_pitch
+F10  Rate-cache writes against launch look-ups    low      None in the RTL: writes go first and a look-up   descriptor check of
+     had no stated outcome                                 waits, up to 16 cycles behind an eight-beat      every run (rates)
+                                                           burst (*Havenstone-VRS specification*, section
+                                                           8)
+==== ============================================ ======== ================================================ ======================
+
+3.1 Open points
+---------------
+
+The ``registers`` and ``resets`` runs fail after row F3, because their
+read-back of RATE_BASE and RATE_PITCH still expects bits 6:4 to be stored.
+Every frame of both runs passes. The runs stay in the list as misses until
+the testbench's mask follows the register map. No run yet writes a rate
+image whose rows would cross a 4 KB boundary at 16-byte alignment, which is
+the frame that shows row F3.
+
+The ``resets`` run drops ``rst_n`` in each cycle of a STATUS read, but it
+checks only the accesses after the reset, not the response of the read that
+the reset met. The outcome of row F5 is therefore not checked, for reads or
+for writes.
+
+The core-reset indication on ``hclk`` asserts asynchronously and feeds the
+register port's transfer state directly (*Havenstone-VRS specification*,
+section 9). This was found while working row F5 and is open. When
+``rst_n`` falls close to an ``hclk`` edge during a core access that waits
+for its acknowledge, the state, ``ahb_hresp`` and ``ahb_hreadyout``
+registers can take different sides of the edge. The access can then end
+with OKAY and stale read data in place of ERROR. A fix needs the fabric
+side to take the indication through its own synchronizer, with the core
+half keeping its acknowledge toggle through a core reset, so that no false
+acknowledge reaches the fabric side while the indication crosses.

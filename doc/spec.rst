@@ -553,7 +553,7 @@ its acknowledge toggle, so both halves start from zero when the reset ends.
 Note that the indication changes asynchronously to ``hclk`` and feeds the
 transfer state directly. A fall of ``rst_n`` close to an ``hclk`` edge can
 therefore leave a waiting access's state and response registers on
-different sides of that edge (*Havenstone-VRS design review*, section 1).
+different sides of that edge (*Havenstone-VRS design review*, section 3.1).
 
 The minimum reset length of *Havenstone-VRS interface*, section 3.4, is set
 by these paths: two ``hclk`` cycles for the synchronizer into ``hclk``, two
