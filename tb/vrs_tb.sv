@@ -1520,7 +1520,7 @@ module vrs_tb;
   function automatic bit [31:0] register_mask(bit [11:0] offset);
     case (offset)
       IMG_SIZE:              return 32'h1FFF_1FFF;
-      RATE_BASE, RATE_PITCH: return 32'hFFFF_FFF0;
+      RATE_BASE, RATE_PITCH: return 32'hFFFF_FF80;
       DST_BASE, DST_PITCH:   return 32'hFFFF_FFE0;
       default:               return 32'h0;
     endcase
@@ -1719,7 +1719,7 @@ module vrs_tb;
     bit [31:0] value;
     bit [31:0] data;
     bit        error;
-    value = random_next(random_state) & 32'hFFFF_FFF0;
+    value = random_next(random_state);
     @(posedge hclk);
     #(0.1);
     hresetn         = 1'b1;
@@ -1730,7 +1730,7 @@ module vrs_tb;
                      label, error ? "ERROR" : "OKAY", u_ahb.last_waits));
     ahb_access(RATE_PITCH, 1'b0, 32'h0, -1, data, error);
     u_ahb.start_now = 1'b0;
-    if (error || data !== value)
+    if (error || data !== (value & register_mask(RATE_PITCH)))
       fail($sformatf("%s: RATE_PITCH reads 0x%08x after the first-cycle write of 0x%08x", label, data, value));
   endtask
 
