@@ -420,3 +420,33 @@ check-bus-layout-bad:
 .PHONY: power-sources
 power-sources: $(TOP_PNR)/final.gds
 	$(PYTHON) scripts/power_sources.py $(TOP_PNR)/reports/power_sources.toml signoff/vrs_top.toml
+
+# ------------------------------------------------------------------------------
+# Hold and repair buffers of the top
+# ------------------------------------------------------------------------------
+# Hold buffers by class on the final layout, and the hold slack that the
+# placement's and the global route's estimates give against extraction, on
+# the netlist of the detailed route. The repair buffers go by bus or net.
+.PHONY: report-hold-buffers report-repair-buffers
+
+HOLD_TABLES := $(BUILD)/checks/hold_buffers
+HOLD_PATHS   = $(PNR_ENV) SDC=$(TOP_SDC) SLICE_DIR=$(SLICE_PNR) $(call pnr,scripts/hold_paths.tcl)
+
+report-hold-buffers: $(TOP_PNR)/final.odb $(TOP_PNR)/final.spef $(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.spef
+	@mkdir -p $(HOLD_TABLES)
+	HOLD_DB=$(TOP_PNR)/final.odb HOLD_PARASITICS=extracted HOLD_SPEF=$(TOP_PNR)/final.spef \
+	  HOLD_OUT=$(HOLD_TABLES)/final $(HOLD_PATHS) > $(HOLD_TABLES)/final.log 2>&1 || { tail -n 5 $(HOLD_TABLES)/final.log; exit 1; }
+	@for parasitics in extracted global placement; do \
+	  HOLD_DB=$(TOP_PNR)/5_2_route.odb HOLD_PARASITICS=$$parasitics HOLD_SPEF=$(TOP_PNR)/5_2_route.spef \
+	    HOLD_OUT=$(HOLD_TABLES)/route_$$parasitics $(HOLD_PATHS) > $(HOLD_TABLES)/route_$$parasitics.log 2>&1 \
+	    || { tail -n 5 $(HOLD_TABLES)/route_$$parasitics.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/hold_classes.py --tables $(HOLD_TABLES)/final \
+	  --compare $(HOLD_TABLES)/route_placement/endpoints.tsv $(HOLD_TABLES)/route_extracted/endpoints.tsv placement \
+	  --compare $(HOLD_TABLES)/route_global/endpoints.tsv $(HOLD_TABLES)/route_extracted/endpoints.tsv "global route" \
+	  | tee $(HOLD_TABLES)/classes.rpt
+
+report-repair-buffers: $(TOP_PNR)/final.def $(SLICE_PNR)/vrs_slice.lef
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/repair_buffers.py --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_PNR)/vrs_slice.lef \
+	  --def $(TOP_PNR)/final.def | tee $(BUILD)/checks/repair_buffers.rpt
