@@ -256,6 +256,46 @@ proc order_in_strips {flops strips} {
   return $chains
 }
 
+# Driver of a flop's clock net, which is its leaf buffer once the tree
+# stands
+proc clock_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    flow_error "[$inst getName] has no clock net"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+# Flops of one leaf follow each other, and the leaves keep the order in
+# which the chain first reaches them. A hop between two leaves takes the
+# skew of two branches of the tree: in run 18 every shift hop that still
+# needed a hold buffer on the extracted route joined two leaves.
+proc group_by_leaf {chain} {
+  set leaves {}
+  foreach flop $chain {
+    dict lappend leaves [clock_leaf $flop] $flop
+  }
+  return [concat {*}[dict values $leaves]]
+}
+
+proc leaf_changes {chain} {
+  set changes 0
+  set previous ""
+  foreach flop $chain {
+    set leaf [clock_leaf $flop]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr changes
+    }
+    set previous $leaf
+  }
+  return $changes
+}
+
 # A chain runs from the input stage's link, the net at its output stage's
 # D, to that output stage's SI
 proc link_chain {bit flops} {
@@ -314,13 +354,19 @@ proc stitch_own_chains {first_bit core_clock fabric_clock longest} {
   }
   set ports [lsort -integer -index 1 $ports]
   set lengths {}
+  set hops 0
   foreach chain [order_in_strips $core $core_chains] port $ports {
+    set chain [group_by_leaf $chain]
     link_chain [lindex $port 0] $chain
     lappend lengths [llength $chain]
+    incr hops [leaf_changes $chain]
   }
   set fabric_bit [expr {$bits - 1}]
-  link_chain $fabric_bit [lindex [order_in_strips $fabric 1] 0]
+  set chain [group_by_leaf [lindex [order_in_strips $fabric 1] 0]]
+  link_chain $fabric_bit $chain
+  incr hops [leaf_changes $chain]
   remove_unloaded_ties
+  puts "Scan hops between clock leaves: $hops"
 
   puts "Scan chains of the level: $core_chains on $core_clock with [llength $core] flops,\
         [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] a chain;\

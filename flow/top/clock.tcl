@@ -29,12 +29,13 @@ align_block_pins $slice_master $pin_layer_vertical M6
 set scan_chain_limit 250
 set fabric_clock     hclk
 
+# The slices' chains are joined to their ports here, and the top's own
+# chains are stitched once the tree stands, by its leaves
 set slices [connect_block_chains $slice_master]
 set slice_bits 0
 foreach slice $slices {
   set slice_bits [expr {max($slice_bits, [lindex $slice 1] + [lindex $slice 2])}]
 }
-stitch_own_chains $slice_bits $clock_port $fabric_clock $scan_chain_limit
 connect_supplies
 
 # ----------------------------------------------------------------------------
@@ -44,10 +45,9 @@ read_constraints $::env(SDC)
 estimate_parasitics -placement
 
 # buffer_ports skips inputs under case analysis. scan_en gets one buffer
-# at its port. The chains' links between the bands and to their ports are
-# long, so the design is repaired again once they stand, with scan_en free:
-# held at 0, its net counts as constant, and its slew at the scan flops'
-# enables was left over the limit.
+# at its port. The design is repaired with scan_en free: held at 0, its net
+# counts as constant, and its slew at the scan flops' enables was left over
+# the limit.
 set port_buffer BUFx4f_ASAP7_75t_R
 
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
@@ -299,9 +299,26 @@ foreach inst [$block getInsts] {
 puts "Clock trunk cells kept: $kept"
 
 # ----------------------------------------------------------------------------
+# Own scan chains
+# ----------------------------------------------------------------------------
+# The links between the bands and to the ports are long, so the design is
+# repaired again once the chains stand
+stitch_own_chains $slice_bits $clock_port $fabric_clock $scan_chain_limit
+connect_supplies
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+connect_supplies
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-set hold_margin 10
+# The placement's estimate of hold slack at FF came within 4.8 ps of the
+# extracted route's for 99% of the register, scan and SRAM endpoints within
+# 50 ps of failing (run 18, same netlist), so the margin is 5 ps
+set hold_margin 5
 
 report_corner_timing $reports/4_cts_tree_timing.rpt SS FF
 repair_top_timing scan_en $hold_margin

@@ -47,7 +47,9 @@ foreach inst [$block getInsts] {
 # that few nets need new wires. Cells already placed stay put while the
 # new and resized ones are legalized. The setup margin covers the return
 # inputs, which the flat timing of both levels reads about 9 ps worse than
-# this session does.
+# this session does. The hold margin covers the largest difference, 9.5 ps,
+# between this extraction and the sign-off command's parasitics over the
+# endpoints within 50 ps of failing at FF (run 18).
 set setup_margin 15
 set hold_margin  10
 

@@ -22,7 +22,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # Global route
 # ----------------------------------------------------------------------------
 if {$step eq "global"} {
-  set hold_margin 30
+  # The global route's estimate of hold slack at FF came within 10.6 ps of
+  # the extracted route's for 99% of the register, scan and SRAM endpoints
+  # within 50 ps of failing (run 18, same netlist). The slices' input pins
+  # err by up to 28 ps, and their misses are left to the repair on the
+  # extracted route.
+  set hold_margin 11
 
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
   global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
