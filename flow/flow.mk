@@ -424,26 +424,27 @@ power-sources: $(TOP_PNR)/final.gds
 # ------------------------------------------------------------------------------
 # Hold and repair buffers of the top
 # ------------------------------------------------------------------------------
-# Hold buffers by class on the final layout, and the hold slack that the
-# placement's and the global route's estimates give against extraction, on
-# the netlist of the detailed route. The repair buffers go by bus or net.
+# Hold buffers by class on the final layout, the hold slack that the
+# global route's estimate gives against extraction on the netlist of the
+# detailed route, and the clock arrivals that the tree's stage estimates
+# against the final extraction
 .PHONY: report-hold-buffers report-repair-buffers
 
 HOLD_TABLES := $(BUILD)/checks/hold_buffers
 HOLD_PATHS   = $(PNR_ENV) SDC=$(TOP_SDC) SLICE_DIR=$(SLICE_PNR) $(call pnr,scripts/hold_paths.tcl)
 
-report-hold-buffers: $(TOP_PNR)/final.odb $(TOP_PNR)/final.spef $(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.spef
+report-hold-buffers: $(TOP_PNR)/final.odb $(TOP_PNR)/final.spef $(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.spef \
+                     $(TOP_PNR)/4_cts.odb
 	@mkdir -p $(HOLD_TABLES)
-	HOLD_DB=$(TOP_PNR)/final.odb HOLD_PARASITICS=extracted HOLD_SPEF=$(TOP_PNR)/final.spef \
-	  HOLD_OUT=$(HOLD_TABLES)/final $(HOLD_PATHS) > $(HOLD_TABLES)/final.log 2>&1 || { tail -n 5 $(HOLD_TABLES)/final.log; exit 1; }
-	@for parasitics in extracted global placement; do \
-	  HOLD_DB=$(TOP_PNR)/5_2_route.odb HOLD_PARASITICS=$$parasitics HOLD_SPEF=$(TOP_PNR)/5_2_route.spef \
-	    HOLD_OUT=$(HOLD_TABLES)/route_$$parasitics $(HOLD_PATHS) > $(HOLD_TABLES)/route_$$parasitics.log 2>&1 \
-	    || { tail -n 5 $(HOLD_TABLES)/route_$$parasitics.log; exit 1; }; \
+	@for run in "final extracted final" "5_2_route extracted route_extracted" "5_2_route global route_global" \
+	            "4_cts placement tree"; do \
+	  set -- $$run; \
+	  HOLD_DB=$(TOP_PNR)/$$1.odb HOLD_PARASITICS=$$2 HOLD_SPEF=$(TOP_PNR)/$$1.spef HOLD_OUT=$(HOLD_TABLES)/$$3 \
+	    $(HOLD_PATHS) > $(HOLD_TABLES)/$$3.log 2>&1 || { tail -n 5 $(HOLD_TABLES)/$$3.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/hold_classes.py --tables $(HOLD_TABLES)/final \
-	  --compare $(HOLD_TABLES)/route_placement/endpoints.tsv $(HOLD_TABLES)/route_extracted/endpoints.tsv placement \
 	  --compare $(HOLD_TABLES)/route_global/endpoints.tsv $(HOLD_TABLES)/route_extracted/endpoints.tsv "global route" \
+	  --clocks $(HOLD_TABLES)/tree/clocks.tsv $(HOLD_TABLES)/final/clocks.tsv "tree stage" \
 	  | tee $(HOLD_TABLES)/classes.rpt
 
 report-repair-buffers: $(TOP_PNR)/final.def $(SLICE_PNR)/vrs_slice.lef

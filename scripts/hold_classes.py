@@ -193,12 +193,32 @@ def report_error(estimate_path, extracted_path, label):
               + " %8.1f" % max(values))
 
 
+def report_clock_error(estimate_path, extracted_path, label):
+    estimate = {row["register"]: float(row["early_ff_ps"])
+                for row in read_table(estimate_path, ("register", "early_ff_ps"))}
+    extracted = {row["register"]: float(row["early_ff_ps"])
+                 for row in read_table(extracted_path, ("register", "early_ff_ps"))}
+    common = set(estimate) & set(extracted)
+    if len(common) < 0.99 * len(extracted):
+        raise TableError("%s and %s share %d of %d registers" % (estimate_path, extracted_path, len(common),
+                                                                len(extracted)))
+    errors = [estimate[name] - extracted[name] for name in common]
+    print()
+    print("Early clock arrival at FF, %s less extracted, over %d registers" % (label, len(errors)))
+    print("%9s" % "min" + "".join(" %8s" % ("p%g" % q) for q in (1, 50, 99)) + " %8s" % "max")
+    print("%9.1f" % min(errors) + "".join(" %8.1f" % quantile(errors, q) for q in (1, 50, 99))
+          + " %8.1f" % max(errors))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--tables", required=True, help="folder of buffers.tsv and hops.tsv")
     parser.add_argument("--compare", nargs=3, action="append", default=[],
                         metavar=("ESTIMATE", "EXTRACTED", "LABEL"),
                         help="endpoints.tsv of an estimate and of an extraction of the same netlist")
+    parser.add_argument("--clocks", nargs=3, action="append", default=[],
+                        metavar=("ESTIMATE", "EXTRACTED", "LABEL"),
+                        help="clocks.tsv of an estimate and of an extraction of the same tree")
     args = parser.parse_args()
     try:
         buffers = read_table(args.tables + "/buffers.tsv",
@@ -212,6 +232,8 @@ def main():
         report_hops(hops)
         for estimate, extracted, label in args.compare:
             report_error(estimate, extracted, label)
+        for estimate, extracted, label in args.clocks:
+            report_clock_error(estimate, extracted, label)
     except (TableError, ValueError, KeyError) as error:
         print("FAIL read %s" % error)
         return 1

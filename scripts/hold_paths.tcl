@@ -26,6 +26,7 @@ switch -- $parasitics {
     estimate_parasitics -global_routing
   }
   placement {
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
   }
   default {
@@ -261,6 +262,21 @@ foreach inst [$block getInsts] {
 }
 close $stream
 puts "Scan hops written: $hops"
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+# Early arrival at FF of every register's clock pin, for comparing the
+# tree's estimate with its extraction
+set stream [open $out_dir/clocks.tsv w]
+puts $stream [join {register tree early_ff_ps} "\t"]
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
+    puts $stream "[$inst getName]\t[lindex [clock_place $inst] 0]\t[format %.2f [user_ps $arrival]]"
+  }
+}
+close $stream
 
 # ----------------------------------------------------------------------------
 # Endpoint hold slack
