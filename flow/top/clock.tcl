@@ -315,13 +315,15 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# The placement's estimate of hold slack at FF came within 4.8 ps of the
-# extracted route's for 99% of the register, scan and SRAM endpoints within
-# 50 ps of failing (run 18, same netlist), so the margin is 5 ps
-set hold_margin 5
-
+# Setup alone is repaired here. Before the routes, the estimate puts the
+# registers' early clock at FF 35 to 72 ps later than extraction does (1st
+# to 99th percentile, run 19), and widens the gap between an input
+# budget's reference and its capture registers, 82 ps against 58 ps
+# extracted at the rate reader's beat register. The hold repair here
+# stacked buffers on such input paths, which then missed setup. Hold is
+# repaired on the global route, whose estimate of the clock is close.
 report_corner_timing $reports/4_cts_tree_timing.rpt SS FF
-repair_top_timing scan_en $hold_margin
+repair_setup_with_slvt
 detailed_placement
 check_placement -verbose
 
