@@ -118,12 +118,19 @@ check-floorplan: $(SLICE_PNR)/3_place.odb $(TOP_PNR)/3_place.odb
 	$(CHECK_FLOORPLAN) --level top --def $(TOP_PNR)/3_place.def --settings flow/top/setup.tcl \
 	  --lef $(SLICE_PNR)/vrs_slice.lef
 
-# The bad case must fail, and for each of the faults that it holds; a DEF
-# cut short must fail as unreadable
+# The bad cases must fail, and for each of the faults that they hold; a DEF
+# cut short must fail as unreadable. The top's case has the return pins and
+# a skid buffer entry where release 1.0 placed them.
 BAD_FLOORPLAN := tests/cases/floorplan_bad
 
 check-floorplan-bad:
 	@mkdir -p $(BUILD)
+	@if $(CHECK_FLOORPLAN) --level top --def $(BAD_FLOORPLAN)/top.def --settings flow/top/setup.tcl \
+	    --lef $(SLICE_PNR)/vrs_slice.lef > $(BUILD)/check_floorplan_bad_top.log 2>&1; then \
+	  echo "check_floorplan passed a bad top"; exit 1; fi
+	@for fault in $$(cat $(BAD_FLOORPLAN)/expected_top); do \
+	  grep -q "^FAIL $$fault" $(BUILD)/check_floorplan_bad_top.log || { echo "fault $$fault not reported"; exit 1; }; \
+	done
 	@if $(CHECK_FLOORPLAN) --level slice --def $(BAD_FLOORPLAN)/slice.def \
 	    --settings $(BAD_FLOORPLAN)/setup.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
@@ -134,7 +141,7 @@ check-floorplan-bad:
 	    --settings flow/slice/setup.tcl > $(BUILD)/check_floorplan_unreadable.log 2>&1; then \
 	  echo "check_floorplan passed an unreadable DEF"; exit 1; fi
 	@grep -q "^FAIL read" $(BUILD)/check_floorplan_unreadable.log || { echo "unreadable DEF not reported"; exit 1; }
-	@echo "check_floorplan failed the bad floorplan on each expected fault and the cut DEF as unreadable"
+	@echo "check_floorplan failed the bad slice and top on each expected fault and the cut DEF as unreadable"
 
 # ------------------------------------------------------------------------------
 # Slice: clock tree, routing and final layout

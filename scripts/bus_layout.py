@@ -16,6 +16,7 @@ SLICE_JOB_PINS = re.compile(r"^(rst_n|cfg_|beat_|halo_right|desc_)")
 SLICE_STATUS_PINS = re.compile(r"^stat_")
 SLICE_WB_OUT = re.compile(r"^wb_(valid|addr|data|strb)")
 RATE_READER_FLOPS = re.compile(r"^u_rate_reader\.(result_valid|result_rate|rows_fetched|sram_busy)\b")
+RETURN_PORT_FLOPS = re.compile(r"^u_return\.(port_(valid|slot|index)|skid_data)")
 LAUNCH_FLOPS = re.compile(r"^u_launch\.(walk_x|walk_row|strip|rows_launched)\b")
 REGISTER = re.compile(r"^(DFF|SDF|ASYNC|DHL|DLL)")
 AHB_IN = re.compile(r"^ahb_(hsel|haddr|htrans|hwrite|hsize|hwdata|hready)(\[|$)")
@@ -273,6 +274,8 @@ def bus_names(tree, slices):
         names.add("return")
     if inst == "PIN" and re.match(r"^wb(\d)_ready", pin):
         names.add("wb%s pins" % pin[2])
+    if RETURN_PORT_FLOPS.match(inst):
+        names.add("return hop")
     if RATE_READER_FLOPS.match(inst) or LAUNCH_FLOPS.match(inst):
         names.add("rate")
     if inst == "PIN" and AHB_IN.match(pin):

@@ -11,6 +11,11 @@ lappend buses return {
   {-to ports ret_ready}
 }
 
+# Shader return from the port register and skid buffer to S1
+lappend buses return_hop {
+  {-from cells {u_return.port_* u_return.skid_data*}}
+}
+
 # Jobs and status between the top band and each slice's north edge
 foreach slice {0 1 2 3} {
   set pins {}

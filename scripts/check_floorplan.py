@@ -29,6 +29,8 @@ BANK_CHANNEL_UM = (5.0, 7.0)
 HOLD_ROOM_EXTRA_PCT = 15.0
 HOLD_ROOM_STRIP_UM = 1.0
 CLOCK_CORNER_UM = 15.0
+RETURN_CORNER_UM = 20.0
+RETURN_REGISTER_UM = 25.0
 PLACE_TOLERANCE_UM = 1.0
 
 KIT_LEFS = ["asap7_tech_1x_201209.lef",
@@ -743,16 +745,36 @@ def check_top(layout, settings, report):
               ("south", setting(settings, "south_east_ports", list))]
     pins, claimed = check_sides(layout, groups, report)
 
-    # Shader return at the west end in the shader engine's order
+    # Shader return at the north-west corner in the shader engine's order,
+    # with its port registers beside the pins
     order = []
     for bus in setting(settings, "return_order", list):
         bits = sorted((n for n in pins if n == bus or n.startswith(bus + "[")), key=natural_key)
         order.extend(bits)
     xs = [pins[n]["place"][0] for n in order]
     rising = all(a < b for a, b in zip(xs, xs[1:]))
-    report.result("pin_order:ret", bool(xs) and rising and max(xs) < x0 + third,
-                  f"{len(order)} pins from x = {min(xs, default=0):.2f} to {max(xs, default=0):.2f}, "
-                  f"{'in' if rising else 'out of'} order, west third ends at {x0 + third:.2f}")
+    span = setting(settings, "return_pin_span", float)
+    start = min(xs, default=x1) - x0
+    width = max(xs, default=0) - min(xs, default=0)
+    report.result("pin_place:ret", bool(xs) and start <= RETURN_CORNER_UM and width <= span,
+                  f"{len(order)} pins from {start:.2f} um east of the west edge, at most {RETURN_CORNER_UM}, "
+                  f"over {width:.2f} um, at most {span}")
+    report.result("pin_order:ret", bool(xs) and rising,
+                  f"{len(order)} pins {'in' if rising else 'out of'} the shader engine's order, west to east")
+    box = (min(xs, default=0), max((pins[n]["place"][1] for n in order), default=0),
+           max(xs, default=0), max((pins[n]["place"][1] for n in order), default=0))
+    patterns = setting(settings, "return_registers", list)
+    registers = [n for n in layout.design.components
+                 if any(fnmatch.fnmatchcase(n.replace("\\", ""), p) for p in patterns)]
+    far = []
+    for name in registers:
+        x, y = layout.design.components[name]["place"]
+        distance = max(box[0] - x, 0, x - box[2]) + max(box[1] - y, 0, y - box[3])
+        if distance > RETURN_REGISTER_UM:
+            far.append(f"{name} ({distance:.1f} um)")
+    report.result("return_registers", bool(registers) and not far,
+                  f"{len(registers)} port registers, {len(far)} more than {RETURN_REGISTER_UM} um from "
+                  "the return pins" + (f", such as {', '.join(far[:3])}" if far else ""))
 
     for side_patterns, left, right, key in (
             (setting(settings, "write_ports", list), x0 + third, x0 + 2 * third, "middle"),

@@ -210,7 +210,7 @@ bench-round-trip:
 # The layout check again with each repeater's step, where each bus ends,
 # and the router's violations. The placement DEF and the detailed route
 # before the ECO tell placement repair, later repair and the ECO apart.
-BUS_PLAN_NAMES := $(BUS_NAMES) regs
+BUS_PLAN_NAMES := $(BUS_NAMES) regs "return hop"
 BUS_STAGES     := $(TOP_PNR)/3_place.def $(TOP_PNR)/5_2_route.def
 BUS_DRC        := $(TOP_PNR)/reports/5_2_route_drc.rpt $(TOP_PNR)/reports/5_3_eco_drc.rpt
 

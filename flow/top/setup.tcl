@@ -42,8 +42,10 @@ set pin_layer_horizontal  M4
 set pin_corner_clear      2.0
 set clock_port            clk
 set clock_pin_x           5.0
-set return_pin_span       60.0
+set return_pin_from       10.0
+set return_pin_span       30.0
 set return_order          {ret_valid ret_ready ret_tag ret_data}
+set return_registers      {u_return.skid_data*}
 set west_ports            {launch_*}
 set east_ports            {ahb_* rimg_* hclk hresetn}
 set write_ports           {wb0_* wb1_* wb2_* wb3_*}
