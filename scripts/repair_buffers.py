@@ -40,9 +40,10 @@ def net_class(tree, slices, masters):
         return "ties and clock gates"
     source = unit_of(inst)
     if source == "top level":
-        named = collections.Counter(unit_of(sink) for sink, _ in sinks if sink != "PIN")
-        if named:
-            source = named.most_common(1)[0][0]
+        named = collections.Counter(unit_of(sink) for sink, _ in sinks if UNIT.match(sink))
+        if not named:
+            return "logic to logic"
+        source = named.most_common(1)[0][0]
         kind = "logic"
     else:
         kind = "registers"
