@@ -118,12 +118,19 @@ check-floorplan: $(SLICE_PNR)/3_place.odb $(TOP_PNR)/3_place.odb
 	$(CHECK_FLOORPLAN) --level top --def $(TOP_PNR)/3_place.def --settings flow/top/setup.tcl \
 	  --lef $(SLICE_PNR)/vrs_slice.lef
 
-# The bad case must fail, and for each of the faults that it holds; a DEF
-# cut short must fail as unreadable
+# The bad cases must fail, and for each of the faults that they hold; a DEF
+# cut short must fail as unreadable. The top's case has the return pins and
+# a skid buffer entry where release 1.0 placed them.
 BAD_FLOORPLAN := tests/cases/floorplan_bad
 
 check-floorplan-bad:
 	@mkdir -p $(BUILD)
+	@if $(CHECK_FLOORPLAN) --level top --def $(BAD_FLOORPLAN)/top.def --settings flow/top/setup.tcl \
+	    --lef $(SLICE_PNR)/vrs_slice.lef > $(BUILD)/check_floorplan_bad_top.log 2>&1; then \
+	  echo "check_floorplan passed a bad top"; exit 1; fi
+	@for fault in $$(cat $(BAD_FLOORPLAN)/expected_top); do \
+	  grep -q "^FAIL $$fault" $(BUILD)/check_floorplan_bad_top.log || { echo "fault $$fault not reported"; exit 1; }; \
+	done
 	@if $(CHECK_FLOORPLAN) --level slice --def $(BAD_FLOORPLAN)/slice.def \
 	    --settings $(BAD_FLOORPLAN)/setup.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
@@ -134,7 +141,7 @@ check-floorplan-bad:
 	    --settings flow/slice/setup.tcl > $(BUILD)/check_floorplan_unreadable.log 2>&1; then \
 	  echo "check_floorplan passed an unreadable DEF"; exit 1; fi
 	@grep -q "^FAIL read" $(BUILD)/check_floorplan_unreadable.log || { echo "unreadable DEF not reported"; exit 1; }
-	@echo "check_floorplan failed the bad floorplan on each expected fault and the cut DEF as unreadable"
+	@echo "check_floorplan failed the bad slice and top on each expected fault and the cut DEF as unreadable"
 
 # ------------------------------------------------------------------------------
 # Slice: clock tree, routing and final layout
@@ -420,3 +427,34 @@ check-bus-layout-bad:
 .PHONY: power-sources
 power-sources: $(TOP_PNR)/final.gds
 	$(PYTHON) scripts/power_sources.py $(TOP_PNR)/reports/power_sources.toml signoff/vrs_top.toml
+
+# ------------------------------------------------------------------------------
+# Hold and repair buffers of the top
+# ------------------------------------------------------------------------------
+# Hold buffers by class on the final layout, the hold slack that the
+# global route's estimate gives against extraction on the netlist of the
+# detailed route, and the clock arrivals that the tree's stage estimates
+# against the final extraction
+.PHONY: report-hold-buffers report-repair-buffers
+
+HOLD_TABLES := $(BUILD)/checks/hold_buffers
+HOLD_PATHS   = $(PNR_ENV) SDC=$(TOP_SDC) SLICE_DIR=$(SLICE_PNR) $(call pnr,scripts/hold_paths.tcl)
+
+report-hold-buffers: $(TOP_PNR)/final.odb $(TOP_PNR)/final.spef $(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.spef \
+                     $(TOP_PNR)/4_cts.odb
+	@mkdir -p $(HOLD_TABLES)
+	@for run in "final extracted final" "5_2_route extracted route_extracted" "5_2_route global route_global" \
+	            "4_cts placement tree"; do \
+	  set -- $$run; \
+	  HOLD_DB=$(TOP_PNR)/$$1.odb HOLD_PARASITICS=$$2 HOLD_SPEF=$(TOP_PNR)/$$1.spef HOLD_OUT=$(HOLD_TABLES)/$$3 \
+	    $(HOLD_PATHS) > $(HOLD_TABLES)/$$3.log 2>&1 || { tail -n 5 $(HOLD_TABLES)/$$3.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/hold_classes.py --tables $(HOLD_TABLES)/final \
+	  --compare $(HOLD_TABLES)/route_global/endpoints.tsv $(HOLD_TABLES)/route_extracted/endpoints.tsv "global route" \
+	  --clocks $(HOLD_TABLES)/tree/clocks.tsv $(HOLD_TABLES)/final/clocks.tsv "tree stage" \
+	  | tee $(HOLD_TABLES)/classes.rpt
+
+report-repair-buffers: $(TOP_PNR)/final.def $(SLICE_PNR)/vrs_slice.lef
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/repair_buffers.py --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_PNR)/vrs_slice.lef \
+	  --def $(TOP_PNR)/final.def | tee $(BUILD)/checks/repair_buffers.rpt

@@ -29,12 +29,13 @@ align_block_pins $slice_master $pin_layer_vertical M6
 set scan_chain_limit 250
 set fabric_clock     hclk
 
+# The slices' chains are joined to their ports here, and the top's own
+# chains are stitched once the tree stands, by its leaves
 set slices [connect_block_chains $slice_master]
 set slice_bits 0
 foreach slice $slices {
   set slice_bits [expr {max($slice_bits, [lindex $slice 1] + [lindex $slice 2])}]
 }
-stitch_own_chains $slice_bits $clock_port $fabric_clock $scan_chain_limit
 connect_supplies
 
 # ----------------------------------------------------------------------------
@@ -44,10 +45,9 @@ read_constraints $::env(SDC)
 estimate_parasitics -placement
 
 # buffer_ports skips inputs under case analysis. scan_en gets one buffer
-# at its port. The chains' links between the bands and to their ports are
-# long, so the design is repaired again once they stand, with scan_en free:
-# held at 0, its net counts as constant, and its slew at the scan flops'
-# enables was left over the limit.
+# at its port. The design is repaired with scan_en free: held at 0, its net
+# counts as constant, and its slew at the scan flops' enables was left over
+# the limit.
 set port_buffer BUFx4f_ASAP7_75t_R
 
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
@@ -283,6 +283,13 @@ connect_supplies
 settle_tree
 report_tree_balance $reports/4_cts_balance.rpt [list $band_net $south_net] $branch_nets $slice_tables
 
+# ret_ready's register is clocked one delay buffer late, about 30 ps at SS.
+# Its input from ret_tag runs from the north-west corner through the slot
+# look-up in the same cycle, and missed setup by 19 ps without it, while
+# its own output to the pin kept 141 ps.
+insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins {u_return.ret_ready*/CLK}] \
+              -buffer_name clk_skew_delay -net_name clk_skew_delay_net
+
 connect_supplies
 settle_tree
 read_constraints $::env(SDC)
@@ -299,12 +306,31 @@ foreach inst [$block getInsts] {
 puts "Clock trunk cells kept: $kept"
 
 # ----------------------------------------------------------------------------
+# Own scan chains
+# ----------------------------------------------------------------------------
+# The links between the bands and to the ports are long, so the design is
+# repaired again once the chains stand
+stitch_own_chains $slice_bits $clock_port $fabric_clock $scan_chain_limit
+connect_supplies
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+connect_supplies
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-set hold_margin 10
-
+# Setup alone is repaired here. Before the routes, the estimate puts the
+# registers' early clock at FF 35 to 72 ps later than extraction does (1st
+# to 99th percentile, run 19), and widens the gap between an input
+# budget's reference and its capture registers, 82 ps against 58 ps
+# extracted at the rate reader's beat register. The hold repair here
+# stacked buffers on such input paths, which then missed setup. Hold is
+# repaired on the global route, whose estimate of the clock is close.
 report_corner_timing $reports/4_cts_tree_timing.rpt SS FF
-repair_top_timing scan_en $hold_margin
+repair_setup_with_slvt
 detailed_placement
 check_placement -verbose
 
