@@ -1306,9 +1306,8 @@ and the reasons why no run catches them are given in that run's record.
 The RTL was frozen at commit 5346847, where the latency round and the top's
 area round were merged, and the sign-off runs of runs 14 and 15 are of that
 RTL. A later change to the RTL needs a reason from a report, a review
-finding or a failing test, and names it in its commit. Two changes were
-made for such reasons, both in the top's launch unit, scoreboard and return
-station, and none in the slice.
+finding or a failing test, and names it in its commit. The changes below were
+made for such reasons, all in the top, and none in the slice.
 
 ========= ================================================== ==================
 Commit    Change                                             Reason
@@ -1320,7 +1319,24 @@ c8fde04   A nearest frame launches on a free slot alone; a   goals of run 15;
           decision; a waiting heavy beat taken with at most  on the hoarded
           three cycles of slice 3 work counted ahead         frame; rows T10,
                                                              T11
+9a3bfd5   Revision 2: tiles walked from the right, halo      edge latency 13,
+          column store, no held tiles or replays             pixels 0.942, 4x1
+                                                             nearest 0.501 at
+                                                             run 18; rows D1 to
+                                                             D5
+cacb5c5   First-column flag off the launch decision          synthesis path
+54c4d08   Write-only jobs counted at a cycle unless the      ``tall`` and
+          backlog shows a pass beside                        ``wide`` at 19
+                                                             cycles; row F1
+a94e1cb   ``ret_ready`` decided from registers alone         setup -62 ps at SS
+                                                             on ``ret_tag`` to
+                                                             ``ret_ready``
+80f465d   RATE_BASE and RATE_PITCH keep bits 31:7, so a      row F3
+          rate burst never crosses a 4 KB boundary
 ========= ================================================== ==================
 
-The RTL is frozen again at commit 67a9226. The slice's RTL is the same as at
-5346847.
+Release 1.0 (53676b9) holds the RTL frozen at 67a9226. The RTL of revision
+2 is frozen at commit 764473a, which merges the last of the changes above.
+The slice's RTL is the same as at 5346847, and its synthesized netlist at
+764473a is equal byte for byte to that of release 1.0 (SHA-256 of the
+netlist, synthesis from an empty build folder).

@@ -45,6 +45,7 @@ Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overfl
 18  vrs_slice        53676b9  GDS, sign-off +16.0     0         +7.8      0         0      21,799   4,059
 18  vrs_top          53676b9  GDS, sign-off +5.4      0         +14.6     0         0      44,195   10,195
 19  vrs_top          b42a3ed  GDS, slack    +14.0     0         +12.7     --        0      68,691   9,504
+20  vrs_top (bench)  e2af337  RTL bench     --        --        --        --        --     --       --
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 
 The records below give the cause and the fix of each.
@@ -67,3 +68,4 @@ The records below give the cause and the fix of each.
 - ``17_throughput_latency.rst``: nearest frames launch on a free slot, the shorter launch path and the heavy beat's wait; ``beats_per_cycle`` 1.000 and every block within 18 cycles, the hoarded frame included.
 - ``18_release.rst``: release 1.0, ``make signoff`` from a fresh clone of 53676b9; the slice passes with and without the release bars, the top is open on ``pixels_per_lane_cycle`` alone, and the edge latency checks fail.
 - ``19_hold_buffers.rst``: the top's hold buffers by class and cause, from 14,230 to 5,443, and the shader return's pins at the north-west corner.
+- ``20_revision2.rst``: revision 2 on RTL; every run passes, edge latency 7, ``pixels_per_lane_cycle`` and 4x1 nearest at 1.000.
