@@ -59,14 +59,35 @@ electrical and clocks groups, with setup +13.6 ps at SS and hold +11.8 ps
 at FF. Synthesis gives 39,874 cells, 10,970 of them registers, against
 44,451 and 11,753 at release 1.0.
 
-3 Not checked
+3 Layout of the frozen RTL
+==========================
+
+The top was laid out at 230a801 (RTL of 764473a, the flow of run 19 with
+the return pins at the north-west corner), from the slice layout of
+release 1.0, whose synthesized netlist is unchanged. ``make final-top``
+took 5 min 5 s. The figures below are the flow's own reports, not the
+sign-off command's.
+
+.. code-block:: text
+
+   setup_wns_ps_SS                    16.9
+   hold_wns_ps_FF                     12.8
+   all (hold buffers)               4589     383.21 um2
+   utilization_pct                   58.50
+   PASS pin_place:ret: 290 pins from 12.20 um east of the west edge
+   PASS return_registers: 768 port registers, 0 more than 25.0 um from the return pins
+
+The router reported no violations after the ECO stage. The layout picture
+is ``runs/pictures/vrs_top_rev2_run20.png``.
+
+4 Not checked
 =============
 
 - The edge latency check, mutants and coverage were not repeated on the
   RTL of 764473a, and the whole sign-off of revision 2 was not run.
-- The flow was not run on revision 2 with the return pins at the corner.
-  ``ret_ready``'s clock keeps the delay buffer of run 19, which was
-  derived on release 1.0's RTL.
+- The sign-off command was not run on the layout of section 3, so its
+  clocks group has not judged ``ret_ready``'s clock, which keeps the
+  delay buffer of run 19, derived on release 1.0's RTL.
 - No frame writes an unaligned RATE_BASE to show that a rate burst that
   crossed a 4 KB boundary before 80f465d no longer does.
 - 1x4, 2x2 and 4x1 bilinear stay below one beat a cycle: the launch rule

@@ -46,6 +46,7 @@ Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overfl
 18  vrs_top          53676b9  GDS, sign-off +5.4      0         +14.6     0         0      44,195   10,195
 19  vrs_top          b42a3ed  GDS, slack    +14.0     0         +12.7     --        0      68,691   9,504
 20  vrs_top (bench)  e2af337  RTL bench     --        --        --        --        --     --       --
+20  vrs_top          230a801  GDS, flow     +16.9     0         +12.8     --        0      --       8,525
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 
 The records below give the cause and the fix of each.
