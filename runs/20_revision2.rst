@@ -59,6 +59,20 @@ electrical and clocks groups, with setup +13.6 ps at SS and hold +11.8 ps
 at FF. Synthesis gives 39,874 cells, 10,970 of them registers, against
 44,451 and 11,753 at release 1.0.
 
+``make bench-round-trip`` at 595d083 (RTL of 764473a, 512x64 frames in
+the simulator) gives the rates below against the dispatcher's round trip
+in cycles. The table of *Havenstone-VRS specification*, section 10.4,
+still gives release 1.0's figures.
+
+========== ========= ========== ========= ========== ========= ==========
+Round trip 1x1 beats 1x1 pixels 2x2 beats 2x2 pixels 4x4 beats 4x4 pixels
+========== ========= ========== ========= ========== ========= ==========
+0          0.9971    0.2495     0.9743    0.9743     0.2515    1.0000
+128        0.6650    0.1663     0.1979    0.1979     0.0514    0.2052
+512        0.2011    0.0503     0.0528    0.0528     0.0133    0.0533
+2048       0.0531    0.0133     0.0134    0.0134     0.0034    0.0135
+========== ========= ========== ========= ========== ========= ==========
+
 3 Layout of the frozen RTL
 ==========================
 
