@@ -283,10 +283,12 @@ connect_supplies
 settle_tree
 report_tree_balance $reports/4_cts_balance.rpt [list $band_net $south_net] $branch_nets $slice_tables
 
-# ret_ready's register is clocked one delay buffer late, about 30 ps at SS.
-# Its input from ret_tag runs from the north-west corner through the slot
-# look-up in the same cycle, and missed setup by 19 ps without it, while
-# its own output to the pin kept 141 ps.
+# ret_ready's register is clocked one delay buffer late, about 38 ps at SS.
+# The ready decision is made from registers alone, but it still counts the
+# backlog from the port slots through an adder chain, about 960 ps of logic
+# at SS. In the routed top of run 20 its setup slack was +16.9 ps with the
+# buffer, so about -21 ps without it, while the path from the register to
+# the ret_ready pin kept +58.6 ps.
 insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins {u_return.ret_ready*/CLK}] \
               -buffer_name clk_skew_delay -net_name clk_skew_delay_net
 
