@@ -959,48 +959,52 @@ The testbench's dispatcher model holds each tile's beats back by R, and
 ``make bench-round-trip`` runs 1x1, 2x2 and 4x4 bilinear frames of the
 workload's size, 512 x 64 pixels or 32 by 4 tiles, at each R with every
 write port ready. The table gives ``beats_per_cycle`` (beats) and
-``pixels_per_lane_cycle`` (pixels) of each frame, measured on the RTL of
-commit 67a9226 of release 1.0, with tiles walked from the left. They are
-measured again for the order of section 4.
+``pixels_per_lane_cycle`` (pixels) of each frame. They were measured in
+run 20, at commit 595d083 with the RTL frozen at 764473a, and the same
+command at 73859eb, whose RTL and testbench are those of 595d083, gives
+every figure again.
 
 ========== ========= ========== ========= ========== ========= ==========
 Round trip 1x1 beats 1x1 pixels 2x2 beats 2x2 pixels 4x4 beats 4x4 pixels
 ========== ========= ========== ========= ========== ========= ==========
-0          0.9961    0.2492     0.9335    0.9335     0.2364    0.9420
-128        0.6611    0.1653     0.1954    0.1954     0.0496    0.1984
-512        0.2007    0.0502     0.0527    0.0527     0.0132    0.0529
-2048       0.0530    0.0133     0.0134    0.0134     0.0034    0.0134
+0          0.9971    0.2495     0.9743    0.9743     0.2515    1.0000
+128        0.6650    0.1663     0.1979    0.1979     0.0514    0.2052
+512        0.2011    0.0503     0.0528    0.0528     0.0133    0.0533
+2048       0.0531    0.0133     0.0134    0.0134     0.0034    0.0135
 ========== ========= ========== ========= ========== ========= ==========
 
-With four tile rows the interface's bound is 90 cycles at 1x1, 18 at 2x2
-and 24 at 4x4, so at 128 cycles and above every rate is set by the round
-trip. The estimate above gives 0.663, 0.195 and 0.051 beats per cycle at
-128 cycles and 0.053, 0.0134 and 0.0034 at 2,048, within 3% of the table.
-Every block of these frames meets the latency limit of 18 cycles. The
-throughput goals and all twelve testbench runs are measured at R = 0.
+With four tile rows the interface's bound is 92 cycles at 1x1, 20 at 2x2
+and 26 at 4x4, so at 128 cycles and above every rate is set by the round
+trip. The estimate above gives 0.672, 0.197 and 0.052 beats per cycle at
+128 cycles and 0.053, 0.0134 and 0.0034 at 2,048, within about 1% of the
+table. At R = 0 the 2x2 frame stays below one beat a cycle, because for
+two tile steps at each end of a strip a single tile row receives, and a
+row passes 8 beats in 12 cycles. The bench passes every frame, so every
+block meets the latency limit of 18 cycles. The throughput goals and all
+twelve testbench runs are measured at R = 0.
 
 A full strip was measured with the same target and ``ROUND_TRIP_FRAME``
-set to 1920 x 256 pixels, 120 by 16 tiles, at the same commit. The table
-gives its rates.
+set to 1920 x 256 pixels, 120 by 16 tiles, at commit 73859eb (RTL of
+764473a), and the bench passes every frame. The table gives its rates.
 
 ========== ========= ========== ========= ========== ========= ==========
 Round trip 1x1 beats 1x1 pixels 2x2 beats 2x2 pixels 4x4 beats 4x4 pixels
 ========== ========= ========== ========= ========== ========= ==========
-0          0.9996    0.2499     0.9830    0.9830     0.2463    0.9850
-96         0.9861    0.2465     0.8355    0.8355     0.2111    0.8441
-128        0.9777    0.2444     0.7145    0.7145     0.1833    0.7331
-448        0.8166    0.2042     0.2220    0.2220     0.0560    0.2239
-512        0.7451    0.1863     0.1951    0.1951     0.0492    0.1966
+0          0.9998    0.2500     0.9946    0.9946     0.2501    1.0000
+96         0.9869    0.2467     0.8505    0.8505     0.2163    0.8648
+128        0.9787    0.2447     0.7371    0.7371     0.1912    0.7644
+448        0.8185    0.2046     0.2242    0.2242     0.0567    0.2266
+512        0.7491    0.1873     0.1968    0.1968     0.0497    0.1987
 ========== ========= ========== ========= ========== ========= ==========
 
-Within the bound (474, 114 and 120 cycles for 16 rows) the middle of the
+Within the bound (476, 116 and 122 cycles for 16 rows) the middle of the
 strip has enough rows receiving to keep the port or the lanes busy, and the
 rates fall in the 30 tile steps at each end of the strip where fewer than
 16 rows receive. An estimate that sums, over the tile steps of the strip,
-the larger of R + n + 6 and the work of the rows receiving in that step
-gives 0.988, 0.850 and 0.865 at 96 cycles and 0.822, 0.223 and 0.226 at 448
-cycles (beats at 1x1 and 2x2, pixels at 4x4), within 3% of the table on
-both sides of the bound.
+the larger of R + n + 4 and the work of the rows receiving in that step
+gives 0.988, 0.855 and 0.870 at 96 cycles and 0.823, 0.224 and 0.227 at
+448 cycles (beats at 1x1 and 2x2, pixels at 4x4), within 1% of the table
+on both sides of the bound.
 
 11 Floorplan and clocking
 =========================
