@@ -18,10 +18,13 @@ front end, each with its own ports.
 
 Every figure in this document is of the release layout of commit 53676b9,
 which is run 18 of the run table, built in an empty build folder with the
-flow's four threads. A figure of a sign-off run names its run. The slice of
-this layout repeats that of run 15 byte for byte in its netlist, DEF,
-parasitics, LEF and Liberty views. Section 9 gives the command behind each
-figure.
+flow's four threads, except those of section 7. A figure of a sign-off run
+names its run. The slice of this layout repeats that of run 15 byte for
+byte in its netlist, DEF, parasitics, LEF and Liberty views. Section 9
+gives the command behind each figure. Section 7 gives the launch and
+return rules of revision 2, frozen at commit 764473a, with rates from RTL
+simulation that name their run and commit. The layout figures are renewed
+after the sign-off run of revision 2.
 
 2 Clocks
 ========
@@ -253,13 +256,104 @@ high is timed by neither.
 7 Dispatcher return
 ===================
 
+7.1 Launch order
+----------------
+
+The block sends one descriptor per 16x16 tile on the ``launch_`` port, in
+the order of *Havenstone-VRS interface*, section 4.2. The order and the
+rules of this section are those of revision 2, whose RTL is frozen at
+commit 764473a, and replace release 1.0's walk from the left. A frame is
+cut into strips of 16 tile rows, taken from the top of the image down.
+Within a strip the tiles are launched by diagonal from the right. In a
+frame X tiles wide, tile (x, y) lies on diagonal d = (X - 1 - x) +
+2(y mod 16), the diagonals are taken in rising order, and each diagonal
+from its top row down. Each tile row therefore starts at its east end and
+ends at x = 0, and starts two diagonals after the row above it.
+
+A tile is launched when every condition of its frame's mode in the
+following table holds. Up to 32 tiles are in flight.
+
+========= ================================================================
+Mode      A tile (x, y) is launched when
+========= ================================================================
+Bilinear  a slot is free and the tile's rate row is in the block's rate
+          cache, its right neighbour (x + 1, y) and its upper neighbour
+          (x, y - 1) have returned every beat, and no tile of tile row
+          y - 16 is still waiting for a beat
+Nearest   a slot is free and the tile's rate row is in the block's rate
+          cache
+========= ================================================================
+
+A tile has returned once its last beat has been accepted and checked
+against its slot, a cycle after the acceptance at the earliest. In a
+bilinear frame each tile row therefore has one tile receiving at most, and
+the first tile of a frame is in flight alone. A dispatcher that waits for
+further descriptors before it returns a tile's beats stalls such a frame.
+
+7.2 Return order
+----------------
+
 The dispatcher must return every beat of every launched tile, in the
-tile's row-major sample order, eight samples to a beat. Beats of
-different tiles may be interleaved in any order. The return order is given
-in *Havenstone-VRS interface*, section 4.2. The round trip from a
-descriptor to its beats within which every rate keeps full throughput is
-given in *Havenstone-VRS interface*, in the section that describes the
-dispatcher's return, and the chip's dispatcher must meet it.
+tile's row-major sample order, eight samples to a beat. A tile of rate WxH
+has 32/(WH) beats. With W = 1 a coarse row takes two beats, and with W = 4
+a beat holds two rows. Beats of different tiles may be interleaved in any
+order. A beat that names a slot not waiting for beats, or a beat index
+other than the slot's next, is accepted and dropped, and sets STRAY.
+
+7.3 Round trip
+--------------
+
+The round trip R counts from the edge of a tile's launch transfer to the
+edge from which its first beat is valid. A bilinear tile row passes a tile
+every R + n + 4 cycles, where n = 32/(WH) is the tile's beats, and about
+N' = min(N, ceil(X/2)) rows receive at once, where N is the strip's tile
+rows. The middle of a strip keeps the rate of R = 0 while
+
+``R <= N' x max(n, 8) - n - 4``
+
+and a longer round trip lowers the rate to about N' x n beats per
+R + n + 4 cycles. A nearest frame keeps up to 32 tiles receiving, so its
+rate holds while R stays below about 32n cycles. The bound of each rate is
+given in the following table for a full strip and for an image of four
+tile rows, both at least 2N tiles wide (*Havenstone-VRS interface*,
+section 4.2).
+
+====== ======= ============== =============
+Rate   Beats n Bound, 16 rows Bound, 4 rows
+====== ======= ============== =============
+1x1    32      476 cycles     92 cycles
+2x2    8       116 cycles     20 cycles
+4x4    2       122 cycles     26 cycles
+====== ======= ============== =============
+
+The chip's dispatcher must keep its round trip within the bound of the
+images that it serves, or the bilinear rates fall with R as below. The
+following table gives ``beats_per_cycle`` (beats) and
+``pixels_per_lane_cycle`` (pixels) of bilinear frames in RTL simulation
+with every write port ready, from ``make bench-round-trip``. The 512 x 64
+pixel frames were measured in run 20 at commit 595d083, and the full
+strip, 1920 x 256 pixels, at commit 73859eb outside a numbered run. Both
+commits hold the RTL frozen at 764473a and the same testbench, and the
+bench passes every frame.
+
+========== ========== ========= ========= ========== ====== =======
+Frame      Round trip 1x1 beats 2x2 beats 4x4 pixels Run    Commit
+========== ========== ========= ========= ========== ====== =======
+512 x 64   0          0.9971    0.9743    1.0000     20     595d083
+512 x 64   128        0.6650    0.1979    0.2052     20     595d083
+512 x 64   512        0.2011    0.0528    0.0533     20     595d083
+512 x 64   2048       0.0531    0.0134    0.0135     20     595d083
+1920 x 256 0          0.9998    0.9946    1.0000     --     73859eb
+1920 x 256 96         0.9869    0.8505    0.8648     --     73859eb
+1920 x 256 128        0.9787    0.7371    0.7644     --     73859eb
+1920 x 256 448        0.8185    0.2242    0.2266     --     73859eb
+1920 x 256 512        0.7491    0.1968    0.1987     --     73859eb
+========== ========== ========= ========= ========== ====== =======
+
+At R = 0 the 2x2 frames stay below one beat a cycle, because at each end
+of a strip a single tile row receives for two tile steps. The derivation
+of the bound and the estimate of each rate are given in *Havenstone-VRS
+specification*, section 10.4.
 
 8 Hand-off views
 ================
@@ -330,8 +424,9 @@ is derated by 10%, so figures that rest on them are estimates.
 ======================
 
 Every figure above was made on the release layout of commit 53676b9 (run
-18), except those of a sign-off run, which name their run. On a new layout
-the commands below give each figure again.
+18), except those of a sign-off run, which name their run, and the
+round-trip rates of section 7, which name their run and commit. On a new
+layout or RTL the commands below give each figure again.
 
 ================================== ==========================================
 Figures                            Command
@@ -346,6 +441,10 @@ Insertion and skew, flat           ``make check-clock-skew``
 Tree balance at the clock stage    ``build/pnr/vrs_top/reports/4_cts_balance.rpt``
 Bump feed points                   ``make power-sources``
 Drop, DRC, LVS                     the sign-off run of each level (run 18)
+Round-trip rates, 512 x 64 pixels  ``make bench-round-trip``
+Round-trip rates, full strip       ``make bench-round-trip ROUND_TRIPS='0 96
+                                   128 448 512' ROUND_TRIP_FRAME='+round_trip_width=1920
+                                   +round_trip_height=256'``
 ================================== ==========================================
 
 ``make check-views-bad``, ``make check-slice-ports-bad`` and ``make
