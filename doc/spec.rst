@@ -1014,7 +1014,8 @@ y = 20 um, west to east, each 113.5 x 135.3 um, with 10.1 um channels. The
 top band above them, from y = 155.3 um, holds the top's units, with the
 halo SRAMs upright in its centre and the rate cache in the east. A 20 um
 south band holds the write-back stations. Slices route to M6 and the top
-to M7.
+to M7. Revision 2 keeps this floorplan and moves the shader return's pins
+and port registers to the north-west corner (section 11.3).
 
 ``clk`` enters at the south-west corner. The top's tree runs along the south
 band to the centre line, branches to each slice's clock pin at the middle
@@ -1205,6 +1206,113 @@ The last row is the grid of the layout. The sign-off run of that layout
 (run 15 of the run table) gives 1.57% on VDD and 1.73% on VSS at 285 mW,
 worst at ``u_slice2``, and that of the release layout (run 18) gives
 1.57% and 1.73% at 285.7 mW, worst at the same place.
+
+11.3 Revision 2
+---------------
+
+Revision 2 keeps the outline, the slices, the SRAMs, the power grid and
+the clock tree's structure of release 1.0, because the slice and the
+floorplan script are unchanged. Its top differs in the shader return's
+pins and port registers, in the hold repair, which both come from run 19
+on release 1.0's RTL, and in the units that the revision removed. The top
+of revision 2 was laid out once, at commit 230a801 with the RTL frozen at
+764473a (run 20), and its figures below are the flow's own reports. The
+sign-off command has not yet judged that layout.
+
+The 290 ``ret_`` pins stand on the north edge from x = 12.2 to 39.9 um,
+above the west edge of slice 0, in the shader engine's order (valid,
+ready, tag, data, bit 0 first, west to east). Release 1.0 placed them from
+x = 139.2 to 167.0 um, ending at the west third's east edge, as near the
+return station as the pin sides allow (run 18). The flow gives the group
+a region of 30 um from x = 10 um, barely wider than the pins, so that the
+pin placer cannot slide it east towards S1. The floorplan check holds the group's start within
+20 um of the west edge, its order, and every skid entry within 25 um of
+the pins, and fails release 1.0's placement on the start and the entries.
+
+The skid buffer, whose 768 entries are the data's port register, is set
+in rows under the pins at half fill, in the order of the pins that its
+entries take, and held there while the rest of the top is placed. It is
+released for the design repair and the detailed placement. Placed freely
+in release 1.0, every entry stood more than 25 um from the pins
+(``skid_data[0][0]`` at 57.5 um, run 19), and in run 20 none does. The
+tag's port register and the ``ret_ready`` register are left to the
+placer, beside the slot look-up, because with them at the corner the loop
+from the tag's port register through the look-up to ``ret_ready`` missed
+setup by 232 ps at SS (run 19, trial B).
+
+The return bus's second cycle is the hop from the skid buffer and the
+port register to S1, which keeps the two cycles of the latency table
+(section 10), and it now carries the data from the corner to S1. On
+release 1.0's RTL with the new pins (run 19) the return bus took
+13,444 um of wire against 23,111 um at run 18, the hop 12,844 um against
+4,572 um with its longest tree at 617.0 um, and flat timing gave the hop
++416.5 ps of setup slack at SS and +16.6 ps of hold slack at FF. The bus plan was not measured on the
+layout of run 20.
+
+``ret_ready``'s register is clocked one delay buffer late, about 38 ps at
+SS. The ready decision is made from registers alone but counts the backlog
+through an adder chain of about 960 ps at SS. In run 20 it kept +16.9 ps
+of setup slack with the buffer, about -21 ps without it, and the path from
+the register to the pin kept +58.6 ps. The sign-off command's clocks
+group, whose port skew limit this register stands under, has not judged
+it on revision 2.
+
+The flow fixes the slices and the SRAMs and places the pins. It holds the
+skid buffer and the scan ports' stage flops while the rest is placed, and
+keeps strips beside the SRAMs' pins at 30% density for hold buffers until
+the global placement ends. No unit has a region of its own, and the
+placer puts every other cell by timing at a target density of 0.45. The
+halo buffer's held-row queue and replay engine, the return station's
+replay registers and the left-slot link of the scoreboard's entries are
+gone in revision 2, and the 16 half-row registers of section 5.2 are new.
+No area of the band is kept for the removed units, so the placer spreads
+the remaining cells over it. Where each unit stands in run 20 was not
+drawn.
+
+The hold repair margins are derived from the measured error of each
+estimate against extraction of the same database (run 19), as the
+following table gives them.
+
+================= ========================================= ==============
+Stage             Estimate's error against extraction       Hold repair
+================= ========================================= ==============
+Clock tree        registers' early clock at FF 35 to 72 ps  none, setup
+                  late (1st to 99th percentile)             alone
+Global route      hold slack at FF within 10.6 ps for 99%   11 ps margin
+                  of the endpoints within 50 ps of failing;
+                  slices' input pins up to 28.5 ps
+Extracted route   within 9.5 ps of the sign-off command's   10 ps margin
+                  parasitics at every endpoint within 50 ps
+                  of failing
+================= ========================================= ==============
+
+The slices' input pins are left to the repair on the extracted route. The
+top's own scan chains are stitched after the clock tree with the flops of
+each leaf together, which cut the shift hops between two leaves from
+2,516 to 807 (run 19). The following table compares the top before and
+after. Synthesis figures of run 20 are of commit a94e1cb, whose RTL lacks
+only the rate registers' alignment of 764473a.
+
+=============================== ============== ============== ==============
+Figure                          Run 18         Run 19         Run 20
+=============================== ============== ============== ==============
+RTL                             release 1.0    release 1.0    revision 2
+Cells, synthesized              44,443         --             39,874
+Registers, synthesized          11,753         --             10,970
+``ret_`` pins, from x           139.2 um       12.2 um        12.2 um
+Skid entries over 25 um from    768            0              0
+the pins
+Hold buffers                    14,230         5,443          4,589
+Cell area, routed               10,195 um2     9,504 um2      8,525 um2
+Setup slack, SS                 +5.4 ps        +14.0 ps       +16.9 ps
+                                (sign-off)     (sign-off)     (flow)
+Hold slack, FF                  +14.6 ps       +12.7 ps       +12.8 ps
+                                (sign-off)     (sign-off)     (flow)
+Router violations               0              0              0
+=============================== ============== ============== ==============
+
+The hold buffers of runs 18 and 19 are counted by ``make
+report-hold-buffers`` and those of run 20 by the flow's final report.
 
 12 Test
 =======
