@@ -23,10 +23,13 @@ The layout figures of this document were measured on the release layout
 of commit 53676b9 (run 18), built in an empty build folder by ``make
 signoff`` before its sign-off runs. Its die is 507.5 x 253.8 um, and each
 slice measures 114.2 x 136.6 um, with 10.2 um channels between slices. The
-cycle and latency figures come from RTL simulation of the same commit,
-whose RTL is the RTL frozen at 67a9226. In every table the last column
-names the source of a row: "18, 53676b9" is the release layout, and "sim,
-53676b9" the twelve runs of the testbench on the RTL of 53676b9.
+cycle figures of section 3 come from RTL simulation of revision 2 at
+commit 73859eb, whose RTL is that frozen at 764473a. The latency figures
+of section 6 come from RTL simulation of release 1.0 at 53676b9, whose RTL
+is the RTL frozen at 67a9226. In every table the last column names the
+source of a row: "18, 53676b9" is the release layout, "sim, 53676b9" the
+twelve runs of the testbench on the RTL of 53676b9, and "sim, 73859eb"
+the same runs on the RTL of revision 2.
 
 Every figure is made again on a new layout by one command, ``make
 bus-figures``. It runs ``make check-bus-plan``, ``check-bus-crossings``,
@@ -77,14 +80,14 @@ complement of the block, so that the flop's inverted output drives the
 pins without an inverter.
 
 Slice 3's rows come from the halo buffer's job register instead of S1's.
-*Havenstone-VRS specification*, section 10, gives three paths to that
-register. The first row of a beat that enters an empty skid buffer can be
-formed from the slot look-up, and then skips S1. Another direct row is
-loaded by S1 itself while the halo queue is empty and nothing is on its way
-to it. Replayed rows, and direct rows that find work in the queue, are
-registered by S1 for the halo buffer and pass its queue. This last hop is
-counted with the cycles below as the halo hop. None of these hops leaves
-the top band, and none is a bus of the layout report.
+In revision 2, S1 registers slice 3's job in the same cycle as those of
+slices 0 to 2, and the halo buffer's job register takes it in the next
+cycle with the right sample read from the halo column (*Havenstone-VRS
+specification*, sections 3.2 and 6.3). This hop is counted with the
+cycles of section 3 as the halo hop. It does not leave the top band, and
+it is no bus of the layout report. In release 1.0 the halo buffer also
+queued held rows and replayed them, and only the rows that passed its
+queue took this hop.
 
 The rate bus is of fixed latency. The launch unit takes the rate exactly two
 cycles after the lookup, one for the cache read and one for the result
@@ -129,63 +132,85 @@ station showed it. On the register port a transfer is counted without
 back-pressure when it reads or writes a configuration register and the
 bench's ``ahb_hready`` equals the port's ``ahb_hreadyout`` throughout.
 Core registers, unmapped offsets and transfers in which ``ahb_hready``
-differs from ``ahb_hreadyout`` are counted apart. The check fails when a bus takes more cycles than
-planned, or when a transfer is out of order or unmatched. S1 and the halo
-buffer can hold a transfer behind the slices' backlog, which the probe does
-not see at the ports, so on the return bus and on the halo hop only the
-fewest cycles are judged and the rest is reported. ``make
-check-bus-cycles-bad`` runs two copies of the RTL with a register added,
-one on slice 1's write-back bus and one between the ``ret_`` port and S1.
-It must see the first fail at 2 cycles and the second at 3, each on its own
-bus, while the unchanged RTL passes on the same short run.
+differs from ``ahb_hreadyout`` are counted apart. The check fails when a
+bus takes more cycles than planned, or when a transfer is out of order or
+unmatched. S1 can hold a beat behind the slices' backlog, which the probe
+does not see at the ports, so on the return bus only the fewest cycles are
+judged and the rest is reported. ``make check-bus-cycles-bad`` runs two
+copies of the RTL with a register added, one on slice 1's write-back bus
+and one between the ``ret_`` port and S1. It must see the first fail at 2
+cycles and the second at 3, each on its own bus, while the unchanged RTL
+passes on the same short run.
 
 3.2 Results
 -----------
 
-The table gives the cycles that ``make check-bus-cycles`` measured over the
+The figures below are those of revision 2. ``make check-bus-cycles`` was
+run at commit 73859eb, whose RTL is that frozen at 764473a, with the
+simulator on two threads and one run at a time, and every run and every
+row passes. ``make check-bus-cycles-bad`` on the same commit fails both
+bad copies as it must (return bus at 3 cycles, write-back 1 at 2), and the
+unchanged RTL passes its short run. The table gives the cycles over the
 twelve runs. "Clear" counts the transfers without back-pressure, and
-"Waited" the others. Every row passes.
+"Waited" the others.
 
 =================== ====== ========= ======= ======= ========= =============== ============
 Bus                 Plan   Clear     Min     Max     Waited    Max, waited     Run
 =================== ====== ========= ======= ======= ========= =============== ============
-Shader return       2      9,605     2       3       70,210    55              sim, 53676b9
-Jobs, slice 0       1      76,744    1       1       0         --              sim, 53676b9
-Jobs, slice 1       1      76,743    1       1       0         --              sim, 53676b9
-Jobs, slice 2       1      76,743    1       1       0         --              sim, 53676b9
-Halo to slice 3     1      75,615    1       1       0         --              sim, 53676b9
-S1 to halo buffer   1      3,644     1       46      0         --              sim, 53676b9
-Write-back 0        1      72,120    1       1       3,077     85              sim, 53676b9
-Write-back 1        1      72,009    1       1       2,979     84              sim, 53676b9
-Write-back 2        1      71,643    1       1       2,945     84              sim, 53676b9
-Write-back 3        1      71,534    1       1       2,822     84              sim, 53676b9
-Rate lookup         2      9,725     2       2       0         --              sim, 53676b9
-Rate row count      2      695       2       2       0         --              sim, 53676b9
-Register port       1      512       1       1       3,304     8               sim, 53676b9
+Shader return       2      10,000    2       541     97,383    9,495           sim, 73859eb
+Jobs, slice 0       1      106,481   1       1       0         --              sim, 73859eb
+Jobs, slice 1       1      106,481   1       1       0         --              sim, 73859eb
+Jobs, slice 2       1      106,481   1       1       0         --              sim, 73859eb
+Halo to slice 3     1      106,680   1       1       0         --              sim, 73859eb
+S1 to halo buffer   1      106,682   1       1       0         --              sim, 73859eb
+Write-back 0        1      108,513   1       1       3,095     85              sim, 73859eb
+Write-back 1        1      108,432   1       1       2,968     85              sim, 73859eb
+Write-back 2        1      108,075   1       1       2,925     84              sim, 73859eb
+Write-back 3        1      107,999   1       1       2,815     83              sim, 73859eb
+Rate lookup         2      14,277    2       2       0         --              sim, 73859eb
+Rate row count      2      810       2       2       0         --              sim, 73859eb
+Register port       1      570       1       1       3,730     8               sim, 73859eb
 =================== ====== ========= ======= ======= ========= =============== ============
 
-The return bus takes 2 cycles for 9,599 of its 9,605 clear beats, and the
-other 6 wait in S1 for one cycle more. The RTL of S1 holds two causes,
-which the probe cannot tell apart. A second half of a W = 1 row whose first
-half is no longer in the pair register reads it back from the halo SRAM,
-one cycle later, and a row that would push a slice's backlog past its
-limit waits until the backlog drains.
+Every job bus and the halo hop take exactly one cycle. Slice 3's job now
+leaves S1 with those of slices 0 to 2 and reaches the halo buffer's job
+register in the next cycle, so the halo hop counts every slice 3 job,
+106,682 against 106,680 taken by slice 3. The 2 rows apart are in the
+``resets`` run, which resets the core in mid-frame. No row is held or
+replayed, and no transfer on the hop waits.
 
-The halo hop counts only the rows that S1 registers for the halo buffer.
-A row that is loaded straight into the halo job register, from the slot
-look-up or from S1, does not take this hop, which is why the hop counts
-3,644 rows against 75,615 jobs on slice 3's bus. Of the 3,644, 2,858 take
-1 cycle, 551 take 2 and 175 take 3, and the other 60 are held in the halo
-buffer's queue for up to 46 cycles, where replays go ahead of them. The
-rate row count is counted from the edge that takes a burst's last beat to
-the edge that loads the count, over the two cache writes of that beat.
+The return bus takes 2 cycles for 9,997 of its 10,000 clear beats. The
+other three, at 123, 491 and 541 cycles in the ``registers``,
+``workload`` and ``rate_1x4`` runs, and the waited beats of up to 9,495
+cycles, are faults of the probe and not waits in S1. The probe matches a
+beat with the first job of its slot and coarse row, but a nearest W = 4,
+H = 1 beat leaves S1 as one row-pair job for its odd row
+(*Havenstone-VRS specification*, section 5.3), which the probe never
+matches. The beat then stays in the probe's queue, every later beat until
+the next reset counts as waited, and a later tile on the same slot matches
+the stale beat at its own even row. The probe also gives the first half of a W = 1
+row to slice 0 alone and the second half to slices 1 and 2, the split of
+release 1.0, where revision 2 sends the first half to slices 0 and 1. A
+copy of the probe that matches the odd row of a W = 4 beat and uses the
+split of revision 2, run once on the same commit and not committed, counts
+13,418 clear beats, all at 2 cycles, and at most 49 cycles for the waited
+ones, with every other row as above. Because only the fewest cycles are
+judged on the return bus, the check passes with either probe. Release 1.0
+had 9,605 clear beats, 6 of them at 3 cycles, and 3,644 rows on the halo
+hop, of which 60 waited in the halo buffer's queue for up to 46 cycles
+(sim, 53676b9).
 
-Every one of the 512 clear transfers of the register port takes one
+The rate row count is counted from the edge that takes a burst's last beat
+to the edge that loads the count, over the two cache writes of that beat.
+Every one of the 570 clear transfers of the register port takes one
 ``hclk`` cycle. The waited transfers are mostly STATUS polls, which cross
 to the core, and take up to 8 cycles.
 
 4 Layout
 ========
+
+The figures of this section are those of release 1.0 on the layout of run
+18 until the layout of revision 2 is measured after its sign-off run.
 
 4.1 Method
 ----------
@@ -411,6 +436,9 @@ the register port within about 27 um of the east edge.
 5 Flat slack
 ============
 
+The figures of this section are those of release 1.0 on the layout of run
+18 until the layout of revision 2 is measured after its sign-off run.
+
 ``make check-flat-timing`` times both levels flat, from the routed netlists
 and extracted parasitics of the top and the slice, with the buses of
 ``scripts/buses.tcl``. The table gives the worst setup slack at SS and the
@@ -469,6 +497,10 @@ at FF by 176.3 ps or more and hold at SS by 47.8 ps or more.
 
 6 Latency
 =========
+
+The figures of this section are those of release 1.0, with held rows and
+replays, from RTL simulation of 53676b9, and were not measured again on
+revision 2.
 
 6.1 Plan
 --------
@@ -571,18 +603,21 @@ samples only under back-pressure (449 samples, up to 41 cycles), and the
 
 The following items were not measured, or were measured only in part.
 
-- The edge latency limit of 8 cycles is not met. The largest edge latency
-  without back-pressure is 13 cycles, and seven of twelve runs exceed 8.
+- On release 1.0 the edge latency limit of 8 cycles is not met. The
+  largest edge latency without back-pressure is 13 cycles, and seven of
+  twelve runs exceed 8 (section 6). The latency check was not run for
+  this document on revision 2.
 - The sign-off command was not run for this document. The release
   sign-off of run 18 is the sign-off command's run of this layout. No
   crosstalk or noise analysis of the buses was made.
 - The cycle counts and latencies come from RTL simulation. The probes were
   not run on the routed netlists.
-- On the return bus and the halo hop only the fewest cycles are judged,
-  because the probe cannot tell a wait for the slices' backlog from a slow
-  bus at the ports.
-- Slice 3's rows that are loaded straight into the halo job register take
-  no hop that the probe counts before slice 3's job bus.
+- On the return bus only the fewest cycles are judged, because the probe
+  cannot tell a wait for the slices' backlog from a slow bus at the ports.
+- On revision 2 the bus probe does not match a nearest row-pair job with
+  its beat, and splits a W = 1 row between the slices as release 1.0 did,
+  so the largest return bus cycles of section 3.2 are the probe's faults.
+  The probe was not corrected.
 - The rate bus's lookup enable is not in the layout report. Its timing is
   in the ``rate_loop`` row.
 - Station positions are the spans of the register and logic cells at the
