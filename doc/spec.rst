@@ -1215,9 +1215,9 @@ the clock tree's structure of release 1.0, because the slice and the
 floorplan script are unchanged. Its top differs in the shader return's
 pins and port registers, in the hold repair, which both come from run 19
 on release 1.0's RTL, and in the units that the revision removed. The top
-of revision 2 was laid out once, at commit 230a801 with the RTL frozen at
-764473a (run 20), and its figures below are the flow's own reports. The
-sign-off command has not yet judged that layout.
+of revision 2 was laid out at commit 230a801 with the RTL frozen at
+764473a (run 20), and its layout figures below are the flow's own
+reports. The sign-off command has not yet judged that layout.
 
 The 290 ``ret_`` pins stand on the north edge from x = 12.2 to 39.9 um,
 above the west edge of slice 0, in the shader engine's order (valid,
@@ -1279,8 +1279,9 @@ Stage             Estimate's error against extraction       Hold repair
 Clock tree        registers' early clock at FF 35 to 72 ps  none, setup
                   late (1st to 99th percentile)             alone
 Global route      hold slack at FF within 10.6 ps for 99%   11 ps margin
-                  of the endpoints within 50 ps of failing;
-                  slices' input pins up to 28.5 ps
+                  of the endpoints within 50 ps of failing,
+                  and up to 28.5 ps at the slices' input
+                  pins
 Extracted route   within 9.5 ps of the sign-off command's   10 ps margin
                   parasitics at every endpoint within 50 ps
                   of failing
