@@ -332,22 +332,22 @@ following table gives ``beats_per_cycle`` (beats) and
 ``pixels_per_lane_cycle`` (pixels) of bilinear frames in RTL simulation
 with every write port ready, from ``make bench-round-trip``. The 512 x 64
 pixel frames were measured in run 20 at commit 595d083, and the full
-strip, 1920 x 256 pixels, at commit 73859eb outside a numbered run. Both
-commits hold the RTL frozen at 764473a and the same testbench, and the
+strip, 1920 x 256 pixels, at commit 73859eb outside a numbered run
+("sim" in the table). Both commits hold the RTL frozen at 764473a and the same testbench, and the
 bench passes every frame.
 
 ========== ========== ========= ========= ========== ====== =======
-Frame      Round trip 1x1 beats 2x2 beats 4x4 pixels Run    Commit
+Frame      Round trip 1x1 beats 2x2 beats 4x4 pixels Source Commit
 ========== ========== ========= ========= ========== ====== =======
-512 x 64   0          0.9971    0.9743    1.0000     20     595d083
-512 x 64   128        0.6650    0.1979    0.2052     20     595d083
-512 x 64   512        0.2011    0.0528    0.0533     20     595d083
-512 x 64   2048       0.0531    0.0134    0.0135     20     595d083
-1920 x 256 0          0.9998    0.9946    1.0000     --     73859eb
-1920 x 256 96         0.9869    0.8505    0.8648     --     73859eb
-1920 x 256 128        0.9787    0.7371    0.7644     --     73859eb
-1920 x 256 448        0.8185    0.2242    0.2266     --     73859eb
-1920 x 256 512        0.7491    0.1968    0.1987     --     73859eb
+512 x 64   0          0.9971    0.9743    1.0000     run 20 595d083
+512 x 64   128        0.6650    0.1979    0.2052     run 20 595d083
+512 x 64   512        0.2011    0.0528    0.0533     run 20 595d083
+512 x 64   2048       0.0531    0.0134    0.0135     run 20 595d083
+1920 x 256 0          0.9998    0.9946    1.0000     sim    73859eb
+1920 x 256 96         0.9869    0.8505    0.8648     sim    73859eb
+1920 x 256 128        0.9787    0.7371    0.7644     sim    73859eb
+1920 x 256 448        0.8185    0.2242    0.2266     sim    73859eb
+1920 x 256 512        0.7491    0.1968    0.1987     sim    73859eb
 ========== ========== ========= ========= ========== ====== =======
 
 At R = 0 the 2x2 frames stay below one beat a cycle, because at each end

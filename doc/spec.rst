@@ -1298,8 +1298,8 @@ only the rate registers' alignment of 764473a.
 Figure                          Run 18         Run 19         Run 20
 =============================== ============== ============== ==============
 RTL                             release 1.0    release 1.0    revision 2
-Cells, synthesized              44,443         --             39,874
-Registers, synthesized          11,753         --             10,970
+Cells, synthesized              44,443         not recorded   39,874
+Registers, synthesized          11,753         not recorded   10,970
 ``ret_`` pins, from x           139.2 um       12.2 um        12.2 um
 Skid entries over 25 um from    768            0              0
 the pins
