@@ -124,6 +124,7 @@ module vrs_bus_probe (
     int     row;
     bit [2:0] slices;
     bit     waited;
+    bit     wide;
   } beat_t;
 
   bit [3:0] slot_rate[32];
@@ -145,10 +146,11 @@ module vrs_bus_probe (
     beat.accepted = cycle;
     beat.slot     = slot;
     beat.waited   = beats.size() > 0 || last_stall >= cycle - 16;
+    beat.wide     = width_log >= 2;
     case (width_log)
       0: begin
         beat.row    = index / 2;
-        beat.slices = index[0] ? 3'b110 : 3'b001;
+        beat.slices = index[0] ? 3'b100 : 3'b011;
       end
       1: begin
         beat.row    = index;
@@ -164,7 +166,7 @@ module vrs_bus_probe (
 
   function automatic void take_job(int slice, int slot, int row);
     foreach (beats[index])
-      if (beats[index].slot == slot && beats[index].row == row && beats[index].slices[slice]) begin
+      if (beats[index].slot == slot && (beats[index].row == row || (beats[index].wide && beats[index].row + 1 == row)) && beats[index].slices[slice]) begin
         take(RETURN, int'(cycle - 1 - beats[index].accepted), beats[index].waited);
         beats.delete(index);
         return;
