@@ -16,15 +16,17 @@ resets. Its ports, registers and transfer rules are given in
 *Havenstone-VRS interface*. The GPU holds eight copies, one per compute
 front end, each with its own ports.
 
-Every figure in this document is of the release layout of commit 53676b9,
-which is run 18 of the run table, built in an empty build folder with the
-flow's four threads, except those of section 7. A figure of a sign-off run
-names its run. The slice of this layout repeats that of run 15 byte for
-byte in its netlist, DEF, parasitics, LEF and Liberty views. Section 9
-gives the command behind each figure. Section 7 gives the launch and
-return rules of revision 2, frozen at commit 764473a, with rates from RTL
-simulation that name their run and commit. The layout figures are renewed
-after the sign-off run of revision 2.
+The layout figures of this document are those of revision 2, laid out
+by run 21 from a fresh clone of commit 73859eb in an empty build folder,
+with the RTL frozen at 764473a. Each figure names its run and the report
+or check that gave it, and section 9 gives the command behind each. The
+slice of this layout repeats that of release 1.0 (run 18) byte for byte in
+its netlist, parasitics, LEF and Liberty views. Figures that only the
+sign-off command gives (power, static drop, DRC and LVS) are still those
+of release 1.0 at commit 53676b9 (run 18), and each of them says so. They
+are renewed by the release run of revision 2. Section 7 gives the launch
+and return rules of revision 2, with rates from RTL simulation that name
+their run and commit.
 
 2 Clocks
 ========
@@ -35,19 +37,28 @@ after the sign-off run of revision 2.
 The block has two clock pins. Its own trees balance every register of
 both levels, so the chip's tree sees one sink per clock. The insertion
 delay is given twice in the table below: as the block's timing view gives
-it at zero input slew (the least and greatest ``clock_tree_path``, SRAMs
-included), and as flat timing of the routed block with extracted
-parasitics gives it at the greatest register.
+it at zero input slew (the least and greatest ``clock_tree_path`` of the
+rising edge, SRAMs included), and as flat timing of the routed block with
+extracted parasitics gives it at the greatest register. The pins are at
+their place in the routed DEF. All figures are of run 21, the views from
+``make check-views`` and the Liberty files, the flat figures from ``make
+check-clock-skew``.
 
 ===== ===== ============= ============== ============== ==============
 Pin   Layer Place (um)    View, SS (ps)  View, FF (ps)  Flat, SS / FF
 ===== ===== ============= ============== ============== ==============
-clk   M5    south, x 5.0  428.9 to 516.5 254.2 to 298.3 504.8 / 291.8
-hclk  M4    east, y 163.8 238.1 to 254.8 144.2 to 154.1 not measured
+clk   M5    south, x 5.0  421.5 to 525.5 247.5 to 302.1 519.7 / 300.9
+hclk  M4    east, y 168.4 240.7 to 261.0 149.7 to 158.4 not measured
 ===== ===== ============= ============== ============== ==============
 
-Flat timing puts the registers of ``clk`` between 452.5 and 504.8 ps at SS
-(skew 52.4 ps) and between 262.9 and 291.8 ps at FF (skew 28.9 ps). The
+Flat timing puts the registers of ``clk`` between 445.7 and 519.7 ps at
+SS (skew 74.0 ps) and between 258.2 and 300.9 ps at FF (skew 42.7 ps). The
+latest register at both corners is ``ret_ready``, which is clocked one
+delay buffer late on purpose (*Havenstone-VRS specification*, section
+11.3). Without it the registers span 445.7 to 511.2 ps at SS (65.5 ps)
+and 258.2 to 290.6 ps at FF (32.4 ps), from the arrival lists of run
+21's ``make check-clock-skew``. At
+release 1.0 (run 18) the span was 452.5 to 504.8 ps at SS (52.4 ps). The
 specification's limits are 595 ps of insertion and 100 ps of skew.
 
 2.2 Slice clock pin
@@ -55,8 +66,10 @@ specification's limits are 595 ps of insertion and 100 ps of skew.
 
 Each slice has its clock pin on M5 in the middle of its south edge. The
 slice's pin-to-register latency is given in the following table, from the
-slice's timing views and from the slice's own routed tree, timed alone
-with its extracted parasitics and without a driver on the pin.
+slice's timing views (run 21, ``make check-views``) and from the slice's
+own routed tree, timed alone with its extracted parasitics and without a
+driver on the pin (``make slice-latency`` on run 21's slice). Both repeat
+release 1.0's figures to the tenth of a picosecond.
 
 ============================================= ======== ========== ========
 Source                                        Least    Greatest   Middle
@@ -75,22 +88,33 @@ For the routed tree the last column is the mean over its pins. The
 view's range is the routed tree's without derates, from the earliest flop
 to the latest SRAM clock pin, within 0.1 ps. The derates of the
 constraints are applied by the level that reads the view. Note that the
-slice's own timing report shows a later latency (184.9 to 253.5 ps at SS).
-It counts the derates, and its functional constraints drive the clock pin
-through a BUFx4, whose slew makes the tree about 30 ps slower (194.7 to
-241.6 ps without derates). The views are written without that driver,
-so that none of its delay enters an arc.
+slice's functional constraints drive the clock pin through a BUFx4, whose
+slew makes the tree about 30 ps slower. Timed with that driver, the tree
+reads 184.9 to 253.7 ps at SS with the derates and 194.7 to 241.6 ps
+without them (``make slice-latency``). The views are written without that
+driver, so that none of its delay enters an arc.
 
 The top's clock stage compensates this latency. It reads the slow view's
 tables at the slew that the top delivers to each slice pin and feeds the
 pin earlier than the middle of the top's own register arrivals by the
-middle of the slice's latency at that slew, within 15 ps. At the clock
-stage of run 18 the pins of slices 1 and 2 were reached at 341.1 and
-337.9 ps with a slew of 47.5 and 47.7 ps, and those of slices 0 and 3 at
-370.8 and 366.7 ps with a slew of 23.6 and 23.5 ps. Each pin stood 195 to
-201 ps ahead of the middle of its slice's registers. On the routed top the
-slices' flops arrive at 469.8 to 503.8 ps at SS, and the top's own
-registers at 452.5 to 504.8 ps.
+middle of the slice's latency at that slew, within 15 ps. The clock
+stage's balance report of run 21 (``4_cts_balance.rpt``) gives the
+arrival and slew at each slice's clock pin in the following table, by the
+tree's estimate at SS.
+
+========== ============== ========== ==================================
+Slice      Pin arrival    Pin slew   Ahead of the middle of its
+                                     registers
+========== ============== ========== ==================================
+u_slice0   370.7 ps       23.6 ps    195.3 ps
+u_slice1   362.8 ps       47.9 ps    201.0 ps
+u_slice2   359.4 ps       47.8 ps    201.0 ps
+u_slice3   366.7 ps       23.5 ps    195.2 ps
+========== ============== ========== ==================================
+
+On the routed top (``make check-clock-skew``, run 21) the slices' flops
+arrive at 482.0 to 511.2 ps at SS, and the top's own registers at 445.7
+to 519.7 ps.
 
 3 Resets
 ========
@@ -124,7 +148,7 @@ only for this layout. The budgets of the functional mode are as follows.
 ==================== ======= ======== ========= ==========================
 Ports                Clock   Input    Output    Side
 ==================== ======= ======== ========= ==========================
-ret_*                clk     550 ps   550 ps    north edge, west third
+ret_*                clk     550 ps   550 ps    north edge, x 12.2 to 39.9
 launch_*             clk     400 ps   400 ps    west edge
 rimg_*               clk     450 ps   450 ps    east edge
 wb0_* to wb3_*       clk     450 ps   450 ps    south edge, middle third
@@ -137,7 +161,28 @@ hresetn              hclk    550 ps   --        east edge
 In the shift mode the scan ports, ``scan_en`` and ``test_mode`` get
 3,000 ps each way, and the other ports 550 ps in and 450 ps out. Every
 input is driven as by a BUFx4 and every output loads 5 fF in the exported
-constraints. Every output comes from a register.
+constraints. Every output comes from a register. The ``ret_`` pins stand
+at the north-west corner in the shader engine's order, with the skid
+buffer that takes ``ret_data`` under them (*Havenstone-VRS
+specification*, section 11.3).
+
+Flat timing of run 21 with these budgets (``make check-flat-timing``)
+gives the least slack of the following port groups, setup at SS and hold
+at FF in the functional mode.
+
+================ ========= ======== ============================================
+Ports            Setup     Hold     Worst paths, setup and hold
+================ ========= ======== ============================================
+ret_* inputs     +0.9 ps   +26.2 ps ``ret_data`` to the skid buffer, both
+wb0_* to wb3_*   +28.3 ps  +25.1 ps ``wb1_ready`` to station 1's port register,
+                                    that register to ``wb1_data``
+ahb_*            +683.8 ps +15.3 ps ``ahb_haddr`` to the ``ahb_hrdata``
+                                    register, ``ahb_hwdata`` to a configuration
+                                    register
+================ ========= ======== ============================================
+
+The ``ret_data`` inputs keep the least setup slack of the whole design.
+The other port groups are not reported apart by the flat timing check.
 
 4.2 Slice ports
 ---------------
@@ -152,10 +197,11 @@ get 3,000 ps.
 
 The split follows from the slice side. Every slice port is registered
 next to its pin, so an input needs a buffer and a setup time, and an
-output a clock-to-output delay and a buffer. The slice's slow view gives
-the needs below, at zero slew and load and against the middle of the
-view's clock tree path (188.3 ps), which stands for the mean arrival at
-the slice's registers.
+output a clock-to-output delay and a buffer. The slice's slow view of
+run 21 gives the needs below (``make slice-budget``), at zero slew and
+load and against the middle of the view's clock tree path (188.3 ps),
+which stands for the mean arrival at the slice's registers. They are
+those of release 1.0, whose view is the same file.
 
 ========== ====== ====== ========== ====================
 Group      Side   Pins   Need       Worst pin
@@ -176,32 +222,39 @@ decides the next contents of the slice's ``wb_`` register, and it leaves
 33 ps.
 
 Flat timing of the routed top with each slice's netlist and parasitics
-gives the slack of each group in each placement. Setup is taken at SS and
-hold at FF, both in the functional mode. The job group holds the ``beat_``
-and ``desc_`` ports, and ``wb_out`` the ``wb_`` outputs.
+gives the slack of each group in each placement (``make
+check-slice-ports``, run 21). Setup is taken at SS and hold at FF, both
+in the functional mode. The job group holds the ``beat_`` and ``desc_``
+ports, and ``wb_out`` the ``wb_`` outputs.
 
 ========== ====== ========= ========= ========= ========= =========
 Group      Check  u_slice0  u_slice1  u_slice2  u_slice3  Spread
 ========== ====== ========= ========= ========= ========= =========
-job        setup  148.8 ps  423.0 ps  164.5 ps  133.3 ps  289.7 ps
-job        hold   65.5 ps   64.1 ps   64.0 ps   66.6 ps   2.6 ps
-halo       setup  432.4 ps  607.3 ps  298.7 ps  145.4 ps  461.9 ps
-halo       hold   99.2 ps   65.1 ps   124.3 ps  153.1 ps  88.0 ps
-wb_out     setup  132.6 ps  228.9 ps  243.7 ps  80.7 ps   163.0 ps
-wb_out     hold   56.8 ps   35.1 ps   46.3 ps   83.4 ps   48.3 ps
-wb_ready   setup  377.5 ps  442.9 ps  419.6 ps  321.1 ps  121.8 ps
-wb_ready   hold   99.1 ps   79.0 ps   92.9 ps   126.4 ps  47.4 ps
-stat       setup  290.2 ps  591.8 ps  670.3 ps  442.5 ps  380.1 ps
-stat       hold   173.2 ps  58.2 ps   58.4 ps   142.1 ps  115.0 ps
-cfg        setup  609.9 ps  634.2 ps  614.7 ps  597.9 ps  36.3 ps
-cfg        hold   60.2 ps   67.2 ps   59.9 ps   60.4 ps   7.3 ps
+job        setup  174.5 ps  458.3 ps  302.8 ps  140.7 ps  317.6 ps
+job        hold   63.1 ps   60.0 ps   59.6 ps   56.0 ps   7.1 ps
+halo       setup  407.1 ps  592.8 ps  359.5 ps  322.8 ps  270.0 ps
+halo       hold   87.8 ps   60.9 ps   89.1 ps   100.1 ps  39.2 ps
+wb_out     setup  173.7 ps  198.8 ps  190.4 ps  146.9 ps  51.9 ps
+wb_out     hold   71.6 ps   45.6 ps   56.7 ps   86.7 ps   41.1 ps
+wb_ready   setup  383.5 ps  456.5 ps  411.3 ps  249.2 ps  207.3 ps
+wb_ready   hold   93.9 ps   69.6 ps   89.1 ps   146.2 ps  76.6 ps
+stat       setup  436.1 ps  579.1 ps  641.0 ps  441.8 ps  204.9 ps
+stat       hold   113.6 ps  87.4 ps   76.6 ps   169.1 ps  92.5 ps
+cfg        setup  401.5 ps  601.9 ps  606.9 ps  591.0 ps  205.4 ps
+cfg        hold   101.8 ps  61.7 ps   63.0 ps   58.6 ps   43.2 ps
 ========== ====== ========= ========= ========= ========= =========
 
 The slice side is one layout in every placement, so the placements differ
 only in the top's wires. Every group of every placement has at least
-80.7 ps of setup slack and 35.1 ps of hold slack, so the same budgets hold
-in all four. Slice 3's job and halo ports, fed from the halo buffer, and
-its write port have the least setup slack.
+140.7 ps of setup slack and 45.6 ps of hold slack, so the same budgets
+hold in all four. Slice 3's job ports, fed from the halo buffer's job
+register, and its write port have the least setup slack, as at release
+1.0 (run 18: 133.3 and 80.7 ps). Against run 18, the ``wb_out`` setup
+slack rose by 41 and 66 ps at slices 0 and 3 and fell by 30 and 53 ps at
+slices 1 and 2, and slice 3's ``wb_ready`` fell from 321.1 to 249.2 ps.
+The write-back stations moved with the placement of revision 2's top
+(*Havenstone-VRS bus plan*, section 4.5), and which wire of each path
+changed was not traced.
 
 5 Supplies and bumps
 ====================
@@ -219,9 +272,11 @@ its sites stand 50 um apart. Each site is a 16 um pad that feeds every M9
 strap of its rail under it along the pad's height. The feed points (1,330
 for VDD and 1,370 for VSS) stand in the ``[power]`` table of the top's
 sign-off configuration, written from the routed grid by ``make
-power-sources``. The routed grid of run 18 gives the same feed points as
-that of run 15, line for line. On this layout the sign-off run gives a static drop of
-1.57% on VDD and 1.73% on VSS at 285.7 mW (run 18), against 2% at the top.
+power-sources``. The routed grid of run 21 gives the same feed points as
+that of release 1.0 (run 18), line for line (``power_sources.toml`` of
+both runs). The static drop of 1.57% on VDD and 1.73% on VSS at 285.7 mW,
+against 2% at the top, is release 1.0's (run 18) until the release run of
+revision 2 renews it.
 
 6 Test
 ======
@@ -240,10 +295,15 @@ Bits         Clock      Chains  Flops
 159          ``hclk``   1       the top's ``hclk`` flops
 ============ ========== ======= ==============================================
 
-No chain mixes clocks or holds more than 250 flops, and the longest holds
-198 in the top's chain report of the clock stage. Each chain has a stage
-flop at both of its pins, counted in its length. The scan inputs stand on
-the south edge from 12 um to 169 um, and the outputs from 338 um to 460 um.
+No chain mixes clocks or holds more than 250 flops. In the top's chain
+report of the clock stage of run 21 (``4_cts_scan_chains.rpt``) the
+slices' chains hold 197 or 198 flops, the top's ``clk`` chains 167 or
+168 and its ``hclk`` chain 185. Each chain has a stage flop at both of its
+pins, counted in its length. The scan inputs stand on the south edge from
+12 um to 169 um, and the outputs from 338 um to 460 um. Run 21's ``make
+check-scan-top`` shifted a walking and a random pattern through all 160
+chains of the routed netlists, and every chain passed with the length of
+the report.
 The chains invert, because the kit's scan flop has only an inverted output,
 so a pattern reads back complemented when a chain holds an odd number of
 flops between its two stages. A bit reaches ``scan_out`` as many shift
@@ -361,41 +421,48 @@ specification*, section 10.4.
 ``make handoff`` builds the views of both levels into ``build/handoff/``,
 with ``manifest.sha256`` listing the sum of every file and
 ``source.txt`` naming the commit, whether the tree was clean, and the
-router's version. The following table gives each view, how it was made,
-and what was run on it.
+router's version. In run 21 it names commit 73859eb and a clean tree. The
+following table gives each view, how it was made, and what was run on it.
+DRC, LVS and the sign-off command's timing of these views are still those
+of release 1.0 (run 18) until the release run of revision 2 renews them.
 
 ============== ================================= ==========================================
 View           Made by                           Run on it
 ============== ================================= ==========================================
-GDS            KLayout merge of the routed DEF   DRC and LVS of both levels pass in the
-               with the cells' layouts, and at   sign-off of run 18, on the GDS of the same
-               the top the slice's GDS           build
-LEF, slice     abstract of the routed slice,     Used by every stage of the top's layout
-               pins, obstructions to M6 and      and by the top's sign-off, whose macros
-               supply pins                       group passes (run 18). Read back in
-                                                 OpenROAD (``make check-views``)
+GDS            KLayout merge of the routed DEF   Release 1.0's DRC and LVS of both levels
+               with the cells' layouts, and at   pass in the sign-off of run 18. Run 21's
+               the top the slice's GDS           GDS has not yet been checked
+LEF, slice     abstract of the routed slice,     Used by every stage of run 21's top
+               pins, obstructions to M6 and      layout, and read back in OpenROAD (``make
+               supply pins                       check-views``, run 21). The top's
+                                                 sign-off macros group passed on the same
+                                                 file in run 18
 LEF, top       abstract of the routed top,       Written and read back in OpenROAD only
-               obstructions to M9
-Liberty, slice timing model of the routed slice  The SS view balances the top's tree. The
-               with its parasitics, SS, TT and   top's sign-off times the top with all
-               FF each in its own session,       three (run 18). Read back in OpenROAD and
-               without drivers                   OpenSTA, each corner faster in turn
+               obstructions to M9                (run 21)
+Liberty, slice timing model of the routed slice  The SS view balances the top's tree.
+               with its parasitics, SS, TT and   Read back in OpenROAD and OpenSTA, each
+               FF each in its own session,       corner faster in turn (run 21). The
+               without drivers                   top's sign-off timed the top with all
+                                                 three in run 18
 Liberty, top   as for the slice                  Written and read back in OpenROAD and
-                                                 OpenSTA only
-Netlist        routed netlist of each level      Flat timing, clock skew, scan shift and
-                                                 reset checks. Sign-off builds its own
-                                                 netlist from the DEF
+                                                 OpenSTA only (run 21)
+Netlist        routed netlist of each level      Flat timing, clock skew, slice ports,
+                                                 scan shift and reset checks (run 21).
+                                                 Sign-off builds its own netlist from the
+                                                 DEF
 SPEF           the router's extraction of each   Flat timing and the layout's final
-               level                             reports. Sign-off extracts its own
-                                                 parasitics
-SDC            each mode's constraints, read on  Read back on the hand-off netlist without
-               the routed layout with the SS     a warning. Sign-off timed the source
-               views and written resolved        constraints, not these copies
+               level                             reports (run 21). Sign-off extracts its
+                                                 own parasitics
+SDC            each mode's constraints, read on  Both modes of both levels read back on
+               the routed layout with the SS     the hand-off netlist without a warning
+               views and written resolved        (run 21). Sign-off times the source
+                                                 constraints, not these copies
 ============== ================================= ==========================================
 
 The views that the hand-off reads back give these figures for the slice
-at each corner, the same in both tools. The output is ``wb_valid`` and the
-input ``beat_valid``, timed with a propagated clock at zero slew and load.
+at each corner, the same in both tools (``make check-views``, run 21). The
+output is ``wb_valid`` and the input ``beat_valid``, timed with a
+propagated clock at zero slew and load. They equal release 1.0's.
 
 =============================== ========= ========= =========
 Arc                             SS        TT        FF
@@ -406,10 +473,25 @@ Setup time                      39.6 ps   18.8 ps   8.2 ps
 Hold time                       96.1 ps   75.6 ps   63.3 ps
 =============================== ========= ========= =========
 
+The top's views give the following figures in the same run, for the output
+``wb0_valid`` and the input ``ret_valid``. The setup time is negative,
+because the clock reaches the input's register through the block's own
+tree (473.5 ps at SS in the middle of its view) later than the data.
+
+=============================== ========= ========= =========
+Arc                             SS        TT        FF
+=============================== ========= ========= =========
+Clock to output, late           787.3 ps  541.0 ps  401.5 ps
+Clock to output, early          740.4 ps  514.4 ps  384.0 ps
+Setup time                      -133.8 ps -120.2 ps -109.6 ps
+Hold time                       303.7 ps  241.2 ps  203.9 ps
+=============================== ========= ========= =========
+
 The slice's LEF holds 636 signal pins on M5 (289 inputs and 347 outputs),
 ``VDD`` and ``VSS`` on M6, and obstructions on M1 to M6, and its pins are
-those of the Liberty views, pin for pin. The top's LEF holds 2,236 signal pins
-on M4 and M5, ``VDD`` and ``VSS`` on M9, and obstructions on M1 to M9.
+those of the Liberty views, pin for pin. The top's LEF holds 2,236 signal
+pins, 334 on M4 and 1,902 on M5, ``VDD`` and ``VSS`` on M9, and
+obstructions on M1 to M9 (run 21).
 
 Each view was written in a session that read one corner's cell libraries
 alone, which each view's log shows. With several corners loaded the fast
@@ -423,10 +505,15 @@ is derated by 10%, so figures that rest on them are estimates.
 9 Figures and commands
 ======================
 
-Every figure above was made on the release layout of commit 53676b9 (run
-18), except those of a sign-off run, which name their run, and the
-round-trip rates of section 7, which name their run and commit. On a new
-layout or RTL the commands below give each figure again.
+Every layout figure above was made on the layout of run 21 at commit
+73859eb, except the figures of the sign-off command, which are release
+1.0's (run 18) and say so, and the round-trip rates of section 7, which
+name their run and commit. On a new layout or RTL the commands below give
+each figure again. Run 21's own ``make`` ran the hand-off, the view,
+slice port, clock skew, flat timing and scan checks. ``make slice-budget``
+and ``make slice-latency`` are no part of that run, so their commands, as
+``make -n`` gives them, were run for this document on run 21's slice
+views, netlist and parasitics.
 
 ================================== ==========================================
 Figures                            Command
@@ -436,11 +523,12 @@ Views read back, arcs, pins        ``make check-views``
 Slice port needs                   ``make slice-budget``
 Slice port slack by placement      ``make check-slice-ports``
 Slice latency, routed tree         ``make slice-latency``
-Longest scan chain                 ``build/pnr/vrs_top/reports/4_cts_scan_chains.rpt``
+Scan chain lengths                 ``build/pnr/vrs_top/reports/4_cts_scan_chains.rpt``
 Insertion and skew, flat           ``make check-clock-skew``
 Tree balance at the clock stage    ``build/pnr/vrs_top/reports/4_cts_balance.rpt``
 Bump feed points                   ``make power-sources``
-Drop, DRC, LVS                     the sign-off run of each level (run 18)
+Port group slack, block ports      ``make check-flat-timing``
+Power, drop, DRC, LVS              the sign-off run of each level (run 18)
 Round-trip rates, 512 x 64 pixels  ``make bench-round-trip``
 Round-trip rates, full strip       ``make bench-round-trip ROUND_TRIPS='0 96
                                    128 448 512' ROUND_TRIP_FRAME='+round_trip_width=1920
@@ -449,4 +537,5 @@ Round-trip rates, full strip       ``make bench-round-trip ROUND_TRIPS='0 96
 
 ``make check-views-bad``, ``make check-slice-ports-bad`` and ``make
 check-sdc-read-bad`` show that each of these checks fails on a bad view,
-a negative group or an SDC that names a missing pin.
+a negative group or an SDC that names a missing pin, and each failed as
+it must in run 21.
