@@ -374,7 +374,9 @@ ECO. On the pin sides they hold 3, 59, 49 and 3, against 32, 130, 180 and
 46. Counted by the worst hold path through each buffer, the finish report
 ``final_hold_buffers.rpt`` gives 137 hold buffers on the write-back pins
 (1, 68, 56 and 12 at ports 0 to 3), against 335 at release 1.0, and 4,589
-on the whole top, against 14,230.
+on the whole top. Release 1.0 had 14,230, counted by ``make
+report-hold-buffers`` (*Run 19: the top's hold buffers by cause, return
+pins*, section 1).
 
 Hold buffers remain the largest group of the return bus, 1,275 against
 1,065 at release 1.0, and of the register port, 67. The input budgets
@@ -517,10 +519,10 @@ fell from 3.5 ps at release 1.0 to 0.9 ps, and the next is the return
 hop's 16.9 ps, the loop from the tag's port register through the slot
 look-up to ``ret_ready``. The input paths are timed with the port budget
 of *Havenstone-VRS integration notes*, section 4, as their external
-delay. The skid entries take the clock at 453.0 to 470.0 ps at SS, below
-the 487.4 ps mean of all registers (run 21's ``make check-clock-skew``).
-Whether this is the whole cause of the loss on ``ret_data`` was not
-traced.
+delay. The skid entries take the clock at 453.0 to 470.0 ps at SS,
+against a mean of 487.4 ps over all registers (run 21's ``make
+check-clock-skew``). The cause of the loss on ``ret_data`` against
+release 1.0 was not traced.
 
 On the pin sides of the write-back buses the least setup slack rose from
 18.1 to 28.3 ps, and every port lost hold slack, to 25.1 to 34.2 ps
@@ -528,8 +530,8 @@ against 30.1 to 49.7 ps. The register port's hold slack fell from 33.8 to
 15.3 ps. Both carry far fewer hold buffers than at release 1.0, which
 fits the hold repair of run 19 with its measured margins (section 4.3).
 The rate bus lost 146 ps of setup slack (145.9 against 292.3 ps), and
-the cause was not traced. The register port is timed on
-``hclk`` with its own port budget. The flat timing report names only the
+the cause was not traced. The register port is timed on ``hclk`` with
+its own port budget. The flat timing report names only the
 two ends of each path, so the split of its delay between logic and wire
 was not measured. The flat timing of this layout leaves 277 drivers
 without parasitics, against 81 at release 1.0, and which drivers they are
@@ -652,9 +654,13 @@ The following items were not measured, or were measured only in part.
   not run on the routed netlists.
 - On the return bus only the fewest cycles are judged, because the probe
   cannot tell a wait for the slices' backlog from a slow bus at the ports.
-- The causes of three moves against release 1.0 were not traced: the
-  lengths of the job buses, the rate bus's loss of setup slack and the
-  rise of drivers without parasitics in flat timing from 81 to 277.
+- The causes of four moves against release 1.0 were not traced: the
+  lengths of the job buses, the loss of setup slack on ``ret_data`` (3.5
+  to 0.9 ps) and on the rate bus (292.3 to 145.9 ps), and the rise of
+  drivers without parasitics in flat timing from 81 to 277.
+- The shader return keeps +0.9 ps of flat setup slack at SS, the least of
+  the design. The sign-off command, with its own parasitics, has not
+  judged this layout.
 - The rate bus's lookup enable is not in the layout report. Its timing is
   in the ``rate_loop`` row.
 - Station positions are the spans of the register and logic cells at the

@@ -201,7 +201,7 @@ output a clock-to-output delay and a buffer. The slice's slow view of
 run 21 gives the needs below (``make slice-budget``), at zero slew and
 load and against the middle of the view's clock tree path (188.3 ps),
 which stands for the mean arrival at the slice's registers. They are
-those of release 1.0, whose view is the same file.
+those of release 1.0, whose view is byte for byte the same.
 
 ========== ====== ====== ========== ====================
 Group      Side   Pins   Need       Worst pin
