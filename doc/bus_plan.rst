@@ -455,14 +455,13 @@ to it.
 The return pins and the skid buffer stand at the north-west corner. The
 skid entries stand within 25 um of the pins, as the floorplan check of
 run 21 requires, and the logic cells at the ends of the return bus's
-trees reach east to x = 289.5 um. The
-tag's port register and ``ret_ready`` stand beside the slot look-up, from
-x = 210.2 to 292.6 um. S1's job registers spread over the centre of the
-top band, and some stand in the channels between slices, down to
-y = 153.1 um. The halo
-job register from x = 158.3 to 441.8 um. The rate bus stays within about
-40 by 20 um in the east of the top band, and the register port within
-about 27 um of the east edge.
+trees reach east to x = 289.5 um. The tag's port register and
+``ret_ready`` stand beside the slot look-up, from x = 210.2 to 292.6 um.
+S1's job registers spread over the centre of the top band, and some stand
+in the channels between slices, down to y = 153.1 um. The halo job
+register spreads from x = 158.3 to 441.8 um. The rate bus stays within
+about 40 by 20 um in the east of the top band, and the register port
+within about 27 um of the east edge.
 
 5 Flat slack
 ============
@@ -577,10 +576,10 @@ Edge sample                      return 2, S1 to halo buffer 1, halo to    4    
 probe and the probe of slice 3's job port, and reports the smallest and
 largest latency of each write port and of the edge samples. A block or
 an edge sample counts without back-pressure when its last beat (for a
-sample, the later of its two beats) was accepted after the last
-back-pressure before it had ended, and every ``wbN_ready`` stayed high
-until the block was transferred or slice 3 took the job
-(*Havenstone-VRS specification*, section 10). The others are counted
+sample, the later of its two beats) was accepted at or after the end of
+the back-pressure before it, as *Havenstone-VRS specification*, section
+10, defines that end, and every ``wbN_ready`` stayed high until the block
+was transferred or slice 3 took the job. The others are counted
 apart and not judged. The probe on the write ports counts from the last
 beat as the block checker does, and the check fails when its largest
 latency in a run differs from the testbench's ``return_to_write_cycles``
