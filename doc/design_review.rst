@@ -459,10 +459,12 @@ F2   After write-port back-pressure ends, the     medium   Fixed in the return p
      first beats have over 18 cycles of work
      ahead, against the limit stated for every
      ``wbN_ready`` high
-F3   RATE_BASE 0, RATE_PITCH 0x90, 3840 pixels    medium   RATE_BASE and RATE_PITCH keep bits 31:7, so      burst check of every
-     wide: rate row 28 read as one burst from              every row starts on 128 bytes and its burst of   run; ``registers``
-     0xFC0 to 0x103F, across a 4 KB boundary               at most eight beats stays in one page            read-back (section
-                                                           (*Havenstone-VRS specification*, section 8)      3.1)
+F3   RATE_BASE 0, RATE_PITCH 0x90, 3840 pixels    medium   RATE_BASE and RATE_PITCH keep bits 31:7, so      ``registers``: 3840 x
+     wide: rate row 28 read as one burst from              every row starts on 128 bytes and its burst of   64 frame from
+     0xFC0 to 0x103F, across a 4 KB boundary               at most eight beats stays in one page            RATE_BASE 0x1000_0F9F
+                                                           (*Havenstone-VRS specification*, section 8)      and RATE_PITCH 0x97;
+                                                                                                            burst check of every
+                                                                                                            run (section 3.1)
 F4   Core reset with tiles in flight: a           medium   None in the block. The dispatcher, the rate      ``resets`` (models
      dispatcher that kept its tiles returned               image's AXI interconnect and the L2 crossbar's   reset with the core)
      their beats into the next frame, and                  write ports must be reset with the core
@@ -492,12 +494,16 @@ F10  Rate-cache writes against launch look-ups    low      None in the RTL: writ
 3.1 Open points
 ---------------
 
-The ``registers`` and ``resets`` runs fail after row F3, because their
-read-back of RATE_BASE and RATE_PITCH still expects bits 6:4 to be stored.
-Every frame of both runs passes. The runs stay in the list as misses until
-the testbench's mask follows the register map. No run yet writes a rate
-image whose rows would cross a 4 KB boundary at 16-byte alignment, which is
-the frame that shows row F3.
+Row F3 is covered by a frame of the ``registers`` run. It writes RATE_BASE
+0x1000_0F9F and RATE_PITCH 0x97, expects them to read back as 0x1000_0F80
+and 0x80, and fills a 3840 x 64 frame at 4x4 nearest from that base. The
+burst of rate row 0 then ends exactly at a 4 KB boundary, and the frame
+fails if no burst does. The rate slave of the testbench fails every burst
+that crosses a 4 KB boundary, in every run. On a copy of the RTL that
+keeps bits 6:4 of both registers, the same run failed with the read-back
+values 0x1000_0F90 and 0x90 and with "rate burst at 0x10000f90 of 8 beats
+crosses a 4 KB boundary". On the frozen RTL it passes, with one of the
+frame's four bursts ending at the boundary.
 
 The ``resets`` run drops ``rst_n`` in each cycle of a STATUS read, but it
 checks only the accesses after the reset, not the response of the read that

@@ -39,6 +39,7 @@ module vrs_axi_rate_slave
   bit          frame_active;
   bit          row_read[];
   int          bursts;
+  int          page_end_bursts;
   int          error_beats;
 
   // --------------------------------------------------------------------------
@@ -95,10 +96,11 @@ module vrs_axi_rate_slave
   endfunction
 
   function automatic void frame_begin();
-    row_read     = new[vrs_model_pkg::tiles_y];
-    bursts       = 0;
-    error_beats  = 0;
-    frame_active = 1'b1;
+    row_read        = new[vrs_model_pkg::tiles_y];
+    bursts          = 0;
+    page_end_bursts = 0;
+    error_beats     = 0;
+    frame_active    = 1'b1;
   endfunction
 
   function automatic bit all_rows_read();
@@ -132,6 +134,8 @@ module vrs_axi_rate_slave
       fail($sformatf("rimg_araddr 0x%08x not 16-byte aligned", address));
     if ({1'b0, address[11:0]} + 13'(16 * (int'(length) + 1)) > 13'h1000)
       fail($sformatf("rate burst at 0x%08x of %0d beats crosses a 4 KB boundary", address, length + 1));
+    if ({1'b0, address[11:0]} + 13'(16 * (int'(length) + 1)) == 13'h1000)
+      page_end_bursts++;
     if (!frame_active) begin
       fail($sformatf("rate burst at 0x%08x outside a frame", address));
       return;

@@ -1531,6 +1531,31 @@ module vrs_tb;
       reg_expect(IMG_SIZE + 12'(4 * index), values[index] & register_mask(IMG_SIZE + 12'(4 * index)), what);
   endtask
 
+  // Rate rows from an unaligned RATE_BASE and RATE_PITCH. The registers keep
+  // bits 31:7, so the widest image's rows start at 0x...F80 and at 128-byte
+  // steps, and the burst of row 0 ends exactly at a 4 KB boundary. Had bits
+  // 6:4 been kept, row 0 would run from 0xF90 across the boundary, which the
+  // rate slave fails.
+  task automatic rate_alignment_frame();
+    string label;
+    label = "3840 x 64 4x4 nearest from an unaligned rate base";
+    frame_prepare(3840, 64, 1'b0);
+    frame_addresses(32'h1000_0F80, 32'h80, frame_dst_base, frame_dst_pitch);
+    rates_fixed(4'hA);
+    frame_load(0);
+    frame_configure();
+    reg_write(RATE_BASE, 32'h1000_0F9F);
+    reg_write(RATE_PITCH, 32'h97);
+    reg_expect(RATE_BASE, 32'h1000_0F80, "RATE_BASE after writing 0x1000_0F9F");
+    reg_expect(RATE_PITCH, 32'h80, "RATE_PITCH after writing 0x97");
+    frame_start();
+    frame_finish(label);
+    if (u_rate.page_end_bursts == 0)
+      fail($sformatf("%s: no rate burst ended at a 4 KB boundary, the frame checks nothing", label));
+    note($sformatf("%s: %0d rate bursts, %0d ending at a 4 KB boundary", label, u_rate.bursts,
+                   u_rate.page_end_bursts));
+  endtask
+
   task automatic test_registers();
     bit [31:0] values[5];
     bit [31:0] next_values[5];
@@ -1643,6 +1668,8 @@ module vrs_tb;
     frame_start();
     frame_finish("frame B with the configuration written during A");
     note($sformatf("core register accesses took %0d to %0d data-phase cycles", core_cycles_min, core_cycles_max));
+
+    rate_alignment_frame();
 
     // Core writes with hclk at a quarter of its rate. The core then acts on a
     // request well within one hclk cycle of its toggle, so the write data
