@@ -1071,6 +1071,20 @@ module vrs_tb;
                      label, u_checker.ready_waits));
   endfunction
 
+  // A 4x4 beat carries four cycles of work for every lane, so the lanes and
+  // not the return port set the rate. Every block of the frame is full, and
+  // each write port must then take a block in every cycle from its first
+  // block to its last.
+  function automatic void expect_busy_ports(string label);
+    longint span;
+    for (int port = 0; port < 4; port++) begin
+      span = u_checker.port_last_cycle[port] - u_checker.port_first_cycle[port] + 1;
+      if (u_checker.port_first_cycle[port] < 0 || longint'(u_checker.port_blocks[port]) != span)
+        fail($sformatf("%s: wb%0d took %0d blocks in %0d cycles, one a cycle expected at four cycles of lane work a beat",
+                       label, port, u_checker.port_blocks[port], span));
+    end
+  endfunction
+
   // --------------------------------------------------------------------------
   // Test workload
   // --------------------------------------------------------------------------
@@ -1096,6 +1110,7 @@ module vrs_tb;
     $display("FIGURE pixels_per_lane_cycle %0.3f", pixels_per_lane_cycle());
     print_port_trace("4x4 bilinear, start of the strip");
     u_checker.trace_cycles = 0;
+    expect_busy_ports("4x4 bilinear");
 
     random_frame("mixed bilinear", 256, 96, 1'b1);
     random_frame("mixed nearest", 160, 48, 1'b0);
