@@ -470,8 +470,10 @@ F4   Core reset with tiles in flight: a           medium   None in the block. Th
      their beats into the next frame, and                  write ports must be reset with the core
      ``launch_valid`` and ``wbN_valid`` fell               (*Havenstone-VRS interface*, section 3.4)
      without a transfer
-F5   A core register access in progress when      medium   None in the RTL: ERROR once the fabric side sees ``resets``, in part
-     ``rst_n`` falls had no stated outcome                 the reset, OKAY if the acknowledge came first,   (section 3.1)
+F5   A core register access in progress when      medium   None in the RTL: ERROR once the fabric side sees ``resets``: ``rst_n``
+     ``rst_n`` falls had no stated outcome                 the reset, OKAY if the acknowledge came first,   in each cycle of a
+                                                                                                            CTRL write (section
+                                                                                                            3.1)
                                                            core registers reset in both cases
                                                            (*Havenstone-VRS interface*, section 3.3)
 F6   Transfers after ``rst_n`` falls, against     low      None in the RTL: up to three edges in the        ``resets`` (outputs
@@ -505,10 +507,19 @@ values 0x1000_0F90 and 0x90 and with "rate burst at 0x10000f90 of 8 beats
 crosses a 4 KB boundary". On the frozen RTL it passes, with one of the
 frame's four bursts ending at the boundary.
 
-The ``resets`` run drops ``rst_n`` in each cycle of a STATUS read, but it
-checks only the accesses after the reset, not the response of the read that
-the reset met. The outcome of row F5 is therefore not checked, for reads or
-for writes.
+The ``resets`` run drops ``rst_n`` 0.3 ns after each of ten successive
+``hclk`` edges of a CTRL write, well clear of the next edge, at which the
+fabric side sees the reset. A write whose acknowledge came first must end
+with OKAY by that edge, and one still waiting there must get the two-cycle
+ERROR, ending at the third edge. CTRL must read its reset value after the
+reset in both cases. With seed 10, steps 0 to 4 end with ERROR at the third
+edge, step 5 with OKAY at the first, and steps 6 to 9 complete before the
+fall. On a copy of the RTL that takes the core-reset indication one
+``hclk`` cycle late, steps 0 to 3 ended with ERROR at the fourth edge and
+step 4 with OKAY at the second, and the run failed on each. The run still
+drops ``rst_n`` in each cycle of a STATUS read without checking the
+response of the read that the reset meets, and no step puts the fall close
+to an ``hclk`` edge, where the open point below gives another outcome.
 
 The core-reset indication on ``hclk`` asserts asynchronously and feeds the
 register port's transfer state directly (*Havenstone-VRS specification*,

@@ -2003,6 +2003,52 @@ module vrs_tb;
       core_release_check($sformatf("rst_n sweep step %0d", delay));
       random_frame($sformatf("frame after rst_n sweep step %0d", delay), 32, 16, delay % 2 == 0);
     end
+
+    // rst_n in each cycle of a CTRL write
+    for (int delay = 0; delay < 10; delay++)
+      core_reset_in_write(delay);
+  endtask
+
+  // rst_n falls 0.3 ns after hclk edge delay + 1 of a CTRL write, well clear
+  // of the next edge, at which the fabric side sees it. A write whose
+  // acknowledge came first ends with OKAY by that edge. One still waiting
+  // there gets the two-cycle ERROR, which ends at the third edge. CTRL reads
+  // its reset value after the reset in both cases.
+  task automatic core_reset_in_write(input int delay);
+    string     label;
+    realtime   fall;
+    realtime   done;
+    int        edge_count;
+    bit [31:0] data;
+    bit        error;
+    label = $sformatf("rst_n %0d hclk cycles into a CTRL write", delay);
+    reg_write(CTRL, 32'h0);
+    @(posedge hclk);
+    #(0.1);
+    u_ahb.start_now = 1'b1;
+    fork
+      begin
+        ahb_access(CTRL, 1'b1, 32'h2, -1, data, error);
+        done = $realtime;
+      end
+      begin
+        repeat (delay + 1)
+          @(posedge hclk);
+        #(0.3);
+        fall = $realtime;
+        core_reset_assert();
+      end
+    join
+    u_ahb.start_now = 1'b0;
+    edge_count = done > fall ? hclk_edges_since(fall, done) : 0;
+    note($sformatf("%s: %s at hclk edge %0d after the fall", label, error ? "ERROR" : "OKAY", edge_count));
+    if (error && edge_count != 3)
+      fail($sformatf("%s: ERROR ends at hclk edge %0d after rst_n fell, expected edge 3", label, edge_count));
+    if (!error && edge_count > 1)
+      fail($sformatf("%s: OKAY at hclk edge %0d after rst_n fell, ERROR expected after edge 1", label, edge_count));
+    #(reset_length());
+    core_release_check(label);
+    reg_expect(CTRL, 32'h0, label);
   endtask
 
   // --------------------------------------------------------------------------
