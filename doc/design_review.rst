@@ -531,3 +531,50 @@ with OKAY and stale read data in place of ERROR. A fix needs the fabric
 side to take the indication through its own synchronizer, with the core
 half keeping its acknowledge toggle through a core reset, so that no false
 acknowledge reaches the fabric side while the indication crosses.
+
+3.2 Mutants of the ready check
+------------------------------
+
+The mutants group of the sign-off command, run on the frozen RTL before
+the two checks of this section were added, left one control survivor in
+the return station's ready check (108). Its draw holds no mutant on line 842, where the
+draw at 54c4d08 had its survivor 105 (``rows_two`` stuck at 1), because
+commit a94e1cb merged ``rows_one`` and ``rows_two`` into ``rows_taken``.
+That line was therefore mutated by hand in copies of the RTL, as the table
+below gives, and each copy was run through the twelve runs in the
+simulator.
+
+============================================== =========== ==========================================
+Mutation                                       Outcome     Run that fails it
+============================================== =========== ==========================================
+``send[3]`` stuck at 1 as the enable of        caught      ``workload``: each write port of the 4x4
+``last_blocks[3]`` (survivor 108)                          bilinear frame took 1024 blocks in 1053
+                                                           cycles, one a cycle expected
+``rows_taken`` high whenever ``any_two_rows``  caught      every run: ``ret_ready`` high with at
+is high, as ``rows_two`` stuck at 1 was                    least 5 S1 cycles counted ahead
+``rows_taken`` stuck at 1                      caught      every run, as above
+``any_two_rows`` stuck at 1 on line 842        equivalent  none, all twelve pass
+============================================== =========== ==========================================
+
+The block checker bounds the S1 cycles ahead of the ready check from the
+ports alone. Each accepted beat takes its counted S1 cycles from the second
+edge after its acceptance, one beat after another, and a slot's two-row
+class holds from its launch to the edge after its last beat. The real S1 can
+only be later, so when ``ret_ready`` rises with the bound plus the beat
+counted as taken above 4 cycles, the station has broken the second
+condition of *Havenstone-VRS specification*, section 3.3.
+
+``any_two_rows`` stuck at 1 counts the beat taken at two S1 cycles in every
+case. It changes ``ret_ready`` only in a cycle with ``ret_ready`` high,
+three S1 cycles counted ahead, no slot of the two-row class and
+``fits_taken`` high. Three cycles ahead need a beat of two S1 cycles as the
+head or the candidate, beside a beat of one. A two-row candidate names a
+slot that is receiving, and that slot's class stays set until the edge at
+which the candidate's own commit clears it, so ``any_two_rows`` is high. A
+two-row head in its first S1 cycle does not pop, and with a candidate
+present the skid buffer and port register then hold two beats
+(``count_next`` of 2), so ``fits_taken`` is low and ``ret_ready`` falls in
+both designs. The class is set and cleared on the same allocation and
+commit as the scoreboard's receiving flag, from the same rate, and the fill
+mode changes only at START, when every slot is free. No input sequence can
+therefore show this mutant.

@@ -97,6 +97,22 @@ module vrs_block_checker
   int          run_latency_max;
   int          latency_blocks;
 
+  // S1 cycles of the beats ahead of the ready check, as a lower bound: each
+  // beat takes its counted S1 cycles from the second edge after its
+  // acceptance, with no wait in S1, and a slot's two-row class ends at the
+  // edge after its last beat's acceptance
+  longint      s1_free;
+  longint      s1_start[$];
+  longint      s1_end[$];
+  int          s1_rows[$];
+  bit          slot_two_rows[32];
+  longint      slot_class_end[32];
+  int          rows_history[2];
+  bit          class_history[2];
+  bit          ready_history;
+  int          history_edges;
+  int          rows_checked;
+
   // Resets
   int          reset_edges;
   int          release_edges;
@@ -114,6 +130,8 @@ module vrs_block_checker
     release_edges   = 0;
     for (int slot = 0; slot < 32; slot++)
       slot_tile[slot] = -1;
+    rows_checked = 0;
+    s1_clear();
     clear_statistics();
   end
 
@@ -244,6 +262,89 @@ module vrs_block_checker
   endfunction
 
   // --------------------------------------------------------------------------
+  // S1 cycles ahead of the ready check
+  // --------------------------------------------------------------------------
+
+  function automatic void s1_clear();
+    s1_free = 0;
+    s1_start.delete();
+    s1_end.delete();
+    s1_rows.delete();
+    for (int slot = 0; slot < 32; slot++) begin
+      slot_two_rows[slot]  = 1'b0;
+      slot_class_end[slot] = -1;
+    end
+    history_edges = 0;
+  endfunction
+
+  // A W = 4 beat takes two S1 cycles, but for a nearest row pair
+  function automatic bit two_row_tile(int tile);
+    bit [3:0] code;
+    code = tile_rate[tile];
+    return rate_width(code) == 4 && (frame_bilinear || rate_height(code) != 1);
+  endfunction
+
+  function automatic void s1_launch(int slot, int tile);
+    slot_two_rows[slot]  = two_row_tile(tile);
+    slot_class_end[slot] = longint'(1) << 62;
+  endfunction
+
+  function automatic void s1_beat(int slot, int tile, bit last);
+    longint start;
+    int     rows;
+    rows  = two_row_tile(tile) ? 2 : 1;
+    start = cycle + 1 > s1_free ? cycle + 1 : s1_free;
+    s1_start.push_back(start);
+    s1_end.push_back(start + rows - 1);
+    s1_rows.push_back(rows);
+    s1_free = start + rows;
+    if (last)
+      slot_class_end[slot] = cycle;
+  endfunction
+
+  // S1 cycles still owed in this cycle by the beats accepted up to its edge
+  function automatic int s1_rows_ahead();
+    int rows;
+    while (s1_end.size() > 0 && s1_end[0] < cycle) begin
+      void'(s1_start.pop_front());
+      void'(s1_end.pop_front());
+      void'(s1_rows.pop_front());
+    end
+    rows = 0;
+    foreach (s1_end[index])
+      rows += cycle < s1_start[index] ? s1_rows[index] : int'(s1_end[index] - cycle + 1);
+    return rows;
+  endfunction
+
+  function automatic bit s1_two_row_class();
+    for (int slot = 0; slot < 32; slot++)
+      if (slot_two_rows[slot] && slot_class_end[slot] >= cycle)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ret_ready sampled at this edge was decided two edges ago from the beats
+  // then ahead, with the beat counted as taken while ret_ready was high
+  function automatic void s1_check();
+    int rows;
+    int needed;
+    rows = s1_rows_ahead();
+    if (history_edges >= 2 && ret_ready === 1'b1) begin
+      needed = rows_history[1] + (ready_history ? (class_history[1] ? 2 : 1) : 0);
+      rows_checked++;
+      if (needed > 4)
+        fail($sformatf("ret_ready high with at least %0d S1 cycles counted ahead two edges before (%0d of beats%s), limit 4",
+                       needed, rows_history[1], ready_history ? " and the beat counted as taken" : ""));
+    end
+    rows_history[1]  = rows_history[0];
+    class_history[1] = class_history[0];
+    rows_history[0]  = rows;
+    class_history[0] = s1_two_row_class();
+    ready_history    = ret_ready === 1'b1;
+    history_edges++;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Launch rule and descriptor
   // --------------------------------------------------------------------------
 
@@ -297,6 +398,7 @@ module vrs_block_checker
       receiving++;
     slot_tile[slot] = tile;
     slot_next[slot] = 0;
+    s1_launch(slot, tile);
     if (receiving > 32)
       fail($sformatf("%0d tiles in flight", receiving));
     if (receiving > max_receiving)
@@ -331,6 +433,7 @@ module vrs_block_checker
     accepted_keys.push_back(tile * MAX_BEATS + beat);
     tile_returned[tile]++;
     slot_next[slot]++;
+    s1_beat(slot, tile, slot_next[slot] == tile_beats(tile));
     beats_accepted++;
     if (first_beat_cycle < 0)
       first_beat_cycle = cycle;
@@ -504,6 +607,7 @@ module vrs_block_checker
       release_ready_seen = 1'b1;
     end
     if (enabled && reset_checks && rst_n !== 1'b1) begin
+      s1_clear();
       reset_edges++;
       release_edges      = 0;
       release_ready_seen = 1'b0;
@@ -534,6 +638,7 @@ module vrs_block_checker
       end
       if (armed && ret_valid === 1'b1 && ret_ready !== 1'b1)
         ready_waits++;
+      s1_check();
       for (int port = 0; port < 4; port++)
         if (wb_valid[port] === 1'b1 && wb_ready[port] === 1'b1)
           check_block(port, wb_addr[port], wb_data[port], wb_strb[port]);

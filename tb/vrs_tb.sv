@@ -396,6 +396,7 @@ module vrs_tb;
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", u_checker.cycle);
+    note($sformatf("ret_ready high judged against the S1 limit of the ready check in %0d cycles", u_checker.rows_checked));
     u_edge.report();
     report_budget_cases();
     if (error_count == 0) begin
