@@ -578,3 +578,20 @@ both designs. The class is set and cleared on the same allocation and
 commit as the scoreboard's receiving flag, from the same rate, and the fill
 mode changes only at START, when every slot is free. No input sequence can
 therefore show this mutant.
+
+With the testbench of commit 8bc4597 on the frozen RTL, the function groups
+of the sign-off command (``signoff run`` with ``--only lock,design,bench``,
+``--only coverage`` and ``--only mutants``) give the figures below.
+
+========== ====== ============================================================
+Group      Result Figures
+========== ====== ============================================================
+bench      PASS   12 of 12 runs, 20.7 s of simulation in Verilator
+coverage   PASS   lines 99.9% (1203 of 1204), branches 99.1% (542 of 547)
+mutants    PASS   28 of 30 (93.3%), control 19 of 20 (95%); survivor 108
+                  caught by ``workload``
+========== ====== ============================================================
+
+The survivors left are 18 and 20 of the whole design and control mutant
+98. They are the mutants of the same numbers and text that the record of
+run 13 argues, and no run of this testbench catches them.
