@@ -459,17 +459,21 @@ F2   After write-port back-pressure ends, the     medium   Fixed in the return p
      first beats have over 18 cycles of work
      ahead, against the limit stated for every
      ``wbN_ready`` high
-F3   RATE_BASE 0, RATE_PITCH 0x90, 3840 pixels    medium   RATE_BASE and RATE_PITCH keep bits 31:7, so      burst check of every
-     wide: rate row 28 read as one burst from              every row starts on 128 bytes and its burst of   run; ``registers``
-     0xFC0 to 0x103F, across a 4 KB boundary               at most eight beats stays in one page            read-back (section
-                                                           (*Havenstone-VRS specification*, section 8)      3.1)
+F3   RATE_BASE 0, RATE_PITCH 0x90, 3840 pixels    medium   RATE_BASE and RATE_PITCH keep bits 31:7, so      ``registers``: 3840 x
+     wide: rate row 28 read as one burst from              every row starts on 128 bytes and its burst of   64 frame from
+     0xFC0 to 0x103F, across a 4 KB boundary               at most eight beats stays in one page            RATE_BASE 0x1000_0F9F
+                                                           (*Havenstone-VRS specification*, section 8)      and RATE_PITCH 0x97;
+                                                                                                            burst check of every
+                                                                                                            run (section 3.1)
 F4   Core reset with tiles in flight: a           medium   None in the block. The dispatcher, the rate      ``resets`` (models
      dispatcher that kept its tiles returned               image's AXI interconnect and the L2 crossbar's   reset with the core)
      their beats into the next frame, and                  write ports must be reset with the core
      ``launch_valid`` and ``wbN_valid`` fell               (*Havenstone-VRS interface*, section 3.4)
      without a transfer
-F5   A core register access in progress when      medium   None in the RTL: ERROR once the fabric side sees ``resets``, in part
-     ``rst_n`` falls had no stated outcome                 the reset, OKAY if the acknowledge came first,   (section 3.1)
+F5   A core register access in progress when      medium   None in the RTL: ERROR once the fabric side sees ``resets``: ``rst_n``
+     ``rst_n`` falls had no stated outcome                 the reset, OKAY if the acknowledge came first,   in each cycle of a
+                                                                                                            CTRL write (section
+                                                                                                            3.1)
                                                            core registers reset in both cases
                                                            (*Havenstone-VRS interface*, section 3.3)
 F6   Transfers after ``rst_n`` falls, against     low      None in the RTL: up to three edges in the        ``resets`` (outputs
@@ -492,17 +496,30 @@ F10  Rate-cache writes against launch look-ups    low      None in the RTL: writ
 3.1 Open points
 ---------------
 
-The ``registers`` and ``resets`` runs fail after row F3, because their
-read-back of RATE_BASE and RATE_PITCH still expects bits 6:4 to be stored.
-Every frame of both runs passes. The runs stay in the list as misses until
-the testbench's mask follows the register map. No run yet writes a rate
-image whose rows would cross a 4 KB boundary at 16-byte alignment, which is
-the frame that shows row F3.
+Row F3 is covered by a frame of the ``registers`` run. It writes RATE_BASE
+0x1000_0F9F and RATE_PITCH 0x97, expects them to read back as 0x1000_0F80
+and 0x80, and fills a 3840 x 64 frame at 4x4 nearest from that base. The
+burst of rate row 0 then ends exactly at a 4 KB boundary, and the frame
+fails if no burst does. The rate slave of the testbench fails every burst
+that crosses a 4 KB boundary, in every run. On a copy of the RTL that
+keeps bits 6:4 of both registers, the same run failed with the read-back
+values 0x1000_0F90 and 0x90 and with "rate burst at 0x10000f90 of 8 beats
+crosses a 4 KB boundary". On the frozen RTL it passes, with one of the
+frame's four bursts ending at the boundary.
 
-The ``resets`` run drops ``rst_n`` in each cycle of a STATUS read, but it
-checks only the accesses after the reset, not the response of the read that
-the reset met. The outcome of row F5 is therefore not checked, for reads or
-for writes.
+The ``resets`` run drops ``rst_n`` 0.3 ns after each of ten successive
+``hclk`` edges of a CTRL write, well clear of the next edge, at which the
+fabric side sees the reset. A write whose acknowledge came first must end
+with OKAY by that edge, and one still waiting there must get the two-cycle
+ERROR, ending at the third edge. CTRL must read its reset value after the
+reset in both cases. With seed 10, steps 0 to 4 end with ERROR at the third
+edge, step 5 with OKAY at the first, and steps 6 to 9 complete before the
+fall. On a copy of the RTL that takes the core-reset indication one
+``hclk`` cycle late, steps 0 to 3 ended with ERROR at the fourth edge and
+step 4 with OKAY at the second, and the run failed on each. The run still
+drops ``rst_n`` in each cycle of a STATUS read without checking the
+response of the read that the reset meets, and no step puts the fall close
+to an ``hclk`` edge, where the open point below gives another outcome.
 
 The core-reset indication on ``hclk`` asserts asynchronously and feeds the
 register port's transfer state directly (*Havenstone-VRS specification*,
@@ -514,3 +531,67 @@ with OKAY and stale read data in place of ERROR. A fix needs the fabric
 side to take the indication through its own synchronizer, with the core
 half keeping its acknowledge toggle through a core reset, so that no false
 acknowledge reaches the fabric side while the indication crosses.
+
+3.2 Mutants of the ready check
+------------------------------
+
+The mutants group of the sign-off command, run on the frozen RTL before
+the two checks of this section were added, left one control survivor in
+the return station's ready check (108). Its draw holds no mutant on line 842, where the
+draw at 54c4d08 had its survivor 105 (``rows_two`` stuck at 1), because
+commit a94e1cb merged ``rows_one`` and ``rows_two`` into ``rows_taken``.
+That line was therefore mutated by hand in copies of the RTL, as the table
+below gives, and each copy was run through the twelve runs in the
+simulator.
+
+============================================== =========== ==========================================
+Mutation                                       Outcome     Run that fails it
+============================================== =========== ==========================================
+``send[3]`` stuck at 1 as the enable of        caught      ``workload``: each write port of the 4x4
+``last_blocks[3]`` (survivor 108)                          bilinear frame took 1024 blocks in 1053
+                                                           cycles, one a cycle expected
+``rows_taken`` high whenever ``any_two_rows``  caught      every run: ``ret_ready`` high with at
+is high, as ``rows_two`` stuck at 1 was                    least 5 S1 cycles counted ahead
+``rows_taken`` stuck at 1                      caught      every run, as above
+``any_two_rows`` stuck at 1 on line 842        equivalent  none, all twelve pass
+============================================== =========== ==========================================
+
+The block checker bounds the S1 cycles ahead of the ready check from the
+ports alone. Each accepted beat takes its counted S1 cycles from the second
+edge after its acceptance, one beat after another, and a slot's two-row
+class holds from its launch to the edge after its last beat. The real S1 can
+only be later, so when ``ret_ready`` rises with the bound plus the beat
+counted as taken above 4 cycles, the station has broken the second
+condition of *Havenstone-VRS specification*, section 3.3.
+
+``any_two_rows`` stuck at 1 counts the beat taken at two S1 cycles in every
+case. It changes ``ret_ready`` only in a cycle with ``ret_ready`` high,
+three S1 cycles counted ahead, no slot of the two-row class and
+``fits_taken`` high. Three cycles ahead need a beat of two S1 cycles as the
+head or the candidate, beside a beat of one. A two-row candidate names a
+slot that is receiving, and that slot's class stays set until the edge at
+which the candidate's own commit clears it, so ``any_two_rows`` is high. A
+two-row head in its first S1 cycle does not pop, and with a candidate
+present the skid buffer and port register then hold two beats
+(``count_next`` of 2), so ``fits_taken`` is low and ``ret_ready`` falls in
+both designs. The class is set and cleared on the same allocation and
+commit as the scoreboard's receiving flag, from the same rate, and the fill
+mode changes only at START, when every slot is free. No input sequence can
+therefore show this mutant.
+
+With the testbench of commit 8bc4597 on the frozen RTL, the function groups
+of the sign-off command (``signoff run`` with ``--only lock,design,bench``,
+``--only coverage`` and ``--only mutants``) give the figures below.
+
+========== ====== ============================================================
+Group      Result Figures
+========== ====== ============================================================
+bench      PASS   12 of 12 runs, 20.7 s of simulation in Verilator
+coverage   PASS   lines 99.9% (1203 of 1204), branches 99.1% (542 of 547)
+mutants    PASS   28 of 30 (93.3%), control 19 of 20 (95%); survivor 108
+                  caught by ``workload``
+========== ====== ============================================================
+
+The survivors left are 18 and 20 of the whole design and control mutant
+98. They are the mutants of the same numbers and text that the record of
+run 13 argues, and no run of this testbench catches them.

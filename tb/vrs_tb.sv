@@ -396,6 +396,7 @@ module vrs_tb;
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", u_checker.cycle);
+    note($sformatf("ret_ready high judged against the S1 limit of the ready check in %0d cycles", u_checker.rows_checked));
     u_edge.report();
     report_budget_cases();
     if (error_count == 0) begin
@@ -1071,6 +1072,20 @@ module vrs_tb;
                      label, u_checker.ready_waits));
   endfunction
 
+  // A 4x4 beat carries four cycles of work for every lane, so the lanes and
+  // not the return port set the rate. Every block of the frame is full, and
+  // each write port must then take a block in every cycle from its first
+  // block to its last.
+  function automatic void expect_busy_ports(string label);
+    longint span;
+    for (int port = 0; port < 4; port++) begin
+      span = u_checker.port_last_cycle[port] - u_checker.port_first_cycle[port] + 1;
+      if (u_checker.port_first_cycle[port] < 0 || longint'(u_checker.port_blocks[port]) != span)
+        fail($sformatf("%s: wb%0d took %0d blocks in %0d cycles, one a cycle expected at four cycles of lane work a beat",
+                       label, port, u_checker.port_blocks[port], span));
+    end
+  endfunction
+
   // --------------------------------------------------------------------------
   // Test workload
   // --------------------------------------------------------------------------
@@ -1096,6 +1111,7 @@ module vrs_tb;
     $display("FIGURE pixels_per_lane_cycle %0.3f", pixels_per_lane_cycle());
     print_port_trace("4x4 bilinear, start of the strip");
     u_checker.trace_cycles = 0;
+    expect_busy_ports("4x4 bilinear");
 
     random_frame("mixed bilinear", 256, 96, 1'b1);
     random_frame("mixed nearest", 160, 48, 1'b0);
@@ -1531,6 +1547,31 @@ module vrs_tb;
       reg_expect(IMG_SIZE + 12'(4 * index), values[index] & register_mask(IMG_SIZE + 12'(4 * index)), what);
   endtask
 
+  // Rate rows from an unaligned RATE_BASE and RATE_PITCH. The registers keep
+  // bits 31:7, so the widest image's rows start at 0x...F80 and at 128-byte
+  // steps, and the burst of row 0 ends exactly at a 4 KB boundary. Had bits
+  // 6:4 been kept, row 0 would run from 0xF90 across the boundary, which the
+  // rate slave fails.
+  task automatic rate_alignment_frame();
+    string label;
+    label = "3840 x 64 4x4 nearest from an unaligned rate base";
+    frame_prepare(3840, 64, 1'b0);
+    frame_addresses(32'h1000_0F80, 32'h80, frame_dst_base, frame_dst_pitch);
+    rates_fixed(4'hA);
+    frame_load(0);
+    frame_configure();
+    reg_write(RATE_BASE, 32'h1000_0F9F);
+    reg_write(RATE_PITCH, 32'h97);
+    reg_expect(RATE_BASE, 32'h1000_0F80, "RATE_BASE after writing 0x1000_0F9F");
+    reg_expect(RATE_PITCH, 32'h80, "RATE_PITCH after writing 0x97");
+    frame_start();
+    frame_finish(label);
+    if (u_rate.page_end_bursts == 0)
+      fail($sformatf("%s: no rate burst ended at a 4 KB boundary, the frame checks nothing", label));
+    note($sformatf("%s: %0d rate bursts, %0d ending at a 4 KB boundary", label, u_rate.bursts,
+                   u_rate.page_end_bursts));
+  endtask
+
   task automatic test_registers();
     bit [31:0] values[5];
     bit [31:0] next_values[5];
@@ -1643,6 +1684,8 @@ module vrs_tb;
     frame_start();
     frame_finish("frame B with the configuration written during A");
     note($sformatf("core register accesses took %0d to %0d data-phase cycles", core_cycles_min, core_cycles_max));
+
+    rate_alignment_frame();
 
     // Core writes with hclk at a quarter of its rate. The core then acts on a
     // request well within one hclk cycle of its toggle, so the write data
@@ -1961,6 +2004,52 @@ module vrs_tb;
       core_release_check($sformatf("rst_n sweep step %0d", delay));
       random_frame($sformatf("frame after rst_n sweep step %0d", delay), 32, 16, delay % 2 == 0);
     end
+
+    // rst_n in each cycle of a CTRL write
+    for (int delay = 0; delay < 10; delay++)
+      core_reset_in_write(delay);
+  endtask
+
+  // rst_n falls 0.3 ns after hclk edge delay + 1 of a CTRL write, well clear
+  // of the next edge, at which the fabric side sees it. A write whose
+  // acknowledge came first ends with OKAY by that edge. One still waiting
+  // there gets the two-cycle ERROR, which ends at the third edge. CTRL reads
+  // its reset value after the reset in both cases.
+  task automatic core_reset_in_write(input int delay);
+    string     label;
+    realtime   fall;
+    realtime   done;
+    int        edge_count;
+    bit [31:0] data;
+    bit        error;
+    label = $sformatf("rst_n %0d hclk cycles into a CTRL write", delay);
+    reg_write(CTRL, 32'h0);
+    @(posedge hclk);
+    #(0.1);
+    u_ahb.start_now = 1'b1;
+    fork
+      begin
+        ahb_access(CTRL, 1'b1, 32'h2, -1, data, error);
+        done = $realtime;
+      end
+      begin
+        repeat (delay + 1)
+          @(posedge hclk);
+        #(0.3);
+        fall = $realtime;
+        core_reset_assert();
+      end
+    join
+    u_ahb.start_now = 1'b0;
+    edge_count = done > fall ? hclk_edges_since(fall, done) : 0;
+    note($sformatf("%s: %s at hclk edge %0d after the fall", label, error ? "ERROR" : "OKAY", edge_count));
+    if (error && edge_count != 3)
+      fail($sformatf("%s: ERROR ends at hclk edge %0d after rst_n fell, expected edge 3", label, edge_count));
+    if (!error && edge_count > 1)
+      fail($sformatf("%s: OKAY at hclk edge %0d after rst_n fell, ERROR expected after edge 1", label, edge_count));
+    #(reset_length());
+    core_release_check(label);
+    reg_expect(CTRL, 32'h0, label);
   endtask
 
   // --------------------------------------------------------------------------
