@@ -1,9 +1,10 @@
 name,figure,value
 vrs_slice,bench_beats_per_cycle,1
-vrs_slice,bench_beats_per_cycle_bilinear,0.987
-vrs_slice,bench_cycles,11210
-vrs_slice,bench_pixels_per_lane_cycle,0.942
-vrs_slice,bench_return_to_write_cycles,18
+vrs_slice,bench_beats_per_cycle_bilinear,0.996
+vrs_slice,bench_cycles,10755
+vrs_slice,bench_pixels_per_lane_cycle,1
+vrs_slice,bench_return_to_write_cycles,17
+vrs_slice,bench_write_cycles_behind_first_beat,17
 vrs_slice,cell_area_um2,4059.12
 vrs_slice,core_area_um2,15333.6
 vrs_slice,die_area_um2,15603.4
@@ -11,30 +12,33 @@ vrs_slice,excepted_endpoints,0
 vrs_slice,exceptions,4
 vrs_slice,hold_slack_ns,0.007829
 vrs_slice,period_ns,1
-vrs_slice,power_mw,58.4096
+vrs_slice,power_mw,58.5546
 vrs_slice,setup_slack_ns,0.016019
 vrs_slice,synth_cells,21825
 vrs_slice,timed_endpoints,20556
 vrs_slice,wire_length_um,169759
 vrs_top,bench_beats_per_cycle,1
 vrs_top,bench_beats_per_cycle_1x4,1
-vrs_top,bench_beats_per_cycle_1x4_bilinear,0.911
+vrs_top,bench_beats_per_cycle_1x4_bilinear,0.928
 vrs_top,bench_beats_per_cycle_2x2,1
-vrs_top,bench_beats_per_cycle_4x1,0.501
-vrs_top,bench_beats_per_cycle_bilinear,0.987
-vrs_top,bench_cycles,11210
-vrs_top,bench_pixels_per_lane_cycle,0.942
-vrs_top,bench_return_to_write_cycles,18
-vrs_top,cell_area_um2,10195.1
+vrs_top,bench_beats_per_cycle_2x2_bilinear,0.945
+vrs_top,bench_beats_per_cycle_4x1,1
+vrs_top,bench_beats_per_cycle_4x1_bilinear,0.493
+vrs_top,bench_beats_per_cycle_bilinear,0.996
+vrs_top,bench_cycles,10755
+vrs_top,bench_pixels_per_lane_cycle,1
+vrs_top,bench_return_to_write_cycles,17
+vrs_top,bench_write_cycles_behind_first_beat,17
+vrs_top,cell_area_um2,8524.56
 vrs_top,core_area_um2,127844
 vrs_top,die_area_um2,128801
-vrs_top,excepted_endpoints,864
+vrs_top,excepted_endpoints,840
 vrs_top,exceptions,16
-vrs_top,hold_slack_ns,0.014551
+vrs_top,hold_slack_ns,0.01268
 vrs_top,max_delays_ns,11
 vrs_top,period_ns,1
-vrs_top,power_mw,285.67
-vrs_top,setup_slack_ns,0.005394
-vrs_top,synth_cells,44443
-vrs_top,timed_endpoints,52978
-vrs_top,wire_length_um,727548
+vrs_top,power_mw,284.366
+vrs_top,setup_slack_ns,0.014727
+vrs_top,synth_cells,39862
+vrs_top,timed_endpoints,49388
+vrs_top,wire_length_um,681742
