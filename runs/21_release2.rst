@@ -139,4 +139,4 @@ every group, its record group against the figures of section 3 included.
    pass ir/drop/VDD: 0.51714 % (at most 1), 3.26 mV at _24010_ (66.987, 32.13)
    pass mutants/all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
 
-The top's release run had not ended when this record was first committed.
+The top's release run on this build was cut off when its machine stopped, before its last groups had run, so it gave no verdict. The release run of both levels was run again from a fresh clone of 72aef4b, whose layouts are byte for byte those of this run (*Run 22: release 2.0, sign-off with the release bars, both levels*).

@@ -49,6 +49,8 @@ Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overfl
 20  vrs_top          230a801  GDS, flow     +16.9     0         +12.8     --        0      --       8,525
 21  vrs_slice        73859eb  GDS, sign-off +16.0     0         +7.8      --        0      21,799   4,059
 21  vrs_top          73859eb  GDS, sign-off +14.7     0         +12.7     --        0      39,694   8,525
+22  vrs_slice        72aef4b  GDS, release  +16.0     0         +7.8      --        0      21,799   4,059
+22  vrs_top          72aef4b  GDS, release  +14.7     0         +12.7     --        0      39,694   8,525
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 
 The records below give the cause and the fix of each.
@@ -72,4 +74,5 @@ The records below give the cause and the fix of each.
 - ``18_release.rst``: release 1.0, ``make signoff`` from a fresh clone of 53676b9; the slice passes with and without the release bars, the top is open on ``pixels_per_lane_cycle`` alone, and the edge latency checks fail.
 - ``19_hold_buffers.rst``: the top's hold buffers by class and cause, from 14,230 to 5,443, and the shader return's pins at the north-west corner.
 - ``20_revision2.rst``: revision 2 on RTL; every run passes, edge latency 7, ``pixels_per_lane_cycle`` and 4x1 nearest at 1.000.
-- ``21_release2.rst``: release 2.0, revision 2 built from a fresh clone of 73859eb, its recorded figures and the release bars of both levels.
+- ``21_release2.rst``: revision 2 built from a fresh clone of 73859eb, its recorded figures and the slice's release bars.
+- ``22_release2_signoff.rst``: release 2.0, the sign-off command with its release bars on both levels from a fresh clone of 72aef4b: SIGNOFF PASS at the slice (29 groups) and the top (30 groups), and every own check passing.
