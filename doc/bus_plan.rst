@@ -642,9 +642,10 @@ The ``registers`` run measures edge samples only under back-pressure
 
 The following items were not measured, or were measured only in part.
 
-- The sign-off command was not run for this document. Its figures for
-  revision 2 will come from the release run. No crosstalk or noise
-  analysis of the buses was made.
+- The sign-off command was not run for this document. It judged the same
+  layout in run 22 (72aef4b, release bars, both levels passed), whose
+  record gives its figures; they are not repeated here. No crosstalk or
+  noise analysis of the buses was made.
 - ``make bus-figures`` was not run. The layout figures come from the
   commands of ``check-bus-plan`` and ``check-bus-crossings`` run by hand
   on run 21's build, and from run 21's own flat timing, clock skew and
@@ -658,8 +659,9 @@ The following items were not measured, or were measured only in part.
   to 0.9 ps) and on the rate bus (292.3 to 145.9 ps), and the rise of
   drivers without parasitics in flat timing from 81 to 277.
 - The shader return keeps +0.9 ps of flat setup slack at SS, the least of
-  the design. The sign-off command, with its own parasitics, has not
-  judged this layout.
+  the design. The sign-off command, with its own parasitics, gives
+  +14.7 ps on the same path in run 22; the 13.8 ps between the two
+  figures was not traced.
 - The rate bus's lookup enable is not in the layout report. Its timing is
   in the ``rate_loop`` row.
 - Station positions are the spans of the register and logic cells at the

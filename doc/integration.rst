@@ -22,9 +22,10 @@ with the RTL frozen at 764473a. Each figure names its run and the report
 or check that gave it, and section 9 gives the command behind each. The
 slice of this layout repeats that of release 1.0 (run 18) byte for byte in
 its netlist, parasitics, LEF and Liberty views. Figures that only the
-sign-off command gives (power, static drop, DRC and LVS) are still those
-of release 1.0 at commit 53676b9 (run 18), and each of them says so. They
-are renewed by the release run of revision 2. Section 7 gives the launch
+sign-off command gives (power, static drop, DRC and LVS) are those of
+run 22, the release run of revision 2 from a fresh clone of commit
+72aef4b, whose layouts are byte for byte those of run 21; both levels
+passed it with the sign-off command's release bars. Section 7 gives the launch
 and return rules of revision 2, with rates from RTL simulation that name
 their run and commit.
 
@@ -274,9 +275,11 @@ for VDD and 1,370 for VSS) stand in the ``[power]`` table of the top's
 sign-off configuration, written from the routed grid by ``make
 power-sources``. The routed grid of run 21 gives the same feed points as
 that of release 1.0 (run 18), line for line (``power_sources.toml`` of
-both runs). The static drop of 1.57% on VDD and 1.73% on VSS at 285.7 mW,
-against 2% at the top, is release 1.0's (run 18) until the release run of
-revision 2 renews it.
+both runs). The sign-off command's static drop at the top is 1.57% on
+VDD and 1.73% on VSS at 284.4 mW, against 2%, the worst point in
+``u_slice2`` on both rails (run 22), and 0.52% on both rails inside the
+slice, against 1% (run 22). Release 1.0 gave the same top figures at
+285.7 mW (run 18).
 
 6 Test
 ======
@@ -423,27 +426,27 @@ with ``manifest.sha256`` listing the sum of every file and
 ``source.txt`` naming the commit, whether the tree was clean, and the
 router's version. In run 21 it names commit 73859eb and a clean tree. The
 following table gives each view, how it was made, and what was run on it.
-DRC, LVS and the sign-off command's timing of these views are still those
-of release 1.0 (run 18) until the release run of revision 2 renews them.
+DRC, LVS and the sign-off command's groups on this layout are those of
+run 22, whose views are byte for byte those of run 21.
 
 ============== ================================= ==========================================
 View           Made by                           Run on it
 ============== ================================= ==========================================
-GDS            KLayout merge of the routed DEF   Release 1.0's DRC and LVS of both levels
-               with the cells' layouts, and at   pass in the sign-off of run 18. Run 21's
-               the top the slice's GDS           GDS has not yet been checked
+GDS            KLayout merge of the routed DEF   DRC (258 rules) and LVS of both levels
+               with the cells' layouts, and at   pass in the sign-off of run 22, with no
+               the top the slice's GDS           open of 64,258 nets at the top
 LEF, slice     abstract of the routed slice,     Used by every stage of run 21's top
                pins, obstructions to M6 and      layout, and read back in OpenROAD (``make
                supply pins                       check-views``, run 21). The top's
                                                  sign-off macros group passed on the same
-                                                 file in run 18
+                                                 file in run 22
 LEF, top       abstract of the routed top,       Written and read back in OpenROAD only
                obstructions to M9                (run 21)
 Liberty, slice timing model of the routed slice  The SS view balances the top's tree.
                with its parasitics, SS, TT and   Read back in OpenROAD and OpenSTA, each
                FF each in its own session,       corner faster in turn (run 21). The
                without drivers                   top's sign-off timed the top with all
-                                                 three in run 18
+                                                 three in run 22
 Liberty, top   as for the slice                  Written and read back in OpenROAD and
                                                  OpenSTA only (run 21)
 Netlist        routed netlist of each level      Flat timing, clock skew, slice ports,
@@ -506,8 +509,8 @@ is derated by 10%, so figures that rest on them are estimates.
 ======================
 
 Every layout figure above was made on the layout of run 21 at commit
-73859eb, except the figures of the sign-off command, which are release
-1.0's (run 18) and say so, and the round-trip rates of section 7, which
+73859eb, except the figures of the sign-off command, which are run 22's
+(72aef4b, the same layout) and say so, and the round-trip rates of section 7, which
 name their run and commit. On a new layout or RTL the commands below give
 each figure again. Run 21's own ``make`` ran the hand-off, the view,
 slice port, clock skew, flat timing and scan checks. ``make slice-budget``
@@ -528,7 +531,7 @@ Insertion and skew, flat           ``make check-clock-skew``
 Tree balance at the clock stage    ``build/pnr/vrs_top/reports/4_cts_balance.rpt``
 Bump feed points                   ``make power-sources``
 Port group slack, block ports      ``make check-flat-timing``
-Power, drop, DRC, LVS              the sign-off run of each level (run 18)
+Power, drop, DRC, LVS              the sign-off run of each level (run 22)
 Round-trip rates, 512 x 64 pixels  ``make bench-round-trip``
 Round-trip rates, full strip       ``make bench-round-trip ROUND_TRIPS='0 96
                                    128 448 512' ROUND_TRIP_FRAME='+round_trip_width=1920

@@ -1217,7 +1217,9 @@ pins and port registers, in the hold repair, which both come from run 19
 on release 1.0's RTL, and in the units that the revision removed. The top
 of revision 2 was laid out at commit 230a801 with the RTL frozen at
 764473a (run 20), and its layout figures below are the flow's own
-reports. The sign-off command has not yet judged that layout.
+reports. The same layout, rebuilt byte for byte from 73859eb (run 21)
+and 72aef4b, passed the sign-off command with its release bars in run
+22.
 
 The 290 ``ret_`` pins stand on the north edge from x = 12.2 to 39.9 um,
 above the west edge of slice 0, in the shader engine's order (valid,
@@ -1254,8 +1256,10 @@ SS. The ready decision is made from registers alone but counts the backlog
 through an adder chain of about 960 ps at SS. In run 20 it kept +16.9 ps
 of setup slack with the buffer, about -21 ps without it, and the path from
 the register to the pin kept +58.6 ps. The sign-off command's clocks
-group, whose port skew limit this register stands under, has not judged
-it on revision 2.
+group, whose port skew limit this register stands under, passed it in
+run 22 at 45.3 ps of port skew at SS against 50 ps, with ``ret_ready``'s
+register the latest of 2,475 port registers (0.5229 ns against a mean of
+0.4776 ns).
 
 The flow fixes the slices and the SRAMs and places the pins. It holds the
 skid buffer and the scan ports' stage flops while the rest is placed, and
