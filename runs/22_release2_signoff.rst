@@ -131,7 +131,35 @@ The edge latency check's table, in cycles from the later beat to slice 3
    test=registers,seed=11   PASS          0     none          -       53 / 449       0  PASS
    test=errors,seed=12      PASS       1627        7          6              -       0  PASS
 
-5 Not run or not checked
+5 Hold buffers of the top by cause
+==================================
+
+The layout's finish report ``build/pnr/vrs_top/reports/final_hold_buffers.rpt``
+files each hold buffer under the group of its worst hold path, with the
+hold slack of that path ("Hold") and the slack without the buffers
+("Bare"); "Needed" counts the buffers on paths that fail without them.
+Its totals (4,589 buffers, 1,541 in the return group, 137 on the
+write-back pins) are those that the bus plan gives for run 21. The causes of each group are given in
+*Havenstone-VRS bus plan*, section 4.3, and *Run 19: the top's hold
+buffers by cause, return pins*, section 1: the input budgets count from
+the early clock at the mean arrival while the taking register is timed
+on its late clock, a gap of 36 to 44 ps at FF on the return, rate image
+and ``scan_in`` ports, which fills the "other ports" and "return"
+groups. The input budgets were not changed in revision 2.
+
+.. code-block:: text
+
+   Group           Buffers Area (um2) Dynamic (uW) Leakage (nW)  Hold (ps)  Bare (ps)   Needed
+   other ports        2167     183.87       226.67      3066.40       15.4      -44.0     1788
+   registers           744      56.98       403.79       810.74       19.7      -13.1       50
+   return             1541     132.05       239.69      2150.07       21.3      -39.7     1537
+   wb0 pins              1       0.07         0.12         0.94       45.9       11.5        0
+   wb1 pins             68       5.04        88.00        68.75       31.2      -10.3        3
+   wb2 pins             56       4.26        65.12        57.42       31.2      -10.4        3
+   wb3 pins             12       0.93         7.86        15.40       32.5        7.9        0
+   all                4589     383.21      1031.26      6169.73
+
+6 Not run or not checked
 ========================
 
 - ``make signoff`` itself was not run as one command: its steps were run
