@@ -660,8 +660,11 @@ The following items were not measured, or were measured only in part.
   drivers without parasitics in flat timing from 81 to 277.
 - The shader return keeps +0.9 ps of flat setup slack at SS, the least of
   the design. The sign-off command, with its own parasitics, gives
-  +14.7 ps on the same path in run 22; the 13.8 ps between the two
-  figures was not traced.
+  +14.7 ps on the same path in run 22. Of the 13.8 ps between the two,
+  9.6 ps is the register at the clock's mean arrival from which the
+  ``ret_`` budget counts, which the two timers choose differently, and
+  the rest the two extractions (*Run 22: release 2.0, sign-off with the
+  release bars, both levels*, section 6).
 - The rate bus's lookup enable is not in the layout report. Its timing is
   in the ``rate_loop`` row.
 - Station positions are the spans of the register and logic cells at the

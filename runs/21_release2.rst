@@ -120,7 +120,10 @@ return_to_write_cycles          18           17
 
 The top's worst setup path is the same port path as in the flat check
 of section 2, where it has +0.9 ps. The two figures differ by 13.8 ps on
-this path, and the cause of the difference was not traced; both pass.
+this path; both pass. The difference is traced in *Run 22: release 2.0,
+sign-off with the release bars, both levels*, section 6: 9.6 ps of it
+is the input budget's reference register, which the two timers choose
+differently, and the rest the two extractions.
 
 4 Release bars
 ==============

@@ -159,7 +159,43 @@ groups. The input budgets were not changed in revision 2.
    wb3 pins             12       0.93         7.86        15.40       32.5        7.9        0
    all                4589     383.21      1031.26      6169.73
 
-6 Not run or not checked
+6 Flat and sign-off setup on ``ret_data[32]``
+=============================================
+
+The flat check gives the path from ``ret_data[32]`` to
+``u_return.skid_data[2][32]`` +0.9 ps of setup slack at SS, and the
+sign-off command +14.7 ps. The path was reported in full in both: the
+sign-off command's ``timing/func/SS/setup.rpt``, and ``report_checks
+-format full_clock_expanded`` on the same path, run by hand in a session
+of the flat check's own script (``scripts/flat_timing.tcl``) on this
+build. The two reports list the same cells, and the difference splits as
+follows.
+
+=============================== ============= ============= ==========
+Part of the path                Flat check    Sign-off      Difference
+=============================== ============= ============= ==========
+Reference clock pin arrival     524.8 ps      515.2 ps      9.6 ps
+Input pin to D                  312.1 ps      309.3 ps      2.8 ps
+Capture clock at the register   1,430.5 ps    1,432.8 ps    2.3 ps
+Library setup time              12.8 ps       13.5 ps       -0.7 ps
+Slack                           +0.9 ps       +14.7 ps      13.8 ps
+=============================== ============= ============= ==========
+
+The sum of the parts differs from 13.8 ps by the rounding of the sign-off
+report, which gives four digits in ns. Most of the difference is the
+input budget's reference: the SDC counts the ``ret_`` ports' 550 ps from
+the register at the clock's mean arrival, and the two timers choose
+different registers. The flat check, whose netlist holds the slices'
+registers, takes ``u_slice0/u_tap_select.right_last[20]`` at 524.8 ps;
+the sign-off command's resolved constraints
+(``timing/func/SS/effective.sdc``) name ``u_scoreboard.tile_y[10][6]``
+at 515.2 ps for 4,288 of their reference pins. The rest is the same
+cells' delays under two extractions, the router's parasitics in the flat
+check and the sign-off command's own: the first hold buffer's load, for
+one, is 0.655 fF in the first and 0.621 fF in the second. Both figures
+pass; the flat check is the stricter.
+
+7 Not run or not checked
 ========================
 
 - ``make signoff`` itself was not run as one command: its steps were run
@@ -170,6 +206,6 @@ groups. The input budgets were not changed in revision 2.
   none.
 - The bus probes of the bus cycle and edge latency checks ran on RTL, not
   on the routed netlists (*Havenstone-VRS bus plan*, section 7).
-- The 13.8 ps between the flat check's setup slack (+0.9 ps) and the
-  sign-off command's (+14.7 ps) on the same ``ret_data[32]`` path was not
-  traced.
+- Why the sign-off command chooses ``u_scoreboard.tile_y[10][6]`` as the
+  mean-arrival register (section 6) was not looked into: it is the
+  command's own choice.
