@@ -1989,25 +1989,63 @@ module vrs_tb;
 
     // rst_n in each cycle of a core read, each followed by a frame
     for (int delay = 0; delay < 10; delay++) begin
-      fork
-        ahb_access(STATUS, 1'b0, 32'h0, -1, data, error);
-        begin
-          @(posedge hclk);
-          repeat (delay + 1)
-            @(posedge hclk);
-          #(0.3);
-          core_reset_assert();
-        end
-      join
-      wait (rst_n === 1'b0);
-      #(reset_length());
-      core_release_check($sformatf("rst_n sweep step %0d", delay));
+      core_reset_in_read(STATUS, "STATUS", delay);
       random_frame($sformatf("frame after rst_n sweep step %0d", delay), 32, 16, delay % 2 == 0);
+    end
+
+    // STATUS reads 0 between frames, so CTRL holds BILINEAR for the read
+    // data to show whether it is the value from before the reset
+    for (int delay = 0; delay < 10; delay++) begin
+      reg_write(CTRL, 32'h2);
+      core_reset_in_read(CTRL, "CTRL", delay);
     end
 
     // rst_n in each cycle of a CTRL write
     for (int delay = 0; delay < 10; delay++)
       core_reset_in_write(delay);
+  endtask
+
+  // As for the write below, with a read. A read that ends with OKAY returns
+  // the value that the register held before the reset.
+  task automatic core_reset_in_read(input bit [11:0] offset, input string name, input int delay);
+    string     label;
+    realtime   fall;
+    realtime   done;
+    int        edge_count;
+    bit [31:0] held;
+    bit [31:0] data;
+    bit        error;
+    label = $sformatf("rst_n %0d hclk cycles into a %s read", delay, name);
+    reg_read(offset, held);
+    @(posedge hclk);
+    #(0.1);
+    u_ahb.start_now = 1'b1;
+    fork
+      begin
+        ahb_access(offset, 1'b0, 32'h0, -1, data, error);
+        done = $realtime;
+      end
+      begin
+        repeat (delay + 1)
+          @(posedge hclk);
+        #(0.3);
+        fall = $realtime;
+        core_reset_assert();
+      end
+    join
+    u_ahb.start_now = 1'b0;
+    edge_count = done > fall ? hclk_edges_since(fall, done) : 0;
+    note($sformatf("%s: %s with 0x%08x at hclk edge %0d after the fall, 0x%08x before", label, error ? "ERROR" : "OKAY",
+                   data, edge_count, held));
+    if (error && edge_count != 3)
+      fail($sformatf("%s: ERROR ends at hclk edge %0d after rst_n fell, expected edge 3", label, edge_count));
+    if (!error && edge_count > 1)
+      fail($sformatf("%s: OKAY at hclk edge %0d after rst_n fell, ERROR expected after edge 1", label, edge_count));
+    if (!error && data !== held)
+      fail($sformatf("%s: OKAY with 0x%08x, %s held 0x%08x before the reset", label, data, name, held));
+    #(reset_length());
+    core_release_check(label);
+    reg_expect(offset, 32'h0, label);
   endtask
 
   // rst_n falls 0.3 ns after hclk edge delay + 1 of a CTRL write, well clear
