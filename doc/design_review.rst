@@ -472,8 +472,9 @@ F4   Core reset with tiles in flight: a           medium   None in the block. Th
      without a transfer
 F5   A core register access in progress when      medium   None in the RTL: ERROR once the fabric side sees ``resets``: ``rst_n``
      ``rst_n`` falls had no stated outcome                 the reset, OKAY if the acknowledge came first,   in each cycle of a
-                                                                                                            CTRL write (section
-                                                                                                            3.1)
+                                                                                                            CTRL write, STATUS
+                                                                                                            read and CTRL read
+                                                                                                            (section 3.1)
                                                            core registers reset in both cases
                                                            (*Havenstone-VRS interface*, section 3.3)
 F6   Transfers after ``rst_n`` falls, against     low      None in the RTL: up to three edges in the        ``resets`` (outputs
@@ -516,10 +517,22 @@ reset in both cases. With seed 10, steps 0 to 4 end with ERROR at the third
 edge, step 5 with OKAY at the first, and steps 6 to 9 complete before the
 fall. On a copy of the RTL that takes the core-reset indication one
 ``hclk`` cycle late, steps 0 to 3 ended with ERROR at the fourth edge and
-step 4 with OKAY at the second, and the run failed on each. The run still
-drops ``rst_n`` in each cycle of a STATUS read without checking the
-response of the read that the reset meets, and no step puts the fall close
-to an ``hclk`` edge, where the open point below gives another outcome.
+step 4 with OKAY at the second, and the run failed on each.
+
+The same rules hold for a read, and an OKAY read must return the value
+that the register held before the reset. The ``resets`` run drops
+``rst_n`` in each of ten successive cycles of a STATUS read, and then of a
+CTRL read with BILINEAR set, because STATUS reads 0 between frames and a
+stale or cleared value would not show there. With seed 10, steps 0 to 3 of
+both sweeps end with ERROR at the third edge and steps 4 to 9 with OKAY and
+the value from before the reset. Two copies of the RTL were run through
+it. On the copy that takes the core-reset indication one ``hclk`` cycle
+late, steps 0 to 2 of both sweeps ended with ERROR at the fourth edge and
+step 3 with OKAY at the second, where the CTRL read also returned 0x0. On a
+copy whose read-data register is cleared at once by the core-reset
+indication, step 4 of the CTRL sweep ended with OKAY and 0x0 against 0x2.
+The run failed on each. No step puts the fall close to an ``hclk`` edge,
+where the open point below gives another outcome.
 
 The core-reset indication on ``hclk`` asserts asynchronously and feeds the
 register port's transfer state directly (*Havenstone-VRS specification*,
