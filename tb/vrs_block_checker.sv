@@ -73,6 +73,9 @@ module vrs_block_checker
   int          trace_cycles;
   bit [3:0]    port_trace[$];
 
+  // Return port from the frame's first beat on: B beat, W ready low, - idle
+  byte         return_trace[$];
+
   // Blocks of a last-row 4x4 beat taken right behind its tile's first beat
   int          behind_first_latency;
   int          behind_first_blocks;
@@ -149,6 +152,7 @@ module vrs_block_checker
     accepted_position.delete();
     released_blocks.delete();
     port_trace.delete();
+    return_trace.delete();
     behind_first_latency = -1;
     behind_first_blocks  = 0;
     behind_first_worst   = "";
@@ -638,6 +642,8 @@ module vrs_block_checker
       end
       if (armed && ret_valid === 1'b1 && ret_ready !== 1'b1)
         ready_waits++;
+      if (armed && first_beat_cycle >= 0)
+        return_trace.push_back(ret_valid !== 1'b1 ? "-" : ret_ready === 1'b1 ? "B" : "W");
       s1_check();
       for (int port = 0; port < 4; port++)
         if (wb_valid[port] === 1'b1 && wb_ready[port] === 1'b1)

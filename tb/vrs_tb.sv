@@ -1418,6 +1418,65 @@ module vrs_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Return port trace of a rate frame
+  // --------------------------------------------------------------------------
+
+  // Counts the beat span's cycles by the return port's state, and lists the
+  // idle and ready-low stretches with their start in the span
+  task automatic rate_note(input string label);
+    longint span;
+    int     waits;
+    int     idle;
+    int     run_start;
+    int     wait_runs[int];
+    string  idle_runs;
+    string  wait_text;
+    string  wait_places;
+    int     wait_count;
+    span      = u_checker.last_beat_cycle - u_checker.first_beat_cycle + 1;
+    waits     = 0;
+    idle      = 0;
+    idle_runs   = "";
+    wait_text   = "";
+    wait_places = "";
+    wait_count  = 0;
+    for (int index = 0; index < span; index++) begin
+      if (u_checker.return_trace[index] == "W")
+        waits++;
+      if (u_checker.return_trace[index] == "-")
+        idle++;
+      if (u_checker.return_trace[index] != "B" &&
+          (index == 0 || u_checker.return_trace[index - 1] != u_checker.return_trace[index])) begin
+        run_start = index;
+        while (index + 1 < span && u_checker.return_trace[index + 1] == u_checker.return_trace[run_start]) begin
+          index++;
+          if (u_checker.return_trace[index] == "W")
+            waits++;
+          if (u_checker.return_trace[index] == "-")
+            idle++;
+        end
+        if (u_checker.return_trace[run_start] == "-")
+          idle_runs = {idle_runs, $sformatf(" %0d+%0d", run_start, index - run_start + 1)};
+        else begin
+          wait_count++;
+          wait_places = {wait_places, $sformatf(" %0d+%0d", run_start, index - run_start + 1)};
+          if (wait_runs.exists(index - run_start + 1))
+            wait_runs[index - run_start + 1]++;
+          else
+            wait_runs[index - run_start + 1] = 1;
+        end
+      end
+    end
+    foreach (wait_runs[length])
+      wait_text = {wait_text, $sformatf(" %0dx%0d", wait_runs[length], length)};
+    if (wait_count > 0 && wait_count <= 12)
+      wait_text = {wait_text, ", at", wait_places};
+    note($sformatf("%s: %0d beats in %0d cycles, %0d with ret_ready low (stretches count x length:%s), %0d idle (start+length:%s)",
+                   label, u_checker.beats_accepted, span, waits, wait_text == "" ? " none" : wait_text,
+                   idle, idle_runs == "" ? " none" : idle_runs));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test rate_1x4
   // --------------------------------------------------------------------------
 
@@ -1425,8 +1484,10 @@ module vrs_tb;
     quiet_ports();
     simple_frame("1x4 nearest", 128, 64, 1'b0, 4'h8);
     $display("FIGURE beats_per_cycle_1x4 %0.3f", beats_per_cycle());
+    rate_note("1x4 nearest");
     simple_frame("1x4 bilinear", 128, 64, 1'b1, 4'h8);
     $display("FIGURE beats_per_cycle_1x4_bilinear %0.3f", beats_per_cycle());
+    rate_note("1x4 bilinear");
     u_dispatcher.return_mode = RETURN_INTERLEAVE;
     frame_prepare(96, 80, 1'b1);
     rates_from(4'h8, 4'h0);
@@ -1435,15 +1496,19 @@ module vrs_tb;
     u_dispatcher.return_mode = RETURN_IN_ORDER;
     simple_frame("4x1 nearest", 128, 64, 1'b0, 4'h2);
     $display("FIGURE beats_per_cycle_4x1 %0.3f", beats_per_cycle());
+    rate_note("4x1 nearest");
     expect_no_ready_wait("4x1 nearest");
     simple_frame("2x2 nearest", 128, 64, 1'b0, 4'h5);
     $display("FIGURE beats_per_cycle_2x2 %0.3f", beats_per_cycle());
+    rate_note("2x2 nearest");
     expect_no_ready_wait("2x2 nearest");
 
     simple_frame("4x1 bilinear", 128, 64, 1'b1, 4'h2);
     $display("FIGURE beats_per_cycle_4x1_bilinear %0.3f", beats_per_cycle());
+    rate_note("4x1 bilinear");
     simple_frame("2x2 bilinear", 128, 64, 1'b1, 4'h5);
     $display("FIGURE beats_per_cycle_2x2_bilinear %0.3f", beats_per_cycle());
+    rate_note("2x2 bilinear");
   endtask
 
   // --------------------------------------------------------------------------
