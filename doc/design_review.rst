@@ -438,6 +438,38 @@ W = 4 beat in two cycles, so it passes half a beat a cycle at most. One
 row-pair job for both rows, as the halo buffer already sends at H = 1,
 would lift it, and was not attempted.
 
+Revision 2 (RTL frozen at 764473a) sends a nearest W = 4 beat as one
+row-pair job, so 4x1 nearest takes one beat a cycle. The ``rate_1x4`` run
+traces the return port over each frame's beat span, and at commit a17d9f0
+gives the figures below, the same in both simulators. A stretch is given
+as its first cycle in the span and its length.
+
+============= ======= ====== ============== ================================
+Frame         Rate    Cycles Ready low      Idle
+============= ======= ====== ============== ================================
+1x4 bilinear  0.928   276    8, in 6        12: 8+3, 19+3, 254+3, 265+3
+                             stretches from
+                             cycle 169 to
+                             241
+2x2 bilinear  0.945   271    3, at 193, 218 12: 8+3, 19+3, 249+3, 260+3
+                             and 235
+4x1 bilinear  0.493   519    251, in 118    12: 15+3, 33+3, 483+3, 501+3
+                             stretches of 2
+                             and 5 of 3
+============= ======= ====== ============== ================================
+
+Each frame is one strip of 8 x 4 tiles. Its idle cycles, in which no beat
+is offered, come in stretches of three, two near the start of the strip
+and two near its end. These are the ends of the diagonal walk, where the
+launch rule of *Havenstone-VRS specification*, section 4, lets the fewest
+tiles be in flight; which tiles were in flight in those cycles was not
+traced. The 4x1 bilinear frame holds
+``ret_ready`` low for about one cycle in every beat, in pairs, because S1
+takes the two rows of a bilinear W = 4 beat in two cycles and the ready
+check decides two edges ahead (*Havenstone-VRS specification*, section
+3.3). The few ready-low cycles of the 1x4 and 2x2 bilinear frames lie in
+the middle of the strip and were not traced to their beats.
+
 3 Revision 2, second review
 ===========================
 
