@@ -52,6 +52,7 @@ Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overfl
 22  vrs_slice        72aef4b  GDS, release  +16.0     0         +7.8      --        0      21,799   4,059
 22  vrs_top          72aef4b  GDS, release  +14.7     0         +12.7     --        0      39,694   8,525
 23  vrs_top (bench)  650aef5  RTL bench     --        --        --        --        --     --       --
+24  vrs_top (bench)  a17d9f0  RTL bench     --        --        --        --        --     --       --
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 
 The records below give the cause and the fix of each.
@@ -78,3 +79,4 @@ The records below give the cause and the fix of each.
 - ``21_release2.rst``: revision 2 built from a fresh clone of 73859eb, its recorded figures and the slice's release bars.
 - ``22_release2_signoff.rst``: release 2.0, the sign-off command with its release bars on both levels from a fresh clone of 72aef4b: SIGNOFF PASS at the slice (29 groups) and the top (30 groups), and every own check passing.
 - ``23_reset_reads.rst``: the ``resets`` run's read sweeps with their outcome and read data checked; bench, coverage, mutants and gatesim unchanged.
+- ``24_rate_trace.rst``: return port trace of the rate frames, with the causes of the bilinear rates.
