@@ -142,3 +142,4 @@ FORCE:
 -include flow/flow.mk
 include scripts/checks.mk
 -include flow/handoff.mk
+include eco/eco.mk
