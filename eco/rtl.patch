@@ -62,7 +62,19 @@ diff -ruN a/rtl/top/vrs_regs.sv b/rtl/top/vrs_regs.sv
  
    logic [12:0] width_next;
    logic [12:0] height_next;
-@@ -163,6 +166,19 @@
+@@ -126,8 +129,10 @@
+     end
+   end
+ 
++  // The late copy of hresetn clears them, so that a START that the core
++  // half carries out while the fabric reset crosses copies whole values
+   always_ff @(posedge hclk) begin
+-    if (!hresetn) begin
++    if (!hresetn_late) begin
+       cfg_width      <= '0;
+       cfg_height     <= '0;
+       cfg_rate_base  <= '0;
+@@ -163,6 +168,19 @@
    end
  
    // --------------------------------------------------------------------------
@@ -82,7 +94,7 @@ diff -ruN a/rtl/top/vrs_regs.sv b/rtl/top/vrs_regs.sv
    // Acknowledge synchronizer
    // --------------------------------------------------------------------------
    vrs_sync #(
-@@ -170,7 +186,7 @@
+@@ -170,7 +188,7 @@
      .RESET_VALUE(1'b0)
    ) u_ack_sync (
      .clk     (hclk),
@@ -91,7 +103,7 @@ diff -ruN a/rtl/top/vrs_regs.sv b/rtl/top/vrs_regs.sv
      .async_in(xack_toggle),
      .sync_out(ack_sync)
    );
-@@ -180,16 +196,16 @@
+@@ -180,16 +198,16 @@
    // --------------------------------------------------------------------------
    // Transfer state
    // --------------------------------------------------------------------------
@@ -113,7 +125,7 @@ diff -ruN a/rtl/top/vrs_regs.sv b/rtl/top/vrs_regs.sv
      end else begin
        case (state)
          STATE_WRITE_LAUNCH: begin
-@@ -198,33 +214,25 @@
+@@ -198,33 +216,25 @@
              ahb_hresp     <= 1'b1;
            end else begin
              state         <= STATE_WAIT_ACK;
@@ -151,7 +163,7 @@ diff -ruN a/rtl/top/vrs_regs.sv b/rtl/top/vrs_regs.sv
            if (address_phase && core_access && core_in_reset) begin
              state         <= STATE_ERROR_FIRST;
              ahb_hreadyout <= 1'b0;
-@@ -233,15 +241,10 @@
+@@ -233,15 +243,10 @@
              state         <= STATE_WRITE_LAUNCH;
              ahb_hreadyout <= 1'b0;
              ahb_hresp     <= 1'b0;
@@ -167,7 +179,7 @@ diff -ruN a/rtl/top/vrs_regs.sv b/rtl/top/vrs_regs.sv
            end else begin
              state         <= STATE_IDLE;
              ahb_hreadyout <= 1'b1;
-@@ -252,11 +255,29 @@
+@@ -252,11 +257,29 @@
      end
    end
  
@@ -199,7 +211,7 @@ diff -ruN a/rtl/top/vrs_regs.sv b/rtl/top/vrs_regs.sv
        xreq_wdata <= ahb_hwdata;
      end
    end
-@@ -267,7 +288,7 @@
+@@ -267,7 +290,7 @@
    always_ff @(posedge hclk) begin
      if (!hresetn) begin
        ahb_hrdata <= '0;
