@@ -28,3 +28,80 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
 	@! find $(@D) -name '*.rej' -o -name '*.orig' | grep -q . || { echo "patch left rejects in $(@D)"; exit 1; }
 	@echo "ECO sources in $(@D): rtl/ and tb/ with $(ECO_RTL_PATCH) $(ECO_TB_PATCH)"
 	@touch $@
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched top
+# ------------------------------------------------------------------------------
+# Release 2.0's synthesis script and settings on the patched RTL. The netlist
+# is the reference of the ECO's netlist change and of its equivalence check.
+.PHONY: eco-synth
+
+ECO_SYNTH := $(ECO_BUILD)/synth/vrs_top
+ECO_TOP_FILES = $(addprefix $(ECO_SRC)/,$(TOP_FILES))
+
+eco-synth: $(ECO_SYNTH)/synth.v
+
+$(ECO_SYNTH)/inputs.sha256: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(ECO_TOP_FILES) constraints/vrs_top_func.sdc constraints/port_budget.tcl \
+	  tools/synth.tcl tools/tools.mk $(CELL_LIBS) $(MACRO_LIBS),"$(DONT_USE)" "$(SYNTH_VERSION)")
+
+$(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/inputs.sha256
+	@rm -rf $(@D)/stages
+	@echo "synthesis of the patched vrs_top, log in $(@D)/synth.log"
+	@$(call synthesize,vrs_top,$(@D),$(ECO_TOP_FILES),constraints/vrs_top_func.sdc,,vrs_slice,rst_n hresetn) \
+	  > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-6]' $(@D)/synth.log || true
+
+# ------------------------------------------------------------------------------
+# Netlist change
+# ------------------------------------------------------------------------------
+# The difference between release 2.0's routed top and the patched synthesis,
+# as database edits. New registers take the leaf clock net of a register of
+# their own clock beside them.
+.PHONY: eco-change
+
+ECO_CHANGE := $(ECO_BUILD)/change
+ECO_CLOCK_LIKE := u_regs_core.xack_performed=u_regs_core.xack_toggle \
+  u_regs.hresetn_delay[0]=u_regs.ahb_hresp u_regs.hresetn_delay[1]=u_regs.ahb_hresp
+ECO_NETLIST = $(PYTHON) scripts/eco_netlist.py $(1) --lib $(CELL_LIBS) \
+  --lef $(MACRO_LEFS) $(SLICE_PNR)/vrs_slice.lef --cell-lef $(CELL_LEFS)
+
+eco-change: $(ECO_CHANGE)/edits.tcl
+
+$(ECO_CHANGE)/edits.tcl: $(TOP_PNR)/final.v $(TOP_PNR)/final.def $(ECO_SYNTH)/synth.v scripts/eco_netlist.py
+	@mkdir -p $(@D)
+	$(call ECO_NETLIST,diff) --routed $(TOP_PNR)/final.v --def $(TOP_PNR)/final.def --new $(ECO_SYNTH)/synth.v \
+	  --clock-like $(ECO_CLOCK_LIKE) --out $(@D) | tee $(@D)/change.log
+
+# ------------------------------------------------------------------------------
+# ECO on release 2.0's routed top
+# ------------------------------------------------------------------------------
+.PHONY: eco-layout
+
+ECO_PNR := $(ECO_BUILD)/pnr/vrs_top
+ECO_FLOW := $(TOP_FLOW) flow/eco1/eco.tcl
+
+eco-layout: $(ECO_PNR)/final.odb
+
+$(ECO_PNR)/eco.sha256: $(TOP_PNR)/final.odb $(ECO_CHANGE)/edits.tcl FORCE
+	$(call stamp,$(TOP_PNR)/final.odb $(ECO_CHANGE)/edits.tcl $(ECO_FLOW) $(TOP_SDC) $(SDC_FILES),"$(PNR_VERSION)")
+
+$(ECO_PNR)/final.odb $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.spef &: $(ECO_PNR)/eco.sha256
+	$(call pnr_stage,flow/eco1/eco.tcl,$(@D)/eco.log,SDC=$(TOP_SDC) SLICE_DIR=$(SLICE_PNR) \
+	  START_DB=$(TOP_PNR)/final.odb ECO_EDITS=$(ECO_CHANGE)/edits.tcl)
+
+# The routed ECO netlist must agree with the patched synthesis at every
+# register, output and macro pin, by the same simulation that found the
+# change, and release 2.0's routed netlist must not
+.PHONY: check-eco-netlist
+
+check-eco-netlist: $(ECO_PNR)/final.v $(ECO_SYNTH)/synth.v scripts/eco_netlist.py
+	@mkdir -p $(ECO_BUILD)/checks
+	$(call ECO_NETLIST,compare) --routed $(ECO_PNR)/final.v --new $(ECO_SYNTH)/synth.v \
+	  | tee $(ECO_BUILD)/checks/eco_netlist.log
+	@if $(call ECO_NETLIST,compare) --routed $(TOP_PNR)/final.v --new $(ECO_SYNTH)/synth.v \
+	    > $(ECO_BUILD)/checks/eco_netlist_bad.log 2>&1; then \
+	  echo "the netlist comparison passed release 2.0 against the patched synthesis"; exit 1; fi
+	@grep -q "^FAIL differs reg:u_regs_core.xack_toggle:D" $(ECO_BUILD)/checks/eco_netlist_bad.log \
+	  || { echo "release 2.0's changed acknowledge toggle not reported"; exit 1; }
+	@echo "the comparison failed release 2.0's routed netlist: $$(tail -n 1 $(ECO_BUILD)/checks/eco_netlist_bad.log)"
