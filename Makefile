@@ -143,3 +143,4 @@ FORCE:
 include scripts/checks.mk
 -include flow/handoff.mk
 include eco/eco.mk
+include eco/tests.mk

@@ -1,0 +1,22 @@
+# ------------------------------------------------------------------------------
+# tests.mk   ECO 1: bench runs and reset sweep fault copies
+# ------------------------------------------------------------------------------
+# Included by the Makefile after eco.mk. eco-tests runs every bench run of the
+# design on the patched sources. eco-faults runs the reset sweep on copies of
+# release 2.0's RTL in which one register group takes the reset one edge late;
+# each copy must fail, with a failing line that the unmodified release does
+# not give.
+
+.PHONY: eco-tests eco-faults
+
+ECO_DESIGN := designs/vrs_top.json
+ECO_FAULTS := $(sort $(wildcard eco/faults/*.patch))
+
+eco-tests: $(ECO_SRC)/applied
+	$(PYTHON) scripts/eco_bench.py --src $(ECO_SRC) --design $(ECO_DESIGN) \
+	  --simulate '$(SIMULATE)' --out $(ECO_BUILD)/bench | tee $(ECO_BUILD)/bench.log
+
+eco-faults: $(ECO_SRC)/applied
+	@test -n "$(ECO_FAULTS)" || { echo "no fault copies in eco/faults"; exit 1; }
+	$(PYTHON) scripts/eco_faults.py --base . --tb-patch $(ECO_TB_PATCH) --faults $(ECO_FAULTS) \
+	  --design $(ECO_DESIGN) --simulate '$(SIMULATE)' --out $(ECO_BUILD)/faults | tee $(ECO_BUILD)/faults.log
