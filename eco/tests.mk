@@ -10,7 +10,8 @@
 .PHONY: eco-tests eco-faults
 
 ECO_DESIGN := designs/vrs_top.json
-ECO_FAULTS := $(sort $(wildcard eco/faults/*.patch))
+ECO_FAULTS     := $(sort $(filter-out eco/faults/eco_%,$(wildcard eco/faults/*.patch)))
+ECO_RTL_FAULTS := $(sort $(wildcard eco/faults/eco_*.patch))
 
 eco-tests: $(ECO_SRC)/applied
 	$(PYTHON) scripts/eco_bench.py --src $(ECO_SRC) --design $(ECO_DESIGN) \
@@ -19,4 +20,5 @@ eco-tests: $(ECO_SRC)/applied
 eco-faults: $(ECO_SRC)/applied
 	@test -n "$(ECO_FAULTS)" || { echo "no fault copies in eco/faults"; exit 1; }
 	$(PYTHON) scripts/eco_faults.py --base . --tb-patch $(ECO_TB_PATCH) --faults $(ECO_FAULTS) \
+	  --eco-patch $(ECO_RTL_PATCH) --eco-faults $(ECO_RTL_FAULTS) \
 	  --design $(ECO_DESIGN) --simulate '$(SIMULATE)' --out $(ECO_BUILD)/faults | tee $(ECO_BUILD)/faults.log
