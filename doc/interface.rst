@@ -19,6 +19,15 @@ output on ``clk`` whether or not its transfer has taken place (section 3.4).
 All outputs come straight from registers, or are constant where
 this document gives them a fixed value.
 
+The rules of this document hold for ``clk`` from 500 MHz to 1.0 GHz and hclk
+from 100 MHz to 400 MHz, with the ``hclk`` period at least 0.6 ns longer
+than the ``clk`` period. At 1.0 GHz every ``hclk`` in its range meets the
+last condition, and at 500 MHz ``hclk`` must stay at or below 384 MHz.
+Both clocks must run while either reset is low and while a core register
+access waits (section 3.3). The reasons are derived in *Havenstone-VRS
+specification*, section 9.4. Scan shift runs both clocks at 100 MHz with
+``test_mode`` high, where the resets are held released.
+
 2 Ports
 =======
 
@@ -31,9 +40,11 @@ The following table lists the global ports.
 Port           Dir   Width  Function
 ============== ===== ====== ==================================================
 clk            in    1      core clock, 1.0 GHz
-rst_n          in    1      core reset, active low, asynchronous assertion
+rst_n          in    1      core reset, active low, asserted and released at
+                            any time
 hclk           in    1      fabric clock, 400 MHz
-hresetn        in    1      fabric reset, active low, released on ``hclk``
+hresetn        in    1      fabric reset, active low, asserted at any time and
+                            released on ``hclk``
 scan_en        in    1      scan shift enable
 test_mode      in    1      test mode; holds synchronized resets released
 scan_in        in    160    scan chain inputs (section 2.7)
@@ -237,43 +248,90 @@ stays set.
 ------------------
 
 An access to a core register holds ``ahb_hreadyout`` low while a toggle
-request crosses into ``clk`` and its acknowledge crosses back. Each takes
-two synchronizer stages, so an access completes in 5 to 8 ``hclk`` cycles.
-Configuration registers answer with no wait state.
+request crosses into ``clk`` and its acknowledge crosses back, each
+through two synchronizer stages. The fabric side holds the offset, the
+write flag and the write data from the toggle until the acknowledge. The
+core half acts on the request at the third ``clk`` edge after its
+synchronizer takes the toggle, and its acknowledge carries the read value
+and a performed flag, both held with the acknowledge toggle. An access
+completes in 5 to 8 ``hclk`` cycles at 1.0 GHz and 400 MHz, and in 4 to 6
+with ``hclk`` at 100 MHz. Configuration registers answer with no wait
+state.
 
-While ``rst_n`` holds the core in reset, an access to a core register gets
-the two-cycle ERROR response and has no effect. An access to a
-configuration register is served normally.
+The core half answers every request that it receives, also while
+``rst_n`` holds the core in reset. The access is performed if the core's
+synchronized reset is not asserted at the ``clk`` edge at which the core
+half acts. The core registers take that reset at that same edge, so a
+performed read returns the whole value that the register held before the
+edge, and a performed write takes effect at it. An access that is not
+performed has no effect. The fabric side ends every access that sent a
+request on its acknowledge, as the following table gives.
 
-The fabric side sees ``rst_n`` fall at its next ``hclk`` edge, because its
-synchronizer asserts at once. A core register access in progress at that
-edge ends with the ERROR response, even if its request has already been
-carried out in the core. An access whose acknowledge arrived before that
-edge ends normally with OKAY, and a read then returns the value read before
-the reset. In every case the core registers take their reset values, so a
-write in progress when ``rst_n`` falls has no effect that outlasts the
-reset, and a START that it carried out starts a frame that the reset
-abandons.
+============== ==============================================================
+Acknowledge    Response
+============== ==============================================================
+Performed      OKAY; a read returns the value of the acknowledge
+Not performed  two-cycle ERROR, ending one ``hclk`` cycle later than OKAY
+               would
+============== ==============================================================
+
+A response never mixes the two cases, and a write is never carried out
+twice or with data other than its own. An access whose address phase
+finds the core-reset indication set (section 3.4) gets the two-cycle ERROR
+at once and sends no request. A write that finds it set one cycle later,
+when its data is taken, gets the ERROR one cycle later, also without a
+request. Because the fabric side waits for the acknowledge, ``clk`` must
+run while a core access waits.
 
 3.4 Resets
 ----------
 
-``rst_n`` resets the core: every unit on ``clk``, the core half of the
-register crossing, and every port on ``clk``. A frame in progress is
-abandoned, and BUSY and the sticky STATUS bits clear.
+``rst_n`` resets the core: every unit on ``clk`` and every port on
+``clk``. A frame in progress is abandoned, and BUSY and the sticky STATUS
+bits clear. The handshake of the register crossing is kept through a core
+reset. ``hresetn`` resets the fabric side: the configuration registers, the
+AHB state and both halves of the register crossing. The frame in progress
+continues, and the core registers keep their values.
 
-The core's synchronizer asserts the reset as soon as ``rst_n`` falls, and
-each register on ``clk`` takes it at a rising edge of ``clk``. A transfer
-on a ``clk`` port can therefore still take place on the first three rising
-edges after ``rst_n`` falls. From the fourth edge until reset ends, no port
-accepts or starts a transfer: ``ret_ready`` and ``rimg_rready`` are low, and
-so are ``launch_valid``, ``rimg_arvalid`` and every ``wbN_valid``. The bound
-allows 1 ns from the pin to the synchronizer, which the timing constraints
-hold, and one ``clk`` cycle from the synchronizer through the reset tree to
-the registers. The tree meets that cycle for the release of the reset, but
-its assertion path is not timed. In simulation every register takes the
-reset on the first edge, and the ``resets`` run of the testbench checks that
-no such output is high from the second edge on.
+Each reset reaches each clock through a two-stage synchronizer that
+asserts and releases on that clock's rising edges. Edges are counted from
+edge 1, the first edge at which the synchronizer's first stage takes the
+change. A change that reaches the synchronizer inside the sampling window
+of an edge counts from the next edge. The timing constraints bound the
+path from each reset pin to its synchronizers at 1 ns, so edge 1 comes at
+most 1 ns and one clock period after the change at the pin, or a period
+later for a change inside a sampling window. In simulation, with no delay
+from the pin, edge 1 is the first rising edge after the change. The edges
+at which each part of the block takes a reset are given in the following
+table.
+
+======== ==================== ============================ ==========================
+Reset    Part                 After the fall               After the rise
+======== ==================== ============================ ==========================
+rst_n    core on ``clk``      registers reset at edge 3,   registers run from edge
+                              slices at edge 4             3, slices from edge 4
+rst_n    fabric side on       core-reset indication set    indication clear at
+         ``hclk``             at edge 3                    edge 3
+hresetn  fabric side on       state, response, read data   runs from the first edge
+         ``hclk``             and configuration reset at   after the rise
+                              the first edge after the
+                              fall
+hresetn  request toggle and   acknowledge synchronizer     runs from the first edge
+         held access on       cleared after edge 2, toggle after the rise
+         ``hclk``             and held access reset at
+                              edge 3
+hresetn  core half of the     no request carried out from  runs from edge 3
+         crossing on ``clk``  edge 3, handshake reset at
+                              edge 3
+======== ==================== ============================ ==========================
+
+A transfer on a ``clk`` port can therefore still take place at edges 1 to
+3 after ``rst_n`` falls. From edge 4 until the reset ends, no port accepts
+or starts a transfer: ``ret_ready`` and ``rimg_rready`` are low, and so are
+``launch_valid``, ``rimg_arvalid`` and every ``wbN_valid``. Counted at the
+pin, edge 4 is at most the fifth rising edge of ``clk`` after the fall, or
+the sixth when the fall reaches the synchronizer inside a sampling window,
+because the 1 ns bound is no longer than one ``clk`` period.
 
 A ``valid`` output falls in reset whether or not its transfer has taken
 place, and the block keeps nothing of the abandoned frame. The units on the
@@ -288,19 +346,90 @@ that kept its tiles would return their beats after the reset, and the block
 would take each of them as a beat of the new frame's tile on that slot, or
 drop it and set STRAY.
 
-``hresetn`` resets the fabric side: the configuration registers, the AHB
-state and both halves of the register crossing. The core half is reset
-through a two-stage synchronizer into ``clk``, so a core register access in
-progress is abandoned on both sides. A write that had already reached the
-core has taken effect; one that had not is lost. The frame in progress
-continues.
+The outcome of a core register access for a fall of ``rst_n`` in any
+phase is given below. A request is acted on at a ``clk`` edge counted
+from the fall at the core's synchronizer, and the core-reset indication is
+read at ``hclk`` edges counted at the fabric side's synchronizer, where it
+is set from edge 3 of the fall until edge 3 of the rise.
 
-Each reset must be held low for at least 16 ``clk`` cycles and 6 ``hclk``
-cycles (16 ns). The fabric side uses ``hresetn`` directly, so an access in
-the first ``hclk`` cycle after ``hresetn`` rises is served. After ``rst_n``
-rises, the core accepts its first transfer within 4 ``clk`` cycles, and
-the register port answers core accesses normally once the core-reset
-indication has crossed into ``hclk`` (at most 3 ``hclk`` cycles).
+================================ ============================== ==============================
+Case                             Read                           Write
+================================ ============================== ==============================
+No access                        nothing is sent, and the       as for a read
+                                 handshake is kept
+Acted before ``clk`` edge 3      OKAY with the whole value from OKAY; the write takes effect
+                                 before the reset               and is reset at edge 3 with
+                                                                the core registers, so a START
+                                                                starts a frame that the reset
+                                                                abandons
+Acted at ``clk`` edge 3 or later ERROR after the acknowledge,   ERROR after the acknowledge,
+                                 no effect                      no effect
+Indication set at address phase  ERROR at once, no request      ERROR at once, no request, no
+                                                                effect
+Indication set at data phase     (reads send at address phase)  ERROR one cycle later, no
+                                                                request, no effect
+Address phase after the rise     served as in section 3.3 once  as for a read
+                                 the indication is clear
+================================ ============================== ==============================
+
+The outcome of a core register access for a fall of ``hresetn`` is given
+below. The fabric side drops the access at the first ``hclk`` edge after
+the fall, with ``ahb_hreadyout`` high and ``ahb_hresp`` low, and the AHB
+master, which takes the same reset, is owed no response. A request is
+acted on at a ``clk`` edge counted from the fall at the crossing's
+synchronizer.
+
+================================ ============================== ==============================
+Case                             Read                           Write
+================================ ============================== ==============================
+No access                        nothing reaches the core, and  as for a read; a STATUS bit
+                                 both halves return to zero     set since the last write keeps
+                                                                its value
+No request sent yet              dropped, no request            dropped, no request, no effect
+Acted before ``clk`` edge 3      dropped, no effect             carried out once, with its own
+                                                                offset and data
+Acted at ``clk`` edge 3 or later dropped, no effect             not carried out
+First ``hclk`` cycle after rise  served; a core access can take as for a read
+                                 one ``hclk`` cycle more than
+                                 in section 3.3
+================================ ============================== ==============================
+
+Note that a CTRL write with START that the core half carries out after the
+fabric side has taken ``hresetn`` copies configuration registers that the
+reset has already cleared. The frame then finds a width of 0 and ends at
+once with DONE set. If the core half acts within about 1 ns of the edge at
+which the configuration registers clear, it can copy some fields cleared
+and others not, and the frame starts with that mix. This is open
+(*Havenstone-VRS design review*, section 4, row E7). Until it is fixed,
+``hresetn`` must not fall while a START write waits for its acknowledge.
+
+With both resets low together, a write carried out before edge 3 of
+either reset is cleared at edge 3 of ``rst_n``, and the crossing is empty
+when both rise.
+
+``rst_n`` must be held low for at least 18 ``clk`` cycles and 6 ``hclk``
+cycles, and ``hresetn`` for at least 16 ``clk`` cycles and 6 ``hclk``
+cycles. At 1.0 GHz and 400 MHz this is 18 ns for ``rst_n`` and 16 ns for
+``hresetn``, and over the clock ranges of section 1 it is at most 60 ns
+(``hclk`` at 100 MHz). After ``rst_n`` rises, the core accepts its first
+transfer within 4 ``clk`` cycles. The register port answers core accesses
+normally from ``hclk`` edge 3 after the rise, which is at most 1.2 ns and
+three ``hclk`` cycles after the rise at the pin (8.7 ns at 400 MHz, 31.2 ns
+at 100 MHz). An earlier core access gets the two-cycle ERROR. The fabric
+side uses ``hresetn`` directly, so an access in the first ``hclk`` cycle
+after ``hresetn`` rises is served. The derivations are given in
+*Havenstone-VRS specification*, section 9.
+
+Release 2.0 behaved differently in four ways. Its synchronizers asserted a
+reset as soon as it reached them, and each register took the assertion at
+the first edge after it, untimed. A core access still waiting when the
+fabric side saw ``rst_n`` ended with ERROR even if the core had carried it
+out, and ``rst_n`` also cleared the core half of the crossing.
+``hresetn`` cleared the request toggle and the held access at its first
+``hclk`` edge. Finally ``rst_n`` had a minimum of 16 ``clk`` cycles, since
+its assertion took no edges. A fall of ``rst_n`` close to an ``hclk`` edge
+could then end a waiting access with OKAY and stale data
+(*Havenstone-VRS design review*, section 3.1).
 
 4 Transfer rules
 ================
