@@ -642,27 +642,223 @@ launched, when every look-up of row r has returned.
 
 The fabric side holds the configuration registers and answers them without
 wait states. Core registers cross in a toggle handshake with two-stage
-synchronizers both ways. ``hresetn`` is used directly on ``hclk`` and
-through a synchronizer to reset the core half of the crossing. ``rst_n`` is
-synchronized into ``clk`` for the core and into ``hclk`` to make the fabric
-side answer core accesses with ERROR. ``test_mode`` holds both synchronized
-resets released.
+synchronizers both ways. Three reset synchronizers bring the resets into
+the clocks that they drive: ``u_core_reset`` takes ``rst_n`` into ``clk``
+for the core, ``u_fabric_core_reset`` takes it into ``hclk`` as the
+core-reset indication, and ``u_crossing_reset`` takes ``hresetn`` into
+``clk`` as the crossing reset of the core half. Since ECO 1 (release 2.1)
+each takes its input as data through both stages, so it asserts on an edge
+of its clock as it releases on one, and every register that it resets or
+that reads it does so on a timed edge. ``test_mode`` holds all three
+released. The fabric side itself uses ``hresetn`` directly.
 
-Both synchronizers of ``rst_n`` assert at once and release after two edges
-of their clock. The core-reset indication on ``hclk`` therefore reaches the
-transfer state at the first ``hclk`` edge after ``rst_n`` falls. A core
-access that is still waiting for its acknowledge ends with ERROR, and the
-fabric side returns its request toggle to zero while the core half clears
-its acknowledge toggle, so both halves start from zero when the reset ends.
-Note that the indication changes asynchronously to ``hclk`` and feeds the
-transfer state directly. A fall of ``rst_n`` close to an ``hclk`` edge can
-therefore leave a waiting access's state and response registers on
-different sides of that edge (*Havenstone-VRS design review*, section 3.1).
+9.1 Crossing handshake
+----------------------
 
-The minimum reset length of *Havenstone-VRS interface*, section 3.4, is set
-by these paths: two ``hclk`` cycles for the synchronizer into ``hclk``, two
-``clk`` cycles into ``clk``, and the deepest pipeline to clear, the slice's
-eleven stages.
+A core access sends a request toggle with a held offset, write flag and,
+for a write, data taken in the data phase. The core half detects the
+toggle one edge after its synchronizer's second stage shows it and acts at
+the next edge. At that edge it writes the register or captures the read
+value, toggles the acknowledge and captures the performed flag, which is
+the core reset's state at that edge. The core registers take the same
+synchronous reset with priority over a write, so a write is carried out
+exactly when the flag is set, and a read value taken while the flag is set
+predates every register's reset. The handshake registers of the core half
+take the crossing reset alone, so a core reset never moves a toggle.
+
+The fabric side ends a waiting access on the acknowledge, with OKAY and the
+read data when the flag is set and with the two-cycle ERROR otherwise. It
+sends no request while the core-reset indication is set. The request
+toggle and the held access change only while ``hresetn`` is high, and they
+and the acknowledge synchronizer are reset by a late copy of ``hresetn``.
+Two flops on ``hclk`` delay the fall, and their output is ORed with
+``hresetn``, so the copy asserts two edges after the fall and releases
+with the rise. The core half also gates its register writes with the
+crossing reset, which stops a write at the edge at which the handshake is
+reset.
+
+9.2 Resets of the register groups
+---------------------------------
+
+The following table lists each register group of the register port and
+the crossing, the reset that it takes and how that reset asserts. Edges
+are counted as in *Havenstone-VRS interface*, section 3.4.
+
+======================== ========================= ======== ========= ==============================
+Group                    Registers                 Clock    Reset     Assertion
+======================== ========================= ======== ========= ==============================
+Transfer state           ``state``,                ``hclk`` hresetn   synchronous clear at the first
+                         ``ahb_hreadyout``,                           edge after the fall, which is
+                         ``ahb_hresp``                                asynchronous (see below)
+Configuration            ``cfg_``, data-phase      ``hclk`` hresetn   as the transfer state
+                         write flag and offset
+Read data                ``ahb_hrdata``            ``hclk`` hresetn   as the transfer state
+Request and held access  ``xreq_toggle``,          ``hclk`` late copy synchronous clear at edge 3,
+                         ``xreq_write``,                              from a register on ``hclk``
+                         ``xreq_offset``,
+                         ``xreq_wdata``
+Acknowledge synchronizer ``u_ack_sync``            ``hclk`` late copy asynchronous clear, asserted
+                                                                      after edge 2 from a register
+                                                                      on ``hclk`` and released by
+                                                                      ``hresetn`` on ``hclk``, so
+                                                                      timed as clear to output and
+                                                                      by recovery and removal
+Late copy                ``hresetn_delay``         ``hclk`` none      takes ``hresetn`` as data; the
+                                                                      first flop resolves the
+                                                                      asynchronous fall for one
+                                                                      ``hclk`` cycle
+Request synchronizer     ``u_req_sync``            ``clk``  crossing  asynchronous clear from the
+                                                                      second stage of
+                                                                      ``u_crossing_reset``,
+                                                                      asserted after edge 2, timed
+                                                                      as clear to output and by
+                                                                      recovery and removal
+Detect and execute       ``req_seen``,             ``clk``  crossing  synchronous clear at edge 3
+                         ``execute``
+Acknowledge              ``xack_toggle``,          ``clk``  crossing  synchronous clear at edge 3
+                         ``xack_rdata``,
+                         ``xack_performed``
+Write enable             ``execute_write``         ``clk``  crossing  gated from after edge 2, so no
+                         (logic)                                      write at edge 3 or later
+Core registers           CTRL, STATUS,             ``clk``  core      synchronous clear at edge 3
+                         TILES_DONE, frame copy
+Core units               ``clk`` port registers,   ``clk``  core      synchronous clear at edge 3
+                         slice reset register
+Slices                   every slice register      ``clk``  slice     synchronous clear at edge 4
+                                                            reset
+Reset synchronizers      ``u_core_reset``,         both     none      take the reset pin as data
+                         ``u_fabric_core_reset``,                     through two stages
+                         ``u_crossing_reset``
+======================== ========================= ======== ========= ==============================
+
+Every assertion inside the crossing is therefore timed, and the three
+asynchronous clears that remain are driven from registers of their own
+clock. One exception remains. ``hresetn`` itself reaches the fabric side's
+own registers (transfer state, response, read data and configuration)
+untimed, so these can take its fall on two neighbouring ``hclk`` edges.
+This is the AHB fabric's own reset. Its master and interconnect take the
+same reset and read no response during it, and by the second edge every
+one of these registers holds its reset value. The request toggle and held
+access, read the fall as data and may take one more access at the first
+edge, but a toggle launched there reaches the core half at most one
+``clk`` edge before the crossing reset does and is blocked (section 9.4).
+The configuration registers are the one path on which the split reaches
+the core. A START carried out before crossing edge 3 copies them, and can
+find them cleared or partly cleared (*Havenstone-VRS design review*,
+section 4, row E7).
+
+9.3 Reset edges
+---------------
+
+Each synchronizer's first stage takes the change at edge 1, counted as in
+*Havenstone-VRS interface*, section 3.4, and its second stage at edge 2.
+The edges at which the registers behind it take a fall are given in the
+following table. A rise is taken at the same edges, except on the fabric
+side, which releases with ``hresetn``.
+
+===== ========================= ======================== ======================== ========================
+Edge  ``rst_n`` on ``clk``      ``rst_n`` on ``hclk``    ``hresetn`` on ``clk``   ``hresetn`` on ``hclk``
+===== ========================= ======================== ======================== ========================
+1     first stage low           first stage low          first stage low          delay's first flop low;
+                                                                                  fabric side reset
+2     core reset low after it   indication set after it  crossing reset low after late copy low after it;
+                                                         it; request synchronizer acknowledge
+                                                         cleared                  synchronizer cleared
+3     core registers, units,    transfer state reads the handshake reset; no      toggle and held access
+      ``clk`` port registers    indication               write from here          reset
+      and slice reset register
+      reset
+4     slice registers reset;
+      ``clk`` ports quiet
+===== ========================= ======================== ======================== ========================
+
+A core access is performed when the core half acts before edge 3 of
+``rst_n`` on ``clk``. For ``hresetn`` a request acted on before edge 3 on
+``clk`` is carried out and a later one is not. The port registers are low
+after edge 3, so the fourth-edge rule of *Havenstone-VRS interface*,
+section 3.4, holds, and it is now timed. The path from stage 2 through the
+reset tree to the registers is one ``clk`` cycle, as every other path.
+The 1 ns bound of the timing constraints on the path from the pin to the
+synchronizer is at most one ``clk`` period, so edge 1 is the first or
+second rising edge after the fall at the pin, and the third only when the
+fall reaches the synchronizer inside a sampling window.
+
+9.4 Clock ranges
+----------------
+
+The derivation holds when the three conditions below are met. Tc and Th
+are the ``clk`` and ``hclk`` periods, d is the 1 ns bound from a reset pin
+to its synchronizers, and 0.2 ns covers the sampling windows, the clock to
+output delays and the core's skew. ``hresetn``'s own path is held tighter
+by its ``hclk`` input budget, which adds margin to the first condition.
+
+- The held access must not change before the core half is blocked. The
+  late copy changes it at ``hclk`` edge 3, at least 2 Th after the fall.
+  The core half can act last at crossing edge 2, at most d + 2 Tc + 0.2 ns
+  after the fall. So 2 Th must be at least 2 Tc + 1.2 ns, or
+  Th >= Tc + 0.6 ns.
+- A toggle launched at the edge at which the fabric side takes the fall
+  must not be acted on. It reaches the request synchronizer at most d
+  before the fall reaches the crossing's synchronizer, which is at most
+  one ``clk`` edge while Tc >= d. It is then acted on at crossing edge 3
+  at the earliest, where writes are blocked. At 1.0 GHz the margin is the
+  toggle's own clock to output and wire delay.
+- The first request after ``rst_n`` rises must find the core out of reset.
+  The indication clears at ``hclk`` edge 3, at least 2 Th after the rise,
+  and the request is acted on at least 3 Tc later. The core runs from
+  ``clk`` edge 3, at most d + 3 Tc + 0.2 ns after the rise. So 2 Th must be
+  at least 1.2 ns.
+
+The following table gives the conditions at the corners of the ranges in
+*Havenstone-VRS interface*, section 1.
+
+=============================== ================ ================ ================
+Condition                       1.0 GHz, 400 MHz 1.0 GHz, 100 MHz 500 MHz, 384 MHz
+=============================== ================ ================ ================
+2 Th >= 2 Tc + 1.2 ns           5.0 >= 3.2 ns    20.0 >= 3.2 ns   5.21 >= 5.2 ns
+Tc >= d                         1.0 >= 1.0 ns    1.0 >= 1.0 ns    2.0 >= 1.0 ns
+2 Th >= 1.2 ns                  5.0 ns           20.0 ns          5.21 ns
+=============================== ================ ================ ================
+
+The first condition also bounds the wait of a core access in the first
+``hclk`` cycle after ``hresetn`` rises. The request synchronizer takes the
+toggle from crossing edge 3 on, at most d + 3 Tc + 0.2 ns after the rise,
+against Th + Tc for an access that finds it running. The difference,
+d + 2 Tc + 0.2 ns - Th, is below Th, so the access takes one ``hclk``
+cycle more at most.
+
+9.5 Minimum lengths
+-------------------
+
+The minimum lengths of *Havenstone-VRS interface*, section 3.4, are set by
+the paths in the following table. Each length is given in cycles of both
+clocks, so it holds at every clock in the ranges.
+
+========= ============================================== =================
+Reset     Path                                           Cycles
+========= ============================================== =================
+rst_n     release 2.0's reset at the core registers,     16 ``clk``
+          from the two synchronizer stages and the
+          slice's eleven stages
+rst_n     the two edges that the assertion now takes     2 ``clk``
+          before the registers are reset
+rst_n     indication set and cleared through two         6 ``hclk``, as
+          stages each, with the sampling window          in release 2.0
+hresetn   late copy low at four successive edges, one    6 ``hclk``, as
+          of them for the sampling window                in release 2.0
+hresetn   crossing reset asserted through two stages     16 ``clk``, as
+          and the handshake reset at edge 3, with the    in release 2.0
+          pin's 1 ns
+========= ============================================== =================
+
+The core registers are held in reset for as many ``clk`` edges as the
+synchronizer samples ``rst_n`` low. In release 2.0 they were reset as soon
+as the fall reached the synchronizer and released two edges after the
+rise, so for the same pin length they are now held two edges less, and the
+minimum rises from 16 to 18 ``clk`` cycles. ``hresetn`` needs fewer cycles
+than its minimum on either clock. The crossing reset stays asserted
+until after ``hresetn`` rises, which comes after the late copy has reset
+the toggle, so the core half never sees the toggle return to zero.
 
 10 Latency
 ==========
@@ -1457,3 +1653,35 @@ Release 1.0 (53676b9) holds the RTL frozen at 67a9226. The RTL of revision
 The slice's RTL is the same as at 5346847, and its synthesized netlist at
 764473a is equal byte for byte to that of release 1.0 (SHA-256 of the
 netlist, synthesis from an empty build folder).
+
+14 ECO 1
+========
+
+Release 2.1 is release 2.0 with ECO 1, which changes the register port's
+reset crossing as section 9 gives. Release 2.0's RTL, testbench and flow
+scripts stay as they are, so that its databases can still be rebuilt. The
+RTL and test changes are patches that the build applies to a copy, and
+the ECO itself is a script on release 2.0's routed top database. Its
+sign-off configuration keeps release 2.0's limits, with a frozen table of
+that database. The slice is not touched. The RTL patch makes the changes
+in the following table, for the fault of *Havenstone-VRS design review*,
+section 3.1, and rows E1 to E3 of its section 4.
+
+==================== =====================================================
+Module               Change
+==================== =====================================================
+``vrs_reset_sync``   reset input taken as data through both stages, so
+                     the reset asserts on a clock edge
+``vrs_regs_core``    handshake on the crossing reset alone; performed
+                     flag held with the acknowledge
+``vrs_regs``         OKAY or ERROR from the performed flag; no request
+                     while the indication is set; request toggle, held
+                     access and acknowledge synchronizer on a late copy
+                     of ``hresetn``
+``vrs_top``          performed flag from the core half to the fabric side
+==================== =====================================================
+
+The ECO's testbench sweeps and fault copies are planned as run 25, its
+layout and sign-off as run 26, and the release run of 2.1 as run 27. None
+has been made, so no figure of this section or of section 9 comes from a
+run.
