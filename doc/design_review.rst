@@ -576,6 +576,8 @@ with OKAY and stale read data in place of ERROR. A fix needs the fabric
 side to take the indication through its own synchronizer, with the core
 half keeping its acknowledge toggle through a core reset, so that no false
 acknowledge reaches the fabric side while the indication crosses.
+ECO 1 makes that fix for release 2.1, and row F11 of section 4 covers
+it.
 
 3.2 Mutants of the ready check
 ------------------------------
@@ -640,3 +642,95 @@ mutants    PASS   28 of 30 (93.3%), control 19 of 20 (95%); survivor 108
 The survivors left are 18 and 20 of the whole design and control mutant
 98. They are the mutants of the same numbers and text that the record of
 run 13 argues, and no run of this testbench catches them.
+
+4 ECO 1: the register port's core-reset crossing
+=================================================
+
+ECO 1 fixes the fault of section 3.1 on release 2.0's routed top and
+leaves the slice untouched (*Havenstone-VRS specification*, sections 9 and
+14). Its plan was read by one reviewer who had no part in it, with the
+requirements, the plan, and the specification of the register port and
+its resets in release 2.0, in two passes. The reviewer found sound the
+access time with the performed flag, the fabric side's use of a
+synchronized indication at every phase of a fall of ``rst_n``, the rise of
+``rst_n`` against the first request, the clear reset value of the
+synchronizers, both resets together, the minimum lengths against the
+added stages and the few new clock sinks and scan flops. That reading gave
+rows E1 to E5. Rows E6 to E8 were found when the interface and the
+specification were written against the ECO's RTL, by working the cases
+through it, and were not simulated.
+
+The runs named below are planned and have not been made: run 25 holds
+the ECO's testbench sweeps and the fault copies, run 26 the ECO's layout
+and sign-off, and run 27 the release run of 2.1.
+
+==== ============================================ ======== ================================================ ======================
+Row  Failing case                                 Severity Fix                                              Covered by
+==== ============================================ ======== ================================================ ======================
+F11  A core read waits for its acknowledge and    high     The indication asserts on an ``hclk`` edge; the  run 25, the reset
+     ``rst_n`` falls close to an ``hclk`` edge.            handshake is kept through a core reset, and a    sweep and the fault
+     The asynchronously asserted core-reset                performed flag on the acknowledge alone decides  copies; run 27
+     indication reaches the state, ``ahb_hresp``,          OKAY or ERROR (*Havenstone-VRS specification*,
+     ``ahb_hreadyout`` and read-data enable as             section 9.1)
+     data, so they take the edge differently, and
+     the read ends with OKAY and stale data or a
+     broken ERROR (section 3.1)
+E1   A STATUS read of 0x6 waits, and ``rst_n``    high     The reset synchronizers assert on a clock edge,  run 25, the reset
+     falls 0.3 ns before a ``clk`` edge. DONE              so every core register takes the reset at one    sweep and the fault
+     takes the untimed reset at that edge and              timed edge. The access is performed only if that copies
+     RATE_ERR one edge later, while the core half          same reset was not asserted at the edge on which
+     acts between them before the core reset               the core half acted, and the acknowledge says so
+     shows: the read returns 0x4 with OKAY, and a
+     write in the same window is dropped but
+     answered OKAY
+E2   Idle crossing after an odd number of         high     The crossing reset asserts on a ``clk`` edge and run 25, the reset
+     accesses, the last a STATUS write, DONE set           blocks the core half from edge 3. The request    sweep and the fault
+     since. ``hresetn`` falls 0.2 ns before a              toggle and held access take a copy of            copies
+     ``clk`` edge: the last-seen value takes the           ``hresetn`` that asserts two ``hclk`` edges
+     crossing reset there and the synchronized             late, after the core half is blocked
+     request does not, so the core half sees a
+     request and repeats the held write, clearing
+     DONE; after a START it starts a frame again
+E3   A CTRL write of 0x3 has reached the core     medium   The late copy of row E2 holds offset and data    run 25, the reset
+     half's synchronizer, which acts 0.5 ns after          until the core half is blocked; the clock ranges sweep and the fault
+     the next ``hclk`` edge. ``hresetn`` falls             keep two ``hclk`` periods above the crossing     copies
+     just before that edge and clears the held             reset's three ``clk`` edges and 1 ns
+     offset and data at it, so the core writes 0           (*Havenstone-VRS specification*, section 9.4)
+     to CTRL or a mix of old and cleared bits,
+     and the START is lost
+E4   Every empty site of the routed top holds a   medium   Fill is removed only in small windows beside the run 26, the ECO's
+     fill cell. An ECO that places its new cells           new cells' loads and refilled after routing; the sign-off: frozen,
+     in free sites without removing any finds              frozen check exempts those fill cells with that  placement, DRC and LVS
+     none, or its frozen check fails on the fill           reason, and the ECO's goals count logic cells    groups
+     that it removed                                       only
+E5   The planned tests could not fail on the      medium   Copies of release 2.0's RTL in which one         run 25, the fault
+     faults. An RTL sweep puts every reset on one          register group (core registers, core half's      copies failing on
+     edge, and a delayed reader of the indication          handshake, fabric side's transfer state) takes   release 2.0 and the
+     shows nothing once it reads a flop; a 50 ps           the reset one edge late must fail the sweeps;    sweeps passing on the
+     step at gate level can also miss a window as          gate-level falls are also placed at the measured ECO
+     narrow as the reset's skew                            reset arrivals where the simulator takes routed
+                                                           delays; section 9.2 of the specification lists
+                                                           each group's reset
+E6   The ``resets`` run checks that every ``clk`` medium   The ECO's test patch checks from edge 4          run 25, the ``resets``
+     port output is low from the second edge               (*Havenstone-VRS interface*, section 3.4)        run
+     after ``rst_n`` falls. On the ECO's RTL the
+     port registers take the reset at edge 3, so
+     the check fails although the fourth-edge
+     rule holds
+E7   A START write waits and ``hresetn`` falls.   medium   None yet in the ECO's RTL. Taking the            open; no run covers it
+     The configuration registers clear at the              configuration registers from the late copy would
+     first ``hclk`` edge after the fall, and the           keep them until the core half is blocked. The
+     core half can still act up to crossing edge           interface states the outcome and that
+     2, about 3 ns later. The START then copies a          ``hresetn`` must not fall while a START waits
+     width of 0 and ends at once with DONE, or,
+     within about 1 ns of that edge, a mix of
+     cleared and kept fields, and a frame starts
+     at wrong addresses
+E8   ``clk`` is stopped while ``rst_n`` is low    low      None in the RTL. The interface requires both     none; the testbench
+     and a core read waits. Release 2.0 ended the          clocks to run during either reset and while a    keeps both clocks
+     read with ERROR once the indication crossed;          core access waits (*Havenstone-VRS interface*,   running
+     the ECO's fabric side waits for the                   sections 1 and 3.3)
+     acknowledge, so ``ahb_hreadyout`` stays low
+     until ``clk`` runs again
+==== ============================================ ======== ================================================ ======================
+
