@@ -739,7 +739,7 @@ untimed, so these can take its fall on two neighbouring ``hclk`` edges.
 This is the AHB fabric's own reset. Its master and interconnect take the
 same reset and read no response during it, and by the second edge every
 one of these registers holds its reset value. The request toggle and held
-access, read the fall as data and may take one more access at the first
+access read the fall as data and may take one more access at the first
 edge, but a toggle launched there reaches the core half at most one
 ``clk`` edge before the crossing reset does and is blocked (section 9.4).
 The configuration registers are the one path on which the split reaches
