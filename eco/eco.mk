@@ -105,3 +105,38 @@ check-eco-netlist: $(ECO_PNR)/final.v $(ECO_SYNTH)/synth.v scripts/eco_netlist.p
 	@grep -q "^FAIL differs reg:u_regs_core.xack_toggle:D" $(ECO_BUILD)/checks/eco_netlist_bad.log \
 	  || { echo "release 2.0's changed acknowledge toggle not reported"; exit 1; }
 	@echo "the comparison failed release 2.0's routed netlist: $$(tail -n 1 $(ECO_BUILD)/checks/eco_netlist_bad.log)"
+
+# The frozen table of the ECO's sign-off configuration, from the planned
+# change and the cells of the hold repair, copied into it as power-sources
+# does for release 2.0's
+.PHONY: eco-frozen
+
+eco-frozen: $(ECO_PNR)/final.odb
+	$(PYTHON) scripts/eco_frozen.py --change $(ECO_CHANGE)/change.json \
+	  --hold $(ECO_PNR)/reports/eco_hold_changes.txt --start $(TOP_PNR)/final.def \
+	  --config signoff/vrs_top_eco1.toml
+
+# ------------------------------------------------------------------------------
+# ECO GDS, picture and sign-off
+# ------------------------------------------------------------------------------
+.PHONY: eco-gds signoff-eco
+
+eco-gds: $(ECO_PNR)/final.gds $(ECO_PNR)/final.png
+
+$(ECO_PNR)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt $(ECO_PNR)/final.def $(SLICE_PNR)/vrs_slice.lef
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_PNR)/vrs_slice.lef --reference-dir $(@D)
+
+$(ECO_PNR)/final.gds: $(ECO_PNR)/final.def $(ECO_PNR)/klayout.lyt $(KIT_GDS) $(SLICE_PNR)/final.gds
+	@echo "GDS of the ECO's vrs_top, log in $(@D)/gds.log"
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=vrs_top -rd in_def=$< \
+	  -rd in_files='$(KIT_GDS) $(SLICE_PNR)/final.gds' -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+
+$(ECO_PNR)/final.png: $(ECO_PNR)/final.odb scripts/layout_picture.tcl
+	PICTURE_DEF=$(@D)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 PICTURE_LEFS=$(SLICE_PNR)/vrs_slice.lef \
+	  PICTURE_DENSITY=0 PLATFORM_DIR=$(PLATFORM) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(@D)/final_picture.log 2>&1 || { tail -n 5 $(@D)/final_picture.log; exit 1; }
+
+signoff-eco: $(ECO_PNR)/final.def $(ECO_PNR)/final.gds $(ECO_SRC)/applied $(ECO_SYNTH)/synth.v
+	signoff run signoff/vrs_top_eco1.toml --out $(BUILD)/signoff/vrs_top_eco1

@@ -216,6 +216,7 @@ proc remove_fill_near {insts margin} {
     foreach window [dict get $rows $row] {
       lassign $window x0 x1
       if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+        lappend ::hold_changes "removed [$inst getName]"
         odb::dbInst_destroy $inst
         incr removed
         break
@@ -235,6 +236,7 @@ proc route_timing {name} {
 }
 
 set hold_margin 10
+set hold_changes {}
 route_timing eco_route
 lassign [corner_slack FF min] hold_worst hold_total hold_failing
 puts "ECO: hold after the first route: $hold_failing endpoints fail, worst [format %.1f $hold_worst] ps"
@@ -255,6 +257,9 @@ if {$hold_failing > 0} {
     } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
       lappend resized $inst
     }
+  }
+  foreach inst $resized {
+    lappend hold_changes "resized [$inst getName]"
   }
   set fill_removed [remove_fill_near [concat $added $resized] [um 2.0]]
   puts "ECO: [llength $added] hold buffers added, [llength $resized] cells resized, $fill_removed fill cells removed"
@@ -299,6 +304,7 @@ foreach name [lsort [dict keys $touched]] {
   lappend lines $name
 }
 write_report $reports/eco_nets.rpt $lines
+write_report $reports/eco_hold_changes.txt $hold_changes
 
 # ----------------------------------------------------------------------------
 # Fill, final database and timing
