@@ -3,10 +3,11 @@
 # eco_frozen.py   frozen table of an ECO's sign-off configuration
 # ----------------------------------------------------------------------------
 """Writes the [frozen] table of an ECO's sign-off configuration from what the
-ECO planned to change: the logic cells that the netlist change removes, the
-fill cells of its windows, the cells that its hold repair resized and the
-new registers, which are new sinks of the clock tree. Anything else that
-moved or went is left for the check to find.
+ECO planned to change: the logic cells that the netlist change removes and
+the new registers, which are new sinks of the clock tree. Anything else that
+moved or went is left for the check to find. The check does not count fill
+or a resized cell that kept its place, so the fill of the windows and the
+cells of the hold repair are only counted in the table's comments.
 
     eco_frozen.py --change change.json --hold eco_hold_changes.txt --start final.def --config FILE.toml
 """
@@ -62,21 +63,17 @@ def main():
 
     block = [BEGIN, "[frozen]\n", f'start  = "{args.start}"\n',
              'keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n',
+             f"# Not counted by the check: {len(fill)} fill cells removed in the windows and filled\n",
+             f"# again, and {len(resized)} cells resized in place by the hold repair\n",
              "except = [\n",
              f"  # logic cells that the netlist change removes ({len(removed)})\n",
              quoted(sorted(removed), "  ") + ",\n",
-             f"  # cells that the hold repair resized ({len(resized)})\n"]
-    if resized:
-        block.append(quoted(sorted(resized), "  ") + ",\n")
-    block += [f"  # new registers, sinks of the clock tree ({len(sinks)})\n",
-              quoted(sorted(sinks), "  ") + ",\n",
-              f"  # fill cells removed in the windows of the new cells ({len(fill)})\n",
-              quoted(sorted(fill), "  ") + "\n",
-              "]\n",
-              'reason = "ECO 1 removes the logic that its netlist change replaces, resizes cells in its hold '
-              'repair, adds three registers on existing leaf nets of their own clock, and removes the fill '
-              'of a window beside each new cell, which is filled again after routing"\n',
-              END]
+             f"  # new registers, sinks of the clock tree ({len(sinks)})\n",
+             quoted(sorted(sinks), "  ") + "\n",
+             "]\n",
+             'reason = "ECO 1 removes the logic that its netlist change replaces and adds three registers '
+             'on existing leaf nets of their own clock"\n',
+             END]
     text = "".join(block)
 
     with open(args.config) as handle:
