@@ -312,14 +312,14 @@ rst_n    core on ``clk``      registers reset at edge 3,   registers run from ed
                               slices at edge 4             3, slices from edge 4
 rst_n    fabric side on       core-reset indication set    indication clear at
          ``hclk``             at edge 3                    edge 3
-hresetn  fabric side on       state, response, read data   runs from the first edge
-         ``hclk``             and configuration reset at   after the rise
-                              the first edge after the
-                              fall
-hresetn  request toggle and   acknowledge synchronizer     runs from the first edge
-         held access on       cleared after edge 2, toggle after the rise
-         ``hclk``             and held access reset at
-                              edge 3
+hresetn  fabric side on       state, response and read     runs from the first edge
+         ``hclk``             data reset at the first edge after the rise
+                              after the fall
+hresetn  request toggle, held acknowledge synchronizer     runs from the first edge
+         access and           cleared after edge 2,        after the rise
+         configuration on     toggle, held access and
+         ``hclk``             configuration registers
+                              reset at edge 3
 hresetn  core half of the     no request carried out from  runs from edge 3
          crossing on ``clk``  edge 3, handshake reset at
                               edge 3
@@ -394,14 +394,11 @@ First ``hclk`` cycle after rise  served; a core access can take as for a read
                                  in section 3.3
 ================================ ============================== ==============================
 
-Note that a CTRL write with START that the core half carries out after the
-fabric side has taken ``hresetn`` copies configuration registers that the
-reset has already cleared. The frame then finds a width of 0 and ends at
-once with DONE set. If the core half acts within about 1 ns of the edge at
-which the configuration registers clear, it can copy some fields cleared
-and others not, and the frame starts with that mix. This is open
-(*Havenstone-VRS design review*, section 4, row E7). Until it is fixed,
-``hresetn`` must not fall while a START write waits for its acknowledge.
+The configuration registers keep their values until ``hclk`` edge 3, by
+which time the core half no longer carries out a request. A CTRL write
+with START that the core half carries out after ``hresetn`` falls
+therefore copies the configuration as it was written before the fall, and
+the frame runs with it while the fabric side is in reset.
 
 With both resets low together, a write carried out before edge 3 of
 either reset is cleared at edge 3 of ``rst_n``, and the crossing is empty
@@ -425,8 +422,8 @@ reset as soon as it reached them, and each register took the assertion at
 the first edge after it, untimed. A core access still waiting when the
 fabric side saw ``rst_n`` ended with ERROR even if the core had carried it
 out, and ``rst_n`` also cleared the core half of the crossing.
-``hresetn`` cleared the request toggle and the held access at its first
-``hclk`` edge. Finally ``rst_n`` had a minimum of 16 ``clk`` cycles, since
+``hresetn`` cleared the request toggle, the held access and the
+configuration registers at its first ``hclk`` edge. Finally ``rst_n`` had a minimum of 16 ``clk`` cycles, since
 its assertion took no edges. A fall of ``rst_n`` close to an ``hclk`` edge
 could then end a waiting access with OKAY and stale data
 (*Havenstone-VRS design review*, section 3.1).
