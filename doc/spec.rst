@@ -650,7 +650,9 @@ core-reset indication, and ``u_crossing_reset`` takes ``hresetn`` into
 each takes its input as data through both stages, so it asserts on an edge
 of its clock as it releases on one, and every register that it resets or
 that reads it does so on a timed edge. ``test_mode`` holds all three
-released. The fabric side itself uses ``hresetn`` directly.
+released. The fabric side's transfer state takes ``hresetn`` directly,
+and the registers that the core half reads take a late copy of it, as
+does the acknowledge synchronizer (section 9.1).
 
 9.1 Crossing handshake
 ----------------------
@@ -673,9 +675,10 @@ toggle and the held access change only while ``hresetn`` is high, and they
 and the acknowledge synchronizer are reset by a late copy of ``hresetn``.
 Two flops on ``hclk`` delay the fall, and their output is ORed with
 ``hresetn``, so the copy asserts two edges after the fall and releases
-with the rise. The core half also gates its register writes with the
-crossing reset, which stops a write at the edge at which the handshake is
-reset.
+with the rise. The configuration registers, which a START copies into the
+core, take the same late copy. The core half also gates its register
+writes with the crossing reset, which stops a write at the edge at which
+the handshake is reset.
 
 9.2 Resets of the register groups
 ---------------------------------
@@ -690,9 +693,15 @@ Group                    Registers                 Clock    Reset     Assertion
 Transfer state           ``state``,                ``hclk`` hresetn   synchronous clear at the first
                          ``ahb_hreadyout``,                           edge after the fall, which is
                          ``ahb_hresp``                                asynchronous (see below)
-Configuration            ``cfg_``, data-phase      ``hclk`` hresetn   as the transfer state
-                         write flag and offset
+Data-phase write         ``config_write``,         ``hclk`` hresetn   as the transfer state
+                         ``config_offset``
 Read data                ``ahb_hrdata``            ``hclk`` hresetn   as the transfer state
+Configuration            ``cfg_width``,            ``hclk`` late copy synchronous clear at edge 3,
+                         ``cfg_height``,                              from a register on ``hclk``
+                         ``cfg_rate_base``,
+                         ``cfg_rate_pitch``,
+                         ``cfg_dst_base``,
+                         ``cfg_dst_pitch``
 Request and held access  ``xreq_toggle``,          ``hclk`` late copy synchronous clear at edge 3,
                          ``xreq_write``,                              from a register on ``hclk``
                          ``xreq_offset``,
@@ -734,18 +743,25 @@ Reset synchronizers      ``u_core_reset``,         both     none      take the r
 Every assertion inside the crossing is therefore timed, and the three
 asynchronous clears that remain are driven from registers of their own
 clock. One exception remains. ``hresetn`` itself reaches the fabric side's
-own registers (transfer state, response, read data and configuration)
-untimed, so these can take its fall on two neighbouring ``hclk`` edges.
-This is the AHB fabric's own reset. Its master and interconnect take the
-same reset and read no response during it, and by the second edge every
-one of these registers holds its reset value. The request toggle and held
-access read the fall as data and may take one more access at the first
-edge, but a toggle launched there reaches the core half at most one
-``clk`` edge before the crossing reset does and is blocked (section 9.4).
-The configuration registers are the one path on which the split reaches
-the core. A START carried out before crossing edge 3 copies them, and can
-find them cleared or partly cleared (*Havenstone-VRS design review*,
-section 4, row E7).
+own transfer state, response, read data and data-phase write flag and
+offset untimed, so these can take its fall on two neighbouring ``hclk``
+edges. This is the AHB fabric's own reset. Its master and interconnect
+take the same reset and read no response during it, and by the second
+edge every one of these registers holds its reset value. The request
+toggle and held access read the fall as data and may take one more access
+at the first edge, but a toggle launched there reaches the core half at
+most one ``clk`` edge before the crossing reset does and is blocked
+(section 9.4).
+
+The configuration registers no longer carry the split to the core. They
+take the late copy and keep their values until edge 3, after the core
+half is blocked, so a START carried out before crossing edge 3 copies
+whole values written before the fall (*Havenstone-VRS design review*,
+section 4, row E7). A configuration write whose data phase ends at the
+first or second edge after the fall can still be taken there, because its
+write flag clears with the transfer state. No core access waits during
+such a data phase, so no START copies a value written in it, and the late
+copy clears it at edge 3.
 
 9.3 Reset edges
 ---------------
@@ -764,9 +780,9 @@ Edge  ``rst_n`` on ``clk``      ``rst_n`` on ``hclk``    ``hresetn`` on ``clk`` 
 2     core reset low after it   indication set after it  crossing reset low after late copy low after it;
                                                          it; request synchronizer acknowledge
                                                          cleared                  synchronizer cleared
-3     core registers, units,    transfer state reads the handshake reset; no      toggle and held access
-      ``clk`` port registers    indication               write from here          reset
-      and slice reset register
+3     core registers, units,    transfer state reads the handshake reset; no      toggle, held access and
+      ``clk`` port registers    indication               write from here          configuration registers
+      and slice reset register                                                    reset
       reset
 4     slice registers reset;
       ``clk`` ports quiet
@@ -792,8 +808,9 @@ to its synchronizers, and 0.2 ns covers the sampling windows, the clock to
 output delays and the core's skew. ``hresetn``'s own path is held tighter
 by its ``hclk`` input budget, which adds margin to the first condition.
 
-- The held access must not change before the core half is blocked. The
-  late copy changes it at ``hclk`` edge 3, at least 2 Th after the fall.
+- The held access and the configuration registers must not change before
+  the core half is blocked. The late copy changes them at ``hclk`` edge 3,
+  at least 2 Th after the fall.
   The core half can act last at crossing edge 2, at most d + 2 Tc + 0.2 ns
   after the fall. So 2 Th must be at least 2 Tc + 1.2 ns, or
   Th >= Tc + 0.6 ns.
@@ -1665,7 +1682,7 @@ the ECO itself is a script on release 2.0's routed top database. Its
 sign-off configuration keeps release 2.0's limits, with a frozen table of
 that database. The slice is not touched. The RTL patch makes the changes
 in the following table, for the fault of *Havenstone-VRS design review*,
-section 3.1, and rows E1 to E3 of its section 4.
+section 3.1, and rows E1 to E3 and E7 of its section 4.
 
 ==================== =====================================================
 Module               Change
@@ -1676,12 +1693,13 @@ Module               Change
                      flag held with the acknowledge
 ``vrs_regs``         OKAY or ERROR from the performed flag; no request
                      while the indication is set; request toggle, held
-                     access and acknowledge synchronizer on a late copy
-                     of ``hresetn``
+                     access, acknowledge synchronizer and configuration
+                     registers on a late copy of ``hresetn``
 ``vrs_top``          performed flag from the core half to the fabric side
 ==================== =====================================================
 
-The ECO's testbench sweeps and fault copies are planned as run 25, its
-layout and sign-off as run 26, and the release run of 2.1 as run 27. None
-has been made, so no figure of this section or of section 9 comes from a
-run.
+The ECO's testbench sweeps and fault copies are run 25, made at commit
+f9760b9, before the configuration registers took the late copy of
+``hresetn``. Its layout and sign-off are planned as run 26, and the
+release run of 2.1 as run 27. Neither has been made, and no figure of
+this section or of section 9 comes from a run.
