@@ -1563,9 +1563,18 @@ hold in every run.
 - A write port holds its block and payload until the block is taken.
 - STATUS and TILES_DONE read as the frame's events give, DONE never reads
   1 before the last block, and every rate row is read.
-- From the second rising edge of ``clk`` after ``rst_n`` falls until it
-  rises, every ``valid`` and ``ready`` output of a ``clk`` port is low, and
-  ``ret_ready`` rises within 5 cycles after ``rst_n`` rises.
+- From edge 4 of a fall of ``rst_n`` until it rises, every ``valid`` and
+  ``ready`` output of a ``clk`` port is low, and ``ret_ready`` rises
+  within 5 cycles after ``rst_n`` rises. Edge 1 is the first ``clk`` edge
+  that samples the fall at the synchronizer (*Havenstone-VRS interface*,
+  section 3.4), which in simulation is the first rising edge after it.
+
+These are the checks of release 2.1, whose testbench is release 2.0's
+with the ECO's test patch (section 14). Release 2.0's testbench checked
+the ``clk`` port outputs from the second rising edge after the fall,
+which fails on the ECO's port registers, reset at edge 3, although the
+fourth-edge rule holds (*Havenstone-VRS design review*, section 4, row
+E6).
 
 The runs and what each adds are given in the following table. A run is
 named by its ``+test`` value and takes the seed of its place in the list,
@@ -1604,6 +1613,14 @@ errors       error responses, illegal codes, stray beats, sticky bits
              across START, and a beat past the last of a tile, sent 8
              cycles after it
 ============ ==================================================================
+
+In release 2.1 the ``resets`` run also holds the reset sweep of run 25.
+Its reset lengths still come from release 2.0's minimum. Each reset is
+held for 16 ``clk`` cycles (16 ns), and the sweep holds ``hresetn``
+alone for 6 ``hclk`` cycles (15 ns at 400 MHz). ``rst_n`` is therefore
+never held for release 2.1's minimum of 18 ``clk`` cycles, and the
+sweep's ``hresetn`` is 1 ns shorter than its minimum of 16 ``clk`` cycles
+(*Havenstone-VRS interface*, section 3.4).
 
 The ``slots32`` run fails at the frozen RTL. In its hoarded 4x4 bilinear
 frame, block (119, 113) leaves ``wb3`` 19 cycles after beat 0 of tile
