@@ -660,9 +660,16 @@ rows E1 to E5. Rows E6 to E8 were found when the interface and the
 specification were written against the ECO's RTL, by working the cases
 through it, and were not simulated.
 
-The runs named below are planned and have not been made: run 25 holds
-the ECO's testbench sweeps and the fault copies, run 26 the ECO's layout
-and sign-off, and run 27 the release run of 2.1.
+Run 25 holds the ECO's testbench sweeps and fault copies. It was made at
+commit f9760b9, on the ECO's RTL before the fix of row E7, and has not
+been repeated since. Run 26 (the ECO's layout and sign-off) and run 27
+(the release run of 2.1) are planned and have not been made.
+
+Run 25's sweep drops ``hresetn`` in 50 ps steps through every cycle of a
+waiting CTRL write, but its frame is empty, so the sweep shows whether the
+START was carried out and not what the frame copied. A check of the
+started frame's copied configuration is being added to that sweep, and
+row E7 names it. Until it has run on the ECO's RTL, no run covers row E7.
 
 ==== ============================================ ======== ================================================ ======================
 Row  Failing case                                 Severity Fix                                              Covered by
@@ -717,13 +724,13 @@ E6   The ``resets`` run checks that every ``clk`` medium   The ECO's test patch 
      port registers take the reset at edge 3, so
      the check fails although the fourth-edge
      rule holds
-E7   A START write waits and ``hresetn`` falls.   medium   None yet in the ECO's RTL. Taking the            open; no run covers it
-     The configuration registers clear at the              configuration registers from the late copy would
-     first ``hclk`` edge after the fall, and the           keep them until the core half is blocked. The
-     core half can still act up to crossing edge           interface states the outcome and that
-     2, about 3 ns later. The START then copies a          ``hresetn`` must not fall while a START waits
-     width of 0 and ends at once with DONE, or,
-     within about 1 ns of that edge, a mix of
+E7   A START write waits and ``hresetn`` falls.   medium   Fixed in the ECO's RTL patch (658101f): the      run 25, ``hresetn``
+     The configuration registers clear at the              configuration registers take the late copy of    in a waiting START
+     first ``hclk`` edge after the fall, and the           ``hresetn`` and clear at ``hclk`` edge 3, after  write (frame
+     core half can still act up to crossing edge           the core half is blocked, so a START carried     configuration check),
+     2, about 3 ns later. The START then copies a          out while the reset crosses copies whole values  being added
+     width of 0 and ends at once with DONE, or,            written before the fall (*Havenstone-VRS
+     within about 1 ns of that edge, a mix of              specification*, sections 9.2 and 9.4)
      cleared and kept fields, and a frame starts
      at wrong addresses
 E8   ``clk`` is stopped while ``rst_n`` is low    low      None in the RTL. The interface requires both     none; the testbench
