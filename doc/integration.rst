@@ -130,7 +130,8 @@ rate image's AXI interconnect must be reset with ``rst_n``, because a
 burst that the reset cuts off is not drained. ``test_mode`` holds both
 synchronized resets released. The rules are given in *Havenstone-VRS
 interface*, section 3.4, and the paths that set the minimum length in
-*Havenstone-VRS specification*, section 9.
+*Havenstone-VRS specification*, section 9. These are the rules of release
+2.0. Release 2.1 changes them as section 10 gives.
 
 In the constraints ``rst_n`` is bounded by 1,000 ps from the pin with no
 hold check, because it feeds only the reset synchronizers.
@@ -542,3 +543,146 @@ Round-trip rates, full strip       ``make bench-round-trip ROUND_TRIPS='0 96
 check-sdc-read-bad`` show that each of these checks fails on a bad view,
 a negative group or an SDC that names a missing pin, and each failed as
 it must in run 21.
+
+10 ECO 1 (release 2.1)
+======================
+
+Release 2.1 is release 2.0 with ECO 1, a functional ECO on release 2.0's
+routed top that changes the reset crossing of the register port
+(*Havenstone-VRS specification*, section 14). The slice, the ports, the
+register map and the transfer rules are unchanged. For chip integration
+the ECO changes the behaviour of both resets and widens the clocks that
+the block accepts. This section gives the rules of *Havenstone-VRS
+interface*, sections 1, 3.3 and 3.4, which hold for release 2.1, and
+*Havenstone-VRS specification*, section 9, derives them. The ECO's layout
+has no recorded run yet, so this section gives no layout figure, and
+every figure of sections 1 to 9 is release 2.0's.
+
+10.1 Clocks
+-----------
+
+The two clocks stay asynchronous to each other. The rules of release 2.1
+hold over the ranges in the following table, where Tc and Th are the
+``clk`` and ``hclk`` periods.
+
+============== ======================================================
+Item           Range or condition
+============== ======================================================
+``clk``        500 MHz to 1.0 GHz
+``hclk``       100 MHz to 400 MHz
+Both           Th >= Tc + 0.6 ns, so with ``clk`` at 500 MHz ``hclk``
+               must stay at or below 384 MHz
+============== ======================================================
+
+Both clocks must run while either reset is low and while a core register
+access waits for its acknowledge. A stopped ``clk`` holds a waiting
+access with ``ahb_hreadyout`` low until it runs again.
+
+10.2 Core register accesses during a reset
+------------------------------------------
+
+The core half of the register crossing answers every request, also while
+``rst_n`` holds the core in reset, and its acknowledge says whether the
+access was performed. A core access completes in 5 to 8 ``hclk`` cycles
+at 1.0 GHz and 400 MHz, and in 4 to 6 with ``hclk`` at 100 MHz. The
+outcome of a core access that a reset meets is given in the following
+table (*Havenstone-VRS interface*, sections 3.3 and 3.4).
+
+================================= ===========================================
+Case                              Response
+================================= ===========================================
+Acknowledge, access performed     OKAY; a read returns the whole value that
+                                  the register held before the reset
+Acknowledge, access not performed two-cycle ERROR, ending one ``hclk`` cycle
+                                  later than OKAY would; no effect
+Address phase while the core-     two-cycle ERROR at once, no request
+reset indication is set
+Write whose data phase finds the  two-cycle ERROR one cycle later, no
+indication set                    request, no effect
+Access waiting when ``hresetn``   dropped at the first ``hclk`` edge after
+falls                             the fall with ``ahb_hreadyout`` high and
+                                  ``ahb_hresp`` low; no response is owed
+================================= ===========================================
+
+OKAY is given only on a performed acknowledge. A write that ``rst_n``
+meets and that ends with OKAY took effect before the reset, and the core
+registers are then reset with the rest of the core, so a START answered
+with OKAY can start a frame that the reset abandons. A write that the core
+half carries out while ``hresetn`` crosses is carried out once with its
+own offset and data, and a START then copies the configuration as it was
+written before the fall.
+
+10.3 Reset edges
+----------------
+
+Each reset reaches each clock through a two-stage synchronizer that
+asserts and releases on that clock's rising edges. Edges are counted from
+edge 1, the first edge at which the synchronizer samples the change. A
+transfer on a ``clk`` port can still take place at edges 1 to 3 after
+``rst_n`` falls. From edge 4 until the reset ends no port accepts or
+starts a transfer. Counted at the pin, edge 4 is at most the fifth rising
+edge of ``clk`` after the fall, or the sixth when the fall reaches the
+synchronizer inside a sampling window. The dispatcher's launch and return
+ports, the rate image's AXI interconnect and the L2 crossbar's four write
+ports must be reset with the core and drop what they hold for the block,
+so that a transfer in those first edges is lost on both sides with the
+rest of the frame. In release 2.0 the synchronizers asserted as soon as the reset
+reached them.
+
+10.4 Reset lengths and access after the rise
+--------------------------------------------
+
+The minimum reset lengths are given in cycles of both clocks, so that
+they hold over the ranges of section 10.1. They are listed in the
+following table.
+
+========= =========================== ================ ===================
+Reset     Minimum low time            1.0 GHz, 400 MHz Over the ranges
+========= =========================== ================ ===================
+rst_n     18 ``clk`` and 6 ``hclk``   18 ns            at most 60 ns
+          cycles
+hresetn   16 ``clk`` and 6 ``hclk``   16 ns            at most 60 ns
+          cycles
+========= =========================== ================ ===================
+
+Release 2.0 needed 16 ``clk`` cycles for ``rst_n``, because its assertion
+took no clock edges. The first accesses after each rise are given in the
+following table.
+
+========= ===================================================================
+Rise      First access
+========= ===================================================================
+rst_n     The core accepts its first transfer within 4 ``clk`` cycles. The
+          register port answers core accesses from ``hclk`` edge 3 after the
+          rise, at most 1.2 ns and three ``hclk`` cycles after the rise at
+          the pin (8.7 ns at 400 MHz, 31.2 ns at 100 MHz). An earlier core
+          access gets the two-cycle ERROR.
+hresetn   An access in the first ``hclk`` cycle after the rise is served.
+          A core access then can take one ``hclk`` cycle more than its
+          usual time.
+========= ===================================================================
+
+10.5 Hand-off views
+-------------------
+
+The ECO's hand-off will hold the views of its top in
+``build/handoff/vrs_top_eco1/``, beside release 2.0's views of both
+levels in ``build/handoff/vrs_top/`` and ``build/handoff/vrs_slice/``.
+The slice is not touched, so release 2.0's slice views serve both tops.
+The views of the ECO's top are listed in the following table.
+
+============== ============================================================
+View           Contents
+============== ============================================================
+GDS            the ECO's routed top, with the slice's GDS of release 2.0
+LEF            abstract of the ECO's routed top
+Liberty        timing model of the ECO's routed top at SS, TT and FF, each
+               corner in its own file
+Netlist        routed netlist of the ECO's top
+SPEF           the router's extraction of the ECO's top
+SDC            constraints of the ``func`` and ``shift`` modes, one file
+               each
+============== ============================================================
+
+The build has no hand-off target for the ECO yet. None of these views has
+been written, and the checks of section 8 have not been run on them.
