@@ -102,7 +102,7 @@ diff -ruN a/tb/vrs_tb.sv b/tb/vrs_tb.sv
    task automatic core_reset_in_write(input int delay);
      string     label;
      realtime   fall;
-@@ -2146,16 +2167,381 @@
+@@ -2146,16 +2167,388 @@
      u_ahb.start_now = 1'b0;
      edge_count = done > fall ? hclk_edges_since(fall, done) : 0;
      note($sformatf("%s: %s at hclk edge %0d after the fall", label, error ? "ERROR" : "OKAY", edge_count));
@@ -449,6 +449,7 @@ diff -ruN a/tb/vrs_tb.sv b/tb/vrs_tb.sv
 +    string     label;
 +    int        falls;
 +    real       delay;
++    realtime   left;
 +    bit [31:0] data;
 +    falls = int'(HCLK_PERIOD / SWEEP_STEP);
 +    sweep_reference_access(STATUS, 1'b0, 32'h0);
@@ -464,7 +465,13 @@ diff -ruN a/tb/vrs_tb.sv b/tb/vrs_tb.sv
 +        end
 +      join
 +      sweep_fabric_release(label);
-+      wait ($realtime >= sweep_fall + core_reset_length());
++
++      // A wait on $realtime here does not compile in the sign-off bench
++      // build (Verilator with split functions), so the rest of the core
++      // reset is a computed delay
++      left = sweep_fall + core_reset_length() - $realtime;
++      if (left > 0.0)
++        #(left);
 +      core_release_check(label);
 +      reg_expect(CTRL, 32'h0, label);
 +      reg_write(CTRL, 32'h2);
@@ -488,7 +495,7 @@ diff -ruN a/tb/vrs_tb.sv b/tb/vrs_tb.sv
    // Main
    // --------------------------------------------------------------------------
  
-@@ -2194,6 +2580,7 @@
+@@ -2194,6 +2587,7 @@
        "tall":        test_tall();
        "rate_1x4":    test_rate_1x4();
        "resets":      test_resets();
