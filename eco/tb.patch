@@ -102,7 +102,7 @@ diff -ruN a/tb/vrs_tb.sv b/tb/vrs_tb.sv
    task automatic core_reset_in_write(input int delay);
      string     label;
      realtime   fall;
-@@ -2146,16 +2167,388 @@
+@@ -2146,16 +2167,480 @@
      u_ahb.start_now = 1'b0;
      edge_count = done > fall ? hclk_edges_since(fall, done) : 0;
      note($sformatf("%s: %s at hclk edge %0d after the fall", label, error ? "ERROR" : "OKAY", edge_count));
@@ -404,10 +404,87 @@ diff -ruN a/tb/vrs_tb.sv b/tb/vrs_tb.sv
 +                   2 * phases, stalled_status));
 +  endtask
 +
-+  // hresetn across the wait of a CTRL write of START over BILINEAR. The
-+  // frame is empty, so a START that is carried out sets DONE at once. The
-+  // write is carried out with its data (CTRL 0, DONE) or not at all (CTRL
-+  // 0x2, STATUS 0).
++  // Frame of the hresetn write sweep, in which every configuration register
++  // holds a distinct non-zero value
++  localparam int        SWEEP_WIDTH       = 36;
++  localparam int        SWEEP_HEIGHT      = 20;
++  localparam bit [31:0] SWEEP_RATE_BASE   = 32'h1357_9B80;
++  localparam bit [31:0] SWEEP_RATE_PITCH  = 32'h0000_0A80;
++  localparam bit [31:0] SWEEP_DST_BASE    = 32'h2468_ACE0;
++  localparam bit [31:0] SWEEP_DST_PITCH   = 32'h0000_0360;
++  localparam int        SWEEP_FRAME_LIMIT = 2000;
++
++  task automatic sweep_frame_prepare();
++    frame_prepare(SWEEP_WIDTH, SWEEP_HEIGHT, 1'b0);
++    frame_addresses(SWEEP_RATE_BASE, SWEEP_RATE_PITCH, SWEEP_DST_BASE, SWEEP_DST_PITCH);
++    rates_fixed(4'hA);
++    frame_load(0);
++  endtask
++
++  task automatic sweep_frame_begin();
++    u_checker.frame_begin(1'b0);
++    u_edge.frame_samples.delete();
++    u_dispatcher.frame_begin();
++    u_rate.frame_begin();
++    rate_request_seen = 1'b0;
++  endtask
++
++  // The rate slave checks each row's address and length and the block
++  // checker each block's address, against the configured values. DONE before
++  // the last block is what a START that copied cleared configuration gives,
++  // since a frame of width or height 0 ends at once.
++  task automatic sweep_frame_finish(input string label, input bit [31:0] status);
++    bit [31:0] tiles;
++    bit        ended;
++    ended = 1'b1;
++    if (status !== STATUS_BUSY && status !== STATUS_DONE)
++      fail($sformatf("reset sweep: %s: STATUS 0x%08x after the START, BUSY or DONE expected", label, status));
++    while (!u_checker.frame_complete() && ended) begin
++      if ((status & STATUS_DONE) != 0) begin
++        fail($sformatf("reset sweep: %s: STATUS 0x%08x with %0d of %0d blocks of the %0dx%0d frame written",
++                       label, status, u_checker.blocks_written, u_checker.blocks_expected, frame_width, frame_height));
++        ended = 1'b0;
++      end else if (u_checker.cycle - u_checker.last_progress > longint'(SWEEP_FRAME_LIMIT)) begin
++        fail($sformatf("reset sweep: %s: no block for %0d clk cycles, %0d of %0d written", label,
++                       SWEEP_FRAME_LIMIT, u_checker.blocks_written, u_checker.blocks_expected));
++        ended = 1'b0;
++      end else begin
++        clk_cycles(16);
++        reg_read(STATUS, status);
++      end
++    end
++
++    // DONE follows the last block by a few cycles
++    for (int poll = 0; poll < 20 && ended && (status & STATUS_DONE) == 0; poll++)
++      reg_read(STATUS, status);
++    if (ended && status !== STATUS_DONE)
++      fail($sformatf("reset sweep: %s: STATUS 0x%08x after the last block, 0x%08x expected", label, status, STATUS_DONE));
++    if (ended) begin
++      reg_read(TILES_DONE, tiles);
++      if (tiles != 32'(tile_count()))
++        fail($sformatf("reset sweep: %s: TILES_DONE reads %0d, the frame has %0d tiles", label, tiles, tile_count()));
++      if (!u_rate.all_rows_read())
++        fail($sformatf("reset sweep: %s: not every rate row was read", label));
++      for (int wait_cycles = 0; wait_cycles < SWEEP_FRAME_LIMIT && !u_dispatcher.idle(); wait_cycles += 4)
++        clk_cycles(4);
++      if (!u_checker.all_tiles_returned())
++        fail($sformatf("reset sweep: %s: not every tile returned its beats", label));
++    end
++    u_checker.frame_end();
++    u_rate.frame_active = 1'b0;
++
++    // A frame left running would refuse the next START
++    if (!ended) begin
++      core_reset(core_reset_length());
++      hclk_cycles(3);
++    end
++  endtask
++
++  // hresetn across the wait of a CTRL write of START over BILINEAR, with the
++  // sweep's frame configured before each write because the fabric reset
++  // clears the configuration. The write is carried out with its data (CTRL 0
++  // and the frame run from the configured values) or not at all (CTRL 0x2,
++  // STATUS 0 and no rate row read).
 +  task automatic sweep_fabric_writes();
 +    string     label;
 +    int        falls;
@@ -417,28 +494,42 @@ diff -ruN a/tb/vrs_tb.sv b/tb/vrs_tb.sv
 +    bit [31:0] status;
 +    core_reset(core_reset_length());
 +    hclk_cycles(3);
-+    reg_write(IMG_SIZE, 32'h0);
++    sweep_frame_prepare();
++    frame_configure();
++    reg_write(STATUS, STATUS_STICKY);
 +    reg_write(CTRL, 32'h2);
++    sweep_frame_begin();
 +    sweep_reference_access(CTRL, 1'b1, 32'h1);
++    reg_read(STATUS, status);
++    sweep_frame_finish("reference START", status);
 +    falls   = (sweep_reference + 2) * int'(HCLK_PERIOD / SWEEP_STEP);
 +    carried = 0;
 +    for (int fall = 0; fall < falls; fall++) begin
 +      delay = real'(fall) * SWEEP_STEP;
 +      label = $sformatf("hresetn %0.2f ns into a CTRL write of START", delay);
++      frame_configure();
 +      reg_write(STATUS, STATUS_STICKY);
 +      reg_write(CTRL, 32'h2);
++      sweep_frame_begin();
 +      sweep_access(CTRL, 1'b1, 32'h1, delay, 1'b1);
 +      sweep_fabric_release(label);
 +      reg_read(CTRL, control);
 +      reg_read(STATUS, status);
-+      if (control === 32'h0 && status === STATUS_DONE)
++      if (control === 32'h0) begin
 +        carried++;
-+      else if (control !== 32'h2 || status !== 32'h0)
-+        fail($sformatf("reset sweep: %s: CTRL 0x%08x and STATUS 0x%08x, neither the write of 0x1 nor none",
-+                       label, control, status));
++        sweep_frame_finish(label, status);
++      end else begin
++        if (control !== 32'h2 || status !== 32'h0)
++          fail($sformatf("reset sweep: %s: CTRL 0x%08x and STATUS 0x%08x, neither the write of 0x1 nor none",
++                         label, control, status));
++        if (rate_request_seen)
++          fail($sformatf("reset sweep: %s: CTRL keeps 0x%08x, but a rate row was read", label, control));
++        u_checker.frame_end();
++        u_rate.frame_active = 1'b0;
++      end
 +    end
-+    note($sformatf("reset sweep: %0d falls of hresetn in a CTRL write (%0d wait cycles), %0d carried out",
-+                   falls, sweep_reference, carried));
++    note($sformatf("reset sweep: %0d falls of hresetn in a CTRL write (%0d wait cycles), %0d carried out, each a %0dx%0d frame at the configured addresses",
++                   falls, sweep_reference, carried, frame_width, frame_height));
 +  endtask
 +
 +  // Both resets at once across one hclk cycle of a waiting STATUS read, each
@@ -485,6 +576,7 @@ diff -ruN a/tb/vrs_tb.sv b/tb/vrs_tb.sv
 +    sweep_core_reads();
 +    sweep_core_writes();
 +    sweep_fabric_idle();
++    quiet_ports();
 +    sweep_fabric_writes();
 +    quiet_ports();
 +    sweep_both();
@@ -495,7 +587,7 @@ diff -ruN a/tb/vrs_tb.sv b/tb/vrs_tb.sv
    // Main
    // --------------------------------------------------------------------------
  
-@@ -2194,6 +2587,7 @@
+@@ -2194,6 +2679,7 @@
        "tall":        test_tall();
        "rate_1x4":    test_rate_1x4();
        "resets":      test_resets();
