@@ -102,7 +102,7 @@ diff -ruN a/tb/vrs_tb.sv b/tb/vrs_tb.sv
    task automatic core_reset_in_write(input int delay);
      string     label;
      realtime   fall;
-@@ -2146,16 +2167,480 @@
+@@ -2146,16 +2167,482 @@
      u_ahb.start_now = 1'b0;
      edge_count = done > fall ? hclk_edges_since(fall, done) : 0;
      note($sformatf("%s: %s at hclk edge %0d after the fall", label, error ? "ERROR" : "OKAY", edge_count));
@@ -437,8 +437,6 @@ diff -ruN a/tb/vrs_tb.sv b/tb/vrs_tb.sv
 +    bit [31:0] tiles;
 +    bit        ended;
 +    ended = 1'b1;
-+    if (status !== STATUS_BUSY && status !== STATUS_DONE)
-+      fail($sformatf("reset sweep: %s: STATUS 0x%08x after the START, BUSY or DONE expected", label, status));
 +    while (!u_checker.frame_complete() && ended) begin
 +      if ((status & STATUS_DONE) != 0) begin
 +        fail($sformatf("reset sweep: %s: STATUS 0x%08x with %0d of %0d blocks of the %0dx%0d frame written",
@@ -515,17 +513,21 @@ diff -ruN a/tb/vrs_tb.sv b/tb/vrs_tb.sv
 +      sweep_fabric_release(label);
 +      reg_read(CTRL, control);
 +      reg_read(STATUS, status);
-+      if (control === 32'h0) begin
++      if (control === 32'h0 && (status === STATUS_BUSY || status === STATUS_DONE)) begin
 +        carried++;
 +        sweep_frame_finish(label, status);
-+      end else begin
-+        if (control !== 32'h2 || status !== 32'h0)
-+          fail($sformatf("reset sweep: %s: CTRL 0x%08x and STATUS 0x%08x, neither the write of 0x1 nor none",
-+                         label, control, status));
++      end else if (control === 32'h2 && status === 32'h0) begin
 +        if (rate_request_seen)
 +          fail($sformatf("reset sweep: %s: CTRL keeps 0x%08x, but a rate row was read", label, control));
 +        u_checker.frame_end();
 +        u_rate.frame_active = 1'b0;
++      end else begin
++        fail($sformatf("reset sweep: %s: CTRL 0x%08x and STATUS 0x%08x, neither the write of 0x1 nor none",
++                       label, control, status));
++        u_checker.frame_end();
++        u_rate.frame_active = 1'b0;
++        core_reset(core_reset_length());
++        hclk_cycles(3);
 +      end
 +    end
 +    note($sformatf("reset sweep: %0d falls of hresetn in a CTRL write (%0d wait cycles), %0d carried out, each a %0dx%0d frame at the configured addresses",
@@ -587,7 +589,7 @@ diff -ruN a/tb/vrs_tb.sv b/tb/vrs_tb.sv
    // Main
    // --------------------------------------------------------------------------
  
-@@ -2194,6 +2679,7 @@
+@@ -2194,6 +2681,7 @@
        "tall":        test_tall();
        "rate_1x4":    test_rate_1x4();
        "resets":      test_resets();
