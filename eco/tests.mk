@@ -3,9 +3,9 @@
 # ------------------------------------------------------------------------------
 # Included by the Makefile after eco.mk. eco-tests runs every bench run of the
 # design on the patched sources. eco-faults runs the reset sweep on copies of
-# release 2.0's RTL in which one register group takes the reset one edge late;
-# each copy must fail, with a failing line that the unmodified release does
-# not give.
+# release 2.0's RTL in which one register group takes the reset one edge late,
+# and on copies of the ECO's RTL (eco_*) with one group on the raw reset; each
+# copy must fail, with a failing line that its unmodified base does not give.
 
 .PHONY: eco-tests eco-faults
 

@@ -74,18 +74,24 @@ def main():
         if verdict != "PASS":
             print("FAIL the sweep does not pass on the ECO's RTL")
             status = 1
+        eco_known = set(failures)
     for patch in args.eco_faults:
         name = os.path.basename(patch).rsplit(".patch", 1)[0]
         copy_dir = os.path.join(args.out, name)
         eco_bench.prepare_copy(args.base, [args.eco_patch, patch, args.tb_patch], copy_dir)
         verdict, failures, seconds = eco_bench.run_one(args.simulate, top, eco_bench.file_list(copy_dir, design),
                                                        plusargs, os.path.join(copy_dir, "run"), 600)
-        print("%-22s %-5s %5d failing lines, %.1f s" % (name, verdict, len(failures), seconds))
-        for line in failures[:args.show]:
+        own = [line for line in failures if line not in eco_known]
+        print("%-22s %-5s %5d failing lines, %d not on the ECO, %.1f s" %
+              (name, verdict, len(failures), len(own), seconds))
+        for line in (own if own else failures)[:args.show]:
             print("    " + line)
         if verdict != "FAIL":
             print("FAIL %s: %s" % (name, "the sweep passes on the fault copy" if verdict == "PASS"
                                    else "the sweep did not run to its end"))
+            status = 1
+        elif not own:
+            print("FAIL %s: the sweep fails only with the ECO's own lines" % name)
             status = 1
 
     print("PASS every fault copy fails the sweep" if status == 0 else "FAIL eco faults")
