@@ -1,5 +1,5 @@
 ==========================================
-Run 25: reset sweeps of ECO 1 at f9760b9
+Run 25: reset sweeps of ECO 1 at 3ae9836
 ==========================================
 
 .. ----------------------------------------------------------------------
@@ -39,8 +39,9 @@ Idle crossing, STATUS    hresetn 40    20 ``clk`` phases, two access counts; RAT
 write last                             and CODE_ERR, set after the write, survive;
                                        CTRL keeps its value; configuration access in
                                        the first cycle after the rise
-CTRL write of START      hresetn 350   carried out with its data (CTRL 0, DONE) or
-over BILINEAR                          not at all (CTRL 0x2, STATUS 0)
+CTRL write of START      hresetn 350   carried out with its data (CTRL 0 and the
+over BILINEAR                          configured frame run, below) or not at all
+                                       (CTRL 0x2, STATUS 0, no rate row read)
 Both resets in a         both    50    configuration access in the first cycle after
 STATUS read                            ``hresetn``; ERROR until the indication has
                                        crossed after ``rst_n``, OKAY by the third 
@@ -52,35 +53,92 @@ access, in 50 ps steps. The frame behind STATUS stops on the closed launch
 port once its two rate rows are in, so BUSY stays set beside the two
 sticky bits.
 
+Before each write of the ``hresetn`` START sweep the five configuration
+registers are written with the values below, which are distinct and
+non-zero in every field. The fabric reset clears them, so they are written
+again before every fall. The frame is nearest (the START write clears
+BILINEAR), with rate code 0xA in every tile.
+
+============== ============== ==========================================
+Register       Value          Frame
+============== ============== ==========================================
+IMG_SIZE       0x0014_0024    36 x 20 pixels, 3 x 2 tiles, 90 blocks
+RATE_BASE      0x1357_9B80    rate row 0
+RATE_PITCH     0x0000_0A80    rate row 1 at 0x1357_A600
+DST_BASE       0x2468_ACE0    block (0, 0)
+DST_PITCH      0x0000_0360    864 bytes a block row
+============== ============== ==========================================
+
+A START that was carried out (CTRL reads 0 with BUSY or DONE) is run to
+its end. The rate slave checks each burst's address and length against
+RATE_BASE, RATE_PITCH and the width, and the block checker each block's
+address against DST_BASE and DST_PITCH. DONE must not be read before the
+last of the 90 blocks, which is what a START that copied cleared
+configuration gives: a width or height of 0 makes an empty frame that sets
+DONE at once. After the last block STATUS must read DONE alone, TILES_DONE
+6, and every rate row and tile must be complete. A START that was not
+carried out must leave CTRL at 0x2 and STATUS at 0 and read no rate row.
+One START without reset runs the same frame first, as the reference
+access.
+
 2 Result on the ECO's RTL
 =========================
 
-``make eco-tests`` ran the twelve bench runs on the ECO's sources in the
-simulator, two at a time: all pass, 9.7 s of simulation. The sign-off
-command's bench build was reproduced by hand, since the ECO has no
-sign-off configuration yet: Verilator with ``--binary --timing``, each run
-from the project's root with ``+period_ns=1.0`` added. The twelve runs
-pass there too.
+The results are those of the test patch at 3ae9836 with the RTL patch of
+658101f. ``make eco-tests`` ran the twelve bench runs on the ECO's
+sources in the simulator, two at a time with two threads each, because a
+long sign-off job shared the machine. All pass. The simulator's times
+follow the machine's load (the test patch of f9760b9 took 16.6 s with the
+same settings while a Verilator build ran beside it), so they are not
+compared with the 9.7 s that f9760b9 took at four threads a run.
 
-============================== =============== ============== ===========
-Bench on the ECO's RTL         Simulator       Verilator      Result
-============================== =============== ============== ===========
-``resets`` (seed 10)           1.2 s           1.7 s          pass
-All twelve runs                9.7 s           11.5 s         pass
-============================== =============== ============== ===========
+The bench was built by hand with Verilator in two ways, each run started
+from the project's root with ``+period_ns=1.0`` added. The first build
+takes the sign-off command's bench options (``--timing``,
+``--output-groups 4``, ``--output-split-cfuncs 1000``, C++ at ``-O1``).
+The test patch of f9760b9 does not compile with them. The wait on
+``$realtime`` in the both-resets sweep is split across two C++ functions,
+and the compiler stops on an undeclared trigger variable, so the sign-off
+command's bench group would fail on the ECO's sources.
 
-The Verilator total is within the 40 s of the bench. Before the patch,
-the ECO's RTL failed ``resets`` and ``registers`` on the second-edge
-check and the release 2.0 outcomes. The ``resets`` run now prints
-``FIGURE cycles 111146``, above ``slots32``'s 66,656, so the sign-off
-figure ``bench_max_cycles`` will change. No FIGURE line was added.
+.. code-block:: text
+
+   Vbench___024root__1.cpp:117737:21: error: '__Vtrigprevexpr_he630acaa__0' was not declared in this scope
+
+The sweep now waits out the core reset by a computed delay, and the bench
+compiles. The second build is the one of f9760b9's record, ``--binary
+--timing``. The following table gives the run times.
+
+============================== =========== =============== =============== ======
+Bench on the ECO's RTL         Simulator   Verilator,      Verilator,      Result
+                                           sign-off build  ``--binary``
+============================== =========== =============== =============== ======
+``resets`` (seed 10)           1.6 s       1.5 s           2.0 s           pass
+``reset_sweep`` (seed 10)      1.3 s       1.1 s           1.4 s           pass
+All twelve runs                11.8 s      7.1 s           12.3 s          pass
+All twelve runs at f9760b9     9.7 s       no build        11.5 s          pass
+============================== =========== =============== =============== ======
+
+The ``reset_sweep`` time in the simulator is that of the ECO control in
+``make eco-faults``, at four threads. A sign-off build of 6db41e0's test
+patch, whose passing runs are the same, gave 11.1 s for the twelve runs on
+a busier machine. Every Verilator total is within the 40 s of the bench.
+The ``hresetn`` START sweep grew from 39,900 to 63,500 ns of simulated
+time, because 223 of its falls now run a frame. Before the test patch,
+the ECO's RTL failed ``resets`` and ``registers`` on the second-edge check
+and the release 2.0 outcomes.
+
+The ``resets`` run now prints ``FIGURE cycles 134816`` in Verilator
+(134,826 in the simulator), from 111,146 at f9760b9. It was already above
+``slots32``'s 66,656, so the sign-off figure ``bench_max_cycles`` will
+change. No FIGURE line was added. The sweep prints these lines.
 
 .. code-block:: text
 
    reset sweep: 300 falls of rst_n in a STATUS read of 0x0000000d (4 wait cycles), ERROR up to 3.80 ns, OKAY from 3.85 ns
    reset sweep: 350 falls of rst_n in a CTRL write of START (5 wait cycles), ERROR up to 6.30 ns, OKAY from 6.35 ns, rate row read from 9.35 ns
    reset sweep: 40 falls of hresetn in an idle crossing, STATUS 0x0000000d set after the last write
-   reset sweep: 350 falls of hresetn in a CTRL write (5 wait cycles), 223 carried out
+   reset sweep: 350 falls of hresetn in a CTRL write (5 wait cycles), 223 carried out, each a 36x20 frame at the configured addresses
    reset sweep: 50 falls of both resets in a STATUS read
 
 The write sweep's three ``clk`` cycles between the first OKAY and the
@@ -92,11 +150,13 @@ or second edge starts the rate reader only after the core reset.
 
 ``make eco-faults`` runs the sweep (seed 10) on each copy and on two
 controls, release 2.0's RTL and the ECO's. A copy passes the target when
-it fails with a line that its control does not give. The copies of
+it fails with a line that its control does not give, which the script now
+requires of the ECO's copies as well as of the release's. The copies of
 release 2.0 delay one group's reset by one edge (``grp_rst_n = rst_n |
 rst_n_prev``). The copies of the ECO's RTL put one group on the
 unsynchronized reset, the fault of *Havenstone-VRS design review*, ECO 1
-findings E1 and E3, written against the ECO.
+findings E1, E3 and E7, written against the ECO. The results below are
+those of 3ae9836, with the ECO's RTL patch of 658101f.
 
 ============================ ======= ================================== ======= ======
 Copy                         Base    Group                              Result  Own
@@ -116,7 +176,24 @@ Copy                         Base    Group                              Result  
 ``eco_rate_err_async``       ECO     RATE_ERR on ``rst_n`` (E1)         fail    20
 ``eco_held_data_direct``     ECO     held write data on ``hresetn``     fail    22
                                      (E3)
+``eco_config_direct``        ECO     configuration registers on         fail    22
+                                     ``hresetn`` (E7)
 ============================ ======= ================================== ======= ======
+
+``make eco-faults`` ends with ``FAIL eco faults`` as before, on the four
+release copies alone, in 16.7 s.
+
+The new copy fails at the 22 falls from 6.35 ns to 7.40 ns. There the core
+half carries out the START before its synchronized crossing reset asserts,
+after an ``hclk`` edge at which the raw ``hresetn`` has already cleared the
+configuration, so the START sees a width of 0 and sets DONE with no frame.
+The sweep of f9760b9, which ran an empty frame, passes this copy with no
+failing line. Six further copies, each clearing one field (width, height,
+RATE_BASE, RATE_PITCH, DST_BASE or DST_PITCH) on the raw ``hresetn``, were
+run once by hand and not kept. Each fails the new sweep: width and height
+by DONE before the first block, RATE_BASE and RATE_PITCH in the rate
+slave's row checks, and DST_BASE and DST_PITCH in the block checker's
+address checks.
 
 The target fails on the four release copies with no line of their own,
 which stay as listed misses. Their failing lines are exactly the
@@ -147,6 +224,7 @@ writes), and ERROR for 71 STARTs that the core had carried out. Its
    transfer_state_split: AHB ERROR at 0x004 started but the access completed OKAY
    eco_rate_err_async:   rst_n 3.85 ns into a STATUS read: OKAY with 0x00000009, STATUS held 0x0000000d
    eco_held_data_direct: hresetn 6.35 ns into a CTRL write of START: CTRL 0x00000000 and STATUS 0x00000000, neither the write of 0x1 nor none
+   eco_config_direct:    hresetn 6.35 ns into a CTRL write of START: STATUS 0x00000002 with 0 of 90 blocks of the 36x20 frame written
 
 4 Gate level with delays
 ========================
@@ -170,3 +248,10 @@ command's gate-level group runs without delays.
   no ``hclk`` edge is in phase within 20 edges.
 - The sign-off command's own bench, coverage, mutant and gate-level groups
   on the ECO. The bench was rebuilt by hand as section 2 gives.
+- The both-resets sweep was not given a configured frame. It falls in a
+  STATUS read, and a START that both resets meet has its frame ended by
+  the core reset, so no frame would show the configuration it copied.
+- A field cleared in part, as skew between the bits of one register could
+  give in gates. The RTL clears each field on one edge, and only the
+  one-field copies of section 3 stand for a split between fields.
+- Frame sizes and addresses other than those of section 1.

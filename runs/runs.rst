@@ -53,7 +53,7 @@ Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overfl
 22  vrs_top          72aef4b  GDS, release  +14.7     0         +12.7     --        0      39,694   8,525
 23  vrs_top (bench)  650aef5  RTL bench     --        --        --        --        --     --       --
 24  vrs_top (bench)  a17d9f0  RTL bench     --        --        --        --        --     --       --
-25  vrs_top (bench)  f9760b9  RTL bench     --        --        --        --        --     --       --
+25  vrs_top (bench)  3ae9836  RTL bench     --        --        --        --        --     --       --
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 
 The records below give the cause and the fix of each.
@@ -81,4 +81,4 @@ The records below give the cause and the fix of each.
 - ``22_release2_signoff.rst``: release 2.0, the sign-off command with its release bars on both levels from a fresh clone of 72aef4b: SIGNOFF PASS at the slice (29 groups) and the top (30 groups), and every own check passing.
 - ``23_reset_reads.rst``: the ``resets`` run's read sweeps with their outcome and read data checked; bench, coverage, mutants and gatesim unchanged.
 - ``24_rate_trace.rst``: return port trace of the rate frames, with the causes of the bilinear rates.
-- ``25_eco1_tests.rst``: ECO 1's reset sweeps, passing on the ECO's RTL in the simulator and Verilator (11.5 s for the twelve runs), and its fault copies, four of which release 2.0 hides at the ports.
+- ``25_eco1_tests.rst``: ECO 1's reset sweeps, passing on the ECO's RTL in the simulator and Verilator (7.1 s for the twelve runs in the sign-off build, 12.3 s with ``--binary``), the ``hresetn`` START sweep checking the frame that each START carried out runs from the configured values, and the fault copies, four of which release 2.0 hides at the ports.
