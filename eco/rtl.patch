@@ -179,25 +179,25 @@ diff -ruN a/rtl/top/vrs_regs.sv b/rtl/top/vrs_regs.sv
            end else begin
              state         <= STATE_IDLE;
              ahb_hreadyout <= 1'b1;
-@@ -252,11 +257,29 @@
+@@ -252,9 +257,27 @@
      end
    end
  
-+  // The request toggle and the held access change only while hresetn is
-+  // high, and the late copy resets them
++  // The request toggle and the held access follow the transfer state's
++  // registers alone and never read hresetn as data, so that a write launched
++  // at the edge of its fall sends its toggle and its data together. The
++  // late copy resets them.
 +  always_ff @(posedge hclk) begin
 +    if (!hresetn_late) begin
 +      xreq_toggle <= 1'b0;
 +      xreq_write  <= 1'b0;
 +      xreq_offset <= 4'h0;
-+    end else if (hresetn) begin
-+      if ((state == STATE_WRITE_LAUNCH) && !core_in_reset) begin
-+        xreq_toggle <= ~xreq_toggle;
-+      end else if (address_phase && core_access && !core_in_reset) begin
-+        xreq_toggle <= xreq_toggle ^ ~ahb_hwrite;
-+        xreq_write  <= ahb_hwrite;
-+        xreq_offset <= offset;
-+      end
++    end else if ((state == STATE_WRITE_LAUNCH) && !core_in_reset) begin
++      xreq_toggle <= ~xreq_toggle;
++    end else if (address_phase && core_access && !core_in_reset) begin
++      xreq_toggle <= xreq_toggle ^ ~ahb_hwrite;
++      xreq_write  <= ahb_hwrite;
++      xreq_offset <= offset;
 +    end
 +  end
 +
@@ -206,11 +206,8 @@ diff -ruN a/rtl/top/vrs_regs.sv b/rtl/top/vrs_regs.sv
 -    if (!hresetn) begin
 +    if (!hresetn_late) begin
        xreq_wdata <= '0;
--    end else if (state == STATE_WRITE_LAUNCH) begin
-+    end else if (hresetn && (state == STATE_WRITE_LAUNCH)) begin
+     end else if (state == STATE_WRITE_LAUNCH) begin
        xreq_wdata <= ahb_hwdata;
-     end
-   end
 @@ -267,7 +290,7 @@
    always_ff @(posedge hclk) begin
      if (!hresetn) begin
