@@ -144,3 +144,4 @@ include scripts/checks.mk
 -include flow/handoff.mk
 include eco/eco.mk
 include eco/tests.mk
+include eco/checks.mk

@@ -138,5 +138,16 @@ $(ECO_PNR)/final.png: $(ECO_PNR)/final.odb scripts/layout_picture.tcl
 	  PICTURE_DENSITY=0 PLATFORM_DIR=$(PLATFORM) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(@D)/final_picture.log 2>&1 || { tail -n 5 $(@D)/final_picture.log; exit 1; }
 
-signoff-eco: $(ECO_PNR)/final.def $(ECO_PNR)/final.gds $(ECO_SRC)/applied $(ECO_SYNTH)/synth.v
+signoff-eco: $(ECO_PNR)/final.def $(ECO_PNR)/final.gds $(ECO_SRC)/applied $(ECO_SYNTH_NAMED)
 	signoff run signoff/vrs_top_eco1.toml --out $(BUILD)/signoff/vrs_top_eco1
+
+# The patched synthesis with its registers named as in the routed top, for
+# the sign-off command's register-by-register proof. Synthesis names a
+# register by its reset style, which the reset synchronizers' change alters
+# for many registers that keep their function.
+ECO_SYNTH_NAMED := $(ECO_SYNTH)/synth_named.v
+
+$(ECO_SYNTH_NAMED): $(ECO_SYNTH)/synth.v $(TOP_PNR)/final.v scripts/eco_netlist.py
+	$(PYTHON) scripts/eco_netlist.py rename --lib - --routed $(TOP_PNR)/final.v --new $< --out $@
+
+eco-synth: $(ECO_SYNTH_NAMED)

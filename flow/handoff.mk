@@ -169,14 +169,22 @@ own-checks-bad: check-floorplan-bad check-scan-bad check-reset-bad check-flat-ti
                 check-clock-skew-bad vt-bad check-views-bad check-slice-ports-bad check-sdc-read-bad \
                 check-bus-layout-bad check-bus-cycles-bad check-bus-plan-bad check-latency-bad check-edge-latency-bad
 
-signoff: handoff
+# The slice goes first, because both tops' level checks read its run. The
+# top of release 2.0 and the ECO's top then run side by side.
+SIGNOFF_TOP_CORES ?= $(SIGNOFF_CORES)
+
+signoff: handoff eco-handoff
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run signoff/vrs_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vrs_slice > $(SIGNOFF_OUT)/vrs_slice.log 2>&1 || status=1; \
 	grep '^SIGNOFF' $(SIGNOFF_OUT)/vrs_slice.log || status=1; \
-	signoff run signoff/vrs_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vrs_top > $(SIGNOFF_OUT)/vrs_top.log 2>&1 || status=1; \
+	signoff run signoff/vrs_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vrs_top > $(SIGNOFF_OUT)/vrs_top.log 2>&1 & top=$$!; \
+	signoff run signoff/vrs_top_eco1.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vrs_top_eco1 > $(SIGNOFF_OUT)/vrs_top_eco1.log 2>&1 & eco=$$!; \
+	wait $$top || status=1; \
+	wait $$eco || status=1; \
 	grep '^SIGNOFF' $(SIGNOFF_OUT)/vrs_top.log || status=1; \
-	$(MAKE) --no-print-directory -k own-checks own-checks-bad || status=1; \
+	grep '^SIGNOFF' $(SIGNOFF_OUT)/vrs_top_eco1.log || status=1; \
+	$(MAKE) --no-print-directory -k own-checks own-checks-bad eco-own-checks eco-own-checks-bad || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

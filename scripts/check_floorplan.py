@@ -503,11 +503,18 @@ def check_hold_room(layout, settings, report, names):
                       f"at most {limit:.0f}%")
 
 
-def count_chains(layout, report, level):
+def count_chains(layout, report, level, unscanned=()):
     design = layout.design
     flops = {n for n, e in design.components.items() if e["master"].startswith(("SDFH", "SDFL"))}
     plain = sorted(n for n, e in design.components.items()
                    if re.match(r"DFF[HL]Q", e["master"]))
+    # Plain flops kept off the chains on purpose are named, and each name
+    # must match one
+    for pattern in unscanned:
+        kept = [n for n in plain if fnmatch.fnmatchcase(n, pattern)]
+        report.result(f"unscanned:{pattern}", bool(kept),
+                      f"{len(kept)} plain flops kept off the chains" if kept else "matches no plain flop")
+        plain = [n for n in plain if n not in kept]
     report.result("scan_flops", not plain,
                   f"{len(flops)} scan flops, {len(plain)} plain flops outside the synchronizers" +
                   (f", such as {', '.join(plain[:3])}" if plain else ""))
@@ -683,7 +690,7 @@ def check_slice(layout, settings, report, routed):
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
-def check_top(layout, settings, report):
+def check_top(layout, settings, report, unscanned=()):
     check_routing_layers(layout, settings, "top", report)
     x0, y0, x1, y1 = layout.design.die
 
@@ -809,7 +816,7 @@ def check_top(layout, settings, report):
         report.result("clock_pin", distance <= CLOCK_CORNER_UM,
                       f"{clock} {distance:.2f} um from the south-west corner, at most {CLOCK_CORNER_UM}")
     check_unclaimed(pins, claimed, report)
-    count_chains(layout, report, "top")
+    count_chains(layout, report, "top", unscanned)
 
 
 # ----------------------------------------------------------------------------
@@ -823,6 +830,8 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                            "platforms", "asap7"))
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as the slice's")
+    parser.add_argument("--unscanned", nargs="*", default=[],
+                        help="plain flops kept off the chains on purpose, by name with * wildcards")
     parser.add_argument("--routed", action="store_true",
                         help="utilization as placed, without the growth still to come")
     arguments = parser.parse_args()
@@ -840,7 +849,7 @@ def main():
         if arguments.level == "slice":
             check_slice(layout, settings, report, arguments.routed)
         else:
-            check_top(layout, settings, report)
+            check_top(layout, settings, report, arguments.unscanned)
     except (ReadError, OSError, ValueError, IndexError, KeyError) as error:
         report.result("read", False, f"{type(error).__name__}: {error}")
 
