@@ -151,3 +151,20 @@ $(ECO_SYNTH_NAMED): $(ECO_SYNTH)/synth.v $(TOP_PNR)/final.v scripts/eco_netlist.
 	$(PYTHON) scripts/eco_netlist.py rename --lib - --routed $(TOP_PNR)/final.v --new $< --out $@
 
 eco-synth: $(ECO_SYNTH_NAMED)
+
+# The ECO's new cells, highlighted in their windows
+.PHONY: eco-picture
+
+eco-picture: $(ECO_PNR)/eco_windows.png
+
+$(ECO_PNR)/new_cells.txt: $(ECO_PNR)/final.def $(TOP_PNR)/final.def
+	comm -13 <(awk '/^COMPONENTS/{p=1;next} /^END COMPONENTS/{p=0} p && $$1=="-" {print $$2}' $(TOP_PNR)/final.def | sort) \
+	  <(awk '/^COMPONENTS/{p=1;next} /^END COMPONENTS/{p=0} p && $$1=="-" {print $$2}' $< | sort) \
+	  | grep -v '^ECO1_FILL_' > $@
+
+$(ECO_PNR)/eco_windows.png: $(ECO_PNR)/final.def $(ECO_PNR)/new_cells.txt scripts/eco_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 PICTURE_CELLS=$(ECO_PNR)/new_cells.txt \
+	  PICTURE_LEFS=$(SLICE_PNR)/vrs_slice.lef PLATFORM_DIR=$(PLATFORM) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -exit scripts/eco_picture.tcl > $(@D)/eco_picture.log 2>&1 \
+	  || { tail -n 5 $(@D)/eco_picture.log; exit 1; }
+	@test -s $@ || { echo "no picture in $@"; exit 1; }
