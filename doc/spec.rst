@@ -652,7 +652,9 @@ of its clock as it releases on one, and every register that it resets or
 that reads it does so on a timed edge. ``test_mode`` holds all three
 released. The fabric side's transfer state takes ``hresetn`` directly,
 and the registers that the core half reads take a late copy of it, as
-does the acknowledge synchronizer (section 9.1).
+does the acknowledge synchronizer (section 9.1). ``test_mode`` holds
+neither of these, so both reset pins must be held high while it is high
+(*Havenstone-VRS interface*, section 2.1).
 
 9.1 Crossing handshake
 ----------------------
@@ -663,16 +665,20 @@ toggle one edge after its synchronizer's second stage shows it and acts at
 the next edge. At that edge it writes the register or captures the read
 value, toggles the acknowledge and captures the performed flag, which is
 the core reset's state at that edge. The core registers take the same
-synchronous reset with priority over a write, so a write is carried out
-exactly when the flag is set, and a read value taken while the flag is set
-predates every register's reset. The handshake registers of the core half
+synchronous reset with priority over a write, so under ``rst_n`` alone a
+write is carried out exactly when the flag is set, and a read value taken
+while the flag is set predates every register's reset. Under ``hresetn``
+the crossing reset clears the flag with the handshake, and the fabric side
+drops the access without reading it. The handshake registers of the core half
 take the crossing reset alone, so a core reset never moves a toggle.
 
 The fabric side ends a waiting access on the acknowledge, with OKAY and the
 read data when the flag is set and with the two-cycle ERROR otherwise. It
 sends no request while the core-reset indication is set. The request
-toggle and the held access change only while ``hresetn`` is high, and they
-and the acknowledge synchronizer are reset by a late copy of ``hresetn``.
+toggle and the held access are set from the transfer state's registers
+alone and never take ``hresetn`` as data, so a toggle and its access are
+launched at the same edge. They and the acknowledge synchronizer are reset
+by a late copy of ``hresetn``.
 Two flops on ``hclk`` delay the fall, and their output is ORed with
 ``hresetn``, so the copy asserts two edges after the fall and releases
 with the rise. The configuration registers, which a START copies into the
@@ -691,8 +697,9 @@ are counted as in *Havenstone-VRS interface*, section 3.4.
 Group                    Registers                 Clock    Reset     Assertion
 ======================== ========================= ======== ========= ==============================
 Transfer state           ``state``,                ``hclk`` hresetn   synchronous clear at the first
-                         ``ahb_hreadyout``,                           edge after the fall, which is
-                         ``ahb_hresp``                                asynchronous (see below)
+                         ``ahb_hreadyout``,                           or second edge after the fall,
+                         ``ahb_hresp``                                which is asynchronous (see
+                                                                      below)
 Data-phase write         ``config_write``,         ``hclk`` hresetn   as the transfer state
                          ``config_offset``
 Read data                ``ahb_hrdata``            ``hclk`` hresetn   as the transfer state
@@ -740,18 +747,41 @@ Reset synchronizers      ``u_core_reset``,         both     none      take the r
                          ``u_crossing_reset``
 ======================== ========================= ======== ========= ==============================
 
-Every assertion inside the crossing is therefore timed, and the three
-asynchronous clears that remain are driven from registers of their own
-clock. One exception remains. ``hresetn`` itself reaches the fabric side's
-own transfer state, response, read data and data-phase write flag and
-offset untimed, so these can take its fall on two neighbouring ``hclk``
-edges. This is the AHB fabric's own reset. Its master and interconnect
-take the same reset and read no response during it, and by the second
-edge every one of these registers holds its reset value. The request
-toggle and held access read the fall as data and may take one more access
-at the first edge, but a toggle launched there reaches the core half at
-most one ``clk`` edge before the crossing reset does and is blocked
-(section 9.4).
+Every register of the table that takes a reset resets to 0, except
+``ahb_hreadyout``, which resets to 1, and ``state``, which resets to IDLE.
+The fields that the core half reads (``xreq_write``, ``xreq_offset`` and
+``xreq_wdata``) and those that it returns (``xack_toggle``,
+``xack_rdata`` and ``xack_performed``) are therefore all 0 after the
+reset that clears them.
+
+Every assertion inside the crossing is timed, and the two asynchronous
+clears that remain, of ``u_ack_sync`` and ``u_req_sync``, are driven from
+registers of their own clock. One exception remains. ``hresetn`` itself
+reaches the fabric side's own transfer state, response, read data and
+data-phase write flag and offset. Its path is timed by its ``hclk`` input
+budget, which serves the rise on ``hclk``, but the fall comes at any time,
+so these registers can take it on two neighbouring ``hclk`` edges. This is
+the AHB fabric's own reset. Its master and interconnect take the same
+reset and read no response during it, and by the second edge every one of
+these registers holds its reset value.
+
+The request toggle and the held access do not read ``hresetn``. They
+follow the transfer state's registers, so a write's toggle, offset and
+data are launched together or not at all. A write whose data phase ends
+at the first edge after the fall is launched there, and where the transfer
+state takes the fall late, one whose data phase ends at the second edge is
+launched there too. The late copy resets them at edge 3. The core half
+carries out such a write once, with its own offset and data, before
+crossing edge 3, or not at all (section 9.4).
+
+In the ECO's RTL patch before commit 4e89ffa the toggle and the held data
+each took the raw ``hresetn`` as data. At the edge that ended a write's
+data phase one of them could take the fall and the other not, and the core
+half could then carry out the write with data other than its own
+(*Havenstone-VRS design review*, section 4, row E9). An RTL simulation
+samples every flop alike and cannot show that split, so the fix rests on
+the reasoning above, and the ``hresetn`` sweep of run 25 serves as a
+regression of the outcomes (section 14).
 
 The configuration registers no longer carry the split to the core. They
 take the late copy and keep their values until edge 3, after the core
@@ -776,7 +806,8 @@ side, which releases with ``hresetn``.
 Edge  ``rst_n`` on ``clk``      ``rst_n`` on ``hclk``    ``hresetn`` on ``clk``   ``hresetn`` on ``hclk``
 ===== ========================= ======================== ======================== ========================
 1     first stage low           first stage low          first stage low          delay's first flop low;
-                                                                                  fabric side reset
+                                                                                  fabric side reset at
+                                                                                  edge 1 or 2
 2     core reset low after it   indication set after it  crossing reset low after late copy low after it;
                                                          it; request synchronizer acknowledge
                                                          cleared                  synchronizer cleared
@@ -794,55 +825,85 @@ A core access is performed when the core half acts before edge 3 of
 after edge 3, so the fourth-edge rule of *Havenstone-VRS interface*,
 section 3.4, holds, and it is now timed. The path from stage 2 through the
 reset tree to the registers is one ``clk`` cycle, as every other path.
-The 1 ns bound of the timing constraints on the path from the pin to the
-synchronizer is at most one ``clk`` period, so edge 1 is the first or
-second rising edge after the fall at the pin, and the third only when the
-fall reaches the synchronizer inside a sampling window.
+Edge 1 comes at most d + Tc + w after the fall at the pin (section 9.4).
+At 1.0 GHz edge 1 is therefore at most the third rising edge of ``clk``
+after the fall at the pin, and edge 4 at most the sixth. With a ``clk``
+period above d + w (1.105 ns) they are at most the second and the fifth.
 
 9.4 Clock ranges
 ----------------
 
-The derivation holds when the three conditions below are met. Tc and Th
-are the ``clk`` and ``hclk`` periods, d is the 1 ns bound from a reset pin
-to its synchronizers, and 0.2 ns covers the sampling windows, the clock to
-output delays and the core's skew. ``hresetn``'s own path is held tighter
-by its ``hclk`` input budget, which adds margin to the first condition.
+The derivation holds when the conditions below are met. Tc and Th are the
+``clk`` and ``hclk`` periods. d is the 1 ns bound that the timing
+constraints set on the path from ``rst_n`` to its synchronizers and, as the
+maximum delay of the ``hclk`` to ``clk`` crossing, on the path from
+``hresetn`` to the crossing's synchronizer. The ``hclk`` input budget of
+``hresetn`` times its path into ``hclk`` flops and does not bound a path
+into a ``clk`` flop. A change that reaches a synchronizer is taken at the
+latest by the next edge that it meets with the sampling window and the
+clock's setup uncertainty to spare, so edge 1 comes at most d + Tc + w
+after the change at the pin. The terms of w and of the allowances below
+are given in the following table.
+
+================================== ======= ==================================
+Term                               Value   Source
+================================== ======= ==================================
+Sampling window of a synchronizer  75 ps   kit's plain flop at SS, largest
+first stage (setup and hold)               table entries (56 and 19 ps)
+Setup uncertainty                  30 ps   timing limits
+w, the two above                   105 ps
+Hold of a flop that takes the      41 ps   kit's scan flop at SS, largest
+held access                                table entry
+Hold uncertainty                   10 ps   timing limits
+``clk`` skew                       100 ps  limit of the core skew
+``hclk`` skew                      100 ps  taken at the core's limit (20.3 ps
+                                           in release 2.0's timing view at
+                                           SS, run 21)
+================================== ======= ==================================
 
 - The held access and the configuration registers must not change before
   the core half is blocked. The late copy changes them at ``hclk`` edge 3,
-  at least 2 Th after the fall.
-  The core half can act last at crossing edge 2, at most d + 2 Tc + 0.2 ns
-  after the fall. So 2 Th must be at least 2 Tc + 1.2 ns, or
-  Th >= Tc + 0.6 ns.
-- A toggle launched at the edge at which the fabric side takes the fall
-  must not be acted on. It reaches the request synchronizer at most d
-  before the fall reaches the crossing's synchronizer, which is at most
-  one ``clk`` edge while Tc >= d. It is then acted on at crossing edge 3
-  at the earliest, where writes are blocked. At 1.0 GHz the margin is the
-  toggle's own clock to output and wire delay.
-- The first request after ``rst_n`` rises must find the core out of reset.
-  The indication clears at ``hclk`` edge 3, at least 2 Th after the rise,
-  and the request is acted on at least 3 Tc later. The core runs from
-  ``clk`` edge 3, at most d + 3 Tc + 0.2 ns after the rise. So 2 Th must be
-  at least 1.2 ns.
+  at least 2 Th after the fall at the pin, less the ``hclk`` skew. The core
+  half acts last at crossing edge 2, at most d + 2 Tc + w after the fall,
+  and the flops that take the held values are clocked up to the ``clk``
+  skew later and need their hold time and the hold uncertainty. The
+  allowance beyond d is therefore 105 + 41 + 10 + 100 + 100 = 356 ps, and
+  2 Th must be at least 2 Tc + 1.356 ns, or Th >= Tc + 0.68 ns.
+- A toggle launched at the first or second edge after the fall needs no
+  condition of its own. Its offset and data are launched with it and
+  change only at edge 3, so under the first condition the core half either
+  acts on it before crossing edge 3 with its own offset and data or
+  carries out nothing. A toggle of the second edge is never acted on. It
+  reaches the request synchronizer at least Th after the fall, less the
+  ``hclk`` skew, which under the first condition is more than d + w, so
+  the third ``clk`` edge after its synchronizer takes it is crossing edge
+  3 or later.
+- The first request after ``rst_n`` rises should find the core out of
+  reset. The indication clears at ``hclk`` edge 3, at least 2 Th after the
+  rise, and the request is acted on at least 3 Tc later. The core runs
+  from ``clk`` edge 3, at most d + 3 Tc + w after the rise. With both
+  skews, 2 Th must be at least d + 0.305 ns = 1.305 ns. A request acted on
+  earlier is answered as not performed and ends with the ERROR, so this
+  condition sets when the first access is served, not whether an access
+  is answered correctly.
 
 The following table gives the conditions at the corners of the ranges in
-*Havenstone-VRS interface*, section 1.
+*Havenstone-VRS interface*, section 1. ``hclk`` at 400 MHz meets the first
+condition with ``clk`` at 550 MHz or above.
 
 =============================== ================ ================ ================
-Condition                       1.0 GHz, 400 MHz 1.0 GHz, 100 MHz 500 MHz, 384 MHz
+Condition                       1.0 GHz, 400 MHz 1.0 GHz, 100 MHz 500 MHz, 370 MHz
 =============================== ================ ================ ================
-2 Th >= 2 Tc + 1.2 ns           5.0 >= 3.2 ns    20.0 >= 3.2 ns   5.21 >= 5.2 ns
-Tc >= d                         1.0 >= 1.0 ns    1.0 >= 1.0 ns    2.0 >= 1.0 ns
-2 Th >= 1.2 ns                  5.0 ns           20.0 ns          5.21 ns
+2 Th >= 2 Tc + 1.356 ns         5.0 >= 3.36 ns   20.0 >= 3.36 ns  5.41 >= 5.36 ns
+2 Th >= 1.305 ns                5.0 ns           20.0 ns          5.41 ns
 =============================== ================ ================ ================
 
 The first condition also bounds the wait of a core access in the first
 ``hclk`` cycle after ``hresetn`` rises. The request synchronizer takes the
-toggle from crossing edge 3 on, at most d + 3 Tc + 0.2 ns after the rise,
+toggle from crossing edge 3 on, at most d + 3 Tc + w after the rise,
 against Th + Tc for an access that finds it running. The difference,
-d + 2 Tc + 0.2 ns - Th, is below Th, so the access takes one ``hclk``
-cycle more at most.
+d + 2 Tc + w - Th, is below Th, so the access takes one ``hclk`` cycle
+more at most.
 
 9.5 Minimum lengths
 -------------------
@@ -861,8 +922,11 @@ rst_n     the two edges that the assertion now takes     2 ``clk``
           before the registers are reset
 rst_n     indication set and cleared through two         6 ``hclk``, as
           stages each, with the sampling window          in release 2.0
-hresetn   late copy low at four successive edges, one    6 ``hclk``, as
-          of them for the sampling window                in release 2.0
+hresetn   still low at ``hclk`` edge 3, where the late   6 ``hclk``, as
+          copy resets the toggle, held access and        in release 2.0
+          configuration: up to one cycle for the path
+          from the pin, one for the sampling window and
+          two to edge 3, 4 cycles in all
 hresetn   crossing reset asserted through two stages     16 ``clk``, as
           and the handshake reset at edge 3, with the    in release 2.0
           pin's 1 ns
@@ -876,6 +940,20 @@ minimum rises from 16 to 18 ``clk`` cycles. ``hresetn`` needs fewer cycles
 than its minimum on either clock. The crossing reset stays asserted
 until after ``hresetn`` rises, which comes after the late copy has reset
 the toggle, so the core half never sees the toggle return to zero.
+
+Between two resets ``hresetn`` must stay high for at least 3 ``hclk``
+cycles and 1 ns. The two delay flops take the rise at the first and second
+``hclk`` edges after it, and the next fall must reach them after that. A
+fall that comes earlier finds the second flop low, so the late copy
+asserts at once, and the held access and configuration can change while
+the core half still acts, against the first condition of section 9.4. The
+third cycle and the 1 ns are margin for the sampling window, the skews and
+the paths from the pin, and are not derived term by term. ``rst_n`` needs
+no minimum high time. Every register that it resets takes it through a
+synchronizer, so the registers behind one synchronizer take a short high
+pulse at the same edges or not at all.
+If the fabric side sees the pulse and the core does not, a request sent
+meanwhile is answered as not performed and ends with the ERROR.
 
 10 Latency
 ==========
@@ -1536,14 +1614,17 @@ report-hold-buffers`` and those of run 20 by the flow's final report.
 =======
 
 Every flop but the synchronizers' is scanned, in chains of at most 250
-flops that never mix clocks. Each slice declares 24 chains, and the top 64
+flops that never mix clocks. Release 2.1 adds three flops that stay off the
+chains (section 14). Each slice declares 24 chains, and the top 64
 (63 on ``clk`` and one on ``hclk``). Each chain has a stage flop at its
 ``scan_in`` pin and another at its ``scan_out`` pin, on the chain's clock
 and counted in its 250. In functional mode the scan ports then meet a flop
 beside the pin within their port budget, and the long link between the pin
 and the slice or the top's chain has a whole cycle. Clock gates take ``scan_en`` at their
 test enable, and ``test_mode`` holds the synchronized resets released.
-Registers use synchronous resets, because the kit's scan flop has none.
+In release 2.1 it holds neither ``hresetn``'s direct path nor its late
+copy, so both reset pins are held high during scan, as release 2.0
+already required of ``hresetn``. Registers use synchronous resets, because the kit's scan flop has none.
 
 12.1 Testbench
 --------------
@@ -1699,7 +1780,7 @@ the ECO itself is a script on release 2.0's routed top database. Its
 sign-off configuration keeps release 2.0's limits, with a frozen table of
 that database. The slice is not touched. The RTL patch makes the changes
 in the following table, for the fault of *Havenstone-VRS design review*,
-section 3.1, and rows E1 to E3 and E7 of its section 4.
+section 3.1, and rows E1 to E3, E7 and E9 of its section 4.
 
 ==================== =====================================================
 Module               Change
@@ -1711,12 +1792,26 @@ Module               Change
 ``vrs_regs``         OKAY or ERROR from the performed flag; no request
                      while the indication is set; request toggle, held
                      access, acknowledge synchronizer and configuration
-                     registers on a late copy of ``hresetn``
+                     registers on a late copy of ``hresetn``; request
+                     toggle and held access set from the transfer
+                     state's registers alone (commit 4e89ffa)
 ``vrs_top``          performed flag from the core half to the fabric side
 ==================== =====================================================
 
-The ECO's testbench sweeps and fault copies are run 25, made at commit
-f9760b9, before the configuration registers took the late copy of
-``hresetn``. Its layout and sign-off are planned as run 26, and the
-release run of 2.1 as run 27. Neither has been made, and no figure of
-this section or of section 9 comes from a run.
+The ECO adds three flops, the two that delay ``hresetn`` and the
+performed flag, and none of them is on a scan chain, so release 2.0's
+chains and pattern lengths are kept. The delay flops take a reset pin as
+data, as the reset synchronizers do. The faults of the performed flag are
+not reached by the scan test, which stays open. The floorplan check of the
+ECO's top takes these three as its list of flops kept off the chains.
+
+The ECO's testbench sweeps and fault copies are run 25. It was first made
+at commit f9760b9 and made again at commit 3ae9836 with the RTL patch of
+658101f, in which the configuration registers take the late copy of
+``hresetn``. Its ``hresetn`` sweep then checks the frame that each START
+carried out. The RTL patch of 4e89ffa, in which the request toggle and held
+access follow the transfer state, passes the twelve bench runs in the
+simulator, and that result has no run record yet. The ECO's layout and
+sign-off are planned as run 26, and the release run of 2.1 as run 27.
+Neither has been made, and no figure of this section or of section 9
+comes from a run.
