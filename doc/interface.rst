@@ -20,13 +20,13 @@ All outputs come straight from registers, or are constant where
 this document gives them a fixed value.
 
 The rules of this document hold for ``clk`` from 500 MHz to 1.0 GHz and hclk
-from 100 MHz to 400 MHz, with the ``hclk`` period at least 0.6 ns longer
+from 100 MHz to 400 MHz, with the ``hclk`` period at least 0.68 ns longer
 than the ``clk`` period. At 1.0 GHz every ``hclk`` in its range meets the
-last condition, and at 500 MHz ``hclk`` must stay at or below 384 MHz.
+last condition, and at 500 MHz ``hclk`` must stay at or below 370 MHz.
 Both clocks must run while either reset is low and while a core register
 access waits (section 3.3). The reasons are derived in *Havenstone-VRS
 specification*, section 9.4. Scan shift runs both clocks at 100 MHz with
-``test_mode`` high, where the resets are held released.
+``test_mode`` high and both reset pins high (section 2.1).
 
 2 Ports
 =======
@@ -50,6 +50,10 @@ test_mode      in    1      test mode; holds synchronized resets released
 scan_in        in    160    scan chain inputs (section 2.7)
 scan_out       out   160    scan chain outputs
 ============== ===== ====== ==================================================
+
+``test_mode`` holds the synchronized resets released, but not the fabric
+side's direct use of ``hresetn`` or its late copy. Both ``rst_n`` and
+``hresetn`` must therefore be held high whenever ``test_mode`` is high.
 
 2.2 Shader return (``ret_``)
 ----------------------------
@@ -276,7 +280,7 @@ Not performed  two-cycle ERROR, ending one ``hclk`` cycle later than OKAY
 ============== ==============================================================
 
 A response never mixes the two cases, and a write is never carried out
-twice or with data other than its own. An access whose address phase
+twice or with data other than its own. A core access whose address phase
 finds the core-reset indication set (section 3.4) gets the two-cycle ERROR
 at once and sends no request. A write that finds it set one cycle later,
 when its data is taken, gets the ERROR one cycle later, also without a
@@ -293,15 +297,20 @@ reset. ``hresetn`` resets the fabric side: the configuration registers, the
 AHB state and both halves of the register crossing. The frame in progress
 continues, and the core registers keep their values.
 
-Each reset reaches each clock through a two-stage synchronizer that
-asserts and releases on that clock's rising edges. Edges are counted from
-edge 1, the first edge at which the synchronizer's first stage takes the
-change. A change that reaches the synchronizer inside the sampling window
-of an edge counts from the next edge. The timing constraints bound the
-path from each reset pin to its synchronizers at 1 ns, so edge 1 comes at
-most 1 ns and one clock period after the change at the pin, or a period
-later for a change inside a sampling window. In simulation, with no delay
-from the pin, edge 1 is the first rising edge after the change. The edges
+``rst_n`` reaches each clock, and ``hresetn`` reaches ``clk``, through a
+two-stage synchronizer that asserts and releases on that clock's rising
+edges. The fabric side takes ``hresetn`` directly on ``hclk``. A late copy
+of it, delayed by two flops on ``hclk``, asserts two edges after the fall
+and releases with the rise. Edges are counted from edge 1, the first edge
+at which the synchronizer's first stage, or the late copy's first flop,
+takes the change. A change that reaches the synchronizer inside the
+sampling window of an edge counts from that edge or the next. The timing
+constraints bound the path from ``rst_n`` to its synchronizers, and from
+``hresetn`` to the synchronizer on ``clk``, at d = 1 ns. With a sampling
+window w of 105 ps, which holds the flop's setup and hold and the clock's
+setup uncertainty, edge 1 comes at most d + Tc + w after the change at the
+pin, where Tc is the period of the clock. In simulation, with no delay from
+the pin, edge 1 is the first rising edge after the change. The edges
 at which each part of the block takes a reset are given in the following
 table.
 
@@ -313,12 +322,12 @@ rst_n    core on ``clk``      registers reset at edge 3,   registers run from ed
 rst_n    fabric side on       core-reset indication set    indication clear at
          ``hclk``             at edge 3                    edge 3
 hresetn  fabric side on       state, response and read     runs from the first edge
-         ``hclk``             data reset at the first edge after the rise
-                              after the fall
-hresetn  request toggle, held acknowledge synchronizer     runs from the first edge
-         access and           cleared after edge 2,        after the rise
-         configuration on     toggle, held access and
-         ``hclk``             configuration registers
+         ``hclk``             data reset at edge 1 or 2    after the rise
+hresetn  request toggle, held a last access can be sent at runs from the first edge
+         access and           edge 1 or 2, acknowledge     after the rise
+         configuration on     synchronizer cleared after
+         ``hclk``             edge 2, toggle, held access
+                              and configuration registers
                               reset at edge 3
 hresetn  core half of the     no request carried out from  runs from edge 3
          crossing on ``clk``  edge 3, handshake reset at
@@ -329,22 +338,33 @@ A transfer on a ``clk`` port can therefore still take place at edges 1 to
 3 after ``rst_n`` falls. From edge 4 until the reset ends, no port accepts
 or starts a transfer: ``ret_ready`` and ``rimg_rready`` are low, and so are
 ``launch_valid``, ``rimg_arvalid`` and every ``wbN_valid``. Counted at the
-pin, edge 4 is at most the fifth rising edge of ``clk`` after the fall, or
-the sixth when the fall reaches the synchronizer inside a sampling window,
-because the 1 ns bound is no longer than one ``clk`` period.
+pin, edge 4 is at most the sixth rising edge of ``clk`` after the fall at
+1.0 GHz, and at most the fifth with a ``clk`` period above d + w
+(1.105 ns).
 
 A ``valid`` output falls in reset whether or not its transfer has taken
 place, and the block keeps nothing of the abandoned frame. The units on the
 other side of the ``clk`` ports must therefore be reset with the core: the
 dispatcher's launch and return ports, the AXI interconnect of the rate
 image and the L2 crossbar's four write ports. Each must be held in reset
-while ``rst_n`` is low and drop what it holds for the block, which is the
-descriptor not yet taken, the beats of launched tiles, the open burst and
-the blocks not yet taken. A transfer in the first edges after ``rst_n``
-falls is then lost on both sides with the rest of the frame. A dispatcher
-that kept its tiles would return their beats after the reset, and the block
-would take each of them as a beat of the new frame's tile on that slot, or
-drop it and set STRAY.
+from the fall of ``rst_n`` at the pin until it rises, take its reset no
+later than the block's edge 3, and drop what it holds for the block, which
+is the descriptor not yet taken, the beats of launched tiles, the open
+burst and the blocks not yet taken. The block's ``valid`` and ``ready``
+outputs can stay high for up to three edges after the fall, and a transfer
+can still take place there. It is then lost on both sides with the rest of
+the frame. This departs from AXI4, which requires ``ARVALID`` low while
+``ARESETn`` is low, and from the rule that no port accepts a transfer
+while the logic behind it is in reset, so the neighbours must ignore the
+block's outputs while they are in reset. The window stays open in release
+2.1 (*Havenstone-VRS design review*, section 4, row E10). At power-on the
+``valid`` outputs are unknown until ``clk`` has run three edges with
+``rst_n`` low, so ``rst_n`` must be low, with ``clk`` running, for at
+least its minimum length before any ``valid`` output is relied on.
+
+A dispatcher that kept its tiles would return their beats after the reset,
+and the block would take each of them as a beat of the new frame's tile on
+that slot, or drop it and set STRAY.
 
 The outcome of a core register access for a fall of ``rst_n`` in any
 phase is given below. A request is acted on at a ``clk`` edge counted
@@ -373,11 +393,11 @@ Address phase after the rise     served as in section 3.3 once  as for a read
 ================================ ============================== ==============================
 
 The outcome of a core register access for a fall of ``hresetn`` is given
-below. The fabric side drops the access at the first ``hclk`` edge after
-the fall, with ``ahb_hreadyout`` high and ``ahb_hresp`` low, and the AHB
-master, which takes the same reset, is owed no response. A request is
-acted on at a ``clk`` edge counted from the fall at the crossing's
-synchronizer.
+below. The fabric side drops the access at the first or second ``hclk``
+edge after the fall, leaving ``ahb_hreadyout`` high and ``ahb_hresp`` low,
+and the AHB master, which takes the same reset, is owed no response. A
+request is acted on at a ``clk`` edge counted from the fall at the
+crossing's synchronizer.
 
 ================================ ============================== ==============================
 Case                             Read                           Write
@@ -389,6 +409,12 @@ No request sent yet              dropped, no request            dropped, no requ
 Acted before ``clk`` edge 3      dropped, no effect             carried out once, with its own
                                                                 offset and data
 Acted at ``clk`` edge 3 or later dropped, no effect             not carried out
+Sent at ``hclk`` edge 1 or 2     dropped, no effect             toggle, offset and data sent
+                                                                together, then carried out
+                                                                once with its own offset and
+                                                                data or not at all; a
+                                                                configuration write can be
+                                                                taken and is cleared at edge 3
 First ``hclk`` cycle after rise  served; a core access can take as for a read
                                  one ``hclk`` cycle more than
                                  in section 3.3
@@ -400,19 +426,30 @@ with START that the core half carries out after ``hresetn`` falls
 therefore copies the configuration as it was written before the fall, and
 the frame runs with it while the fabric side is in reset.
 
-With both resets low together, a write carried out before edge 3 of
-either reset is cleared at edge 3 of ``rst_n``, and the crossing is empty
-when both rise.
+Until the fabric side takes the fall, ``ahb_hreadyout`` can stay low, or
+the first cycle of an ERROR continue, for up to two ``hclk`` edges after
+the fall, where AHB-Lite expects ``HREADYOUT`` high during reset. The
+fabric side takes ``hresetn`` synchronously, as release 2.0 did, and the
+master samples nothing while it is in reset. This stays open
+(*Havenstone-VRS design review*, section 4, row E15).
+
+With both resets low together, a write is carried out only if the core
+half acts before edge 3 of each reset, since from edge 3 of ``rst_n`` it
+is not performed. Every write carried out is therefore cleared at edge 3
+of ``rst_n``, and the crossing is empty when both rise.
 
 ``rst_n`` must be held low for at least 18 ``clk`` cycles and 6 ``hclk``
 cycles, and ``hresetn`` for at least 16 ``clk`` cycles and 6 ``hclk``
 cycles. At 1.0 GHz and 400 MHz this is 18 ns for ``rst_n`` and 16 ns for
 ``hresetn``, and over the clock ranges of section 1 it is at most 60 ns
-(``hclk`` at 100 MHz). After ``rst_n`` rises, the core accepts its first
-transfer within 4 ``clk`` cycles. The register port answers core accesses
-normally from ``hclk`` edge 3 after the rise, which is at most 1.2 ns and
-three ``hclk`` cycles after the rise at the pin (8.7 ns at 400 MHz, 31.2 ns
-at 100 MHz). An earlier core access gets the two-cycle ERROR. The fabric
+(``hclk`` at 100 MHz). Between two resets ``hresetn`` must stay high for
+at least 3 ``hclk`` cycles and 1 ns, and ``rst_n`` needs no minimum high
+time. After ``rst_n`` rises, ``ret_ready`` and ``rimg_rready`` can rise
+after edge 3 of the rise, so no ``clk`` port transfer takes place before
+edge 4, counted as for the fall. The register port answers core accesses
+normally from ``hclk`` edge 3 after the rise, which is at most
+d + 3 Th + w after the rise at the pin (8.6 ns at 400 MHz, 31.1 ns at
+100 MHz). An earlier core access gets the two-cycle ERROR. The fabric
 side uses ``hresetn`` directly, so an access in the first ``hclk`` cycle
 after ``hresetn`` rises is served. The derivations are given in
 *Havenstone-VRS specification*, section 9.
