@@ -648,28 +648,38 @@ run 13 argues, and no run of this testbench catches them.
 
 ECO 1 fixes the fault of section 3.1 on release 2.0's routed top and
 leaves the slice untouched (*Havenstone-VRS specification*, sections 9 and
-14). Its plan was read by one reviewer who had no part in it, with the
+14). Its plan had an independent reading in two passes, from the
 requirements, the plan, and the specification of the register port and
-its resets in release 2.0, in two passes. The reviewer found sound the
-access time with the performed flag, the fabric side's use of a
+its resets in release 2.0. That reading found sound the access time with
+the performed flag, the fabric side's use of a
 synchronized indication at every phase of a fall of ``rst_n``, the rise of
 ``rst_n`` against the first request, the clear reset value of the
 synchronizers, both resets together, the minimum lengths against the
-added stages and the few new clock sinks and scan flops. That reading gave
-rows E1 to E5. Rows E6 to E8 were found when the interface and the
+added stages and the few new clock sinks and scan flops, and gave rows E1
+to E5. Rows E6 to E8 were found when the interface and the
 specification were written against the ECO's RTL, by working the cases
 through it, and were not simulated.
 
-Run 25 holds the ECO's testbench sweeps and fault copies. It was made at
-commit f9760b9, on the ECO's RTL before the fix of row E7, and has not
-been repeated since. Run 26 (the ECO's layout and sign-off) and run 27
-(the release run of 2.1) are planned and have not been made.
+An independent reading of the revised *Havenstone-VRS interface*, sections
+1, 2.1, 3.3 and 3.4, and *Havenstone-VRS specification*, sections 9 and 14,
+from the documents and the requirements alone, reported rows E9 to E21.
+Rows E10 and E15 stay open in release 2.1, as does the scan test's reach
+of the performed flag in row E21.
+
+Run 25 holds the ECO's testbench sweeps and fault copies. It was first
+made at commit f9760b9 and made again at commit 3ae9836 with the RTL patch
+of 658101f, after the fix of row E7. The RTL patch of 4e89ffa, the fix of
+row E9, passes the twelve bench runs in the simulator, and that result has
+no run record yet. Run 26 (the ECO's layout and sign-off) and run 27 (the
+release run of 2.1) are planned and have not been made.
 
 Run 25's sweep drops ``hresetn`` in 50 ps steps through every cycle of a
-waiting CTRL write, but its frame is empty, so the sweep shows whether the
-START was carried out and not what the frame copied. A check of the
-started frame's copied configuration is being added to that sweep, and
-row E7 names it. Until it has run on the ECO's RTL, no run covers row E7.
+waiting CTRL write. Since 3ae9836 it writes a 36 x 20 frame's configuration
+before each write and checks the frame that each START carried out, and a
+fault copy with the configuration registers on the raw ``hresetn`` fails
+it with 22 lines of its own, so row E7 is covered.
+
+The rows are given in the following table.
 
 ==== ============================================ ======== ================================================ ======================
 Row  Failing case                                 Severity Fix                                              Covered by
@@ -728,9 +738,9 @@ E7   A START write waits and ``hresetn`` falls.   medium   Fixed in the ECO's RT
      The configuration registers clear at the              configuration registers take the late copy of    in a waiting START
      first ``hclk`` edge after the fall, and the           ``hresetn`` and clear at ``hclk`` edge 3, after  write (frame
      core half can still act up to crossing edge           the core half is blocked, so a START carried     configuration check),
-     2, about 3 ns later. The START then copies a          out while the reset crosses copies whole values  being added
-     width of 0 and ends at once with DONE, or,            written before the fall (*Havenstone-VRS
-     within about 1 ns of that edge, a mix of              specification*, sections 9.2 and 9.4)
+     2, about 3 ns later. The START then copies a          out while the reset crosses copies whole values  at 3ae9836, where
+     width of 0 and ends at once with DONE, or,            written before the fall (*Havenstone-VRS         ``eco_config_direct``
+     within about 1 ns of that edge, a mix of              specification*, sections 9.2 and 9.4)            fails it
      cleared and kept fields, and a frame starts
      at wrong addresses
 E8   ``clk`` is stopped while ``rst_n`` is low    low      None in the RTL. The interface requires both     none; the testbench
@@ -739,5 +749,100 @@ E8   ``clk`` is stopped while ``rst_n`` is low    low      None in the RTL. The 
      the ECO's fabric side waits for the                   sections 1 and 3.3)
      acknowledge, so ``ahb_hreadyout`` stays low
      until ``clk`` runs again
+E9   A core write's data phase ends at the        medium   Fixed in the RTL patch (4e89ffa): the toggle and reasoning
+     ``hclk`` edge at which ``hresetn`` falls. In          held access follow the transfer state's          (*Havenstone-VRS
+     the ECO's RTL before 4e89ffa the request              registers alone and the late copy resets them,   specification*,
+     toggle and the held data each read the raw            so they are launched together, and a write       sections 9.2 and 9.4),
+     ``hresetn``, so one could take the fall at            launched at that edge is carried out with its    since RTL simulation
+     that edge and the other not. The core half,           own data or not at all (*Havenstone-VRS          samples every flop
+     which can act up to crossing edge 2, then             specification*, section 9.2)                     alike and cannot show
+     wrote data other than the write's own at                                                               the split; run 25's
+     1.0 GHz                                                                                                ``hresetn`` sweep in
+                                                                                                            every cycle of a
+                                                                                                            waiting write as a
+                                                                                                            regression, passing at
+                                                                                                            4e89ffa with no run
+                                                                                                            record yet
+E10  After ``rst_n`` falls the ``clk`` ports'     medium   Open, not fixed in ECO 1. Release 2.0 had the    none; open
+     ``valid`` and ``ready`` outputs stay active           same window of three edges under its fourth-edge
+     until edge 3, up to the sixth pin edge at             rule, and a fix needs asynchronous clears on
+     1.0 GHz, against AXI4's ``ARVALID`` low in            every ``clk`` port register, a layout change
+     reset and the rule that no port accepts a             beyond this ECO. The neighbours must be held in
+     transfer while the logic behind it is in              reset from the pin's fall, and the window and
+     reset. At power-on the ``valid`` outputs are          the power-on condition are stated
+     unknown until ``clk`` has run three edges,            (*Havenstone-VRS interface*, section 3.4)
+     and a transfer is lost on both sides only if
+     every neighbour takes its reset by the
+     block's edge 3
+E11  ``test_mode`` holds the synchronized resets  medium   Both reset pins must be held high whenever       the ECO's scan shift
+     released but neither ``hresetn``'s direct             ``test_mode`` is high, as release 2.0 required   check, which holds
+     path nor its late copy, so a low ``hresetn``          of ``hresetn`` (*Havenstone-VRS interface*,      ``rst_n`` and
+     in scan shift resets fabric side flops, and           section 2.1). ``xreq_write``, ``xreq_offset``,   ``hresetn`` at 1, and
+     the reset values of the new crossing fields           ``xack_performed`` and ``xack_rdata`` reset to 0 the sign-off crossing
+     were not given                                        (*Havenstone-VRS specification*, section 9.2)    and structure checks,
+                                                                                                            in run 26, planned
+E12  At 500 MHz and 384 MHz the first clock       medium   The allowance is tabulated: sampling window      derivation only; the
+     condition held by 8 ps, and its 0.2 ns                75 ps, setup uncertainty 30 ps, hold 41 ps, hold bench runs ``clk`` at
+     allowance was not derived                             uncertainty 10 ps, ``clk`` and ``hclk`` skew     1.0 GHz alone
+                                                           100 ps each, 356 ps in all. The condition is now
+                                                           Th >= Tc + 0.68 ns, with ``hclk`` at most
+                                                           370 MHz when ``clk`` is at 500 MHz
+                                                           (*Havenstone-VRS specification*, section 9.4)
+E13  The bound on edge 1 was given as d + 2 Tc in low      One bound in both: edge 1 comes at most          document fix
+     the interface and as d + Tc + 0.2 ns in the           d + Tc + w after the change at the pin, with w =
+     specification                                         105 ps for the first stage's setup and hold and
+                                                           the setup uncertainty
+E14  The interface and the specification          low      Both say first or second edge. The outcome table run 25's ``hresetn``
+     described the first ``hclk`` edge after a             has the case: a core write's toggle, offset and  sweep for the core
+     fall of ``hresetn`` differently, and left             data are sent together and carried out with its  write; the
+     out a write whose data phase ends at the              own data or not at all, and a configuration      configuration write at
+     first or second edge, which is still taken            write can be taken and is cleared at edge 3      those edges is not
+                                                           (*Havenstone-VRS interface*, section 3.4)        simulated
+E15  ``ahb_hreadyout`` can stay low, or a first   low      Open, documented (*Havenstone-VRS interface*,    none; open
+     ERROR cycle continue, for up to two ``hclk``          section 3.4). The fabric side takes ``hresetn``
+     edges after ``hresetn`` falls, where                  synchronously, as release 2.0 did, and the
+     AHB-Lite expects ``HREADYOUT`` high in reset          master, in reset, samples nothing
+E16  No minimum high time of ``hresetn`` was      low      ``hresetn`` must stay high for at least          reasoning only; no
+     given. A fall within two ``hclk`` edges of            3 ``hclk`` cycles and 1 ns between resets.       check of a short high
+     the rise finds the late copy's second flop            ``rst_n`` needs none, since the registers behind time
+     low, so the copy asserts at once and the              each synchronizer take a short pulse at the same
+     held access can change while the core half            edges or not at all (*Havenstone-VRS
+     still acts                                            specification*, section 9.5)
+E17  "After ``rst_n`` rises, the core accepts its low      No ``clk`` port transfer before edge 4 of the    none for the edge; the
+     first transfer within 4 ``clk`` cycles" is            rise, counted as for the fall, and ``ret_ready`` ``resets`` run checks
+     wrong counted at the pin, where edge 4 can            and ``rimg_rready`` can rise after edge 3        only that
+     be the sixth edge                                                                                      ``ret_ready`` rises
+                                                                                                            within 5 cycles of the
+                                                                                                            rise in simulation
+E18  The interface gave the two-cycle ERROR to    low      "A core access"                                  document fix
+     any access whose address phase finds the
+     core-reset indication set, while
+     configuration accesses are served
+E19  The specification said a write is carried    low      Stated for ``rst_n`` alone, with the ``hresetn`` document fix
+     out exactly when the performed flag is set,           case beside it (*Havenstone-VRS specification*,
+     which fails under ``hresetn``, where the              section 9.1)
+     crossing reset clears the flag with the
+     handshake
+E20  The revised sections contradicted each       low      The synchronizers and the late copy are named    document fix
+     other: every reset through a two-stage                apart. The path into ``clk`` is bounded by the
+     synchronizer, though the fabric side takes            1 ns maximum delay of the crossing constraints,
+     ``hresetn`` directly and the late copy has            and the input budget times only ``hclk`` flops.
+     no release stages; ``hresetn``'s path both            Two clears. 4 ``hclk`` cycles derived, release
+     untimed and held tighter by its ``hclk``              2.0's 6 kept. A write is carried out only before
+     input budget; three asynchronous clears with          edge 3 of ``rst_n``. Run 25 was made again at
+     two listed; a derivation of ``hresetn``'s             3ae9836 with the patch of 658101f, and runs 26
+     6 ``hclk`` cycles that did not add up; a              and 27 are planned
+     write before edge 3 of either reset cleared
+     at edge 3 of ``rst_n``; run 25 stated as
+     made before the configuration fix
+E21  Numbers were missing: the reset values of    low      Reset values given (row E11). The two            the ECO's floorplan
+     the crossing fields, whether the ECO's new            ``hresetn`` delay flops and ``xack_performed``   check with its list of
+     flops are on the scan chains, and the                 stay off the chains, so release 2.0's chains and flops kept off the
+     make-up of the access time of 5 to                    pattern lengths are kept. The delay flops take a chains, in run 26,
+     8 ``hclk`` cycles                                     reset pin as data, as the synchronizers do, and  planned
+                                                           the faults of ``xack_performed`` are not reached
+                                                           by the scan test, which is open (*Havenstone-VRS
+                                                           specification*, sections 12 and 14). The access
+                                                           time is not broken down
 ==== ============================================ ======== ================================================ ======================
 
