@@ -553,7 +553,7 @@ routed top that changes the reset crossing of the register port
 register map and the transfer rules are unchanged. For chip integration
 the ECO changes the behaviour of both resets and widens the clocks that
 the block accepts. This section gives the rules of *Havenstone-VRS
-interface*, sections 1, 3.3 and 3.4, which hold for release 2.1, and
+interface*, sections 1, 2.1, 3.3 and 3.4, which hold for release 2.1, and
 *Havenstone-VRS specification*, section 9, derives them. The ECO's layout
 has no recorded run yet, so this section gives no layout figure, and
 every figure of sections 1 to 9 is release 2.0's.
@@ -570,8 +570,9 @@ Item           Range or condition
 ============== ======================================================
 ``clk``        500 MHz to 1.0 GHz
 ``hclk``       100 MHz to 400 MHz
-Both           Th >= Tc + 0.6 ns, so with ``clk`` at 500 MHz ``hclk``
-               must stay at or below 384 MHz
+Both           Th >= Tc + 0.68 ns, so with ``clk`` at 500 MHz ``hclk``
+               must stay at or below 370 MHz, and ``hclk`` at
+               400 MHz needs ``clk`` at 550 MHz or above
 ============== ======================================================
 
 Both clocks must run while either reset is low and while a core register
@@ -599,9 +600,10 @@ Address phase while the core-     two-cycle ERROR at once, no request
 reset indication is set
 Write whose data phase finds the  two-cycle ERROR one cycle later, no
 indication set                    request, no effect
-Access waiting when ``hresetn``   dropped at the first ``hclk`` edge after
-falls                             the fall with ``ahb_hreadyout`` high and
-                                  ``ahb_hresp`` low; no response is owed
+Access waiting when ``hresetn``   dropped at the first or second ``hclk``
+falls                             edge after the fall, leaving
+                                  ``ahb_hreadyout`` high and ``ahb_hresp``
+                                  low; no response is owed
 ================================= ===========================================
 
 OKAY is given only on a performed acknowledge. A write that ``rst_n``
@@ -609,25 +611,50 @@ meets and that ends with OKAY took effect before the reset, and the core
 registers are then reset with the rest of the core, so a START answered
 with OKAY can start a frame that the reset abandons. A write that the core
 half carries out while ``hresetn`` crosses is carried out once with its
-own offset and data, and a START then copies the configuration as it was
+own offset and data, also when it was sent at the first or second ``hclk``
+edge after the fall, and a START then copies the configuration as it was
 written before the fall.
+
+Until the fabric side takes the fall of ``hresetn``, ``ahb_hreadyout`` can
+stay low, or the first cycle of an ERROR continue, for up to two ``hclk``
+edges. AHB-Lite expects ``HREADYOUT`` high during reset. The fabric side
+takes ``hresetn`` synchronously, as release 2.0 did, and the master, which
+takes the same reset, samples nothing, so this stays open.
 
 10.3 Reset edges
 ----------------
 
-Each reset reaches each clock through a two-stage synchronizer that
-asserts and releases on that clock's rising edges. Edges are counted from
-edge 1, the first edge at which the synchronizer samples the change. A
-transfer on a ``clk`` port can still take place at edges 1 to 3 after
+``rst_n`` reaches each clock, and ``hresetn`` reaches ``clk``, through a
+two-stage synchronizer that asserts and releases on that clock's rising
+edges. The fabric side takes ``hresetn`` directly on ``hclk``, and a late
+copy of it asserts two ``hclk`` edges after the fall and releases with the
+rise. Edges are counted from edge 1, the first edge at which the
+synchronizer samples the change. Edge 1 comes at most d + Tc + w after the
+change at the pin, where d is the 1 ns bound of the timing constraints on
+the reset's path, Tc the clock's period and w = 105 ps the sampling
+window with the clock's setup uncertainty. In release 2.0 the
+synchronizers asserted as soon as the reset reached them.
+
+A transfer on a ``clk`` port can still take place at edges 1 to 3 after
 ``rst_n`` falls. From edge 4 until the reset ends no port accepts or
-starts a transfer. Counted at the pin, edge 4 is at most the fifth rising
-edge of ``clk`` after the fall, or the sixth when the fall reaches the
-synchronizer inside a sampling window. The dispatcher's launch and return
-ports, the rate image's AXI interconnect and the L2 crossbar's four write
-ports must be reset with the core and drop what they hold for the block,
-so that a transfer in those first edges is lost on both sides with the
-rest of the frame. In release 2.0 the synchronizers asserted as soon as the reset
-reached them.
+starts a transfer. Counted at the pin, edge 4 is at most the sixth rising
+edge of ``clk`` after the fall at 1.0 GHz, and at most the fifth with a
+``clk`` period above 1.105 ns. The dispatcher's launch and return ports,
+the rate image's AXI interconnect and the L2 crossbar's four write ports
+must be held in reset from the fall of ``rst_n`` at the pin, take their
+reset no later than the block's edge 3, and drop what they hold for the
+block. A transfer in those first edges is then lost on both sides with the
+rest of the frame. The block's ``valid`` and ``ready`` outputs can stay
+high for up to three edges after the fall, which AXI4 does not allow of
+``ARVALID`` in reset, so the neighbours must ignore them while in reset.
+This window is open in release 2.1, as it was in release 2.0. At power-on
+the ``valid`` outputs are unknown until ``clk`` has run three edges with
+``rst_n`` low, so ``rst_n`` must be low with ``clk`` running for at least
+its minimum length before any ``valid`` output is relied on.
+
+``test_mode`` holds the synchronized resets released, but not the fabric
+side's direct use of ``hresetn`` or its late copy, so both ``rst_n`` and
+``hresetn`` must be held high whenever ``test_mode`` is high.
 
 10.4 Reset lengths and access after the rise
 --------------------------------------------
@@ -646,17 +673,20 @@ hresetn   16 ``clk`` and 6 ``hclk``   16 ns            at most 60 ns
 ========= =========================== ================ ===================
 
 Release 2.0 needed 16 ``clk`` cycles for ``rst_n``, because its assertion
-took no clock edges. The first accesses after each rise are given in the
-following table.
+took no clock edges. Between two resets ``hresetn`` must stay high for at
+least 3 ``hclk`` cycles and 1 ns, and ``rst_n`` needs no minimum high
+time. The first accesses after each rise are given in the following
+table.
 
 ========= ===================================================================
 Rise      First access
 ========= ===================================================================
-rst_n     The core accepts its first transfer within 4 ``clk`` cycles. The
-          register port answers core accesses from ``hclk`` edge 3 after the
-          rise, at most 1.2 ns and three ``hclk`` cycles after the rise at
-          the pin (8.7 ns at 400 MHz, 31.2 ns at 100 MHz). An earlier core
-          access gets the two-cycle ERROR.
+rst_n     ``ret_ready`` and ``rimg_rready`` can rise after edge 3 of the
+          rise, so no ``clk`` port transfer takes place before edge 4,
+          counted as for the fall. The register port answers core accesses
+          from ``hclk`` edge 3 after the rise, at most d + 3 Th + w after
+          the rise at the pin (8.6 ns at 400 MHz, 31.1 ns at 100 MHz). An
+          earlier core access gets the two-cycle ERROR.
 hresetn   An access in the first ``hclk`` cycle after the rise is served.
           A core access then can take one ``hclk`` cycle more than its
           usual time.
