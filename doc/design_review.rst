@@ -129,8 +129,8 @@ Revision 2 walks the tiles of each row from the right (*Havenstone-VRS
 specification*, sections 4 to 6). It removes the held tiles and their
 replays, so the fixes of rows R1, S5, S6, T2, T4, T5 and T11 no longer
 stand in the design. Their failing cases are covered by the new order and
-by the rows below. The revision's plan was read by a reviewer who had no
-part in it, and these are the faults found in that reading.
+by the rows below. The revision's plan had an independent reading, and
+these are the faults found in it.
 
 ==== ============================================ ======== ================================================ ======================
 Row  Failing case                                 Severity Fix                                              Covered by
@@ -473,8 +473,8 @@ the middle of the strip and were not traced to their beats.
 3 Revision 2, second review
 ===========================
 
-A second reviewer, with no part in revision 2, read its specification and
-interface and worked cases through them with a cycle model of their rules.
+A second independent reading of revision 2's specification and interface
+worked cases through them with a cycle model of their rules.
 The faults found are given in the table below. Rows F1, F2 and F7 to F9 lie
 in the return path and are fixed in its revision. The other rows were
 worked in the RTL, and each case was run in a short directed simulation
