@@ -68,10 +68,17 @@ ECO_NETLIST = $(PYTHON) scripts/eco_netlist.py $(1) --lib $(CELL_LIBS) \
 
 eco-change: $(ECO_CHANGE)/edits.tcl
 
-$(ECO_CHANGE)/edits.tcl: $(TOP_PNR)/final.v $(TOP_PNR)/final.def $(ECO_SYNTH)/synth.v scripts/eco_netlist.py
+# Points whose logic is copied whole from the synthesis, without reusing
+# the routed top's internal nets. The sign-off command's proof and its gate
+# simulation (run 26) found the two read data bits below wrong where the
+# script had reused a net that the random patterns could not tell apart
+# from the one needed (the ID register's read-back of bit 14).
+ECO_EXACT := reg:u_regs.ahb_hrdata[14]:D reg:u_regs.ahb_hrdata[31]:D
+
+$(ECO_CHANGE)/edits.tcl: $(TOP_PNR)/final.v $(TOP_PNR)/final.def $(ECO_SYNTH)/synth.v scripts/eco_netlist.py eco/eco.mk
 	@mkdir -p $(@D)
 	$(call ECO_NETLIST,diff) --routed $(TOP_PNR)/final.v --def $(TOP_PNR)/final.def --new $(ECO_SYNTH)/synth.v \
-	  --clock-like $(ECO_CLOCK_LIKE) --out $(@D) | tee $(@D)/change.log
+	  --clock-like $(ECO_CLOCK_LIKE) --exact $(ECO_EXACT) --out $(@D) | tee $(@D)/change.log
 
 # ------------------------------------------------------------------------------
 # ECO on release 2.0's routed top

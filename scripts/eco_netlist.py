@@ -511,7 +511,7 @@ def tcl_quote(name):
     return "{" + name + "}"
 
 
-def make_eco(old, new, changed, added_registers, locations, clock_nets, prefix):
+def make_eco(old, new, changed, added_registers, locations, clock_nets, prefix, exact=()):
     """Returns the new cells, the rewired pins and the removed cells."""
     index = defaultdict(list)
     for net, (inst, pin) in old.driver.items():
@@ -539,21 +539,25 @@ def make_eco(old, new, changed, added_registers, locations, clock_nets, prefix):
         inst = old.driver.get(net, (None, None))[0]
         return locations.get(inst)
 
-    def realize(net, near):
-        if net in created:
-            return created[net]
+    def realize(net, near, strict=False):
+        memo = created_strict if strict else created_loose
+        if net in memo:
+            return memo[net]
         if net in ("1'b0", "1'b1"):
             fail("a constant reaches the change; ties are not handled")
         value = new.value(net)
         ones = bin(value).count("1")
         candidates = index.get(value, []) if RARE <= ones <= WIDTH - RARE else []
         candidates = [c for c in candidates if c not in values_changed]
+        if strict:
+            # Only leaves are taken from the routed netlist, by name
+            candidates = []
         key = new.leaf_key(net)
         if key is not None and key.startswith("port:"):
             best = key[5:]
             if candidates:
                 best = min(candidates, key=lambda n: distance(location_of_net(n), near))
-            created[net] = best
+            memo[net] = best
             used.add(best)
             return best
         if key is not None and key.startswith("reg:"):
@@ -567,14 +571,16 @@ def make_eco(old, new, changed, added_registers, locations, clock_nets, prefix):
                     target = f"{prefix}_net_{counter[0]}"
                     new_nets.append(target)
                     connections.append((inst, pin, target))
-                created[net] = target
+                memo[net] = target
                 used.add(target)
                 return target
-            created[net] = realize_register(register)
-            return created[net]
+            if net not in created_loose:
+                created_loose[net] = realize_register(register)
+            memo[net] = created_loose[net]
+            return memo[net]
         if candidates:
             best = min(candidates, key=lambda n: distance(location_of_net(n), near))
-            created[net] = best
+            memo[net] = best
             used.add(best)
             return best
         if key is not None:
@@ -584,14 +590,14 @@ def make_eco(old, new, changed, added_registers, locations, clock_nets, prefix):
         counter[0] += 1
         cell_name = f"{prefix}_{counter[0]}"
         net_name = f"{prefix}_net_{counter[0]}"
-        created[net] = net_name
+        memo[net] = net_name
         new_nets.append(net_name)
         cell = {"name": cell_name, "master": master, "pins": {}, "near": near, "from": inst}
         new_cells.append(cell)
         cell["pins"][pin] = net_name
         for input_pin in new.cells[master].inputs:
             if input_pin in pins:
-                cell["pins"][input_pin] = realize(pins[input_pin], near)
+                cell["pins"][input_pin] = realize(pins[input_pin], near, strict)
         return net_name
 
     def realize_register(register):
@@ -685,6 +691,8 @@ def make_eco(old, new, changed, added_registers, locations, clock_nets, prefix):
 
     values_changed = set()
     used = set()
+    created_strict = {}
+    created_loose = created
     new_points = new.points()
     old_points = old.points()
     for point in changed:
@@ -692,6 +700,9 @@ def make_eco(old, new, changed, added_registers, locations, clock_nets, prefix):
         near = locations.get(old_inst) if old_inst else None
         new_net = new.point_net(new_points[point])
         old_net = old.point_net(old_points[point])
+        if point in exact:
+            connections.append((old_inst, pin, realize(new_net, near, strict=True)))
+            continue
         if old_net is not None and rectify(old_net, new_net, near):
             continue
         target = realize(new_net, near)
@@ -790,6 +801,9 @@ def main():
     parser.add_argument("--clock-like", nargs="*", default=[],
                         help="NEW=OLD: a new register takes the leaf clock net of routed register OLD")
     parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--exact", nargs="*", default=[],
+                        help="changed points whose logic is copied whole, with only registers and inputs "
+                             "taken from the routed netlist")
     args = parser.parse_args()
 
     if args.mode == "rename":
@@ -847,7 +861,11 @@ def main():
     locations = read_def_locations(args.def_file, fill)
     clock_nets = dict(item.split("=", 1) for item in args.clock_like)
 
-    new_cells, new_nets, connections = make_eco(old, new, changed, added_registers, locations, clock_nets, args.prefix)
+    unknown = [point for point in args.exact if point not in changed]
+    if unknown:
+        fail(f"exact points that are not changed points: {' '.join(unknown)}")
+    new_cells, new_nets, connections = make_eco(old, new, changed, added_registers, locations, clock_nets,
+                                                args.prefix, set(args.exact))
     connections.extend(item for item in released if item[1] != "SETN")
     live = {target for _, _, target in connections}
     for cell in new_cells:
