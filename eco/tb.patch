@@ -14,46 +14,58 @@ diff -ruN a/tb/vrs_block_checker.sv b/tb/vrs_block_checker.sv
 diff -ruN a/tb/vrs_tb.sv b/tb/vrs_tb.sv
 --- a/tb/vrs_tb.sv
 +++ b/tb/vrs_tb.sv
-@@ -33,6 +33,11 @@
+@@ -33,6 +33,13 @@
    localparam real       HCLK_PERIOD     = 2.5;
    localparam int        STALL_LIMIT     = 20000;
  
 +  // Minimum reset lengths and the step of the reset sweeps
-+  localparam int        RST_N_MIN_CLK    = 16;
++  localparam int        RST_N_MIN_CLK    = 18;
++  localparam int        RST_N_MIN_HCLK   = 6;
++  localparam int        HRESETN_MIN_CLK  = 16;
 +  localparam int        HRESETN_MIN_HCLK = 6;
 +  localparam real       SWEEP_STEP       = 0.05;
 +
    // --------------------------------------------------------------------------
    // Clocks and resets
    // --------------------------------------------------------------------------
-@@ -531,13 +536,21 @@
+@@ -531,15 +538,31 @@
        @(posedge hclk);
    endtask
  
 -  // Minimum reset length: 16 clk and 6 hclk cycles
+-  function automatic real reset_length();
 +  // Minimum reset lengths
 +  function automatic real core_reset_length();
-+    return real'(RST_N_MIN_CLK) * clk_period + 0.01;
++    real length;
++    length = real'(RST_N_MIN_CLK) * clk_period;
++    if (length < real'(RST_N_MIN_HCLK) * HCLK_PERIOD)
++      length = real'(RST_N_MIN_HCLK) * HCLK_PERIOD;
++    return length + 0.01;
 +  endfunction
 +
 +  function automatic real fabric_reset_length();
-+    return real'(HRESETN_MIN_HCLK) * HCLK_PERIOD + 0.01;
-+  endfunction
-+
-   function automatic real reset_length();
      real length;
 -    length = 16.0 * clk_period;
 -    if (length < 6.0 * HCLK_PERIOD)
 -      length = 6.0 * HCLK_PERIOD;
--    return length + 0.01;
++    length = real'(HRESETN_MIN_CLK) * clk_period;
++    if (length < real'(HRESETN_MIN_HCLK) * HCLK_PERIOD)
++      length = real'(HRESETN_MIN_HCLK) * HCLK_PERIOD;
+     return length + 0.01;
+   endfunction
+ 
++  function automatic real reset_length();
++    real length;
 +    length = core_reset_length();
 +    if (length < fabric_reset_length())
 +      length = fabric_reset_length();
 +    return length;
-   endfunction
- 
++  endfunction
++
    // --------------------------------------------------------------------------
-@@ -2068,8 +2081,20 @@
+   // Resets
+   // --------------------------------------------------------------------------
+@@ -2068,8 +2091,20 @@
      // rst_n in each cycle of a CTRL write
      for (int delay = 0; delay < 10; delay++)
        core_reset_in_write(delay);
@@ -74,7 +86,7 @@ diff -ruN a/tb/vrs_tb.sv b/tb/vrs_tb.sv
    // As for the write below, with a read. A read that ends with OKAY returns
    // the value that the register held before the reset.
    task automatic core_reset_in_read(input bit [11:0] offset, input string name, input int delay);
-@@ -2102,10 +2127,7 @@
+@@ -2102,10 +2137,7 @@
      edge_count = done > fall ? hclk_edges_since(fall, done) : 0;
      note($sformatf("%s: %s with 0x%08x at hclk edge %0d after the fall, 0x%08x before", label, error ? "ERROR" : "OKAY",
                     data, edge_count, held));
@@ -86,7 +98,7 @@ diff -ruN a/tb/vrs_tb.sv b/tb/vrs_tb.sv
      if (!error && data !== held)
        fail($sformatf("%s: OKAY with 0x%08x, %s held 0x%08x before the reset", label, data, name, held));
      #(reset_length());
-@@ -2113,11 +2135,10 @@
+@@ -2113,11 +2145,10 @@
      reg_expect(offset, 32'h0, label);
    endtask
  
@@ -102,7 +114,7 @@ diff -ruN a/tb/vrs_tb.sv b/tb/vrs_tb.sv
    task automatic core_reset_in_write(input int delay);
      string     label;
      realtime   fall;
-@@ -2146,16 +2167,482 @@
+@@ -2146,16 +2177,482 @@
      u_ahb.start_now = 1'b0;
      edge_count = done > fall ? hclk_edges_since(fall, done) : 0;
      note($sformatf("%s: %s at hclk edge %0d after the fall", label, error ? "ERROR" : "OKAY", edge_count));
@@ -589,7 +601,7 @@ diff -ruN a/tb/vrs_tb.sv b/tb/vrs_tb.sv
    // Main
    // --------------------------------------------------------------------------
  
-@@ -2194,6 +2681,7 @@
+@@ -2194,6 +2691,7 @@
        "tall":        test_tall();
        "rate_1x4":    test_rate_1x4();
        "resets":      test_resets();
