@@ -189,9 +189,11 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
 # Hold repair
 # ----------------------------------------------------------------------------
 # The new and rewired paths lost the hold buffers of the logic that they
-# replace, so hold is repaired on the extracted route. Only their endpoints
-# fail, because every other path met hold in the start database. The new
-# buffers get fill removed beside them in the same way as the new cells.
+# replace, so hold is repaired on the extracted route. Every net that the
+# change did not touch is held as it is, since some untouched paths, such
+# as write-back outputs, sit under the repair margin in this extraction
+# and met hold at sign-off. The new buffers get fill removed beside them
+# in the same way as the new cells.
 proc remove_fill_near {insts margin} {
   set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
   set rows [dict create]
@@ -247,7 +249,16 @@ if {$hold_failing > 0} {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+  set held [get_nets *]
+  set_dont_touch $held
+  foreach name [dict keys $touched] {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      unset_dont_touch $net
+    }
+  }
   repair_timing -hold -hold_margin $hold_margin
+  unset_dont_touch $held
   set added {}
   set resized {}
   foreach inst [$block getInsts] {
@@ -331,3 +342,8 @@ read_spef $::env(STAGE_DIR)/final.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 report_corner_timing $reports/final_timing.rpt SS FF
+lassign [corner_slack SS max] setup_worst setup_total setup_failing
+lassign [corner_slack FF min] hold_worst hold_total hold_failing
+if {$setup_failing > 0 || $hold_failing > 0} {
+  flow_error "after the ECO $setup_failing endpoints fail setup at SS and $hold_failing hold at FF"
+}
