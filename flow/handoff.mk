@@ -173,7 +173,7 @@ own-checks-bad: check-floorplan-bad check-scan-bad check-reset-bad check-flat-ti
 # top of release 2.0 and the ECO's top then run side by side.
 SIGNOFF_TOP_CORES ?= $(SIGNOFF_CORES)
 
-signoff: handoff eco-handoff
+signoff: handoff eco-handoff eco-sources eco-synth
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run signoff/vrs_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vrs_slice > $(SIGNOFF_OUT)/vrs_slice.log 2>&1 || status=1; \
