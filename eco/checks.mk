@@ -125,11 +125,11 @@ eco-check-views: eco-views
 	$(CHECK_VIEWS) --cell vrs_top $(call view_files,$(ECO_PNR),vrs_top) --output wb0_valid --input ret_valid \
 	  --obstruction M1 M2 M3 M4 M5 M6 M7 M8 M9 --out $(ECO_CHECKS)/views/vrs_top | tee $(ECO_CHECKS)/views/vrs_top.txt
 
-# The ECO's top beside release 2.0's, after make handoff
+# The ECO's top beside release 2.0's, after release 2.0's hand-off
 ECO_HANDOFF := $(HANDOFF)/vrs_top_eco1
 
-eco-handoff: handoff eco-gds eco-views eco-check-views
-	@test -f $(HANDOFF)/source.txt || { echo "no release 2.0 hand-off, run make handoff first"; exit 1; }
+eco-handoff: handoff-release20 eco-gds eco-views eco-check-views
+	@test -f $(HANDOFF)/source.txt || { echo "no release 2.0 hand-off, run make handoff-release20 first"; exit 1; }
 	rm -rf $(ECO_HANDOFF)
 	mkdir -p $(ECO_HANDOFF)
 	cp $(ECO_PNR)/final.gds $(ECO_HANDOFF)/vrs_top.gds
