@@ -60,11 +60,14 @@ def main():
                 print(f"FAIL unread line in {args.hold}: {line.strip()}")
                 sys.exit(1)
     sinks = [cell["name"] for cell in change["new_cells"] if cell["name"] == cell["from"]]
+    new_names = {cell["name"] for cell in change["new_cells"]}
+    resized_old = [name for name in resized if name not in new_names]
 
     block = [BEGIN, "[frozen]\n", f'start  = "{args.start}"\n',
              'keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n',
              f"# Not counted by the check: {len(fill)} fill cells removed in the windows and filled\n",
-             f"# again, and {len(resized)} cells resized in place by the hold repair\n",
+             f"# again, and {len(resized_old)} cells of the start database resized in place by the\n",
+             f"# load and hold repair ({len(resized) - len(resized_old)} more resized cells are the change's own)\n",
              "except = [\n",
              f"  # logic cells that the netlist change removes ({len(removed)})\n",
              quoted(sorted(removed), "  ") + ",\n",

@@ -525,9 +525,30 @@ def make_eco(old, new, changed, added_registers, locations, clock_nets, prefix, 
         if "clk" in net.lower() and master.startswith(("BUF", "CKINV", "INV", "ICG")):
             continue
         index[value].append(net)
-    for port, direction in old.netlist.ports.items():
-        if direction == "input":
-            index[old.value(port)].insert(0, port)
+    # An input port's own net feeds only its port buffers (the input buffer
+    # and the hold buffers before it), so new loads take the net at the end
+    # of that chain, as the logic that they join does, and never the port
+    def buffered(port):
+        net = port
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            loads = old.loads.get(net, [])
+            if len(loads) != 1:
+                break
+            inst = loads[0][0]
+            master, pins = old.netlist.insts[inst]
+            if not master.startswith("BUFx"):
+                break
+            outputs = [n for q, n in pins.items() if q.split("[")[0] in old.cells[master].outputs]
+            if len(outputs) != 1 or not old.loads.get(outputs[0]):
+                break
+            net = outputs[0]
+        if net == port and old.loads.get(port):
+            fail(f"input port {port} meets logic with no buffer in the routed netlist")
+        return net
+
+    inputs = {port for port, direction in old.netlist.ports.items() if direction == "input"}
 
     created = {}
     new_cells = []
@@ -554,9 +575,9 @@ def make_eco(old, new, changed, added_registers, locations, clock_nets, prefix, 
             candidates = []
         key = new.leaf_key(net)
         if key is not None and key.startswith("port:"):
-            best = key[5:]
-            if candidates:
-                best = min(candidates, key=lambda n: distance(location_of_net(n), near))
+            if key[5:] not in inputs:
+                fail(f"port {key[5:]} of the new netlist is not an input of the routed netlist")
+            best = buffered(key[5:])
             memo[net] = best
             used.add(best)
             return best

@@ -31,8 +31,20 @@ proc touch {net} {
   }
 }
 
+# Instance names keep the escaped brackets of the routed netlist's
+# registers, so that the DEF and the extracted parasitics name them alike
+proc escaped {name} {
+  if {[string first "\\" $name] >= 0} {
+    return $name
+  }
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_inst {name} {
   set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [escaped $name]]
+  }
   if {$inst eq "NULL"} {
     flow_error "no instance $name"
   }
@@ -59,7 +71,7 @@ proc eco_cell {name master_name x y} {
   if {$master eq "NULL"} {
     flow_error "no master $master_name"
   }
-  set inst [odb::dbInst_create $::block $master $name]
+  set inst [odb::dbInst_create $::block $master [escaped $name]]
   if {$inst eq "NULL"} {
     flow_error "instance $name exists already"
   }
@@ -186,7 +198,7 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
                -output_drc $reports/eco_drc.rpt -verbose 1
 
 # ----------------------------------------------------------------------------
-# Hold repair
+# Load and hold repair
 # ----------------------------------------------------------------------------
 # The new and rewired paths lost the hold buffers of the logic that they
 # replace, so hold is repaired on the extracted route. Every net that the
@@ -237,13 +249,33 @@ proc route_timing {name} {
   report_corner_timing $::reports/$name.rpt SS FF
 }
 
+# Slew, capacitance and fanout violations, one line each, from the limits
+# of Liberty and the SDC
+proc limit_violations {file} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  set handle [open $file w]
+  puts $handle $text
+  close $handle
+  return [regexp -all {VIOLATED} $text]
+}
+
+# The new cells copy the synthesized masters, which carry no load repair,
+# and new loads join existing nets, so the touched nets get the design
+# repair of the routing stage (with its slew margin) before the hold
+# repair. Cells of the start database are held, so that the repair only
+# buffers the touched nets and sizes the new cells.
 set hold_margin 10
+set slew_margin 20
 set hold_changes {}
 route_timing eco_route
 lassign [corner_slack FF min] hold_worst hold_total hold_failing
+set limits_failing [limit_violations $reports/eco_route_limits.rpt]
 puts "ECO: hold after the first route: $hold_failing endpoints fail, worst [format %.1f $hold_worst] ps"
+puts "ECO: $limits_failing slew, capacitance or fanout violations after the first route"
 
-if {$hold_failing > 0} {
+if {$hold_failing > 0 || $limits_failing > 0} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -257,6 +289,16 @@ if {$hold_failing > 0} {
       unset_dont_touch $net
     }
   }
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]] && ![[$inst getMaster] isFiller]} {
+      lappend held_cells [$inst getName]
+    }
+  }
+  set held_cells [get_cells $held_cells]
+  set_dont_touch $held_cells
+  repair_design -slew_margin $slew_margin
+  unset_dont_touch $held_cells
   repair_timing -hold -hold_margin $hold_margin
   unset_dont_touch $held
   set added {}
@@ -273,7 +315,7 @@ if {$hold_failing > 0} {
     lappend hold_changes "resized [$inst getName]"
   }
   set fill_removed [remove_fill_near [concat $added $resized] [um 2.0]]
-  puts "ECO: [llength $added] hold buffers added, [llength $resized] cells resized, $fill_removed fill cells removed"
+  puts "ECO: [llength $added] repair buffers added, [llength $resized] cells resized, $fill_removed fill cells removed"
   set locked {}
   set moving [dict create]
   foreach inst [concat $added $resized] {
@@ -344,6 +386,7 @@ read_constraints $::env(SDC)
 report_corner_timing $reports/final_timing.rpt SS FF
 lassign [corner_slack SS max] setup_worst setup_total setup_failing
 lassign [corner_slack FF min] hold_worst hold_total hold_failing
-if {$setup_failing > 0 || $hold_failing > 0} {
-  flow_error "after the ECO $setup_failing endpoints fail setup at SS and $hold_failing hold at FF"
+set limits_failing [limit_violations $reports/final_limits.rpt]
+if {$setup_failing > 0 || $hold_failing > 0 || $limits_failing > 0} {
+  flow_error "after the ECO $setup_failing endpoints fail setup at SS, $hold_failing hold at FF, and $limits_failing slew, capacitance or fanout limits"
 }
