@@ -138,6 +138,18 @@ puts "ECO: [llength $new_cells] cells added, [llength $removed_boxes] removed, $
 puts "ECO: $fill_removed fill cells removed in the windows of the new cells"
 connect_supplies
 
+# Places of the start database's cells, which the stage must keep
+set start_places [dict create]
+set added_set [dict create]
+foreach inst $new_cells {
+  dict set added_set $inst 1
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller] && ![dict exists $added_set $inst]} {
+    dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -289,18 +301,30 @@ if {$hold_failing > 0 || $limits_failing > 0} {
       unset_dont_touch $net
     }
   }
+  # Cells of the start database are held and locked through both repairs,
+  # so that the repairs neither size nor shift them
   set held_cells {}
+  set locked {}
   foreach inst [$block getInsts] {
-    if {![dict exists $new_names [$inst getName]] && ![[$inst getMaster] isFiller]} {
-      lappend held_cells [$inst getName]
+    if {![dict exists $new_names [$inst getName]]} {
+      if {![[$inst getMaster] isFiller]} {
+        lappend held_cells [$inst getName]
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     }
   }
   set held_cells [get_cells $held_cells]
   set_dont_touch $held_cells
   repair_design -slew_margin $slew_margin
-  unset_dont_touch $held_cells
   repair_timing -hold -hold_margin $hold_margin
+  unset_dont_touch $held_cells
   unset_dont_touch $held
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set added {}
   set resized {}
   foreach inst [$block getInsts] {
@@ -387,6 +411,17 @@ report_corner_timing $reports/final_timing.rpt SS FF
 lassign [corner_slack SS max] setup_worst setup_total setup_failing
 lassign [corner_slack FF min] hold_worst hold_total hold_failing
 set limits_failing [limit_violations $reports/final_limits.rpt]
+set moved {}
+dict for {name place} $start_places {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+    lappend moved $name
+  }
+}
+write_report $reports/eco_moved.txt $moved
+if {[llength $moved] > 0} {
+  flow_error "the ECO moved [llength $moved] cells of the start database: [lrange $moved 0 4]"
+}
 if {$setup_failing > 0 || $hold_failing > 0 || $limits_failing > 0} {
   flow_error "after the ECO $setup_failing endpoints fail setup at SS, $hold_failing hold at FF, and $limits_failing slew, capacitance or fanout limits"
 }
