@@ -42,3 +42,28 @@ vrs_top,setup_slack_ns,0.014727
 vrs_top,synth_cells,39862
 vrs_top,timed_endpoints,49388
 vrs_top,wire_length_um,681742
+vrs_top_eco1,bench_beats_per_cycle,1
+vrs_top_eco1,bench_beats_per_cycle_1x4,1
+vrs_top_eco1,bench_beats_per_cycle_1x4_bilinear,0.928
+vrs_top_eco1,bench_beats_per_cycle_2x2,1
+vrs_top_eco1,bench_beats_per_cycle_2x2_bilinear,0.945
+vrs_top_eco1,bench_beats_per_cycle_4x1,1
+vrs_top_eco1,bench_beats_per_cycle_4x1_bilinear,0.493
+vrs_top_eco1,bench_beats_per_cycle_bilinear,0.996
+vrs_top_eco1,bench_cycles,10760
+vrs_top_eco1,bench_pixels_per_lane_cycle,1
+vrs_top_eco1,bench_return_to_write_cycles,17
+vrs_top_eco1,bench_write_cycles_behind_first_beat,17
+vrs_top_eco1,cell_area_um2,8536.24
+vrs_top_eco1,core_area_um2,127844
+vrs_top_eco1,die_area_um2,128801
+vrs_top_eco1,excepted_endpoints,844
+vrs_top_eco1,exceptions,16
+vrs_top_eco1,hold_slack_ns,0.01268
+vrs_top_eco1,max_delays_ns,11
+vrs_top_eco1,period_ns,1
+vrs_top_eco1,power_mw,284.366
+vrs_top_eco1,setup_slack_ns,0.015426
+vrs_top_eco1,synth_cells,39716
+vrs_top_eco1,timed_endpoints,49388
+vrs_top_eco1,wire_length_um,685643
