@@ -54,6 +54,10 @@ Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overfl
 23  vrs_top (bench)  650aef5  RTL bench     --        --        --        --        --     --       --
 24  vrs_top (bench)  a17d9f0  RTL bench     --        --        --        --        --     --       --
 25  vrs_top (bench)  3ae9836  RTL bench     --        --        --        --        --     --       --
+26  vrs_top_eco1     78a1042  GDS, sign-off +15.4     0         +12.7     --        0      39,548   8,536
+27  vrs_slice        1f43863  GDS, release  +16.0     0         +7.8      --        0      21,799   4,059
+27  vrs_top          1f43863  GDS, release  +14.7     0         +12.7     --        0      39,694   8,525
+27  vrs_top_eco1     1f43863  GDS, release  +15.4     0         +12.7     --        0      39,548   8,536
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 
 The records below give the cause and the fix of each.
@@ -82,3 +86,5 @@ The records below give the cause and the fix of each.
 - ``23_reset_reads.rst``: the ``resets`` run's read sweeps with their outcome and read data checked; bench, coverage, mutants and gatesim unchanged.
 - ``24_rate_trace.rst``: return port trace of the rate frames, with the causes of the bilinear rates.
 - ``25_eco1_tests.rst``: ECO 1's reset sweeps, passing on the ECO's RTL in the simulator and Verilator (7.1 s for the twelve runs in the sign-off build, 12.3 s with ``--binary``), the ``hresetn`` START sweep checking the frame that each START carried out runs from the configured values, and the fault copies, four of which release 2.0 hides at the ports.
+- ``26_eco1_layout.rst``: ECO 1's netlist change, layout stage and first sign-off runs on release 2.0's routed top: the three faults that whole sign-off runs found in earlier ECO layouts (unescaped names, new loads on port nets, no load repair; a cell shifted by the hold repair) and their fixes; every group run passes at 78a1042, with the before-and-after table.
+- ``27_release21.rst``: release 2.1, ``make signoff SIGNOFF_FLAGS=--release`` as one command from a fresh clone of 1f43863.
