@@ -669,9 +669,11 @@ of the performed flag in row E21.
 Run 25 holds the ECO's testbench sweeps and fault copies. It was first
 made at commit f9760b9 and made again at commit 3ae9836 with the RTL patch
 of 658101f, after the fix of row E7. The RTL patch of 4e89ffa, the fix of
-row E9, passes the twelve bench runs in the simulator, and that result has
-no run record yet. Run 26 (the ECO's layout and sign-off) and run 27 (the
-release run of 2.1) are planned and have not been made.
+row E9, passes the twelve bench runs in the simulator, and the sign-off
+command's bench and gate simulation groups pass it on the patched RTL and
+the ECO's routed netlist in run 26 (the ECO's layout and its first
+sign-off runs, commit 78a1042) and run 27 (the release run of 2.1, commit
+1f43863).
 
 Run 25's sweep drops ``hresetn`` in 50 ps steps through every cycle of a
 waiting CTRL write. Since 3ae9836 it writes a 36 x 20 frame's configuration
@@ -761,8 +763,9 @@ E9   A core write's data phase ends at the        medium   Fixed in the RTL patc
                                                                                                             every cycle of a
                                                                                                             waiting write as a
                                                                                                             regression, passing at
-                                                                                                            4e89ffa with no run
-                                                                                                            record yet
+                                                                                                            4e89ffa and in the
+                                                                                                            sign-off bench of
+                                                                                                            runs 26 and 27
 E10  After ``rst_n`` falls the ``clk`` ports'     medium   Open, not fixed in ECO 1. Release 2.0 had the    none; open
      ``valid`` and ``ready`` outputs stay active           same window of three edges under its fourth-edge
      until edge 3, up to the sixth pin edge at             rule, and a fix needs asynchronous clears on

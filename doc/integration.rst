@@ -554,9 +554,9 @@ register map and the transfer rules are unchanged. For chip integration
 the ECO changes the behaviour of both resets and widens the clocks that
 the block accepts. This section gives the rules of *Havenstone-VRS
 interface*, sections 1, 2.1, 3.3 and 3.4, which hold for release 2.1, and
-*Havenstone-VRS specification*, section 9, derives them. The ECO's layout
-has no recorded run yet, so this section gives no layout figure, and
-every figure of sections 1 to 9 is release 2.0's.
+*Havenstone-VRS specification*, section 9, derives them. Every figure of
+sections 1 to 9 is release 2.0's; section 10.6 gives the ECO's top
+against them.
 
 10.1 Clocks
 -----------
@@ -695,7 +695,7 @@ hresetn   An access in the first ``hclk`` cycle after the rise is served.
 10.5 Hand-off views
 -------------------
 
-The ECO's hand-off will hold the views of its top in
+The ECO's hand-off holds the views of its top in
 ``build/handoff/vrs_top_eco1/``, beside release 2.0's views of both
 levels in ``build/handoff/vrs_top/`` and ``build/handoff/vrs_slice/``.
 The slice is not touched, so release 2.0's slice views serve both tops.
@@ -714,5 +714,33 @@ SDC            constraints of the ``func`` and ``shift`` modes, one file
                each
 ============== ============================================================
 
-The build has no hand-off target for the ECO yet. None of these views has
-been written, and the checks of section 8 have not been run on them.
+``make handoff`` writes them after release 2.0's views, with
+``source.txt`` naming the commit and ``manifest.sha256`` listing the
+files. The views are read back in OpenROAD and OpenSTA and each SDC is
+read back on the netlist, as in section 8 (run 27).
+
+10.6 Figures of the ECO's top
+-----------------------------
+
+The ECO's top keeps release 2.0's outline, pins, pin order and every cell
+of its routed top in place, and its clock tree but for three new sinks on
+existing leaf nets. It differs from release 2.0's top only beside the
+register port. Its sign-off figures are given in the following table,
+from the release run of 2.1 (run 27) unless a row names another.
+
+================================ ================= ==================
+Figure                           Release 2.0       ECO 1
+================================ ================= ==================
+Setup slack, SS                  +14.7 ps          +15.4 ps
+Hold slack, FF                   +12.7 ps          +12.7 ps
+Flat setup and hold slack        +0.9 and +8.5 ps  +1.5 and +8.5 ps
+Port skew, clk and hclk, SS      45.3 and 11.9 ps  45.3 and 10.2 ps
+Clock insertion and core skew    519.7 and 74.0 ps 519.7 and 74.0 ps
+Power at SS, workload            284.4 mW          284.4 mW
+IR drop, VDD and VSS             1.57% and 1.73%   1.57% and 1.73%
+Cells added, removed, moved      --                314, 171, 0
+Nets rerouted                    --                884
+Hold buffers                     4,589             4,592 (run 26)
+================================ ================= ==================
+
+The ECO's views were not compared arc by arc with release 2.0's.

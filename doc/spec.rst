@@ -1811,7 +1811,8 @@ at commit f9760b9 and made again at commit 3ae9836 with the RTL patch of
 ``hresetn``. Its ``hresetn`` sweep then checks the frame that each START
 carried out. The RTL patch of 4e89ffa, in which the request toggle and held
 access follow the transfer state, passes the twelve bench runs in the
-simulator, and that result has no run record yet. The ECO's layout and
-sign-off are planned as run 26, and the release run of 2.1 as run 27.
-Neither has been made, and no figure of this section or of section 9
-comes from a run.
+simulator, and the sign-off command's bench and gate simulation groups
+pass it on the patched RTL and the ECO's routed netlist in runs 26 and
+27. Run 26 is the ECO's layout stage and its first sign-off runs at commit
+78a1042; run 27 is the release run of 2.1 from a fresh clone of commit
+1f43863. The times and lengths of section 9 are derived, not measured.
