@@ -102,6 +102,13 @@ together run every group but five:
    --record --only power,ir`` (17 min): both pass, and each slice counts
    with the 58.55 mW of its own run. This run's power is the recorded one.
 
+The first run's rows had been reverted in the working tree together with
+its power row before the third run, and were written back from that run's
+``report.json`` (every figure it marks as recorded, with the values it
+wrote), so that ``runs/signoff.csv`` holds the first run's figures and the
+third run's power. The release run's record group passes against them
+(run 27).
+
 Coverage and mutants were not run on this layout: they read the RTL and
 the bench alone, which are those of the whole run on the layout of
 d0bc117 (section 4), where both passed. Levels and record were left to
