@@ -142,6 +142,3 @@ FORCE:
 -include flow/flow.mk
 include scripts/checks.mk
 -include flow/handoff.mk
-include eco/eco.mk
-include eco/tests.mk
-include eco/checks.mk

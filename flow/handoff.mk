@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 # Included by the Makefile after flow.mk.
 
-.PHONY: views-top handoff handoff-release20 signoff own-checks own-checks-bad vt-final vt-bad check-views check-views-bad check-sdc-read-bad
+.PHONY: views-top handoff signoff own-checks own-checks-bad vt-final vt-bad check-views check-views-bad check-sdc-read-bad
 
 # ------------------------------------------------------------------------------
 # Top abstract and timing views
@@ -89,11 +89,8 @@ sdc_read = SDC_READ_TOP=$(1) SDC_READ_NETLISTS=$(3) SDC_READ_LIBS='$(CELL_LIBS) 
   > $(HANDOFF)/$(1)/$(1)_$(2)_read.log 2>&1 || { tail -n 3 $(HANDOFF)/$(1)/$(1)_$(2)_read.log; exit 1; }; \
   tail -n 1 $(HANDOFF)/$(1)/$(1)_$(2)_read.log
 
-# make handoff writes release 2.0's views of both levels, then the ECO's top
-# beside them (eco/checks.mk)
-handoff: handoff-release20 eco-handoff
-
-handoff-release20: gds-slice views-slice gds-top views-top check-views
+# make handoff writes the views of both levels
+handoff: gds-slice views-slice gds-top views-top check-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/vrs_slice $(HANDOFF)/vrs_top
 	cp $(SLICE_PNR)/final.gds $(HANDOFF)/vrs_slice/vrs_slice.gds
@@ -173,22 +170,17 @@ own-checks-bad: check-floorplan-bad check-scan-bad check-reset-bad check-flat-ti
                 check-clock-skew-bad vt-bad check-views-bad check-slice-ports-bad check-sdc-read-bad \
                 check-bus-layout-bad check-bus-cycles-bad check-bus-plan-bad check-latency-bad check-edge-latency-bad
 
-# The slice goes first, because both tops' level checks read its run. The
-# top of release 2.0 and the ECO's top then run side by side.
+# The slice goes first, because the top's level check reads its run.
 SIGNOFF_TOP_CORES ?= $(SIGNOFF_CORES)
 
-signoff: handoff eco-sources eco-synth
+signoff: handoff
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run signoff/vrs_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vrs_slice > $(SIGNOFF_OUT)/vrs_slice.log 2>&1 || status=1; \
 	grep '^SIGNOFF' $(SIGNOFF_OUT)/vrs_slice.log || status=1; \
-	signoff run signoff/vrs_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vrs_top > $(SIGNOFF_OUT)/vrs_top.log 2>&1 & top=$$!; \
-	signoff run signoff/vrs_top_eco1.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vrs_top_eco1 > $(SIGNOFF_OUT)/vrs_top_eco1.log 2>&1 & eco=$$!; \
-	wait $$top || status=1; \
-	wait $$eco || status=1; \
+	signoff run signoff/vrs_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vrs_top > $(SIGNOFF_OUT)/vrs_top.log 2>&1 || status=1; \
 	grep '^SIGNOFF' $(SIGNOFF_OUT)/vrs_top.log || status=1; \
-	grep '^SIGNOFF' $(SIGNOFF_OUT)/vrs_top_eco1.log || status=1; \
-	$(MAKE) --no-print-directory -k own-checks own-checks-bad eco-own-checks eco-own-checks-bad || status=1; \
+	$(MAKE) --no-print-directory -k own-checks own-checks-bad || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -615,7 +615,8 @@ module vrs_block_checker
       reset_edges++;
       release_edges      = 0;
       release_ready_seen = 1'b0;
-      if (reset_edges >= 2) begin
+      // Registers on clk take the synchronized reset at the third edge
+      if (reset_edges >= 4) begin
         if (launch_valid !== 1'b0 || rimg_arvalid !== 1'b0 || wb_valid !== 4'b0000)
           fail($sformatf("a valid output is high %0d clk edges into rst_n (launch %b, rimg_ar %b, wb %b)",
                          reset_edges, launch_valid, rimg_arvalid, wb_valid));

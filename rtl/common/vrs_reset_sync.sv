@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// vrs_reset_sync.sv   reset synchronizer, asynchronous assert
+// vrs_reset_sync.sv   reset synchronizer, assert and release on a clock edge
 // ----------------------------------------------------------------------------
 module vrs_reset_sync (
   input  logic clk,
@@ -11,14 +11,12 @@ module vrs_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // The reset input is taken as data through both stages, so the reset
+  // asserts on a clock edge as it releases on one, and every register that
+  // it resets takes it on the same timed edge
+  always_ff @(posedge clk) begin
+    stage1 <= async_rst_n;
+    stage2 <= stage1;
   end
 
   // Test mode holds the reset released so that scan shifts through every flop

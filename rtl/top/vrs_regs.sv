@@ -3,8 +3,8 @@
 // ----------------------------------------------------------------------------
 module vrs_regs (
   input  logic        hclk,
-  // The fabric reset is released on hclk, so it can also clear the
-  // acknowledge synchronizer directly.
+  // The fabric reset is released on hclk; its late copy clears the
+  // acknowledge synchronizer.
   /* verilator lint_off SYNCASYNCNET */
   input  logic        hresetn,
   /* verilator lint_on SYNCASYNCNET */
@@ -36,7 +36,8 @@ module vrs_regs (
   output logic [3:0]  xreq_offset,
   output logic [31:0] xreq_wdata,
   input  logic        xack_toggle,
-  input  logic [31:0] xack_rdata
+  input  logic [31:0] xack_rdata,
+  input  logic        xack_performed
 );
 
   // --------------------------------------------------------------------------
@@ -73,6 +74,8 @@ module vrs_regs (
 
   logic        ack_sync;
   logic        ack_arrived;
+  logic [1:0]  hresetn_delay;
+  logic        hresetn_late;
 
   logic [12:0] width_next;
   logic [12:0] height_next;
@@ -126,8 +129,10 @@ module vrs_regs (
     end
   end
 
+  // The late copy of hresetn clears them, so that a START that the core
+  // half carries out while the fabric reset crosses copies whole values
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!hresetn_late) begin
       cfg_width      <= '0;
       cfg_height     <= '0;
       cfg_rate_base  <= '0;
@@ -163,6 +168,19 @@ module vrs_regs (
   end
 
   // --------------------------------------------------------------------------
+  // Late copy of the fabric reset
+  // --------------------------------------------------------------------------
+  // The request toggle, the held access and the acknowledge synchronizer
+  // take a copy of hresetn that asserts two hclk edges after it falls and
+  // releases with it. By then the crossing reset has blocked the core half,
+  // so no change that this reset makes reaches it.
+  always_ff @(posedge hclk) begin
+    hresetn_delay <= {hresetn_delay[0], hresetn};
+  end
+
+  assign hresetn_late = hresetn | hresetn_delay[1];
+
+  // --------------------------------------------------------------------------
   // Acknowledge synchronizer
   // --------------------------------------------------------------------------
   vrs_sync #(
@@ -170,7 +188,7 @@ module vrs_regs (
     .RESET_VALUE(1'b0)
   ) u_ack_sync (
     .clk     (hclk),
-    .rst_n   (hresetn),
+    .rst_n   (hresetn_late),
     .async_in(xack_toggle),
     .sync_out(ack_sync)
   );
@@ -180,16 +198,16 @@ module vrs_regs (
   // --------------------------------------------------------------------------
   // Transfer state
   // --------------------------------------------------------------------------
-  // While the core is in reset its half of the crossing is cleared, so the
-  // request toggle is returned to zero here to keep both halves in step.
+  // The handshake is kept through a core reset: the core half answers every
+  // request, and its acknowledge says whether the access was performed. A
+  // waiting access ends with OKAY only on a performed acknowledge, and with
+  // the two-cycle ERROR otherwise. An access started while the core is in
+  // reset gets the ERROR and sends no request.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       state         <= STATE_IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp     <= 1'b0;
-      xreq_toggle   <= 1'b0;
-      xreq_write    <= 1'b0;
-      xreq_offset   <= 4'h0;
     end else begin
       case (state)
         STATE_WRITE_LAUNCH: begin
@@ -198,33 +216,25 @@ module vrs_regs (
             ahb_hresp     <= 1'b1;
           end else begin
             state         <= STATE_WAIT_ACK;
-            xreq_toggle   <= ~xreq_toggle;
           end
         end
 
         STATE_WAIT_ACK: begin
-          if (core_in_reset) begin
-            state         <= STATE_ERROR_FIRST;
-            ahb_hresp     <= 1'b1;
-            xreq_toggle   <= 1'b0;
-          end else if (ack_arrived) begin
+          if (ack_arrived && xack_performed) begin
             state         <= STATE_IDLE;
             ahb_hreadyout <= 1'b1;
+          end else if (ack_arrived) begin
+            state         <= STATE_ERROR_FIRST;
+            ahb_hresp     <= 1'b1;
           end
         end
 
         STATE_ERROR_FIRST: begin
           state           <= STATE_ERROR_SECOND;
           ahb_hreadyout   <= 1'b1;
-          if (core_in_reset) begin
-            xreq_toggle   <= 1'b0;
-          end
         end
 
         default: begin
-          if (core_in_reset) begin
-            xreq_toggle   <= 1'b0;
-          end
           if (address_phase && core_access && core_in_reset) begin
             state         <= STATE_ERROR_FIRST;
             ahb_hreadyout <= 1'b0;
@@ -233,15 +243,10 @@ module vrs_regs (
             state         <= STATE_WRITE_LAUNCH;
             ahb_hreadyout <= 1'b0;
             ahb_hresp     <= 1'b0;
-            xreq_write    <= 1'b1;
-            xreq_offset   <= offset;
           end else if (address_phase && core_access) begin
             state         <= STATE_WAIT_ACK;
             ahb_hreadyout <= 1'b0;
             ahb_hresp     <= 1'b0;
-            xreq_toggle   <= ~xreq_toggle;
-            xreq_write    <= 1'b0;
-            xreq_offset   <= offset;
           end else begin
             state         <= STATE_IDLE;
             ahb_hreadyout <= 1'b1;
@@ -252,9 +257,27 @@ module vrs_regs (
     end
   end
 
+  // The request toggle and the held access follow the transfer state's
+  // registers alone and never read hresetn as data, so that a write launched
+  // at the edge of its fall sends its toggle and its data together. The
+  // late copy resets them.
+  always_ff @(posedge hclk) begin
+    if (!hresetn_late) begin
+      xreq_toggle <= 1'b0;
+      xreq_write  <= 1'b0;
+      xreq_offset <= 4'h0;
+    end else if ((state == STATE_WRITE_LAUNCH) && !core_in_reset) begin
+      xreq_toggle <= ~xreq_toggle;
+    end else if (address_phase && core_access && !core_in_reset) begin
+      xreq_toggle <= xreq_toggle ^ ~ahb_hwrite;
+      xreq_write  <= ahb_hwrite;
+      xreq_offset <= offset;
+    end
+  end
+
   // Write data is launched with the toggle and held until the acknowledge
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!hresetn_late) begin
       xreq_wdata <= '0;
     end else if (state == STATE_WRITE_LAUNCH) begin
       xreq_wdata <= ahb_hwdata;
@@ -267,7 +290,7 @@ module vrs_regs (
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       ahb_hrdata <= '0;
-    end else if ((state == STATE_WAIT_ACK) && !core_in_reset && ack_arrived) begin
+    end else if ((state == STATE_WAIT_ACK) && ack_arrived && xack_performed) begin
       ahb_hrdata <= xack_rdata;
     end else if (address_phase && !ahb_hwrite && !core_access) begin
       ahb_hrdata <= config_rdata;

@@ -13,6 +13,7 @@ module vrs_regs_core (
   input  logic [31:0] xreq_wdata,
   output logic        xack_toggle,
   output logic [31:0] xack_rdata,
+  output logic        xack_performed,
 
   // Fabric configuration
   input  logic [12:0] cfg_width,
@@ -45,7 +46,6 @@ module vrs_regs_core (
   localparam logic [3:0] OFFSET_STATUS     = 4'h1;
   localparam logic [3:0] OFFSET_TILES_DONE = 4'h7;
 
-  logic        crossing_rst_n;
   logic        req_sync;
   logic        req_seen;
   logic        execute;
@@ -68,9 +68,8 @@ module vrs_regs_core (
   // --------------------------------------------------------------------------
   // Request synchronizer
   // --------------------------------------------------------------------------
-  // Only the fabric reset clears the synchronizer. During a core reset the
-  // register port holds its toggle at zero, so the synchronizer settles to
-  // the same value as the cleared request state.
+  // The handshake state takes the crossing reset alone and is kept through a
+  // core reset, so no acknowledge toggles while a core reset crosses.
   vrs_sync #(
     .WIDTH      (1),
     .RESET_VALUE(1'b0)
@@ -81,11 +80,9 @@ module vrs_regs_core (
     .sync_out(req_sync)
   );
 
-  assign crossing_rst_n = rst_n & fabric_rst_n;
-
   // Detect, then execute one cycle later from the held request fields
   always_ff @(posedge clk) begin
-    if (!crossing_rst_n) begin
+    if (!fabric_rst_n) begin
       req_seen <= 1'b0;
       execute  <= 1'b0;
     end else begin
@@ -97,13 +94,18 @@ module vrs_regs_core (
   // --------------------------------------------------------------------------
   // Acknowledge
   // --------------------------------------------------------------------------
+  // Every request is answered. The access is performed if the core reset,
+  // which resets the core registers on the same edge, is not asserted at
+  // the edge on which the core half acts; the flag is held with the data.
   always_ff @(posedge clk) begin
-    if (!crossing_rst_n) begin
-      xack_toggle <= 1'b0;
-      xack_rdata  <= '0;
+    if (!fabric_rst_n) begin
+      xack_toggle    <= 1'b0;
+      xack_rdata     <= '0;
+      xack_performed <= 1'b0;
     end else if (execute) begin
-      xack_toggle <= ~xack_toggle;
-      xack_rdata  <= read_value;
+      xack_toggle    <= ~xack_toggle;
+      xack_rdata     <= read_value;
+      xack_performed <= rst_n;
     end
   end
 
@@ -119,10 +121,9 @@ module vrs_regs_core (
   // --------------------------------------------------------------------------
   // Register writes
   // --------------------------------------------------------------------------
-  // A fabric reset clears the request fields on its next hclk edge, and the
-  // bits can arrive with skew. The synchronized reset asserts before that
-  // edge, so gating with it drops a request about to execute rather than
-  // write from half-cleared fields.
+  // The fabric side clears the request fields only two hclk edges after
+  // hresetn falls, by when the crossing reset has asserted here; gating
+  // with it keeps a request about to execute from writing after that.
   assign execute_write  = execute & fabric_rst_n & xreq_write;
   assign write_ctrl     = execute_write & (xreq_offset == OFFSET_CTRL);
   assign write_status   = execute_write & (xreq_offset == OFFSET_STATUS);

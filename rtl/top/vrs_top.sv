@@ -123,6 +123,7 @@ module vrs_top #(
   logic [31:0] xreq_wdata;
   logic        xack_toggle;
   logic [31:0] xack_rdata;
+  logic        xack_performed;
 
   logic        frame_start;
   logic        frame_busy;
@@ -164,7 +165,8 @@ module vrs_top #(
     .xreq_offset   (xreq_offset),
     .xreq_wdata    (xreq_wdata),
     .xack_toggle   (xack_toggle),
-    .xack_rdata    (xack_rdata)
+    .xack_rdata    (xack_rdata),
+    .xack_performed(xack_performed)
   );
 
   vrs_regs_core u_regs_core (
@@ -177,6 +179,7 @@ module vrs_top #(
     .xreq_wdata      (xreq_wdata),
     .xack_toggle     (xack_toggle),
     .xack_rdata      (xack_rdata),
+    .xack_performed  (xack_performed),
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
     .cfg_rate_base   (cfg_rate_base),
