@@ -111,8 +111,8 @@ The register port answers a configuration register without wait states
 registered at the end of the address phase, and the read data, ``hready``
 and ``hresp`` registers drive the pins, so a transfer takes one ``hclk``
 cycle. CTRL, STATUS and TILES_DONE cross to the core and wait for the
-toggle handshake, and an unmapped offset takes the two-cycle error
-response.
+toggle handshake. An unmapped offset answers OKAY with no wait state,
+reads 0 and ignores writes (*Havenstone-VRS interface*, section 3.1).
 
 3 Cycles in simulation
 ======================

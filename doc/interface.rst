@@ -219,7 +219,8 @@ Offset  Name        Access Side   Contents
 0x10    RATE_PITCH  RW     fabric bytes between rate rows, bits 6:0 read 0
 0x14    DST_BASE    RW     fabric render target byte address, bits 4:0 read 0
 0x18    DST_PITCH   RW     fabric bytes between block rows, bits 4:0 read 0
-0x1C    TILES_DONE  RO     core   tiles completed in the current frame
+0x1C    TILES_DONE  RO     core   tiles of the current frame that have
+                                  returned (section 4.2)
 0x20    ID          RO     fabric 0x5652_5301
 ======= =========== ====== ====== ============================================
 
@@ -233,16 +234,20 @@ takes 120 bytes, so RATE_PITCH is at least 128 for the widest image.
 -------------------
 
 Writing 1 to CTRL.START while STATUS.BUSY is 0 copies IMG_SIZE, RATE_BASE,
-RATE_PITCH, DST_BASE, DST_PITCH and CTRL.BILINEAR into the core, clears
-DONE and TILES_DONE, and sets BUSY. A START while BUSY is 1 is ignored.
+RATE_PITCH, DST_BASE and DST_PITCH into the core, with the CTRL.BILINEAR
+value of the same write, clears DONE and TILES_DONE, and sets BUSY. A START while BUSY is 1 is ignored.
 CTRL.BILINEAR reads back the value last written.
 
 The width must be 1 to 3840 and the height 1 to 4096. A frame with a
-width or height of 0 sets DONE at once and writes nothing.
+width or height of 0 sets DONE at once, reads no rate row, launches no
+tile and writes nothing.
 
 STATUS.DONE sets when the last block of a frame has been written and BUSY
 clears. RATE_ERR sets on any rate-image beat whose RRESP is not OKAY.
-CODE_ERR sets when a rate code holds the value 3 in either field. STRAY sets
+CODE_ERR sets at the look-up of each tile whose rate code holds the value
+3 in either field, so it can set again after a write of 1 while such tiles
+of the row remain. Nibbles past the frame's last tile column, and the codes
+of a rate beat with an error response, are not checked. STRAY sets
 when a beat names a slot that is not waiting for beats, or a beat index
 that is not the slot's next one. Writing 1 to DONE, RATE_ERR, CODE_ERR or
 STRAY clears it. A bit that sets in the same cycle as a write clears it
@@ -257,10 +262,11 @@ through two synchronizer stages. The fabric side holds the offset, the
 write flag and the write data from the toggle until the acknowledge. The
 core half acts on the request at the third ``clk`` edge after its
 synchronizer takes the toggle, and its acknowledge carries the read value
-and a performed flag, both held with the acknowledge toggle. An access
-completes in 5 to 8 ``hclk`` cycles at 1.0 GHz and 400 MHz, and in 4 to 6
-with ``hclk`` at 100 MHz. Configuration registers answer with no wait
-state.
+and a performed flag, both held with the acknowledge toggle. Counted from
+the ``hclk`` edge that ends the address phase to the edge that ends the
+data phase, an access completes in 5 to 8 ``hclk`` cycles at 1.0 GHz and
+400 MHz, and in 4 to 6 with ``hclk`` at 100 MHz. Configuration registers
+answer with no wait state.
 
 The core half answers every request that it receives, also while
 ``rst_n`` holds the core in reset. The access is performed if the core's
@@ -506,9 +512,10 @@ tile's launch transfer to the edge from which its first beat is valid, so
 that beat can be accepted R + 1 cycles after the launch at the earliest.
 Since a tile of a bilinear frame is launched only after its right neighbour
 has returned every beat, each tile row has one tile receiving at most, and
-a row passes a tile every R + n + 4 cycles, where n = 32/(WH) is the tile's
-beats and 4 cycles is the gap from a tile's last beat to the next tile's
-first at R = 0. A nearest frame keeps up to 32 tiles receiving, so its rate
+a row passes a tile every R + n + 3 or R + n + 4 cycles, where n = 32/(WH)
+is the tile's beats, because at R = 0 the next tile's first beat is
+accepted four or five cycles after the last beat (*Havenstone-VRS
+specification*, section 4.2). A nearest frame keeps up to 32 tiles receiving, so its rate
 holds while R stays below about 32n cycles. A
 beat carries WH/4 cycles of work for every lane, so up to WH = 4 the return
 port sets the rate and above it the lanes do. Each row starts two
@@ -518,8 +525,8 @@ receive at once, and the rows that receive together number
 ``N' = min(N, ceil(X/2))``
 
 where N is the strip's tile rows (16, or fewer in the last strip of a
-short image). These rows keep the rate of R = 0 in the middle of the strip
-while
+short image). With the longer period, these rows keep the rate of R = 0 in
+the middle of the strip while
 
 ``R <= N' x max(n, 8) - n - 4``
 
@@ -527,7 +534,7 @@ The following table gives this bound for the rates measured in
 *Havenstone-VRS specification*, section 10.4, in a full strip and in an
 image of four tile rows (64 pixels high), both at least 2N tiles wide so
 that N' = N. A longer round trip lowers the
-rate to about N' x n beats per R + n + 4 cycles. At the start and the end of
+rate to about N' x n beats per R + n + 4 cycles at most. At the start and the end of
 a strip fewer rows receive, so a frame's rate falls below that of R = 0
 even within the bound, by more as R grows and by less as the image widens.
 
@@ -541,10 +548,10 @@ Rate   Beats n    Bound, 16 rows     Bound, 4 rows
 
 Frames one or two tiles wide have no such middle. With X = 1 each tile
 waits for the one above it, so one tile receives at a time and a frame
-takes n beats per R + n + 4 cycles at best, 32 beats in 36 cycles (0.89
-beats a cycle) at 1x1 and R = 0. With X = 2 two tiles receive at a time,
-2n beats per R + n + 4 cycles, or about 0.47 beats a cycle at 1x1 and
-R = 100. In both cases the lanes bound the rate as well, at one beat a
+takes n beats per R + n + 3 cycles at best, 32 beats in 35 cycles (0.91
+beats a cycle) at 1x1 and R = 0. With X = 2 two tiles receive at a time
+but share the return port, 2n beats per R + 2n + 3 cycles, or about 0.38
+beats a cycle at 1x1 and R = 100. In both cases the lanes bound the rate as well, at one beat a
 cycle up to WH = 4 and 4/(WH) beats a cycle above it.
 
 4.3 Fill
@@ -622,7 +629,7 @@ RRESP not OKAY                    Rates of that beat taken as 1x1, RATE_ERR
                                   set, the frame completes.
 Rate field of 3                   Field taken as 0, CODE_ERR set.
 Write port held not ready         The slice stalls, then ``ret_ready`` falls;
-                                  no block is lost or reordered on a port.
+                                  no block is lost or doubled.
 Rate beat written while launch    The write goes first, and the look-up waits
 looks up a rate                   two cycles for each beat, so up to 16
                                   cycles behind an eight-beat burst. No

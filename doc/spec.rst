@@ -1235,14 +1235,20 @@ jobs, which changes the slice, and the limit stays open.
 10.4 Dispatcher round trip
 --------------------------
 
+A frame's ``beats_per_cycle`` is its beats over the cycles from its first
+accepted beat to its last, both counted. Its ``pixels_per_lane_cycle`` is
+the lowest, over the four write ports, of the port's pixels over 8 lanes
+times the cycles from the port's first block to its last, both counted.
+
 The dispatcher's round trip R counts from a tile's launch transfer to its
 first beat (*Havenstone-VRS interface*, section 4.2). Because a tile is
 launched only after its right neighbour has returned every beat, each tile
 row has at most one tile receiving, and a row passes one tile every
-R + n + 4 cycles, where n = 32/(WH) is the tile's beats and 4 cycles is the
-launch gap at R = 0 (section 4.2). Each row
-starts two tiles after the row above it, so once R exceeds the bound in the
-interface a frame of X tile columns and N tile rows takes about
+R + n + 3 or R + n + 4 cycles, where n = 32/(WH) is the tile's beats,
+because at R = 0 the next tile's first beat is accepted four or five
+cycles after the last (section 4.2). Each row starts two tiles after the
+row above it, so once R exceeds the bound in the interface a frame of X
+tile columns and N tile rows takes at most about
 (X + 2(N - 1))(R + n + 4) cycles from its first launch, and R + 4 cycles
 less from its first beat, which is where ``beats_per_cycle`` starts.
 
@@ -1292,7 +1298,7 @@ Within the bound (476, 116 and 122 cycles for 16 rows) the middle of the
 strip has enough rows receiving to keep the port or the lanes busy, and the
 rates fall in the 30 tile steps at each end of the strip where fewer than
 16 rows receive. An estimate that sums, over the tile steps of the strip,
-the larger of R + n + 4 and the work of the rows receiving in that step
+the larger of the longer period, R + n + 4, and the work of the rows receiving in that step
 gives 0.988, 0.855 and 0.870 at 96 cycles and 0.823, 0.224 and 0.227 at
 448 cycles (beats at 1x1 and 2x2, pixels at 4x4), within 1% of the table
 on both sides of the bound.
@@ -1635,8 +1641,9 @@ and checks each port against a model of the function. The checks below
 hold in every run.
 
 - Every descriptor is that of the next tile in launch order, on a slot
-  that waits for no beats, after its left, upper and upper-right
-  neighbours have returned every beat.
+  that waits for no beats. In a bilinear frame it comes only after the
+  tile's right and upper neighbours, and every tile of tile row y - 16,
+  have returned every beat.
 - Every block is written once, on its own port, at its address, with the
   model's pixels and strobes, and never before the beats it depends on.
 - With every ``wbN_ready`` high for a whole frame, no block is written more
@@ -1695,19 +1702,11 @@ errors       error responses, illegal codes, stray beats, sticky bits
              cycles after it
 ============ ==================================================================
 
-In release 2.1 the ``resets`` run also holds the reset sweep of run 25.
-Its reset lengths still come from release 2.0's minimum. Each reset is
-held for 16 ``clk`` cycles (16 ns), and the sweep holds ``hresetn``
-alone for 6 ``hclk`` cycles (15 ns at 400 MHz). ``rst_n`` is therefore
-never held for release 2.1's minimum of 18 ``clk`` cycles, and the
-sweep's ``hresetn`` is 1 ns shorter than its minimum of 16 ``clk`` cycles
-(*Havenstone-VRS interface*, section 3.4).
-
-The ``slots32`` run fails at the frozen RTL. In its hoarded 4x4 bilinear
-frame, block (119, 113) leaves ``wb3`` 19 cycles after beat 0 of tile
-(30, 14), against the limit of 18 (*Havenstone-VRS design review*, section
-2.2). The run stays in the list, as a miss, until the return station is
-changed.
+The ``resets`` run also holds the reset sweep. Every reset that it
+applies is held for its minimum length (*Havenstone-VRS interface*,
+section 3.4), 10 ps longer: ``rst_n`` for the longer of 18 ``clk`` cycles
+and 6 ``hclk`` cycles, and ``hresetn`` for the longer of 16 ``clk``
+cycles and 6 ``hclk`` cycles.
 
 The scan shift follows the top's 64 chains (``scan_out`` bits 96 to 159)
 and passes when each returns its ``scan_in`` bits after 2 to 250 shifts,

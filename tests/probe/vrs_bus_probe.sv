@@ -387,10 +387,10 @@ module vrs_bus_probe (
   // Register port, address phase to the end of the data phase on hclk
   // --------------------------------------------------------------------------
 
-  // A configuration register answers without wait states. CTRL, STATUS,
-  // TILES_DONE and unmapped offsets wait for the crossing or the two-cycle
-  // error, and so does any transfer whose ahb_hready differs from the
-  // port's own ahb_hreadyout, so all of these are counted as waited.
+  // A configuration register answers without wait states, and CTRL,
+  // STATUS and TILES_DONE wait for the crossing. Every offset that is not a
+  // configuration register, and any transfer whose ahb_hready differs from
+  // the port's own ahb_hreadyout, is counted as waited.
   longint hcycle;
   longint access_start;
   bit     access_open;
