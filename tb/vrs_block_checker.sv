@@ -633,12 +633,14 @@ module vrs_block_checker
         else if (release_edges == 6)
           fail("ret_ready still low 5 clk edges after rst_n rose");
       end
-      if (launch_valid === 1'b1 && launch_ready === 1'b1) begin
-        check_launch(launch_desc);
-        last_progress = cycle;
-      end
+      // A beat taken at the edge of its slot's launch transfer was offered
+      // before the launch, so it is judged first
       if (ret_valid === 1'b1 && ret_ready === 1'b1) begin
         check_beat(ret_tag);
+        last_progress = cycle;
+      end
+      if (launch_valid === 1'b1 && launch_ready === 1'b1) begin
+        check_launch(launch_desc);
         last_progress = cycle;
       end
       if (armed && ret_valid === 1'b1 && ret_ready !== 1'b1)

@@ -39,6 +39,20 @@ module vrs_dispatcher
   bit          liveness_check;
   bit          extra_beats;
   int          round_trip;
+
+  // Stray beats on one tag in a given share of the cycles (off below 0)
+  int          flood_slot;
+  int          flood_index;
+  int          flood_percent;
+
+  // Stray beat 0 for the slot of a descriptor that waits for launch_ready,
+  // offered with early_percent per descriptor. launch_ready stays low until
+  // the beat is taken, or, with early_with_launch, rises with the offer so
+  // that both transfers fall on one edge. With early_then_launch it rises
+  // at the edge that takes the beat.
+  int          early_percent;
+  bit          early_with_launch;
+  bit          early_then_launch;
   int unsigned random_state;
 
   // --------------------------------------------------------------------------
@@ -69,6 +83,15 @@ module vrs_dispatcher
   logic [63:0] held_desc;
   longint      cycle;
 
+  // Early beat of the waiting descriptor
+  bit          early_offered;
+  bit          early_waiting;
+  bit          current_early;
+  bit          early_fresh;
+  int          early_slot;
+  longint      early_taken;
+  longint      slot_launch_cycle[32];
+
   // Beat after the last of a finished tile, sent later as a stray
   int          extra_slot[$];
   int          extra_index[$];
@@ -83,6 +106,10 @@ module vrs_dispatcher
   int          halves_interleaved;
   int          banded_interleaved;
 
+  // Early beats by the cycles from their acceptance to the launch transfer,
+  // 0 for the same edge, 3 for three or more
+  int          early_gaps[4];
+
   initial begin
     return_mode          = RETURN_IN_ORDER;
     launch_ready_percent = 100;
@@ -95,6 +122,12 @@ module vrs_dispatcher
     liveness_check       = 1'b0;
     extra_beats          = 1'b0;
     round_trip           = 0;
+    flood_slot           = -1;
+    flood_index          = 1;
+    flood_percent        = 100;
+    early_percent        = 0;
+    early_with_launch    = 1'b0;
+    early_then_launch    = 1'b0;
     cycle                = 0;
     random_state         = random_seed(1, 300);
     launch_ready         = 1'b0;
@@ -122,6 +155,10 @@ module vrs_dispatcher
     hoard_stall    = 0;
     hoard_fallback = 1'b0;
     in_flight      = 0;
+    early_offered  = 1'b0;
+    early_waiting  = 1'b0;
+    current_early  = 1'b0;
+    early_slot     = -1;
     extra_slot.delete();
     extra_index.delete();
     extra_due.delete();
@@ -134,6 +171,8 @@ module vrs_dispatcher
     launches           = 0;
     halves_interleaved = 0;
     banded_interleaved = 0;
+    for (int gap = 0; gap < 4; gap++)
+      early_gaps[gap] = 0;
   endfunction
 
   function automatic void frame_begin();
@@ -293,6 +332,11 @@ module vrs_dispatcher
     slot_sent[slot]      = 0;
     slot_accepted[slot]  = 0;
     slot_due[slot]       = cycle + round_trip;
+    slot_launch_cycle[slot] = cycle;
+    if (slot == early_slot && !early_waiting) begin
+      early_gaps[cycle - early_taken < 3 ? cycle - early_taken : 3]++;
+      early_slot = -1;
+    end
     slot_half_rows[slot] = vrs_model_pkg::rate_width(vrs_model_pkg::tile_rate[tile]) == 1;
     slot_half_open[slot] = 1'b0;
     launch_queue.push_back(slot);
@@ -309,6 +353,17 @@ module vrs_dispatcher
     int slot;
     if (current_stray) begin
       strays_sent++;
+      if (current_early) begin
+        early_waiting = 1'b0;
+        early_taken   = cycle;
+        if (slot_active[early_slot] && slot_launch_cycle[early_slot] < cycle)
+          fail($sformatf("early beat 0 of slot %0d accepted %0d cycles after its descriptor was taken",
+                         early_slot, cycle - slot_launch_cycle[early_slot]));
+        if (slot_active[early_slot]) begin
+          early_gaps[0]++;
+          early_slot = -1;
+        end
+      end
       return;
     end
     slot = current_slot;
@@ -338,11 +393,22 @@ module vrs_dispatcher
   bit [31:0]   offer_tag;
   bit [255:0]  offer_data;
 
-  function automatic void make_offer();
+  function automatic void make_offer(bit descriptor_waits);
     int slot;
     int beat;
-    offer_valid = 1'b0;
-    slot        = -1;
+    int tile;
+    offer_valid   = 1'b0;
+    current_early = 1'b0;
+    slot          = -1;
+    if (flood_slot >= 0) begin
+      if (random_chance(random_state, flood_percent)) begin
+        current_stray = 1'b1;
+        offer_valid   = 1'b1;
+        offer_tag     = make_tag(flood_slot, flood_index);
+        offer_data    = {8{random_next(random_state)}};
+      end
+      return;
+    end
     if (pair_slot >= 0 && !split_halves && has_unsent(pair_slot)) begin
       slot = pair_slot;
     end else begin
@@ -375,6 +441,22 @@ module vrs_dispatcher
         offer_data    = {8{random_next(random_state)}};
         void'(extra_due.pop_front());
         return;
+      end
+
+      // Samples of the early beat differ in every bit from the tile's beat 0
+      if (descriptor_waits && !early_offered && early_percent > 0) begin
+        early_offered = 1'b1;
+        if (random_chance(random_state, early_percent)) begin
+          tile          = vrs_model_pkg::tile_index(int'(launch_desc[12:5]), int'(launch_desc[20:13]));
+          early_slot    = int'(launch_desc[4:0]);
+          early_waiting = 1'b1;
+          current_early = 1'b1;
+          current_stray = 1'b1;
+          offer_valid   = 1'b1;
+          offer_tag     = make_tag(early_slot, 0);
+          offer_data    = ~vrs_model_pkg::beat_data(tile, 0);
+          return;
+        end
       end
 
       if (launch_queue.size() > 0 && random_chance(random_state, stray_percent)) begin
@@ -428,20 +510,29 @@ module vrs_dispatcher
       launch_pending <= launch_valid && !launch_ready;
       held_desc      <= launch_desc;
 
-      if (launch_valid && launch_ready)
+      if (launch_valid && launch_ready) begin
         take_launch(launch_desc);
+        early_offered = 1'b0;
+      end
       if (ret_valid && ret_ready)
         take_beat();
 
+      early_fresh = 1'b0;
       if (!ret_valid || ret_ready) begin
-        make_offer();
+        make_offer(launch_valid && !launch_ready);
         ret_valid <= offer_valid;
         if (offer_valid) begin
           ret_tag  <= offer_tag;
           ret_data <= offer_data;
         end
+        early_fresh = offer_valid && current_early;
       end
-      launch_ready <= random_chance(random_state, launch_ready_percent);
+      if (early_waiting)
+        launch_ready <= early_with_launch && early_fresh;
+      else if (early_then_launch && early_slot >= 0)
+        launch_ready <= 1'b1;
+      else
+        launch_ready <= random_chance(random_state, launch_ready_percent);
     end
   end
 

@@ -447,10 +447,10 @@ module vrs_edge_monitor
     if (enabled && edge_probes > 0 && (rst_n === 1'b1 || test_mode === 1'b1)) begin
       if (wb_ready !== 4'b1111)
         last_stall = edge_cycle;
-      if (launch_valid === 1'b1 && launch_ready === 1'b1)
-        take_launch(launch_desc);
       if (ret_valid === 1'b1 && ret_ready === 1'b1)
         take_beat(ret_tag, ret_data);
+      if (launch_valid === 1'b1 && launch_ready === 1'b1)
+        take_launch(launch_desc);
     end
 
   function automatic void take_any_job(edge_job_t job);

@@ -1615,6 +1615,162 @@ module vrs_tb;
     random_frame("one beat past the last", 160, 64, 1'b1);
     u_dispatcher.extra_beats = 1'b0;
     note($sformatf("%0d beats sent past a tile's last", u_dispatcher.strays_sent));
+
+    done_frames();
+    early_beat_frames();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Frame end with stray beats
+  // --------------------------------------------------------------------------
+
+  // STATUS is read back to back from the later of the frame's last block and
+  // its last beat, so DONE_LIMIT covers the frame's end and up to two reads
+  localparam int DONE_LIMIT = 48;
+  localparam int DONE_WAIT  = 1900;
+
+  int    done_delay_max   = -1;
+  string done_delay_worst = "";
+
+  task automatic done_frame(input string label, input int width, input int height, input bit bilinear,
+                            input bit [3:0] code, input int stray_percent);
+    bit [31:0] status;
+    bit        done_seen;
+    longint    last_cycle;
+    longint    delay;
+    int        strays_before;
+    frame_prepare(width, height, bilinear);
+    rates_fixed(code);
+    frame_load(0);
+    frame_configure();
+    frame_start();
+
+    while (!u_checker.frame_complete() || u_dispatcher.launch_queue.size() != 0 || ret_valid === 1'b1) begin
+      clk_cycles(1);
+      if (u_checker.cycle - u_checker.last_progress > longint'(STALL_LIMIT)) begin
+        fail($sformatf("%s: no progress for %0d clk cycles", label, STALL_LIMIT));
+        break;
+      end
+    end
+    last_cycle = u_checker.last_beat_cycle;
+    for (int port = 0; port < 4; port++)
+      if (u_checker.port_last_cycle[port] > last_cycle)
+        last_cycle = u_checker.port_last_cycle[port];
+
+    // Every slot is free once the last beat has been taken
+    strays_before = u_dispatcher.strays_sent;
+    if (stray_percent > 0) begin
+      u_dispatcher.flood_slot    = 1;
+      u_dispatcher.flood_index   = 1;
+      u_dispatcher.flood_percent = stray_percent;
+    end
+    done_seen = 1'b0;
+    status    = '0;
+    while (!done_seen && u_checker.cycle - last_cycle < longint'(DONE_WAIT)) begin
+      timed_read(STATUS, status);
+      done_seen = (status & STATUS_DONE) != 0;
+    end
+    delay = u_checker.cycle - last_cycle;
+    u_dispatcher.flood_slot = -1;
+
+    if (!done_seen) begin
+      fail($sformatf("%s: DONE still clear %0d clk cycles after the frame's last block and last beat (STATUS 0x%08x, %0d stray beats since)",
+                     label, delay, status, u_dispatcher.strays_sent - strays_before));
+    end else begin
+      if ((status & STATUS_BUSY) != 0)
+        fail($sformatf("%s: BUSY reads 1 with DONE", label));
+      if (delay > DONE_LIMIT)
+        fail($sformatf("%s: DONE read %0d clk cycles after the frame's last block and last beat, limit %0d (%0d stray beats since)",
+                       label, delay, DONE_LIMIT, u_dispatcher.strays_sent - strays_before));
+      if (delay > done_delay_max) begin
+        done_delay_max   = int'(delay);
+        done_delay_worst = label;
+      end
+    end
+    note($sformatf("%s: DONE read %0d clk cycles after the last block and beat, %0d stray beats offered meanwhile were taken",
+                   label, delay, u_dispatcher.strays_sent - strays_before));
+    frame_finish(label);
+  endtask
+
+  task automatic done_frames();
+    quiet_ports();
+    done_frame("strays in every cycle after the last beat", 32, 16, 1'b0, 4'h0, 100);
+    done_frame("strays in half the cycles after the last beat", 32, 16, 1'b0, 4'h0, 50);
+    done_frame("no strays after the last beat", 32, 16, 1'b0, 4'h0, 0);
+
+    u_dispatcher.return_mode   = RETURN_INTERLEAVE;
+    u_dispatcher.stray_percent = 10;
+    done_frame("bilinear 4x4, strays during and after the frame", 64, 32, 1'b1, 4'hA, 100);
+    u_dispatcher.stray_percent = 0;
+    note($sformatf("DONE read at most %0d clk cycles after the last block and beat (%s)",
+                   done_delay_max, done_delay_worst));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Beats before the launch transfer
+  // --------------------------------------------------------------------------
+
+  // A nearest 2x2 frame whose first descriptor waits for launch_ready while
+  // a beat 0 for its slot is offered, with other samples than the tile's
+  task automatic early_beat_frame(input string label, input bit with_launch);
+    bit [31:0] status;
+    int        slot;
+    longint    start;
+    u_dispatcher.launch_ready_percent = 0;
+    frame_prepare(64, 16, 1'b0);
+    rates_fixed(4'h5);
+    frame_load(0);
+    frame_configure();
+    frame_start();
+
+    start = u_checker.cycle;
+    while (launch_valid !== 1'b1 && u_checker.cycle - start < 1000)
+      clk_cycles(1);
+    slot = int'(launch_desc[4:0]);
+    clk_cycles(4);
+    u_dispatcher.early_with_launch = with_launch;
+    u_dispatcher.early_percent     = 100;
+    start = u_checker.cycle;
+    while (u_dispatcher.strays_sent == 0 && u_checker.cycle - start < 1000)
+      clk_cycles(1);
+    u_dispatcher.early_percent = 0;
+    if (u_dispatcher.strays_sent == 0)
+      fail($sformatf("%s: the beat for slot %0d was not taken", label, slot));
+
+    if (with_launch) begin
+      if (u_dispatcher.early_gaps[0] != 1)
+        fail($sformatf("%s: the beat and the launch transfer did not fall on one edge", label));
+    end else begin
+      clk_cycles(8);
+      timed_read(STATUS, status);
+      if ((status & STATUS_STRAY) == 0)
+        fail($sformatf("%s: STRAY clear after a beat for slot %0d, whose descriptor waits for launch_ready (STATUS 0x%08x)",
+                       label, slot, status));
+      if (u_checker.blocks_written != 0)
+        fail($sformatf("%s: %0d blocks written before the descriptor was taken", label, u_checker.blocks_written));
+    end
+    u_dispatcher.launch_ready_percent = 100;
+    u_dispatcher.early_with_launch    = 1'b0;
+    frame_finish(label);
+  endtask
+
+  task automatic early_beat_frames();
+    quiet_ports();
+    early_beat_frame("beat 0 before the launch transfer", 1'b0);
+    early_beat_frame("beat 0 at the edge of the launch transfer", 1'b1);
+
+    // An early beat for every descriptor, launched at the next edge, so that
+    // some of them still wait behind other tiles' beats in the skid buffer
+    u_dispatcher.return_mode          = RETURN_INTERLEAVE;
+    u_dispatcher.launch_ready_percent = 0;
+    u_dispatcher.early_percent        = 100;
+    u_dispatcher.early_then_launch    = 1'b1;
+    random_frame("early beats", 160, 64, 1'b1);
+    u_dispatcher.early_percent        = 0;
+    u_dispatcher.early_then_launch    = 1'b0;
+    note($sformatf("%0d early beats, each taken the cycle before its launch transfer", u_dispatcher.early_gaps[1]));
+    if (u_dispatcher.early_gaps[0] + u_dispatcher.early_gaps[2] + u_dispatcher.early_gaps[3] != 0)
+      fail("early beats: a beat was not taken the cycle before its launch transfer");
   endtask
 
   // --------------------------------------------------------------------------
