@@ -32,6 +32,9 @@ module vrs_return (
   input  logic [4:0]          alloc_slot,
   input  logic [3:0]          alloc_rate,
 
+  // Allocated slot turning RECEIVING at this edge
+  input  logic                start_valid,
+
   // Beat committed by the look-up
   output logic                commit_valid,
   output logic [4:0]          commit_slot,
@@ -158,6 +161,33 @@ module vrs_return (
     end
   end
 
+  // Early beats
+  // A beat taken up to the launch transfer of its slot is a stray, also when
+  // it is still held as the slot turns RECEIVING. Such a beat is marked then.
+  logic            port_early;
+  logic [SKID-1:0] skid_early;
+  logic [SKID-1:0] early;
+
+  assign port_early = start_valid && port_slot == alloc_slot;
+
+  always_comb begin
+    for (int i = 0; i < SKID; i++) begin
+      skid_early[i] = start_valid && skid_slot[i] == alloc_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SKID; i++) begin
+      if (port_valid && count_after_pop == 3'(i)) begin
+        early[i] <= port_early;
+      end else if (pop && i < SKID - 1) begin
+        early[i] <= early[i+1] || skid_early[i+1];
+      end else begin
+        early[i] <= early[i] || skid_early[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (ret_ready) begin
       skid_data[data_write] <= ret_data;
@@ -203,7 +233,7 @@ module vrs_return (
   assign candidate_slot      = candidate_from_skid ? skid_slot[1] : port_slot;
   assign candidate_index     = candidate_from_skid ? skid_index[1] : port_index;
   assign read_select         = candidate_from_skid ? skid_select[1] : port_select;
-  assign candidate_ok        = read_receiving && candidate_index == read_next;
+  assign candidate_ok        = read_receiving && candidate_index == read_next && !(candidate_from_skid && early[1]);
 
   assign load_head = pop || !head_valid;
 
@@ -855,6 +885,10 @@ module vrs_return (
   // Idle
   // --------------------------------------------------------------------------
 
-  assign idle = !port_valid && skid_count == 3'd0 && job_valid == 4'd0 && credit_used == '0;
+  // Held beats that failed their look-up, and beats not yet looked up, are
+  // left out, because stray beats can keep the port busy for any length of
+  // time. Once every slot is free, as the launch unit also requires, a beat
+  // not yet looked up can only be a stray.
+  assign idle = !(head_valid && head_ok) && job_valid == 4'd0 && credit_used == '0;
 
 endmodule

@@ -31,6 +31,11 @@ module vrs_scoreboard (
   input  logic        alloc_last_row,
   input  logic [4:0]  alloc_rows,
 
+  // Launch transfer of the allocated slot
+  input  logic        launch_valid,
+  input  logic        launch_ready,
+  output logic        start_valid,
+
   // Entry read for the slot look-up, one-hot select
   input  logic [31:0] read_select,
   output logic        read_receiving,
@@ -93,17 +98,39 @@ module vrs_scoreboard (
   logic        last_column [SLOTS];
   logic        last_row    [SLOTS];
 
-  // A slot is allocated only after its last beat has been committed, so one
-  // slot never sees both in the same cycle
+  // A slot turns RECEIVING at the edge after its launch transfer, because a
+  // beat taken at the transfer's own edge was offered before the dispatcher
+  // had the descriptor. It is in use from its allocation, so that the free
+  // slot search and the neighbour compare see it while its descriptor waits.
+  // alloc_slot still names it in the cycle after the transfer, because the
+  // next allocation waits for launch_valid to fall. A slot is allocated only
+  // after its last beat has been committed, so one slot never sees both in
+  // the same cycle.
+  logic [SLOTS-1:0] in_use;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_valid <= 1'b0;
+    end else begin
+      start_valid <= launch_valid && launch_ready;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (!rst_n) begin
         receiving[i] <= 1'b0;
-      end else if (alloc_valid && alloc_slot == 5'(i)) begin
+      end else if (start_valid && alloc_slot == 5'(i)) begin
         receiving[i] <= 1'b1;
       end else if (commit_valid && commit_slot == 5'(i) && commit_last) begin
         receiving[i] <= 1'b0;
       end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      in_use[i] = receiving[i] || ((launch_valid || start_valid) && alloc_slot == 5'(i));
     end
   end
 
@@ -171,12 +198,7 @@ module vrs_scoreboard (
       all_free  <= 1'b1;
     end else begin
       tile_done <= commit_valid && commit_last;
-      all_free  <= 1'b1;
-      for (int i = 0; i < SLOTS; i++) begin
-        if (receiving[i]) begin
-          all_free <= 1'b0;
-        end
-      end
+      all_free  <= in_use == '0;
     end
   end
 
@@ -206,8 +228,8 @@ module vrs_scoreboard (
       upper_hit   = check_has_upper && tile_y[i][4:0] == check_upper_y[4:0] && tile_x[i] == check_x;
       strip_hit   = check_has_strip && tile_y[i][4:0] == {~check_y[4], check_y[3:0]};
       finishing   = commit_valid && commit_last && commit_slot == 5'(i);
-      blocking[i] <= receiving[i] && !finishing && (right_hit || upper_hit || strip_hit);
-      free[i]     <= !receiving[i];
+      blocking[i] <= in_use[i] && !finishing && (right_hit || upper_hit || strip_hit);
+      free[i]     <= !in_use[i];
     end
   end
 

@@ -344,6 +344,7 @@ module vrs_top #(
   logic [4:0]  commit_slot;
   logic [4:0]  commit_next;
   logic        commit_last;
+  logic        start_valid;
 
   vrs_scoreboard u_scoreboard (
     .clk              (clk),
@@ -369,6 +370,9 @@ module vrs_top #(
     .alloc_columns    (alloc_columns),
     .alloc_last_row   (alloc_last_row),
     .alloc_rows       (alloc_rows),
+    .launch_valid     (launch_valid),
+    .launch_ready     (launch_ready),
+    .start_valid      (start_valid),
     .read_select      (read_select),
     .read_receiving   (read_receiving),
     .read_next        (read_next),
@@ -449,6 +453,7 @@ module vrs_top #(
     .alloc_valid       (alloc_valid),
     .alloc_slot        (alloc_slot),
     .alloc_rate        (alloc_rate),
+    .start_valid       (start_valid),
     .commit_valid      (commit_valid),
     .commit_slot       (commit_slot),
     .commit_next       (commit_next),
