@@ -240,9 +240,13 @@ CTRL.BILINEAR reads back the value last written.
 The width must be 1 to 3840 and the height 1 to 4096. A frame with a
 width or height of 0 sets DONE at once and writes nothing.
 
-STATUS.DONE sets when the last block of a frame has been written and BUSY
-clears. RATE_ERR sets on any rate-image beat whose RRESP is not OKAY.
-CODE_ERR sets when a rate code holds the value 3 in either field. STRAY sets
+STATUS.DONE sets, and BUSY clears, within 34 ``clk`` cycles once the last
+block of a frame has been written and its last beat has been accepted,
+whatever stray beats arrive. The figure is the largest that the
+testbench's ``errors`` run reads back through STATUS, so it includes the
+read.
+RATE_ERR sets on any rate-image beat whose RRESP is not OKAY. CODE_ERR
+sets when a rate code holds the value 3 in either field. STRAY sets
 when a beat names a slot that is not waiting for beats, or a beat index
 that is not the slot's next one. Writing 1 to DONE, RATE_ERR, CODE_ERR or
 STRAY clears it. A bit that sets in the same cycle as a write clears it

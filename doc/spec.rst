@@ -329,14 +329,23 @@ Each slot is in one of the states below.
 State       Meaning
 =========== ================================================================
 FREE        available to the launch unit
+LAUNCHING   allocated; the descriptor waits for its launch transfer
 RECEIVING   launched; the slot look-up has not committed every beat
 =========== ================================================================
 
-A tile goes from FREE to RECEIVING at its allocation and back to FREE when
-the slot look-up commits its last beat. S1's head registers keep everything
-that S1 needs of the entry, so the slot can be launched again while that
-beat is still in S1. The new tile's beats follow it, because the return
-stream and S1 keep their order.
+A slot goes from FREE to LAUNCHING at its tile's allocation, to RECEIVING
+at the edge after the launch transfer, and back to FREE when the slot
+look-up commits the tile's last beat. The launch check (section 4.2) and
+the free slot search treat a LAUNCHING slot as RECEIVING. A beat for a
+LAUNCHING slot is dropped as a stray, and so is a beat taken at the edge
+of the launch transfer, because the dispatcher offered it before it had
+the descriptor. A beat taken before the transfer that is still in the
+port register or the skid buffer when the slot turns RECEIVING is marked
+there and dropped at its look-up.
+
+S1's head registers keep everything that S1 needs of the entry, so the
+slot can be launched again while the last beat is still in S1. The new
+tile's beats follow it, because the return stream and S1 keep their order.
 
 The entry holds the tile's position, rate, the upper tile's rate (from a
 register per tile column that each launch reads and then overwrites), the
