@@ -242,8 +242,11 @@ The width must be 1 to 3840 and the height 1 to 4096. A frame with a
 width or height of 0 sets DONE at once, reads no rate row, launches no
 tile and writes nothing.
 
-STATUS.DONE sets when the last block of a frame has been written and BUSY
-clears. RATE_ERR sets on any rate-image beat whose RRESP is not OKAY.
+STATUS.DONE sets, and BUSY clears, within 34 ``clk`` cycles once the last
+block of a frame has been written and its last beat has been accepted,
+whatever stray beats arrive. The figure is the largest that the
+testbench's ``errors`` run reads back through STATUS, so it includes the
+read. RATE_ERR sets on any rate-image beat whose RRESP is not OKAY.
 CODE_ERR sets at the look-up of each tile whose rate code holds the value
 3 in either field, so it can set again after a write of 1 while such tiles
 of the row remain. Nibbles past the frame's last tile column, and the codes
