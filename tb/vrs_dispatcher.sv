@@ -39,6 +39,7 @@ module vrs_dispatcher
   bit          liveness_check;
   bit          extra_beats;
   int          round_trip;
+  int          beat_spacing;
   int unsigned random_state;
 
   // --------------------------------------------------------------------------
@@ -95,6 +96,7 @@ module vrs_dispatcher
     liveness_check       = 1'b0;
     extra_beats          = 1'b0;
     round_trip           = 0;
+    beat_spacing         = 0;
     cycle                = 0;
     random_state         = random_seed(1, 300);
     launch_ready         = 1'b0;
@@ -343,7 +345,7 @@ module vrs_dispatcher
     int beat;
     offer_valid = 1'b0;
     slot        = -1;
-    if (pair_slot >= 0 && !split_halves && has_unsent(pair_slot)) begin
+    if (pair_slot >= 0 && !split_halves && beat_spacing == 0 && has_unsent(pair_slot)) begin
       slot = pair_slot;
     end else begin
       if (bursty) begin
@@ -402,6 +404,10 @@ module vrs_dispatcher
     end
     beat          = slot_sent[slot];
     slot_sent[slot]++;
+
+    // Spaced beats hold the second half of a W = 1 row back as well
+    if (beat_spacing > 0)
+      slot_due[slot] = cycle + beat_spacing;
     count_interleave(slot, beat);
     pair_slot     = (slot_half_rows[slot] && beat % 2 == 0) ? slot : -1;
     current_stray = 1'b0;

@@ -645,6 +645,7 @@ module vrs_tb;
     u_dispatcher.launch_ready_percent = launch_ready_percent;
     u_dispatcher.gap_percent          = gap_percent;
     u_dispatcher.bursty               = 1'b0;
+    u_dispatcher.beat_spacing         = 0;
     u_dispatcher.split_halves         = 1'b0;
     u_dispatcher.stray_percent        = 0;
     u_dispatcher.liveness_check       = 1'b0;
@@ -1185,6 +1186,7 @@ module vrs_tb;
 
     held_ports_frame();
     split_halves_frame();
+    test_pressure_end();
   endtask
 
   // The first half of a W = 1 row waits while beats of tiles in other tile
@@ -1274,6 +1276,7 @@ module vrs_tb;
 
     shorter_right_frame("last tile row beside shorter right tiles", 32, 0);
     shorter_right_frame("one tile row beside shorter right tiles", 16, 1);
+    test_edge_halves();
   endtask
 
   function automatic bit [3:0] rate_code(int width, int height);
@@ -2653,6 +2656,81 @@ module vrs_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test edge_halves
+  // --------------------------------------------------------------------------
+
+  // A W = 1 tile under a tile of W and H of 2 or more, with each tile's beats
+  // returned 30 cycles apart and every port ready. Where the image ends in
+  // slice 1's columns or in the lower tile's first coarse row, slice 1's
+  // block of that row needs only the first half of the row, and the block
+  // checker holds it to the latency limit from that half's beat. The last
+  // frame has column 8 inside the image, so its upper band needs the second
+  // half. The frame end waits for the last beat, because with spaced beats
+  // the blocks can be written long before it and DONE follows the beat. The
+  // edges run ends with these frames.
+  task automatic lower_tile_frame(input string label, input int width, input int height,
+                                  input bit [3:0] upper, input bit [3:0] lower);
+    frame_prepare(width, height, 1'b1);
+    for (int x = 0; x < tiles_x; x++) begin
+      set_code(tile_index(x, 0), upper);
+      set_code(tile_index(x, 1), lower);
+    end
+    frame_load(0);
+    frame_configure();
+    frame_start();
+    do
+      clk_cycles(16);
+    while (!u_checker.all_tiles_returned());
+    frame_finish(label);
+  endtask
+
+  task automatic test_edge_halves();
+    quiet_ports();
+    u_dispatcher.beat_spacing = 30;
+    lower_tile_frame("right edge at column 4, 1x1 under 4x2", 5, 32, 4'h6, 4'h0);
+    lower_tile_frame("bottom edge at row 16, 1x2 under 2x2", 16, 17, 4'h5, 4'h4);
+    lower_tile_frame("right edge at column 7, 1x4 under 4x4", 8, 32, 4'hA, 4'h8);
+    lower_tile_frame("right edge at column 21, 1x1 under 2x2", 22, 32, 4'h5, 4'h0);
+    lower_tile_frame("bottom edge at row 16, 1x1 under 4x4", 16, 17, 4'hA, 4'h0);
+    lower_tile_frame("bottom edge at row 19, 1x4 under 2x4", 16, 20, 4'h9, 4'h8);
+    lower_tile_frame("corner at (6, 17), 1x2 under 4x2", 7, 18, 4'h6, 4'h4);
+    lower_tile_frame("column 8 inside, 1x1 under 4x2", 9, 32, 4'h6, 4'h0);
+    u_dispatcher.beat_spacing = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test pressure_end
+  // --------------------------------------------------------------------------
+
+  // Write port 1 is not ready for a few cycles in every 47, counted from
+  // the frame's preparation, while the beats come at full rate. A block
+  // whose last beat is accepted after the end of back-pressure is held to
+  // the latency limit by the block checker, and each frame must have such
+  // blocks. The random run ends with these frames.
+  task automatic pressure_frame(input string label, input int width, input int height,
+                                input bit bilinear, input bit [3:0] code, input int low_cycles);
+    u_sink1.stall_period = 47;
+    u_sink1.stall_length = low_cycles;
+    u_sink1.stall_phase  = int'(u_sink1.cycle % 47);
+    simple_frame($sformatf("%s, wb1_ready low %0d in 47", label, low_cycles), width, height, bilinear, code);
+    if (u_checker.judged_blocks == 0)
+      fail($sformatf("%s: no block judged after back-pressure", label));
+    u_sink1.stall_period = 0;
+  endtask
+
+  task automatic test_pressure_end();
+    quiet_ports();
+    pressure_frame("128 x 32 4x2 nearest", 128, 32, 1'b0, 4'h6, 5);
+    pressure_frame("128 x 32 4x2 bilinear", 128, 32, 1'b1, 4'h6, 3);
+    pressure_frame("128 x 32 4x4 nearest", 128, 32, 1'b0, 4'hA, 8);
+    pressure_frame("128 x 32 2x2 bilinear", 128, 32, 1'b1, 4'h5, 6);
+    pressure_frame("256 x 64 2x2 nearest", 256, 64, 1'b0, 4'h5, 4);
+    pressure_frame("256 x 64 4x4 bilinear", 256, 64, 1'b1, 4'hA, 7);
+    pressure_frame("256 x 64 4x4 nearest", 256, 64, 1'b0, 4'hA, 5);
+    pressure_frame("256 x 64 4x2 bilinear", 256, 64, 1'b1, 4'h6, 8);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -2681,21 +2759,23 @@ module vrs_tb;
       core_release_wait();
     end
     case (test_name)
-      "workload":    test_workload();
-      "random":      test_random();
-      "edges":       test_edges();
-      "wide":        test_wide();
-      "right_first": test_right_first();
-      "slots32":     test_slots32();
-      "narrow":      test_narrow();
-      "tall":        test_tall();
-      "rate_1x4":    test_rate_1x4();
-      "resets":      test_resets();
-      "reset_sweep": test_reset_sweep();
-      "registers":   test_registers();
-      "errors":      test_errors();
-      "round_trip":  test_round_trip();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":     test_workload();
+      "random":       test_random();
+      "edges":        test_edges();
+      "wide":         test_wide();
+      "right_first":  test_right_first();
+      "slots32":      test_slots32();
+      "narrow":       test_narrow();
+      "tall":         test_tall();
+      "rate_1x4":     test_rate_1x4();
+      "resets":       test_resets();
+      "reset_sweep":  test_reset_sweep();
+      "registers":    test_registers();
+      "errors":       test_errors();
+      "round_trip":   test_round_trip();
+      "edge_halves":  test_edge_halves();
+      "pressure_end": test_pressure_end();
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

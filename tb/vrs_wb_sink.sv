@@ -23,11 +23,17 @@ module vrs_wb_sink
   // --------------------------------------------------------------------------
 
   // ready_percent 100 holds ready high; stall_percent starts a stall of
-  // stall_min to stall_max cycles instead of single-cycle gaps
+  // stall_min to stall_max cycles instead of single-cycle gaps. With
+  // stall_period above 0, ready is also low at the clk edges e of the run
+  // with (e - stall_phase) mod stall_period from 1 to stall_length.
   int          ready_percent;
   int          stall_percent;
   int          stall_min;
   int          stall_max;
+  int          stall_period;
+  int          stall_length;
+  int          stall_phase;
+  longint      cycle;
   int unsigned random_state;
 
   int          stall_left;
@@ -41,6 +47,10 @@ module vrs_wb_sink
     stall_percent = 0;
     stall_min     = 2;
     stall_max     = 20;
+    stall_period  = 0;
+    stall_length  = 0;
+    stall_phase   = 0;
+    cycle         = 0;
     random_state  = random_seed(1, 100 + PORT);
     stall_left    = 0;
     pending       = 1'b0;
@@ -52,7 +62,15 @@ module vrs_wb_sink
   endfunction
 
   function automatic bit always_ready();
-    return ready_percent >= 100 && stall_percent == 0;
+    return ready_percent >= 100 && stall_percent == 0 && stall_period == 0;
+  endfunction
+
+  function automatic bit periodic_stall(longint at);
+    longint place;
+    if (stall_period <= 0)
+      return 1'b0;
+    place = (at + stall_period - stall_phase % stall_period) % stall_period;
+    return place >= 1 && place <= stall_length;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -60,7 +78,10 @@ module vrs_wb_sink
   // --------------------------------------------------------------------------
 
   always @(posedge clk) begin
-    if (stall_left > 0) begin
+    cycle++;
+    if (periodic_stall(cycle + 1)) begin
+      ready <= 1'b0;
+    end else if (stall_left > 0) begin
       stall_left <= stall_left - 1;
       ready      <= 1'b0;
     end else if (random_chance(random_state, stall_percent)) begin
