@@ -56,9 +56,13 @@ module vrs_return (
   output logic [3:0][26:0]    job_base,
   output logic                job_own_split,
   output logic                job_band_only,
+  output logic                job_upper_only,
   output logic                job_right_read,
   output logic                job_right_keep,
   input  logic [3:0]          job_done,
+
+  // Write ports that held a block with wbN_ready low in the cycle before
+  input  logic [3:0]          port_held,
 
   // Halo column accesses of the S1 cycle
   output logic                halo_bank,
@@ -291,15 +295,19 @@ module vrs_return (
 
   // The first half of a W = 1 row completes the samples of slices 0 and 1,
   // and the right sample P8 of slice 1 has no weight at W = 1. Only the
-  // upper tile's band of a bilinear row 0 gives it one where the upper tile
-  // has W of 2 or more, and slice 1's job then waits for the second half.
-  // A bilinear frame has at most one tile receiving in each tile row of the
-  // strip, so P4 to P7 wait in a register of that row.
+  // upper tile's band of a bilinear row 0 gives it one, where the upper tile
+  // has W of 2 or more and column 8 lies inside the image, and that band
+  // then waits for the second half. A bilinear frame has at most one tile
+  // receiving in each tile row of the strip, so P4 to P7 wait in a register
+  // of that row.
   logic [127:0] row_half [16];
+  logic         column_eight;
   logic         late_half;
+  logic         split_half;
   logic         advance;
 
-  assign late_half = bilinear && head_up_pair && head_up_rate[1:0] != 2'd0 && row == 4'd0;
+  assign column_eight = !head_last_column || head_columns > 5'd8;
+  assign late_half    = bilinear && head_up_pair && head_up_rate[1:0] != 2'd0 && row == 4'd0 && column_eight;
 
   always_ff @(posedge clk) begin
     if (advance && first_half && late_half) begin
@@ -378,11 +386,17 @@ module vrs_return (
   logic       row_done;
   logic       final_step;
 
+  // Where the image ends in the first coarse row of a late row 0, the row
+  // has blocks of its own, which never need P8. Slice 1 then gets them in a
+  // job of the first half without the upper band, and the band alone in a
+  // band-only job of the second half.
+  assign split_half = late_half && clamp_row;
+
   always_comb begin
     if (split_step) begin
       need = 4'b1000;
     end else if (first_half) begin
-      need = {2'b00, !late_half, 1'b1};
+      need = {2'b00, !late_half || split_half, 1'b1};
     end else if (second_half) begin
       need = {2'b11, late_half, 1'b0};
     end else begin
@@ -564,7 +578,7 @@ module vrs_return (
       job_xlimit[k]    <= column_limit(head_last_column, head_columns, k);
       job_ylimit[k]    <= head_rows;
       job_has_lower[k] <= !head_last_row;
-      job_up_pair[k]   <= head_up_pair && row == 4'd0 && !split_step;
+      job_up_pair[k]   <= head_up_pair && row == 4'd0 && !split_step && !(k == 1 && first_half && late_half);
       job_row_pair[k]  <= pair_job;
       job_up_rate[k]   <= head_up_rate;
       job_base[k]      <= slice_base[k];
@@ -574,24 +588,31 @@ module vrs_return (
     end
     job_own_split  <= split_row;
     job_band_only  <= split_step;
+    job_upper_only <= second_half && split_half;
     job_right_read <= column_read;
     job_right_keep <= column_read && split_row && !split_step;
   end
 
   // --------------------------------------------------------------------------
-  // Backlog of tap-select cycles per slice
+  // Backlog of work per slice
   // --------------------------------------------------------------------------
 
-  // Each slice's backlog is the tap-select work sent to it and not yet done,
-  // on the assumption that tap select works one cycle on it every cycle. A
-  // job costs its blocks of the bands of the specification, and one without
-  // blocks costs a cycle. A job that only writes the row store passes beside
-  // a busy job only while that job has a block to send after the current
-  // one, which a job of one block, or the last block of a longer job, does
-  // not give it, so it is counted at a cycle unless the backlog shows that
-  // it passes. An error above the true work only delays a beat at the port,
-  // because the backlog drains with time. A split row counts its clamped
-  // band with the row, and the band's own job counts nothing.
+  // Each slice's backlog is the work sent to it and not yet written, on the
+  // assumption that the slice works one cycle on it in every cycle that its
+  // write port does not hold a block with wbN_ready low. Such a cycle delays
+  // every block queued behind the port, so the backlog does not drain after
+  // it. The port's state arrives registered, which keeps ret_ready decided
+  // from registers, and the drain it stops is the next cycle's.
+  //
+  // A job costs its blocks of the bands of the specification, and one
+  // without blocks costs a cycle. A job that only writes the row store
+  // passes beside a busy job only while that job has a block to send after
+  // the current one, which a job of one block, or the last block of a
+  // longer job, does not give it, so it is counted at a cycle unless the
+  // backlog shows that it passes. An error above the true work only delays a
+  // beat at the port, because the backlog drains with time. A split row
+  // counts its clamped band with the row, and the band's own job counts
+  // nothing. Slice 1's two jobs of a split row 0 each count the whole row.
   localparam logic [5:0] READY_LIMIT = 6'd5;
 
   function automatic logic [2:0] job_cycles(input logic       fill_bilinear,
@@ -684,7 +705,7 @@ module vrs_return (
       end else begin
         work[k] = 6'(!passes[k]);
       end
-      backlog_left[k] = backlog[k] - 6'(backlog[k] != 6'd0);
+      backlog_left[k] = backlog[k] - 6'(backlog[k] != 6'd0 && !port_held[k]);
       backlog_next[k] = backlog_left[k] + (advance ? work[k] : 6'd0);
     end
   end
@@ -818,21 +839,44 @@ module vrs_return (
   // as taken at this edge whether or not ret_valid is high. ret_valid and
   // ret_tag then reach no register but the port's own, at the price of a
   // cycle of ret_ready low in a gap between beats.
-  localparam logic [2:0] ROW_LIMIT = 3'd4;
+  //
+  // While a slice's write port holds a block its backlog stops draining, so
+  // the check then takes HOLD_ALLOWANCE off that backlog, which raises the
+  // slice's limit to 32. Beats keep entering until the slice stalls, as the
+  // interface gives for a held port, and a port held until more beats
+  // arrive cannot lock the return port. Their blocks are owed at the end of
+  // the hold and leave before back-pressure ends. The allowance is taken
+  // from registers, off the path from the beats ahead, and 32 keeps every
+  // sum of the check within the backlog's six bits.
+  localparam logic [2:0] ROW_LIMIT      = 3'd4;
+  localparam logic [5:0] HOLD_ALLOWANCE = 6'd27;
 
-  logic fits_idle;
-  logic fits_taken;
-  logic rows_idle;
-  logic rows_taken;
+  logic [3:0][5:0] checked_backlog;
+  logic            fits_idle;
+  logic            fits_taken;
+  logic            rows_idle;
+  logic            rows_taken;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (!port_held[k]) begin
+        checked_backlog[k] = backlog_left[k];
+      end else if (backlog[k] > HOLD_ALLOWANCE) begin
+        checked_backlog[k] = backlog[k] - HOLD_ALLOWANCE;
+      end else begin
+        checked_backlog[k] = 6'd0;
+      end
+    end
+  end
 
   always_comb begin
     fits_idle  = count_next <= 3'd1;
     fits_taken = count_next <= 3'd1;
     for (int k = 0; k < 4; k++) begin
-      if (backlog_left[k] + arriving[k] > READY_LIMIT) begin
+      if (checked_backlog[k] + arriving[k] > READY_LIMIT) begin
         fits_idle = 1'b0;
       end
-      if (backlog_left[k] + arriving[k] + (any_four_by_four ? 6'd4 : taken_cost[k]) > READY_LIMIT) begin
+      if (checked_backlog[k] + arriving[k] + (any_four_by_four ? 6'd4 : taken_cost[k]) > READY_LIMIT) begin
         fits_taken = 1'b0;
       end
     end

@@ -410,6 +410,7 @@ module vrs_top #(
   logic [3:0][26:0]    job_base;
   logic                job_own_split;
   logic                job_band_only;
+  logic                job_upper_only;
   logic                job_right_read;
   logic                job_right_keep;
 
@@ -423,6 +424,7 @@ module vrs_top #(
   logic [SLICES-1:0]   stat_done;
   logic [SLICES-1:0]   stat_idle;
   logic [SLICES-1:0]   done_pulse;
+  logic [SLICES-1:0]   port_held;
   logic [SLICES-1:0]   station_idle;
 
   vrs_return u_return (
@@ -470,9 +472,11 @@ module vrs_top #(
     .job_base          (job_base),
     .job_own_split     (job_own_split),
     .job_band_only     (job_band_only),
+    .job_upper_only    (job_upper_only),
     .job_right_read    (job_right_read),
     .job_right_keep    (job_right_keep),
     .job_done          (done_pulse),
+    .port_held         (port_held),
     .halo_bank         (halo_bank),
     .halo_write        (halo_write),
     .halo_write_address(halo_write_address),
@@ -603,7 +607,7 @@ module vrs_top #(
   assign desc_ylimit      = {halo_job_ylimit, job_ylimit[2:0]};
   assign desc_has_lower   = {halo_job_has_lower, job_has_lower[2:0]};
   assign desc_up_pair     = {halo_job_up_pair, job_up_pair[2:0]};
-  assign desc_band_only   = {halo_job_band_only, 3'b000};
+  assign desc_band_only   = {halo_job_band_only, 1'b0, job_upper_only, 1'b0};
   assign desc_column_skip = 4'b0000;
   assign desc_own_split   = {halo_job_own_split, 3'b000};
   assign desc_row_pair    = {halo_job_row_pair, job_row_pair[2:0]};
@@ -848,6 +852,15 @@ module vrs_top #(
     .out_strb (port_strb[3]),
     .idle     (station_idle[3])
   );
+
+  // Stalled ports, for the return station's backlog
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      port_held <= '0;
+    end else begin
+      port_held <= port_valid & ~port_ready;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Write-back ports
