@@ -140,10 +140,11 @@ D1   40 x 32 tiles at 4x4 bilinear: tile (39,     high     A bilinear tile also 
      received, and wrote halo row 15 before                the 32-entry search                              ``slots32``
      (0, 15)'s second beat read it
 D2   1x1 bilinear with W = 1 halves of two tile   high     Slice 1's W = 1 job leaves with the first half,  ``random`` (split
-     rows interleaved: the first half's stash              since P8 has no weight at W = 1; under an upper  halves frame)
-     had no halo word left beside the column               tile of W of 2 or more it waits for the second
-     copies                                                half, and P4 to P7 wait in one of 16 row
-                                                           registers. A nearest frame keeps no half.
+     rows interleaved: the first half's stash              since P8 has no weight at W = 1; under an upper  halves frame),
+     had no halo word left beside the column               tile of W of 2 or more, with column 8 inside the ``edges`` (spaced
+     copies                                                image, its upper band waits for the second half, beats at the right
+                                                           and P4 to P7 wait in one of 16 row registers. A  and bottom edges)
+                                                           nearest frame keeps no half.
 D3   A merged W = 4 job in a bilinear frame needs medium   The row-pair job is used for nearest W = 4,      ``rate_1x4``
      two reads of one halo SRAM and two accesses           H = 1 beats only; bilinear W = 4 rows keep one   (4x1 nearest and
      to one row-store SRAM                                 S1 cycle each                                    bilinear figures)
@@ -487,9 +488,9 @@ F1   Write-only jobs took a tap-select cycle that high     Fixed in the return p
      the backlog count never added: edge latency
      9 and block latency 22 in a mixed bilinear
      frame 1024 x 256
-F2   After write-port back-pressure ends, the     medium   Fixed in the return path's revision
-     first beats have over 18 cycles of work
-     ahead, against the limit stated for every
+F2   After write-port back-pressure ends, the     medium   A slice's backlog does not drain after a cycle   ``random``
+     first beats have over 18 cycles of work               in which its write port holds a block            (``wb1_ready`` low 3
+     ahead, against the limit stated for every             (*Havenstone-VRS specification*, section 3.3)    to 8 cycles in 47)
      ``wbN_ready`` high
 F3   RATE_BASE 0, RATE_PITCH 0x90, 3840 pixels    medium   RATE_BASE and RATE_PITCH keep bits 31:7, so      ``registers``: 3840 x
      wide: rate row 28 read as one burst from              every row starts on 128 bytes and its burst of   64 frame from

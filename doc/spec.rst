@@ -169,7 +169,9 @@ desc_ylimit      5       tile rows inside the image, 1 to 16
 desc_has_lower   1       a tile below exists and will send ``desc_up_pair``
 desc_up_pair     1       fill the upper tile's bottom band with this row
 desc_band_only   1       with ``desc_own_split``, fill only the band on its
-                         own (slice 3 only)
+                         own (slice 3 only); with ``desc_up_pair``, fill
+                         only the upper tile's band (slice 1 only,
+                         section 5.2)
 desc_column_skip 1       leave the column word alone; the top sends it low
 desc_own_split   1       leave out the band on its own, or with
                          ``desc_band_only`` fill only that band (slice 3
@@ -202,20 +204,24 @@ no blocks at one job a cycle, and a job waits for its tap select in the
 slice's queue rather than in S1.
 
 The return station also keeps for each slice a backlog counter of the
-tap-select cycles that the slice owes. Each job adds its block count, and
-the counter drains by one every cycle. A job without blocks adds one cycle,
-because tap select loads it for a cycle unless it only writes the row store
-and passes beside a job that still has a block to send after the current
-one (section 7.2). Such a write-only job adds nothing only when the job sent
-to the same slice just before it has two blocks or more there and the
-drained counter is 2 or more. The counter runs at least the pipeline from
-S1 to tap select ahead of the slice, so the job then reaches tap select
-while that job still has two blocks to send. Where the job passes anyway
-the counter holds a cycle that the slice does not owe, and where the job
-misses its pass the counter already held at least one such cycle, so the
-counter never falls below the work that the slice owes. A split row
-(section 5.4) counts its clamped band with the row, and the band's own job
-adds nothing.
+cycles of work that the slice owes. Each job adds its block count. The
+counter drains by one in every cycle except the one after a cycle in which
+the slice's write port held a block with its ``wbN_ready`` low, because
+such a cycle delays every block queued behind the port. The counter
+therefore follows the slice's writes, and not only its tap select. The
+port's state is registered at the top, so that ``ret_ready`` is still
+decided from registers. A job without blocks adds one cycle, because tap
+select loads it for a cycle unless it only writes the row store and passes
+beside a job that still has a block to send after the current one (section
+7.2). Such a write-only job adds nothing only when the job sent to the same
+slice just before it has two blocks or more there and the drained counter
+is 2 or more. The counter runs at least the pipeline from S1 to tap select
+ahead of the slice, so the job then reaches tap select while that job still
+has two blocks to send. Where the job passes anyway the counter holds a
+cycle that the slice does not owe, and where the job misses its pass the
+counter already held at least one such cycle, so the counter never falls
+below the work that the slice owes. A split row (section 5.4) counts its
+clamped band with the row, and the band's own job adds nothing.
 
 ``ret_ready`` is registered. While it is high, a beat is counted as taken
 in the cycle whether or not ``ret_valid`` is high, so that neither
@@ -226,6 +232,10 @@ hold, counted for the beats accepted and not yet through S1 and, while
 
 - In every slice the drained counter plus the cost of those beats is at
   most 5. This keeps every block within the latency limit of section 10.
+  While the slice's write port held a block in the cycle before, the
+  limit is 32 instead, so that beats enter until the slice stalls, as for
+  a port held not ready in *Havenstone-VRS interface*, section 4.6. Their
+  blocks are owed when back-pressure ends (section 10).
 - Those beats take at most 4 S1 cycles. The second row of a W = 4 beat
   reaches slice 3 one cycle after the first, and this keeps it within the
   edge latency of section 10.1.
@@ -392,11 +402,18 @@ second half slices 2 and 3, because P8, slice 1's fifth sample, has no
 weight at W = 1. Slice 1's job then depends on the first half alone and
 never waits for a second half that the dispatcher returns later. The
 exception is a bilinear row 0 under an upper tile with W and H of 2 or
-more, whose band gives P8 a weight. That job leaves with the second half,
-and the first half keeps P4 to P7 in a register of its tile row of the
-strip, 16 registers of 128 bits. A bilinear frame has at most one tile
-receiving in each tile row of the strip (section 4.2), so the register
-cannot be overwritten before it is read. A nearest frame keeps no half.
+more where column 8 lies inside the image. The upper tile's band then
+gives P8 a weight, and slice 1's job leaves with the second half. The
+first half keeps P4 to P7 in a register of its tile row of the strip, 16
+registers of 128 bits. A bilinear frame has at most one tile receiving in
+each tile row of the strip (section 4.2), so the register cannot be
+overwritten before it is read. A nearest frame keeps no half.
+
+Where the image also ends in the first coarse row of that tile, the row
+has blocks of its own (section 7.2, items 3 and 4), which never need P8.
+Slice 1 then gets two jobs. The first half sends the row without
+``desc_up_pair``, and the second half sends the upper tile's band alone,
+with ``desc_band_only`` and ``desc_up_pair`` and the held P4 to P7.
 
 5.3 Nearest row pair
 --------------------
@@ -997,17 +1014,18 @@ and ``FIGURE write_cycles_behind_first_beat``). In the runs of commit
 a94e1cb in the simulator, with slice 3 probed, they are at most 7 and 17
 cycles, and no block of any run is written later than 17 cycles.
 
-The limits hold without back-pressure, as the requirements give them.
-Back-pressure ends at the first edge, after the last cycle in which a
+The limits hold without back-pressure, as the requirements give them. Back-
+pressure ends at the first edge, after the last cycle in which a
 ``wbN_ready`` was low, at which every block whose beats had all been
-accepted by that cycle has been transferred. While a port holds a block,
-the backlog counters drain but the slices do not, so until then a new beat
-can find more work queued than the counters hold. A block is held to 18
-cycles, and a right sample to 8, only when its last beat (for a sample,
-the later of its two beats) is accepted at or after that edge and every
-``wbN_ready`` stays high until the block is transferred or the job is
-taken. The testbench reports the largest latency of the others but does
-not judge it.
+accepted by that cycle has been transferred. A slice's backlog counter does
+not drain after a cycle in which its write port holds a block (section
+3.3), so it still holds the blocks that the hold leaves queued in the
+slice, and a beat accepted after that edge finds no more work ahead than
+the counters hold. A block is held to 18 cycles, and a right sample to 8,
+only when its last beat (for a sample, the later of its two beats) is
+accepted at or after that edge and every ``wbN_ready`` stays high until the
+block is transferred or the job is taken. The testbench reports the largest
+latency of the others but does not judge it.
 
 10.1 Edge latency
 -----------------
