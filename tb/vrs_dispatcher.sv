@@ -53,6 +53,9 @@ module vrs_dispatcher
   int          early_percent;
   bit          early_with_launch;
   bit          early_then_launch;
+
+  // Cycles from one beat of a tile to its next (0 for none)
+  int          beat_spacing;
   int unsigned random_state;
 
   // --------------------------------------------------------------------------
@@ -128,6 +131,7 @@ module vrs_dispatcher
     early_percent        = 0;
     early_with_launch    = 1'b0;
     early_then_launch    = 1'b0;
+    beat_spacing         = 0;
     cycle                = 0;
     random_state         = random_seed(1, 300);
     launch_ready         = 1'b0;
@@ -409,7 +413,7 @@ module vrs_dispatcher
       end
       return;
     end
-    if (pair_slot >= 0 && !split_halves && has_unsent(pair_slot)) begin
+    if (pair_slot >= 0 && !split_halves && beat_spacing == 0 && has_unsent(pair_slot)) begin
       slot = pair_slot;
     end else begin
       if (bursty) begin
@@ -484,6 +488,10 @@ module vrs_dispatcher
     end
     beat          = slot_sent[slot];
     slot_sent[slot]++;
+
+    // Spaced beats hold the second half of a W = 1 row back as well
+    if (beat_spacing > 0)
+      slot_due[slot] = cycle + beat_spacing;
     count_interleave(slot, beat);
     pair_slot     = (slot_half_rows[slot] && beat % 2 == 0) ? slot : -1;
     current_stray = 1'b0;
