@@ -601,6 +601,38 @@ module vrs_block_checker
   endfunction
 
   // --------------------------------------------------------------------------
+  // Ports in reset
+  // --------------------------------------------------------------------------
+
+  // Every valid and ready output of the clk ports is low from the fall of
+  // rst_n until the registers leave the synchronized reset at edge 3 of the
+  // rise
+  function automatic void expect_ports_closed(string when);
+    if (launch_valid !== 1'b0 || rimg_arvalid !== 1'b0 || wb_valid !== 4'b0000)
+      fail($sformatf("a valid output is high %s (launch %b, rimg_ar %b, wb %b)",
+                     when, launch_valid, rimg_arvalid, wb_valid));
+    if (ret_ready !== 1'b0 || rimg_rready !== 1'b0)
+      fail($sformatf("a ready output is high %s (ret %b, rimg_r %b)", when, ret_ready, rimg_rready));
+  endfunction
+
+  // Edges are counted from just after the fall, because an edge at the
+  // fall's own instant may still sample the ports open
+  int closed_edges;
+
+  always @(negedge rst_n) begin
+    #(0.001);
+    closed_edges = 0;
+    if (enabled && reset_checks && rst_n === 1'b0)
+      expect_ports_closed("1 ps after rst_n fell");
+    while (rst_n === 1'b0) begin
+      @(posedge clk or posedge rst_n);
+      closed_edges++;
+      if (enabled && reset_checks && rst_n === 1'b0)
+        expect_ports_closed($sformatf("at clk edge %0d after rst_n fell", closed_edges));
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Monitor
   // --------------------------------------------------------------------------
 
@@ -615,19 +647,12 @@ module vrs_block_checker
       reset_edges++;
       release_edges      = 0;
       release_ready_seen = 1'b0;
-      // Registers on clk take the synchronized reset at the third edge
-      if (reset_edges >= 4) begin
-        if (launch_valid !== 1'b0 || rimg_arvalid !== 1'b0 || wb_valid !== 4'b0000)
-          fail($sformatf("a valid output is high %0d clk edges into rst_n (launch %b, rimg_ar %b, wb %b)",
-                         reset_edges, launch_valid, rimg_arvalid, wb_valid));
-        if (ret_ready !== 1'b0 || rimg_rready !== 1'b0)
-          fail($sformatf("a ready output is high %0d clk edges into rst_n (ret %b, rimg_r %b)",
-                         reset_edges, ret_ready, rimg_rready));
-      end
     end else if (enabled) begin
       reset_edges = 0;
       if (!release_ready_seen) begin
         release_edges++;
+        if (release_edges <= 3)
+          expect_ports_closed($sformatf("at clk edge %0d after rst_n rose", release_edges));
         if (ret_ready === 1'b1)
           release_ready_seen = 1'b1;
         else if (release_edges == 6)

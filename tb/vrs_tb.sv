@@ -620,6 +620,30 @@ module vrs_tb;
     hclk_cycles(4);
   endtask
 
+  // The register port answers OKAY with no wait from the fall of hresetn,
+  // as AHB-Lite asks of a slave in reset. Edges are counted from just after
+  // the fall, because an edge at the fall's own instant may still sample
+  // the port waiting.
+  int fabric_reset_edges;
+
+  function automatic void expect_fabric_port_idle(string when);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("ahb_hreadyout %b and ahb_hresp %b %s, 1 and 0 expected", ahb_hreadyout, ahb_hresp, when));
+  endfunction
+
+  always @(negedge hresetn) begin
+    #(0.001);
+    fabric_reset_edges = 0;
+    if (u_checker.enabled && hresetn === 1'b0)
+      expect_fabric_port_idle("1 ps after hresetn fell");
+    while (hresetn === 1'b0) begin
+      @(posedge hclk or posedge hresetn);
+      fabric_reset_edges++;
+      if (u_checker.enabled && hresetn === 1'b0)
+        expect_fabric_port_idle($sformatf("at hclk edge %0d after hresetn fell", fabric_reset_edges));
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Sinks and dispatcher settings
   // --------------------------------------------------------------------------
@@ -1966,6 +1990,122 @@ module vrs_tb;
                    depth_min, depth_max));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Port outputs at a reset
+  // --------------------------------------------------------------------------
+
+  localparam int PORT_OUTPUTS = 8;
+
+  function automatic logic port_output(int index);
+    case (index)
+      0:       return rimg_arvalid;
+      1:       return launch_valid;
+      2:       return ret_ready;
+      3:       return rimg_rready;
+      default: return wb_valid[index - 4];
+    endcase
+  endfunction
+
+  function automatic string port_output_name(int index);
+    case (index)
+      0:       return "rimg_arvalid";
+      1:       return "launch_valid";
+      2:       return "ret_ready";
+      3:       return "rimg_rready";
+      default: return $sformatf("wb%0d_valid", index - 4);
+    endcase
+  endfunction
+
+  // rst_n falls between two clk edges while the chosen output is high, and
+  // every valid and ready output must be low from the fall
+  task automatic core_reset_at_output(input int index, input string label);
+    int cycles;
+    cycles = 0;
+    do begin
+      @(negedge clk);
+      cycles++;
+    end while (port_output(index) !== 1'b1 && cycles < 2000);
+    if (port_output(index) !== 1'b1)
+      fail($sformatf("%s: %s not high within %0d clk cycles", label, port_output_name(index), cycles));
+    #(clk_period * real'(random_range(random_state, 50, 450)) / 1000.0);
+    core_reset_assert();
+    #(0.001);
+    for (int other = 0; other < PORT_OUTPUTS; other++)
+      if (port_output(other) !== 1'b0)
+        fail($sformatf("%s: %s is %b 1 ps after rst_n fell, low expected from the fall", label,
+                       port_output_name(other), port_output(other)));
+    #(core_reset_length());
+    core_release_check(label);
+  endtask
+
+  task automatic test_core_reset_ports();
+    // A burst request waiting on rimg_arready held low
+    quiet_ports();
+    rate_port_set(0, 100, 4);
+    frame_prepare(64, 32, 1'b0);
+    rates_fixed(4'h0);
+    frame_load(0);
+    frame_configure();
+    frame_start();
+    clk_cycles(8);
+    core_reset_at_output(0, "rst_n with a burst request waiting");
+
+    // Each of the other outputs high at the fall, under back-pressure
+    for (int index = 1; index < PORT_OUTPUTS; index++) begin
+      sinks_set(70, 5);
+      dispatcher_set(RETURN_IN_ORDER, 50, 20);
+      rate_port_set(100, 40, 4);
+      frame_prepare(64, 32, 1'b1);
+      rates_random();
+      frame_load(0);
+      frame_configure();
+      frame_start();
+      core_reset_at_output(index, $sformatf("rst_n with %s high", port_output_name(index)));
+    end
+    quiet_ports();
+    random_frame("frame after the port resets", 64, 32, 1'b1);
+  endtask
+
+  // hresetn falls between two hclk edges while a STATUS read waits, or in
+  // the first cycle of its ERROR, delay hclk edges after the address phase
+  task automatic fabric_reset_in_response(input int delay, input bit error_expected, input string label);
+    bit [31:0] data;
+    bit        error;
+    bit        waiting;
+    @(posedge hclk);
+    #(0.1);
+    u_ahb.start_now = 1'b1;
+    fork
+      ahb_access(STATUS, 1'b0, 32'h0, -1, data, error);
+      begin
+        repeat (delay)
+          @(posedge hclk);
+        #(0.2 + real'(random_range(random_state, 0, 2000)) / 1000.0);
+        waiting = ahb_hreadyout === 1'b0 && ahb_hresp === error_expected;
+        hresetn = 1'b0;
+        #(0.001);
+        expect_fabric_port_idle($sformatf("1 ps after the fall, %s", label));
+      end
+    join
+    u_ahb.start_now = 1'b0;
+    if (!waiting)
+      fail($sformatf("%s: the read was not waiting with ahb_hresp %b when hresetn fell", label, error_expected));
+    #(fabric_reset_length());
+    fabric_release_access(label);
+  endtask
+
+  task automatic test_fabric_reset_ports();
+    for (int delay = 1; delay <= 3; delay++)
+      fabric_reset_in_response(delay, 1'b0, $sformatf("hresetn %0d hclk edges into a STATUS read", delay));
+
+    // ERROR for a core access while rst_n holds the core
+    core_reset_assert();
+    hclk_cycles(4);
+    fabric_reset_in_response(1, 1'b1, "hresetn in the first cycle of an ERROR");
+    core_release_check("hresetn in the first cycle of an ERROR");
+    reg_expect(ID, ID_VALUE, "ID after the fabric resets");
+  endtask
+
   task automatic test_resets();
     bit [31:0] data;
     bit        error;
@@ -2091,6 +2231,10 @@ module vrs_tb;
     // rst_n in each cycle of a CTRL write
     for (int delay = 0; delay < 10; delay++)
       core_reset_in_write(delay);
+
+    // Port outputs from the fall of each reset
+    test_core_reset_ports();
+    test_fabric_reset_ports();
 
     test_reset_sweep();
   endtask
@@ -2419,9 +2563,11 @@ module vrs_tb;
       end
     end
     // A START carried out at the fall's second clk edge starts the rate
-    // reader only after the core reset, so up to three clk cycles of falls
-    // end with OKAY and no rate row
-    if (okay_first < 0.0 || started_first < 0.0 || started_first - okay_first > 3.0 * clk_period + SWEEP_STEP)
+    // reader only after the core reset, and the port shows a rate request
+    // only if it rises before the fall, not in the three clk edges between
+    // the fall and the synchronized reset. Up to six clk cycles of falls
+    // therefore end with OKAY and no rate row.
+    if (okay_first < 0.0 || started_first < 0.0 || started_first - okay_first > 6.0 * clk_period + SWEEP_STEP)
       fail($sformatf("reset sweep: CTRL write: OKAY from a fall at %0.2f ns, a rate row read from %0.2f ns",
                      okay_first, started_first));
     note($sformatf("reset sweep: %0d falls of rst_n in a CTRL write of START (%0d wait cycles), ERROR up to %0.2f ns, OKAY from %0.2f ns, rate row read from %0.2f ns",
@@ -2692,6 +2838,8 @@ module vrs_tb;
       "rate_1x4":    test_rate_1x4();
       "resets":      test_resets();
       "reset_sweep": test_reset_sweep();
+      "core_reset_ports":   test_core_reset_ports();
+      "fabric_reset_ports": test_fabric_reset_ports();
       "registers":   test_registers();
       "errors":      test_errors();
       "round_trip":  test_round_trip();
