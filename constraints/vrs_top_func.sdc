@@ -78,9 +78,18 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# rst_n is asserted at any time and feeds only the reset synchronizers of
-# both clocks, so it is bounded like a crossing and has no hold check. hresetn
-# is released on hclk by the fabric and keeps its hclk budget, and its path into
-# the core's reset synchronizer falls under the hclk crossing above.
+# rst_n is asserted at any time. It feeds the reset synchronizers of both
+# clocks and, through one gate each, the valid and ready outputs of the clk
+# ports, which it holds low from its fall. Every path from it is bounded like
+# a crossing, and at a port the output budget counts inside the bound, so the
+# neighbour sees those outputs low within 1 ns of the fall. It has no hold
+# check: the fall is asynchronous to both clocks, and at the rise the
+# registers behind the gates still hold their reset, so no output changes
+# (the testbench checks those outputs low up to edge 3 of the rise).
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# hresetn is released on hclk by the fabric and keeps its hclk budget, and its
+# path into the core's reset synchronizer falls under the hclk crossing above.
+# Its gates that hold ahb_hreadyout high and ahb_hresp low from the fall are
+# timed within hclk by the budgets of both ports, with no exception.

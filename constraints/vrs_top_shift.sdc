@@ -73,7 +73,8 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clock
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# rst_n is asserted at any time and feeds only the reset synchronizers of
-# both clocks, so it is bounded like a crossing and has no hold check.
+# rst_n is asserted at any time and feeds the reset synchronizers of both
+# clocks and the clk ports' gates, which test_mode holds open in shift mode.
+# It is bounded like a crossing and has no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

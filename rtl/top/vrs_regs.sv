@@ -68,6 +68,8 @@ module vrs_regs (
   logic        mapped;
   logic [3:0]  offset;
   logic        core_access;
+  logic        slave_ready;
+  logic        slave_error;
 
   logic        config_write;
   logic [3:0]  config_offset;
@@ -206,14 +208,14 @@ module vrs_regs (
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       state         <= STATE_IDLE;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp     <= 1'b0;
+      slave_ready   <= 1'b1;
+      slave_error   <= 1'b0;
     end else begin
       case (state)
         STATE_WRITE_LAUNCH: begin
           if (core_in_reset) begin
             state         <= STATE_ERROR_FIRST;
-            ahb_hresp     <= 1'b1;
+            slave_error   <= 1'b1;
           end else begin
             state         <= STATE_WAIT_ACK;
           end
@@ -222,40 +224,46 @@ module vrs_regs (
         STATE_WAIT_ACK: begin
           if (ack_arrived && xack_performed) begin
             state         <= STATE_IDLE;
-            ahb_hreadyout <= 1'b1;
+            slave_ready   <= 1'b1;
           end else if (ack_arrived) begin
             state         <= STATE_ERROR_FIRST;
-            ahb_hresp     <= 1'b1;
+            slave_error   <= 1'b1;
           end
         end
 
         STATE_ERROR_FIRST: begin
           state           <= STATE_ERROR_SECOND;
-          ahb_hreadyout   <= 1'b1;
+          slave_ready     <= 1'b1;
         end
 
         default: begin
           if (address_phase && core_access && core_in_reset) begin
             state         <= STATE_ERROR_FIRST;
-            ahb_hreadyout <= 1'b0;
-            ahb_hresp     <= 1'b1;
+            slave_ready   <= 1'b0;
+            slave_error   <= 1'b1;
           end else if (address_phase && core_access && ahb_hwrite) begin
             state         <= STATE_WRITE_LAUNCH;
-            ahb_hreadyout <= 1'b0;
-            ahb_hresp     <= 1'b0;
+            slave_ready   <= 1'b0;
+            slave_error   <= 1'b0;
           end else if (address_phase && core_access) begin
             state         <= STATE_WAIT_ACK;
-            ahb_hreadyout <= 1'b0;
-            ahb_hresp     <= 1'b0;
+            slave_ready   <= 1'b0;
+            slave_error   <= 1'b0;
           end else begin
             state         <= STATE_IDLE;
-            ahb_hreadyout <= 1'b1;
-            ahb_hresp     <= 1'b0;
+            slave_ready   <= 1'b1;
+            slave_error   <= 1'b0;
           end
         end
       endcase
     end
   end
+
+  // hresetn drives the response idle from its fall, before the first hclk
+  // edge resets the transfer state. A slave in reset must hold HREADYOUT
+  // high, and the fall is asynchronous to hclk.
+  assign ahb_hreadyout = slave_ready | ~hresetn;
+  assign ahb_hresp     = slave_error & hresetn;
 
   // The request toggle and the held access follow the transfer state's
   // registers alone and never read hresetn as data, so that a write launched

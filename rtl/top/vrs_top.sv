@@ -107,6 +107,14 @@ module vrs_top #(
 
   assign core_in_reset = !fabric_core_rst_n;
 
+  // rst_n closes the clk ports from its fall, ahead of the synchronized
+  // reset that clears their registers at edge 3. The gates only drive pins,
+  // so no register takes rst_n unsynchronized. test_mode opens them as it
+  // holds that reset released.
+  logic ports_open;
+
+  assign ports_open = rst_n | test_mode;
+
   // --------------------------------------------------------------------------
   // Register port and core registers
   // --------------------------------------------------------------------------
@@ -214,6 +222,8 @@ module vrs_top #(
   logic       lookup_ready;
   logic       result_valid;
   logic [3:0] result_rate;
+  logic       reader_arvalid;
+  logic       reader_rready;
 
   vrs_rate_reader u_rate_reader (
     .clk             (clk),
@@ -223,14 +233,14 @@ module vrs_top #(
     .frame_height    (frame_height),
     .frame_rate_base (frame_rate_base),
     .frame_rate_pitch(frame_rate_pitch),
-    .rimg_arvalid    (rimg_arvalid),
+    .rimg_arvalid    (reader_arvalid),
     .rimg_arready    (rimg_arready),
     .rimg_araddr     (rimg_araddr),
     .rimg_arlen      (rimg_arlen),
     .rimg_arsize     (rimg_arsize),
     .rimg_arburst    (rimg_arburst),
     .rimg_rvalid     (rimg_rvalid),
-    .rimg_rready     (rimg_rready),
+    .rimg_rready     (reader_rready),
     .rimg_rdata      (rimg_rdata),
     .rimg_rresp      (rimg_rresp),
     .rimg_rlast      (rimg_rlast),
@@ -273,6 +283,7 @@ module vrs_top #(
   logic [4:0]  alloc_rows;
 
   logic        slots_free;
+  logic        launcher_valid;
   logic        return_idle;
   logic [3:0]  slice_idle;
   logic [3:0]  writeback_idle;
@@ -317,7 +328,7 @@ module vrs_top #(
     .alloc_columns    (alloc_columns),
     .alloc_last_row   (alloc_last_row),
     .alloc_rows       (alloc_rows),
-    .launch_valid     (launch_valid),
+    .launch_valid     (launcher_valid),
     .launch_ready     (launch_ready),
     .launch_desc      (launch_desc),
     .slots_free       (slots_free),
@@ -424,13 +435,14 @@ module vrs_top #(
   logic [SLICES-1:0]   stat_idle;
   logic [SLICES-1:0]   done_pulse;
   logic [SLICES-1:0]   station_idle;
+  logic                return_ready;
 
   vrs_return u_return (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .bilinear          (frame_bilinear),
     .ret_valid         (ret_valid),
-    .ret_ready         (ret_ready),
+    .ret_ready         (return_ready),
     .ret_tag           (ret_tag),
     .ret_data          (ret_data),
     .read_select       (read_select),
@@ -853,22 +865,31 @@ module vrs_top #(
   // Write-back ports
   // --------------------------------------------------------------------------
 
-  assign wb0_valid     = port_valid[0];
+  assign wb0_valid     = port_valid[0] & ports_open;
   assign wb0_addr      = port_addr[0];
   assign wb0_data      = port_data[0];
   assign wb0_strb      = port_strb[0];
-  assign wb1_valid     = port_valid[1];
+  assign wb1_valid     = port_valid[1] & ports_open;
   assign wb1_addr      = port_addr[1];
   assign wb1_data      = port_data[1];
   assign wb1_strb      = port_strb[1];
-  assign wb2_valid     = port_valid[2];
+  assign wb2_valid     = port_valid[2] & ports_open;
   assign wb2_addr      = port_addr[2];
   assign wb2_data      = port_data[2];
   assign wb2_strb      = port_strb[2];
-  assign wb3_valid     = port_valid[3];
+  assign wb3_valid     = port_valid[3] & ports_open;
   assign wb3_addr      = port_addr[3];
   assign wb3_data      = port_data[3];
   assign wb3_strb      = port_strb[3];
   assign port_ready    = {wb3_ready, wb2_ready, wb1_ready, wb0_ready};
+
+  // --------------------------------------------------------------------------
+  // Handshake outputs of the other clk ports
+  // --------------------------------------------------------------------------
+
+  assign rimg_arvalid  = reader_arvalid & ports_open;
+  assign rimg_rready   = reader_rready & ports_open;
+  assign launch_valid  = launcher_valid & ports_open;
+  assign ret_ready     = return_ready & ports_open;
 
 endmodule
