@@ -663,8 +663,9 @@ through it, and were not simulated.
 An independent reading of the revised *Havenstone-VRS interface*, sections
 1, 2.1, 3.3 and 3.4, and *Havenstone-VRS specification*, sections 9 and 14,
 from the documents and the requirements alone, reported rows E9 to E21.
-Rows E10 and E15 stay open in release 2.1, as does the scan test's reach
-of the performed flag in row E21.
+Rows E10 and E15 are fixed in the RTL by gates that the reset pins drive
+at the port outputs. The scan test's reach of the performed flag in row
+E21 stays open.
 
 Run 25 holds the ECO's testbench sweeps and fault copies. It was first
 made at commit f9760b9 and made again at commit 3ae9836 with the RTL patch
@@ -766,14 +767,14 @@ E9   A core write's data phase ends at the        medium   Fixed in the RTL patc
                                                                                                             4e89ffa and in the
                                                                                                             sign-off bench of
                                                                                                             runs 26 and 27
-E10  After ``rst_n`` falls the ``clk`` ports'     medium   Open, not fixed in ECO 1. Release 2.0 had the    none; open
-     ``valid`` and ``ready`` outputs stay active           same window of three edges under its fourth-edge
-     until edge 3, up to the sixth pin edge at             rule, and a fix needs asynchronous clears on
-     1.0 GHz, against AXI4's ``ARVALID`` low in            every ``clk`` port register, a layout change
-     reset and the rule that no port accepts a             beyond this ECO. The neighbours must be held in
-     transfer while the logic behind it is in              reset from the pin's fall, and the window and
-     reset. At power-on the ``valid`` outputs are          the power-on condition are stated
-     unknown until ``clk`` has run three edges,            (*Havenstone-VRS interface*, section 3.4)
+E10  After ``rst_n`` falls the ``clk`` ports'     medium   Fixed in the RTL: ``rst_n`` drives every ``clk`` ``core_reset_ports``
+     ``valid`` and ``ready`` outputs stay active           port's ``valid`` and ``ready`` output low        in the ``resets`` run,
+     until edge 3, up to the sixth pin edge at             through one gate at its pin, so the ports are    and the block checker
+     1.0 GHz, against AXI4's ``ARVALID`` low in            closed from the fall and at power-on, and the    from the fall to edge
+     reset and the rule that no port accepts a             registers keep the synchronized reset at edge 3. 3 of the rise in every
+     transfer while the logic behind it is in              The constraints bound the path at 1 ns with the  run
+     reset. At power-on the ``valid`` outputs are          output budget (*Havenstone-VRS interface*,
+     unknown until ``clk`` has run three edges,            section 3.4)
      and a transfer is lost on both sides only if
      every neighbour takes its reset by the
      block's edge 3
@@ -801,10 +802,12 @@ E14  The interface and the specification          low      Both say first or sec
      out a write whose data phase ends at the              own data or not at all, and a configuration      configuration write at
      first or second edge, which is still taken            write can be taken and is cleared at edge 3      those edges is not
                                                            (*Havenstone-VRS interface*, section 3.4)        simulated
-E15  ``ahb_hreadyout`` can stay low, or a first   low      Open, documented (*Havenstone-VRS interface*,    none; open
-     ERROR cycle continue, for up to two ``hclk``          section 3.4). The fabric side takes ``hresetn``
-     edges after ``hresetn`` falls, where                  synchronously, as release 2.0 did, and the
-     AHB-Lite expects ``HREADYOUT`` high in reset          master, in reset, samples nothing
+E15  ``ahb_hreadyout`` can stay low, or a first   low      Fixed in the RTL: ``hresetn`` drives             ``fabric_reset_ports``
+     ERROR cycle continue, for up to two ``hclk``          ``ahb_hreadyout`` high and ``ahb_hresp`` low     in the ``resets`` run,
+     edges after ``hresetn`` falls, where                  through one gate each from its fall, and the     and the testbench's
+     AHB-Lite expects ``HREADYOUT`` high in reset          transfer state keeps its synchronous reset       check while
+                                                           (*Havenstone-VRS interface*, section 3.4)        ``hresetn`` is low in
+                                                                                                            every run
 E16  No minimum high time of ``hresetn`` was      low      ``hresetn`` must stay high for at least          reasoning only; no
      given. A fall within two ``hclk`` edges of            3 ``hclk`` cycles and 1 ns between resets.       check of a short high
      the rise finds the late copy's second flop            ``rst_n`` needs none, since the registers behind time

@@ -134,7 +134,8 @@ interface*, section 3.4, and the paths that set the minimum length in
 2.0. Release 2.1 changes them as section 10 gives.
 
 In the constraints ``rst_n`` is bounded by 1,000 ps from the pin with no
-hold check, because it feeds only the reset synchronizers.
+hold check, because it feeds only the reset synchronizers and the gates
+that close the ``clk`` ports (section 10.3).
 
 4 Port timing
 =============
@@ -600,10 +601,10 @@ Address phase while the core-     two-cycle ERROR at once, no request
 reset indication is set
 Write whose data phase finds the  two-cycle ERROR one cycle later, no
 indication set                    request, no effect
-Access waiting when ``hresetn``   dropped at the first or second ``hclk``
-falls                             edge after the fall, leaving
-                                  ``ahb_hreadyout`` high and ``ahb_hresp``
-                                  low; no response is owed
+Access waiting when ``hresetn``   ``ahb_hreadyout`` high and ``ahb_hresp``
+falls                             low from the fall, access dropped at the
+                                  first or second ``hclk`` edge after it; no
+                                  response is owed
 ================================= ===========================================
 
 OKAY is given only on a performed acknowledge. A write that ``rst_n``
@@ -615,11 +616,9 @@ own offset and data, also when it was sent at the first or second ``hclk``
 edge after the fall, and a START then copies the configuration as it was
 written before the fall.
 
-Until the fabric side takes the fall of ``hresetn``, ``ahb_hreadyout`` can
-stay low, or the first cycle of an ERROR continue, for up to two ``hclk``
-edges. AHB-Lite expects ``HREADYOUT`` high during reset. The fabric side
-takes ``hresetn`` synchronously, as release 2.0 did, and the master, which
-takes the same reset, samples nothing, so this stays open.
+``hresetn`` drives ``ahb_hreadyout`` high and ``ahb_hresp`` low through one
+gate each from its fall, as AHB-Lite expects of a slave in reset, while the
+fabric side's registers take it synchronously on ``hclk``.
 
 10.3 Reset edges
 ----------------
@@ -635,22 +634,16 @@ the reset's path, Tc the clock's period and w = 105 ps the sampling
 window with the clock's setup uncertainty. In release 2.0 the
 synchronizers asserted as soon as the reset reached them.
 
-A transfer on a ``clk`` port can still take place at edges 1 to 3 after
-``rst_n`` falls. From edge 4 until the reset ends no port accepts or
-starts a transfer. Counted at the pin, edge 4 is at most the sixth rising
-edge of ``clk`` after the fall at 1.0 GHz, and at most the fifth with a
-``clk`` period above 1.105 ns. The dispatcher's launch and return ports,
-the rate image's AXI interconnect and the L2 crossbar's four write ports
-must be held in reset from the fall of ``rst_n`` at the pin, take their
-reset no later than the block's edge 3, and drop what they hold for the
-block. A transfer in those first edges is then lost on both sides with the
-rest of the frame. The block's ``valid`` and ``ready`` outputs can stay
-high for up to three edges after the fall, which AXI4 does not allow of
-``ARVALID`` in reset, so the neighbours must ignore them while in reset.
-This window is open in release 2.1, as it was in release 2.0. At power-on
-the ``valid`` outputs are unknown until ``clk`` has run three edges with
-``rst_n`` low, so ``rst_n`` must be low with ``clk`` running for at least
-its minimum length before any ``valid`` output is relied on.
+``rst_n`` drives every ``valid`` and ``ready`` output of the ``clk`` ports
+low through one gate at its pin, so no port accepts or starts a transfer
+from the fall until edge 4 of the rise, as AXI4 asks of ``ARVALID`` in
+reset. The outputs are also low at power-on while ``rst_n`` is low. The
+constraints bound the path from ``rst_n`` to these pins at 1 ns with the
+port's output budget inside the bound. The dispatcher's launch and return
+ports, the rate image's AXI interconnect and the L2 crossbar's four write
+ports must be reset with ``rst_n`` and drop what they hold for the block
+before edge 4 of the rise. A transfer that one of them takes within 1 ns
+of the fall is lost with the rest of the frame.
 
 ``test_mode`` holds the synchronized resets released, but not the fabric
 side's direct use of ``hresetn`` or its late copy, so both ``rst_n`` and

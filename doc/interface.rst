@@ -15,9 +15,12 @@ AHB-Lite register port, which runs on ``hclk`` (400 MHz, asynchronous to
 place on a rising edge of ``clk`` where both ``valid`` and ``ready`` are high,
 and a source that raises ``valid`` holds it and its payload until the
 transfer. The one exception is a core reset, which clears every ``valid``
-output on ``clk`` whether or not its transfer has taken place (section 3.4).
-All outputs come straight from registers, or are constant where
-this document gives them a fixed value.
+output on ``clk`` from the fall of ``rst_n`` whether or not its transfer has
+taken place (section 3.4). All outputs come straight from registers, or are
+constant where this document gives them a fixed value. The ``valid`` and
+``ready`` outputs of the ``clk`` ports, ``ahb_hreadyout`` and ``ahb_hresp``
+pass one gate after their register, which the reset pin also drives
+(section 3.4).
 
 The rules of this document hold for ``clk`` from 500 MHz to 1.0 GHz and hclk
 from 100 MHz to 400 MHz, with the ``hclk`` period at least 0.68 ns longer
@@ -317,12 +320,14 @@ table.
 ======== ==================== ============================ ==========================
 Reset    Part                 After the fall               After the rise
 ======== ==================== ============================ ==========================
-rst_n    core on ``clk``      registers reset at edge 3,   registers run from edge
-                              slices at edge 4             3, slices from edge 4
+rst_n    core on ``clk``      ports closed from the fall,  registers run from edge
+                              registers reset at edge 3,   3, slices from edge 4
+                              slices at edge 4
 rst_n    fabric side on       core-reset indication set    indication clear at
          ``hclk``             at edge 3                    edge 3
-hresetn  fabric side on       state, response and read     runs from the first edge
-         ``hclk``             data reset at edge 1 or 2    after the rise
+hresetn  fabric side on       response idle from the fall, runs from the first edge
+         ``hclk``             state and read data reset at after the rise
+                              edge 1 or 2
 hresetn  request toggle, held a last access can be sent at runs from the first edge
          access and           edge 1 or 2, acknowledge     after the rise
          configuration on     synchronizer cleared after
@@ -334,33 +339,27 @@ hresetn  core half of the     no request carried out from  runs from edge 3
                               edge 3
 ======== ==================== ============================ ==========================
 
-A transfer on a ``clk`` port can therefore still take place at edges 1 to
-3 after ``rst_n`` falls. From edge 4 until the reset ends, no port accepts
-or starts a transfer: ``ret_ready`` and ``rimg_rready`` are low, and so are
-``launch_valid``, ``rimg_arvalid`` and every ``wbN_valid``. Counted at the
-pin, edge 4 is at most the sixth rising edge of ``clk`` after the fall at
-1.0 GHz, and at most the fifth with a ``clk`` period above d + w
-(1.105 ns).
+The ports close at the fall itself, ahead of their registers. ``rst_n``
+drives ``ret_ready``, ``rimg_rready``, ``launch_valid``, ``rimg_arvalid``
+and every ``wbN_valid`` low through one gate at each pin, and the registers
+behind the gates stay in reset until edge 3 of the rise. No port therefore
+accepts or starts a transfer from the fall of ``rst_n`` until edge 4 of the
+rise, and the outputs are low at power-on while ``rst_n`` is low. The
+timing constraints bound the path from ``rst_n`` to these pins at 1 ns,
+with the port's output budget inside the bound, so a neighbour's register
+sees them low at every ``clk`` edge later than 1 ns after the fall at the
+pin. ``test_mode`` holds the gates open, as it holds the synchronized reset
+released.
 
 A ``valid`` output falls in reset whether or not its transfer has taken
 place, and the block keeps nothing of the abandoned frame. The units on the
 other side of the ``clk`` ports must therefore be reset with the core: the
 dispatcher's launch and return ports, the AXI interconnect of the rate
-image and the L2 crossbar's four write ports. Each must be held in reset
-from the fall of ``rst_n`` at the pin until it rises, take its reset no
-later than the block's edge 3, and drop what it holds for the block, which
-is the descriptor not yet taken, the beats of launched tiles, the open
-burst and the blocks not yet taken. The block's ``valid`` and ``ready``
-outputs can stay high for up to three edges after the fall, and a transfer
-can still take place there. It is then lost on both sides with the rest of
-the frame. This departs from AXI4, which requires ``ARVALID`` low while
-``ARESETn`` is low, and from the rule that no port accepts a transfer
-while the logic behind it is in reset, so the neighbours must ignore the
-block's outputs while they are in reset. The window stays open in release
-2.1 (*Havenstone-VRS design review*, section 4, row E10). At power-on the
-``valid`` outputs are unknown until ``clk`` has run three edges with
-``rst_n`` low, so ``rst_n`` must be low, with ``clk`` running, for at
-least its minimum length before any ``valid`` output is relied on.
+image and the L2 crossbar's four write ports. Each must drop what it holds
+for the block before edge 4 of the rise, which is the descriptor not yet
+taken, the beats of launched tiles, the open burst and the blocks not yet
+taken. A transfer that a neighbour takes within 1 ns of the fall is lost
+with the rest of the frame.
 
 A dispatcher that kept its tiles would return their beats after the reset,
 and the block would take each of them as a beat of the new frame's tile on
@@ -393,9 +392,9 @@ Address phase after the rise     served as in section 3.3 once  as for a read
 ================================ ============================== ==============================
 
 The outcome of a core register access for a fall of ``hresetn`` is given
-below. The fabric side drops the access at the first or second ``hclk``
-edge after the fall, leaving ``ahb_hreadyout`` high and ``ahb_hresp`` low,
-and the AHB master, which takes the same reset, is owed no response. A
+below. ``ahb_hreadyout`` is high and ``ahb_hresp`` low from the fall, and
+the fabric side drops the access at the first or second ``hclk`` edge after
+it. The AHB master, which takes the same reset, is owed no response. A
 request is acted on at a ``clk`` edge counted from the fall at the
 crossing's synchronizer.
 
@@ -426,12 +425,11 @@ with START that the core half carries out after ``hresetn`` falls
 therefore copies the configuration as it was written before the fall, and
 the frame runs with it while the fabric side is in reset.
 
-Until the fabric side takes the fall, ``ahb_hreadyout`` can stay low, or
-the first cycle of an ERROR continue, for up to two ``hclk`` edges after
-the fall, where AHB-Lite expects ``HREADYOUT`` high during reset. The
-fabric side takes ``hresetn`` synchronously, as release 2.0 did, and the
-master samples nothing while it is in reset. This stays open
-(*Havenstone-VRS design review*, section 4, row E15).
+The fabric side takes ``hresetn`` synchronously, but ``hresetn`` also
+drives ``ahb_hreadyout`` high and ``ahb_hresp`` low through one gate each,
+as AHB-Lite asks of a slave in reset. A waiting access and the first cycle
+of an ERROR therefore end at the fall itself. The port budgets of
+``hresetn`` and the AHB outputs time this path within ``hclk``.
 
 With both resets low together, a write is carried out only if the core
 half acts before edge 3 of each reset, since from edge 3 of ``rst_n`` it
