@@ -381,7 +381,7 @@ module vrs_top #(
     .alloc_columns    (alloc_columns),
     .alloc_last_row   (alloc_last_row),
     .alloc_rows       (alloc_rows),
-    .launch_valid     (launch_valid),
+    .launch_valid     (launcher_valid),
     .launch_ready     (launch_ready),
     .start_valid      (start_valid),
     .read_select      (read_select),
