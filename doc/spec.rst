@@ -672,15 +672,26 @@ synchronizers both ways. Three reset synchronizers bring the resets into
 the clocks that they drive: ``u_core_reset`` takes ``rst_n`` into ``clk``
 for the core, ``u_fabric_core_reset`` takes it into ``hclk`` as the
 core-reset indication, and ``u_crossing_reset`` takes ``hresetn`` into
-``clk`` as the crossing reset of the core half. Since ECO 1 (release 2.1)
-each takes its input as data through both stages, so it asserts on an edge
-of its clock as it releases on one, and every register that it resets or
-that reads it does so on a timed edge. ``test_mode`` holds all three
+``clk`` as the crossing reset of the core half. Each takes its input as
+data through both stages, so it asserts on an edge of its clock as it
+releases on one, and every register that it resets or that reads it does
+so on a timed edge. ``test_mode`` holds all three
 released. The fabric side's transfer state takes ``hresetn`` directly,
 and the registers that the core half reads take a late copy of it, as
 does the acknowledge synchronizer (section 9.1). ``test_mode`` holds
 neither of these, so both reset pins must be held high while it is high
 (*Havenstone-VRS interface*, section 2.1).
+
+The reset pins also act on the port outputs ahead of these registers.
+Every ``valid`` and ``ready`` output of a ``clk`` port (``ret_ready``,
+``rimg_rready``, ``launch_valid``, ``rimg_arvalid`` and ``wb0_valid`` to
+``wb3_valid``) passes an AND gate with ``rst_n | test_mode`` at its pin, so
+the ports close at the fall of ``rst_n`` while their registers take the
+synchronized reset at edge 3. The transfer state's ``slave_ready`` and
+``slave_error`` registers drive ``ahb_hreadyout`` as ``slave_ready |
+~hresetn`` and ``ahb_hresp`` as ``slave_error & hresetn``, so the register
+port shows OKAY with no wait state from the fall of ``hresetn``. No
+register reads a gated output.
 
 9.1 Crossing handshake
 ----------------------
@@ -723,9 +734,11 @@ are counted as in *Havenstone-VRS interface*, section 3.4.
 Group                    Registers                 Clock    Reset     Assertion
 ======================== ========================= ======== ========= ==============================
 Transfer state           ``state``,                ``hclk`` hresetn   synchronous clear at the first
-                         ``ahb_hreadyout``,                           or second edge after the fall,
-                         ``ahb_hresp``                                which is asynchronous (see
+                         ``slave_ready``,                             or second edge after the fall,
+                         ``slave_error``                              which is asynchronous (see
                                                                       below)
+Response gates           ``ahb_hreadyout``,        none     hresetn   OKAY with no wait state from
+                         ``ahb_hresp`` (logic)                        the fall, at no clock edge
 Data-phase write         ``config_write``,         ``hclk`` hresetn   as the transfer state
                          ``config_offset``
 Read data                ``ahb_hrdata``            ``hclk`` hresetn   as the transfer state
@@ -766,6 +779,9 @@ Core registers           CTRL, STATUS,             ``clk``  core      synchronou
                          TILES_DONE, frame copy
 Core units               ``clk`` port registers,   ``clk``  core      synchronous clear at edge 3
                          slice reset register
+Port gates               ``valid`` and ``ready``   none     rst_n     low from the fall, at no clock
+                         outputs of the ``clk``                       edge, and held open by
+                         ports (logic)                                ``test_mode``
 Slices                   every slice register      ``clk``  slice     synchronous clear at edge 4
                                                             reset
 Reset synchronizers      ``u_core_reset``,         both     none      take the reset pin as data
@@ -774,7 +790,7 @@ Reset synchronizers      ``u_core_reset``,         both     none      take the r
 ======================== ========================= ======== ========= ==============================
 
 Every register of the table that takes a reset resets to 0, except
-``ahb_hreadyout``, which resets to 1, and ``state``, which resets to IDLE.
+``slave_ready``, which resets to 1, and ``state``, which resets to IDLE.
 The fields that the core half reads (``xreq_write``, ``xreq_offset`` and
 ``xreq_wdata``) and those that it returns (``xack_toggle``,
 ``xack_rdata`` and ``xack_performed``) are therefore all 0 after the
@@ -789,7 +805,9 @@ budget, which serves the rise on ``hclk``, but the fall comes at any time,
 so these registers can take it on two neighbouring ``hclk`` edges. This is
 the AHB fabric's own reset. Its master and interconnect take the same
 reset and read no response during it, and by the second edge every one of
-these registers holds its reset value.
+these registers holds its reset value. The response pins do not wait for
+them, because the response gates hold ``ahb_hreadyout`` high and
+``ahb_hresp`` low from the fall.
 
 The request toggle and the held access do not read ``hresetn``. They
 follow the transfer state's registers, so a write's toggle, offset and
@@ -841,16 +859,17 @@ Edge  ``rst_n`` on ``clk``      ``rst_n`` on ``hclk``    ``hresetn`` on ``clk`` 
       ``clk`` port registers    indication               write from here          configuration registers
       and slice reset register                                                    reset
       reset
-4     slice registers reset;
-      ``clk`` ports quiet
+4     slice registers reset
 ===== ========================= ======================== ======================== ========================
 
 A core access is performed when the core half acts before edge 3 of
 ``rst_n`` on ``clk``. For ``hresetn`` a request acted on before edge 3 on
-``clk`` is carried out and a later one is not. The port registers are low
-after edge 3, so the fourth-edge rule of *Havenstone-VRS interface*,
-section 3.4, holds, and it is now timed. The path from stage 2 through the
-reset tree to the registers is one ``clk`` cycle, as every other path.
+``clk`` is carried out and a later one is not. The port gates close the
+``clk`` ports at the fall, before edge 1, and the port registers are low
+from edge 3. After the rise the registers keep the ports closed until they
+run from edge 3, so no transfer takes place before edge 4 of the rise. The
+path from stage 2 through the reset tree to the registers is one ``clk``
+cycle, as every other path.
 Edge 1 comes at most d + Tc + w after the fall at the pin (section 9.4).
 At 1.0 GHz edge 1 is therefore at most the third rising edge of ``clk``
 after the fall at the pin, and edge 4 at most the sixth. With a ``clk``
