@@ -1666,17 +1666,16 @@ report-hold-buffers`` and those of run 20 by the flow's final report.
 =======
 
 Every flop but the synchronizers' is scanned, in chains of at most 250
-flops that never mix clocks. Release 2.1 adds three flops that stay off the
-chains (section 14). Each slice declares 24 chains, and the top 64
+flops that never mix clocks. Each slice declares 24 chains, and the top 64
 (63 on ``clk`` and one on ``hclk``). Each chain has a stage flop at its
 ``scan_in`` pin and another at its ``scan_out`` pin, on the chain's clock
 and counted in its 250. In functional mode the scan ports then meet a flop
 beside the pin within their port budget, and the long link between the pin
 and the slice or the top's chain has a whole cycle. Clock gates take ``scan_en`` at their
-test enable, and ``test_mode`` holds the synchronized resets released.
-In release 2.1 it holds neither ``hresetn``'s direct path nor its late
-copy, so both reset pins are held high during scan, as release 2.0
-already required of ``hresetn``. Registers use synchronous resets, because the kit's scan flop has none.
+test enable, and ``test_mode`` holds the synchronized resets released and
+the ``clk`` port gates open (section 9). It holds neither ``hresetn``'s
+direct path nor its late copy, so both reset pins are held high during
+scan. Registers use synchronous resets, because the kit's scan flop has none.
 
 12.1 Testbench
 --------------
@@ -1692,23 +1691,24 @@ hold in every run.
   have returned every beat.
 - Every block is written once, on its own port, at its address, with the
   model's pixels and strobes, and never before the beats it depends on.
-- With every ``wbN_ready`` high for a whole frame, no block is written more
-  than 18 cycles after its last beat.
+- No block is written more than 18 cycles after its last beat, with every
+  ``wbN_ready`` high for a whole frame or after back-pressure as section 10
+  gives.
 - A write port holds its block and payload until the block is taken.
 - STATUS and TILES_DONE read as the frame's events give, DONE never reads
   1 before the last block, and every rate row is read.
-- From edge 4 of a fall of ``rst_n`` until it rises, every ``valid`` and
-  ``ready`` output of a ``clk`` port is low, and ``ret_ready`` rises
-  within 5 cycles after ``rst_n`` rises. Edge 1 is the first ``clk`` edge
-  that samples the fall at the synchronizer (*Havenstone-VRS interface*,
-  section 3.4), which in simulation is the first rising edge after it.
+- Every ``valid`` and ``ready`` output of a ``clk`` port is low from 1 ps
+  after ``rst_n`` falls, at every ``clk`` edge while it is low and at edges
+  1 to 3 after it rises, and ``ret_ready`` rises within 5 cycles after
+  ``rst_n`` rises. Edge 1 is the first ``clk`` edge that samples the rise
+  at the synchronizer (*Havenstone-VRS interface*, section 3.4), which in
+  simulation is the first rising edge after it.
+- ``ahb_hreadyout`` is high and ``ahb_hresp`` low from 1 ps after
+  ``hresetn`` falls and at every ``hclk`` edge while it is low.
 
-These are the checks of release 2.1, whose testbench is release 2.0's
-with the ECO's test patch (section 14). Release 2.0's testbench checked
-the ``clk`` port outputs from the second rising edge after the fall,
-which fails on the ECO's port registers, reset at edge 3, although the
-fourth-edge rule holds (*Havenstone-VRS design review*, section 4, row
-E6).
+Both reset checks start 1 ps after the fall, because a clock edge at the
+very instant of the fall can still sample the outputs before the gates
+act.
 
 The runs and what each adds are given in the following table. A run is
 named by its ``+test`` value and takes the seed of its place in the list,
@@ -1720,11 +1720,19 @@ Run          Frames and checks
 workload     1x1 and 2x1 in both modes, 4x4, 2x2 and mixed rates at 512 to
              128 pixels wide, with the throughput and latency figures
 random       12 random frames up to 200 x 120 pixels, with back-pressure on
-             every port and interleaved, bursty and split returns, and one
-             tile with every port held not ready until after its last beat
+             every port and interleaved, bursty and split returns, one
+             tile with every port held not ready until after its last beat,
+             and eight nearest and bilinear frames of 128 x 32 and
+             256 x 64 pixels with ``wb1_ready`` low for 3 to 8 cycles in
+             every 47, each of which must have blocks that are held to the
+             latency limit after back-pressure ends
 edges        images of one pixel, row, column or tile, 15 and 240 tiles
-             wide, 4096 rows, zero width and height, and a frame whose
-             tile 1 starts at a 32 MB boundary
+             wide, 4096 rows, zero width and height, a frame whose tile 1
+             starts at a 32 MB boundary, and eight bilinear frames two
+             tiles high, with a W = 1 tile under a tile of W and H of 2 or
+             more and each tile's beats 30 cycles apart, in which the image
+             ends in slice 1's columns or in the lower tile's first coarse
+             row, or has column 8 inside it
 wide         1920 pixels wide at 2x2 and 4x4 bilinear
 right_first  returns of the newest tile first
 slots32      hoarded returns up to the launch rule's bound of tiles in
@@ -1739,13 +1747,19 @@ rate_1x4     1x4 in both modes and mixed with 1x1, and 4x1 and 2x2 nearest,
 resets       noise on every input from power-up, a scan shift of 600 bits
              through every chain, both resets at their minimum length, each
              reset alone and together in a frame, ``test_mode``, accesses
-             during ``rst_n`` and resets in every cycle of an access
+             during ``rst_n``, resets in every cycle of an access, a fall
+             of ``rst_n`` while each ``valid`` and ``ready`` output of the
+             ``clk`` ports is high, and falls of ``hresetn`` while a
+             STATUS read waits and in the first cycle of its ERROR
 registers    read-back, unmapped offsets, IDLE and BUSY cycles, wait states
              of other slaves, write-1-to-clear, writes during a frame, and
              CTRL writes with ``hclk`` at a quarter of its rate
 errors       error responses, illegal codes, stray beats, sticky bits
-             across START, and a beat past the last of a tile, sent 8
-             cycles after it
+             across START, a beat past the last of a tile, sent 8 cycles
+             after it, stray beats after a frame's last beat with DONE read
+             within 48 ``clk`` cycles of the frame's last block and last
+             beat, and beats taken before and at the edge of their tile's
+             launch transfer
 ============ ==================================================================
 
 The ``resets`` run also holds the reset sweep. Every reset that it
