@@ -1828,18 +1828,43 @@ The slice's RTL is the same as at 5346847, and its synthesized netlist at
 764473a is equal byte for byte to that of release 1.0 (SHA-256 of the
 netlist, synthesis from an empty build folder).
 
+After release 2.1 the RTL took the changes below, none of them in the slice.
+
+========= ================================================== ==================
+Commit    Change                                             Reason
+========= ================================================== ==================
+9c937a1   ECO 1's RTL patch merged (section 14)              release 2.1
+d802b89   A slot turns RECEIVING at the edge after its       ``errors`` run
+          launch transfer, and stray beats do not hold DONE
+          off
+33f3490   Slice 1's upper band waits for the second half     ``edges`` and
+          only with column 8 inside the image, and the       ``random`` runs;
+          backlog does not drain after a cycle in which the  row F2
+          slice's write port held a block
+ecaf663   ``clk`` port outputs gated by ``rst_n``, and the   review rows E10
+          AHB response by ``hresetn``                        and E15
+========= ================================================== ==================
+
 14 ECO 1
 ========
 
-Release 2.1 is release 2.0 with ECO 1, which changes the register port's
-reset crossing as section 9 gives. Release 2.0's RTL, testbench and flow
-scripts stay as they are, so that its databases can still be rebuilt. The
-RTL and test changes are patches that the build applies to a copy, and
-the ECO itself is a script on release 2.0's routed top database. Its
-sign-off configuration keeps release 2.0's limits, with a frozen table of
-that database. The slice is not touched. The RTL patch makes the changes
-in the following table, for the fault of *Havenstone-VRS design review*,
-section 3.1, and rows E1 to E3, E7 and E9 of its section 4.
+ECO 1 changes the register port's reset crossing as section 9 gives, for
+the fault of *Havenstone-VRS design review*, section 3.1, and rows E1 to
+E3, E7 and E9 of its section 4. Its RTL and test changes are merged into
+the RTL and the testbench (``rtl/`` and ``tb/``), and the top is laid out
+from that RTL. The same RTL also closes the ``clk`` ports and idles the
+register port from the fall of each reset (section 9), turns a slot
+RECEIVING only at its launch transfer (section 4.3), ends a frame whatever
+stray beats arrive, and holds the return station's latency at the image
+edges and after back-pressure (sections 3.3 and 5.2). The slice is not
+touched.
+
+Release 2.1 (commit 1f43863) carried ECO 1 as patches that the build
+applied to a copy of release 2.0's RTL and testbench, and as a layout stage
+on release 2.0's routed top, signed off with release 2.0's limits and a
+frozen table of that database. The patches, make includes and layout stage
+stay in ``eco/`` and ``flow/eco1/`` and run at that commit. ECO 1 makes
+the changes in the following table.
 
 ==================== =====================================================
 Module               Change
@@ -1857,12 +1882,11 @@ Module               Change
 ``vrs_top``          performed flag from the core half to the fabric side
 ==================== =====================================================
 
-The ECO adds three flops, the two that delay ``hresetn`` and the
-performed flag, and none of them is on a scan chain, so release 2.0's
-chains and pattern lengths are kept. The delay flops take a reset pin as
-data, as the reset synchronizers do. The faults of the performed flag are
-not reached by the scan test, which stays open. The floorplan check of the
-ECO's top takes these three as its list of flops kept off the chains.
+ECO 1 adds three flops, the two that delay ``hresetn`` and the performed
+flag. The delay flops take a reset pin as data, as the reset synchronizers
+do. In release 2.1 none of the three is on a scan chain, so that release
+2.0's chains and pattern lengths are kept, and the scan test does not
+reach the faults of the performed flag.
 
 The ECO's testbench sweeps and fault copies are run 25. It was first made
 at commit f9760b9 and made again at commit 3ae9836 with the RTL patch of
@@ -1873,5 +1897,5 @@ access follow the transfer state, passes the twelve bench runs in the
 simulator, and the sign-off command's bench and gate simulation groups
 pass it on the patched RTL and the ECO's routed netlist in runs 26 and
 27. Run 26 is the ECO's layout stage and its first sign-off runs at commit
-78a1042; run 27 is the release run of 2.1 from a fresh clone of commit
+78a1042, and run 27 is the release run of 2.1 from a fresh clone of commit
 1f43863. The times and lengths of section 9 are derived, not measured.
