@@ -688,10 +688,11 @@ Every ``valid`` and ``ready`` output of a ``clk`` port (``ret_ready``,
 ``wb3_valid``) passes an AND gate with ``rst_n | test_mode`` at its pin, so
 the ports close at the fall of ``rst_n`` while their registers take the
 synchronized reset at edge 3. The transfer state's ``slave_ready`` and
-``slave_error`` registers drive ``ahb_hreadyout`` as ``slave_ready |
-~hresetn`` and ``ahb_hresp`` as ``slave_error & hresetn``, so the register
-port shows OKAY with no wait state from the fall of ``hresetn``. No
-register reads a gated output.
+``slave_error`` registers drive the AHB response pins, as
+``ahb_hreadyout = slave_ready | ~hresetn`` and
+``ahb_hresp = slave_error & hresetn``, so the register port shows OKAY with
+no wait state from the fall of ``hresetn``. No register reads a gated
+output.
 
 9.1 Crossing handshake
 ----------------------
