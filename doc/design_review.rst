@@ -476,10 +476,11 @@ the middle of the strip and were not traced to their beats.
 
 A second independent reading of revision 2's specification and interface
 worked cases through them with a cycle model of their rules.
-The faults found are given in the table below. Rows F1, F2 and F7 to F9 lie
-in the return path and are fixed in its revision. The other rows were
-worked in the RTL, and each case was run in a short directed simulation
-that is not kept.
+The faults found are given in the table below. Rows F1 and F7 to F9 lie in
+the return path and are fixed in its revision. Row F2 is fixed in the
+return station's backlog counter, and the ``random`` run covers it. The
+other rows were worked in the RTL, and each case was run in a short
+directed simulation that is not kept.
 
 ==== ============================================ ======== ================================================ ======================
 Row  Failing case                                 Severity Fix                                              Covered by
@@ -510,9 +511,11 @@ F5   A core register access in progress when      medium   None in the RTL: ERRO
                                                                                                             (section 3.1)
                                                            core registers reset in both cases
                                                            (*Havenstone-VRS interface*, section 3.3)
-F6   Transfers after ``rst_n`` falls, against     low      None in the RTL: up to three edges in the        ``resets`` (outputs
-     "no port starts a transfer" of the interface          layout and one in simulation are stated, and     low from the second
-     and of the testbench check                            the check is worded as the testbench makes it    edge)
+F6   Transfers after ``rst_n`` falls, against     low      Fixed in the RTL: the ``clk`` ports close at the ``core_reset_ports``
+     "no port starts a transfer" of the interface          fall of ``rst_n`` (row E10)                      in the ``resets`` run,
+     and of the testbench check                                                                             and the block checker
+                                                                                                            from the fall in every
+                                                                                                            run
 F7   Narrow bilinear frames at a long round trip  low      Fixed in the return path's revision
      pass one tile at a time, below the rate
      that the round-trip bound claims
@@ -577,8 +580,8 @@ with OKAY and stale read data in place of ERROR. A fix needs the fabric
 side to take the indication through its own synchronizer, with the core
 half keeping its acknowledge toggle through a core reset, so that no false
 acknowledge reaches the fabric side while the indication crosses.
-ECO 1 makes that fix for release 2.1, and row F11 of section 4 covers
-it.
+ECO 1 makes that fix, which is now in the RTL, and row F11 of section 4
+covers it.
 
 3.2 Mutants of the ready check
 ------------------------------
@@ -647,9 +650,14 @@ run 13 argues, and no run of this testbench catches them.
 4 ECO 1: the register port's core-reset crossing
 =================================================
 
-ECO 1 fixes the fault of section 3.1 on release 2.0's routed top and
-leaves the slice untouched (*Havenstone-VRS specification*, sections 9 and
-14). Its plan had an independent reading in two passes, from the
+ECO 1 fixes the fault of section 3.1 and leaves the slice untouched
+(*Havenstone-VRS specification*, sections 9 and 14). Release 2.1 (commit
+1f43863) made it on release 2.0's routed top, from patches that stay in
+``eco/`` with its layout stage in ``flow/eco1/`` and run at that commit.
+Its changes are now merged into the RTL and the testbench, and the top is
+laid out from them.
+
+The ECO's plan had an independent reading in two passes, from the
 requirements, the plan, and the specification of the register port and
 its resets in release 2.0. That reading found sound the access time with
 the performed flag, the fabric side's use of a
@@ -666,7 +674,7 @@ An independent reading of the revised *Havenstone-VRS interface*, sections
 from the documents and the requirements alone, reported rows E9 to E21.
 Rows E10 and E15 are fixed in the RTL by gates that the reset pins drive
 at the port outputs. The scan test's reach of the performed flag in row
-E21 stays open.
+E21 stays open in release 2.1.
 
 Run 25 holds the ECO's testbench sweeps and fault copies. It was first
 made at commit f9760b9 and made again at commit 3ae9836 with the RTL patch
@@ -732,9 +740,9 @@ E5   The planned tests could not fail on the      medium   Copies of release 2.0
      narrow as the reset's skew                            reset arrivals where the simulator takes routed
                                                            delays; section 9.2 of the specification lists
                                                            each group's reset
-E6   The ``resets`` run checks that every ``clk`` medium   The ECO's test patch checks from edge 4          run 25, the ``resets``
-     port output is low from the second edge               (*Havenstone-VRS interface*, section 3.4)        run
-     after ``rst_n`` falls. On the ECO's RTL the
+E6   The ``resets`` run checks that every ``clk`` medium   The testbench checks from the fall, where the    the block checker in
+     port output is low from the second edge               ports close (row E10, *Havenstone-VRS            every run
+     after ``rst_n`` falls. On the ECO's RTL the           interface*, section 3.4)
      port registers take the reset at edge 3, so
      the check fails although the fourth-edge
      rule holds
@@ -785,7 +793,7 @@ E11  ``test_mode`` holds the synchronized resets  medium   Both reset pins must 
      in scan shift resets fabric side flops, and           section 2.1). ``xreq_write``, ``xreq_offset``,   ``hresetn`` at 1, and
      the reset values of the new crossing fields           ``xack_performed`` and ``xack_rdata`` reset to 0 the sign-off crossing
      were not given                                        (*Havenstone-VRS specification*, section 9.2)    and structure checks,
-                                                                                                            in run 26, planned
+                                                                                                            in run 26
 E12  At 500 MHz and 384 MHz the first clock       medium   The allowance is tabulated: sampling window      derivation only; the
      condition held by 8 ps, and its 0.2 ns                75 ps, setup uncertainty 30 ps, hold 41 ps, hold bench runs ``clk`` at
      allowance was not derived                             uncertainty 10 ps, ``clk`` and ``hclk`` skew     1.0 GHz alone
@@ -838,18 +846,19 @@ E20  The revised sections contradicted each       low      The synchronizers and
      untimed and held tighter by its ``hclk``              2.0's 6 kept. A write is carried out only before
      input budget; three asynchronous clears with          edge 3 of ``rst_n``. Run 25 was made again at
      two listed; a derivation of ``hresetn``'s             3ae9836 with the patch of 658101f, and runs 26
-     6 ``hclk`` cycles that did not add up; a              and 27 are planned
+     6 ``hclk`` cycles that did not add up; a              and 27 followed
      write before edge 3 of either reset cleared
      at edge 3 of ``rst_n``; run 25 stated as
      made before the configuration fix
-E21  Numbers were missing: the reset values of    low      Reset values given (row E11). The two            the ECO's floorplan
-     the crossing fields, whether the ECO's new            ``hresetn`` delay flops and ``xack_performed``   check with its list of
-     flops are on the scan chains, and the                 stay off the chains, so release 2.0's chains and flops kept off the
-     make-up of the access time of 5 to                    pattern lengths are kept. The delay flops take a chains, in run 26,
-     8 ``hclk`` cycles                                     reset pin as data, as the synchronizers do, and  planned
-                                                           the faults of ``xack_performed`` are not reached
-                                                           by the scan test, which is open (*Havenstone-VRS
-                                                           specification*, sections 12 and 14). The access
-                                                           time is not broken down
+E21  Numbers were missing: the reset values of    low      Reset values given (row E11). In release 2.1 the the ECO's floorplan
+     the crossing fields, whether the ECO's new            two ``hresetn`` delay flops and                  check with its list of
+     flops are on the scan chains, and the                 ``xack_performed`` stay off the chains, so       flops kept off the
+     make-up of the access time of 5 to                    release 2.0's chains and pattern lengths are     chains, in run 26
+     8 ``hclk`` cycles                                     kept. The delay flops take a reset pin as data,
+                                                           as the synchronizers do, and the faults of
+                                                           ``xack_performed`` are not reached by the scan
+                                                           test, which is open (*Havenstone-VRS
+                                                           specification*, section 14). The access time is
+                                                           not broken down
 ==== ============================================ ======== ================================================ ======================
 
