@@ -131,7 +131,7 @@ burst that the reset cuts off is not drained. ``test_mode`` holds both
 synchronized resets released. The rules are given in *Havenstone-VRS
 interface*, section 3.4, and the paths that set the minimum length in
 *Havenstone-VRS specification*, section 9. These are the rules of release
-2.0. Release 2.1 changes them as section 10 gives.
+2.0. ECO 1 and the RTL after it change them as section 10 gives.
 
 In the constraints ``rst_n`` is bounded by 1,000 ps from the pin with no
 hold check, because it feeds only the reset synchronizers and the gates
@@ -545,24 +545,31 @@ check-sdc-read-bad`` show that each of these checks fails on a bad view,
 a negative group or an SDC that names a missing pin, and each failed as
 it must in run 21.
 
-10 ECO 1 (release 2.1)
-======================
+10 ECO 1
+========
 
-Release 2.1 is release 2.0 with ECO 1, a functional ECO on release 2.0's
-routed top that changes the reset crossing of the register port
-(*Havenstone-VRS specification*, section 14). The slice, the ports, the
-register map and the transfer rules are unchanged. For chip integration
-the ECO changes the behaviour of both resets and widens the clocks that
-the block accepts. This section gives the rules of *Havenstone-VRS
-interface*, sections 1, 2.1, 3.3 and 3.4, which hold for release 2.1, and
-*Havenstone-VRS specification*, section 9, derives them. Every figure of
-sections 1 to 9 is release 2.0's; section 10.6 gives the ECO's top
+ECO 1 changes the reset crossing of the register port (*Havenstone-VRS
+specification*, section 14). Its changes are merged into the RTL and the
+testbench, and the top is laid out from that RTL, which also closes the
+``clk`` ports and idles the register port from the fall of each reset.
+The slice, the ports, the register map and the transfer rules are
+unchanged. For chip integration the RTL changes the behaviour of both
+resets and widens the clocks that the block accepts. This section gives
+the rules of *Havenstone-VRS interface*, sections 1, 2.1, 3.3 and 3.4,
+which hold for that RTL, and *Havenstone-VRS specification*, section 9,
+derives them.
+
+Release 2.1 (commit 1f43863) made ECO 1 on release 2.0's routed top and
+has no gates on the port outputs (*Havenstone-VRS design review*, section
+4, rows E10 and E15). Its patches, make includes and layout stage stay in
+``eco/`` and ``flow/eco1/`` and run at that commit. Every figure of
+sections 1 to 9 is release 2.0's, and section 10.6 gives release 2.1's top
 against them.
 
 10.1 Clocks
 -----------
 
-The two clocks stay asynchronous to each other. The rules of release 2.1
+The two clocks stay asynchronous to each other. The rules of this section
 hold over the ranges in the following table, where Tc and Th are the
 ``clk`` and ``hclk`` periods.
 
@@ -688,11 +695,13 @@ hresetn   An access in the first ``hclk`` cycle after the rise is served.
 10.5 Hand-off views
 -------------------
 
-The ECO's hand-off holds the views of its top in
-``build/handoff/vrs_top_eco1/``, beside release 2.0's views of both
-levels in ``build/handoff/vrs_top/`` and ``build/handoff/vrs_slice/``.
-The slice is not touched, so release 2.0's slice views serve both tops.
-The views of the ECO's top are listed in the following table.
+``make handoff`` builds the views of both levels, with the top laid out
+from the merged RTL, as section 8 gives. Release 2.1's hand-off is made at
+commit 1f43863, where ``make handoff`` writes the views of the ECO's top in
+``build/handoff/vrs_top_eco1/``, beside release 2.0's views of both levels
+in ``build/handoff/vrs_top/`` and ``build/handoff/vrs_slice/``. The slice
+is not touched, so release 2.0's slice views serve both tops. The views of
+the ECO's top are listed in the following table.
 
 ============== ============================================================
 View           Contents
@@ -707,7 +716,7 @@ SDC            constraints of the ``func`` and ``shift`` modes, one file
                each
 ============== ============================================================
 
-``make handoff`` writes them after release 2.0's views, with
+At that commit ``make handoff`` writes them after release 2.0's views, with
 ``source.txt`` naming the commit and ``manifest.sha256`` listing the
 files. The views are read back in OpenROAD and OpenSTA and each SDC is
 read back on the netlist, as in section 8 (run 27).
@@ -715,10 +724,10 @@ read back on the netlist, as in section 8 (run 27).
 10.6 Figures of the ECO's top
 -----------------------------
 
-The ECO's top keeps release 2.0's outline, pins, pin order and every cell
-of its routed top in place, and its clock tree but for three new sinks on
-existing leaf nets. It differs from release 2.0's top only beside the
-register port. Its sign-off figures are given in the following table,
+Release 2.1's top, which ECO 1 laid out, keeps release 2.0's outline,
+pins, pin order and every cell of its routed top in place, and its clock
+tree but for three new sinks on existing leaf nets. It differs from
+release 2.0's top only beside the register port. Its sign-off figures are given in the following table,
 from the release run of 2.1 (run 27) unless a row names another.
 
 ================================ ================= ==================
