@@ -1,9 +1,10 @@
 # ------------------------------------------------------------------------------
 # checks.mk   ECO 1: own checks and hand-off views of the ECO's top
 # ------------------------------------------------------------------------------
-# Included by the Makefile after eco.mk. The same checks as release 2.0's,
-# with the ECO's layout, netlist and parasitics, the patched design and
-# bench, and release 2.0's slice. Results go to build/eco/checks.
+# No longer included by the Makefile. It runs at commit 1f43863 (release
+# 2.1), where the Makefile includes it after eco.mk. The same checks as
+# release 2.0's, with the ECO's layout, netlist and parasitics, the patched
+# design and bench, and release 2.0's slice. Results go to build/eco/checks.
 
 .PHONY: eco-own-checks eco-check-floorplan eco-check-scan eco-check-reset eco-check-flat-timing \
         eco-check-clock-skew eco-vt-final eco-views eco-check-views eco-check-bus-layout \

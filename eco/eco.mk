@@ -1,9 +1,11 @@
 # ------------------------------------------------------------------------------
 # eco.mk   ECO 1: sources of the patched design
 # ------------------------------------------------------------------------------
-# Included by the Makefile. Release 2.0's rtl/ and tb/ stay as they are; the
-# ECO's RTL and test changes are patches in eco/, applied here to a copy under
-# build/eco/src. A copy is remade whenever a source or a patch changes.
+# The Makefile no longer includes this file, since rtl/ and tb/ now hold
+# ECO 1. It runs at commit 1f43863 (release 2.1), where the Makefile includes
+# it, rtl/ and tb/ are release 2.0's, and the ECO's RTL and test changes are
+# patches in eco/, applied here to a copy under build/eco/src. A copy is
+# remade whenever a source or a patch changes.
 
 .PHONY: eco-sources
 

@@ -1,11 +1,13 @@
 # ------------------------------------------------------------------------------
 # tests.mk   ECO 1: bench runs and reset sweep fault copies
 # ------------------------------------------------------------------------------
-# Included by the Makefile after eco.mk. eco-tests runs every bench run of the
-# design on the patched sources. eco-faults runs the reset sweep on copies of
-# release 2.0's RTL in which one register group takes the reset one edge late,
-# and on copies of the ECO's RTL (eco_*) with one group on the raw reset; each
-# copy must fail, with a failing line that its unmodified base does not give.
+# No longer included by the Makefile. It runs at commit 1f43863 (release
+# 2.1), where the Makefile includes it after eco.mk. eco-tests runs every
+# bench run of the design on the patched sources. eco-faults runs the reset
+# sweep on copies of release 2.0's RTL in which one register group takes the
+# reset one edge late, and on copies of the ECO's RTL (eco_*) with one group
+# on the raw reset; each copy must fail, with a failing line that its
+# unmodified base does not give.
 
 .PHONY: eco-tests eco-faults
 
