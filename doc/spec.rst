@@ -672,15 +672,27 @@ synchronizers both ways. Three reset synchronizers bring the resets into
 the clocks that they drive: ``u_core_reset`` takes ``rst_n`` into ``clk``
 for the core, ``u_fabric_core_reset`` takes it into ``hclk`` as the
 core-reset indication, and ``u_crossing_reset`` takes ``hresetn`` into
-``clk`` as the crossing reset of the core half. Since ECO 1 (release 2.1)
-each takes its input as data through both stages, so it asserts on an edge
-of its clock as it releases on one, and every register that it resets or
-that reads it does so on a timed edge. ``test_mode`` holds all three
+``clk`` as the crossing reset of the core half. Each takes its input as
+data through both stages, so it asserts on an edge of its clock as it
+releases on one, and every register that it resets or that reads it does
+so on a timed edge. ``test_mode`` holds all three
 released. The fabric side's transfer state takes ``hresetn`` directly,
 and the registers that the core half reads take a late copy of it, as
 does the acknowledge synchronizer (section 9.1). ``test_mode`` holds
 neither of these, so both reset pins must be held high while it is high
 (*Havenstone-VRS interface*, section 2.1).
+
+The reset pins also act on the port outputs ahead of these registers.
+Every ``valid`` and ``ready`` output of a ``clk`` port (``ret_ready``,
+``rimg_rready``, ``launch_valid``, ``rimg_arvalid`` and ``wb0_valid`` to
+``wb3_valid``) passes an AND gate with ``rst_n | test_mode`` at its pin, so
+the ports close at the fall of ``rst_n`` while their registers take the
+synchronized reset at edge 3. The transfer state's ``slave_ready`` and
+``slave_error`` registers drive the AHB response pins, as
+``ahb_hreadyout = slave_ready | ~hresetn`` and
+``ahb_hresp = slave_error & hresetn``, so the register port shows OKAY with
+no wait state from the fall of ``hresetn``. No register reads a gated
+output.
 
 9.1 Crossing handshake
 ----------------------
@@ -723,9 +735,11 @@ are counted as in *Havenstone-VRS interface*, section 3.4.
 Group                    Registers                 Clock    Reset     Assertion
 ======================== ========================= ======== ========= ==============================
 Transfer state           ``state``,                ``hclk`` hresetn   synchronous clear at the first
-                         ``ahb_hreadyout``,                           or second edge after the fall,
-                         ``ahb_hresp``                                which is asynchronous (see
+                         ``slave_ready``,                             or second edge after the fall,
+                         ``slave_error``                              which is asynchronous (see
                                                                       below)
+Response gates           ``ahb_hreadyout``,        none     hresetn   OKAY with no wait state from
+                         ``ahb_hresp`` (logic)                        the fall, at no clock edge
 Data-phase write         ``config_write``,         ``hclk`` hresetn   as the transfer state
                          ``config_offset``
 Read data                ``ahb_hrdata``            ``hclk`` hresetn   as the transfer state
@@ -766,6 +780,9 @@ Core registers           CTRL, STATUS,             ``clk``  core      synchronou
                          TILES_DONE, frame copy
 Core units               ``clk`` port registers,   ``clk``  core      synchronous clear at edge 3
                          slice reset register
+Port gates               ``valid`` and ``ready``   none     rst_n     low from the fall, at no clock
+                         outputs of the ``clk``                       edge, and held open by
+                         ports (logic)                                ``test_mode``
 Slices                   every slice register      ``clk``  slice     synchronous clear at edge 4
                                                             reset
 Reset synchronizers      ``u_core_reset``,         both     none      take the reset pin as data
@@ -774,7 +791,7 @@ Reset synchronizers      ``u_core_reset``,         both     none      take the r
 ======================== ========================= ======== ========= ==============================
 
 Every register of the table that takes a reset resets to 0, except
-``ahb_hreadyout``, which resets to 1, and ``state``, which resets to IDLE.
+``slave_ready``, which resets to 1, and ``state``, which resets to IDLE.
 The fields that the core half reads (``xreq_write``, ``xreq_offset`` and
 ``xreq_wdata``) and those that it returns (``xack_toggle``,
 ``xack_rdata`` and ``xack_performed``) are therefore all 0 after the
@@ -789,7 +806,9 @@ budget, which serves the rise on ``hclk``, but the fall comes at any time,
 so these registers can take it on two neighbouring ``hclk`` edges. This is
 the AHB fabric's own reset. Its master and interconnect take the same
 reset and read no response during it, and by the second edge every one of
-these registers holds its reset value.
+these registers holds its reset value. The response pins do not wait for
+them, because the response gates hold ``ahb_hreadyout`` high and
+``ahb_hresp`` low from the fall.
 
 The request toggle and the held access do not read ``hresetn``. They
 follow the transfer state's registers, so a write's toggle, offset and
@@ -841,16 +860,17 @@ Edge  ``rst_n`` on ``clk``      ``rst_n`` on ``hclk``    ``hresetn`` on ``clk`` 
       ``clk`` port registers    indication               write from here          configuration registers
       and slice reset register                                                    reset
       reset
-4     slice registers reset;
-      ``clk`` ports quiet
+4     slice registers reset
 ===== ========================= ======================== ======================== ========================
 
 A core access is performed when the core half acts before edge 3 of
 ``rst_n`` on ``clk``. For ``hresetn`` a request acted on before edge 3 on
-``clk`` is carried out and a later one is not. The port registers are low
-after edge 3, so the fourth-edge rule of *Havenstone-VRS interface*,
-section 3.4, holds, and it is now timed. The path from stage 2 through the
-reset tree to the registers is one ``clk`` cycle, as every other path.
+``clk`` is carried out and a later one is not. The port gates close the
+``clk`` ports at the fall, before edge 1, and the port registers are low
+from edge 3. After the rise the registers keep the ports closed until they
+run from edge 3, so no transfer takes place before edge 4 of the rise. The
+path from stage 2 through the reset tree to the registers is one ``clk``
+cycle, as every other path.
 Edge 1 comes at most d + Tc + w after the fall at the pin (section 9.4).
 At 1.0 GHz edge 1 is therefore at most the third rising edge of ``clk``
 after the fall at the pin, and edge 4 at most the sixth. With a ``clk``
@@ -1647,17 +1667,16 @@ report-hold-buffers`` and those of run 20 by the flow's final report.
 =======
 
 Every flop but the synchronizers' is scanned, in chains of at most 250
-flops that never mix clocks. Release 2.1 adds three flops that stay off the
-chains (section 14). Each slice declares 24 chains, and the top 64
+flops that never mix clocks. Each slice declares 24 chains, and the top 64
 (63 on ``clk`` and one on ``hclk``). Each chain has a stage flop at its
 ``scan_in`` pin and another at its ``scan_out`` pin, on the chain's clock
 and counted in its 250. In functional mode the scan ports then meet a flop
 beside the pin within their port budget, and the long link between the pin
 and the slice or the top's chain has a whole cycle. Clock gates take ``scan_en`` at their
-test enable, and ``test_mode`` holds the synchronized resets released.
-In release 2.1 it holds neither ``hresetn``'s direct path nor its late
-copy, so both reset pins are held high during scan, as release 2.0
-already required of ``hresetn``. Registers use synchronous resets, because the kit's scan flop has none.
+test enable, and ``test_mode`` holds the synchronized resets released and
+the ``clk`` port gates open (section 9). It holds neither ``hresetn``'s
+direct path nor its late copy, so both reset pins are held high during
+scan. Registers use synchronous resets, because the kit's scan flop has none.
 
 12.1 Testbench
 --------------
@@ -1673,23 +1692,24 @@ hold in every run.
   have returned every beat.
 - Every block is written once, on its own port, at its address, with the
   model's pixels and strobes, and never before the beats it depends on.
-- With every ``wbN_ready`` high for a whole frame, no block is written more
-  than 18 cycles after its last beat.
+- No block is written more than 18 cycles after its last beat, with every
+  ``wbN_ready`` high for a whole frame or after back-pressure as section 10
+  gives.
 - A write port holds its block and payload until the block is taken.
 - STATUS and TILES_DONE read as the frame's events give, DONE never reads
   1 before the last block, and every rate row is read.
-- From edge 4 of a fall of ``rst_n`` until it rises, every ``valid`` and
-  ``ready`` output of a ``clk`` port is low, and ``ret_ready`` rises
-  within 5 cycles after ``rst_n`` rises. Edge 1 is the first ``clk`` edge
-  that samples the fall at the synchronizer (*Havenstone-VRS interface*,
-  section 3.4), which in simulation is the first rising edge after it.
+- Every ``valid`` and ``ready`` output of a ``clk`` port is low from 1 ps
+  after ``rst_n`` falls, at every ``clk`` edge while it is low and at edges
+  1 to 3 after it rises, and ``ret_ready`` rises within 5 cycles after
+  ``rst_n`` rises. Edge 1 is the first ``clk`` edge that samples the rise
+  at the synchronizer (*Havenstone-VRS interface*, section 3.4), which in
+  simulation is the first rising edge after it.
+- ``ahb_hreadyout`` is high and ``ahb_hresp`` low from 1 ps after
+  ``hresetn`` falls and at every ``hclk`` edge while it is low.
 
-These are the checks of release 2.1, whose testbench is release 2.0's
-with the ECO's test patch (section 14). Release 2.0's testbench checked
-the ``clk`` port outputs from the second rising edge after the fall,
-which fails on the ECO's port registers, reset at edge 3, although the
-fourth-edge rule holds (*Havenstone-VRS design review*, section 4, row
-E6).
+Both reset checks start 1 ps after the fall, because a clock edge at the
+very instant of the fall can still sample the outputs before the gates
+act.
 
 The runs and what each adds are given in the following table. A run is
 named by its ``+test`` value and takes the seed of its place in the list,
@@ -1701,11 +1721,19 @@ Run          Frames and checks
 workload     1x1 and 2x1 in both modes, 4x4, 2x2 and mixed rates at 512 to
              128 pixels wide, with the throughput and latency figures
 random       12 random frames up to 200 x 120 pixels, with back-pressure on
-             every port and interleaved, bursty and split returns, and one
-             tile with every port held not ready until after its last beat
+             every port and interleaved, bursty and split returns, one
+             tile with every port held not ready until after its last beat,
+             and eight nearest and bilinear frames of 128 x 32 and
+             256 x 64 pixels with ``wb1_ready`` low for 3 to 8 cycles in
+             every 47, each of which must have blocks that are held to the
+             latency limit after back-pressure ends
 edges        images of one pixel, row, column or tile, 15 and 240 tiles
-             wide, 4096 rows, zero width and height, and a frame whose
-             tile 1 starts at a 32 MB boundary
+             wide, 4096 rows, zero width and height, a frame whose tile 1
+             starts at a 32 MB boundary, and eight bilinear frames two
+             tiles high, with a W = 1 tile under a tile of W and H of 2 or
+             more and each tile's beats 30 cycles apart, in which the image
+             ends in slice 1's columns or in the lower tile's first coarse
+             row, or has column 8 inside it
 wide         1920 pixels wide at 2x2 and 4x4 bilinear
 right_first  returns of the newest tile first
 slots32      hoarded returns up to the launch rule's bound of tiles in
@@ -1720,13 +1748,19 @@ rate_1x4     1x4 in both modes and mixed with 1x1, and 4x1 and 2x2 nearest,
 resets       noise on every input from power-up, a scan shift of 600 bits
              through every chain, both resets at their minimum length, each
              reset alone and together in a frame, ``test_mode``, accesses
-             during ``rst_n`` and resets in every cycle of an access
+             during ``rst_n``, resets in every cycle of an access, a fall
+             of ``rst_n`` while each ``valid`` and ``ready`` output of the
+             ``clk`` ports is high, and falls of ``hresetn`` while a
+             STATUS read waits and in the first cycle of its ERROR
 registers    read-back, unmapped offsets, IDLE and BUSY cycles, wait states
              of other slaves, write-1-to-clear, writes during a frame, and
              CTRL writes with ``hclk`` at a quarter of its rate
 errors       error responses, illegal codes, stray beats, sticky bits
-             across START, and a beat past the last of a tile, sent 8
-             cycles after it
+             across START, a beat past the last of a tile, sent 8 cycles
+             after it, stray beats after a frame's last beat with DONE read
+             within 48 ``clk`` cycles of the frame's last block and last
+             beat, and beats taken before and at the edge of their tile's
+             launch transfer
 ============ ==================================================================
 
 The ``resets`` run also holds the reset sweep. Every reset that it
@@ -1795,18 +1829,43 @@ The slice's RTL is the same as at 5346847, and its synthesized netlist at
 764473a is equal byte for byte to that of release 1.0 (SHA-256 of the
 netlist, synthesis from an empty build folder).
 
+After release 2.1 the RTL took the changes below, none of them in the slice.
+
+========= ================================================== ==================
+Commit    Change                                             Reason
+========= ================================================== ==================
+9c937a1   ECO 1's RTL patch merged (section 14)              release 2.1
+d802b89   A slot turns RECEIVING at the edge after its       ``errors`` run
+          launch transfer, and stray beats do not hold DONE
+          off
+33f3490   Slice 1's upper band waits for the second half     ``edges`` and
+          only with column 8 inside the image, and the       ``random`` runs;
+          backlog does not drain after a cycle in which the  row F2
+          slice's write port held a block
+ecaf663   ``clk`` port outputs gated by ``rst_n``, and the   review rows E10
+          AHB response by ``hresetn``                        and E15
+========= ================================================== ==================
+
 14 ECO 1
 ========
 
-Release 2.1 is release 2.0 with ECO 1, which changes the register port's
-reset crossing as section 9 gives. Release 2.0's RTL, testbench and flow
-scripts stay as they are, so that its databases can still be rebuilt. The
-RTL and test changes are patches that the build applies to a copy, and
-the ECO itself is a script on release 2.0's routed top database. Its
-sign-off configuration keeps release 2.0's limits, with a frozen table of
-that database. The slice is not touched. The RTL patch makes the changes
-in the following table, for the fault of *Havenstone-VRS design review*,
-section 3.1, and rows E1 to E3, E7 and E9 of its section 4.
+ECO 1 changes the register port's reset crossing as section 9 gives, for
+the fault of *Havenstone-VRS design review*, section 3.1, and rows E1 to
+E3, E7 and E9 of its section 4. Its RTL and test changes are merged into
+the RTL and the testbench (``rtl/`` and ``tb/``), and the top is laid out
+from that RTL. The same RTL also closes the ``clk`` ports and idles the
+register port from the fall of each reset (section 9), turns a slot
+RECEIVING only at its launch transfer (section 4.3), ends a frame whatever
+stray beats arrive, and holds the return station's latency at the image
+edges and after back-pressure (sections 3.3 and 5.2). The slice is not
+touched.
+
+Release 2.1 (commit 1f43863) carried ECO 1 as patches that the build
+applied to a copy of release 2.0's RTL and testbench, and as a layout stage
+on release 2.0's routed top, signed off with release 2.0's limits and a
+frozen table of that database. The patches, make includes and layout stage
+stay in ``eco/`` and ``flow/eco1/`` and run at that commit. ECO 1 makes
+the changes in the following table.
 
 ==================== =====================================================
 Module               Change
@@ -1824,12 +1883,11 @@ Module               Change
 ``vrs_top``          performed flag from the core half to the fabric side
 ==================== =====================================================
 
-The ECO adds three flops, the two that delay ``hresetn`` and the
-performed flag, and none of them is on a scan chain, so release 2.0's
-chains and pattern lengths are kept. The delay flops take a reset pin as
-data, as the reset synchronizers do. The faults of the performed flag are
-not reached by the scan test, which stays open. The floorplan check of the
-ECO's top takes these three as its list of flops kept off the chains.
+ECO 1 adds three flops, the two that delay ``hresetn`` and the performed
+flag. The delay flops take a reset pin as data, as the reset synchronizers
+do. In release 2.1 none of the three is on a scan chain, so that release
+2.0's chains and pattern lengths are kept, and the scan test does not
+reach the faults of the performed flag.
 
 The ECO's testbench sweeps and fault copies are run 25. It was first made
 at commit f9760b9 and made again at commit 3ae9836 with the RTL patch of
@@ -1840,5 +1898,5 @@ access follow the transfer state, passes the twelve bench runs in the
 simulator, and the sign-off command's bench and gate simulation groups
 pass it on the patched RTL and the ECO's routed netlist in runs 26 and
 27. Run 26 is the ECO's layout stage and its first sign-off runs at commit
-78a1042; run 27 is the release run of 2.1 from a fresh clone of commit
+78a1042, and run 27 is the release run of 2.1 from a fresh clone of commit
 1f43863. The times and lengths of section 9 are derived, not measured.
