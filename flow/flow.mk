@@ -116,7 +116,8 @@ CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM)
 check-floorplan: $(SLICE_PNR)/3_place.odb $(TOP_PNR)/3_place.odb
 	$(CHECK_FLOORPLAN) --level slice --def $(SLICE_PNR)/3_place.def --settings flow/slice/setup.tcl
 	$(CHECK_FLOORPLAN) --level top --def $(TOP_PNR)/3_place.def --settings flow/top/setup.tcl \
-	  --lef $(SLICE_PNR)/vrs_slice.lef
+	  --lef $(SLICE_PNR)/vrs_slice.lef \
+	  --unscanned 'u_core_reset.stage*' 'u_fabric_core_reset.stage*' 'u_crossing_reset.stage*'
 
 # The bad cases must fail, and for each of the faults that they hold; a DEF
 # cut short must fail as unreadable. The top's case has the return pins and
