@@ -279,13 +279,42 @@ proc read_constraints {sdc} {
   }
 }
 
-proc check_endpoints {} {
+# A synchronizer's first stage that takes an unclocked input as data has no
+# timed path, and the sign-off crossing check judges it instead. Such
+# endpoints are passed in by name and every other one stops the flow.
+proc check_endpoints {{asynchronous {}}} {
   with_output_to_variable messages {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
   }
   puts -nonewline $messages
-  if {[regexp {There (are|is) (\d+) unconstrained endpoint} $messages -> verb count] && $count > 0} {
-    flow_error "$count unconstrained endpoints"
+  set unconstrained {}
+  set listing 0
+  foreach line [split $messages "\n"] {
+    if {[regexp {unconstrained endpoint} $line]} {
+      set listing 1
+    } elseif {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
+      lappend unconstrained $pin
+    } else {
+      set listing 0
+    }
+  }
+  if {[regexp {There (are|is) (\d+) unconstrained endpoint} $messages -> verb count] && $count != [llength $unconstrained]} {
+    flow_error "$count unconstrained endpoints, [llength $unconstrained] of them listed"
+  }
+  set left {}
+  foreach pin $unconstrained {
+    set expected 0
+    foreach pattern $asynchronous {
+      if {[string match $pattern $pin]} {
+        set expected 1
+      }
+    }
+    if {!$expected} {
+      lappend left $pin
+    }
+  }
+  if {[llength $left] > 0} {
+    flow_error "[llength $left] unconstrained endpoints"
   }
   if {[regexp -nocase {unclocked|combinational loop|not connected} $messages]} {
     flow_error "clock or loop warnings from check_setup"

@@ -4,8 +4,8 @@
 
 # Plain flops and their scan twins. The kit's scan flop has only QN, so a
 # flop with Q gets an inverter behind it. Flops with an asynchronous reset
-# have no twin and stay plain, which keeps the synchronizers out of the
-# chains.
+# have no twin and stay plain. Synchronizers without a reset are named in
+# plain, so that no synchronizer joins a chain.
 proc scan_twin {master_name} {
   if {[regexp {^DFFHQN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]} {
     return [list SDFH${drive}_$suffix 0]
@@ -26,7 +26,7 @@ proc scan_twin {master_name} {
 # so that no input floats and the placer sees a short local net. A port
 # stage, named by the pattern staged, takes its D net at the scan input
 # too, so that it passes the same bit in shift and in functional mode.
-proc swap_scan_flops {scan_enable {staged ""}} {
+proc swap_scan_flops {scan_enable {staged ""} {plain {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set enable_net [$block findNet $scan_enable]
@@ -42,6 +42,11 @@ proc swap_scan_flops {scan_enable {staged ""}} {
       continue
     }
     set twin [scan_twin [$master getName]]
+    foreach pattern $plain {
+      if {[string match $pattern [$inst getName]]} {
+        set twin {}
+      }
+    }
     if {$twin eq ""} {
       if {![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
         lappend kept [$inst getName]

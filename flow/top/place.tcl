@@ -16,7 +16,8 @@ set die_height [to_um [$die yMax]]
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
-swap_scan_flops scan_en $::scan_stage_pattern
+# The reset synchronizers take their reset as data and stay out of the chains
+swap_scan_flops scan_en $::scan_stage_pattern {u_core_reset.stage* u_fabric_core_reset.stage* u_crossing_reset.stage*}
 open_own_chain_links [block_scan_bits $slice_master]
 connect_supplies
 
@@ -24,7 +25,8 @@ connect_supplies
 # Constraints
 # ----------------------------------------------------------------------------
 read_constraints $::env(SDC)
-check_endpoints
+# rst_n is taken as data by the first stages of its two synchronizers
+check_endpoints {u_core_reset.stage1*/D u_fabric_core_reset.stage1*/D}
 
 # ----------------------------------------------------------------------------
 # Pins
