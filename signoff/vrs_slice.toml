@@ -4,9 +4,13 @@
 include = "signoff/vrs_slice.limits.toml"
 design  = "designs/vrs_slice.json"
 
+# Routed layout, or an earlier stage by -D def=FILE
+[vars]
+def = "build/pnr/vrs_slice/final.def"
+
 [files]
 synth = "build/synth/vrs_slice/synth.v"
-def   = "build/pnr/vrs_slice/final.def"
+def   = "$def"
 gds   = "build/pnr/vrs_slice/final.gds"
 
 # Modes
