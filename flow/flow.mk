@@ -319,15 +319,19 @@ signoff-top-timing: $(TOP_PNR)/final.def $(TOP_PNR)/final.gds
 # Flat timing and clock skew across both levels
 # ------------------------------------------------------------------------------
 # Each corner is timed in a session of its own, so that no view or delay
-# of one corner leaks into the other
+# of one corner leaks into the other. The top's constraints are the hand-off
+# SDC, whose port budgets name the reference register that integration is
+# given. Read from the source SDC, the budgets would count from the register
+# nearest the mean over both levels' registers, a later one than the top's.
 .PHONY: check-flat-timing check-clock-skew check-flat-timing-bad check-clock-skew-bad
 
 FLAT_TIMER    = $(call pnr,)
 FLAT_CORNERS := SS FF
 FLAT_ENV      = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM) FLAT_BLOCK=vrs_slice
 FLAT_TOP      = FLAT_TOP=vrs_top FLAT_NETLISTS='$(TOP_PNR)/final.v $(SLICE_PNR)/final.v' \
-  FLAT_TOP_SPEF=$(TOP_PNR)/final.spef FLAT_BLOCK_SPEF=$(SLICE_PNR)/final.spef FLAT_SDC=$(TOP_SDC) \
+  FLAT_TOP_SPEF=$(TOP_PNR)/final.spef FLAT_BLOCK_SPEF=$(SLICE_PNR)/final.spef FLAT_SDC=$(FLAT_SDC) \
   FLAT_BUSES=scripts/buses.tcl
+FLAT_SDC     := $(BUILD)/handoff/vrs_top/vrs_top_func.sdc
 FLAT_CHECKS  := $(BUILD)/checks/flat_timing
 
 SKEW_LIMIT_PS      := 100
@@ -337,6 +341,7 @@ CLOCK_SKEW = $(PYTHON) scripts/clock_skew.py --tool '$(FLAT_TIMER)' --script scr
 
 check-flat-timing: $(TOP_PNR)/final.v $(TOP_PNR)/final.spef $(SLICE_PNR)/final.v $(SLICE_PNR)/final.spef
 	@mkdir -p $(FLAT_CHECKS)
+	@test -f $(FLAT_SDC) || { echo "no hand-off SDC $(FLAT_SDC), run make handoff first"; exit 1; }
 	@status=0; for corner in $(FLAT_CORNERS); do \
 	  $(FLAT_ENV) $(FLAT_TOP) FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_CHECKS)/top_$$corner.rpt \
 	    $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_CHECKS)/top_$$corner.log 2>&1 || status=1; \

@@ -192,6 +192,7 @@ SLICE_PORT_CHECKS := $(BUILD)/checks/slice_ports
 
 check-slice-ports: $(TOP_PNR)/final.v $(TOP_PNR)/final.spef $(SLICE_PNR)/final.v $(SLICE_PNR)/final.spef
 	@mkdir -p $(SLICE_PORT_CHECKS)
+	@test -f $(FLAT_SDC) || { echo "no hand-off SDC $(FLAT_SDC), run make handoff first"; exit 1; }
 	@status=0; for corner in $(FLAT_CORNERS); do \
 	  $(FLAT_ENV) $(FLAT_TOP) FLAT_BUSES=scripts/slice_ports.tcl FLAT_CORNER=$$corner \
 	    FLAT_REPORT=$(SLICE_PORT_CHECKS)/top_$$corner.rpt \
