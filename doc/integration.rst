@@ -164,7 +164,10 @@ hresetn              hclk    550 ps   --        east edge
 In the shift mode the scan ports, ``scan_en`` and ``test_mode`` get
 3,000 ps each way, and the other ports 550 ps in and 450 ps out. Every
 input is driven as by a BUFx4 and every output loads 5 fF in the exported
-constraints. Every output comes from a register. The ``ret_`` pins stand
+constraints. Every output comes from a register, and the ``clk`` ports'
+``valid`` and ``ready`` outputs, ``ahb_hreadyout`` and ``ahb_hresp`` pass
+one reset gate after it (*Havenstone-VRS specification*, section 9). The
+``ret_`` pins stand
 at the north-west corner in the shader engine's order, with the skid
 buffer that takes ``ret_data`` under them (*Havenstone-VRS
 specification*, section 11.3).
