@@ -673,8 +673,8 @@ An independent reading of the revised *Havenstone-VRS interface*, sections
 1, 2.1, 3.3 and 3.4, and *Havenstone-VRS specification*, sections 9 and 14,
 from the documents and the requirements alone, reported rows E9 to E21.
 Rows E10 and E15 are fixed in the RTL by gates that the reset pins drive
-at the port outputs. The scan test's reach of the performed flag in row
-E21 stays open in release 2.1.
+at the port outputs. The performed flag of row E21 is on the scan chains
+of the top laid out from the RTL (run 28).
 
 Run 25 holds the ECO's testbench sweeps and fault copies. It was first
 made at commit f9760b9 and made again at commit 3ae9836 with the RTL patch
@@ -850,15 +850,12 @@ E20  The revised sections contradicted each       low      The synchronizers and
      write before edge 3 of either reset cleared
      at edge 3 of ``rst_n``; run 25 stated as
      made before the configuration fix
-E21  Numbers were missing: the reset values of    low      Reset values given (row E11). In release 2.1 the the ECO's floorplan
-     the crossing fields, whether the ECO's new            two ``hresetn`` delay flops and                  check with its list of
-     flops are on the scan chains, and the                 ``xack_performed`` stay off the chains, so       flops kept off the
-     make-up of the access time of 5 to                    release 2.0's chains and pattern lengths are     chains, in run 26
-     8 ``hclk`` cycles                                     kept. The delay flops take a reset pin as data,
-                                                           as the synchronizers do, and the faults of
-                                                           ``xack_performed`` are not reached by the scan
-                                                           test, which is open (*Havenstone-VRS
-                                                           specification*, section 14). The access time is
-                                                           not broken down
+E21  Numbers were missing: the reset values of    low      Reset values given (row E11). Laid out from      floorplan check with
+     the crossing fields, whether the ECO's new            the RTL, the top scans ``xack_performed``, and   its list of flops kept
+     flops are on the scan chains, and the                 the two ``hresetn`` delay flops stay off the     off the chains and
+     make-up of the access time of 5 to                    chains with the other reset synchronizers. The   scan shift, run 28
+     8 ``hclk`` cycles                                     access time is counted from the edge that ends
+                                                           the address phase (*Havenstone-VRS
+                                                           interface*, section 3.3) and not broken down
 ==== ============================================ ======== ================================================ ======================
 
