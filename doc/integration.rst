@@ -566,8 +566,8 @@ Release 2.1 (commit 1f43863) made ECO 1 on release 2.0's routed top and
 has no gates on the port outputs (*Havenstone-VRS design review*, section
 4, rows E10 and E15). Its patches, make includes and layout stage stay in
 ``eco/`` and ``flow/eco1/`` and run at that commit. Every figure of
-sections 1 to 9 is release 2.0's, and section 10.6 gives release 2.1's top
-against them.
+sections 1 to 9 is release 2.0's, and section 10.6 gives the tops of
+releases 2.1 and 2.2 against them.
 
 10.1 Clocks
 -----------
@@ -698,54 +698,42 @@ hresetn   An access in the first ``hclk`` cycle after the rise is served.
 10.5 Hand-off views
 -------------------
 
-``make handoff`` builds the views of both levels, with the top laid out
-from the merged RTL, as section 8 gives. Release 2.1's hand-off is made at
-commit 1f43863, where ``make handoff`` writes the views of the ECO's top in
-``build/handoff/vrs_top_eco1/``, beside release 2.0's views of both levels
-in ``build/handoff/vrs_top/`` and ``build/handoff/vrs_slice/``. The slice
-is not touched, so release 2.0's slice views serve both tops. The views of
-the ECO's top are listed in the following table.
+``make handoff`` builds the views of both levels as section 8 gives, with
+the top laid out from the RTL with ECO 1 merged. The slice is not
+touched, so its views are those of releases 2.0 and 2.1. ``source.txt``
+names the commit and ``manifest.sha256`` lists the files, and the views
+and each SDC are read back as in section 8 (run 28).
 
-============== ============================================================
-View           Contents
-============== ============================================================
-GDS            the ECO's routed top, with the slice's GDS of release 2.0
-LEF            abstract of the ECO's routed top
-Liberty        timing model of the ECO's routed top at SS, TT and FF, each
-               corner in its own file
-Netlist        routed netlist of the ECO's top
-SPEF           the router's extraction of the ECO's top
-SDC            constraints of the ``func`` and ``shift`` modes, one file
-               each
-============== ============================================================
+Release 2.1's hand-off is made at commit 1f43863, where ``make handoff``
+writes the views of the ECO's top in ``build/handoff/vrs_top_eco1/``,
+beside release 2.0's views of both levels (run 27).
 
-At that commit ``make handoff`` writes them after release 2.0's views, with
-``source.txt`` naming the commit and ``manifest.sha256`` listing the
-files. The views are read back in OpenROAD and OpenSTA and each SDC is
-read back on the netlist, as in section 8 (run 27).
+10.6 Figures of the tops after ECO 1
+------------------------------------
 
-10.6 Figures of the ECO's top
------------------------------
+Release 2.1's top, which ECO 1 laid out, keeps every cell of release
+2.0's routed top in place and differs from it only beside the register
+port. Release 2.2's top is laid out afresh from the RTL, with release
+2.0's floorplan, pins and flow. Their sign-off figures are given in the
+following table, from the release run of 2.1 (run 27) and from run 28
+for release 2.2, unless a row names another.
 
-Release 2.1's top, which ECO 1 laid out, keeps release 2.0's outline,
-pins, pin order and every cell of its routed top in place, and its clock
-tree but for three new sinks on existing leaf nets. It differs from
-release 2.0's top only beside the register port. Its sign-off figures are given in the following table,
-from the release run of 2.1 (run 27) unless a row names another.
+================================ ================= ================= =================
+Figure                           Release 2.0       Release 2.1       Release 2.2
+================================ ================= ================= =================
+Setup slack, SS                  +14.7 ps          +15.4 ps          +14.8 ps
+Hold slack, FF                   +12.7 ps          +12.7 ps          +12.4 ps
+Flat setup and hold slack        +0.9 and +8.5 ps  +1.5 and +8.5 ps  +11.1 and +8.5 ps
+Port skew, clk and hclk, SS      45.3 and 11.9 ps  45.3 and 10.2 ps  33.7 and 9.0 ps
+Clock insertion and core skew    519.7 and 74.0 ps 519.7 and 74.0 ps 539.3 and 56.8 ps
+Power at SS, workload            284.4 mW          284.4 mW          284.8 mW
+IR drop, VDD and VSS             1.57% and 1.73%   1.57% and 1.73%   1.57% and 1.73%
+Cells, size check                39,694            39,548            40,989
+Hold buffers                     4,589             4,592 (run 26)    5,528
+================================ ================= ================= =================
 
-================================ ================= ==================
-Figure                           Release 2.0       ECO 1
-================================ ================= ==================
-Setup slack, SS                  +14.7 ps          +15.4 ps
-Hold slack, FF                   +12.7 ps          +12.7 ps
-Flat setup and hold slack        +0.9 and +8.5 ps  +1.5 and +8.5 ps
-Port skew, clk and hclk, SS      45.3 and 11.9 ps  45.3 and 10.2 ps
-Clock insertion and core skew    519.7 and 74.0 ps 519.7 and 74.0 ps
-Power at SS, workload            284.4 mW          284.4 mW
-IR drop, VDD and VSS             1.57% and 1.73%   1.57% and 1.73%
-Cells added, removed, moved      --                314, 171, 0
-Nets rerouted                    --                884
-Hold buffers                     4,589             4,592 (run 26)
-================================ ================= ==================
+Release 2.2's flat figures are read with the hand-off SDC, and those of
+the earlier releases with the source SDC, whose port budgets the flat
+session counts from a later reference register (run 28, section 4). The
+views of the three tops were not compared arc by arc.
 
-The ECO's views were not compared arc by arc with release 2.0's.
