@@ -162,3 +162,12 @@ simulator runs netlists without them. The crossing group judges
 the synchronizers' structure; the time from a fall of ``rst_n`` to the
 gated pins is bounded by the constraints' 1 ns, and was not measured
 apart.
+
+The bench's port-fault self-check (``tests/cases/bench_port_faults/run.sh``)
+was run by hand on this commit's bench. It caught 20 of its 21 faults
+with the expected message. Fault 4 moves the write address of the 500th
+block by 128 bytes. The bench failed that run with 312 errors, the first
+``block (13, 26) at 0x4007cb20 written twice``, but not with the expected
+``is no block of the`` frame, because the moved address now lands on
+another block of the frame. The expectation was not changed, and the
+fault stays a listed miss.
