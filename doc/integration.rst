@@ -715,8 +715,8 @@ Release 2.1's top, which ECO 1 laid out, keeps every cell of release
 2.0's routed top in place and differs from it only beside the register
 port. Release 2.2's top is laid out afresh from the RTL, with release
 2.0's floorplan, pins and flow. Their sign-off figures are given in the
-following table, from the release run of 2.1 (run 27) and from run 28
-for release 2.2, unless a row names another.
+following table, from the release runs of 2.1 (run 27) and 2.2 (run
+29, whose figures equal run 28's), unless a row names another.
 
 ================================ ================= ================= =================
 Figure                           Release 2.0       Release 2.1       Release 2.2

@@ -59,6 +59,8 @@ Run Level            Commit   Stage reached WNS (ps)  TNS (ps)  Hold (ps) Overfl
 27  vrs_top          1f43863  GDS, release  +14.7     0         +12.7     --        0      39,694   8,525
 27  vrs_top_eco1     1f43863  GDS, release  +15.4     0         +12.7     --        0      39,548   8,536
 28  vrs_top          febc78d  GDS, sign-off +14.8     0         +12.4     --        0      40,989   8,700
+29  vrs_slice        845d860  GDS, release  +16.0     0         +7.8      --        0      21,799   4,059
+29  vrs_top          845d860  GDS, release  +14.8     0         +12.4     --        0      40,989   8,700
 === ================ ======== ============= ========= ========= ========= ========= ====== ======== ============
 
 The records below give the cause and the fix of each.
@@ -90,3 +92,4 @@ The records below give the cause and the fix of each.
 - ``26_eco1_layout.rst``: ECO 1's netlist change, layout stage and first sign-off runs on release 2.0's routed top: the three faults that whole sign-off runs found in earlier ECO layouts (unescaped names, new loads on port nets, no load repair; a cell shifted by the hold repair) and their fixes; every group run passes at 78a1042, with the before-and-after table.
 - ``27_release21.rst``: release 2.1, ``make signoff SIGNOFF_FLAGS=--release`` as one command from a fresh clone of 1f43863.
 - ``28_release22_layout.rst``: the top of release 2.2, laid out from the RTL with ECO 1 merged and six departures of release 2.1 mended, and its first sign-off runs; the floorplan check's list of unscanned synchronizers and the flat checks on the hand-off SDC.
+- ``29_release22.rst``: release 2.2, ``make signoff SIGNOFF_FLAGS=--release`` as one command from a fresh clone of 845d860: SIGNOFF PASS at both levels and every own check passing.
